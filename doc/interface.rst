@@ -1,0 +1,542 @@
+Interface specification
+=======================
+
+The kingpost-lpm image answers longest-prefix-match lookups for the switch
+ASIC beside it. The ASIC sends each destination key with a 12-bit tag over the
+key link, and the FPGA returns the tag, a next-hop index, the matched prefix
+length and a status over the result link. The line-card CPU loads the tables
+through the QSPI register port. IPv6 tail arrays sit in an external
+synchronous SRAM.
+
+This document gives everything that you can see at the ports and registers.
+The table formats are in the memory plan, the clocks and resets in the clock
+and reset plan, and the pins in the pin and bank plan.
+
+Top-level ports
+---------------
+
+Every port is listed with its bank and I/O standard. The package pin of each
+port is in the pin and bank plan and in ``constraints/kingpost.lpf``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Banks
+     - I/O standard
+     - Function
+   * - ``key_clk``
+     - in
+     - 1 pair
+     - 6
+     - LVDS25
+     - Forwarded key clock, 240 MHz, both edges carry data
+   * - ``key_data[19:0]``
+     - in
+     - 20 pairs
+     - 6, 7
+     - LVDS25
+     - Key link lanes, 480 Mb/s each
+   * - ``res_clk``
+     - out
+     - 1 pair
+     - 2, 3
+     - LVDS25
+     - Forwarded result clock, 240 MHz
+   * - ``res_data[13:0]``
+     - out
+     - 14 pairs
+     - 2, 3
+     - LVDS25
+     - Result link lanes, 480 Mb/s each
+   * - ``ref_clk``
+     - in
+     - 1
+     - 2 or 3
+     - LVCMOS25
+     - 100 MHz reference oscillator (assumed 100 ppm)
+   * - ``rst_n``
+     - in
+     - 1
+     - 2 or 3
+     - LVCMOS25
+     - Board reset, active low, asynchronous
+   * - ``sram_clk_o``
+     - out
+     - 1
+     - 0, 1
+     - LVCMOS33
+     - SRAM clock, 133.33 MHz
+   * - ``sram_a[18:0]``
+     - out
+     - 19
+     - 0, 1
+     - LVCMOS33
+     - SRAM word address
+   * - ``sram_dq[35:0]``
+     - inout
+     - 36
+     - 0, 1
+     - LVCMOS33
+     - SRAM data, 29 data bits and 7 check bits
+   * - ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``, ``sram_adv_n``
+     - out
+     - 4
+     - 0, 1
+     - LVCMOS33
+     - SRAM chip enable, write enable, output enable, ADV/LD#
+   * - ``qspi_sck``
+     - in
+     - 1
+     - 8
+     - LVCMOS33
+     - Host serial clock, up to 50 MHz
+   * - ``qspi_cs_n``
+     - in
+     - 1
+     - 8
+     - LVCMOS33
+     - Host chip select, active low
+   * - ``qspi_io[3:0]``
+     - inout
+     - 4
+     - 8
+     - LVCMOS33
+     - Host quad data
+   * - ``irq_n``
+     - out
+     - 1
+     - 8
+     - LVCMOS33
+     - Interrupt to the host, active low, open drain
+
+Key link
+--------
+
+The key link carries one 80-bit word in every cycle of the 120 MHz word clock.
+Lane ``i`` carries word bits ``4i+3`` down to ``4i``, the highest bit first in
+time. The forwarded clock is a 240 MHz clock whose rising and falling edges are
+both centred on data bits.
+
+Key word
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 79:78
+     - Type: ``00`` idle, ``01`` IPv4 request, ``10`` first word of an IPv6
+       request, ``11`` second word of an IPv6 request
+   * - 77:8
+     - Payload, 70 bits
+   * - 7:0
+     - CRC-8 over bits 79:8
+
+.. list-table:: Payload by type
+   :header-rows: 1
+
+   * - Type
+     - Payload bits 77:8
+   * - Idle
+     - Bit 8 is the result-link retrain request. Every other bit is zero.
+   * - IPv4
+     - Tag in 77:66, key in 65:34, zero in 33:8
+   * - IPv6 first
+     - Tag in 77:66, key bits 127:70 in 65:8
+   * - IPv6 second
+     - Key bits 69:0 in 77:8
+
+The two words of an IPv6 request are always sent in consecutive word cycles.
+The CRC-8 uses the polynomial x^8 + x^2 + x + 1, an initial value of ``FF``,
+no reflection and no final inversion, and takes the bits from the highest
+first. The same CRC is used by the result link.
+
+Training burst
+~~~~~~~~~~~~~~
+
+The far end sends a training burst of 512 words after every start of the key
+clock and whenever a result frame carries the retrain request. In word ``k``
+of the burst every lane carries ``F`` when ``k`` is a multiple of 8 and ``0``
+otherwise. The receiver learns the bit slip of each lane (0 to 3 bits) and the
+skew of each lane (0 to 3 words) from the burst. An all-zero word or an
+all-ones word is never a valid key word, so the receiver can tell training
+from traffic.
+
+Lock and epoch
+~~~~~~~~~~~~~~
+
+The receiver keeps the learned bit slip and skew until the next training
+burst. It has three states, which are reported in the result frames and in
+the ``STATUS`` register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Words accepted
+   * - Untrained
+     - After a receive reset or key clock loss
+     - None
+   * - Hunting
+     - After a training burst, or when lock is lost
+     - None
+   * - Locked
+     - After 4 consecutive words with a good CRC
+     - Every word with a good CRC
+
+Lock is lost when 4 words fail their CRC within 64 words. A word that fails
+its CRC while the link is locked is rejected, and the key epoch advances. A
+loss of lock or of the key clock also advances the key epoch, and every key
+that was not yet answered is returned with the dropped status. The receiver
+asks for a training burst, through the retrain bit of the result frames, while
+it is untrained or after 64 words of hunting.
+
+The key epoch is a 4-bit count. Every result frame carries the current epoch.
+When the ASIC sees the epoch change, each tag that it has sent and that is not
+yet answered is either answered, possibly with the dropped status, or lost.
+The ASIC must therefore hold such a tag unused for 3 µs plus the result link's
+transit time after the epoch change, and must discard any answer to it in
+that time. Without this rule a late answer to a lost key could be applied to
+a new packet that reuses its tag.
+
+Result link
+-----------
+
+The result link carries one 56-bit word in every cycle of the 120 MHz transmit
+word clock, with the lane order of the key link. Four words make a 224-bit
+frame, which holds up to five results. The first word of a frame carries frame
+bits 223:168.
+
+.. list-table:: Result frame
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 223:219
+     - Valid mask, bit 219 + ``i`` set when result ``i`` is present
+   * - 218
+     - Key link locked
+   * - 217
+     - Retrain request for the key link
+   * - 216:213
+     - Key epoch
+   * - 212:172
+     - Result 0
+   * - 171:131
+     - Result 1
+   * - 130:90
+     - Result 2
+   * - 89:49
+     - Result 3
+   * - 48:8
+     - Result 4
+   * - 7:0
+     - CRC-8 over bits 223:8
+
+Results fill the slots from result 0 upwards. A frame with an empty mask is an
+idle frame.
+
+.. list-table:: Result
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 40:29
+     - Tag
+   * - 28:27
+     - Status
+   * - 26:11
+     - Next-hop index
+   * - 10:3
+     - Matched prefix length
+   * - 2:0
+     - ECMP member, zero in this release
+
+.. list-table:: Status
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+     - Next hop and length
+   * - 0
+     - Match
+     - The matched route
+   * - 1
+     - No route
+     - Zero
+   * - 2
+     - Dropped after a key epoch change or a reset
+     - Zero
+   * - 3
+     - Table error (parity, uncorrectable ECC, or a malformed entry)
+     - Zero
+
+The frame carries 150 million results per second at 120 MHz, 25% above the
+120 million keys per second that the key link can carry. The result
+transmitter sends a 512-word training burst, in the pattern of the key link,
+after the transmit domain leaves reset, when a key-link idle word carries the
+retrain request, and when ``CONTROL`` bit 1 is written with one. The ASIC finds
+the frame boundary from the CRC.
+
+Host port
+---------
+
+The host port is a QSPI target in mode 0. Every phase uses all four data
+lines. The target samples on the rising edge of ``qspi_sck`` and changes its
+output after the falling edge. A transfer starts when ``qspi_cs_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Clocks
+     - Content
+   * - Command
+     - 2
+     - ``02`` write or ``0B`` read
+   * - Address
+     - 4
+     - 16-bit register word address
+   * - Dummy (read only)
+     - 10
+     - Host releases the data lines
+   * - Data
+     - 8 per word
+     - 32-bit words, highest nibble first
+
+The word address advances after each data word, except at ``TW_PORT``, where
+every word of a burst goes to the table command stream. A word that is cut
+short by ``qspi_cs_n`` rising is discarded. The target ignores ``qspi_cs_n``
+and leaves the data lines released while the register domain is in reset or
+its PLL is unlocked, so no transfer is accepted then. The sticky flag
+``RESET_FLAGS.reg`` and the accepted-write count let you check, before you
+publish a change, that no table write was lost.
+
+Registers
+---------
+
+Registers are 32 bits wide. Reserved bits read as zero, and writes to them
+are ignored. Counters wrap and are snapshots taken at most 1 µs before the
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - ``000``
+     - ``ID``
+     - RO
+     - ``4B504C4D``
+   * - ``001``
+     - ``VERSION``
+     - RO
+     - Major in 15:8, minor in 7:0
+   * - ``002``
+     - ``CONTROL``
+     - RW
+     - Bit 0 scrub enable, bit 1 result-link training (self-clearing), bit 2
+       interrupt enable
+   * - ``003``
+     - ``STATUS``
+     - RO
+     - Bits 1:0 key link state (0 untrained, 1 hunting, 2 locked), bit 2 key
+       clock present, bit 3 engine PLL locked, bit 4 SRAM PLL locked, bit 5
+       SRAM domain ready, bit 6 engine ready
+   * - ``004``
+     - ``RESET_FLAGS``
+     - RW1C
+     - Sticky. Bit 0 register domain reset, bit 1 engine, bit 2 SRAM, bit 3
+       receive, bit 4 transmit, bit 8 table command overflow
+   * - ``005``
+     - ``TW_ACCEPTED``
+     - RO
+     - Table commands accepted into the command queue
+   * - ``006``
+     - ``TW_APPLIED``
+     - RO
+     - Table commands applied by the engine
+   * - ``007``
+     - ``TW_SPACE``
+     - RO
+     - Free entries in the table command queue
+   * - ``008``
+     - ``FENCE_DONE``
+     - RO
+     - Completed fences
+   * - ``009``
+     - ``KEY_EPOCH``
+     - RO
+     - Current key epoch in 3:0
+   * - ``00A``
+     - ``IRQ_STATUS``
+     - RW1C
+     - Bit 0 error log not empty, bit 1 lock lost, bit 2 reset flag set
+   * - ``00B``
+     - ``SOFT_RESET``
+     - WO
+     - Writing one to a bit resets that domain alone for 64 reference clock
+       cycles. Bit 0 register, bit 1 engine, bit 2 SRAM, bit 3 receive, bit 4
+       transmit
+   * - ``010``
+     - ``CNT_KEYS_V4``
+     - RO
+     - IPv4 requests accepted
+   * - ``011``
+     - ``CNT_KEYS_V6``
+     - RO
+     - IPv6 requests accepted
+   * - ``012``
+     - ``CNT_RESULTS``
+     - RO
+     - Results sent
+   * - ``013``
+     - ``CNT_DROPPED``
+     - RO
+     - Results sent with the dropped status
+   * - ``014``
+     - ``CNT_CRC_ERRORS``
+     - RO
+     - Key words rejected by their CRC
+   * - ``015``
+     - ``CNT_LOCK_LOSSES``
+     - RO
+     - Losses of key word lock or key clock
+   * - ``016``
+     - ``CNT_PARITY``
+     - RO
+     - Table parity errors
+   * - ``017``
+     - ``CNT_ECC_CORRECTED``
+     - RO
+     - SRAM single-bit errors corrected
+   * - ``018``
+     - ``CNT_ECC_FATAL``
+     - RO
+     - SRAM double-bit errors
+   * - ``019``
+     - ``CNT_SCRUB_PASSES``
+     - RO
+     - Completed scrub passes
+   * - ``01A``
+     - ``CNT_NO_ROUTE``
+     - RO
+     - Results sent with the no-route status
+   * - ``020``
+     - ``ERRLOG_COUNT``
+     - RO
+     - Entries in the error log (16 at most)
+   * - ``021``
+     - ``ERRLOG_POP``
+     - RO
+     - Oldest entry, removed by the read. Source in 31:28, kind in 27:24,
+       address in 23:0
+   * - ``030``
+     - ``CAP_STAGES``
+     - RO
+     - Number of stride stages (12)
+   * - ``031``
+     - ``CAP_STAGE_ENTRIES``
+     - RO
+     - Entries per stage (4096)
+   * - ``032``
+     - ``CAP_DIRECT_ENTRIES``
+     - RO
+     - Direct table entries (65536)
+   * - ``033``
+     - ``CAP_SRAM_WORDS``
+     - RO
+     - SRAM words (524288)
+   * - ``034``
+     - ``CAP_TW_QUEUE``
+     - RO
+     - Table command queue depth
+   * - ``100``
+     - ``TW_PORT``
+     - WO
+     - Table command stream, two words per command
+
+Table commands
+~~~~~~~~~~~~~~
+
+Every write that a lookup can see goes through ``TW_PORT``, root pointers
+included. The engine applies commands in the order they were accepted. A
+command is two words, and the command is accepted when its second word is.
+A command that arrives while the queue is full is discarded and sets
+``RESET_FLAGS`` bit 8, so read ``TW_SPACE`` before each burst.
+
+.. list-table:: First word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - Target: 0 direct table, 1 to 12 stage 0 to 11, 13 SRAM, 14 root
+       register, 15 fence
+   * - 27
+     - Publish
+   * - 26:24
+     - Reserved
+   * - 23:20
+     - Data bits 35:32
+   * - 19:0
+     - Entry address
+
+The second word carries data bits 31:0. A direct-table entry takes data bits
+17:0 and an SRAM word takes data bits 28:0, to which the SRAM controller adds
+the check bits. Root register 0 is the IPv6 root pointer and root register 1
+is the IPv6 default leaf.
+
+The engine keeps three rules for commands.
+
+* An on-chip write waits until every earlier SRAM write has been written and
+  acknowledged.
+* A publish command waits until every lookup that was issued before the
+  previous publish command has left the engine. A lookup therefore never sees
+  more than one publish, which keeps a default carried from an old table
+  apart from a chunk of a newer one.
+* A fence waits until every lookup and scrub sequence issued before it has
+  left the engine, including lookups that are recirculating or waiting for
+  the SRAM, and then increments ``FENCE_DONE``. Reuse freed table space only
+  after the fence that follows its release has completed.
+
+Ordering
+--------
+
+Where two requests can meet on one address or resource, the outcome is fixed
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Both lanes read one table block
+     - Each lane has its own port, so both reads complete in the same cycle.
+   * - A table write and a lookup on the same entry
+     - The write holds both lanes in its issue cycle and travels down the
+       pipeline in order. A lookup issued before the write reads the old
+       entry, and a lookup issued after it reads the new one.
+   * - A publish and lookups in flight
+     - Each lookup answers from the old or the new table. A second publish
+       waits as described above.
+   * - A scrub write-back and a host SRAM write to the same word
+     - The host write wins. The controller drops the write-back when a host
+       write to that word arrived after the scrub read.
+   * - An SRAM read and a write to the same word
+     - The controller keeps the order in which the engine issued them.
+   * - A fence and recirculating or SRAM-queued lookups
+     - The fence completes only after they have left the engine.
+   * - An SRAM reset and lookups waiting for the SRAM
+     - Each waiting lookup is answered with the dropped status and counts as
+       having left the engine.
+   * - Two results in one cycle
+     - Lane 0 is placed first, then lane 1, then the SRAM return. The order of
+       results with different tags is otherwise free.

@@ -1,0 +1,192 @@
+Memory plan
+===========
+
+A lookup reads the direct table once, then walks a leaf-pushed trie with a
+stride of 4 bits, one entry per level, and for long IPv6 prefixes ends with
+one read of the external SRAM. The tables are built by the model
+(``model/``), which is also the line-card driver's table builder.
+
+Key layout
+----------
+
+The engine holds every key in a 128-bit field. An IPv4 key sits in bits
+127:96 with zeros below, so both families take their nibbles from the top.
+The lookup keeps a depth, the number of key bits already consumed. The nibble
+at depth ``d`` is key bits ``127-d`` down to ``124-d``.
+
+Direct table
+------------
+
+The direct table holds 65,536 entries of 18 bits, indexed by IPv4 key bits
+31:16. Every entry has even parity, so the XOR of all its bits is zero, and an
+all-zero entry is a valid "no route" entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17
+     - Valid. Zero means no route.
+   * - 16:13
+     - Stage of the referenced entry (0 to 11)
+   * - 12:1
+     - Address of the referenced entry
+   * - 0
+     - Parity
+
+The referenced entry is visited at depth 16. Routes of /16 and shorter end in
+a leaf that many direct entries share.
+
+Stage entries
+-------------
+
+Each of the 12 stages holds 4,096 entries of 36 bits. Every entry has even
+parity over its 36 bits, and an all-zero entry is an invalid leaf.
+
+.. list-table:: Pointer
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 35
+     - 1
+   * - 34
+     - Format: 0 runs, 1 bitmap
+   * - 33
+     - Inherit
+   * - 32:17
+     - Bitmap, bit ``n`` for nibble value ``n``
+   * - 16:13
+     - Child stage
+   * - 12:1
+     - Child base address
+   * - 0
+     - Parity
+
+.. list-table:: Leaf
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 35:34
+     - ``00``
+   * - 33
+     - Valid. Zero means no route.
+   * - 32:17
+     - Next-hop index
+   * - 16:9
+     - Prefix length
+   * - 8:6
+     - ECMP group size, zero in this release
+   * - 5
+     - Guard enable
+   * - 4:1
+     - Guard nibble
+   * - 0
+     - Parity
+
+.. list-table:: SRAM tail
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 35:34
+     - ``01``
+   * - 33:15
+     - SRAM base address
+   * - 14:11
+     - Tail stride S minus 1
+   * - 10:1
+     - Zero
+   * - 0
+     - Parity
+
+Walking the trie
+----------------
+
+A lookup carries a default leaf, which starts as "no route" for IPv4 and as
+the IPv6 default leaf (root register 1) for IPv6. Each visit reads an entry
+``E`` at address ``a`` of one stage, together with the entry at ``a-1``. The
+two come from the even and odd banks of the stage in one cycle.
+
+* A pointer with inherit clear replaces the carried default by the entry at
+  ``a-1``, which must be a leaf. With inherit set the carried default is kept.
+  The pointer's child chunk is then indexed by the nibble ``n`` at the current
+  depth.
+
+  * Runs format: the bitmap marks the first nibble of each run, and bit 0 is
+    always set. The child entry is at ``base + popcount(bitmap[n:0]) - 1``.
+  * Bitmap format: the bitmap marks nibbles whose value differs from the
+    default. A marked nibble reads ``base + popcount(bitmap[n-1:0])``. An
+    unmarked nibble ends the lookup with the carried default.
+
+  The child is visited at depth ``d+4`` in the child stage.
+* A leaf ends the lookup. With guard enable set, the leaf applies only when
+  the nibble at the current depth equals the guard nibble, and otherwise the
+  carried default applies. A guard saves the one-entry chunk that a lone
+  route one level deeper would need.
+* An SRAM tail is legal only for IPv6 at depth 64. The lookup reads SRAM word
+  ``base + key[63:64-S]``.
+
+The final leaf gives the status: match when it is valid, no route when it is
+not. A parity error, a pointer at depth 32 (IPv4) or 64 (IPv6), a guard at
+those depths, a tail anywhere else, or a visit that does not complete within
+the passes gives the error status.
+
+The IPv6 root pointer (root register 0) is taken as a pointer read at depth 0
+with inherit set, so the root chunk is indexed by key bits 127:124.
+
+Stage order and passes
+~~~~~~~~~~~~~~~~~~~~~~
+
+A lane passes stages 0 to 11 in order, and a visit to stage ``s`` reads only
+when the lookup's next entry lies in stage ``s``. The child of an entry in
+stage ``s`` therefore lies in a later stage within the same pass. IPv4 makes
+one pass, so an IPv4 chain of at most five visits (the referenced entry and
+four levels) must climb strictly through the stages. An IPv6 lookup makes two
+passes, 24 visits in all, and may wrap once from a later stage to the same or
+an earlier one, which starts its second pass. A chunk has one parent, so the
+pass in which it is visited is fixed by the builder.
+
+SRAM words
+----------
+
+An SRAM tail is an array of 2^S leaves, S from 1 to 16, indexed by the S key
+bits that follow the first 64. Each SRAM word is 36 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 35
+     - Overall parity of bits 34:0
+   * - 34:29
+     - Hamming check bits c5 to c0
+   * - 28
+     - Valid
+   * - 27:12
+     - Next-hop index
+   * - 11:4
+     - Prefix length
+   * - 3:1
+     - ECMP group size
+   * - 0
+     - Zero
+
+Data bit ``i`` (0 to 28) takes the ``i``-th Hamming position from 3 upwards
+that is not a power of two (3, 5, 6, 7, 9 and so on). Check bit ``cj`` is the
+XOR of the data bits whose position has bit ``j`` set. A nonzero syndrome with
+odd overall parity is a single-bit error and is corrected. A nonzero syndrome
+with even overall parity is a double-bit error and gives the error status.
+
+Longest IPv6 prefix
+~~~~~~~~~~~~~~~~~~~
+
+The longest supported IPv6 prefix is /80. The trie resolves the first 64 bits
+on chip, and one 36-bit SRAM read can hold one leaf of 28 bits, so the read
+can only be selected by key bits, never check them. A tail of 2^16 words
+selects on 16 bits, which gives 64 + 16 = 80. Resolving /81 to /128 would
+need a second SRAM read per lookup, and the SRAM budget allows one. The
+builder rejects a longer prefix with an error and leaves the tables untouched.
