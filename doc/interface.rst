@@ -506,6 +506,9 @@ The engine keeps three rules for commands.
   left the engine, including lookups that are recirculating or waiting for
   the SRAM, and then increments ``FENCE_DONE``. Reuse freed table space only
   after the fence that follows its release has completed.
+* An SRAM write is kept on the engine side until it is acknowledged. After an
+  SRAM domain reset, every unacknowledged SRAM write is sent again, in its
+  original order, before any new SRAM request.
 
 Ordering
 --------
@@ -537,6 +540,9 @@ as follows.
    * - An SRAM reset and lookups waiting for the SRAM
      - Each waiting lookup is answered with the dropped status and counts as
        having left the engine.
+   * - An SRAM reset and SRAM writes not yet acknowledged
+     - The writes are sent again in order, and on-chip writes behind them wait
+       until they are acknowledged.
    * - Two results in one cycle
      - Lane 0 is placed first, then lane 1, then the SRAM return. The order of
        results with different tags is otherwise free.

@@ -1,0 +1,284 @@
+Hitless updates
+===============
+
+A route change reaches the engine as a stream of table commands through
+``TW_PORT``. You write the new chunks into free table space, then make them
+visible with one write that has the publish bit set, usually a pointer in the
+parent chunk or a root register. The old chunks are released by that publish,
+and you may reuse their space once a fence placed after the publish has
+completed. A lookup in flight answers from the table before the publish or
+from the table after it, never from a mix of the two.
+
+The scheduler (``kp_sched``) applies the commands in the order they were
+accepted. SRAM writes leave for the SRAM controller directly. Every on-chip
+write (direct table, stage entries and root registers) is issued as a write
+slot, which takes both lanes in its issue cycle and travels down the pipeline
+in order with the lookups. A lookup issued before the slot reads the old
+entry at every stage, and a lookup issued after it reads the new one.
+
+Generations
+-----------
+
+The scheduler keeps a one-bit generation and a count of lookups in flight for
+each value. Every new lookup and scrub slot carries the current generation and
+adds one to its count. It is subtracted when the lookup leaves the engine,
+which includes its second pass, its SRAM read and an answer with the dropped
+status. A generation flip therefore divides lookups into those issued before
+it and those issued after it, and the count of the other generation tells you
+when the older ones have gone.
+
+Each cycle the scheduler fills both lanes in this order: second passes,
+then a table write (which takes both lanes), then new keys (two requests of
+either family), then a scrub slot. The choice is made from registers only and
+is itself registered as the ``issue`` slots.
+
+Rules
+-----
+
+The engine keeps the following rules. The first five are the
+specification's, and the last two were added after the model checks below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Effect
+   * - Order
+     - Commands are applied in accepted order. A command waits for every
+       command ahead of it, a fence included.
+   * - SRAM hold
+     - An on-chip write waits until every earlier SRAM write has been
+       acknowledged (``sram_writes_idle``). The scheduler ignores
+       ``sram_writes_idle`` for three cycles after the port takes a write, so
+       the port must lower it within three engine cycles.
+   * - Publish
+     - A publish waits until the count of the other generation is zero, is
+       issued, and flips the generation in its issue cycle. A lookup therefore
+       sees at most one publish.
+   * - Fence
+     - A fence waits until the other generation is zero, flips, waits until the
+       other generation is zero again, and then increments ``FENCE_DONE``.
+       Lookups and scrub slots issued before the fence have then left.
+   * - Recirculation first
+     - A second pass is issued ahead of a table write and of new keys. It is
+       held in one register per lane and issued in its own lane in the next
+       cycle, so the recirculation queue is one entry per lane and never
+       fills.
+   * - Registered eligibility
+     - The decision that the head command may issue is registered one cycle
+       ahead. The register is cleared in every cycle in which a command is
+       consumed or the generation flips, so a decision is never applied to the
+       next command or to the old generation.
+   * - SRAM replay
+     - The engine side of the SRAM port keeps every SRAM write until it is
+       acknowledged. After an SRAM domain reset the unacknowledged writes are
+       sent again in their original order before any new request, and
+       ``sram_writes_idle`` stays low until they are acknowledged.
+
+The scrubber reads a table word in an idle slot. In the SRAM controller the
+read, the correction and the write-back are one sequence. The write-back is
+dropped when a host write to that word arrives after the scrub read, because
+the host data is newer.
+
+An SRAM domain reset answers every lookup that waits for the SRAM with the
+dropped status, and each one counts as having left its generation. Scrub
+sequences in flight are abandoned and also count as left.
+
+Host sequence
+-------------
+
+For each change, send these commands in one stream:
+
+#. Write the new chunks and tails into free space, SRAM words first if the
+   change has any.
+#. Write the pointer or root register that makes the change visible, with the
+   publish bit set.
+#. Send a fence if the change released space that you intend to reuse.
+#. Write into the released space only after the fence.
+
+Commands behind a fence wait for it, so you can queue the reuse writes
+directly after the fence without reading ``FENCE_DONE`` first. The messages
+model checks this order.
+
+Model checks
+------------
+
+The protocol is checked by two Murphi models in ``formal/``. Run ``make
+model`` (outside CI) to build them with rumur and run both, together with one
+planted protocol bug per check that must be caught. Each model must finish
+within 5 minutes.
+
+Both models use the smallest table in which the rules can be broken: a
+default leaf held in root register 1 and read in the first pass, a pointer
+entry read in the second pass, and two SRAM words that the pointer selects.
+The host script publishes a new default, writes a new tail into the free SRAM
+word and publishes a pointer to it, sends a fence, and then rewrites the
+released word and publishes a pointer back to it. The pipeline model writes
+the new tail first, so that the two publishes can follow each other directly.
+Every written value carries the number of the table version that wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Contents
+   * - Messages (``update_messages.m``)
+     - Host script through a two-entry command queue, the update engine with
+       generations and the fence, two lookups, one scrubber, the request and
+       return FIFOs between the engine and SRAM domains, the SRAM controller
+       with the scrub sequence, and one SRAM domain reset at any time. A
+       return that its receiver does not expect is an error.
+   * - Pipeline (``update_pipeline.m``)
+     - One rule per engine cycle. Two lanes, a four-stage pipeline (front
+       reading the default, the pointer stage, two more stages), the
+       registered issue slots and eligibility, write slots that hold both
+       lanes, the recirculation queue, the SRAM queue shared by tail reads and
+       host SRAM writes, the generation counts and the fence. Each cycle the
+       key source offers no key, an IPv4 key or an IPv6 key to each lane, and
+       the SRAM controller serves its queue head or not.
+
+.. list-table:: Properties
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Ownership
+     - The SRAM word that a lookup reads holds the data written with the
+       pointer that the lookup followed.
+   * - Data
+     - The default and pointer that a lookup has read belong to one table
+       version, either the one current at issue or the next.
+   * - Order
+     - An SRAM word always holds the last host write to it, and every
+       acknowledge matches an outstanding SRAM write.
+   * - Counts
+     - The count of each generation equals the lookups and scrub slots of
+       that generation still in flight.
+   * - Pipeline
+     - A write slot never shares a cycle with a lookup, and a second pass is
+       issued in the cycle after it returns.
+   * - Deadlock
+     - From every reachable state the host script can finish with the fence
+       completed (rumur ``liveness``).
+
+The deadlock check is reachability from every state. It does not assume that
+key traffic ever stops or keeps going, so it does not show that a publish
+completes under unbroken traffic. That follows from new lookups taking the
+new generation, which the models do not prove.
+
+Planted bugs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted bug
+     - Messages
+     - Pipeline
+   * - Publish without the generation wait
+     - data error
+     - data error
+   * - Fence without the drain
+     - ownership error
+     - ownership error
+   * - Scrub write-back never dropped
+     - order invariant
+     - not modelled
+   * - No replay after an SRAM reset, counts cleared
+     - ownership error
+     - not modelled
+   * - SRAM reset keeps the acknowledge count, no replay
+     - deadlock
+     - not modelled
+   * - Eligibility kept after the write issues
+     - not modelled
+     - data error
+   * - Table write ahead of recirculation
+     - not modelled
+     - pipeline invariant
+   * - On-chip write not held for SRAM acknowledges
+     - not caught
+     - not caught
+
+Removing the SRAM hold is not caught by either model. Tail reads and host
+SRAM writes share one ordered queue in the SRAM controller, and a lookup
+reaches that queue many cycles after the write that published its pointer, so
+the SRAM write is always ahead. The hold is kept because ``kp_sram_port``
+takes writes and tail reads on separate inputs, and it costs nothing at the
+host's write rate.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Engine and register domain resets, key epochs and the receive flush. The
+  pipeline model also leaves out SRAM resets and scrub slots.
+* IPv4 answers. IPv4 keys take lane slots and generation counts in the
+  pipeline model, but their table entries are not modelled.
+* Table depth. One pointer level stands for the whole walk, and the pipeline
+  has four stages where the engine has 39 cycles per pass. The fence window
+  needs at least one stage between the pointer read and the SRAM queue, which
+  the model has.
+* Capacity. At most four lookups are in flight in the pipeline model, which
+  keeps its state count near 270,000. The SRAM queue is deep enough for
+  them, so SRAM queue overflow is not checked.
+* ECC. The scrub write-back always writes, which is the case in which the
+  drop rule matters.
+* Parsing, key order and result assembly.
+
+Test plan
+---------
+
+Each counterexample that the models found is a directed test for the
+top-level testbench. Every test checks each answer against the old and the
+new table with the plain longest-prefix reference.
+
+The scheduler's own bench (``tb/unit/sched``, run with ``make sched-unit``)
+checks the parser, the slot order and the publish, fence and SRAM hold rules
+at the ports of ``kp_sched``, in Icarus Verilog and Verilator. It also plants
+one bug per rule in a copy of the RTL and must fail on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Scenario
+     - Expected
+   * - Second publish during a second pass
+     - Send an IPv6 key whose route uses the root default. While it is in its
+       first pass, queue a publish of root register 1 (new default leaf), an
+       SRAM tail write into free space and a stage pointer write with publish
+       that points to the new tail.
+     - The pointer publish is applied only after the key has been answered
+       (``TW_APPLIED`` lags until then). The answer equals the route before
+       the first publish.
+   * - Two publishes back to back
+     - Queue two on-chip publish writes with no command between them, the
+       first one issued while an IPv6 key is in flight.
+     - The second publish is not issued in the cycle after the first. It
+       waits until the key has left.
+   * - Fence with an SRAM read outstanding
+     - Hold SRAM returns (a slow SRAM model) while an IPv6 key waits for its
+       tail word W. Publish a pointer to a new tail, fence, and rewrite W.
+     - ``FENCE_DONE`` increments only after the key has been answered, and the
+       key answers from the old tail.
+   * - SRAM reset with a queued write
+     - Queue an SRAM tail write and reset the SRAM domain alone before the
+       write is acknowledged. Then publish a pointer to the tail and send a
+       key to it.
+     - The publish waits until the replayed write is acknowledged. The key
+       answers with the new route.
+   * - SRAM reset with an acknowledge in flight
+     - Reset the SRAM domain alone after an SRAM write has reached the SRAM
+       but before its acknowledge reaches the engine, then publish and fence.
+     - The publish and the fence complete. ``TW_APPLIED`` reaches the number
+       of commands sent.
+   * - Scrub write-back against a host write
+     - Inject a single-bit error in SRAM word W and enable the scrubber. Write
+       new data to W between the scrub read and its write-back.
+     - W holds the host data afterwards, and a key to W answers with it.
+   * - Second passes during a write storm
+     - Send IPv6 keys on both lanes while on-chip table writes are queued
+       without a gap.
+     - Every second pass appears on ``issue`` two cycles after it leaves the
+       engine on ``recirc``, in the same lane. Writes are issued only in
+       cycles without a second pass.

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# Hitless-update model runs
+set -u
+
+out=${1:-build/sched/formal}
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Check one model build: name, source, plant, expected message or "pass"
+check() {
+  local name=$1 source=$2 plant=$3 expect=$4
+  local base="$out/$name"
+
+  echo "model: $name (plant $plant)"
+  if ! command -v rumur >/dev/null; then
+    echo "  FAIL rumur is not installed"
+    failed=$((failed + 1))
+    return
+  fi
+
+  # Set the planted bug and build the verifier, one thread for a
+  # repeatable counterexample
+  local threads=2
+  [ "$plant" -ne 0 ] && threads=1
+  sed "s/^  PLANT: 0;/  PLANT: $plant;/" "$source" > "$base.m"
+  if ! grep -q "^  PLANT: $plant;" "$base.m"; then
+    echo "  FAIL no PLANT constant in $source"
+    failed=$((failed + 1))
+    return
+  fi
+  if ! rumur --threads "$threads" --colour off "$base.m" -o "$base.c" > "$base.rumur.log" 2>&1 \
+     || ! gcc -O2 -mcx16 -o "$base" "$base.c" -lpthread > "$base.gcc.log" 2>&1; then
+    echo "  FAIL the verifier did not build, see $base.rumur.log and $base.gcc.log"
+    failed=$((failed + 1))
+    return
+  fi
+
+  # Run it with the five-minute limit
+  local start=$SECONDS status=0
+  timeout 300 "$base" > "$base.log" 2>&1 || status=$?
+  local seconds=$((SECONDS - start))
+  local summary
+  summary=$(grep -E "states, .* rules fired" "$base.log" | tail -1 | sed 's/^[[:space:]]*//')
+
+  if [ "$status" -eq 124 ]; then
+    echo "  FAIL timed out after 300 s"
+    failed=$((failed + 1))
+  elif [ "$expect" = pass ]; then
+    if [ "$status" -eq 0 ] && grep -q "No error found" "$base.log" && [ -n "$summary" ]; then
+      echo "  pass: $summary (${seconds} s)"
+      passed=$((passed + 1))
+    else
+      echo "  FAIL: exit $status, $(grep -m1 -E 'failed|violated|error:|^\s+[a-z]+:' "$base.log")"
+      failed=$((failed + 1))
+    fi
+  else
+    if [ "$status" -ne 0 ] && grep -q "error(s) found" "$base.log" && grep -qF "$expect" "$base.log"; then
+      echo "  pass: planted bug caught ($expect) after $summary"
+      passed=$((passed + 1))
+    else
+      echo "  FAIL: planted bug not caught as \"$expect\" (exit $status)"
+      failed=$((failed + 1))
+    fi
+  fi
+}
+
+msg=formal/update_messages.m
+pipe=formal/update_pipeline.m
+
+check messages "$msg" 0 pass
+check messages-gen-wait "$msg" 1 "data: answer is neither the old nor the new route"
+check messages-fence "$msg" 2 "ownership: lookup read reused or unwritten SRAM word"
+check messages-scrub-drop "$msg" 3 'invariant "SRAM word holds the last host write" failed'
+check messages-replay "$msg" 4 "ownership: lookup read reused or unwritten SRAM word"
+check messages-ack-count "$msg" 6 'liveness property "updates complete" violated'
+
+check pipeline "$pipe" 0 pass
+check pipeline-gen-wait "$pipe" 1 "data: answer is neither the old nor the new route"
+check pipeline-stale-choice "$pipe" 2 "data: answer is neither the old nor the new route"
+check pipeline-fence "$pipe" 3 "ownership: lookup read reused or unwritten SRAM word"
+check pipeline-recirc-first "$pipe" 4 'invariant "second pass issues in the cycle it returns" failed'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
