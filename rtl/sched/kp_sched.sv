@@ -1,0 +1,194 @@
+// Slot scheduler
+
+module kp_sched
+  import kp_pkg::*;
+(
+  input  logic        eng_clk,
+  input  logic        eng_rst,
+  input  logic [1:0]  rx_avail,
+  input  logic [71:0] rx_word0,
+  input  logic [71:0] rx_word1,
+  output logic [1:0]  rx_pop,
+  input  logic        rx_flush,
+  input  lane_t [1:0] recirc,
+  output lane_t [1:0] issue,
+  input  table_cmd_t  cmd_data,
+  input  logic        cmd_empty,
+  output logic        cmd_pop,
+  output logic        sram_wr_valid,
+  output logic [18:0] sram_wr_addr,
+  output logic [28:0] sram_wr_data,
+  input  logic        sram_wr_ready,
+  input  logic        sram_writes_idle,
+  input  logic [2:0]  left_gen0,
+  input  logic [2:0]  left_gen1,
+  input  logic [1:0]  scrub_left_gen0,
+  input  logic [1:0]  scrub_left_gen1,
+  output logic [3:0]  cur_epoch,
+  output logic [31:0] tw_applied,
+  output logic [31:0] fence_done,
+  output logic [31:0] keys_v4,
+  output logic [31:0] keys_v6,
+  input  logic        scrub_valid,
+  input  table_cmd_t  scrub_cmd,
+  output logic        scrub_ready
+);
+
+  logic [2:0]  req_count;
+  lane_t       req0;
+  lane_t       req1;
+  logic [1:0]  req_pop;
+  logic        reject;
+  logic [1:0]  v4_accepted;
+  logic        v6_accepted;
+
+  logic        gen;
+  logic        write_ok;
+  logic        write_taken;
+  logic [1:0]  issued;
+
+  lane_t [1:0] recirc_q;
+  lane_t [1:0] next_issue;
+  logic  [1:0] busy;
+  logic  [1:0] key_lane;
+  logic        scrub_lane;
+  logic        scrub_take;
+
+  kp_sched_parser parser (
+    .clk         (eng_clk),
+    .rst         (eng_rst),
+    .rx_avail    (rx_avail),
+    .rx_word0    (rx_word0),
+    .rx_word1    (rx_word1),
+    .rx_pop      (rx_pop),
+    .rx_flush    (rx_flush),
+    .req_count   (req_count),
+    .req0        (req0),
+    .req1        (req1),
+    .req_pop     (req_pop),
+    .reject      (reject),
+    .v4_accepted (v4_accepted),
+    .v6_accepted (v6_accepted)
+  );
+
+  kp_sched_update update (
+    .clk              (eng_clk),
+    .rst              (eng_rst),
+    .cmd_data         (cmd_data),
+    .cmd_empty        (cmd_empty),
+    .cmd_pop          (cmd_pop),
+    .sram_wr_valid    (sram_wr_valid),
+    .sram_wr_addr     (sram_wr_addr),
+    .sram_wr_data     (sram_wr_data),
+    .sram_wr_ready    (sram_wr_ready),
+    .sram_writes_idle (sram_writes_idle),
+    .issued           (issued),
+    .left_gen0        (left_gen0),
+    .left_gen1        (left_gen1),
+    .scrub_left_gen0  (scrub_left_gen0),
+    .scrub_left_gen1  (scrub_left_gen1),
+    .gen              (gen),
+    .write_ok         (write_ok),
+    .write_taken      (write_taken),
+    .tw_applied       (tw_applied),
+    .fence_done       (fence_done)
+  );
+
+  // Register second passes, one per lane
+  always_ff @(posedge eng_clk) begin
+    if (eng_rst) begin
+      recirc_q <= '0;
+    end else begin
+      recirc_q <= recirc;
+    end
+  end
+
+  // Pick the slots: second passes, table write, new keys, scrub
+  always_comb begin
+    lane_t slot;
+
+    slot    = '0;
+    busy[0] = recirc_q[0].op != OP_NONE;
+    busy[1] = recirc_q[1].op != OP_NONE;
+    next_issue[0] = busy[0] ? recirc_q[0] : '0;
+    next_issue[1] = busy[1] ? recirc_q[1] : '0;
+
+    write_taken = write_ok & ~busy[0] & ~busy[1];
+    if (write_taken) begin
+      slot          = '0;
+      slot.op       = OP_WRITE;
+      slot.key      = key_from_cmd(cmd_data);
+      slot.epoch    = cur_epoch;
+      slot.gen      = gen;
+      next_issue[0] = slot;
+    end
+
+    key_lane = '0;
+    if (~write_taken) begin
+      if (~busy[0] & ~busy[1]) begin
+        key_lane[0] = req_count >= 3'd1;
+        key_lane[1] = req_count >= 3'd2;
+      end else begin
+        key_lane[0] = ~busy[0] & (req_count >= 3'd1);
+        key_lane[1] = ~busy[1] & (req_count >= 3'd1);
+      end
+    end
+
+    if (key_lane[0]) begin
+      slot       = req0;
+      slot.epoch = cur_epoch;
+      slot.gen   = gen;
+      next_issue[0] = slot;
+    end
+    if (key_lane[1]) begin
+      slot       = key_lane[0] ? req1 : req0;
+      slot.epoch = cur_epoch;
+      slot.gen   = gen;
+      next_issue[1] = slot;
+    end
+    req_pop = 2'(key_lane[0]) + 2'(key_lane[1]);
+
+    // Scrub takes the first lane left over
+    scrub_lane  = busy[0] | key_lane[0];
+    scrub_ready = ~write_taken & (~scrub_lane | ~(busy[1] | key_lane[1]));
+    scrub_take  = scrub_valid & scrub_ready;
+    slot        = '0;
+    slot.op     = OP_SCRUB;
+    slot.key    = key_from_cmd(scrub_cmd);
+    slot.epoch  = cur_epoch;
+    slot.gen    = gen;
+    if (scrub_take & ~scrub_lane) next_issue[0] = slot;
+    if (scrub_take & scrub_lane) next_issue[1] = slot;
+
+    issued = req_pop + 2'(scrub_take);
+  end
+
+  always_ff @(posedge eng_clk) begin
+    if (eng_rst) begin
+      issue <= '0;
+    end else begin
+      issue <= next_issue;
+    end
+  end
+
+  // Advance the key epoch on a reject marker or a flush
+  always_ff @(posedge eng_clk) begin
+    if (eng_rst) begin
+      cur_epoch <= '0;
+    end else if (reject | rx_flush) begin
+      cur_epoch <= cur_epoch + 4'd1;
+    end
+  end
+
+  // Count accepted requests
+  always_ff @(posedge eng_clk) begin
+    if (eng_rst) begin
+      keys_v4 <= '0;
+      keys_v6 <= '0;
+    end else begin
+      keys_v4 <= keys_v4 + 32'(v4_accepted);
+      keys_v6 <= keys_v6 + 32'(v6_accepted);
+    end
+  end
+
+endmodule

@@ -1,0 +1,135 @@
+// Table-write path and generations
+
+module kp_sched_update
+  import kp_pkg::*;
+#(
+  parameter int COUNT_BITS = 10
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  table_cmd_t  cmd_data,
+  input  logic        cmd_empty,
+  output logic        cmd_pop,
+
+  output logic        sram_wr_valid,
+  output logic [18:0] sram_wr_addr,
+  output logic [28:0] sram_wr_data,
+  input  logic        sram_wr_ready,
+  input  logic        sram_writes_idle,
+
+  input  logic [1:0]  issued,
+  input  logic [2:0]  left_gen0,
+  input  logic [2:0]  left_gen1,
+  input  logic [1:0]  scrub_left_gen0,
+  input  logic [1:0]  scrub_left_gen1,
+  output logic        gen,
+
+  output logic        write_ok,
+  input  logic        write_taken,
+
+  output logic [31:0] tw_applied,
+  output logic [31:0] fence_done
+);
+
+  logic [COUNT_BITS-1:0] in_flight [2];
+  logic                  fence_second;
+  logic [1:0]            settle;
+
+  logic head_valid;
+  logic is_sram;
+  logic is_fence;
+  logic is_on_chip;
+  logic other_idle;
+  logic sram_idle;
+  logic sram_send;
+  logic fence_flip;
+  logic fence_complete;
+  logic flip;
+
+  // Classify the head command
+  assign head_valid = ~cmd_empty;
+  assign is_sram    = cmd_data.target == TGT_SRAM;
+  assign is_fence   = cmd_data.target == TGT_FENCE;
+  assign is_on_chip = ~is_sram & ~is_fence;
+  assign other_idle = in_flight[~gen] == '0;
+
+  // The port may show a new write as outstanding a few cycles after taking
+  // it, so sram_writes_idle is ignored until settle has run down.
+  assign sram_idle = sram_writes_idle & ~sram_wr_valid & (settle == 2'd0);
+
+  // Send SRAM writes in order
+  assign sram_send = head_valid & is_sram & (~sram_wr_valid | sram_wr_ready)
+                   & (~cmd_data.publish | other_idle);
+
+  // Step the fence
+  assign fence_flip     = head_valid & is_fence & ~fence_second & other_idle;
+  assign fence_complete = head_valid & is_fence & fence_second & other_idle;
+
+  assign cmd_pop = sram_send | write_taken | fence_complete;
+  assign flip    = fence_flip | ((sram_send | write_taken) & cmd_data.publish);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sram_wr_valid <= 1'b0;
+      sram_wr_addr  <= '0;
+      sram_wr_data  <= '0;
+      settle        <= '0;
+    end else begin
+      if (sram_send) begin
+        sram_wr_valid <= 1'b1;
+        sram_wr_addr  <= cmd_data.addr[18:0];
+        sram_wr_data  <= cmd_data.data[28:0];
+      end else if (sram_wr_ready) begin
+        sram_wr_valid <= 1'b0;
+      end
+
+      if (sram_wr_valid & sram_wr_ready) begin
+        settle <= 2'd3;
+      end else if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end
+    end
+  end
+
+  // Register eligibility of an on-chip write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ok <= 1'b0;
+    end else begin
+      write_ok <= head_valid & is_on_chip & sram_idle
+                & (~cmd_data.publish | other_idle) & ~cmd_pop & ~flip;
+    end
+  end
+
+  // Count lookups in flight per generation
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gen          <= 1'b0;
+      fence_second <= 1'b0;
+      in_flight[0] <= '0;
+      in_flight[1] <= '0;
+    end else begin
+      in_flight[0] <= in_flight[0] + (gen ? '0 : COUNT_BITS'(issued))
+                    - COUNT_BITS'(left_gen0) - COUNT_BITS'(scrub_left_gen0);
+      in_flight[1] <= in_flight[1] + (gen ? COUNT_BITS'(issued) : '0)
+                    - COUNT_BITS'(left_gen1) - COUNT_BITS'(scrub_left_gen1);
+
+      if (flip) gen <= ~gen;
+      if (fence_flip) fence_second <= 1'b1;
+      if (fence_complete) fence_second <= 1'b0;
+    end
+  end
+
+  // Count applied commands and fences
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tw_applied <= '0;
+      fence_done <= '0;
+    end else begin
+      if (cmd_pop) tw_applied <= tw_applied + 32'd1;
+      if (fence_complete) fence_done <= fence_done + 32'd1;
+    end
+  end
+
+endmodule

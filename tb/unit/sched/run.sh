@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# Scheduler unit bench and its planted bugs
+set -u
+
+out=${1:-build/sched/unit}
+rtl=(rtl/kp_pkg.sv rtl/sched/kp_sched_parser.sv rtl/sched/kp_sched_update.sv rtl/sched/kp_sched.sv)
+bench=tb/unit/sched/tb_sched.sv
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Record one step from a bench log that must end with "N passed, 0 failed"
+judge() {
+  local name=$1 log=$2
+  if grep -q -E '^[0-9]+ passed, 0 failed$' "$log"; then
+    echo "PASS $name: $(grep -E "^[0-9]+ passed" "$log" | tail -1)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: $(grep -E 'passed|FAIL' "$log" | tail -3 | tr '\n' ' ')"
+    failed=$((failed + 1))
+  fi
+}
+
+# Run the bench in Icarus
+echo "bench: icarus"
+if iverilog -g2012 -o "$out/tb.vvp" "${rtl[@]}" "$bench" > "$out/icarus.build.log" 2>&1; then
+  vvp -n "$out/tb.vvp" > "$out/icarus.log" 2>&1
+  judge "icarus bench" "$out/icarus.log"
+else
+  echo "FAIL icarus build, see $out/icarus.build.log"
+  failed=$((failed + 1))
+fi
+
+# Run the bench in Verilator
+echo "bench: verilator"
+if verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_sched -Mdir "$out/verilator" \
+     "${rtl[@]}" "$bench" > "$out/verilator.build.log" 2>&1; then
+  "$out/verilator/Vtb_sched" > "$out/verilator.log" 2>&1
+  judge "verilator bench" "$out/verilator.log"
+else
+  echo "FAIL verilator build, see $out/verilator.build.log"
+  failed=$((failed + 1))
+fi
+
+# Plant one bug per rule in a copy and expect the bench to fail
+plant() {
+  local name=$1 file=$2 from=$3 to=$4 dir="$out/plant-$1"
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp rtl/sched/*.sv "$dir/"
+  if ! grep -qF -- "$from" "$dir/$file"; then
+    echo "FAIL plant $name: line not found in $file"
+    failed=$((failed + 1))
+    return
+  fi
+  FROM=$from TO=$to perl -0pi -e 's/\Q$ENV{FROM}\E/$ENV{TO}/' "$dir/$file"
+  iverilog -g2012 -o "$dir/tb.vvp" rtl/kp_pkg.sv "$dir"/kp_sched_parser.sv "$dir"/kp_sched_update.sv \
+    "$dir"/kp_sched.sv "$bench" > "$dir/build.log" 2>&1 && vvp -n "$dir/tb.vvp" > "$dir/run.log" 2>&1
+  if grep -q -E '^[0-9]+ passed, [1-9][0-9]* failed$' "$dir/run.log"; then
+    echo "PASS plant $name caught: $(grep -m1 '^FAIL' "$dir/run.log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL plant $name not caught"
+    failed=$((failed + 1))
+  fi
+}
+
+plant gen-wait kp_sched_update.sv "& (~cmd_data.publish | other_idle) & ~cmd_pop & ~flip" "& ~cmd_pop & ~flip"
+plant stale-choice kp_sched_update.sv "& (~cmd_data.publish | other_idle) & ~cmd_pop & ~flip" "& (~cmd_data.publish | other_idle)"
+plant fence-drain kp_sched_update.sv "is_fence & ~fence_second & other_idle" "is_fence & ~fence_second"
+plant write-first kp_sched.sv "write_taken = write_ok & ~busy[0] & ~busy[1];" "write_taken = write_ok;"
+plant stray-second kp_sched_parser.sv "step.emit        = have;" "step.emit        = 1'b1;"
+plant no-settle kp_sched_update.sv "(settle == 2'd0)" "1'b1"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

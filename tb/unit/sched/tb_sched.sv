@@ -1,0 +1,519 @@
+// Scheduler unit bench
+
+`timescale 1ns/1ps
+
+module tb_sched;
+  import kp_pkg::*;
+
+  logic        clk = 1'b0;
+  logic        rst = 1'b1;
+
+  logic [1:0]  rx_avail = '0;
+  logic [71:0] rx_word0 = '0;
+  logic [71:0] rx_word1 = '0;
+  logic [1:0]  rx_pop;
+  logic        rx_flush = 1'b0;
+  lane_t [1:0] recirc = '0;
+  lane_t [1:0] issue;
+  table_cmd_t  cmd_data = '0;
+  logic        cmd_empty = 1'b1;
+  logic        cmd_pop;
+  logic        sram_wr_valid;
+  logic [18:0] sram_wr_addr;
+  logic [28:0] sram_wr_data;
+  logic        sram_wr_ready = 1'b1;
+  logic        sram_writes_idle = 1'b1;
+  logic [2:0]  left_gen0 = '0;
+  logic [2:0]  left_gen1 = '0;
+  logic [1:0]  scrub_left_gen0 = '0;
+  logic [1:0]  scrub_left_gen1 = '0;
+  logic [3:0]  cur_epoch;
+  logic [31:0] tw_applied;
+  logic [31:0] fence_done;
+  logic [31:0] keys_v4;
+  logic [31:0] keys_v6;
+  logic        scrub_valid = 1'b0;
+  table_cmd_t  scrub_cmd = '0;
+  logic        scrub_ready;
+
+  kp_sched dut (
+    .eng_clk          (clk),
+    .eng_rst          (rst),
+    .rx_avail         (rx_avail),
+    .rx_word0         (rx_word0),
+    .rx_word1         (rx_word1),
+    .rx_pop           (rx_pop),
+    .rx_flush         (rx_flush),
+    .recirc           (recirc),
+    .issue            (issue),
+    .cmd_data         (cmd_data),
+    .cmd_empty        (cmd_empty),
+    .cmd_pop          (cmd_pop),
+    .sram_wr_valid    (sram_wr_valid),
+    .sram_wr_addr     (sram_wr_addr),
+    .sram_wr_data     (sram_wr_data),
+    .sram_wr_ready    (sram_wr_ready),
+    .sram_writes_idle (sram_writes_idle),
+    .left_gen0        (left_gen0),
+    .left_gen1        (left_gen1),
+    .scrub_left_gen0  (scrub_left_gen0),
+    .scrub_left_gen1  (scrub_left_gen1),
+    .cur_epoch        (cur_epoch),
+    .tw_applied       (tw_applied),
+    .fence_done       (fence_done),
+    .keys_v4          (keys_v4),
+    .keys_v6          (keys_v6),
+    .scrub_valid      (scrub_valid),
+    .scrub_cmd        (scrub_cmd),
+    .scrub_ready      (scrub_ready)
+  );
+
+  always #5.5 clk = ~clk;
+
+  // Receive FIFO and command FIFO models
+  logic [71:0] rx_queue [$];
+  logic [60:0] cmd_queue [$];
+  int          cycle = 0;
+  int          passed = 0;
+  int          failed = 0;
+
+  // Issue log: one entry per lane slot that was not empty
+  localparam int LOG_DEPTH = 256;
+  logic [2:0]   seen_op [LOG_DEPTH];
+  logic [11:0]  seen_tag [LOG_DEPTH];
+  logic [127:0] seen_key [LOG_DEPTH];
+  logic         seen_second_pass [LOG_DEPTH];
+  logic [3:0]   seen_epoch [LOG_DEPTH];
+  logic         seen_gen [LOG_DEPTH];
+  int          seen_lane [LOG_DEPTH];
+  int          seen_cycle [LOG_DEPTH];
+  int          seen_count = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    for (int i = 0; i < 2; i++) begin
+      if (!rst && issue[i].op != OP_NONE && seen_count < LOG_DEPTH) begin
+        seen_op[seen_count]          = issue[i].op;
+        seen_tag[seen_count]         = issue[i].tag;
+        seen_key[seen_count]         = issue[i].key;
+        seen_second_pass[seen_count] = issue[i].second_pass;
+        seen_epoch[seen_count]       = issue[i].epoch;
+        seen_gen[seen_count]         = issue[i].gen;
+        seen_lane[seen_count]  = i;
+        seen_cycle[seen_count] = cycle;
+        seen_count             = seen_count + 1;
+      end
+    end
+    if (!rst) begin
+      for (int i = 0; i < 2; i++) begin
+        if (2'(i) < rx_pop) void'(rx_queue.pop_front());
+      end
+      if (cmd_pop) void'(cmd_queue.pop_front());
+    end
+  end
+
+  always @(negedge clk) begin
+    rx_avail  <= rx_queue.size() >= 2 ? 2'd2 : 2'(rx_queue.size());
+    rx_word0  <= rx_queue.size() > 0 ? rx_queue[0] : '0;
+    rx_word1  <= rx_queue.size() > 1 ? rx_queue[1] : '0;
+    cmd_empty <= cmd_queue.size() == 0;
+    cmd_data  <= cmd_queue.size() > 0 ? table_cmd_t'(cmd_queue[0]) : '0;
+  end
+
+  task automatic check(input bit ok, input string name);
+    if (ok) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s (cycle %0d)", name, cycle);
+    end
+  endtask
+
+  task automatic tick(input int n = 1);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic restart();
+    rst = 1'b1;
+    rx_queue.delete();
+    cmd_queue.delete();
+    recirc = '0;
+    rx_flush = 1'b0;
+    left_gen0 = '0;
+    left_gen1 = '0;
+    scrub_valid = 1'b0;
+    sram_wr_ready = 1'b1;
+    sram_writes_idle = 1'b1;
+    tick(3);
+    rst = 1'b0;
+    tick(1);
+    seen_count = 0;
+  endtask
+
+  // Key words as the receive FIFO holds them
+  function automatic logic [71:0] v4_word(input logic [11:0] tag, input logic [31:0] key);
+    return {KW_V4, tag, key, 26'd0};
+  endfunction
+
+  function automatic logic [71:0] v6_first(input logic [11:0] tag, input logic [127:0] key);
+    return {KW_V6_FIRST, tag, key[127:70]};
+  endfunction
+
+  function automatic logic [71:0] v6_second(input logic [127:0] key);
+    return {KW_V6_SECOND, key[69:0]};
+  endfunction
+
+  function automatic table_cmd_t command(input logic [3:0] target, input logic publish,
+                                         input logic [19:0] addr, input logic [35:0] data);
+    table_cmd_t c;
+    c.target  = target;
+    c.publish = publish;
+    c.addr    = addr;
+    c.data    = data;
+    return c;
+  endfunction
+
+  function automatic int count_op(input op_e op);
+    int n = 0;
+    for (int i = 0; i < seen_count; i++) if (seen_op[i] == op) n++;
+    return n;
+  endfunction
+
+  function automatic int first_cycle(input op_e op);
+    for (int i = 0; i < seen_count; i++) if (seen_op[i] == op) return seen_cycle[i];
+    return -1;
+  endfunction
+
+  // Parser
+  task automatic test_parser();
+    logic [127:0] key6;
+    int index;
+
+    $display("-- parser");
+    restart();
+    key6 = 128'h2001_0db8_0000_00ff_0123_4567_89ab_cdef;
+
+    rx_queue.push_back(v4_word(12'h123, 32'hC0A8_0101));
+    rx_queue.push_back(v4_word(12'h124, 32'h0A00_0001));
+    rx_queue.push_back(v6_first(12'h456, key6));
+    rx_queue.push_back(v6_second(key6));
+    tick(8);
+
+    check(seen_count == 3, "parser: three requests issued");
+    check(seen_op[0] == OP_V4 && seen_tag[0] == 12'h123
+          && seen_key[0] == {32'hC0A8_0101, 96'd0}, "parser: IPv4 tag and key");
+    check(seen_op[1] == OP_V4 && seen_tag[1] == 12'h124
+          && seen_lane[1] == 1 && seen_cycle[1] == seen_cycle[0], "parser: two IPv4 in one cycle");
+    check(seen_op[2] == OP_V6 && seen_tag[2] == 12'h456 && seen_key[2] == key6
+          && !seen_second_pass[2], "parser: IPv6 tag and key");
+    check(keys_v4 == 2 && keys_v6 == 1, "parser: request counters");
+
+    // First word split from its second by a cycle
+    rx_queue.push_back(v6_first(12'h457, key6));
+    tick(3);
+    rx_queue.push_back(v6_second(key6));
+    tick(6);
+    check(seen_count == 4 && seen_tag[3] == 12'h457 && seen_key[3] == key6,
+          "parser: IPv6 words in separate cycles");
+
+    // Orphan first word and stray second word
+    rx_queue.push_back(v6_first(12'h458, key6));
+    rx_queue.push_back(v4_word(12'h125, 32'h0102_0304));
+    rx_queue.push_back(v6_second(key6));
+    tick(8);
+    check(seen_count == 5 && seen_tag[4] == 12'h125, "parser: orphan and stray words discarded");
+    check(keys_v4 == 3 && keys_v6 == 2, "parser: discarded words not counted");
+
+    // Reject marker advances the epoch and drops a held first word
+    index = int'(cur_epoch);
+    rx_queue.push_back(v6_first(12'h459, key6));
+    rx_queue.push_back(72'd0);
+    rx_queue.push_back(v6_second(key6));
+    tick(8);
+    check(cur_epoch == 4'(index + 1), "parser: reject marker advances epoch");
+    check(seen_count == 5, "parser: first word before a reject marker discarded");
+
+    // Flush advances the epoch and drops a held first word
+    rx_queue.push_back(v6_first(12'h45A, key6));
+    tick(3);
+    rx_flush = 1'b1;
+    tick(1);
+    rx_flush = 1'b0;
+    rx_queue.push_back(v6_second(key6));
+    tick(6);
+    check(cur_epoch == 4'(index + 2), "parser: flush advances epoch");
+    check(seen_count == 5, "parser: first word before a flush discarded");
+
+    // New lookups carry the current epoch
+    rx_queue.push_back(v4_word(12'h126, 32'h0102_0305));
+    tick(6);
+    check(seen_count == 6 && seen_epoch[5] == cur_epoch, "parser: lookup carries current epoch");
+  endtask
+
+  // Slot priorities
+  task automatic test_priorities();
+    lane_t pass0;
+    lane_t pass1;
+    int write_cycle;
+    int presented;
+    bit both_lanes;
+    bit shared;
+
+    $display("-- priorities");
+    restart();
+    pass0 = '0;
+    pass0.op = OP_V6;
+    pass0.second_pass = 1'b1;
+    pass0.tag = 12'h0AA;
+    pass1 = pass0;
+    pass1.tag = 12'h0BB;
+
+    // Hold both lanes with second passes while keys, a write and a scrub wait
+    recirc[0] = pass0;
+    recirc[1] = pass1;
+    tick(1);
+    rx_queue.push_back(v4_word(12'h001, 32'h0101_0101));
+    rx_queue.push_back(v4_word(12'h002, 32'h0202_0202));
+    rx_queue.push_back(v4_word(12'h003, 32'h0303_0303));
+    cmd_queue.push_back(command(TGT_STAGE0, 1'b0, 20'h00123, 36'h8_1234_5678));
+    scrub_cmd = command(4'd3, 1'b0, 20'h00042, 36'd0);
+    scrub_valid = 1'b1;
+    tick(8);
+    check(count_op(OP_V6) >= 10 && count_op(OP_V4) == 0 && count_op(OP_WRITE) == 0 && count_op(OP_SCRUB) == 0,
+          "priority: second passes hold both lanes");
+    recirc = '0;
+    tick(10);
+    scrub_valid = 1'b0;
+
+    // Then write, keys and scrub in that order
+    write_cycle = first_cycle(OP_WRITE);
+    check(write_cycle > 0, "priority: write issued after second passes");
+    check(first_cycle(OP_V4) > write_cycle, "priority: new keys after the write");
+    check(first_cycle(OP_SCRUB) > first_cycle(OP_V4), "priority: scrub after new keys");
+    for (int i = 0; i < seen_count; i++) begin
+      if (seen_op[i] == OP_WRITE) begin
+        check(seen_lane[i] == 0 && seen_key[i][60:0] == 61'(command(TGT_STAGE0, 1'b0, 20'h00123, 36'h8_1234_5678)),
+              "write: command on lane 0 in key[60:0]");
+      end
+      if (seen_cycle[i] == write_cycle && seen_op[i] != OP_WRITE) begin
+        check(1'b0, "write: lane 1 empty in the write cycle");
+      end
+    end
+    check(tw_applied == 1, "write: applied count");
+
+    // Second pass latency
+    restart();
+    presented = cycle;
+    recirc[0] = pass0;
+    recirc[1] = pass1;
+    tick(1);
+    recirc = '0;
+    tick(4);
+    check(seen_count == 2 && seen_cycle[0] == presented + 2 && seen_cycle[1] == presented + 2
+          && seen_tag[0] == 12'h0AA && seen_lane[0] == 0 && seen_tag[1] == 12'h0BB && seen_lane[1] == 1,
+          "priority: second passes issued two cycles after they return, in their own lanes");
+
+    // One second pass leaves the other lane to new keys
+    restart();
+    recirc[1] = pass1;
+    rx_queue.push_back(v4_word(12'h004, 32'h0404_0404));
+    rx_queue.push_back(v4_word(12'h005, 32'h0505_0505));
+    tick(8);
+    recirc = '0;
+    tick(2);
+    shared = 1'b0;
+    both_lanes = 1'b1;
+    for (int i = 0; i + 1 < seen_count; i++) begin
+      if (seen_op[i] == OP_V4 && seen_lane[i] == 0 && seen_op[i+1] == OP_V6 && seen_lane[i+1] == 1
+          && seen_cycle[i] == seen_cycle[i+1]) shared = 1'b1;
+      if (seen_op[i] == OP_V4 && seen_lane[i] == 1) both_lanes = 1'b0;
+    end
+    check(shared, "priority: a key shares its cycle with one second pass");
+    check(both_lanes && count_op(OP_V4) == 2, "priority: keys wait for lane 0 while lane 1 recirculates");
+  endtask
+
+  // Publish and generation rules
+  task automatic test_publish();
+    logic [127:0] key6;
+    int applied;
+
+    $display("-- publish");
+    restart();
+    key6 = 128'h2001_0db8_0000_0001_0000_0000_0000_0001;
+
+    // One lookup in generation 0
+    rx_queue.push_back(v6_first(12'h010, key6));
+    rx_queue.push_back(v6_second(key6));
+    tick(5);
+    check(seen_count == 1 && seen_gen[0] == 1'b0, "publish: lookup in generation 0");
+
+    // First publish goes at once and flips the generation
+    cmd_queue.push_back(command(TGT_ROOT, 1'b1, 20'd1, 36'h0_0000_0001));
+    cmd_queue.push_back(command(TGT_STAGE0, 1'b1, 20'd7, 36'h0_0000_0002));
+    tick(8);
+    check(count_op(OP_WRITE) == 1, "publish: first publish issued, second held");
+    check(tw_applied == 1, "publish: applied count after the first");
+
+    // A lookup after the flip carries generation 1
+    rx_queue.push_back(v4_word(12'h011, 32'h0A0A_0A0A));
+    tick(4);
+    check(seen_op[seen_count-1] == OP_V4 && seen_gen[seen_count-1] == 1'b1,
+          "publish: lookup after the flip in generation 1");
+    tick(20);
+    check(count_op(OP_WRITE) == 1, "publish: second publish waits for generation 0");
+
+    // The generation 0 lookup leaves
+    left_gen0 = 3'd1;
+    tick(1);
+    left_gen0 = 3'd0;
+    tick(6);
+    check(count_op(OP_WRITE) == 2, "publish: second publish after generation 0 left");
+    applied = tw_applied;
+    check(applied == 2, "publish: applied count after the second");
+
+    // Back-to-back publishes are never issued in adjacent cycles
+    restart();
+    cmd_queue.push_back(command(TGT_ROOT, 1'b1, 20'd0, 36'd5));
+    cmd_queue.push_back(command(TGT_ROOT, 1'b1, 20'd1, 36'd6));
+    cmd_queue.push_back(command(TGT_ROOT, 1'b0, 20'd1, 36'd7));
+    tick(12);
+    check(count_op(OP_WRITE) == 3, "publish: idle engine takes three writes");
+    check(seen_count == 3 && seen_cycle[1] - seen_cycle[0] >= 2 && seen_cycle[2] - seen_cycle[1] >= 2,
+          "publish: a cycle between consecutive writes");
+  endtask
+
+  // Fence rules
+  task automatic test_fence();
+    $display("-- fence");
+    restart();
+
+    // Lookups in both generations
+    rx_queue.push_back(v4_word(12'h020, 32'h0101_0101));
+    tick(4);
+    cmd_queue.push_back(command(TGT_ROOT, 1'b1, 20'd1, 36'd1));
+    tick(6);
+    rx_queue.push_back(v4_word(12'h021, 32'h0101_0102));
+    tick(4);
+
+    // Fence, then a write that must wait behind it
+    cmd_queue.push_back(command(TGT_FENCE, 1'b0, 20'd0, 36'd0));
+    cmd_queue.push_back(command(TGT_STAGE0, 1'b0, 20'd9, 36'd9));
+    tick(20);
+    check(fence_done == 0, "fence: waits for the older generation");
+    check(count_op(OP_WRITE) == 1, "fence: later write held behind the fence");
+
+    // Newer lookup leaves first, so only the older one holds the fence
+    left_gen1 = 3'd1;
+    tick(1);
+    left_gen1 = 3'd0;
+    tick(10);
+    check(fence_done == 0, "fence: waits for the lookup from before the publish");
+
+    left_gen0 = 3'd1;
+    tick(1);
+    left_gen0 = 3'd0;
+    tick(10);
+    check(fence_done == 1, "fence: done after both generations drained");
+    check(count_op(OP_WRITE) == 2, "fence: write after the fence issued");
+    check(tw_applied == 3, "fence: applied count includes the fence");
+
+    // A lookup issued after the flip holds the second wait
+    restart();
+    cmd_queue.push_back(command(TGT_FENCE, 1'b0, 20'd0, 36'd0));
+    tick(2);
+    rx_queue.push_back(v4_word(12'h022, 32'h0101_0103));
+    tick(10);
+    check(fence_done == 1, "fence: lookups after the flip do not hold an idle fence");
+    left_gen1 = 3'd1;
+    tick(1);
+    left_gen1 = 3'd0;
+    cmd_queue.push_back(command(TGT_FENCE, 1'b0, 20'd0, 36'd0));
+    tick(10);
+    check(fence_done == 2, "fence: second fence completes once the lookup left");
+
+    // Scrub slots count like lookups
+    restart();
+    scrub_cmd = command(4'd2, 1'b0, 20'd5, 36'd0);
+    scrub_valid = 1'b1;
+    tick(1);
+    scrub_valid = 1'b0;
+    tick(3);
+    cmd_queue.push_back(command(TGT_FENCE, 1'b0, 20'd0, 36'd0));
+    tick(20);
+    check(count_op(OP_SCRUB) == 1 && fence_done == 0, "fence: waits for a scrub slot");
+    scrub_left_gen0 = 2'd1;
+    tick(1);
+    scrub_left_gen0 = 2'd0;
+    tick(10);
+    check(fence_done == 1, "fence: done after the scrub slot left");
+  endtask
+
+  // SRAM writes and the hold
+  task automatic test_sram_hold();
+    int write_cycle;
+    int idle_cycle;
+
+    $display("-- SRAM hold");
+    restart();
+
+    sram_wr_ready = 1'b0;
+    cmd_queue.push_back(command(TGT_SRAM, 1'b0, 20'h4_5678, 36'h1_2345_6789));
+    cmd_queue.push_back(command(TGT_STAGE0, 1'b1, 20'd3, 36'd3));
+    tick(4);
+    check(sram_wr_valid, "SRAM: write presented");
+    check(sram_wr_addr == 19'h4_5678 && sram_wr_data == 29'(36'h1_2345_6789), "SRAM: address and data bits");
+    tick(6);
+    check(count_op(OP_WRITE) == 0, "SRAM: on-chip write held while the write is not taken");
+
+    // Port takes the write and reports it outstanding one cycle later
+    sram_wr_ready = 1'b1;
+    tick(1);
+    sram_writes_idle = 1'b0;
+    tick(15);
+    check(!sram_wr_valid, "SRAM: write taken");
+    check(count_op(OP_WRITE) == 0, "SRAM: on-chip write held until acknowledged");
+
+    sram_writes_idle = 1'b1;
+    idle_cycle = cycle;
+    tick(8);
+    write_cycle = first_cycle(OP_WRITE);
+    check(write_cycle > idle_cycle, "SRAM: on-chip write after the acknowledge");
+    check(tw_applied == 2, "SRAM: applied count");
+
+    // Idle reported late still holds the write through the settle time
+    restart();
+    cmd_queue.push_back(command(TGT_SRAM, 1'b0, 20'd1, 36'd1));
+    cmd_queue.push_back(command(TGT_STAGE0, 1'b0, 20'd1, 36'd1));
+    @(posedge clk);
+    while (!(sram_wr_valid && sram_wr_ready)) @(posedge clk);
+    idle_cycle = cycle;
+    @(negedge clk);
+    tick(1);
+    sram_writes_idle = 1'b0;
+    tick(4);
+    check(count_op(OP_WRITE) == 0, "SRAM: idle ignored for the settle time");
+    sram_writes_idle = 1'b1;
+    tick(8);
+    check(count_op(OP_WRITE) == 1, "SRAM: on-chip write after the late acknowledge");
+  endtask
+
+  initial begin
+    $display("kp_sched unit bench");
+    test_parser();
+    test_priorities();
+    test_publish();
+    test_fence();
+    test_sram_hold();
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
