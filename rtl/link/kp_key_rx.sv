@@ -1,0 +1,263 @@
+// Key link receiver
+
+module kp_key_rx
+  import kp_pkg::*;
+(
+  input  logic        rx_clk,
+  input  logic        rx_rst,
+  input  logic [79:0] lane_bits,
+  output logic        fifo_rst_req,
+  input  logic        fifo_ready,
+  output logic        fifo_wr_en,
+  output logic [71:0] fifo_wr_data,
+  output logic [1:0]  link_state,
+  output logic        retrain_req,
+  output logic        crc_error_pulse,
+  output logic        lock_lost_pulse,
+  output logic        result_retrain_pulse
+);
+
+  localparam int LANES = 20;
+
+  localparam logic [1:0] UNTRAINED = 2'd0;
+  localparam logic [1:0] HUNTING   = 2'd1;
+  localparam logic [1:0] LOCKED    = 2'd2;
+
+  // Input register
+  logic [79:0] current, previous;
+
+  always_ff @(posedge rx_clk) begin
+    current  <= lane_bits;
+    previous <= current;
+  end
+
+  // Training detection and lane alignment
+
+  logic [LANES-1:0]      lane_trained, lane_age_zero, lane_age_small;
+  logic [LANES-1:0][3:0] lane_nibble;
+  logic                  all_trained;
+  logic                  capture;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [7:0]      window;
+    logic [3:0]      fresh;
+    logic [3:0]      hit;
+    logic [1:0]      hit_slip;
+    logic [2:0]      hit_ones;
+    logic            event_q;
+    logic [1:0]      slip_q, last_slip;
+    logic [2:0]      ones_q;
+    logic [2:0]      age;
+    logic [3:0]      ones_total;
+    logic [1:0]      good_periods;
+    logic [1:0]      slip, delay;
+    logic [3:0][3:0] delay_line;
+    logic [3:0]      nibble;
+
+    assign fresh  = current[4*lane +: 4];
+    assign window = {previous[4*lane +: 4], fresh};
+
+    // Find the run of four ones, slip counted in bits after the earlier nibble
+    always_comb begin
+      hit_slip = 2'd0;
+      for (int s = 0; s < 4; s++) begin
+        hit[s] = (window[(4 - s) +: 4] == 4'hF);
+        if (hit[s])
+          hit_slip = 2'(s);
+      end
+    end
+
+    assign hit_ones = 3'(fresh[0]) + 3'(fresh[1]) + 3'(fresh[2]) + 3'(fresh[3]);
+
+    always_ff @(posedge rx_clk) begin
+      event_q <= |hit;
+      slip_q  <= hit_slip;
+      ones_q  <= hit_ones;
+    end
+
+    // Check the training period: one run every eight words at the same slip and no other ones
+    always_ff @(posedge rx_clk) begin
+      if (rx_rst) begin
+        age          <= 3'd7;
+        ones_total   <= 4'd15;
+        good_periods <= 2'd0;
+        last_slip    <= 2'd0;
+      end else if (event_q) begin
+        if (age == 3'd7 && slip_q == last_slip && ones_total + 4'(ones_q) == 4'd4)
+          good_periods <= good_periods + ((good_periods != 2'd3) ? 2'd1 : 2'd0);
+        else
+          good_periods <= 2'd0;
+        age        <= 3'd0;
+        ones_total <= 4'd0;
+        last_slip  <= slip_q;
+      end else begin
+        if (age != 3'd7)
+          age <= age + 3'd1;
+        if (ones_total < 4'd8)
+          ones_total <= ones_total + 4'(ones_q);
+      end
+    end
+
+    assign lane_trained[lane]   = (good_periods >= 2'd2);
+    assign lane_age_zero[lane]  = (age == 3'd0);
+    assign lane_age_small[lane] = (age <= 3'd3);
+
+    // Keep slip and delay until the next training burst
+    always_ff @(posedge rx_clk) begin
+      if (rx_rst) begin
+        slip  <= 2'd0;
+        delay <= 2'd0;
+      end else if (capture) begin
+        slip  <= last_slip;
+        delay <= age[1:0];
+      end
+    end
+
+    // Slip the bits, then hold back the early lanes
+    always_ff @(posedge rx_clk) begin
+      delay_line[0] <= window[3'd4 - {1'b0, slip} +: 4];
+      for (int d = 1; d < 4; d++)
+        delay_line[d] <= delay_line[d-1];
+      nibble <= delay_line[delay];
+    end
+
+    assign lane_nibble[lane] = nibble;
+  end
+
+  // The youngest lane has just seen its run and every other lane saw its own within three words,
+  // so each lane's age is the delay that lines it up with the youngest.
+  always_ff @(posedge rx_clk)
+    all_trained <= &lane_trained;
+
+  assign capture = !rx_rst && all_trained && |lane_age_zero && &lane_age_small;
+
+  // Word check
+
+  logic [79:0] word;
+  logic [7:0]  word_crc;
+  logic        word_good, word_training;
+  logic [71:0] word_body;
+
+  assign word = lane_nibble;
+
+  kp_link_crc #(.WIDTH(72)) u_crc (.data(word[79:8]), .crc(word_crc));
+
+  always_ff @(posedge rx_clk) begin
+    word_body     <= word[79:8];
+    word_good     <= (word_crc == word[7:0]);
+    word_training <= (word == '0) || (word == '1);
+  end
+
+  // Lock state
+
+  logic [1:0] state;
+  logic [2:0] good_run;
+  logic [6:0] hunt_words;
+  logic [2:0][6:0] fail_age, fail_aged;
+  logic       last_first;
+  logic [2:0] retrain_holdoff;
+  logic       capture_seen;
+  logic [1:0] word_type;
+
+  assign word_type = word_body[71:70];
+
+  // A failure entry reads the number of words since it happened, and 64 means long ago
+  always_comb
+    for (int k = 0; k < 3; k++)
+      fail_aged[k] = (fail_age[k] == 7'd64) ? 7'd64 : fail_age[k] + 7'd1;
+
+  always_ff @(posedge rx_clk) begin
+    fifo_wr_en           <= 1'b0;
+    crc_error_pulse      <= 1'b0;
+    lock_lost_pulse      <= 1'b0;
+    result_retrain_pulse <= (retrain_holdoff > 3'd4);
+
+    if (rx_rst) begin
+      state           <= UNTRAINED;
+      good_run        <= 3'd0;
+      hunt_words      <= 7'd0;
+      fail_age        <= {3{7'd64}};
+      last_first      <= 1'b0;
+      retrain_holdoff <= 3'd0;
+      capture_seen    <= 1'b0;
+    end else begin
+      capture_seen <= capture;
+
+      // Age the recent CRC failures
+      fail_age <= fail_aged;
+
+      if (retrain_holdoff != 3'd0)
+        retrain_holdoff <= retrain_holdoff - 3'd1;
+
+      if (capture_seen) begin
+        // Start hunting on every fresh alignment
+        state      <= HUNTING;
+        good_run   <= 3'd0;
+        hunt_words <= 7'd0;
+      end else if (word_training) begin
+        good_run <= 3'd0;
+      end else begin
+        case (state)
+          HUNTING: begin
+            if (hunt_words != 7'd64)
+              hunt_words <= hunt_words + 7'd1;
+            if (!word_good)
+              good_run <= 3'd0;
+            else if (good_run == 3'd3) begin
+              state      <= LOCKED;
+              good_run   <= 3'd0;
+              fail_age   <= {3{7'd64}};
+              last_first <= 1'b0;
+            end else
+              good_run <= good_run + 3'd1;
+          end
+
+          LOCKED: begin
+            if (!word_good) begin
+              // Write a reject marker so that the engine side moves to a new key epoch
+              fifo_wr_en      <= fifo_ready;
+              crc_error_pulse <= 1'b1;
+              last_first      <= 1'b0;
+              fail_age        <= {fail_aged[1:0], 7'd1};
+              if (fail_age[2] <= 7'd63) begin
+                state           <= HUNTING;
+                hunt_words      <= 7'd0;
+                lock_lost_pulse <= 1'b1;
+              end
+            end else if (word_type == KW_IDLE) begin
+              last_first <= 1'b0;
+              // Hold the pulse for four words so that the transmit side can see it as a level
+              if (word_body[0] && retrain_holdoff == 3'd0) begin
+                result_retrain_pulse <= 1'b1;
+                retrain_holdoff      <= 3'd7;
+              end
+            end else begin
+              // Drop a second IPv6 word whose first word was not taken
+              fifo_wr_en <= fifo_ready && (word_type != KW_V6_SECOND || last_first);
+              last_first <= (word_type == KW_V6_FIRST);
+            end
+          end
+
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge rx_clk)
+    fifo_wr_data <= word_good ? word_body : {KW_IDLE, 70'd0};
+
+  // Register the levels that cross to other clock domains
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      fifo_rst_req <= 1'b1;
+      retrain_req  <= 1'b1;
+    end else begin
+      fifo_rst_req <= (state != LOCKED);
+      retrain_req  <= (state == UNTRAINED) || (state == HUNTING && hunt_words == 7'd64);
+    end
+  end
+
+  assign link_state = state;
+
+endmodule

@@ -1,0 +1,124 @@
+// Result assembly and transmitter
+
+module kp_result_asm
+  import kp_pkg::*;
+(
+  input  logic                eng_clk,
+  input  logic                eng_rst,
+  input  result_event_t [1:0] lane_result,
+  input  result_event_t       sram_result,
+  input  logic [3:0]          cur_epoch,
+  output logic [2:0]          left_gen0,
+  output logic [2:0]          left_gen1,
+  output logic                tx_ready_out,
+  input  logic                tx_clk,
+  input  logic                tx_rst,
+  input  logic [1:0]          link_state,
+  input  logic                retrain_req,
+  input  logic                result_retrain_pulse,
+  input  logic                train_request_reg,
+  input  logic                reg_clk,
+  output logic [55:0]         tx_word,
+  output logic [31:0]         result_count,
+  output logic [31:0]         dropped_count,
+  output logic [31:0]         no_route_count
+);
+
+  localparam int FRAME_DEPTH_LOG2 = 5;
+  localparam int FRAME_BITS       = 3 + 5 * $bits(result_t);
+
+  // Pack results on the engine side
+
+  logic                      frame_ready, frame_push, write_empty;
+  logic [2:0]                push_count;
+  result_t [4:0]             push_results;
+  logic [FRAME_DEPTH_LOG2:0] frame_free;
+
+  // Register the empty flag to keep the packer's flush decision short
+  always_ff @(posedge eng_clk)
+    write_empty <= (frame_free == (FRAME_DEPTH_LOG2 + 1)'(1 << FRAME_DEPTH_LOG2));
+
+  kp_result_packer u_packer (
+    .eng_clk, .eng_rst,
+    .events         ({sram_result, lane_result[1], lane_result[0]}),
+    .cur_epoch,
+    .left_gen0, .left_gen1,
+    .frame_ready,
+    .frame_empty    (write_empty),
+    .frame_push,
+    .frame_count    (push_count),
+    .frame_results  (push_results),
+    .result_count, .dropped_count, .no_route_count
+  );
+
+  // Cross to the transmit clock
+
+  logic                  pop, read_empty;
+  logic [FRAME_BITS-1:0] read_frame;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  kp_cdc_fifo #(.WIDTH(FRAME_BITS), .DEPTH_LOG2(FRAME_DEPTH_LOG2)) u_frames (
+    .wr_clk        (eng_clk),
+    .wr_rst        (eng_rst),
+    .wr_ready      (frame_ready),
+    .wr_en         (frame_push),
+    .wr_data       ({push_count, push_results}),
+    .wr_full       (),
+    .wr_free       (frame_free),
+    .rd_clk        (tx_clk),
+    .rd_rst        (tx_rst),
+    .rd_ready      (),
+    .rd_en         (pop),
+    .rd_data       (read_frame),
+    .rd_empty      (read_empty),
+    .rd_reset_seen ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign tx_ready_out = frame_ready;
+
+  // Bring link status, epoch and training requests to the transmit clock
+
+  logic [1:0] state_seen;
+  logic       retrain_seen;
+  logic [3:0] epoch_gray, epoch_gray_seen, epoch_seen;
+  logic       rx_train_level, rx_train_before, reg_train;
+
+  always_ff @(posedge eng_clk)
+    epoch_gray <= cur_epoch ^ (cur_epoch >> 1);
+
+  kp_sync #(.WIDTH(2)) u_state_sync   (.clk(tx_clk), .d(link_state),  .q(state_seen));
+  kp_sync #(.WIDTH(1)) u_retrain_sync (.clk(tx_clk), .d(retrain_req), .q(retrain_seen));
+  kp_sync #(.WIDTH(4)) u_epoch_sync   (.clk(tx_clk), .d(epoch_gray),  .q(epoch_gray_seen));
+
+  assign epoch_seen = {epoch_gray_seen[3], epoch_gray_seen[3] ^ epoch_gray_seen[2],
+                       ^epoch_gray_seen[3:1], ^epoch_gray_seen};
+
+  // There is no receive clock here, so the receiver holds its retrain pulse for four words
+  // and it is taken as a level.
+  kp_sync #(.WIDTH(1)) u_rx_train_sync (.clk(tx_clk), .d(result_retrain_pulse), .q(rx_train_level));
+
+  always_ff @(posedge tx_clk)
+    rx_train_before <= tx_rst ? 1'b1 : rx_train_level;
+
+  kp_pulse_sync u_reg_train (
+    .src_clk (reg_clk), .src_rst (1'b0), .src_pulse (train_request_reg),
+    .dst_clk (tx_clk),  .dst_rst (tx_rst), .dst_pulse (reg_train)
+  );
+
+  // Frame and send
+
+  kp_result_tx u_tx (
+    .tx_clk, .tx_rst,
+    .frame_empty   (read_empty),
+    .frame_count   (read_frame[FRAME_BITS-1 -: 3]),
+    .frame_results (read_frame[FRAME_BITS-4:0]),
+    .frame_pop     (pop),
+    .link_locked   (state_seen == 2'd2),
+    .link_retrain  (retrain_seen),
+    .key_epoch     (epoch_seen),
+    .train_request ((rx_train_level && !rx_train_before) || reg_train),
+    .tx_word
+  );
+
+endmodule

@@ -1,0 +1,108 @@
+// Receive FIFO
+
+module kp_rx_fifo #(
+  parameter int DEPTH_LOG2 = 5
+) (
+  input  logic        rx_clk,
+  input  logic        rx_rst,
+  output logic        rx_ready,
+  input  logic        wr_en,
+  input  logic [71:0] wr_data,
+  output logic        wr_full,
+  input  logic        eng_clk,
+  input  logic        eng_rst,
+  output logic        eng_ready,
+  output logic [1:0]  rd_avail,
+  output logic [71:0] rd_word0,
+  output logic [71:0] rd_word1,
+  input  logic [1:0]  rd_pop,
+  output logic        rd_flush
+);
+
+  // Words alternate between two banks so that the engine side can take two in one cycle.
+  localparam int BANK_LOG2 = DEPTH_LOG2 - 1;
+
+  logic             write_bank, read_bank;
+  logic             overflow;
+  logic [1:0]       bank_wr_ready, bank_full, bank_push;
+  logic [1:0]       bank_rd_ready, bank_empty, bank_pop;
+  logic [1:0][71:0] bank_data;
+  logic             eng_ready_before;
+
+  // Banks
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    /* verilator lint_off PINCONNECTEMPTY */
+    kp_cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(BANK_LOG2)) u_bank (
+      .wr_clk        (rx_clk),
+      .wr_rst        (rx_rst || overflow),
+      .wr_ready      (bank_wr_ready[b]),
+      .wr_en         (bank_push[b]),
+      .wr_data       (wr_data),
+      .wr_full       (bank_full[b]),
+      .wr_free       (),
+      .rd_clk        (eng_clk),
+      .rd_rst        (eng_rst),
+      .rd_ready      (bank_rd_ready[b]),
+      .rd_en         (bank_pop[b]),
+      .rd_data       (bank_data[b]),
+      .rd_empty      (bank_empty[b]),
+      .rd_reset_seen ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // Write side
+
+  assign rx_ready  = &bank_wr_ready;
+  assign wr_full   = rx_ready && bank_full[write_bank];
+  assign bank_push = (wr_en && rx_ready && !wr_full) ? (write_bank ? 2'b10 : 2'b01) : 2'b00;
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_ready)
+      write_bank <= 1'b0;
+    else if (|bank_push)
+      write_bank <= ~write_bank;
+  end
+
+  // A word that finds the FIFO full would be lost without trace, so it flushes the whole FIFO
+  // instead. The flush ends in rd_flush, which advances the key epoch.
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst)
+      overflow <= 1'b0;
+    else
+      overflow <= wr_en && wr_full;
+  end
+
+  // Read side
+
+  logic head_valid, next_valid;
+
+  assign eng_ready  = &bank_rd_ready;
+  assign head_valid = eng_ready && !bank_empty[read_bank];
+  assign next_valid = head_valid && !bank_empty[!read_bank];
+  assign rd_avail   = next_valid ? 2'd2 : head_valid ? 2'd1 : 2'd0;
+  assign rd_word0   = bank_data[read_bank];
+  assign rd_word1   = bank_data[!read_bank];
+
+  always_comb begin
+    bank_pop = 2'b00;
+    if (rd_pop >= 2'd2 && next_valid)
+      bank_pop = 2'b11;
+    else if (rd_pop != 2'd0 && head_valid)
+      bank_pop[read_bank] = 1'b1;
+  end
+
+  always_ff @(posedge eng_clk) begin
+    if (!eng_ready)
+      read_bank <= 1'b0;
+    else if (bank_pop != 2'b11 && bank_pop != 2'b00)
+      read_bank <= ~read_bank;
+  end
+
+  // Flag the end of each two-sided reset
+  always_ff @(posedge eng_clk)
+    eng_ready_before <= eng_ready;
+
+  assign rd_flush = eng_ready && !eng_ready_before;
+
+endmodule

@@ -1,0 +1,117 @@
+#!/usr/bin/env bash
+# Link unit benches
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/links/unit
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Run one bench and count its own summary line. A missing summary line is a failure.
+bench() {
+  local name=$1 rtl=$2 bench_file=$3
+  shift 3
+  local log=$out/$name.log
+  local sources=("$rtl/kp_pkg.sv" "$rtl"/cdc/*.sv "$rtl"/link/*.sv "$bench_file")
+  if ! iverilog -g2012 -o "$out/$name.vvp" "${sources[@]}" 2> "$out/$name.build.log"; then
+    echo "  $name: does not build (see $out/$name.build.log)"
+    return 2
+  fi
+  timeout 900 vvp -n "$out/$name.vvp" "$@" > "$log" 2>&1
+  local summary
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+  if [ -z "$summary" ]; then
+    echo "  $name: no summary line (crash or time-out, see $log)"
+    return 2
+  fi
+  echo "  $name: $summary"
+  [ "$(echo "$summary" | awk '{print $3}')" = "0" ]
+}
+
+record() {
+  if "$@"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+}
+
+echo "link benches"
+tb=$root/tb/unit/link
+record bench cdc_fast_write   "$root/rtl" "$tb/tb_cdc_fifo.sv" +wr_half=4167 +rd_half=5555 +seed=1
+record bench cdc_fast_read    "$root/rtl" "$tb/tb_cdc_fifo.sv" +wr_half=5555 +rd_half=4167 +seed=2
+record bench cdc_slow_read    "$root/rtl" "$tb/tb_cdc_fifo.sv" +wr_half=4167 +rd_half=20000 +seed=3
+record bench cdc_slow_write   "$root/rtl" "$tb/tb_cdc_fifo.sv" +wr_half=20000 +rd_half=4167 +seed=4
+record bench cdc_near_equal   "$root/rtl" "$tb/tb_cdc_fifo.sv" +wr_half=4167 +rd_half=4170 +seed=5
+record bench key_rx_seed1     "$root/rtl" "$tb/tb_key_rx.sv" +seed=1
+record bench key_rx_seed2     "$root/rtl" "$tb/tb_key_rx.sv" +seed=2
+record bench result_asm_90    "$root/rtl" "$tb/tb_result_asm.sv" +seed=1
+record bench result_asm_72    "$root/rtl" "$tb/tb_result_asm.sv" +seed=2 +eng_half=6944
+
+# Plant one bug in a copy of the RTL and expect the bench to fail
+mutant() {
+  local name=$1 file=$2 find=$3 replace=$4 bench_file=$5
+  shift 5
+  local copy=$out/mutant-$name
+  rm -rf "$copy"
+  cp -r "$root/rtl" "$copy"
+  if ! python3 - "$copy/$file" "$find" "$replace" <<'EOF'
+import sys
+path, find, replace = sys.argv[1:]
+text = open(path).read()
+if text.count(find) != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(find, replace))
+EOF
+  then
+    echo "  mutant $name: pattern not found once in $file"
+    return 1
+  fi
+  bench "mutant-$name" "$copy" "$bench_file" "$@"
+  if [ $? -eq 1 ]; then
+    echo "  mutant $name: caught"
+    return 0
+  fi
+  echo "  mutant $name: NOT caught"
+  return 1
+}
+
+# Run each bench against planted bugs, which it must catch
+if [ "${1:-}" = "--mutants" ]; then
+  echo "planted bugs"
+  record mutant early_ready cdc/kp_cdc_fifo.sv \
+    "          if (!ack_seen) begin" \
+    "          if (1'b1) begin" \
+    "$tb/tb_cdc_fifo.sv" +wr_half=4167 +rd_half=5555 +seed=1
+  record mutant stale_read_pointer cdc/kp_cdc_fifo.sv \
+    "      rd_addr      <= '0;
+      rd_gray      <= '0;" \
+    "" \
+    "$tb/tb_cdc_fifo.sv" +wr_half=4167 +rd_half=5555 +seed=1
+  record mutant one_sided_read cdc/kp_cdc_fifo.sv \
+    "      else if (read_state != R_ACK)
+        read_state <= R_BUSY;" \
+    "      else if (read_state != R_ACK)
+        read_state <= R_READY;" \
+    "$tb/tb_cdc_fifo.sv" +wr_half=4167 +rd_half=5555 +seed=1
+  record mutant rx_fifo_engine_reset link/kp_rx_fifo.sv \
+    ".rd_rst        (eng_rst)," \
+    ".rd_rst        (1'b0)," \
+    "$tb/tb_key_rx.sv" +seed=1
+  record mutant three_failures link/kp_key_rx.sv \
+    "if (fail_age[2] <= 7'd63) begin" \
+    "if (fail_age[1] <= 7'd63) begin" \
+    "$tb/tb_key_rx.sv" +seed=1
+  record mutant crc_polynomial link/kp_link_crc.sv \
+    "(feedback ? 8'h07 : 8'h00)" \
+    "(feedback ? 8'h05 : 8'h00)" \
+    "$tb/tb_result_asm.sv" +seed=1
+  record mutant no_epoch_drop link/kp_result_packer.sv \
+    "if (epoch != current) begin" \
+    "if (1'b0) begin" \
+    "$tb/tb_result_asm.sv" +seed=1
+  record mutant short_training link/kp_result_tx.sv \
+    "localparam int TRAINING_WORDS = 512;" \
+    "localparam int TRAINING_WORDS = 256;" \
+    "$tb/tb_result_asm.sv" +seed=1
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,421 @@
+// Key link receive path bench
+
+`timescale 1ps/1ps
+
+module tb_key_rx;
+
+  import kp_pkg::*;
+
+  localparam int LANES    = 20;
+  localparam int MAX_SEQ  = 200000;
+
+  int seed = 1;
+
+  logic rx_clk = 0, eng_clk = 0;
+  logic rx_rst = 1, eng_rst = 1;
+
+  always #4167 rx_clk  = ~rx_clk;
+  always #5556 eng_clk = ~eng_clk;
+
+  // Receiver and FIFO
+  logic [79:0] lane_bits = '0;
+  logic        fifo_rst_req, fifo_ready, fifo_wr_en, fifo_full;
+  logic [71:0] fifo_wr_data;
+  logic [1:0]  link_state;
+  logic        retrain_req, crc_error_pulse, lock_lost_pulse, result_retrain_pulse;
+  logic        eng_ready, rd_flush;
+  logic [1:0]  rd_avail;
+  logic [1:0]  rd_pop = 0;
+  logic [71:0] rd_word0, rd_word1;
+
+  kp_key_rx dut (
+    .rx_clk, .rx_rst, .lane_bits, .fifo_rst_req, .fifo_ready, .fifo_wr_en, .fifo_wr_data,
+    .link_state, .retrain_req, .crc_error_pulse, .lock_lost_pulse, .result_retrain_pulse
+  );
+
+  kp_rx_fifo #(.DEPTH_LOG2(5)) fifo (
+    .rx_clk, .rx_rst(rx_rst || fifo_rst_req), .rx_ready(fifo_ready), .wr_en(fifo_wr_en),
+    .wr_data(fifo_wr_data), .wr_full(fifo_full), .eng_clk, .eng_rst, .eng_ready,
+    .rd_avail, .rd_word0, .rd_word1, .rd_pop, .rd_flush
+  );
+
+  int errors = 0, checks = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 20)
+      $display("  FAIL at %0t ns: %s", $time / 1000, what);
+  endtask
+
+  task automatic check(input bit ok, input string what);
+    checks++;
+    if (!ok)
+      fail(what);
+  endtask
+
+  // Reference CRC, one bit at a time
+  function automatic logic [7:0] reference_crc(input logic [71:0] body);
+    logic [7:0] r = 8'hFF;
+    for (int i = 71; i >= 0; i--)
+      r = (r << 1) ^ ((r[7] ^ body[i]) ? 8'h07 : 8'h00);
+    return r;
+  endfunction
+
+  // Far end
+
+  typedef enum {SEND_TRAFFIC, SEND_TRAINING, SEND_IDLE, SEND_GARBAGE} send_mode_e;
+
+  send_mode_e  mode = SEND_IDLE;
+  int          training_left = 0;
+  int          training_index = 0;
+  int          corrupt_left = 0;
+  bit          idle_retrain = 0;
+  int          lane_shift [LANES];
+  logic [63:0] lane_history [LANES];
+  logic [79:0] pending_second;
+  bit          second_due = 0;
+  int          next_seq = 0;
+  bit          strict = 0;
+  bit          seq_strict [MAX_SEQ];
+  bit          seq_corrupt [MAX_SEQ];
+  bit          seq_second [MAX_SEQ];
+  longint      seq_time [MAX_SEQ];
+  logic [71:0] seq_body [MAX_SEQ];
+  logic [71:0] second_body;
+  int          words_sent = 0, corrupted_sent = 0;
+
+  function automatic logic [79:0] make_word(input logic [71:0] body);
+    return {body, reference_crc(body)};
+  endfunction
+
+  // Every word carries its sequence number in its key bits
+  function automatic logic [71:0] random_key_body(input int seq);
+    logic [127:0] key;
+    logic [11:0]  tag;
+    key         = {$urandom, $urandom, $urandom, $urandom};
+    tag         = 12'($urandom);
+    second_body = '0;
+    if ($urandom % 3 == 0) begin
+      key[127:96] = 32'(seq);
+      key[63:32]  = 32'(seq + 1);
+      second_body = {KW_V6_SECOND, key[69:0]};
+      return {KW_V6_FIRST, tag, key[127:70]};
+    end
+    return {KW_V4, tag, 32'(seq), 26'd0};
+  endfunction
+
+  function automatic int seq_of(input logic [71:0] body);
+    case (body[71:70])
+      KW_V4:       return int'(body[57:26]);
+      KW_V6_FIRST: return int'(body[57:26]);
+      default:     return int'(body[63:32]);
+    endcase
+  endfunction
+
+  function automatic void log_word(input logic [71:0] body, input bit is_second);
+    seq_body[next_seq]    = body;
+    seq_strict[next_seq]  = strict;
+    seq_corrupt[next_seq] = 0;
+    seq_second[next_seq]  = is_second;
+    seq_time[next_seq]    = $time;
+    next_seq++;
+  endfunction
+
+  always @(posedge rx_clk) begin
+    logic [79:0] word;
+    logic [71:0] body;
+    bit          logged;
+    logged = 0;
+
+    // Pick the next word
+    if (training_left > 0) begin
+      word = (training_index % 8 == 0) ? '1 : '0;
+      training_index++;
+      training_left--;
+    end else if (second_due) begin
+      word       = pending_second;
+      second_due = 0;
+      log_word(word[79:8], 1);
+      logged     = 1;
+    end else if (mode == SEND_TRAFFIC && $urandom % 8 != 0) begin
+      body = random_key_body(next_seq);
+      word = make_word(body);
+      log_word(body, 0);
+      logged = 1;
+      if (second_body != '0) begin
+        pending_second = make_word(second_body);
+        second_due     = 1;
+      end
+    end else if (mode == SEND_GARBAGE) begin
+      word = {$urandom, $urandom, $urandom};
+    end else begin
+      word = make_word({KW_IDLE, 69'd0, idle_retrain});
+    end
+
+    // Corrupt one bit, which the CRC always catches
+    if (corrupt_left > 0 && training_left == 0 && mode != SEND_GARBAGE) begin
+      word[$urandom % 80] ^= 1'b1;
+      corrupt_left--;
+      corrupted_sent++;
+      if (logged)
+        seq_corrupt[next_seq - 1] = 1;
+    end
+    words_sent++;
+
+    // Serialize each lane with its own bit delay
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_history[lane] = {lane_history[lane][59:0], word[4*lane +: 4]};
+      lane_bits[4*lane +: 4] <= lane_history[lane][lane_shift[lane] +: 4];
+    end
+  end
+
+  // Engine side
+
+  // Every word read must have been written since the FIFO's write side last left reset
+  longint written_time [MAX_SEQ];
+  longint ready_rise = 0;
+
+  always @(posedge fifo_ready)
+    ready_rise = $time;
+
+  always @(posedge rx_clk)
+    if (fifo_wr_en && fifo_ready && !fifo_full && fifo_wr_data[71:70] != KW_IDLE)
+      written_time[seq_of(fifo_wr_data)] = $time;
+
+  int last_seq = -1;
+  int markers = 0, delivered = 0, flushes = 0;
+  int crc_pulses = 0, lock_losses = 0, retrain_pulses = 0, overflows = 0;
+  bit retrain_before = 0;
+  longint latency_min = 64'h7fffffff, latency_max = 0;
+
+  task automatic take_word(input logic [71:0] body);
+    int seq;
+    if (body[71:70] == KW_IDLE) begin
+      markers++;
+      return;
+    end
+    checks++;
+    seq = seq_of(body);
+    if (seq < 0 || seq >= next_seq || seq_body[seq] !== body) begin
+      fail($sformatf("word %h was never sent", body));
+      return;
+    end
+    if (seq_corrupt[seq])
+      fail($sformatf("corrupted word %0d delivered", seq));
+    if (written_time[seq] < ready_rise)
+      fail($sformatf("word %0d was written before the FIFO last left reset", seq));
+    if (seq <= last_seq)
+      fail($sformatf("word %0d delivered after word %0d", seq, last_seq));
+    for (int k = last_seq + 1; k < seq; k++)
+      if (k >= 0 && seq_strict[k] && !seq_corrupt[k] && !(seq_second[k] && k > 0 && seq_corrupt[k-1]))
+        fail($sformatf("word %0d lost", k));
+    if ($time - seq_time[seq] < latency_min) latency_min = $time - seq_time[seq];
+    if ($time - seq_time[seq] > latency_max) latency_max = $time - seq_time[seq];
+    last_seq = seq;
+    delivered++;
+  endtask
+
+  always @(posedge eng_clk) begin
+    if (rd_avail != 0) begin
+      if (rd_pop >= 1) take_word(rd_word0);
+      if (rd_pop == 2) take_word(rd_word1);
+    end
+    if (rd_flush)
+      flushes++;
+  end
+
+  always @(negedge eng_clk)
+    rd_pop = ($urandom % 10 == 0) ? 2'd0 : rd_avail;
+
+  always @(posedge rx_clk) begin
+    if (crc_error_pulse) crc_pulses++;
+    if (lock_lost_pulse) lock_losses++;
+    if (result_retrain_pulse && !retrain_before) retrain_pulses++;
+    retrain_before <= result_retrain_pulse;
+    if (fifo_wr_en && fifo_full) overflows++;
+    if (!rx_rst && ((^{link_state, retrain_req, fifo_wr_en, fifo_rst_req}) === 1'bx))
+      fail("unknown control output");
+  end
+
+  // Test steps
+
+  task automatic words(input int count);
+    repeat (count) @(posedge rx_clk);
+  endtask
+
+  task automatic wait_state(input logic [1:0] state, input int limit, output int taken);
+    taken = 0;
+    while (link_state != state && taken < limit) begin
+      @(posedge rx_clk);
+      taken++;
+    end
+  endtask
+
+  task automatic train();
+    @(posedge rx_clk);
+    training_index = 0;
+    training_left  = 512;
+    while (training_left > 0) @(posedge rx_clk);
+  endtask
+
+  int max_shift = 15;
+
+  task automatic set_skew();
+    for (int lane = 0; lane < LANES; lane++)
+      lane_shift[lane] = $urandom % (max_shift + 1);
+  endtask
+
+  initial begin
+    int taken, crc_before, markers_before, losses_before, flushes_before;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_shift=%d", max_shift));
+    $display("tb_key_rx: seed %0d, lane delays up to %0d bits", seed, max_shift);
+    void'($urandom(seed));
+    set_skew();
+    for (int lane = 0; lane < LANES; lane++)
+      lane_history[lane] = '0;
+
+    // Come out of reset untrained
+    words(8);
+    rx_rst  = 0;
+    eng_rst = 0;
+    words(20);
+    check(link_state == 2'd0 && retrain_req, "untrained and asking for training after reset");
+
+    // Train and lock
+    $display("  step: training and first lock");
+    train();
+    mode = SEND_TRAFFIC;
+    wait_state(2'd2, 200, taken);
+    check(link_state == 2'd2, "locked after training");
+    check(!retrain_req, "no retrain request when locked");
+    $display("  locked %0d words after the burst", taken);
+    words(40);
+    strict = 1;
+    words(2000);
+
+    // Single failures do not break the lock
+    $display("  step: single CRC failures");
+    crc_before     = crc_pulses;
+    markers_before = markers;
+    corrupt_left   = 1;
+    words(100);
+    for (int k = 0; k < 3; k++) begin
+      corrupt_left = 1;
+      words(20);
+    end
+    words(100);
+    check(link_state == 2'd2, "still locked after three failures within 64 words");
+    check(crc_pulses - crc_before == 4, $sformatf("4 CRC errors flagged, saw %0d", crc_pulses - crc_before));
+    check(markers - markers_before == 4, $sformatf("4 reject markers, saw %0d", markers - markers_before));
+
+    // Four failures spread over more than 64 words keep the lock
+    for (int k = 0; k < 4; k++) begin
+      corrupt_left = 1;
+      words(25);
+    end
+    words(50);
+    check(link_state == 2'd2, "still locked after four failures over 75 words");
+
+    // Corruption burst loses the lock, which returns from data alone
+    $display("  step: corruption burst at full rate");
+    strict        = 0;
+    losses_before = lock_losses;
+    corrupt_left  = 12;
+    while (corrupt_left > 0) @(posedge rx_clk);
+    words(6);
+    check(lock_losses == losses_before + 1, "one lock loss after the burst");
+    check(fifo_rst_req, "FIFO flush requested after lock loss");
+    wait_state(2'd2, 1200, taken);
+    check(link_state == 2'd2, "relocked without training");
+    $display("  relocked %0d words (%0d ns) after the burst", taken + 6, (taken + 6) * 8333 / 1000);
+    check(taken + 6 < 1200, "relock within 10 us");
+    words(40);
+    strict = 1;
+    words(1500);
+
+    // Long corruption asks for a training burst
+    $display("  step: hunting without lock asks for training");
+    strict = 0;
+    mode   = SEND_GARBAGE;
+    words(100);
+    check(link_state == 2'd1, "hunting on garbage");
+    check(retrain_req, "retrain requested after 64 words hunting");
+    mode = SEND_TRAFFIC;
+    train();
+    words(3);
+    check(!retrain_req, "retrain request dropped after training");
+    wait_state(2'd2, 200, taken);
+    check(link_state == 2'd2, "locked after second training");
+    words(40);
+    strict = 1;
+    words(1000);
+
+    // Training while locked writes nothing and flags no error
+    $display("  step: training burst while locked");
+    crc_before = crc_pulses;
+    strict     = 0;
+    train();
+    check(crc_pulses == crc_before, "no CRC errors from training words");
+    wait_state(2'd2, 200, taken);
+    check(link_state == 2'd2, "locked after burst while locked");
+    words(40);
+    strict = 1;
+    words(1000);
+
+    // Engine reset alone flushes the FIFO
+    $display("  step: engine reset in traffic");
+    // Words already in the FIFO are flushed with it
+    strict = 0;
+    for (int k = (next_seq > 64 ? next_seq - 64 : 0); k < next_seq; k++)
+      seq_strict[k] = 0;
+    flushes_before = flushes;
+    @(posedge eng_clk) eng_rst <= 1;
+    @(posedge eng_clk) eng_rst <= 0;
+    words(40);
+    check(flushes == flushes_before + 1, "one FIFO flush after the engine reset");
+    strict = 1;
+    words(1000);
+
+    // Retrain request for the result link
+    $display("  step: result link retrain request");
+    mode         = SEND_IDLE;
+    idle_retrain = 1;
+    words(3);
+    idle_retrain = 0;
+    words(20);
+    check(retrain_pulses == 1, $sformatf("one result retrain pulse, saw %0d", retrain_pulses));
+    mode = SEND_TRAFFIC;
+
+    // Key clock restart with new skew
+    $display("  step: receive reset and new lane skew");
+    strict = 0;
+    rx_rst = 1;
+    set_skew();
+    words(10);
+    rx_rst = 0;
+    words(10);
+    check(link_state == 2'd0, "untrained after receive reset");
+    train();
+    wait_state(2'd2, 200, taken);
+    check(link_state == 2'd2, "locked after new skew");
+    words(40);
+    strict = 1;
+    words(2000);
+
+    // Drain
+    mode = SEND_IDLE;
+    words(100);
+    check(last_seq == next_seq - 1, $sformatf("all words delivered, last %0d of %0d", last_seq, next_seq - 1));
+    // Markers written just before a lock loss can be flushed with the FIFO
+    check(markers <= crc_pulses, $sformatf("markers %0d within CRC errors %0d", markers, crc_pulses));
+    check(overflows == 0, $sformatf("no FIFO overflow, saw %0d", overflows));
+
+    $display("tb_key_rx: %0d words sent, %0d delivered, %0d markers, %0d lock losses, %0d FIFO flushes",
+             words_sent, delivered, markers, lock_losses, flushes);
+    $display("tb_key_rx: word to FIFO output %0d to %0d ns", latency_min / 1000, latency_max / 1000);
+    $display("%0d passed, %0d failed", checks - errors, errors);
+    $finish;
+  end
+
+endmodule

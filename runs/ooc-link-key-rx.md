@@ -1,0 +1,56 @@
+# Key link receiver, out of context
+
+The receiver (`kp_key_rx`) and the receive FIFO (`kp_rx_fifo`) were each placed and routed alone
+on the LFE5U-85F, grade 8, CABGA381, with every clock at 160 MHz, a third above the 120 MHz word
+clock. The flow is `tb/unit/link/ooc.sh`: Yosys `synth_ecp5 -nowidelut`, then
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static`.
+
+## First run
+
+The first run reached 91.87 MHz on `rx_clk`. The critical path ran from the aligned lane nibbles
+through 16 levels of LUT into `word_good`, which is the CRC-8 over word bits 79:8. The CRC was
+written as the bit-serial loop of the specification, and Yosys kept the chain of XORs that the
+loop implies instead of rebuilding it as one tree per CRC bit.
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_lane[17].nibble_TRELLIS_FF_Q_1.Q
+Info:    routing  0.85  1.25 Net lane_nibble[71] (55,48) -> (54,47)
+...
+ERROR: Max frequency for clock 'rx_clk': 91.87 MHz (FAIL at 160.00 MHz)
+```
+
+## Fix
+
+`kp_link_crc` now works out at elaboration which data bits reach each CRC bit and computes each
+bit as one reduction XOR of the masked data, plus the constant left by the start value. Each CRC
+bit of the key word is then an XOR of about 36 bits, three LUT levels. The same module serves
+the 216-bit frame CRC of the result link.
+
+```
+Info: Critical path report for clock 'rx_clk' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source g_lane[9].age_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  5.26 Source g_lane[11].slip_TRELLIS_FF_Q_1.CE
+Info: Max frequency for clock 'rx_clk': 189.97 MHz (PASS at 160.00 MHz)
+```
+
+The critical path is now the capture of slip and delay at the end of training, which ANDs the
+age of all 20 lanes into the enable of every lane register.
+
+## Results
+
+| Unit | Seed | `rx_clk` | `eng_clk` |
+|---|---|---|---|
+| `kp_key_rx`, bit-serial CRC | 1 | 91.87 MHz | |
+| `kp_key_rx` | 1 | 189.97 MHz | |
+| `kp_key_rx` | 2 | 191.86 MHz | |
+| `kp_rx_fifo` | 1 | 212.90 MHz | 310.75 MHz |
+| `kp_rx_fifo` | 2 | 255.56 MHz | 288.18 MHz |
+
+Yosys maps `kp_key_rx` to 1,367 LUT4, 19 CCU2C and 1,171 flip-flops, and `kp_rx_fifo` to 249
+LUT4, 12 CCU2C, 36 DPR16X4 and 148 flip-flops. Neither uses a block RAM.
+
+## Not checked
+
+Seeds 3 and 4 were not run. Hold time and the routed delay of the clock crossings inside
+`kp_rx_fifo` were not examined, because nextpnr leaves paths between unrelated clocks
+unconstrained. They must be bounded in the full design.

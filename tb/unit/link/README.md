@@ -1,0 +1,57 @@
+# Link unit benches
+
+These benches check the clock-crossing FIFO, the key link receive path and the result path on
+their own, in Icarus Verilog. Each bench drives its unit from a small model of the far end,
+checks every word or result that comes out, and ends with a line `N passed, N failed`.
+
+You run all of them with `tb/unit/link/run.sh`, which builds each bench in
+`build/links/unit/`, prints one summary line per run and a total. With `--mutants` it also
+plants one bug at a time in a copy of the RTL and expects the bench to fail. A bench that does
+not build, crashes or times out counts as failed, and so does a planted bug that no bench
+catches.
+
+## Benches
+
+| Bench | Unit | What it checks |
+|---|---|---|
+| `tb_cdc_fifo.sv` | `kp_cdc_fifo` | 60 resets in mid traffic (write side alone, read side alone, short and long, both, and one during the other's handshake), with writes and reads offered in the first cycle after ready rises. Every word read must be the next one written since the reader's last reset, and after a final drain no word may be missing. Ready must be low whenever its own reset is asserted, every reset must end in a two-sided reset, and no control output may be unknown outside reset. |
+| `tb_key_rx.sv` | `kp_key_rx` with `kp_rx_fifo` | Training with a random bit delay of 0 to 15 bits on each lane, lock, single CRC failures, four failures spread over 75 words, a 12-word corruption burst at full rate with relock from data alone, 100 words of garbage until the retrain request rises, a training burst while locked, an engine reset alone, the result-link retrain request, and a receive reset with new lane delays. Every key word must arrive once and in order, none may be missing while the link is locked, and none may come out that was written before the FIFO last left reset. |
+| `tb_result_asm.sv` | `kp_result_asm` | Idle frames, light traffic in partial frames, full key rate with stale epochs, bursts of three results per cycle, training bursts on the key-link request and the register request, header fields, a transmit reset and an engine reset in traffic. The far-end model finds the frame boundary from the CRC and checks every frame CRC with its own division, every result in order, and the counters. |
+
+The run script uses two engine clocks for the result path: 90 MHz and 72 MHz (`+eng_half=6944`).
+
+## Rules the benches apply
+
+A reset may lose data that was in flight, but never duplicate, reorder or replay it. The
+benches mark results and words that were sent close to a reset or a training burst, and only
+those may be missing. Results that are queued when a training burst starts are thrown away by
+the transmitter, because the link carries no frames during the burst.
+
+Reject markers written just before a loss of lock can be flushed with the FIFO, so the key
+link bench requires at most one marker per CRC error over the whole run and exactly one per
+error while the link stays locked.
+
+## Planted bugs
+
+| Name | Change | Caught by |
+|---|---|---|
+| `early_ready` | The writer leaves the reset handshake without waiting for the reader. | `tb_cdc_fifo` |
+| `stale_read_pointer` | The reader keeps its pointer through a reset. | `tb_cdc_fifo` |
+| `one_sided_read` | A read-side reset stays on the read side. | `tb_cdc_fifo` |
+| `rx_fifo_engine_reset` | The receive FIFO ignores an engine reset. | `tb_key_rx` |
+| `three_failures` | Three CRC failures in 64 words lose the lock. | `tb_key_rx` |
+| `crc_polynomial` | The CRC uses x^8 + x^2 + 1. | `tb_result_asm` |
+| `no_epoch_drop` | Stale results keep their status. | `tb_result_asm` |
+| `short_training` | The transmitter sends 256 training words. | `tb_result_asm` |
+
+Clearing the write pointer as soon as the request rises, without waiting for the acknowledge,
+was also tried and is not caught. It is equivalent at these synchronizer depths, because the
+request leads the pointer by one write cycle and the reader stops before it can see the new
+pointer. The acknowledge is kept as a margin.
+
+## Out-of-context timing
+
+`tb/unit/link/ooc.sh <unit> [seed]` synthesizes `kp_key_rx`, `kp_result_asm` or `kp_rx_fifo`
+with `synth_ecp5 -nowidelut`, places and routes it alone with every clock at 160 MHz, and
+prints the achieved frequencies. It exits with an error if any clock misses. The results are
+recorded in `runs/ooc-link-*.md`.
