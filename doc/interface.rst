@@ -158,8 +158,11 @@ first. The same CRC is used by the result link.
 Training burst
 ~~~~~~~~~~~~~~
 
-The far end sends a training burst of 512 words after every start of the key
-clock and whenever a result frame carries the retrain request. In word ``k``
+The far end sends a training burst of 128 words after every start of the key
+clock, on every rising edge of the retrain request in the result frames, and
+whenever its own result receiver is unlocked. It ignores the retrain request
+during a burst and for 256 words after it, so one request gives one burst. In
+word ``k``
 of the burst every lane carries ``F`` when ``k`` is a multiple of 8 and ``0``
 otherwise. The receiver learns the bit slip of each lane (0 to 3 bits) and the
 skew of each lane (0 to 3 words) from the burst. An all-zero word or an
@@ -189,20 +192,36 @@ the ``STATUS`` register.
      - After 4 consecutive words with a good CRC
      - Every word with a good CRC
 
-Lock is lost when 4 words fail their CRC within 64 words. A word that fails
-its CRC while the link is locked is rejected, and the key epoch advances. A
-loss of lock or of the key clock also advances the key epoch, and every key
-that was not yet answered is returned with the dropped status. The receiver
-asks for a training burst, through the retrain bit of the result frames, while
-it is untrained or after 64 words of hunting.
+Lock is lost when 4 words fail their CRC within 1,024 words. A word that
+fails its CRC while the link is locked is rejected. While the link is not
+locked, no word is accepted. The receiver asks for a training burst, through
+the retrain bit of the result frames, while it is untrained or after 64 words
+of hunting. It drops the request when it sees training words and starts its
+hunting count again when the burst ends.
 
-The key epoch is a 4-bit count. Every result frame carries the current epoch.
-When the ASIC sees the epoch change, each tag that it has sent and that is not
-yet answered is either answered, possibly with the dropped status, or lost.
-The ASIC must therefore hold such a tag unused for 3 µs plus the result link's
-transit time after the epoch change, and must discard any answer to it in
-that time. Without this rule a late answer to a lost key could be applied to
-a new packet that reuses its tag.
+The key epoch is a 4-bit count that only the board reset clears. It advances
+on each of these events:
+
+* a rejected word,
+* a loss of word lock or of the key clock, and the return of lock,
+* a reset of the receive, engine or transmit domain.
+
+Every lookup that was issued in an older epoch is answered with the dropped
+status. A lookup that a reset cleared is not answered at all, and the epoch
+change covers it. Every result frame carries the current epoch, and the sent
+epoch advances by at most one from one frame to the next, so a change can
+never alias.
+
+The ASIC keeps these rules, which make every lost key visible.
+
+* It sends only idle words while the result frames show the key link
+  unlocked.
+* When it sees the epoch change, it holds each tag that was sent and not yet
+  answered unused for 3 µs plus the result link's transit time, and discards
+  any answer to such a tag in that time. Without this rule a late answer to a
+  lost key could be applied to a new packet that reuses its tag.
+* It retires any tag that is not answered within 3 µs plus transit of being
+  sent.
 
 Result link
 -----------
@@ -278,9 +297,13 @@ idle frame.
 
 The frame carries 150 million results per second at 120 MHz, 25% above the
 120 million keys per second that the key link can carry. The result
-transmitter sends a 512-word training burst, in the pattern of the key link,
-after the transmit domain leaves reset, when a key-link idle word carries the
-retrain request, and when ``CONTROL`` bit 1 is written with one. The ASIC finds
+transmitter sends a 128-word training burst, in the pattern of the key link,
+after the transmit domain leaves reset, on a rising edge of the retrain
+request in key-link idle words, when ``CONTROL`` bit 1 is written with one,
+and on its own when the key receiver has asked for training for 256 words and
+no burst has arrived. It ignores the idle-word request during a burst and for
+256 words after it. Results made during a burst wait in the frame queue,
+which holds the results of one burst. The ASIC finds
 the frame boundary from the CRC.
 
 Host port
@@ -470,7 +493,11 @@ Every write that a lookup can see goes through ``TW_PORT``, root pointers
 included. The engine applies commands in the order they were accepted. A
 command is two words, and the command is accepted when its second word is.
 A command that arrives while the queue is full is discarded and sets
-``RESET_FLAGS`` bit 8, so read ``TW_SPACE`` before each burst.
+``RESET_FLAGS`` bit 8, so read ``TW_SPACE`` before each burst. A command cut
+short by ``qspi_cs_n`` rising is discarded. After a reset of the register or
+engine domain, ``TW_PORT`` discards every command until you clear
+``RESET_FLAGS`` bits 0 and 1, because commands queued before the reset may
+have been lost and a later publish must not expose their entries.
 
 .. list-table:: First word
    :header-rows: 1
@@ -525,8 +552,10 @@ as follows.
      - Each lane has its own port, so both reads complete in the same cycle.
    * - A table write and a lookup on the same entry
      - The write holds both lanes in its issue cycle and travels down the
-       pipeline in order. A lookup issued before the write reads the old
-       entry, and a lookup issued after it reads the new one.
+       pipeline in order. A pass issued before the write reads the old entry,
+       and a pass issued after it reads the new one. An IPv6 second pass is
+       issued separately from its first pass, and an SRAM read sees every
+       SRAM write issued before it.
    * - A publish and lookups in flight
      - Each lookup answers from the old or the new table. A second publish
        waits as described above.

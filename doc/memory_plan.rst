@@ -130,9 +130,23 @@ two come from the even and odd banks of the stage in one cycle.
   ``base + key[63:64-S]``.
 
 The final leaf gives the status: match when it is valid, no route when it is
-not. A parity error, a pointer at depth 32 (IPv4) or 64 (IPv6), a guard at
-those depths, a tail anywhere else, or a visit that does not complete within
-the passes gives the error status.
+not. Each of the following gives the error status:
+
+* a parity error in any entry read, including the entry at ``a-1`` when it is
+  used,
+* a pointer with inherit clear at address 0, or whose entry at ``a-1`` is not
+  a leaf with guard enable clear,
+* a runs-format pointer with bitmap bit 0 clear,
+* a child stage from 12 to 15, or a direct entry that names one,
+* a pointer at depth 32 (IPv4) or 64 (IPv6), or a guard at those depths,
+* a tail anywhere but at IPv6 depth 64,
+* a lookup still walking at the end of its last pass.
+
+The builder may use a guard, an unmarked bitmap nibble or an inherit-set
+pointer only where the leaf pushed to that position equals the default that
+the lookup carries there. Otherwise the child takes its default from ``a-1``
+or is written in runs format. An entry at ``a-1`` that serves as a default
+belongs to the chunk whose pointer uses it, and is freed with that chunk.
 
 The IPv6 root pointer (root register 0) is taken as a pointer read at depth 0
 with inherit set, so the root chunk is indexed by key bits 127:124.

@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. A second review of the plan added
+cases R11 to R15, and a review of the specification's changes to the plan
+added R16 to R25. Each row gives the failing case, the fix, and the test or
+run that shows the fix. A test that is not yet written says so.
+
+The budgets that the first review recomputed and found to hold are the issue
+slots at 90 and 72 MHz with a full-rate write storm, the key-link payload, the
+result packing, the SRAM demand, the left and right pair counts and the
+unqueued latency. The rate and latency budgets derive them again for the
+design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - 16,384 /24s over 1,024 /16 regions and 8,192 /64s numbered by VLAN ID
+       need more than the 49,152 stage entries when every unshared level
+       costs a default and a pointer.
+     - critical
+     - A pointer carries an inherit flag or takes its child's default from
+       the entry before it, a lone route one level down becomes a guarded
+       leaf, and the capacity report decides the block split.
+     - Capacity test of the model's unit tests, on every reference table
+       pair. Top-level test with both sparse tables: not yet written.
+   * - R2
+     - At full rate no gap carries a training word, so a receiver that loses
+       its deskew after a 100 ns error burst never relocks.
+     - major
+     - The far end sends a training burst after every clock start and on the
+       retrain request of the result frames. Bit slip and deskew survive a
+       loss of lock, and lock returns from the CRC of data words.
+     - Not yet written (top-level corruption burst and clock stop, relock
+       time against 10 µs).
+   * - R3
+     - A reset of the receive side alone moves one FIFO pointer, so the
+       engine reads stale keys and answers tags that the ASIC may reuse.
+     - major
+     - Every crossing has a two-sided reset, the engine flushes the receive
+       FIFO, and the key epoch in the result frames marks lost keys.
+     - Not yet written (receive reset alone in mid-traffic, a key in the
+       first cycle after).
+   * - R4
+     - An engine reset clears the issued SRAM write count only, an SRAM reset
+       one cycle after a write address leaves the bus undriven, and returns
+       from before an engine reset pair with new lookups.
+     - major
+     - Counts clear on both sides together, the controller finishes the data
+       phase of issued writes, and requests and returns carry a reset epoch.
+     - Not yet written (engine reset alone and SRAM reset alone with the SRAM
+       model's undriven-data check).
+   * - R5
+     - A register-domain reset during a write storm loses table writes with
+       no sign to the host.
+     - major
+     - The host port ignores CS# while the register domain is in reset or its
+       PLL is unlocked. A sticky reset flag and the accepted-write count are
+       read back before each publish.
+     - Not yet written (register reset alone in a write storm, a transfer in
+       the first cycle after).
+   * - R6
+     - A scrub write-back of a corrected word overwrites a newer host write
+       to the same SRAM word.
+     - major
+     - Read, correction and write-back are one sequence in the SRAM
+       controller, and the write-back is dropped when a host write to that
+       word arrived after the read. The fence waits for scrub sequences.
+     - Messages model of the hitless-update protocol. Directed test: not yet
+       written.
+   * - R7
+     - A root register written by handshake takes effect before the chunk
+       writes it publishes.
+     - major
+     - Root registers are written through the ordered table-command path.
+     - Not yet written (root change during IPv6 traffic).
+   * - R8
+     - IPv6 prefixes longer than /80 cannot be held, and flat tails exhaust
+       the SRAM.
+     - major
+     - S is stored as S-1, tails are allocated with a reserve, and /80 is the
+       longest supported prefix. No fix for /81 to /128, because a second
+       SRAM read breaks the SRAM budget.
+     - Rejection test of the model's unit tests.
+   * - R9
+     - The unqueued IPv6 path is longer at 72 MHz than at 90 MHz.
+     - major
+     - The latency that the second release keeps is the ASIC's 3 µs bound,
+       and the budget is worked out for both grades from the routed clocks.
+     - Rate and latency budgets. Routed-clock figures: not yet run.
+   * - R10
+     - The SRAM takes 60 of the 60 top-bank pins, not 59.
+     - minor
+     - The pin plan uses 60 of 60, with the spare SRAM controls tied off on
+       the board.
+     - Pin check of the placed design.
+   * - R11
+     - Read data captured on the shifted clock reaches ``sram_clk`` without a
+       crossing mechanism, and slow bits arrive a cycle late in back-to-back
+       reads.
+     - major
+     - The captured data passes into ``sram_clk`` through a small FIFO with
+       Gray pointers, so no path between the two clocks is timed.
+     - Not yet written.
+   * - R12
+     - A default carried from the first IPv6 pass meets a chunk published
+       later, after a second publish, and the answer matches neither table.
+     - major
+     - A publish command waits until every lookup issued before the previous
+       publish has left the engine.
+     - Pipeline model of the hitless-update protocol. Directed test: not yet
+       written.
+   * - R13
+     - After an epoch change, a late answer to a lost key is applied to a new
+       packet that reuses its tag.
+     - major
+     - The ASIC holds such a tag unused for 3 µs plus the link transit and
+       discards answers to it meanwhile.
+     - Not yet written (testbench tag rule).
+   * - R14
+     - An SRAM reset alone loses the lookups waiting for the SRAM, and the
+       fence then never completes.
+     - major
+     - The engine domain keeps every waiting lookup and answers each with
+       the dropped status on an SRAM reset, counting it as having left.
+     - Not yet written (SRAM reset alone with lookups waiting).
+   * - R15
+     - A key word with an isolated CRC error is lost while the link stays
+       locked, and nothing tells the ASIC.
+     - major
+     - Every rejected word advances the key epoch, and lookups in flight
+       from the old epoch return with the dropped status.
+     - Not yet written (single corrupted word).
+   * - R16
+     - A retrain request held as a level starts a new training burst after every burst, and the key link never settles. One retry of a 512-word burst uses 9.3 µs of the 10 µs relock budget.
+     - critical
+     - The far end starts one burst per rising edge of the request and ignores it during a burst and for 256 words after. The receiver drops its request on training words. The burst is 128 words.
+     - Not yet written (lane slip at full rate, relock time).
+   * - R17
+     - With both links unlocked, neither retrain request can be delivered, and only a host write recovers the links.
+     - major
+     - The transmitter sends a result-link burst on its own after 256 words of unanswered key-link requests, and the far end sends a key burst while its result receiver is unlocked.
+     - Not yet written (both links broken at once).
+   * - R18
+     - A result-link burst or transmit reset delays results past 3 µs or loses them without an epoch change, and the 4-bit epoch can alias.
+     - major
+     - Results wait in a frame queue sized for one 128-word burst, a transmit reset advances the epoch, and the sent epoch moves by at most one per frame.
+     - Not yet written.
+   * - R19
+     - A marginal lane with 2 errors in 64 words never loses lock, so the epoch advances every 267 ns and every answer is discarded. Keys sent while hunting are never retired.
+     - major
+     - Lock is lost at 4 errors within 1,024 words, the epoch also advances when lock returns, the ASIC sends only idle words while the link shows unlocked, and it retires a tag 3 µs plus transit after sending it.
+     - Not yet written.
+   * - R20
+     - Engine, receive and transmit resets clear lookups in flight without an epoch change, so their tags are never retired.
+     - major
+     - The epoch is kept in logic that only the board reset clears, and it advances on each of these resets.
+     - Not yet written (each reset alone, tags accounted for).
+   * - R21
+     - A register or engine reset between queued chunk writes and their publish loses the writes, and the publish then exposes unwritten entries.
+     - major
+     - After such a reset the table command port discards every command until the host clears the reset flags. A half command is discarded when CS# rises.
+     - Not yet written.
+   * - R22
+     - A guard miss or an inherit gives the chunk's default where the position's pushed leaf differs (10.1.0.0/16, 10.1.16.0/20 and 10.1.18.0/24, key 10.1.19.1).
+     - major
+     - The builder uses a guard, an unmarked nibble or inherit only where the pushed leaf equals the carried default.
+     - Walker against the plain search in the model's unit tests, with nested routes in the reference tables.
+   * - R23
+     - The publish wait lets one-command changes through at 0.78 million per second at 72 MHz, a quarter of the host port's rate.
+     - major
+     - None yet. Ending the wait when every older IPv6 lookup has issued its second pass would double the rate. Listed as a known issue.
+     - Not yet run.
+   * - R24
+     - Some walk cases are undefined (a-1 at address 0 or not a leaf, runs bitmap bit 0 clear, stage 12 to 15), so the RTL and the model can disagree.
+     - minor
+     - Each case is listed as a table error in the memory plan.
+     - Not yet written.
+   * - R25
+     - The ordering table says a lookup issued before a write reads the old entry, which is false for an IPv6 second pass.
+     - minor
+     - The table defines issue per pass.
+     - Specification only.

@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+# Planted-fault table and runner
+
+import argparse
+import hashlib
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join(ROOT, "tests", "cases", "mutants.tsv")
+COLUMNS = ["id", "kind", "file", "line", "operator", "original", "mutated", "check", "state"]
+
+# Fault operators, fixed. Each is (name, pattern, replacement).
+RTL_OPERATORS = [
+    ("eq-to-ne", r"==", "!="),
+    ("ne-to-eq", r"!=", "=="),
+    ("and-to-or", r"&&", "||"),
+    ("or-to-and", r"\|\|", "&&"),
+    ("plus-to-minus", r"(?<=[\w)\]]) \+ (?=[\w(])", " - "),
+    ("lt-to-le", r"(?<=[\w)\]]) < (?=[\w(])", " <= "),
+    ("one-to-zero", r"1'b1", "1'b0"),
+    ("zero-to-one", r"1'b0", "1'b1"),
+]
+CONSTRAINT_OPERATORS = [
+    ("halve-frequency", r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([0-9.]+) MHz",
+     lambda m: "FREQUENCY %s %s %g MHz" % (m.group(1), m.group(2), float(m.group(3)) / 2)),
+    ("io-type-lvcmos", r"IO_TYPE=LVDS25?\b", "IO_TYPE=LVCMOS25"),
+    ("io-type-lvcmos18", r"IO_TYPE=LVCMOS33", "IO_TYPE=LVCMOS18"),
+]
+RTL_GLOBS = ["rtl"]
+CONSTRAINT_FILES = ["constraints/kingpost.lpf"]
+SKIP_LINE = re.compile(r"^\s*(//|`|import|package|endpackage|localparam|parameter|typedef)")
+
+
+def log(message):
+    print(message, flush=True)
+
+
+def read_table():
+    rows = []
+    if not os.path.exists(TABLE):
+        return rows
+    with open(TABLE) as handle:
+        for text in handle:
+            if text.startswith("#") or not text.strip():
+                continue
+            fields = text.rstrip("\n").split("\t")
+            if len(fields) != len(COLUMNS):
+                raise SystemExit("mutants: malformed row in %s: %r" % (TABLE, text))
+            rows.append(dict(zip(COLUMNS, fields)))
+    return rows
+
+
+def write_table(rows):
+    with open(TABLE, "w") as handle:
+        handle.write("# Planted faults drawn by scripts/mutants.py draw; rows are only added.\n")
+        handle.write("# " + "\t".join(COLUMNS) + "\n")
+        for row in rows:
+            handle.write("\t".join(row[name] for name in COLUMNS) + "\n")
+
+
+def candidate_lines(kind):
+    files = []
+    if kind == "rtl":
+        for top in RTL_GLOBS:
+            for base, _, names in os.walk(os.path.join(ROOT, top)):
+                files += [os.path.join(base, n) for n in sorted(names) if n.endswith(".sv")]
+        operators = RTL_OPERATORS
+    else:
+        files = [os.path.join(ROOT, f) for f in CONSTRAINT_FILES]
+        operators = CONSTRAINT_OPERATORS
+    found = []
+    for path in sorted(files):
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+        for number, text in enumerate(lines, 1):
+            if kind == "rtl" and SKIP_LINE.match(text):
+                continue
+            for name, pattern, replacement in operators:
+                match = re.search(pattern, text)
+                if match:
+                    mutated = text[:match.start()] + (replacement(match) if callable(replacement)
+                                                      else replacement) + text[match.end():]
+                    found.append((os.path.relpath(path, ROOT), number, name, text, mutated))
+    return found
+
+
+def draw(arguments):
+    rows = read_table()
+    taken = {(r["file"], r["line"], r["operator"]) for r in rows}
+    generator = random.Random(arguments.seed)
+    for kind, count in (("rtl", arguments.rtl), ("constraint", arguments.constraint)):
+        pool = [c for c in candidate_lines(kind) if (c[0], str(c[1]), c[2]) not in taken]
+        if len(pool) < count:
+            raise SystemExit("mutants: only %d %s candidates" % (len(pool), kind))
+        for path, number, name, text, mutated in generator.sample(pool, count):
+            identity = "M%03d" % (len(rows) + 1)
+            check = "sim" if kind == "rtl" else "constraints"
+            rows.append({"id": identity, "kind": kind, "file": path, "line": str(number),
+                         "operator": name, "original": text.strip(), "mutated": mutated.strip(),
+                         "check": check, "state": "active"})
+            log("drew %s: %s:%d %s" % (identity, path, number, name))
+    write_table(rows)
+
+
+def apply_fault(row, tree):
+    path = os.path.join(tree, row["file"])
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    index = int(row["line"]) - 1
+    if index >= len(lines) or lines[index].strip() != row["original"]:
+        return False
+    indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
+    lines[index] = indent + row["mutated"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return True
+
+
+def copy_tree(destination):
+    if os.path.exists(destination):
+        shutil.rmtree(destination)
+    ignore = shutil.ignore_patterns("build", ".git", "runs")
+    shutil.copytree(ROOT, destination, ignore=ignore, symlinks=True)
+    os.makedirs(os.path.join(destination, "build"), exist_ok=True)
+
+
+def run(arguments):
+    rows = [r for r in read_table() if r["state"] == "active"]
+    if len(rows) < 3:
+        log("FAIL fewer than three active planted faults in the table")
+        log("0 passed, 1 failed")
+        return 1
+    work = os.path.abspath(arguments.work)
+    passed = failed = 0
+    for row in rows:
+        tree = os.path.join(work, row["id"])
+        copy_tree(tree)
+        if not apply_fault(row, tree):
+            log("FAIL %s: line %s of %s no longer matches the table" % (row["id"], row["line"],
+                                                                      row["file"]))
+            failed += 1
+            continue
+        target = {"sim": arguments.sim_target, "constraints": "constraint-check"}[row["check"]]
+        log("running %s (%s %s:%s) with make %s" % (row["id"], row["operator"], row["file"],
+                                                   row["line"], target))
+        started = time.time()
+        try:
+            result = subprocess.run(["make", "-C", tree, target, "BUILD=" + tree + "/build"],
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                    timeout=arguments.timeout)
+            code = result.returncode
+            output = result.stdout.decode(errors="replace")
+        except subprocess.TimeoutExpired:
+            code = None
+            output = ""
+        elapsed = time.time() - started
+        if code is None:
+            log("FAIL %s: check timed out after %.0f s" % (row["id"], elapsed))
+            failed += 1
+        elif code != 0:
+            log("PASS %s: caught (exit %d, %.0f s)" % (row["id"], code, elapsed))
+            passed += 1
+        else:
+            log("FAIL %s: not caught (%.0f s)" % (row["id"], elapsed))
+            tail = output.strip().split("\n")[-5:]
+            for text in tail:
+                log("    " + text)
+            failed += 1
+    log("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    draw_parser = commands.add_parser("draw")
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--rtl", type=int, default=2)
+    draw_parser.add_argument("--constraint", type=int, default=1)
+    run_parser = commands.add_parser("run")
+    run_parser.add_argument("--work", default=os.path.join(ROOT, "build", "mutants"))
+    run_parser.add_argument("--sim-target", default="sim-smoke")
+    run_parser.add_argument("--timeout", type=int, default=1200)
+    arguments = parser.parse_args()
+    if arguments.command == "draw":
+        draw(arguments)
+        return 0
+    return run(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
