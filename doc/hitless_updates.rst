@@ -30,13 +30,15 @@ when the older ones have gone.
 Each cycle the scheduler fills both lanes in this order: second passes,
 then a table write (which takes both lanes), then new keys (two requests of
 either family), then a scrub slot. The choice is made from registers only and
-is itself registered as the ``issue`` slots.
+is itself registered as the ``issue`` slots. A table write is issued at most
+once in every four cycles, for the reason given under Receive FIFO headroom.
 
 Rules
 -----
 
 The engine keeps the following rules. The first five are the
-specification's, and the last two were added after the model checks below.
+specification's, the next two were added after the model checks below, and
+the write spacing follows from the receive FIFO depth.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +76,9 @@ specification's, and the last two were added after the model checks below.
        acknowledged. After an SRAM domain reset the unacknowledged writes are
        sent again in their original order before any new request, and
        ``sram_writes_idle`` stays low until they are acknowledged.
+   * - Write spacing
+     - A write slot is issued only if no write slot was issued in the three
+       cycles before it.
 
 The scrubber reads a table word in an idle slot. In the SRAM controller the
 read, the correction and the write-back are one sequence. The write-back is
@@ -83,6 +88,155 @@ the host data is newer.
 An SRAM domain reset answers every lookup that waits for the SRAM with the
 dropped status, and each one counts as having left its generation. Scrub
 sequences in flight are abandoned and also count as left.
+
+Receive FIFO headroom
+---------------------
+
+The receive FIFO holds 32 words and can absorb at most 15 consecutive engine
+cycles at 72 MHz in which the scheduler takes no word. A cycle leaves no lane
+for new keys only when it issues a write slot or when both lanes carry second
+passes, and the parser takes no word while its buffer holds three or four
+requests. The bound derived below is a number of cycles, so it holds at
+every engine clock, and 72 MHz is the case with the longest cycle.
+
+Write slots are spaced by at least four cycles. At 72 MHz that allows 18
+million write slots per second (22.5 million at 90 MHz), which is more than
+five times the 3.125 million commands per second that the host port can
+carry, so the spacing never slows the host. It delays a queued write by at
+most three cycles.
+
+A second pass comes back on its own lane a fixed number of cycles after its
+first pass. A cycle with second passes on both lanes therefore repeats an
+earlier cycle in which both lanes took new IPv6 keys. The parser completes at
+most one IPv6 request per cycle, because each one needs two words, and it
+takes words only while its buffer holds two requests or fewer. If the buffer
+holds three or four requests, it takes nothing and holds at most two after
+issuing two. If it holds two, it gains at most one IPv6 request, so at most
+one IPv6 request is left after issuing two. Two IPv6 keys can therefore be issued together in at most
+two consecutive cycles, and second passes fill both lanes for at most two
+consecutive cycles.
+
+A write slot needs both lanes free of second passes, and a second write is
+at least four cycles away. A run of cycles without a key lane is therefore
+at most five cycles long (two cycles of second passes, a write and two more).
+While the parser takes no word its buffer cannot grow, and every cycle with a
+key lane issues at least one request. Starting from a full buffer of four,
+the parser takes words again after at most two such cycles. The longest wait
+is then two runs of five with one key cycle after each, 12 cycles, against
+the 15 that the FIFO absorbs.
+
+The unit bench feeds IPv6 keys or a mix of both families, returns every
+first pass on its lane after a fixed delay, and keeps on-chip writes queued
+without a gap. It records the longest run of cycles in which words were
+waiting and none was taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Return delay (cycles)
+     - IPv6 share
+     - Word supply
+     - Longest wait, with spacing
+     - Longest wait, without spacing
+   * - 41
+     - 100%
+     - unlimited
+     - 2
+     - 43
+   * - 41
+     - 70%
+     - unlimited
+     - 4
+     - 9
+   * - 80
+     - 100%
+     - 5 words per 3 cycles
+     - 2
+     - 5
+   * - 83
+     - 50%
+     - 5 words per 3 cycles
+     - 3
+     - 9
+   * - 6
+     - 100%
+     - unlimited
+     - 2
+     - 8
+
+The figures are from Icarus Verilog, 3,000 cycles each. The runs without
+spacing are the planted bug that removes it, and the first of them breaks the
+15-cycle limit. The bench does not search for the worst case, so the measured
+figures are well below the derived 12.
+
+Key epoch and counters
+----------------------
+
+The key epoch is a 4-bit count held in ``kp_sched``. Only ``board_rst``
+clears it, so it survives an engine reset, and every lookup and scrub slot
+carries the value current at its issue. It advances by one in any cycle with
+one or more of these events:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Seen as
+   * - A word rejected by its CRC
+     - A reject marker (type ``00``) taken from the receive FIFO
+   * - Start of a receive FIFO flush (lock or key clock lost, receive or
+       engine reset)
+     - An ``rx_flush`` pulse
+   * - End of a flush (lock regained, reset ended)
+     - The next ``rx_flush`` pulse
+   * - Transmit domain reset
+     - A ``tx_reset_seen`` pulse from result assembly
+   * - End of an engine reset
+     - ``eng_rst`` falling
+
+Events are ignored while ``eng_rst`` is asserted, because the step at the
+end of the reset covers every lookup that the reset cleared. The receive
+FIFO ends its own reset with an ``rx_flush`` pulse after every engine reset,
+so an engine reset normally advances the epoch by two. After a board reset
+the epoch reads 1, and 2 once the receive FIFO has pulsed.
+
+The scheduler adds these ports for the epoch and its counters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``board_rst``
+     - in
+     - 1
+     - Board reset, synchronous to ``eng_clk``. Clears the key epoch and the
+       flush phase.
+   * - ``tx_reset_seen``
+     - in
+     - 1
+     - One ``eng_clk`` pulse from result assembly after a transmit reset
+   * - ``crc_errors``
+     - out
+     - 32
+     - Reject markers taken from the receive FIFO
+   * - ``lock_losses``
+     - out
+     - 32
+     - Receive FIFO flushes, counted at their start
+
+Both counters wrap and clear on an engine reset, like ``keys_v4`` and
+``keys_v6``. Two reject markers taken in one cycle count two.
+
+``rx_flush`` looks the same at the start and at the end of a flush, so
+``lock_losses`` counts every second pulse. A phase bit, which only the board
+reset clears, records whether a flush is open, and a pulse is counted when
+none is. An engine reset sets the bit, so the single pulse with which the
+receive FIFO ends its reset is not counted. Note that the count includes
+receive resets and overflow flushes as well as losses of lock and of the key
+clock.
 
 Host sequence
 -------------
@@ -224,6 +378,32 @@ What the models leave out
 * ECC. The scrub write-back always writes, which is the case in which the
   drop rule matters.
 * Parsing, key order and result assembly.
+* The write spacing. The pipeline model allows a write slot in every cycle
+  that the other rules allow, so the spaced schedules are among those it
+  checks.
+
+Known issue: publish rate
+-------------------------
+
+A publish waits until every lookup issued before the previous publish has
+left the engine. An IPv6 lookup stays for two passes and its SRAM read, so at
+72 MHz a stream of changes that each consist of one publish command is
+applied at about 0.78 million per second. That is a quarter of the 3.125
+million commands per second that the host port can carry. Changes that write
+several entries before their publish lose less.
+
+A shorter wait would be enough. IPv4 lookups read one snapshot, because
+writes travel in order with them. An IPv6 second pass issued after a publish
+is safe, and the SRAM hold covers the tails. A publish therefore only needs
+every older IPv6 lookup to have issued its second pass, which would about
+double the rate.
+
+The change is not made. The fence must still wait for a full drain, so the
+scheduler would need a second set of counts. With a one-bit generation, a
+lookup from two publishes back can still be in flight when the generation
+returns to its value, and it would be counted with the new lookups. The
+pipeline model would have to include the new wait and the wider generation,
+and pass with them, before the RTL changes.
 
 Test plan
 ---------
@@ -233,9 +413,11 @@ top-level testbench. Every test checks each answer against the old and the
 new table with the plain longest-prefix reference.
 
 The scheduler's own bench (``tb/unit/sched``, run with ``make sched-unit``)
-checks the parser, the slot order and the publish, fence and SRAM hold rules
-at the ports of ``kp_sched``, in Icarus Verilog and Verilator. It also plants
-one bug per rule in a copy of the RTL and must fail on each.
+checks the parser, the slot order, the publish, fence and SRAM hold rules,
+the key epoch and its counters, the write spacing and the receive FIFO
+headroom at the ports of ``kp_sched``, in Icarus Verilog and Verilator. It
+also plants one bug per rule in a copy of the RTL and must fail on each, on
+the check named for it where one is given.
 
 .. list-table::
    :header-rows: 1

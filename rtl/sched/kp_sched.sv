@@ -5,11 +5,13 @@ module kp_sched
 (
   input  logic        eng_clk,
   input  logic        eng_rst,
+  input  logic        board_rst,
   input  logic [1:0]  rx_avail,
   input  logic [71:0] rx_word0,
   input  logic [71:0] rx_word1,
   output logic [1:0]  rx_pop,
   input  logic        rx_flush,
+  input  logic        tx_reset_seen,
   input  lane_t [1:0] recirc,
   output lane_t [1:0] issue,
   input  table_cmd_t  cmd_data,
@@ -29,6 +31,8 @@ module kp_sched
   output logic [31:0] fence_done,
   output logic [31:0] keys_v4,
   output logic [31:0] keys_v6,
+  output logic [31:0] crc_errors,
+  output logic [31:0] lock_losses,
   input  logic        scrub_valid,
   input  table_cmd_t  scrub_cmd,
   output logic        scrub_ready
@@ -38,7 +42,7 @@ module kp_sched
   lane_t       req0;
   lane_t       req1;
   logic [1:0]  req_pop;
-  logic        reject;
+  logic [1:0]  rejects;
   logic [1:0]  v4_accepted;
   logic        v6_accepted;
 
@@ -54,6 +58,11 @@ module kp_sched
   logic        scrub_lane;
   logic        scrub_take;
 
+  logic        epoch_event;
+  logic        engine_exit;
+  logic        engine_was_reset;
+  logic        flush_open;
+
   kp_sched_parser parser (
     .clk         (eng_clk),
     .rst         (eng_rst),
@@ -66,7 +75,7 @@ module kp_sched
     .req0        (req0),
     .req1        (req1),
     .req_pop     (req_pop),
-    .reject      (reject),
+    .rejects     (rejects),
     .v4_accepted (v4_accepted),
     .v6_accepted (v6_accepted)
   );
@@ -171,23 +180,39 @@ module kp_sched
     end
   end
 
-  // Advance the key epoch on a reject marker or a flush
+  // Collect epoch events
+  assign epoch_event = ~eng_rst & ((rejects != 2'd0) | rx_flush | tx_reset_seen);
+  assign engine_exit = engine_was_reset & ~eng_rst;
+
+  // The epoch and the flush phase survive an engine reset, because the
+  // lookups that the reset clears are covered only by the epoch step at its
+  // end. The receive FIFO completes its own reset after every engine reset
+  // with one rx_flush pulse, so that pulse is taken as the end of a flush.
   always_ff @(posedge eng_clk) begin
-    if (eng_rst) begin
-      cur_epoch <= '0;
-    end else if (reject | rx_flush) begin
-      cur_epoch <= cur_epoch + 4'd1;
+    if (board_rst) begin
+      cur_epoch        <= '0;
+      engine_was_reset <= 1'b1;
+      flush_open       <= 1'b1;
+    end else begin
+      engine_was_reset <= eng_rst;
+      if (epoch_event | engine_exit) cur_epoch <= cur_epoch + 4'd1;
+      if (eng_rst) flush_open <= 1'b1;
+      else if (rx_flush) flush_open <= ~flush_open;
     end
   end
 
-  // Count accepted requests
+  // Count requests, reject markers and flush starts
   always_ff @(posedge eng_clk) begin
     if (eng_rst) begin
-      keys_v4 <= '0;
-      keys_v6 <= '0;
+      keys_v4     <= '0;
+      keys_v6     <= '0;
+      crc_errors  <= '0;
+      lock_losses <= '0;
     end else begin
-      keys_v4 <= keys_v4 + 32'(v4_accepted);
-      keys_v6 <= keys_v6 + 32'(v6_accepted);
+      keys_v4     <= keys_v4 + 32'(v4_accepted);
+      keys_v6     <= keys_v6 + 32'(v6_accepted);
+      crc_errors  <= crc_errors + 32'(rejects);
+      if (rx_flush & ~flush_open) lock_losses <= lock_losses + 32'd1;
     end
   end
 

@@ -14,7 +14,7 @@ module kp_sched_parser
   output lane_t       req0,
   output lane_t       req1,
   input  logic [1:0]  req_pop,
-  output logic        reject,
+  output logic [1:0]  rejects,
   output logic [1:0]  v4_accepted,
   output logic        v6_accepted
 );
@@ -129,7 +129,7 @@ module kp_sched_parser
     emit1       = step1.request;
     emit_count  = 2'(emit0_valid) + 2'(emit1_valid);
 
-    reject      = ((take != 2'd0) & step0.reject) | ((take == 2'd2) & step1.reject);
+    rejects     = 2'((take != 2'd0) & step0.reject) + 2'((take == 2'd2) & step1.reject);
     v4_accepted = 2'((take != 2'd0) & step0.v4) + 2'((take == 2'd2) & step1.v4);
     v6_accepted = ((take != 2'd0) & step0.v6) | ((take == 2'd2) & step1.v6);
   end

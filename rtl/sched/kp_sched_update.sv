@@ -35,6 +35,7 @@ module kp_sched_update
   logic [COUNT_BITS-1:0] in_flight [2];
   logic                  fence_second;
   logic [1:0]            settle;
+  logic [1:0]            spacing;
 
   logic head_valid;
   logic is_sram;
@@ -92,12 +93,25 @@ module kp_sched_update
     end
   end
 
+  // Allow one write slot in every four cycles, so that writes can never keep
+  // new keys off both lanes long enough to fill the receive FIFO. write_ok is
+  // registered, so it is set when spacing reaches one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spacing <= '0;
+    end else if (write_taken) begin
+      spacing <= 2'd3;
+    end else if (spacing != 2'd0) begin
+      spacing <= spacing - 2'd1;
+    end
+  end
+
   // Register eligibility of an on-chip write
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ok <= 1'b0;
     end else begin
-      write_ok <= head_valid & is_on_chip & sram_idle
+      write_ok <= head_valid & is_on_chip & sram_idle & (spacing <= 2'd1)
                 & (~cmd_data.publish | other_idle) & ~cmd_pop & ~flip;
     end
   end

@@ -42,9 +42,10 @@ else
   failed=$((failed + 1))
 fi
 
-# Plant one bug per rule in a copy and expect the bench to fail
+# Plant one bug per rule in a copy and expect the bench to fail, on a named
+# check when one is given
 plant() {
-  local name=$1 file=$2 from=$3 to=$4 dir="$out/plant-$1"
+  local name=$1 file=$2 from=$3 to=$4 expect=${5:-} dir="$out/plant-$1"
   rm -rf "$dir"
   mkdir -p "$dir"
   cp rtl/sched/*.sv "$dir/"
@@ -56,12 +57,15 @@ plant() {
   FROM=$from TO=$to perl -0pi -e 's/\Q$ENV{FROM}\E/$ENV{TO}/' "$dir/$file"
   iverilog -g2012 -o "$dir/tb.vvp" rtl/kp_pkg.sv "$dir"/kp_sched_parser.sv "$dir"/kp_sched_update.sv \
     "$dir"/kp_sched.sv "$bench" > "$dir/build.log" 2>&1 && vvp -n "$dir/tb.vvp" > "$dir/run.log" 2>&1
-  if grep -q -E '^[0-9]+ passed, [1-9][0-9]* failed$' "$dir/run.log"; then
-    echo "PASS plant $name caught: $(grep -m1 '^FAIL' "$dir/run.log")"
-    passed=$((passed + 1))
-  else
+  if ! grep -q -E '^[0-9]+ passed, [1-9][0-9]* failed$' "$dir/run.log"; then
     echo "FAIL plant $name not caught"
     failed=$((failed + 1))
+  elif [ -n "$expect" ] && ! grep -q -F "FAIL $expect" "$dir/run.log"; then
+    echo "FAIL plant $name caught, but not by \"$expect\""
+    failed=$((failed + 1))
+  else
+    echo "PASS plant $name caught: $(grep -m1 -F "FAIL ${expect}" "$dir/run.log")"
+    passed=$((passed + 1))
   fi
 }
 
@@ -71,6 +75,14 @@ plant fence-drain kp_sched_update.sv "is_fence & ~fence_second & other_idle" "is
 plant write-first kp_sched.sv "write_taken = write_ok & ~busy[0] & ~busy[1];" "write_taken = write_ok;"
 plant stray-second kp_sched_parser.sv "step.emit        = have;" "step.emit        = 1'b1;"
 plant no-settle kp_sched_update.sv "(settle == 2'd0)" "1'b1"
+plant no-spacing kp_sched_update.sv "& (spacing <= 2'd1)" "" "spacing:"
+plant write-storm kp_sched.sv "write_taken = write_ok & ~busy[0] & ~busy[1];" \
+  "write_taken = ~cmd_empty & ~busy[0] & ~busy[1];" "headroom: no word waits"
+plant epoch-cleared kp_sched.sv "if (board_rst) begin" "if (board_rst | eng_rst) begin" "epoch:"
+plant no-exit-step kp_sched.sv "assign engine_exit = engine_was_reset & ~eng_rst;" "assign engine_exit = 1'b0;" "epoch:"
+plant no-tx-reset kp_sched.sv "rx_flush | tx_reset_seen)" "rx_flush)" "epoch: tx_reset_seen"
+plant every-pulse kp_sched.sv "if (rx_flush & ~flush_open)" "if (rx_flush)" "counters:"
+plant one-reject kp_sched.sv "crc_errors + 32'(rejects)" "crc_errors + 32'(rejects != 2'd0)" "counters: two reject"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -7,12 +7,14 @@ module tb_sched;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
+  logic        board_rst = 1'b1;
 
   logic [1:0]  rx_avail = '0;
   logic [71:0] rx_word0 = '0;
   logic [71:0] rx_word1 = '0;
   logic [1:0]  rx_pop;
   logic        rx_flush = 1'b0;
+  logic        tx_reset_seen = 1'b0;
   lane_t [1:0] recirc = '0;
   lane_t [1:0] issue;
   table_cmd_t  cmd_data = '0;
@@ -32,6 +34,8 @@ module tb_sched;
   logic [31:0] fence_done;
   logic [31:0] keys_v4;
   logic [31:0] keys_v6;
+  logic [31:0] crc_errors;
+  logic [31:0] lock_losses;
   logic        scrub_valid = 1'b0;
   table_cmd_t  scrub_cmd = '0;
   logic        scrub_ready;
@@ -39,11 +43,13 @@ module tb_sched;
   kp_sched dut (
     .eng_clk          (clk),
     .eng_rst          (rst),
+    .board_rst        (board_rst),
     .rx_avail         (rx_avail),
     .rx_word0         (rx_word0),
     .rx_word1         (rx_word1),
     .rx_pop           (rx_pop),
     .rx_flush         (rx_flush),
+    .tx_reset_seen    (tx_reset_seen),
     .recirc           (recirc),
     .issue            (issue),
     .cmd_data         (cmd_data),
@@ -63,6 +69,8 @@ module tb_sched;
     .fence_done       (fence_done),
     .keys_v4          (keys_v4),
     .keys_v6          (keys_v6),
+    .crc_errors       (crc_errors),
+    .lock_losses      (lock_losses),
     .scrub_valid      (scrub_valid),
     .scrub_cmd        (scrub_cmd),
     .scrub_ready      (scrub_ready)
@@ -134,12 +142,28 @@ module tb_sched;
     repeat (n) @(negedge clk);
   endtask
 
+  // Pulse rx_flush for one cycle, as kp_rx_fifo does at each end of a flush
+  task automatic flush_pulse();
+    rx_flush = 1'b1;
+    tick(1);
+    rx_flush = 1'b0;
+  endtask
+
+  task automatic tx_reset_pulse();
+    tx_reset_seen = 1'b1;
+    tick(1);
+    tx_reset_seen = 1'b0;
+  endtask
+
+  // Board reset, followed by the receive FIFO's end-of-reset pulse
   task automatic restart();
     rst = 1'b1;
+    board_rst = 1'b1;
     rx_queue.delete();
     cmd_queue.delete();
     recirc = '0;
     rx_flush = 1'b0;
+    tx_reset_seen = 1'b0;
     left_gen0 = '0;
     left_gen1 = '0;
     scrub_valid = 1'b0;
@@ -147,6 +171,9 @@ module tb_sched;
     sram_writes_idle = 1'b1;
     tick(3);
     rst = 1'b0;
+    board_rst = 1'b0;
+    tick(2);
+    flush_pulse();
     tick(1);
     seen_count = 0;
   endtask
@@ -498,6 +525,291 @@ module tb_sched;
     check(count_op(OP_WRITE) == 1, "SRAM: on-chip write after the late acknowledge");
   endtask
 
+  // Key epoch across resets
+  task automatic test_epoch();
+    logic [3:0] start;
+    logic [127:0] key6;
+
+    $display("-- key epoch");
+    key6 = 128'h2001_0db8_0000_0002_0000_0000_0000_0001;
+
+    // Board reset clears the epoch and its end advances it once
+    rst = 1'b1;
+    board_rst = 1'b1;
+    rx_queue.delete();
+    cmd_queue.delete();
+    tick(3);
+    check(cur_epoch == 4'd0, "epoch: board reset clears the epoch");
+    rst = 1'b0;
+    board_rst = 1'b0;
+    tick(3);
+    check(cur_epoch == 4'd1, "epoch: end of the board reset advances it to 1");
+    flush_pulse();
+    tick(2);
+    check(cur_epoch == 4'd2 && lock_losses == 0, "epoch: FIFO pulse after the reset advances it, no lock loss");
+
+    // Engine reset alone keeps the epoch and advances it once at its end
+    start = cur_epoch;
+    rst = 1'b1;
+    tick(4);
+    check(cur_epoch == start, "epoch: engine reset keeps the epoch");
+    rx_flush = 1'b1;
+    tx_reset_seen = 1'b1;
+    tick(1);
+    rx_flush = 1'b0;
+    tx_reset_seen = 1'b0;
+    tick(2);
+    check(cur_epoch == start, "epoch: pulses inside an engine reset are ignored");
+    rst = 1'b0;
+    tick(4);
+    check(cur_epoch == 4'(start + 1), "epoch: end of the engine reset advances it once");
+    flush_pulse();
+    tick(2);
+    check(cur_epoch == 4'(start + 2) && lock_losses == 0, "epoch: FIFO pulse after an engine reset is not a lock loss");
+
+    // A lookup after the reset carries the new epoch
+    seen_count = 0;
+    rx_queue.push_back(v6_first(12'h030, key6));
+    rx_queue.push_back(v6_second(key6));
+    tick(5);
+    check(seen_count == 1 && seen_epoch[0] == cur_epoch, "epoch: lookup after an engine reset carries the new epoch");
+
+    // Transmit reset seen
+    start = cur_epoch;
+    tx_reset_pulse();
+    tick(1);
+    check(cur_epoch == 4'(start + 1), "epoch: tx_reset_seen advances it");
+
+    // Start and end of a flush
+    flush_pulse();
+    tick(2);
+    check(cur_epoch == 4'(start + 2) && lock_losses == 1, "epoch: flush start advances it and counts a lock loss");
+    tick(5);
+    flush_pulse();
+    tick(2);
+    check(cur_epoch == 4'(start + 3) && lock_losses == 1, "epoch: flush end advances it and is not counted");
+
+    // Several events in one cycle advance it once
+    start = cur_epoch;
+    rx_flush = 1'b1;
+    tx_reset_seen = 1'b1;
+    tick(1);
+    rx_flush = 1'b0;
+    tx_reset_seen = 1'b0;
+    tick(2);
+    check(cur_epoch == 4'(start + 1) && lock_losses == 2, "epoch: flush and transmit reset in one cycle advance it once");
+
+    @(posedge clk);
+    #1;
+    rx_queue.push_back(72'd0);
+    tick(1);
+    rx_flush = 1'b1;
+    tx_reset_seen = 1'b1;
+    tick(1);
+    rx_flush = 1'b0;
+    tx_reset_seen = 1'b0;
+    tick(2);
+    check(crc_errors == 1, "epoch: reject marker popped with the pulses");
+    check(cur_epoch == 4'(start + 2), "epoch: reject, flush and transmit reset in one cycle advance it once");
+
+    // Wrap after sixteen steps
+    start = cur_epoch;
+    repeat (16) begin
+      tx_reset_pulse();
+      tick(1);
+    end
+    check(cur_epoch == start, "epoch: sixteen steps wrap the 4-bit epoch");
+  endtask
+
+  // Reject and lock-loss counters
+  task automatic test_counters();
+    logic [3:0] start;
+
+    $display("-- counters");
+    restart();
+
+    // Two reject markers taken in one cycle
+    start = cur_epoch;
+    rx_queue.push_back(72'd0);
+    rx_queue.push_back(72'd0);
+    tick(4);
+    check(crc_errors == 2, "counters: two reject markers in one cycle count two");
+    check(cur_epoch == 4'(start + 1), "counters: two reject markers in one cycle advance the epoch once");
+    rx_queue.push_back(72'd0);
+    tick(4);
+    check(crc_errors == 3 && cur_epoch == 4'(start + 2), "counters: third reject marker");
+
+    // Two flushes, each a start and an end pulse
+    repeat (2) begin
+      flush_pulse();
+      tick(6);
+      flush_pulse();
+      tick(3);
+    end
+    check(lock_losses == 2, "counters: two flushes count two lock losses");
+
+    // Engine reset in the middle of a flush
+    flush_pulse();
+    tick(3);
+    check(lock_losses == 3, "counters: flush start counted");
+    rst = 1'b1;
+    tick(3);
+    rst = 1'b0;
+    tick(3);
+    check(lock_losses == 0 && crc_errors == 0, "counters: engine reset clears the counters");
+    flush_pulse();
+    tick(3);
+    check(lock_losses == 0, "counters: flush end after an engine reset not counted");
+    flush_pulse();
+    tick(3);
+    flush_pulse();
+    tick(3);
+    check(lock_losses == 1, "counters: next flush counted once");
+  endtask
+
+  // Write slot spacing
+  task automatic test_write_spacing();
+    int gap_min;
+    int gap_max;
+    int writes;
+    int last;
+
+    $display("-- write spacing");
+    restart();
+    for (int i = 0; i < 10; i++) cmd_queue.push_back(command(TGT_STAGE0, 1'b0, 20'(i), 36'(i)));
+    tick(60);
+    writes = 0;
+    last = -1;
+    gap_min = 1000;
+    gap_max = 0;
+    for (int i = 0; i < seen_count; i++) begin
+      if (seen_op[i] == OP_WRITE) begin
+        if (last >= 0) begin
+          gap_min = seen_cycle[i] - last < gap_min ? seen_cycle[i] - last : gap_min;
+          gap_max = seen_cycle[i] - last > gap_max ? seen_cycle[i] - last : gap_max;
+        end
+        last = seen_cycle[i];
+        writes++;
+      end
+    end
+    $display("   10 writes: %0d issued, gaps %0d to %0d cycles", writes, gap_min, gap_max);
+    check(writes == 10 && tw_applied == 10, "spacing: every write issued");
+    check(gap_min == 4 && gap_max == 4, "spacing: one write slot every 4 cycles on an idle engine");
+  endtask
+
+  // Recirculation loop and traffic source for the headroom runs
+  int    loop_delay = 0;
+  int    loop_time = 0;
+  int    v6_percent = 100;
+  bit    link_rate = 1'b0;
+  int    link_credit = 0;
+  lane_t loop_line [128][2];
+  int    pop_wait = 0;
+  int    pop_wait_max = 0;
+  int    both_run = 0;
+  int    both_run_max = 0;
+  int    last_write = -100;
+  int    write_gap_min = 1000;
+  int    loop_keys = 0;
+  int    loop_writes = 0;
+
+  // Return each IPv6 first pass on its own lane after loop_delay cycles
+  always @(posedge clk) begin
+    lane_t pass;
+
+    if (loop_delay > 0) begin
+      for (int i = 0; i < 2; i++) begin
+        if (issue[i].op == OP_V6 && !issue[i].second_pass) begin
+          pass = issue[i];
+          pass.second_pass = 1'b1;
+          loop_line[(loop_time + loop_delay) % 128][i] = pass;
+        end
+      end
+
+      // Measure cycles with words waiting and none taken
+      if (rx_avail != 2'd0 && rx_pop == 2'd0) pop_wait++;
+      else pop_wait = 0;
+      if (pop_wait > pop_wait_max) pop_wait_max = pop_wait;
+
+      if (issue[0].second_pass && issue[1].second_pass) both_run++;
+      else both_run = 0;
+      if (both_run > both_run_max) both_run_max = both_run;
+
+      if (issue[0].op == OP_WRITE) begin
+        if (cycle - last_write < write_gap_min) write_gap_min = cycle - last_write;
+        last_write = cycle;
+        loop_writes++;
+      end
+      loop_keys += int'(rx_pop);
+      loop_time++;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (loop_delay > 0) begin
+      recirc[0] <= loop_line[loop_time % 128][0];
+      recirc[1] <= loop_line[loop_time % 128][1];
+      loop_line[loop_time % 128][0] = '0;
+      loop_line[loop_time % 128][1] = '0;
+
+      // Offer words at the link rate (5 words per 3 cycles at 72 MHz) or without limit
+      link_credit += 5;
+      while ((link_rate ? link_credit >= 3 : rx_queue.size() < 8) && rx_queue.size() < 64) begin
+        link_credit -= 3;
+        if ($urandom % 100 < v6_percent) begin
+          rx_queue.push_back(v6_first(12'($urandom), {$urandom, $urandom, $urandom, $urandom}));
+          rx_queue.push_back(v6_second({$urandom, $urandom, $urandom, $urandom}));
+          link_credit -= 3;
+        end else begin
+          rx_queue.push_back(v4_word(12'($urandom), $urandom));
+        end
+      end
+      if (!link_rate) link_credit = 0;
+
+      // Keep an on-chip write storm queued
+      while (cmd_queue.size() < 4) cmd_queue.push_back(command(TGT_STAGE0, 1'b0, 20'($urandom), 36'd0));
+    end
+  end
+
+  // Headroom of the receive FIFO under recirculation and a write storm
+  task automatic headroom_run(input int delay, input int percent, input bit limited, input int cycles);
+    restart();
+    v6_percent = percent;
+    link_rate = limited;
+    link_credit = 0;
+    pop_wait = 0;
+    pop_wait_max = 0;
+    both_run = 0;
+    both_run_max = 0;
+    last_write = -100;
+    write_gap_min = 1000;
+    loop_keys = 0;
+    loop_writes = 0;
+    loop_time = 0;
+    for (int i = 0; i < 128; i++) begin
+      loop_line[i][0] = '0;
+      loop_line[i][1] = '0;
+    end
+    loop_delay = delay;
+    tick(cycles);
+    loop_delay = 0;
+    recirc = '0;
+    $display("   delay %0d, %0d%% IPv6, %s supply: %0d words taken, %0d writes, longest wait %0d cycles, longest double second pass %0d",
+             delay, percent, limited ? "link-rate" : "unlimited", loop_keys, loop_writes, pop_wait_max, both_run_max);
+    check(pop_wait_max <= 15, $sformatf("headroom: no word waits past 15 cycles (delay %0d, %0d%% IPv6)", delay, percent));
+    check(both_run_max <= 2, $sformatf("headroom: second passes on both lanes for at most 2 cycles (delay %0d)", delay));
+    check(write_gap_min >= 4 && loop_writes > 0, $sformatf("headroom: writes at least 4 cycles apart (delay %0d)", delay));
+  endtask
+
+  task automatic test_headroom();
+    $display("-- receive FIFO headroom");
+    headroom_run(41, 100, 1'b0, 3000);
+    headroom_run(41, 70, 1'b0, 3000);
+    headroom_run(80, 100, 1'b1, 3000);
+    headroom_run(83, 50, 1'b1, 3000);
+    headroom_run(6, 100, 1'b0, 3000);
+  endtask
+
   initial begin
     $display("kp_sched unit bench");
     test_parser();
@@ -505,12 +817,16 @@ module tb_sched;
     test_publish();
     test_fence();
     test_sram_hold();
+    test_epoch();
+    test_counters();
+    test_write_spacing();
+    test_headroom();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #200000;
+    #1000000;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
