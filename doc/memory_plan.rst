@@ -139,8 +139,12 @@ not. Each of the following gives the error status:
 * a runs-format pointer with bitmap bit 0 clear,
 * a child stage from 12 to 15, or a direct entry that names one,
 * a pointer at depth 32 (IPv4) or 64 (IPv6), or a guard at those depths,
-* a tail anywhere but at IPv6 depth 64,
+* a tail anywhere but at IPv6 depth 64, or a tail with bits 10:1 not zero,
+* an IPv6 default leaf (root register 1) that is not a leaf,
 * a lookup still walking at the end of its last pass.
+
+Child addresses wrap at 12 bits and SRAM word addresses at 19 bits. A visit
+to a stage at or below the one visited before starts a new pass.
 
 The builder may use a guard, an unmarked bitmap nibble or an inherit-set
 pointer only where the leaf pushed to that position equals the default that

@@ -113,7 +113,7 @@ module kp_engine
                             1'b0, 1'b0, 1'b1);
         pending = walk_pending(root_pointer[34], root_pointer[32:17], root_pointer[14:11],
                                fresh.key[63:48], runs_mask(nibble), bitmap_mask(nibble));
-        if (^root_default) lane = fail(fresh);
+        if (^root_default || root_default[35:34] != ENTRY_LEAF) lane = fail(fresh);
         fault.valid  = (^root_pointer) || (^root_default);
         fault.source = TGT_ROOT;
         fault.kind   = FAULT_LOOKUP;

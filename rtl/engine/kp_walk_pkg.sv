@@ -128,7 +128,8 @@ package kp_walk_pkg;
 
     // Check parity of the entry and of the default it brings
     bad = ^entry;
-    if (entry[35] && !inherit) bad = bad | (^prev) | (prev[35:34] != ENTRY_LEAF);
+    if (entry[35] && !inherit)
+      bad = bad | (^prev) | (prev[35:34] != ENTRY_LEAF) | prev[5] | (lane.next_addr == 12'd0);
 
     if (bad) begin
       next = fail(lane);
@@ -141,7 +142,7 @@ package kp_walk_pkg;
         next.dflt = carried;
       end
     end else if (entry[34]) begin
-      if (!tail_depth) begin
+      if (!tail_depth || entry[10:1] != 10'd0) begin
         next = fail(lane);
       end else begin
         next.busy      = 1'b0;

@@ -1,0 +1,263 @@
+// Kingpost model tool
+
+#include <sys/stat.h>
+
+#include <algorithm>
+#include <cerrno>
+#include <cstdio>
+#include <cstring>
+#include <fstream>
+#include <iostream>
+#include <map>
+#include <random>
+#include <set>
+#include <sstream>
+
+#include "kingpost/model.hpp"
+
+using namespace kingpost;
+
+namespace {
+
+const char* kUsage =
+    "usage: kpmodel build --routes F [--routes F ...] --out DIR\n"
+    "       kpmodel capacity --routes F [--routes F ...]\n"
+    "       kpmodel stim --routes F [...] --keys K --out DIR [--seed N] [--updates U]\n"
+    "       kpmodel lookup --routes F [...] --keys K [--trace]\n";
+
+struct Arguments {
+  std::string command;
+  std::vector<std::string> routes;
+  std::string keys;
+  std::string out;
+  std::string updates;
+  bool has_seed = false;
+  unsigned long seed = 0;
+  bool trace = false;
+};
+
+Arguments parse_arguments(int argc, char** argv) {
+  if (argc < 2) throw BuildError("no command given");
+  Arguments arguments;
+  arguments.command = argv[1];
+  for (int i = 2; i < argc; ++i) {
+    std::string option = argv[i];
+    if (option == "--trace") {
+      arguments.trace = true;
+      continue;
+    }
+    if (i + 1 >= argc) throw BuildError("option " + option + " needs a value");
+    std::string value = argv[++i];
+    if (option == "--routes") arguments.routes.push_back(value);
+    else if (option == "--keys") arguments.keys = value;
+    else if (option == "--out") arguments.out = value;
+    else if (option == "--updates") arguments.updates = value;
+    else if (option == "--seed") {
+      char* end = nullptr;
+      arguments.seed = std::strtoul(value.c_str(), &end, 0);
+      if (value.empty() || *end) throw BuildError("bad seed '" + value + "'");
+      arguments.has_seed = true;
+    } else {
+      throw BuildError("unknown option " + option);
+    }
+  }
+  if (arguments.routes.empty()) throw BuildError("no --routes file given");
+  return arguments;
+}
+
+// Read every route file, rejecting a prefix that two files both give
+std::vector<Route> read_all_routes(const std::vector<std::string>& paths) {
+  std::vector<Route> routes;
+  std::set<Prefix> seen;
+  for (const std::string& path : paths) {
+    for (const Route& route : read_routes_file(path)) {
+      if (!seen.insert(route.prefix).second)
+        throw BuildError(path + ": prefix " + format_prefix(route.prefix) + " is also in an earlier file");
+      routes.push_back(route);
+    }
+  }
+  return routes;
+}
+
+std::string hex(uint64_t value, int digits) {
+  char text[32];
+  snprintf(text, sizeof text, "%0*llx", digits, static_cast<unsigned long long>(value));
+  return text;
+}
+
+// Files are collected first and written together, so bad input writes nothing
+using Files = std::map<std::string, std::string>;
+
+void write_files(const std::string& directory, const Files& files) {
+  if (mkdir(directory.c_str(), 0777) != 0 && errno != EEXIST)
+    throw std::runtime_error("cannot create " + directory + ": " + std::strerror(errno));
+  for (const auto& file : files) {
+    std::string path = directory + "/" + file.first;
+    std::ofstream out(path);
+    out << file.second;
+    if (!out) throw std::runtime_error("cannot write " + path);
+    std::cout << "wrote " << path << "\n";
+  }
+}
+
+std::string commands_text(const std::vector<TableWrite>& writes) {
+  std::string text;
+  for (const TableWrite& write : writes) text += hex(encode_command(write), 16) + "\n";
+  return text;
+}
+
+Files image_files(const Table& table, const std::vector<TableWrite>& writes) {
+  const Images& images = table.images();
+  Files files;
+  std::string text;
+  for (uint32_t entry : images.direct) text += hex(entry, 5) + "\n";
+  files["direct.hex"] = text;
+  for (int s = 0; s < kStages; ++s) {
+    text.clear();
+    for (uint64_t entry : images.stage[s]) text += hex(entry, 9) + "\n";
+    char name[32];
+    snprintf(name, sizeof name, "stage%02d.hex", s);
+    files[name] = text;
+  }
+  files["root.hex"] = hex(images.root[0], 9) + "\n" + hex(images.root[1], 9) + "\n";
+
+  // List the SRAM words that the load wrote, in address runs
+  std::set<uint32_t> used;
+  for (const TableWrite& write : writes)
+    if (write.target == kTargetSram) used.insert(write.addr);
+  text.clear();
+  uint32_t next = ~0u;
+  for (uint32_t address : used) {
+    if (address != next) text += "@" + hex(address, 5) + "\n";
+    text += hex(images.sram[address], 9) + "\n";
+    next = address + 1;
+  }
+  files["sram.hex"] = text;
+  files["capacity.txt"] = table.capacity().text();
+  return files;
+}
+
+std::vector<Key> ordered_keys(const Arguments& arguments) {
+  if (arguments.keys.empty()) throw BuildError("no --keys file given");
+  std::vector<Key> keys = read_keys_file(arguments.keys);
+  if (arguments.has_seed) {
+    std::mt19937_64 random(arguments.seed);
+    std::shuffle(keys.begin(), keys.end(), random);
+  }
+  return keys;
+}
+
+std::string answers_text(const Table& table, const std::vector<Key>& keys) {
+  std::string text;
+  for (size_t i = 0; i < keys.size(); ++i) {
+    TaggedResult result;
+    result.tag = uint16_t(i % 4096);
+    result.result = table.lookup(keys[i]);
+    text += hex(encode_result(result), 11) + "\n";
+  }
+  return text;
+}
+
+int run_build(const Arguments& arguments) {
+  if (arguments.out.empty()) throw BuildError("no --out directory given");
+  Table table;
+  std::vector<TableWrite> writes = table.load(read_all_routes(arguments.routes));
+  write_files(arguments.out, image_files(table, writes));
+  std::cout << table.capacity().text();
+  return 0;
+}
+
+int run_capacity(const Arguments& arguments) {
+  std::vector<Route> routes = read_all_routes(arguments.routes);
+  Table table;
+  try {
+    table.load(routes);
+  } catch (const BuildError& error) {
+    std::cout << "Fits: no (" << error.what() << ")\n";
+    return 1;
+  }
+  CapacityReport report = table.capacity();
+  std::cout << report.text();
+  return report.fits ? 0 : 1;
+}
+
+int run_stim(const Arguments& arguments) {
+  if (arguments.out.empty()) throw BuildError("no --out directory given");
+  std::vector<Route> routes = read_all_routes(arguments.routes);
+  std::vector<Key> keys = ordered_keys(arguments);
+  std::vector<Update> updates;
+  if (!arguments.updates.empty()) updates = read_updates_file(arguments.updates);
+
+  // Load from the zero state
+  Table table;
+  Files files;
+  files["tw.hex"] = commands_text(table.load(routes));
+  std::cout << "loaded " << routes.size() << " routes\n";
+
+  // Encode the requests and answer them
+  std::string requests;
+  for (size_t i = 0; i < keys.size(); ++i) {
+    Request request;
+    request.tag = uint16_t(i % 4096);
+    request.key = keys[i];
+    for (const KeyWord& word : encode_request(request)) requests += word.hex() + "\n";
+  }
+  files["req.hex"] = requests;
+  files["expect.hex"] = answers_text(table, keys);
+  std::cout << "answered " << keys.size() << " keys\n";
+
+  // Plan the updates in order and answer again
+  if (!arguments.updates.empty()) {
+    std::vector<TableWrite> writes;
+    for (size_t i = 0; i < updates.size(); ++i) {
+      try {
+        for (const TableWrite& write : table.update(updates[i])) writes.push_back(write);
+      } catch (const BuildError& error) {
+        throw BuildError(arguments.updates + ": update " + std::to_string(i + 1) + ": " + error.what());
+      }
+    }
+    files["tw_update.hex"] = commands_text(writes);
+    files["expect_new.hex"] = answers_text(table, keys);
+    std::cout << "planned " << updates.size() << " updates in " << writes.size() << " commands\n";
+    std::cout << table.capacity().text();
+  }
+  write_files(arguments.out, files);
+  return 0;
+}
+
+int run_lookup(const Arguments& arguments) {
+  Table table;
+  table.load(read_all_routes(arguments.routes));
+  for (const Key& key : ordered_keys(arguments)) {
+    std::vector<std::string> trace;
+    Result result = walk(table.images(), key, arguments.trace ? &trace : nullptr);
+    std::cout << format_key(key) << " " << format_result(result) << "\n";
+    for (const std::string& line : trace) std::cout << "  " << line << "\n";
+  }
+  return 0;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Arguments arguments;
+  try {
+    arguments = parse_arguments(argc, argv);
+  } catch (const BuildError& error) {
+    std::cerr << "kpmodel: " << error.what() << "\n" << kUsage;
+    return 1;
+  }
+  try {
+    if (arguments.command == "build") return run_build(arguments);
+    if (arguments.command == "capacity") return run_capacity(arguments);
+    if (arguments.command == "stim") return run_stim(arguments);
+    if (arguments.command == "lookup") return run_lookup(arguments);
+    throw BuildError("unknown command '" + arguments.command + "'");
+  } catch (const BuildError& error) {
+    std::cerr << "kpmodel: " << error.what() << "\n";
+    return 1;
+  } catch (const std::exception& error) {
+    std::cerr << "kpmodel: internal error: " << error.what() << "\n";
+    return 2;
+  }
+}
