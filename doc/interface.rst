@@ -197,7 +197,9 @@ fails its CRC while the link is locked is rejected. While the link is not
 locked, no word is accepted. The receiver asks for a training burst, through
 the retrain bit of the result frames, while it is untrained or after 64 words
 of hunting. It drops the request when it sees training words and starts its
-hunting count again when the burst ends.
+hunting count again when the burst ends. A request that no burst answers is
+dropped for 16 words in every 512 and raised again, so that a far end that
+starts bursts on rising edges retries a failed burst.
 
 The key epoch is a 4-bit count that only the board reset clears. It advances
 on each of these events:
@@ -209,8 +211,9 @@ on each of these events:
 Every lookup that was issued in an older epoch is answered with the dropped
 status. A lookup that a reset cleared is not answered at all, and the epoch
 change covers it. Every result frame carries the current epoch, and the sent
-epoch advances by at most one from one frame to the next, so a change can
-never alias.
+epoch advances by at most one from one frame to the next. The engine's epoch
+advances at most once per engine cycle, which is at most three times per
+frame, so a change can never alias.
 
 The ASIC keeps these rules, which make every lost key visible.
 

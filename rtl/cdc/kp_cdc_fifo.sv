@@ -44,7 +44,9 @@ module kp_cdc_fifo #(
   endfunction
 
   // Storage
-  logic [WIDTH-1:0] mem [DEPTH];
+  // The read is asynchronous for fall-through, so keep the memory out of block RAM, where
+  // Yosys would move a register from the reader into the block's output.
+  (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [DEPTH];
 
   // Handshake and pointer crossings
   write_state_e          write_state;

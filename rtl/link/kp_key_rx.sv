@@ -2,7 +2,10 @@
 
 module kp_key_rx
   import kp_pkg::*;
-(
+#(
+  parameter int LOSS_FAILURES = 4,
+  parameter int LOSS_WINDOW   = 1024
+) (
   input  logic        rx_clk,
   input  logic        rx_rst,
   input  logic [79:0] lane_bits,
@@ -14,7 +17,9 @@ module kp_key_rx
   output logic        retrain_req,
   output logic        crc_error_pulse,
   output logic        lock_lost_pulse,
-  output logic        result_retrain_pulse
+  output logic        result_retrain_pulse,
+  output logic [15:0] crc_error_gray,
+  output logic [15:0] lock_loss_gray
 );
 
   localparam int LANES = 20;
@@ -150,44 +155,47 @@ module kp_key_rx
 
   // Lock state
 
-  logic [1:0] state;
-  logic [2:0] good_run;
-  logic [6:0] hunt_words;
-  logic [2:0][6:0] fail_age, fail_aged;
-  logic       last_first;
-  logic [2:0] retrain_holdoff;
-  logic       capture_seen;
-  logic [1:0] word_type;
+  localparam int AGE_BITS     = $clog2(LOSS_WINDOW + 1);
+  localparam int HUNT_LIMIT   = 64;
+  localparam int REPEAT_WORDS = 512;
+  localparam int REPEAT_GAP   = 16;
+
+  logic [1:0]                             state;
+  logic [2:0]                             good_run;
+  logic [6:0]                             hunt_words;
+  logic [LOSS_FAILURES-2:0][AGE_BITS-1:0] fail_age, fail_aged;
+  logic                                   last_first;
+  logic                                   capture_seen;
+  logic [1:0]                             word_type;
+  logic                                   far_retrain;
 
   assign word_type = word_body[71:70];
 
-  // A failure entry reads the number of words since it happened, and 64 means long ago
+  // A failure entry reads the number of words since it happened, and LOSS_WINDOW means long ago
   always_comb
-    for (int k = 0; k < 3; k++)
-      fail_aged[k] = (fail_age[k] == 7'd64) ? 7'd64 : fail_age[k] + 7'd1;
+    for (int k = 0; k < LOSS_FAILURES - 1; k++)
+      fail_aged[k] = (fail_age[k] == AGE_BITS'(LOSS_WINDOW)) ? fail_age[k] : fail_age[k] + 1'b1;
 
   always_ff @(posedge rx_clk) begin
-    fifo_wr_en           <= 1'b0;
-    crc_error_pulse      <= 1'b0;
-    lock_lost_pulse      <= 1'b0;
-    result_retrain_pulse <= (retrain_holdoff > 3'd4);
+    fifo_wr_en      <= 1'b0;
+    crc_error_pulse <= 1'b0;
+    lock_lost_pulse <= 1'b0;
 
     if (rx_rst) begin
-      state           <= UNTRAINED;
-      good_run        <= 3'd0;
-      hunt_words      <= 7'd0;
-      fail_age        <= {3{7'd64}};
-      last_first      <= 1'b0;
-      retrain_holdoff <= 3'd0;
-      capture_seen    <= 1'b0;
+      state        <= UNTRAINED;
+      good_run     <= 3'd0;
+      hunt_words   <= 7'(HUNT_LIMIT);
+      fail_age     <= {(LOSS_FAILURES - 1){AGE_BITS'(LOSS_WINDOW)}};
+      last_first   <= 1'b0;
+      capture_seen <= 1'b0;
+      far_retrain  <= 1'b0;
+      // Count a reset that breaks a locked link as a loss of lock
+      lock_lost_pulse <= (state == LOCKED);
     end else begin
       capture_seen <= capture;
 
       // Age the recent CRC failures
       fail_age <= fail_aged;
-
-      if (retrain_holdoff != 3'd0)
-        retrain_holdoff <= retrain_holdoff - 3'd1;
 
       if (capture_seen) begin
         // Start hunting on every fresh alignment
@@ -195,18 +203,21 @@ module kp_key_rx
         good_run   <= 3'd0;
         hunt_words <= 7'd0;
       end else if (word_training) begin
-        good_run <= 3'd0;
+        // Restart the hunting count on every training word
+        good_run   <= 3'd0;
+        hunt_words <= 7'd0;
       end else begin
+        if (state != LOCKED && hunt_words != 7'(HUNT_LIMIT))
+          hunt_words <= hunt_words + 7'd1;
+
         case (state)
           HUNTING: begin
-            if (hunt_words != 7'd64)
-              hunt_words <= hunt_words + 7'd1;
             if (!word_good)
               good_run <= 3'd0;
             else if (good_run == 3'd3) begin
               state      <= LOCKED;
               good_run   <= 3'd0;
-              fail_age   <= {3{7'd64}};
+              fail_age   <= {(LOSS_FAILURES - 1){AGE_BITS'(LOSS_WINDOW)}};
               last_first <= 1'b0;
             end else
               good_run <= good_run + 3'd1;
@@ -218,19 +229,15 @@ module kp_key_rx
               fifo_wr_en      <= fifo_ready;
               crc_error_pulse <= 1'b1;
               last_first      <= 1'b0;
-              fail_age        <= {fail_aged[1:0], 7'd1};
-              if (fail_age[2] <= 7'd63) begin
+              fail_age        <= {fail_aged[LOSS_FAILURES-3:0], AGE_BITS'(1)};
+              if (fail_age[LOSS_FAILURES-2] < AGE_BITS'(LOSS_WINDOW)) begin
                 state           <= HUNTING;
                 hunt_words      <= 7'd0;
                 lock_lost_pulse <= 1'b1;
               end
             end else if (word_type == KW_IDLE) begin
-              last_first <= 1'b0;
-              // Hold the pulse for four words so that the transmit side can see it as a level
-              if (word_body[0] && retrain_holdoff == 3'd0) begin
-                result_retrain_pulse <= 1'b1;
-                retrain_holdoff      <= 3'd7;
-              end
+              last_first  <= 1'b0;
+              far_retrain <= word_body[0];
             end else begin
               // Drop a second IPv6 word whose first word was not taken
               fifo_wr_en <= fifo_ready && (word_type != KW_V6_SECOND || last_first);
@@ -247,17 +254,59 @@ module kp_key_rx
   always_ff @(posedge rx_clk)
     fifo_wr_data <= word_good ? word_body : {KW_IDLE, 70'd0};
 
-  // Register the levels that cross to other clock domains
+  assign result_retrain_pulse = far_retrain;
+
+  // Retrain request
+  // The far end answers only a rising edge and ignores one that comes soon after its own
+  // burst, so a request that goes unanswered is dropped for REPEAT_GAP words and raised again.
+
+  logic       request_wanted, retrain_q;
+  logic [9:0] request_words;
+
+  assign request_wanted = (state != LOCKED) && (hunt_words == 7'(HUNT_LIMIT));
+
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
-      fifo_rst_req <= 1'b1;
-      retrain_req  <= 1'b1;
+      fifo_rst_req  <= 1'b1;
+      retrain_q     <= 1'b1;
+      request_words <= 10'd0;
     end else begin
       fifo_rst_req <= (state != LOCKED);
-      retrain_req  <= (state == UNTRAINED) || (state == HUNTING && hunt_words == 7'd64);
+      if (!request_wanted) begin
+        retrain_q     <= 1'b0;
+        request_words <= 10'd0;
+      end else begin
+        retrain_q     <= (request_words < 10'(REPEAT_WORDS));
+        request_words <= (request_words == 10'(REPEAT_WORDS + REPEAT_GAP - 1)) ? 10'd0
+                       : request_words + 10'd1;
+      end
     end
   end
 
-  assign link_state = state;
+  // Force the crossing levels while in reset. The reset is asserted at once when the key clock
+  // stops, and nothing here is clocked until it returns.
+  assign link_state  = rx_rst ? UNTRAINED : state;
+  assign retrain_req = rx_rst || retrain_q;
+
+  // Error counts for the register domain
+  // They are never reset, so that the host can take differences across a receive reset, and
+  // start from their configuration value instead.
+
+  /* verilator lint_off PROCASSINIT */
+  logic [15:0] crc_errors = '0, lock_losses = '0;
+  logic [15:0] crc_errors_gray = '0, lock_losses_gray = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge rx_clk) begin
+    if (crc_error_pulse)
+      crc_errors <= crc_errors + 16'd1;
+    if (lock_lost_pulse)
+      lock_losses <= lock_losses + 16'd1;
+    crc_errors_gray  <= crc_errors ^ (crc_errors >> 1);
+    lock_losses_gray <= lock_losses ^ (lock_losses >> 1);
+  end
+
+  assign crc_error_gray = crc_errors_gray;
+  assign lock_loss_gray = lock_losses_gray;
 
 endmodule

@@ -2,7 +2,10 @@
 
 module kp_result_asm
   import kp_pkg::*;
-(
+#(
+  parameter int FRAME_DEPTH_LOG2 = 6,
+  parameter int TRAINING_WORDS   = 128
+) (
   input  logic                eng_clk,
   input  logic                eng_rst,
   input  result_event_t [1:0] lane_result,
@@ -21,15 +24,15 @@ module kp_result_asm
   output logic [55:0]         tx_word,
   output logic [31:0]         result_count,
   output logic [31:0]         dropped_count,
-  output logic [31:0]         no_route_count
+  output logic [31:0]         no_route_count,
+  output logic                tx_reset_seen
 );
 
-  localparam int FRAME_DEPTH_LOG2 = 5;
   localparam int FRAME_BITS       = 3 + 5 * $bits(result_t);
 
   // Pack results on the engine side
 
-  logic                      frame_ready, frame_push, write_empty;
+  logic                      frame_ready, frame_push, frame_full, write_empty;
   logic [2:0]                push_count;
   result_t [4:0]             push_results;
   logic [FRAME_DEPTH_LOG2:0] frame_free;
@@ -63,7 +66,7 @@ module kp_result_asm
     .wr_ready      (frame_ready),
     .wr_en         (frame_push),
     .wr_data       ({push_count, push_results}),
-    .wr_full       (),
+    .wr_full       (frame_full),
     .wr_free       (frame_free),
     .rd_clk        (tx_clk),
     .rd_rst        (tx_rst),
@@ -77,38 +80,57 @@ module kp_result_asm
 
   assign tx_ready_out = frame_ready;
 
+  // Report lost results
+  // The frame queue comes out of a transmit reset empty, and a frame that finds it full is
+  // lost. Either way the engine must move to a new key epoch. The end of an engine reset is
+  // not reported, because the engine moves on by itself then.
+
+  logic ready_before, engine_reset_seen, frame_lost;
+
+  always_ff @(posedge eng_clk) begin
+    ready_before <= frame_ready;
+    frame_lost   <= frame_push && frame_ready && frame_full;
+    if (eng_rst)
+      engine_reset_seen <= 1'b1;
+    else if (frame_ready)
+      engine_reset_seen <= 1'b0;
+    tx_reset_seen <= !eng_rst && (frame_lost || (frame_ready && !ready_before && !engine_reset_seen));
+  end
+
   // Bring link status, epoch and training requests to the transmit clock
 
-  logic [1:0] state_seen;
+  logic [1:0] state_sample, state_before, state_seen;
   logic       retrain_seen;
   logic [3:0] epoch_gray, epoch_gray_seen, epoch_seen;
-  logic       rx_train_level, rx_train_before, reg_train;
+  logic       far_request, host_request;
 
   always_ff @(posedge eng_clk)
     epoch_gray <= cur_epoch ^ (cur_epoch >> 1);
 
-  kp_sync #(.WIDTH(2)) u_state_sync   (.clk(tx_clk), .d(link_state),  .q(state_seen));
+  kp_sync #(.WIDTH(2)) u_state_sync   (.clk(tx_clk), .d(link_state),  .q(state_sample));
   kp_sync #(.WIDTH(1)) u_retrain_sync (.clk(tx_clk), .d(retrain_req), .q(retrain_seen));
   kp_sync #(.WIDTH(4)) u_epoch_sync   (.clk(tx_clk), .d(epoch_gray),  .q(epoch_gray_seen));
+
+  // Take the link state only when two samples agree, because hunting to locked changes both bits
+  always_ff @(posedge tx_clk) begin
+    state_before <= state_sample;
+    if (state_sample == state_before)
+      state_seen <= state_sample;
+  end
 
   assign epoch_seen = {epoch_gray_seen[3], epoch_gray_seen[3] ^ epoch_gray_seen[2],
                        ^epoch_gray_seen[3:1], ^epoch_gray_seen};
 
-  // There is no receive clock here, so the receiver holds its retrain pulse for four words
-  // and it is taken as a level.
-  kp_sync #(.WIDTH(1)) u_rx_train_sync (.clk(tx_clk), .d(result_retrain_pulse), .q(rx_train_level));
+  kp_sync #(.WIDTH(1)) u_far_sync (.clk(tx_clk), .d(result_retrain_pulse), .q(far_request));
 
-  always_ff @(posedge tx_clk)
-    rx_train_before <= tx_rst ? 1'b1 : rx_train_level;
-
-  kp_pulse_sync u_reg_train (
+  kp_pulse_sync u_host_train (
     .src_clk (reg_clk), .src_rst (1'b0), .src_pulse (train_request_reg),
-    .dst_clk (tx_clk),  .dst_rst (tx_rst), .dst_pulse (reg_train)
+    .dst_clk (tx_clk),  .dst_rst (tx_rst), .dst_pulse (host_request)
   );
 
   // Frame and send
 
-  kp_result_tx u_tx (
+  kp_result_tx #(.TRAINING_WORDS(TRAINING_WORDS)) u_tx (
     .tx_clk, .tx_rst,
     .frame_empty   (read_empty),
     .frame_count   (read_frame[FRAME_BITS-1 -: 3]),
@@ -117,7 +139,8 @@ module kp_result_asm
     .link_locked   (state_seen == 2'd2),
     .link_retrain  (retrain_seen),
     .key_epoch     (epoch_seen),
-    .train_request ((rx_train_level && !rx_train_before) || reg_train),
+    .far_request,
+    .host_request,
     .tx_word
   );
 

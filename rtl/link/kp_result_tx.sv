@@ -2,7 +2,11 @@
 
 module kp_result_tx
   import kp_pkg::*;
-(
+#(
+  parameter int TRAINING_WORDS = 128,
+  parameter int GUARD_WORDS    = 256,
+  parameter int REQUEST_WORDS  = 256
+) (
   input  logic          tx_clk,
   input  logic          tx_rst,
   input  logic          frame_empty,
@@ -12,29 +16,57 @@ module kp_result_tx
   input  logic          link_locked,
   input  logic          link_retrain,
   input  logic [3:0]    key_epoch,
-  input  logic          train_request,
+  input  logic          far_request,
+  input  logic          host_request,
   output logic [55:0]   tx_word
 );
 
-  localparam int TRAINING_WORDS = 512;
+  localparam int TRAIN_BITS   = $clog2(TRAINING_WORDS + 1);
+  localparam int QUIET_BITS   = $clog2(TRAINING_WORDS + GUARD_WORDS + 1);
+  localparam int REQUEST_BITS = $clog2(REQUEST_WORDS + 1);
 
-  logic [1:0]   phase;
-  logic [215:0] body;
-  logic [9:0]   training_left;
-  logic         training_wanted;
-  logic [4:0]   mask;
-  logic [204:0] results;
+  logic [1:0]              phase;
+  logic [215:0]            body;
+  logic [TRAIN_BITS-1:0]   training_left;
+  logic [QUIET_BITS-1:0]   quiet_left;
+  logic [REQUEST_BITS-1:0] asked_words;
+  logic                    wanted, start, load, far_before;
+  logic [4:0]              mask;
+  logic [204:0]            results;
+  logic [3:0]              epoch_next;
+  logic                    head_empty;
+  logic [2:0]              head_count;
+  result_t [4:0]           head_results;
+
+  // The sent epoch survives a transmit reset, so that the far end never sees it jump
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] sent_epoch = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  // Sample the queue head a cycle before it is loaded, to keep the distributed RAM read out of
+  // the frame path. The head changes only after a pop, and a pop is only on the last word of a
+  // frame, so the sample is always current when it is used.
+  always_ff @(posedge tx_clk) begin
+    head_empty   <= frame_empty;
+    head_count   <= frame_count;
+    head_results <= frame_results;
+  end
 
   // Place result 0 highest, with its mask bit lowest
   always_comb
     for (int i = 0; i < 5; i++) begin
-      mask[i]                   = (3'(i) < frame_count);
-      results[204 - 41*i -: 41] = mask[i] ? frame_results[i] : '0;
+      mask[i]                   = (3'(i) < head_count);
+      results[204 - 41*i -: 41] = mask[i] ? head_results[i] : '0;
     end
 
-  // Load a frame, or an idle frame, on the last word of the previous one. Frames that arrive
-  // during a training burst are taken and thrown away so that the FIFO cannot back up.
-  assign frame_pop = (phase == 2'd3) && !frame_empty;
+  // Start a burst on a frame boundary. Frames wait in the queue while a burst is sent, and the
+  // next one is loaded on the last training word.
+  assign start     = (phase == 2'd3) && (training_left == '0) && wanted;
+  assign load      = (phase == 2'd3) && (training_left <= TRAIN_BITS'(1)) && !start;
+  assign frame_pop = load && !head_empty;
+
+  // Step the sent epoch by at most one per frame
+  assign epoch_next = (sent_epoch != key_epoch) ? sent_epoch + 4'd1 : sent_epoch;
 
   always_ff @(posedge tx_clk) begin
     if (tx_rst) begin
@@ -42,11 +74,12 @@ module kp_result_tx
       body  <= '0;
     end else begin
       phase <= phase + 2'd1;
-      if (phase == 2'd3) begin
-        if (frame_empty)
-          body <= {5'd0, link_locked, link_retrain, key_epoch, 205'd0};
+      if (load) begin
+        sent_epoch <= epoch_next;
+        if (head_empty)
+          body <= {5'd0, link_locked, link_retrain, epoch_next, 205'd0};
         else
-          body <= {mask, link_locked, link_retrain, key_epoch, results};
+          body <= {mask, link_locked, link_retrain, epoch_next, results};
       end
     end
   end
@@ -65,20 +98,35 @@ module kp_result_tx
     frame_crc  <= crc_high_q ^ crc_low_q ^ crc_zero;
   end
 
-  // Training bursts start on a frame boundary and last a whole number of frames
+  // Training requests
+  // The far end's request counts on its rising edge, outside a burst and its guard. A key
+  // receiver that has asked for REQUEST_WORDS words without an answer gets a burst as well,
+  // because the far end may be unable to read this link's retrain bit.
   always_ff @(posedge tx_clk) begin
+    far_before <= far_request;
     if (tx_rst) begin
-      training_left   <= 10'(TRAINING_WORDS);
-      training_wanted <= 1'b0;
+      training_left <= TRAIN_BITS'(TRAINING_WORDS);
+      quiet_left    <= QUIET_BITS'(TRAINING_WORDS + GUARD_WORDS);
+      asked_words   <= '0;
+      wanted        <= 1'b0;
     end else begin
-      if (train_request && training_left == 10'd0)
-        training_wanted <= 1'b1;
-      if (training_left != 10'd0)
-        training_left <= training_left - 10'd1;
-      else if (phase == 2'd3 && (training_wanted || train_request)) begin
-        training_left   <= 10'(TRAINING_WORDS);
-        training_wanted <= 1'b0;
-      end
+      if (training_left != '0)
+        training_left <= training_left - 1'b1;
+      if (quiet_left != '0)
+        quiet_left <= quiet_left - 1'b1;
+
+      if (!link_retrain)
+        asked_words <= '0;
+      else if (training_left == '0)
+        asked_words <= (asked_words == REQUEST_BITS'(REQUEST_WORDS)) ? '0 : asked_words + 1'b1;
+
+      if (start) begin
+        training_left <= TRAIN_BITS'(TRAINING_WORDS);
+        quiet_left    <= QUIET_BITS'(TRAINING_WORDS + GUARD_WORDS);
+        wanted        <= 1'b0;
+      end else if ((far_request && !far_before && quiet_left == '0) || host_request
+                   || asked_words == REQUEST_BITS'(REQUEST_WORDS))
+        wanted <= 1'b1;
     end
   end
 
@@ -86,7 +134,7 @@ module kp_result_tx
   always_ff @(posedge tx_clk) begin
     if (tx_rst)
       tx_word <= '0;
-    else if (training_left != 10'd0)
+    else if (training_left != '0)
       tx_word <= (training_left[2:0] == 3'd0) ? '1 : '0;
     else begin
       case (phase)

@@ -1,7 +1,8 @@
 // Receive FIFO
 
 module kp_rx_fifo #(
-  parameter int DEPTH_LOG2 = 5
+  parameter int DEPTH_LOG2    = 5,
+  parameter int CLOCK_TIMEOUT = 32
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst,
@@ -27,7 +28,6 @@ module kp_rx_fifo #(
   logic [1:0]       bank_wr_ready, bank_full, bank_push;
   logic [1:0]       bank_rd_ready, bank_empty, bank_pop;
   logic [1:0][71:0] bank_data;
-  logic             eng_ready_before;
 
   // Banks
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -99,10 +99,64 @@ module kp_rx_fifo #(
       read_bank <= ~read_bank;
   end
 
-  // Flag the end of each two-sided reset
-  always_ff @(posedge eng_clk)
-    eng_ready_before <= eng_ready;
+  // Key clock watch
+  // A stopped key clock freezes the write side, so the reset handshake cannot start until it
+  // returns. A beat from rx_clk lets this side see the loss at once. The timeout is above the
+  // 120 ns stop of the edge clock alignment, and the beat must change four times before the
+  // clock counts as back, by which time the write side has started its reset handshake.
 
-  assign rd_flush = eng_ready && !eng_ready_before;
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] rx_beat = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       beat_seen, beat_before;
+  logic [5:0] silent;
+  logic [2:0] beats;
+  logic       clock_lost;
+
+  always_ff @(posedge rx_clk)
+    rx_beat <= rx_beat + 3'd1;
+
+  kp_sync #(.WIDTH(1)) u_beat_sync (.clk(eng_clk), .d(rx_beat[2]), .q(beat_seen));
+
+  always_ff @(posedge eng_clk) begin
+    beat_before <= beat_seen;
+    if (eng_rst) begin
+      silent     <= 6'd0;
+      beats      <= 3'd0;
+      clock_lost <= 1'b0;
+    end else if (beat_seen != beat_before) begin
+      silent <= 6'd0;
+      if (beats != 3'd4)
+        beats <= beats + 3'd1;
+      else
+        clock_lost <= 1'b0;
+    end else if (silent != 6'(CLOCK_TIMEOUT)) begin
+      silent <= silent + 6'd1;
+    end else begin
+      beats      <= 3'd0;
+      clock_lost <= 1'b1;
+    end
+  end
+
+  // Flush pulses
+  // One pulse when a flush starts and one when it ends, so the pulses alternate. An engine
+  // reset is a flush too. The edge registers start from their configuration value so that
+  // the first cycles after power-up show no pulse and no unknown value.
+
+  logic flushing;
+
+  /* verilator lint_off PROCASSINIT */
+  logic flushing_before = 1'b1;
+  logic flush_pulse     = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign flushing = eng_rst || !eng_ready || clock_lost;
+
+  always_ff @(posedge eng_clk) begin
+    flushing_before <= flushing;
+    flush_pulse     <= (flushing != flushing_before);
+  end
+
+  assign rd_flush = flush_pulse;
 
 endmodule

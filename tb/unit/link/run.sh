@@ -96,8 +96,30 @@ if [ "${1:-}" = "--mutants" ]; then
     ".rd_rst        (1'b0)," \
     "$tb/tb_key_rx.sv" +seed=1
   record mutant three_failures link/kp_key_rx.sv \
-    "if (fail_age[2] <= 7'd63) begin" \
-    "if (fail_age[1] <= 7'd63) begin" \
+    "if (fail_age[LOSS_FAILURES-2] < AGE_BITS'(LOSS_WINDOW)) begin" \
+    "if (fail_age[LOSS_FAILURES-3] < AGE_BITS'(LOSS_WINDOW)) begin" \
+    "$tb/tb_key_rx.sv" +seed=1
+  record mutant short_window link/kp_key_rx.sv \
+    "parameter int LOSS_WINDOW   = 1024" \
+    "parameter int LOSS_WINDOW   = 512" \
+    "$tb/tb_key_rx.sv" +seed=1
+  record mutant request_through_training link/kp_key_rx.sv \
+    "        // Restart the hunting count on every training word
+        good_run   <= 3'd0;
+        hunt_words <= 7'd0;" \
+    "        good_run   <= 3'd0;" \
+    "$tb/tb_key_rx.sv" +seed=1
+  record mutant binary_count link/kp_key_rx.sv \
+    "crc_errors_gray  <= crc_errors ^ (crc_errors >> 1);" \
+    "crc_errors_gray  <= crc_errors;" \
+    "$tb/tb_key_rx.sv" +seed=1
+  record mutant flush_end_only link/kp_rx_fifo.sv \
+    "flush_pulse     <= (flushing != flushing_before);" \
+    "flush_pulse     <= (!flushing && flushing_before);" \
+    "$tb/tb_key_rx.sv" +seed=1
+  record mutant no_clock_watch link/kp_rx_fifo.sv \
+    "assign flushing = eng_rst || !eng_ready || clock_lost;" \
+    "assign flushing = eng_rst || !eng_ready;" \
     "$tb/tb_key_rx.sv" +seed=1
   record mutant crc_polynomial link/kp_link_crc.sv \
     "(feedback ? 8'h07 : 8'h00)" \
@@ -107,9 +129,33 @@ if [ "${1:-}" = "--mutants" ]; then
     "if (epoch != current) begin" \
     "if (1'b0) begin" \
     "$tb/tb_result_asm.sv" +seed=1
-  record mutant short_training link/kp_result_tx.sv \
-    "localparam int TRAINING_WORDS = 512;" \
-    "localparam int TRAINING_WORDS = 256;" \
+  record mutant short_training link/kp_result_asm.sv \
+    "parameter int TRAINING_WORDS   = 128" \
+    "parameter int TRAINING_WORDS   = 64" \
+    "$tb/tb_result_asm.sv" +seed=1
+  record mutant level_request link/kp_result_tx.sv \
+    "(far_request && !far_before && quiet_left == '0)" \
+    "(far_request && quiet_left == '0)" \
+    "$tb/tb_result_asm.sv" +seed=1
+  record mutant no_guard link/kp_result_tx.sv \
+    "(far_request && !far_before && quiet_left == '0)" \
+    "(far_request && !far_before)" \
+    "$tb/tb_result_asm.sv" +seed=1
+  record mutant no_automatic_burst link/kp_result_tx.sv \
+    "|| asked_words == REQUEST_BITS'(REQUEST_WORDS))" \
+    ")" \
+    "$tb/tb_result_asm.sv" +seed=1
+  record mutant discard_in_burst link/kp_result_tx.sv \
+    "assign frame_pop = load && !head_empty;" \
+    "assign frame_pop = (phase == 2'd3) && !head_empty;" \
+    "$tb/tb_result_asm.sv" +seed=1
+  record mutant epoch_jump link/kp_result_tx.sv \
+    "assign epoch_next = (sent_epoch != key_epoch) ? sent_epoch + 4'd1 : sent_epoch;" \
+    "assign epoch_next = key_epoch;" \
+    "$tb/tb_result_asm.sv" +seed=1
+  record mutant tx_reset_unreported link/kp_result_asm.sv \
+    "tx_reset_seen <= !eng_rst && (frame_lost || (frame_ready && !ready_before && !engine_reset_seen));" \
+    "tx_reset_seen <= !eng_rst && frame_lost;" \
     "$tb/tb_result_asm.sv" +seed=1
 fi
 

@@ -14,7 +14,9 @@ module tb_key_rx;
   logic rx_clk = 0, eng_clk = 0;
   logic rx_rst = 1, eng_rst = 1;
 
-  always #4167 rx_clk  = ~rx_clk;
+  bit rx_running = 1;
+
+  always #4167 if (rx_running) rx_clk = ~rx_clk;
   always #5556 eng_clk = ~eng_clk;
 
   // Receiver and FIFO
@@ -23,6 +25,7 @@ module tb_key_rx;
   logic [71:0] fifo_wr_data;
   logic [1:0]  link_state;
   logic        retrain_req, crc_error_pulse, lock_lost_pulse, result_retrain_pulse;
+  logic [15:0] crc_error_gray, lock_loss_gray;
   logic        eng_ready, rd_flush;
   logic [1:0]  rd_avail;
   logic [1:0]  rd_pop = 0;
@@ -30,7 +33,8 @@ module tb_key_rx;
 
   kp_key_rx dut (
     .rx_clk, .rx_rst, .lane_bits, .fifo_rst_req, .fifo_ready, .fifo_wr_en, .fifo_wr_data,
-    .link_state, .retrain_req, .crc_error_pulse, .lock_lost_pulse, .result_retrain_pulse
+    .link_state, .retrain_req, .crc_error_pulse, .lock_lost_pulse, .result_retrain_pulse,
+    .crc_error_gray, .lock_loss_gray
   );
 
   kp_rx_fifo #(.DEPTH_LOG2(5)) fifo (
@@ -39,7 +43,7 @@ module tb_key_rx;
     .rd_avail, .rd_word0, .rd_word1, .rd_pop, .rd_flush
   );
 
-  int errors = 0, checks = 0;
+  int errors = 0, passes = 0;
 
   task automatic fail(input string what);
     errors++;
@@ -48,8 +52,9 @@ module tb_key_rx;
   endtask
 
   task automatic check(input bit ok, input string what);
-    checks++;
-    if (!ok)
+    if (ok)
+      passes++;
+    else
       fail(what);
   endtask
 
@@ -190,11 +195,12 @@ module tb_key_rx;
 
   task automatic take_word(input logic [71:0] body);
     int seq;
+    int errors_before;
     if (body[71:70] == KW_IDLE) begin
       markers++;
       return;
     end
-    checks++;
+    errors_before = errors;
     seq = seq_of(body);
     if (seq < 0 || seq >= next_seq || seq_body[seq] !== body) begin
       fail($sformatf("word %h was never sent", body));
@@ -213,6 +219,8 @@ module tb_key_rx;
     if ($time - seq_time[seq] > latency_max) latency_max = $time - seq_time[seq];
     last_seq = seq;
     delivered++;
+    if (errors == errors_before)
+      passes++;
   endtask
 
   always @(posedge eng_clk) begin
@@ -222,16 +230,44 @@ module tb_key_rx;
     end
     if (rd_flush)
       flushes++;
+    if (!eng_rst && rd_flush === 1'bx)
+      fail("unknown flush pulse");
   end
 
   always @(negedge eng_clk)
     rd_pop = ($urandom % 10 == 0) ? 2'd0 : rd_avail;
+
+  // Decode a Gray count
+  function automatic logic [15:0] from_gray(input logic [15:0] gray);
+    logic [15:0] value;
+    value[15] = gray[15];
+    for (int i = 14; i >= 0; i--)
+      value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  function automatic bit one_step(input logic [15:0] later, input logic [15:0] earlier);
+    logic [15:0] change;
+    change = later ^ earlier;
+    return (change & (change - 16'd1)) == 16'd0;
+  endfunction
+
+  logic [15:0] crc_gray_before = '0, loss_gray_before = '0;
+  int          request_drops = 0;
+  bit          request_before = 0;
 
   always @(posedge rx_clk) begin
     if (crc_error_pulse) crc_pulses++;
     if (lock_lost_pulse) lock_losses++;
     if (result_retrain_pulse && !retrain_before) retrain_pulses++;
     retrain_before <= result_retrain_pulse;
+    if (request_before && !retrain_req) request_drops++;
+    request_before <= retrain_req;
+    // A Gray count moves one bit at a time
+    if (!one_step(crc_error_gray, crc_gray_before) || !one_step(lock_loss_gray, loss_gray_before))
+      fail("Gray count changed more than one bit");
+    crc_gray_before  <= crc_error_gray;
+    loss_gray_before <= lock_loss_gray;
     if (fifo_wr_en && fifo_full) overflows++;
     if (!rx_rst && ((^{link_state, retrain_req, fifo_wr_en, fifo_rst_req}) === 1'bx))
       fail("unknown control output");
@@ -254,7 +290,7 @@ module tb_key_rx;
   task automatic train();
     @(posedge rx_clk);
     training_index = 0;
-    training_left  = 512;
+    training_left  = 128;
     while (training_left > 0) @(posedge rx_clk);
   endtask
 
@@ -266,7 +302,7 @@ module tb_key_rx;
   endtask
 
   initial begin
-    int taken, crc_before, markers_before, losses_before, flushes_before;
+    int taken, crc_before, markers_before, losses_before, flushes_before, drops_before;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_shift=%d", max_shift));
     $display("tb_key_rx: seed %0d, lane delays up to %0d bits", seed, max_shift);
@@ -294,53 +330,100 @@ module tb_key_rx;
     strict = 1;
     words(2000);
 
-    // Single failures do not break the lock
+    // Three failures within 64 words keep the lock
     $display("  step: single CRC failures");
     crc_before     = crc_pulses;
     markers_before = markers;
-    corrupt_left   = 1;
-    words(100);
     for (int k = 0; k < 3; k++) begin
       corrupt_left = 1;
       words(20);
     end
     words(100);
     check(link_state == 2'd2, "still locked after three failures within 64 words");
-    check(crc_pulses - crc_before == 4, $sformatf("4 CRC errors flagged, saw %0d", crc_pulses - crc_before));
-    check(markers - markers_before == 4, $sformatf("4 reject markers, saw %0d", markers - markers_before));
+    check(crc_pulses - crc_before == 3, $sformatf("3 CRC errors flagged, saw %0d", crc_pulses - crc_before));
+    check(markers - markers_before == 3, $sformatf("3 reject markers, saw %0d", markers - markers_before));
 
-    // Four failures spread over more than 64 words keep the lock
+    // Four failures spread over more than 1,024 words keep the lock
+    $display("  step: four failures over 1,050 words");
+    words(1100);
     for (int k = 0; k < 4; k++) begin
       corrupt_left = 1;
-      words(25);
+      words(350);
     end
-    words(50);
-    check(link_state == 2'd2, "still locked after four failures over 75 words");
+    check(link_state == 2'd2, "still locked after four failures over 1,050 words");
+
+    // Four failures within 1,024 words lose the lock
+    $display("  step: four failures within 1,024 words");
+    words(1100);
+    losses_before  = lock_losses;
+    flushes_before = flushes;
+    for (int k = 0; k < 3; k++) begin
+      corrupt_left = 1;
+      words(300);
+    end
+    strict       = 0;
+    corrupt_left = 1;
+    words(20);
+    check(lock_losses == losses_before + 1, "lock lost at the fourth failure in 900 words");
+    wait_state(2'd2, 1200, taken);
+    check(link_state == 2'd2, "relocked from data after the fourth failure");
+    words(40);
+    check(flushes == flushes_before + 2, $sformatf("flush start and end pulses, saw %0d", flushes - flushes_before));
+    strict = 1;
+    words(1000);
 
     // Corruption burst loses the lock, which returns from data alone
     $display("  step: corruption burst at full rate");
-    strict        = 0;
-    losses_before = lock_losses;
-    corrupt_left  = 12;
+    strict         = 0;
+    losses_before  = lock_losses;
+    flushes_before = flushes;
+    corrupt_left   = 12;
     while (corrupt_left > 0) @(posedge rx_clk);
     words(6);
     check(lock_losses == losses_before + 1, "one lock loss after the burst");
     check(fifo_rst_req, "FIFO flush requested after lock loss");
     wait_state(2'd2, 1200, taken);
+    check(flushes == flushes_before + 1, "flush start pulse before relock");
     check(link_state == 2'd2, "relocked without training");
     $display("  relocked %0d words (%0d ns) after the burst", taken + 6, (taken + 6) * 8333 / 1000);
     check(taken + 6 < 1200, "relock within 10 us");
     words(40);
+    check(flushes == flushes_before + 2, "flush end pulse after relock");
     strict = 1;
     words(1500);
 
-    // Long corruption asks for a training burst
+    // Long corruption asks for a training burst, which drops the request
     $display("  step: hunting without lock asks for training");
     strict = 0;
     mode   = SEND_GARBAGE;
     words(100);
     check(link_state == 2'd1, "hunting on garbage");
     check(retrain_req, "retrain requested after 64 words hunting");
+    @(posedge rx_clk);
+    training_index = 0;
+    training_left  = 128;
+    words(12);
+    check(!retrain_req, "request dropped on training words");
+    drops_before = request_drops;
+    while (training_left > 0) begin
+      @(posedge rx_clk);
+      check(!retrain_req, "no request during the burst");
+    end
+    // The burst was sent through garbage, so hunting starts again when it ends
+    words(60);
+    check(!retrain_req, "no request in the first 60 words after the burst");
+    words(20);
+    check(retrain_req, "request again 80 words after the burst");
+    check(request_drops == drops_before, "request stayed low through the burst");
+
+    // An unanswered request is dropped briefly and raised again
+    $display("  step: repeated request");
+    drops_before = request_drops;
+    words(540);
+    check(request_drops == drops_before + 1, "request dropped once after 512 words");
+    words(30);
+    check(retrain_req, "request raised again");
+
     mode = SEND_TRAFFIC;
     train();
     words(3);
@@ -373,23 +456,56 @@ module tb_key_rx;
     @(posedge eng_clk) eng_rst <= 1;
     @(posedge eng_clk) eng_rst <= 0;
     words(40);
-    check(flushes == flushes_before + 1, "one FIFO flush after the engine reset");
+    check(flushes == flushes_before + 2, $sformatf("flush start and end after the engine reset, saw %0d",
+          flushes - flushes_before));
     strict = 1;
     words(1000);
 
-    // Retrain request for the result link
+    // Retrain request for the result link, kept as a level
     $display("  step: result link retrain request");
     mode         = SEND_IDLE;
     idle_retrain = 1;
-    words(3);
+    words(20);
+    check(result_retrain_pulse, "far request seen in idle words");
+    words(200);
+    check(result_retrain_pulse && retrain_pulses == 1, "far request held as one level");
     idle_retrain = 0;
     words(20);
-    check(retrain_pulses == 1, $sformatf("one result retrain pulse, saw %0d", retrain_pulses));
+    check(!result_retrain_pulse, "far request dropped");
     mode = SEND_TRAFFIC;
+
+    // Key clock stop, with the reset that the reset controller asserts at once
+    $display("  step: key clock stop");
+    strict         = 0;
+    flushes_before = flushes;
+    losses_before  = lock_losses;
+    words(100);
+    rx_running = 0;
+    #300000;
+    rx_rst = 1;
+    #1;
+    check(link_state == 2'd0 && retrain_req, "untrained and asking while the clock is stopped");
+    #1000000;
+    check(flushes == flushes_before + 1, $sformatf("flush start while the clock is stopped, saw %0d",
+          flushes - flushes_before));
+    rx_running = 1;
+    words(30);
+    rx_rst = 0;
+    words(10);
+    check(lock_losses == losses_before + 1, "clock loss counted as a lock loss");
+    train();
+    wait_state(2'd2, 200, taken);
+    check(link_state == 2'd2, "locked after the key clock returned");
+    words(40);
+    check(flushes == flushes_before + 2, $sformatf("flush end after relock, saw %0d", flushes - flushes_before));
+    strict = 1;
+    words(1000);
 
     // Key clock restart with new skew
     $display("  step: receive reset and new lane skew");
     strict = 0;
+    for (int k = (next_seq > 64 ? next_seq - 64 : 0); k < next_seq; k++)
+      seq_strict[k] = 0;
     rx_rst = 1;
     set_skew();
     words(10);
@@ -410,11 +526,16 @@ module tb_key_rx;
     // Markers written just before a lock loss can be flushed with the FIFO
     check(markers <= crc_pulses, $sformatf("markers %0d within CRC errors %0d", markers, crc_pulses));
     check(overflows == 0, $sformatf("no FIFO overflow, saw %0d", overflows));
+    check(from_gray(crc_error_gray) == 16'(crc_pulses),
+          $sformatf("CRC error count %0d, pulses %0d", from_gray(crc_error_gray), crc_pulses));
+    check(from_gray(lock_loss_gray) == 16'(lock_losses),
+          $sformatf("lock loss count %0d, pulses %0d", from_gray(lock_loss_gray), lock_losses));
+    check(flushes % 2 == 1, $sformatf("flush pulses alternate, %0d in all", flushes));
 
     $display("tb_key_rx: %0d words sent, %0d delivered, %0d markers, %0d lock losses, %0d FIFO flushes",
              words_sent, delivered, markers, lock_losses, flushes);
     $display("tb_key_rx: word to FIFO output %0d to %0d ns", latency_min / 1000, latency_max / 1000);
-    $display("%0d passed, %0d failed", checks - errors, errors);
+    $display("%0d passed, %0d failed", passes, errors);
     $finish;
   end
 

@@ -6,7 +6,9 @@ module tb_result_asm;
 
   import kp_pkg::*;
 
-  localparam int MAX_SEQ = 100000;
+  localparam int MAX_SEQ   = 100000;
+  localparam int TRAINING  = 128;
+  localparam int FRAMES    = 64;
 
   int seed     = 1;
   int eng_half = 5556;
@@ -28,6 +30,7 @@ module tb_result_asm;
   logic                retrain_req = 0, result_retrain_pulse = 0, train_request_reg = 0;
   logic [55:0]         tx_word;
   logic [31:0]         result_count, dropped_count, no_route_count;
+  logic                tx_reset_seen;
 
   kp_result_asm dut (.*);
 
@@ -102,6 +105,7 @@ module tb_result_asm;
   endtask
 
   int most_frames = 0;
+  int reset_pulses = 0;
 
   // Look for unknown outputs after reset
   always @(posedge eng_clk)
@@ -115,8 +119,10 @@ module tb_result_asm;
 
   always @(posedge eng_clk) begin
     result_event_t e;
-    if (dut.frame_ready && 32 - int'(dut.frame_free) > most_frames)
-      most_frames = 32 - int'(dut.frame_free);
+    if (dut.frame_ready && FRAMES - int'(dut.frame_free) > most_frames)
+      most_frames = FRAMES - int'(dut.frame_free);
+    if (!eng_rst && tx_reset_seen)
+      reset_pulses++;
     if (!eng_rst) begin
       left_seen[0] += left_gen0;
       left_seen[1] += left_gen1;
@@ -142,7 +148,10 @@ module tb_result_asm;
   int          frames = 0, idle_frames = 0, delivered = 0;
   int          expect_index = 0;
   int          training_run = 0, bursts = 0;
+  longint      last_burst_end = 0;
   bit          check_header = 1;
+  logic [3:0]  last_epoch = 'x;
+  int          epoch_steps = 0;
   logic [3:0]  burst_words = '0;
 
   function automatic logic [11:0] tag_of(input int index);
@@ -159,6 +168,14 @@ module tb_result_asm;
     mask = frame[223:219];
     check((6'(mask) & (6'(mask) + 6'd1)) == 6'd0,
           $sformatf("mask %b fills from result 0", mask));
+    // The sent epoch moves by at most one per frame
+    if (last_epoch !== 4'bx) begin
+      check(frame[216:213] - last_epoch <= 4'd1,
+            $sformatf("epoch stepped from %0d to %0d", last_epoch, frame[216:213]));
+      if (frame[216:213] != last_epoch)
+        epoch_steps++;
+    end
+    last_epoch = frame[216:213];
     if (check_header) begin
       check(frame[218] == (link_state == 2), "lock bit");
       check(frame[217] == retrain_req, "retrain bit");
@@ -203,8 +220,11 @@ module tb_result_asm;
       if (tx_word == '1 || tx_word == '0)
         training_run++;
       else begin
-        if (training_run >= 512)
+        if (training_run >= TRAINING) begin
           bursts++;
+          last_burst_end = $time;
+          check(training_run <= TRAINING + 3, $sformatf("burst of %0d words", training_run));
+        end
         training_run = 0;
       end
       burst_words = {burst_words[2:0], tx_word == '1 || tx_word == '0};
@@ -247,10 +267,14 @@ module tb_result_asm;
   endtask
 
   initial begin
-    int bursts_before;
+    int     bursts_before, steps_before, pulses_before;
+    int     full_rate;
+    longint asked_at;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("eng_half=%d", eng_half));
     $display("tb_result_asm: seed %0d, engine clock half period %0d ps", seed, eng_half);
+    // Three sources per engine cycle make 120 million results per second at this rate
+    full_rate = int'(120.0e6 * 2.0 * eng_half * 1.0e-12 * 100.0 / 3.0);
     void'($urandom(seed));
     lane_result = '0;
     sram_result = '0;
@@ -295,45 +319,92 @@ module tb_result_asm;
           $sformatf("left by generation %0d/%0d, sent %0d/%0d", left_seen[0], left_seen[1], sent_gen[0], sent_gen[1]));
     $display("  %0d frames, %0d results, worst latency %0d ns", frames, delivered, latency_max / 1000);
 
-    // Training on the key link retrain pulse, held for four receive cycles
-    $display("  step: training requests");
-    // Results already queued when a burst starts are thrown away
-    rate   = 20;
-    lossy  = 1;
-    cycles(100);
+    // Results wait through a burst at the full key rate
+    $display("  step: far-end request at full key rate, %0d%% per source", full_rate);
+    rate = full_rate;
+    cycles(500);
     bursts_before = bursts;
     @(posedge rx_clk) result_retrain_pulse <= 1;
-    repeat (4) @(posedge rx_clk);
+    wait_burst(bursts_before, "far-end request");
+    repeat (1000) @(posedge tx_clk);
+    check(bursts == bursts_before + 1, "a held request gives one burst");
     result_retrain_pulse <= 0;
-    wait_burst(bursts_before, "key link retrain request");
-    cycles(100);
-    lossy = 0;
-    cycles(1000);
+    cycles(500);
+
+    // A new edge inside the guard is ignored, and one after it is not
+    $display("  step: request guard");
+    bursts_before = bursts;
+    @(posedge rx_clk) result_retrain_pulse <= 1;
+    wait_burst(bursts_before, "second far-end request");
+    repeat (40) @(posedge tx_clk);
+    result_retrain_pulse <= 0;
+    repeat (40) @(posedge tx_clk);
+    result_retrain_pulse <= 1;
+    repeat (600) @(posedge tx_clk);
+    check(bursts == bursts_before + 1, "an edge 80 words after a burst is ignored");
+    result_retrain_pulse <= 0;
+    repeat (20) @(posedge tx_clk);
+    result_retrain_pulse <= 1;
+    wait_burst(bursts_before + 1, "an edge after the guard");
+    result_retrain_pulse <= 0;
+    cycles(500);
 
     // Training on the register request
-    lossy  = 1;
-    cycles(100);
+    $display("  step: register request");
     bursts_before = bursts;
     @(posedge reg_clk) train_request_reg <= 1;
     @(posedge reg_clk) train_request_reg <= 0;
     wait_burst(bursts_before, "register request");
-    cycles(100);
-    lossy = 0;
     cycles(1000);
+    rate = 0;
+    cycles(600);
+    check(expect_index == next_seq, $sformatf("all results out after the bursts, %0d of %0d", expect_index, next_seq));
+    check(latency_max < 1500000, $sformatf("results held through a burst leave within 1.5 us, worst %0d ns",
+          latency_max / 1000));
+    $display("  worst latency through the bursts %0d ns, frame queue peak %0d of %0d", latency_max / 1000,
+             most_frames, FRAMES);
+
+    // The key receiver asks for training and gets no burst
+    $display("  step: automatic burst");
+    rate          = 20;
+    check_header  = 0;
+    bursts_before = bursts;
+    asked_at      = $time;
+    @(posedge rx_clk) retrain_req <= 1;
+    wait_burst(bursts_before, "an unanswered key-link request");
+    check(($time - asked_at) / 8333 >= 256 + TRAINING,
+          $sformatf("no automatic burst before 256 words, ended after %0d", ($time - asked_at) / 8333));
+    check(($time - asked_at) / 8333 <= 256 + TRAINING + 20,
+          $sformatf("automatic burst soon after 256 words, ended after %0d", ($time - asked_at) / 8333));
+    wait_burst(bursts_before + 1, "a request still unanswered");
+    retrain_req <= 0;
+    cycles(20);
+    check_header = 1;
+    cycles(500);
 
     // Header follows the key link
     $display("  step: header fields");
     check_header = 0;
     link_state   = 1;
-    retrain_req  = 1;
     cur_epoch    = cur_epoch + 1;
     cycles(20);
     check_header = 1;
     cycles(500);
-    link_state  = 2;
-    retrain_req = 0;
+    link_state   = 2;
     check_header = 0;
     cycles(20);
+    check_header = 1;
+
+    // The sent epoch walks one step per frame
+    $display("  step: epoch walk");
+    rate = 0;
+    cycles(20);
+    check_header  = 0;
+    steps_before  = epoch_steps;
+    repeat (6) @(posedge eng_clk) cur_epoch <= cur_epoch + 4'd1;
+    cycles(100);
+    check(epoch_steps == steps_before + 6, $sformatf("six epoch steps sent, saw %0d", epoch_steps - steps_before));
+    check(last_epoch == cur_epoch, "sent epoch reaches the engine epoch");
     check_header = 1;
 
     // Transmit reset alone, then engine reset alone, in mid traffic
@@ -343,29 +414,35 @@ module tb_result_asm;
     lossy  = 1;
     cycles(100);
     bursts_before = bursts;
+    pulses_before = reset_pulses;
     @(posedge tx_clk) tx_rst <= 1;
     repeat (3) @(posedge tx_clk);
     tx_rst <= 0;
-    wait_burst(bursts_before, "transmit reset in traffic");
-    cycles(100);
+    cycles(20);
     lossy = 0;
+    wait_burst(bursts_before, "transmit reset in traffic");
+    check(reset_pulses == pulses_before + 1, $sformatf("one transmit reset report, saw %0d",
+          reset_pulses - pulses_before));
     cycles(2000);
 
     $display("  step: engine reset in traffic");
     lossy = 1;
     cycles(100);
+    pulses_before = reset_pulses;
     @(posedge eng_clk) eng_rst <= 1;
     @(posedge eng_clk) eng_rst <= 0;
     cycles(60);
     lossy = 0;
     cycles(2000);
+    check(reset_pulses == pulses_before, "no transmit reset report after an engine reset");
     rate = 0;
     cycles(400);
     check(expect_index == next_seq, $sformatf("all results out, %0d of %0d", expect_index, next_seq));
 
     $display("tb_result_asm: %0d results sent, %0d delivered, %0d frames, %0d idle, %0d bursts",
              next_seq, delivered, frames, idle_frames, bursts);
-    $display("tb_result_asm: worst result latency %0d ns, frame FIFO peak %0d of 32", latency_max / 1000, most_frames);
+    $display("tb_result_asm: worst result latency %0d ns, frame queue peak %0d of %0d", latency_max / 1000,
+             most_frames, FRAMES);
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
   end

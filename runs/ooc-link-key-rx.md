@@ -54,3 +54,31 @@ LUT4, 12 CCU2C, 36 DPR16X4 and 148 flip-flops. Neither uses a block RAM.
 Seeds 3 and 4 were not run. Hold time and the routed delay of the clock crossings inside
 `kp_rx_fifo` were not examined, because nextpnr leaves paths between unrelated clocks
 unconstrained. They must be bounded in the full design.
+
+## Second round
+
+The receiver was changed for the specification's new lock rules: lock is lost at 4 CRC
+failures within 1,024 words (`LOSS_WINDOW`), training words drop the retrain request and
+restart the hunting count, and two 16-bit Gray counts of CRC errors and lock losses were added.
+The receive FIFO gained a watch on the key clock and a flush pulse at both ends of a flush.
+Both units were placed and routed again with one seed, using the same script.
+
+```
+Info: Max frequency for clock 'rx_clk': 187.13 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock  'rx_clk': 204.83 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'eng_clk': 289.60 MHz (PASS at 160.00 MHz)
+```
+
+The critical path of `kp_key_rx` is still the capture of slip and delay at the end of training
+(5.34 ns). The longer failure ages add no path near it.
+
+| Unit | Seed | `rx_clk` | `eng_clk` | LUT4 | Flip-flops |
+|---|---|---|---|---|---|
+| `kp_key_rx`, first round | 1 | 189.97 MHz | | 1,367 | 1,171 |
+| `kp_key_rx`, second round | 1 | 187.13 MHz | | 1,428 | 1,254 |
+| `kp_rx_fifo`, first round | 1 | 212.90 MHz | 310.75 MHz | 249 | 148 |
+| `kp_rx_fifo`, second round | 1 | 204.83 MHz | 289.60 MHz | 262 | 165 |
+
+Seeds 2 to 4 were not run in this round. The new crossings (the key clock beat into `eng_clk`
+and the Gray counts towards the register domain) are unconstrained here like the others, so
+their routed delay is not checked.

@@ -66,3 +66,45 @@ The frame FIFO (32 frames of 208 bits) accounts for the 104 DPR16X4.
 Seeds 3 and 4 were not run. Hold time and the routed delay of the crossings (frame FIFO pointers
 and handshake, link state, retrain request, key epoch, training requests) were not examined,
 because nextpnr leaves paths between unrelated clocks unconstrained.
+
+## Second round
+
+The result path was changed so that results wait in the frame queue through a training burst
+instead of being thrown away. The queue grew from 32 to 64 frames of 208 bits to hold one
+128-word burst at the full key rate. The transmitter gained the request guard, the automatic
+burst and the one-step epoch walk.
+
+The first run with the deeper queue missed on `tx_clk`. The read of the 64-deep distributed
+RAM needs a 4:1 mux after the 16-deep blocks, and that mux fed the frame register through the
+mask and idle-frame selection.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_frames.rd_addr_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  6.82 Source u_tx.body_TRELLIS_FF_Q_127.DI
+ERROR: Max frequency for clock  'tx_clk': 146.52 MHz (FAIL at 160.00 MHz)
+```
+
+The transmitter now samples the queue head every cycle into a register and builds the frame
+from the sample. The head only changes after a pop, which is on the last word of a frame, so
+the sample taken a cycle earlier is always current. With that register in place, Yosys moved
+it into the output register of six DP16KD blocks, whose 4.26 ns clock-to-output made the path
+worse (133.21 MHz). The FIFO memory is now marked `ram_style = "distributed"`, which keeps it
+in DPR16X4 as the memory plan intends.
+
+```
+Info: Max frequency for clock  'tx_clk': 172.56 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'eng_clk': 174.43 MHz (PASS at 160.00 MHz)
+```
+
+| Step | Seed | `eng_clk` | `tx_clk` | LUT4 | DPR16X4 | DP16KD |
+|---|---|---|---|---|---|---|
+| First round, 32 frames | 1 | 193.91 MHz | 170.44 MHz | 1,333 | 104 | 0 |
+| 64 frames | 1 | 178.99 MHz | 146.52 MHz | 1,812 | 208 | 0 |
+| Head register, mapped to block RAM | 1 | 181.36 MHz | 133.21 MHz | 1,558 (nextpnr count) | 0 | 6 |
+| Head register, distributed RAM (final) | 1 | 174.43 MHz | 172.56 MHz | 1,984 | 208 | 0 |
+
+The `tx_clk` path that remains runs from the training counter to the enable of the FIFO read
+address (5.80 ns), and the `eng_clk` path is still the packer's held count (5.73 ns). The
+result path is now about 2,000 LUT4 and 208 DPR16X4 against the 3,200 LUTs of its estimate.
+
+Seeds 2 to 4 were not run in this round, and the crossings are unconstrained as before.

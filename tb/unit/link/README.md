@@ -15,17 +15,17 @@ catches.
 | Bench | Unit | What it checks |
 |---|---|---|
 | `tb_cdc_fifo.sv` | `kp_cdc_fifo` | 60 resets in mid traffic (write side alone, read side alone, short and long, both, and one during the other's handshake), with writes and reads offered in the first cycle after ready rises. Every word read must be the next one written since the reader's last reset, and after a final drain no word may be missing. Ready must be low whenever its own reset is asserted, every reset must end in a two-sided reset, and no control output may be unknown outside reset. |
-| `tb_key_rx.sv` | `kp_key_rx` with `kp_rx_fifo` | Training with a random bit delay of 0 to 15 bits on each lane, lock, single CRC failures, four failures spread over 75 words, a 12-word corruption burst at full rate with relock from data alone, 100 words of garbage until the retrain request rises, a training burst while locked, an engine reset alone, the result-link retrain request, and a receive reset with new lane delays. Every key word must arrive once and in order, none may be missing while the link is locked, and none may come out that was written before the FIFO last left reset. |
-| `tb_result_asm.sv` | `kp_result_asm` | Idle frames, light traffic in partial frames, full key rate with stale epochs, bursts of three results per cycle, training bursts on the key-link request and the register request, header fields, a transmit reset and an engine reset in traffic. The far-end model finds the frame boundary from the CRC and checks every frame CRC with its own division, every result in order, and the counters. |
+| `tb_key_rx.sv` | `kp_key_rx` with `kp_rx_fifo` | Training with a random bit delay of 0 to 15 bits on each lane, lock, three CRC failures within 64 words, four failures over 1,050 words (lock kept), four failures within 900 words (lock lost), a 12-word corruption burst at full rate with relock from data alone, garbage until the retrain request rises, the request dropped through a training burst and raised again 64 words after it, the request repeated after 512 unanswered words, a training burst while locked, an engine reset alone, the result-link request in idle words, a key clock stop of 1.3 µs, and a receive reset with new lane delays. Every key word must arrive once and in order, none may be missing while the link is locked, and none may come out that was written before the FIFO last left reset. Each flush must give a start and an end pulse, and the Gray counts must move one bit at a time and match the error pulses. |
+| `tb_result_asm.sv` | `kp_result_asm` | Idle frames, light traffic in partial frames, full key rate with stale epochs, bursts of three results per cycle, a far-end request held high at full key rate, a second request inside and after the 256-word guard, the register request, the automatic burst on an unanswered key-link request, header fields, a walk of six epoch steps, a transmit reset and an engine reset in traffic. The far-end model finds the frame boundary from the CRC and checks every frame CRC with its own division, every result in order, the counters, the burst length, and the epoch step between frames. |
 
 The run script uses two engine clocks for the result path: 90 MHz and 72 MHz (`+eng_half=6944`).
 
 ## Rules the benches apply
 
 A reset may lose data that was in flight, but never duplicate, reorder or replay it. The
-benches mark results and words that were sent close to a reset or a training burst, and only
-those may be missing. Results that are queued when a training burst starts are thrown away by
-the transmitter, because the link carries no frames during the burst.
+benches mark results and words that were sent close to a reset, and only those may be missing.
+A training burst loses nothing: results made during a burst wait in the frame queue, and every
+one of them must reach the far end within 1.5 µs of leaving the engine.
 
 Reject markers written just before a loss of lock can be flushed with the FIFO, so the key
 link bench requires at most one marker per CRC error over the whole run and exactly one per
@@ -39,15 +39,29 @@ error while the link stays locked.
 | `stale_read_pointer` | The reader keeps its pointer through a reset. | `tb_cdc_fifo` |
 | `one_sided_read` | A read-side reset stays on the read side. | `tb_cdc_fifo` |
 | `rx_fifo_engine_reset` | The receive FIFO ignores an engine reset. | `tb_key_rx` |
-| `three_failures` | Three CRC failures in 64 words lose the lock. | `tb_key_rx` |
+| `three_failures` | Three CRC failures in the window lose the lock. | `tb_key_rx` |
+| `short_window` | The failure window is 512 words. | `tb_key_rx` |
+| `request_through_training` | Training words do not restart the hunting count. | `tb_key_rx` |
+| `binary_count` | The CRC error count is sent in binary. | `tb_key_rx` |
+| `flush_end_only` | The receive FIFO pulses only at the end of a flush. | `tb_key_rx` |
+| `no_clock_watch` | A stopped key clock gives no flush pulse. | `tb_key_rx` |
 | `crc_polynomial` | The CRC uses x^8 + x^2 + 1. | `tb_result_asm` |
 | `no_epoch_drop` | Stale results keep their status. | `tb_result_asm` |
-| `short_training` | The transmitter sends 256 training words. | `tb_result_asm` |
+| `short_training` | The transmitter sends 64 training words. | `tb_result_asm` |
+| `level_request` | The far-end request starts a burst as a level. | `tb_result_asm` |
+| `no_guard` | A far-end edge right after a burst starts another. | `tb_result_asm` |
+| `no_automatic_burst` | An unanswered key-link request never starts a burst. | `tb_result_asm` |
+| `discard_in_burst` | Frames are taken and thrown away during a burst. | `tb_result_asm` |
+| `epoch_jump` | The sent epoch jumps to the engine's value. | `tb_result_asm` |
+| `tx_reset_unreported` | A transmit reset gives no `tx_reset_seen` pulse. | `tb_result_asm` |
 
 Clearing the write pointer as soon as the request rises, without waiting for the acknowledge,
 was also tried and is not caught. It is equivalent at these synchronizer depths, because the
 request leads the pointer by one write cycle and the reader stops before it can see the new
 pointer. The acknowledge is kept as a margin.
+
+No bench fills the frame queue until a frame is lost, so the `tx_reset_seen` pulse for a lost
+frame is not exercised.
 
 ## Out-of-context timing
 
