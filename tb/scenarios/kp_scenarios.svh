@@ -1,0 +1,381 @@
+// Scenario sequence
+
+task automatic check(input bit condition, input string message);
+  if (!condition) sb.fail(message);
+endtask
+
+// poll STATUS until every bit of mask is set
+task automatic wait_status(input logic [31:0] mask, input real timeout_ps);
+  logic [31:0] value;
+  realtime limit;
+  limit = $realtime + timeout_ps;
+  do read_reg(REG_STATUS, value);
+  while ((value & mask) != mask && $realtime < limit);
+  check((value & mask) == mask, $sformatf("STATUS %08h lacks bits %08h", value, mask));
+endtask
+
+function automatic string relock_text(input realtime relock);
+  string text;
+  text = "not seen";
+  if (sb.first_answered_sent > 0) text = $sformatf("%0.0f ns", relock / 1000.0);
+  return text;
+endfunction
+
+// check that no request needed the dropped or lost allowance
+task automatic check_clean();
+  check(sb.dropped == 0 && sb.lost == 0, $sformatf("%0d dropped and %0d lost in clean traffic", sb.dropped, sb.lost));
+  check(sb.answered == sb.sent, $sformatf("%0d of %0d requests answered", sb.answered, sb.sent));
+endtask
+
+// read RESET_FLAGS, check the expected domain bit and clear the flags
+task automatic check_reset_flag(input int domain);
+  logic [31:0] flags;
+  read_reg(REG_RESET_FLAGS, flags);
+  check(flags[domain], $sformatf("RESET_FLAGS %03h lacks bit %0d", flags, domain));
+  for (int other = 0; other <= 4; other++)
+    if (other != domain) check(!flags[other], $sformatf("RESET_FLAGS %03h shows another domain reset", flags));
+  if (flags != 0) host.write_reg(REG_RESET_FLAGS, flags);
+endtask
+
+// first run of target commands in the load set, at most limit long
+task automatic find_commands(input int target, input int limit, output int first, output int count);
+  logic [63:0] command;
+  first = 0;
+  count = 0;
+  for (int i = 0; i < sb.tw_load_count && count < limit; i++) begin
+    command = sb.tw_load[i];
+    if (target < 0 || command[63:60] == target) begin
+      if (count == 0) first = i;
+      count++;
+    end else if (count > 0) begin
+      break;
+    end
+  end
+endtask
+
+task automatic scenario_load_tables();
+  logic [31:0] value;
+  logic [31:0] accepted;
+  logic [31:0] applied;
+  int tries;
+
+  begin_scenario("load_tables");
+
+  // release board reset and wait for the host port
+  #1000000;
+  rst_n = 1;
+  host.wait_id(400, tries);
+  read_reg(REG_VERSION, value);
+  $display("[%0t ps] ID after %0d reads, VERSION %0d.%0d", $time, tries, value[15:8], value[7:0]);
+
+  // wait for PLLs and domains, then watch the outputs
+  wait_status(32'h78, 100.0e6);
+  watch_outputs = 1;
+  sram.checking = 1;
+
+  // capacity registers
+  read_reg(REG_CAP_STAGES, value);
+  check(value == 12, $sformatf("CAP_STAGES %0d", value));
+  read_reg(REG_CAP_STAGE_ENTRIES, value);
+  check(value == 4096, $sformatf("CAP_STAGE_ENTRIES %0d", value));
+  read_reg(REG_CAP_DIRECT, value);
+  check(value == 65536, $sformatf("CAP_DIRECT_ENTRIES %0d", value));
+  read_reg(REG_CAP_SRAM_WORDS, value);
+  check(value == 524288, $sformatf("CAP_SRAM_WORDS %0d", value));
+  read_reg(REG_CAP_TW_QUEUE, value);
+  check(value > 0 && value <= 4096, $sformatf("CAP_TW_QUEUE %0d", value));
+  if (value > 0 && value <= 4096) host.queue_depth = value;
+
+  // load the tables and wait for a fence behind them
+  check(sb.tw_load_count > 0, "no table commands to load");
+  host.write_table(0, 0, sb.tw_load_count);
+  host.fence(500.0e6);
+  read_reg(REG_TW_ACCEPTED, accepted);
+  read_reg(REG_TW_APPLIED, applied);
+  check(accepted == applied, $sformatf("TW_ACCEPTED %0d but TW_APPLIED %0d", accepted, applied));
+  read_reg(REG_RESET_FLAGS, value);
+  check(value[FLAG_TW_OVERFLOW] == 0, "table command overflow flagged");
+
+  wait_key_lock(40.0e6);
+  end_scenario($sformatf("%0d commands, %0d batches sent again, %0d key training bursts",
+                         sb.tw_load_count, host.retries, key_link.training_bursts));
+endtask
+
+task automatic scenario_traffic(input string name, input int kind, input int count, input int stall_percent);
+  logic [31:0] keys_before [0:1];
+  logic [31:0] keys_after [0:1];
+  logic [31:0] results_before, results_after;
+  int v4_sent;
+
+  begin_scenario(name);
+  read_reg(REG_CNT_KEYS_V4, keys_before[0]);
+  read_reg(REG_CNT_KEYS_V6, keys_before[1]);
+  read_reg(REG_CNT_RESULTS, results_before);
+  v4_sent = key_link.requests_sent;
+
+  key_link.stall_percent = stall_percent;
+  key_link.stall_max = 6;
+  send_and_drain(kind, count);
+  key_link.stall_percent = 0;
+  check_clean();
+
+  // counters are snapshots, so allow them a microsecond
+  #2000000;
+  read_reg(REG_CNT_KEYS_V4, keys_after[0]);
+  read_reg(REG_CNT_KEYS_V6, keys_after[1]);
+  read_reg(REG_CNT_RESULTS, results_after);
+  check(results_after - results_before == sb.sent,
+        $sformatf("CNT_RESULTS grew by %0d for %0d requests", results_after - results_before, sb.sent));
+  check((keys_after[0] - keys_before[0]) + (keys_after[1] - keys_before[1]) == sb.sent,
+        $sformatf("CNT_KEYS_V4 and CNT_KEYS_V6 grew by %0d and %0d for %0d requests",
+                  keys_after[0] - keys_before[0], keys_after[1] - keys_before[1], sb.sent));
+  end_scenario(counts());
+endtask
+
+task automatic scenario_single_corrupt();
+  logic [31:0] crc_before, crc_after, losses_before, losses_after, epoch;
+  int queued;
+
+  begin_scenario("single_corrupt");
+  read_reg(REG_CNT_CRC_ERRORS, crc_before);
+  read_reg(REG_CNT_LOCK_LOSSES, losses_before);
+
+  // spoil one request in the middle of a full-rate stream
+  send(ANY, requests / 2, queued);
+  key_link.corrupt_request = cursor[ANY];
+  key_link.corrupt_word = 0;
+  send(ANY, requests / 2, queued);
+  key_link.wait_idle();
+  sb.drain(20.0e6);
+
+  #2000000;
+  read_reg(REG_CNT_CRC_ERRORS, crc_after);
+  read_reg(REG_CNT_LOCK_LOSSES, losses_after);
+  read_reg(REG_KEY_EPOCH, epoch);
+  check(sb.corrupt_unanswered == 1, $sformatf("%0d corrupted requests retired", sb.corrupt_unanswered));
+  check(sb.epoch_changes >= 1, "key epoch did not advance");
+  check(crc_after - crc_before == 1, $sformatf("CNT_CRC_ERRORS grew by %0d", crc_after - crc_before));
+  check(losses_after == losses_before, "lock lost on a single bad word");
+  check(epoch[3:0] == sb.last_epoch, $sformatf("KEY_EPOCH %0d, frames carry %0d", epoch[3:0], sb.last_epoch));
+  end_scenario(counts());
+endtask
+
+task automatic scenario_burst_relock();
+  logic [31:0] losses_before, losses_after;
+  realtime relock;
+
+  begin_scenario("burst_relock");
+  read_reg(REG_CNT_LOCK_LOSSES, losses_before);
+  start_background(V4);
+  #5000000;
+
+  // 24 bad words (200 ns) at full rate
+  key_link.corrupt_burst(24);
+  wait (key_link.corrupt_words_left == 0);
+  sb.first_answer_after = key_link.corrupt_end_time;
+  sb.first_answered_sent = 0;
+  #15000000;
+  stop_background();
+
+  relock = sb.first_answered_sent - key_link.corrupt_end_time;
+  check(sb.first_answered_sent > 0, "no request answered after the burst");
+  check(relock < relock_limit_ns * 1000.0, $sformatf("relock took %0.0f ns", relock / 1000.0));
+  read_reg(REG_CNT_LOCK_LOSSES, losses_after);
+  check(losses_after != losses_before, "CNT_LOCK_LOSSES did not count the burst");
+  check(sb.corrupt_unanswered > 0, "no request fell inside the burst");
+  end_scenario($sformatf("relock %s, %s", relock_text(relock), counts()));
+endtask
+
+task automatic scenario_clock_stop();
+  logic [31:0] status;
+  realtime relock;
+
+  begin_scenario("clock_stop");
+  start_background(ANY);
+  #5000000;
+
+  // stop the key clock and look at STATUS while it is away
+  key_link.stop_clock();
+  #3000000;
+  read_reg(REG_STATUS, status);
+  check(status[2] == 0, "STATUS reports the key clock present while stopped");
+  check(status[1:0] != 2'd2, "STATUS reports the key link locked while the clock is stopped");
+
+  // restart with new lane skews, which the training burst must teach
+  key_link.randomize_lanes(seed ^ 32'h5a5a_0001);
+  sb.first_answer_after = $realtime;
+  sb.first_answered_sent = 0;
+  key_link.start_clock();
+  #15000000;
+  stop_background();
+
+  relock = sb.first_answered_sent - key_link.clock_start_time;
+  check(sb.first_answered_sent > 0, "no request answered after the clock returned");
+  check(relock < relock_limit_ns * 1000.0, $sformatf("relock took %0.0f ns", relock / 1000.0));
+  end_scenario($sformatf("relock %s after clock return, %s", relock_text(relock), counts()));
+endtask
+
+task automatic scenario_rx_reset();
+  realtime unlock_time;
+  realtime relock;
+  realtime limit;
+
+  begin_scenario("rx_reset");
+  start_background(ANY);
+  #5000000;
+
+  // measure relock from the first frame that shows the link down
+  host.write_reg(REG_SOFT_RESET, 32'h1 << DOM_RX);
+  limit = $realtime + 5.0e6;
+  while (sb.last_locked && $realtime < limit) #10000;
+  check(!sb.last_locked, "the receive reset never showed in the result frames");
+  unlock_time = $realtime;
+  sb.first_answer_after = unlock_time;
+  sb.first_answered_sent = 0;
+  #15000000;
+  stop_background();
+
+  relock = sb.first_answered_sent - unlock_time;
+  check(sb.first_answered_sent > 0, "no request answered after the receive reset");
+  check(relock < relock_limit_ns * 1000.0, $sformatf("relock took %0.0f ns", relock / 1000.0));
+  check_reset_flag(DOM_RX);
+  end_scenario($sformatf("relock %s after the frames showed the link down, %s", relock_text(relock), counts()));
+endtask
+
+// reset the engine or SRAM domain in the middle of lookups and table writes
+task automatic scenario_domain_reset(input string name, input int domain, input int traffic, input int target);
+  int first, count;
+  logic [31:0] ready_bit;
+
+  begin_scenario(name);
+  find_commands(target, 256, first, count);
+  check(count > 1, "no table commands to rewrite");
+  start_background(traffic);
+  #3000000;
+
+  // rewrite part of the loaded table, reset, then write again at once
+  host.send_commands(0, first, count / 2);
+  host.write_reg(REG_SOFT_RESET, 32'h1 << domain);
+  sb.mark_at_risk(3.0e6, 1);
+  host.send_commands(0, first + count / 2, count - count / 2);
+
+  ready_bit = (domain == DOM_ENG) ? 32'h40 : 32'h20;
+  wait_status(ready_bit, 20.0e6);
+  check_reset_flag(domain);
+
+  // send the whole batch again with the accepted-count check
+  host.write_table(0, first, count);
+  host.fence(200.0e6);
+  #5000000;
+  stop_background();
+  end_scenario($sformatf("%0d commands rewritten, SRAM %0d writes %0d reads, %s",
+                         count, sram.writes, sram.reads, counts()));
+endtask
+
+task automatic scenario_reg_reset();
+  logic [31:0] value;
+  bit known;
+  int first, count, index, tries, released;
+
+  begin_scenario("reg_reset");
+  find_commands(-1, 128, first, count);
+  check(count > 1, "no table commands to rewrite");
+  start_background(ANY);
+  #3000000;
+
+  // reset in the middle of the storm
+  host.send_commands(0, first, count / 2);
+  host.write_reg(REG_SOFT_RESET, 32'h1 << DOM_REG);
+
+  // Probe ID between storm writes until it answers. The first read may be
+  // cut by the reset itself, so only later reads must be whole.
+  index = first + count / 2;
+  tries = 0;
+  released = 0;
+  do begin
+    host.read_reg(REG_ID, value, known);
+    tries++;
+    if (known && value == ID_VALUE) break;
+    if (known && value == 32'hFFFF_FFFF) released++;
+    else if (tries > 1) sb.fail($sformatf("ID read %0d returned %08h", tries, value));
+    host.burst[0] = sb.tw_load[index][63:32];
+    host.burst[1] = sb.tw_load[index][31:0];
+    host.write_words(REG_TW_PORT, 2);
+    if (index + 1 < first + count) index++;
+  end while (tries < 100);
+  check(known && value == ID_VALUE, "ID did not return after the register reset");
+
+  // the lost writes show in the flags and the accepted count
+  check_reset_flag(DOM_REG);
+  host.write_table(0, first, count);
+  host.fence(200.0e6);
+  stop_background();
+  check_clean();
+  end_scenario($sformatf("ID back after %0d reads (%0d released), %s", tries, released, counts()));
+endtask
+
+task automatic scenario_root_change();
+  begin_scenario("root_change");
+  check(sb.have_updates && sb.tw_update_count > 0, "no update set in the stimulus");
+  start_background(V6);
+  #3000000;
+
+  // answers may come from either table until the fence
+  sb.accept_new = 1;
+  host.write_table(1, 0, sb.tw_update_count);
+  host.fence(200.0e6);
+  sb.accept_old = 0;
+  #5000000;
+  stop_background();
+  check_clean();
+  end_scenario($sformatf("%0d update commands, %s", sb.tw_update_count, counts()));
+endtask
+
+task automatic scenario_drift();
+  begin_scenario("drifting_clocks");
+  start_background(ANY);
+  for (int step = 0; step <= 8; step++) begin
+    key_link.ppm = 100.0 - 25.0 * step;
+    ref_ppm = -100.0 + 25.0 * step;
+    #4000000;
+  end
+  stop_background();
+  check_clean();
+  end_scenario(counts());
+endtask
+
+task automatic run_scenarios();
+  real value;
+  int lane0_delay;
+
+  // start with offset clocks and skewed lanes unless told otherwise
+  key_link.ppm = 37.0;
+  ref_ppm = -23.0;
+  if ($value$plusargs("key_ppm=%f", value)) key_link.ppm = value;
+  if ($value$plusargs("ref_ppm=%f", value)) ref_ppm = value;
+  key_link.random_state = seed | 32'h1;
+  if (!$test$plusargs("no_skew")) key_link.randomize_lanes(seed);
+  if ($value$plusargs("lane0_delay=%d", lane0_delay)) begin
+    for (int lane = 0; lane < 20; lane++) key_link.set_lane(lane, 0, 0);
+    key_link.set_lane(0, lane0_delay / 4, lane0_delay % 4);
+  end
+  void'($value$plusargs("relock_limit_ns=%f", relock_limit_ns));
+  void'($value$plusargs("answer_limit_ns=%f", sb.answer_limit_ns));
+  key_link.start_clock();
+
+  scenario_load_tables();
+  scenario_traffic("ipv4_only", V4, requests, 0);
+  if (short_run) return;
+  scenario_traffic("ipv6_on_chip", V6_CHIP, requests, 0);
+  scenario_traffic("ipv6_tails", V6_TAIL, requests, 0);
+  scenario_traffic("mixed_stalls", ANY, 2 * requests, 15);
+  scenario_single_corrupt();
+  scenario_burst_relock();
+  scenario_clock_stop();
+  scenario_rx_reset();
+  scenario_domain_reset("engine_reset", DOM_ENG, ANY, -1);
+  scenario_domain_reset("sram_reset", DOM_SRAM, V6, 13);
+  scenario_reg_reset();
+  scenario_root_change();
+  scenario_drift();
+endtask

@@ -1,0 +1,258 @@
+// Key link driver
+
+`timescale 1ps / 1ps
+
+module tb_key_link
+  import tb_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 65536
+) (
+  output logic        key_clk,
+  output logic [19:0] key_data,
+  input  logic        retrain_request,
+  input  logic        result_retrain
+);
+
+  // clock and lane settings
+  real     ppm = 0.0;
+  bit      running = 0;
+  bit      stop_pending = 0;
+  int      flush_words = -1;
+  bit      queue_hold = 0;
+  int      lane_delay [0:19];
+  realtime clock_start_time;
+
+  // request queue of request indices
+  int queue [0:QUEUE_DEPTH-1];
+  int queue_head = 0;
+  int queue_tail = 0;
+
+  // traffic shaping
+  int stall_percent = 0;
+  int stall_max = 1;
+  int gap_left = 0;
+  logic [31:0] random_state = 32'h1234_5678;
+
+  // corruption controls
+  int      corrupt_request = -1;
+  int      corrupt_word = 0;
+  int      corrupt_words_left = 0;
+  bit      first_spoiled = 0;
+  bit      spoil_second = 0;
+  realtime corrupt_end_time;
+
+  // training
+  int      training_left = 0;
+  int      training_index = 0;
+  realtime retrain_holdoff;
+  int      training_bursts = 0;
+
+  // word in progress
+  logic [79:0] word;
+  logic [79:0] second_word;
+  bit          second_pending = 0;
+  int          second_request;
+  logic [15:0] history [0:19];
+  int          bit_index = 0;
+  real         remainder = 0.0;
+  int          max_delay = 0;
+
+  // statistics
+  int requests_sent = 0;
+  int tag_stalls = 0;
+
+  initial for (int lane = 0; lane < 20; lane++) lane_delay[lane] = 0;
+
+  // wait half a bit time at the current clock offset
+  task automatic half_bit();
+    int delay;
+    remainder = remainder + BIT_PS / (1.0 + ppm * 1.0e-6) / 2.0;
+    delay = $rtoi(remainder);
+    remainder = remainder - delay;
+    #(delay);
+  endtask
+
+  function automatic logic [31:0] next_random();
+    random_state = xorshift(random_state);
+    return random_state;
+  endfunction
+
+  // set the skew (words) and bit offset of one lane
+  task automatic set_lane(input int lane, input int skew, input int slip);
+    lane_delay[lane] = 4 * skew + slip;
+    max_delay = 0;
+    for (int i = 0; i < 20; i++) if (lane_delay[i] > max_delay) max_delay = lane_delay[i];
+  endtask
+
+  int skew_limit = 3;
+  int slip_limit = 3;
+
+  task automatic randomize_lanes(input logic [31:0] seed);
+    logic [31:0] value;
+    value = seed;
+    for (int lane = 0; lane < 20; lane++) begin
+      value = xorshift(value);
+      set_lane(lane, value[1:0] % (skew_limit + 1), value[3:2] % (slip_limit + 1));
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("skew_limit=%d", skew_limit));
+    void'($value$plusargs("slip_limit=%d", slip_limit));
+  end
+
+  task automatic push(input int request);
+    queue[queue_tail % QUEUE_DEPTH] = request;
+    queue_tail++;
+  endtask
+
+  function automatic bit idle();
+    return queue_head == queue_tail && !second_pending;
+  endfunction
+
+  task automatic wait_idle();
+    while (!idle()) #(KEY_WORD_PS);
+  endtask
+
+  task automatic start_training();
+    training_left = TRAINING_WORDS;
+    training_index = 0;
+    training_bursts++;
+  endtask
+
+  task automatic start_clock();
+    running = 1;
+  endtask
+
+  // stop the clock at the next word boundary and wait for it
+  task automatic stop_clock();
+    stop_pending = 1;
+    wait (!running);
+  endtask
+
+  task automatic corrupt_burst(input int count);
+    corrupt_words_left = count;
+  endtask
+
+  // flip CRC bits, never producing a word that looks like training
+  function automatic logic [79:0] spoil(input logic [79:0] value);
+    logic [79:0] result;
+    result = value ^ 80'h81;
+    if (result == '0 || result == '1) result = value ^ 80'h42;
+    return result;
+  endfunction
+
+  // choose the next word on the link
+  task automatic next_word();
+    int          request;
+    bit          spoil_this;
+    realtime     last_bit;
+
+    last_bit = $realtime + (4.0 + max_delay) * BIT_PS;
+    spoil_this = corrupt_words_left > 0;
+
+    if (training_left > 0) begin
+      word = (training_index % 8 == 0) ? '1 : '0;
+      training_index++;
+      training_left--;
+      if (training_left == 0) retrain_holdoff = $realtime + 2.0e6;
+      spoil_this = 0;
+    end else if (second_pending) begin
+      word = second_word;
+      second_pending = 0;
+      spoil_this = spoil_this || spoil_second;
+      tb_top.sb.note_sent(second_request, last_bit, first_spoiled || spoil_this);
+    end else if (retrain_request && $realtime > retrain_holdoff) begin
+      if (training_bursts < 10) $display("[%0t ps] key link: training burst on request", $time);
+      start_training();
+      word = '1;
+      training_index = 1;
+      training_left--;
+    end else if (gap_left > 0 || queue_head == queue_tail || queue_hold) begin
+      word = idle_word(result_retrain);
+      if (gap_left > 0) gap_left--;
+    end else begin
+      request = queue[queue_head % QUEUE_DEPTH];
+      if (tb_top.sb.tag_busy(tb_top.sb.req_tag[request])) begin
+        word = idle_word(result_retrain);
+        tag_stalls++;
+      end else begin
+        queue_head++;
+        requests_sent++;
+        word = tb_top.sb.request_word(request, 0);
+        if (request == corrupt_request && corrupt_word == 0) spoil_this = 1;
+        if (tb_top.sb.is_v6(request)) begin
+          second_word = tb_top.sb.request_word(request, 1);
+          second_pending = 1;
+          second_request = request;
+          first_spoiled = spoil_this;
+          spoil_second = (request == corrupt_request && corrupt_word == 1);
+        end else begin
+          tb_top.sb.note_sent(request, last_bit, spoil_this);
+        end
+        if (request == corrupt_request) corrupt_request = -1;
+        if (stall_percent > 0 && (next_random() % 100) < stall_percent)
+          gap_left = 1 + (next_random() % stall_max);
+      end
+    end
+
+    // +corrupt_in_name_only reports the word as corrupted but sends it intact,
+    // to show that an answer to a corrupted key is caught
+    if (spoil_this) begin
+      if (!$test$plusargs("corrupt_in_name_only")) word = spoil(word);
+      if (corrupt_words_left > 0) begin
+        corrupt_words_left--;
+        if (corrupt_words_left == 0) corrupt_end_time = $realtime + KEY_WORD_PS;
+      end else begin
+        corrupt_end_time = $realtime + KEY_WORD_PS;
+      end
+    end
+  endtask
+
+  // bit serializer
+  initial begin
+    key_clk = 0;
+    key_data = '0;
+    forever begin
+      // start with a training burst whenever the clock comes back
+      wait (running);
+      clock_start_time = $realtime;
+      $display("[%0t ps] key link: clock started, %0.1f ppm, lane delays %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d bits",
+               $time, ppm, lane_delay[0], lane_delay[1], lane_delay[2], lane_delay[3], lane_delay[4],
+               lane_delay[5], lane_delay[6], lane_delay[7], lane_delay[8], lane_delay[9], lane_delay[10],
+               lane_delay[11], lane_delay[12], lane_delay[13], lane_delay[14], lane_delay[15],
+               lane_delay[16], lane_delay[17], lane_delay[18], lane_delay[19]);
+      for (int lane = 0; lane < 20; lane++) history[lane] = '0;
+      bit_index = 0;
+      start_training();
+
+      while (!(stop_pending && bit_index == 0 && !second_pending && flush_words == 0)) begin
+        // send idle words until the delayed lanes have emptied
+        if (stop_pending && bit_index == 0 && !second_pending) begin
+          if (flush_words < 0) flush_words = 4;
+          flush_words--;
+          queue_hold = 1;
+        end
+        if (bit_index == 0) next_word();
+        for (int lane = 0; lane < 20; lane++) begin
+          history[lane] = {history[lane][14:0], word[4 * lane + 3 - bit_index]};
+          key_data[lane] = history[lane][lane_delay[lane]];
+        end
+        half_bit();
+        key_clk = ~key_clk;
+        half_bit();
+        bit_index = (bit_index + 1) % 4;
+      end
+
+      // hold the clock low while stopped
+      running = 0;
+      stop_pending = 0;
+      flush_words = -1;
+      queue_hold = 0;
+      key_clk = 0;
+      key_data = '0;
+      $display("[%0t ps] key link: clock stopped", $time);
+    end
+  end
+
+endmodule
