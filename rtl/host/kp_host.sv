@@ -1,0 +1,461 @@
+// Host port and register file
+
+module kp_host
+  import kp_pkg::*;
+(
+  input  logic         reg_clk,
+  input  logic         reg_rst,
+  input  logic         pll_locked,
+  input  logic         qspi_sck,
+  input  logic         qspi_cs_n,
+  input  logic [3:0]   qspi_io_i,
+  output logic [3:0]   qspi_io_o,
+  output logic         qspi_io_oe,
+  output logic         irq_n,
+  input  logic         eng_clk,
+  input  logic         eng_rst,
+  output table_cmd_t   cmd_data,
+  output logic         cmd_empty,
+  input  logic         cmd_pop,
+  output logic         scrub_enable,
+  output logic         train_request,
+  output logic [4:0]   soft_reset_req,
+  input  logic [1:0]   link_state,
+  input  logic         key_clock_present,
+  input  logic         pll_eng_locked,
+  input  logic         pll_sram_locked,
+  input  logic         sram_ready,
+  input  logic         eng_ready,
+  input  logic [4:0]   domain_reset_seen,
+  input  logic [3:0]   cur_epoch,
+  input  logic [31:0]  tw_applied,
+  input  logic [31:0]  fence_done,
+  input  logic [31:0]  keys_v4,
+  input  logic [31:0]  keys_v6,
+  input  logic [31:0]  results,
+  input  logic [31:0]  dropped,
+  input  logic [31:0]  no_route,
+  input  logic [31:0]  ecc_corrected,
+  input  logic [31:0]  ecc_fatal,
+  input  logic         crc_error_pulse,
+  input  logic         lock_lost_pulse,
+  input  error_event_t parity_error,
+  input  error_event_t ecc_error
+);
+
+  localparam int QUEUE_LOG2 = 5;
+  localparam int LOG_DEPTH  = 16;
+
+  localparam logic [15:0] ADDR_ID                 = 16'h000;
+  localparam logic [15:0] ADDR_VERSION            = 16'h001;
+  localparam logic [15:0] ADDR_CONTROL            = 16'h002;
+  localparam logic [15:0] ADDR_STATUS             = 16'h003;
+  localparam logic [15:0] ADDR_RESET_FLAGS        = 16'h004;
+  localparam logic [15:0] ADDR_TW_ACCEPTED        = 16'h005;
+  localparam logic [15:0] ADDR_TW_APPLIED         = 16'h006;
+  localparam logic [15:0] ADDR_TW_SPACE           = 16'h007;
+  localparam logic [15:0] ADDR_FENCE_DONE         = 16'h008;
+  localparam logic [15:0] ADDR_KEY_EPOCH          = 16'h009;
+  localparam logic [15:0] ADDR_IRQ_STATUS         = 16'h00A;
+  localparam logic [15:0] ADDR_SOFT_RESET         = 16'h00B;
+  localparam logic [15:0] ADDR_CNT_KEYS_V4        = 16'h010;
+  localparam logic [15:0] ADDR_CNT_KEYS_V6        = 16'h011;
+  localparam logic [15:0] ADDR_CNT_RESULTS        = 16'h012;
+  localparam logic [15:0] ADDR_CNT_DROPPED        = 16'h013;
+  localparam logic [15:0] ADDR_CNT_CRC_ERRORS     = 16'h014;
+  localparam logic [15:0] ADDR_CNT_LOCK_LOSSES    = 16'h015;
+  localparam logic [15:0] ADDR_CNT_PARITY         = 16'h016;
+  localparam logic [15:0] ADDR_CNT_ECC_CORRECTED  = 16'h017;
+  localparam logic [15:0] ADDR_CNT_ECC_FATAL      = 16'h018;
+  localparam logic [15:0] ADDR_CNT_NO_ROUTE       = 16'h01A;
+  localparam logic [15:0] ADDR_ERRLOG_COUNT       = 16'h020;
+  localparam logic [15:0] ADDR_ERRLOG_POP         = 16'h021;
+  localparam logic [15:0] ADDR_CAP_STAGES         = 16'h030;
+  localparam logic [15:0] ADDR_CAP_STAGE_ENTRIES  = 16'h031;
+  localparam logic [15:0] ADDR_CAP_DIRECT_ENTRIES = 16'h032;
+  localparam logic [15:0] ADDR_CAP_SRAM_WORDS     = 16'h033;
+  localparam logic [15:0] ADDR_CAP_TW_QUEUE       = 16'h034;
+  localparam logic [15:0] ADDR_TW_PORT            = 16'h100;
+
+  // QSPI side
+
+  logic        blocked;
+  logic        write_toggle;
+  logic [15:0] write_addr;
+  logic [31:0] write_data;
+  logic        read_toggle;
+  logic [15:0] read_addr;
+  logic [31:0] read_data;
+  logic        done_toggle;
+  logic [15:0] done_addr;
+
+  assign blocked = reg_rst || !pll_locked;
+
+  kp_qspi_target u_target (
+    .qspi_sck    (qspi_sck),
+    .qspi_cs_n   (qspi_cs_n),
+    .qspi_io_i   (qspi_io_i),
+    .qspi_io_o   (qspi_io_o),
+    .qspi_io_oe  (qspi_io_oe),
+    .blocked     (blocked),
+    .write_toggle(write_toggle),
+    .write_addr  (write_addr),
+    .write_data  (write_data),
+    .read_toggle (read_toggle),
+    .read_addr   (read_addr),
+    .read_data   (read_data),
+    .done_toggle (done_toggle),
+    .done_addr   (done_addr)
+  );
+
+  // Transfer events
+
+  logic [2:0] toggles_seen;
+  logic [2:0] toggles_taken;
+  logic       write_event;
+  logic       read_event;
+  logic       done_event;
+
+  kp_sync #(.WIDTH(3)) u_toggle_sync (
+    .clk(reg_clk), .d({write_toggle, read_toggle, done_toggle}), .q(toggles_seen)
+  );
+
+  // Take the current levels during reset so that no stale toggle looks like a transfer
+  always_ff @(posedge reg_clk)
+    toggles_taken <= toggles_seen;
+
+  assign write_event = !reg_rst && toggles_seen[2] != toggles_taken[2];
+  assign read_event  = !reg_rst && toggles_seen[1] != toggles_taken[1];
+  assign done_event  = !reg_rst && toggles_seen[0] != toggles_taken[0];
+
+  // Status inputs
+
+  logic [1:0] link_seen;
+  logic [1:0] link_previous;
+  logic [1:0] link_stable;
+  logic [3:0] flags_seen;
+
+  kp_sync #(.WIDTH(2)) u_link_sync (.clk(reg_clk), .d(link_state), .q(link_seen));
+  kp_sync #(.WIDTH(4)) u_flag_sync (
+    .clk(reg_clk), .d({eng_ready, sram_ready, pll_sram_locked, pll_eng_locked}), .q(flags_seen)
+  );
+
+  // Both bits of the link state can change together, so take it only when it holds still
+  always_ff @(posedge reg_clk) begin
+    link_previous <= link_seen;
+    if (link_seen == link_previous)
+      link_stable <= link_seen;
+  end
+
+  // Receive counts
+
+  // These rx_clk pulses arrive without their clock, so each clocks its own Gray counter.
+  // Pulses in consecutive rx_clk cycles merge and count once.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] crc_gray  = '0;
+  logic [3:0] lock_gray = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [3:0] crc_gray_seen;
+  logic [3:0] lock_gray_seen;
+  logic [3:0] crc_last;
+  logic [3:0] lock_last;
+  logic [31:0] crc_errors;
+  logic [31:0] lock_losses;
+
+  function automatic logic [3:0] gray_next(input logic [3:0] gray);
+    logic [3:0] bin;
+    bin = gray_binary(gray) + 4'd1;
+    return bin ^ (bin >> 1);
+  endfunction
+
+  function automatic logic [3:0] gray_binary(input logic [3:0] gray);
+    return {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
+  endfunction
+
+  always_ff @(posedge crc_error_pulse)
+    crc_gray <= gray_next(crc_gray);
+
+  always_ff @(posedge lock_lost_pulse)
+    lock_gray <= gray_next(lock_gray);
+
+  kp_sync #(.WIDTH(8)) u_pulse_sync (
+    .clk(reg_clk), .d({crc_gray, lock_gray}), .q({crc_gray_seen, lock_gray_seen})
+  );
+
+  logic [3:0] crc_step;
+  logic [3:0] lock_step;
+
+  assign crc_step  = gray_binary(crc_gray_seen) - gray_binary(crc_last);
+  assign lock_step = gray_binary(lock_gray_seen) - gray_binary(lock_last);
+
+  always_ff @(posedge reg_clk) begin
+    crc_last  <= crc_gray_seen;
+    lock_last <= lock_gray_seen;
+    if (reg_rst) begin
+      crc_errors  <= '0;
+      lock_losses <= '0;
+    end else begin
+      crc_errors  <= crc_errors + 32'(crc_step);
+      lock_losses <= lock_losses + 32'(lock_step);
+    end
+  end
+
+  // Engine snapshot
+
+  typedef struct packed {
+    logic [3:0]  epoch;
+    logic [31:0] tw_applied;
+    logic [31:0] fence_done;
+    logic [31:0] keys_v4;
+    logic [31:0] keys_v6;
+    logic [31:0] results;
+    logic [31:0] dropped;
+    logic [31:0] no_route;
+    logic [31:0] ecc_corrected;
+    logic [31:0] ecc_fatal;
+    logic [31:0] parity;
+  } snapshot_t;
+
+  logic        snap_request;
+  logic        snap_request_seen;
+  logic        snap_ack;
+  logic        snap_ack_seen;
+  logic [31:0] parity_count;
+  snapshot_t   snap_eng;
+  snapshot_t   snap;
+
+  kp_sync #(.WIDTH(1)) u_snap_request (.clk(eng_clk), .d(snap_request), .q(snap_request_seen));
+  kp_sync #(.WIDTH(1)) u_snap_ack (.clk(reg_clk), .d(snap_ack), .q(snap_ack_seen));
+
+  always_ff @(posedge eng_clk) begin
+    if (eng_rst)
+      parity_count <= '0;
+    else if (parity_error.valid)
+      parity_count <= parity_count + 32'd1;
+  end
+
+  // Copy the engine values when the request changes, then answer with the same level. The
+  // bank holds still until the register side has seen the answer and copied it.
+  always_ff @(posedge eng_clk) begin
+    if (eng_rst)
+      snap_ack <= 1'b0;
+    else if (snap_request_seen != snap_ack) begin
+      snap_eng <= {cur_epoch, tw_applied, fence_done, keys_v4, keys_v6, results, dropped,
+                   no_route, ecc_corrected, ecc_fatal, parity_count};
+      snap_ack <= snap_request_seen;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      snap_request <= 1'b0;
+      snap         <= '0;
+    end else if (snap_ack_seen == snap_request) begin
+      snap         <= snap_eng;
+      snap_request <= ~snap_request;
+    end
+  end
+
+  // Error log
+
+  logic [31:0] parity_held;
+  logic [31:0] ecc_held;
+  logic        parity_waiting;
+  logic        ecc_waiting;
+  logic        log_ready;
+  logic        log_full;
+  logic        log_push;
+  logic [31:0] log_entry;
+  logic        log_cross_ready;
+  logic        log_cross_empty;
+  logic [31:0] log_cross_data;
+  logic        log_cross_pop;
+  logic [2:0]  unused_log_free;
+  logic        unused_log_seen;
+
+  // Keep the newest event of each source until the crossing takes it
+  always_ff @(posedge eng_clk) begin
+    if (eng_rst) begin
+      parity_waiting <= 1'b0;
+      ecc_waiting    <= 1'b0;
+    end else begin
+      if (parity_error.valid) begin
+        parity_waiting <= 1'b1;
+        parity_held    <= {parity_error.source, parity_error.kind, parity_error.info};
+      end else if (log_push && parity_waiting)
+        parity_waiting <= 1'b0;
+      if (ecc_error.valid) begin
+        ecc_waiting <= 1'b1;
+        ecc_held    <= {ecc_error.source, ecc_error.kind, ecc_error.info};
+      end else if (log_push && !parity_waiting)
+        ecc_waiting <= 1'b0;
+    end
+  end
+
+  assign log_push  = log_ready && !log_full && (parity_waiting || ecc_waiting);
+  assign log_entry = parity_waiting ? parity_held : ecc_held;
+
+  kp_cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) u_log_cross (
+    .wr_clk(eng_clk), .wr_rst(eng_rst), .wr_ready(log_ready), .wr_en(log_push),
+    .wr_data(log_entry), .wr_full(log_full), .wr_free(unused_log_free),
+    .rd_clk(reg_clk), .rd_rst(reg_rst), .rd_ready(log_cross_ready), .rd_en(log_cross_pop),
+    .rd_data(log_cross_data), .rd_empty(log_cross_empty), .rd_reset_seen(unused_log_seen)
+  );
+
+  logic [31:0] log_memory [LOG_DEPTH];
+  logic [3:0]  log_read;
+  logic [3:0]  log_write;
+  logic [4:0]  log_count;
+  logic        log_pop;
+  logic        log_added;
+
+  assign log_cross_pop = log_cross_ready && !log_cross_empty && log_count != 5'(LOG_DEPTH);
+  assign log_pop       = done_event && done_addr == ADDR_ERRLOG_POP && log_count != 0;
+
+  always_ff @(posedge reg_clk) begin
+    log_added <= log_cross_pop;
+    if (reg_rst) begin
+      log_read  <= '0;
+      log_write <= '0;
+      log_count <= '0;
+    end else begin
+      if (log_cross_pop)
+        log_write <= log_write + 4'd1;
+      if (log_pop)
+        log_read <= log_read + 4'd1;
+      log_count <= log_count + 5'(log_cross_pop) - 5'(log_pop);
+    end
+  end
+
+  always_ff @(posedge reg_clk)
+    if (log_cross_pop)
+      log_memory[log_write] <= log_cross_data;
+
+  // Table command queue
+
+  table_cmd_t                cmd_write;
+  logic                      cmd_push;
+  logic                      cmd_ready;
+  logic                      cmd_full;
+  logic [QUEUE_LOG2:0]       cmd_free;
+  logic                      cmd_read_ready;
+  logic                      cmd_read_empty;
+  logic                      unused_cmd_seen;
+
+  kp_cdc_fifo #(.WIDTH($bits(table_cmd_t)), .DEPTH_LOG2(QUEUE_LOG2)) u_commands (
+    .wr_clk(reg_clk), .wr_rst(reg_rst), .wr_ready(cmd_ready), .wr_en(cmd_push),
+    .wr_data(cmd_write), .wr_full(cmd_full), .wr_free(cmd_free),
+    .rd_clk(eng_clk), .rd_rst(eng_rst), .rd_ready(cmd_read_ready), .rd_en(cmd_pop),
+    .rd_data(cmd_data), .rd_empty(cmd_read_empty), .rd_reset_seen(unused_cmd_seen)
+  );
+
+  assign cmd_empty = cmd_read_empty || !cmd_read_ready;
+
+  // Registers
+
+  logic        irq_enable;
+  logic [8:0]  reset_flags;
+  logic [2:0]  irq_status;
+  logic [31:0] tw_accepted;
+  logic        first_held;
+  logic [28:0] first_word;
+  logic        port_write;
+  logic        flag_raised;
+
+  assign port_write = write_event && write_addr == ADDR_TW_PORT;
+  assign cmd_write  = {first_word[28:25], first_word[24], first_word[19:0], first_word[23:20],
+                       write_data};
+  assign cmd_push   = port_write && first_held && cmd_ready && !cmd_full;
+  assign flag_raised = (|domain_reset_seen) || (port_write && first_held && !cmd_push);
+
+  always_ff @(posedge reg_clk) begin
+    train_request  <= 1'b0;
+    soft_reset_req <= '0;
+    if (reg_rst) begin
+      scrub_enable <= 1'b0;
+      irq_enable   <= 1'b0;
+      reset_flags  <= 9'h001;
+      irq_status   <= 3'b100;
+      tw_accepted  <= '0;
+      first_held   <= 1'b0;
+    end else begin
+      // Set sticky flags
+      reset_flags[4:0] <= reset_flags[4:0] | domain_reset_seen;
+      if (port_write && first_held && !cmd_push)
+        reset_flags[8] <= 1'b1;
+      if (log_added)
+        irq_status[0] <= 1'b1;
+      if (lock_step != 0)
+        irq_status[1] <= 1'b1;
+      if (flag_raised)
+        irq_status[2] <= 1'b1;
+
+      // Apply host writes
+      if (write_event)
+        case (write_addr)
+          ADDR_CONTROL: begin
+            scrub_enable  <= write_data[0];
+            train_request <= write_data[1];
+            irq_enable    <= write_data[2];
+          end
+          ADDR_RESET_FLAGS: begin
+            reset_flags[4:0] <= (reset_flags[4:0] & ~write_data[4:0]) | domain_reset_seen;
+            if (write_data[8])
+              reset_flags[8] <= 1'b0;
+          end
+          ADDR_IRQ_STATUS:
+            irq_status <= irq_status & ~write_data[2:0];
+          ADDR_SOFT_RESET:
+            soft_reset_req <= write_data[4:0];
+          ADDR_TW_PORT: begin
+            first_held <= !first_held;
+            if (!first_held)
+              first_word <= {write_data[31:27], write_data[23:0]};
+          end
+          default: ;
+        endcase
+
+      if (cmd_push)
+        tw_accepted <= tw_accepted + 32'd1;
+    end
+  end
+
+  always_ff @(posedge reg_clk)
+    irq_n <= !(irq_enable && |irq_status);
+
+  // Answer reads
+  always_ff @(posedge reg_clk)
+    if (read_event)
+      case (read_addr)
+        ADDR_ID:                 read_data <= 32'h4B504C4D;
+        ADDR_VERSION:            read_data <= 32'h0000_0100;
+        ADDR_CONTROL:            read_data <= {29'd0, irq_enable, 1'b0, scrub_enable};
+        ADDR_STATUS:             read_data <= {25'd0, flags_seen, key_clock_present, link_stable};
+        ADDR_RESET_FLAGS:        read_data <= {23'd0, reset_flags};
+        ADDR_TW_ACCEPTED:        read_data <= tw_accepted;
+        ADDR_TW_APPLIED:         read_data <= snap.tw_applied;
+        ADDR_TW_SPACE:           read_data <= 32'(cmd_free);
+        ADDR_FENCE_DONE:         read_data <= snap.fence_done;
+        ADDR_KEY_EPOCH:          read_data <= {28'd0, snap.epoch};
+        ADDR_IRQ_STATUS:         read_data <= {29'd0, irq_status};
+        ADDR_CNT_KEYS_V4:        read_data <= snap.keys_v4;
+        ADDR_CNT_KEYS_V6:        read_data <= snap.keys_v6;
+        ADDR_CNT_RESULTS:        read_data <= snap.results;
+        ADDR_CNT_DROPPED:        read_data <= snap.dropped;
+        ADDR_CNT_CRC_ERRORS:     read_data <= crc_errors;
+        ADDR_CNT_LOCK_LOSSES:    read_data <= lock_losses;
+        ADDR_CNT_PARITY:         read_data <= snap.parity;
+        ADDR_CNT_ECC_CORRECTED:  read_data <= snap.ecc_corrected;
+        ADDR_CNT_ECC_FATAL:      read_data <= snap.ecc_fatal;
+        ADDR_CNT_NO_ROUTE:       read_data <= snap.no_route;
+        ADDR_ERRLOG_COUNT:       read_data <= {27'd0, log_count};
+        ADDR_ERRLOG_POP:         read_data <= log_count != 0 ? log_memory[log_read] : 32'd0;
+        ADDR_CAP_STAGES:         read_data <= 32'(STAGES);
+        ADDR_CAP_STAGE_ENTRIES:  read_data <= 32'(1 << STAGE_ABITS);
+        ADDR_CAP_DIRECT_ENTRIES: read_data <= 32'(1 << DIRECT_ABITS);
+        ADDR_CAP_SRAM_WORDS:     read_data <= 32'(1 << SRAM_ABITS);
+        ADDR_CAP_TW_QUEUE:       read_data <= 32'(1 << QUEUE_LOG2);
+        default:              read_data <= 32'd0;
+      endcase
+
+endmodule

@@ -1,0 +1,476 @@
+// SRAM controller, sram_clk side
+
+module kp_sram_ctrl
+  import kp_pkg::*;
+  import kp_sram_pkg::*;
+#(
+  parameter logic [WORD_BITS-1:0] MARKER = 36'h5A3C96E17
+) (
+  input  logic                  sram_clk,
+  input  logic                  sram_rst,
+  input  logic                  sram_cap_clk,
+
+  output logic                  side_rst,
+  input  logic                  req_ready,
+  input  logic                  req_empty,
+  input  read_req_t             req_data,
+  output logic                  req_pop,
+  input  logic                  wrq_ready,
+  input  logic                  wrq_empty,
+  input  write_req_t            wrq_data,
+  output logic                  wrq_pop,
+  input  logic                  ret_ready,
+  input  logic [5:0]            ret_free,
+  output logic                  ret_push,
+  output read_ret_t             ret_data,
+  output logic [COUNT_BITS-1:0] write_ack_gray,
+
+  input  logic                  scrub_valid,
+  input  logic [SRAM_ABITS-1:0] scrub_addr,
+  output logic                  scrub_ready,
+  output logic                  scrub_busy,
+
+  output logic [SRAM_ABITS-1:0] sram_a,
+  output logic                  sram_ce_n,
+  output logic                  sram_we_n,
+  output logic                  sram_oe_n,
+  output logic                  sram_adv_n,
+  output logic [WORD_BITS-1:0]  sram_dq_o,
+  output logic                  sram_dq_oe,
+  input  logic [WORD_BITS-1:0]  sram_dq_i,
+  output logic                  aligned
+);
+
+  localparam int LINE = 32;
+
+  typedef enum logic [2:0] {
+    CAL_WAIT, CAL_FILL, CAL_GAP, CAL_MARK, CAL_INVERT, CAL_SEARCH, CAL_CHECK, CAL_RUN
+  } cal_state_e;
+
+  typedef struct packed {
+    logic                  scrub;
+    logic [SLOT_BITS-1:0]  slot;
+    logic [1:0]            epoch;
+    logic [SRAM_ABITS-1:0] addr;
+  } read_tag_t;
+
+  typedef struct packed {
+    logic                 valid;
+    logic                 host;
+    logic [WORD_BITS-1:0] word;
+  } write_stage_t;
+
+  // Capture
+
+  logic                 cap_rst;
+  logic [WORD_BITS-1:0] cap_word;
+  logic                 cap_ready;
+  logic                 cap_empty;
+  logic                 cap_pop;
+  logic [WORD_BITS-1:0] cap_head;
+  logic                 unused_cap_ready;
+  logic                 unused_cap_full;
+  logic [4:0]           unused_cap_free;
+  logic                 unused_cap_seen;
+
+  kp_sync #(.WIDTH(1)) u_cap_rst (.clk(sram_cap_clk), .d(sram_rst), .q(cap_rst));
+
+  always_ff @(posedge sram_cap_clk)
+    cap_word <= sram_dq_i;
+
+  // Every capture cycle is written, because no sram_clk flag can reach sram_cap_clk as a
+  // timed path. The read side pops every cycle and finds its offset with a marker.
+  kp_cdc_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(4)) u_capture (
+    .wr_clk       (sram_cap_clk),
+    .wr_rst       (cap_rst),
+    .wr_ready     (unused_cap_ready),
+    .wr_en        (1'b1),
+    .wr_data      (cap_word),
+    .wr_full      (unused_cap_full),
+    .wr_free      (unused_cap_free),
+    .rd_clk       (sram_clk),
+    .rd_rst       (sram_rst),
+    .rd_ready     (cap_ready),
+    .rd_en        (cap_pop),
+    .rd_data      (cap_head),
+    .rd_empty     (cap_empty),
+    .rd_reset_seen(unused_cap_seen)
+  );
+
+  // Alignment
+
+  cal_state_e      cal_state;
+  logic [4:0]      cal_count;
+  logic [LINE-1:0] tap;
+  logic            lost;
+  logic            marker_seen;
+  logic            inverse_seen;
+
+  // Compare a cycle late to keep the wide compare off the state register
+  always_ff @(posedge sram_clk) begin
+    marker_seen  <= cap_head == MARKER;
+    inverse_seen <= cap_head == ~MARKER;
+  end
+
+  assign cap_pop = cal_state != CAL_WAIT && cal_state != CAL_FILL;
+  assign lost    = cap_pop && cap_empty;
+  assign aligned = (cal_state == CAL_RUN);
+
+  // The marker is driven onto the bus with the SRAM deselected, and the number of cycles until
+  // it comes out of the capture FIFO sets the read-data delay.
+  always_ff @(posedge sram_clk) begin
+    if (sram_rst || !cap_ready || lost) begin
+      cal_state <= CAL_WAIT;
+      cal_count <= '0;
+    end else begin
+      case (cal_state)
+        CAL_WAIT:
+          if (!cap_empty) begin
+            cal_state <= CAL_FILL;
+            cal_count <= '0;
+          end
+        // Let two more words in before popping starts, as margin for a pointer that crosses
+        // a cycle late. The gap after a failed try lets the last marker drain.
+        CAL_FILL: begin
+          cal_count <= cal_count + 5'd1;
+          if (cal_count == 5'd1)
+            cal_state <= CAL_MARK;
+        end
+        CAL_GAP: begin
+          cal_count <= cal_count + 5'd1;
+          if (cal_count == 5'd4)
+            cal_state <= CAL_MARK;
+        end
+        CAL_MARK: begin
+          cal_state <= CAL_INVERT;
+          cal_count <= 5'd1;
+        end
+        CAL_INVERT: begin
+          cal_state <= CAL_SEARCH;
+          cal_count <= 5'd2;
+        end
+        CAL_SEARCH:
+          if (marker_seen) begin
+            // A marker loaded at edge M is on the bus like the data of a read issued at
+            // M-3. With the late compare this puts the read tag cal_count+1 places up.
+            tap       <= LINE'(1) << (cal_count + 5'd1);
+            cal_state <= CAL_CHECK;
+          end else if (cal_count == 5'(LINE - 3)) begin
+            cal_state <= CAL_GAP;
+            cal_count <= '0;
+          end else
+            cal_count <= cal_count + 5'd1;
+        CAL_CHECK:
+          if (inverse_seen)
+            cal_state <= CAL_RUN;
+          else begin
+            cal_state <= CAL_GAP;
+            cal_count <= '0;
+          end
+        default: ;
+      endcase
+    end
+  end
+
+  // Close the crossings until the capture path is aligned
+  always_ff @(posedge sram_clk)
+    side_rst <= sram_rst || !aligned;
+
+  // Issue
+
+  logic                  open;
+  logic [COUNT_BITS-1:0] writes_done;
+  logic [COUNT_BITS-1:0] reads_done;
+  logic                  second_pending;
+  logic [SLOT_BITS-1:0]  second_slot;
+  logic [SRAM_ABITS-1:0] second_addr;
+  logic [1:0]            second_epoch;
+  logic                  last_read;
+  write_stage_t          stage1;
+  write_stage_t          stage2;
+  logic                  writeback_pending;
+  logic [WORD_BITS-1:0]  writeback_word;
+  logic [SRAM_ABITS-1:0] scrub_addr_held;
+  logic                  scrub_hit;
+  logic [5:0]            in_flight;
+
+  logic                  issue_read;
+  logic                  issue_write;
+  logic                  issue_host_write;
+  logic [SRAM_ABITS-1:0] issue_addr;
+  logic [WORD_BITS-1:0]  issue_word;
+  read_tag_t             issue_tag;
+
+  always_ff @(posedge sram_clk)
+    open <= req_ready && wrq_ready && ret_ready && !side_rst && !sram_rst;
+
+  // Hold the heads of both queues in registers. They see the other queue's steps a cycle
+  // late, which can only delay an access, never reorder it.
+  logic                    write_step;
+  logic                    read_step;
+  read_req_t               req_head;
+  logic                    req_due;
+  logic                    req_take;
+  write_req_t              wrq_head;
+  logic                    wrq_due;
+  logic                    wrq_take;
+  logic                    unused_req_valid;
+  logic                    unused_wrq_valid;
+  logic [2*COUNT_BITS-1:0] unused_order;
+
+  kp_sram_prefetch #(.WIDTH($bits(read_req_t)), .COUNT_BITS(COUNT_BITS)) u_req_head (
+    .clk       (sram_clk),
+    .rst       (!open),
+    .fifo_empty(req_empty),
+    .fifo_data (req_data),
+    .fifo_order(req_data.writes_before),
+    .fifo_pop  (req_pop),
+    .done_step (write_step),
+    .done_after(writes_done),
+    .head_valid(unused_req_valid),
+    .head      (req_head),
+    .head_due  (req_due),
+    .take      (req_take)
+  );
+
+  kp_sram_prefetch #(.WIDTH($bits(write_req_t)), .COUNT_BITS(COUNT_BITS)) u_wrq_head (
+    .clk       (sram_clk),
+    .rst       (!open),
+    .fifo_empty(wrq_empty),
+    .fifo_data (wrq_data),
+    .fifo_order(wrq_data.reads_before),
+    .fifo_pop  (wrq_pop),
+    .done_step (read_step),
+    .done_after(reads_done),
+    .head_valid(unused_wrq_valid),
+    .head      (wrq_head),
+    .head_due  (wrq_due),
+    .take      (wrq_take)
+  );
+
+  assign unused_order = {req_head.writes_before, wrq_head.reads_before};
+
+  // Hold every read for two cycles after a write, until the SRAM has latched the write data.
+  // Comparing addresses would be exact but is too slow here, and writes are rare.
+  logic write_settling;
+
+  assign write_settling = stage1.valid || stage2.valid;
+
+  // Pick one access per cycle in engine order. A write never follows a read directly, because
+  // the read data and the write data would then meet on the bus.
+  always_comb begin
+    issue_read       = 1'b0;
+    issue_write      = 1'b0;
+    issue_host_write = 1'b0;
+    issue_addr       = '0;
+    issue_word       = '0;
+    issue_tag        = '0;
+    req_take         = 1'b0;
+    wrq_take         = 1'b0;
+    scrub_ready      = 1'b0;
+    if (open) begin
+      if (second_pending) begin
+        if (!write_settling) begin
+          issue_read = 1'b1;
+          issue_addr = second_addr;
+          issue_tag  = {1'b0, second_slot, second_epoch, second_addr};
+        end
+      end else if (req_due) begin
+        if (!write_settling) begin
+          issue_read = 1'b1;
+          req_take   = 1'b1;
+          issue_addr = req_head.addr0;
+          issue_tag  = {1'b0, req_head.slot0, req_head.epoch, req_head.addr0};
+        end
+      end else if (writeback_pending) begin
+        if (!last_read) begin
+          issue_write = 1'b1;
+          issue_addr  = scrub_addr_held;
+          issue_word  = writeback_word;
+        end
+      end else if (wrq_due) begin
+        if (!last_read) begin
+          issue_write      = 1'b1;
+          issue_host_write = 1'b1;
+          wrq_take         = 1'b1;
+          issue_addr       = wrq_head.addr;
+          issue_word       = wrq_head.word;
+        end
+      end else if (scrub_valid && !scrub_busy && 7'(ret_free) > 7'(in_flight) + 7'd3
+                   && !write_settling) begin
+        issue_read  = 1'b1;
+        scrub_ready = 1'b1;
+        issue_addr  = scrub_addr;
+        issue_tag   = {1'b1, SLOT_BITS'(0), 2'd0, scrub_addr};
+      end
+    end
+  end
+
+  // Track order and pairs
+  always_ff @(posedge sram_clk) begin
+    write_step  <= issue_host_write && open;
+    read_step   <= req_take && open;
+    if (!open) begin
+      writes_done    <= '0;
+      reads_done     <= '0;
+      second_pending <= 1'b0;
+    end else begin
+      if (issue_host_write)
+        writes_done <= writes_done + 1'b1;
+      if (req_take) begin
+        reads_done     <= reads_done + 1'b1;
+        second_pending <= req_head.pair;
+        second_slot    <= req_head.slot1;
+        second_addr    <= req_head.addr1;
+        second_epoch   <= req_head.epoch;
+      end else if (issue_read && second_pending)
+        second_pending <= 1'b0;
+    end
+  end
+
+  // Drive address and control
+  always_ff @(posedge sram_clk) begin
+    if (sram_rst) begin
+      sram_ce_n <= 1'b1;
+      sram_we_n <= 1'b1;
+      sram_a    <= '0;
+      last_read <= 1'b0;
+    end else begin
+      sram_ce_n <= !(issue_read || issue_write);
+      sram_we_n <= !issue_write;
+      sram_a    <= issue_addr;
+      last_read <= issue_read;
+    end
+    sram_oe_n <= sram_rst;
+  end
+
+  assign sram_adv_n = 1'b0;
+
+  // Move write data to the bus two cycles after its address. Only the first stage clears on
+  // reset, so a write whose address has gone out still gets its data phase.
+  always_ff @(posedge sram_clk) begin
+    if (sram_rst)
+      stage1 <= '0;
+    else
+      stage1 <= {issue_write, issue_host_write, issue_word};
+    stage2 <= stage1;
+  end
+
+  always_ff @(posedge sram_clk) begin
+    sram_dq_oe <= stage2.valid || cal_state == CAL_MARK || cal_state == CAL_INVERT;
+    if (cal_state == CAL_MARK)
+      sram_dq_o <= MARKER;
+    else if (cal_state == CAL_INVERT)
+      sram_dq_o <= ~MARKER;
+    else
+      sram_dq_o <= stage2.word;
+  end
+
+  // Count acknowledged host writes
+  logic [COUNT_BITS-1:0] ack_count;
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_rst || !open)
+      ack_count <= '0;
+    else if (stage2.valid && stage2.host)
+      ack_count <= ack_count + 1'b1;
+    write_ack_gray <= ack_count ^ (ack_count >> 1);
+  end
+
+  // Read tags
+
+  logic [LINE-1:0]       read_line;
+  read_tag_t             tag_memory [LINE];
+  logic [5:0]            tag_write;
+  logic [5:0]            tag_read;
+  logic                  tag_due;
+
+  assign tag_due   = read_line[0] && aligned;
+  assign in_flight = tag_write - tag_read;
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_rst || !aligned) begin
+      read_line <= '0;
+      tag_write <= '0;
+      tag_read  <= '0;
+    end else begin
+      read_line <= {1'b0, read_line[LINE-1:1]} | (issue_read ? tap : '0);
+      if (issue_read)
+        tag_write <= tag_write + 6'd1;
+      if (tag_due)
+        tag_read <= tag_read + 6'd1;
+    end
+  end
+
+  always_ff @(posedge sram_clk)
+    if (issue_read)
+      tag_memory[tag_write[4:0]] <= issue_tag;
+
+  // Decode and return
+
+  logic                 held_valid;
+  read_tag_t            held_tag;
+  logic [WORD_BITS-1:0] held_word;
+  logic                 checked_valid;
+  read_tag_t            checked_tag;
+  logic [WORD_BITS-1:0] checked_word;
+  logic [6:0]           checked_syndrome;
+  ecc_result_t          decoded;
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_rst) begin
+      held_valid    <= 1'b0;
+      checked_valid <= 1'b0;
+    end else begin
+      held_valid    <= tag_due;
+      checked_valid <= held_valid;
+    end
+    held_tag         <= tag_memory[tag_read[4:0]];
+    held_word        <= cap_head;
+    checked_tag      <= held_tag;
+    checked_word     <= held_word;
+    checked_syndrome <= ecc_syndrome(held_word);
+  end
+
+  assign decoded = ecc_correct(checked_word, checked_syndrome);
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_rst)
+      ret_push <= 1'b0;
+    else
+      ret_push <= checked_valid;
+    ret_data <= {checked_tag.scrub, checked_tag.slot, checked_tag.epoch, decoded.corrected,
+                 decoded.fatal, decoded.data, checked_tag.addr};
+  end
+
+  // Scrub sequence. A host write to the word after the scrub read cancels the write-back.
+  logic scrub_overwritten;
+
+  assign scrub_overwritten = issue_host_write && scrub_busy && issue_addr == scrub_addr_held;
+
+  always_ff @(posedge sram_clk) begin
+    if (sram_rst || !aligned) begin
+      scrub_busy        <= 1'b0;
+      scrub_hit         <= 1'b0;
+      writeback_pending <= 1'b0;
+    end else if (scrub_ready) begin
+      scrub_busy      <= 1'b1;
+      scrub_hit       <= 1'b0;
+      scrub_addr_held <= scrub_addr;
+    end else begin
+      if (scrub_overwritten)
+        scrub_hit <= 1'b1;
+      if (ret_push && ret_data.scrub) begin
+        if (ret_data.corrected && !scrub_hit && !scrub_overwritten) begin
+          writeback_pending <= 1'b1;
+          writeback_word    <= ecc_encode(ret_data.data);
+        end else
+          scrub_busy <= 1'b0;
+      end else if (writeback_pending && issue_write) begin
+        writeback_pending <= 1'b0;
+        scrub_busy        <= 1'b0;
+      end
+    end
+  end
+
+endmodule

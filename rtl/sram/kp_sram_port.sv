@@ -1,0 +1,499 @@
+// SRAM port
+
+module kp_sram_port
+  import kp_pkg::*;
+  import kp_sram_pkg::*;
+(
+  input  logic                  eng_clk,
+  input  logic                  eng_rst,
+  input  lane_t [1:0]           tail_req,
+  output result_event_t         sram_result,
+  input  logic                  wr_valid,
+  input  logic [SRAM_ABITS-1:0] wr_addr,
+  input  logic [DATA_BITS-1:0]  wr_data,
+  output logic                  wr_ready,
+  output logic                  writes_idle,
+  input  logic                  sram_clk,
+  input  logic                  sram_rst,
+  input  logic                  sram_cap_clk,
+  output logic [SRAM_ABITS-1:0] sram_a,
+  output logic                  sram_ce_n,
+  output logic                  sram_we_n,
+  output logic                  sram_oe_n,
+  output logic                  sram_adv_n,
+  output logic [WORD_BITS-1:0]  sram_dq_o,
+  output logic                  sram_dq_oe,
+  input  logic [WORD_BITS-1:0]  sram_dq_i,
+  output logic [31:0]           ecc_corrected,
+  output logic [31:0]           ecc_fatal,
+  output error_event_t          ecc_error
+);
+
+  localparam int OVERFLOW_DEPTH = 4;
+
+  localparam logic [3:0] SOURCE_SRAM     = 4'd13;
+  localparam logic [3:0] KIND_CORRECTED  = 4'd1;
+  localparam logic [3:0] KIND_FATAL      = 4'd2;
+  localparam logic [3:0] KIND_LOST       = 4'd3;
+
+  // Crossings
+
+  logic       side_rst;
+  logic       open;
+  logic       req_ready;
+  logic       req_push;
+  read_req_t  req_entry;
+  read_req_t  req_pushed_entry;
+  logic       wrq_ready;
+  logic       wrq_full;
+  logic       write_push;
+  write_req_t wrq_entry;
+  logic       ret_ready;
+  logic       ret_empty;
+  logic       ret_pop;
+  read_ret_t  ret_data;
+  logic       ret_valid;
+  read_ret_t  ret_head;
+  logic       ret_take;
+
+  logic                  sram_side_rst;
+  logic                  sram_req_ready;
+  logic                  sram_req_empty;
+  read_req_t             sram_req_data;
+  logic                  sram_req_pop;
+  logic                  sram_wrq_ready;
+  logic                  sram_wrq_empty;
+  write_req_t            sram_wrq_data;
+  logic                  sram_wrq_pop;
+  logic                  sram_ret_ready;
+  logic [5:0]            sram_ret_free;
+  logic                  sram_ret_push;
+  read_ret_t             sram_ret_data;
+  logic [COUNT_BITS-1:0] ack_gray;
+  logic [COUNT_BITS-1:0] ack_gray_seen;
+
+  logic       unused_req_full;
+  logic [5:0] unused_req_free;
+  logic       unused_req_seen;
+  logic [4:0] unused_wrq_free;
+  logic       unused_wrq_seen;
+  logic       unused_ret_full;
+  logic       unused_ret_seen;
+  logic       unused_ret_due;
+  logic       unused_scrub_ready;
+  logic       unused_scrub_busy;
+  logic       unused_aligned;
+
+  kp_cdc_fifo #(.WIDTH($bits(read_req_t)), .DEPTH_LOG2(5)) u_requests (
+    .wr_clk(eng_clk), .wr_rst(side_rst), .wr_ready(req_ready), .wr_en(req_push),
+    .wr_data(req_pushed_entry), .wr_full(unused_req_full), .wr_free(unused_req_free),
+    .rd_clk(sram_clk), .rd_rst(sram_side_rst), .rd_ready(sram_req_ready), .rd_en(sram_req_pop),
+    .rd_data(sram_req_data), .rd_empty(sram_req_empty), .rd_reset_seen(unused_req_seen)
+  );
+
+  kp_cdc_fifo #(.WIDTH($bits(write_req_t)), .DEPTH_LOG2(4)) u_writes (
+    .wr_clk(eng_clk), .wr_rst(side_rst), .wr_ready(wrq_ready), .wr_en(write_push),
+    .wr_data(wrq_entry), .wr_full(wrq_full), .wr_free(unused_wrq_free),
+    .rd_clk(sram_clk), .rd_rst(sram_side_rst), .rd_ready(sram_wrq_ready), .rd_en(sram_wrq_pop),
+    .rd_data(sram_wrq_data), .rd_empty(sram_wrq_empty), .rd_reset_seen(unused_wrq_seen)
+  );
+
+  kp_cdc_fifo #(.WIDTH($bits(read_ret_t)), .DEPTH_LOG2(5)) u_returns (
+    .wr_clk(sram_clk), .wr_rst(sram_side_rst), .wr_ready(sram_ret_ready), .wr_en(sram_ret_push),
+    .wr_data(sram_ret_data), .wr_full(unused_ret_full), .wr_free(sram_ret_free),
+    .rd_clk(eng_clk), .rd_rst(side_rst), .rd_ready(ret_ready), .rd_en(ret_pop),
+    .rd_data(ret_data), .rd_empty(ret_empty), .rd_reset_seen(unused_ret_seen)
+  );
+
+  kp_sram_prefetch #(.WIDTH($bits(read_ret_t)), .COUNT_BITS(1)) u_ret_head (
+    .clk(eng_clk), .rst(!open), .fifo_empty(ret_empty), .fifo_data(ret_data), .fifo_order(1'b0),
+    .fifo_pop(ret_pop), .done_step(1'b0), .done_after(1'b0), .head_valid(ret_valid), .head(ret_head),
+    .head_due(unused_ret_due), .take(ret_take)
+  );
+
+  kp_sync #(.WIDTH(COUNT_BITS)) u_ack_sync (.clk(eng_clk), .d(ack_gray), .q(ack_gray_seen));
+
+  // SRAM side
+
+  kp_sram_ctrl u_ctrl (
+    .sram_clk      (sram_clk),
+    .sram_rst      (sram_rst),
+    .sram_cap_clk  (sram_cap_clk),
+    .side_rst      (sram_side_rst),
+    .req_ready     (sram_req_ready),
+    .req_empty     (sram_req_empty),
+    .req_data      (sram_req_data),
+    .req_pop       (sram_req_pop),
+    .wrq_ready     (sram_wrq_ready),
+    .wrq_empty     (sram_wrq_empty),
+    .wrq_data      (sram_wrq_data),
+    .wrq_pop       (sram_wrq_pop),
+    .ret_ready     (sram_ret_ready),
+    .ret_free      (sram_ret_free),
+    .ret_push      (sram_ret_push),
+    .ret_data      (sram_ret_data),
+    .write_ack_gray(ack_gray),
+    .scrub_valid   (1'b0),
+    .scrub_addr    ('0),
+    .scrub_ready   (unused_scrub_ready),
+    .scrub_busy    (unused_scrub_busy),
+    .sram_a        (sram_a),
+    .sram_ce_n     (sram_ce_n),
+    .sram_we_n     (sram_we_n),
+    .sram_oe_n     (sram_oe_n),
+    .sram_adv_n    (sram_adv_n),
+    .sram_dq_o     (sram_dq_o),
+    .sram_dq_oe    (sram_dq_oe),
+    .sram_dq_i     (sram_dq_i),
+    .aligned       (unused_aligned)
+  );
+
+  // Crossing state. The epoch survives an engine reset on purpose, so that a return that was
+  // still inside the SRAM pipeline when the crossing closed can be recognised afterwards.
+
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] reset_epoch = '0;
+  logic       open_before = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic       closing;
+  logic [2:0] settle;
+  logic       settled;
+
+  logic [SRAM_SLOTS-1:0] busy;
+  logic [SRAM_SLOTS-1:0] drop_due;
+
+  // Keep the crossing closed until every waiting lookup has been answered. Both levels are
+  // registered to keep them off the FIFO flag paths. A push in the cycle the crossing
+  // closes is dropped by the FIFO and answered from the pending table like any other.
+  always_ff @(posedge eng_clk) begin
+    side_rst <= eng_rst || (|drop_due);
+    open     <= req_ready && wrq_ready && ret_ready && !side_rst && !eng_rst;
+  end
+
+  assign closing = open_before && !open;
+  assign settled = (settle == 3'd4);
+
+  always_ff @(posedge eng_clk) begin
+    open_before <= open;
+    if (closing)
+      reset_epoch <= reset_epoch + 2'd1;
+  end
+
+  always_ff @(posedge eng_clk) begin
+    if (!open)
+      settle <= '0;
+    else if (!settled)
+      settle <= settle + 3'd1;
+  end
+
+  // Writes
+
+  logic [COUNT_BITS-1:0] writes_pushed;
+  logic [COUNT_BITS-1:0] reads_pushed;
+  logic [COUNT_BITS-1:0] writes_acked;
+
+  function automatic logic [COUNT_BITS-1:0] gray_to_binary(input logic [COUNT_BITS-1:0] gray);
+    logic [COUNT_BITS-1:0] bin;
+    bin[COUNT_BITS-1] = gray[COUNT_BITS-1];
+    for (int i = COUNT_BITS - 2; i >= 0; i--)
+      bin[i] = bin[i+1] ^ gray[i];
+    return bin;
+  endfunction
+
+  // Encode and stage writes for two cycles, like the reads, so that both reach the crossings
+  // in the order they arrived. Reads of one cycle go ahead of the write of that cycle.
+  logic                  write_accepted;
+  logic                  write_held;
+  logic [SRAM_ABITS-1:0] write_addr_held;
+  logic [WORD_BITS-1:0]  write_word_held;
+
+  assign writes_acked = gray_to_binary(ack_gray_seen);
+  assign wr_ready     = open && settled && !wrq_full && !write_accepted && !write_held;
+  assign writes_idle  = open && settled && !write_accepted && !write_held
+                        && (writes_acked == writes_pushed);
+  assign write_push   = open && write_held && !wrq_full;
+  assign wrq_entry    = {write_addr_held, write_word_held, reads_pushed + COUNT_BITS'(req_push)};
+
+  always_ff @(posedge eng_clk) begin
+    if (!open) begin
+      write_accepted <= 1'b0;
+      write_held     <= 1'b0;
+    end else begin
+      write_accepted <= wr_valid && wr_ready;
+      if (write_accepted)
+        write_held <= 1'b1;
+      else if (write_push)
+        write_held <= 1'b0;
+    end
+    if (wr_valid && wr_ready) begin
+      write_addr_held <= wr_addr;
+      write_word_held <= ecc_encode(wr_data);
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    if (!open) begin
+      writes_pushed <= '0;
+      reads_pushed  <= '0;
+    end else begin
+      if (write_push)
+        writes_pushed <= writes_pushed + 1'b1;
+      if (req_push)
+        reads_pushed <= reads_pushed + 1'b1;
+    end
+  end
+
+  // Slot allocation. Each lane owns half of the slots, which is enough because both passes
+  // of a lookup run in one lane, so a lane asks at most every other cycle on average.
+
+  localparam int HALF      = SRAM_SLOTS / 2;
+  localparam int HALF_BITS = SLOT_BITS - 1;
+
+  lane_t [1:0]               request;
+  logic [1:0]                wants;
+  logic [1:0]                any_free;
+  logic [1:0]                granted;
+  logic [1:0][SLOT_BITS-1:0] slot_of;
+  logic [1:0][HALF_BITS-1:0] free_index;
+
+  // Register the requests first
+  always_ff @(posedge eng_clk) begin
+    request <= tail_req;
+    for (int lane = 0; lane < 2; lane++)
+      wants[lane] <= !eng_rst && tail_req[lane].tail
+                     && (tail_req[lane].op == OP_V6 || tail_req[lane].op == OP_V4);
+  end
+
+  // Pick each lane's next free slot a cycle ahead. The slot on offer is left out of the next
+  // pick when its lane asks, so the pick does not wait for the grant. A slot freed in this
+  // cycle is seen a cycle later.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_free
+    logic [HALF-1:0] candidates;
+
+    assign granted[lane] = wants[lane] && any_free[lane];
+    assign slot_of[lane] = {lane[0], free_index[lane]};
+
+    always_comb begin
+      candidates = ~busy[lane*HALF +: HALF];
+      if (wants[lane])
+        candidates[free_index[lane]] = 1'b0;
+    end
+
+    always_ff @(posedge eng_clk) begin
+      any_free[lane]   <= !eng_rst && (|candidates);
+      free_index[lane] <= lowest16(candidates);
+    end
+  end
+
+  // Send granted reads while open, a cycle later to keep the slot search off the FIFO flags
+  read_req_t req_granted;
+  logic      req_waiting;
+
+  always_comb begin
+    req_granted       = '0;
+    req_granted.epoch = reset_epoch;
+    if (granted[0]) begin
+      req_granted.slot0 = slot_of[0];
+      req_granted.addr0 = request[0].sram_addr;
+      req_granted.pair  = granted[1];
+      req_granted.slot1 = slot_of[1];
+      req_granted.addr1 = request[1].sram_addr;
+    end else begin
+      req_granted.slot0 = slot_of[1];
+      req_granted.addr0 = request[1].sram_addr;
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    req_waiting <= open && (|granted);
+    req_entry   <= req_granted;
+  end
+
+  always_comb begin
+    req_push = req_waiting;
+    req_pushed_entry = req_entry;
+    req_pushed_entry.writes_before = writes_pushed;
+  end
+
+  // Pending table
+
+  logic [TAG_BITS-1:0]   pending_tag   [SRAM_SLOTS];
+  logic [EPOCH_BITS-1:0] pending_epoch [SRAM_SLOTS];
+  logic                  pending_gen   [SRAM_SLOTS];
+
+  always_ff @(posedge eng_clk)
+    for (int lane = 0; lane < 2; lane++)
+      if (granted[lane]) begin
+        pending_tag[slot_of[lane]]   <= request[lane].tag;
+        pending_epoch[slot_of[lane]] <= request[lane].epoch;
+        pending_gen[slot_of[lane]]   <= request[lane].gen;
+      end
+
+  // Overflow answers
+
+  result_event_t [OVERFLOW_DEPTH-1:0] overflow;
+  logic [$clog2(OVERFLOW_DEPTH):0]    overflow_count;
+  result_event_t [1:0]                refused;
+  logic                               lost;
+
+  function automatic result_event_t refusal(input logic valid, input logic [TAG_BITS-1:0] tag,
+                                            input logic [EPOCH_BITS-1:0] epoch, input logic gen,
+                                            input logic [1:0] status);
+    result_event_t answer;
+    answer               = '0;
+    answer.valid         = valid;
+    answer.result.tag    = tag;
+    answer.result.status = status;
+    answer.epoch         = epoch;
+    answer.gen           = gen;
+    return answer;
+  endfunction
+
+  assign refused[0] = refusal(wants[0] && !granted[0], request[0].tag, request[0].epoch,
+                              request[0].gen, open ? ST_ERROR : ST_DROPPED);
+  assign refused[1] = refusal(wants[1] && !granted[1], request[1].tag, request[1].epoch,
+                              request[1].gen, open ? ST_ERROR : ST_DROPPED);
+
+  // Emission
+
+  logic                  emit_overflow;
+  logic                  emit_drop;
+  logic                  drop_ready;
+  logic [SLOT_BITS-1:0]  drop_slot;
+  logic [SRAM_SLOTS-1:0] drop_left;
+  logic                  return_current;
+
+  // Pick the next slot to drop a cycle ahead. The slot on offer now is always left out,
+  // whether or not it goes out, so that the pick does not wait for the emission.
+  always_comb begin
+    drop_left = drop_due;
+    if (drop_ready)
+      drop_left[drop_slot] = 1'b0;
+  end
+
+  always_ff @(posedge eng_clk) begin
+    if (eng_rst)
+      drop_ready <= 1'b0;
+    else
+      drop_ready <= |drop_left;
+    drop_slot <= lowest32(drop_left);
+  end
+
+  assign emit_overflow  = (overflow_count != 0);
+  assign emit_drop      = !emit_overflow && drop_ready;
+  assign ret_take       = !emit_overflow && !emit_drop && ret_valid;
+  assign return_current = ret_head.epoch == reset_epoch && busy[ret_head.slot]
+                          && !drop_due[ret_head.slot];
+
+  always_ff @(posedge eng_clk) begin
+    sram_result <= '0;
+    if (eng_rst)
+      sram_result.valid <= 1'b0;
+    else if (emit_overflow)
+      sram_result <= overflow[0];
+    else if (emit_drop) begin
+      sram_result.valid         <= 1'b1;
+      sram_result.result.tag    <= pending_tag[drop_slot];
+      sram_result.result.status <= ST_DROPPED;
+      sram_result.epoch         <= pending_epoch[drop_slot];
+      sram_result.gen           <= pending_gen[drop_slot];
+    end else if (ret_take && return_current && !ret_head.scrub) begin
+      sram_result.valid      <= 1'b1;
+      sram_result.result.tag <= pending_tag[ret_head.slot];
+      sram_result.epoch      <= pending_epoch[ret_head.slot];
+      sram_result.gen        <= pending_gen[ret_head.slot];
+      if (ret_head.fatal)
+        sram_result.result.status <= ST_ERROR;
+      else if (ret_head.data[28]) begin
+        sram_result.result.status     <= ST_MATCH;
+        sram_result.result.next_hop   <= ret_head.data[27:12];
+        sram_result.result.prefix_len <= ret_head.data[11:4];
+      end else
+        sram_result.result.status <= ST_NO_ROUTE;
+    end
+  end
+
+  // Slot state
+  always_ff @(posedge eng_clk) begin
+    if (eng_rst) begin
+      busy     <= '0;
+      drop_due <= '0;
+    end else begin
+      for (int i = 0; i < SRAM_SLOTS; i++) begin
+        if (closing && busy[i])
+          drop_due[i] <= 1'b1;
+        if (emit_drop && drop_slot == SLOT_BITS'(i)) begin
+          busy[i]     <= 1'b0;
+          drop_due[i] <= 1'b0;
+        end
+        if (ret_take && return_current && !ret_head.scrub && ret_head.slot == SLOT_BITS'(i))
+          busy[i] <= 1'b0;
+      end
+      for (int lane = 0; lane < 2; lane++)
+        if (granted[lane]) begin
+          busy[slot_of[lane]]     <= 1'b1;
+          drop_due[slot_of[lane]] <= !open;
+        end
+    end
+  end
+
+  // Queue refused requests behind the current head
+  result_event_t [OVERFLOW_DEPTH-1:0] overflow_next;
+  logic [$clog2(OVERFLOW_DEPTH):0] overflow_count_next;
+  logic                            lost_now;
+
+  always_comb begin
+    overflow_next       = overflow;
+    overflow_count_next = overflow_count;
+    lost_now            = 1'b0;
+    if (emit_overflow) begin
+      for (int i = 0; i < OVERFLOW_DEPTH - 1; i++)
+        overflow_next[i] = overflow_next[i+1];
+      overflow_count_next = overflow_count_next - 1'b1;
+    end
+    for (int lane = 0; lane < 2; lane++)
+      if (refused[lane].valid) begin
+        if (overflow_count_next < ($clog2(OVERFLOW_DEPTH) + 1)'(OVERFLOW_DEPTH)) begin
+          overflow_next[overflow_count_next[$clog2(OVERFLOW_DEPTH)-1:0]] = refused[lane];
+          overflow_count_next = overflow_count_next + 1'b1;
+        end else
+          lost_now = 1'b1;
+      end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    overflow <= overflow_next;
+    if (eng_rst) begin
+      overflow_count <= '0;
+      lost           <= 1'b0;
+    end else begin
+      overflow_count <= overflow_count_next;
+      lost           <= lost_now;
+    end
+  end
+
+  // Count and log ECC events
+  always_ff @(posedge eng_clk) begin
+    ecc_error <= '0;
+    if (eng_rst) begin
+      ecc_corrected <= '0;
+      ecc_fatal     <= '0;
+    end else begin
+      if (ret_take && ret_head.epoch == reset_epoch && (ret_head.corrected || ret_head.fatal)) begin
+        ecc_error.valid  <= 1'b1;
+        ecc_error.source <= SOURCE_SRAM;
+        ecc_error.kind   <= ret_head.fatal ? KIND_FATAL : KIND_CORRECTED;
+        ecc_error.info   <= 24'(ret_head.addr);
+        if (ret_head.fatal)
+          ecc_fatal <= ecc_fatal + 1'b1;
+        else
+          ecc_corrected <= ecc_corrected + 1'b1;
+      end else if (lost) begin
+        ecc_error.valid  <= 1'b1;
+        ecc_error.source <= SOURCE_SRAM;
+        ecc_error.kind   <= KIND_LOST;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,419 @@
+// Host port unit bench
+
+`timescale 1ps / 1ps
+
+module tb_host;
+
+  import kp_pkg::*;
+
+  localparam time REG_HALF  = 10000;
+  localparam time ENG_HALF  = 5556;
+  localparam time RX_HALF   = 4167;
+  localparam time SCK_HALF  = 10000;
+
+  localparam logic [15:0] ID            = 16'h000;
+  localparam logic [15:0] VERSION       = 16'h001;
+  localparam logic [15:0] CONTROL       = 16'h002;
+  localparam logic [15:0] STATUS        = 16'h003;
+  localparam logic [15:0] RESET_FLAGS   = 16'h004;
+  localparam logic [15:0] TW_ACCEPTED   = 16'h005;
+  localparam logic [15:0] TW_APPLIED    = 16'h006;
+  localparam logic [15:0] TW_SPACE      = 16'h007;
+  localparam logic [15:0] KEY_EPOCH     = 16'h009;
+  localparam logic [15:0] IRQ_STATUS    = 16'h00A;
+  localparam logic [15:0] SOFT_RESET    = 16'h00B;
+  localparam logic [15:0] CNT_KEYS_V6   = 16'h011;
+  localparam logic [15:0] CNT_CRC       = 16'h014;
+  localparam logic [15:0] CNT_PARITY    = 16'h016;
+  localparam logic [15:0] ERRLOG_COUNT  = 16'h020;
+  localparam logic [15:0] ERRLOG_POP    = 16'h021;
+  localparam logic [15:0] CAP_STAGES    = 16'h030;
+  localparam logic [15:0] TW_PORT       = 16'h100;
+
+  // Clocks
+
+  logic reg_clk = 1'b0;
+  logic eng_clk = 1'b0;
+  logic rx_clk = 1'b0;
+  logic reg_rst;
+  logic eng_rst = 1'b1;
+  logic pll_locked = 1'b1;
+
+  always #REG_HALF reg_clk = ~reg_clk;
+  always #ENG_HALF eng_clk = ~eng_clk;
+  always #RX_HALF rx_clk = ~rx_clk;
+
+  // Design
+
+  logic         qspi_sck = 1'b0;
+  logic         qspi_cs_n;
+  logic [3:0]   qspi_io_i;
+  logic [3:0]   qspi_io_o;
+  logic         qspi_io_oe;
+  logic         irq_n;
+  table_cmd_t   cmd_data;
+  logic         cmd_empty;
+  logic         cmd_pop = 1'b0;
+  logic         scrub_enable;
+  logic         train_request;
+  logic [4:0]   soft_reset_req;
+  logic [1:0]   link_state = 2'd2;
+  logic         key_clock_present = 1'b1;
+  logic         pll_eng_locked = 1'b1;
+  logic         pll_sram_locked = 1'b0;
+  logic         sram_ready = 1'b1;
+  logic         eng_ready = 1'b0;
+  logic [4:0]   domain_reset_seen = '0;
+  logic [3:0]   cur_epoch = 4'd9;
+  logic [31:0]  tw_applied = 32'd1234;
+  logic [31:0]  fence_done = 32'd5;
+  logic [31:0]  keys_v4 = 32'd100;
+  logic [31:0]  keys_v6 = 32'hCAFE_0006;
+  logic [31:0]  results = 32'd0;
+  logic [31:0]  dropped = 32'd0;
+  logic [31:0]  no_route = 32'd0;
+  logic [31:0]  ecc_corrected = 32'd0;
+  logic [31:0]  ecc_fatal = 32'd0;
+  logic         crc_error_pulse = 1'b0;
+  logic         lock_lost_pulse = 1'b0;
+  error_event_t parity_error = '0;
+  error_event_t ecc_error = '0;
+
+  kp_host dut (.*);
+
+  // Host pins
+
+  logic [3:0] host_io;
+  logic       host_drive = 1'b0;
+  wire  [3:0] io;
+  int         target_drove = 0;
+
+  assign io        = host_drive ? host_io : 4'bz;
+  assign io        = qspi_io_oe ? qspi_io_o : 4'bz;
+  assign qspi_io_i = io;
+
+  always @(posedge qspi_io_oe)
+    target_drove++;
+
+  // Checks
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input string name, input logic ok);
+    if (ok) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // QSPI host, mode 0, quad in every phase
+
+  task automatic clock_nibble(input logic [3:0] value);
+    host_io = value;
+    #SCK_HALF;
+    qspi_sck = 1'b1;
+    #SCK_HALF;
+    qspi_sck = 1'b0;
+  endtask
+
+  task automatic start(input logic [7:0] command, input logic [15:0] addr);
+    qspi_cs_n  = 1'b0;
+    host_drive = 1'b1;
+    #SCK_HALF;
+    clock_nibble(command[7:4]);
+    clock_nibble(command[3:0]);
+    for (int i = 3; i >= 0; i--)
+      clock_nibble(addr[4*i +: 4]);
+  endtask
+
+  task automatic finish();
+    #SCK_HALF;
+    host_drive = 1'b0;
+    qspi_cs_n  = 1'b1;
+    #(4 * SCK_HALF);
+  endtask
+
+  task automatic qspi_write(input logic [15:0] addr, input logic [31:0] data);
+    start(8'h02, addr);
+    for (int i = 7; i >= 0; i--)
+      clock_nibble(data[4*i +: 4]);
+    finish();
+  endtask
+
+  logic [31:0] burst [16];
+
+  task automatic qspi_write_burst(input logic [15:0] addr, input int words);
+    start(8'h02, addr);
+    for (int w = 0; w < words; w++)
+      for (int i = 7; i >= 0; i--)
+        clock_nibble(burst[w][4*i +: 4]);
+    finish();
+  endtask
+
+  task automatic qspi_read_burst(input logic [15:0] addr, input int words);
+    start(8'h0B, addr);
+    host_drive = 1'b0;
+    repeat (10) clock_nibble(4'd0);
+    for (int w = 0; w < words; w++)
+      for (int i = 7; i >= 0; i--) begin
+        #SCK_HALF;
+        burst[w][4*i +: 4] = io;
+        qspi_sck = 1'b1;
+        #SCK_HALF;
+        qspi_sck = 1'b0;
+      end
+    finish();
+  endtask
+
+  task automatic qspi_read(input logic [15:0] addr, output logic [31:0] data);
+    qspi_read_burst(addr, 1);
+    data = burst[0];
+  endtask
+
+  // Engine side of the command queue
+
+  table_cmd_t popped [64];
+  int         popped_count = 0;
+  logic       pop_enable = 1'b0;
+
+  always @(posedge eng_clk) begin
+    cmd_pop <= 1'b0;
+    if (pop_enable && !cmd_empty && !cmd_pop) begin
+      popped[popped_count] = cmd_data;
+      popped_count++;
+      cmd_pop <= 1'b1;
+    end
+  end
+
+  task automatic reg_cycles(input int count);
+    repeat (count) @(posedge reg_clk);
+    #1;
+  endtask
+
+  // Scenarios
+
+  initial begin
+    logic [31:0] value;
+    logic [31:0] value2;
+    int          soft_seen;
+    int          trains;
+    table_cmd_t  expected;
+
+    // assert reset after time zero so that the target sees the edge
+    #1;
+    reg_rst   = 1'b1;
+    qspi_cs_n = 1'b1;
+    $display("reset release");
+    reg_cycles(8);
+    eng_rst = 1'b0;
+    reg_rst = 1'b0;
+    reg_cycles(8);
+
+    $display("register reads");
+    qspi_read(ID, value);
+    check("ID reads 4B504C4D", value == 32'h4B504C4D);
+    qspi_read(VERSION, value);
+    check("VERSION reads 0100", value == 32'h0000_0100);
+    qspi_read_burst(CAP_STAGES, 5);
+    check("capability burst with auto-increment", burst[0] == 12 && burst[1] == 4096
+          && burst[2] == 65536 && burst[3] == 524288 && burst[4] == 32);
+    qspi_read(STATUS, value);
+    check("STATUS shows link, key clock and PLLs", value == 32'h0000_002E);
+    qspi_read(RESET_FLAGS, value);
+    check("RESET_FLAGS shows register reset", value == 32'h1);
+    qspi_write(RESET_FLAGS, 32'h1);
+    qspi_read(RESET_FLAGS, value);
+    check("RESET_FLAGS clears on write one", value == 32'h0);
+
+    $display("control register");
+    trains = 0;
+    fork
+      repeat (400) begin
+        @(posedge reg_clk);
+        if (train_request)
+          trains++;
+      end
+      begin
+        qspi_write(CONTROL, 32'h7);
+        qspi_read(CONTROL, value);
+      end
+    join
+    check("CONTROL keeps scrub and interrupt enable", value == 32'h5 && scrub_enable);
+    check("CONTROL bit 1 gives one training pulse", trains == 1);
+
+    $display("engine snapshots");
+    reg_cycles(50);
+    qspi_read(TW_APPLIED, value);
+    qspi_read(CNT_KEYS_V6, value2);
+    check("engine counters read through snapshots", value == 1234 && value2 == 32'hCAFE_0006);
+    qspi_read(KEY_EPOCH, value);
+    check("KEY_EPOCH reads the engine epoch", value == 9);
+
+    $display("table commands");
+    burst[0] = 32'h18A0_0123;
+    burst[1] = 32'hDEAD_BEEF;
+    burst[2] = 32'hD000_4567;
+    burst[3] = 32'h0001_ABCD;
+    burst[4] = 32'hF000_0000;
+    burst[5] = 32'h0000_0000;
+    qspi_write_burst(TW_PORT, 6);
+    reg_cycles(10);
+    qspi_read(TW_ACCEPTED, value);
+    qspi_read(TW_SPACE, value2);
+    check("three commands accepted", value == 3 && value2 == 29);
+    pop_enable = 1'b1;
+    reg_cycles(20);
+    expected = {4'd1, 1'b1, 20'h00123, 4'hA, 32'hDEAD_BEEF};
+    check("first command fields", popped_count == 3 && popped[0] == expected);
+    expected = {4'd13, 1'b0, 20'h04567, 4'h0, 32'h0001_ABCD};
+    check("SRAM and fence commands in order", popped[1] == expected && popped[2][60:57] == 4'd15);
+    pop_enable = 1'b0;
+
+    $display("command queue overflow");
+    for (int i = 0; i < 16; i++) begin
+      burst[2 * i % 16]     = 32'h2000_0000 | i;
+      burst[2 * i % 16 + 1] = i;
+      if (i % 8 == 7)
+        qspi_write_burst(TW_PORT, 16);
+    end
+    for (int i = 0; i < 24; i++) begin
+      burst[2 * i % 16]     = 32'h2000_0000 | (i + 16);
+      burst[2 * i % 16 + 1] = i + 16;
+      if (i % 8 == 7)
+        qspi_write_burst(TW_PORT, 16);
+    end
+    reg_cycles(10);
+    qspi_read(TW_ACCEPTED, value);
+    qspi_read(RESET_FLAGS, value2);
+    check("full queue discards and flags overflow", value == 3 + 32 && value2[8]);
+    pop_enable = 1'b1;
+    reg_cycles(100);
+    pop_enable = 1'b0;
+    check("queue delivers the commands that were accepted", popped_count == 3 + 32
+          && popped[3 + 31][35:0] == 36'd31);
+    qspi_write(RESET_FLAGS, 32'h100);
+    qspi_read(RESET_FLAGS, value);
+    check("overflow flag clears", value == 0);
+
+    $display("error log");
+    @(posedge eng_clk);
+    #1;
+    parity_error = {1'b1, 4'd3, 4'd1, 24'h000123};
+    ecc_error    = {1'b1, 4'd13, 4'd2, 24'h000456};
+    @(posedge eng_clk);
+    #1;
+    parity_error = '0;
+    ecc_error    = '0;
+    reg_cycles(20);
+    qspi_read(ERRLOG_COUNT, value);
+    check("two log entries", value == 2);
+    qspi_read(ERRLOG_POP, value);
+    qspi_read(ERRLOG_POP, value2);
+    check("log entries in order", value == 32'h3100_0123 && value2 == 32'hD200_0456);
+    qspi_read(ERRLOG_COUNT, value);
+    check("log empty after pops", value == 0);
+    reg_cycles(50);
+    qspi_read(CNT_PARITY, value);
+    check("parity events counted", value == 1);
+
+    $display("receive pulses");
+    for (int i = 0; i < 5; i++) begin
+      @(posedge rx_clk);
+      crc_error_pulse <= 1'b1;
+      @(posedge rx_clk);
+      crc_error_pulse <= 1'b0;
+      @(posedge rx_clk);
+    end
+    reg_cycles(10);
+    qspi_read(CNT_CRC, value);
+    check("CRC error pulses counted", value == 5);
+
+    $display("reset flags and interrupt");
+    qspi_write(IRQ_STATUS, 32'h7);
+    @(posedge reg_clk);
+    #1;
+    domain_reset_seen = 5'b00100;
+    @(posedge reg_clk);
+    #1;
+    domain_reset_seen = '0;
+    reg_cycles(4);
+    qspi_read(RESET_FLAGS, value);
+    check("SRAM reset flag set", value == 32'h4);
+    check("interrupt asserted", irq_n == 1'b0);
+    qspi_write(RESET_FLAGS, 32'h4);
+    qspi_write(IRQ_STATUS, 32'h7);
+    reg_cycles(2);
+    check("interrupt released", irq_n == 1'b1);
+
+    $display("soft reset requests");
+    soft_seen = 0;
+    fork
+      repeat (400) begin
+        @(posedge reg_clk);
+        if (soft_reset_req == 5'b00110)
+          soft_seen++;
+      end
+      qspi_write(SOFT_RESET, 32'h6);
+    join
+    check("SOFT_RESET gives one pulse per bit", soft_seen == 1);
+
+    $display("transfers during register reset");
+    reg_rst = 1'b1;
+    reg_cycles(2);
+    target_drove = 0;
+    qspi_write(CONTROL, 32'h0);
+    qspi_read(ID, value);
+    check("data lines stay released in reset", target_drove == 0);
+    reg_cycles(2);
+    @(posedge reg_clk);
+    #1;
+    reg_rst = 1'b0;
+    // first cycle after reset
+    qspi_write(CONTROL, 32'h1);
+    qspi_read(CONTROL, value);
+    check("write in the first cycle after reset", value == 32'h1);
+    qspi_read(RESET_FLAGS, value);
+    check("register reset flagged", value[0]);
+
+    $display("reset in the middle of a transfer");
+    qspi_write(CONTROL, 32'h0);
+    start(8'h02, CONTROL);
+    clock_nibble(4'h0);
+    clock_nibble(4'h0);
+    reg_rst = 1'b1;
+    reg_cycles(3);
+    reg_rst = 1'b0;
+    reg_cycles(2);
+    for (int i = 5; i >= 0; i--)
+      clock_nibble(i == 0 ? 4'h1 : 4'h0);
+    finish();
+    qspi_read(CONTROL, value);
+    check("cut transfer ignored", value == 32'h0);
+
+    $display("PLL unlocked");
+    pll_locked = 1'b0;
+    target_drove = 0;
+    qspi_write(CONTROL, 32'h1);
+    qspi_read(ID, value);
+    check("port ignored without PLL lock", target_drove == 0);
+    pll_locked = 1'b1;
+    reg_cycles(2);
+    qspi_read(CONTROL, value);
+    check("no write taken without PLL lock", value == 32'h0);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

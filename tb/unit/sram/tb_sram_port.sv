@@ -1,0 +1,545 @@
+// SRAM port unit bench
+
+`timescale 1ps / 1ps
+
+module tb_sram_port;
+
+  import kp_pkg::*;
+  import kp_sram_pkg::*;
+
+  localparam time ENG_HALF  = 5556;
+  localparam time SRAM_HALF = 3750;
+  localparam time CAP_DELAY = 6000;
+  localparam time FPGA_TCO  = 1000;
+  localparam time SRAM_SKEW = 500;
+  localparam time SRAM_TCO  = 3000;
+  localparam time SRAM_TOH  = 400;
+
+  // Clocks and resets
+
+  logic eng_clk = 1'b0;
+  logic sram_clk = 1'b0;
+  logic sram_cap_clk = 1'b0;
+  logic sram_pin_clk = 1'b0;
+  logic eng_rst = 1'b1;
+  logic sram_rst = 1'b1;
+
+  always #ENG_HALF eng_clk = ~eng_clk;
+  always #SRAM_HALF sram_clk = ~sram_clk;
+  // Run the shifted clocks from their own start time, because the capture shift exceeds
+  // half a period and a delayed copy of sram_clk would lose edges
+  initial begin
+    #(SRAM_HALF + CAP_DELAY);
+    forever begin
+      sram_cap_clk = ~sram_cap_clk;
+      #SRAM_HALF;
+    end
+  end
+
+  initial begin
+    #(SRAM_HALF + SRAM_SKEW);
+    forever begin
+      sram_pin_clk = ~sram_pin_clk;
+      #SRAM_HALF;
+    end
+  end
+
+  // Design
+
+  lane_t [1:0]           tail_req;
+  result_event_t         sram_result;
+  logic                  wr_valid;
+  logic [SRAM_ABITS-1:0] wr_addr;
+  logic [DATA_BITS-1:0]  wr_data;
+  logic                  wr_ready;
+  logic                  writes_idle;
+  logic [SRAM_ABITS-1:0] sram_a;
+  logic                  sram_ce_n;
+  logic                  sram_we_n;
+  logic                  sram_oe_n;
+  logic                  sram_adv_n;
+  logic [WORD_BITS-1:0]  sram_dq_o;
+  logic                  sram_dq_oe;
+  logic [WORD_BITS-1:0]  sram_dq_i;
+  logic [31:0]           ecc_corrected;
+  logic [31:0]           ecc_fatal;
+  error_event_t          ecc_error;
+
+  kp_sram_port dut (.*);
+
+  // Pads and SRAM model
+
+  logic [SRAM_ABITS-1:0] pin_a;
+  logic                  pin_ce_n = 1'b1;
+  logic                  pin_we_n = 1'b1;
+  logic                  pin_oe_n = 1'b1;
+  logic [WORD_BITS-1:0]  fpga_dq;
+  logic                  fpga_drive;
+  logic [WORD_BITS-1:0]  sram_drive_dq;
+  logic                  sram_drive = 1'b0;
+  logic [WORD_BITS-1:0]  dq;
+
+  // Delay the FPGA outputs as transport delays, which both simulators support
+  always @(sram_a)     pin_a      <= #FPGA_TCO sram_a;
+  always @(sram_ce_n)  pin_ce_n   <= #FPGA_TCO sram_ce_n;
+  always @(sram_we_n)  pin_we_n   <= #FPGA_TCO sram_we_n;
+  always @(sram_oe_n)  pin_oe_n   <= #FPGA_TCO sram_oe_n;
+  always @(sram_dq_o)  fpga_dq    <= #FPGA_TCO sram_dq_o;
+  always @(sram_dq_oe) fpga_drive <= #FPGA_TCO sram_dq_oe;
+
+  // Resolve the bus by hand, which both simulators treat alike
+  always_comb
+    if (fpga_drive)
+      dq = fpga_dq;
+    else if (sram_drive && !pin_oe_n)
+      dq = sram_drive_dq;
+    else
+      dq = 'z;
+
+  assign sram_dq_i = dq;
+
+  logic [WORD_BITS-1:0]  memory [1 << SRAM_ABITS];
+  logic [2:0]            pipe_read;
+  logic [2:0]            pipe_write;
+  logic [SRAM_ABITS-1:0] pipe_addr [3];
+  int                    undriven_writes = 0;
+  int                    contentions = 0;
+  int                    sram_writes = 0;
+
+  function automatic logic [WORD_BITS-1:0] memory_word(input logic [SRAM_ABITS-1:0] addr);
+    logic [WORD_BITS-1:0] word;
+    word = memory[addr];
+    if ($isunknown(word))
+      word = '0;
+    return word;
+  endfunction
+
+  always @(posedge sram_pin_clk) begin
+    // sample a write presented two edges ago
+    if (pipe_write[1]) begin
+      if (!fpga_drive || $isunknown(dq))
+        undriven_writes++;
+      else begin
+        memory[pipe_addr[1]] = dq;
+        sram_writes++;
+      end
+    end
+
+    // drive read data of the access sampled two edges ago
+    if (pipe_read[1]) begin
+      sram_drive_dq <= #SRAM_TCO memory_word(pipe_addr[1]);
+      sram_drive    <= #SRAM_TCO 1'b1;
+    end else
+      sram_drive <= #SRAM_TOH 1'b0;
+
+    pipe_read[1]  <= pipe_read[0];
+    pipe_write[1] <= pipe_write[0];
+    pipe_addr[1]  <= pipe_addr[0];
+    pipe_read[0]  <= !pin_ce_n && pin_we_n;
+    pipe_write[0] <= !pin_ce_n && !pin_we_n;
+    pipe_addr[0]  <= pin_a;
+  end
+
+  always @(fpga_drive or sram_drive or pin_oe_n)
+    if (fpga_drive && sram_drive && !pin_oe_n)
+      contentions++;
+
+  // Checks
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input string name, input logic ok);
+    if (ok) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // Scoreboard: one entry per tag
+
+  logic [DATA_BITS-1:0] expect_data [4096];
+  logic                 expect_fatal [4096];
+  logic                 outstanding [4096];
+  int                   answers [4096];
+  int                   wrong = 0;
+  int                   dropped = 0;
+  int                   matched = 0;
+  int                   errors = 0;
+  int                   duplicates = 0;
+  logic                 allow_drop = 1'b0;
+  logic                 allow_error = 1'b0;
+  int                   next_tag = 0;
+  int                   tag;
+  int                   wrong_before_result;
+
+  always @(posedge eng_clk)
+    if (sram_result.valid) begin
+      tag = sram_result.result.tag;
+      answers[tag]++;
+      if (!outstanding[tag])
+        duplicates++;
+      outstanding[tag] = 1'b0;
+      wrong_before_result = wrong;
+      case (sram_result.result.status)
+        ST_DROPPED: begin
+          dropped++;
+          if (!allow_drop)
+            wrong++;
+        end
+        ST_ERROR: begin
+          errors++;
+          if (!expect_fatal[tag] && !allow_error)
+            wrong++;
+        end
+        ST_MATCH: begin
+          matched++;
+          if (expect_fatal[tag] || !expect_data[tag][28]
+              || sram_result.result.next_hop != expect_data[tag][27:12]
+              || sram_result.result.prefix_len != expect_data[tag][11:4])
+            wrong++;
+        end
+        default:
+          if (expect_fatal[tag] || expect_data[tag][28])
+            wrong++;
+      endcase
+      if (sram_result.epoch != 4'(tag) || sram_result.gen != tag[4])
+        wrong++;
+      if (wrong != wrong_before_result)
+        $display("  tag %0d: status %0d next hop %h, expected %h", tag, sram_result.result.status,
+                 sram_result.result.next_hop, expect_data[tag]);
+    end
+
+  function automatic int pending_count();
+    int count = 0;
+    for (int i = 0; i < 4096; i++)
+      if (outstanding[i])
+        count++;
+    return count;
+  endfunction
+
+  // Stimulus helpers
+
+  logic [DATA_BITS-1:0] shadow [1 << SRAM_ABITS];
+
+  function automatic logic [DATA_BITS-1:0] leaf_word(input int seed);
+    logic [DATA_BITS-1:0] word;
+    word        = '0;
+    word[28]    = (seed % 5) != 0;
+    word[27:12] = 16'(seed * 2654435761);
+    word[11:4]  = 8'(64 + seed % 17);
+    return word;
+  endfunction
+
+  function automatic lane_t lookup(input int tag, input logic [SRAM_ABITS-1:0] addr);
+    lane_t slot;
+    slot           = '0;
+    slot.op        = OP_V6;
+    slot.tag       = 12'(tag);
+    slot.epoch     = 4'(tag);
+    slot.gen       = tag[4];
+    slot.tail      = 1'b1;
+    slot.sram_addr = addr;
+    return slot;
+  endfunction
+
+  task automatic idle_lanes();
+    tail_req = '0;
+  endtask
+
+  task automatic write_word(input logic [SRAM_ABITS-1:0] addr, input logic [DATA_BITS-1:0] data);
+    wr_valid = 1'b1;
+    wr_addr  = addr;
+    wr_data  = data;
+    while (!wr_ready) begin
+      @(posedge eng_clk);
+      #1;
+    end
+    @(posedge eng_clk);
+    #1;
+    wr_valid = 1'b0;
+    shadow[addr] = data;
+  endtask
+
+  task automatic wait_writes_idle();
+    int guard = 0;
+    @(posedge eng_clk);
+    while (!writes_idle && guard < 2000) begin
+      @(posedge eng_clk);
+      guard++;
+    end
+    #1;
+  endtask
+
+  // Present one or two lookups in this engine cycle
+  task automatic present(input int lanes, input logic [SRAM_ABITS-1:0] addr0,
+                         input logic [SRAM_ABITS-1:0] addr1);
+    int                    tag;
+    logic [SRAM_ABITS-1:0] addr;
+    for (int lane = 0; lane < 2; lane++)
+      if (lanes[lane]) begin
+        tag      = next_tag;
+        addr     = lane == 0 ? addr0 : addr1;
+        next_tag = (next_tag + 1) % 4096;
+        expect_data[tag]  = shadow[addr];
+        if ($isunknown(expect_data[tag]))
+          expect_data[tag] = '0;
+        expect_fatal[tag] = 1'b0;
+        outstanding[tag]  = 1'b1;
+        answers[tag]      = 0;
+        tail_req[lane]    = lookup(tag, addr);
+      end
+    @(posedge eng_clk);
+    #1;
+    idle_lanes();
+  endtask
+
+  // Keep two idle cycles after a pair, which holds the lookups at the key link's IPv6 rate
+  task automatic pause();
+    repeat (2) @(posedge eng_clk);
+    #1;
+  endtask
+
+  task automatic drain(input int limit);
+    int guard = 0;
+    while (pending_count() != 0 && guard < limit) begin
+      @(posedge eng_clk);
+      guard++;
+    end
+    repeat (4) @(posedge eng_clk);
+    #1;
+  endtask
+
+  task automatic wait_open();
+    int guard = 0;
+    while (!(wr_ready && writes_idle) && guard < 5000) begin
+      @(posedge eng_clk);
+      guard++;
+    end
+    #1;
+  endtask
+
+  // Scenarios
+
+  initial begin
+    int corrected_before;
+    int fatal_before;
+    int wrong_before;
+    int dropped_before;
+    int errors_before;
+    int undriven_before;
+    logic saw_event;
+    int fatal_tag;
+    int mismatches;
+    time start_time;
+
+    tail_req = '0;
+    wr_valid = 1'b0;
+    wr_addr  = '0;
+    wr_data  = '0;
+    for (int i = 0; i < 4096; i++) begin
+      outstanding[i] = 1'b0;
+      answers[i]     = 0;
+    end
+
+    $display("reset release");
+    repeat (8) @(posedge eng_clk);
+    eng_rst = 1'b0;
+    @(posedge sram_clk);
+    sram_rst = 1'b0;
+    wait_open();
+    check("crossing opens after reset", wr_ready && writes_idle);
+
+    $display("table writes");
+    for (int i = 0; i < 64; i++)
+      write_word(19'(i * 7 + 100), leaf_word(i));
+    wait_writes_idle();
+    check("writes acknowledged", writes_idle && sram_writes == 64);
+    begin
+      mismatches = 0;
+      for (int i = 0; i < 64; i++)
+        if (memory_word(19'(i * 7 + 100)) != ecc_encode(leaf_word(i)))
+          mismatches++;
+      check("SRAM holds the encoded words", mismatches == 0);
+    end
+
+    $display("latency of a lone lookup");
+    start_time = $time;
+    present(1, 19'd107, 19'd0);
+    while (pending_count() != 0)
+      @(posedge eng_clk);
+    $display("  tail request to result: %0d ps, %0d engine cycles", $time - start_time + 1,
+             ($time - start_time + 1) / (2 * ENG_HALF));
+    #1;
+
+    $display("lookups from both lanes");
+    for (int i = 0; i < 64; i++)
+    begin
+      present(3, 19'(i * 7 + 100), 19'(((i * 13) % 64) * 7 + 100));
+      pause();
+    end
+    drain(2000);
+    check("every lookup answered once", pending_count() == 0 && duplicates == 0);
+    check("lookup results match", wrong == 0 && matched > 0);
+
+    $display("ECC single and double errors");
+    corrected_before = ecc_corrected;
+    fatal_before     = ecc_fatal;
+    wrong_before     = wrong;
+    memory[19'd107]  = memory[19'd107] ^ (36'd1 << 17);
+    memory[19'd114]  = memory[19'd114] ^ (36'd1 << 33);
+    memory[19'd121]  = memory[19'd121] ^ (36'd1 << 35);
+    memory[19'd128]  = memory[19'd128] ^ (36'd1 << 3) ^ (36'd1 << 20);
+    present(1, 19'd107, 19'd0);
+    present(2, 19'd0, 19'd114);
+    present(1, 19'd121, 19'd0);
+    fatal_tag = next_tag;
+    present(1, 19'd128, 19'd0);
+    expect_fatal[fatal_tag] = 1'b1;
+    saw_event = 1'b0;
+    fork
+      begin
+        repeat (200) begin
+          @(posedge eng_clk);
+          if (ecc_error.valid && ecc_error.kind == 4'd2 && ecc_error.info == 24'd128)
+            saw_event = 1'b1;
+        end
+      end
+    join
+    drain(1000);
+    check("single errors corrected", ecc_corrected - corrected_before == 3);
+    check("double error flagged", ecc_fatal - fatal_before == 1 && saw_event);
+    check("ECC answers correct", wrong == wrong_before && pending_count() == 0);
+    for (int i = 1; i < 5; i++)
+      memory[19'(100 + i * 7)] = ecc_encode(leaf_word(i));
+
+    $display("pending table full");
+    wrong_before = wrong;
+    errors_before = errors;
+    allow_error = 1'b1;
+    // Two lookups in every cycle, far above the link rate, until the table has filled
+    for (int i = 0; i < 18; i++)
+      present(3, 19'(100 + (i % 64) * 7), 19'(100 + ((i + 9) % 64) * 7));
+    drain(2000);
+    allow_error = 1'b0;
+    $display("  %0d of 36 answered with the error status", errors - errors_before);
+    check("full table answers at once with error", errors > errors_before
+          && wrong == wrong_before && pending_count() == 0 && duplicates == 0);
+
+    $display("read and write order");
+    wrong_before = wrong;
+    shadow[19'd500] = leaf_word(1001);
+    memory[19'd500] = ecc_encode(leaf_word(1001));
+    wr_valid = 1'b1;
+    wr_addr  = 19'd500;
+    wr_data  = leaf_word(1002);
+    while (!wr_ready) begin
+      @(posedge eng_clk);
+      #1;
+    end
+    // same cycle as the write: the read goes first
+    expect_data[next_tag] = leaf_word(1001);
+    tail_req[0]           = lookup(next_tag, 19'd500);
+    outstanding[next_tag] = 1'b1;
+    next_tag++;
+    @(posedge eng_clk);
+    #1;
+    wr_valid = 1'b0;
+    shadow[19'd500] = leaf_word(1002);
+    present(1, 19'd500, 19'd0);
+    drain(1000);
+    check("read and write keep engine order", wrong == wrong_before);
+
+    $display("SRAM reset alone with lookups waiting");
+    allow_drop     = 1'b1;
+    wrong_before   = wrong;
+    dropped_before = dropped;
+    for (int i = 0; i < 24; i++) begin
+      present(3, 19'(100 + (i % 64) * 7), 19'(100 + ((i + 5) % 64) * 7));
+      pause();
+    end
+    @(posedge sram_clk);
+    #1;
+    sram_rst = 1'b1;
+    for (int i = 0; i < 20; i++)
+      present(i % 2 + 1, 19'(100 + i * 7), 19'(107 + i * 7));
+    repeat (40) @(posedge sram_clk);
+    #1;
+    sram_rst = 1'b0;
+    @(posedge eng_clk);
+    #1;
+    present(3, 19'd100, 19'd107);
+    drain(4000);
+    check("lookups across SRAM reset answered once", pending_count() == 0 && duplicates == 0);
+    check("waiting lookups dropped", dropped - dropped_before >= 20 && wrong == wrong_before);
+    wait_open();
+    allow_drop = 1'b0;
+    for (int i = 0; i < 8; i++)
+      present(3, 19'(100 + i * 7), 19'(135 + i * 7));
+    drain(1000);
+    check("lookups after SRAM reset correct", wrong == wrong_before && pending_count() == 0);
+
+    $display("SRAM reset one cycle after a write address");
+    undriven_before = undriven_writes;
+    wr_valid = 1'b1;
+    wr_addr  = 19'd600;
+    wr_data  = leaf_word(600);
+    while (!wr_ready) begin
+      @(posedge eng_clk);
+      #1;
+    end
+    @(posedge eng_clk);
+    #1;
+    wr_valid = 1'b0;
+    @(negedge sram_we_n);
+    #1;
+    sram_rst = 1'b1;
+    repeat (10) @(posedge sram_clk);
+    #1;
+    sram_rst = 1'b0;
+    check("write data driven through reset",
+          undriven_writes == undriven_before && memory_word(19'd600) == ecc_encode(leaf_word(600)));
+    shadow[19'd600] = leaf_word(600);
+    wait_open();
+
+    $display("engine reset alone with lookups waiting");
+    allow_drop = 1'b1;
+    for (int i = 0; i < 16; i++)
+      present(3, 19'(100 + i * 7), 19'(107 + i * 7));
+    eng_rst = 1'b1;
+    repeat (3) @(posedge eng_clk);
+    #1;
+    eng_rst = 1'b0;
+    for (int i = 0; i < 4096; i++)
+      outstanding[i] = 1'b0;
+    duplicates   = 0;
+    wrong_before = wrong;
+    present(3, 19'd100, 19'd107);
+    drain(4000);
+    wait_open();
+    allow_drop = 1'b0;
+    wrong_before = wrong;
+    for (int i = 0; i < 8; i++)
+      present(3, 19'(100 + i * 7), 19'(135 + i * 7));
+    drain(1000);
+    check("no stale return after engine reset", duplicates == 0 && wrong == wrong_before
+          && pending_count() == 0);
+
+    check("no bus contention", contentions == 0);
+    check("no undriven write data", undriven_writes == 0);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish(1);
+  end
+
+endmodule
