@@ -164,8 +164,9 @@ whenever its own result receiver is unlocked. It ignores the retrain request
 during a burst and for 256 words after it, so one request gives one burst. In
 word ``k``
 of the burst every lane carries ``F`` when ``k`` is a multiple of 8 and ``0``
-otherwise. The receiver learns the bit slip of each lane (0 to 3 bits) and the
-skew of each lane (0 to 3 words) from the burst. An all-zero word or an
+otherwise. The receiver learns the delay of each lane from the burst, and it
+locks when every lane lags the earliest lane by 0 to 15 bit times, which is a
+skew of 0 to 3 words plus a bit slip of 0 to 3 bits. An all-zero word or an
 all-ones word is never a valid key word, so the receiver can tell training
 from traffic.
 

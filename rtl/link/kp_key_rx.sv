@@ -38,10 +38,12 @@ module kp_key_rx
 
   // Training detection and lane alignment
 
-  logic [LANES-1:0]      lane_trained, lane_age_zero, lane_age_small;
-  logic [LANES-1:0][3:0] lane_nibble;
-  logic                  all_trained;
-  logic                  capture;
+  logic [LANES-1:0]           lane_trained;
+  logic [3:0][LANES-1:0]      lane_youngest, lane_in_reach;
+  logic [LANES-1:0][3:0]      lane_nibble;
+  logic                       all_trained;
+  logic [3:0]                 youngest_seen, all_in_reach;
+  logic                       capture;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [7:0]      window;
@@ -55,8 +57,12 @@ module kp_key_rx
     logic [2:0]      age;
     logic [3:0]      ones_total;
     logic [1:0]      good_periods;
-    logic [1:0]      slip, delay;
-    logic [3:0][3:0] delay_line;
+    logic [4:0]      bit_age;
+    logic [2:0]      tested_age;
+    logic [1:0]      tested_slip;
+    logic [1:0]      slip;
+    logic [2:0]      delay;
+    logic [4:0][3:0] delay_line;
     logic [3:0]      nibble;
 
     assign fresh  = current[4*lane +: 4];
@@ -103,25 +109,39 @@ module kp_key_rx
       end
     end
 
-    assign lane_trained[lane]   = (good_periods >= 2'd2);
-    assign lane_age_zero[lane]  = (age == 3'd0);
-    assign lane_age_small[lane] = (age <= 3'd3);
+    assign lane_trained[lane] = (good_periods >= 2'd2);
+
+    // Bits since the last run started, counted as if this lane had slip 3. A lane that lags
+    // another by n bit times reads n fewer.
+    assign bit_age = {age, ~last_slip};
+
+    // Test the lane against each possible slip of the youngest lane
+    for (genvar s = 0; s < 4; s++) begin : g_slip
+      assign lane_youngest[s][lane] = (age == 3'd0) && (last_slip == 2'(s));
+      assign lane_in_reach[s][lane] = (bit_age <= 5'(18 - s));
+    end
+
+    // Hold the tested age and slip for the registered capture
+    always_ff @(posedge rx_clk) begin
+      tested_age  <= age;
+      tested_slip <= last_slip;
+    end
 
     // Keep slip and delay until the next training burst
     always_ff @(posedge rx_clk) begin
       if (rx_rst) begin
         slip  <= 2'd0;
-        delay <= 2'd0;
+        delay <= 3'd0;
       end else if (capture) begin
-        slip  <= last_slip;
-        delay <= age[1:0];
+        slip  <= tested_slip;
+        delay <= tested_age;
       end
     end
 
     // Slip the bits, then hold back the early lanes
     always_ff @(posedge rx_clk) begin
       delay_line[0] <= window[3'd4 - {1'b0, slip} +: 4];
-      for (int d = 1; d < 4; d++)
+      for (int d = 1; d < 5; d++)
         delay_line[d] <= delay_line[d-1];
       nibble <= delay_line[delay];
     end
@@ -129,12 +149,26 @@ module kp_key_rx
     assign lane_nibble[lane] = nibble;
   end
 
-  // The youngest lane has just seen its run and every other lane saw its own within three words,
-  // so each lane's age is the delay that lines it up with the youngest.
-  always_ff @(posedge rx_clk)
+  // Line up on the youngest lane
+  // Capture when the youngest lane has just seen its run and every other lane saw its own at
+  // most 15 bit times before. Each lane's age is then its delay in words (0 to 4). The runs
+  // repeat every 32 bit times, so a spread of 16 or more would be ambiguous.
+  always_ff @(posedge rx_clk) begin
     all_trained <= &lane_trained;
+    for (int s = 0; s < 4; s++) begin
+      youngest_seen[s] <= |lane_youngest[s];
+      all_in_reach[s]  <= &lane_in_reach[s];
+    end
+  end
 
-  assign capture = !rx_rst && all_trained && |lane_age_zero && &lane_age_small;
+  // Judge by the largest slip among the lanes at age zero
+  always_comb begin
+    capture = 1'b0;
+    for (int s = 0; s < 4; s++)
+      if (youngest_seen[s])
+        capture = all_in_reach[s];
+    capture = capture && all_trained && !rx_rst;
+  end
 
   // Word check
 

@@ -113,6 +113,10 @@ if [ "${1:-}" = "--mutants" ]; then
     "crc_errors_gray  <= crc_errors ^ (crc_errors >> 1);" \
     "crc_errors_gray  <= crc_errors;" \
     "$tb/tb_key_rx.sv" +seed=1
+  record mutant short_deskew link/kp_key_rx.sv \
+    "assign lane_in_reach[s][lane] = (bit_age <= 5'(18 - s));" \
+    "assign lane_in_reach[s][lane] = (bit_age <= 5'(17 - s));" \
+    "$tb/tb_key_rx.sv" +seed=1
   record mutant flush_end_only link/kp_rx_fifo.sv \
     "flush_pulse     <= (flushing != flushing_before);" \
     "flush_pulse     <= (!flushing && flushing_before);" \

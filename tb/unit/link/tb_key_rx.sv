@@ -84,6 +84,7 @@ module tb_key_rx;
   bit          seq_strict [MAX_SEQ];
   bit          seq_corrupt [MAX_SEQ];
   bit          seq_second [MAX_SEQ];
+  bit          seq_delivered [MAX_SEQ];
   longint      seq_time [MAX_SEQ];
   logic [71:0] seq_body [MAX_SEQ];
   logic [71:0] second_body;
@@ -187,8 +188,9 @@ module tb_key_rx;
     if (fifo_wr_en && fifo_ready && !fifo_full && fifo_wr_data[71:70] != KW_IDLE)
       written_time[seq_of(fifo_wr_data)] = $time;
 
-  int last_seq = -1;
-  int markers = 0, delivered = 0, flushes = 0;
+  int     last_seq = -1;
+  int     markers = 0, delivered = 0, flushes = 0;
+  longint last_flush_time = 0;
   int crc_pulses = 0, lock_losses = 0, retrain_pulses = 0, overflows = 0;
   bit retrain_before = 0;
   longint latency_min = 64'h7fffffff, latency_max = 0;
@@ -218,6 +220,7 @@ module tb_key_rx;
     if ($time - seq_time[seq] < latency_min) latency_min = $time - seq_time[seq];
     if ($time - seq_time[seq] > latency_max) latency_max = $time - seq_time[seq];
     last_seq = seq;
+    seq_delivered[seq] = 1;
     delivered++;
     if (errors == errors_before)
       passes++;
@@ -228,8 +231,10 @@ module tb_key_rx;
       if (rd_pop >= 1) take_word(rd_word0);
       if (rd_pop == 2) take_word(rd_word1);
     end
-    if (rd_flush)
+    if (rd_flush) begin
       flushes++;
+      last_flush_time = $time;
+    end
     if (!eng_rst && rd_flush === 1'bx)
       fail("unknown flush pulse");
   end
@@ -294,25 +299,77 @@ module tb_key_rx;
     while (training_left > 0) @(posedge rx_clk);
   endtask
 
+  // Give every lane a common offset of 0 to 3 bits plus its own lag behind the earliest lane.
+  // One lane has no lag and another has the largest.
   int max_shift = 15;
 
   task automatic set_skew();
+    int offset, earliest, latest;
+    offset   = $urandom % 4;
+    earliest = $urandom % LANES;
+    latest   = (earliest + 1 + $urandom % (LANES - 1)) % LANES;
     for (int lane = 0; lane < LANES; lane++)
-      lane_shift[lane] = $urandom % (max_shift + 1);
+      lane_shift[lane] = offset + $urandom % (max_shift + 1);
+    lane_shift[earliest] = offset;
+    lane_shift[latest]   = offset + max_shift;
+  endtask
+
+  function automatic string skew_text();
+    string text;
+    text = "";
+    for (int lane = 0; lane < LANES; lane++)
+      text = {text, $sformatf(" %0d", lane_shift[lane])};
+    return text;
+  endfunction
+
+  // Words not yet delivered at a receive reset are flushed with it
+  task automatic forgive_undelivered();
+    strict = 0;
+    for (int k = last_seq + 1; k < next_seq; k++)
+      seq_strict[k] = 0;
+  endtask
+
+  // Reset the receiver, train it on the lane delays already set and check a short run of traffic
+  task automatic relearn(input string what, output bit ok);
+    int taken, errors_before;
+    errors_before = errors;
+    forgive_undelivered();
+    rx_rst = 1;
+    words(4);
+    rx_rst = 0;
+    words(4);
+    train();
+    wait_state(2'd2, 200, taken);
+    check(link_state == 2'd2, $sformatf("locked with %s", what));
+    words(40);
+    strict = 1;
+    words(200);
+    strict = 0;
+    mode   = SEND_IDLE;
+    words(40);
+    check(last_seq == next_seq - 1, $sformatf("every word delivered with %s, last %0d of %0d",
+          what, last_seq, next_seq - 1));
+    mode = SEND_TRAFFIC;
+    ok   = (errors == errors_before);
   endtask
 
   initial begin
-    int taken, crc_before, markers_before, losses_before, flushes_before, drops_before;
+    int     taken, crc_before, markers_before, losses_before, flushes_before, drops_before;
+    int     stop_first_seq, stop_seq, answered, covered;
+    longint stop_time, flush_start;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_shift=%d", max_shift));
-    $display("tb_key_rx: seed %0d, lane delays up to %0d bits", seed, max_shift);
+    $display("tb_key_rx: seed %0d, lanes lag the earliest by up to %0d bits", seed, max_shift);
     void'($urandom(seed));
     set_skew();
+    $display("  lane delays%s bits", skew_text());
     for (int lane = 0; lane < LANES; lane++)
       lane_history[lane] = '0;
 
     // Come out of reset untrained
-    words(8);
+    // Leave reset only once idle words fill every lane, because the all-zero words that the
+    // delayed lanes start with count as training and restart the hunting count.
+    words(16);
     rx_rst  = 0;
     eng_rst = 0;
     words(20);
@@ -479,7 +536,10 @@ module tb_key_rx;
     strict         = 0;
     flushes_before = flushes;
     losses_before  = lock_losses;
+    stop_first_seq = next_seq;
     words(100);
+    stop_seq   = next_seq;
+    stop_time  = $time;
     rx_running = 0;
     #300000;
     rx_rst = 1;
@@ -488,6 +548,7 @@ module tb_key_rx;
     #1000000;
     check(flushes == flushes_before + 1, $sformatf("flush start while the clock is stopped, saw %0d",
           flushes - flushes_before));
+    flush_start = last_flush_time;
     rx_running = 1;
     words(30);
     rx_rst = 0;
@@ -498,16 +559,35 @@ module tb_key_rx;
     check(link_state == 2'd2, "locked after the key clock returned");
     words(40);
     check(flushes == flushes_before + 2, $sformatf("flush end after relock, saw %0d", flushes - flushes_before));
+
+    // Each key sent in the last 100 words before the stop was either delivered, or sent at most
+    // 3 us before the flush start pulse, whose epoch change lets the far end drop its tag.
+    answered = 0;
+    covered  = 0;
+    for (int k = stop_first_seq; k < stop_seq; k++) begin
+      if (seq_corrupt[k] || seq_delivered[k]) begin
+        answered += seq_delivered[k];
+        continue;
+      end
+      if (flush_start > seq_time[k] && flush_start - seq_time[k] < 3000000)
+        covered++;
+      else
+        fail($sformatf("word %0d sent %0d ns before the stop was lost without an epoch change",
+             k, (stop_time - seq_time[k]) / 1000));
+    end
+    $display("  %0d words sent before the stop: %0d delivered, %0d lost and covered by the flush start %0d ns after the stop",
+             stop_seq - stop_first_seq, answered, covered, (flush_start - stop_time) / 1000);
+    check(answered + covered == stop_seq - stop_first_seq, "every word before the stop delivered or covered");
+    check(covered > 0, "the stop caught words in flight");
     strict = 1;
     words(1000);
 
     // Key clock restart with new skew
     $display("  step: receive reset and new lane skew");
-    strict = 0;
-    for (int k = (next_seq > 64 ? next_seq - 64 : 0); k < next_seq; k++)
-      seq_strict[k] = 0;
+    forgive_undelivered();
     rx_rst = 1;
     set_skew();
+    $display("  lane delays%s bits", skew_text());
     words(10);
     rx_rst = 0;
     words(10);
@@ -518,6 +598,38 @@ module tb_key_rx;
     words(40);
     strict = 1;
     words(2000);
+
+    // Sweep one lagging lane over every delay at every common offset
+    $display("  step: deskew sweep, one lane 0 to %0d bits behind the others", max_shift);
+    for (int offset = 0; offset < 4; offset++) begin
+      string failed_lags;
+      failed_lags = "";
+      for (int lag = 0; lag <= max_shift; lag++) begin
+        int late_lane;
+        bit ok;
+        late_lane = (16 * offset + lag) % LANES;
+        for (int lane = 0; lane < LANES; lane++)
+          lane_shift[lane] = offset;
+        lane_shift[late_lane] = offset + lag;
+        relearn($sformatf("lane %0d %0d bits behind at offset %0d", late_lane, lag, offset), ok);
+        if (!ok)
+          failed_lags = {failed_lags, $sformatf(" %0d", lag)};
+      end
+      if (failed_lags == "")
+        $display("  offset %0d bits: every lag locked and delivered", offset);
+      else
+        $display("  offset %0d bits: failed at lags%s", offset, failed_lags);
+    end
+
+    // Random delays on every lane
+    $display("  step: random lane delays");
+    for (int round = 0; round < 16; round++) begin
+      bit ok;
+      set_skew();
+      relearn($sformatf("lane delays%s", skew_text()), ok);
+      if (!ok)
+        $display("  failed with lane delays%s", skew_text());
+    end
 
     // Drain
     mode = SEND_IDLE;

@@ -82,3 +82,26 @@ The critical path of `kp_key_rx` is still the capture of slip and delay at the e
 Seeds 2 to 4 were not run in this round. The new crossings (the key clock beat into `eng_clk`
 and the Gray counts towards the register domain) are unconstrained here like the others, so
 their routed delay is not checked.
+
+## Third round
+
+The receiver now lines up lanes that lag the earliest lane by up to 15 bit times, which needs
+a delay of 0 to 4 words and a test of every lane in bit times. The 20-lane reductions of that
+test are registered before the capture. `kp_key_rx` was placed and routed again with seed 1.
+
+```
+Info: Critical path report for clock 'rx_clk' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source g_lane[9].nibble_TRELLIS_FF_Q_1.Q
+Info: 1.48 ns logic, 4.09 ns routing
+Info: Max frequency for clock 'rx_clk': 179.63 MHz (PASS at 160.00 MHz)
+```
+
+The critical path now runs from the aligned nibbles into `word_training`, the check for an
+all-zero or all-ones word, and no longer through the capture.
+
+| Unit | Seed | `rx_clk` | LUT4 (nextpnr) | Flip-flops |
+|---|---|---|---|---|
+| `kp_key_rx`, second round | 1 | 187.13 MHz | 1,514 | 1,254 |
+| `kp_key_rx`, third round | 1 | 179.63 MHz | 1,698 | 1,462 |
+
+Seeds 2 to 4 were not run in this round.
