@@ -3,6 +3,9 @@
 package kp_pkg;
 
   // sizes
+  // Some constants serve only the testbenches and the model's mirror of
+  // this package, so they are not referenced in every lint scope.
+  /* verilator lint_off UNUSEDPARAM */
   localparam int STAGES       = 12;
   localparam int STAGE_ABITS  = 12;
   localparam int DIRECT_ABITS = 16;
@@ -34,6 +37,7 @@ package kp_pkg;
   // entry type bits
   localparam logic [1:0] ENTRY_LEAF = 2'b00;
   localparam logic [1:0] ENTRY_TAIL = 2'b01;
+  /* verilator lint_on UNUSEDPARAM */
 
   typedef struct packed {
     logic        valid;
@@ -99,9 +103,12 @@ package kp_pkg;
     logic [23:0] info;
   } error_event_t;
 
+  // Take the whole key so that callers pass lane_t.key without a cast
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic table_cmd_t cmd_from_key(input logic [127:0] key);
     return table_cmd_t'(key[60:0]);
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [127:0] key_from_cmd(input table_cmd_t cmd);
     return {67'd0, cmd};

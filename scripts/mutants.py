@@ -33,6 +33,18 @@ CONSTRAINT_OPERATORS = [
     ("io-type-lvcmos18", r"IO_TYPE=LVCMOS33", "IO_TYPE=LVCMOS18"),
 ]
 RTL_GLOBS = ["rtl"]
+
+# Checks that run on a faulted copy: the unit bench of the file's area first,
+# then the top-level smoke run
+UNIT_CHECKS = {
+    "rtl/engine": ["make", "all"],
+    "rtl/sched": ["bash", "tb/unit/sched/run.sh", "build/sched/unit"],
+    "rtl/link": ["bash", "tb/unit/link/run.sh"],
+    "rtl/cdc": ["bash", "tb/unit/link/run.sh"],
+    "rtl/sram": ["bash", "tb/unit/sram/run.sh"],
+    "rtl/host": ["bash", "tb/unit/host/run.sh"],
+}
+UNIT_FOLDERS = {"rtl/engine": "tb/unit/engine"}
 CONSTRAINT_FILES = ["constraints/kingpost.lpf"]
 SKIP_LINE = re.compile(r"^\s*(//|`|import|package|endpackage|localparam|parameter|typedef)")
 
@@ -146,31 +158,40 @@ def run(arguments):
                                                                       row["file"]))
             failed += 1
             continue
-        target = {"sim": arguments.sim_target, "constraints": "constraint-check"}[row["check"]]
-        log("running %s (%s %s:%s) with make %s" % (row["id"], row["operator"], row["file"],
-                                                   row["line"], target))
-        started = time.time()
-        try:
-            result = subprocess.run(["make", "-C", tree, target, "BUILD=" + tree + "/build"],
-                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                    timeout=arguments.timeout)
-            code = result.returncode
-            output = result.stdout.decode(errors="replace")
-        except subprocess.TimeoutExpired:
-            code = None
-            output = ""
-        elapsed = time.time() - started
-        if code is None:
-            log("FAIL %s: check timed out after %.0f s" % (row["id"], elapsed))
-            failed += 1
-        elif code != 0:
-            log("PASS %s: caught (exit %d, %.0f s)" % (row["id"], code, elapsed))
+        steps = []
+        if row["check"] == "constraints":
+            steps.append(("constraints", ["make", "constraint-check"], tree))
+        else:
+            area = "/".join(row["file"].split("/")[:2])
+            if area in UNIT_CHECKS:
+                folder = os.path.join(tree, UNIT_FOLDERS.get(area, ""))
+                steps.append(("unit bench", UNIT_CHECKS[area], folder))
+            steps.append(("smoke run", ["make", arguments.sim_target], tree))
+        caught = False
+        for name, command, folder in steps:
+            log("running %s (%s %s:%s) with %s" % (row["id"], row["operator"], row["file"],
+                                                  row["line"], name))
+            started = time.time()
+            try:
+                result = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE,
+                                        stderr=subprocess.STDOUT, timeout=arguments.timeout)
+                code = result.returncode
+            except subprocess.TimeoutExpired:
+                code = None
+            elapsed = time.time() - started
+            if code is None:
+                log("  %s timed out after %.0f s" % (name, elapsed))
+                break
+            if code != 0:
+                log("  caught by the %s (exit %d, %.0f s)" % (name, code, elapsed))
+                caught = True
+                break
+            log("  not caught by the %s (%.0f s)" % (name, elapsed))
+        if caught:
+            log("PASS %s" % row["id"])
             passed += 1
         else:
-            log("FAIL %s: not caught (%.0f s)" % (row["id"], elapsed))
-            tail = output.strip().split("\n")[-5:]
-            for text in tail:
-                log("    " + text)
+            log("FAIL %s: the fault was not caught" % row["id"])
             failed += 1
     log("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0

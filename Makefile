@@ -1,0 +1,189 @@
+# kingpost-lpm build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+.SECONDARY:
+export TMPDIR ?= /tmp
+
+# Grade 8 is the first release. GRADE=7 keeps pins and link clocks and moves
+# the engine clock to 72 MHz.
+GRADE ?= 8
+ifeq ($(GRADE),8)
+ENG_MHZ := 90
+else ifeq ($(GRADE),7)
+ENG_MHZ := 72
+else
+$(error GRADE must be 7 or 8)
+endif
+
+# Sources, shared with the makefiles in mk/
+RTL_PACKAGES := rtl/kp_pkg.sv $(sort $(filter-out rtl/kp_pkg.sv,$(wildcard rtl/*/*_pkg.sv)))
+RTL := $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*/*.sv))) $(EXTRA_RTL)
+PRIMITIVES := $(sort $(wildcard sim/primitives/*.v))
+TOP := kp_top
+
+BUILD := build/top/grade$(GRADE)
+STAMP := python3 scripts/stamp.py
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed $(GRADE)
+
+COMMITTED_SEED := 1
+OTHER_SEEDS := 2 3 4
+SEED ?= $(COMMITTED_SEED)
+PNR_JOBS ?= 4
+RUN ?= pnr-grade$(GRADE)
+
+YOSYS_VERSION = $(shell yosys -V 2>/dev/null)
+NEXTPNR_VERSION = $(shell nextpnr-ecp5 --version 2>&1 | head -1)
+
+.PHONY: FORCE ci release lint synth pack-check pin-check pin-plan pnr pnr-seeds crossing-check bit report ooc top-unit check-selftest clean-top
+
+$(BUILD):
+	mkdir -p $@
+
+# Constraints
+# The committed LPF is the grade 8 one. Grade 7 differs only in the engine
+# clock, so its LPF is written under build/.
+ifeq ($(GRADE),8)
+LPF := constraints/kingpost.lpf
+else
+LPF := $(BUILD)/kingpost.lpf
+
+$(BUILD)/lpf.sha: FORCE | $(BUILD)
+	@$(STAMP) $@ scripts/pinplan.py flow/clocks.txt
+
+$(LPF): $(BUILD)/lpf.sha
+	python3 scripts/pinplan.py write --grade $(GRADE) --lpf $@
+endif
+
+pin-plan:
+	python3 scripts/pinplan.py write --lpf constraints/kingpost.lpf --table doc/pin_table.inc
+
+# A run that misses timing still leaves its routed design as routed.json.tmp,
+# which the pin check and the placement picture can read.
+ROUTED = $(firstword $(wildcard $(BUILD)/seed$(SEED)/routed.json $(BUILD)/seed$(SEED)/routed.json.tmp))
+
+pin-check: $(LPF)
+	python3 scripts/pinplan.py check --grade $(GRADE) --lpf $(LPF) --scratch $(BUILD) \
+	  $(if $(ROUTED),--placed $(ROUTED))
+
+# Lint
+lint: | $(BUILD)
+	KP_RTL="$(RTL)" KP_PRIMITIVES="$(PRIMITIVES)" KP_ENG_MHZ=$(ENG_MHZ) KP_LINT_DIR=$(BUILD)/lint \
+	  bash flow/lint.sh
+
+# Synthesis
+$(BUILD)/synth.sha: FORCE | $(BUILD)
+	@$(STAMP) $@ $(RTL) flow/synth.tcl flow/io_cells.v --text "$(ENG_MHZ)" --text "$(YOSYS_VERSION)"
+
+$(BUILD)/$(TOP).json: $(BUILD)/synth.sha
+	@echo "synth: $(TOP), eng_clk $(ENG_MHZ) MHz, log in $(BUILD)/synth.log"
+	KP_TOP=$(TOP) KP_JSON=$@.tmp KP_STAT=$(BUILD)/synth.stat KP_RTL="$(RTL)" \
+	  KP_SLANG_FLAGS="-D KP_ENG_MHZ=$(ENG_MHZ)" \
+	  yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl >/dev/null 2>&1 \
+	  || { grep -E -A3 'error:|^ERROR' $(BUILD)/synth.log | head -30; exit 1; }
+	mv $@.tmp $@
+	@grep -E '^ +[0-9]+ +(cells|CCU2C|DP16KD|LUT4|TRELLIS_FF|TRELLIS_DPR16X4|TRELLIS_IO|MULT18X18D)$$' $(BUILD)/synth.stat
+
+synth: $(BUILD)/$(TOP).json
+
+# Packing
+$(BUILD)/pack.sha: $(BUILD)/$(TOP).json $(LPF) FORCE
+	@$(STAMP) $@ $(BUILD)/$(TOP).json $(LPF) --text "$(NEXTPNR_VERSION)"
+
+$(BUILD)/pack.log: $(BUILD)/pack.sha
+	@echo "pack-check: nextpnr --pack-only, log in $@"
+	$(NEXTPNR) --json $(BUILD)/$(TOP).json --lpf $(LPF) --pack-only --log $@.tmp >/dev/null 2>&1 \
+	  || { grep -E '^ERROR' $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@grep -E '^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_IO|EHXPLLL|ECLKSYNCB|CLKDIVF|DCCA|MULT18X18D):' $@
+
+pack-check: pin-check $(BUILD)/pack.log
+
+# Place and route
+# Every clock carries an LPF FREQUENCY, and nextpnr fails the run when a
+# clock misses it. One thread per run, so seeds run side by side.
+$(BUILD)/seed%/pnr.sha: $(BUILD)/$(TOP).json $(LPF) FORCE
+	@$(STAMP) $@ $(BUILD)/$(TOP).json $(LPF) --text "seed $*" --text "$(NEXTPNR_VERSION)"
+
+$(BUILD)/seed%/routed.json: $(BUILD)/seed%/pnr.sha
+	@echo "pnr: seed $*, log in $(@D)/pnr.log"
+	$(NEXTPNR) --json $(BUILD)/$(TOP).json --lpf $(LPF) --placer static --seed $* --threads 1 \
+	  --textcfg $(@D)/$(TOP).config --report $(@D)/report.json --detailed-timing-report \
+	  --write $@.tmp --log $(@D)/pnr.log >/dev/null 2>&1 \
+	  || { grep -E '^ERROR|FAIL at' $(@D)/pnr.log | tail -12; exit 1; }
+	mv $@.tmp $@
+
+pnr: $(BUILD)/seed$(SEED)/routed.json
+
+pnr-seeds:
+	-$(MAKE) --no-print-directory -k -j$(PNR_JOBS) $(foreach s,$(COMMITTED_SEED) $(OTHER_SEEDS),$(BUILD)/seed$(s)/routed.json)
+	python3 scripts/report.py seeds --build $(BUILD) --committed $(COMMITTED_SEED) --seeds "$(OTHER_SEEDS)" --grade $(GRADE)
+
+# Bitstream
+$(BUILD)/$(TOP).bit: $(BUILD)/seed$(SEED)/routed.json
+	ecppack --input $(BUILD)/seed$(SEED)/$(TOP).config --bit $@
+
+bit: $(BUILD)/$(TOP).bit
+
+# Routed delays of the clock crossings
+crossing-check:
+	python3 scripts/crossings.py $(BUILD)/seed$(SEED)/report.json
+
+# Run summary and placement picture
+report:
+	mkdir -p runs/$(RUN)
+	python3 scripts/placement.py $(or $(ROUTED),$(BUILD)/seed$(SEED)/routed.json) runs/$(RUN)/placement.png
+	python3 scripts/report.py summary --build $(BUILD) --committed $(COMMITTED_SEED) --seeds "$(OTHER_SEEDS)" \
+	  --grade $(GRADE) --out runs/$(RUN)
+
+# Out-of-context run of one unit, for example
+#   make ooc UNIT=kp_stage FREQ=120
+OOC_DIR = $(BUILD)/ooc/$(UNIT)
+
+ooc:
+	@test -n "$(UNIT)" -a -n "$(FREQ)" || { echo "ooc: set UNIT and FREQ"; exit 1; }
+	mkdir -p $(OOC_DIR)
+	KP_TOP=$(UNIT) KP_JSON=$(OOC_DIR)/$(UNIT).json KP_STAT=$(OOC_DIR)/synth.stat KP_RTL="$(RTL)" \
+	  KP_SLANG_FLAGS="-D KP_ENG_MHZ=$(ENG_MHZ)" \
+	  yosys -q -l $(OOC_DIR)/synth.log -c flow/synth.tcl
+	$(NEXTPNR) --json $(OOC_DIR)/$(UNIT).json --out-of-context --freq $(FREQ) --placer static \
+	  --seed $(SEED) --threads 1 $(if $(wildcard flow/ooc/$(UNIT).lpf),--lpf flow/ooc/$(UNIT).lpf) \
+	  --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log >/dev/null 2>&1 \
+	  || { grep -E '^ERROR|FAIL at' $(OOC_DIR)/pnr.log | tail -12; exit 1; }
+	python3 scripts/report.py ooc --log $(OOC_DIR)/pnr.log --stat $(OOC_DIR)/synth.stat
+
+# Clock and reset bench, in both simulators
+TOP_UNIT := tb/unit/top/tb_clocks_resets.sv rtl/top/kp_clocks.sv rtl/top/kp_resets.sv \
+  rtl/top/kp_reset_sync.sv rtl/cdc/kp_sync.sv $(PRIMITIVES)
+
+top-unit: | $(BUILD)
+	mkdir -p $(BUILD)/unit
+	iverilog -g2012 -DKP_ENG_MHZ=$(ENG_MHZ) -o $(BUILD)/unit/tb.vvp $(TOP_UNIT)
+	vvp -n $(BUILD)/unit/tb.vvp | tee $(BUILD)/unit/icarus.log
+	grep -q '^[0-9]* passed, 0 failed' $(BUILD)/unit/icarus.log
+	verilator --binary --timing --timescale 1ps/1ps -DKP_ENG_MHZ=$(ENG_MHZ) --top-module tb_clocks_resets \
+	  -Mdir $(BUILD)/unit/verilator $(TOP_UNIT) >$(BUILD)/unit/verilator_build.log 2>&1 \
+	  || { grep -E '^%(Error|Warning)' $(BUILD)/unit/verilator_build.log | head; exit 1; }
+	$(BUILD)/unit/verilator/Vtb_clocks_resets | tee $(BUILD)/unit/verilator.log
+	grep -q '^[0-9]* passed, 0 failed' $(BUILD)/unit/verilator.log
+
+# Checks of the checkers
+check-selftest:
+	bash scripts/selftest.sh $(BUILD)/selftest
+
+# CI and release
+ci:
+	@bash flow/steps.sh lint model-test sim synth pack-check
+
+release:
+	@bash flow/steps.sh lint top-unit model-test sim sim-icarus sim-long synth pack-check pnr-seeds pin-check \
+	  crossing-check bit report check-selftest
+
+clean-top:
+	rm -rf build/top
+
+FORCE:
+
+include $(wildcard mk/*.mk)

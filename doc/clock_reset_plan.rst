@@ -1,0 +1,500 @@
+Clock and reset plan
+====================
+
+The image has eight clock domains. Two PLLs derive the transmit, engine, SRAM
+and register clocks from the 100 MHz reference oscillator. The receive clocks
+come from the forwarded key clock through edge clock cells alone, because a
+PLL takes far longer to lock than the 10 µs relock budget allows. The host
+clock comes in on its own pin. Every pair of domains is asynchronous, and
+every crossing goes through one of the mechanisms listed below.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Network
+   * - ``rx_eclk``
+     - 240 MHz
+     - ``key_clk`` through ``ECLKBRIDGECS`` and one ``ECLKSYNCB``
+     - Edge clock of banks 6 and 7
+   * - ``rx_clk``
+     - 120 MHz
+     - ``CLKDIVF`` of ``rx_eclk``, divide by 2
+     - Primary
+   * - ``tx_eclk``
+     - 240 MHz
+     - ``pll_eng`` CLKOP through ``ECLKBRIDGECS`` and one ``ECLKSYNCB``
+     - Edge clock of banks 2 and 3
+   * - ``tx_clk``
+     - 120 MHz
+     - ``CLKDIVF`` of ``tx_eclk``, divide by 2
+     - Primary
+   * - ``eng_clk``
+     - 90 MHz (72 MHz on grade 7)
+     - ``pll_eng`` CLKOS
+     - Primary
+   * - ``sram_clk``
+     - 133.33 MHz
+     - ``pll_sram`` CLKOP
+     - Primary
+   * - ``sram_cap_clk``
+     - 133.33 MHz, 225 degrees after ``sram_clk``
+     - ``pll_sram`` CLKOS
+     - Primary
+   * - ``reg_clk``
+     - 50 MHz
+     - ``pll_sram`` CLKOS2
+     - Primary
+   * - ``ref_clk``
+     - 100 MHz (assumed 100 ppm)
+     - Pin U16, dedicated input of the lower right PLL
+     - Primary
+   * - ``qspi_sck``
+     - Up to 50 MHz, gated
+     - Pin U2, general routing
+     - Primary
+
+``ref_clk`` also clocks the reset controller, because it is the only clock
+that runs whether or not a PLL is locked.
+
+The engine clock is set by the parameter ``ENG_MHZ`` of ``kp_top``, whose
+default comes from the macro ``KP_ENG_MHZ`` (90). When you build with
+``make GRADE=7``, every tool gets ``KP_ENG_MHZ=72``, and ``kp_clocks`` then
+divides the same VCO by 10 instead of 8. Other values are not supported,
+because the VCO must divide exactly.
+
+PLL settings
+~~~~~~~~~~~~
+
+Every output of a PLL divides its VCO, so the VCO of each PLL is a common
+multiple of its outputs. ``ecppll`` (Project Trellis 1.4) picks the best VCO
+for the primary output only, and with several outputs it rounds the others
+(``-o 240 --clkout1 90`` gives a 480 MHz VCO and 96 MHz). Each PLL was
+therefore started from the single-output result of ``ecppll``, and only the
+output dividers were changed to move the VCO to a common multiple. The
+reference and feedback dividers, and so the phase detector frequency and the
+loop, are the ones ``ecppll`` chose.
+
+.. code-block:: sh
+
+   ecppll -i 100 -o 240       # CLKI_DIV 5, CLKFB_DIV 12, CLKOP_DIV 2, VCO 480
+   ecppll -i 100 -o 133.333   # CLKI_DIV 3, CLKFB_DIV 4, CLKOP_DIV 5, VCO 666.67
+
+Both runs give ``ICP_CURRENT`` 12, ``LPF_RESISTOR`` 8,
+``MFG_ENABLE_FILTEROPAMP`` 1 and ``MFG_GMCREF_SEL`` 2, which ``kp_clocks``
+sets as attributes. The feedback path is CLKOP in both PLLs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - CLKI_DIV
+     - CLKFB_DIV
+     - PFD
+     - VCO
+     - Output
+     - DIV
+     - CPHASE
+     - FPHASE
+     - Frequency
+   * - ``pll_eng``
+     - 5
+     - 12
+     - 20 MHz
+     - 720 MHz
+     - CLKOP ``tx_eclk``
+     - 3
+     - 2
+     - 0
+     - 240 MHz
+   * -
+     -
+     -
+     -
+     -
+     - CLKOS ``eng_clk``
+     - 8 (10)
+     - 7 (9)
+     - 0
+     - 90 (72) MHz
+   * - ``pll_sram``
+     - 3
+     - 4
+     - 33.33 MHz
+     - 800 MHz
+     - CLKOP ``sram_clk``
+     - 6
+     - 5
+     - 0
+     - 133.33 MHz
+   * -
+     -
+     -
+     -
+     -
+     - CLKOS ``sram_cap_clk``
+     - 6
+     - 8
+     - 6
+     - 133.33 MHz
+   * -
+     -
+     -
+     -
+     -
+     - CLKOS2 ``reg_clk``
+     - 16
+     - 15
+     - 0
+     - 50 MHz
+
+The VCO of ``pll_eng`` is 20 MHz × 12 × 3 = 720 MHz, and 720 MHz divides
+into 240, 90 and 72 MHz. The VCO of ``pll_sram`` is 33.33 MHz × 4 × 6 =
+800 MHz, and 800 MHz divides into 133.33 and 50 MHz. Note that 800 MHz is the
+top of the VCO range of the device. A CPHASE of DIV-1 is zero phase, as the
+vendor tools write it. The capture clock adds 3 whole VCO cycles and 6
+eighths, which is 3.75 × 1.25 ns = 4.69 ns, or 225 degrees of ``sram_clk``.
+
+The 225 degrees come from the read data window. With the SRAM clock leaving
+through ``ODDRX1F`` and assumed figures of 3.0 ns for the output path,
+0.5 ns of board flight each way, 4.2 ns clock-to-output and 1.5 ns output
+hold for the SRAM, and 1.5 ns for the input path, read data is valid at the
+capture flop from 9.7 ns to 14.5 ns after the launching edge. The middle,
+12.1 ns, is 4.6 ns into the following ``sram_clk`` cycle. Every figure in this
+paragraph is assumed and must be replaced by the data sheet of the chosen
+SRAM and the board delays.
+
+Edge clocks
+~~~~~~~~~~~
+
+Each side feeds its edge clock to both of its banks through the edge clock
+bridge. nextpnr 0.11 accepts the bridge only when a single ``ECLKSYNCB``
+follows it, and then promotes that one cell to the edge clock of both banks.
+A bridge followed by one ``ECLKSYNCB`` per bank fails in the packer (both
+cells are bound to the same bridge site), and it also crashes the static
+placer. The unused ``CLK1`` input of the bridge is left open, because a tied
+input asks for a route that does not exist.
+
+After an edge clock starts (key clock detected, or ``pll_eng`` locked), the
+reset controller aligns its divider: it stops the edge clock, resets
+``CLKDIVF`` and the ``IDDRX2F`` or ``ODDRX2F`` cells, and restarts the edge
+clock, in a 16-cycle ``ref_clk`` sequence. The divided clock stops for
+120 ns during the sequence.
+
+The ``IDDRX2F`` cells give the earliest bit of a lane on Q0, which
+``kp_top`` places at lane bit ``4i+3``. The ``ODDRX2F`` cells send D0 first,
+fed from lane bit ``4i+3``. ``res_clk`` is an ``ODDRX2F`` that sends the
+pattern 1010, so it leaves edge aligned with the data lanes.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/kingpost.lpf`` gives a ``FREQUENCY`` for the three clock ports
+and for every internal clock net in ``flow/clocks.txt``. nextpnr derives the
+PLL outputs from ``ref_clk`` as well, and the two must agree. nextpnr has no
+false path or maximum delay constraint, so it does not time the crossings as
+paths. Their routed delays are checked against the bounds below instead. The
+edge clocks (``key_clk``, ``rx_eclk`` and ``tx_eclk``) reach edge clock cells
+and IOLOGIC only, so nextpnr reports no Fmax for them.
+
+Crossings
+---------
+
+Each crossing is one of these mechanisms:
+
+* a FIFO with Gray-coded pointers and a two-sided reset (``kp_cdc_fifo``);
+* a level, or a Gray-coded or toggled value, through a two-flop synchronizer
+  (``kp_sync``), where the receiver acts only on a value that has held still;
+* a toggle handshake for a pulse (``kp_pulse_sync``), with pulses at least
+  three destination cycles apart.
+
+The routed delay from the launching flop to the first synchronizer flop, and
+from a FIFO write port to the read register, must stay below the smaller of
+the two clock periods. That keeps a Gray code from being seen more than one
+step apart. The bound is given for grade 8, and the grade 7 figure follows
+from the 13.9 ns engine period where it differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Unit
+     - What crosses
+     - Mechanism
+     - Bound
+   * - ``rx_clk``
+     - ``eng_clk``
+     - ``kp_rx_fifo``
+     - Key words, two banks
+     - FIFO
+     - 8.33 ns
+   * - ``eng_clk``
+     - ``tx_clk``
+     - ``kp_result_asm``
+     - Result frames
+     - FIFO
+     - 8.33 ns
+   * - ``eng_clk``
+     - ``tx_clk``
+     - ``kp_result_asm``
+     - Key epoch
+     - Gray code, ``kp_sync``
+     - 8.33 ns
+   * - ``rx_clk``
+     - ``tx_clk``
+     - ``kp_result_asm``
+     - Link state, retrain request, result retrain pulse
+     - ``kp_sync``
+     - 8.33 ns
+   * - ``reg_clk``
+     - ``tx_clk``
+     - ``kp_result_asm``
+     - Training request
+     - ``kp_pulse_sync``
+     - 8.33 ns
+   * - ``eng_clk``
+     - ``sram_clk``
+     - ``kp_sram_port``
+     - Read requests, write requests
+     - FIFO
+     - 7.50 ns
+   * - ``sram_clk``
+     - ``eng_clk``
+     - ``kp_sram_port``
+     - Read returns
+     - FIFO
+     - 7.50 ns
+   * - ``sram_clk``
+     - ``eng_clk``
+     - ``kp_sram_port``
+     - Write acknowledge count
+     - Gray code, ``kp_sync``
+     - 7.50 ns
+   * - ``sram_cap_clk``
+     - ``sram_clk``
+     - ``kp_sram_ctrl``
+     - Captured read data
+     - FIFO
+     - 7.50 ns
+   * - ``sram_clk``
+     - ``sram_cap_clk``
+     - ``kp_sram_ctrl``
+     - Capture reset
+     - ``kp_sync``
+     - 7.50 ns
+   * - ``reg_clk``
+     - ``eng_clk``
+     - ``kp_host``
+     - Table commands
+     - FIFO
+     - 11.1 ns
+   * - ``eng_clk``
+     - ``reg_clk``
+     - ``kp_host``
+     - Error log entries
+     - FIFO
+     - 11.1 ns
+   * - ``eng_clk``
+     - ``reg_clk``
+     - ``kp_host``
+     - Counter snapshots
+     - Request and acknowledge, ``kp_sync``
+     - 11.1 ns
+   * - ``qspi_sck``
+     - ``reg_clk``
+     - ``kp_host``
+     - Write, read and end of transfer
+     - Toggles, ``kp_sync``
+     - 20.0 ns
+   * - ``rx_clk``
+     - ``reg_clk``
+     - ``kp_host``
+     - Link state, CRC errors, lock losses
+     - ``kp_sync``, Gray counts
+     - 8.33 ns
+   * - PLL lock, ``eng_clk``, ``sram_clk``
+     - ``reg_clk``
+     - ``kp_host``
+     - PLL locks, engine ready, SRAM ready
+     - ``kp_sync``
+     - 7.50 ns
+   * - ``rx_clk``
+     - ``reg_clk``
+     - ``kp_resets``
+     - Key clock beat
+     - ``kp_sync``
+     - 8.33 ns
+   * - PLL lock, ``reg_clk``
+     - ``ref_clk``
+     - ``kp_resets``
+     - PLL locks, key clock present, soft reset toggles
+     - ``kp_sync``
+     - 10.0 ns
+   * - ``ref_clk``
+     - ``reg_clk``
+     - ``kp_resets``
+     - Reset-seen toggles
+     - ``kp_sync``
+     - 10.0 ns
+   * - ``ref_clk``
+     - every domain
+     - ``kp_reset_sync``
+     - Domain reset request
+     - Asynchronous assertion, three-flop release
+     - 7.50 ns
+
+Resets
+------
+
+Every domain has its own active-high reset, asserted at once and released on
+the third edge of its own clock. Each unit then takes the reset from its own
+copy flop in ``kp_top`` (``kp_reset_copy``), which the placer puts beside the
+unit, so that no reset net has to cross the die within one cycle. Every copy
+of a domain follows the synchronizer one cycle later, in assertion as in
+release. Note that a copy has no asynchronous set, so when a clock stops, its
+units see the reset from the second edge after the clock returns. The units
+of the receive domain therefore run one cycle on their old state after the
+key clock returns, and the two-sided reset of the receive FIFO that follows
+discards anything written in that cycle. ``kp_sched`` also takes the board
+reset alone, synchronized to ``eng_clk``, to clear the key epoch. The reset controller holds a domain in reset
+while any of these is true:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Held while
+   * - Register (``reg_rst``)
+     - Board reset, its soft reset, ``pll_sram`` unlocked
+   * - Engine (``eng_rst``)
+     - Board reset, its soft reset, ``pll_eng`` unlocked
+   * - SRAM (``sram_rst``)
+     - Board reset, its soft reset, ``pll_sram`` unlocked
+   * - Receive (``rx_rst``)
+     - Board reset, its soft reset, key clock absent or its edge clock not
+       yet aligned
+   * - Transmit (``tx_rst``)
+     - Board reset, its soft reset, ``pll_eng`` unlocked or its edge clock
+       not yet aligned
+
+A reset never clears a table memory. The direct table, the stage memories and
+the SRAM keep their contents through every reset, and only the control state
+around them is cleared.
+
+Soft resets
+~~~~~~~~~~~
+
+Writing one to a bit of ``SOFT_RESET`` makes ``kp_host`` pulse
+``soft_reset_req`` in ``reg_clk``. The pulse flips a toggle in ``reg_clk``
+that only the board reset clears, and the toggle is counted out in
+``ref_clk``. A soft reset of the register domain therefore runs to its end
+even though it resets the logic that asked for it. Each soft reset holds
+its domain in reset for 64 to 72 ``ref_clk`` cycles, the spread coming from
+the synchronizers and the release on the clock of the domain.
+
+When a domain leaves reset for any cause, ``domain_reset_seen`` pulses its
+bit for one ``reg_clk`` cycle, and ``kp_host`` sets the sticky bit of
+``RESET_FLAGS``. A pulse that falls while the register domain is itself in
+reset waits until the register domain is out of reset.
+
+Key clock loss and return
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 4-bit counter runs on ``rx_clk``, and its top bit toggles every 8 cycles.
+The detector in ``reg_clk`` declares the key clock present after 4 toggles,
+each within 16 ``reg_clk`` cycles of the last, and absent after 16
+``reg_clk`` cycles with no toggle. The detector takes the board reset only.
+
+When the key clock stops, ``rx_rst`` is asserted within 0.5 µs. The receive
+FIFO resets on both sides, the engine flushes it, and the key epoch advances.
+
+When the key clock returns, ``rx_rst`` is released within 0.60 µs. The bound
+is the sum of these worst cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - First beat toggle and three more (32 ``rx_clk`` cycles)
+     - 267 ns
+   * - Synchronizer, edge register and detector (4 ``reg_clk`` cycles)
+     - 80 ns
+   * - Synchronizer into ``ref_clk`` (3 ``ref_clk`` cycles)
+     - 30 ns
+   * - Edge clock alignment and hold register (18 ``ref_clk`` cycles)
+     - 180 ns
+   * - Reset release and local copy (4 ``rx_clk`` cycles)
+     - 33 ns
+   * - Total
+     - 590 ns
+
+The far end starts its 512-word training burst (4.27 µs) when the clock
+starts, so at most 72 words of the burst pass before the receiver is out of
+reset, and the receiver must learn its bit slip and skew from the remaining
+440 words. Lock then needs 4 words with a good CRC. The whole relock takes
+about 4.4 µs from clock return, against the 10 µs of the specification.
+
+Refusing transfers in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain in reset
+     - What happens
+     - How each port refuses
+   * - Register
+     - Registers return to their reset values, and ``RESET_FLAGS.reg`` is
+       set when the reset ends.
+     - The QSPI target ignores ``qspi_cs_n`` and leaves ``qspi_io``
+       released while ``reg_rst`` is asserted or ``pll_sram`` is unlocked.
+       The table command FIFO resets on both sides.
+   * - Engine
+     - Lookups in flight are lost, and tables keep their contents.
+     - The receive FIFO, the table command FIFO, the SRAM request, write and
+       return FIFOs and the result frame FIFO reset on both sides, and no
+       side writes until it has seen the other side out of reset. Key words
+       that arrive meanwhile are not written, and the epoch in the result
+       frames marks their tags as lost.
+   * - SRAM
+     - The controller finishes the data phase of every write already issued,
+       then drops its queues. Lookups waiting for the SRAM are answered with
+       the dropped status.
+     - The SRAM request, write and return FIFOs reset on both sides, and
+       returns carry a reset epoch, so a return from before the reset is
+       discarded.
+   * - Receive
+     - The receiver returns to untrained and asks for a training burst.
+     - The receive FIFO resets on both sides and the engine flushes it.
+       The edge clock is aligned again before the reset is released when the
+       key clock was lost.
+   * - Transmit
+     - The transmitter sends a training burst when it leaves reset.
+     - The result frame FIFO resets on both sides, so the engine side holds
+       its frames until the transmit side is ready.
+
+Checks
+------
+
+``make top-unit`` simulates the bench ``tb/unit/top/tb_clocks_resets.sv``
+in Icarus Verilog and in Verilator with the simulation models of
+``sim/primitives/``. It measures every PLL output and ``rx_clk``, the capture
+clock phase, the reset release of every domain, three key clock losses and
+returns against the bounds above, the bit order of ``IDDRX2F`` and
+``ODDRX2F``, each soft reset alone (the reset of that domain only, its
+length and one reset-seen pulse) and a board reset.
+
+``make crossing-check`` reads the detailed timing report of the routed
+committed seed and checks every net arc that nextpnr lists between two
+different clocks against the smaller of the two periods. A crossing that
+nextpnr does not list, such as an asynchronous set or reset input, is not
+covered by this check. A clock that has no constraint fails the check.

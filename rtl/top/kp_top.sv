@@ -1,0 +1,486 @@
+// kingpost-lpm top level
+
+`ifndef KP_ENG_MHZ
+`define KP_ENG_MHZ 90
+`endif
+
+module kp_top #(
+  parameter int ENG_MHZ = `KP_ENG_MHZ
+) (
+  input  logic        key_clk,
+  input  logic [19:0] key_data,
+  output logic        res_clk,
+  output logic [13:0] res_data,
+  input  logic        ref_clk,
+  input  logic        rst_n,
+  output logic        sram_clk_o,
+  output logic [18:0] sram_a,
+  inout  wire  [35:0] sram_dq,
+  output logic        sram_ce_n,
+  output logic        sram_we_n,
+  output logic        sram_oe_n,
+  output logic        sram_adv_n,
+  input  logic        qspi_sck,
+  input  logic        qspi_cs_n,
+  inout  wire  [3:0]  qspi_io,
+  output logic        irq_n
+);
+
+  import kp_pkg::*;
+
+  // Clocks and resets
+
+  logic rx_eclk;
+  logic rx_clk;
+  logic tx_eclk;
+  logic tx_clk;
+  logic eng_clk;
+  logic sram_clk;
+  logic sram_cap_clk;
+  logic reg_clk;
+  logic pll_eng_locked;
+  logic pll_sram_locked;
+
+  logic rx_eclk_stop;
+  logic rx_div_rst;
+  logic tx_eclk_stop;
+  logic tx_div_rst;
+
+  logic reg_rst;
+  logic eng_rst;
+  logic sram_rst;
+  logic rx_rst;
+  logic tx_rst;
+  logic key_clock_present;
+  logic [4:0] soft_reset_req;
+  logic [4:0] domain_reset_seen;
+  logic eng_board_rst;
+
+  kp_clocks #(
+    .ENG_MHZ (ENG_MHZ)
+  ) clocks (
+    .ref_clk         (ref_clk),
+    .key_clk         (key_clk),
+    .rx_eclk_stop    (rx_eclk_stop),
+    .rx_div_rst      (rx_div_rst),
+    .tx_eclk_stop    (tx_eclk_stop),
+    .tx_div_rst      (tx_div_rst),
+    .rx_eclk         (rx_eclk),
+    .rx_clk          (rx_clk),
+    .tx_eclk         (tx_eclk),
+    .tx_clk          (tx_clk),
+    .eng_clk         (eng_clk),
+    .sram_clk        (sram_clk),
+    .sram_cap_clk    (sram_cap_clk),
+    .reg_clk         (reg_clk),
+    .pll_eng_locked  (pll_eng_locked),
+    .pll_sram_locked (pll_sram_locked)
+  );
+
+  kp_resets resets (
+    .ref_clk           (ref_clk),
+    .rst_n             (rst_n),
+    .pll_eng_locked    (pll_eng_locked),
+    .pll_sram_locked   (pll_sram_locked),
+    .reg_clk           (reg_clk),
+    .eng_clk           (eng_clk),
+    .sram_clk          (sram_clk),
+    .rx_clk            (rx_clk),
+    .tx_clk            (tx_clk),
+    .soft_reset_req    (soft_reset_req),
+    .reg_rst           (reg_rst),
+    .eng_rst           (eng_rst),
+    .sram_rst          (sram_rst),
+    .rx_rst            (rx_rst),
+    .tx_rst            (tx_rst),
+    .rx_eclk_stop      (rx_eclk_stop),
+    .rx_div_rst        (rx_div_rst),
+    .tx_eclk_stop      (tx_eclk_stop),
+    .tx_div_rst        (tx_div_rst),
+    .key_clock_present (key_clock_present),
+    .domain_reset_seen (domain_reset_seen),
+    .eng_board_rst     (eng_board_rst)
+  );
+
+  // Local reset copies
+  // Each unit takes its reset from its own flop, which the placer can put
+  // beside the unit. One synchronizer per domain would otherwise drive its
+  // reset across the die within a cycle.
+  logic key_rx_rst;
+  logic rx_fifo_rx_rst;
+  logic rx_fifo_eng_rst;
+  logic sched_rst;
+  logic engine_rst;
+  logic result_eng_rst;
+  logic result_tx_rst;
+  logic sram_port_eng_rst;
+  logic sram_port_sram_rst;
+  logic host_reg_rst;
+  logic host_eng_rst;
+
+  kp_reset_copy key_rx_reset     (.clk(rx_clk),   .rst_in(rx_rst),   .rst(key_rx_rst));
+  kp_reset_copy rx_fifo_rx_reset (.clk(rx_clk),   .rst_in(rx_rst),   .rst(rx_fifo_rx_rst));
+  kp_reset_copy rx_fifo_eng_reset (.clk(eng_clk), .rst_in(eng_rst),  .rst(rx_fifo_eng_rst));
+  kp_reset_copy sched_reset      (.clk(eng_clk),  .rst_in(eng_rst),  .rst(sched_rst));
+  kp_reset_copy engine_reset     (.clk(eng_clk),  .rst_in(eng_rst),  .rst(engine_rst));
+  kp_reset_copy result_eng_reset (.clk(eng_clk),  .rst_in(eng_rst),  .rst(result_eng_rst));
+  kp_reset_copy result_tx_reset  (.clk(tx_clk),   .rst_in(tx_rst),   .rst(result_tx_rst));
+  kp_reset_copy sram_eng_reset   (.clk(eng_clk),  .rst_in(eng_rst),  .rst(sram_port_eng_rst));
+  kp_reset_copy sram_sram_reset  (.clk(sram_clk), .rst_in(sram_rst), .rst(sram_port_sram_rst));
+  kp_reset_copy host_reg_reset   (.clk(reg_clk),  .rst_in(reg_rst),  .rst(host_reg_rst));
+  kp_reset_copy host_eng_reset   (.clk(eng_clk),  .rst_in(eng_rst),  .rst(host_eng_rst));
+
+  // Key link input cells
+
+  logic [79:0] lane_bits;
+
+  for (genvar lane = 0; lane < 20; lane++) begin : key_lane
+    IDDRX2F key_iddr (
+      .D       (key_data[lane]),
+      .SCLK    (rx_clk),
+      .ECLK    (rx_eclk),
+      .RST     (rx_div_rst),
+      .ALIGNWD (1'b0),
+      .Q0      (lane_bits[4*lane+3]),
+      .Q1      (lane_bits[4*lane+2]),
+      .Q2      (lane_bits[4*lane+1]),
+      .Q3      (lane_bits[4*lane])
+    );
+  end
+
+  // Key receiver and receive FIFO
+
+  logic        fifo_rst_req;
+  logic        rx_fifo_ready;
+  logic        rx_fifo_wr_en;
+  logic [71:0] rx_fifo_wr_data;
+  logic        rx_fifo_full;
+  logic [1:0]  link_state_raw;
+  logic        retrain_req_raw;
+  logic [1:0]  link_state;
+  logic        retrain_req;
+
+  // Show the link down as soon as the receive reset asserts. The receiver's
+  // own reset copy needs rx_clk edges, which stop with the key clock, and
+  // both consumers synchronize these levels anyway.
+  assign link_state  = rx_rst ? 2'd0 : link_state_raw;
+  assign retrain_req = rx_rst | retrain_req_raw;
+  logic        crc_error_pulse;
+  logic        lock_lost_pulse;
+  logic        result_retrain_pulse;
+  logic [15:0] crc_error_gray;
+  logic [15:0] lock_loss_gray;
+
+  kp_key_rx key_rx (
+    .rx_clk               (rx_clk),
+    .rx_rst               (key_rx_rst),
+    .lane_bits            (lane_bits),
+    .fifo_rst_req         (fifo_rst_req),
+    .fifo_ready           (rx_fifo_ready),
+    .fifo_wr_en           (rx_fifo_wr_en),
+    .fifo_wr_data         (rx_fifo_wr_data),
+    .link_state           (link_state_raw),
+    .retrain_req          (retrain_req_raw),
+    .crc_error_pulse      (crc_error_pulse),
+    .lock_lost_pulse      (lock_lost_pulse),
+    .result_retrain_pulse (result_retrain_pulse),
+    .crc_error_gray       (crc_error_gray),
+    .lock_loss_gray       (lock_loss_gray)
+  );
+
+  logic        rx_fifo_eng_ready;
+  logic [1:0]  rx_avail;
+  logic [71:0] rx_word0;
+  logic [71:0] rx_word1;
+  logic [1:0]  rx_pop;
+  logic        rx_flush;
+
+  kp_rx_fifo rx_fifo (
+    .rx_clk    (rx_clk),
+    .rx_rst    (rx_fifo_rx_rst || fifo_rst_req),
+    .rx_ready  (rx_fifo_ready),
+    .wr_en     (rx_fifo_wr_en),
+    .wr_data   (rx_fifo_wr_data),
+    .wr_full   (rx_fifo_full),
+    .eng_clk   (eng_clk),
+    .eng_rst   (rx_fifo_eng_rst),
+    .eng_ready (rx_fifo_eng_ready),
+    .rd_avail  (rx_avail),
+    .rd_word0  (rx_word0),
+    .rd_word1  (rx_word1),
+    .rd_pop    (rx_pop),
+    .rd_flush  (rx_flush)
+  );
+
+  // Scheduler and engine
+
+  lane_t [1:0]         issue;
+  lane_t [1:0]         recirc;
+  lane_t [1:0]         lane_out;
+  lane_t [1:0]         tail_req;
+  result_event_t [1:0] lane_result;
+  result_event_t       sram_result;
+  error_event_t        parity_error;
+  error_event_t        ecc_error;
+
+  table_cmd_t  cmd_data;
+  logic        cmd_empty;
+  logic        cmd_pop;
+  logic        sram_wr_valid;
+  logic [18:0] sram_wr_addr;
+  logic [28:0] sram_wr_data;
+  logic        sram_wr_ready;
+  logic        sram_writes_idle;
+  logic [2:0]  left_gen0;
+  logic [2:0]  left_gen1;
+  logic [1:0]  scrub_left_gen0;
+  logic [1:0]  scrub_left_gen1;
+  logic [3:0]  cur_epoch;
+  logic [31:0] tw_applied;
+  logic [31:0] fence_done;
+  logic [31:0] keys_v4;
+  logic [31:0] keys_v6;
+  logic        scrub_ready;
+  logic        tx_reset_seen;
+  logic [31:0] crc_errors;
+  logic [31:0] lock_losses;
+
+  kp_sched sched (
+    .eng_clk          (eng_clk),
+    .eng_rst          (sched_rst),
+    .board_rst        (eng_board_rst),
+    .rx_avail         (rx_avail),
+    .rx_word0         (rx_word0),
+    .rx_word1         (rx_word1),
+    .rx_pop           (rx_pop),
+    .rx_flush         (rx_flush),
+    .tx_reset_seen    (tx_reset_seen),
+    .recirc           (recirc),
+    .issue            (issue),
+    .cmd_data         (cmd_data),
+    .cmd_empty        (cmd_empty),
+    .cmd_pop          (cmd_pop),
+    .sram_wr_valid    (sram_wr_valid),
+    .sram_wr_addr     (sram_wr_addr),
+    .sram_wr_data     (sram_wr_data),
+    .sram_wr_ready    (sram_wr_ready),
+    .sram_writes_idle (sram_writes_idle),
+    .left_gen0        (left_gen0),
+    .left_gen1        (left_gen1),
+    .scrub_left_gen0  (scrub_left_gen0),
+    .scrub_left_gen1  (scrub_left_gen1),
+    .cur_epoch        (cur_epoch),
+    .tw_applied       (tw_applied),
+    .fence_done       (fence_done),
+    .keys_v4          (keys_v4),
+    .keys_v6          (keys_v6),
+    .crc_errors       (crc_errors),
+    .lock_losses      (lock_losses),
+    .scrub_valid      (1'b0),
+    .scrub_cmd        ('0),
+    .scrub_ready      (scrub_ready)
+  );
+
+  kp_engine engine (
+    .eng_clk         (eng_clk),
+    .eng_rst         (engine_rst),
+    .issue           (issue),
+    .lane_out        (lane_out),
+    .recirc          (recirc),
+    .lane_result     (lane_result),
+    .tail_req        (tail_req),
+    .parity_error    (parity_error),
+    .scrub_left_gen0 (scrub_left_gen0),
+    .scrub_left_gen1 (scrub_left_gen1)
+  );
+
+  // Result assembly and output cells
+
+  logic [55:0] tx_word;
+  logic        tx_ready;
+  logic [31:0] result_count;
+  logic [31:0] dropped_count;
+  logic [31:0] no_route_count;
+  logic        train_request;
+
+  kp_result_asm result_asm (
+    .eng_clk              (eng_clk),
+    .eng_rst              (result_eng_rst),
+    .lane_result          (lane_result),
+    .sram_result          (sram_result),
+    .cur_epoch            (cur_epoch),
+    .left_gen0            (left_gen0),
+    .left_gen1            (left_gen1),
+    .tx_ready_out         (tx_ready),
+    .tx_clk               (tx_clk),
+    .tx_rst               (result_tx_rst),
+    .link_state           (link_state),
+    .retrain_req          (retrain_req),
+    .result_retrain_pulse (result_retrain_pulse),
+    .train_request_reg    (train_request),
+    .reg_clk              (reg_clk),
+    .tx_word              (tx_word),
+    .result_count         (result_count),
+    .dropped_count        (dropped_count),
+    .no_route_count       (no_route_count),
+    .tx_reset_seen        (tx_reset_seen)
+  );
+
+  for (genvar lane = 0; lane < 14; lane++) begin : result_lane
+    ODDRX2F result_oddr (
+      .SCLK (tx_clk),
+      .ECLK (tx_eclk),
+      .RST  (tx_div_rst),
+      .D0   (tx_word[4*lane+3]),
+      .D1   (tx_word[4*lane+2]),
+      .D2   (tx_word[4*lane+1]),
+      .D3   (tx_word[4*lane]),
+      .Q    (res_data[lane])
+    );
+  end
+
+  // The forwarded clock leaves edge aligned with the data lanes.
+  ODDRX2F result_clock_oddr (
+    .SCLK (tx_clk),
+    .ECLK (tx_eclk),
+    .RST  (tx_div_rst),
+    .D0   (1'b1),
+    .D1   (1'b0),
+    .D2   (1'b1),
+    .D3   (1'b0),
+    .Q    (res_clk)
+  );
+
+  // SRAM port and pads
+
+  logic [35:0] sram_dq_o;
+  logic [35:0] sram_dq_i;
+  logic        sram_dq_oe;
+  logic [31:0] ecc_corrected;
+  logic [31:0] ecc_fatal;
+
+  kp_sram_port sram_port (
+    .eng_clk       (eng_clk),
+    .eng_rst       (sram_port_eng_rst),
+    .tail_req      (tail_req),
+    .sram_result   (sram_result),
+    .wr_valid      (sram_wr_valid),
+    .wr_addr       (sram_wr_addr),
+    .wr_data       (sram_wr_data),
+    .wr_ready      (sram_wr_ready),
+    .writes_idle   (sram_writes_idle),
+    .sram_clk      (sram_clk),
+    .sram_rst      (sram_port_sram_rst),
+    .sram_cap_clk  (sram_cap_clk),
+    .sram_a        (sram_a),
+    .sram_ce_n     (sram_ce_n),
+    .sram_we_n     (sram_we_n),
+    .sram_oe_n     (sram_oe_n),
+    .sram_adv_n    (sram_adv_n),
+    .sram_dq_o     (sram_dq_o),
+    .sram_dq_oe    (sram_dq_oe),
+    .sram_dq_i     (sram_dq_i),
+    .ecc_corrected (ecc_corrected),
+    .ecc_fatal     (ecc_fatal),
+    .ecc_error     (ecc_error)
+  );
+
+  for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : sram_dq_pad
+    BB dq_buffer (
+      .I (sram_dq_o[bit_index]),
+      .T (!sram_dq_oe),
+      .O (sram_dq_i[bit_index]),
+      .B (sram_dq[bit_index])
+    );
+  end
+
+  ODDRX1F sram_clock_oddr (
+    .SCLK (sram_clk),
+    .RST  (1'b0),
+    .D0   (1'b1),
+    .D1   (1'b0),
+    .Q    (sram_clk_o)
+  );
+
+  // Host port and pads
+
+  logic [3:0] qspi_io_o;
+  logic [3:0] qspi_io_i;
+  logic       qspi_io_oe;
+  logic       irq_request_n;
+  logic       scrub_enable;
+  logic       eng_ready;
+  logic       sram_ready;
+
+  // kp_host synchronizes both levels into reg_clk.
+  assign eng_ready = !eng_rst;
+  assign sram_ready = !sram_rst;
+
+  kp_host host (
+    .reg_clk           (reg_clk),
+    .reg_rst           (host_reg_rst),
+    .pll_locked        (pll_sram_locked),
+    .qspi_sck          (qspi_sck),
+    .qspi_cs_n         (qspi_cs_n),
+    .qspi_io_i         (qspi_io_i),
+    .qspi_io_o         (qspi_io_o),
+    .qspi_io_oe        (qspi_io_oe),
+    .irq_n             (irq_request_n),
+    .eng_clk           (eng_clk),
+    .eng_rst           (host_eng_rst),
+    .cmd_data          (cmd_data),
+    .cmd_empty         (cmd_empty),
+    .cmd_pop           (cmd_pop),
+    .scrub_enable      (scrub_enable),
+    .train_request     (train_request),
+    .soft_reset_req    (soft_reset_req),
+    .link_state        (link_state),
+    .key_clock_present (key_clock_present),
+    .pll_eng_locked    (pll_eng_locked),
+    .pll_sram_locked   (pll_sram_locked),
+    .sram_ready        (sram_ready),
+    .eng_ready         (eng_ready),
+    .domain_reset_seen (domain_reset_seen),
+    .cur_epoch         (cur_epoch),
+    .tw_applied        (tw_applied),
+    .fence_done        (fence_done),
+    .keys_v4           (keys_v4),
+    .keys_v6           (keys_v6),
+    .results           (result_count),
+    .dropped           (dropped_count),
+    .no_route          (no_route_count),
+    .ecc_corrected     (ecc_corrected),
+    .ecc_fatal         (ecc_fatal),
+    .crc_error_pulse   (crc_error_pulse),
+    .lock_lost_pulse   (lock_lost_pulse),
+    .parity_error      (parity_error),
+    .ecc_error         (ecc_error)
+  );
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : qspi_io_pad
+    BB io_buffer (
+      .I (qspi_io_o[bit_index]),
+      .T (!qspi_io_oe),
+      .O (qspi_io_i[bit_index]),
+      .B (qspi_io[bit_index])
+    );
+  end
+
+  // Drive irq_n low or release it, so that it can share a wired-OR line.
+  OBZ irq_buffer (
+    .I (1'b0),
+    .T (irq_request_n),
+    .O (irq_n)
+  );
+
+  // Outputs with no user yet
+  // The scrubber, the receive overflow count, the lane-end view and the
+  // receive error counts are not connected at this level, because kp_host
+  // counts the receive errors from their pulses.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  assign unused = ^{rx_fifo_full, rx_fifo_eng_ready, lane_out, tx_ready, scrub_ready, scrub_enable,
+                    crc_error_gray, lock_loss_gray, crc_errors, lock_losses};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# Checks of the checkers
+
+# Each case feeds one of the top-level checks a bad input and passes only
+# when the check fails, and fails for the reason planted.
+set -u
+
+scratch=${1:-build/top/selftest}
+mkdir -p "$scratch"
+passed=0
+failed=0
+
+expect_failure() {
+  local name=$1 pattern=$2
+  shift 2
+  echo "---- $name"
+  if "$@" >"$scratch/$name.log" 2>&1; then
+    echo "FAIL $name: the check passed on a bad input"
+    failed=$((failed + 1))
+  elif ! grep -q -E "$pattern" "$scratch/$name.log"; then
+    echo "FAIL $name: the check failed without reporting '$pattern'"
+    tail -5 "$scratch/$name.log" | sed 's/^/     /'
+    failed=$((failed + 1))
+  else
+    echo "PASS $name: $(grep -E "$pattern" "$scratch/$name.log" | head -1)"
+    passed=$((passed + 1))
+  fi
+}
+
+# pin check: a key lane moved to a right bank
+sed 's/LOCATE COMP "key_data\[3\]" SITE "K2";/LOCATE COMP "key_data[3]" SITE "J19";/' \
+  constraints/kingpost.lpf >"$scratch/moved_lane.lpf"
+expect_failure pin-moved-lane "FAIL key pairs and clock on banks 6 and 7" \
+  python3 scripts/pinplan.py check --lpf "$scratch/moved_lane.lpf" --scratch "$scratch"
+
+# pin check: a result lane on a B pin, which has no true LVDS driver
+sed 's/LOCATE COMP "res_data\[0\]" SITE "J19";/LOCATE COMP "res_data[0]" SITE "K19";/' \
+  constraints/kingpost.lpf >"$scratch/b_pin.lpf"
+expect_failure pin-result-b-pin "FAIL result pairs and clock on banks 2 and 3, A/B pairs only" \
+  python3 scripts/pinplan.py check --lpf "$scratch/b_pin.lpf" --scratch "$scratch"
+
+# pin check: an SRAM pin dropped, so the top banks are not all used
+grep -v '"sram_dq\[7\]"' constraints/kingpost.lpf >"$scratch/dropped.lpf"
+expect_failure pin-sram-dropped "top-bank pin .* unused" \
+  python3 scripts/pinplan.py check --lpf "$scratch/dropped.lpf" --scratch "$scratch"
+
+# pin check: the engine clock left at its grade 8 value in a grade 7 build
+expect_failure pin-grade7-clock "eng_clk: 90.0 MHz, want 72.0" \
+  python3 scripts/pinplan.py check --grade 7 --lpf constraints/kingpost.lpf --scratch "$scratch"
+
+# pin check: a line that does not parse
+{ cat constraints/kingpost.lpf; echo 'LOCATE COMP key_clk SITE H2'; } >"$scratch/unparsed.lpf"
+expect_failure pin-unparsed-line "cannot parse" \
+  python3 scripts/pinplan.py check --lpf "$scratch/unparsed.lpf" --scratch "$scratch"
+
+# seed report: the committed seed misses one clock
+mkdir -p "$scratch/seeds/seed1" "$scratch/seeds/seed2"
+cat >"$scratch/seeds/seed1/pnr.log" <<'EOF'
+Info: Max frequency for clock 'eng_clk': 86.10 MHz (FAIL at 90.00 MHz)
+Info: Max frequency for clock 'rx_clk': 150.00 MHz (PASS at 120.00 MHz)
+Info: Routing complete.
+EOF
+cat >"$scratch/seeds/seed2/pnr.log" <<'EOF'
+Info: Max frequency for clock 'eng_clk': 91.00 MHz (PASS at 90.00 MHz)
+3 Hold/min time violations (showing 10 worst paths):
+Info: Routing complete.
+EOF
+expect_failure report-failing-seeds "FAIL at least one other seed" \
+  python3 scripts/report.py seeds --build "$scratch/seeds" --committed 1 --seeds 2
+
+# content stamp: an input that cannot be read
+expect_failure stamp-missing-input "cannot read" \
+  python3 scripts/stamp.py "$scratch/x.sha" "$scratch/no_such_file.sv"
+
+# lint: a module with an unused input
+mkdir -p "$scratch/rtl"
+cat >"$scratch/rtl/kp_lint_probe.sv" <<'EOF'
+module kp_lint_probe (
+  input  logic a,
+  input  logic b,
+  output logic y
+);
+  assign y = a;
+endmodule
+EOF
+expect_failure lint-unused-input "FAIL lint kp_lint_probe" \
+  env KP_RTL="$scratch/rtl/kp_lint_probe.sv" KP_PRIMITIVES="" KP_ENG_MHZ=90 \
+  KP_LINT_DIR="$scratch/lint" bash flow/lint.sh
+
+# reset bench: a soft reset that is half as long as specified
+sed 's/localparam int SOFT_CYCLES = 64;/localparam int SOFT_CYCLES = 32;/' rtl/top/kp_resets.sv \
+  >"$scratch/kp_resets_short.sv"
+expect_failure bench-short-soft-reset "FAIL soft reset 1 lasts 64 to 72" \
+  bash -c "iverilog -g2012 -DKP_ENG_MHZ=90 -o $scratch/short.vvp tb/unit/top/tb_clocks_resets.sv \
+    rtl/top/kp_clocks.sv $scratch/kp_resets_short.sv rtl/top/kp_reset_sync.sv rtl/cdc/kp_sync.sv \
+    sim/primitives/*.v && vvp -n $scratch/short.vvp"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,93 @@
+# Full place and route, grade 8, committed seed
+
+All three runs used `make pnr` (nextpnr-ecp5 0.11, `--placer static`, seed 1,
+one thread) with the committed LPF, which constrains every clock. No other
+seed was run. The RTL of the other units changed between the runs, so the
+engine and scheduler figures are not comparable from run to run.
+
+## Run 1: one reset synchronizer per domain
+
+The first routed run (scheduler still a stand-in kept under `build/`) missed
+`rx_clk` and `sram_clk`. Both worst paths start at a reset synchronizer
+in `kp_resets`, placed near the reference clock pin on the right side, and
+cross the die before any logic:
+
+```
+Info:   clk-to-q  0.40  0.40 Source key_rx.rx_rst_TRELLIS_FF_Q.Q
+Info:    routing  3.00  3.39 Net rx_rst (88,54) -> (21,55)
+...
+Info: 2.39 ns logic, 7.34 ns routing
+Info:   clk-to-q  0.40  0.40 Source resets.sram_reset.rst_TRELLIS_FF_Q.Q
+Info:    routing  2.84  3.24 Net sram_rst (95,56) -> (82,12)
+```
+
+The fix gave every unit its own copy flop of its domain reset in `kp_top`.
+
+## Run 2: copies with an asynchronous set
+
+The copies took the reset request as an asynchronous set, so that they
+asserted at once like the synchronizer. `sram_clk` then passed, but yosys
+merged the identical copies of each domain into one flop, and nextpnr packed
+that flop into the slice of the synchronizer, which has the same clock and
+set. The reset paths became longer:
+
+```
+Info:   clk-to-q  0.40  0.40 Source rx_fifo_rx_reset.rst_TRELLIS_FF_Q.Q
+Info:    routing  4.58  4.98 Net key_rx_rst (110,41) -> (14,27)
+Info:   clk-to-q  0.40  0.40 Source host_eng_reset.rst_TRELLIS_FF_Q.Q
+Info:    routing  5.14  5.53 Net engine_rst (117,54) -> (21,27)
+```
+
+The copies now have no asynchronous set and carry `keep`, so each stays a
+separate flop that the placer can move to its unit. A unit therefore sees
+its reset one cycle after the synchronizer in assertion too, which the clock
+and reset plan states.
+
+## Run 3: kept copies without a set
+
+With separate copies, the receive and SRAM clocks pass. The worst
+`sram_clk` and `reg_clk` paths still start at a reset copy, with slack
+(181.88 and 138.64 MHz), and no failing path starts at a reset. `eng_clk` still misses its target. Its worst
+path now starts and ends inside the engine-side units, from the table
+command FIFO of `kp_host` to the update logic of `kp_sched`:
+
+```
+ERROR: Max frequency for clock                '$glbnet$eng_clk': 80.47 MHz (FAIL at 90.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source host.u_commands.rd_addr_TRELLIS_FF_Q_3.Q
+Info:    routing  1.68  3.12 Net host.u_commands.mem.0.30_DO_3[0] (93,35) -> (71,35)
+Info: 2.19 ns logic, 10.23 ns routing
+```
+
+That path belongs to the units, not to the top level. The routed crossing
+check (`make crossing-check`) passes on all 24 clock pairs that nextpnr
+lists and fails on one, a `reg_clk` to `qspi_cs_n` arc, because `kp_host`
+uses `qspi_cs_n` as a clock that has no constraint. The pin check of the
+routed design passes (21 checks). The summary and the placement picture are
+in `runs/pnr-grade8/`.
+
+## Figures
+
+| Clock | Target MHz | Run 1 | Run 2 | Run 3 |
+|---|---|---|---|---|
+| `rx_clk` | 120 | 102.68 FAIL | 107.90 FAIL | 150.88 |
+| `tx_clk` | 120 | 146.91 | 182.45 | 162.10 |
+| `eng_clk` | 90 | 106.81 | 64.20 FAIL | 80.47 FAIL |
+| `sram_clk` | 133.33 | 110.07 FAIL | 161.06 | 181.88 |
+| `sram_cap_clk` | 133.33 | 181.39 | 317.56 | 277.93 |
+| `reg_clk` | 50 | 138.22 | 150.67 | 138.64 |
+| `qspi_sck` | 50 | 129.37 | 129.37 | 133.42 |
+| `ref_clk` | 100 | 261.16 | 264.13 | 248.14 |
+| LUT4 used | | 16,306 | 28,047 | 29,316 |
+| Flip-flops | | 26,258 | 34,714 | 34,858 |
+| DP16KD | | 96 | 160 | 160 |
+
+Run 1 used a stand-in scheduler, so its `eng_clk` figure does not include the
+scheduler. Hold violations were reported as zero in every run (nextpnr prints
+a count only when it is above zero). `crc_error_pulse` and `lock_lost_pulse`
+appear as clocks because `kp_host` counts those pulses on their own edges.
+
+## Not checked
+
+Only seed 1 was run, so `make pnr-seeds` and the bitstream (`make bit`,
+which needs a run that meets timing) have not been run. The edge clock paths
+inside the IOLOGIC cells are not timed by nextpnr.
