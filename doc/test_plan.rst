@@ -19,9 +19,14 @@ Running it
      - What it runs
    * - ``make sim``
      - Verilator
-     - ``ci_lite_v4`` and ``ci_lite_v6``
+     - ``ci_lite_v4`` and ``ci_lite_v6`` with four update sets
      - Every scenario below, 400 requests for each traffic scenario (part of
        ``make ci``)
+   * - ``make sim-smoke``
+     - Verilator
+     - ``tb_smoke``
+     - Board reset, table load, 200 IPv4 and 50 IPv6 requests with one
+       corrupted key word. The planted-fault runner uses this target.
    * - ``make sim-icarus``
      - Icarus Verilog
      - ``tb_tiny``
@@ -40,7 +45,10 @@ Running it
 Each scenario prints ``PASS`` or ``FAIL`` with its counts, and the run ends
 with a line ``N passed, N failed``. A failing run exits non-zero, and
 ``tb/run_tb.sh`` also fails a run that crashes, times out or ends without
-that line. Logs are written to ``build/tb/``.
+that line. Logs are written to ``build/tb/``. When you pass ``BUILD=<dir>``
+on the make command line, the bench, its stimulus and its own build of the
+model go to ``<dir>/tb`` and ``<dir>/model`` instead, so a copy of the tree
+can be run with ``make -C <copy> sim-smoke BUILD=<copy>/build``.
 
 The CI tables leave out the routes that expand into thousands of table
 commands (a /8 or shorter IPv4 route writes 256 or more direct entries, and a
@@ -73,23 +81,56 @@ You can change a run with these variables and plusargs:
    * - ``+corrupt_in_name_only``
      - Send the corrupted words intact while the scoreboard still expects no
        answer
-   * - ``+short``
-     - Stop after the IPv4 scenario
+   * - ``+short``, ``+smoke``
+     - Stop after the IPv4 scenario, or run the smoke scenario alone
+   * - ``+spoil_frame=N``
+     - Flip one bit of the Nth result frame after frame lock, which the
+       frame CRC check must report
+   * - ``+sweep_lane=N``
+     - Lane moved by ``skew_sweep`` (7 by default)
+   * - ``+v4_only``
+     - Send IPv4 requests in every scenario. Use it to look past a fault
+       that affects every IPv6 answer.
 
 Stimulus
 --------
 
 ``tb/tb_keys.py`` draws keys inside every route of the tables, adds random
-keys of both families and the all-zero and all-ones addresses, and the
-bank-collision keys of ``ci_bank.keys`` are appended. ``kpmodel stim`` then
-writes the table commands, the request words, the expected answers and, with
-``tests/cases/tb_root.updates``, the update commands and the answers after
-the updates. Tags run from 0 in request order.
+keys of both families and the all-zero and all-ones addresses, and the keys
+of ``ci_bank.keys`` (bank collisions) and ``tb_publish.keys`` (the new routes
+of the update sets) are appended. ``kpmodel stim`` then writes the table
+commands, the request words and the expected answers. Tags run from 0 in
+request order.
 
-The updates in ``tb_root.updates`` only add prefixes of /7 and shorter, the
-more specific ones first, so they rewrite the IPv6 root chunk and change the
-answer of any key at most once. That keeps every intermediate table equal to
-the old or the new one for each key, which is all the scoreboard can check.
+The tables pass through five versions in one run. Version 0 is the load, and
+each later version adds one update file to the ones before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Update file
+     - Change
+   * - 1
+     - ``tb_root.updates``
+     - Four prefixes of /7 and shorter, which rewrite the IPv6 root chunk
+   * - 2
+     - ``tb_publish_default.updates``
+     - New ``::/0`` next hop, a publish of root register 1
+   * - 3
+     - ``tb_publish_tail.updates``
+     - New /66 in SRAM, published by a stage pointer
+   * - 4
+     - ``tb_replay.updates``
+     - A second new /66 in SRAM
+
+Version ``v`` is made by one ``kpmodel stim`` run with the update files of
+versions 1 to ``v`` joined, in ``build/tb/stim-v<v>``. The scoreboard checks
+that the commands of the earlier versions are a prefix of each such file and
+that the request words are the same, and sends only the new commands. Each
+update file changes the answer of any key at most once, so every
+intermediate table equals one of the versions for each key, which is all the
+scoreboard can check.
 
 Testbench parts
 ---------------
@@ -103,16 +144,18 @@ Testbench parts
    * - ``tb_key_link``
      - ASIC key transmitter: 20 lanes at 480 Mb/s, 240 MHz forwarded clock
        centred on the data, its own clock offset, lane skew of 0 to 3 words
-       and bit offset of 0 to 3 bits, a 512-word training burst after every
-       clock start and on the retrain bit of the result frames, idle words
+       and bit offset of 0 to 3 bits, a 128-word training burst after every
+       clock start, on the retrain bit of the result frames and while its
+       own result receiver is unlocked, idle words
        carrying the result-link retrain request, stalls, corrupted words and
        bursts, clock stop and start
      - Holds a tag back while it is still in use or held after an epoch
-       change
+       change, and keeps the ASIC rules below
    * - ``tb_result_monitor``
      - ASIC result receiver: samples each lane 500 ps after every clock edge,
        finds the word boundary from training words and the frame boundary
-       from the CRC (two good frames four words apart)
+       from the CRC (two good frames four words apart), asks for result-link
+       training in bit 8 of the idle words
      - Frame CRC once locked, results filling the slots from result 0
    * - ``tb_qspi_host``
      - Line-card CPU: mode 0, quad command, address, 10 dummy clocks on
@@ -134,6 +177,24 @@ Testbench parts
      - Control outputs known once the design is up, ``irq_n`` never driven
        high (four-state only)
 
+ASIC rules
+----------
+
+The key link model keeps the far-end rules of the Interface specification
+(Key link, Training burst and Lock and epoch).
+
+* It sends a training burst after every clock start, on every rising edge of
+  the retrain bit in the result frames, and while its own result receiver is
+  unlocked. It ignores both causes during a burst and for 256 words after it.
+* The result receiver counts as unlocked when it has no word alignment, or
+  when it has hunted for frames for 32 words outside a training burst. A
+  result-link burst alone therefore starts no key-link burst.
+* The result receiver raises bit 8 of the idle words after 256 words without
+  frame lock, and drops it on training words and for 16 words in every 512,
+  so that every retry is a new rising edge.
+* It sends only idle words while the last result frame shows the key link
+  unlocked, and before the first frame.
+
 Scoreboard rules
 ----------------
 
@@ -144,19 +205,25 @@ flight is reported as stale or duplicate.
 
 These exceptions apply:
 
-* A request that the bench corrupted must never be answered.
-* A request that was in flight when a frame showed a new key epoch, or a frame
-  with the lock bit clear, may be answered with its result or with the
-  dropped status (next hop and length zero), or not at all. The tag is held
-  unused for 3 µs plus 0.2 µs of transit after the epoch change, and an answer
-  after that is an error.
-* After an engine or SRAM reset is requested, requests in flight and those
-  sent in the next 3 µs get the same allowance.
-* While an update set is being written, each answer may come from the old or
-  the new table. After the fence behind the updates completes, only the new
-  table is accepted.
+* A request that the bench corrupted must never be answered. Its tag is
+  retired 3 µs plus 0.2 µs of transit after it was sent.
+* When a frame shows a new key epoch, every tag in flight is held for 3 µs
+  plus transit. An answer to a held tag may be its result or the dropped
+  status (next hop and length zero) and is then discarded, and a missing
+  answer is retired. A second answer to a held tag, or any answer after the
+  hold, is an error.
+* After an engine reset, requests in flight and those sent in the next 3 µs
+  may be dropped or missing. After an SRAM reset they may only be dropped.
+* A tag whose answer window overlaps a time when the result receiver had no
+  frame lock is retired when its answer is missing, because the answer could
+  not be seen.
+* While a version is being written, each answer may come from any version
+  from the last one behind a completed fence up to the one being written.
 
-A traffic scenario without faults must have no dropped and no lost requests.
+Any other missing answer is an error. A traffic scenario without faults must
+have no dropped, held or retired requests. The counts of each scenario give
+the requests sent, answered, dropped, held (with the answers discarded) and
+retired (with those corrupted).
 
 Scenarios
 ---------
@@ -210,25 +277,41 @@ the first uses the loaded tables. The rows refer to the Design review table.
      - 24 corrupted words (200 ns) in full-rate IPv4 traffic
      - First answered key sent within 10 µs of the end of the burst,
        ``CNT_LOCK_LOSSES`` grows
-     - R2, R13
+     - R2, R13, R19
    * - ``clock_stop``
      - Key clock stopped for 3.5 µs in traffic, new lane skews, restart with
        a training burst
      - ``STATUS`` shows the clock absent and the link not locked during the
        stop, first answered key within 10 µs of clock return
-     - R2, R13
+     - R2, R13, R20
    * - ``rx_reset``
      - ``SOFT_RESET`` bit 3 in traffic, keys sent on without a gap
      - Frames show the link down, first answered key within 10 µs of that,
        ``RESET_FLAGS`` shows bit 3 alone, no stale tag
-     - R3
+     - R3, R20
+   * - ``tx_reset``
+     - ``SOFT_RESET`` bit 4 in mixed traffic
+     - Frames back within 10 µs, a result-link training burst, the epoch
+       advances, ``RESET_FLAGS`` bit 4 alone, every tag answered, dropped
+       or retired under the rules above
+     - R18, R20
+   * - ``result_training``
+     - ``CONTROL`` bit 1 written in mixed traffic
+     - A result-link burst, bit 1 reads back zero, no epoch change, every
+       answer within 3 µs and none dropped, held or retired
+     - R18
+   * - ``both_links``
+     - 24 corrupted key words and, at the same time, the result receiver
+       drops its word alignment, IPv4 traffic, no host access
+     - First answered key sent within 10 µs of the end of the burst
+     - R17
    * - ``engine_reset``
      - ``SOFT_RESET`` bit 1 in mixed traffic while 256 loaded table commands
        are written again, then the batch sent once more with the accepted
        count check
      - SRAM write data driven, ``STATUS`` engine ready, ``RESET_FLAGS`` bit
        1 alone, fence completes, keys after the reset answered
-     - R4
+     - R4, R20
    * - ``sram_reset``
      - ``SOFT_RESET`` bit 2 in IPv6 traffic while up to 256 SRAM table
        commands are written again
@@ -241,10 +324,36 @@ the first uses the loaded tables. The rows refer to the Design review table.
      - ``ID`` back whole, ``RESET_FLAGS`` bit 0, the lost batch found by
        ``TW_ACCEPTED`` and sent again, lookups unaffected
      - R5
+   * - ``tw_port_discard_reg``, ``tw_port_discard_engine``
+     - ``SOFT_RESET`` bit 0 or bit 1, then four load commands and a fence
+       with the reset flag still set, then the flags cleared and a fence
+     - ``TW_ACCEPTED`` and ``FENCE_DONE`` unchanged while the flag is set,
+       ``TW_ACCEPTED`` grows by one for the fence after clearing
+     - R21
    * - ``root_change``
-     - ``tb_root.updates`` written during full-rate IPv6 traffic
+     - Version 1 written during full-rate IPv6 traffic
      - Old or new answer during the updates, new answer after the fence
      - R7
+   * - ``second_publish``
+     - Versions 2 and 3 (root register 1 publish, SRAM tail writes, stage
+       pointer publish, fence) sent in one stream without a register read,
+       during IPv6 traffic that uses the root default and the new tail
+     - Each answer from version 1, 2 or 3, only version 3 after the fence,
+       ``TW_ACCEPTED`` and ``TW_APPLIED`` grow by the command count
+     - R12
+   * - ``sram_replay``
+     - Version 4 with ``SOFT_RESET`` bit 2 written between its SRAM tail
+       writes and its publish, IPv6 traffic
+     - The publish and fence complete, ``TW_APPLIED`` reaches the count,
+       only version 4 after the fence, lookups waiting for the SRAM answered
+       or dropped, none missing
+     - R4, R14
+   * - ``skew_sweep``
+     - Every other lane at zero skew, one lane (7) delayed by 0 to 15 bit
+       times, a clock stop and restart for each, 24 mixed requests each
+     - Every delay answers its requests, first answer within 10 µs of the
+       clock start
+     - R2, R16
    * - ``drifting_clocks``
      - Key clock swept from +100 to -100 ppm and the reference from -100 to
        +100 ppm in 9 steps of 4 µs, mixed full-rate traffic
@@ -292,6 +401,14 @@ Each kind of check has been seen to fail on a bad input:
      - Relock limits of ``burst_relock``, ``clock_stop`` and ``rx_reset``
    * - ``+corrupt_in_name_only``
      - Answer to a corrupted key
+   * - ``sim-smoke`` with ``+v4_only``, which passes on the current RTL,
+       and then ``+flip_expect=3``, ``+spoil_frame=40`` or
+       ``+answer_limit_ns=300``
+     - Wrong answer, result frame CRC, missing answer (each run exits
+       non-zero)
+   * - ``tb/run_tb.sh`` on a command that prints a passing summary and then
+       dies on a signal
+     - Crash (exit 139 reported as a failure)
    * - A behavioural stand-in for ``kp_top`` that drives SRAM write data one
        cycle late, puts an X on a result lane, or flips one frame CRC bit
      - Undriven SRAM write data (Verilator and Icarus), unknown control
@@ -308,44 +425,74 @@ collision check and the result mask check have not been seen to fail.
 Status
 ------
 
-These runs were made against the RTL in the working tree while its units
-were still changing, so the same target gave different results from one
-build to the next.
+The RTL in the working tree was still changing while these runs were made.
+The results below are from the last ``make sim`` run and from the same build
+with ``+v4_only``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Scenario
      - Result
-   * - ``make sim``
-     - Fails at ``load_tables``. With the lane skews of seed 1 the key link
-       never locks, and the receiver asks for training again and again. A
-       run that delays lane 0 alone (``+lane0_delay``) locks up to 12 bits
-       and never at 13, 14 or 15 bits, which are 3 words of skew with 1 to 3
-       bits of offset.
-   * - ``make sim TB_ARGS=+skew_limit=2``
-     - 13 passed and 1 failed on one build. In ``clock_stop``, ``STATUS``
-       still reports the key link locked 3.5 µs after the key clock stopped,
-       and the frames show the link down only after the clock returns. On a
-       later build every IPv6 lookup after the table load was answered with
-       the table error status until ``root_change`` wrote the root register
-       again.
-   * - ``make sim-long TB_ARGS=+skew_limit=2``
-     - 14 passed in 4 min 20 s. The sparse tables load in 38,879 commands
-       (13.3 ms simulated).
-   * - ``make sim-icarus TB_ARGS=+skew_limit=2``
-     - 3 passed, no unknown control output
-   * - ``make sim-planted TB_ARGS=+skew_limit=2``
-     - The flipped answer of request 3 was reported
+     - Cause
+   * - ``ipv6_on_chip``, ``ipv6_tails``, ``mixed_stalls``,
+       ``single_corrupt``, ``clock_stop``, ``rx_reset``, ``tx_reset``,
+       ``result_training``, ``engine_reset``, ``sram_reset``, ``reg_reset``,
+       ``root_change``, ``sim-smoke``
+     - Fail
+     - Every IPv6 answer after the table load carries the table error status
+       (for example tag ``000``, got ``00018000000``, expected
+       ``00006bbd200``). IPv4 answers are right, and after ``root_change``
+       rewrites the IPv6 root chunk every IPv6 answer is right again
+       (``second_publish`` and ``sram_replay`` pass with IPv6 traffic). The
+       root register writes of the load appear not to take effect. With
+       ``+v4_only`` every one of these scenarios passes except
+       ``clock_stop``.
+   * - ``clock_stop``
+     - Fail
+     - ``STATUS`` reports the key link locked 3.5 µs after the key clock
+       stopped, and the frames never show the link down while it is
+       stopped. After the clock returns, tag ``38d`` sent before the stop is
+       answered with a match 3.7 µs after the epoch change, which is a stale
+       answer under the tag rule.
+   * - ``both_links``
+     - Fail
+     - After the break the key link sent 14 training bursts for its
+       unlocked result receiver, and the result link sent its first burst
+       43 µs later, so no key was answered within the 10 µs limit. The
+       bench raises bit 8 of the idle words after 256 words, but it was not
+       confirmed which request the transmitter missed.
+   * - ``tw_port_discard_reg``, ``tw_port_discard_engine``
+     - Fail
+     - With ``RESET_FLAGS`` bit 0 (or bit 1) still set, ``TW_ACCEPTED``
+       grew by 5 for four commands and a fence, and the fence completed.
+       ``TW_PORT`` does not discard commands after these resets.
+   * - ``second_publish``, ``sram_replay``, ``skew_sweep``,
+       ``drifting_clocks``, ``burst_relock``, ``ipv4_only``, ``load_tables``
+     - Pass
+     - The sweep answered at every delay from 0 to 15 bit times on lane 7,
+       the latest first answer 1.46 µs after the clock start.
 
-``make sim`` takes about 2 minutes, of which the Verilator build is 70
-seconds. The longest answer seen was 1.52 µs after the last bit of its key.
+The last ``make sim`` ended with ``8 passed, 15 failed``. In the run before
+it, ``drifting_clocks`` also failed, because three requests were held by an
+epoch step left over from the relock at the end of ``skew_sweep``. That was a
+bench fault, and the sweep now waits 4 µs before it ends.
+
+``make sim`` takes about 3 minutes on a shared machine, of which the
+Verilator build is about 2 minutes. ``make sim-smoke`` in a fresh copy,
+including the model and an unoptimised Verilator build, took 48 seconds.
+``make sim-icarus`` passes (3 passed). ``make sim-long`` was not run.
 
 Not covered
 -----------
 
-These are not exercised by the testbench: a transmit reset alone
-(``SOFT_RESET`` bit 4), ``CONTROL`` bit 1, the scrubber and the scrub
-write-back race (R6), the second-publish case (R12), ECC and parity error
-injection, the error log, ``IRQ_STATUS`` and the interrupt, and the grade 7
-engine clock.
+These are not exercised by the testbench: the scrubber and the scrub
+write-back race (R6), a held SRAM return (the fence test with an SRAM read
+outstanding, because the SRAM timing is fixed at the pins), the test of two
+publishes back to back, ECC and parity error injection, the error log,
+``IRQ_STATUS`` and the interrupt, and the grade 7 engine clock. The
+second-publish case (R12) is driven as the hitless-update test plan
+describes, but whether a carried default can meet a later chunk depends on
+the builder's encoding, and no run has shown that the mixed answer would be
+caught. The pin-level timing cannot place a publish inside one engine cycle
+of a lookup, so ``TW_APPLIED`` lagging the key is not checked directly.

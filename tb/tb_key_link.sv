@@ -10,7 +10,8 @@ module tb_key_link
   output logic        key_clk,
   output logic [19:0] key_data,
   input  logic        retrain_request,
-  input  logic        result_retrain
+  input  logic        result_retrain,
+  input  logic        result_unlocked
 );
 
   // clock and lane settings
@@ -44,8 +45,14 @@ module tb_key_link
   // training
   int      training_left = 0;
   int      training_index = 0;
-  realtime retrain_holdoff;
   int      training_bursts = 0;
+  int      words_since_burst = 0;
+  bit      retrain_seen = 0;
+  bit      burst_wanted = 0;
+  int      bursts_on_request = 0;
+  int      bursts_unlocked = 0;
+  int      requests_ignored = 0;
+  int      idle_unlocked = 0;
 
   // word in progress
   logic [79:0] word;
@@ -118,6 +125,32 @@ module tb_key_link
     training_left = TRAINING_WORDS;
     training_index = 0;
     training_bursts++;
+    burst_wanted = 0;
+  endtask
+
+  // Take one burst per rising edge of the frame retrain bit, and one burst
+  // whenever the result receiver is unlocked. Both are ignored during a
+  // burst and for 256 words after it.
+  task automatic watch_retrain();
+    bit edge_seen;
+    bit quiet;
+    edge_seen = retrain_request && !retrain_seen;
+    retrain_seen = retrain_request;
+    quiet = training_left == 0 && words_since_burst >= RETRAIN_HOLDOFF_WORDS;
+    if (training_left == 0) words_since_burst++;
+    if (burst_wanted || !quiet) begin
+      if (edge_seen) requests_ignored++;
+      return;
+    end
+    if (edge_seen) begin
+      burst_wanted = 1;
+      bursts_on_request++;
+      if (bursts_on_request <= 10) $display("[%0t ps] key link: training burst on request", $time);
+    end else if (result_unlocked) begin
+      burst_wanted = 1;
+      bursts_unlocked++;
+      if (bursts_unlocked <= 10) $display("[%0t ps] key link: training burst, result receiver unlocked", $time);
+    end
   endtask
 
   task automatic start_clock();
@@ -150,27 +183,28 @@ module tb_key_link
 
     last_bit = $realtime + (4.0 + max_delay) * BIT_PS;
     spoil_this = corrupt_words_left > 0;
+    watch_retrain();
+
+    if (training_left == 0 && burst_wanted && !second_pending) start_training();
 
     if (training_left > 0) begin
       word = (training_index % 8 == 0) ? '1 : '0;
       training_index++;
       training_left--;
-      if (training_left == 0) retrain_holdoff = $realtime + 2.0e6;
+      if (training_left == 0) words_since_burst = 0;
       spoil_this = 0;
     end else if (second_pending) begin
       word = second_word;
       second_pending = 0;
       spoil_this = spoil_this || spoil_second;
       tb_top.sb.note_sent(second_request, last_bit, first_spoiled || spoil_this);
-    end else if (retrain_request && $realtime > retrain_holdoff) begin
-      if (training_bursts < 10) $display("[%0t ps] key link: training burst on request", $time);
-      start_training();
-      word = '1;
-      training_index = 1;
-      training_left--;
     end else if (gap_left > 0 || queue_head == queue_tail || queue_hold) begin
       word = idle_word(result_retrain);
       if (gap_left > 0) gap_left--;
+    end else if (!tb_top.sb.last_locked) begin
+      // send nothing while the frames show the key link unlocked
+      word = idle_word(result_retrain);
+      idle_unlocked++;
     end else begin
       request = queue[queue_head % QUEUE_DEPTH];
       if (tb_top.sb.tag_busy(tb_top.sb.req_tag[request])) begin
@@ -225,6 +259,7 @@ module tb_key_link
       for (int lane = 0; lane < 20; lane++) history[lane] = '0;
       bit_index = 0;
       start_training();
+      words_since_burst = 0;
 
       while (!(stop_pending && bit_index == 0 && !second_pending && flush_words == 0)) begin
         // send idle words until the delayed lanes have emptied

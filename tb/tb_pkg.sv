@@ -57,7 +57,9 @@ package tb_pkg;
   localparam real KEY_WORD_PS     = 4.0 * BIT_PS;
   localparam real ANSWER_LIMIT_PS = 3.0e6;
   localparam real RELOCK_LIMIT_PS = 10.0e6;
-  localparam int  TRAINING_WORDS  = 512;
+  localparam real TRANSIT_PS      = 200.0e3;
+  localparam int  TRAINING_WORDS  = 128;
+  localparam int  RETRAIN_HOLDOFF_WORDS = 256;
 
   // CRC-8, x^8 + x^2 + x + 1, init FF, MSB first, over the low count bits
   function automatic logic [7:0] crc8(input logic [215:0] bits, input int count);

@@ -115,7 +115,7 @@ module tb_qspi_host
   endtask
 
   // send table commands [first, first+count) of one set, pacing by TW_SPACE
-  task automatic send_commands(input bit update_set, input int first, input int count);
+  task automatic send_commands(input int set, input int first, input int count);
     logic [31:0] space;
     logic [63:0] command;
     int index;
@@ -139,7 +139,7 @@ module tb_qspi_host
       if (chunk > first + count - index) chunk = first + count - index;
       if (chunk > 512) chunk = 512;
       for (int c = 0; c < chunk; c++) begin
-        command = update_set ? tb_top.sb.tw_update[index + c] : tb_top.sb.tw_load[index + c];
+        command = tb_top.sb.command(set, index + c);
         burst[2 * c] = command[63:32];
         burst[2 * c + 1] = command[31:0];
       end
@@ -151,7 +151,7 @@ module tb_qspi_host
   // Send a batch and check from TW_ACCEPTED and RESET_FLAGS that none of it was
   // lost. A lost batch is sent again, which is safe because no publish command
   // inside it has taken effect.
-  task automatic send_checked(input bit update_set, input int first, input int count);
+  task automatic send_checked(input int set, input int first, input int count);
     logic [31:0] flags;
     logic [31:0] start_count;
     logic [31:0] end_count;
@@ -163,7 +163,7 @@ module tb_qspi_host
       read_checked(REG_RESET_FLAGS, flags);
       if (flags != 0) write_reg(REG_RESET_FLAGS, flags);
       read_checked(REG_TW_ACCEPTED, start_count);
-      send_commands(update_set, first, count);
+      send_commands(set, first, count);
       read_checked(REG_TW_ACCEPTED, end_count);
       read_checked(REG_RESET_FLAGS, flags);
       lost = (end_count - start_count != count) || flags[DOM_REG] || flags[DOM_ENG] || flags[DOM_SRAM] || flags[FLAG_TW_OVERFLOW];
@@ -179,7 +179,7 @@ module tb_qspi_host
 
   // Send a command set, holding every publish command back until the
   // commands before it are known to be accepted.
-  task automatic write_table(input bit update_set, input int first, input int count);
+  task automatic write_table(input int set, input int first, input int count);
     int index;
     int stop;
     logic [63:0] command;
@@ -188,11 +188,11 @@ module tb_qspi_host
     while (index < first + count) begin
       stop = index + 1;
       while (stop < first + count) begin
-        command = update_set ? tb_top.sb.tw_update[stop] : tb_top.sb.tw_load[stop];
+        command = tb_top.sb.command(set, stop);
         if (command[59]) break;
         stop++;
       end
-      send_checked(update_set, index, stop - index);
+      send_checked(set, index, stop - index);
       index = stop;
     end
   endtask

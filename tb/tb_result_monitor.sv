@@ -8,7 +8,8 @@ module tb_result_monitor
   input  logic        res_clk,
   input  logic [13:0] res_data,
   output logic        retrain_request,
-  output logic        result_retrain
+  output logic        result_retrain,
+  output logic        unlocked
 );
 
   // Sample a quarter bit after each clock edge. That point lies inside the data
@@ -35,12 +36,27 @@ module tb_result_monitor
   realtime     held_start;
   int          words_unlocked = 0;
 
+  // CRC errors are expected while the bench disturbs the link
+  realtime     disturbed_until = 0;
+  int          raw_bits = 0;
+
+  // +spoil_frame=N flips one bit of the Nth locked frame, to show that the
+  // frame CRC check fails
+  int          spoil_frame = -1;
+  int          locked_frames = 0;
+  initial void'($value$plusargs("spoil_frame=%d", spoil_frame));
+
   // statistics
   int      training_words = 0;
   int      training_bursts = 0;
   int      frames = 0;
   int      crc_errors = 0;
   int      results = 0;
+
+  // The receiver counts as unlocked without word alignment, or after 32
+  // words of frame hunting outside a training burst. A result-link burst on
+  // its own therefore starts no key-link burst.
+  assign unlocked = !aligned || (!frame_locked && words_unlocked > 32);
 
   initial begin
     retrain_request = 0;
@@ -92,13 +108,15 @@ module tb_result_monitor
       word_in_frame++;
       if (word_in_frame == 4) begin
         word_in_frame = 0;
+        locked_frames++;
+        if (locked_frames == spoil_frame) frame[100] = ~frame[100];
         if (frame[7:0] === frame_crc(frame)) begin
           bad_run = 0;
           decode(frame, window_start[0]);
         end else begin
           crc_errors++;
           bad_run++;
-          tb_top.sb.fail("result frame CRC error");
+          if ($realtime > disturbed_until) tb_top.sb.fail("result frame CRC error");
           if (bad_run >= 2) begin
             frame_locked = 0;
             good_run = 0;
@@ -110,7 +128,7 @@ module tb_result_monitor
     end
 
     // hunt: two good frames four words apart give lock
-    words_unlocked++;
+    count_unlocked();
     words_since_good++;
     if ((^frame) !== 1'bx && frame[7:0] == frame_crc(frame)) begin
       if (good_run > 0 && words_since_good == 4) good_run++;
@@ -131,8 +149,23 @@ module tb_result_monitor
       end
     end
 
-    // ask for result-link training when the hunt takes too long
-    if (words_unlocked > TRAINING_WORDS + 128) result_retrain = 1;
+  endtask
+
+  // Ask for result-link training after 256 words without lock. The request
+  // is dropped for 16 words in every 512 so that each retry is a new edge.
+  task automatic count_unlocked();
+    words_unlocked++;
+    result_retrain = words_unlocked >= 256 && (words_unlocked % 512) >= 16;
+  endtask
+
+  // lose word alignment, as after a fault on the result lanes
+  task automatic drop_alignment(input real settle_ps);
+    aligned = 0;
+    frame_locked = 0;
+    good_run = 0;
+    words_unlocked = 0;
+    disturbed_until = $realtime + settle_ps;
+    $display("[%0t ps] result monitor: word alignment dropped", $time);
   endtask
 
   // sampler
@@ -164,6 +197,7 @@ module tb_result_monitor
           if (training_words == 0) training_bursts++;
           training_words++;
           words_unlocked = 0;
+          result_retrain = 0;
           good_run = 0;
         end else if (word != '0) begin
           training_words = 0;
@@ -171,6 +205,9 @@ module tb_result_monitor
         take_word(word, word_start);
       end
       bit_index = (bit_index + 1) % 4;
+    end else begin
+      raw_bits++;
+      if (raw_bits % 4 == 0) count_unlocked();
     end
   end
 

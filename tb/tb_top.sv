@@ -37,6 +37,7 @@ module tb_top;
 
   wire retrain_request;
   wire result_retrain;
+  wire result_unlocked;
 
   kp_top dut (
     .key_clk    (key_clk),
@@ -64,14 +65,16 @@ module tb_top;
     .key_clk         (key_clk),
     .key_data        (key_data),
     .retrain_request (retrain_request),
-    .result_retrain  (result_retrain)
+    .result_retrain  (result_retrain),
+    .result_unlocked (result_unlocked)
   );
 
   tb_result_monitor result_mon (
     .res_clk         (res_clk),
     .res_data        (res_data),
     .retrain_request (retrain_request),
-    .result_retrain  (result_retrain)
+    .result_retrain  (result_retrain),
+    .unlocked        (result_unlocked)
   );
 
   tb_qspi_host host (
@@ -130,6 +133,9 @@ module tb_top;
   string stim_dir = "build/tb/stim";
   int    requests = 400;
   bit    short_run = 0;
+  bit    smoke_run = 0;
+  bit    v4_only = 0;
+  int    sweep_lane = 7;
   logic [31:0] seed = 32'h1;
 
   real relock_limit_ns = RELOCK_LIMIT_PS / 1000.0;
@@ -138,7 +144,7 @@ module tb_top;
   int    passed = 0;
   int    failed = 0;
   string current;
-  string summary [0:31];
+  string summary [0:63];
   int    summary_count = 0;
 
   task automatic begin_scenario(input string name);
@@ -164,8 +170,9 @@ module tb_top;
   endtask
 
   function automatic string counts();
-    return $sformatf("%0d sent, %0d answered, %0d dropped, %0d lost, %0d corrupted, max latency %0.0f ns",
-                     sb.sent, sb.answered, sb.dropped, sb.lost, sb.corrupt_unanswered, sb.max_latency / 1000.0);
+    return $sformatf("%0d sent, %0d answered, %0d dropped, %0d held (%0d answers discarded), %0d retired (%0d corrupted), max latency %0.0f ns",
+                     sb.sent, sb.answered, sb.dropped, sb.held, sb.discarded, sb.lost + sb.corrupt_unanswered,
+                     sb.corrupt_unanswered, sb.max_latency / 1000.0);
   endfunction
 
   // request pools by kind
@@ -179,8 +186,9 @@ module tb_top;
   function automatic bit of_kind(input int request, input int kind);
     logic [40:0] answer;
     bit long_match;
-    answer = sb.accept_old ? sb.expect_old[request] : sb.expect_new[request];
+    answer = sb.current_answer(request);
     long_match = answer[28:27] == STATUS_MATCH && answer[10:3] > 64;
+    if (v4_only) return !sb.req_v6[request];
     case (kind)
       V4:      return !sb.req_v6[request];
       V6_CHIP: return sb.req_v6[request] && !long_match;
@@ -263,16 +271,27 @@ module tb_top;
     void'($value$plusargs("requests=%d", requests));
     void'($value$plusargs("seed=%d", seed));
     short_run = $test$plusargs("short");
+    smoke_run = $test$plusargs("smoke");
+    v4_only = $test$plusargs("v4_only");
+    void'($value$plusargs("sweep_lane=%d", sweep_lane));
     for (int kind = 0; kind < 5; kind++) cursor[kind] = 0;
 
     begin_scenario("stimulus");
     sb.load(stim_dir);
-    end_scenario($sformatf("%0d requests, %0d load commands, %0d update commands",
-                           sb.request_count, sb.tw_load_count, sb.tw_update_count));
+    for (int version = 2; version < sb.VERSIONS; version++) begin
+      string dir;
+      if ($value$plusargs($sformatf("stim_v%0d=%%s", version), dir)) sb.add_version(dir);
+    end
+    sb.plant_fault();
+    end_scenario($sformatf("%0d requests, %0d load commands, %0d table versions",
+                           sb.request_count, sb.set_count[0], sb.version_count));
     run_scenarios();
 
-    $display("[%0t ps] key link: %0d requests sent, %0d words held back for a busy tag",
-             $time, key_link.requests_sent, key_link.tag_stalls);
+    $display("[%0t ps] key link: %0d requests sent, %0d words held back for a busy tag, %0d idle words while unlocked",
+             $time, key_link.requests_sent, key_link.tag_stalls, key_link.idle_unlocked);
+    $display("[%0t ps] key link: %0d training bursts, %0d on request, %0d for the result receiver, %0d requests ignored",
+             $time, key_link.training_bursts, key_link.bursts_on_request, key_link.bursts_unlocked,
+             key_link.requests_ignored);
     $display("[%0t ps] result monitor: %0d frames, %0d results, %0d CRC errors, %0d training bursts",
              $time, result_mon.frames, result_mon.results, result_mon.crc_errors, result_mon.training_bursts);
     $display("");

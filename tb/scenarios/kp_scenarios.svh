@@ -23,7 +23,8 @@ endfunction
 
 // check that no request needed the dropped or lost allowance
 task automatic check_clean();
-  check(sb.dropped == 0 && sb.lost == 0, $sformatf("%0d dropped and %0d lost in clean traffic", sb.dropped, sb.lost));
+  check(sb.dropped == 0 && sb.lost == 0 && sb.held == 0,
+        $sformatf("%0d dropped, %0d held and %0d retired in clean traffic", sb.dropped, sb.held, sb.lost));
   check(sb.answered == sb.sent, $sformatf("%0d of %0d requests answered", sb.answered, sb.sent));
 endtask
 
@@ -42,8 +43,8 @@ task automatic find_commands(input int target, input int limit, output int first
   logic [63:0] command;
   first = 0;
   count = 0;
-  for (int i = 0; i < sb.tw_load_count && count < limit; i++) begin
-    command = sb.tw_load[i];
+  for (int i = 0; i < sb.set_count[0] && count < limit; i++) begin
+    command = sb.command(0, i);
     if (target < 0 || command[63:60] == target) begin
       if (count == 0) first = i;
       count++;
@@ -87,8 +88,8 @@ task automatic scenario_load_tables();
   if (value > 0 && value <= 4096) host.queue_depth = value;
 
   // load the tables and wait for a fence behind them
-  check(sb.tw_load_count > 0, "no table commands to load");
-  host.write_table(0, 0, sb.tw_load_count);
+  check(sb.set_count[0] > 0, "no table commands to load");
+  host.write_table(0, 0, sb.set_count[0]);
   host.fence(500.0e6);
   read_reg(REG_TW_ACCEPTED, accepted);
   read_reg(REG_TW_APPLIED, applied);
@@ -98,7 +99,7 @@ task automatic scenario_load_tables();
 
   wait_key_lock(40.0e6);
   end_scenario($sformatf("%0d commands, %0d batches sent again, %0d key training bursts",
-                         sb.tw_load_count, host.retries, key_link.training_bursts));
+                         sb.set_count[0], host.retries, key_link.training_bursts));
 endtask
 
 task automatic scenario_traffic(input string name, input int kind, input int count, input int stall_percent);
@@ -254,9 +255,11 @@ task automatic scenario_domain_reset(input string name, input int domain, input 
   #3000000;
 
   // rewrite part of the loaded table, reset, then write again at once
+  // An engine reset clears lookups and advances the epoch. An SRAM reset
+  // answers the lookups waiting for the SRAM with the dropped status.
   host.send_commands(0, first, count / 2);
   host.write_reg(REG_SOFT_RESET, 32'h1 << domain);
-  sb.mark_at_risk(3.0e6, 1);
+  sb.allow_loss(3.0e6, domain == DOM_ENG);
   host.send_commands(0, first + count / 2, count - count / 2);
 
   ready_bit = (domain == DOM_ENG) ? 32'h40 : 32'h20;
@@ -298,8 +301,8 @@ task automatic scenario_reg_reset();
     if (known && value == ID_VALUE) break;
     if (known && value == 32'hFFFF_FFFF) released++;
     else if (tries > 1) sb.fail($sformatf("ID read %0d returned %08h", tries, value));
-    host.burst[0] = sb.tw_load[index][63:32];
-    host.burst[1] = sb.tw_load[index][31:0];
+    host.burst[0] = sb.command(0, index) >> 32;
+    host.burst[1] = sb.command(0, index);
     host.write_words(REG_TW_PORT, 2);
     if (index + 1 < first + count) index++;
   end while (tries < 100);
@@ -315,20 +318,327 @@ task automatic scenario_reg_reset();
 endtask
 
 task automatic scenario_root_change();
+  bit present;
+
   begin_scenario("root_change");
-  check(sb.have_updates && sb.tw_update_count > 0, "no update set in the stimulus");
+  need_version(1, present);
+  if (!present) return;
   start_background(V6);
   #3000000;
 
   // answers may come from either table until the fence
-  sb.accept_new = 1;
-  host.write_table(1, 0, sb.tw_update_count);
+  sb.open_version(1);
+  host.write_table(1, 0, sb.set_count[1]);
   host.fence(200.0e6);
-  sb.accept_old = 0;
+  sb.close_version(1);
   #5000000;
   stop_background();
   check_clean();
-  end_scenario($sformatf("%0d update commands, %s", sb.tw_update_count, counts()));
+  end_scenario($sformatf("%0d update commands, %s", sb.set_count[1], counts()));
+endtask
+
+// fail the running scenario when the stimulus lacks a table version
+task automatic need_version(input int version, output bit present);
+  present = sb.version_count > version;
+  if (present) return;
+  sb.fail($sformatf("stimulus holds %0d table versions, the scenario needs version %0d", sb.version_count, version));
+  end_scenario("not run");
+endtask
+
+// request index of the next request of one kind
+function automatic int next_of_kind(input int kind);
+  int request;
+  request = cursor[kind];
+  for (int looked = 0; looked < sb.request_count; looked++) begin
+    if (of_kind(request, kind)) return request;
+    request = (request + 1) % sb.request_count;
+  end
+  return -1;
+endfunction
+
+// wait up to timeout_ps for the frames to show the key link locked
+task automatic wait_frames_locked(input real timeout_ps, output bit locked);
+  realtime limit;
+  limit = $realtime + timeout_ps;
+  while (!(result_mon.frame_locked && sb.last_locked) && $realtime < limit) #50000;
+  locked = result_mon.frame_locked && sb.last_locked;
+endtask
+
+task automatic scenario_tx_reset();
+  int bursts_before;
+  realtime reset_time;
+  bit locked;
+
+  begin_scenario("tx_reset");
+  bursts_before = result_mon.training_bursts;
+  start_background(ANY);
+  #3000000;
+
+  // Frames cut by the reset fail their CRC, so the monitor accepts CRC
+  // errors until the transmitter has sent its training burst.
+  result_mon.disturbed_until = $realtime + 3.0e6;
+  reset_time = $realtime;
+  host.write_reg(REG_SOFT_RESET, 32'h1 << DOM_TX);
+  sb.first_answer_after = $realtime;
+  sb.first_answered_sent = 0;
+  wait_frames_locked(10.0e6, locked);
+  check(locked, "result frames did not return after the transmit reset");
+  #8000000;
+  stop_background();
+
+  check(result_mon.training_bursts > bursts_before, "no result-link training burst after the transmit reset");
+  check(sb.epoch_changes >= 1, "the transmit reset did not advance the key epoch");
+  check(sb.first_answered_sent > 0, "no request answered after the transmit reset");
+  check_reset_flag(DOM_TX);
+  end_scenario($sformatf("frames back %0.0f ns after the reset write, %s",
+                         (sb.first_answered_sent - reset_time) / 1000.0, counts()));
+endtask
+
+task automatic scenario_result_training();
+  logic [31:0] control;
+  int bursts_before;
+
+  begin_scenario("result_training");
+  bursts_before = result_mon.training_bursts;
+  start_background(ANY);
+  #3000000;
+
+  // write CONTROL bit 1 and keep the other bits
+  read_reg(REG_CONTROL, control);
+  host.write_reg(REG_CONTROL, control | 32'h2);
+  #6000000;
+  read_reg(REG_CONTROL, control);
+  check(!control[1], "CONTROL bit 1 did not clear itself");
+  stop_background();
+
+  check(result_mon.training_bursts > bursts_before, "no result-link training burst after CONTROL bit 1");
+  check(sb.epoch_changes == 0, $sformatf("the key epoch changed %0d times", sb.epoch_changes));
+  check_clean();
+  end_scenario(counts());
+endtask
+
+// both links lose lock together and must recover with no host action
+task automatic scenario_both_links();
+  int key_bursts, result_bursts;
+  realtime relock;
+
+  begin_scenario("both_links");
+  key_bursts = key_link.training_bursts;
+  result_bursts = result_mon.training_bursts;
+  start_background(V4);
+  #4000000;
+
+  key_link.corrupt_burst(24);
+  result_mon.drop_alignment(40.0e6);
+  wait (key_link.corrupt_words_left == 0);
+  sb.first_answer_after = key_link.corrupt_end_time;
+  sb.first_answered_sent = 0;
+  #40000000;
+  stop_background();
+
+  relock = sb.first_answered_sent - key_link.corrupt_end_time;
+  check(sb.first_answered_sent > 0, "no request answered after both links broke");
+  check(sb.first_answered_sent == 0 || relock < relock_limit_ns * 1000.0,
+        $sformatf("relock took %0.0f ns", relock / 1000.0));
+  end_scenario($sformatf("relock %s, %0d key bursts, %0d result bursts, %s", relock_text(relock),
+                         key_link.training_bursts - key_bursts, result_mon.training_bursts - result_bursts, counts()));
+endtask
+
+// TW_PORT discards commands after a register or engine reset until the flags are cleared
+task automatic scenario_tw_port_discard(input int domain);
+  logic [31:0] accepted [0:2];
+  logic [31:0] fences [0:2];
+  logic [31:0] flags;
+  int tries;
+
+  begin_scenario(domain == DOM_REG ? "tw_port_discard_reg" : "tw_port_discard_engine");
+  host.write_reg(REG_SOFT_RESET, 32'h1 << domain);
+  if (domain == DOM_REG) host.wait_id(100, tries);
+  else wait_status(32'h40, 20.0e6);
+  #2000000;
+  read_reg(REG_TW_ACCEPTED, accepted[0]);
+  read_reg(REG_FENCE_DONE, fences[0]);
+  read_reg(REG_RESET_FLAGS, flags);
+  check(flags[domain], $sformatf("RESET_FLAGS %03h lacks bit %0d", flags, domain));
+
+  // rewrite four loaded entries and fence while the flag is still set
+  host.send_commands(0, 0, 4);
+  host.burst[0] = 32'hF000_0000;
+  host.burst[1] = 32'h0;
+  host.write_words(REG_TW_PORT, 2);
+  #3000000;
+  read_reg(REG_TW_ACCEPTED, accepted[1]);
+  read_reg(REG_FENCE_DONE, fences[1]);
+  check(accepted[1] == accepted[0], $sformatf("TW_ACCEPTED grew by %0d before the flags were cleared",
+                                              accepted[1] - accepted[0]));
+  check(fences[1] == fences[0], "a fence completed before the flags were cleared");
+
+  // clear the flags and the same fence goes through
+  read_reg(REG_RESET_FLAGS, flags);
+  if (flags != 0) host.write_reg(REG_RESET_FLAGS, flags);
+  host.fence(50.0e6);
+  #2000000;
+  read_reg(REG_TW_ACCEPTED, accepted[2]);
+  check(accepted[2] - accepted[1] == 1, $sformatf("TW_ACCEPTED grew by %0d for one fence", accepted[2] - accepted[1]));
+  end_scenario($sformatf("TW_ACCEPTED %0d, %0d, %0d", accepted[0], accepted[1], accepted[2]));
+endtask
+
+// Queue a new default leaf, a new SRAM tail and its pointer publish in one
+// burst while IPv6 keys that use the root default are in flight.
+task automatic scenario_second_publish();
+  logic [31:0] accepted, applied, accepted_before, applied_before;
+  int total;
+  bit present;
+
+  begin_scenario("second_publish");
+  need_version(3, present);
+  if (!present) return;
+  start_background(V6);
+  #3000000;
+  read_reg(REG_TW_ACCEPTED, accepted_before);
+  read_reg(REG_TW_APPLIED, applied_before);
+
+  sb.open_version(3);
+  total = sb.set_count[2] + sb.set_count[3];
+  host.send_commands(2, 0, total);
+  host.fence(200.0e6);
+  sb.close_version(3);
+  #5000000;
+  stop_background();
+
+  read_reg(REG_TW_ACCEPTED, accepted);
+  read_reg(REG_TW_APPLIED, applied);
+  check(accepted - accepted_before == total + 1 && applied - applied_before == total + 1,
+        $sformatf("TW_ACCEPTED grew by %0d and TW_APPLIED by %0d for %0d commands and a fence",
+                  accepted - accepted_before, applied - applied_before, total));
+  check_clean();
+  end_scenario($sformatf("%0d commands in one stream, %s", total, counts()));
+endtask
+
+// reset the SRAM domain between a tail write and the pointer that publishes it
+task automatic scenario_sram_replay();
+  logic [63:0] command;
+  logic [31:0] accepted, applied, accepted_before, applied_before;
+  int publish;
+  bit present;
+
+  begin_scenario("sram_replay");
+  need_version(4, present);
+  if (!present) return;
+  for (publish = 0; publish < sb.set_count[4]; publish++) begin
+    command = sb.command(4, publish);
+    if (command[59]) break;
+  end
+  check(publish > 0 && publish < sb.set_count[4], "update set 4 has no writes ahead of its publish");
+  start_background(V6);
+  #3000000;
+  read_reg(REG_TW_ACCEPTED, accepted_before);
+  read_reg(REG_TW_APPLIED, applied_before);
+
+  sb.open_version(4);
+  host.send_commands(4, 0, publish);
+  host.write_reg(REG_SOFT_RESET, 32'h1 << DOM_SRAM);
+  sb.allow_loss(3.0e6, 0);
+  host.send_commands(4, publish, sb.set_count[4] - publish);
+  host.fence(200.0e6);
+  sb.close_version(4);
+  wait_status(32'h20, 20.0e6);
+  #5000000;
+  stop_background();
+
+  read_reg(REG_TW_ACCEPTED, accepted);
+  read_reg(REG_TW_APPLIED, applied);
+  check(accepted - accepted_before == sb.set_count[4] + 1 && applied - applied_before == sb.set_count[4] + 1,
+        $sformatf("TW_ACCEPTED grew by %0d and TW_APPLIED by %0d for %0d commands and a fence",
+                  accepted - accepted_before, applied - applied_before, sb.set_count[4]));
+  check_reset_flag(DOM_SRAM);
+  check(sb.lost == 0, $sformatf("%0d requests never answered after the SRAM reset", sb.lost));
+  end_scenario($sformatf("%0d writes before the publish, SRAM %0d writes, %s", publish, sram.writes, counts()));
+endtask
+
+// move one lane through every skew and bit offset the receiver must learn
+// Restart the key clock and wait for lock. The frames may still show the old
+// lock until the training burst ends, so the wait starts 1 us after it.
+task automatic restart_and_lock(output bit locked);
+  key_link.stop_clock();
+  #1000000;
+  key_link.start_clock();
+  wait (key_link.training_left == 0);
+  #1000000;
+  wait_frames_locked(12.0e6, locked);
+endtask
+
+task automatic scenario_skew_sweep();
+  int saved [0:19];
+  int failures;
+  string missed;
+  bit locked;
+  realtime start;
+  real worst;
+
+  begin_scenario("skew_sweep");
+  for (int lane = 0; lane < 20; lane++) saved[lane] = key_link.lane_delay[lane];
+  failures = 0;
+  missed = "";
+  worst = 0.0;
+
+  for (int delay = 0; delay < 16; delay++) begin
+    for (int lane = 0; lane < 20; lane++) key_link.set_lane(lane, 0, 0);
+    key_link.set_lane(sweep_lane, delay / 4, delay % 4);
+    restart_and_lock(locked);
+    if (!locked) begin
+      failures++;
+      missed = $sformatf("%s %0d", missed, delay);
+      continue;
+    end
+    start = $realtime;
+    sb.first_answer_after = start;
+    sb.first_answered_sent = 0;
+    send_and_drain(ANY, 24);
+    if (sb.first_answered_sent == 0) begin
+      failures++;
+      missed = $sformatf("%s %0d", missed, delay);
+    end else if (sb.first_answered_sent - key_link.clock_start_time > worst) begin
+      worst = sb.first_answered_sent - key_link.clock_start_time;
+    end
+  end
+  check(failures == 0, $sformatf("lane %0d answered nothing at delays of%s bits", sweep_lane, missed));
+  check(worst < relock_limit_ns * 1000.0, $sformatf("first answer %0.0f ns after clock start", worst / 1000.0));
+
+  // restore the skew of the other scenarios
+  for (int lane = 0; lane < 20; lane++) key_link.lane_delay[lane] = saved[lane];
+  key_link.set_lane(0, saved[0] / 4, saved[0] % 4);
+  restart_and_lock(locked);
+  check(locked, "key link did not lock again with the original skew");
+
+  // let the epoch step of the relock reach the frames before the next scenario
+  #4000000;
+  end_scenario($sformatf("lane %0d, 16 delays, latest first answer %0.0f ns after clock start, %s",
+                         sweep_lane, worst / 1000.0, counts()));
+endtask
+
+// board reset, small table, 200 IPv4 and 50 IPv6 requests with one corrupted word
+task automatic scenario_smoke();
+  logic [31:0] crc_before, crc_after;
+  int queued;
+
+  begin_scenario("smoke_traffic");
+  read_reg(REG_CNT_CRC_ERRORS, crc_before);
+  send(V4, 100, queued);
+  key_link.corrupt_request = next_of_kind(V4);
+  key_link.corrupt_word = 0;
+  send(V4, 100, queued);
+  send(V6, 50, queued);
+  check(queued == 50, "stimulus holds no IPv6 requests");
+  key_link.wait_idle();
+  sb.drain(20.0e6);
+  #2000000;
+  read_reg(REG_CNT_CRC_ERRORS, crc_after);
+  check(sb.corrupt_unanswered == 1, $sformatf("%0d corrupted requests retired", sb.corrupt_unanswered));
+  check(crc_after - crc_before == 1, $sformatf("CNT_CRC_ERRORS grew by %0d", crc_after - crc_before));
+  check(sb.answered + sb.dropped + sb.discarded + sb.lost + sb.corrupt_unanswered == sb.sent,
+        $sformatf("%0d requests unaccounted for", sb.sent - sb.answered - sb.dropped - sb.discarded - sb.lost - sb.corrupt_unanswered));
+  end_scenario(counts());
 endtask
 
 task automatic scenario_drift();
@@ -364,6 +674,10 @@ task automatic run_scenarios();
   key_link.start_clock();
 
   scenario_load_tables();
+  if (smoke_run) begin
+    scenario_smoke();
+    return;
+  end
   scenario_traffic("ipv4_only", V4, requests, 0);
   if (short_run) return;
   scenario_traffic("ipv6_on_chip", V6_CHIP, requests, 0);
@@ -373,9 +687,17 @@ task automatic run_scenarios();
   scenario_burst_relock();
   scenario_clock_stop();
   scenario_rx_reset();
+  scenario_tx_reset();
+  scenario_result_training();
+  scenario_both_links();
   scenario_domain_reset("engine_reset", DOM_ENG, ANY, -1);
   scenario_domain_reset("sram_reset", DOM_SRAM, V6, 13);
   scenario_reg_reset();
+  scenario_tw_port_discard(DOM_REG);
+  scenario_tw_port_discard(DOM_ENG);
   scenario_root_change();
+  scenario_second_publish();
+  scenario_sram_replay();
+  scenario_skew_sweep();
   scenario_drift();
 endtask

@@ -69,15 +69,18 @@ plant() {
   fi
 }
 
-plant gen-wait kp_sched_update.sv "& (~cmd_data.publish | other_idle) & ~cmd_pop & ~flip" "& ~cmd_pop & ~flip"
-plant stale-choice kp_sched_update.sv "& (~cmd_data.publish | other_idle) & ~cmd_pop & ~flip" "& (~cmd_data.publish | other_idle)"
+plant gen-wait kp_sched_update.sv "& (~head.publish | other_idle) & ~consume & ~flip" "& ~consume & ~flip"
+plant stale-choice kp_sched_update.sv "& (~head.publish | other_idle) & ~consume & ~flip" "& (~head.publish | other_idle)"
 plant fence-drain kp_sched_update.sv "is_fence & ~fence_second & other_idle" "is_fence & ~fence_second"
 plant write-first kp_sched.sv "write_taken = write_ok & ~busy[0] & ~busy[1];" "write_taken = write_ok;"
 plant stray-second kp_sched_parser.sv "step.emit        = have;" "step.emit        = 1'b1;"
 plant no-settle kp_sched_update.sv "(settle == 2'd0)" "1'b1"
 plant no-spacing kp_sched_update.sv "& (spacing <= 2'd1)" "" "spacing:"
 plant write-storm kp_sched.sv "write_taken = write_ok & ~busy[0] & ~busy[1];" \
-  "write_taken = ~cmd_empty & ~busy[0] & ~busy[1];" "headroom: no word waits"
+  "write_taken = (write_ok | update.head_valid) & ~busy[0] & ~busy[1];" "headroom: no word waits"
+plant one-entry kp_sched_update.sv "(stored != 2'd2)" "(stored == 2'd0)" "prefetch: SRAM writes leave one per cycle"
+plant overfill kp_sched_update.sv "(stored != 2'd2)" "1'b1" "prefetch: pops stop"
+plant fifo-head kp_sched_update.sv "assign is_sram    = head.target" "assign is_sram    = cmd_data.target"
 plant epoch-cleared kp_sched.sv "if (board_rst) begin" "if (board_rst | eng_rst) begin" "epoch:"
 plant no-exit-step kp_sched.sv "assign engine_exit = engine_was_reset & ~eng_rst;" "assign engine_exit = 1'b0;" "epoch:"
 plant no-tx-reset kp_sched.sv "rx_flush | tx_reset_seen)" "rx_flush)" "epoch: tx_reset_seen"

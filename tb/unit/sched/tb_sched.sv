@@ -97,6 +97,10 @@ module tb_sched;
   int          seen_cycle [LOG_DEPTH];
   int          seen_count = 0;
 
+  // SRAM writes taken by the port
+  int          sram_cycles [$];
+  logic [18:0] sram_addrs [$];
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     for (int i = 0; i < 2; i++) begin
@@ -117,6 +121,10 @@ module tb_sched;
         if (2'(i) < rx_pop) void'(rx_queue.pop_front());
       end
       if (cmd_pop) void'(cmd_queue.pop_front());
+      if (sram_wr_valid && sram_wr_ready) begin
+        sram_cycles.push_back(cycle);
+        sram_addrs.push_back(sram_wr_addr);
+      end
     end
   end
 
@@ -404,7 +412,7 @@ module tb_sched;
     cmd_queue.push_back(command(TGT_ROOT, 1'b1, 20'd0, 36'd5));
     cmd_queue.push_back(command(TGT_ROOT, 1'b1, 20'd1, 36'd6));
     cmd_queue.push_back(command(TGT_ROOT, 1'b0, 20'd1, 36'd7));
-    tick(12);
+    tick(16);
     check(count_op(OP_WRITE) == 3, "publish: idle engine takes three writes");
     check(seen_count == 3 && seen_cycle[1] - seen_cycle[0] >= 2 && seen_cycle[2] - seen_cycle[1] >= 2,
           "publish: a cycle between consecutive writes");
@@ -523,6 +531,76 @@ module tb_sched;
     sram_writes_idle = 1'b1;
     tick(8);
     check(count_op(OP_WRITE) == 1, "SRAM: on-chip write after the late acknowledge");
+  endtask
+
+  // Find the first clock edge at which the command FIFO shows a command
+  task automatic wait_visible(output int edge_cycle);
+    @(posedge clk);
+    while (cmd_empty) @(posedge clk);
+    edge_cycle = cycle;
+    @(negedge clk);
+  endtask
+
+  // Command prefetch buffer
+  task automatic test_prefetch();
+    int visible;
+    int write_latency;
+    int sram_latency;
+    bit in_order;
+    bit back_to_back;
+
+    $display("-- command prefetch");
+
+    // Latency of an on-chip write from the FIFO head to the issue slot
+    restart();
+    cmd_queue.push_back(command(TGT_STAGE0, 1'b0, 20'd5, 36'd5));
+    wait_visible(visible);
+    tick(6);
+    write_latency = first_cycle(OP_WRITE) - visible;
+
+    // Latency of an SRAM write from the FIFO head to the port
+    restart();
+    sram_cycles.delete();
+    sram_addrs.delete();
+    cmd_queue.push_back(command(TGT_SRAM, 1'b0, 20'd6, 36'd6));
+    wait_visible(visible);
+    tick(6);
+    sram_latency = sram_cycles.size() == 1 ? sram_cycles[0] - visible : -1;
+    $display("   latency from the FIFO head: write slot %0d cycles, SRAM write %0d cycles",
+             write_latency, sram_latency);
+    check(write_latency == 3, "prefetch: write slot 3 cycles after the command reaches the FIFO head");
+    check(sram_latency == 2, "prefetch: SRAM write 2 cycles after the command reaches the FIFO head");
+
+    // Hold the port so that the buffer fills, then let the writes go
+    restart();
+    sram_cycles.delete();
+    sram_addrs.delete();
+    sram_wr_ready = 1'b0;
+    for (int i = 0; i < 8; i++) cmd_queue.push_back(command(TGT_SRAM, 1'b0, 20'(16 + i), 36'(i)));
+    tick(10);
+    check(cmd_queue.size() == 5, "prefetch: pops stop with two commands buffered and one presented");
+    sram_wr_ready = 1'b1;
+    tick(14);
+    in_order = sram_addrs.size() == 8;
+    back_to_back = sram_cycles.size() == 8;
+    for (int i = 0; i < sram_addrs.size(); i++) begin
+      if (sram_addrs[i] != 19'(16 + i)) in_order = 1'b0;
+      if (i > 0 && sram_cycles[i] != sram_cycles[i-1] + 1) back_to_back = 1'b0;
+    end
+    check(in_order && tw_applied == 8, "prefetch: every SRAM write taken once, in order");
+    check(back_to_back, "prefetch: SRAM writes leave one per cycle");
+
+    // Queue more writes than the buffer holds on a free port
+    restart();
+    sram_cycles.delete();
+    sram_addrs.delete();
+    for (int i = 0; i < 6; i++) cmd_queue.push_back(command(TGT_SRAM, 1'b0, 20'(32 + i), 36'(i)));
+    tick(12);
+    back_to_back = sram_cycles.size() == 6;
+    for (int i = 1; i < sram_cycles.size(); i++) begin
+      if (sram_cycles[i] != sram_cycles[i-1] + 1) back_to_back = 1'b0;
+    end
+    check(back_to_back, "prefetch: a queue of SRAM writes streams at one per cycle");
   endtask
 
   // Key epoch across resets
@@ -793,6 +871,10 @@ module tb_sched;
     loop_delay = delay;
     tick(cycles);
     loop_delay = 0;
+
+    // Clear recirc a cycle later, because the loop may have driven it in the
+    // same step as the line above
+    tick(1);
     recirc = '0;
     $display("   delay %0d, %0d%% IPv6, %s supply: %0d words taken, %0d writes, longest wait %0d cycles, longest double second pass %0d",
              delay, percent, limited ? "link-rate" : "unlimited", loop_keys, loop_writes, pop_wait_max, both_run_max);
@@ -817,6 +899,7 @@ module tb_sched;
     test_publish();
     test_fence();
     test_sram_hold();
+    test_prefetch();
     test_epoch();
     test_counters();
     test_write_spacing();

@@ -221,6 +221,35 @@ module tb_sram_port;
     return count;
   endfunction
 
+  // Watch writes_idle against the SRAM contents
+
+  logic [SRAM_ABITS-1:0] watched [32];
+  int                    watched_count = 0;
+  logic                  watch_idle = 1'b0;
+  int                    since_accept = 0;
+  int                    idle_early = 0;
+  logic [DATA_BITS-1:0]  accepted_data [1 << SRAM_ABITS];
+
+  function automatic int missing_words();
+    int count = 0;
+    for (int i = 0; i < watched_count; i++)
+      if (memory_word(watched[i]) != ecc_encode(accepted_data[watched[i]]))
+        count++;
+    return count;
+  endfunction
+
+  // Record what the port took, and flag an idle port while a taken write is missing. The
+  // scheduler ignores writes_idle for three cycles after a write is taken.
+  always @(posedge eng_clk) begin
+    if (wr_valid && wr_ready) begin
+      accepted_data[wr_addr] = wr_data;
+      since_accept = 0;
+    end else
+      since_accept++;
+    if (watch_idle && writes_idle && since_accept > 3 && missing_words() != 0)
+      idle_early++;
+  end
+
   // Stimulus helpers
 
   logic [DATA_BITS-1:0] shadow [1 << SRAM_ABITS];
@@ -251,12 +280,20 @@ module tb_sram_port;
   endtask
 
   task automatic write_word(input logic [SRAM_ABITS-1:0] addr, input logic [DATA_BITS-1:0] data);
+    int guard = 0;
     wr_valid = 1'b1;
     wr_addr  = addr;
     wr_data  = data;
-    while (!wr_ready) begin
+    while (!wr_ready && guard < 3000) begin
       @(posedge eng_clk);
       #1;
+      guard++;
+    end
+    // Give up on a port that never takes the write, and let the checks report it
+    if (!wr_ready) begin
+      $display("  write to %0d never taken", addr);
+      wr_valid = 1'b0;
+      return;
     end
     @(posedge eng_clk);
     #1;
@@ -334,6 +371,7 @@ module tb_sram_port;
     logic saw_event;
     int fatal_tag;
     int mismatches;
+    int writes_base;
     time start_time;
 
     tail_req = '0;
@@ -504,6 +542,48 @@ module tb_sram_port;
           undriven_writes == undriven_before && memory_word(19'd600) == ecc_encode(leaf_word(600)));
     shadow[19'd600] = leaf_word(600);
     wait_open();
+
+    $display("SRAM reset alone with writes and reads in flight");
+    allow_drop     = 1'b1;
+    wrong_before   = wrong;
+    undriven_before = undriven_writes;
+    writes_base    = sram_writes;
+    watched_count  = 24;
+    for (int i = 0; i < 24; i++)
+      watched[i] = 19'(700 + i);
+    watch_idle = 1'b1;
+    fork
+      // Write 24 words twice without a gap, so every word ends with its second value
+      for (int i = 0; i < 48; i++)
+        write_word(19'(700 + i % 24), leaf_word(2000 + i));
+      begin
+        for (int i = 0; i < 40; i++) begin
+          present(i % 2 + 1, 19'(100 + (i % 16) * 7), 19'(107 + (i % 16) * 7));
+          pause();
+        end
+      end
+      // Reset once in each half of the stream, one cycle after a write address
+      for (int round = 0; round < 2; round++) begin
+        wait (sram_writes >= writes_base + 12 + 24 * round);
+        @(negedge sram_we_n);
+        #1;
+        sram_rst = 1'b1;
+        repeat (30) @(posedge sram_clk);
+        #1;
+        sram_rst = 1'b0;
+      end
+    join
+    wait_writes_idle();
+    drain(4000);
+    mismatches = missing_words();
+    $display("  %0d SRAM writes in all, %0d words missing", sram_writes, mismatches);
+    check("every write present after SRAM reset, last one wins", writes_idle && mismatches == 0);
+    check("writes_idle low until replayed writes acknowledged", idle_early == 0);
+    check("reads across SRAM reset answered once", pending_count() == 0 && duplicates == 0
+          && wrong == wrong_before);
+    check("no undriven data across SRAM reset", undriven_writes == undriven_before);
+    watch_idle = 1'b0;
+    allow_drop = 1'b0;
 
     $display("engine reset alone with lookups waiting");
     allow_drop = 1'b1;
