@@ -199,6 +199,9 @@ module kp_stage
       lane    = lane_data[l];
       pending = pending_data[l];
       if (visit_data[l]) begin
+        // Give the walk the entry's own address, not the chunk base, for
+        // the check of a default read below address 0
+        lane.next_addr = address_data[l];
         pending = walk_pending(entry[34], entry[32:17], entry[14:11], lane.key[63:48],
                                runs_data[l], marked_below_data[l]);
         lane    = walk_step(lane, entry, prev_data[l], select_data[l], nibble_data[l],
