@@ -46,6 +46,10 @@ module kp_sched
   logic [1:0]  v4_accepted;
   logic        v6_accepted;
 
+  logic [1:0]  v4_counted;
+  logic        v6_counted;
+
+  table_cmd_t  cmd_head;
   logic        gen;
   logic        write_ok;
   logic        write_taken;
@@ -97,6 +101,7 @@ module kp_sched
     .scrub_left_gen0  (scrub_left_gen0),
     .scrub_left_gen1  (scrub_left_gen1),
     .gen              (gen),
+    .head             (cmd_head),
     .write_ok         (write_ok),
     .write_taken      (write_taken),
     .tw_applied       (tw_applied),
@@ -126,7 +131,7 @@ module kp_sched
     if (write_taken) begin
       slot          = '0;
       slot.op       = OP_WRITE;
-      slot.key      = key_from_cmd(cmd_data);
+      slot.key      = key_from_cmd(cmd_head);
       slot.epoch    = cur_epoch;
       slot.gen      = gen;
       next_issue[0] = slot;
@@ -201,16 +206,22 @@ module kp_sched
     end
   end
 
-  // Count requests, reject markers and flush starts
+  // Count requests, reject markers and flush starts. The request counts are
+  // registered before the adders to keep the receive FIFO's read data off
+  // the carry chains.
   always_ff @(posedge eng_clk) begin
     if (eng_rst) begin
+      v4_counted  <= '0;
+      v6_counted  <= '0;
       keys_v4     <= '0;
       keys_v6     <= '0;
       crc_errors  <= '0;
       lock_losses <= '0;
     end else begin
-      keys_v4     <= keys_v4 + 32'(v4_accepted);
-      keys_v6     <= keys_v6 + 32'(v6_accepted);
+      v4_counted  <= v4_accepted;
+      v6_counted  <= v6_accepted;
+      keys_v4     <= keys_v4 + 32'(v4_counted);
+      keys_v6     <= keys_v6 + 32'(v6_counted);
       crc_errors  <= crc_errors + 32'(rejects);
       if (rx_flush & ~flush_open) lock_losses <= lock_losses + 32'd1;
     end

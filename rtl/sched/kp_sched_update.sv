@@ -25,6 +25,7 @@ module kp_sched_update
   input  logic [1:0]  scrub_left_gen1,
   output logic        gen,
 
+  output table_cmd_t  head,
   output logic        write_ok,
   input  logic        write_taken,
 
@@ -36,8 +37,15 @@ module kp_sched_update
   logic                  fence_second;
   logic [1:0]            settle;
   logic [1:0]            spacing;
+  table_cmd_t            second;
+  logic [1:0]            stored;
+  logic [2:0]            left0_q;
+  logic [2:0]            left1_q;
+  logic [1:0]            scrub_left0_q;
+  logic [1:0]            scrub_left1_q;
 
   logic head_valid;
+  logic consume;
   logic is_sram;
   logic is_fence;
   logic is_on_chip;
@@ -48,10 +56,31 @@ module kp_sched_update
   logic fence_complete;
   logic flip;
 
+  // Prefetch commands into a two-entry buffer. The pop is decided from
+  // cmd_empty and the buffer count only, because a decision taken from the
+  // FIFO's read data would loop back across the die to its read pointer.
+  assign cmd_pop = ~cmd_empty & (stored != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stored <= '0;
+      head   <= '0;
+      second <= '0;
+    end else begin
+      stored <= stored + 2'(cmd_pop) - 2'(consume);
+      if (stored == 2'd0 || (stored == 2'd1 && consume)) begin
+        if (cmd_pop) head <= cmd_data;
+      end else if (stored == 2'd2 && consume) begin
+        head <= second;
+      end
+      if (stored == 2'd1 && cmd_pop && !consume) second <= cmd_data;
+    end
+  end
+
   // Classify the head command
-  assign head_valid = ~cmd_empty;
-  assign is_sram    = cmd_data.target == TGT_SRAM;
-  assign is_fence   = cmd_data.target == TGT_FENCE;
+  assign head_valid = stored != 2'd0;
+  assign is_sram    = head.target == TGT_SRAM;
+  assign is_fence   = head.target == TGT_FENCE;
   assign is_on_chip = ~is_sram & ~is_fence;
   assign other_idle = in_flight[~gen] == '0;
 
@@ -61,14 +90,14 @@ module kp_sched_update
 
   // Send SRAM writes in order
   assign sram_send = head_valid & is_sram & (~sram_wr_valid | sram_wr_ready)
-                   & (~cmd_data.publish | other_idle);
+                   & (~head.publish | other_idle);
 
   // Step the fence
   assign fence_flip     = head_valid & is_fence & ~fence_second & other_idle;
   assign fence_complete = head_valid & is_fence & fence_second & other_idle;
 
-  assign cmd_pop = sram_send | write_taken | fence_complete;
-  assign flip    = fence_flip | ((sram_send | write_taken) & cmd_data.publish);
+  assign consume = sram_send | write_taken | fence_complete;
+  assign flip    = fence_flip | ((sram_send | write_taken) & head.publish);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -79,8 +108,8 @@ module kp_sched_update
     end else begin
       if (sram_send) begin
         sram_wr_valid <= 1'b1;
-        sram_wr_addr  <= cmd_data.addr[18:0];
-        sram_wr_data  <= cmd_data.data[28:0];
+        sram_wr_addr  <= head.addr[18:0];
+        sram_wr_data  <= head.data[28:0];
       end else if (sram_wr_ready) begin
         sram_wr_valid <= 1'b0;
       end
@@ -112,7 +141,24 @@ module kp_sched_update
       write_ok <= 1'b0;
     end else begin
       write_ok <= head_valid & is_on_chip & sram_idle & (spacing <= 2'd1)
-                & (~cmd_data.publish | other_idle) & ~cmd_pop & ~flip;
+                & (~head.publish | other_idle) & ~consume & ~flip;
+    end
+  end
+
+  // Register the leaving counts, which come from result assembly and the
+  // engine at the far side of the die. A count then falls one cycle late,
+  // which only lengthens a publish or fence wait.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      left0_q       <= '0;
+      left1_q       <= '0;
+      scrub_left0_q <= '0;
+      scrub_left1_q <= '0;
+    end else begin
+      left0_q       <= left_gen0;
+      left1_q       <= left_gen1;
+      scrub_left0_q <= scrub_left_gen0;
+      scrub_left1_q <= scrub_left_gen1;
     end
   end
 
@@ -125,9 +171,9 @@ module kp_sched_update
       in_flight[1] <= '0;
     end else begin
       in_flight[0] <= in_flight[0] + (gen ? '0 : COUNT_BITS'(issued))
-                    - COUNT_BITS'(left_gen0) - COUNT_BITS'(scrub_left_gen0);
+                    - COUNT_BITS'(left0_q) - COUNT_BITS'(scrub_left0_q);
       in_flight[1] <= in_flight[1] + (gen ? COUNT_BITS'(issued) : '0)
-                    - COUNT_BITS'(left_gen1) - COUNT_BITS'(scrub_left_gen1);
+                    - COUNT_BITS'(left1_q) - COUNT_BITS'(scrub_left1_q);
 
       if (flip) gen <= ~gen;
       if (fence_flip) fence_second <= 1'b1;
@@ -141,7 +187,7 @@ module kp_sched_update
       tw_applied <= '0;
       fence_done <= '0;
     end else begin
-      if (cmd_pop) tw_applied <= tw_applied + 32'd1;
+      if (consume) tw_applied <= tw_applied + 32'd1;
       if (fence_complete) fence_done <= fence_done + 32'd1;
     end
   end

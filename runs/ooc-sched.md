@@ -87,3 +87,103 @@ The run has no I/O constraints, so paths from `kp_rx_fifo` into `rx_pop` and
 from the engine's lane end into the second-pass register are timed only
 inside this unit. One seed was run each time, and grade 7 (`--speed 7`) was
 not run.
+
+## Table-command prefetch
+
+The first full place and route of `kp_top` on grade 8 missed `eng_clk`, and
+its worst path was a loop between the table-command FIFO in `kp_host` and the
+update logic of this unit. The FIFO's first-word fall-through data and empty
+flag decided the SRAM send and the fence step, those decided `cmd_pop`, and
+`cmd_pop` went back across the die to the FIFO's read pointer and then into
+the write eligibility register:
+
+```
+ERROR: Max frequency for clock                '$glbnet$eng_clk': 80.47 MHz (FAIL at 90.00 MHz)
+Info:      logic  0.18  6.15 Source sched.update.sram_send_LUT4_Z.F
+Info:    routing  2.92  9.45 Net host.u_commands.rd_en_LUT4_Z_D[1] (68,26) -> (96,53)
+Info:    routing  2.50  12.13 Net cmd_pop (96,53) -> (69,29)
+Info: 2.19 ns logic, 10.23 ns routing
+```
+
+The log prints only the worst path of each clock, so the other `sched.*`
+endpoints were read from the arrival times in the report of the same run
+(`build/top/grade8/seed1/report.json`). The report gives the latest arrival
+at each endpoint but not where the path starts, so the causes in the table
+below are inferred from the logic that feeds each register.
+
+| Endpoint | Arrival (ns) | Cause | Change |
+|---|---|---|---|
+| `update.write_ok` | 12.43 | command FIFO loop | cut |
+| `update.fence_second` | 10.82 | command FIFO loop | cut |
+| `update.tw_applied` (enable) | 10.39 | command FIFO loop | cut |
+| `keys_v6` | 10.34 | receive FIFO words into the counter | adder moved a cycle later |
+| `parser.buffer` (data) | 9.60 | receive FIFO words into the request buffer | not cut |
+| `parser.buffer` (enable) | 9.44 | receive FIFO word types | not cut |
+| `update.in_flight` | 9.33 | leaving counts from result assembly | registered |
+| `keys_v4` | 9.11 | receive FIFO words into the counter | adder moved a cycle later |
+| `parser.count` | 9.03 | receive FIFO word types | not cut |
+| `update.fence_done` (enable) | 8.95 | command FIFO loop | cut |
+| `update.gen` (enable) | 8.89 | command FIFO loop | cut |
+
+The update path now takes commands into a two-entry buffer. `cmd_pop` is
+`~cmd_empty` gated by the buffer count alone, and the SRAM send, write
+eligibility, publish and fence decisions read only the buffer head. Two
+entries keep one command per cycle, which the bench checks with a stream of
+SRAM writes. Every rule of the hitless-update design is unchanged, because
+the buffer only moves the head of the queue one register later. A table
+command now takes one cycle longer from the FIFO head:
+
+| Command | Before | After |
+|---|---|---|
+| On-chip write, FIFO head to `issue` | 2 cycles | 3 cycles |
+| SRAM write, FIFO head to `sram_wr_valid` | 1 cycle | 2 cycles |
+
+The counts of lookups leaving (`left_gen0`, `left_gen1` and the scrub
+counts) are registered on entry, so a generation count falls one cycle after
+the lookup leaves. That can only lengthen a publish or fence wait. The
+request counters add the registered accept counts, so `keys_v4` and
+`keys_v6` trail by one cycle.
+
+The update pipeline model was not changed. Its command head is already a
+register, and the extra cycle before a count falls is the same as one more
+cycle at the end of the engine, which the model's four stages stand for.
+
+The same command as before gave:
+
+```
+Info: Max frequency for clock 'eng_clk': 150.22 MHz (PASS at 120.00 MHz)
+Info: 	          TRELLIS_FF:    1949/  83640     2%
+Info: 	        TRELLIS_COMB:    3039/  83640     3%
+```
+
+| Figure | Epoch and counters | Prefetch |
+|---|---|---|
+| Fmax at 120 MHz target | 144.45 MHz | 150.22 MHz |
+| LUT4 | 2,722 | 2,793 |
+| CCU2C | 106 | 106 |
+| TRELLIS_FF | 1,812 | 1,949 |
+| Block RAM | 0 | 0 |
+
+The 137 new flip-flops are the two 61-bit buffer entries, the buffer count,
+the registered leaving counts and the registered accept counts. The worst
+path is still the slot pick, from a second-pass register to the reset input
+of an `issue` register, 1.76 ns of logic and 4.89 ns of routing.
+
+The unit bench (`tb/unit/sched/run.sh`) passes in Icarus and Verilator, 96
+checks each, and catches all 16 planted bugs, three of them new for the
+buffer (a one-entry buffer, a pop while full, and a decision taken from the
+FIFO head). The headroom figures are the same as before the change.
+
+## Not cut or not checked
+
+The parser still decodes the receive FIFO's read data in the cycle it is
+taken, so the paths into `parser.buffer`, `parser.count` and the accept
+registers stay near 9 ns in the routed design, which is above 8.3 ns but
+inside the 11.1 ns of 90 MHz. Registering the words in this unit would add a
+cycle of key latency and change the parser's take rule, on which the
+receive FIFO headroom bound rests. A register on the read data inside
+`kp_rx_fifo` would cut them without changing that rule.
+
+The full design was not placed and routed again, so the routed figure for
+the new command path is not known. One seed was run out of context, and
+grade 7 was not run.
