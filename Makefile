@@ -175,7 +175,7 @@ check-selftest:
 
 # CI and release
 ci:
-	@bash flow/steps.sh lint model-test sim synth pack-check
+	@bash flow/steps.sh lint model-test sim synth pack-check mutants
 
 release:
 	@bash flow/steps.sh lint top-unit model-test sim sim-icarus sim-long synth pack-check pnr-seeds pin-check \

@@ -60,20 +60,59 @@ transmit clock 100 ppm slow loses 15,000 results per second of that margin.
 Latency
 -------
 
-Every answer must leave within 3 µs of its key's last bit. The unqueued path
-and the queue bounds are listed below. ``Trx``, ``Teng``, ``Tsram`` and ``Ttx``
-are the periods of the four clocks, taken from the routed design.
+Every answer must leave within 3 µs of its key's last bit. The path of an
+IPv6 lookup with an SRAM tail is the longest. The cycle counts below are
+those of the units as built, from their unit benches and run records.
+``Trx``, ``Teng``, ``Tsram`` and ``Ttx`` are the clock periods, which the
+worst case takes from the routed design.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - Receive, deskew, CRC, receive FIFO
-     - to be filled from the receiver as built
-   * - Direct table and twelve stages, per pass
-     - to be filled from the engine as built
-   * - SRAM request, read, ECC, return
-     - to be filled from the SRAM controller as built
-   * - Merge, frame FIFO, framing, serializer
-     - to be filled from the result path as built
+   * - Deserializer, deskew, CRC, receive FIFO write
+     - 6 rx
+   * - Receive FIFO crossing, parser and issue
+     - 6 eng (3 for the crossing, 3 for the parser and issue, the latter
+       assumed from the end-to-end figure below)
+   * - Front, twelve stages and lane end, per pass
+     - 42 eng (5 + 12 × 3 + 1)
+   * - Second pass wait for its lane
+     - 2 eng
+   * - SRAM port, controller, capture FIFO, ECC and return
+     - 8 eng + 19 sram
+   * - Result assembly, frame queue, framer and serializer
+     - 4 eng + 11 tx
+
+The unqueued total is ``6 Trx + 104 Teng + 19 Tsram + 11 Ttx``, which is
+1.44 µs at 90 MHz and 1.73 µs at 72 MHz. Two queues add to it. The receive
+FIFO holds at most 25 words behind a stall, which the scheduler drains at two
+words per cycle, so at most 13 engine cycles (0.14 µs at 90 MHz, 0.18 µs at
+72 MHz). A result-link training burst holds results in the frame queue for
+at most 128 tx cycles (1.07 µs).
+
+.. list-table:: Worst case
+   :header-rows: 1
+
+   * - Engine clock
+     - Unqueued
+     - With queues and a burst
+     - Limit
+   * - 90 MHz (grade 8)
+     - 1.44 µs
+     - 2.65 µs
+     - 3 µs
+   * - 72 MHz (grade 7 floor)
+     - 1.73 µs
+     - 2.98 µs
+     - 3 µs
+
+The second release keeps the ASIC's 3 µs bound as its latency figure, and at
+72 MHz the margin is 0.02 µs. An engine clock above 72 MHz on grade 7, or a
+shorter pass, is needed for a useful margin there.
+
+The top-level testbench measures the time from each key's last bit to its
+result frame. The longest answer in the CI run (``make sim``, 90 MHz RTL
+clocks, no routing delay) was 1.53 µs without result-link training and 2.29
+µs in the scenario that trains the result link during traffic.

@@ -30,8 +30,7 @@ design as built.
      - A pointer carries an inherit flag or takes its child's default from
        the entry before it, a lone route one level down becomes a guarded
        leaf, and the capacity report decides the block split.
-     - Capacity test of the model's unit tests, on every reference table
-       pair. Top-level test with both sparse tables: not yet written.
+     - Capacity test of the model's unit tests on every reference pair (sparse 37,559 and campus 38,323 of 49,152 entries). ``make sim-long`` loads both sparse tables through the host port (outside CI).
    * - R2
      - At full rate no gap carries a training word, so a receiver that loses
        its deskew after a 100 ns error burst never relocks.
@@ -39,16 +38,14 @@ design as built.
      - The far end sends a training burst after every clock start and on the
        retrain request of the result frames. Bit slip and deskew survive a
        loss of lock, and lock returns from the CRC of data words.
-     - Not yet written (top-level corruption burst and clock stop, relock
-       time against 10 µs).
+     - Top-level scenarios ``burst_relock`` and ``clock_stop``, with the relock time measured against 10 µs.
    * - R3
      - A reset of the receive side alone moves one FIFO pointer, so the
        engine reads stale keys and answers tags that the ASIC may reuse.
      - major
      - Every crossing has a two-sided reset, the engine flushes the receive
        FIFO, and the key epoch in the result frames marks lost keys.
-     - Not yet written (receive reset alone in mid-traffic, a key in the
-       first cycle after).
+     - Top-level scenario ``rx_reset``, and the reset cases of the clock-crossing FIFO's unit bench.
    * - R4
      - An engine reset clears the issued SRAM write count only, an SRAM reset
        one cycle after a write address leaves the bus undriven, and returns
@@ -56,8 +53,7 @@ design as built.
      - major
      - Counts clear on both sides together, the controller finishes the data
        phase of issued writes, and requests and returns carry a reset epoch.
-     - Not yet written (engine reset alone and SRAM reset alone with the SRAM
-       model's undriven-data check).
+     - Top-level scenarios ``engine_reset`` and ``sram_reset`` with the SRAM model's undriven-data check, and the SRAM port's unit bench.
    * - R5
      - A register-domain reset during a write storm loses table writes with
        no sign to the host.
@@ -65,8 +61,7 @@ design as built.
      - The host port ignores CS# while the register domain is in reset or its
        PLL is unlocked. A sticky reset flag and the accepted-write count are
        read back before each publish.
-     - Not yet written (register reset alone in a write storm, a transfer in
-       the first cycle after).
+     - Top-level scenario ``reg_reset``, and the host port's unit bench (a transfer in the first register cycle after reset).
    * - R6
      - A scrub write-back of a corrected word overwrites a newer host write
        to the same SRAM word.
@@ -74,14 +69,13 @@ design as built.
      - Read, correction and write-back are one sequence in the SRAM
        controller, and the write-back is dropped when a host write to that
        word arrived after the read. The fence waits for scrub sequences.
-     - Messages model of the hitless-update protocol. Directed test: not yet
-       written.
+     - Messages model (a write-back that is never dropped is caught). Directed test: not yet written, because the scrub address generator is not built.
    * - R7
      - A root register written by handshake takes effect before the chunk
        writes it publishes.
      - major
      - Root registers are written through the ordered table-command path.
-     - Not yet written (root change during IPv6 traffic).
+     - Top-level scenario ``root_change``.
    * - R8
      - IPv6 prefixes longer than /80 cannot be held, and flat tails exhaust
        the SRAM.
@@ -95,13 +89,13 @@ design as built.
      - major
      - The latency that the second release keeps is the ASIC's 3 µs bound,
        and the budget is worked out for both grades from the routed clocks.
-     - Rate and latency budgets. Routed-clock figures: not yet run.
+     - Rate and latency budgets, filled from the routed clocks of the place-and-route record.
    * - R10
      - The SRAM takes 60 of the 60 top-bank pins, not 59.
      - minor
      - The pin plan uses 60 of 60, with the spare SRAM controls tied off on
        the board.
-     - Pin check of the placed design.
+     - Pin check of the placed design (``make pin-check``).
    * - R11
      - Read data captured on the shifted clock reaches ``sram_clk`` without a
        crossing mechanism, and slow bits arrive a cycle late in back-to-back
@@ -109,71 +103,70 @@ design as built.
      - major
      - The captured data passes into ``sram_clk`` through a small FIFO with
        Gray pointers, so no path between the two clocks is timed.
-     - Not yet written.
+     - SRAM port unit bench, and the crossing check of the routed design (``make crossing-check``).
    * - R12
      - A default carried from the first IPv6 pass meets a chunk published
        later, after a second publish, and the answer matches neither table.
      - major
      - A publish command waits until every lookup issued before the previous
        publish has left the engine.
-     - Pipeline model of the hitless-update protocol. Directed test: not yet
-       written.
+     - Pipeline model, and top-level scenario ``second_publish``.
    * - R13
      - After an epoch change, a late answer to a lost key is applied to a new
        packet that reuses its tag.
      - major
      - The ASIC holds such a tag unused for 3 µs plus the link transit and
        discards answers to it meanwhile.
-     - Not yet written (testbench tag rule).
+     - The testbench's tag rule, exercised by ``single_corrupt``, ``burst_relock`` and every reset scenario.
    * - R14
      - An SRAM reset alone loses the lookups waiting for the SRAM, and the
        fence then never completes.
      - major
      - The engine domain keeps every waiting lookup and answers each with
        the dropped status on an SRAM reset, counting it as having left.
-     - Not yet written (SRAM reset alone with lookups waiting).
+     - Top-level scenario ``sram_reset`` (waiting lookups answered dropped, none missing) and the SRAM port's unit bench.
    * - R15
      - A key word with an isolated CRC error is lost while the link stays
        locked, and nothing tells the ASIC.
      - major
      - Every rejected word advances the key epoch, and lookups in flight
        from the old epoch return with the dropped status.
-     - Not yet written (single corrupted word).
+     - Top-level scenario ``single_corrupt``.
    * - R16
      - A retrain request held as a level starts a new training burst after every burst, and the key link never settles. One retry of a 512-word burst uses 9.3 µs of the 10 µs relock budget.
      - critical
      - The far end starts one burst per rising edge of the request and ignores it during a burst and for 256 words after. The receiver drops its request on training words. The burst is 128 words.
-     - Not yet written (lane slip at full rate, relock time).
+     - Link unit bench (one burst per request edge, the guard, the request dropped on training words), top-level ``burst_relock`` and ``clock_stop``.
    * - R17
      - With both links unlocked, neither retrain request can be delivered, and only a host write recovers the links.
      - major
      - The transmitter sends a result-link burst on its own after 256 words of unanswered key-link requests, and the far end sends a key burst while its result receiver is unlocked.
-     - Not yet written (both links broken at once).
+     - Top-level scenario ``both_links``, which fails and is a listed miss.
    * - R18
      - A result-link burst or transmit reset delays results past 3 µs or loses them without an epoch change, and the 4-bit epoch can alias.
      - major
      - Results wait in a frame queue sized for one 128-word burst, a transmit reset advances the epoch, and the sent epoch moves by at most one per frame.
-     - Not yet written.
+     - Top-level scenarios ``result_training`` and ``tx_reset``, and the link unit bench's epoch walk.
    * - R19
      - A marginal lane with 2 errors in 64 words never loses lock, so the epoch advances every 267 ns and every answer is discarded. Keys sent while hunting are never retired.
      - major
      - Lock is lost at 4 errors within 1,024 words, the epoch also advances when lock returns, the ASIC sends only idle words while the link shows unlocked, and it retires a tag 3 µs plus transit after sending it.
-     - Not yet written.
+     - Link unit bench (the 1,024-word window), top-level ``single_corrupt``.
    * - R20
      - Engine, receive and transmit resets clear lookups in flight without an epoch change, so their tags are never retired.
      - major
      - The epoch is kept in logic that only the board reset clears, and it advances on each of these resets.
-     - Not yet written (each reset alone, tags accounted for).
+     - Top-level scenarios ``tx_reset``, ``engine_reset`` and ``rx_reset``, and the scheduler's unit bench (epoch across an engine reset).
    * - R21
      - A register or engine reset between queued chunk writes and their publish loses the writes, and the publish then exposes unwritten entries.
      - major
      - After such a reset the table command port discards every command until the host clears the reset flags. A half command is discarded when CS# rises.
-     - Not yet written.
+     - Top-level scenarios ``tw_port_discard_reg`` and ``tw_port_discard_engine``, and the host port's unit bench.
    * - R22
      - A guard miss or an inherit gives the chunk's default where the position's pushed leaf differs (10.1.0.0/16, 10.1.16.0/20 and 10.1.18.0/24, key 10.1.19.1).
      - major
      - The builder uses a guard, an unmarked nibble or inherit only where the pushed leaf equals the carried default.
-     - Walker against the plain search in the model's unit tests, with nested routes in the reference tables.
+     - Walker against the plain search in the model's unit tests, on the campus tables with nested routes.
    * - R23
      - The publish wait lets one-command changes through at 0.78 million per second at 72 MHz, a quarter of the host port's rate.
      - major
@@ -183,7 +176,7 @@ design as built.
      - Some walk cases are undefined (a-1 at address 0 or not a leaf, runs bitmap bit 0 clear, stage 12 to 15), so the RTL and the model can disagree.
      - minor
      - Each case is listed as a table error in the memory plan.
-     - Not yet written.
+     - Engine unit bench (malformed entries) and the model's walker.
    * - R25
      - The ordering table says a lookup issued before a write reads the old entry, which is false for an IPv6 second pass.
      - minor

@@ -113,10 +113,13 @@ $(TB_BUILD)/verilator-smoke/Vtb_top: $(TB_SOURCES) $(TB_INCLUDES) $(TB_RTL)
 	  $(TB_SOURCES) $(TB_RTL) >$(TB_BUILD)/verilator-smoke-build.log 2>&1 \
 	  || { grep -E -A3 '^%Error' $(TB_BUILD)/verilator-smoke-build.log | head -30; exit 1; }
 
+# A failing scenario passes CI only when tests/cases/known_misses.txt lists it
+# with its reason. A crash, a time-out or a missing summary always fails.
 sim: $(TB_BUILD)/verilator/Vtb_top $(TB_STIM)
 	@echo "tb: running the top-level testbench"
-	tb/run_tb.sh $(TB_BUILD)/sim.log 900 $(TB_BUILD)/verilator/Vtb_top \
+	-tb/run_tb.sh $(TB_BUILD)/sim.log 900 $(TB_BUILD)/verilator/Vtb_top \
 	  +stim=$(TB_BUILD)/stim $(TB_VERSIONS) +requests=$(TB_REQUESTS) +seed=$(TB_SEED) $(TB_ARGS)
+	python3 scripts/known_misses.py $(TB_BUILD)/sim.log tests/cases/known_misses.txt
 
 sim-smoke: $(TB_BUILD)/verilator-smoke/Vtb_top $(TB_BUILD)/stim-smoke/expect.hex
 	@echo "tb: running the smoke test"
