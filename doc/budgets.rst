@@ -57,6 +57,43 @@ link carries 150 million results per second at 120 MHz. That is 25% above the
 million (120 million plus 5%) that the requirements ask for. A local
 transmit clock 100 ppm slow loses 15,000 results per second of that margin.
 
+Queues
+------
+
+Every queue has a bound that follows from the rates above, so none of them
+can overflow at the specified rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Depth
+     - Bound
+   * - Receive FIFO (rx_clk to eng_clk)
+     - 32 words
+     - No key is taken for at most 12 engine cycles (write slots spaced four
+       cycles apart, second passes at most two cycles on both lanes), against
+       15 cycles of headroom at 72 MHz
+   * - Recirculation
+     - 1 per lane
+     - A second pass is issued in its own lane two cycles after it returns
+   * - Table command queue (reg_clk to eng_clk)
+     - 32 commands
+     - A publish held for one lookup lifetime (2 µs) needs 7 entries at the
+       host's full rate, and a fence held for two lifetimes 19. The host reads
+       ``TW_SPACE`` before each burst
+   * - SRAM pending lookups
+     - 32 slots, 16 per lane
+     - A lane asks at most every other cycle, about 11.5 slots busy per lane
+       at 90 MHz
+   * - SRAM request and return FIFOs
+     - 32 each
+     - Each entry holds a pending slot
+   * - Result frame queue (eng_clk to tx_clk)
+     - 64 frames
+     - One 128-word training burst at full rate holds 26 frames, plus about 12
+       for partial frames and bunching
+
 Latency
 -------
 

@@ -490,6 +490,32 @@ read.
      - WO
      - Table command stream, two words per command
 
+An ``ERRLOG_POP`` entry names the memory in its source field, using the
+table command targets, and the event in its kind field. The address is the
+entry address within that memory, or zero for a lost result.
+
+.. list-table:: Error log entries
+   :header-rows: 1
+
+   * - Source
+     - Kind
+     - Event
+   * - 0 direct table, 1 to 12 stage 0 to 11, 14 root register
+     - 1
+     - Parity error found by a lookup
+   * - 0 direct table, 1 to 12 stage 0 to 11, 14 root register
+     - 2
+     - Parity error found by the scrubber
+   * - 13 SRAM
+     - 1
+     - Single-bit error corrected
+   * - 13 SRAM
+     - 2
+     - Uncorrectable error
+   * - 13 SRAM
+     - 3
+     - Lookup left unanswered because the SRAM port was full
+
 Table commands
 ~~~~~~~~~~~~~~
 

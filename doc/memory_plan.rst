@@ -208,3 +208,42 @@ can only be selected by key bits, never check them. A tail of 2^16 words
 selects on 16 bits, which gives 64 + 16 = 80. Resolving /81 to /128 would
 need a second SRAM read per lookup, and the SRAM budget allows one. The
 builder rejects a longer prefix with an error and leaves the tables untouched.
+
+Capacity
+--------
+
+Each stage keeps a rebuild reserve of 64 entries, and the SRAM a reserve of
+65,536 words, so that the largest copy-on-write rebuild that an update makes
+always finds room before its fence frees the old copy. A new route may not
+use the reserve, and a delete or a next-hop change may. The largest rebuild
+that the update storms of the model's unit tests needed in one stage was 49
+entries, and the largest SRAM rebuild was one 65,536-word tail.
+
+The model's capacity report (``kpmodel capacity``) gives the entries used
+for each reference pair, loaded together. These figures are from the report
+run on the commit named in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Stage entries used
+     - Per stage
+     - SRAM words
+     - Fits
+   * - Sparse (16,384 IPv4 /24s, 8,192 IPv6 /64s)
+     - 37,559 of 49,152
+     - stage 0 holds 1,403, stages 1 to 11 hold 3,282 to 3,292
+     - 0
+     - yes
+   * - Campus (17,069 IPv4, 8,192 IPv6)
+     - 38,323 of 49,152
+     - stages 0 and 1 hold 139 and 1,203, stages 2 to 11 about 3,700
+     - 168,274
+     - yes
+
+A chain climbs the stages in order, so the leaf chunks of deep IPv4 and IPv6
+routes cannot sit in stages 0 and 1. The campus pair therefore leaves about
+395 free entries in each of stages 2 to 11 while stage 0 is nearly empty.
+Stage 0 could be built from fewer blocks and the blocks given to later
+stages, which the block split can still take up.

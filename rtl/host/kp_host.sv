@@ -37,8 +37,9 @@ module kp_host
   input  logic [31:0]  no_route,
   input  logic [31:0]  ecc_corrected,
   input  logic [31:0]  ecc_fatal,
-  input  logic         crc_error_pulse,
-  input  logic         lock_lost_pulse,
+  input  logic         rx_clk,
+  input  logic [15:0]  crc_error_gray,
+  input  logic [15:0]  lock_loss_gray,
   input  error_event_t parity_error,
   input  error_event_t ecc_error
 );
@@ -83,6 +84,7 @@ module kp_host
   logic        write_toggle;
   logic [15:0] write_addr;
   logic [31:0] write_data;
+  logic        write_first;
   logic        read_toggle;
   logic [15:0] read_addr;
   logic [31:0] read_data;
@@ -101,6 +103,7 @@ module kp_host
     .write_toggle(write_toggle),
     .write_addr  (write_addr),
     .write_data  (write_data),
+    .write_first (write_first),
     .read_toggle (read_toggle),
     .read_addr   (read_addr),
     .read_data   (read_data),
@@ -149,54 +152,74 @@ module kp_host
 
   // Receive counts
 
-  // These rx_clk pulses arrive without their clock, so each clocks its own Gray counter.
-  // Pulses in consecutive rx_clk cycles merge and count once.
+  // The rx_clk counts can move by up to three between reg_clk samples, which is too fast to
+  // take the Gray code bit by bit, so they are copied in rx_clk by a toggle handshake. The
+  // toggles survive a register reset, so a copy in progress is never cut short.
   /* verilator lint_off PROCASSINIT */
-  logic [3:0] crc_gray  = '0;
-  logic [3:0] lock_gray = '0;
+  logic        rx_request = 1'b0;
+  logic        rx_ack     = 1'b0;
   /* verilator lint_on PROCASSINIT */
-  logic [3:0] crc_gray_seen;
-  logic [3:0] lock_gray_seen;
-  logic [3:0] crc_last;
-  logic [3:0] lock_last;
+  logic        rx_request_seen;
+  logic        rx_ack_seen;
+  logic [31:0] rx_held;
+  logic        rx_based;
+  logic [15:0] crc_last;
+  logic [15:0] lock_last;
+  logic [15:0] crc_now;
+  logic [15:0] lock_now;
+  logic [15:0] crc_step;
+  logic [15:0] lock_step;
+  logic        rx_taken;
+  logic        rx_loaded;
+  logic        lock_lost_seen;
   logic [31:0] crc_errors;
   logic [31:0] lock_losses;
 
-  function automatic logic [3:0] gray_next(input logic [3:0] gray);
-    logic [3:0] bin;
-    bin = gray_binary(gray) + 4'd1;
-    return bin ^ (bin >> 1);
+  function automatic logic [15:0] gray_binary(input logic [15:0] gray);
+    logic [15:0] bin;
+    bin[15] = gray[15];
+    for (int i = 14; i >= 0; i--)
+      bin[i] = bin[i+1] ^ gray[i];
+    return bin;
   endfunction
 
-  function automatic logic [3:0] gray_binary(input logic [3:0] gray);
-    return {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
-  endfunction
+  kp_sync #(.WIDTH(1)) u_rx_request (.clk(rx_clk), .d(rx_request), .q(rx_request_seen));
+  kp_sync #(.WIDTH(1)) u_rx_ack (.clk(reg_clk), .d(rx_ack), .q(rx_ack_seen));
 
-  always_ff @(posedge crc_error_pulse)
-    crc_gray <= gray_next(crc_gray);
+  always_ff @(posedge rx_clk)
+    if (rx_request_seen != rx_ack) begin
+      rx_held <= {crc_error_gray, lock_loss_gray};
+      rx_ack  <= rx_request_seen;
+    end
 
-  always_ff @(posedge lock_lost_pulse)
-    lock_gray <= gray_next(lock_gray);
+  assign rx_taken = rx_ack_seen == rx_request;
 
-  kp_sync #(.WIDTH(8)) u_pulse_sync (
-    .clk(reg_clk), .d({crc_gray, lock_gray}), .q({crc_gray_seen, lock_gray_seen})
-  );
+  always_ff @(posedge reg_clk)
+    if (rx_taken) begin
+      crc_now    <= gray_binary(rx_held[31:16]);
+      lock_now   <= gray_binary(rx_held[15:0]);
+      rx_request <= ~rx_request;
+    end
 
-  logic [3:0] crc_step;
-  logic [3:0] lock_step;
-
-  assign crc_step  = gray_binary(crc_gray_seen) - gray_binary(crc_last);
-  assign lock_step = gray_binary(lock_gray_seen) - gray_binary(lock_last);
+  // Add the difference of each new copy. The first copy after a reset is only a base.
+  assign crc_step       = crc_now - crc_last;
+  assign lock_step      = lock_now - lock_last;
+  assign lock_lost_seen = rx_based && lock_step != 16'd0;
 
   always_ff @(posedge reg_clk) begin
-    crc_last  <= crc_gray_seen;
-    lock_last <= lock_gray_seen;
+    crc_last  <= crc_now;
+    lock_last <= lock_now;
+    rx_loaded <= rx_taken;
     if (reg_rst) begin
+      rx_based    <= 1'b0;
       crc_errors  <= '0;
       lock_losses <= '0;
     end else begin
-      crc_errors  <= crc_errors + 32'(crc_step);
-      lock_losses <= lock_losses + 32'(lock_step);
+      rx_based <= rx_based || rx_loaded;
+      if (rx_based) begin
+        crc_errors  <= crc_errors + 32'(crc_step);
+        lock_losses <= lock_losses + 32'(lock_step);
+      end
     end
   end
 
@@ -360,13 +383,35 @@ module kp_host
   logic        first_held;
   logic [28:0] first_word;
   logic        port_write;
+  logic        port_second;
+  logic        port_closed;
+  logic        overflowed;
+  logic        queue_was_ready;
+  logic        queue_lost;
+  logic [4:0]  resets_seen;
   logic        flag_raised;
 
-  assign port_write = write_event && write_addr == ADDR_TW_PORT;
-  assign cmd_write  = {first_word[28:25], first_word[24], first_word[19:0], first_word[23:20],
-                       write_data};
-  assign cmd_push   = port_write && first_held && cmd_ready && !cmd_full;
-  assign flag_raised = (|domain_reset_seen) || (port_write && first_held && !cmd_push);
+  // Close TW_PORT while the register or engine reset flag is set, because commands queued
+  // before such a reset may have been lost. A command needs both words from one transfer.
+  assign port_write  = write_event && write_addr == ADDR_TW_PORT;
+  assign port_second = port_write && !write_first && first_held;
+  assign port_closed = reset_flags[0] || reset_flags[1];
+  assign cmd_write   = {first_word[28:25], first_word[24], first_word[19:0], first_word[23:20],
+                        write_data};
+  assign cmd_push    = port_second && !port_closed && cmd_ready && !cmd_full;
+  assign overflowed  = port_second && !port_closed && !cmd_push;
+
+  // Raise the engine flag as soon as the queue closes for an engine reset, ahead of the
+  // reset controller's pulse, so that no command slips into the queue in between
+  assign queue_lost  = queue_was_ready && !cmd_ready && !reg_rst;
+  assign resets_seen = domain_reset_seen | {3'd0, queue_lost, 1'b0};
+  assign flag_raised = (|resets_seen) || overflowed;
+
+  always_ff @(posedge reg_clk)
+    if (reg_rst)
+      queue_was_ready <= 1'b0;
+    else
+      queue_was_ready <= cmd_ready;
 
   always_ff @(posedge reg_clk) begin
     train_request  <= 1'b0;
@@ -380,12 +425,12 @@ module kp_host
       first_held   <= 1'b0;
     end else begin
       // Set sticky flags
-      reset_flags[4:0] <= reset_flags[4:0] | domain_reset_seen;
-      if (port_write && first_held && !cmd_push)
+      reset_flags[4:0] <= reset_flags[4:0] | resets_seen;
+      if (overflowed)
         reset_flags[8] <= 1'b1;
       if (log_added)
         irq_status[0] <= 1'b1;
-      if (lock_step != 0)
+      if (lock_lost_seen)
         irq_status[1] <= 1'b1;
       if (flag_raised)
         irq_status[2] <= 1'b1;
@@ -399,7 +444,7 @@ module kp_host
             irq_enable    <= write_data[2];
           end
           ADDR_RESET_FLAGS: begin
-            reset_flags[4:0] <= (reset_flags[4:0] & ~write_data[4:0]) | domain_reset_seen;
+            reset_flags[4:0] <= (reset_flags[4:0] & ~write_data[4:0]) | resets_seen;
             if (write_data[8])
               reset_flags[8] <= 1'b0;
           end
@@ -408,8 +453,8 @@ module kp_host
           ADDR_SOFT_RESET:
             soft_reset_req <= write_data[4:0];
           ADDR_TW_PORT: begin
-            first_held <= !first_held;
-            if (!first_held)
+            first_held <= write_first;
+            if (write_first)
               first_word <= {write_data[31:27], write_data[23:0]};
           end
           default: ;

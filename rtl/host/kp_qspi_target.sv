@@ -11,6 +11,7 @@ module kp_qspi_target (
   output logic        write_toggle,
   output logic [15:0] write_addr,
   output logic [31:0] write_data,
+  output logic        write_first,
   output logic        read_toggle,
   output logic [15:0] read_addr,
   input  logic [31:0] read_data,
@@ -59,6 +60,7 @@ module kp_qspi_target (
   logic        data_edge;
   logic [15:0] next_addr;
   logic [15:0] addr_in;
+  logic        pair_second;
 
   assign reading   = command == CMD_READ;
   assign writing   = command == CMD_WRITE;
@@ -68,11 +70,12 @@ module kp_qspi_target (
 
   always_ff @(posedge qspi_sck or posedge idle) begin
     if (idle) begin
-      count     <= '0;
-      command   <= '0;
-      word_addr <= '0;
-      nibble    <= '0;
-      shift_in  <= '0;
+      count       <= '0;
+      command     <= '0;
+      word_addr   <= '0;
+      nibble      <= '0;
+      shift_in    <= '0;
+      pair_second <= 1'b0;
     end else begin
       if (count != 5'd31)
         count <= count + 5'd1;
@@ -88,6 +91,10 @@ module kp_qspi_target (
         if (nibble == 3'd7)
           word_addr <= next_addr;
       end
+
+      // Pair table command words within this transfer only
+      if (writing && data_edge && nibble == 3'd7 && word_addr == TW_PORT)
+        pair_second <= !pair_second;
     end
   end
 
@@ -102,6 +109,7 @@ module kp_qspi_target (
     if (writing && data_edge && nibble == 3'd7) begin
       write_addr   <= word_addr;
       write_data   <= {shift_in, qspi_io_i};
+      write_first  <= !pair_second;
       toggle_write <= ~toggle_write;
     end
 

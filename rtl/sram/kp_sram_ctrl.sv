@@ -172,9 +172,13 @@ module kp_sram_ctrl
     end
   end
 
-  // Close the crossings until the capture path is aligned
+  // Close the crossings until the capture path is aligned. After a reset they stay closed
+  // until every finished write has been shown on the acknowledge count, so that the engine
+  // side never sees a write acknowledged after it has reopened.
+  logic acks_pending;
+
   always_ff @(posedge sram_clk)
-    side_rst <= sram_rst || !aligned;
+    side_rst <= sram_rst || !aligned || (side_rst && acks_pending);
 
   // Issue
 
@@ -367,14 +371,31 @@ module kp_sram_ctrl
   end
 
   // Count acknowledged host writes
-  logic [COUNT_BITS-1:0] ack_count;
+  // The count is never reset, because a write whose data phase runs through a reset is
+  // acknowledged afterwards. The engine side only takes differences.
+  /* verilator lint_off PROCASSINIT */
+  logic [COUNT_BITS-1:0] ack_count = '0;
+  logic [COUNT_BITS-1:0] ack_shown = '0;
+  logic [1:0]            ack_spacing = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge sram_clk)
+    if (stage2.valid && stage2.host)
+      ack_count <= ack_count + 1'b1;
+
+  // Step the shown count by one every third cycle at most. Writes can finish in consecutive
+  // cycles, and eng_clk samples the Gray code per bit, so it must move less than once per
+  // eng_clk period (22.5 ns against 13.9 ns at 72 MHz).
+  assign acks_pending = stage1.valid || stage2.valid || ack_shown != ack_count;
 
   always_ff @(posedge sram_clk) begin
-    if (sram_rst || !open)
-      ack_count <= '0;
-    else if (stage2.valid && stage2.host)
-      ack_count <= ack_count + 1'b1;
-    write_ack_gray <= ack_count ^ (ack_count >> 1);
+    if (ack_spacing != 2'd0)
+      ack_spacing <= ack_spacing - 2'd1;
+    else if (ack_shown != ack_count) begin
+      ack_shown   <= ack_shown + 1'b1;
+      ack_spacing <= 2'd2;
+    end
+    write_ack_gray <= ack_shown ^ (ack_shown >> 1);
   end
 
   // Read tags

@@ -188,9 +188,13 @@ module kp_sram_port
 
   // Writes
 
+  localparam int KEEP_LOG2  = 4;
+  localparam int KEEP_DEPTH = 1 << KEEP_LOG2;
+
   logic [COUNT_BITS-1:0] writes_pushed;
   logic [COUNT_BITS-1:0] reads_pushed;
-  logic [COUNT_BITS-1:0] writes_acked;
+  logic [COUNT_BITS-1:0] acks_seen;
+  logic [COUNT_BITS-1:0] acks_last;
 
   function automatic logic [COUNT_BITS-1:0] gray_to_binary(input logic [COUNT_BITS-1:0] gray);
     logic [COUNT_BITS-1:0] bin;
@@ -200,36 +204,83 @@ module kp_sram_port
     return bin;
   endfunction
 
-  // Encode and stage writes for two cycles, like the reads, so that both reach the crossings
-  // in the order they arrived. Reads of one cycle go ahead of the write of that cycle.
-  logic                  write_accepted;
-  logic                  write_held;
-  logic [SRAM_ABITS-1:0] write_addr_held;
-  logic [WORD_BITS-1:0]  write_word_held;
+  assign acks_seen = gray_to_binary(ack_gray_seen);
 
-  assign writes_acked = gray_to_binary(ack_gray_seen);
-  assign wr_ready     = open && settled && !wrq_full && !write_accepted && !write_held;
-  assign writes_idle  = open && settled && !write_accepted && !write_held
-                        && (writes_acked == writes_pushed);
-  assign write_push   = open && write_held && !wrq_full;
-  assign wrq_entry    = {write_addr_held, write_word_held, reads_pushed + COUNT_BITS'(req_push)};
+  // Every write stays in the keep buffer until the SRAM side acknowledges it. The buffer
+  // pointers run modulo 64 and index 16 entries: head is the oldest unacknowledged write,
+  // send the next to cross and tail the next free entry.
+  typedef struct packed {
+    logic [SRAM_ABITS-1:0] addr;
+    logic [WORD_BITS-1:0]  word;
+  } kept_write_t;
 
+  (* ram_style = "distributed" *) kept_write_t keep_memory [KEEP_DEPTH];
+
+  logic [COUNT_BITS-1:0] keep_head;
+  logic [COUNT_BITS-1:0] keep_send;
+  logic [COUNT_BITS-1:0] keep_tail;
+  logic [COUNT_BITS-1:0] keep_used;
+  logic                  staged;
+  kept_write_t           staged_write;
+  kept_write_t           send_write;
+  logic                  sending;
+  logic                  replayed;
+  logic                  running;
+
+  // Send only after the crossing has settled, and take new requests only after every kept
+  // write has been sent again, so that a replay always goes ahead of them.
+  assign sending    = open && settled;
+  assign running    = sending && replayed;
+  assign keep_used  = keep_tail - keep_head;
+  assign send_write = keep_memory[keep_send[KEEP_LOG2-1:0]];
+
+  assign wr_ready    = running && (7'(keep_used) + 7'(staged) < 7'(KEEP_DEPTH));
+  assign writes_idle = running && !staged && keep_head == keep_tail;
+  assign write_push  = sending && keep_send != keep_tail && !wrq_full;
+  assign wrq_entry   = {send_write.addr, send_write.word, reads_pushed + COUNT_BITS'(req_push)};
+
+  // Encode and stage each write for a cycle. A write then crosses two cycles after it was
+  // taken, like a read, which keeps the reads of one cycle ahead of that cycle's write.
   always_ff @(posedge eng_clk) begin
-    if (!open) begin
-      write_accepted <= 1'b0;
-      write_held     <= 1'b0;
+    if (eng_rst)
+      staged <= 1'b0;
+    else
+      staged <= wr_valid && wr_ready;
+    if (wr_valid && wr_ready)
+      staged_write <= {wr_addr, ecc_encode(wr_data)};
+  end
+
+  always_ff @(posedge eng_clk)
+    if (staged)
+      keep_memory[keep_tail[KEEP_LOG2-1:0]] <= staged_write;
+
+  // Rewind to the oldest unacknowledged write whenever the crossing is closed
+  always_ff @(posedge eng_clk) begin
+    if (eng_rst) begin
+      keep_head <= '0;
+      keep_send <= '0;
+      keep_tail <= '0;
+      replayed  <= 1'b0;
     end else begin
-      write_accepted <= wr_valid && wr_ready;
-      if (write_accepted)
-        write_held <= 1'b1;
+      if (staged)
+        keep_tail <= keep_tail + 1'b1;
+      if (!open)
+        keep_send <= keep_head;
       else if (write_push)
-        write_held <= 1'b0;
-    end
-    if (wr_valid && wr_ready) begin
-      write_addr_held <= wr_addr;
-      write_word_held <= ecc_encode(wr_data);
+        keep_send <= keep_send + 1'b1;
+      if (!sending)
+        replayed <= 1'b0;
+      else if (keep_send == keep_tail)
+        replayed <= 1'b1;
+      if (sending && keep_head != keep_send && acks_seen != acks_last)
+        keep_head <= keep_head + 1'b1;
     end
   end
+
+  // Follow the acknowledge count. A step while nothing is outstanding belongs to a write from
+  // before a reset, so it is absorbed. The count moves at most once per eng_clk cycle.
+  always_ff @(posedge eng_clk)
+    acks_last <= acks_seen;
 
   always_ff @(posedge eng_clk) begin
     if (!open) begin
@@ -285,7 +336,7 @@ module kp_sram_port
     end
   end
 
-  // Send granted reads while open, a cycle later to keep the slot search off the FIFO flags
+  // Send granted reads while running, a cycle later to keep the slot search off the FIFO flags
   read_req_t req_granted;
   logic      req_waiting;
 
@@ -305,7 +356,7 @@ module kp_sram_port
   end
 
   always_ff @(posedge eng_clk) begin
-    req_waiting <= open && (|granted);
+    req_waiting <= running && (|granted);
     req_entry   <= req_granted;
   end
 
@@ -350,9 +401,9 @@ module kp_sram_port
   endfunction
 
   assign refused[0] = refusal(wants[0] && !granted[0], request[0].tag, request[0].epoch,
-                              request[0].gen, open ? ST_ERROR : ST_DROPPED);
+                              request[0].gen, running ? ST_ERROR : ST_DROPPED);
   assign refused[1] = refusal(wants[1] && !granted[1], request[1].tag, request[1].epoch,
-                              request[1].gen, open ? ST_ERROR : ST_DROPPED);
+                              request[1].gen, running ? ST_ERROR : ST_DROPPED);
 
   // Emission
 
@@ -432,7 +483,7 @@ module kp_sram_port
       for (int lane = 0; lane < 2; lane++)
         if (granted[lane]) begin
           busy[slot_of[lane]]     <= 1'b1;
-          drop_due[slot_of[lane]] <= !open;
+          drop_due[slot_of[lane]] <= !running;
         end
     end
   end

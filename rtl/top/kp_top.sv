@@ -451,8 +451,9 @@ module kp_top #(
     .no_route          (no_route_count),
     .ecc_corrected     (ecc_corrected),
     .ecc_fatal         (ecc_fatal),
-    .crc_error_pulse   (crc_error_pulse),
-    .lock_lost_pulse   (lock_lost_pulse),
+    .rx_clk            (rx_clk),
+    .crc_error_gray    (crc_error_gray),
+    .lock_loss_gray    (lock_loss_gray),
     .parity_error      (parity_error),
     .ecc_error         (ecc_error)
   );
@@ -474,13 +475,13 @@ module kp_top #(
   );
 
   // Outputs with no user yet
-  // The scrubber, the receive overflow count, the lane-end view and the
-  // receive error counts are not connected at this level, because kp_host
-  // counts the receive errors from their pulses.
+  // The scrubber, the receive overflow count and the lane-end view have no
+  // user yet. The engine-side error counts duplicate the receive counts that
+  // kp_host takes from the Gray counts.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   assign unused = ^{rx_fifo_full, rx_fifo_eng_ready, lane_out, tx_ready, scrub_ready, scrub_enable,
-                    crc_error_gray, lock_loss_gray, crc_errors, lock_losses};
+                    crc_error_pulse, lock_lost_pulse, crc_errors, lock_losses};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Host port unit bench in Icarus Verilog and Verilator
+# Host port unit bench and its planted bugs
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -50,6 +50,44 @@ else
   grep -E '^%Error' "$build/verilator_build.log" | head
   failed=$((failed + 1))
 fi
+
+# Plant a bug in a copy of the RTL and expect the bench to fail on the named check
+plant() {
+  local name=$1 file=$2 from=$3 to=$4 expect=$5 dir="$build/plant-$1"
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp "$root"/rtl/host/*.sv "$dir/"
+  if ! grep -qF -- "$from" "$dir/$file"; then
+    echo "FAIL plant $name: line not found in $file"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "planting $name"
+  FROM=$from TO=$to perl -0pi -e 's/\Q$ENV{FROM}\E/$ENV{TO}/' "$dir/$file"
+  iverilog -g2012 -o "$dir/tb.vvp" "$root/rtl/kp_pkg.sv" "$root"/rtl/cdc/*.sv "$dir/kp_qspi_target.sv" \
+    "$dir/kp_host.sv" "$root/tb/unit/host/tb_host.sv" > "$dir/build.log" 2>&1 \
+    && vvp -n "$dir/tb.vvp" > "$dir/run.log" 2>&1
+  if ! grep -q -E '^[0-9]+ passed, [1-9][0-9]* failed$' "$dir/run.log"; then
+    echo "FAIL plant $name not caught"
+    failed=$((failed + 1))
+  elif ! grep -q -F "FAIL $expect" "$dir/run.log"; then
+    echo "FAIL plant $name caught, but not by \"$expect\""
+    failed=$((failed + 1))
+  else
+    echo "PASS plant $name caught by \"$expect\""
+    passed=$((passed + 1))
+  fi
+}
+
+plant port-open kp_host.sv "assign port_closed = reset_flags[0] || reset_flags[1];" \
+  "assign port_closed = 1'b0;" "commands discarded after engine reset"
+plant register-reset-open kp_host.sv "assign port_closed = reset_flags[0] || reset_flags[1];" \
+  "assign port_closed = reset_flags[1];" "commands discarded after register reset"
+plant no-queue-flag kp_host.sv "assign queue_lost  = queue_was_ready && !cmd_ready && !reg_rst;" \
+  "assign queue_lost  = 1'b0;" "engine reset flagged by the queue"
+plant pair-across kp_qspi_target.sv "      pair_second <= 1'b0;" "" "half commands discarded"
+plant one-per-copy kp_host.sv "crc_errors + 32'(crc_step)" "crc_errors + 32'(crc_step != 16'd0)" \
+  "CRC errors counted across the wrap"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -24,6 +24,7 @@ module tb_host;
   localparam logic [15:0] SOFT_RESET    = 16'h00B;
   localparam logic [15:0] CNT_KEYS_V6   = 16'h011;
   localparam logic [15:0] CNT_CRC       = 16'h014;
+  localparam logic [15:0] CNT_LOCK      = 16'h015;
   localparam logic [15:0] CNT_PARITY    = 16'h016;
   localparam logic [15:0] ERRLOG_COUNT  = 16'h020;
   localparam logic [15:0] ERRLOG_POP    = 16'h021;
@@ -74,12 +75,28 @@ module tb_host;
   logic [31:0]  no_route = 32'd0;
   logic [31:0]  ecc_corrected = 32'd0;
   logic [31:0]  ecc_fatal = 32'd0;
-  logic         crc_error_pulse = 1'b0;
-  logic         lock_lost_pulse = 1'b0;
+  logic [15:0]  crc_error_gray;
+  logic [15:0]  lock_loss_gray;
   error_event_t parity_error = '0;
   error_event_t ecc_error = '0;
 
   kp_host dut (.*);
+
+  // Receive-side counts, never reset, started near the wrap
+
+  logic [15:0] crc_count = 16'hFF00;
+  logic [15:0] lock_count = 16'h0007;
+  logic        crc_counting = 1'b0;
+  logic        lock_counting = 1'b0;
+
+  always @(posedge rx_clk) begin
+    if (crc_counting)
+      crc_count <= crc_count + 16'd1;
+    if (lock_counting)
+      lock_count <= lock_count + 16'd1;
+    crc_error_gray <= crc_count ^ (crc_count >> 1);
+    lock_loss_gray <= lock_count ^ (lock_count >> 1);
+  end
 
   // Host pins
 
@@ -320,17 +337,74 @@ module tb_host;
     qspi_read(CNT_PARITY, value);
     check("parity events counted", value == 1);
 
-    $display("receive pulses");
-    for (int i = 0; i < 5; i++) begin
-      @(posedge rx_clk);
-      crc_error_pulse <= 1'b1;
-      @(posedge rx_clk);
-      crc_error_pulse <= 1'b0;
-      @(posedge rx_clk);
-    end
-    reg_cycles(10);
+    $display("receive counts");
     qspi_read(CNT_CRC, value);
-    check("CRC error pulses counted", value == 5);
+    qspi_read(CNT_LOCK, value2);
+    check("receive counts start from zero", value == 0 && value2 == 0);
+    qspi_write(IRQ_STATUS, 32'h7);
+    // Count in every rx_clk cycle, faster than reg_clk can follow bit by bit
+    @(posedge rx_clk);
+    crc_counting <= 1'b1;
+    repeat (1000) @(posedge rx_clk);
+    crc_counting <= 1'b0;
+    lock_counting <= 1'b1;
+    repeat (3) @(posedge rx_clk);
+    lock_counting <= 1'b0;
+    reg_cycles(20);
+    qspi_read(CNT_CRC, value);
+    qspi_read(CNT_LOCK, value2);
+    $display("  CNT_CRC_ERRORS %0d, CNT_LOCK_LOSSES %0d", value, value2);
+    check("CRC errors counted across the wrap", value == 1000);
+    check("lock losses counted", value2 == 3);
+    qspi_read(IRQ_STATUS, value);
+    check("lock loss raises its interrupt bit", value[1]);
+    qspi_write(IRQ_STATUS, 32'h7);
+
+    $display("table port after an engine reset");
+    qspi_read(TW_ACCEPTED, value);
+    @(posedge eng_clk);
+    #1;
+    eng_rst = 1'b1;
+    repeat (4) @(posedge eng_clk);
+    #1;
+    eng_rst = 1'b0;
+    reg_cycles(20);
+    // first transfer after the queue has reopened
+    burst[0] = 32'h1000_0001;
+    burst[1] = 32'h0000_0011;
+    qspi_write_burst(TW_PORT, 2);
+    reg_cycles(10);
+    qspi_read(TW_ACCEPTED, value2);
+    check("commands discarded after engine reset", value2 == value);
+    qspi_read(RESET_FLAGS, value2);
+    check("engine reset flagged by the queue", value2 == 32'h2);
+    qspi_write(RESET_FLAGS, 32'h2);
+    burst[0] = 32'h1000_0002;
+    burst[1] = 32'h0000_0022;
+    qspi_write_burst(TW_PORT, 2);
+    reg_cycles(10);
+    qspi_read(TW_ACCEPTED, value2);
+    check("commands accepted after the flag is cleared", value2 == value + 1);
+
+    $display("command cut short by CS#");
+    popped_count = 0;
+    pop_enable   = 1'b1;
+    burst[0] = 32'h3000_0033;
+    qspi_write_burst(TW_PORT, 1);
+    burst[0] = 32'h4000_0044;
+    burst[1] = 32'h0000_0444;
+    burst[2] = 32'h5000_0055;
+    qspi_write_burst(TW_PORT, 3);
+    burst[0] = 32'h0000_0555;
+    qspi_write_burst(TW_PORT, 1);
+    reg_cycles(20);
+    qspi_read(TW_ACCEPTED, value2);
+    pop_enable = 1'b0;
+    expected = {4'd4, 1'b0, 20'h00044, 4'h0, 32'h0000_0444};
+    check("half commands discarded, next command starts fresh", value2 == value + 2
+          && popped_count == 2 && popped[1] == expected);
+    qspi_read(RESET_FLAGS, value2);
+    check("no flag for discarded half commands", value2 == 0);
 
     $display("reset flags and interrupt");
     qspi_write(IRQ_STATUS, 32'h7);
@@ -378,6 +452,18 @@ module tb_host;
     check("write in the first cycle after reset", value == 32'h1);
     qspi_read(RESET_FLAGS, value);
     check("register reset flagged", value[0]);
+    qspi_read(TW_ACCEPTED, value2);
+    burst[0] = 32'h6000_0066;
+    burst[1] = 32'h0000_0666;
+    qspi_write_burst(TW_PORT, 2);
+    reg_cycles(10);
+    qspi_read(TW_ACCEPTED, value);
+    check("commands discarded after register reset", value == value2);
+    qspi_write(RESET_FLAGS, 32'h1);
+    qspi_write_burst(TW_PORT, 2);
+    reg_cycles(10);
+    qspi_read(TW_ACCEPTED, value);
+    check("commands accepted after the register flag is cleared", value == value2 + 1);
 
     $display("reset in the middle of a transfer");
     qspi_write(CONTROL, 32'h0);

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# SRAM port unit bench in Icarus Verilog and Verilator
+# SRAM port unit bench and its planted bugs
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -51,6 +51,41 @@ else
   grep -E '^%Error' "$build/verilator_build.log" | head
   failed=$((failed + 1))
 fi
+
+# Plant a bug in a copy of the RTL and expect the bench to fail on the named check
+plant() {
+  local name=$1 file=$2 from=$3 to=$4 expect=$5 dir="$build/plant-$1"
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp "$root"/rtl/sram/*.sv "$dir/"
+  if ! grep -qF -- "$from" "$dir/$file"; then
+    echo "FAIL plant $name: line not found in $file"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "planting $name"
+  FROM=$from TO=$to perl -0pi -e 's/\Q$ENV{FROM}\E/$ENV{TO}/' "$dir/$file"
+  iverilog -g2012 -o "$dir/tb.vvp" "$root/rtl/kp_pkg.sv" "$root"/rtl/cdc/*.sv "$dir/kp_sram_pkg.sv" \
+    "$dir/kp_sram_prefetch.sv" "$dir/kp_sram_ctrl.sv" "$dir/kp_sram_port.sv" \
+    "$root/tb/unit/sram/tb_sram_port.sv" > "$dir/build.log" 2>&1 && vvp -n "$dir/tb.vvp" > "$dir/run.log" 2>&1
+  if ! grep -q -E '^[0-9]+ passed, [1-9][0-9]* failed$' "$dir/run.log"; then
+    echo "FAIL plant $name not caught"
+    failed=$((failed + 1))
+  elif ! grep -q -F "FAIL $expect" "$dir/run.log"; then
+    echo "FAIL plant $name caught, but not by \"$expect\""
+    failed=$((failed + 1))
+  else
+    echo "PASS plant $name caught by \"$expect\""
+    passed=$((passed + 1))
+  fi
+}
+
+plant no-replay kp_sram_port.sv "        keep_send <= keep_head;" "        keep_send <= keep_send;" \
+  "every write present after SRAM reset"
+plant idle-early kp_sram_port.sv "assign writes_idle = running && !staged && keep_head == keep_tail;" \
+  "assign writes_idle = sending && !staged && keep_head == keep_send;" "writes_idle low until replayed"
+plant no-data-phase kp_sram_ctrl.sv "    stage2 <= stage1;" "    stage2 <= sram_rst ? '0 : stage1;" \
+  "write data driven through reset"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -372,6 +372,7 @@ module tb_sram_port;
     int fatal_tag;
     int mismatches;
     int writes_base;
+    logic writer_done;
     time start_time;
 
     tail_req = '0;
@@ -548,14 +549,18 @@ module tb_sram_port;
     wrong_before   = wrong;
     undriven_before = undriven_writes;
     writes_base    = sram_writes;
+    writer_done    = 1'b0;
     watched_count  = 24;
     for (int i = 0; i < 24; i++)
       watched[i] = 19'(700 + i);
     watch_idle = 1'b1;
     fork
       // Write 24 words twice without a gap, so every word ends with its second value
-      for (int i = 0; i < 48; i++)
-        write_word(19'(700 + i % 24), leaf_word(2000 + i));
+      begin
+        for (int i = 0; i < 48; i++)
+          write_word(19'(700 + i % 24), leaf_word(2000 + i));
+        writer_done = 1'b1;
+      end
       begin
         for (int i = 0; i < 40; i++) begin
           present(i % 2 + 1, 19'(100 + (i % 16) * 7), 19'(107 + (i % 16) * 7));
@@ -564,9 +569,12 @@ module tb_sram_port;
       end
       // Reset once in each half of the stream, one cycle after a write address
       for (int round = 0; round < 2; round++) begin
-        wait (sram_writes >= writes_base + 12 + 24 * round);
-        @(negedge sram_we_n);
-        #1;
+        while (sram_writes < writes_base + 12 + 24 * round && !writer_done)
+          @(posedge sram_clk);
+        do begin
+          @(posedge sram_clk);
+          #1;
+        end while (sram_we_n && !writer_done);
         sram_rst = 1'b1;
         repeat (30) @(posedge sram_clk);
         #1;

@@ -34,10 +34,19 @@ Info: Max frequency for clock        'qspi_sck': 138.97 MHz (PASS at 50.00 MHz)
 Info: Max frequency for clock         'eng_clk': 292.31 MHz (PASS at 120.00 MHz)
 ```
 
-nextpnr also lists `crc_error_pulse` and `lock_lost_pulse` as clocks at its
-default 12 MHz. The unit has no rx_clk input, so each of these receive-side
-pulses clocks its own 4-bit Gray counter, which reg_clk then samples. They
-need a real constraint, or an rx_clk port, in the top-level run.
+In this first version nextpnr also listed `crc_error_pulse` and
+`lock_lost_pulse` as clocks at its default 12 MHz, because each receive-side
+pulse clocked its own 4-bit Gray counter. The unit now takes `rx_clk` and
+the receiver's 16-bit Gray counts, and copies them into reg_clk with a toggle
+handshake. It was run again on seed 1 with rx_clk added at 160 MHz.
+
+| Run | Seed | reg_clk (MHz) | qspi_sck (MHz) | eng_clk (MHz) | rx_clk (MHz) | LUT4 | TRELLIS_FF |
+|---|---|---|---|---|---|---|---|
+| First version | 1 | 162.65 | 138.97 | 292.31 | none | 907 | 1,319 |
+| rx_clk handshake, TW_PORT rules | 1 | 154.58 | 138.27 | 250.63 | 422.48 | 914 | 1,394 |
+
+The pre-pack file of this run adds `ctx.addClock("rx_clk", 160)`. Seed 2 was
+not run for this version.
 
 ## Resources
 

@@ -96,6 +96,31 @@ mostly in the pending table (32 slots with tag, epoch and generation in
 flip-flops, two write ports and two read muxes), the two-entry head registers
 of three queues and the capture and decode pipeline.
 
+## Replay buffer
+
+The port was run again, seed 1 only, after SRAM writes gained a keep buffer
+in the engine domain. Every write is held in a 16-entry distributed RAM until
+the SRAM side acknowledges it, and after an SRAM reset the unacknowledged
+writes are sent again before any new request. The acknowledge count on the
+SRAM side is no longer reset, and it steps at most once every three sram_clk
+cycles. Before this change it could move twice within one eng_clk period,
+which a per-bit synchronizer of a Gray count cannot follow.
+
+```
+Info: Max frequency for clock 'sram_cap_clk': 264.90 MHz (PASS at 178.03 MHz)
+Info: Max frequency for clock     'sram_clk': 187.48 MHz (PASS at 178.03 MHz)
+Info: Max frequency for clock      'eng_clk': 134.84 MHz (PASS at 120.00 MHz)
+```
+
+| Version | Seed | eng_clk (MHz) | sram_clk (MHz) | sram_cap_clk (MHz) | LUT4 | TRELLIS_DPR16X4 |
+|---|---|---|---|---|---|---|
+| Before the keep buffer | 1 | 140.25 | 183.76 | 302.21 | 2,445 | 99 |
+| Keep buffer and replay | 1 | 134.84 | 187.48 | 264.90 | 2,498 | 113 |
+
+The worst eng_clk path is unchanged, from the overflow count through the
+emission choice into the result register. Seeds 2 to 4 were not run for this
+version.
+
 ## Not checked
 
 The runs time the clocks inside the unit only. The pad timing of the SRAM
