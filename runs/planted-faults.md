@@ -36,4 +36,16 @@ the table as `equivalent`, and M004 was drawn in its place with
 | M001 | SECDED loop bound | equivalent, kept in the table |
 | M002 | scrub-slot condition in the engine | caught by the engine unit bench |
 | M003 | I/O standard of an SRAM pin | caught by the constraint check |
-| M004 | write enable of a direct-table block group | see the second run |
+| M004 | write enable of a direct-table block group | caught by the engine unit bench |
+
+## Second run
+
+```
+PASS M002
+PASS M003
+PASS M004
+3 passed, 0 failed
+```
+
+M004 makes every direct-table block group take a write whenever its address
+group matches, so lookups overwrite entries. The engine unit bench caught it.
