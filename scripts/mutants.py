@@ -142,6 +142,19 @@ def copy_tree(destination):
     os.makedirs(os.path.join(destination, "build"), exist_ok=True)
 
 
+def row_steps(row, tree, arguments):
+    steps = []
+    if row["check"] == "constraints":
+        steps.append(("constraints", ["make", "constraint-check"], tree))
+        return steps
+    area = "/".join(row["file"].split("/")[:2])
+    if area in UNIT_CHECKS:
+        folder = os.path.join(tree, UNIT_FOLDERS.get(area, ""))
+        steps.append(("unit bench", UNIT_CHECKS[area], folder))
+    steps.append(("smoke run", ["make", arguments.sim_target], tree))
+    return steps
+
+
 def run(arguments):
     rows = [r for r in read_table() if r["state"] == "active"]
     if len(rows) < 3:
@@ -150,6 +163,28 @@ def run(arguments):
         return 1
     work = os.path.abspath(arguments.work)
     passed = failed = 0
+
+    # Run every check once on an unfaulted copy, so that a check that fails
+    # on its own is never taken for a catch
+    baseline = os.path.join(work, "baseline")
+    copy_tree(baseline)
+    commands = []
+    for row in rows:
+        for step in row_steps(row, baseline, arguments):
+            if step[1:] not in [c[1:] for c in commands]:
+                commands.append(step)
+    for name, command, folder in commands:
+        log("baseline: %s (%s)" % (name, " ".join(command)))
+        try:
+            code = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE,
+                                  stderr=subprocess.STDOUT, timeout=arguments.timeout).returncode
+        except subprocess.TimeoutExpired:
+            code = None
+        if code != 0:
+            log("FAIL baseline %s does not pass on the unfaulted tree (exit %s)" % (name, code))
+            log("0 passed, %d failed" % len(rows))
+            return 1
+
     for row in rows:
         tree = os.path.join(work, row["id"])
         copy_tree(tree)
@@ -158,17 +193,8 @@ def run(arguments):
                                                                       row["file"]))
             failed += 1
             continue
-        steps = []
-        if row["check"] == "constraints":
-            steps.append(("constraints", ["make", "constraint-check"], tree))
-        else:
-            area = "/".join(row["file"].split("/")[:2])
-            if area in UNIT_CHECKS:
-                folder = os.path.join(tree, UNIT_FOLDERS.get(area, ""))
-                steps.append(("unit bench", UNIT_CHECKS[area], folder))
-            steps.append(("smoke run", ["make", arguments.sim_target], tree))
         caught = False
-        for name, command, folder in steps:
+        for name, command, folder in row_steps(row, tree, arguments):
             log("running %s (%s %s:%s) with %s" % (row["id"], row["operator"], row["file"],
                                                   row["line"], name))
             started = time.time()
