@@ -140,8 +140,8 @@ design as built.
    * - R17
      - With both links unlocked, neither retrain request can be delivered, and only a host write recovers the links.
      - major
-     - The transmitter sends a result-link burst on its own after 256 words of unanswered key-link requests, and the far end sends a key burst while its result receiver is unlocked.
-     - Top-level scenario ``both_links``, which fails and is a listed miss.
+     - The transmitter sends a result-link burst on its own after 256 words of unanswered key-link requests, and when a key-link burst arrives while the key receiver is locked. The far end sends a key burst while its result receiver is unlocked.
+     - Top-level scenario ``both_links`` and the link unit bench (a burst while locked starts a result burst).
    * - R18
      - A result-link burst or transmit reset delays results past 3 µs or loses them without an epoch change, and the 4-bit epoch can alias.
      - major

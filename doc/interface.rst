@@ -305,8 +305,11 @@ transmitter sends a 128-word training burst, in the pattern of the key link,
 after the transmit domain leaves reset, on a rising edge of the retrain
 request in key-link idle words, when ``CONTROL`` bit 1 is written with one,
 and on its own when the key receiver has asked for training for 256 words and
-no burst has arrived. It ignores the idle-word request during a burst and for
-256 words after it. Results made during a burst wait in the frame queue,
+no burst has arrived. It also sends a burst when a key-link training burst
+starts while the key receiver is locked, because a burst that the receiver
+did not ask for means that the far end's result receiver is unlocked. It
+ignores the idle-word request and this cause during a burst and for 256
+words after it. Results made during a burst wait in the frame queue,
 which holds the results of one burst. The ASIC finds
 the frame boundary from the CRC.
 

@@ -67,9 +67,11 @@ def parse_log(path):
                 result["util"][m.group(1)] = (int(m.group(2)), int(m.group(3)))
             elif line.strip() not in ("Info:", ""):
                 in_util = False
-    # nextpnr prints the hold count only when it is above zero
-    holds = HOLD.findall(text)
-    result["hold"] = int(holds[-1]) if holds else 0
+    # nextpnr prints the hold count only when it is above zero, so a zero is
+    # taken only from a log whose post-route timing report is present
+    holds = HOLD.findall(final)
+    post_route_report = routed_at >= 0 and "Slack histogram" in final
+    result["hold"] = int(holds[-1]) if holds else (0 if post_route_report else None)
     result["routed"] = routed_at >= 0
     errors = [line for line in text.splitlines() if line.startswith("ERROR")]
     result["error"] = errors[-1] if errors else None
@@ -101,7 +103,9 @@ def seed_verdict(log, clocks):
         achieved, verdict, target = log["fmax"][clock]
         if verdict != "PASS":
             problems.append(f"{clock} {achieved:.2f} MHz against {target:.2f}")
-    if log["hold"]:
+    if log["hold"] is None:
+        problems.append("no post-route timing report, so hold is not known")
+    elif log["hold"]:
         problems.append(f"{log['hold']} hold violations")
     return problems
 
@@ -212,11 +216,13 @@ def summary_command(args):
     # hold and verdicts
     lines += ["## Hold and verdict", "",
               "nextpnr prints its count of hold (min-delay) violations only when it is above zero, "
-              "so a log without that line counts as zero.", "",
+              "so a routed log whose post-route timing report lacks that line counts as zero, "
+              "and a log without a post-route report counts as not known.", "",
               "| Seed | Hold violations | Verdict |", "|---|---|---|"]
     for s in seeds:
         problems = seed_verdict(logs[s], clocks)
         hold = logs[s]["hold"] if logs[s]["exists"] else "-"
+        hold = "not known" if hold is None else hold
         lines.append(f"| {s} | {hold} | {'met' if not problems else '; '.join(problems[:3])} |")
     lines.append("")
     tally.check(f"committed seed {args.committed} meets timing", not seed_verdict(committed, clocks))

@@ -202,6 +202,8 @@ module kp_key_rx
   logic                                   capture_seen;
   logic [1:0]                             word_type;
   logic                                   far_retrain;
+  logic                                   training_before;
+  logic [1:0]                             far_hold;
 
   assign word_type = word_body[71:70];
 
@@ -216,17 +218,20 @@ module kp_key_rx
     lock_lost_pulse <= 1'b0;
 
     if (rx_rst) begin
-      state        <= UNTRAINED;
-      good_run     <= 3'd0;
-      hunt_words   <= 7'(HUNT_LIMIT);
-      fail_age     <= {(LOSS_FAILURES - 1){AGE_BITS'(LOSS_WINDOW)}};
-      last_first   <= 1'b0;
-      capture_seen <= 1'b0;
-      far_retrain  <= 1'b0;
+      state           <= UNTRAINED;
+      good_run        <= 3'd0;
+      hunt_words      <= 7'(HUNT_LIMIT);
+      fail_age        <= {(LOSS_FAILURES - 1){AGE_BITS'(LOSS_WINDOW)}};
+      last_first      <= 1'b0;
+      capture_seen    <= 1'b0;
+      far_retrain     <= 1'b0;
+      training_before <= 1'b0;
+      far_hold        <= 2'd0;
       // Count a reset that breaks a locked link as a loss of lock
       lock_lost_pulse <= (state == LOCKED);
     end else begin
-      capture_seen <= capture;
+      capture_seen    <= capture;
+      training_before <= word_training;
 
       // Age the recent CRC failures
       fail_age <= fail_aged;
@@ -281,6 +286,18 @@ module kp_key_rx
 
           default: ;
         endcase
+      end
+
+      // The far end sends a burst to a locked receiver only while its own result receiver is
+      // unlocked, and at full key rate no idle word carries its request. Read the burst as a
+      // request, held low for three words first so that the transmitter sees a fresh edge.
+      if (word_training && !training_before && state == LOCKED) begin
+        far_retrain <= 1'b0;
+        far_hold    <= 2'd3;
+      end else if (far_hold != 2'd0) begin
+        far_hold <= far_hold - 2'd1;
+        if (far_hold == 2'd1)
+          far_retrain <= 1'b1;
       end
     end
   end

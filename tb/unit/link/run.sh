@@ -125,6 +125,16 @@ if [ "${1:-}" = "--mutants" ]; then
     "assign flushing = eng_rst || !eng_ready || clock_lost;" \
     "assign flushing = eng_rst || !eng_ready;" \
     "$tb/tb_key_rx.sv" +seed=1
+  record mutant burst_no_request link/kp_key_rx.sv \
+    "if (word_training && !training_before && state == LOCKED) begin" \
+    "if (1'b0) begin" \
+    "$tb/tb_key_rx.sv" +seed=1
+  record mutant burst_no_gap link/kp_key_rx.sv \
+    "        far_retrain <= 1'b0;
+        far_hold    <= 2'd3;" \
+    "        far_retrain <= 1'b1;
+        far_hold    <= 2'd0;" \
+    "$tb/tb_key_rx.sv" +seed=1
   record mutant crc_polynomial link/kp_link_crc.sv \
     "(feedback ? 8'h07 : 8'h00)" \
     "(feedback ? 8'h05 : 8'h00)" \

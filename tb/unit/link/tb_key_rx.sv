@@ -354,7 +354,7 @@ module tb_key_rx;
   endtask
 
   initial begin
-    int     taken, crc_before, markers_before, losses_before, flushes_before, drops_before;
+    int     taken, crc_before, markers_before, losses_before, flushes_before, drops_before, pulses_before;
     int     stop_first_seq, stop_seq, answered, covered;
     longint stop_time, flush_start;
     void'($value$plusargs("seed=%d", seed));
@@ -491,15 +491,19 @@ module tb_key_rx;
     strict = 1;
     words(1000);
 
-    // Training while locked writes nothing and flags no error
+    // Training while locked writes nothing, flags no error and asks for a result-link burst
     $display("  step: training burst while locked");
+    check(retrain_pulses == 0, $sformatf("no result-link request from bursts while unlocked, saw %0d",
+          retrain_pulses));
     crc_before = crc_pulses;
     strict     = 0;
     train();
     check(crc_pulses == crc_before, "no CRC errors from training words");
+    check(result_retrain_pulse && retrain_pulses == 1, "result-link request from a burst while locked");
     wait_state(2'd2, 200, taken);
     check(link_state == 2'd2, "locked after burst while locked");
     words(40);
+    check(!result_retrain_pulse, "result-link request cleared by idle words");
     strict = 1;
     words(1000);
 
@@ -520,12 +524,21 @@ module tb_key_rx;
 
     // Retrain request for the result link, kept as a level
     $display("  step: result link retrain request");
-    mode         = SEND_IDLE;
-    idle_retrain = 1;
+    mode          = SEND_IDLE;
+    pulses_before = retrain_pulses;
+    idle_retrain  = 1;
     words(20);
     check(result_retrain_pulse, "far request seen in idle words");
     words(200);
-    check(result_retrain_pulse && retrain_pulses == 1, "far request held as one level");
+    check(result_retrain_pulse && retrain_pulses == pulses_before + 1, "far request held as one level");
+
+    // A burst while the far request is already high must still give a new edge
+    $display("  step: training burst while the far request is high");
+    train();
+    check(result_retrain_pulse && retrain_pulses == pulses_before + 2, "new edge from a burst while locked");
+    wait_state(2'd2, 200, taken);
+    words(40);
+    check(result_retrain_pulse && retrain_pulses == pulses_before + 2, "far request still one level");
     idle_retrain = 0;
     words(20);
     check(!result_retrain_pulse, "far request dropped");
