@@ -67,10 +67,12 @@ the write spacing follows from the receive FIFO depth.
        cycle, so the recirculation queue is one entry per lane and never
        fills.
    * - Registered eligibility
-     - The decision that the head command may issue is registered one cycle
-       ahead. The register is cleared in every cycle in which a command is
-       consumed or the generation flips, so a decision is never applied to the
-       next command or to the old generation.
+     - Every decision on the head command (an SRAM send, a write slot or a
+       fence step) is taken from registers and acted on in a later cycle. No
+       decision is taken while another is pending or while the head is about
+       to change, and the write slot decision is cleared in the cycle that
+       the slot issues, so a decision is never applied to the next command or
+       to the old generation.
    * - SRAM replay
      - The engine side of the SRAM port keeps every SRAM write until it is
        acknowledged. After an SRAM domain reset the unacknowledged writes are
@@ -79,6 +81,70 @@ the write spacing follows from the receive FIFO depth.
    * - Write spacing
      - A write slot is issued only if no write slot was issued in the three
        cycles before it.
+
+Command cadence
+---------------
+
+``kp_sched`` takes table commands through a two-entry buffer and handles the
+head command in two steps. In the first cycle the head is judged from
+registers only and the decision is registered. In the next cycle the decision
+is carried out: the SRAM write is loaded into the port register, the fence
+steps, or the write slot waits in ``write_ok`` for two lanes free of second
+passes. The head leaves the buffer at the end of the action, or in the cycle
+after a write slot issues. A publish flips the generation in the cycle that
+its SRAM write is sent or its write slot issues, as before.
+
+The inputs from other units enter the decisions through registers.
+``sram_writes_idle`` is registered together with the settle mask, and the
+leaving counts are registered before the generation counters. ``cmd_pop`` is
+itself a register and is asserted at most every other cycle, so the FIFO is
+never popped on an empty flag that is one cycle old. The buffer load enables
+depend on ``cmd_pop``, the buffer count and the registered decisions only.
+``cmd_empty`` reaches only the pop register and the buffer count, and
+``sram_wr_ready`` only ``sram_wr_valid`` and the settle counter.
+
+.. list-table:: Command timing (engine cycles)
+   :header-rows: 1
+
+   * - Case
+     - Cycles
+   * - On-chip write, from the FIFO head to ``issue``
+     - 4
+   * - SRAM write, from the FIFO head to its transfer to the port
+     - 4
+   * - SRAM write buffered behind a write slot, from the slot on ``issue``
+       to its transfer to the port
+     - 3
+   * - Consecutive SRAM writes on a ready port
+     - 3 apart
+   * - Consecutive on-chip writes
+     - 4 apart (write spacing)
+   * - Fence on an idle engine
+     - 4
+
+An SRAM send needs ``sram_wr_valid`` low when it is decided, and the register
+is seen low only in the cycle after the port has taken the previous write.
+Consecutive SRAM writes are therefore three cycles apart. The slowest stream
+is one of on-chip writes or fences at four cycles each, which is 18 million
+commands per second at 72 MHz. That is more than five times the 3.125
+million commands per second that the host port can carry, so the cadence
+never holds the host back and the command FIFO does not fill.
+
+A decision stays valid in the cycle in which it is acted on, and for as long
+as a write slot waits for its lanes, because nothing that it was taken from
+can change against it in between:
+
+* The head changes only at the end of an action, and no decision is taken
+  while one is pending.
+* The generation flips only in an action cycle.
+* New lookups and scrub slots are counted in the current generation, so the
+  count of the other generation can only fall.
+* ``sram_wr_valid`` is set only by this path's own SRAM send.
+* ``sram_writes_idle`` falls only when the port takes a write, which is a
+  send from this path. An SRAM reset can also lower it, but with no write
+  outstanding there is nothing for an on-chip write to wait for.
+* The write spacing counter only runs down until a write slot issues.
+* The fence phase changes only in a fence action.
 
 The scrubber reads a table word in an idle slot. In the SRAM controller the
 read, the correction and the write-back are one sequence. The write-back is
@@ -142,31 +208,33 @@ waiting and none was taken.
      - 100%
      - unlimited
      - 2
-     - 43
+     - 2
    * - 41
      - 70%
      - unlimited
-     - 4
-     - 9
+     - 3
+     - 5
    * - 80
      - 100%
      - 5 words per 3 cycles
      - 2
-     - 5
+     - 2
    * - 83
      - 50%
      - 5 words per 3 cycles
-     - 3
-     - 9
+     - 4
+     - 5
    * - 6
      - 100%
      - unlimited
      - 2
-     - 8
+     - 2
 
 The figures are from Icarus Verilog, 3,000 cycles each. The runs without
-spacing are the planted bug that removes it, and the first of them breaks the
-15-cycle limit. The bench does not search for the worst case, so the measured
+spacing are the planted bug that removes it. Without the spacing, the command
+cadence still leaves two cycles between write slots, so none of these runs
+reaches the 15-cycle limit, but the derived bound above holds only with the
+spacing. The bench does not search for the worst case, so the measured
 figures are well below the derived 12.
 
 Key epoch and counters
@@ -381,6 +449,12 @@ What the models leave out
 * The write spacing. The pipeline model allows a write slot in every cycle
   that the other rules allow, so the spaced schedules are among those it
   checks.
+* The command cadence. The model sends an SRAM write and steps the fence in
+  the cycle that the head allows, and moves the head on in the cycle that a
+  write slot issues. The RTL decides one cycle earlier and acts one cycle
+  later, so its schedules are not among those checked. The argument under
+  Command cadence and the unit bench cover it, and the models were not
+  changed or run again for it.
 
 Known issue: publish rate
 -------------------------
@@ -414,8 +488,8 @@ new table with the plain longest-prefix reference.
 
 The scheduler's own bench (``tb/unit/sched``, run with ``make sched-unit``)
 checks the parser, the slot order, the publish, fence and SRAM hold rules,
-the key epoch and its counters, the write spacing and the receive FIFO
-headroom at the ports of ``kp_sched``, in Icarus Verilog and Verilator. It
+the key epoch and its counters, the write spacing, the command cadence and
+the receive FIFO headroom at the ports of ``kp_sched``, in Icarus Verilog and Verilator. It
 also plants one bug per rule in a copy of the RTL and must fail on each, on
 the check named for it where one is given.
 

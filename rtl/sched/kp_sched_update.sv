@@ -39,27 +39,46 @@ module kp_sched_update
   logic [1:0]            spacing;
   table_cmd_t            second;
   logic [1:0]            stored;
+  logic                  idle_q;
   logic [2:0]            left0_q;
   logic [2:0]            left1_q;
   logic [1:0]            scrub_left0_q;
   logic [1:0]            scrub_left1_q;
 
+  logic send_go;
+  logic flip_go;
+  logic finish_go;
+  logic write_done;
+
   logic head_valid;
   logic consume;
+  logic loaded;
+  logic quiet;
   logic is_sram;
   logic is_fence;
   logic is_on_chip;
   logic other_idle;
+  logic send_fits;
+  logic write_fits;
+  logic flip_fits;
+  logic finish_fits;
   logic sram_idle;
-  logic sram_send;
-  logic fence_flip;
-  logic fence_complete;
   logic flip;
 
-  // Prefetch commands into a two-entry buffer. The pop is decided from
-  // cmd_empty and the buffer count only, because a decision taken from the
-  // FIFO's read data would loop back across the die to its read pointer.
-  assign cmd_pop = ~cmd_empty & (stored != 2'd2);
+  // Pop the command FIFO from a register, at most every other cycle. The
+  // FIFO is then never popped on a stale empty flag, and no path runs from
+  // its flags through this unit back to its read pointer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_pop <= 1'b0;
+    end else begin
+      cmd_pop <= ~cmd_empty & ~cmd_pop & ((stored != 2'd2) | consume);
+    end
+  end
+
+  // Buffer two commands. The load enables depend on registers only, and a
+  // pop that met an empty FIFO loads an unused entry that is never counted.
+  assign loaded = cmd_pop & ~cmd_empty;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -67,13 +86,13 @@ module kp_sched_update
       head   <= '0;
       second <= '0;
     end else begin
-      stored <= stored + 2'(cmd_pop) - 2'(consume);
-      if (stored == 2'd0 || (stored == 2'd1 && consume)) begin
-        if (cmd_pop) head <= cmd_data;
-      end else if (stored == 2'd2 && consume) begin
+      stored <= stored + 2'(loaded) - 2'(consume);
+      if (cmd_pop & ((stored == 2'd0) | ((stored == 2'd1) & consume))) begin
+        head <= cmd_data;
+      end else if ((stored == 2'd2) & consume) begin
         head <= second;
       end
-      if (stored == 2'd1 && cmd_pop && !consume) second <= cmd_data;
+      if (cmd_pop & (stored == 2'd1) & ~consume) second <= cmd_data;
     end
   end
 
@@ -84,40 +103,73 @@ module kp_sched_update
   assign is_on_chip = ~is_sram & ~is_fence;
   assign other_idle = in_flight[~gen] == '0;
 
-  // The port may show a new write as outstanding a few cycles after taking
-  // it, so sram_writes_idle is ignored until settle has run down.
-  assign sram_idle = sram_writes_idle & ~sram_wr_valid & (settle == 2'd0);
+  // Decide only while no decision is pending and the head is not about to
+  // change, so every decision sees the state that it will act on.
+  assign quiet = ~send_go & ~flip_go & ~finish_go & ~write_ok & ~write_done;
+
+  // Register the idle flag of the SRAM port. The port may show a new write
+  // as outstanding a few cycles after taking it, so the flag is masked until
+  // settle has run down.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_q <= 1'b0;
+      settle <= '0;
+    end else begin
+      idle_q <= sram_writes_idle & ~sram_wr_valid & (settle == 2'd0);
+      if (sram_wr_valid & sram_wr_ready) begin
+        settle <= 2'd3;
+      end else if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end
+    end
+  end
+
+  assign sram_idle = idle_q & ~sram_wr_valid;
+
+  // Judge the head command
+  assign send_fits   = head_valid & is_sram & ~sram_wr_valid & (~head.publish | other_idle);
+  assign write_fits  = head_valid & is_on_chip & sram_idle & (spacing <= 2'd1) & (~head.publish | other_idle);
+  assign flip_fits   = head_valid & is_fence & ~fence_second & other_idle;
+  assign finish_fits = head_valid & is_fence & fence_second & other_idle;
+
+  // Register the decisions
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_go   <= 1'b0;
+      flip_go   <= 1'b0;
+      finish_go <= 1'b0;
+      write_ok  <= 1'b0;
+    end else begin
+      send_go   <= quiet & send_fits;
+      flip_go   <= quiet & flip_fits;
+      finish_go <= quiet & finish_fits;
+      write_ok  <= write_ok ? ~write_taken : quiet & write_fits;
+    end
+  end
+
+  // Act on them one cycle later. A write slot flips the generation in its
+  // issue cycle, and the head moves on in the cycle after.
+  always_ff @(posedge clk) begin
+    if (rst) write_done <= 1'b0;
+    else     write_done <= write_taken;
+  end
+
+  assign consume = send_go | finish_go | write_done;
+  assign flip    = flip_go | ((send_go | write_taken) & head.publish);
 
   // Send SRAM writes in order
-  assign sram_send = head_valid & is_sram & (~sram_wr_valid | sram_wr_ready)
-                   & (~head.publish | other_idle);
-
-  // Step the fence
-  assign fence_flip     = head_valid & is_fence & ~fence_second & other_idle;
-  assign fence_complete = head_valid & is_fence & fence_second & other_idle;
-
-  assign consume = sram_send | write_taken | fence_complete;
-  assign flip    = fence_flip | ((sram_send | write_taken) & head.publish);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       sram_wr_valid <= 1'b0;
       sram_wr_addr  <= '0;
       sram_wr_data  <= '0;
-      settle        <= '0;
     end else begin
-      if (sram_send) begin
+      if (send_go) begin
         sram_wr_valid <= 1'b1;
         sram_wr_addr  <= head.addr[18:0];
         sram_wr_data  <= head.data[28:0];
       end else if (sram_wr_ready) begin
         sram_wr_valid <= 1'b0;
-      end
-
-      if (sram_wr_valid & sram_wr_ready) begin
-        settle <= 2'd3;
-      end else if (settle != 2'd0) begin
-        settle <= settle - 2'd1;
       end
     end
   end
@@ -132,16 +184,6 @@ module kp_sched_update
       spacing <= 2'd3;
     end else if (spacing != 2'd0) begin
       spacing <= spacing - 2'd1;
-    end
-  end
-
-  // Register eligibility of an on-chip write
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_ok <= 1'b0;
-    end else begin
-      write_ok <= head_valid & is_on_chip & sram_idle & (spacing <= 2'd1)
-                & (~head.publish | other_idle) & ~consume & ~flip;
     end
   end
 
@@ -176,8 +218,8 @@ module kp_sched_update
                     - COUNT_BITS'(left1_q) - COUNT_BITS'(scrub_left1_q);
 
       if (flip) gen <= ~gen;
-      if (fence_flip) fence_second <= 1'b1;
-      if (fence_complete) fence_second <= 1'b0;
+      if (flip_go) fence_second <= 1'b1;
+      if (finish_go) fence_second <= 1'b0;
     end
   end
 
@@ -188,7 +230,7 @@ module kp_sched_update
       fence_done <= '0;
     end else begin
       if (consume) tw_applied <= tw_applied + 32'd1;
-      if (fence_complete) fence_done <= fence_done + 32'd1;
+      if (finish_go) fence_done <= fence_done + 32'd1;
     end
   end
 

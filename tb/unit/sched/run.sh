@@ -69,17 +69,22 @@ plant() {
   fi
 }
 
-plant gen-wait kp_sched_update.sv "& (~head.publish | other_idle) & ~consume & ~flip" "& ~consume & ~flip"
-plant stale-choice kp_sched_update.sv "& (~head.publish | other_idle) & ~consume & ~flip" "& (~head.publish | other_idle)"
+plant gen-wait kp_sched_update.sv "(spacing <= 2'd1) & (~head.publish | other_idle)" "(spacing <= 2'd1)"
+plant stale-choice kp_sched_update.sv "assign quiet = ~send_go & " "assign quiet = " "cadence: no commands applied"
 plant fence-drain kp_sched_update.sv "is_fence & ~fence_second & other_idle" "is_fence & ~fence_second"
 plant write-first kp_sched.sv "write_taken = write_ok & ~busy[0] & ~busy[1];" "write_taken = write_ok;"
 plant stray-second kp_sched_parser.sv "step.emit        = have;" "step.emit        = 1'b1;"
 plant no-settle kp_sched_update.sv "(settle == 2'd0)" "1'b1"
 plant no-spacing kp_sched_update.sv "& (spacing <= 2'd1)" "" "spacing:"
 plant write-storm kp_sched.sv "write_taken = write_ok & ~busy[0] & ~busy[1];" \
-  "write_taken = (write_ok | update.head_valid) & ~busy[0] & ~busy[1];" "headroom: no word waits"
-plant one-entry kp_sched_update.sv "(stored != 2'd2)" "(stored == 2'd0)" "prefetch: SRAM writes leave one per cycle"
-plant overfill kp_sched_update.sv "(stored != 2'd2)" "1'b1" "prefetch: pops stop"
+  "write_taken = (write_ok | update.head_valid) & ~busy[0] & ~busy[1];" "headroom: writes at least 4 cycles apart"
+plant one-entry kp_sched_update.sv "((stored != 2'd2) | consume)" "((stored == 2'd0) | consume)" "prefetch: buffered command"
+plant overfill kp_sched_update.sv "((stored != 2'd2) | consume)" "1'b1" "prefetch: pops stop"
+plant pop-every-cycle kp_sched_update.sv "~cmd_empty & ~cmd_pop &" "~cmd_empty &" "cadence: cmd_pop never"
+plant comb-pop kp_sched_update.sv \
+  $'always_ff @(posedge clk) begin\n    if (rst) begin\n      cmd_pop <= 1\'b0;\n    end else begin\n      cmd_pop <= ~cmd_empty & ~cmd_pop &' \
+  $'always_comb begin\n    if (1\'b0) begin\n      cmd_pop = 1\'b0;\n    end else begin\n      cmd_pop = ~cmd_empty &' \
+  "cadence: cmd_pop changes only"
 plant fifo-head kp_sched_update.sv "assign is_sram    = head.target" "assign is_sram    = cmd_data.target"
 plant epoch-cleared kp_sched.sv "if (board_rst) begin" "if (board_rst | eng_rst) begin" "epoch:"
 plant no-exit-step kp_sched.sv "assign engine_exit = engine_was_reset & ~eng_rst;" "assign engine_exit = 1'b0;" "epoch:"

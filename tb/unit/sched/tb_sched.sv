@@ -456,7 +456,7 @@ module tb_sched;
     // A lookup issued after the flip holds the second wait
     restart();
     cmd_queue.push_back(command(TGT_FENCE, 1'b0, 20'd0, 36'd0));
-    tick(2);
+    tick(5);
     rx_queue.push_back(v4_word(12'h022, 32'h0101_0103));
     tick(10);
     check(fence_done == 1, "fence: lookups after the flip do not hold an idle fence");
@@ -495,7 +495,7 @@ module tb_sched;
     sram_wr_ready = 1'b0;
     cmd_queue.push_back(command(TGT_SRAM, 1'b0, 20'h4_5678, 36'h1_2345_6789));
     cmd_queue.push_back(command(TGT_STAGE0, 1'b1, 20'd3, 36'd3));
-    tick(4);
+    tick(6);
     check(sram_wr_valid, "SRAM: write presented");
     check(sram_wr_addr == 19'h4_5678 && sram_wr_data == 29'(36'h1_2345_6789), "SRAM: address and data bits");
     tick(6);
@@ -568,8 +568,8 @@ module tb_sched;
     sram_latency = sram_cycles.size() == 1 ? sram_cycles[0] - visible : -1;
     $display("   latency from the FIFO head: write slot %0d cycles, SRAM write %0d cycles",
              write_latency, sram_latency);
-    check(write_latency == 3, "prefetch: write slot 3 cycles after the command reaches the FIFO head");
-    check(sram_latency == 2, "prefetch: SRAM write 2 cycles after the command reaches the FIFO head");
+    check(write_latency == 4, "prefetch: write slot 4 cycles after the command reaches the FIFO head");
+    check(sram_latency == 4, "prefetch: SRAM write 4 cycles after the command reaches the FIFO head");
 
     // Hold the port so that the buffer fills, then let the writes go
     restart();
@@ -580,27 +580,101 @@ module tb_sched;
     tick(10);
     check(cmd_queue.size() == 5, "prefetch: pops stop with two commands buffered and one presented");
     sram_wr_ready = 1'b1;
-    tick(14);
+    tick(30);
     in_order = sram_addrs.size() == 8;
     back_to_back = sram_cycles.size() == 8;
     for (int i = 0; i < sram_addrs.size(); i++) begin
       if (sram_addrs[i] != 19'(16 + i)) in_order = 1'b0;
-      if (i > 0 && sram_cycles[i] != sram_cycles[i-1] + 1) back_to_back = 1'b0;
+      if (i > 1 && sram_cycles[i] != sram_cycles[i-1] + 3) back_to_back = 1'b0;
     end
     check(in_order && tw_applied == 8, "prefetch: every SRAM write taken once, in order");
-    check(back_to_back, "prefetch: SRAM writes leave one per cycle");
+    check(back_to_back, "prefetch: held SRAM writes leave one every 3 cycles");
 
     // Queue more writes than the buffer holds on a free port
     restart();
     sram_cycles.delete();
     sram_addrs.delete();
     for (int i = 0; i < 6; i++) cmd_queue.push_back(command(TGT_SRAM, 1'b0, 20'(32 + i), 36'(i)));
-    tick(12);
+    tick(24);
     back_to_back = sram_cycles.size() == 6;
     for (int i = 1; i < sram_cycles.size(); i++) begin
-      if (sram_cycles[i] != sram_cycles[i-1] + 1) back_to_back = 1'b0;
+      if (sram_cycles[i] != sram_cycles[i-1] + 3) back_to_back = 1'b0;
     end
-    check(back_to_back, "prefetch: a queue of SRAM writes streams at one per cycle");
+    check(back_to_back, "prefetch: a queue of SRAM writes streams at one every 3 cycles");
+
+    // A command queued behind a waiting publish is already buffered
+    restart();
+    sram_cycles.delete();
+    rx_queue.push_back(v4_word(12'h040, 32'h0101_0101));
+    tick(4);
+    cmd_queue.push_back(command(TGT_ROOT, 1'b1, 20'd1, 36'd1));
+    cmd_queue.push_back(command(TGT_ROOT, 1'b1, 20'd2, 36'd2));
+    cmd_queue.push_back(command(TGT_SRAM, 1'b0, 20'd7, 36'd7));
+    tick(20);
+    check(count_op(OP_WRITE) == 1 && sram_cycles.size() == 0, "prefetch: second publish waits for the lookup");
+    left_gen0 = 3'd1;
+    tick(1);
+    left_gen0 = 3'd0;
+    tick(12);
+    write_latency = sram_cycles.size() == 1 && count_op(OP_WRITE) == 2
+                  ? sram_cycles[0] - seen_cycle[seen_count-1] : -1;
+    $display("   SRAM write behind a publish: %0d cycles after its write slot", write_latency);
+    check(write_latency == 3, "prefetch: buffered command goes 3 cycles after the write slot ahead of it");
+  endtask
+
+  // Pop and decision cadence, watched over the whole run
+  int  pop_changed = 0;
+  int  pop_pairs = 0;
+  int  pops_seen = 0;
+  int  applied_pairs = 0;
+  int  applied_seen = 0;
+  bit  pop_after_edge = 1'b0;
+  bit  pop_before = 1'b0;
+  bit  applied_before = 1'b0;
+  logic [31:0] applied_last = '0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (cmd_pop !== pop_after_edge) begin
+        if (pop_changed == 0) $display("FAIL cadence: cmd_pop changes only at the clock edge (first at cycle %0d)", cycle);
+        pop_changed++;
+      end
+      if (cmd_pop && pop_before) begin
+        if (pop_pairs == 0) $display("FAIL cadence: cmd_pop never in two consecutive cycles (first at cycle %0d)", cycle);
+        pop_pairs++;
+      end
+      if (cmd_pop) pops_seen++;
+      if (tw_applied == applied_last + 1) begin
+        if (applied_before) begin
+          if (applied_pairs == 0) $display("FAIL cadence: no commands applied in consecutive cycles (first at cycle %0d)", cycle);
+          applied_pairs++;
+        end
+        applied_seen++;
+      end
+    end
+    pop_before = !rst && cmd_pop;
+    applied_before = !rst && tw_applied == applied_last + 1;
+    applied_last = tw_applied;
+    #1 pop_after_edge = cmd_pop;
+  end
+
+  task automatic test_cadence();
+    $display("-- cadence");
+
+    // Mixed command stream with lookups leaving at once
+    restart();
+    for (int i = 0; i < 4; i++) begin
+      cmd_queue.push_back(command(TGT_SRAM, 1'b0, 20'(48 + i), 36'(i)));
+      cmd_queue.push_back(command(TGT_STAGE0, 1'(i % 2), 20'(i), 36'(i)));
+      cmd_queue.push_back(command(TGT_FENCE, 1'b0, 20'd0, 36'd0));
+      cmd_queue.push_back(command(TGT_SRAM, 1'b1, 20'(56 + i), 36'(i)));
+    end
+    tick(120);
+    check(tw_applied == 16 && fence_done == 4, "cadence: mixed stream applied");
+    $display("   %0d pops and %0d applied commands watched", pops_seen, applied_seen);
+    check(pops_seen > 0 && pop_changed == 0, "cadence: cmd_pop changes only at the clock edge");
+    check(pops_seen > 0 && pop_pairs == 0, "cadence: cmd_pop never in two consecutive cycles");
+    check(applied_seen > 0 && applied_pairs == 0, "cadence: no commands applied in consecutive cycles");
   endtask
 
   // Key epoch across resets
@@ -904,6 +978,7 @@ module tb_sched;
     test_counters();
     test_write_spacing();
     test_headroom();
+    test_cadence();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -187,3 +187,102 @@ receive FIFO headroom bound rests. A register on the read data inside
 The full design was not placed and routed again, so the routed figure for
 the new command path is not known. One seed was run out of context, and
 grade 7 was not run.
+
+## Two-phase command cadence
+
+The next full place and route of `kp_top` on grade 8 missed `eng_clk` at
+83.6 MHz on seeds 1 and 4 (target 90 MHz). Every failing `eng_clk` endpoint
+was in `sched.update`, as read from the report of each run (delay in ns,
+number of bits, source):
+
+```
+ 11.96   61  sched.update.head.CE  <- host.u_commands.rd_pop
+ 11.06    2  sched.update.stored.DI  <- sched.update.stored
+ 10.68    1  sched.update.write_ok.DI  <- sched.update.write_ok
+ 10.27   61  sched.update.second.CE  <- host.u_commands.rd_pop
+  9.95   32  sched.update.tw_applied.CE  <- sched.update.consume
+  9.79   61  sched.update.head.DI  <- sched.update.flip
+```
+
+The worst path of seed 1 had 2.68 ns of logic and 9.28 ns of routing. It
+started at `sram_port.keep_head`, ran through the compare behind
+`sram_wr_ready`, the fence step, the SRAM send, `flip` and `consume`, and
+ended in a LUT that Yosys had merged into the FIFO's `rd_pop` before the load
+enable of `head`. Seed 4 had the same path from `sram_port.staged`. The prefetch
+buffer had cut the loop through the FIFO's read pointer, but the load enables
+still waited for a decision made in the same cycle from the SRAM port's flags,
+and the units sit far apart on the die.
+
+The update path now takes every decision from registers and acts on it in
+the next cycle. `cmd_pop` is a register that is asserted at most every other
+cycle, `sram_writes_idle` is registered with the settle mask, and the SRAM
+send and both fence steps are registered decisions like `write_ok`. The head
+leaves the buffer one cycle after a write slot issues. The rules and the
+reasons why a decision stays valid are given in the hitless-update design,
+under Command cadence.
+
+The same command as before, with `BUILD=build/sched/ooc4`, gave:
+
+```
+Info: Max frequency for clock 'eng_clk': 134.86 MHz (PASS at 120.00 MHz)
+Info: 	          TRELLIS_FF:    1955/  83640     2%
+Info: 	        TRELLIS_COMB:    3039/  83640     3%
+```
+
+Seed 2 (`SEED=2`) gave 148.30 MHz. On both seeds the worst path is still the
+slot pick, from a second-pass register to the reset input of an `issue`
+register, with 1.76 ns of logic and 5.65 ns (seed 1) or 4.98 ns (seed 2) of
+routing. The endpoints of the routed failure were read from a second run of
+seed 1 with `--detailed-timing-report`:
+
+| Endpoint | Routed top, seed 1 (ns) | Out of context, seed 1 (ns) |
+|---|---|---|
+| `update.head` (enable) | 11.96 | 4.26 |
+| `update.stored` (data) | 11.06 | 2.68 |
+| `update.write_ok` (data) | 10.68 | 4.75 |
+| `update.second` (enable) | 10.27 | 4.24 |
+| `update.tw_applied` (enable) | 9.95 | 2.89 |
+| `update.head` (data) | 9.79 | 4.65 |
+
+The slowest endpoint in the update path is now `update.in_flight` at 6.71
+ns, through the adders behind the registered leaving counts. No decision
+register is above 4.85 ns.
+
+| Figure | Prefetch | Two-phase cadence |
+|---|---|---|
+| Fmax at 120 MHz target, seed 1 | 150.22 MHz | 134.86 MHz |
+| Fmax at 120 MHz target, seed 2 | not run | 148.30 MHz |
+| LUT4 | 2,793 | 2,793 |
+| CCU2C | 106 | 106 |
+| TRELLIS_FF | 1,949 | 1,955 |
+
+The worst path did not change, so the lower seed 1 figure is placement
+variation on the slot pick. A command now takes one or two cycles longer:
+
+| Command | Prefetch | Two-phase cadence |
+|---|---|---|
+| On-chip write, FIFO head to `issue` | 3 cycles | 4 cycles |
+| SRAM write, FIFO head to the port | 2 cycles | 4 cycles |
+| Consecutive SRAM writes | 1 cycle apart | 3 cycles apart |
+
+The unit bench passes in Icarus and Verilator with 102 checks each and
+catches all 18 planted bugs. The cadence checks are new: `cmd_pop` must not
+change between clock edges or be asserted in two consecutive cycles, and no
+two commands may be applied in consecutive cycles. Two planted bugs are new
+for them (a combinational pop and a pop in every cycle). Two more were
+changed to fit the new code: the stale decision is now one taken while an
+SRAM send is pending, and the one-entry buffer now shows as a buffered
+command that goes out one cycle late. The write storm that ignores
+`write_ok` no longer breaks the 15-cycle headroom limit in these runs (its
+longest wait is 9 cycles), so it is now caught by the check that writes are
+four cycles apart.
+
+## Not checked after the cadence change
+
+The full design was not placed and routed again. In the routed top,
+`sram_wr_ready` and `cmd_empty` still cross the die into one LUT each, and
+`cmd_pop` crosses into the FIFO's read logic. Those paths start and end in
+registers, but their length is not known until the top is routed. The update
+pipeline model was not changed or run, so the new cadence is covered by the
+argument in the hitless-update design and by the unit bench only. Grade 7
+was not run.
