@@ -91,3 +91,36 @@ appear as clocks because `kp_host` counts those pulses on their own edges.
 Only seed 1 was run, so `make pnr-seeds` and the bitstream (`make bit`,
 which needs a run that meets timing) have not been run. The edge clock paths
 inside the IOLOGIC cells are not timed by nextpnr.
+
+## Run 4: four seeds after the command prefetch
+
+Commit cbd84d7 was placed and routed with `make pnr-seeds` (seeds 1 to 4 side
+by side, `--placer static`). Every clock but `eng_clk` passed on the seeds
+that finished. Seeds 2 and 3 were still routing after 40 minutes and were
+stopped. The summary is in `runs/pnr-grade8-second/`.
+
+| Seed | eng_clk MHz | Result |
+|---|---|---|
+| 1 | 83.58 | FAIL at 90 |
+| 2 | 69.57 (placer estimate) | stopped while routing |
+| 3 | 74.47 (placer estimate) | stopped while routing |
+| 4 | 83.72 | FAIL at 90 |
+
+Every `eng_clk` endpoint over 11.11 ns was in the scheduler's command path.
+The prefetch buffer had cut the path through the FIFO's read data, but the
+decision logic still ran from the SRAM port's ready flag through the send,
+fence and consume logic into a LUT that Yosys merged into the host FIFO's
+pop, and back to the buffer's load enable:
+
+```
+Info:   clk-to-q  0.40  0.40 Source sram_port.keep_head_TRELLIS_FF_Q_1.Q
+Info:      logic  0.18  6.43 Source sched.update.flip_LUT4_Z_D_LUT4_Z.F
+Info:    routing  2.61  9.04 Net sched.update.flip_LUT4_Z_D[1] (72,27) -> (80,71)
+Info:    routing  1.61  10.84 Net sched.update.consume (80,71) -> (71,54)
+Info:      setup  0.00  11.96 Source sched.update.head_TRELLIS_FF_Q_14.CE
+Info: 2.68 ns logic, 9.28 ns routing
+```
+
+The fix took every command decision from registers and acted on it in the
+next cycle, with the pop itself a register (commit fbcdd58). Out of context
+the failing endpoints dropped from 9.8 to 12.0 ns to 2.7 to 4.8 ns.
