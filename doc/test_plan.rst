@@ -425,63 +425,43 @@ collision check and the result mask check have not been seen to fail.
 Status
 ------
 
-The RTL in the working tree was still changing while these runs were made.
-The results below are from the last ``make sim`` run and from the same build
-with ``+v4_only``.
+The last CI-style run (``make sim`` in a fresh clone of commit 5658adc,
+through ``.ci/run``) passed every scenario: ``23 passed, 0 failed``. It took
+216 seconds, including the Verilator build.
 
 .. list-table::
    :header-rows: 1
 
    * - Scenario
-     - Result
-     - Cause
-   * - ``ipv6_on_chip``, ``ipv6_tails``, ``mixed_stalls``,
-       ``single_corrupt``, ``clock_stop``, ``rx_reset``, ``tx_reset``,
-       ``result_training``, ``engine_reset``, ``sram_reset``, ``reg_reset``,
-       ``root_change``, ``sim-smoke``
-     - Fail
-     - Every IPv6 answer after the table load carries the table error status
-       (for example tag ``000``, got ``00018000000``, expected
-       ``00006bbd200``). IPv4 answers are right, and after ``root_change``
-       rewrites the IPv6 root chunk every IPv6 answer is right again
-       (``second_publish`` and ``sram_replay`` pass with IPv6 traffic). The
-       root register writes of the load appear not to take effect. With
-       ``+v4_only`` every one of these scenarios passes except
-       ``clock_stop``.
+     - Figure from that run
+   * - ``ipv4_only``, ``ipv6_on_chip``, ``ipv6_tails``, ``mixed_stalls``
+     - Every answer matched, longest 1.53 µs after the key's last bit
+   * - ``burst_relock``
+     - Relock 323 ns after the burst
    * - ``clock_stop``
-     - Fail
-     - ``STATUS`` reports the key link locked 3.5 µs after the key clock
-       stopped, and the frames never show the link down while it is
-       stopped. After the clock returns, tag ``38d`` sent before the stop is
-       answered with a match 3.7 µs after the epoch change, which is a stale
-       answer under the tag rule.
+     - Relock 1.40 µs after the key clock returned
+   * - ``rx_reset``
+     - Relock 1.34 µs after the frames showed the link down
+   * - ``tx_reset``, ``result_training``
+     - Frames back 2.29 µs after the reset write, longest answer 2.29 µs
    * - ``both_links``
-     - Fail
-     - After the break the key link sent 14 training bursts for its
-       unlocked result receiver, and the result link sent its first burst
-       43 µs later, so no key was answered within the 10 µs limit. The
-       bench raises bit 8 of the idle words after 256 words, but it was not
-       confirmed which request the transmitter missed.
+     - Relock 321 ns, one key burst and one result burst
+   * - ``engine_reset``, ``sram_reset``, ``reg_reset``
+     - Every answer right, dropped or held under the tag rule, none missing
    * - ``tw_port_discard_reg``, ``tw_port_discard_engine``
-     - Fail
-     - With ``RESET_FLAGS`` bit 0 (or bit 1) still set, ``TW_ACCEPTED``
-       grew by 5 for four commands and a fence, and the fence completed.
-       ``TW_PORT`` does not discard commands after these resets.
-   * - ``second_publish``, ``sram_replay``, ``skew_sweep``,
-       ``drifting_clocks``, ``burst_relock``, ``ipv4_only``, ``load_tables``
-     - Pass
-     - The sweep answered at every delay from 0 to 15 bit times on lane 7,
-       the latest first answer 1.46 µs after the clock start.
+     - ``TW_ACCEPTED`` unchanged while the reset flags were set
+   * - ``root_change``, ``second_publish``, ``sram_replay``
+     - Every answer from one table version
+   * - ``skew_sweep``
+     - Lane 7 delayed 0 to 15 bit times, latest first answer 1.42 µs after
+       the clock start
+   * - ``drifting_clocks``
+     - 2,944 requests, all answered
 
-The last ``make sim`` ended with ``8 passed, 15 failed``. In the run before
-it, ``drifting_clocks`` also failed, because three requests were held by an
-epoch step left over from the relock at the end of ``skew_sweep``. That was a
-bench fault, and the sweep now waits 4 µs before it ends.
-
-``make sim`` takes about 3 minutes on a shared machine, of which the
-Verilator build is about 2 minutes. ``make sim-smoke`` in a fresh copy,
-including the model and an unoptimised Verilator build, took 48 seconds.
-``make sim-icarus`` passes (3 passed). ``make sim-long`` was not run.
+``make sim-long`` (sparse tables) and ``make sim-icarus`` were last run on
+commit cbd84d7, before the scheduler's command cadence and the both-links
+change. ``make sim-long`` then failed only ``both_links``, and ``make
+sim-icarus`` passed.
 
 Not covered
 -----------

@@ -1,0 +1,91 @@
+# kingpost-lpm
+
+kingpost-lpm is the FPGA image of a route-lookup coprocessor that sits beside
+an enterprise switch ASIC on the line card. The ASIC sends each destination
+key with a 12-bit tag over a 20-pair LVDS key link. The FPGA finds the
+longest matching IPv4 or IPv6 prefix and returns the tag, a next-hop index,
+the matched prefix length and a status over a 14-pair LVDS result link. The
+line-card CPU loads the tables through a QSPI register port, and IPv6 tail
+arrays sit in an external synchronous SRAM. The target is the LFE5U-85F in
+CABGA381, grade 8 first and grade 7 next, at 120 million IPv4 lookups per
+second.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| `doc/` | Interface specification, memory plan, hitless updates, clock and reset plan, pin and bank plan, rate and latency budgets, reference tables, test plan, design review |
+| `rtl/` | SystemVerilog RTL (`kp_top` and its units) |
+| `sim/primitives/` | Behavioural models of the device primitives, for simulation only |
+| `constraints/` | The LPF, written by `scripts/pinplan.py` |
+| `model/` | Bit-exact C++ model, table builder and update planner (`kpmodel`), the plain longest-prefix reference, generators and unit tests |
+| `formal/` | Murphi models of the hitless-update protocol |
+| `tb/` | Top-level testbench and unit benches |
+| `flow/`, `scripts/`, `mk/` | Synthesis, place-and-route and report scripts |
+| `tests/cases/` | Tables, key streams, update storms and the planted-fault table written by the project |
+| `runs/` | Records of the runs that decided something |
+
+## Test command
+
+CI runs `bash .ci/run`, which installs what it needs and then runs
+
+```
+make ci
+```
+
+`make ci` lints the RTL, runs the model's unit tests, runs the top-level
+testbench, synthesizes the whole design, packs it for the device and checks
+that the planted faults are caught. Full-size runs are separate targets:
+
+| Target | What it does |
+|---|---|
+| `make pnr` | Places and routes the whole design on grade 8 with the committed seed |
+| `make pnr-seeds` | The committed seed and three others side by side |
+| `make bit` | Packs the bitstream |
+| `make report` | Writes the utilization, clock, hold and placement record |
+| `make model` | Runs the Murphi models (outside CI) |
+| `make sim-long` | The testbench with the sparse reference tables |
+| `make release` | Every full-size result from a clean checkout |
+
+Set `GRADE=7` for the grade 7 build (engine clock 72 MHz).
+
+`build/` may be a link to a folder under `/var/cache`. A build stage is redone
+when the content of its inputs changes.
+
+## Status
+
+Grade 8 is the current target. Each figure below names the commit and the
+run that made it. Records of the runs are in `runs/`.
+
+### Met
+
+| Item | Figure | From |
+|---|---|---|
+| Capacity, sparse pair (16,384 IPv4 /24s over 1,024 regions, 8,192 IPv6 /64s by VLAN ID) | 37,559 of 49,152 stage entries, every stage within its 64-entry reserve | `kpmodel capacity`, commit 1836f2d |
+| Capacity, campus pair (17,069 IPv4, 8,192 IPv6) | 38,323 of 49,152 stage entries, 168,274 SRAM words | `kpmodel capacity`, commit 1836f2d |
+| Walker against the plain search | 1,000,000 keys per full reference table, no difference | `make model-test`, commit 3bfc23d |
+| Hitless updates in the model | 12,000 planned updates, every intermediate state answers old or new | `make model-test`, commit 3bfc23d |
+| Hitless-update protocol | Both Murphi models pass, 9 planted protocol bugs caught | `make model`, `runs/formal-models.md` |
+| Top-level testbench, CI tables | 23 of 23 scenarios pass, worst answer 1.53 µs (2.29 µs with result-link training) | `make sim` through `.ci/run`, commit 5658adc |
+| Top-level testbench, sparse tables loaded through the host port | 22 of 23 scenarios pass (both-links failed before its fix), 38,879 table commands | `make sim-long`, commit cbd84d7, `runs/sim-long-sparse.md` |
+| Key link relock | 323 ns after a corruption burst, 1.40 µs after the key clock returns, 321 ns with both links broken, against 10 µs | `make sim`, commit 5658adc |
+| Four-state run | No unknown control output after reset (3 checks) | `make sim-icarus`, commit cbd84d7 |
+| Planted faults | 3 active rows, each caught (one more shown equivalent) | `make mutants`, `runs/planted-faults.md` |
+| Units out of context, 120 MHz engine target | stage 166.5, direct table 165.0, engine 129.8, scheduler 150.2 MHz | `runs/ooc-*.md` |
+| Pins | Every port on its pin with its I/O standard, 60 of 60 top-bank pins for the SRAM | `make pin-check`, `runs/pnr-grade8/` |
+
+### Open
+
+The known-issues list. A listed test stays in and is reported as a known
+miss.
+
+| Item | State | Reason |
+|---|---|---|
+| eng_clk at 90 MHz on the full device | Not met | The place-and-route record gives the figures. The worst paths are in the scheduler's table-command path, which crosses the die between units. |
+| Key lanes stuck at zero while the clock runs | Not handled | While locked, an all-zero word counts as training and is never CRC-checked, so the receiver stays locked, drops keys and does not advance the epoch. Found by reading the receiver, not by a test. |
+| Publish rate of one-command changes (R23) | Not met | The publish wait drains every older lookup, which limits such changes to 0.78 million per second at 72 MHz. |
+| Worst-case latency at 72 MHz | 2.98 µs against 3 µs | A result-link burst adds 1.07 µs. See the rate and latency budgets. |
+| Scrubber address generator, scrub-pass counter | Not built | The scrub read, correct and write-back sequence exists in the SRAM controller with its input tied off. |
+| Engine-side error counters | Partly built | Parity and ECC events reach the error log. The engine's CRC and lock-loss counts are not read by any register. |
+| Grade 7 release, ECMP member | Not started | |
+| Testbench line coverage, netlist smoke test, seeds 2 to 4 meeting timing | Not run | Release checks. |
