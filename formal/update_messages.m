@@ -155,7 +155,7 @@ begin
   return n;
 end;
 
--- FIFO helpers
+-- FIFO functions
 procedure push_req(r: req_t);
 begin
   assert req_count < REQ_DEPTH "request FIFO overflow";

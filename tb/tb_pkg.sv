@@ -1,4 +1,4 @@
-// Testbench constants and helpers
+// Testbench constants and functions
 
 `timescale 1ps / 1ps
 

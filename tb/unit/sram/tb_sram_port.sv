@@ -250,7 +250,7 @@ module tb_sram_port;
       idle_early++;
   end
 
-  // Stimulus helpers
+  // Stimulus tasks
 
   logic [DATA_BITS-1:0] shadow [1 << SRAM_ABITS];
 
