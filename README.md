@@ -72,7 +72,11 @@ run that made it. Records of the runs are in `runs/`.
 | Four-state run | No unknown control output after reset (3 checks) | `make sim-icarus`, commit cbd84d7 |
 | Planted faults | 3 active rows, each caught (one more shown equivalent) | `make mutants`, `runs/planted-faults.md` |
 | Units out of context, 120 MHz engine target | stage 166.5, direct table 165.0, engine 129.8, scheduler 150.2 MHz | `runs/ooc-*.md` |
-| Pins | Every port on its pin with its I/O standard, 60 of 60 top-bank pins for the SRAM | `make pin-check`, `runs/pnr-grade8/` |
+| Place and route, grade 8, every clock and hold | Met on the committed seed 1 (eng_clk 111.40 MHz against 90, rx 152.00, tx 148.94, sram 166.36, reg 158.70 MHz, no hold violation) and on seeds 2 to 4 (eng_clk 114.80, 104.01, 112.79 MHz) | `make pnr-seeds`, commit fbcdd58, `runs/pnr-grade8-final/` |
+| Utilization, grade 8 | 30,595 LUT4 (37%), 35,594 flip-flops (43%), 160 DP16KD (77%), 105 I/O | same run |
+| Bitstream | Packs | `make bit`, commit fbcdd58 |
+| Pins | Every port on its pin with its I/O standard, 60 of 60 top-bank pins for the SRAM | `make pin-check` on the routed design, commit fbcdd58 |
+| CI | 6 of 6 steps pass in 996 s from a fresh clone with an empty HOME | `.ci/run`, commit 5658adc |
 
 ### Open
 
@@ -81,11 +85,15 @@ miss.
 
 | Item | State | Reason |
 |---|---|---|
-| eng_clk at 90 MHz on the full device | Not met | The place-and-route record gives the figures. The worst paths are in the scheduler's table-command path, which crosses the die between units. |
+| Clock crossing from `reg_clk` to `qspi_cs_n` | Crossing check fails on this pair | The QSPI target clocks flops on `qspi_cs_n`, which has no constraint, so its routed delay has no bound to check. The other 23 pairs pass. |
+| External interface timing (QSPI and SRAM pads) | Not checked | The budgets with their assumed board figures are not yet written, and nextpnr does not time the pads against them. |
 | Key lanes stuck at zero while the clock runs | Not handled | While locked, an all-zero word counts as training and is never CRC-checked, so the receiver stays locked, drops keys and does not advance the epoch. Found by reading the receiver, not by a test. |
 | Publish rate of one-command changes (R23) | Not met | The publish wait drains every older lookup, which limits such changes to 0.78 million per second at 72 MHz. |
 | Worst-case latency at 72 MHz | 2.98 µs against 3 µs | A result-link burst adds 1.07 µs. See the rate and latency budgets. |
 | Scrubber address generator, scrub-pass counter | Not built | The scrub read, correct and write-back sequence exists in the SRAM controller with its input tied off. |
 | Engine-side error counters | Partly built | Parity and ECC events reach the error log. The engine's CRC and lock-loss counts are not read by any register. |
+| Pipeline model against the two-phase command cadence | Not covered | The Murphi pipeline model acts on SRAM sends and fence steps in the cycle they are decided. The cadence rests on the argument in the hitless-update document and the scheduler's unit bench. |
+| Long and four-state testbench runs on the final RTL | Not rerun | `make sim-long` and `make sim-icarus` were last run on commit cbd84d7, before the command cadence and the both-links change. |
+| Stage use | Uneven | Chains climb the stages in order, so stages 0 and 1 stay nearly empty with the campus pair while stages 2 to 11 keep about 395 free entries each. Moving blocks from stage 0 to later stages is still open. |
 | Grade 7 release, ECMP member | Not started | |
-| Testbench line coverage, netlist smoke test, seeds 2 to 4 meeting timing | Not run | Release checks. |
+| Testbench line coverage, netlist smoke test | Not run | Release checks. |

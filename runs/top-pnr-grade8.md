@@ -124,3 +124,33 @@ Info: 2.68 ns logic, 9.28 ns routing
 The fix took every command decision from registers and acted on it in the
 next cycle, with the pop itself a register (commit fbcdd58). Out of context
 the failing endpoints dropped from 9.8 to 12.0 ns to 2.7 to 4.8 ns.
+
+## Run 5: four seeds after the two-phase command cadence
+
+Commit fbcdd58 was placed and routed with `make pnr-seeds`. Every clock and
+hold are met on the committed seed and on the three others, and the
+bitstream packs (`make bit`). The summary and the placement picture are in
+`runs/pnr-grade8-final/`.
+
+| Seed | eng_clk MHz | rx_clk | tx_clk | sram_clk | reg_clk | Hold violations |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 111.40 | 152.00 | 148.94 | 166.36 | 158.70 | 0 |
+| 2 | 114.80 | 146.65 | 157.43 | 175.38 | 161.08 | 0 |
+| 3 | 104.01 | 154.87 | 168.32 | 164.15 | 170.36 | 0 |
+| 4 | 112.79 | 150.81 | 142.59 | 168.04 | 158.55 | 0 |
+
+| Run | eng_clk, seed 1 | Worst eng_clk path |
+|---|---|---|
+| 3 (first full design) | 80.47 MHz | command FIFO read data into the scheduler |
+| 4 (prefetch buffer) | 83.58 MHz | SRAM port ready through the command decisions into the pop |
+| 5 (two-phase cadence) | 111.40 MHz | receive FIFO read address into the parser buffer, 8.98 ns |
+
+The committed seed took about 90 minutes to route, against 30 to 45 for the
+others. The design uses 30,595 LUT4, 35,594 flip-flops and 160 DP16KD.
+
+The pin check of the routed design passes (21 checks). The crossing check of
+the routed delays (`make crossing-check`, `runs/pnr-grade8-final/crossings.txt`)
+passes 23 clock pairs and fails one: `qspi_cs_n` drives flops of the QSPI
+target as a clock, so the pair from `reg_clk` has no constraint to check
+against. The QSPI and SRAM pad timing (the external budgets) were not
+checked.
