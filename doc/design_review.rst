@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second review of the plan added
 cases R11 to R15, and a review of the specification's changes to the plan
-added R16 to R25. Each row gives the failing case, the fix, and the test or
+added R16 to R25. A review of the later changes (the result burst on an
+unrequested key burst, the two-phase command cadence, the command discard
+after resets and the budgets) added R26 to R31, which are open. Each row gives the failing case, the fix, and the test or
 run that shows the fix. A test that is not yet written says so.
 
 The budgets that the first review recomputed and found to hold are the issue
@@ -182,3 +184,33 @@ design as built.
      - minor
      - The table defines issue per pass.
      - Specification only.
+   * - R26
+     - At 72 MHz, 28 or more queued on-chip writes released after a chain of publish waits take one slot in every 4 cycles, and the receive FIFO backlog reaches 28 words, so a key waits 16 cycles and the answer takes 3.02 µs.
+     - major
+     - None yet. Spacing write slots 8 cycles apart still serves 2.9 times the host rate, and the FIFO bound should be derived from rates rather than run lengths. Listed as a known issue.
+     - Not yet written.
+   * - R27
+     - Two result-link bursts 256 words apart, or a CONTROL training request at the end of a burst, stack in the frame queue, and an answer takes 3.08 µs at 90 MHz and 3.40 µs at 72 MHz.
+     - major
+     - None yet. Holding every burst but the one after a transmit reset until the frame queue is empty would bound it. Listed as a known issue.
+     - Not yet written.
+   * - R28
+     - A far end whose result receiver is unlocked may send key bursts back to back, so the key receiver is never locked when a burst starts and nothing starts a result burst.
+     - major
+     - The specification now puts the 256-word guard on every far-end cause and defines an unlocked result receiver. Starting a result burst on any unrequested key burst, locked or not, is not built.
+     - Top-level ``both_links`` covers the guarded case only.
+   * - R29
+     - A key burst that the receiver asked for, arriving after lock returned on data words, starts an unneeded result burst.
+     - minor
+     - None yet. Listed as a known issue.
+     - Not yet written.
+   * - R30
+     - An SRAM write that has left the command buffer but that the SRAM port has not taken (for example during an SRAM reset) does not hold a following on-chip publish, which can then expose its tail before it is written.
+     - major
+     - None yet. An on-chip write should also wait while an SRAM write is being offered, with the settle window starting at the send. Listed as a known issue.
+     - Not yet written.
+   * - R31
+     - After an engine reset the host cannot tell which accepted commands were lost, so a later batch may point into a batch that was never applied.
+     - major
+     - The specification now tells the host to treat a batch as delivered only when TW_APPLIED has reached it, and to send again every command after the last applied one. Keeping TW_APPLIED across an engine reset is not built.
+     - Not yet written.

@@ -160,8 +160,10 @@ Training burst
 
 The far end sends a training burst of 128 words after every start of the key
 clock, on every rising edge of the retrain request in the result frames, and
-whenever its own result receiver is unlocked. It ignores the retrain request
-during a burst and for 256 words after it, so one request gives one burst. In
+while its own result receiver is unlocked, which means that it has no word
+alignment or has hunted for a frame for more than 32 words outside a
+training burst. It starts no burst, for any of these causes, during a burst
+and for 256 words after it, so one request gives one burst. In
 word ``k``
 of the burst every lane carries ``F`` when ``k`` is a multiple of 8 and ``0``
 otherwise. The receiver learns the delay of each lane from the burst, and it
@@ -530,7 +532,10 @@ A command that arrives while the queue is full is discarded and sets
 short by ``qspi_cs_n`` rising is discarded. After a reset of the register or
 engine domain, ``TW_PORT`` discards every command until you clear
 ``RESET_FLAGS`` bits 0 and 1, because commands queued before the reset may
-have been lost and a later publish must not expose their entries.
+have been lost and a later publish must not expose their entries. Treat a batch of commands as delivered only when ``TW_APPLIED`` has
+reached it, and after an engine reset send again every command after the
+last one that you saw applied. ``TW_APPLIED`` restarts from zero after an
+engine reset.
 
 .. list-table:: First word
    :header-rows: 1

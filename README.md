@@ -95,5 +95,10 @@ miss.
 | Pipeline model against the two-phase command cadence | Not covered | The Murphi pipeline model acts on SRAM sends and fence steps in the cycle they are decided. The cadence rests on the argument in the hitless-update document and the scheduler's unit bench. |
 | Long and four-state testbench runs on the final RTL | Not rerun | `make sim-long` and `make sim-icarus` were last run on commit cbd84d7, before the command cadence and the both-links change. |
 | Stage use | Uneven | Chains climb the stages in order, so stages 0 and 1 stay nearly empty with the campus pair while stages 2 to 11 keep about 395 free entries each. Moving blocks from stage 0 to later stages is still open. |
+| Receive FIFO backlog after a burst of queued writes at 72 MHz (R26) | Not fixed | 28 or more on-chip writes released together push one key to 3.02 µs. |
+| Stacked result-link bursts (R27) | Not fixed | Two bursts 256 words apart give 3.08 µs at 90 MHz and 3.40 µs at 72 MHz. |
+| Result burst on any unrequested key burst (R28), unneeded result burst (R29) | Not built | The specification now guards every far-end cause. The receiver still starts a result burst only for a key burst that finds it locked. |
+| SRAM write offered but not yet taken does not hold an on-chip publish (R30) | Not fixed | Matters only around an SRAM reset. |
+| TW_APPLIED kept across an engine reset (R31) | Not built | The specification now tells the host to confirm each batch through TW_APPLIED. |
 | Grade 7 release, ECMP member | Not started | |
 | Testbench line coverage, netlist smoke test | Not run | Release checks. |
