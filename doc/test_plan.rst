@@ -458,10 +458,8 @@ through ``.ci/run``) passed every scenario: ``23 passed, 0 failed``. It took
    * - ``drifting_clocks``
      - 2,944 requests, all answered
 
-``make sim-long`` (sparse tables) and ``make sim-icarus`` were last run on
-commit cbd84d7, before the scheduler's command cadence and the both-links
-change. ``make sim-long`` then failed only ``both_links``, and ``make
-sim-icarus`` passed.
+``make sim-long`` (sparse tables, 38,879 load commands) passed every
+scenario on commit ca838b9, and ``make sim-icarus`` passed there too.
 
 Not covered
 -----------

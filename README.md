@@ -67,16 +67,16 @@ run that made it. Records of the runs are in `runs/`.
 | Hitless updates in the model | 12,000 planned updates, every intermediate state answers old or new | `make model-test`, commit 3bfc23d |
 | Hitless-update protocol | Both Murphi models pass, 9 planted protocol bugs caught | `make model`, `runs/formal-models.md` |
 | Top-level testbench, CI tables | 23 of 23 scenarios pass, worst answer 1.53 µs (2.29 µs with result-link training) | `make sim` through `.ci/run`, commit 5658adc |
-| Top-level testbench, sparse tables loaded through the host port | 22 of 23 scenarios pass (both-links failed before its fix), 38,879 table commands | `make sim-long`, commit cbd84d7, `runs/sim-long-sparse.md` |
+| Top-level testbench, sparse tables loaded through the host port | 23 of 23 scenarios pass, 38,879 table commands | `make sim-long`, commit ca838b9, `runs/sim-long-sparse.md` |
 | Key link relock | 323 ns after a corruption burst, 1.40 µs after the key clock returns, 321 ns with both links broken, against 10 µs | `make sim`, commit 5658adc |
-| Four-state run | No unknown control output after reset (3 checks) | `make sim-icarus`, commit cbd84d7 |
+| Four-state run | No unknown control output after reset (3 checks) | `make sim-icarus`, commit ca838b9 |
 | Planted faults | 3 active rows, each caught (one more shown equivalent) | `make mutants`, `runs/planted-faults.md` |
 | Units out of context, 120 MHz engine target | stage 166.5, direct table 165.0, engine 129.8, scheduler 150.2 MHz | `runs/ooc-*.md` |
 | Place and route, grade 8, every clock and hold | Met on the committed seed 1 (eng_clk 111.40 MHz against 90, rx 152.00, tx 148.94, sram 166.36, reg 158.70 MHz, no hold violation) and on seeds 2 to 4 (eng_clk 114.80, 104.01, 112.79 MHz) | `make pnr-seeds`, commit fbcdd58, `runs/pnr-grade8-final/` |
 | Utilization, grade 8 | 30,595 LUT4 (37%), 35,594 flip-flops (43%), 160 DP16KD (77%), 105 I/O | same run |
 | Bitstream | Packs | `make bit`, commit fbcdd58 |
 | Pins | Every port on its pin with its I/O standard, 60 of 60 top-bank pins for the SRAM | `make pin-check` on the routed design, commit fbcdd58 |
-| CI | 6 of 6 steps pass in 996 s from a fresh clone with an empty HOME | `.ci/run`, commit 5658adc |
+| CI | 6 of 6 steps pass in 778 s from a fresh clone with an empty HOME | `.ci/run`, commit ca838b9 |
 
 ### Open
 
@@ -93,7 +93,6 @@ miss.
 | Scrubber address generator, scrub-pass counter | Not built | The scrub read, correct and write-back sequence exists in the SRAM controller with its input tied off. |
 | Engine-side error counters | Partly built | Parity and ECC events reach the error log. The engine's CRC and lock-loss counts are not read by any register. |
 | Pipeline model against the two-phase command cadence | Not covered | The Murphi pipeline model acts on SRAM sends and fence steps in the cycle they are decided. The cadence rests on the argument in the hitless-update document and the scheduler's unit bench. |
-| Long and four-state testbench runs on the final RTL | Not rerun | `make sim-long` and `make sim-icarus` were last run on commit cbd84d7, before the command cadence and the both-links change. |
 | Stage use | Uneven | Chains climb the stages in order, so stages 0 and 1 stay nearly empty with the campus pair while stages 2 to 11 keep about 395 free entries each. Moving blocks from stage 0 to later stages is still open. |
 | Receive FIFO backlog after a burst of queued writes at 72 MHz (R26) | Not fixed | 28 or more on-chip writes released together push one key to 3.02 µs. |
 | Stacked result-link bursts (R27) | Not fixed | Two bursts 256 words apart give 3.08 µs at 90 MHz and 3.40 µs at 72 MHz. |

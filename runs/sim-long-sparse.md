@@ -21,3 +21,10 @@ took 2.22 µs (in the scenario that trains the result link during traffic).
 The one failure is the both-links case, which is a listed miss (review row
 R17). This run is not part of CI, because the load alone takes 13 ms of
 simulated time.
+
+## Second run
+
+`make sim-long` was run again on a copy of commit ca838b9, after the
+scheduler's two-phase command cadence and the both-links change. Every
+scenario passed (`23 passed, 0 failed`), including `both_links`. `make
+sim-icarus` on the same copy also passed (`3 passed, 0 failed`).
