@@ -145,6 +145,11 @@ at most 128 tx cycles (1.07 µs).
      - 2.98 µs
      - 3 µs
 
+The worst case counts one burst in the frame queue. Two bursts can still
+stack, which gives 3.08 µs at 90 MHz and 3.40 µs at 72 MHz (review row R27),
+and a long run of queued table writes can add three engine cycles to the
+receive FIFO wait at 72 MHz (R26). Neither is prevented yet.
+
 The second release keeps the ASIC's 3 µs bound as its latency figure, and at
 72 MHz the margin is 0.02 µs. An engine clock above 72 MHz on grade 7, or a
 shorter pass, is needed for a useful margin there.

@@ -66,12 +66,12 @@ run that made it. Records of the runs are in `runs/`.
 | Walker against the plain search | 1,000,000 keys per full reference table, no difference | `make model-test`, commit 3bfc23d |
 | Hitless updates in the model | 12,000 planned updates, every intermediate state answers old or new | `make model-test`, commit 3bfc23d |
 | Hitless-update protocol | Both Murphi models pass, 9 planted protocol bugs caught | `make model`, `runs/formal-models.md` |
-| Top-level testbench, CI tables | 23 of 23 scenarios pass, worst answer 1.53 µs (2.29 µs with result-link training) | `make sim` through `.ci/run`, commit 5658adc |
+| Top-level testbench, CI tables | 23 of 23 scenarios pass, worst answer 1.53 µs (2.29 µs with result-link training) | `make sim` through `.ci/run`, commits 5658adc and ca838b9 |
 | Top-level testbench, sparse tables loaded through the host port | 23 of 23 scenarios pass, 38,879 table commands | `make sim-long`, commit ca838b9, `runs/sim-long-sparse.md` |
 | Key link relock | 323 ns after a corruption burst, 1.40 µs after the key clock returns, 321 ns with both links broken, against 10 µs | `make sim`, commit 5658adc |
 | Four-state run | No unknown control output after reset (3 checks) | `make sim-icarus`, commit ca838b9 |
 | Planted faults | 3 active rows, each caught (one more shown equivalent) | `make mutants`, `runs/planted-faults.md` |
-| Units out of context, 120 MHz engine target | stage 166.5, direct table 165.0, engine 129.8, scheduler 150.2 MHz | `runs/ooc-*.md` |
+| Units out of context, 120 MHz engine target | stage 166.5, direct table 165.0, engine 129.8, scheduler 134.9 (seed 1) and 148.3 MHz (seed 2) | `runs/ooc-*.md` |
 | Place and route, grade 8, every clock and hold | Met on the committed seed 1 (eng_clk 111.40 MHz against 90, rx 152.00, tx 148.94, sram 166.36, reg 158.70 MHz, no hold violation) and on seeds 2 to 4 (eng_clk 114.80, 104.01, 112.79 MHz) | `make pnr-seeds`, commit fbcdd58, `runs/pnr-grade8-final/` |
 | Utilization, grade 8 | 30,595 LUT4 (37%), 35,594 flip-flops (43%), 160 DP16KD (77%), 105 I/O | same run |
 | Bitstream | Packs | `make bit`, commit fbcdd58 |
@@ -89,7 +89,7 @@ miss.
 | External interface timing (QSPI and SRAM pads) | Not checked | The budgets with their assumed board figures are not yet written, and nextpnr does not time the pads against them. |
 | Key lanes stuck at zero while the clock runs | Not handled | While locked, an all-zero word counts as training and is never CRC-checked, so the receiver stays locked, drops keys and does not advance the epoch. Found by reading the receiver, not by a test. |
 | Publish rate of one-command changes (R23) | Not met | The publish wait drains every older lookup, which limits such changes to 0.78 million per second at 72 MHz. |
-| Worst-case latency at 72 MHz | 2.98 µs against 3 µs | A result-link burst adds 1.07 µs. See the rate and latency budgets. |
+| Worst-case latency | 2.65 µs at 90 MHz and 2.98 µs at 72 MHz against 3 µs, with one result-link burst | A burst adds 1.07 µs, and two stacked bursts break the limit on both grades (R27). See the rate and latency budgets. |
 | Scrubber address generator, scrub-pass counter | Not built | The scrub read, correct and write-back sequence exists in the SRAM controller with its input tied off. |
 | Engine-side error counters | Partly built | Parity and ECC events reach the error log. The engine's CRC and lock-loss counts are not read by any register. |
 | Pipeline model against the two-phase command cadence | Not covered | The Murphi pipeline model acts on SRAM sends and fence steps in the cycle they are decided. The cadence rests on the argument in the hitless-update document and the scheduler's unit bench. |
