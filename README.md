@@ -100,4 +100,5 @@ miss.
 | SRAM write offered but not yet taken does not hold an on-chip publish (R30) | Not fixed | Matters only around an SRAM reset. |
 | TW_APPLIED kept across an engine reset (R31) | Not built | The specification now tells the host to confirm each batch through TW_APPLIED. |
 | Grade 7 release, ECMP member | Not started | |
+| Placement pictures of the out-of-context runs | Missing | Those runs did not write the placed design, so only the full place-and-route records in `runs/pnr-grade8*/` carry a picture. |
 | Testbench line coverage, netlist smoke test | Not run | Release checks. |
