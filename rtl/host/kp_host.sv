@@ -161,7 +161,8 @@ module kp_host
 
   // The rx_clk counts can move by up to three between reg_clk samples, which is too fast to
   // take the Gray code bit by bit, so they are copied in rx_clk by a toggle handshake. The
-  // toggles survive a register reset, so a copy in progress is never cut short.
+  // toggles survive a register reset, so a copy in progress is never cut short. The copy is
+  // decoded before it is held, to keep the crossing from flop to flop.
   /* verilator lint_off PROCASSINIT */
   logic        rx_request = 1'b0;
   logic        rx_ack     = 1'b0;
@@ -195,7 +196,7 @@ module kp_host
 
   always_ff @(posedge rx_clk)
     if (rx_request_seen != rx_ack) begin
-      rx_held <= {crc_error_gray, lock_loss_gray};
+      rx_held <= {gray_binary(crc_error_gray), gray_binary(lock_loss_gray)};
       rx_ack  <= rx_request_seen;
     end
 
@@ -203,8 +204,8 @@ module kp_host
 
   always_ff @(posedge reg_clk)
     if (rx_taken) begin
-      crc_now    <= gray_binary(rx_held[31:16]);
-      lock_now   <= gray_binary(rx_held[15:0]);
+      crc_now    <= rx_held[31:16];
+      lock_now   <= rx_held[15:0];
       rx_request <= ~rx_request;
     end
 

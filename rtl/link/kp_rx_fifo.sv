@@ -76,19 +76,33 @@ module kp_rx_fifo #(
 
   // Output registers
   // Each bank shows its head word from a register, so that the parser starts from flops and
-  // not from the LUT-RAM read behind the read pointer. This adds one engine cycle to the
-  // crossing. A register is refilled in the cycle it is popped, so a bank still gives one word
-  // per cycle.
+  // not from the LUT-RAM read behind the read pointer. A spare register behind the head is
+  // filled whenever it is free, so the bank read is decided from flops alone and the pop,
+  // which comes late in the cycle, only moves words between the two registers. A bank still
+  // gives one word per cycle.
+  logic [3:0]       spare_valid;
+  logic [3:0][71:0] spare_word;
+  logic [3:0]       arrived;
+
   for (genvar b = 0; b < 4; b++) begin : g_held
-    assign bank_load[b] = !held_valid[b] || bank_pop[b];
+    assign bank_load[b] = !spare_valid[b];
+    assign arrived[b]   = !spare_valid[b] && !bank_empty[b];
 
     always_ff @(posedge eng_clk) begin
-      if (!bank_rd_ready[b])
-        held_valid[b] <= 1'b0;
-      else if (bank_load[b])
-        held_valid[b] <= !bank_empty[b];
-      if (bank_load[b])
-        held_word[b] <= bank_data[b];
+      if (!bank_rd_ready[b]) begin
+        held_valid[b]  <= 1'b0;
+        spare_valid[b] <= 1'b0;
+      end else if (!held_valid[b] || bank_pop[b]) begin
+        held_valid[b]  <= spare_valid[b] || arrived[b];
+        spare_valid[b] <= 1'b0;
+      end else if (arrived[b]) begin
+        spare_valid[b] <= 1'b1;
+      end
+
+      if (!held_valid[b] || bank_pop[b])
+        held_word[b] <= spare_valid[b] ? spare_word[b] : bank_data[b];
+      if (!spare_valid[b])
+        spare_word[b] <= bank_data[b];
     end
   end
 

@@ -480,6 +480,12 @@ module kp_sram_ctrl
                  decoded.fatal, decoded.data, checked_tag.addr};
   end
 
+  // Load the corrected word with every scrub return. Only one scrub sequence runs at a time, and
+  // the pending flag alone decides the write-back, which keeps the cancel compare off this load.
+  always_ff @(posedge sram_clk)
+    if (ret_push && ret_data.scrub)
+      writeback_word <= ecc_encode(ret_data.data);
+
   // Scrub sequence. A host write to the word after the scrub read cancels the write-back.
   logic scrub_overwritten;
 
@@ -500,10 +506,9 @@ module kp_sram_ctrl
       if (scrub_overwritten)
         scrub_hit <= 1'b1;
       if (ret_push && ret_data.scrub) begin
-        if (ret_data.corrected && !scrub_hit && !scrub_overwritten) begin
+        if (ret_data.corrected && !scrub_hit && !scrub_overwritten)
           writeback_pending <= 1'b1;
-          writeback_word    <= ecc_encode(ret_data.data);
-        end else
+        else
           scrub_busy <= 1'b0;
       end else if (writeback_pending && issue_write) begin
         writeback_pending <= 1'b0;
