@@ -37,7 +37,7 @@ RUN ?= pnr-grade$(GRADE)
 YOSYS_VERSION = $(shell yosys -V 2>/dev/null)
 NEXTPNR_VERSION = $(shell nextpnr-ecp5 --version 2>&1 | head -1)
 
-.PHONY: FORCE ci release lint synth pack-check clock-net-check pin-check pin-plan pnr pnr-seeds crossing-check pad-check bit report ooc top-unit check-selftest clean-top
+.PHONY: FORCE ci release lint synth pack-check clock-net-check pin-check pin-plan pnr pnr-seeds crossing-check pad-check latency bit floorplan report ooc ooc-result top-unit check-selftest clean-top
 
 $(BUILD):
 	mkdir -p $@
@@ -138,19 +138,30 @@ bit: $(BUILD)/$(TOP).bit
 
 # Routed delays of the clock crossings
 crossing-check:
-	python3 scripts/crossings.py $(BUILD)/seed$(SEED)/report.json
+	python3 scripts/crossings.py $(BUILD)/seed$(SEED)/report.json | tee $(BUILD)/seed$(SEED)/crossings.txt
 
 # SRAM pad timing against its budget, after pnr
 pad-check:
 	python3 scripts/pad_budget.py --grade $(GRADE) --figures doc/sram_timing.csv \
-	  --routed $(BUILD)/seed$(SEED)/routed.json --report $(BUILD)/seed$(SEED)/report.json
+	  --routed $(BUILD)/seed$(SEED)/routed.json --report $(BUILD)/seed$(SEED)/report.json \
+	  | tee $(BUILD)/seed$(SEED)/pad-check.txt
+
+# Worst-case answer latency from the routed clocks
+latency:
+	python3 scripts/latency.py --report $(BUILD)/seed$(SEED)/report.json | tee $(BUILD)/seed$(SEED)/latency.txt
+
+# Cells, span and centroid of each unit
+floorplan:
+	mkdir -p runs/$(RUN)
+	python3 scripts/floorplan.py $(or $(ROUTED),$(BUILD)/seed$(SEED)/routed.json) --out runs/$(RUN)/floorplan.txt
 
 # Run summary and placement picture
-report:
+report: floorplan
 	mkdir -p runs/$(RUN)
 	python3 scripts/placement.py $(or $(ROUTED),$(BUILD)/seed$(SEED)/routed.json) runs/$(RUN)/placement.png
 	python3 scripts/report.py summary --build $(BUILD) --committed $(COMMITTED_SEED) --seeds "$(OTHER_SEEDS)" \
 	  --grade $(GRADE) --out runs/$(RUN)
+	cp $(foreach f,crossings.txt pad-check.txt latency.txt,$(BUILD)/seed$(SEED)/$(f)) runs/$(RUN)/
 
 # Out-of-context run of one unit, for example
 #   make ooc UNIT=kp_stage FREQ=120
@@ -167,6 +178,41 @@ ooc:
 	  --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log >/dev/null 2>&1 \
 	  || { grep -E '^ERROR|FAIL at' $(OOC_DIR)/pnr.log | tail -12; exit 1; }
 	python3 scripts/report.py ooc --log $(OOC_DIR)/pnr.log --stat $(OOC_DIR)/synth.stat
+
+# Result assembly and transmitter out of context
+# Each clock is held a third above its own frequency, because a unit placed
+# alone gives about that back on the full device. nextpnr refuses an LPF in
+# this mode unless every port has a pin, so the targets go in as a pre-pack
+# script.
+OOC_RESULT := $(BUILD)/ooc/result
+OOC_RESULT_CLOCKS := eng_clk tx_clk reg_clk
+OOC_SCALE := 4/3
+
+ooc-result:
+	@echo "ooc-result: synthesizing kp_result_asm, log in $(OOC_RESULT)/synth.log"
+	rm -rf $(OOC_RESULT)
+	mkdir -p $(OOC_RESULT)
+	KP_TOP=kp_result_asm KP_JSON=$(OOC_RESULT)/kp_result_asm.json KP_STAT=$(OOC_RESULT)/synth.stat KP_RTL="$(RTL)" \
+	  KP_SLANG_FLAGS="-D KP_ENG_MHZ=$(ENG_MHZ)" \
+	  yosys -q -l $(OOC_RESULT)/synth.log -c flow/synth.tcl >/dev/null 2>&1 \
+	  || { grep -E -A3 'error:|^ERROR' $(OOC_RESULT)/synth.log | head -30; exit 1; }
+
+	@echo "ooc-result: clock targets, grade $(GRADE) frequencies times $(OOC_SCALE)"
+	awk -v nets="$(OOC_RESULT_CLOCKS)" -v column=$(if $(filter 8,$(GRADE)),2,3) \
+	  'BEGIN { count = split(nets, wanted) } \
+	   { for (i = 1; i <= count; i++) if ($$1 == wanted[i]) { found[i] = 1; \
+	     printf "ctx.addClock(\"%s\", %.3f)\n", $$1, $$column * $(OOC_SCALE) } } \
+	   END { for (i = 1; i <= count; i++) if (!found[i]) { print "no frequency for " wanted[i] > "/dev/stderr"; exit 1 } }' \
+	  flow/clocks.txt > $(OOC_RESULT)/clocks.py
+	@cat $(OOC_RESULT)/clocks.py
+
+	@echo "ooc-result: placing and routing seed $(SEED), log in $(OOC_RESULT)/pnr.log"
+	status=0; \
+	$(NEXTPNR) --json $(OOC_RESULT)/kp_result_asm.json --out-of-context --placer static --seed $(SEED) --threads 1 \
+	  --pre-pack $(OOC_RESULT)/clocks.py --report $(OOC_RESULT)/report.json --log $(OOC_RESULT)/pnr.log \
+	  >/dev/null 2>&1 || status=$$?; \
+	python3 scripts/report.py ooc --log $(OOC_RESULT)/pnr.log --stat $(OOC_RESULT)/synth.stat \
+	  --targets $(OOC_RESULT)/clocks.py --report $(OOC_RESULT)/report.json --exit-status $$status
 
 # Clock and reset bench, in both simulators
 TOP_UNIT := tb/unit/top/tb_clocks_resets.sv rtl/top/kp_clocks.sv rtl/top/kp_resets.sv \
@@ -191,9 +237,24 @@ check-selftest:
 ci:
 	@bash flow/steps.sh lint model-test sim synth pack-check mutants
 
+# A release runs the implementation and the verification steps side by side
+# after synthesis, each with its own log, and prints their step lines.
+RELEASE_IMPLEMENTATION := pack-check pnr-seeds pin-check crossing-check pad-check latency bit report \
+  check-selftest ooc-result
+RELEASE_VERIFICATION := lint top-unit model-test sim sim-icarus sim-long sim-rate coverage sim-netlist mutants
+RELEASE_LOGS := $(BUILD)/release
+
 release:
-	@bash flow/steps.sh lint top-unit model-test sim sim-icarus sim-long synth pack-check pnr-seeds pin-check \
-	  crossing-check pad-check bit report check-selftest coverage sim-netlist
+	mkdir -p $(RELEASE_LOGS)
+	bash flow/steps.sh synth
+	bash flow/steps.sh $(RELEASE_IMPLEMENTATION) 2>&1 | tee $(RELEASE_LOGS)/implementation.log \
+	  | grep --line-buffered -E '^(====|[0-9]+ passed)' & \
+	bash flow/steps.sh $(RELEASE_VERIFICATION) 2>&1 | tee $(RELEASE_LOGS)/verification.log \
+	  | grep --line-buffered -E '^(====|[0-9]+ passed)'; \
+	verification=$$?; wait $$!; implementation=$$?; \
+	echo "release: implementation $$([ $$implementation -eq 0 ] && echo passed || echo failed)," \
+	  "verification $$([ $$verification -eq 0 ] && echo passed || echo failed)"; \
+	[ $$implementation -eq 0 ] && [ $$verification -eq 0 ]
 
 clean-top:
 	rm -rf build/top

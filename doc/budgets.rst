@@ -100,8 +100,10 @@ the FIFO also counts the words that the engine side does not yet see (about
 The pop count crosses in about 25 ns, up to 3 engine cycles of up to 4 pops
 each, so the crossing adds 17 words. The FIFO holds 128 words (four banks of
 32), which leaves 31 words of margin at 72 MHz and 75 at 90 MHz. Each bank's head
-word waits in an output register outside its 32 words, so the cycle that
-this register adds to the crossing takes no depth.
+word waits in an output register outside its 32 words, with one spare
+register behind it, so the cycle that these registers add to the crossing
+takes no depth. The spare register is filled whenever it is free, which
+keeps the late pop of the parser away from the bank's read pointer.
 
 The first design took two words a cycle, so an IPv6 first pass had the cycle
 to itself and the other lane idled unless a second pass or a write took it.

@@ -10,6 +10,11 @@ import sys
 FMAX = re.compile(r"(?:Info|ERROR|Warning): Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 HOLD = re.compile(r"(\d+) Hold/min time violations")
 UTIL = re.compile(r"Info:\s+([A-Z0-9_]+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
+STAT = re.compile(r"\s+(\d+)\s+([A-Z][A-Z0-9_]+)")
+STAT_CELLS = ("LUT4", "TRELLIS_FF", "CCU2C", "TRELLIS_DPR16X4", "DP16KD")
+OOC_CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+ADD_CLOCK = re.compile(r'ctx\.addClock\("([^"]+)", ([0-9.]+)\)')
+CONSTRAINED = re.compile(r"Info: constraining clock net '([^']+)' to ([0-9.]+) MHz")
 PORT_CLOCKS = {"key_clk": 240.0, "ref_clk": 100.0, "qspi_sck": 50.0}
 
 # These clocks reach edge clock cells and IOLOGIC only, so nextpnr has no
@@ -245,16 +250,90 @@ def summary_command(args):
     return tally.finish()
 
 
+def read_stat(path):
+    """Cell counts of a Yosys stat report, the last count of each cell type."""
+    counts = {}
+    with open(path) as f:
+        for line in f:
+            m = STAT.fullmatch(line.rstrip())
+            if m:
+                counts[m.group(2)] = int(m.group(1))
+    return counts
+
+
+def read_targets(path):
+    """Clock targets of a pre-pack script, and the lines that are not targets."""
+    targets, unparsed = {}, []
+    with open(path) as f:
+        for line in f:
+            m = ADD_CLOCK.fullmatch(line.strip())
+            if m:
+                targets[m.group(1)] = float(m.group(2))
+            elif line.strip():
+                unparsed.append(line.strip())
+    return targets, unparsed
+
+
 def ooc_command(args):
     tally = Tally()
     log = parse_log(args.log)
     tally.check("log exists", log["exists"])
-    for clock, (achieved, verdict, target) in log["fmax"].items():
-        tally.check(f"{clock} {achieved:.2f} MHz at {target:.2f}", verdict == "PASS")
-    tally.check("at least one clock reported", bool(log["fmax"]))
-    for key, (used, available) in log["util"].items():
-        if used:
-            print(f"     {key} {used}/{available}")
+    if args.exit_status is not None:
+        tally.check("nextpnr finished", args.exit_status == 0, f"exit status {args.exit_status}")
+    tally.check("routing complete", log["routed"])
+    tally.check("no nextpnr error", not log["error"], log["error"] or "")
+
+    # synthesis counts
+    if args.stat:
+        stat = read_stat(args.stat) if os.path.exists(args.stat) else {}
+        for cell in ("LUT4", "TRELLIS_FF"):
+            tally.check(f"synthesis {cell} counted", cell in stat, str(stat.get(cell, "missing")))
+        print("     synthesis: " + ", ".join(f"{cell} {stat.get(cell, 0)}" for cell in STAT_CELLS))
+
+    # packed cells
+    for cell in OOC_CELLS:
+        if cell in log["util"]:
+            used, available = log["util"][cell]
+            print(f"     {cell} {used}/{available}")
+        else:
+            tally.check(f"{cell} in the device utilisation", False)
+
+    # clocks against their targets
+    constrained = {m.group(1): float(m.group(2)) for m in CONSTRAINED.finditer(
+        open(args.log, errors="replace").read())} if log["exists"] else {}
+    if args.targets:
+        targets, unparsed = read_targets(args.targets)
+        tally.check("clock targets read", bool(targets) and not unparsed, "; ".join(unparsed))
+        for clock, mhz in targets.items():
+            given = constrained.get(clock)
+            tally.check(f"{clock} constrained to {mhz:.2f} MHz",
+                        given is not None and abs(given - mhz) < 0.006, f"log gives {given}")
+            fmax = log["fmax"].get(clock)
+            if fmax is None:
+                tally.check(f"{clock} reported", False)
+                continue
+            # nextpnr keeps the period in whole picoseconds
+            achieved, verdict, target = fmax
+            tally.check(f"{clock} {achieved:.2f} MHz at {target:.2f}",
+                        verdict == "PASS" and achieved >= mhz and abs(1e3 / target - 1e3 / mhz) < 0.002)
+        extra = [c for c in log["fmax"] if c not in targets]
+        tally.check("no unplanned clock", not extra, ", ".join(extra))
+    else:
+        for clock, (achieved, verdict, target) in log["fmax"].items():
+            tally.check(f"{clock} {achieved:.2f} MHz at {target:.2f}", verdict == "PASS")
+        tally.check("at least one clock reported", bool(log["fmax"]))
+
+    # hold
+    tally.check("no hold violations", log["hold"] == 0,
+                "not known" if log["hold"] is None else f"{log['hold']} violations")
+
+    # worst path of each clock
+    if args.report:
+        paths = worst_paths(args.report, 100) or []
+        for delay, source, sink, first, last, logic in paths:
+            if source == sink:
+                print(f"     {source.split()[-1]} {delay:.2f} ns, {logic} logic steps, {first} -> {last}")
+        tally.check("critical paths in the report", bool(paths))
     return tally.finish()
 
 
@@ -273,6 +352,9 @@ def main():
     p = sub.add_parser("ooc")
     p.add_argument("--log", required=True)
     p.add_argument("--stat")
+    p.add_argument("--targets", help="pre-pack script of ctx.addClock lines")
+    p.add_argument("--report", help="nextpnr --report JSON")
+    p.add_argument("--exit-status", type=int)
     args = parser.parse_args()
     return {"seeds": seeds_command, "summary": summary_command, "ooc": ooc_command}[args.command](args)
 

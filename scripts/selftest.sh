@@ -69,6 +69,15 @@ EOF
 expect_failure report-failing-seeds "FAIL at least one other seed" \
   python3 scripts/report.py seeds --build "$scratch/seeds" --committed 1 --seeds 2
 
+# floorplan table: a cell that was never placed
+cat >"$scratch/unplaced.json" <<'EOF'
+{"modules": {"top": {"cells": {
+  "key_rx.word_TRELLIS_FF_Q": {"type": "TRELLIS_FF", "attributes": {"NEXTPNR_BEL": "X3/Y40/SLICEA.FF0"}},
+  "rx_fifo.held_word_TRELLIS_FF_Q": {"type": "TRELLIS_FF", "attributes": {}}}}}}
+EOF
+expect_failure floorplan-unplaced-cell "1 of 2 cells have no placed BEL, first rx_fifo" \
+  python3 scripts/floorplan.py "$scratch/unplaced.json"
+
 # content stamp: an input that cannot be read
 expect_failure stamp-missing-input "cannot read" \
   python3 scripts/stamp.py "$scratch/x.sha" "$scratch/no_such_file.sv"

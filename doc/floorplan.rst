@@ -1,0 +1,337 @@
+Floorplan
+=========
+
+A lookup crosses the die from left to right. Keys enter on the left banks,
+results leave on the right banks, the SRAM sits on the two top banks and the
+host port on bank 8 at the bottom, as the pin and bank plan sets out. The
+units are placed along that flow. The key receiver and the receive FIFO sit
+at the left edge with the scheduler beside them, the lookup engine fills the
+middle of the die, the SRAM port runs along the top edge and result assembly
+sits at the right edge. Apart from the pins, the flow fixes only the PLL
+sites and the flops that feed the SRAM I/O registers. nextpnr places all
+other logic, so the layout changes with every netlist and seed.
+
+Die
+---
+
+nextpnr numbers the sites of the LFE5U-85F by column X, from 0 at the left
+edge to 126 at the right edge, and by row Y, from 0 at the top edge to 95 at
+the bottom edge. The I/O cells sit in columns 0 and 126 and in rows 0 and 95,
+and the four PLLs in the corners. Rows of block RAM and multiplier tiles run
+across the die and hold no logic slices.
+
+The engine holds all 160 of the design's DP16KD blocks, 77% of those on the
+device. It therefore spreads over most of the block RAM rows, which is most
+of the die, and the other units take the space between it and their pads.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clocks
+     - Placed
+     - Reason
+   * - Key receiver (``key_rx``)
+     - ``rx_clk``
+     - Left edge
+     - It takes the lane bits from the ``IDDRX2F`` cells of the key pads.
+   * - Receive FIFO (``rx_fifo``)
+     - ``rx_clk`` write, ``eng_clk`` read
+     - Left, beside the key receiver
+     - Its write side is fed by the receiver and its read side by the
+       scheduler's parser.
+   * - Scheduler and scrubber (``sched``, ``scrub``)
+     - ``eng_clk``
+     - Left half, towards the middle
+     - It reads the receive FIFO and issues into the engine.
+   * - Engine (``engine``)
+     - ``eng_clk``
+     - Middle
+     - Its block RAMs fill most of the block RAM rows.
+   * - SRAM port (``sram_port``)
+     - ``eng_clk``, ``sram_clk``, ``sram_cap_clk``
+     - Along the top edge
+     - The SRAM pads are on banks 0 and 1, and the flops in front of the I/O
+       registers are held beside them.
+   * - Result assembly (``result_asm``)
+     - ``eng_clk``, ``tx_clk``
+     - Right edge
+     - It feeds the ``ODDRX2F`` cells of the result pads.
+   * - Host port (``host``)
+     - ``reg_clk``, ``qspi_sck``, ``eng_clk``
+     - Upper left, away from its pads
+     - Nothing holds it. The scheduler reads its table command FIFO, which
+       likely pulls it that way.
+   * - Clocks and resets (``clocks``, ``resets``)
+     - ``ref_clk`` and every domain
+     - PLLs at fixed sites, reset controller across the upper middle
+     - See the constraints below.
+
+The figures in this document come from the unit table of run 10, seed 2, on
+commit 200a8ab (``runs/pnr-grade8-units/floorplan.txt``). A run on the
+release commit will replace them, so read them as an example of the layout
+and take the figures of your own run from its table. In that run the middle
+90% of the key receiver's cells sit in columns 2 to 14 and those of result
+assembly in columns 86 to 123. The SRAM port fills rows 3 to 21, under the
+top pads.
+
+The twelve stages do not line up from left to right. The pass starts at the
+direct table next to the scheduler (centroid at column 40.5), runs right
+through the lower half to stage 3 (column 90.3) and turns back up and to the
+left, so that stage 11 ends at column 50.2, near the scheduler again. The
+second pass of an IPv6 key therefore starts close to where the first one
+ended, and the results make one long hop from the end of the pass to result
+assembly (column 109.0).
+
+Engine-clock paths across the die
+---------------------------------
+
+The two ends of the flow run on their link clocks. The key receiver and the
+write side of the receive FIFO run on ``rx_clk`` at the left edge, and the
+read side of the frame FIFO and the transmitter inside result assembly run on
+``tx_clk`` at the right edge. Everything between the two FIFOs runs on
+``eng_clk``, so an engine-clock signal may have to cross the width of the die.
+
+Every hop between the units along the flow starts and ends at a register,
+with at most a little logic at either end, so no engine-clock path covers
+more than one hop. The exception is the pop loop at the left edge, where the
+receive FIFO and the parser sit side by side. The lookup pipeline itself
+provides the registers along the die. A key passes the scheduler's issue
+register, the engine's entry register, the four cycles of the direct table,
+the three cycles of each stage and the engine's end register before it
+reaches result assembly. Registers outside the pipeline were added only
+where a routed run showed a long route (the epoch and counter rows below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - From
+     - To
+     - Handling
+   * - Receive FIFO to parser
+     - Output register of each bank (``held_word``)
+     - Parser in ``kp_sched``
+     - The parser starts from flops, not from the LUT-RAM read. The pop
+       returns to the bank read pointers in the same cycle (see below).
+   * - Scheduler to engine
+     - ``issue``
+     - ``front_lane[1]``, direct table address
+     - Registered at both ends. The direct table takes its address from the
+       issue register and fans it out over its own cycles.
+   * - Stage to stage
+     - Stage output
+     - Next stage
+     - Three cycles per stage. The popcount-plus-base result is registered
+       before it becomes the next bank's address.
+   * - End of pass to result assembly
+     - ``lane_result``
+     - Packer (``taken``)
+     - The packer compares the result's epoch with the key epoch and
+       registers the result.
+   * - End of pass to scheduler
+     - ``recirc``, ``lane_out``
+     - ``recirc_q``, the update logic's pass counts
+     - Registered at both ends, with a small count in between for the pass
+       counts.
+   * - Scheduler to result assembly
+     - ``epoch_base``, ``epoch_step``
+     - Packer (``taken``), ``epoch_gray``
+     - The key epoch is the sum of these two registers. The step is
+       registered beside the parser, so the parser's decision does not
+       drive the route to the epoch's users.
+   * - Result assembly to scheduler
+     - ``left_gen0``, ``left_gen1``, ``tx_reset_seen``
+     - Update logic, ``epoch_step``
+     - Registered at both ends.
+   * - Parser to key counters
+     - ``v4_accepted``, ``v6_accepted``, ``rejects``
+     - ``keys_v4``, ``keys_v6``, ``crc_errors``
+     - Two registers before the adders (``v4_taken`` and ``v4_counted``,
+       and the same for the others), because the counters are placed near
+       the host. The counts trail by two cycles.
+   * - Domain resets
+     - ``kp_reset_copy``
+     - Each unit
+     - Every unit takes its reset from its own kept copy flop.
+
+The epoch, counter and reset rows come from earlier routed runs, in which
+the parser drove the enable of the epoch count and the key counters across
+the die, and a single reset flop per domain drove every unit (runs 1, 2 and
+8 of the place-and-route record, ``runs/top-pnr-grade8.md``).
+
+The receive FIFO and the frame FIFO are clock crossings. So are the link
+state and the retrain requests that result assembly takes from the key
+receiver, which run from the left edge to the right edge
+outside the engine clock. The clock and reset plan (section Crossings) gives their mechanisms
+and routed-delay bounds, and ``make crossing-check`` checks them on each
+routed run.
+
+Constraints
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Applied by
+     - Covers
+   * - Pins and I/O standards
+     - ``constraints/kingpost.lpf`` (``LOCATE``, ``IOBUF``)
+     - Every port, as in the pin and bank plan
+   * - Clock frequencies
+     - ``constraints/kingpost.lpf`` (``FREQUENCY``)
+     - Every clock, as in the clock and reset plan
+   * - PLL sites
+     - ``flow/pll_sites.py``, before packing (``--pre-pack``)
+     - ``pll_eng`` upper right, ``pll_sram`` lower right, ``pll_reg`` lower
+       left
+   * - SRAM pad regions
+     - ``flow/sram_pads.py``, before placement (``--pre-place``)
+     - The fabric flops that feed the SRAM I/O registers
+
+The LPF holds no region or group for any unit. ``make pnr`` adds only the
+placer (``--placer static``), one thread and the seed.
+
+PLL sites
+~~~~~~~~~
+
+``flow/pll_sites.py`` sets the site of each of the three PLLs and stops if a
+PLL cell is missing. ``pll_eng`` must sit on the right side, because its
+output feeds the transmit edge clock bridge of banks 2 and 3. Left to itself,
+the packer gives that PLL a left-side site, puts both edge clock bridges on
+the left, and the static placer then stops. The clock and reset plan
+(section PLL settings) gives the details.
+
+SRAM pad regions
+~~~~~~~~~~~~~~~~
+
+Every switching SRAM output, and every data enable, leaves from a
+falling-edge register in its I/O cell, so the fabric flop in front of it has
+half a ``sram_clk`` cycle. nextpnr ignores the clock inversion in the I/O logic and times that path as a
+full cycle, so it would place the flop anywhere between the SRAM controller
+and the pads. ``flow/sram_pads.py`` therefore makes a region for each pad
+column that holds such a register, three columns either side of the pad and
+rows 1 to 5. It constrains to that region the flop on the register's data or
+enable input, and the LUT in front of that flop when the LUT feeds nothing
+else, because the two share a slice. It stops if it finds no such flop. The
+SRAM pad budget (``make pad-check``) checks the half cycle on the routed
+design. In run 10, seed 2 the address flops (row ``sram_a_pad`` of the table)
+sit in rows 2 to 5.
+
+Unconstrained placement
+-----------------------
+
+No unit has a region, so every layout in this document is the one that the
+placer chose for one netlist and one seed. Three consequences matter.
+
+Closure at 90 MHz on grade 8 depends on the placement. The limit is the pop
+loop of the receive FIFO on ``eng_clk``. Within one cycle the banks' held
+words feed the parser's take, the take sets ``rx_pop``, and ``rx_pop`` moves
+the banks' read pointers and ``read_bank``. The loop closes when the placer
+keeps the receive FIFO and the parser together, and it misses by up to
+1.6 ns of routing when a parser LUT is pulled away. In run 10 one seed of
+the eight tried met every clock, and four stalled in the static placer's
+strict legalisation (runs 10 and 11 of the place-and-route record). A seed
+that closes one netlist does not predict the next, so you must run
+``make pnr-seeds`` after every change of the RTL. The likely fix is in the
+RTL, not in the constraints. It registers the take, so that the banks shift
+one cycle later and the parser accounts for the words it has taken. It has
+not been built. A region for the QSPI target was tried once and dropped, because
+the static placer then stalled in strict legalisation too (run 9). A region
+for the receive FIFO and the parser has not been tried.
+
+The host port sits far from its pads. In run 10, seed 2 its pads are in row
+95 (columns 4 to 18) and the host's cells in rows 18 to 35. The QSPI pad
+delays therefore move with every placement (run 7 of the record shows the
+effect), and the routed figures of the QSPI budget hold only for the run
+they were taken from.
+
+The reset copies are kept flops, but the placer chooses their sites. In run
+10, seed 2 the engine-side reset copy of result assembly
+(``result_eng_reset``) sits in column 58, left of the unit's cells. In run 8
+a reset copy placed far from its FIFO started the worst engine-clock path.
+
+Placement picture
+-----------------
+
+``runs/pnr-grade8-units/placement.png`` shows run 10, seed 2, with row 0 at
+the top. ``scripts/placement.py`` paints one square per tile, coloured by the
+unit of its cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Colour
+     - Unit
+   * - Red
+     - Key receiver
+   * - Orange
+     - Receive FIFO
+   * - Yellow
+     - Scheduler
+   * - Blue
+     - Engine
+   * - Green
+     - Result assembly
+   * - Purple
+     - SRAM port
+   * - White
+     - Host port
+   * - Pink
+     - Reset controller
+   * - Magenta
+     - Clocks
+   * - Grey
+     - Everything else (scrubber, reset copies, pad flops, pads)
+
+The red key receiver forms a strip at the left edge with the orange receive
+FIFO beside it, and the yellow scheduler reaches into the left half of the
+blue engine. The purple SRAM port runs under the top edge, the green result
+assembly fills the right edge, and the white host sits in the upper left,
+far from its pads at the bottom. The dark horizontal bands are the block RAM
+and multiplier rows. A tile takes the colour of the last cell painted into
+it, so a unit that shares tiles with the engine, such as the scheduler, looks
+smaller than it is. The table gives its true counts.
+
+Unit table
+----------
+
+``make floorplan`` writes ``runs/<RUN>/floorplan.txt`` from the routed design
+of ``SEED`` (``routed.json``, or ``routed.json.tmp`` of a run that missed
+timing), and ``make report`` runs it first. ``scripts/floorplan.py`` takes the
+rows from the first part of each cell name, which is the instance of
+``kp_top``, and lists the engine's next level below the engine. It stops on
+a missing file, on a design without cells and on a cell without a placed
+site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - Unit
+     - Instance of ``kp_top``, the pads of a port (``(pads)``), the clock
+       buffers, or ``(kp_top)`` for cells of the top level itself
+   * - Cells
+     - Every placed cell of the unit
+   * - LUT, FF
+     - Logic and carry LUTs, flip-flops
+   * - DPR16X4, DP16KD
+     - Distributed RAMs, block RAMs
+   * - IO
+     - Pads and I/O logic cells
+   * - X, Y
+     - Columns and rows of the middle 90% of the unit's cells, with 5% left
+       out at each end
+   * - Centroid
+     - Mean column and row of the unit's cells
+
+Yosys names some cells after a net at one of their ports, and that net may
+belong to the neighbouring instance, so a few cells are counted with the
+wrong unit. The carry halves that nextpnr splits off lose their names, and
+the script counts each with the unit of a net it drives or of its carry
+chain.

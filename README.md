@@ -14,7 +14,7 @@ second.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Interface specification, memory plan, hitless updates, clock and reset plan, pin and bank plan, rate and latency budgets, reference tables, test plan, design review |
+| `doc/` | Interface specification, memory plan, hitless updates, clock and reset plan, pin and bank plan, floorplan, rate and latency budgets, reference tables, test plan, design review |
 | `rtl/` | SystemVerilog RTL (`kp_top` and its units) |
 | `sim/primitives/` | Behavioural models of the device primitives, for simulation only |
 | `constraints/` | The LPF, written by `scripts/pinplan.py` |
@@ -44,6 +44,7 @@ planted faults are caught. Full-size runs are separate targets:
 | `make pnr-seeds` | The committed seed and three others side by side |
 | `make bit` | Packs the bitstream |
 | `make report` | Writes the utilization, clock, hold and placement record |
+| `make floorplan` | Writes the cell count, span and centroid of each unit (`floorplan.txt`, also part of `make report`) |
 | `make model` | Runs the Murphi models (outside CI) |
 | `make sim-long` | The testbench with the sparse reference tables |
 | `make capacity-growth` | Grows both reference pairs until the table builder refuses them |

@@ -428,7 +428,9 @@ out of context (112.83 MHz against 120) nor finished placement.
 
 `runs/pnr-grade8-units/` holds the summary that `make report` wrote for the
 32-slot variant (commit 200a8ab), with the placement picture of seed 2,
-because seed 1 wrote no placement. On seed 2:
+because seed 1 wrote no placement. The unit table `floorplan.txt` beside
+them was written later from the same routed design with
+`make floorplan SEED=2 RUN=pnr-grade8-units`. On seed 2:
 
 ```
 PASS every placed bank has one voltage, the planned one
