@@ -140,11 +140,15 @@ bit: $(BUILD)/$(TOP).bit
 crossing-check:
 	python3 scripts/crossings.py $(BUILD)/seed$(SEED)/report.json | tee $(BUILD)/seed$(SEED)/crossings.txt
 
-# SRAM pad timing against its budget, after pnr
+# SRAM and QSPI pad timing against their budgets, after pnr
+# Both checks run whatever the first one finds, and either one fails the target.
 pad-check:
+	{ status=0; \
 	python3 scripts/pad_budget.py --grade $(GRADE) --figures doc/sram_timing.csv \
-	  --routed $(BUILD)/seed$(SEED)/routed.json --report $(BUILD)/seed$(SEED)/report.json \
-	  | tee $(BUILD)/seed$(SEED)/pad-check.txt
+	  --routed $(BUILD)/seed$(SEED)/routed.json --report $(BUILD)/seed$(SEED)/report.json || status=1; \
+	python3 scripts/qspi_budget.py --grade $(GRADE) --figures doc/qspi_timing.csv \
+	  --routed $(BUILD)/seed$(SEED)/routed.json --report $(BUILD)/seed$(SEED)/report.json || status=1; \
+	exit $$status; } 2>&1 | tee $(BUILD)/seed$(SEED)/pad-check.txt
 
 # Worst-case answer latency from the routed clocks
 latency:

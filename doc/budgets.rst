@@ -666,106 +666,163 @@ command, address and write data after a falling edge of ``qspi_sck``, and
 the target samples them on the next rising edge. Read data go the other way
 on the rising edge alone. The target launches each nibble from flops clocked
 on the rising edge at which the host samples the nibble before, and the host
-samples it one clock later. ``qspi_sck`` enters on a configuration pin that
-has no path to the clock network other than general routing, so its delay
-to the flops is part of every path below. Each path starts at a pin of the
-host.
+samples it one clock later. The first nibble and the output enable leave at
+the rising edge of the ninth dummy clock, two clocks ahead of their sample.
+When ``qspi_cs_n`` rises, the asynchronous reset of ``drive`` turns the
+drivers off. ``qspi_sck`` enters on a configuration pin that has no path to
+the clock network other than general routing, so its delay to the flops is
+part of every path below. Each path starts and ends at a pin of the host.
 
-Figures marked routed come from the routed committed seed, the nets from
-the detailed timing report and the ``qspi_sck`` route from the routed
-design's own pips. nextpnr models neither the I/O buffers nor the global
-clock network (it counts 0.13 ns of pips there and times it as zero). These
-figures are assumed, and the host's setup and hold are those of the Host
-timing table of the interface specification:
+Figures
+~~~~~~~
+
+``make pad-check`` runs ``scripts/qspi_budget.py`` after the SRAM check and
+fails if either fails. The script traces every path of the budget through
+the routed design, from each pad through any LUTs to its flops and back, and
+sums the delay of each routed net over its pips with the pip delays of the
+timing model that nextpnr uses (the interconnect tables of Project Trellis
+for the grade). nextpnr does not time the route from the ``qspi_sck`` pin to
+its clock buffer, so the pips are the only source for it. Every latest
+arrival that nextpnr also reports must agree with the script's sum to within
+1.5 ps, or the check fails. The earliest arrivals take the minimum pip and
+cell delays of the same model, because nextpnr takes every route at its
+maximum in its minimum arrivals as well.
+
+The host figures are those of the Host timing table of the interface
+specification, which are assumed for the line-card CPU's controller. The
+board traces are assumed, and so are the DCCA and primary clock tree and the
+reset-to-output, recovery and removal times of a flop, for which the timing
+model has no figure. The buffer, flop and LUT delays come from the timing
+model. You edit the figures in ``doc/qspi_timing.csv``, which
+``make pad-check`` reads.
+
+.. csv-table:: QSPI budget figures
+   :file: qspi_timing.csv
+   :header-rows: 1
+
+Method
+~~~~~~
+
+Every time is measured from an edge of ``qspi_sck`` at the host's pin, and
+each term takes its early or late end, whichever is worse for the check.
+``C`` is the arrival of the edge at the target's flops (board trace ``b``,
+input buffer ``i``, the route from the pin to the DCCA and the global
+network). ``L`` is the delay from a flop's clock to a data pad and ``E`` to
+an enable pad through the LUT that gates the enable, clock to output
+included. ``E'`` is ``E`` without the clock to output. ``R`` is the delay
+from a data pad to a capture flop through any LUTs and ``S`` from
+``qspi_cs_n`` to a reset input. ``o`` and ``e`` are the output and enable buffers, ``h`` the host's
+output delay after its falling edge, ``tRQ`` the reset-to-output time of a
+flop and ``tREC`` its recovery and removal time.
 
 .. list-table::
    :header-rows: 1
 
-   * - Assumed figure
-     - Value
-   * - Board flight, each way
-     - 0.5 ns
-   * - LVCMOS33 input buffer
-     - 1.2 ns
-   * - Global clock network, clock buffer to flop
-     - 0.13 to 1.5 ns
-   * - Flop reset to output
-     - 1.0 ns
-   * - LVCMOS33 output buffer, 8 mA, fast slew, switching, enable or disable
-     - 3.0 ns
-   * - Host output delay after its falling edge
-     - 0 to 3.0 ns
+   * - Check
+     - Margin
+   * - Read data setup at the host
+     - ``T - tSU - (C + L + o + b)``
+   * - Read data hold at the host
+     - ``(C + L + o + b) - tH``
+   * - First nibble and output enable at the host
+     - ``2T - tSU - max(C + L + o + b, C + E + e + b)``
+   * - Target drives after the host has released
+     - ``C + E + e + b``
+   * - Lines released after ``qspi_cs_n`` rises
+     - ``16 ns - (b + i + S + tRQ + E' + e + b)``
+   * - Command, address and write data setup
+     - ``tLOW + C - (h + b + i + R) - tSU(flop)``
+   * - Command, address and write data hold
+     - ``tHIGH + (h + b + i + R) - C - tHD(flop)``
+   * - ``qspi_cs_n`` falls ahead of the first edge
+     - ``10 ns + C - (b + i + S) - tREC``
+   * - ``qspi_cs_n`` rises after the last edge
+     - ``10 ns + (b + i + S) - C - tREC``
 
-Read data
-~~~~~~~~~
+The host releases the data lines before the rising edge of the ninth dummy
+clock, so the target may drive them from that edge on. The release after
+``qspi_cs_n`` is measured against the 16 ns that the host keeps
+``qspi_cs_n`` high after a read, so the host may drive again as soon as
+``qspi_cs_n`` falls.
+
+The check also fails when a QSPI pad is not LVCMOS33, when ``qspi_sck``
+feeds anything but one DCCA, when a launching or capturing flop is not on
+the rising edge of that clock, when a data output is driven by anything but
+``qspi_sck`` flops, or when the enable flop is not reset asynchronously while
+``qspi_cs_n`` is high. It evaluates the LUT that drives the enable pads and
+fails unless that LUT turns the drivers off, whatever its other inputs,
+while the flop is in reset. The register-reset and PLL-lock inputs of that
+LUT come from other clocks and are not timed here.
+
+Results
+~~~~~~~
+
+The figures below are the output of ``make pad-check SEED=2`` on run 10,
+seed 2 of the grade 8 place-and-route record (commit 200a8ab), and
+``make pad-check`` recomputes them from each routed design. All 39 latest
+arrivals agree with nextpnr's report.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step, from the host's rising edge
-     - Data
-     - Output enable
-   * - Board to pin U2 and input buffer
-     - 1.7 ns
-     - 1.7 ns
-   * - Pin to the clock buffer (routed)
-     - 2.17 ns
-     - 2.17 ns
-   * - Global clock network
-     - 1.5 ns
-     - 1.5 ns
-   * - Flop to the pad (routed)
-     - 5.34 ns
-     - 5.30 ns
-   * - Output buffer and board back to the host
-     - 3.5 ns
-     - 3.5 ns
-   * - Total
-     - 14.21 ns
-     - 14.17 ns
+   * - Routed path
+     - Delay
+   * - ``qspi_sck`` pin to its DCCA
+     - 2.048 to 2.167 ns
+   * - ``qspi_sck`` edge at the flops, from the host's pin (``C``)
+     - 2.969 to 5.137 ns
+   * - Flop clock to a data pad (``L``)
+     - 4.081 ns (``qspi_io[0]``) to 5.073 ns (``qspi_io[1]``)
+   * - Flop clock to an enable pad through the LUT (``E``)
+     - 3.811 ns (``qspi_io[1]``) to 4.656 ns (``qspi_io[2]``)
+   * - Data pads to their 20 capture inputs (``R``)
+     - 3.472 to 5.239 ns
+   * - ``qspi_cs_n`` to its 11 reset inputs (``S``)
+     - 2.969 to 3.780 ns
 
-The flop to pad figure is the worst of the four data lines (clock to output
-and route), and for the enable the path through ``drive`` and one LUT. The
-host samples each nibble a full clock after the edge that launches it,
-which leaves the period less its setup, 18.0 ns, a slack of 3.79 ns. The
-first nibble and the output enable leave together at the rising edge of the
-ninth dummy clock, two clocks ahead of their sample, so they have 38.0 ns.
+.. list-table::
+   :header-rows: 1
 
-The next nibble leaves the target at the same edge at which the host
-samples the one before, so the host's hold of 1.0 ns is met by the shortest
-path. Taken with every assumed buffer and board delay at zero and the
-global network at 0.13 ns, the routed part alone is 2.17 ns to the clock
-buffer, 0.13 ns and 5.18 ns from the flop to the fastest pad, a total of
-7.48 ns and a hold slack of 6.48 ns.
+   * - Check
+     - Worst case
+     - Margin
+   * - Read data setup at the host
+     - ``qspi_io[1]`` valid 12.903 ns after the edge
+     - +5.097 ns
+   * - Read data hold at the host
+     - ``qspi_io[0]`` changes 8.869 ns after the edge
+     - +7.869 ns
+   * - First nibble and output enable at the host
+     - Valid 12.903 ns after the edge, of 38.0 ns
+     - +25.097 ns
+   * - Target drives after the host has released
+     - ``qspi_io[1]`` driven 8.893 ns after the edge
+     - +8.893 ns
+   * - Lines released after ``qspi_cs_n`` rises
+     - ``qspi_io[2]`` released after 13.364 ns
+     - +2.636 ns
+   * - Command, address and write data setup
+     - ``qspi_io[0]`` to ``word_addr`` through two LUTs, 5.239 ns
+     - +2.260 ns
+   * - Command, address and write data hold
+     - ``qspi_io[1]`` to ``command``, 3.472 ns
+     - +8.024 ns
+   * - ``qspi_cs_n`` falls ahead of the first edge
+     - 3.780 ns to a reset input
+     - +6.219 ns
+   * - ``qspi_cs_n`` rises after the last edge
+     - 2.969 ns to a reset input
+     - +7.253 ns
 
-The host releases the data lines in the first dummy clock, and the target
-turns its drivers on at the rising edge of the ninth, 8.5 clocks later.
-When ``qspi_cs_n`` rises, the target releases the lines 15.57 ns after the
-host's pin (1.7 ns to the pin, 4.07 ns routed to ``drive``, 1.0 ns reset to
-output, 5.30 ns routed through the LUT to the enable pins, 3.0 ns to
-disable the buffer and 0.5 ns back). After a read, the host must therefore
-keep ``qspi_cs_n`` high for 16 ns before it drives the lines again.
-
-Command, address and write data
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The clock reaches the flops 4.0 to 5.37 ns after the host's edge (board and
-buffer 1.7 ns, 2.17 ns routed, 0.13 to 1.5 ns of global network). Data
-reach them 5.73 to 11.18 ns after the host's falling edge (host output 0 to
-3.0 ns, board and buffer 1.7 ns, 4.03 to 6.48 ns routed from the four pins).
-With the 9 ns minimum low and high times, the setup slack is 9 + 4.0 - 11.18
-= 1.82 ns and the hold slack is 9 + 5.73 - 5.37 = 9.36 ns.
-
-Chip select
-~~~~~~~~~~~
-
-``qspi_cs_n`` reaches its 11 reset inputs 3.72 to 4.07 ns after its pin
-(routed), against the 8.0 ns bound of the clock and reset plan, Host port
-crossings. At the end of a transfer, the last rising edge reaches the flops
-at most 4.87 ns after the pin (1.2 ns, 2.17 ns and 1.5 ns), and the reset
-reaches them at least 4.92 ns after ``qspi_cs_n`` rises. With the 10 ns
-hold of the host and 0.5 ns of board skew, the reset comes 9.55 ns after the
-last edge at the flops.
+The release is 0.500 + 0.970 + 3.591 (routed to the reset of ``drive``) +
+1.000 + 4.261 (routed through the LUT to the enable of ``qspi_io[2]``) +
+2.542 + 0.500 = 13.364 ns. Nothing holds the target near its pads, so
+these margins move with the placement and ``make pad-check`` must be rerun
+on every routed design. The earlier figures of this section were worked out
+by hand from run 7 (seed 1) with assumed buffer delays of 1.2 ns in and
+3.0 ns out, and gave 14.21 ns for read data and 15.57 ns for the release.
+The grade 7 build has not been routed, so its figures in the table are not
+yet used.
 
 Reference clock
 ---------------

@@ -232,7 +232,7 @@ design as built.
      - ``qspi_cs_n`` clocks flops of the QSPI target, so that crossing has no bound and the routed crossing check fails. Read data launched on the falling edge reach a rising-edge host sample 4.7 ns late at 50 MHz.
      - major
      - The target runs on ``qspi_sck`` with ``qspi_cs_n`` as its asynchronous reset, and launches each read nibble on the rising edge at which the host samples the one before.
-     - Routed crossing check 24 of 24, clock-net check (a flop clocked by ``qspi_cs_n`` planted and caught), host unit bench, QSPI budget (read setup slack 3.79 ns with assumed figures), ``runs/top-pnr-grade8.md`` runs 6 and 7.
+     - Routed crossing check 24 of 24, clock-net check (a flop clocked by ``qspi_cs_n`` planted and caught), host unit bench, QSPI budget (``make pad-check``, 11 of 11 on run 10, seed 2, read setup slack +5.097 ns with assumed host and board figures), ``runs/top-pnr-grade8.md`` runs 6 and 7.
    * - R35
      - Every SRAM output is launched from a fabric flop on the edge that forwards the SRAM clock: write-data hold -0.621 ns, read-to-write handover -2.401 ns, calibration marker hold -0.712 ns, and the SRAM PLL's VCO at the top of its range.
      - major

@@ -9,14 +9,15 @@ through the QSPI register port. IPv6 tail arrays sit in an external
 synchronous SRAM.
 
 This document gives everything that you can see at the ports and registers.
-The table formats are in the memory plan, the clocks and resets in the clock
-and reset plan, and the pins in the pin and bank plan.
+The table formats are in the memory plan, the way the clocks and resets are
+built in the clock and reset plan, and the pins in the pin and bank plan.
 
 Top-level ports
 ---------------
 
 Every port is listed with its bank and I/O standard. The package pin of each
-port is in the pin and bank plan and in ``constraints/kingpost.lpf``.
+port is in the pin and bank plan (Pin table) and in
+``constraints/kingpost.lpf``.
 
 .. list-table::
    :header-rows: 1
@@ -31,38 +32,39 @@ port is in the pin and bank plan and in ``constraints/kingpost.lpf``.
      - in
      - 1 pair
      - 6
-     - LVDS25
+     - LVDS, 100 ohm on-chip termination
      - Forwarded key clock, 240 MHz, both edges carry data
    * - ``key_data[19:0]``
      - in
      - 20 pairs
      - 6, 7
-     - LVDS25
+     - LVDS, 100 ohm on-chip termination
      - Key link lanes, 480 Mb/s each
    * - ``res_clk``
      - out
      - 1 pair
-     - 2, 3
-     - LVDS25
+     - 3
+     - LVDS
      - Forwarded result clock, 240 MHz
    * - ``res_data[13:0]``
      - out
      - 14 pairs
      - 2, 3
-     - LVDS25
+     - LVDS
      - Result link lanes, 480 Mb/s each
    * - ``ref_clk``
      - in
      - 1
-     - 2 or 3
+     - 3
      - LVCMOS25
      - 100 MHz reference oscillator (assumed 100 ppm)
    * - ``rst_n``
      - in
      - 1
-     - 2 or 3
+     - 3
      - LVCMOS25
-     - Board reset, active low, asynchronous
+     - Board reset, active low, asynchronous. Every domain is in reset while
+       it is low
    * - ``sram_clk_o``
      - out
      - 1
@@ -80,7 +82,8 @@ port is in the pin and bank plan and in ``constraints/kingpost.lpf``.
      - 36
      - 0, 1
      - LVCMOS33
-     - SRAM data, 29 data bits and 7 check bits
+     - SRAM data, 29 data bits and 7 check bits, laid out as in the memory
+       plan (SRAM words)
    * - ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``, ``sram_adv_n``
      - out
      - 4
@@ -110,7 +113,7 @@ port is in the pin and bank plan and in ``constraints/kingpost.lpf``.
      - 1
      - 8
      - LVCMOS33
-     - Interrupt to the host, active low, open drain
+     - Interrupt to the host, active low, open drain, pulled up on the board
 
 SRAM bus
 --------
@@ -119,13 +122,21 @@ The SRAM is a pipelined synchronous part with ``sram_adv_n`` held low. Every
 SRAM output, and the driver enable of every ``sram_dq`` pad, changes half a
 ``sram_clk_o`` period after a rising edge of ``sram_clk_o`` and is sampled by
 the SRAM at the next rising edge. Write data follows its address by two
-edges. A write never follows a read in the next cycle, so that read data and
-write data do not meet on the bus, and a read waits two cycles after a
-write. During
-calibration after an SRAM domain reset, the FPGA drives a marker and its
-inverse onto the bus for one cycle each with ``sram_ce_n`` high. The timing
-budget of these pads is in the rate and latency budgets (SRAM interface
-timing).
+edges, and the SRAM drives read data after the second edge that follows the
+read. A write never follows a read in the next cycle, so that read data and
+write data do not meet on the bus, and at least two cycles separate a write
+from the next read. ``sram_ce_n`` is high in every cycle without an access,
+and ``sram_oe_n`` is low whenever the SRAM domain is out of reset. Lookup
+reads, host writes and the scrubber's reads and write-backs all follow these
+rules. The timing budget of these pads is in the rate and latency budgets
+(SRAM interface timing).
+
+While the SRAM domain is in reset, ``sram_ce_n``, ``sram_we_n`` and
+``sram_oe_n`` are high and ``sram_dq`` is released. A write whose address has
+already reached the SRAM still gets its data phase. After the reset the FPGA
+calibrates its capture path before any access. It drives the marker
+``5A3C96E17`` and then its inverse onto ``sram_dq`` for one cycle each, with
+``sram_ce_n`` high, and repeats the pair until it has captured both.
 
 Key link
 --------
@@ -159,18 +170,26 @@ Key word
    * - Type
      - Payload bits 77:8
    * - Idle
-     - Bit 8 is the result-link retrain request. Every other bit is zero.
+     - Bit 8 is the result-link retrain request. The other bits are sent as
+       zero and ignored.
    * - IPv4
-     - Tag in 77:66, key in 65:34, zero in 33:8
+     - Tag in 77:66, key in 65:34. Bits 33:8 are sent as zero and ignored.
    * - IPv6 first
      - Tag in 77:66, key bits 127:70 in 65:8
    * - IPv6 second
      - Key bits 69:0 in 77:8
 
-The two words of an IPv6 request are always sent in consecutive word cycles.
 The CRC-8 uses the polynomial x^8 + x^2 + x + 1, an initial value of ``FF``,
 no reflection and no final inversion, and takes the bits from the highest
 first. The same CRC is used by the result link.
+
+The two words of an IPv6 request are always sent in consecutive word cycles.
+The receiver pairs a second word only with the first word accepted directly
+before it. A first word that is not followed directly by its second word, and
+a second word without its first, are discarded. Neither is answered or
+counted, and the key epoch does not advance for them. A second word that
+fails its CRC is rejected like any other word, and the epoch step of the
+rejection covers its first word.
 
 Training burst
 ~~~~~~~~~~~~~~
@@ -202,8 +221,8 @@ Lock and epoch
 ~~~~~~~~~~~~~~
 
 The receiver keeps the learned bit slip and skew until the next training
-burst. It has three states, which are reported in the result frames and in
-the ``STATUS`` register.
+burst. It has three states. ``STATUS`` shows the state, and the result frames
+show whether it is locked.
 
 .. list-table::
    :header-rows: 1
@@ -212,28 +231,33 @@ the ``STATUS`` register.
      - Entered when
      - Words accepted
    * - Untrained
-     - After a receive reset or key clock loss
+     - After a receive reset, which includes a loss of the key clock
      - None
    * - Hunting
      - After a training burst, or when lock is lost
      - None
    * - Locked
      - After 4 consecutive words with a good CRC that are neither all zero
-       nor all ones
+       nor all ones. These 4 words are not accepted.
      - Every word with a good CRC that is neither all zero nor all ones
 
 While the link is locked, a word is rejected when it fails its CRC, and an
 all-zero or all-ones word is rejected when it does not follow the burst
 pattern. Every rejected word counts in ``CNT_CRC_ERRORS`` and advances the
-key epoch. Lock is lost when 4 words are rejected within 1,024 words. While
-the link is not locked, no word is accepted. The receiver asks for a training
-burst, through the retrain bit of the result frames, while it is untrained or
-after 64 words of hunting. Training words restart the hunting count, so the
-request drops when a burst arrives and the count starts again when the burst
-ends. An all-zero or all-ones word outside the pattern counts as a hunting
-word. A request that no burst answers is dropped for 16 words in every 512 and
-raised again, so that a far end that starts bursts on rising edges retries a
-failed burst.
+key epoch. Lock is lost when 4 words are rejected within 1,024 words. A
+training burst that arrives while the link is locked ends lock as well, but
+it is not counted as a loss. While the link is not locked, no word is
+accepted. The receive FIFO leaves its reset a few words after lock returns
+and discards the words before that, which are idle words under the ASIC's
+rules below.
+
+The receiver asks for a training burst, through the retrain bit of the result
+frames, while it is untrained or after 64 words of hunting. Training words
+restart the hunting count, so the request drops when a burst arrives and the
+count starts again when the burst ends. An all-zero or all-ones word outside
+the pattern counts as a hunting word. A request that no burst answers is held
+for 512 words, dropped for 16 words and raised again, so that a far end that
+starts bursts on rising edges retries a failed burst.
 
 Lane faults
 ~~~~~~~~~~~
@@ -259,19 +283,28 @@ while the link is unlocked, the link then locks on idle words and loses lock
 again on the next keys for as long as the fault lasts. Keys are dropped and
 counted but never delivered wrong.
 
-The key epoch is a 4-bit count that only the board reset clears. It advances
-on each of these events:
+Key epoch
+~~~~~~~~~
+
+The key epoch is a 4-bit count in the engine that only the board reset
+clears. It advances by one in every engine cycle with one or more of these
+events:
 
 * a rejected word,
-* a loss of word lock or of the key clock, and the return of lock,
-* a reset of the receive, engine or transmit domain.
+* the link leaving the locked state (through rejected words, a training
+  burst, a receive reset or a loss of the key clock) and its return to lock,
+* a receive FIFO overflow, when its flush starts and when it ends,
+* a result frame that finds the frame queue full,
+* the end of an engine reset, which gives two steps (see Resets), or of a
+  transmit reset.
 
-Every lookup that was issued in an older epoch is answered with the dropped
-status. A lookup that a reset cleared is not answered at all, and the epoch
-change covers it. Every result frame carries the current epoch, and the sent
-epoch advances by at most one from one frame to the next. The engine's epoch
-advances at most once per engine cycle, which is at most three times per
-frame, so a change can never alias.
+An SRAM reset does not advance it. Every lookup that was issued in an older
+epoch is answered with the dropped status. A lookup that a reset cleared is
+not answered at all, and the epoch change covers it. Every result frame
+carries the epoch. The epoch in the frames follows the engine's epoch by at
+most one step per frame, so it never jumps. It is never cleared, so after a
+board reset the frames step it, one per frame, to the engine's new value.
+``KEY_EPOCH`` reads the engine's epoch.
 
 The ASIC keeps these rules, which make every lost key visible.
 
@@ -305,7 +338,7 @@ a frame carries frame bits 223:168.
    * - 218
      - Key link locked
    * - 217
-     - Retrain request for the key link
+     - Retrain request for the key link, also set during a receive reset
    * - 216:213
      - Key epoch
    * - 212:172
@@ -322,7 +355,7 @@ a frame carries frame bits 223:168.
      - CRC-8 over bits 223:8
 
 Results fill the slots from result 0 upwards. A frame with an empty mask is an
-idle frame.
+idle frame. Every bit of a slot whose mask bit is clear is zero.
 
 .. list-table:: Result
    :header-rows: 1
@@ -353,10 +386,12 @@ idle frame.
      - No route
      - Zero
    * - 2
-     - Dropped after a key epoch change or a reset
+     - Dropped after a key epoch change, or because the SRAM domain was in
+       reset or had not yet sent its writes again
      - Zero
    * - 3
-     - Table error (parity, uncorrectable ECC, or a malformed entry)
+     - Table error (parity, uncorrectable ECC, a malformed entry, or no free
+       SRAM read slot)
      - Zero
 
 The frame carries 150 million results per second at 120 MHz, 25% above the 120
@@ -375,20 +410,45 @@ therefore starts no result burst, even when lock has returned on data words
 before it arrives. The receiver takes a burst as arrived when it first aligns
 on it, in the first 30 words of the burst. The transmitter ignores the
 idle-word request and this cause during a burst and for 256 words after it.
-The ASIC finds the frame boundary from the CRC.
+It reads the idle-word request only from idle words that the key receiver
+accepts while locked. A ``CONTROL`` bit 1 write is not ignored during a
+burst, so one that arrives then gives another burst after it. The ASIC finds
+the frame boundary from the CRC.
 
 Results made during a burst wait in the frame queue, which holds 64 frames.
-A burst starts on a frame boundary. The burst after a transmit reset starts
-at once, because the reset empties the queue. Every other burst is held until
-the queue is empty at a frame boundary and is then sent in place of the idle
+A burst starts on a frame boundary, and the word after its last word is the
+first word of a frame. The burst after a transmit reset starts at once,
+because the reset empties the queue. Every other burst is held until the
+queue is empty at a frame boundary and is then sent in place of the idle
 frame, so no answer ever waits for more than one burst. A request that
 arrives while the queue is empty is not delayed. At the key link's full rate
 the queue drains at 6 million frames per second or faster, so a held burst
 starts within 3.5 µs of the end of the burst before it. The burst is half
 as long as the key link's because its 8 all-ones words are enough to learn a
-lane lag of up to 15 bit times, and the shorter burst keeps every answer
-within 3 µs at a 72 MHz engine clock. The worst case is worked out in the
-rate and latency budgets.
+lane lag of up to 15 bit times, and the shorter burst keeps the worst case
+within 3 µs with the 90 MHz engine clock. The worst case is worked out in the
+rate and latency budgets (Latency).
+
+Answers
+~~~~~~~
+
+The FPGA answers every request that it takes in (an IPv4 word, or an IPv6
+first word with its second word directly behind it) exactly once, with these
+exceptions:
+
+* A key that a reset clears, or whose result a transmit reset or a full frame
+  queue discards, is not answered, and the key epoch advances after it.
+* An IPv6 lookup that finds no free SRAM read slot while 4 answers for such
+  lookups already wait is not answered. It is logged with kind 3 and does
+  not advance the key epoch.
+
+Each lane has 16 SRAM read slots, and an IPv6 lookup that finds every slot of
+its lane taken is otherwise answered at once with status 3. Every answer must
+leave within 3 µs of its key's last bit. The rate and latency budgets
+(Latency) derive the worst case, which meets the limit with the 90 MHz engine
+clock and exceeds it at the 72 MHz floor of grade 7 (design review, row R26).
+Answers leave in no fixed order, because an IPv6 lookup that reads the SRAM
+takes longer than one that ends on chip.
 
 Host port
 ---------
@@ -420,20 +480,29 @@ nibble has a full clock to reach the host. A transfer starts when
      - 8 per word
      - 32-bit words, highest nibble first
 
-The word address advances after each data word, except at ``TW_PORT``, where
-every word of a burst goes to the table command stream. A word that is cut
-short by ``qspi_cs_n`` rising is discarded, and the next transfer starts
-afresh. Transfers can follow each other at the minimum ``qspi_cs_n`` high
-time below.
+Any other command is ignored until ``qspi_cs_n`` rises, and the target does
+not drive the data lines in that transfer. The word address advances after
+each data word, except at ``TW_PORT``, where every word of a burst goes to the
+table command stream. A word that is cut short by ``qspi_cs_n`` rising is
+discarded, and the next transfer starts afresh. A read of ``ERRLOG_POP`` or
+``ERRLOG_LOST`` that is cut short removes or clears nothing. Transfers can
+follow each other at the minimum ``qspi_cs_n`` high time below.
+
+A write takes effect within 80 ns of the rising edge of ``qspi_sck`` that
+samples its last nibble. A read returns the value that the register holds at
+one moment in the 80 ns after the last address clock for the first word, and
+in the 80 ns after the first data clock of the word before it for every later
+word.
 
 A register domain reset or a loss of its PLL lock refuses every transfer
 that it meets, whether the transfer starts during the reset or the reset
 comes in its middle, even while ``qspi_sck`` is paused. The target then
 releases the data lines at once, discards the word in progress and ignores
-the rest of the transfer until ``qspi_cs_n`` rises. The next transfer after
-the reset is taken normally. The sticky flag ``RESET_FLAGS.reg`` and the
-accepted-write count let you check, before you publish a change, that no
-table write was lost.
+the rest of the transfer until ``qspi_cs_n`` rises. A transfer is taken
+normally when the register domain is out of reset at its first rising edge of
+``qspi_sck`` and stays so until ``qspi_cs_n`` rises. The sticky
+``RESET_FLAGS`` bit 0 and ``TW_ACCEPTED`` let you check, before you publish a
+change, that no table write was lost.
 
 Host timing
 ~~~~~~~~~~~
@@ -466,8 +535,9 @@ data sheet.
    * - Data lines released on a read
      - Before the rising edge of the ninth dummy clock
 
-The target gives the host the following read timing, measured at the
-host's pins from the rising edge of ``qspi_sck``.
+The target gives the host the following read timing in the routed design
+of run 10, seed 2, measured at the host's pins from the rising edge of
+``qspi_sck``.
 
 .. list-table::
    :header-rows: 1
@@ -475,202 +545,280 @@ host's pins from the rising edge of ``qspi_sck``.
    * - Figure
      - Value
    * - Next nibble valid
-     - 14.21 ns at most
+     - 12.90 ns at most
    * - Nibble held after the edge at which it is sampled
-     - 7.48 ns at least
+     - 8.87 ns at least
    * - First nibble and output enable, from the ninth dummy clock
-     - 14.21 ns at most
+     - 12.90 ns at most
    * - Lines released after ``qspi_cs_n`` rises
-     - 15.57 ns at most
+     - 13.36 ns at most
 
-The first two figures leave the host 3.79 ns of setup slack and 6.48 ns of
-hold slack at 50 MHz. The release sets the ``qspi_cs_n`` high time after a
-read. The derivation and its assumed buffer and board figures are in the
-QSPI section of the rate and latency budgets.
+The first two figures leave the host 5.10 ns of setup slack and 7.87 ns of
+hold slack at 50 MHz, and the release comes 2.64 ns inside the ``qspi_cs_n``
+high time after a read. The figures move with the placement, so
+``make pad-check`` recomputes them on each routed design and fails when the
+target misses a host figure above. The derivation and its assumed figures
+are in the QSPI section of the rate and latency budgets.
 
 Registers
 ---------
 
 Registers are 32 bits wide. Reserved bits read as zero, and writes to them
-are ignored. The ``CNT_`` counters are read-only, wrap at 2^32 and are
-snapshots taken at most 1 µs before the read. Reading never clears them. Each
-is cleared only by a reset of the domain that keeps it or by the board reset,
-as listed in the clock and reset plan.
+are ignored. An address that the table does not list reads as zero, and
+writes to it or to a read-only register are ignored. Writing one to an RW1C
+bit clears it, and an event that sets the bit in the same cycle wins.
+The last column names the domain reset that clears each register, to the
+value 0 unless the table says otherwise. A board reset resets every domain,
+and it is the only reset that clears ``TW_APPLIED`` and ``KEY_EPOCH``.
+
+The ``CNT_`` counters wrap at 2^32, and reading never clears them. Every
+counter shows an event within 1 µs. ``CNT_CRC_ERRORS`` and
+``CNT_LOCK_LOSSES`` are kept in the register domain, from counts that the
+receiver passes on while the key clock runs. The other counters,
+``TW_APPLIED``, ``FENCE_DONE`` and ``KEY_EPOCH`` are kept in the engine
+domain and read from a snapshot, with two exceptions to that bound. While
+the engine domain is in reset, the snapshot keeps its values from before the
+reset. For 0.3 µs after a register domain reset ends, a snapshot value can
+read zero or a value from before that reset. Every word of a burst is read
+at its own moment, so two counters read in one burst can differ by the
+events between the two reads.
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 20 10 47 15
 
    * - Address
      - Name
      - Access
      - Content
+     - Cleared by
    * - ``000``
      - ``ID``
      - RO
      - ``4B504C4D``
+     -
    * - ``001``
      - ``VERSION``
      - RO
-     - Major in 15:8, minor in 7:0
+     - ``00000100``, major 1 in 15:8 and minor 0 in 7:0
+     -
    * - ``002``
      - ``CONTROL``
      - RW
-     - Bit 0 scrub enable, bit 1 result-link training (self-clearing), bit 2
-       interrupt enable
+     - Bit 0 scrub enable, bit 1 result-link training, bit 2 interrupt
+       enable. Writing one to bit 1 requests a burst, and bit 1 reads as
+       zero. A write sets bits 0 and 2 as well, so write their current values
+       with bit 1
+     - Register reset
    * - ``003``
      - ``STATUS``
      - RO
      - Bits 1:0 key link state (0 untrained, 1 hunting, 2 locked), bit 2 key
        clock present, bit 3 engine PLL locked, bit 4 SRAM PLL locked, bit 5
-       SRAM domain ready, bit 6 engine ready
+       SRAM domain out of reset (its calibration can still be running), bit 6
+       engine domain out of reset
+     -
    * - ``004``
      - ``RESET_FLAGS``
      - RW1C
-     - Sticky. Bit 0 register domain reset, bit 1 engine, bit 2 SRAM, bit 3
-       receive, bit 4 transmit, bit 8 table command overflow
+     - Sticky. Bit 0 register, bit 1 engine, bit 2 SRAM, bit 3 receive, bit 4
+       transmit, each set when that domain leaves reset for any cause. Bit 1
+       is also set when an engine reset begins. Bit 8 table command overflow
+     - Register reset, to ``001``
    * - ``005``
      - ``TW_ACCEPTED``
      - RO
      - Table commands accepted into the command queue
+     - Register reset
    * - ``006``
      - ``TW_APPLIED``
      - RO
-     - Table commands applied by the engine
+     - Table commands applied by the engine (see Table commands)
+     - None
    * - ``007``
      - ``TW_SPACE``
      - RO
-     - Free entries in the table command queue
+     - Free entries in the table command queue. It can read low for a few
+       cycles after the engine takes commands, never high, and it reads 0
+       while the queue is in reset
+     -
    * - ``008``
      - ``FENCE_DONE``
      - RO
      - Completed fences
+     - Engine reset
    * - ``009``
      - ``KEY_EPOCH``
      - RO
-     - Current key epoch in 3:0
+     - The engine's key epoch in 3:0
+     - None
    * - ``00A``
      - ``IRQ_STATUS``
      - RW1C
-     - Sticky. Bit 0 an entry entered the error log, bit 1 key lock lost,
-       bit 2 a ``RESET_FLAGS`` bit set, bit 3 an error event was discarded
-       because the log was full. ``irq_n`` is low while ``CONTROL`` bit 2 and
-       any bit here are set
+     - Sticky. Bit 0 an entry entered the error log, bit 1
+       ``CNT_LOCK_LOSSES`` advanced, bit 2 a ``RESET_FLAGS`` bit was set, bit
+       3 an error event was discarded. ``irq_n`` is low from the register
+       cycle after ``CONTROL`` bit 2 and any bit here are both set
+     - Register reset, to ``4``
    * - ``00B``
      - ``SOFT_RESET``
      - WO
-     - Writing one to a bit resets that domain alone for 64 reference clock
-       cycles. Bit 0 register, bit 1 engine, bit 2 SRAM, bit 3 receive, bit 4
-       transmit
+     - Writing one to a bit holds that domain alone in reset for 64 to 72
+       ``ref_clk`` cycles, from within 0.2 µs of the write. Bit 0 register,
+       bit 1 engine, bit 2 SRAM, bit 3 receive, bit 4 transmit. A write
+       during that domain's soft reset starts the count again
+     -
    * - ``00C``
      - ``SCRUB_SRAM_WORDS``
      - RW
-     - The scrubber covers SRAM words 0 to this value minus 1. A value above
-       524288 is stored and read back as 524288. Reset value 0, cleared by a
-       register domain reset. Set it to the number of SRAM words your table
-       builder uses
+     - Bits 19:0. The scrubber covers SRAM words 0 to this value minus 1. A
+       value above 524288 is stored and read back as 524288, and a new value
+       applies to the pass in progress. Set it to the number of SRAM words
+       your table builder uses
+     - Register reset
    * - ``010``
      - ``CNT_KEYS_V4``
      - RO
-     - IPv4 requests accepted
+     - IPv4 requests taken in by the engine
+     - Engine reset
    * - ``011``
      - ``CNT_KEYS_V6``
      - RO
-     - IPv6 requests accepted
+     - IPv6 requests taken in by the engine, both words present
+     - Engine reset
    * - ``012``
      - ``CNT_RESULTS``
      - RO
-     - Results sent
+     - Results made by the engine, counted as they enter result assembly. A
+       result that a transmit reset or a full frame queue then discards is
+       counted but never sent
+     - Engine reset
    * - ``013``
      - ``CNT_DROPPED``
      - RO
-     - Results sent with the dropped status
+     - Results made with the dropped status, counted like ``CNT_RESULTS``
+     - Engine reset
    * - ``014``
      - ``CNT_CRC_ERRORS``
      - RO
      - Key words rejected while locked (a CRC failure, or a training-like word
        that breaks the burst pattern)
+     - Register reset
    * - ``015``
      - ``CNT_LOCK_LOSSES``
      - RO
-     - Losses of key word lock or key clock
+     - Losses of key word lock through rejected words or a receive reset. A
+       loss of the key clock counts when the clock returns, and a training
+       burst does not count
+     - Register reset
    * - ``016``
      - ``CNT_PARITY``
      - RO
-     - Table parity errors
+     - Table parity errors found by lookups or by the scrubber. A pass of a
+       lookup reports at most one, the first that it meets
+     - Engine reset
    * - ``017``
      - ``CNT_ECC_CORRECTED``
      - RO
-     - SRAM single-bit errors corrected
+     - SRAM single-bit errors corrected, for lookups or the scrubber
+     - Engine reset
    * - ``018``
      - ``CNT_ECC_FATAL``
      - RO
-     - SRAM double-bit errors
+     - SRAM double-bit errors, for lookups or the scrubber
+     - Engine reset
    * - ``019``
      - ``CNT_SCRUB_PASSES``
      - RO
-     - Completed scrub passes (see the memory plan)
+     - Scrub passes. A pass counts when the on-chip sweep and the SRAM sweep
+       have each completed once since the last count
+     - Engine reset
    * - ``01A``
      - ``CNT_NO_ROUTE``
      - RO
-     - Results sent with the no-route status
+     - Results made with the no-route status, counted like ``CNT_RESULTS``
+     - Engine reset
    * - ``020``
      - ``ERRLOG_COUNT``
      - RO
      - Bits 4:0 entries in the error log (0 to 16)
+     - Register reset
    * - ``021``
      - ``ERRLOG_POP``
      - RO, clear on read
      - Oldest entry, removed by the read. Source in 31:28, kind in 27:24,
        address in 23:0. Reads 0 when the log is empty, and that read removes
        nothing
+     - Register reset
    * - ``022``
      - ``ERRLOG_LOST``
      - RO, clear on read
-     - Error events discarded because the log was full, saturating at
-       ``FFFFFFFF``
+     - Error events discarded because the log or its queue was full,
+       saturating at ``FFFFFFFF``
+     - Register reset
    * - ``030``
      - ``CAP_STAGES``
      - RO
      - Number of stride stages (12)
+     -
    * - ``031``
      - ``CAP_STAGE_ENTRIES``
      - RO
      - Entries per stage (4096)
+     -
    * - ``032``
      - ``CAP_DIRECT_ENTRIES``
      - RO
      - Direct table entries (65536)
+     -
    * - ``033``
      - ``CAP_SRAM_WORDS``
      - RO
      - SRAM words (524288)
+     -
    * - ``034``
      - ``CAP_TW_QUEUE``
      - RO
-     - Table command queue depth
+     - Table command queue depth (32)
+     -
    * - ``100``
      - ``TW_PORT``
      - WO
      - Table command stream, two words per command
+     -
+
+The bits of ``IRQ_STATUS`` are set by events, whether or not ``CONTROL`` bit
+2 is set, which gates only ``irq_n``. Clearing a bit leaves its cause alone,
+so an error log that still holds entries does not set bit 0 again, and only
+a new event does. Note that the register that drives ``irq_n`` has no reset,
+so ``irq_n`` can be driven low after configuration until ``reg_clk`` runs.
+Ignore ``irq_n`` until you have written ``CONTROL``.
+
+Error log
+~~~~~~~~~
 
 An ``ERRLOG_POP`` entry names the memory in its source field, using the
 table command targets, and the event in its kind field. The address is the
-entry address within that memory, or zero for a lost result. Kind 0 is never
+entry address within that memory, or zero for a lost lookup. Kind 0 is never
 used, so an entry never reads as zero. Root register 0 (the IPv6 root
-pointer) is address 0 and root register 1 address 1. A lookup that uses the
-default entry at ``a-1`` of a pointer and finds a parity error only there
-logs the address ``a`` of the pointer.
+pointer) is address 0 and root register 1 address 1, and a lookup that finds
+both bad logs address 0. A lookup that uses the default entry at ``a-1`` of a
+pointer and finds a parity error only there logs the address ``a`` of the
+pointer.
 
 The engine lanes and the SRAM port can report up to five events in one
 engine cycle, and each of them either enters the log or is counted in
 ``ERRLOG_LOST``. The log holds 16 entries. Events wait in a small queue on
 the engine side, two per source, and cross to the register domain at about
-one entry per 100 ns. An event that finds the log full, or its queue place
-taken, is discarded, counted in ``ERRLOG_LOST`` and sets ``IRQ_STATUS`` bit
-3. It still counts in ``CNT_PARITY``, ``CNT_ECC_CORRECTED`` or
-``CNT_ECC_FATAL``. A full log never holds up the engine. An engine reset
-keeps queued events, and a register domain reset clears the log and
-``ERRLOG_LOST`` (events that arrive during it wait and are logged after it).
+one entry per 100 ns. The five sources are the parity check of each lane,
+the SRAM read returns and the lost lookups of each lane. The events of one
+source enter the log in order, and the order between sources is free. An
+event that finds the log full, or its queue place taken, is discarded,
+counted in ``ERRLOG_LOST`` and sets ``IRQ_STATUS`` bit 3. It still counts in
+``CNT_PARITY``, ``CNT_ECC_CORRECTED`` or ``CNT_ECC_FATAL``. A full log never
+holds up the engine. An engine reset keeps queued events. A register domain
+reset clears the log and ``ERRLOG_LOST``, events that arrive during it wait
+and are logged after it, and discards up to 0.3 µs after it are not counted.
 ``ERRLOG_LOST`` is cleared by taking off the value that the read returned,
 so a discard that happens during the read is kept for the next one.
 
@@ -700,7 +848,7 @@ so a discard that happens during the read is kept for the next one.
        ``CNT_ECC_FATAL``
    * - 13 SRAM
      - 3
-     - Lookup left unanswered because the SRAM port was full
+     - Lookup left unanswered because the SRAM port was full (see Answers)
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -713,17 +861,20 @@ A command that arrives while the queue is full is discarded and sets
 short by ``qspi_cs_n`` rising is discarded. After a reset of the register or
 engine domain, ``TW_PORT`` discards every command until you clear
 ``RESET_FLAGS`` bits 0 and 1, because commands queued before the reset may
-have been lost and a later publish must not expose their entries.
+have been lost and a later publish must not expose their entries. A command
+discarded this way does not set bit 8. Clear the bits once ``STATUS`` bit 6
+reads 1, because bit 1 is set again when an engine reset ends.
+
 ``TW_APPLIED`` counts a command once an engine reset can no longer undo it:
 an on-chip write when its slot has passed the last stage, an SRAM write when
 the SRAM port has acknowledged every write sent so far, and a fence when it
-completes, each only after every earlier command. Only the board reset clears
-``TW_APPLIED``. An engine reset drops the commands that were not yet counted,
-so after one you read ``TW_APPLIED`` and send again every command after that
-count. Treat a batch as delivered only when ``TW_APPLIED`` has reached it.
-During a long run of SRAM writes the count can stay behind until the SRAM
-port is idle. A register-domain reset clears ``TW_ACCEPTED`` but not
-``TW_APPLIED``, so compare the steps of the two counts, never their values.
+completes, each only after every earlier command. An engine reset drops the
+commands that were not yet counted, so after one you read ``TW_APPLIED`` and
+send again every command after that count. Treat a batch as delivered only
+when ``TW_APPLIED`` has reached it. During a long run of SRAM writes the
+count can stay behind until the SRAM port is idle. A register-domain reset
+clears ``TW_ACCEPTED`` but not ``TW_APPLIED``, so compare the steps of the
+two counts, never their values.
 
 .. list-table:: First word
    :header-rows: 1
@@ -742,10 +893,31 @@ port is idle. A register-domain reset clears ``TW_ACCEPTED`` but not
    * - 19:0
      - Entry address
 
-The second word carries data bits 31:0. A direct-table entry takes data bits
-17:0 and an SRAM word takes data bits 28:0, to which the SRAM controller adds
-the check bits. Root register 0 is the IPv6 root pointer and root register 1
-is the IPv6 default leaf.
+The second word carries data bits 31:0. Each target uses the bits below and
+ignores the other address and data bits. The SRAM controller adds the check
+bits to an SRAM word.
+
+.. list-table:: Bits used by each target
+   :header-rows: 1
+
+   * - Target
+     - Address bits
+     - Data bits
+   * - Direct table
+     - 15:0
+     - 17:0
+   * - Stage
+     - 11:0
+     - 35:0
+   * - SRAM
+     - 18:0
+     - 28:0
+   * - Root register
+     - 0 (0 the IPv6 root pointer, 1 the IPv6 default leaf)
+     - 35:0
+   * - Fence
+     - None
+     - None, and the publish bit is ignored
 
 The engine keeps these rules for commands.
 
@@ -766,12 +938,89 @@ The engine keeps these rules for commands.
 * An SRAM write is kept on the engine side until it is acknowledged. After an
   SRAM domain reset, every unacknowledged SRAM write is sent again, in its
   original order, before any new SRAM request.
+* A write slot issues at most once in eight engine cycles, and only in a
+  cycle in which neither lane has a second pass.
+
+Resets
+------
+
+The image has five reset domains: register, engine, SRAM, receive and
+transmit. A domain is held in reset while ``rst_n`` is low, while its soft
+reset from ``SOFT_RESET`` runs, and while its clock is not ready. That means
+``pll_reg`` unlocked for the register domain, ``pll_eng`` unlocked for the
+engine and transmit domains, ``pll_sram`` unlocked for the SRAM domain, and
+the key clock absent for the receive domain. The receive and transmit
+domains also wait for their edge clock to be aligned after the key clock
+returns or ``pll_eng`` locks. No reset clears a table memory, a root register
+or the SRAM, and no port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Domain
+     - While it is in reset
+     - When the reset ends
+   * - Register
+     - ``qspi_io`` and ``irq_n`` are released and every transfer is refused.
+       The registers, the error log and the command queue are cleared, and
+       commands in the queue are lost. Lookups go on
+     - A transfer whose first rising edge of ``qspi_sck`` comes after the
+       reset is taken. The registers hold their reset values, so the
+       scrubber and the interrupt stay off until you write ``CONTROL``, and
+       ``TW_PORT`` stays closed until you clear ``RESET_FLAGS`` bit 0.
+       ``TW_SPACE`` reads 0 until the command queue has left its reset
+   * - Engine
+     - Lookups in flight, results that have not reached the transmitter and
+       table commands not yet counted in ``TW_APPLIED`` are lost. No key word
+       is accepted, the result link sends idle frames, and the SRAM bus is
+       idle. ``RESET_FLAGS`` bit 1 is set, so ``TW_PORT`` is closed, and
+       ``TW_SPACE`` reads 0
+     - The key epoch advances when the reset ends and again when the receive
+       FIFO has left its reset, and keys are accepted from then on. Key words
+       that arrive before that are discarded, and the second step covers
+       them. The engine counters and ``FENCE_DONE`` read 0, ``RESET_FLAGS``
+       bit 1 is set again, and both scrub sweeps start from address 0
+   * - SRAM
+     - The SRAM pins are deselected (see SRAM bus). Lookups that wait for the
+       SRAM are answered with the dropped status, and so is every lookup that
+       needs the SRAM until the port has sent its writes again. SRAM writes
+       are kept on the engine side. ``STATUS`` bit 5 reads 0
+     - The FPGA calibrates its capture path, sends again every write that
+       was not acknowledged, in order, and then takes new requests.
+       ``RESET_FLAGS`` bit 2 is set. The SRAM sweep starts again from word 0
+       within the same pass. No counter is cleared and the key epoch does not
+       advance
+   * - Receive
+     - The key lanes are ignored. ``STATUS`` and the result frames show the
+       link untrained, with the retrain request raised. If the link was
+       locked, the words in the receive FIFO are discarded and the key epoch
+       advances
+     - The link is untrained until a training burst arrives, and the first
+       word after the reset can open one. The key epoch advances again when
+       the link locks. ``RESET_FLAGS`` bit 3 is set, and a reset that broke a
+       locked link counts in ``CNT_LOCK_LOSSES``
+   * - Transmit
+     - Every result lane is held low, and ``res_clk`` keeps running unless
+       ``pll_eng`` is unlocked or the edge clock is being aligned. A frame
+       cut by the reset fails its CRC. Results made meanwhile are discarded
+     - The first word is the first word of a training burst, and frames
+       follow the burst. The key epoch advances once the result path is
+       ready, and ``RESET_FLAGS`` bit 4 is set
+
+A board reset does all of the above and also clears ``KEY_EPOCH`` and
+``TW_APPLIED``. ``RESET_FLAGS`` then shows bits 0 to 4 once every domain has
+left reset, bit 3 only after the key clock has started.
 
 Ordering
 --------
 
 Where two requests can meet on one address or resource, the outcome is fixed
 as follows.
+
+Tables and lookups
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -780,28 +1029,108 @@ as follows.
      - Outcome
    * - Both lanes read one table block
      - Each lane has its own port, so both reads complete in the same cycle.
-   * - A table write and a lookup on the same entry
+   * - An on-chip table write and a lookup or scrub read of the same entry
      - The write holds both lanes in its issue cycle and travels down the
-       pipeline in order. A pass issued before the write reads the old entry,
-       and a pass issued after it reads the new one. An IPv6 second pass is
-       issued separately from its first pass, and an SRAM read sees every
-       SRAM write issued before it.
+       pipeline in order. A pass or scrub slot issued before the write reads
+       the old entry, and one issued after it reads the new one. An IPv6
+       second pass is issued separately from its first pass, so only a
+       publish keeps the two passes of one lookup on one table.
+   * - A table write, second passes, new keys and a scrub slot in one cycle
+     - Second passes go first, then the write, then new keys, then the scrub
+       slot.
+   * - Two table commands
+     - The engine applies them one at a time, in the order in which they
+       were accepted.
    * - A publish and lookups in flight
      - Each lookup answers from the old or the new table. A second publish
-       waits as described above.
+       waits as described under Table commands.
+   * - A fence and lookups or scrub reads in flight
+     - The fence completes only after every one issued before it has left
+       the engine, including lookups that recirculate or wait for the SRAM.
+
+SRAM
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A host SRAM write and a lookup read of the same word
+     - The SRAM port keeps the order in which reads and writes reach it. A
+       lookup reaches it at the end of its walk, so it reads every SRAM write
+       sent before then, which can include a write accepted after the lookup
+       was issued.
    * - A scrub write-back and a host SRAM write to the same word
      - The host write wins. The controller drops the write-back when a host
-       write to that word arrived after the scrub read.
-   * - An SRAM read and a write to the same word
-     - The controller keeps the order in which the engine issued them.
-   * - A fence and recirculating or SRAM-queued lookups
-     - The fence completes only after they have left the engine.
-   * - An SRAM reset and lookups waiting for the SRAM
-     - Each waiting lookup is answered with the dropped status and counts as
-       having left the engine.
-   * - An SRAM reset and SRAM writes not yet acknowledged
-     - The writes are sent again in order, and on-chip writes behind them wait
-       until they are acknowledged.
-   * - Two results in one cycle
-     - Lane 0 is placed first, then lane 1, then the SRAM return. The order of
-       results with different tags is otherwise free.
+       write to that word is issued after the scrub read, and a host write
+       issued before the scrub read is seen by that read.
+   * - A scrub write-back and a lookup read of the same word
+     - The order is free, because both give the same corrected data.
+   * - An SRAM reset and lookups that need the SRAM
+     - Each is answered with the dropped status and counts as having left
+       the engine.
+   * - An SRAM reset and SRAM writes
+     - A write whose address has reached the SRAM completes. The writes not
+       yet acknowledged are sent again in order, and on-chip writes behind
+       them wait until they are acknowledged.
+   * - More IPv6 lookups than free SRAM read slots
+     - Status 3, or no answer and a log entry with kind 3 (see Answers).
+
+Links
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Two results in one engine cycle
+     - Lane 0 is placed first, then lane 1, then the SRAM return. The order
+       of results with different tags is otherwise free.
+   * - Two keys with the same tag in flight
+     - Both are answered, in either order.
+   * - A key word and a full receive FIFO
+     - The FIFO discards every word in it and every word that arrives until
+       it has left its reset, and the key epoch advances when the discard
+       starts and when it ends.
+   * - A frame and a full frame queue
+     - The frame is discarded and the key epoch advances.
+   * - A key-link training burst and a locked key link
+     - The link returns to hunting and the key epoch advances, but no lock
+       loss is counted.
+   * - A ``CONTROL`` bit 1 write and a result-link burst
+     - A write during a burst gives another burst after it. A write during
+       a transmit reset is covered by the burst that ends the reset.
+
+Host port and registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A QSPI transfer and a register domain reset
+     - The transfer is refused as described under Host port, and a table
+       command whose second word it cuts is discarded.
+   * - A table command and the command queue closing for an engine reset
+     - The command is discarded. One that arrives in the cycle the queue
+       closes also sets ``RESET_FLAGS`` bit 8.
+   * - A counter read and an event that moves the counter
+     - The read returns a snapshot, and the event shows in a later read.
+   * - A write of one to an RW1C bit and an event that sets the bit
+     - The bit stays set.
+   * - A read of ``ERRLOG_POP`` and an entry that arrives during it
+     - The read returns and removes the oldest entry present when it was
+       requested, or returns zero and removes nothing if the log was empty
+       then.
+   * - Error events and a full log
+     - Each event that finds the log full, or its queue place taken, is
+       discarded and counted in ``ERRLOG_LOST``.
+   * - A read of ``ERRLOG_LOST`` and a discard
+     - A discard after the value was sampled is kept for the next read.
+   * - A ``SOFT_RESET`` write and a soft reset of the same domain
+     - The reset count starts again.
+   * - A ``SCRUB_SRAM_WORDS`` write and a running SRAM sweep
+     - The new value applies to the pass in progress.

@@ -27,7 +27,7 @@ class BudgetError(Exception):
     pass
 
 
-def read_figures(path, grade):
+def read_figures(path, grade, required=FIGURES):
     """Budget figures for one grade as {key: (min, max)}."""
     figures = {}
     try:
@@ -42,7 +42,7 @@ def read_figures(path, grade):
             figures[row["Key"]] = (float(row["Min"]), float(row["Max"]))
         except (KeyError, TypeError, ValueError):
             raise BudgetError(f"{path} line {number}: cannot parse {row}")
-    missing = [key for key in FIGURES if key not in figures]
+    missing = [key for key in required if key not in figures]
     if missing:
         raise BudgetError(f"{path} has no grade {grade} figure for {', '.join(missing)}")
     return figures
@@ -80,6 +80,7 @@ class Routed:
         top = tops[0]
         self.ports = top["ports"]
         self.cells = top.get("cells", {})
+        self.netnames = top.get("netnames", {})
         self.net_of_bit = {}
         for name, net in top.get("netnames", {}).items():
             for bit in net["bits"]:

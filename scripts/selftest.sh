@@ -151,7 +151,7 @@ expect_failure clock-net-data-clock "FAIL qspi_cs_n: 1 TRELLIS_FF" \
   bash -c "grep -q 'posedge qspi_cs_n or' $scratch/kp_qspi_target_cs_clock.sv \
     && KP_TOP=kp_host KP_JSON=$scratch/kp_host_cs_clock.json KP_STAT=$scratch/kp_host_cs_clock.stat \
        KP_SLANG_FLAGS='' KP_RTL='rtl/kp_pkg.sv rtl/cdc/kp_sync.sv rtl/cdc/kp_cdc_fifo.sv \
-       $scratch/kp_qspi_target_cs_clock.sv rtl/host/kp_host.sv' \
+       rtl/host/kp_error_queue.sv $scratch/kp_qspi_target_cs_clock.sv rtl/host/kp_host.sv' \
        yosys -q -l $scratch/kp_host_cs_clock.log -c flow/synth.tcl >/dev/null \
     && python3 scripts/clock_nets.py $scratch/kp_host_cs_clock.json"
 # pad budget: the enable of one data pad is left in the fabric, and one address
@@ -188,6 +188,20 @@ endpoint["delay"] = [d + 3.0 for d in endpoint["delay"]]
 json.dump(report, open(sys.argv[2], "w"))' "$routed_dir/report.json" "$scratch/slow_io_register.json"
 expect_failure pad-slow-half-cycle "FAIL half cycle into the I/O registers" \
   python3 scripts/pad_budget.py --routed "$routed_dir/routed.json" --report "$scratch/slow_io_register.json"
+
+# QSPI budget: a host that needs more setup than a clock leaves
+sed 's/^host_setup,all,2.0,2.0,/host_setup,all,9.0,9.0,/' doc/qspi_timing.csv >"$scratch/slow_host.csv"
+expect_failure qspi-slow-host "FAIL read data setup at the host" \
+  python3 scripts/qspi_budget.py --figures "$scratch/slow_host.csv" \
+  --routed "$routed_dir/routed.json" --report "$routed_dir/report.json"
+
+# QSPI budget: the routed report has lost the qspi_cs_n net
+python3 -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+report["detailed_net_timings"] = [n for n in report["detailed_net_timings"] if n["net"] != "qspi_cs_n$TRELLIS_IO_IN"]
+json.dump(report, open(sys.argv[2], "w"))' "$routed_dir/report.json" "$scratch/no_select_net.json"
+expect_failure qspi-missing-net "FAIL routed delays agree with nextpnr: .* is not in the report" \
+  python3 scripts/qspi_budget.py --routed "$routed_dir/routed.json" --report "$scratch/no_select_net.json"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

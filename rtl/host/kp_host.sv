@@ -549,8 +549,15 @@ module kp_host
     end
   end
 
+  // Start the interrupt line deasserted from configuration, before reg_clk runs
+  /* verilator lint_off PROCASSINIT */
+  logic irq_line = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge reg_clk)
-    irq_n <= !(irq_enable && |irq_status);
+    irq_line <= !(irq_enable && |irq_status);
+
+  assign irq_n = irq_line;
 
   // Answer reads
   always_ff @(posedge reg_clk)

@@ -50,7 +50,7 @@ planted faults are caught. Full-size runs are separate targets:
 | `make capacity-growth` | Grows both reference pairs until the table builder refuses them |
 | `make sim-rate` | Full-length rate runs, five streams of 1,000,000 keys (`TB_ENG_MHZ=72` for grade 7) |
 | `make sim-72` | The CI testbench at the 72 MHz engine clock |
-| `make crossing-check`, `make pad-check`, `make pin-check` | Routed clock crossings, SRAM pad budget and pins of the committed seed |
+| `make crossing-check`, `make pad-check`, `make pin-check` | Routed clock crossings, SRAM and QSPI pad budgets and pins of the committed seed |
 | `make coverage` | Line coverage of the RTL from the CI testbench, at least 90% |
 | `make sim-netlist` | The smoke scenario on the synthesized netlist |
 | `make release` | Every full-size result from a clean checkout |
@@ -87,6 +87,7 @@ testbench, comments, documents and run records only.
 | Utilization, grade 8 | 33,617 LUT4 (40%), 36,665 flip-flops (44%), 160 DP16KD (77%), 105 I/O, 3 PLLs | seed 2 of `make pnr-seeds` on commit 200a8ab, `runs/pnr-grade8-units/` |
 | Clock nets | Every flop, block RAM and I/O register clocked by a planned clock, 14 of 14 nets (a flop clocked by `qspi_cs_n` planted and caught) | `make clock-net-check` in `make pack-check`, CI |
 | SRAM pads | 13 of 13 checks, smallest margin +0.243 ns (read-to-write handover), with assumed SRAM and board figures | `make pad-check SEED=2`, same run |
+| QSPI pads | 11 of 11 checks, smallest margin +2.260 ns (write data setup at the target), with assumed host, board and clock-network figures | `make pad-check SEED=2`, same run |
 | Pins | Every port on its pin with its I/O standard, one voltage per bank, 21 of 21 checks | `make pin-check SEED=2`, same run |
 | Bitstream | Packs | `make bit SEED=2`, same run |
 | Four-state run | No unknown control output after reset (3 checks) | `make sim-icarus`, commit a6e3e19 |
@@ -106,7 +107,7 @@ miss.
 | Worst-case latency at 72 MHz (R43) | 3.16 µs against 3 µs | The receive wait bound (48 engine cycles) and one 64-word result-link burst put the sum 0.16 µs over the limit. The measured worst answers stay below it (the rate runs, `make sim-72`). This belongs to the grade 7 release. |
 | Publish rate of one-command changes (R23) | 1.36 M/s at 72 MHz and 1.70 M/s at 90 MHz under full IPv6 traffic, against the host's 3.125 M/s | A publish waits for older IPv6 lookups before their second pass, one pass time (about 53 cycles). Changes with one or two writes ahead of the publish run at the host's rate, and the planner storm of the rate runs did (2.852 M/s). |
 | SRAM pending slots (R39) | Can run out | After a receive backlog a lane can ask for SRAM tails in every cycle of a run and need up to 29 of its 16 slots at 90 MHz, and a refused lookup answers with the table-error status. The rate runs never came close (12 of 16), but a stream built for it can. A change to 32 slots per lane passed its unit bench and the 72 MHz rate runs, but reached 112.83 MHz out of context against 120 and did not finish placement, so it is not in the design. |
-| External interface timing, QSPI pads | Budget only | The QSPI budget rests on assumed buffer, board and host figures, and nextpnr does not time the pads against it. Nothing keeps the target near its pads, so the write setup slack and the release after `qspi_cs_n` move with the placement, and the host must keep `qspi_cs_n` high for 16 ns after a read. A placement region for the target stalled the placer's legalisation and was dropped. |
+| External interface timing, QSPI pads | Assumed figures | `make pad-check` checks each routed design against the QSPI budget, but the host, board, global clock network and flop reset figures are assumed. Nothing keeps the target near its pads, so the write setup slack and the release after `qspi_cs_n` move with the placement, and the host must keep `qspi_cs_n` high for 16 ns after a read. A placement region for the target stalled the placer's legalisation and was dropped. |
 | Key and result link pad timing | Budget only | nextpnr does not time pads against edge clocks, so the capture and output windows rest on the arithmetic in the budgets, with assumed board and far-end figures. The grade 7 device figures are not confirmed. |
 | SRAM and reference clock figures | Assumed | The SRAM, board, oscillator and duty-cycle figures of the pad budget are assumed and must be replaced by the data sheets of the chosen parts. |
 | Second wait of an SRAM publish | Not covered by the models | The pipeline model's script has a fence before its SRAM publish, so removing the wait is not caught. The messages model keeps the previous publish rule. |
