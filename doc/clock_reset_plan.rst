@@ -5,8 +5,9 @@ The image has eight clock domains. Three PLLs derive the transmit, engine, SRAM
 and register clocks from the 100 MHz reference oscillator. The receive clocks
 come from the forwarded key clock through edge clock cells alone, because a
 PLL takes far longer to lock than the 10 µs relock budget allows. The host
-clock comes in on its own pin. Every pair of domains is asynchronous, and
-every crossing goes through one of the mechanisms listed below.
+clock comes in on its own pin. Every pair of domains is treated as
+asynchronous, also where two clocks come from one PLL, and every crossing
+goes through one of the mechanisms listed below.
 
 Clocks
 ------
@@ -65,8 +66,9 @@ that runs whether or not a PLL is locked.
 The engine clock is set by the parameter ``ENG_MHZ`` of ``kp_top``, whose
 default comes from the macro ``KP_ENG_MHZ`` (90). When you build with
 ``make GRADE=7``, every tool gets ``KP_ENG_MHZ=72``, and ``kp_clocks`` then
-divides the same VCO by 10 instead of 8. Other values are not supported,
-because the VCO must divide exactly.
+divides the same VCO by 10 instead of 8. Only these two values are built.
+Any other value must divide 720 MHz exactly, because ``kp_clocks`` rounds
+the divider down without a warning.
 
 PLL settings
 ~~~~~~~~~~~~
@@ -188,15 +190,17 @@ The capture clock adds 3 whole VCO cycles and 4 eighths, which is
 3.5 × 1.5 ns = 5.25 ns, or 252 degrees of ``sram_clk``. At this VCO the phase
 moves in steps of one eighth of a VCO cycle (0.1875 ns, 9 degrees), so
 225 degrees (25 eighths) can be set exactly but 240 degrees cannot. The
-phase comes from the read data window of the SRAM pad budget, whose capture
-check gave +0.114 ns of setup and +1.246 ns of hold at 225 degrees on the
-last routed run before the change. Three steps later, at 252 degrees, the
-same routes would give about +0.68 ns each. The first routed run at 252
-degrees gave +0.292 ns of setup and +0.593 ns of hold, and the calibration
-marker, now launched from the I/O cells, kept more than 1.1 ns either side.
-The routes from the data pads to the capture flops change with every
-placement, so you must rerun ``make pad-check`` on each routed design rather
-than reuse these figures.
+phase comes from the read data window of the SRAM pad budget. At 225
+degrees the routed design of run 5 of the place-and-route record
+(``runs/top-pnr-grade8.md``, pad check in ``runs/pad-check-grade8.md``) kept
++0.114 ns of setup and +1.246 ns of hold at the capture flops, and three
+steps later, at 252 degrees, the same routes would give about +0.68 ns each.
+On seed 2 of run 10 of the same record, at 252 degrees, the read data kept
++0.304 ns of setup and +0.506 ns of hold, and the calibration marker,
+launched from the I/O cells, +1.160 ns and +1.810 ns. The routes from the
+data pads to the capture flops change with every placement, so you must
+rerun ``make pad-check`` on each routed design rather than reuse these
+figures.
 
 Edge clocks
 ~~~~~~~~~~~
@@ -243,6 +247,13 @@ and IOLOGIC only, so nextpnr reports no Fmax for them, and it does not time
 the pads against them either. The key and result link windows rest on the
 arithmetic of the budgets.
 
+The SRAM outputs leave from I/O registers on the falling edge of
+``sram_clk``, but nextpnr ignores the clock inversion in the I/O cell and
+times the path from the fabric flop into each register as a full cycle.
+``flow/sram_pads.py`` therefore holds every flop that feeds such a register
+within three columns of its pad, and ``make pad-check`` checks the half
+cycle on the routed design.
+
 Crossings
 ---------
 
@@ -250,21 +261,26 @@ Each crossing is one of these mechanisms:
 
 * a FIFO with Gray-coded pointers and a two-sided reset (``kp_cdc_fifo``);
 * a level, or a Gray-coded or toggled value, through a two-flop synchronizer
-  (``kp_sync``), where the receiver acts only on a value that has held still;
+  (``kp_sync``), where the receiver acts only on a value that has held still
+  or, for a clock beat, only on its changes;
 * a toggle handshake for a pulse (``kp_pulse_sync``), with pulses at least
   three destination cycles apart;
-* a register that is held still from before its request until after the
-  receiver has taken it, where the protocol bounds the time in between;
+* a request and acknowledge handshake (two ``kp_sync``) around a register
+  that is held still from before its request until after the receiver has
+  taken it, or a held register that the protocol gives enough time;
 * an asynchronous reset or set that is released only while the receiving
   clock cannot capture, or whose release is followed by a synchronizer.
 
-The routed delay from the launching flop to the first synchronizer flop, and
-from a FIFO write port to the read register, must stay below the smaller of
-the two clock periods. That keeps a Gray code from being seen more than one
-step apart. The bound is given for grade 8, and the grade 7 figure follows
-from the 13.9 ns engine period where it differs. A FIFO and a request and
+The routed delay from the launching flop to the first synchronizer flop,
+from a held register to the register that takes it, and from a FIFO write
+port to the read registers, must stay below the smaller of the two clock
+periods. That keeps a Gray code from being seen more than one step apart.
+The bound is given for grade 8, and the grade 7 figure follows from the
+13.9 ns engine period where it differs. A FIFO and a request and
 acknowledge handshake also cross back from the reading side (read pointer,
-acknowledge), and that direction falls under the same row.
+acknowledge), and that direction falls under the same row. The board reset
+pin has no routed check, because ``rst_n`` has no timing relation to
+``ref_clk`` and two flops follow its release.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +297,13 @@ acknowledge), and that direction falls under the same row.
      - ``kp_rx_fifo``
      - Key words, four banks
      - FIFO
+     - 8.33 ns
+     - Delay
+   * - ``rx_clk``
+     - ``eng_clk``
+     - ``kp_rx_fifo``
+     - Key clock beat
+     - ``kp_sync``
      - 8.33 ns
      - Delay
    * - ``eng_clk``
@@ -300,7 +323,7 @@ acknowledge), and that direction falls under the same row.
    * - ``rx_clk``
      - ``tx_clk``
      - ``kp_result_asm``
-     - Link state, retrain request, result retrain pulse
+     - Link state, retrain request, far-end retrain level
      - ``kp_sync``
      - 8.33 ns
      - Delay
@@ -357,14 +380,14 @@ acknowledge), and that direction falls under the same row.
      - ``reg_clk``
      - ``kp_host``
      - Error log entries, one at a time
-     - Held entry with request and acknowledge, ``kp_sync``
+     - Request and acknowledge, held entry, ``kp_sync``
      - 11.1 ns
      - Delay
    * - ``reg_clk``
      - ``sram_clk``
      - ``kp_host``, ``kp_sram_scrub``
      - ``SCRUB_SRAM_WORDS``
-     - Held value with request and acknowledge, ``kp_sync``
+     - Request and acknowledge, held value, ``kp_sync``
      - 7.50 ns
      - Delay
    * - ``reg_clk``
@@ -391,8 +414,8 @@ acknowledge), and that direction falls under the same row.
    * - ``eng_clk``
      - ``reg_clk``
      - ``kp_host``
-     - Counter snapshots
-     - Request and acknowledge, ``kp_sync``
+     - Engine counters, ``TW_APPLIED``, ``FENCE_DONE`` and ``KEY_EPOCH``
+     - Request and acknowledge, held snapshot, ``kp_sync``
      - 11.1 ns
      - Delay
    * - ``qspi_sck``
@@ -406,11 +429,10 @@ acknowledge), and that direction falls under the same row.
      - ``qspi_sck``
      - ``kp_qspi_target``
      - Read data
-     - Held register, taken at least 7 ``qspi_sck`` clocks after its
-       request
+     - Held register, taken at least 7 ``qspi_sck`` clocks after its request
      - 20.0 ns
      - Delay
-   * - ``reg_clk``
+   * - PLL lock, ``reg_clk``
      - ``qspi_sck``
      - ``kp_qspi_target``
      - Register reset or PLL loss (``blocked``)
@@ -434,8 +456,8 @@ acknowledge), and that direction falls under the same row.
    * - ``rx_clk``
      - ``reg_clk``
      - ``kp_host``
-     - CRC error and lock loss counts
-     - Request and acknowledge, ``kp_sync``
+     - CRC error and lock loss counts, decoded from Gray in ``rx_clk`` and held
+     - Request and acknowledge, held copy, ``kp_sync``
      - 8.33 ns
      - Delay
    * - PLL lock, ``eng_clk``, ``sram_clk``
@@ -469,10 +491,25 @@ acknowledge), and that direction falls under the same row.
    * - ``ref_clk``
      - ``reg_clk``, ``eng_clk``, ``sram_clk``, ``rx_clk``, ``tx_clk``
      - ``kp_reset_sync``, ``kp_resets``
-     - Domain reset requests, divider alignment resets
+     - Domain reset requests, board reset
      - Asynchronous assertion, three-flop release
      - 7.50 ns
      - Delay
+   * - ``ref_clk``
+     - ``rx_clk``, ``tx_clk``
+     - ``kp_resets``, ``kp_clocks``, ``kp_top``
+     - Edge clock stop, divider and DDR cell resets
+     - Stop input of ``ECLKSYNCB``, and asynchronous resets released while
+       the edge clock is stopped
+     - 8.33 ns
+     - Delay
+   * - Pin ``rst_n``
+     - ``ref_clk``
+     - ``kp_resets``
+     - Board reset
+     - Asynchronous assertion, two-flop release
+     - None
+     - None
 
 Host port crossings
 ~~~~~~~~~~~~~~~~~~~
@@ -520,17 +557,8 @@ Resets
 ------
 
 Every domain has its own active-high reset, asserted at once and released on
-the third edge of its own clock. Each unit then takes the reset from its own
-copy flop in ``kp_top`` (``kp_reset_copy``), which the placer puts beside the
-unit, so that no reset net has to cross the die within one cycle. Every copy
-of a domain follows the synchronizer one cycle later, in assertion as in
-release. Note that a copy has no asynchronous set, so when a clock stops, its
-units see the reset from the second edge after the clock returns. The units
-of the receive domain therefore run one cycle on their old state after the
-key clock returns, and the two-sided reset of the receive FIFO that follows
-discards anything written in that cycle. ``kp_sched`` also takes the board
-reset alone, synchronized to ``eng_clk``, to clear the key epoch. The reset controller holds a domain in reset
-while any of these is true:
+the third edge of its own clock by ``kp_reset_sync``. The reset controller
+in ``kp_resets`` holds a domain in reset while any of these is true:
 
 .. list-table::
    :header-rows: 1
@@ -550,6 +578,71 @@ while any of these is true:
      - Board reset, its soft reset, ``pll_eng`` unlocked or its edge clock
        not yet aligned
 
+No domain waits for another. When the board reset ends with every PLL
+locked, the register, engine and SRAM domains are released in the same
+``ref_clk`` cycle, each on its own clock. The transmit domain follows once
+its edge clock has been aligned, and the receive domain once the key clock
+has been detected and its edge clock aligned. A PLL that locks late only
+delays its own domains. Every crossing FIFO completes its two-sided reset
+whichever side leaves reset first, so the order does not matter to the
+crossings.
+
+Each unit takes its reset from its own copy flop in ``kp_top``
+(``kp_reset_copy``), which the placer can put beside the unit, so that no
+reset net has to cross the die within one cycle. Every copy follows the
+synchronizer of its domain one cycle later, in assertion as in release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Domain
+     - Unit
+   * - ``key_rx_reset``
+     - Receive
+     - ``kp_key_rx``
+   * - ``rx_fifo_rx_reset``, ``rx_fifo_eng_reset``
+     - Receive, engine
+     - ``kp_rx_fifo``, one copy for each side
+   * - ``sched_reset``, ``engine_reset``, ``scrub_reset``
+     - Engine
+     - ``kp_sched``, ``kp_engine``, ``kp_scrub``
+   * - ``result_eng_reset``, ``result_tx_reset``
+     - Engine, transmit
+     - ``kp_result_asm``, one copy for each side
+   * - ``sram_eng_reset``
+     - Engine
+     - ``kp_sram_port``, engine side
+   * - ``sram_sram_reset``
+     - SRAM
+     - ``kp_sram_scrub``
+   * - ``sram_ctrl_reset``
+     - SRAM
+     - ``kp_sram_ctrl``, and through it the SRAM side of the port's FIFOs
+   * - ``host_reg_reset``, ``host_eng_reset``
+     - Register, engine
+     - ``kp_host``, one copy for each side
+
+The SRAM controller has a copy of its own, because it is placed at the top
+pads. A copy shared with the rest of the SRAM domain started the worst
+``sram_clk`` path in run 8 of the place-and-route record. The controller
+holds the SRAM side of the port's request, write and return FIFOs in reset
+from its copy until it has aligned its read capture again and every finished
+write has been acknowledged. It also passes its reset through a two-flop
+synchronizer into ``sram_cap_clk`` for the write side of its capture FIFO.
+
+Note that a copy has no asynchronous set, so when a clock stops, its units
+see the reset from the second edge after the clock returns. The units of the
+receive domain therefore run one cycle on their old state after the key clock
+returns, and the two-sided reset of the receive FIFO that follows discards
+anything written in that cycle.
+
+A few flops take the board reset alone, through their own synchronizers, so
+that they survive a reset of their domain. ``kp_sched`` keeps the key epoch
+and its flush phase on the board reset in ``eng_clk``. The key clock
+detector, the soft reset toggles and the reset-seen logic use it in
+``reg_clk``, and the key clock beat counter in ``rx_clk``.
+
 A reset never clears a table memory. The direct table, the stage memories and
 the SRAM keep their contents through every reset, and only the control state
 around them is cleared.
@@ -557,8 +650,9 @@ around them is cleared.
 Counters
 ~~~~~~~~
 
-No counter is cleared by reading it. Each is cleared only by a reset of the
-domain that keeps it and by the board reset, which resets every domain.
+Only ``ERRLOG_LOST`` is cleared by reading it. Every other counter is cleared
+only by a reset of the domain that keeps it and by the board reset, which
+resets every domain.
 
 .. list-table::
    :header-rows: 1
@@ -610,8 +704,15 @@ The detector in ``reg_clk`` declares the key clock present after 4 toggles,
 each within 16 ``reg_clk`` cycles of the last, and absent after 16
 ``reg_clk`` cycles with no toggle. The detector takes the board reset only.
 
-When the key clock stops, ``rx_rst`` is asserted within 0.5 µs. The receive
-FIFO resets on both sides, the engine flushes it, and the key epoch advances.
+When the key clock stops, ``rx_rst`` is asserted within 0.5 µs. The write
+side of the receive FIFO stops with the clock, so the FIFO cannot start its
+reset handshake. Its read side therefore watches a beat of its own, bit 2 of
+a counter on ``rx_clk``, and declares the clock lost after 32 ``eng_clk``
+cycles without a change. The engine then flushes the FIFO and the key epoch
+advances. The clock counts as back after four changes of the beat, by which
+time the write side has started its reset, and the two-sided reset of the
+FIFO completes the flush. The 32 cycles are longer than the 120 ns stop of
+the edge clock alignment.
 
 When the key clock returns, ``rx_rst`` is released within 0.60 µs. The bound
 is the sum of these worst cases:
@@ -640,10 +741,10 @@ reset. The receiver learns its bit slip and skew from the remaining 56 words,
 of which it needs at most 28 (three training periods of each lane plus the
 skew). Lock then needs 4 words with a good CRC after the burst, so the relock
 takes about 1.2 µs from clock return, against the 10 µs of the
-specification. If that burst is missed, the request is dropped and raised
-again after at most 512 words, and the far end answers within 64 words with
-another burst. With 4 words for lock, that is 0.59 µs + 708 words = 6.5 µs
-from clock return.
+specification. If that burst is missed, the request stays raised for 512
+words, drops for 16 and rises again, and the far end answers the new edge
+within 64 words with another burst. With 4 words for lock, that is
+0.59 µs + 724 words = 6.6 µs from clock return.
 
 Refusing transfers in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -662,21 +763,25 @@ No port accepts a transfer while the logic behind it is in reset.
      - The QSPI target releases ``qspi_io`` at once when ``reg_rst`` is
        asserted or ``pll_reg`` unlocks, and refuses every transfer that
        such a reset meets, from its start or in its middle, until
-       ``qspi_cs_n`` rises. The table command FIFO resets on both sides.
+       ``qspi_cs_n`` rises. The table command FIFO resets on both sides,
+       and ``TW_PORT`` takes no command until the host clears bit 0 of
+       ``RESET_FLAGS``.
    * - Engine
      - Lookups in flight are lost, and tables keep their contents.
      - The receive FIFO, the table command FIFO, the SRAM request, write and
        return FIFOs and the result frame FIFO reset on both sides, and no
        side writes until it has seen the other side out of reset. Key words
        that arrive meanwhile are not written, and the epoch in the result
-       frames marks their tags as lost.
+       frames marks their tags as lost. ``TW_PORT`` takes no command until
+       the host clears bit 1 of ``RESET_FLAGS``.
    * - SRAM
      - The controller finishes the data phase of every write already issued,
-       then drops its queues. Lookups waiting for the SRAM are answered with
-       the dropped status.
-     - The SRAM request, write and return FIFOs reset on both sides, and
-       returns carry a reset epoch, so a return from before the reset is
-       discarded.
+       then drops its queues and calibrates its read capture again. Lookups
+       waiting for the SRAM are answered with the dropped status.
+     - The SRAM request, write and return FIFOs reset on both sides and stay
+       closed until the capture is aligned and every finished write is
+       acknowledged. Returns carry a reset epoch, so a return from before the
+       reset is discarded.
    * - Receive
      - The receiver returns to untrained and asks for a training burst.
      - The receive FIFO resets on both sides and the engine flushes it.
@@ -707,8 +812,19 @@ the bound of the row, and every load must be a flop of the listed clock.
 nextpnr times an asynchronous set or reset input like a data input of its
 flop, so those arcs are checked too. The check fails on an arc between two
 clocks that no row lists, on a listed pair without an arc, on a pin without
-a clocked load, and on a clock that has no constraint. A PLL lock output is
-not clocked, and nextpnr does not time it.
+a clocked load, and on a clock that has no constraint. A FIFO row and a row
+whose mechanism starts with "Request and acknowledge" also list the pair in
+the other direction, and a row whose routed check is None is not checked. A
+PLL lock output is not clocked, and nextpnr does not time it. Note that the
+check works on clock pairs, so a new crossing between two clocks that
+already have a row is timed but not reported as missing from the table.
+
+The last routed check, on seed 2 of run 10 of the place-and-route record
+(``runs/top-pnr-grade8.md``), ran before the receive counts were decoded in
+``rx_clk``. It passed 23 of its 24 clock pairs and the ``qspi_cs_n`` pin
+row, and failed ``rx_clk`` to ``reg_clk`` (9.47 ns against 8.33 ns), where
+the decode then sat between the held copy and ``reg_clk``. The current RTL
+has not been placed and routed.
 
 ``make clock-net-check``, which ``make pack-check`` runs, lists the net on
 every clock pin of the synthesized netlist (flops, block and distributed RAM,

@@ -79,8 +79,17 @@ the SRAM needs exactly 60 signals: ``sram_a[18:0]``, ``sram_dq[35:0]``,
 ``sram_adv_n``. The board must therefore tie off the SRAM byte writes, clock
 enable, sleep and burst mode pins. The pins are assigned in column order: the
 address from the left corner, then the controls, then ``sram_clk_o`` at the
-middle of the die (A10), then the data bus into bank 1. Outputs use
-``SLEWRATE=FAST`` and ``DRIVE=8``.
+middle of the die (A10), then the data bus from A11, whose first three bits
+are still in bank 0. Outputs use ``SLEWRATE=FAST`` and ``DRIVE=8``.
+
+The address, ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``, the write data and
+the enable of every data pad leave from a register in the I/O cell of their
+pin (``kp_pad_reg``), clocked on the falling edge of ``sram_clk``. That is 94
+registers in 58 I/O cells. ``sram_adv_n`` is tied low and has no register.
+``sram_clk_o`` is forwarded by an ``ODDRX1F`` on the rising edge, so the SRAM
+samples each output half a cycle after it leaves. Read data are captured in
+the fabric on ``sram_cap_clk``. The clock and reset plan gives the phase of
+that clock and the timing exception of the I/O registers.
 
 Host port
 ~~~~~~~~~
@@ -104,7 +113,9 @@ follows:
 * ``make pack-check`` packs the design with this LPF.
 
 No pin of bank 8 is clock capable, so ``qspi_sck`` (U2, ``CS1N``) reaches
-the clock network through general routing. ``irq_n`` is placed on R3
+the clock network through general routing. ``qspi_cs_n`` (T3, ``WRITEN``)
+drives the asynchronous reset of the target's transfer state, and the clock
+and reset plan bounds its routed delay. ``irq_n`` is placed on R3
 (``DOUT/CSON``), which the device may drive during configuration, so the
 host must ignore the interrupt line until configuration is done. ``irq_n``
 is an open-drain output (``OBZ`` with its input tied low) and needs a

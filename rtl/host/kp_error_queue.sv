@@ -80,8 +80,15 @@ module kp_error_queue
     assign discard[s] = events[s].valid && depth[s] == 2'd2 && !(take && chosen == TURN_BITS'(s));
   end
 
-  always_ff @(posedge clk)
-    dropped <= dropped + 32'($countones(discard));
+  // Count the discards a cycle late, to keep the turn and the take off the count's carry chain
+  /* verilator lint_off PROCASSINIT */
+  logic [SOURCES-1:0] discard_seen = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    discard_seen <= discard;
+    dropped      <= dropped + 32'($countones(discard_seen));
+  end
 
   assign discarded = dropped;
 

@@ -13,9 +13,9 @@ module kp_rx_fifo #(
   input  logic             eng_clk,
   input  logic             eng_rst,
   output logic             eng_ready,
-  output logic [2:0]       rd_avail,
+  output logic [3:0]       rd_valid,
   output logic [3:0][71:0] rd_word,
-  input  logic [2:0]       rd_pop,
+  input  logic [3:0]       rd_take,
   output logic             rd_flush
 );
 
@@ -111,7 +111,7 @@ module kp_rx_fifo #(
   // pointer crossings of the banks are not aligned.
 
   logic [3:0] ready_in_order;
-  logic [2:0] popped;
+  logic [1:0] popped;
   logic       banks_ready;
 
   assign eng_ready = &bank_rd_ready;
@@ -122,25 +122,24 @@ module kp_rx_fifo #(
   always_ff @(posedge eng_clk)
     banks_ready <= eng_ready;
 
+  // Show and take words by mask in read order, so that neither side counts them on the pop loop
   always_comb begin
-    rd_avail = 3'd0;
     for (int j = 0; j < 4; j++) begin
       ready_in_order[j] = banks_ready && held_valid[2'(read_bank + 2'(j))];
       if (j > 0) ready_in_order[j] = ready_in_order[j] && ready_in_order[j-1];
-      rd_avail = rd_avail + 3'(ready_in_order[j]);
       rd_word[j] = held_word[2'(read_bank + 2'(j))];
     end
   end
 
-  // Pop the first rd_pop banks in read order
+  assign rd_valid = ready_in_order;
+
+  // Pop the banks of the taken words
   always_comb begin
     bank_pop = 4'b0000;
-    popped   = 3'd0;
+    popped   = 2'd0;
     for (int j = 0; j < 4; j++) begin
-      if (3'(j) < rd_pop && ready_in_order[j]) begin
-        bank_pop[2'(read_bank + 2'(j))] = 1'b1;
-        popped = popped + 3'd1;
-      end
+      bank_pop[2'(read_bank + 2'(j))] = rd_take[j] && ready_in_order[j];
+      popped = popped + 2'(rd_take[j] && ready_in_order[j]);
     end
   end
 

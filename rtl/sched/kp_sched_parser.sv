@@ -5,9 +5,9 @@ module kp_sched_parser
 (
   input  logic             clk,
   input  logic             rst,
-  input  logic [2:0]       rx_avail,
+  input  logic [3:0]       rx_valid,
   input  logic [3:0][71:0] rx_word,
-  output logic [2:0]       rx_pop,
+  output logic [3:0]       rx_take,
   input  logic             rx_flush,
   output logic [2:0]       req_count,
   output lane_t            req0,
@@ -40,7 +40,7 @@ module kp_sched_parser
   logic [3:0]  word_reject;
   request_t [3:0] word_request;
   logic [1:0]  room;
-  logic [2:0]  take;
+  logic [3:0]  take;
   logic        end0_valid;
   logic        end1_valid;
   logic [1:0]  end0_at;
@@ -94,7 +94,7 @@ module kp_sched_parser
     end0_at    = 2'd0;
     end1_at    = 2'd0;
     for (int i = 0; i < 4; i++) begin
-      if (3'(i) < rx_avail && word_end[i]) begin
+      if (rx_valid[i] && word_end[i]) begin
         if (!end0_valid) begin
           end0_valid = 1'b1;
           end0_at    = 2'(i);
@@ -110,43 +110,47 @@ module kp_sched_parser
   assign emit1 = word_request[end1_at];
 
   // Take words up to the end of as many requests as the buffer has room
-  // for, two at most. A first word at the end of the take is held.
+  // for, two at most. A first word at the end of the take is held. The take
+  // is a mask in read order, and a word is taken while fewer requests than
+  // the room end before it.
   assign room = (count <= 3'(BUFFER_DEPTH - 2)) ? 2'd2 : 2'(3'(BUFFER_DEPTH) - count);
 
   always_comb begin
+    logic [1:0] ends_before;
+
     emit0_valid = end0_valid & (room != 2'd0);
     emit1_valid = end1_valid & (room == 2'd2);
-    if (room == 2'd0)
-      take = 3'd0;
-    else if (room == 2'd1)
-      take = end0_valid ? 3'(end0_at) + 3'd1 : rx_avail;
-    else
-      take = end1_valid ? 3'(end1_at) + 3'd1 : rx_avail;
+    ends_before = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      take[i] = rx_valid[i] && ends_before < room;
+      if (word_end[i] && ends_before != 2'd2)
+        ends_before = ends_before + 2'd1;
+    end
     emit_count = 2'(emit0_valid) + 2'(emit1_valid);
 
     rejects = 3'd0;
-    for (int i = 0; i < 4; i++) rejects = rejects + 3'(3'(i) < take && word_reject[i]);
+    for (int i = 0; i < 4; i++) rejects = rejects + 3'(take[i] && word_reject[i]);
     v6_accepted = 2'(emit0_valid & emit0.v6) + 2'(emit1_valid & emit1.v6);
     v4_accepted = emit_count - v6_accepted;
   end
 
-  assign rx_pop = take;
+  assign rx_take = take;
 
   // Hold the last taken word when it is a first word
   logic [71:0] last_word;
 
   always_comb begin
     case (take)
-      3'd1:    last_word = rx_word[0];
-      3'd2:    last_word = rx_word[1];
-      3'd3:    last_word = rx_word[2];
+      4'b0001: last_word = rx_word[0];
+      4'b0011: last_word = rx_word[1];
+      4'b0111: last_word = rx_word[2];
       default: last_word = rx_word[3];
     endcase
 
     next_have_first = have_first & ~rx_flush;
     next_first_tag  = first_tag;
     next_first_key  = first_key;
-    if (take != 3'd0) begin
+    if (take[0]) begin
       next_have_first = last_word[71:70] == KW_V6_FIRST;
       next_first_tag  = last_word[69:58];
       next_first_key  = last_word[57:0];

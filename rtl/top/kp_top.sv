@@ -210,9 +210,9 @@ module kp_top #(
   );
 
   logic             rx_fifo_eng_ready;
-  logic [2:0]       rx_avail;
+  logic [3:0]       rx_valid;
   logic [3:0][71:0] rx_word;
-  logic [2:0]       rx_pop;
+  logic [3:0]       rx_take;
   logic             rx_flush;
 
   kp_rx_fifo #(.DEPTH_LOG2(7)) rx_fifo (
@@ -225,9 +225,9 @@ module kp_top #(
     .eng_clk   (eng_clk),
     .eng_rst   (rx_fifo_eng_rst),
     .eng_ready (rx_fifo_eng_ready),
-    .rd_avail  (rx_avail),
+    .rd_valid  (rx_valid),
     .rd_word   (rx_word),
-    .rd_pop    (rx_pop),
+    .rd_take   (rx_take),
     .rd_flush  (rx_flush)
   );
 
@@ -275,9 +275,9 @@ module kp_top #(
     .eng_clk          (eng_clk),
     .eng_rst          (sched_rst),
     .board_rst        (eng_board_rst),
-    .rx_avail         (rx_avail),
+    .rx_valid         (rx_valid),
     .rx_word          (rx_word),
-    .rx_pop           (rx_pop),
+    .rx_take          (rx_take),
     .rx_flush         (rx_flush),
     .tx_reset_seen    (tx_reset_seen),
     .recirc           (recirc),

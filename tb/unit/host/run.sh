@@ -97,7 +97,7 @@ plant log-stalls kp_host.sv "assign log_refused = entry_arrived && !reg_rst && l
   "assign log_refused = 1'b0;" "events past a full log counted in ERRLOG_LOST"
 plant lost-kept kp_host.sv "- lost_returned;" ";" "ERRLOG_LOST clears on read"
 plant one-lane-counted kp_host.sv " + 32'(parity_error[1].valid);" ";" "parity events of both lanes counted"
-plant burst-uncounted kp_error_queue.sv "dropped <= dropped + 32'(\$countones(discard));" "dropped <= dropped;" \
+plant burst-uncounted kp_error_queue.sv "dropped      <= dropped + 32'(\$countones(discard_seen));" "dropped      <= dropped;" \
   "every event of a burst logged or counted"
 plant words-unlimited kp_host.sv "write_data > 32'(1 << SRAM_ABITS)" "1'b0" "SCRUB_SRAM_WORDS limited to 524288"
 plant irq-lost-bit kp_host.sv "assign irq_raised  = {lost_seen," "assign irq_raised  = {1'b0," \

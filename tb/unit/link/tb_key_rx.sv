@@ -27,8 +27,8 @@ module tb_key_rx;
   logic        retrain_req, crc_error_pulse, lock_lost_pulse, result_retrain_pulse;
   logic [15:0] crc_error_gray, lock_loss_gray;
   logic        eng_ready, rd_flush;
-  logic [2:0]  rd_avail;
-  logic [2:0]  rd_pop = 0;
+  logic [3:0]  rd_valid;
+  logic [3:0]  rd_take = 0;
   logic [3:0][71:0] rd_word;
 
   kp_key_rx dut (
@@ -40,7 +40,7 @@ module tb_key_rx;
   kp_rx_fifo #(.DEPTH_LOG2(5)) fifo (
     .rx_clk, .rx_rst(rx_rst || fifo_rst_req), .rx_ready(fifo_ready), .wr_en(fifo_wr_en),
     .wr_data(fifo_wr_data), .wr_full(fifo_full), .eng_clk, .eng_rst, .eng_ready,
-    .rd_avail, .rd_word, .rd_pop, .rd_flush
+    .rd_valid, .rd_word, .rd_take, .rd_flush
   );
 
   int errors = 0, passes = 0;
@@ -256,9 +256,9 @@ module tb_key_rx;
   endtask
 
   always @(posedge eng_clk) begin
-    if (rd_avail != 0) begin
+    if (rd_valid[0]) begin
       for (int i = 0; i < 4; i++)
-        if (3'(i) < rd_pop) take_word(rd_word[i]);
+        if (rd_take[i]) take_word(rd_word[i]);
     end
     if (rd_flush) begin
       flushes++;
@@ -269,7 +269,7 @@ module tb_key_rx;
   end
 
   always @(negedge eng_clk)
-    rd_pop = ($urandom % 10 == 0) ? 3'd0 : rd_avail;
+    rd_take = ($urandom % 10 == 0) ? 4'b0000 : rd_valid;
 
   // Decode a Gray count
   function automatic logic [15:0] from_gray(input logic [15:0] gray);

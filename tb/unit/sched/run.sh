@@ -102,7 +102,7 @@ plant one-reject kp_sched.sv "crc_errors + 32'(rejects_counted)" "crc_errors + 3
   "counters: two reject"
 plant late-epoch kp_sched.sv "assign cur_epoch = epoch_base + 4'(epoch_step);" "assign cur_epoch = epoch_base;" \
   "epoch: every event shows"
-plant two-word-take kp_sched.sv ".rx_avail    (rx_avail)," ".rx_avail    (rx_avail > 3'd2 ? 3'd2 : rx_avail)," \
+plant two-word-take kp_sched.sv ".rx_valid    (rx_valid)," ".rx_valid    (rx_valid & 4'b0011)," \
   "headroom: backlog within"
 
 echo "$passed passed, $failed failed"

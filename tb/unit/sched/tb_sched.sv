@@ -9,9 +9,9 @@ module tb_sched;
   logic        rst = 1'b1;
   logic        board_rst = 1'b1;
 
-  logic [2:0]  rx_avail = '0;
+  logic [3:0]  rx_valid = '0;
   logic [3:0][71:0] rx_word = '0;
-  logic [2:0]  rx_pop;
+  logic [3:0]  rx_take;
   logic        rx_flush = 1'b0;
   logic        tx_reset_seen = 1'b0;
   lane_t [1:0] recirc = '0;
@@ -44,9 +44,9 @@ module tb_sched;
     .eng_clk          (clk),
     .eng_rst          (rst),
     .board_rst        (board_rst),
-    .rx_avail         (rx_avail),
+    .rx_valid         (rx_valid),
     .rx_word          (rx_word),
-    .rx_pop           (rx_pop),
+    .rx_take          (rx_take),
     .rx_flush         (rx_flush),
     .tx_reset_seen    (tx_reset_seen),
     .recirc           (recirc),
@@ -123,7 +123,7 @@ module tb_sched;
     end
     if (!rst) begin
       for (int i = 0; i < 4; i++) begin
-        if (3'(i) < rx_pop) begin
+        if (rx_take[i]) begin
           void'(rx_queue.pop_front());
           if (rx_arrival.size() > 0 && cycle - rx_arrival[0] > word_wait_max) word_wait_max = cycle - rx_arrival[0];
           if (rx_arrival.size() > 0) void'(rx_arrival.pop_front());
@@ -138,7 +138,7 @@ module tb_sched;
   end
 
   always @(negedge clk) begin
-    rx_avail  <= rx_queue.size() >= 4 ? 3'd4 : 3'(rx_queue.size());
+    for (int i = 0; i < 4; i++) rx_valid[i] <= rx_queue.size() > i;
     for (int i = 0; i < 4; i++) rx_word[i] <= rx_queue.size() > i ? rx_queue[i] : '0;
     cmd_empty <= cmd_queue.size() == 0;
     cmd_data  <= cmd_queue.size() > 0 ? table_cmd_t'(cmd_queue[0]) : '0;
@@ -951,14 +951,14 @@ module tb_sched;
       end
 
       // Measure cycles with words waiting and none taken
-      if (rx_avail != 3'd0 && rx_pop == 3'd0) pop_wait++;
+      if (rx_valid[0] && !rx_take[0]) pop_wait++;
       else pop_wait = 0;
       if (pop_wait > pop_wait_max) pop_wait_max = pop_wait;
 
       // Count empty lanes after four words have waited for three cycles
       if (full_waits >= 3 && (issue[0].op == OP_NONE || (issue[1].op == OP_NONE && issue[0].op != OP_WRITE)))
         idle_lanes++;
-      full_waits = rx_avail == 3'd4 ? full_waits + 1 : 0;
+      full_waits = rx_valid[3] ? full_waits + 1 : 0;
 
       if (issue[0].second_pass && issue[1].second_pass) both_run++;
       else both_run = 0;
@@ -970,7 +970,7 @@ module tb_sched;
         last_write = cycle;
         loop_writes++;
       end
-      loop_keys += int'(rx_pop);
+      loop_keys += $countones(rx_take);
       loop_time++;
     end
   end
