@@ -4,8 +4,8 @@
 # of its pad. The I/O registers take the falling edge, so each of these paths
 # has half a cycle, but nextpnr times them as a full cycle and would place the
 # flops anywhere between the controller and the pads.
-SPAN = 3
-ROWS = (1, 5)
+SPAN = 6
+ROWS = (1, 9)
 
 regions = set()
 constrained = 0

@@ -39,8 +39,8 @@ module kp_host
   input  logic [31:0]  ecc_fatal,
   input  logic [31:0]  scrub_passes,
   input  logic         rx_clk,
-  input  logic [15:0]  crc_error_gray,
-  input  logic [15:0]  lock_loss_gray,
+  input  logic [15:0]  crc_error_count,
+  input  logic [15:0]  lock_loss_count,
   input  error_event_t [1:0] parity_error,
   input  error_event_t [2:0] ecc_error,
   output logic [SRAM_ABITS:0] scrub_words,
@@ -160,9 +160,8 @@ module kp_host
   // Receive counts
 
   // The rx_clk counts can move by up to three between reg_clk samples, which is too fast to
-  // take the Gray code bit by bit, so they are copied in rx_clk by a toggle handshake. The
-  // toggles survive a register reset, so a copy in progress is never cut short. The copy is
-  // decoded before it is held, to keep the crossing from flop to flop.
+  // take a Gray code bit by bit, so they are copied in rx_clk by a toggle handshake. The
+  // toggles survive a register reset, so a copy in progress is never cut short.
   /* verilator lint_off PROCASSINIT */
   logic        rx_request = 1'b0;
   logic        rx_ack     = 1'b0;
@@ -183,20 +182,12 @@ module kp_host
   logic [31:0] crc_errors;
   logic [31:0] lock_losses;
 
-  function automatic logic [15:0] gray_binary(input logic [15:0] gray);
-    logic [15:0] bin;
-    bin[15] = gray[15];
-    for (int i = 14; i >= 0; i--)
-      bin[i] = bin[i+1] ^ gray[i];
-    return bin;
-  endfunction
-
   kp_sync #(.WIDTH(1)) u_rx_request (.clk(rx_clk), .d(rx_request), .q(rx_request_seen));
   kp_sync #(.WIDTH(1)) u_rx_ack (.clk(reg_clk), .d(rx_ack), .q(rx_ack_seen));
 
   always_ff @(posedge rx_clk)
     if (rx_request_seen != rx_ack) begin
-      rx_held <= {gray_binary(crc_error_gray), gray_binary(lock_loss_gray)};
+      rx_held <= {crc_error_count, lock_loss_count};
       rx_ack  <= rx_request_seen;
     end
 

@@ -18,8 +18,8 @@ module kp_key_rx
   output logic        crc_error_pulse,
   output logic        lock_lost_pulse,
   output logic        result_retrain_pulse,
-  output logic [15:0] crc_error_gray,
-  output logic [15:0] lock_loss_gray
+  output logic [15:0] crc_error_count,
+  output logic [15:0] lock_loss_count
 );
 
   localparam int LANES = 20;
@@ -406,7 +406,6 @@ module kp_key_rx
 
   /* verilator lint_off PROCASSINIT */
   logic [15:0] crc_errors = '0, lock_losses = '0;
-  logic [15:0] crc_errors_gray = '0, lock_losses_gray = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge rx_clk) begin
@@ -414,11 +413,9 @@ module kp_key_rx
       crc_errors <= crc_errors + 16'd1;
     if (lock_lost_pulse)
       lock_losses <= lock_losses + 16'd1;
-    crc_errors_gray  <= crc_errors ^ (crc_errors >> 1);
-    lock_losses_gray <= lock_losses ^ (lock_losses >> 1);
   end
 
-  assign crc_error_gray = crc_errors_gray;
-  assign lock_loss_gray = lock_losses_gray;
+  assign crc_error_count = crc_errors;
+  assign lock_loss_count = lock_losses;
 
 endmodule

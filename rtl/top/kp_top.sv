@@ -189,8 +189,8 @@ module kp_top #(
   logic        crc_error_pulse;
   logic        lock_lost_pulse;
   logic        result_retrain_pulse;
-  logic [15:0] crc_error_gray;
-  logic [15:0] lock_loss_gray;
+  logic [15:0] crc_error_count;
+  logic [15:0] lock_loss_count;
 
   kp_key_rx key_rx (
     .rx_clk               (rx_clk),
@@ -205,8 +205,8 @@ module kp_top #(
     .crc_error_pulse      (crc_error_pulse),
     .lock_lost_pulse      (lock_lost_pulse),
     .result_retrain_pulse (result_retrain_pulse),
-    .crc_error_gray       (crc_error_gray),
-    .lock_loss_gray       (lock_loss_gray)
+    .crc_error_count      (crc_error_count),
+    .lock_loss_count      (lock_loss_count)
   );
 
   logic             rx_fifo_eng_ready;
@@ -526,8 +526,8 @@ module kp_top #(
     .ecc_fatal         (ecc_fatal),
     .scrub_passes      (scrub_passes),
     .rx_clk            (rx_clk),
-    .crc_error_gray    (crc_error_gray),
-    .lock_loss_gray    (lock_loss_gray),
+    .crc_error_count   (crc_error_count),
+    .lock_loss_count   (lock_loss_count),
     .parity_error      (parity_error),
     .ecc_error         (ecc_error),
     .scrub_words         (scrub_words),

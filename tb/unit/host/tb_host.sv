@@ -87,8 +87,8 @@ module tb_host;
   logic [31:0]  no_route = 32'd0;
   logic [31:0]  ecc_corrected = 32'd0;
   logic [31:0]  ecc_fatal = 32'd0;
-  logic [15:0]  crc_error_gray;
-  logic [15:0]  lock_loss_gray;
+  logic [15:0]  crc_error_count;
+  logic [15:0]  lock_loss_count;
   logic [31:0]  scrub_passes = 32'd77;
   error_event_t [1:0] parity_error = '0;
   error_event_t [2:0] ecc_error = '0;
@@ -140,8 +140,8 @@ module tb_host;
       crc_count <= crc_count + 16'd1;
     if (lock_counting)
       lock_count <= lock_count + 16'd1;
-    crc_error_gray <= crc_count ^ (crc_count >> 1);
-    lock_loss_gray <= lock_count ^ (lock_count >> 1);
+    crc_error_count <= crc_count;
+    lock_loss_count <= lock_count;
   end
 
   // Host pins

@@ -25,7 +25,7 @@ module tb_key_rx;
   logic [71:0] fifo_wr_data;
   logic [1:0]  link_state;
   logic        retrain_req, crc_error_pulse, lock_lost_pulse, result_retrain_pulse;
-  logic [15:0] crc_error_gray, lock_loss_gray;
+  logic [15:0] crc_error_count, lock_loss_count;
   logic        eng_ready, rd_flush;
   logic [3:0]  rd_valid;
   logic [3:0]  rd_take = 0;
@@ -34,7 +34,7 @@ module tb_key_rx;
   kp_key_rx dut (
     .rx_clk, .rx_rst, .lane_bits, .fifo_rst_req, .fifo_ready, .fifo_wr_en, .fifo_wr_data,
     .link_state, .retrain_req, .crc_error_pulse, .lock_lost_pulse, .result_retrain_pulse,
-    .crc_error_gray, .lock_loss_gray
+    .crc_error_count, .lock_loss_count
   );
 
   kp_rx_fifo #(.DEPTH_LOG2(5)) fifo (
@@ -271,22 +271,7 @@ module tb_key_rx;
   always @(negedge eng_clk)
     rd_take = ($urandom % 10 == 0) ? 4'b0000 : rd_valid;
 
-  // Decode a Gray count
-  function automatic logic [15:0] from_gray(input logic [15:0] gray);
-    logic [15:0] value;
-    value[15] = gray[15];
-    for (int i = 14; i >= 0; i--)
-      value[i] = value[i+1] ^ gray[i];
-    return value;
-  endfunction
-
-  function automatic bit one_step(input logic [15:0] later, input logic [15:0] earlier);
-    logic [15:0] change;
-    change = later ^ earlier;
-    return (change & (change - 16'd1)) == 16'd0;
-  endfunction
-
-  logic [15:0] crc_gray_before = '0, loss_gray_before = '0;
+  logic [15:0] crc_count_before = '0, loss_count_before = '0;
   int          request_drops = 0;
   bit          request_before = 0;
 
@@ -297,11 +282,11 @@ module tb_key_rx;
     retrain_before <= result_retrain_pulse;
     if (request_before && !retrain_req) request_drops++;
     request_before <= retrain_req;
-    // A Gray count moves one bit at a time
-    if (!one_step(crc_error_gray, crc_gray_before) || !one_step(lock_loss_gray, loss_gray_before))
-      fail("Gray count changed more than one bit");
-    crc_gray_before  <= crc_error_gray;
-    loss_gray_before <= lock_loss_gray;
+    // A count moves by one at most
+    if (crc_error_count - crc_count_before > 16'd1 || lock_loss_count - loss_count_before > 16'd1)
+      fail("count moved by more than one");
+    crc_count_before  <= crc_error_count;
+    loss_count_before <= lock_loss_count;
     if (fifo_wr_en && fifo_full) overflows++;
     if (!rx_rst && ((^{link_state, retrain_req, fifo_wr_en, fifo_rst_req}) === 1'bx))
       fail("unknown control output");
@@ -802,10 +787,10 @@ module tb_key_rx;
     // Markers written just before a lock loss can be flushed with the FIFO
     check(markers <= crc_pulses, $sformatf("markers %0d within CRC errors %0d", markers, crc_pulses));
     check(overflows == 0, $sformatf("no FIFO overflow, saw %0d", overflows));
-    check(from_gray(crc_error_gray) == 16'(crc_pulses),
-          $sformatf("CRC error count %0d, pulses %0d", from_gray(crc_error_gray), crc_pulses));
-    check(from_gray(lock_loss_gray) == 16'(lock_losses),
-          $sformatf("lock loss count %0d, pulses %0d", from_gray(lock_loss_gray), lock_losses));
+    check(crc_error_count == 16'(crc_pulses),
+          $sformatf("CRC error count %0d, pulses %0d", crc_error_count, crc_pulses));
+    check(lock_loss_count == 16'(lock_losses),
+          $sformatf("lock loss count %0d, pulses %0d", lock_loss_count, lock_losses));
     check(flushes % 2 == 1, $sformatf("flush pulses alternate, %0d in all", flushes));
 
     $display("tb_key_rx: %0d words sent, %0d delivered, %0d markers, %0d lock losses, %0d FIFO flushes",
