@@ -215,11 +215,48 @@ module kp_sched
 
   assign write_ended = lane_end[0].op == OP_WRITE;
 
+  // Load the slot fields from the chosen source, with the scrub slot as the
+  // default, and decide only the operation late. The operation alone marks
+  // an empty slot, so the late choice drives a few flops and not every field.
+  lane_t [1:0] issue_fields;
+
+  always_comb begin
+    lane_t scrub_slot, write_slot;
+
+    scrub_slot       = '0;
+    scrub_slot.op    = OP_SCRUB;
+    scrub_slot.key   = key_from_cmd(scrub_cmd);
+    scrub_slot.epoch = cur_epoch;
+    scrub_slot.gen   = gen;
+    write_slot       = '0;
+    write_slot.op    = OP_WRITE;
+    write_slot.key   = key_from_cmd(cmd_head);
+    write_slot.epoch = cur_epoch;
+    write_slot.gen   = gen;
+
+    issue_fields[0] = busy[0] ? recirc_q[0] : scrub_slot;
+    issue_fields[1] = busy[1] ? recirc_q[1] : scrub_slot;
+    if (write_taken) issue_fields[0] = write_slot;
+    if (key_lane[0]) begin
+      issue_fields[0]       = req0;
+      issue_fields[0].epoch = cur_epoch;
+      issue_fields[0].gen   = gen;
+    end
+    if (key_lane[1]) begin
+      issue_fields[1]       = key_lane[0] ? req1 : req0;
+      issue_fields[1].epoch = cur_epoch;
+      issue_fields[1].gen   = gen;
+    end
+  end
+
   always_ff @(posedge eng_clk) begin
+    issue <= issue_fields;
     if (eng_rst) begin
-      issue <= '0;
+      issue[0].op <= OP_NONE;
+      issue[1].op <= OP_NONE;
     end else begin
-      issue <= next_issue;
+      issue[0].op <= next_issue[0].op;
+      issue[1].op <= next_issue[1].op;
     end
   end
 

@@ -176,12 +176,15 @@ module kp_sched_parser
     end
   end
 
+  // Write the free places whether or not a request ends there, so that the
+  // enables come from the count alone. An empty place is written again with
+  // the next request, because the write pointer moves only over requests.
   always_ff @(posedge clk) begin
     for (int i = 0; i < BUFFER_DEPTH; i++) begin
       if (write_pointer == 2'(i)) begin
-        if (emit0_valid) buffer[i] <= emit0;
+        if (room != 2'd0) buffer[i] <= emit0;
       end else if (write_pointer + 2'd1 == 2'(i)) begin
-        if (emit1_valid) buffer[i] <= emit1;
+        if (room == 2'd2) buffer[i] <= emit1;
       end
     end
   end

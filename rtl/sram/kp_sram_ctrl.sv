@@ -269,7 +269,6 @@ module kp_sram_ctrl
     issue_host_write = 1'b0;
     issue_addr       = '0;
     issue_word       = '0;
-    issue_tag        = '0;
     req_take         = 1'b0;
     wrq_take         = 1'b0;
     scrub_ready      = 1'b0;
@@ -278,14 +277,12 @@ module kp_sram_ctrl
         if (!write_settling) begin
           issue_read = 1'b1;
           issue_addr = second_addr;
-          issue_tag  = {1'b0, second_slot, second_epoch, second_addr};
         end
       end else if (req_due) begin
         if (!write_settling) begin
           issue_read = 1'b1;
           req_take   = 1'b1;
           issue_addr = req_head.addr0;
-          issue_tag  = {1'b0, req_head.slot0, req_head.epoch, req_head.addr0};
         end
       end else if (writeback_pending) begin
         if (!last_read) begin
@@ -305,9 +302,19 @@ module kp_sram_ctrl
         issue_read  = 1'b1;
         scrub_ready = 1'b1;
         issue_addr  = scrub_addr;
-        issue_tag   = {1'b1, SLOT_BITS'(0), 2'd0, scrub_addr};
       end
     end
+  end
+
+  // Choose the read tag by the sources alone. It is written only with a read, and a read of
+  // each source issues only under the same priority, so the write and hold tests stay off it.
+  always_comb begin
+    if (second_pending)
+      issue_tag = {1'b0, second_slot, second_epoch, second_addr};
+    else if (req_due)
+      issue_tag = {1'b0, req_head.slot0, req_head.epoch, req_head.addr0};
+    else
+      issue_tag = {1'b1, SLOT_BITS'(0), 2'd0, scrub_addr};
   end
 
   // Track order and pairs

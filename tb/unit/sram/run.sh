@@ -87,7 +87,7 @@ plant idle-early kp_sram_port.sv "assign writes_idle = running && !staged && kee
 plant no-data-phase kp_sram_ctrl.sv "    stage2 <= stage1;" "    stage2 <= sram_rst ? '0 : stage1;" \
   "write data driven through reset"
 plant no-drop kp_sram_ctrl.sv \
-  "assign scrub_overwritten = issue_host_write && scrub_busy && issue_addr == scrub_addr_held;" \
+  "assign scrub_overwritten = issue_host_write && scrub_busy && wrq_head.addr == scrub_addr_held;" \
   "assign scrub_overwritten = 1'b0;" "host write wins over scrub write-back"
 plant scrub-epoch kp_sram_port.sv "(ret_head.scrub || ret_head.epoch == reset_epoch)" \
   "(ret_head.epoch == reset_epoch)" "scrub events counted and reported"

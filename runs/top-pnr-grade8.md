@@ -480,3 +480,80 @@ minutes with `eng_clk` estimated at 66.56 MHz after placement and was
 stopped. No further seed met timing, so run 10 stands with one seed of the
 eight tried meeting every clock. The cause of the stalls was not found.
 
+
+## Run 12: a spare word behind each receive bank, and the SRAM pad regions
+
+Commit 38fd8be added a spare register behind each receive bank's head word,
+so that a bank's read is decided from flops, copied the receive error counts
+into `reg_clk` after decoding them, and brought back the corrected-word load
+of run 11. The netlist was placed with the committed flow on seeds 1 to 4 and
+with two variants of `flow/sram_pads.py` on seed 1 to find the cause of the
+legalisation stalls. The HeAP placer was tried once with the committed
+regions.
+
+| Placement | Seed | Strict legalisation | `eng_clk` (90) | `sram_clk` (133.33) | `rx_clk` (120) |
+|---|---|---|---|---|---|
+| Pad regions 3 columns either side, rows 1 to 5 | 1, 2, 3 | over 14 minutes, stopped | | | |
+| Same | 4 | passed | 86.68 FAIL | 138.95 | 128.92 |
+| Same, without the LUT in front of each flop | 1 | over 14 minutes, stopped | | | |
+| No pad regions | 1 | passed | 75.32 FAIL | 152.35 | 118.84 FAIL |
+| Pad regions 6 columns either side, rows 1 to 9 | 1 | passed | 93.63 | 146.26 | 119.60 FAIL |
+| Same | 2 | passed | 81.87 FAIL | 136.56 | 122.09 |
+| Same | 3 | passed | 81.47 FAIL | 146.95 | 120.32 |
+| Same | 4 | passed | 81.95 FAIL | 124.39 FAIL | 123.35 |
+| HeAP, pad regions 3 columns, rows 1 to 5 | 1 | failed | | | |
+
+The HeAP placer stopped with `Unable to find legal placement for cell
+'sram_dq_pad[4].release_register.d_TRELLIS_FF_Q' ... after 107677697
+attempts`, and the static placer's stalls all sat in `Strict legalising
+53834 cells`, so the small regions were the cause of the stalls. Each
+region held 224 flop sites for 95 flops spread over 31 regions, so the
+limit is not the count of sites. The wider regions legalised on every seed,
+and they keep the half-cycle margin into the SRAM I/O registers at +1.018 ns
+on seed 1 (`scripts/pad_budget.py`, against +1.268 ns with the small regions
+in run 10). The flow now uses them.
+
+Three paths set the clocks. The receive pop loop still had 12 LUT levels
+(13.28 ns on the seed without regions, 2.56 ns of logic), because the FIFO
+counted the words on offer, the parser compared that count, counted its
+take and the FIFO compared the take again. The error queue's turn drove its
+32-bit discard counter in the same cycle (11.54 ns on seed 4). The `rx_clk`
+miss is the Gray decode of the error counts, which synthesis built as a
+16-level XOR chain in front of the held copy (8.36 ns). The placement
+picture of seed 1 with the wide regions is `runs/pnr-grade8-run12/placement.png`.
+
+The fixes that followed (commits 3956851 and 6de5f17): the words on offer and
+the take pass between the FIFO and the parser as masks in read order, the
+error queue counts its discards a cycle late, and the receiver hands its
+binary counters to the handshake copy, which never needed them in Gray.
+
+## Run 13: masks on the pop loop
+
+Commit 6de5f17 was placed on seeds 1 to 6 with the wide pad regions. Seeds 1
+and 6 were estimated at 64.72 and 55.54 MHz after placement and stopped.
+
+| Seed | `eng_clk` (90) | `sram_clk` (133.33) | `rx_clk` (120) | `tx_clk` (120) |
+|---|---|---|---|---|
+| 2 | 87.56 FAIL | 138.68 | 151.72 | 153.66 |
+| 3 | 85.19 FAIL | 151.58 | 159.13 | 156.69 |
+| 4 | 86.18 FAIL | 161.52 | 153.35 | 171.35 |
+| 5 | 87.94 FAIL | 147.47 | 161.76 | 164.26 |
+
+`rx_clk` and `sram_clk` now pass on every routed seed, and seed 2 passes the
+crossing check on all 25 pairs and both pad checks (SRAM 13 of 13, QSPI 11
+of 11). The pop loop fell to 9 LUT levels, 2.02 ns of logic, and now ends at
+the enables of the parser's request buffer (11.42 ns on seed 2, with a
+2.23 ns route back from the take to the buffer). On seeds 4 and 5 the worst
+path is the scheduler's issue choice, from `recirc_busy` through the update
+logic's `write_ok` and the scrub's ready to the synchronous reset of the
+350-bit issue register (11.37 ns on seed 5, 2.68 ns of it the reset net).
+Both are routing-dominated, with about 9.4 ns of routing. The picture of
+seed 2 is `runs/pnr-grade8-run13/placement.png`.
+
+The fixes that followed: the parser writes its free buffer places whatever
+the take, so their enables come from the buffer count alone, and the issue
+register loads its fields from the chosen source every cycle with the scrub
+slot as the default, so that only the operation field takes the late choice.
+The SRAM controller chooses the read tag from its sources alone, off the
+issue tests, after seed 4 of run 12 missed `sram_clk` on the path into the
+tag memory.
