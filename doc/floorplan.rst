@@ -70,21 +70,21 @@ Units
      - PLLs at fixed sites, reset controller across the upper middle
      - See the constraints below.
 
-The figures in this document come from the unit table of run 10, seed 2, on
-commit 200a8ab (``runs/pnr-grade8-units/floorplan.txt``). A run on the
-release commit will replace them, so read them as an example of the layout
-and take the figures of your own run from its table. In that run the middle
-90% of the key receiver's cells sit in columns 2 to 14 and those of result
-assembly in columns 86 to 123. The SRAM port fills rows 3 to 21, under the
-top pads.
+The figures in this document come from the unit table of the release run,
+committed seed 1 on commit 1cd78ed (``runs/release-1.0/floorplan.txt``).
+Another netlist or seed moves every unit, so read them as an example of the
+layout and take the figures of your own run from its table. In the release
+run the middle 90% of the key receiver's cells sit in columns 2 to 12 and
+those of result assembly in columns 83 to 123. The SRAM port fills rows 2 to
+21, under the top pads.
 
 The twelve stages do not line up from left to right. The pass starts at the
-direct table next to the scheduler (centroid at column 40.5), runs right
-through the lower half to stage 3 (column 90.3) and turns back up and to the
-left, so that stage 11 ends at column 50.2, near the scheduler again. The
+direct table next to the scheduler (centroid at column 36.1), runs right
+through the lower half to stage 3 (column 96.3) and turns back up and to the
+left, so that stage 11 ends at column 47.3, near the scheduler again. The
 second pass of an IPv6 key therefore starts close to where the first one
 ended, and the results make one long hop from the end of the pass to result
-assembly (column 109.0).
+assembly (column 107.3).
 
 Engine-clock paths across the die
 ---------------------------------
@@ -115,8 +115,9 @@ where a routed run showed a long route (the epoch and counter rows below).
    * - Receive FIFO to parser
      - Output register of each bank (``held_word``)
      - Parser in ``kp_sched``
-     - The parser starts from flops, not from the LUT-RAM read. The pop
-       returns to the bank read pointers in the same cycle (see below).
+     - The parser starts from flops, not from the LUT-RAM read. Its take
+       returns as a mask to the banks' head and spare registers in the same
+       cycle, and each bank's read is decided from flops (see below).
    * - Scheduler to engine
      - ``issue``
      - ``front_lane[1]``, direct table address
@@ -211,16 +212,22 @@ SRAM pad regions
 
 Every switching SRAM output, and every data enable, leaves from a
 falling-edge register in its I/O cell, so the fabric flop in front of it has
-half a ``sram_clk`` cycle. nextpnr ignores the clock inversion in the I/O logic and times that path as a
-full cycle, so it would place the flop anywhere between the SRAM controller
-and the pads. ``flow/sram_pads.py`` therefore makes a region for each pad
-column that holds such a register, three columns either side of the pad and
-rows 1 to 5. It constrains to that region the flop on the register's data or
-enable input, and the LUT in front of that flop when the LUT feeds nothing
-else, because the two share a slice. It stops if it finds no such flop. The
-SRAM pad budget (``make pad-check``) checks the half cycle on the routed
-design. In run 10, seed 2 the address flops (row ``sram_a_pad`` of the table)
-sit in rows 2 to 5.
+half a ``sram_clk`` cycle. nextpnr ignores the clock inversion in the I/O
+logic and times that path as a full cycle, so it would place the flop
+anywhere between the SRAM controller and the pads. ``flow/sram_pads.py``
+therefore makes a region for each pad column that holds such a register, six
+columns either side of the pad and rows 1 to 9. It constrains to that region
+the flop on the register's data or enable input, and the LUT in front of
+that flop when the LUT feeds nothing else, because the two share a slice. It
+stops if it finds no such flop. The SRAM pad budget (``make pad-check``)
+checks the half cycle on the routed design.
+
+The regions were three columns either side and rows 1 to 5 until run 12.
+With them the static placer stayed in its strict legalisation on most seeds
+and HeAP gave up on one of the constrained flops, although each region had
+more than twice the flop sites it needed. The wider regions legalise on
+every seed tried and cost about 0.25 ns of the half-cycle margin (+1.018 ns
+against +1.268 ns, runs 10 and 12 of the place-and-route record).
 
 Unconstrained placement
 -----------------------
@@ -228,37 +235,37 @@ Unconstrained placement
 No unit has a region, so every layout in this document is the one that the
 placer chose for one netlist and one seed. Three consequences matter.
 
-Closure at 90 MHz on grade 8 depends on the placement. The limit is the pop
-loop of the receive FIFO on ``eng_clk``. Within one cycle the banks' held
-words feed the parser's take, the take sets ``rx_pop``, and ``rx_pop`` moves
-the banks' read pointers and ``read_bank``. The loop closes when the placer
-keeps the receive FIFO and the parser together, and it misses by up to
-1.6 ns of routing when a parser LUT is pulled away. In run 10 one seed of
-the eight tried met every clock, and four stalled in the static placer's
-strict legalisation (runs 10 and 11 of the place-and-route record). A seed
-that closes one netlist does not predict the next, so you must run
-``make pnr-seeds`` after every change of the RTL. The likely fix is in the
-RTL, not in the constraints. It registers the take, so that the banks shift
-one cycle later and the parser accounts for the words it has taken. It has
-not been built. A region for the QSPI target was tried once and dropped, because
-the static placer then stalled in strict legalisation too (run 9). A region
-for the receive FIFO and the parser has not been tried.
+Closure at 90 MHz on grade 8 depends on the placement. The engine clock's
+worst paths carry about 8 to 9.5 ns of routing against 2 to 2.5 ns of logic,
+so a placement that pulls one LUT of a loop away misses. The tightest loop is
+the receive FIFO's pop loop. Within one cycle the banks' head words feed the
+parser's take, and the take, a mask in read order, moves the banks' head and
+spare registers and ``read_bank``. The banks' reads from their LUT RAM are
+decided from flops alone. In the release run the committed seed and seeds 2
+and 4 met every clock (``eng_clk`` 96.02, 96.36 and 91.81 MHz) and seed 3
+did not (runs 12 to 14 and the release run of the place-and-route record
+show how the loop was cut down from 12 LUT levels to 9). A seed that closes
+one netlist does not predict the next, so you must run ``make pnr-seeds``
+after every change of the RTL. A region for the QSPI target was tried once
+and dropped, because the small regions of that time stalled the static
+placer (run 9). A region for the receive FIFO and the parser has not been
+tried.
 
-The host port sits far from its pads. In run 10, seed 2 its pads are in row
-95 (columns 4 to 18) and the host's cells in rows 18 to 35. The QSPI pad
+The host port sits far from its pads. In the release run its pads are in row
+95 (columns 4 to 18) and the host's cells in rows 17 to 38. The QSPI pad
 delays therefore move with every placement (run 7 of the record shows the
 effect), and the routed figures of the QSPI budget hold only for the run
 they were taken from.
 
-The reset copies are kept flops, but the placer chooses their sites. In run
-10, seed 2 the engine-side reset copy of result assembly
+The reset copies are kept flops, but the placer chooses their sites. In the
+release run the engine-side reset copy of result assembly
 (``result_eng_reset``) sits in column 58, left of the unit's cells. In run 8
 a reset copy placed far from its FIFO started the worst engine-clock path.
 
 Placement picture
 -----------------
 
-``runs/pnr-grade8-units/placement.png`` shows run 10, seed 2, with row 0 at
+``runs/release-1.0/placement.png`` shows the committed seed of the release run, with row 0 at
 the top. ``scripts/placement.py`` paints one square per tile, coloured by the
 unit of its cells:
 

@@ -557,3 +557,34 @@ slot as the default, so that only the operation field takes the late choice.
 The SRAM controller chooses the read tag from its sources alone, off the
 issue tests, after seed 4 of run 12 missed `sram_clk` on the path into the
 tag memory.
+
+## Run 14: the late choices off the wide enables, and two other placers and routers
+
+The parser's buffer enables, the issue register's fields and the SRAM read
+tag were taken off the late choices, and the netlist of that tree was placed
+on seeds 1 to 4 with the committed flow. The same netlist was also routed
+with `--router router2 --tmg-ripup` on the placements of seeds 1 and 4, and
+the netlist of run 13 was placed with HeAP (`--placer heap`) and the wide pad
+regions on seeds 1 to 4.
+
+| Flow | Seed | `eng_clk` (90) | `sram_clk` (133.33) | `rx_clk` (120) | `tx_clk` (120) |
+|---|---|---|---|---|---|
+| Committed (static placer, router1) | 1 | 96.61 | 146.07 | 151.19 | 148.06 |
+| Same | 4 | 100.81 | 146.82 | 146.31 | 163.32 |
+| Same | 2, 3 | estimated 75.07 and 71.10 after placement, stopped | | | |
+| router2 with timing-driven rip-up | 4 | 87.40 FAIL | 133.96 | 138.35 | 132.21 |
+| router2 with timing-driven rip-up | 1 | stopped in routing after the result of seed 4 | | | |
+| HeAP placer, run 13 netlist | 1 to 4 | estimated 43.54 to 55.96 after placement, stopped | 86.72 to 105.43 estimated | | |
+
+Both routed seeds of the committed flow met every clock with no hold
+violation, the first time that two seeds of one netlist did. On seed 4 the
+worst `eng_clk` path is the receive pop loop at 9.92 ns (2.02 ns of logic,
+7.91 ns of routing). The same placement routed 1.6 ns worse on that clock
+with router2, and HeAP placed every clock far below its target, so the flow
+keeps the static placer and router1.
+
+This tree differs from the release commit only in how the issue register's
+operation is written (the testbench's Icarus build needs it unrolled), but
+the synthesized netlists differ (66,727 against 66,674 cells), so these
+seeds do not carry over and the release run places its own netlist.
+The placement picture of seed 4 is `runs/pnr-grade8-run14/placement.png`.
