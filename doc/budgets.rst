@@ -414,6 +414,9 @@ well.
      - 0.36 µs
      - -0.14 µs
 
+On the release run (commit 1cd78ed, committed seed 1, ``runs/release-1.0/``),
+``make latency`` gives the 90 MHz column from the routed clocks and passes.
+
 With the 128-word burst of the key link the same sum is 3.17 µs at 90 MHz
 and 3.68 µs at 72 MHz. Before the hold, two bursts could stack (review row
 R27). At 72 MHz the sum exceeds the limit by 0.14 µs through the receive
@@ -583,7 +586,8 @@ than a cycle of margin and is not checked.
 Results
 ~~~~~~~
 
-Grade 8, committed seed 1 (``make pad-check``):
+The grade 8 margins below are the output of ``make pad-check`` on the
+release run.
 
 .. list-table::
    :header-rows: 1
@@ -604,13 +608,13 @@ Grade 8, committed seed 1 (``make pad-check``):
      - +0.243 ns
      -
    * - Read data at the capture flop
-     - +0.292 ns (``sram_dq[33]``)
-     - +0.593 ns (``sram_dq[18]``)
+     - +0.417 ns (``sram_dq[35]``)
+     - +0.509 ns (``sram_dq[16]``)
    * - Calibration marker
-     - +1.148 ns (``sram_dq[33]``)
-     - +1.897 ns (``sram_dq[18]``)
+     - +1.273 ns (``sram_dq[35]``)
+     - +1.813 ns (``sram_dq[16]``)
    * - Half cycle into the I/O registers (94)
-     - +1.235 ns (``sram_a[18]``)
+     - +1.172 ns (``sram_dq[22]``)
      -
 
 ``sram_adv_n`` is tied low and has no timing. Every output and enable leaves
@@ -647,10 +651,10 @@ every output launched from the fabric on the rising edge, were:
      - +0.243 ns
    * - Read data, setup and hold
      - +0.114 ns, +1.246 ns
-     - +0.292 ns, +0.593 ns
+     - +0.417 ns, +0.509 ns
    * - Marker, setup and hold
      - +2.666 ns, -0.712 ns
-     - +1.148 ns, +1.897 ns
+     - +1.273 ns, +1.813 ns
    * - ``pll_sram`` VCO at ±100 ppm
      - 799.92 to 800.08 MHz (out of range)
      - 666.60 to 666.73 MHz
@@ -757,9 +761,8 @@ LUT come from other clocks and are not timed here.
 Results
 ~~~~~~~
 
-The figures below are the output of ``make pad-check SEED=2`` on run 10,
-seed 2 of the grade 8 place-and-route record (commit 200a8ab), and
-``make pad-check`` recomputes them from each routed design. All 39 latest
+The figures below are the output of ``make pad-check`` on the release run,
+and ``make pad-check`` recomputes them from each routed design. All 39 latest
 arrivals agree with nextpnr's report.
 
 .. list-table::
@@ -772,13 +775,13 @@ arrivals agree with nextpnr's report.
    * - ``qspi_sck`` edge at the flops, from the host's pin (``C``)
      - 2.969 to 5.137 ns
    * - Flop clock to a data pad (``L``)
-     - 4.081 ns (``qspi_io[0]``) to 5.073 ns (``qspi_io[1]``)
+     - 4.204 ns (``qspi_io[2]``) to 5.242 ns (``qspi_io[1]``)
    * - Flop clock to an enable pad through the LUT (``E``)
-     - 3.811 ns (``qspi_io[1]``) to 4.656 ns (``qspi_io[2]``)
+     - 4.025 ns (``qspi_io[3]``) to 5.136 ns (``qspi_io[0]``)
    * - Data pads to their 20 capture inputs (``R``)
-     - 3.472 to 5.239 ns
+     - 3.249 to 5.172 ns
    * - ``qspi_cs_n`` to its 11 reset inputs (``S``)
-     - 2.969 to 3.780 ns
+     - 2.585 to 3.151 ns
 
 .. list-table::
    :header-rows: 1
@@ -787,36 +790,36 @@ arrivals agree with nextpnr's report.
      - Worst case
      - Margin
    * - Read data setup at the host
-     - ``qspi_io[1]`` valid 12.903 ns after the edge
-     - +5.097 ns
+     - ``qspi_io[1]`` valid 13.072 ns after the edge
+     - +4.928 ns
    * - Read data hold at the host
-     - ``qspi_io[0]`` changes 8.869 ns after the edge
-     - +7.869 ns
+     - ``qspi_io[2]`` changes 8.992 ns after the edge
+     - +7.992 ns
    * - First nibble and output enable at the host
-     - Valid 12.903 ns after the edge, of 38.0 ns
-     - +25.097 ns
+     - ``qspi_io[0]`` driven 13.315 ns after the edge, of 38.0 ns
+     - +24.685 ns
    * - Target drives after the host has released
-     - ``qspi_io[1]`` driven 8.893 ns after the edge
-     - +8.893 ns
+     - ``qspi_io[3]`` driven 9.107 ns after the edge
+     - +9.107 ns
    * - Lines released after ``qspi_cs_n`` rises
-     - ``qspi_io[2]`` released after 13.364 ns
-     - +2.636 ns
+     - ``qspi_io[0]`` released after 13.183 ns
+     - +2.817 ns
    * - Command, address and write data setup
-     - ``qspi_io[0]`` to ``word_addr`` through two LUTs, 5.239 ns
-     - +2.260 ns
+     - ``qspi_io[0]`` to ``word_addr`` through two LUTs, 5.172 ns
+     - +2.327 ns
    * - Command, address and write data hold
-     - ``qspi_io[1]`` to ``command``, 3.472 ns
-     - +8.024 ns
+     - ``qspi_io[2]`` to ``command``, 3.249 ns
+     - +7.801 ns
    * - ``qspi_cs_n`` falls ahead of the first edge
-     - 3.780 ns to a reset input
-     - +6.219 ns
+     - 3.151 ns to a reset input
+     - +6.848 ns
    * - ``qspi_cs_n`` rises after the last edge
-     - 2.969 ns to a reset input
-     - +7.253 ns
+     - 2.585 ns to a reset input
+     - +6.869 ns
 
-The release is 0.500 + 0.970 + 3.591 (routed to the reset of ``drive``) +
-1.000 + 4.261 (routed through the LUT to the enable of ``qspi_io[2]``) +
-2.542 + 0.500 = 13.364 ns. Nothing holds the target near its pads, so
+The release is 0.500 + 0.970 + 2.930 (routed to the reset of ``drive``) +
+1.000 + 4.741 (routed through the LUT to the enable of ``qspi_io[0]``) +
+2.542 + 0.500 = 13.183 ns. Nothing holds the target near its pads, so
 these margins move with the placement and ``make pad-check`` must be rerun
 on every routed design. The earlier figures of this section were worked out
 by hand from run 7 (seed 1) with assumed buffer delays of 1.2 ns in and
@@ -872,7 +875,7 @@ PLL settings).
 Every derived clock inherits the oscillator's 100 ppm. The rate budgets above
 already allow for it on the links, and it shortens the SRAM period by
 0.75 ps. The jitter of each derived clock is spent as follows (grade 8, Fmax
-slack from the committed seed 1):
+slack from the committed seed 1 of the release run, commit 1cd78ed):
 
 .. list-table::
    :header-rows: 1
@@ -888,18 +891,18 @@ slack from the committed seed 1):
    * - ``tx_clk``, 120 MHz
      - 0.15 ns
      - Internal paths
-     - 2.86 ns (182.85 MHz)
+     - 1.67 ns (149.99 MHz)
    * - ``eng_clk``, 90 MHz (72 MHz)
      - 0.33 ns (0.40 ns)
      - Internal paths and crossings
-     - 1.86 ns (108.14 MHz)
+     - 0.70 ns (96.02 MHz)
    * - ``sram_clk``, ``sram_cap_clk``, 133.33 MHz
      - 0.15 ns
      - The SRAM budget (``J``)
-     - 1.53 ns (167.53 MHz)
+     - 0.43 ns (141.52 MHz)
    * - ``reg_clk``, 50 MHz
      - 0.55 ns
      - Internal paths and the QSPI crossing
-     - 13.92 ns (164.45 MHz)
+     - 10.44 ns (104.61 MHz)
 
 The receive clocks come from ``key_clk`` and do not depend on the reference.

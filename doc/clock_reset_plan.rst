@@ -195,12 +195,12 @@ degrees the routed design of run 5 of the place-and-route record
 (``runs/top-pnr-grade8.md``, pad check in ``runs/pad-check-grade8.md``) kept
 +0.114 ns of setup and +1.246 ns of hold at the capture flops, and three
 steps later, at 252 degrees, the same routes would give about +0.68 ns each.
-On seed 2 of run 10 of the same record, at 252 degrees, the read data kept
-+0.304 ns of setup and +0.506 ns of hold, and the calibration marker,
-launched from the I/O cells, +1.160 ns and +1.810 ns. The routes from the
-data pads to the capture flops change with every placement, so you must
-rerun ``make pad-check`` on each routed design rather than reuse these
-figures.
+On the release run (commit 1cd78ed, committed seed 1, ``runs/release-1.0/``),
+at 252 degrees, the read data kept +0.417 ns of setup and +0.509 ns of hold,
+and the calibration marker, launched from the I/O cells, kept +1.273 ns and
++1.813 ns. The routes from the data pads to the capture flops change with
+every placement, so you must rerun ``make pad-check`` on each routed design
+rather than reuse these figures.
 
 Edge clocks
 ~~~~~~~~~~~
@@ -819,12 +819,10 @@ PLL lock output is not clocked, and nextpnr does not time it. Note that the
 check works on clock pairs, so a new crossing between two clocks that
 already have a row is timed but not reported as missing from the table.
 
-The last routed check, on seed 2 of run 10 of the place-and-route record
-(``runs/top-pnr-grade8.md``), ran before the receive counts were decoded in
-``rx_clk``. It passed 23 of its 24 clock pairs and the ``qspi_cs_n`` pin
-row, and failed ``rx_clk`` to ``reg_clk`` (9.47 ns against 8.33 ns), where
-the decode then sat between the held copy and ``reg_clk``. The current RTL
-has not been placed and routed.
+On the release run the check passed all 24 clock pairs (1,177 arcs) and
+the ``qspi_cs_n`` pin row. The smallest margin was that of ``ref_clk`` to
+``rx_clk``, 3.83 ns against 8.33 ns, from the board reset to the receive
+domain's reset synchronizer.
 
 ``make clock-net-check``, which ``make pack-check`` runs, lists the net on
 every clock pin of the synthesized netlist (flops, block and distributed RAM,

@@ -232,12 +232,12 @@ design as built.
      - ``qspi_cs_n`` clocks flops of the QSPI target, so that crossing has no bound and the routed crossing check fails. Read data launched on the falling edge reach a rising-edge host sample 4.7 ns late at 50 MHz.
      - major
      - The target runs on ``qspi_sck`` with ``qspi_cs_n`` as its asynchronous reset, and launches each read nibble on the rising edge at which the host samples the one before.
-     - Routed crossing check 24 of 24, clock-net check (a flop clocked by ``qspi_cs_n`` planted and caught), host unit bench, QSPI budget (``make pad-check``, 11 of 11 on run 10, seed 2, read setup slack +5.097 ns with assumed host and board figures), ``runs/top-pnr-grade8.md`` runs 6 and 7.
+     - Routed crossing check 25 of 25 and QSPI budget 11 of 11 (``make pad-check``, read setup slack +4.928 ns with assumed host and board figures) on the release run (commit 1cd78ed, committed seed 1, ``runs/release-1.0/``), clock-net check (a flop clocked by ``qspi_cs_n`` planted and caught), host unit bench, ``runs/top-pnr-grade8.md`` runs 6 and 7.
    * - R35
      - Every SRAM output is launched from a fabric flop on the edge that forwards the SRAM clock: write-data hold -0.621 ns, read-to-write handover -2.401 ns, calibration marker hold -0.712 ns, and the SRAM PLL's VCO at the top of its range.
      - major
      - Every SRAM output and data enable is launched from its I/O cell on the falling edge, the read capture moves to 252 degrees, and ``reg_clk`` gets a PLL of its own so that the SRAM PLL runs its VCO at 666.67 MHz.
-     - ``make pad-check`` 13 of 13 on the routed design (smallest margin +0.243 ns, the handover), SRAM unit bench, ``runs/sram-io-registers-grade8.md``.
+     - ``make pad-check`` 13 of 13 on the release run (smallest margin +0.243 ns, the handover), SRAM unit bench, ``runs/sram-io-registers-grade8.md``.
    * - R36
      - A full error log held back the crossing FIFO, the engine's four-deep parity queue dropped events silently, ``CNT_PARITY`` counted one event per cycle, and ECC errors found by the scrubber were ignored after the first SRAM reset.
      - major

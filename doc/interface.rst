@@ -535,9 +535,9 @@ data sheet.
    * - Data lines released on a read
      - Before the rising edge of the ninth dummy clock
 
-The target gives the host the following read timing in the routed design
-of run 10, seed 2, measured at the host's pins from the rising edge of
-``qspi_sck``.
+The target gives the host the following read timing in the release run
+(commit 1cd78ed, committed seed 1, ``runs/release-1.0/``), measured at the
+host's pins from the rising edge of ``qspi_sck``.
 
 .. list-table::
    :header-rows: 1
@@ -545,16 +545,16 @@ of run 10, seed 2, measured at the host's pins from the rising edge of
    * - Figure
      - Value
    * - Next nibble valid
-     - 12.90 ns at most
+     - 13.07 ns at most
    * - Nibble held after the edge at which it is sampled
-     - 8.87 ns at least
+     - 8.99 ns at least
    * - First nibble and output enable, from the ninth dummy clock
-     - 12.90 ns at most
+     - 13.32 ns at most
    * - Lines released after ``qspi_cs_n`` rises
-     - 13.36 ns at most
+     - 13.18 ns at most
 
-The first two figures leave the host 5.10 ns of setup slack and 7.87 ns of
-hold slack at 50 MHz, and the release comes 2.64 ns inside the ``qspi_cs_n``
+The first two figures leave the host 4.93 ns of setup slack and 7.99 ns of
+hold slack at 50 MHz, and the release comes 2.82 ns inside the ``qspi_cs_n``
 high time after a read. The figures move with the placement, so
 ``make pad-check`` recomputes them on each routed design and fails when the
 target misses a host figure above. The derivation and its assumed figures

@@ -333,12 +333,16 @@ task automatic users_of(input int target, input int address, output int users [$
 endtask
 
 // Pick an entry of targets low to high that one to four requests with a
-// matching answer read, and that no request reads as a neighbour.
+// matching answer read, and that no request reads as a neighbour. Large key
+// sets read every direct entry many times, so take the entry with the fewest
+// readers when none has four or fewer.
 task automatic pick_location(input int low, input int high, input int avoid, output int target, output int address);
   logic [40:0] result;
   int key;
+  int fewest;
   target = -1;
   address = -1;
+  fewest = 0;
   for (int request = 0; request < sb.request_count; request++) begin
     if (v4_only && sb.req_v6[request]) continue;
     result = tables.walk_result[request];
@@ -347,12 +351,17 @@ task automatic pick_location(input int low, input int high, input int avoid, out
       if (tables.read_below[i] || tables.read_target[i] < low || tables.read_target[i] > high) continue;
       if (tables.read_address[i] == avoid) continue;
       key = location(tables.read_target[i], tables.read_address[i], 0);
-      if (location_users[key] > 4 || location_users.exists(key + 1)) continue;
+      if (location_users.exists(key + 1)) continue;
+      if (target >= 0 && location_users[key] >= fewest) continue;
       target = tables.read_target[i];
       address = tables.read_address[i];
-      return;
+      fewest = location_users[key];
+      if (fewest <= 4) return;
     end
   end
+  if (target >= 0)
+    $display("[%0t ps] no entry of targets %0d to %0d is read by four requests or fewer, taking one read by %0d",
+             $time, low, high, fewest);
 endtask
 
 // the requests that meet a parity or uncorrectable fault are answered with status 3
@@ -388,13 +397,20 @@ task automatic scenario_lookup_parity(input string name, input int low, input in
   begin_scenario(name);
   pick_location(low, high, -1, target, address);
   if (target < 0) begin
-    sb.fail("no table entry read by one to four requests");
+    sb.fail("no table entry read by requests with a matching answer");
     end_scenario("not run");
     return;
   end
   users_of(target, address, users);
   bystanders(users, 24, others);
   $display("[%0t ps] table %0d entry %05h is read by requests %s", $time, target, address, list_text(users));
+
+  // Send two readers at most. The error queue holds two events of a source
+  // without a loss, whatever the spacing of the lookups.
+  if (users.size() > 2) begin
+    $display("[%0t ps] sending 2 of its %0d readers", $time, users.size());
+    users = users[0:1];
+  end
   quiet_faults(32'h4);
   counters_start();
 
