@@ -414,7 +414,7 @@ well.
      - 0.36 µs
      - -0.14 µs
 
-On the release run (commit 1cd78ed, committed seed 1, ``runs/release-1.0/``),
+On the release run (commit 2162ad6, committed seed 1, ``runs/release-1.0/``),
 ``make latency`` gives the 90 MHz column from the routed clocks and passes.
 
 With the 128-word burst of the key link the same sum is 3.17 µs at 90 MHz
@@ -875,7 +875,7 @@ PLL settings).
 Every derived clock inherits the oscillator's 100 ppm. The rate budgets above
 already allow for it on the links, and it shortens the SRAM period by
 0.75 ps. The jitter of each derived clock is spent as follows (grade 8, Fmax
-slack from the committed seed 1 of the release run, commit 1cd78ed):
+slack from the committed seed 1 of the release run, commit 2162ad6):
 
 .. list-table::
    :header-rows: 1

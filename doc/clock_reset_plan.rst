@@ -195,7 +195,7 @@ degrees the routed design of run 5 of the place-and-route record
 (``runs/top-pnr-grade8.md``, pad check in ``runs/pad-check-grade8.md``) kept
 +0.114 ns of setup and +1.246 ns of hold at the capture flops, and three
 steps later, at 252 degrees, the same routes would give about +0.68 ns each.
-On the release run (commit 1cd78ed, committed seed 1, ``runs/release-1.0/``),
+On the release run (commit 2162ad6, committed seed 1, ``runs/release-1.0/``),
 at 252 degrees, the read data kept +0.417 ns of setup and +0.509 ns of hold,
 and the calibration marker, launched from the I/O cells, kept +1.273 ns and
 +1.813 ns. The routes from the data pads to the capture flops change with

@@ -232,7 +232,7 @@ design as built.
      - ``qspi_cs_n`` clocks flops of the QSPI target, so that crossing has no bound and the routed crossing check fails. Read data launched on the falling edge reach a rising-edge host sample 4.7 ns late at 50 MHz.
      - major
      - The target runs on ``qspi_sck`` with ``qspi_cs_n`` as its asynchronous reset, and launches each read nibble on the rising edge at which the host samples the one before.
-     - Routed crossing check 25 of 25 and QSPI budget 11 of 11 (``make pad-check``, read setup slack +4.928 ns with assumed host and board figures) on the release run (commit 1cd78ed, committed seed 1, ``runs/release-1.0/``), clock-net check (a flop clocked by ``qspi_cs_n`` planted and caught), host unit bench, ``runs/top-pnr-grade8.md`` runs 6 and 7.
+     - Routed crossing check 25 of 25 and QSPI budget 11 of 11 (``make pad-check``, read setup slack +4.928 ns with assumed host and board figures) on the release run (commit 2162ad6, committed seed 1, ``runs/release-1.0/``), clock-net check (a flop clocked by ``qspi_cs_n`` planted and caught), host unit bench, ``runs/top-pnr-grade8.md`` runs 6 and 7.
    * - R35
      - Every SRAM output is launched from a fabric flop on the edge that forwards the SRAM clock: write-data hold -0.621 ns, read-to-write handover -2.401 ns, calibration marker hold -0.712 ns, and the SRAM PLL's VCO at the top of its range.
      - major

@@ -71,7 +71,7 @@ Units
      - See the constraints below.
 
 The figures in this document come from the unit table of the release run,
-committed seed 1 on commit 1cd78ed (``runs/release-1.0/floorplan.txt``).
+committed seed 1 on commit 2162ad6 (``runs/release-1.0/floorplan.txt``).
 Another netlist or seed moves every unit, so read them as an example of the
 layout and take the figures of your own run from its table. In the release
 run the middle 90% of the key receiver's cells sit in columns 2 to 12 and

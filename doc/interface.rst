@@ -536,7 +536,7 @@ data sheet.
      - Before the rising edge of the ninth dummy clock
 
 The target gives the host the following read timing in the release run
-(commit 1cd78ed, committed seed 1, ``runs/release-1.0/``), measured at the
+(commit 2162ad6, committed seed 1, ``runs/release-1.0/``), measured at the
 host's pins from the rising edge of ``qspi_sck``.
 
 .. list-table::

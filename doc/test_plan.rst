@@ -445,8 +445,8 @@ the first uses the loaded tables. The rows refer to the Design review table.
      - The walk of every request gives the model's answer
      -
    * - ``direct_parity``, ``stage_parity``
-     - One bit flipped in a direct-table or stage entry that one to four
-       requests read, those requests and 24 others, ``CONTROL`` bit 2 set,
+     - One bit flipped in a direct-table or stage entry that few requests
+       read, two of those requests and 24 others, ``CONTROL`` bit 2 set,
        then the entry written again by the host
      - Status 3 for the requests that read the entry, ``CNT_PARITY`` grows
        by their count, one log entry each (the table, kind 1, the entry
@@ -701,8 +701,12 @@ model.
 
 The bench finds the requests that meet a fault with its own walk over the
 table images, which ``table_walk`` checks against the model first. Only
-entries that one to four requests read, and that no request reads as the
-neighbour of a pointer, are spoiled, so each event count is exact.
+entries that no request reads as the neighbour of a pointer are spoiled, and
+the bench takes one that four or fewer requests read. The sparse reference
+tables of ``make sim-long`` read every direct entry 32 times or more, so
+there the bench takes the entry with the fewest readers. The parity
+scenarios send two of the readers at most, because the error queue holds two
+events of a source without a loss, so each event count is exact.
 
 The scrubber reads every SRAM word below ``SCRUB_SRAM_WORDS``. Words that
 the table never wrote are set to zero in the SRAM model before the scrub,

@@ -50,10 +50,11 @@ planted faults are caught. Full-size runs are separate targets:
 | `make capacity-growth` | Grows both reference pairs until the table builder refuses them |
 | `make sim-rate` | Full-length rate runs, five streams of 1,000,000 keys (`TB_ENG_MHZ=72` for grade 7) |
 | `make sim-72` | The CI testbench at the 72 MHz engine clock |
-| `make crossing-check`, `make pad-check`, `make pin-check` | Routed clock crossings, SRAM and QSPI pad budgets and pins of the committed seed |
+| `make crossing-check`, `make pad-check`, `make pin-check`, `make latency` | Routed clock crossings, SRAM and QSPI pad budgets, pins and the worst-case latency of the committed seed |
+| `make ooc-result` | Result assembly and the response transmitter out of context, each clock a third above its own (the baseline for the ECMP change) |
 | `make coverage` | Line coverage of the RTL from the CI testbench, at least 90% |
 | `make sim-netlist` | The smoke scenario on the synthesized netlist |
-| `make release` | Every full-size result from a clean checkout |
+| `make release` | Every full-size result from a clean checkout: synthesis, then the implementation steps (packing, four seeds, pins, crossings, pads, latency, bitstream, report, checker self-test, out-of-context baseline) and the verification steps (lint, clock bench, model tests, CI and long testbenches, four-state run, rate runs, coverage, netlist smoke test, planted faults) side by side |
 
 Set `GRADE=7` for the grade 7 build (engine clock 72 MHz).
 
@@ -62,38 +63,36 @@ when the content of its inputs changes.
 
 ## Status
 
-Grade 8 is the current target. Each figure below names the commit and the
-run that made it. Records of the runs are in `runs/`. The RTL of commit
-200a8ab is the one that was placed and routed. Later commits change the
-testbench, comments, documents and run records only.
+Release 1.0 is the grade 8 image of commit 2162ad6. `make release` ran on a
+clean clone of that commit with an empty HOME and passed every step
+(`runs/release-1.0.md`). Each figure below names the run that made it.
 
 ### Met
 
 | Item | Figure | From |
 |---|---|---|
+| Place and route, grade 8, every clock and hold | The committed seed 1 and seeds 2 and 4 meet every clock with no hold violation. Seed 1: `eng_clk` 96.02 MHz against 90, `sram_clk` 141.52 against 133.33, `rx_clk` 151.47 and `tx_clk` 149.99 against 120, `reg_clk` 104.61 against 50. Seed 3 misses `eng_clk` at 89.41 MHz (see Open) | `make pnr-seeds` in the release run, `runs/release-1.0/summary.md` |
+| Utilization, grade 8 | 33,936 LUT4 (40%), 36,930 flip-flops (44%), 513 distributed RAMs, 160 DP16KD (76%), 105 I/O, 3 PLLs, no multipliers | committed seed of the release run |
+| Clock crossings | 25 of 25 listed pairs within their bounds in the routed design | `make crossing-check`, release run |
+| Worst-case latency, every burst and backlog counted | 2.64 µs against 3 µs from the routed clocks (one 64-word result-link burst, the receive wait bound of 32 engine cycles, bunched results, a drained backlog) | `make latency`, release run |
+| SRAM pads | 13 of 13 checks, smallest margin +0.243 ns (read-to-write handover), half cycle into the I/O registers +1.172 ns, with assumed SRAM and board figures | `make pad-check`, release run |
+| QSPI pads | 11 of 11 checks from the routed pad-to-pad delays, smallest margin +2.327 ns (write data setup at the target), read setup at the host +4.928 ns, with assumed host, board and clock-network figures | `make pad-check`, release run |
+| Pins | Every port on its pin with its I/O standard, one voltage per bank, 21 of 21 checks | `make pin-check`, release run |
+| Bitstream | Packs | `make bit`, release run |
+| Rate runs at the pins, 1,000,000 keys each, every answer checked | IPv4 at 120.012 M keys/s (worst answer 782 ns), IPv6 from SRAM tails at 50.005 M keys/s (1,540 ns), mixed and colliding streams at 120.012 M slots/s (2,042 and 1,999 ns), update storm of 22,476 commands at 2.856 M applied per second during the mixed stream (the host waited 1.6 µs on `TW_SPACE`) | `make sim-rate`, release run, `runs/sim-rate.md` |
+| Top-level testbench | 42 of 42 scenarios on the CI tables and 42 of 42 on the sparse reference tables (53,188 keys), no known miss | `make sim` and `make sim-long`, release run |
+| Line coverage of the RTL | 1,828 of 1,875 lines (97.5%), 15 excluded with their reasons in `tb/coverage_exclusions.txt` | `make coverage`, release run, `runs/coverage.md` |
+| Netlist smoke test | The smoke scenario passes on the synthesized netlist with the cell models (3 of 3, the same answers as the RTL run) | `make sim-netlist`, release run, `runs/netlist-smoke.md` |
+| Four-state run | No unknown control output after reset, 42 requests answered (3 checks) | `make sim-icarus`, release run |
+| Planted faults | 3 of 3 active rows caught (M002, M003, M004), M001 listed as equivalent | `make mutants`, release run, `runs/planted-faults.md` |
+| Result assembly out of context, the ECMP baseline | 1,981 LUT4 and 1,298 flip-flops after synthesis, `tx_clk` 169.41 MHz against 160, `eng_clk` 196.66 against 120 (each a third above its clock). The ECMP change may add 198 LUT4 | `make ooc-result`, release run, `runs/ooc-result-baseline.md` |
 | Capacity, sparse pair (16,384 IPv4 /24s over 1,024 regions, 8,192 IPv6 /64s by VLAN ID) | 37,559 of 49,152 stage entries, every stage within its 64-entry reserve, loads up to 1.22 times its counts | `kpmodel capacity` and `make capacity-growth`, commit 16354bd, `runs/capacity-growth.md` |
 | Capacity, campus pair (17,069 IPv4, 8,192 IPv6) | 38,323 of 49,152 stage entries, 168,274 SRAM words, loads up to 1.11 times its counts (the 11% margin of the memory plan) | same runs |
-| Stage use | Every stage takes entries: campus stage 0 holds 536 and stage 1 1,760 (139 and 1,203 before), stages 2 to 11 fill together | same runs |
-| Walker against the plain search | 1,000,000 keys per full reference table, no difference | `make model-test`, commit 3bfc23d |
-| Hitless updates in the model | 12,000 planned updates, every intermediate state answers old or new | `make model-test`, commit 3bfc23d |
-| Hitless-update protocol | 15 of 15 model runs pass. The pipeline model follows the two-phase command cadence and the second-pass publish rule (3,221,832 states, no error, liveness proved on a smaller run), and 12 planted protocol bugs are caught | `make model`, commit de421dd, `runs/formal-models.md` |
-| Top-level testbench, CI tables | 42 of 42 scenarios pass, no known miss, worst answer 1.75 µs. 42 of 42 also at 72 MHz on the design with 64 SRAM slots (commit 68d1a94) | `make sim` in `.ci/run`, commit 4613b0d. `make sim-72`, commit 68d1a94 |
-| Key-lane faults while the clock runs | One lane stuck at 0 or 1, every lane stuck at 0 or 1, and one inverted lane each lose lock, advance the epoch and count, and relock 315 to 351 ns after the lanes return, against 10 µs | `make sim`, same run |
-| Error injection and counters | Parity faults in the direct table and a stage, SRAM single- and double-bit faults: every lookup that meets one answers as specified, and the log entry, counters, `IRQ_STATUS` and `irq_n` follow. Every counter and log field moves with its own event, and the log overflows into `ERRLOG_LOST` | `make sim`, same run |
-| Scrubber | An SRAM single-bit error corrected in place 11.5 µs after scrub enable with no lookup touching it, a pass counted, parity errors logged with kind 2, and the scrub write-back and host write made to collide at the pins (1 collision in 161 tries, no write-back over host data) | `make sim`, same run |
-| Rate runs at the pins, 1,000,000 keys each, every answer checked | 90 MHz: IPv4 at 120.012 M keys/s (worst answer 782 ns), IPv6 from SRAM tails at 50.005 M keys/s (1,540 ns), mixed and colliding streams at 120.012 M slots/s with 629 and 534 result-link bursts (2,042 and 1,999 ns). Update storm of 22,476 planner commands written back to back during the mixed stream: 2.856 M commands applied per second, the host waited 1.6 µs on `TW_SPACE`, every key answered | `make sim-rate`, commit 200a8ab, `runs/sim-rate.md` |
-| Rate runs at 72 MHz | On the design with 64 SRAM slots (commit 4db18d9): IPv4, IPv6 tails, mixed and colliding streams pass at the same rates (worst answer 2,364 ns). The storm answered every key at 2.624 M commands per second, but fails its check that `TW_APPLIED` reaches `TW_ACCEPTED` (see Open) | `make sim-rate TB_ENG_MHZ=72`, `runs/sim-rate.md` |
-| Worst-case latency, every burst and backlog counted, grade 8 | 2.64 µs against 3 µs with the routed clocks of seed 2 (one 64-word result-link burst, the receive wait bound of 32 engine cycles, bunched results) | `scripts/latency.py --report` on the routed committed seed, rate and latency budgets |
-| Utilization, grade 8 | 33,617 LUT4 (40%), 36,665 flip-flops (44%), 160 DP16KD (77%), 105 I/O, 3 PLLs | seed 2 of `make pnr-seeds` on commit 200a8ab, `runs/pnr-grade8-units/` |
-| Clock nets | Every flop, block RAM and I/O register clocked by a planned clock, 14 of 14 nets (a flop clocked by `qspi_cs_n` planted and caught) | `make clock-net-check` in `make pack-check`, CI |
-| SRAM pads | 13 of 13 checks, smallest margin +0.243 ns (read-to-write handover), with assumed SRAM and board figures | `make pad-check SEED=2`, same run |
-| QSPI pads | 11 of 11 checks, smallest margin +2.260 ns (write data setup at the target), with assumed host, board and clock-network figures | `make pad-check SEED=2`, same run |
-| Pins | Every port on its pin with its I/O standard, one voltage per bank, 21 of 21 checks | `make pin-check SEED=2`, same run |
-| Bitstream | Packs | `make bit SEED=2`, same run |
-| Four-state run | No unknown control output after reset (3 checks) | `make sim-icarus`, commit a6e3e19 |
-| Planted faults | 3 active rows, each caught (one more shown equivalent) | `make mutants` in `.ci/run`, commit 4613b0d, `runs/planted-faults.md` |
-| Units out of context, 120 MHz engine target | stage 166.5, direct table 165.0, engine 129.8, scheduler 129.6 MHz (seed 1) | `runs/ooc-*.md` |
-| CI | 6 of 6 steps pass in 1,015 s from a fresh clone with an empty HOME (lint 29 of 29, model tests 129, testbench 42 of 42, synthesis, clock-net and pin checks and packing, planted faults) | `.ci/run`, commit 4613b0d |
+| Walker against the plain search | 1,000,000 keys per full reference table, no difference | `make model-test`, commit 3bfc23d, and the model tests of the release run |
+| Hitless updates in the model | 12,000 planned updates, every intermediate state answers old or new | same |
+| Hitless-update protocol | 15 of 15 model runs pass, 3,221,832 states, 12 planted protocol bugs caught | `make model`, commit de421dd, `runs/formal-models.md` (not part of the release run) |
+| Key-lane faults, error injection, scrubber, counters and error log | Each scenario passes as listed in the test plan | `make sim`, release run |
+| CI | RELCI | `.ci/run` |
 
 ### Open
 
@@ -102,18 +101,17 @@ miss.
 
 | Item | State | Reason |
 |---|---|---|
-| Place and route, grade 8, every clock and hold | Met on seed 2 only | Commit 200a8ab (`runs/pnr-grade8-units/`, run 10): seed 2 meets every clock and hold (`eng_clk` 93.11 MHz against 90, `sram_clk` 136.72, `rx_clk` 155.28, `tx_clk` 164.85, `reg_clk` 105.03 MHz). Seeds 3 and 4 miss `eng_clk` (88.94 and 88.51 MHz) and `sram_clk` (132.50 and 132.84 MHz), and the committed seed 1 stayed in the static placer's legalisation for over 20 minutes and was stopped. The limit is the receive pop loop (the banks' held words, the parser's take and the read pointers in one cycle), which closes on some placements and misses by up to 1.6 ns of routing on others. Registering the take is the likely fix and is not built. |
-| Clock crossings, grade 8 | 24 of 25 pairs on seed 2 | `rx_clk` to `reg_clk` is 9.47 ns against the one-period bound of 8.33 ns, on the handshake copy of the key link's CRC and lock-loss counts, which has at least 20 ns to settle. Every pair passed on the earlier runs. |
-| Worst-case latency at 72 MHz (R43) | 3.16 µs against 3 µs | The receive wait bound (48 engine cycles) and one 64-word result-link burst put the sum 0.16 µs over the limit. The measured worst answers stay below it (the rate runs, `make sim-72`). This belongs to the grade 7 release. |
-| Publish rate of one-command changes (R23) | 1.36 M/s at 72 MHz and 1.70 M/s at 90 MHz under full IPv6 traffic, against the host's 3.125 M/s | A publish waits for older IPv6 lookups before their second pass, one pass time (about 53 cycles). Changes with one or two writes ahead of the publish run at the host's rate, and the planner storm of the rate runs did (2.852 M/s). |
+| Seed 3 of the release netlist | Misses `eng_clk` | Routed at 89.41 MHz against 90, every other clock met (release run). Closure at 90 MHz on grade 8 still depends on the placement, because the worst engine-clock paths carry 8 to 9.5 ns of routing. Three of the four release seeds meet every clock, and of seeds 5 to 8 of the same netlist, placed outside the release, seed 6 met and seed 8 missed at 89.06 MHz (run 15 of the place-and-route record). |
+| Worst-case latency at 72 MHz (R43) | 3.16 µs against 3 µs | The receive wait bound (48 engine cycles) and one 64-word result-link burst put the sum 0.16 µs over the limit. The measured worst answers stay below it. This belongs to the grade 7 release. |
+| Publish rate of one-command changes (R23) | 1.36 M/s at 72 MHz and 1.70 M/s at 90 MHz under full IPv6 traffic, against the host's 3.125 M/s | A publish waits for older IPv6 lookups before their second pass, one pass time (about 53 cycles). Changes with one or two writes ahead of the publish run at the host's rate, as the planner storm of the rate runs did. |
 | SRAM pending slots (R39) | Can run out | After a receive backlog a lane can ask for SRAM tails in every cycle of a run and need up to 29 of its 16 slots at 90 MHz, and a refused lookup answers with the table-error status. The rate runs never came close (12 of 16), but a stream built for it can. A change to 32 slots per lane passed its unit bench and the 72 MHz rate runs, but reached 112.83 MHz out of context against 120 and did not finish placement, so it is not in the design. |
-| External interface timing, QSPI pads | Assumed figures | `make pad-check` checks each routed design against the QSPI budget, but the host, board, global clock network and flop reset figures are assumed. Nothing keeps the target near its pads, so the write setup slack and the release after `qspi_cs_n` move with the placement, and the host must keep `qspi_cs_n` high for 16 ns after a read. A placement region for the target stalled the placer's legalisation and was dropped. |
-| Key and result link pad timing | Budget only | nextpnr does not time pads against edge clocks, so the capture and output windows rest on the arithmetic in the budgets, with assumed board and far-end figures. The grade 7 device figures are not confirmed. |
-| SRAM and reference clock figures | Assumed | The SRAM, board, oscillator and duty-cycle figures of the pad budget are assumed and must be replaced by the data sheets of the chosen parts. |
+| `TW_APPLIED` after the storm at 72 MHz | One short of `TW_ACCEPTED` | Read after the closing fence completed, in the 72 MHz storm only (commit 4db18d9, design with 64 SRAM slots). Not diagnosed, and the 72 MHz rate runs were not repeated on the release RTL. |
+| Grade 7 release, ECMP member | Not started | The out-of-context baseline of result assembly misses its grade 7 unit margin on `tx_clk` (133.23 MHz against 160, commit 873631f, `runs/ooc-result-baseline.md`), on the training-count compare into the frame FIFO's read. |
+| External interface figures | Assumed | The SRAM, board, oscillator, host and duty-cycle figures of the pad budgets are assumed and must be replaced by the data sheets of the chosen parts. nextpnr does not time the key and result link pads against their edge clocks, so those windows rest on the arithmetic in the budgets. The QSPI check reimplements nextpnr's pip delays from the Trellis timing tables and fails if they disagree with the report. The grade 7 device figures are not confirmed. |
+| Host port placement | Unconstrained | The QSPI target sits 60 or more rows from its pads, so its pad margins move with the placement, and the host must keep `qspi_cs_n` high for 16 ns after a read. |
 | Second wait of an SRAM publish | Not covered by the models | The pipeline model's script has a fence before its SRAM publish, so removing the wait is not caught. The messages model keeps the previous publish rule. |
 | Stage 0 fill | 536 of 4,096 entries with the campus pair | The walk rules let stage 0 hold only the first visit of a chain, so no placement fills it. The capacity guarantee holds only for tables shaped like the reference pairs. |
-| `TW_APPLIED` after the storm at 72 MHz | One short of `TW_ACCEPTED` | Read after the closing fence completed, in the 72 MHz storm only (commit 4db18d9), so the 72 MHz rate runs fail on it. Not diagnosed. |
-| Static placer legalisation | Stalls on most seeds | On the netlist of run 10, seeds 1, 5, 6 and 8 stayed in strict legalisation for 16 to 20 minutes without progress and were stopped, and seeds of runs 9 and 11 did the same. The cause was not found. |
-| Line coverage and netlist smoke test on the current RTL | Not run | `make coverage` gave 93.5% of RTL lines on an earlier commit and `make sim-netlist` passed there (`runs/coverage.md`, `runs/netlist-smoke.md`). Neither was run on the current RTL. The fault and rate scenarios reach into the RTL hierarchy, so a netlist build replaces them with stubs that fail if called. |
-| Grade 7 release, ECMP member | Not started | |
+| Key words after relock | Dropped for a few words | Words that arrive after the key link locks but before the receive FIFO is ready are dropped, and the last of them come after the epoch step. The ASIC's round trip keeps real keys out of that window, but that margin has not been worked out. |
+| Crossing check by clock pair | Coarse | `scripts/crossings.py` matches routed arcs to the plan by clock pair, so a new crossing between two clocks that already have a row is not reported on its own. Every crossing of the RTL has a row in the clock and reset plan. |
+| Logic before two synchronizers | Accepted | `key_clock_present` is a compare in front of a `kp_sync` (glitch-free for its count sequence), and `link_state` and `retrain_req` are forced by `rx_rst` before theirs. |
 | Placement pictures of the out-of-context runs | Missing | Those runs did not write the placed design, so only the full place-and-route records carry a picture. |

@@ -11,6 +11,8 @@ that no longer carries a point.
 | Run | Commit | Lines hit | Excluded | Result |
 |---|---|---|---|---|
 | 1 | RTL before the scrubber and link-fault work | 1,520 of 1,626 (93.5%) | 15 | pass |
+| 2 | 38fd8be | 1,808 of 1,856 (97.4%) | 15 | fail, `kp_pad_reg.sv` had no coverage points and no exclusion |
+| 3 | 2162ad6, release run | 1,828 of 1,875 (97.5%) | 15 | pass |
 
 The lowest files in run 1 were the SRAM controller (80.7%), the SRAM prefetch
 (78.8%), the SRAM port (87.4%) and the host (86.6%): the error paths of the
@@ -22,3 +24,10 @@ The check was seen to fail on a bad input: with an exclusion naming a line
 without a coverage point it prints `FAIL exclusion kp_host.sv:1 names no
 line with a coverage point`, and with the minimum set to 99% it prints `FAIL
 below the minimum`.
+
+Run 2 failed only on the file check: `kp_pad_reg.sv` is one primitive
+instance, which carries no coverage point, and it now has an exclusion with
+that reason. In the release run the lowest files are the SRAM prefetch
+(86.7%), the SRAM port (91.8%) and the SRAM controller (91.9%). The spare
+registers of the receive banks are hit in the rate runs, not in the CI
+scenarios.

@@ -29,3 +29,9 @@ The netlist build takes about 15 minutes of Verilator and compiler time and
 the run 4 seconds, so the target is part of `make release`, not CI. These
 runs were made on the RTL of the commit before the scrubber and link-fault
 work; the release record gives the run on the release commit.
+
+## Release run
+
+`make sim-netlist` in the release run (commit 2162ad6) passed: the smoke
+scenario loaded 40 commands and answered 152 of 250 keys, the same counts as
+the RTL run, in 7 minutes 21 seconds with the netlist build.

@@ -109,3 +109,12 @@ Only seed 1 was run on each grade. The paths between `eng_clk`, `tx_clk` and `re
 frame FIFO pointers and handshake, the training request) are reported by nextpnr but not
 constrained, and the unit's ports are not timed out of context. No placement picture was
 written.
+
+## Release run
+
+`make ooc-result` in the release run (commit 2162ad6, grade 8, seed 1) gave
+the same figures: 1,981 LUT4 and 1,298 flip-flops after synthesis, `tx_clk`
+169.41 MHz against 160, `eng_clk` 196.66 MHz against 120, `reg_clk` 1154.73
+MHz against 66.67, 16 of 16 checks. The result path's RTL has not changed
+since the first run, so this is the baseline for the ECMP change: at most
+198 more LUT4 (2,179), and every clock at its scaled target on both grades.

@@ -49,3 +49,8 @@ PASS M004
 
 M004 makes every direct-table block group take a write whenever its address
 group matches, so lookups overwrite entries. The engine unit bench caught it.
+
+## Release run
+
+`make mutants` in the release run (commit 2162ad6) caught M002, M003 and
+M004 (3 passed, 0 failed). M001 stays listed as equivalent.

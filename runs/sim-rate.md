@@ -127,3 +127,9 @@ bench, and only the runs listed above count.
 
 Not run: the rate streams on a netlist or with routed delays, `scripts/latency.py` on the
 `report.json` of a routed run (none is in this tree), and the storm on the changed write spacing.
+
+## Release run
+
+`make sim-rate` in the release run (commit 2162ad6, 90 MHz) gave the same
+figures as the 90 MHz column above for all five streams, and passed. The
+72 MHz runs were not repeated on the release RTL.
