@@ -83,7 +83,7 @@ clean clone of that commit with an empty HOME and passed every step
 | Top-level testbench | 42 of 42 scenarios on the CI tables and 42 of 42 on the sparse reference tables (53,188 keys), no known miss | `make sim` and `make sim-long`, release run |
 | Line coverage of the RTL | 1,828 of 1,875 lines (97.5%), 15 excluded with their reasons in `tb/coverage_exclusions.txt` | `make coverage`, release run, `runs/coverage.md` |
 | Netlist smoke test | The smoke scenario passes on the synthesized netlist with the cell models (3 of 3, the same answers as the RTL run) | `make sim-netlist`, release run, `runs/netlist-smoke.md` |
-| Four-state run | No unknown control output after reset, 42 requests answered (3 checks) | `make sim-icarus`, release run |
+| Four-state run | No unknown control output after reset, 40 keys sent and answered (3 of 3 checks) | `make sim-icarus`, release run |
 | Planted faults | 3 of 3 active rows caught (M002, M003, M004), M001 listed as equivalent | `make mutants`, release run, `runs/planted-faults.md` |
 | Result assembly out of context, the ECMP baseline | 1,981 LUT4 and 1,298 flip-flops after synthesis, `tx_clk` 169.41 MHz against 160, `eng_clk` 196.66 against 120 (each a third above its clock). The ECMP change may add 198 LUT4 | `make ooc-result`, release run, `runs/ooc-result-baseline.md` |
 | Capacity, sparse pair (16,384 IPv4 /24s over 1,024 regions, 8,192 IPv6 /64s by VLAN ID) | 37,559 of 49,152 stage entries, every stage within its 64-entry reserve, loads up to 1.22 times its counts | `kpmodel capacity` and `make capacity-growth`, commit 16354bd, `runs/capacity-growth.md` |
@@ -92,7 +92,7 @@ clean clone of that commit with an empty HOME and passed every step
 | Hitless updates in the model | 12,000 planned updates, every intermediate state answers old or new | same |
 | Hitless-update protocol | 15 of 15 model runs pass, 3,221,832 states, 12 planted protocol bugs caught | `make model`, commit de421dd, `runs/formal-models.md` (not part of the release run) |
 | Key-lane faults, error injection, scrubber, counters and error log | Each scenario passes as listed in the test plan | `make sim`, release run |
-| CI | RELCI | `.ci/run` |
+| CI | 6 of 6 steps pass in 754 s from a fresh clone with an empty HOME (lint 29 of 29, model tests 129 of 129, testbench 42 of 42, synthesis, clock-net and pin checks and packing, planted faults 3 of 3) | `.ci/run`, commit 947a7b0 |
 
 ### Open
 
