@@ -17,6 +17,7 @@ ENG_MHZ := 72
 else
 $(error GRADE must be 7 or 8)
 endif
+GRADE_DEFINES := -DKP_GRADE=$(GRADE) -DKP_ENG_MHZ=$(ENG_MHZ)
 
 # Sources, shared with the makefiles in mk/
 RTL_PACKAGES := rtl/kp_pkg.sv $(sort $(filter-out rtl/kp_pkg.sv,$(wildcard rtl/*/*_pkg.sv)))
@@ -37,7 +38,7 @@ RUN ?= pnr-grade$(GRADE)
 YOSYS_VERSION = $(shell yosys -V 2>/dev/null)
 NEXTPNR_VERSION = $(shell nextpnr-ecp5 --version 2>&1 | head -1)
 
-.PHONY: FORCE ci release lint synth pack-check clock-net-check pin-check pin-plan pnr pnr-seeds crossing-check pad-check latency bit floorplan report ooc ooc-result top-unit check-selftest clean-top
+.PHONY: FORCE ci synth-grades pack-check-grades release lint synth pack-check clock-net-check pin-check pin-plan pnr pnr-seeds crossing-check pad-check latency bit floorplan report ooc ooc-result top-unit check-selftest clean-top
 
 $(BUILD):
 	mkdir -p $@
@@ -70,17 +71,17 @@ pin-check: $(LPF)
 
 # Lint
 lint: | $(BUILD)
-	KP_RTL="$(RTL)" KP_PRIMITIVES="$(PRIMITIVES)" KP_ENG_MHZ=$(ENG_MHZ) KP_LINT_DIR=$(BUILD)/lint \
+	KP_RTL="$(RTL)" KP_PRIMITIVES="$(PRIMITIVES)" KP_GRADE=$(GRADE) KP_ENG_MHZ=$(ENG_MHZ) KP_LINT_DIR=$(BUILD)/lint \
 	  bash flow/lint.sh
 
 # Synthesis
 $(BUILD)/synth.sha: FORCE | $(BUILD)
-	@$(STAMP) $@ $(RTL) flow/synth.tcl flow/io_cells.v --text "$(ENG_MHZ)" --text "$(YOSYS_VERSION)"
+	@$(STAMP) $@ $(RTL) flow/synth.tcl flow/io_cells.v --text "$(GRADE_DEFINES)" --text "$(YOSYS_VERSION)"
 
 $(BUILD)/$(TOP).json: $(BUILD)/synth.sha
 	@echo "synth: $(TOP), eng_clk $(ENG_MHZ) MHz, log in $(BUILD)/synth.log"
 	KP_TOP=$(TOP) KP_JSON=$@.tmp KP_STAT=$(BUILD)/synth.stat KP_RTL="$(RTL)" \
-	  KP_SLANG_FLAGS="-D KP_ENG_MHZ=$(ENG_MHZ)" \
+	  KP_SLANG_FLAGS="$(GRADE_DEFINES)" \
 	  yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl >/dev/null 2>&1 \
 	  || { grep -E -A3 'error:|^ERROR' $(BUILD)/synth.log | head -30; exit 1; }
 	mv $@.tmp $@
@@ -175,7 +176,7 @@ ooc:
 	@test -n "$(UNIT)" -a -n "$(FREQ)" || { echo "ooc: set UNIT and FREQ"; exit 1; }
 	mkdir -p $(OOC_DIR)
 	KP_TOP=$(UNIT) KP_JSON=$(OOC_DIR)/$(UNIT).json KP_STAT=$(OOC_DIR)/synth.stat KP_RTL="$(RTL)" \
-	  KP_SLANG_FLAGS="-D KP_ENG_MHZ=$(ENG_MHZ)" \
+	  KP_SLANG_FLAGS="$(GRADE_DEFINES)" \
 	  yosys -q -l $(OOC_DIR)/synth.log -c flow/synth.tcl
 	$(NEXTPNR) --json $(OOC_DIR)/$(UNIT).json --out-of-context --freq $(FREQ) --placer static \
 	  --seed $(SEED) --threads 1 $(if $(wildcard flow/ooc/$(UNIT).lpf),--lpf flow/ooc/$(UNIT).lpf) \
@@ -197,7 +198,7 @@ ooc-result:
 	rm -rf $(OOC_RESULT)
 	mkdir -p $(OOC_RESULT)
 	KP_TOP=kp_result_asm KP_JSON=$(OOC_RESULT)/kp_result_asm.json KP_STAT=$(OOC_RESULT)/synth.stat KP_RTL="$(RTL)" \
-	  KP_SLANG_FLAGS="-D KP_ENG_MHZ=$(ENG_MHZ)" \
+	  KP_SLANG_FLAGS="$(GRADE_DEFINES)" \
 	  yosys -q -l $(OOC_RESULT)/synth.log -c flow/synth.tcl >/dev/null 2>&1 \
 	  || { grep -E -A3 'error:|^ERROR' $(OOC_RESULT)/synth.log | head -30; exit 1; }
 
@@ -224,10 +225,10 @@ TOP_UNIT := tb/unit/top/tb_clocks_resets.sv rtl/top/kp_clocks.sv rtl/top/kp_rese
 
 top-unit: | $(BUILD)
 	mkdir -p $(BUILD)/unit
-	iverilog -g2012 -DKP_ENG_MHZ=$(ENG_MHZ) -o $(BUILD)/unit/tb.vvp $(TOP_UNIT)
+	iverilog -g2012 $(GRADE_DEFINES) -o $(BUILD)/unit/tb.vvp $(TOP_UNIT)
 	vvp -n $(BUILD)/unit/tb.vvp | tee $(BUILD)/unit/icarus.log
 	grep -q '^[0-9]* passed, 0 failed' $(BUILD)/unit/icarus.log
-	verilator --binary --timing --timescale 1ps/1ps -DKP_ENG_MHZ=$(ENG_MHZ) --top-module tb_clocks_resets \
+	verilator --binary --timing --timescale 1ps/1ps $(GRADE_DEFINES) --top-module tb_clocks_resets \
 	  -Mdir $(BUILD)/unit/verilator $(TOP_UNIT) >$(BUILD)/unit/verilator_build.log 2>&1 \
 	  || { grep -E '^%(Error|Warning)' $(BUILD)/unit/verilator_build.log | head; exit 1; }
 	$(BUILD)/unit/verilator/Vtb_clocks_resets | tee $(BUILD)/unit/verilator.log
@@ -237,9 +238,23 @@ top-unit: | $(BUILD)
 check-selftest:
 	bash scripts/selftest.sh $(BUILD)/selftest $(BUILD)/seed$(SEED)
 
+# Both grades, side by side, for CI
+GRADES := 8 7
+
+synth-grades:
+	$(MAKE) --no-print-directory -j2 $(addprefix synth-grade,$(GRADES))
+
+synth-grade%:
+	$(MAKE) --no-print-directory GRADE=$* synth
+
+pack-check-grades: $(addprefix pack-check-grade,$(GRADES))
+
+pack-check-grade%:
+	$(MAKE) --no-print-directory GRADE=$* pack-check
+
 # CI and release
 ci:
-	@bash flow/steps.sh lint model-test sim synth pack-check mutants
+	@bash flow/steps.sh lint model-test sim synth-grades pack-check-grades mutants
 
 # A release runs the implementation and the verification steps side by side
 # after synthesis, each with its own log, and prints their step lines.

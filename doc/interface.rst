@@ -390,44 +390,72 @@ idle frame. Every bit of a slot whose mask bit is clear is zero.
        reset or had not yet sent its writes again
      - Zero
    * - 3
-     - Table error (parity, uncorrectable ECC, a malformed entry, or no free
-       SRAM read slot)
+     - Table error (parity, uncorrectable ECC or a malformed entry)
      - Zero
 
 The frame carries 150 million results per second at 120 MHz, 25% above the 120
-million keys per second that the key link can carry. The result transmitter
-sends a 64-word training burst, in the pattern of the key link, after the
-transmit domain leaves reset, on a rising edge of the retrain request in
+million keys per second that the key link can carry. The transmitter uses
+that spare capacity for training.
+
+Training
+~~~~~~~~
+
+A training piece is 8 words that start on a frame boundary: one all-ones word
+and seven all-zero words. A training burst is 8 pieces, 64 words, in the
+pattern of the key link. No frame word can be all ones, because every frame
+word holds a whole prefix-length field and a length is at most 128. A receiver
+that holds the frame boundary therefore knows a piece by an all-ones word where
+a frame would start, and it skips the 7 words after it. A receiver without
+alignment learns the lag of each lane from 8 consecutive pieces, because 8
+all-ones words are enough to learn a lane lag of up to 15 bit times.
+
+The burst after the transmit domain leaves reset is sent at once, with its
+pieces back to back, because the reset empties the frame queue. Every other
+burst is sent piece by piece. A piece starts only at a frame boundary where
+the frame queue is empty, and frames go out between pieces whenever results
+wait. When the queue stays empty the pieces follow each other with no gap, so
+on an idle link the burst is the same 64 words. A result that reaches the
+transmitter while a piece is sent waits for at most the 7 words left of the
+piece, and training never holds a result for longer.
+
+The transmitter sends a burst on a rising edge of the retrain request in
 key-link idle words, when ``CONTROL`` bit 1 is written with one, and on its
 own when the key receiver has asked for training for 256 words and no burst
-has arrived. It also sends a burst when a key-link training burst arrives that
-the key receiver did not ask for, whatever the receiver's state, because such
-a burst means that the far end's result receiver is unlocked. A key burst
-counts as asked for when it arrives while the key receiver's retrain request
-is raised or within 256 words after the request was last raised, and only the
-first burst after a request counts so. A burst that answers a request
-therefore starts no result burst, even when lock has returned on data words
-before it arrives. The receiver takes a burst as arrived when it first aligns
-on it, in the first 30 words of the burst. The transmitter ignores the
-idle-word request and this cause during a burst and for 256 words after it.
-It reads the idle-word request only from idle words that the key receiver
-accepts while locked. A ``CONTROL`` bit 1 write is not ignored during a
-burst, so one that arrives then gives another burst after it. The ASIC finds
-the frame boundary from the CRC.
+has arrived. It also sends a burst when a key-link training burst arrives
+that the key receiver did not ask for, whatever the receiver's state, because
+such a burst means that the far end's result receiver is unlocked. A key
+burst counts as asked for when it arrives while the key receiver's retrain
+request is raised or within 256 words after the request was last raised, and
+only the first burst after a request counts so. A burst that answers a
+request therefore starts no result burst, even when lock has returned on
+data words before it arrives. The receiver takes a burst as arrived when it
+first aligns on it, in the first 30 words of the burst. The transmitter
+ignores the idle-word request and this cause during a burst and for 256
+words after its last piece. It reads the idle-word request only from idle
+words that the key receiver accepts while locked. A ``CONTROL`` bit 1 write
+is not ignored during a burst, so one that arrives then gives another burst
+after it. The ASIC finds the frame boundary from the CRC.
 
-Results made during a burst wait in the frame queue, which holds 64 frames.
-A burst starts on a frame boundary, and the word after its last word is the
-first word of a frame. The burst after a transmit reset starts at once,
-because the reset empties the queue. Every other burst is held until the
-queue is empty at a frame boundary and is then sent in place of the idle
-frame, so no answer ever waits for more than one burst. A request that
-arrives while the queue is empty is not delayed. At the key link's full rate
-the queue drains at 6 million frames per second or faster, so a held burst
-starts within 3.5 µs of the end of the burst before it. The burst is half
-as long as the key link's because its 8 all-ones words are enough to learn a
-lane lag of up to 15 bit times, and the shorter burst keeps the worst case
-within 3 µs with the 90 MHz engine clock. The worst case is worked out in the
-rate and latency budgets (Latency).
+A far end whose result receiver has lost alignment sends only idle key words,
+so its link drains and the pieces of the burst that it asked for then follow
+each other. If frames still split the burst, the far end asks again after its
+own wait (Key link, Training burst), and the next burst finds the queue
+empty. The worst case is worked out in the rate and latency budgets
+(Latency).
+
+Key-link lock in the frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame bit 218 shows that the receive FIFO takes keys. It is set only while
+the key receiver is locked, both sides of the receive FIFO are out of reset
+and ready, no overflow flush runs and the engine is out of reset. The bit
+comes from the engine side of the receive FIFO through a synchronizer, so it
+reads unlocked through an engine reset alone and between lock and the end of
+the FIFO's reset. Every key that the ASIC sends from the first word of a
+frame that shows the bit set is taken and answered, unless the FIFO stops
+taking keys before the key arrives. Keys that are on their way when the FIFO
+stops are discarded, and the key epoch advances for them (Key epoch).
+``STATUS`` still shows the key receiver's own state.
 
 Answers
 ~~~~~~~
@@ -438,15 +466,12 @@ exceptions:
 
 * A key that a reset clears, or whose result a transmit reset or a full frame
   queue discards, is not answered, and the key epoch advances after it.
-* An IPv6 lookup that finds no free SRAM read slot while 4 answers for such
-  lookups already wait is not answered. It is logged with kind 3 and does
-  not advance the key epoch.
-
-Each lane has 16 SRAM read slots, and an IPv6 lookup that finds every slot of
-its lane taken is otherwise answered at once with status 3. Every answer must
-leave within 3 µs of its key's last bit. The rate and latency budgets
-(Latency) derive the worst case, which meets the limit with the 90 MHz engine
-clock and exceeds it at the 72 MHz floor of grade 7 (design review, row R26).
+Each lane has 16 SRAM read slots. An IPv6 lookup that finds every slot of
+its lane taken waits in its lane's queue for the next slot that the lane
+frees, in order, and is never refused. Every answer must leave within 3 µs of
+its key's last bit. The rate and latency budgets (Latency) derive the worst
+case from the routed clocks of each grade, with the slot queue's wait and
+every other queue counted.
 Answers leave in no fixed order, because an IPv6 lookup that reads the SRAM
 takes longer than one that ends on chip.
 
@@ -846,9 +871,6 @@ so a discard that happens during the read is kept for the next one.
      - Uncorrectable error, found by a lookup (answered with status 3) or by
        the scrubber (the word is not rewritten). Counted in
        ``CNT_ECC_FATAL``
-   * - 13 SRAM
-     - 3
-     - Lookup left unanswered because the SRAM port was full (see Answers)
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -1063,8 +1085,10 @@ SRAM
        was issued.
    * - A scrub write-back and a host SRAM write to the same word
      - The host write wins. The controller drops the write-back when a host
-       write to that word is issued after the scrub read, and a host write
-       issued before the scrub read is seen by that read.
+       write to that word is issued after the scrub read, also when the host
+       write was granted before the write-back became pending and issues in
+       the cycle after the scrub return. A host write issued before the scrub
+       read is seen by that read.
    * - A scrub write-back and a lookup read of the same word
      - The order is free, because both give the same corrected data.
    * - An SRAM reset and lookups that need the SRAM
@@ -1075,7 +1099,8 @@ SRAM
        yet acknowledged are sent again in order, and on-chip writes behind
        them wait until they are acknowledged.
    * - More IPv6 lookups than free SRAM read slots
-     - Status 3, or no answer and a log entry with kind 3 (see Answers).
+     - The lookups wait in their lane's queue in order and take slots as the
+       lane frees them (see Answers).
 
 Links
 ~~~~~

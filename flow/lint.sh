@@ -31,17 +31,18 @@ for module in $modules; do
   file=$(grep -l -E "^\s*module\s+$module\b" "${rtl[@]}" | head -1)
 
   # lint one module with everything else available
-  verilator --lint-only -Wall --timing --timescale 1ps/1ps -DKP_ENG_MHZ=$KP_ENG_MHZ \
+  verilator --lint-only -Wall --timing --timescale 1ps/1ps -DKP_GRADE=${KP_GRADE:-8} -DKP_ENG_MHZ=$KP_ENG_MHZ \
     --top-module "$module" "${rtl[@]}" "${primitives[@]}" >"$log_dir/$module.log" 2>&1
   status=$?
 
   # judge kp_top on everything and the rest on their own file
   if [ "$module" = kp_top ]; then
-    problems=$(grep -E '^%(Warning|Error)' "$log_dir/$module.log")
+    problems=$(grep -a -E '^%(Warning|Error)' "$log_dir/$module.log")
+    [ $status -ne 0 ] && [ -z "$problems" ] && problems="verilator exit status $status"
   else
-    problems=$(grep -E "^%(Warning|Error)[^:]*: $file:" "$log_dir/$module.log")
-    if [ $status -ne 0 ] && ! grep -q -E '^%Warning' "$log_dir/$module.log"; then
-      problems=$(grep -E '^%Error' "$log_dir/$module.log")
+    problems=$(grep -a -E "^%(Warning|Error)[^:]*: $file:" "$log_dir/$module.log")
+    if [ $status -ne 0 ] && ! grep -a -q -E '^%Warning' "$log_dir/$module.log"; then
+      problems=$(grep -a -E '^%Error' "$log_dir/$module.log")
       [ -z "$problems" ] && problems="verilator exit status $status"
     fi
   fi

@@ -6,7 +6,7 @@ ifeq ($(origin BUILD),command line)
 TB_BUILD    ?= $(BUILD)/tb
 KPMODEL     ?= $(BUILD)/model/kpmodel
 else
-TB_BUILD    ?= build/tb
+TB_BUILD    ?= build/tb$(if $(filter 90,$(TB_ENG_MHZ)),,-$(TB_ENG_MHZ))
 KPMODEL     ?= build/model/kpmodel
 endif
 TB_SEED     ?= 1
@@ -17,6 +17,11 @@ TB_INCLUDES := tb/scenarios/kp_scenarios.svh tb/scenarios/kp_link_scenarios.svh 
                tb/scenarios/kp_rate.svh
 TB_RTL      ?= $(RTL) $(PRIMITIVES)
 TB_ENG_MHZ  ?= $(if $(ENG_MHZ),$(ENG_MHZ),90)
+
+# The bench takes the grade 8 pipeline at 90 MHz and the grade 7 pipeline at
+# any slower engine clock.
+TB_GRADE    ?= $(if $(filter 90,$(TB_ENG_MHZ)),8,7)
+TB_DEFINES  := -DKP_GRADE=$(TB_GRADE) -DKP_ENG_MHZ=$(TB_ENG_MHZ)
 
 # The CI tables leave out the routes that need thousands of table commands,
 # because every command crosses the QSPI port (about 0.33 us each). The long
@@ -38,7 +43,7 @@ TB_UPDATES_4 := $(TB_UPDATES_3) tests/cases/tb_replay.updates
 
 TB_BUILD_JOBS ?= 4
 TB_VERILATOR_FLAGS := --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-                      -DKP_ENG_MHZ=$(TB_ENG_MHZ) --top-module tb_top -Itb -Itb/scenarios -Irtl \
+                      $(TB_DEFINES) --top-module tb_top -Itb -Itb/scenarios -Irtl \
                       --build-jobs $(TB_BUILD_JOBS)
 
 .PHONY: sim sim-72 sim-smoke sim-icarus sim-long sim-planted tb-stim
@@ -148,7 +153,7 @@ sim-long: $(TB_BUILD)/verilator/Vtb_top $(TB_STIM_LONG)
 $(TB_BUILD)/icarus/tb.vvp: $(TB_SOURCES) $(TB_INCLUDES) $(TB_RTL)
 	@echo "tb: building the testbench with Icarus"
 	mkdir -p $(TB_BUILD)/icarus
-	iverilog -g2012 -DKP_ENG_MHZ=$(TB_ENG_MHZ) -o $@ -Itb -Itb/scenarios -Irtl -s tb_top \
+	iverilog -g2012 $(TB_DEFINES) -o $@ -Itb -Itb/scenarios -Irtl -s tb_top \
 	  $(TB_SOURCES) $(TB_RTL)
 
 sim-icarus: $(TB_BUILD)/icarus/tb.vvp $(TB_BUILD)/stim-icarus/expect.hex

@@ -1,11 +1,16 @@
 // Shared types and constants
 
+`ifndef KP_GRADE
+`define KP_GRADE 8
+`endif
+
 package kp_pkg;
 
   // sizes
   // Some constants serve only the testbenches and the model's mirror of
   // this package, so they are not referenced in every lint scope.
   /* verilator lint_off UNUSEDPARAM */
+  localparam int GRADE        = `KP_GRADE;
   localparam int STAGES       = 12;
   localparam int STAGE_ABITS  = 12;
   localparam int DIRECT_ABITS = 16;
