@@ -38,7 +38,7 @@ RUN ?= pnr-grade$(GRADE)
 YOSYS_VERSION = $(shell yosys -V 2>/dev/null)
 NEXTPNR_VERSION = $(shell nextpnr-ecp5 --version 2>&1 | head -1)
 
-.PHONY: FORCE ci synth-grades pack-check-grades release lint synth pack-check clock-net-check pin-check pin-plan pnr pnr-seeds crossing-check pad-check latency bit floorplan report ooc ooc-result top-unit check-selftest clean-top
+.PHONY: FORCE ci synth-grades pack-check-grades release lint synth pack-check clock-net-check pin-check pin-plan pnr pnr-seeds crossing-check pad-check latency bit floorplan report ooc ooc-result ooc-units top-unit check-selftest clean-top
 
 $(BUILD):
 	mkdir -p $@
@@ -218,6 +218,11 @@ ooc-result:
 	  >/dev/null 2>&1 || status=$$?; \
 	python3 scripts/report.py ooc --log $(OOC_RESULT)/pnr.log --stat $(OOC_RESULT)/synth.stat \
 	  --targets $(OOC_RESULT)/clocks.py --report $(OOC_RESULT)/report.json --exit-status $$status
+
+# Every unit of flow/ooc_units.txt alone, each clock a third above its own
+ooc-units:
+	python3 scripts/ooc_units.py --grade $(GRADE) --eng-mhz $(ENG_MHZ) --rtl "$(RTL)" \
+	  --out $(BUILD)/ooc/units --seed $(SEED) --jobs $(PNR_JOBS) $(if $(UNITS),--only "$(UNITS)")
 
 # Clock and reset bench, in both simulators
 TOP_UNIT := tb/unit/top/tb_clocks_resets.sv rtl/top/kp_clocks.sv rtl/top/kp_resets.sv \
