@@ -368,10 +368,10 @@ planted protocol bugs that each must catch. Every run must finish within
 Both models use the smallest table in which the rules can be broken: a
 default leaf held in root register 1 and read in the first pass, a pointer
 entry read in the second pass, and two SRAM words that the pointer selects.
-The messages model still follows the previous publish rule, under which a
-publish waited for every older lookup to leave. That rule is stricter than
-the current one, and the model is kept for the SRAM domain, the scrub
-sequence and the SRAM reset, which the pipeline model leaves out.
+Both models follow the publish rule given under Publish rule. The pipeline model
+follows the engine cycle by cycle. The messages model covers the SRAM
+domain, the scrub sequence and the SRAM reset, which the pipeline model
+leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -380,10 +380,11 @@ sequence and the SRAM reset, which the pipeline model leaves out.
      - Contents
    * - Messages (``update_messages.m``)
      - Host script through a two-entry command queue, the update engine with
-       generations and the fence, two lookups, one scrubber, the request and
-       return FIFOs between the engine and SRAM domains, the SRAM controller
-       with the scrub sequence, and one SRAM domain reset at any time. A
-       return that its receiver does not expect is an error.
+       generations, pass counts, the fence and the SRAM publish drain, two
+       IPv6 lookups, one scrubber, the request and return FIFOs between the
+       engine and SRAM domains, the SRAM controller with its grant decided
+       one cycle ahead and the scrub sequence, and one SRAM domain reset at
+       any time. A return that its receiver does not expect is an error.
    * - Pipeline (``update_pipeline.m``)
      - One rule per engine cycle, following the registers of ``kp_sched`` and
        ``kp_sched_update``: the command FIFO pop and the two-entry buffer,
@@ -394,6 +395,22 @@ sequence and the SRAM reset, which the pipeline model leaves out.
        four-stage pipeline. The root default is read and written in the
        first stage and the pointer entry in the second. Tail reads and SRAM
        writes meet in one queue in engine order.
+
+In the messages model each step of each party is one rule, and the rules
+interleave in any order. In each of its cycles the SRAM controller carries
+out the access granted in the previous cycle and grants the next one from
+the state before that access, so a scrub return that lands between two
+cycles is seen one grant late. A pending write-back is granted ahead of the
+request FIFO. Every scrub read is taken to find a correctable error. The
+host script is:
+
+#. Publish a new root default.
+#. Write a new tail into the free SRAM word 1.
+#. Publish a pointer to word 1, which releases word 0.
+#. Send a fence.
+#. Rewrite word 0.
+#. Publish a pointer to word 0, which releases word 1.
+#. Publish new data in word 0 with an SRAM publish.
 
 In the pipeline model, every cycle the host may write its next command, the
 parser offers up to two keys (IPv4, IPv6 with a tail read, or IPv6 that
@@ -407,13 +424,22 @@ the stages after the pointer entry. The host script is:
 #. Publish a pointer to word 1, which releases word 0.
 #. Send a fence.
 #. Rewrite word 0.
+#. Publish a pointer to word 0, which releases word 1.
 #. Publish another root default.
-#. Publish new data in word 1 with an SRAM publish.
+#. Publish new data in word 0 with an SRAM publish.
 
-Every table value carries the number of the command that wrote it. The model
-replays the script to find the table versions in which each value is
-visible, and each lookup keeps the range of versions that agree with what it
-has read so far.
+The SRAM publish has two on-chip publishes between it and the fence. A
+lookup issued before step 6 can read the pointer to word 0 in its second
+pass and still wait for its tail when the SRAM publish flips the generation,
+two flips after its own. Only the second wait of the SRAM publish holds the
+new data back from that lookup.
+
+Every table value in the pipeline model carries the number of the command
+that wrote it. The model replays the script to find the table versions in
+which each value is visible, and each lookup keeps the range of versions
+that agree with what it has read so far. The messages model lists its five
+table versions directly, and an answer must match one version between the
+lookup's issue and its answer.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -426,15 +452,18 @@ has read so far.
    * - Data
      - The default carried from the first pass and the pointer entry read in
        the second pass belong to one table version, and the tail to that
-       version as well.
+       version as well. In the messages model every tail read must also find
+       the last host write to its word, never a scrub write-back of older
+       data.
    * - Order
      - SRAM writes land in command order, and an on-chip write lands only
        after every earlier SRAM write. The messages model also checks that
        every acknowledge matches an outstanding SRAM write.
    * - Counts
-     - The in-flight count of each generation equals the lookups of that
-       generation in flight plus those in the registered leaving count. No
-       count may fall below zero.
+     - The in-flight count of each generation equals the lookups and scrub
+       sequences of that generation in flight plus those in the registered
+       leaving count, and the pass count equals the IPv6 lookups of that
+       generation before their second pass. No count may fall below zero.
    * - Pipeline
      - A write slot never shares a cycle with a lookup and never takes the
        lane of a second pass.
@@ -446,6 +475,11 @@ The deadlock check is reachability from every state. It does not assume that
 key traffic ever stops or keeps going, so it does not show that a publish
 completes under unbroken traffic. That follows from new lookups taking the
 new generation, which the models do not prove.
+
+The on-chip publish wait is one function in each model
+(``publish_may_issue``). If you change the wait in ``kp_sched_update``, change
+that function to the same test in both models and run ``make model``. Keep
+its ``PLANT = 1`` term, so that planted bug 1 still removes the whole wait.
 
 Pipeline model sizes
 ~~~~~~~~~~~~~~~~~~~~
@@ -481,6 +515,55 @@ runs in three configurations of the same file:
 IPv4 keys only take lane slots and in-flight counts, which an IPv6 key that
 answers after its first pass also does.
 
+Scrub write-back and a late grant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the SRAM controller decides its grants a cycle ahead, a corrected scrub
+return can make the write-back of word X pending after the grant for the
+next cycle has gone to a host write to X. The messages model finds two ways
+in which the write-back then restores the old word, with valid ECC, after
+the host write:
+
+* The write-back stays pending through the host write and issues after it
+  (planted bug 7).
+* The host write clears the pending flag, but the grant for the following
+  cycle was decided from the flag before it cleared, and the write-back
+  issues on that grant (planted bug 8).
+
+The controller must therefore cancel a pending write-back of X when a host
+write to X issues, and a granted write-back must issue only if it is still
+pending in its own cycle. With both, the model finds no stale word. The
+counterexample gives the following case for the SRAM port unit bench, in
+``sram_clk`` cycles, with old data A held in X with a single-bit error and
+new host data D:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stimulus and controller
+     - Expected
+   * - Before n
+     - The scrubber reads X. The host write of D to X reaches the head of
+       the write queue.
+     -
+   * - n
+     - The scrub return is corrected and makes the write-back pending. The
+       grant for n + 1, decided from the registers of cycle n, goes to the
+       host write.
+     -
+   * - n + 1
+     - The host write of D to X issues. The grant for n + 2 can name the
+       write-back, because the pending flag was still set when it was
+       decided.
+     - The write-back is no longer pending at the end of the cycle.
+   * - n + 2
+     - The write-back grant is void.
+     - No write to X (``sram_we_n`` high or another address).
+   * - Later
+     - A read of X.
+     - Returns D with no ECC event.
+
 Planted bugs
 ~~~~~~~~~~~~
 
@@ -490,14 +573,16 @@ Planted bugs
    * - Planted bug
      - Messages
      - Pipeline
-   * - Publish without the generation wait (messages) or the second-pass
-       wait (pipeline)
+   * - Publish without the second-pass wait
      - data error
      - data error (default and chunk)
    * - Pass counted as ended when the first pass leaves the root stage
      - not modelled
      - data error (default and chunk)
    * - SRAM publish sent without the drain
+     - not modelled
+     - data error (tail)
+   * - SRAM publish sent without its second wait
      - not modelled
      - data error (tail)
    * - Decision taken while a generation flip is pending
@@ -513,7 +598,13 @@ Planted bugs
      - not modelled
      - pipeline error
    * - Scrub write-back never dropped
-     - order invariant
+     - data error (stale tail)
+     - not modelled
+   * - Pending write-back not cancelled by a host write
+     - data error (stale tail)
+     - not modelled
+   * - Granted write-back issued after its cancel
+     - data error (stale tail)
      - not modelled
    * - No replay after an SRAM reset, counts cleared
      - ownership error
@@ -522,16 +613,12 @@ Planted bugs
      - deadlock
      - not modelled
 
-Two more pipeline bugs were run by hand and are not caught. Counting a pass
-as ended when the first pass reaches the lane end, rather than when the
-second pass issues, is safe: the count falls two cycles later through its
-register, and by then the second pass has issued, ahead of any write.
-Sending an SRAM publish straight after its flip, without the second wait, is
-not exercised by the script, because the fence drains every older lookup
-before the SRAM publish. The second wait matters for a lookup two
-generations old that still waits for its tail, which needs two on-chip
-publishes between the fence and the SRAM publish. The scheduler's unit bench
-covers the SRAM publish only with its drain removed as a whole.
+One more pipeline bug was run by hand and is not caught. Counting a pass as
+ended when the first pass reaches the lane end, rather than when the second
+pass issues, is safe. The count falls two cycles later through its register,
+and by then the second pass has issued, ahead of any write. The scheduler's
+unit bench plants only the whole drain of an SRAM publish, not its second
+wait alone.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -550,12 +637,19 @@ What the models leave out
   model. With the host writing one command at any cycle, the later
   decisions of the 8-cycle spacing are among the schedules that the full
   run checks.
+* Publish wait in cycles. The models check which lookups a publish waits
+  for, not how long it waits. The publish rate is measured by the unit
+  bench.
 * Capacity. At most three lookups are in flight. The SRAM queue is deep
   enough for them, so overflow is not checked.
+* The SRAM controller's queues and bus. The messages model serves reads and
+  writes from one FIFO in engine order, where the controller has a read
+  queue and a write queue with order counts, and it leaves out the settle
+  cycles after a write and the bus turnaround. Every scrub read finds a
+  correctable error.
+* Registered counts in the messages model. Its counts change in the step of
+  each event, and it has IPv6 lookups with a tail read only.
 * ECC, parsing, key order and result assembly.
-* The messages model keeps the previous publish rule, and neither model
-  has the two publishes between a fence and an SRAM publish that the second
-  wait of an SRAM publish is for.
 
 Publish rule
 ------------

@@ -83,9 +83,11 @@ pipe=formal/update_pipeline.m
 check messages "$msg" 0 pass
 check messages-gen-wait "$msg" 1 "data: answer is neither the old nor the new route"
 check messages-fence "$msg" 2 "ownership: lookup read reused or unwritten SRAM word"
-check messages-scrub-drop "$msg" 3 'invariant "SRAM word holds the last host write" failed'
+check messages-scrub-drop "$msg" 3 "data: tail read found a scrub write-back over a host write"
 check messages-replay "$msg" 4 "ownership: lookup read reused or unwritten SRAM word"
 check messages-ack-count "$msg" 6 'liveness property "updates complete" violated'
+check messages-late-grant "$msg" 7 "data: tail read found a scrub write-back over a host write"
+check messages-granted-writeback "$msg" 8 "data: tail read found a scrub write-back over a host write"
 
 # The full size checks safety only. Deadlock and the planted bugs run with
 # fewer lookups, no IPv4 keys and the host script written at once.
@@ -97,6 +99,7 @@ check pipeline-deadlock "$pipe" 0 pass "${deadlock[@]}"
 check pipeline-pass-wait "$pipe" 1 "data: default and chunk belong to different tables" "${small[@]}"
 check pipeline-pass-count "$pipe" 2 "data: default and chunk belong to different tables" "${small[@]}"
 check pipeline-sram-drain "$pipe" 3 "data: tail belongs to another table than the walk" "${small[@]}"
+check pipeline-sram-second-wait "$pipe" 4 "data: tail belongs to another table than the walk" "${small[@]}"
 check pipeline-flip-decision "$pipe" 5 "ownership: lookup read reused or unwritten SRAM word" "${small[@]}"
 check pipeline-offer-hold "$pipe" 6 "order: on-chip write ahead of an earlier SRAM write" "${small[@]}"
 check pipeline-fence "$pipe" 7 "ownership: lookup read reused or unwritten SRAM word" "${small[@]}"

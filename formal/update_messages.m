@@ -3,18 +3,21 @@
 const
   LOOKUPS: 2;
   WORDS: 2;
-  VERSIONS: 4;
+  VERSIONS: 5;
+  UNWRITTEN: VERSIONS;
   CMD_DEPTH: 2;
   REQ_DEPTH: 4;
   RET_DEPTH: 4;
-  SCRIPT_LENGTH: 6;
+  SCRIPT_LENGTH: 7;
   SRAM_RESETS: 1;
 
-  -- Planted protocol bug, set by the Makefile for the negative runs:
-  -- 1 publish without the generation wait, 2 fence without the drain,
+  -- Planted protocol bug, set by formal/run_models.sh for the negative runs:
+  -- 1 publish without the second-pass wait, 2 fence without the drain,
   -- 3 scrub write-back never dropped, 4 no replay after an SRAM reset,
   -- 5 on-chip write not held for SRAM acknowledges, 6 SRAM reset keeps
-  -- the acknowledge count but loses the queued writes.
+  -- the acknowledge count but loses the queued writes, 7 pending write-back
+  -- not cancelled by a host write, 8 granted write-back issued after its
+  -- cancel.
   PLANT: 0;
 
 type
@@ -39,6 +42,7 @@ type
     kind: req_kind_t;
     word: word_t;
     stamp: stamp_t;
+    publish: boolean;
     lookup: lookup_t;
   end;
 
@@ -59,8 +63,9 @@ type
     word: word_t;
   end;
 
-  fence_t: enum { F_NONE, F_DRAIN_OLD, F_DRAIN_NEW };
-  scrub_phase_t: enum { S_IDLE, S_QUEUED, S_DONE_SENT };
+  scrub_phase_t: enum { S_IDLE, S_QUEUED };
+  scrub_state_t: enum { SC_IDLE, SC_READ, SC_PENDING };
+  grant_t: enum { G_NONE, G_HEAD, G_WRITEBACK };
 
 var
   -- host and command queue
@@ -71,7 +76,8 @@ var
   -- update engine
   gen: gen_t;
   in_flight: array [gen_t] of count_t;
-  fence_state: fence_t;
+  passing: array [gen_t] of count_t;
+  draining: boolean;
   fence_done: 0..1;
   unacked: array [0..REQ_DEPTH-1] of req_t;
   unacked_count: 0..REQ_DEPTH;
@@ -95,10 +101,11 @@ var
   -- SRAM controller
   sram: array [word_t] of stamp_t;
   host_last: array [word_t] of stamp_t;
-  scrub_active: boolean;
+  grant: grant_t;
+  scrub_state: scrub_state_t;
   scrub_word: word_t;
   scrub_snapshot: stamp_t;
-  scrub_overwritten: boolean;
+  scrub_hit: boolean;
   resets_left: 0..SRAM_RESETS;
 
   -- ghost state
@@ -119,12 +126,13 @@ begin
   case 3: c.target := T_FENCE;
   case 4: c.target := T_SRAM; c.word := 0; c.stamp := 3;
   case 5: c.target := T_POINTER; c.word := 0; c.stamp := 3; c.publish := true;
+  case 6: c.target := T_SRAM; c.word := 0; c.stamp := 4; c.publish := true;
   else error "script read past its end";
   end;
   return c;
 end;
 
--- Expected values per table version
+-- Table versions of the script
 function expect_default(v: version_t): stamp_t;
 begin
   if v = 0 then return 0; else return 1; end;
@@ -132,12 +140,41 @@ end;
 
 function expect_pointer(v: version_t): stamp_t;
 begin
-  if v < 2 then return 0; else return v; end;
+  switch v
+  case 0, 1: return 0;
+  case 2: return 2;
+  else return 3;
+  end;
 end;
 
-function consistent(l: lookup_rec_t; data: stamp_t; v: version_t): boolean;
+function expect_word(v: version_t): word_t;
 begin
-  return l.dflt = expect_default(v) & l.ptr = expect_pointer(v) & data = expect_pointer(v);
+  if v = 2 then return 1; else return 0; end;
+end;
+
+function expect_tail(v: version_t): stamp_t;
+begin
+  switch v
+  case 0, 1: return 0;
+  case 2: return 2;
+  case 3: return 3;
+  else return 4;
+  end;
+end;
+
+function owned(l: lookup_rec_t; data: stamp_t): boolean;
+begin
+  return exists v: version_t do
+    expect_pointer(v) = l.ptr & expect_word(v) = l.word & expect_tail(v) = data
+  end;
+end;
+
+function consistent(l: lookup_rec_t; data: stamp_t): boolean;
+begin
+  return exists v: version_t do
+    l.issued_in <= v & v <= published
+    & l.dflt = expect_default(v) & l.ptr = expect_pointer(v) & data = expect_tail(v)
+  end;
 end;
 
 function holders(g: gen_t): count_t;
@@ -153,6 +190,37 @@ begin
     if scrub_gen = g then n := n + 1; end;
   end;
   return n;
+end;
+
+function first_passes(g: gen_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for l: lookup_t do
+    if lookup[l].phase = L_PASS1 then
+      if lookup[l].gen = g then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- On-chip publish wait, the same test as in the pipeline model
+function publish_may_issue(): boolean;
+begin
+  return passing[1 - gen] = 0 | PLANT = 1;
+end;
+
+-- Grant for the next controller cycle, from the state before this cycle's
+-- access. A write-back goes ahead of the request FIFO, as in the controller.
+function decide(): grant_t;
+begin
+  if scrub_state = SC_PENDING & grant != G_WRITEBACK then
+    return G_WRITEBACK;
+  end;
+  if req_count > (grant = G_HEAD ? 1 : 0) then
+    return G_HEAD;
+  end;
+  return G_NONE;
 end;
 
 -- FIFO functions
@@ -172,10 +240,14 @@ begin
   undefine req_queue[req_count];
 end;
 
-procedure push_ret(r: ret_t);
+procedure push_ret(kind: ret_kind_t; l: lookup_t; s: stamp_t);
+var a: ret_t;
 begin
   assert ret_count < RET_DEPTH "return FIFO overflow";
-  ret_queue[ret_count] := r;
+  a.kind := kind;
+  a.lookup := l;
+  a.stamp := s;
+  ret_queue[ret_count] := a;
   ret_count := ret_count + 1;
 end;
 
@@ -220,6 +292,16 @@ begin
   scrub_phase := S_IDLE;
 end;
 
+-- End the scrub sequence in the controller
+procedure scrub_end();
+begin
+  scrub_state := SC_IDLE;
+  undefine scrub_word;
+  undefine scrub_snapshot;
+  scrub_hit := false;
+  push_ret(RT_SCRUB_DONE, 0, 0);
+end;
+
 startstate
 begin
   host_pc := 0;
@@ -227,8 +309,11 @@ begin
   cmd_count := 0;
 
   gen := 0;
-  for g: gen_t do in_flight[g] := 0; end;
-  fence_state := F_NONE;
+  for g: gen_t do
+    in_flight[g] := 0;
+    passing[g] := 0;
+  end;
+  draining := false;
   fence_done := 0;
   undefine unacked;
   unacked_count := 0;
@@ -250,13 +335,14 @@ begin
   ret_count := 0;
 
   sram[0] := 0;
-  sram[1] := VERSIONS;
+  sram[1] := UNWRITTEN;
   host_last[0] := 0;
-  host_last[1] := VERSIONS;
-  scrub_active := false;
+  host_last[1] := UNWRITTEN;
+  grant := G_NONE;
+  scrub_state := SC_IDLE;
   undefine scrub_word;
   undefine scrub_snapshot;
-  scrub_overwritten := false;
+  scrub_hit := false;
   resets_left := SRAM_RESETS;
 
   published := 0;
@@ -273,9 +359,10 @@ begin
   host_pc := host_pc + 1;
 end;
 
--- Engine applies an SRAM write
-rule "engine issues SRAM write"
+-- Engine sends an SRAM write. A publish first drains like a fence.
+rule "engine sends SRAM write"
   cmd_count > 0 & cmd_queue[0].target = T_SRAM & req_count < REQ_DEPTH
+  & (!cmd_queue[0].publish | (draining & in_flight[1 - gen] = 0))
 ==>
 var r: req_t;
 begin
@@ -283,10 +370,12 @@ begin
   r.kind := RQ_WRITE;
   r.word := cmd_queue[0].word;
   r.stamp := cmd_queue[0].stamp;
+  r.publish := cmd_queue[0].publish;
   r.lookup := 0;
   push_req(r);
   unacked[unacked_count] := r;
   unacked_count := unacked_count + 1;
+  draining := false;
   pop_cmd();
 end;
 
@@ -295,7 +384,7 @@ rule "engine applies on-chip write"
   cmd_count > 0
   & (cmd_queue[0].target = T_DEFAULT | cmd_queue[0].target = T_POINTER)
   & (unacked_count = 0 | PLANT = 5)
-  & (!cmd_queue[0].publish | in_flight[1 - gen] = 0 | PLANT = 1)
+  & (!cmd_queue[0].publish | publish_may_issue())
 ==>
 begin
   if cmd_queue[0].target = T_DEFAULT then
@@ -311,22 +400,24 @@ begin
   pop_cmd();
 end;
 
--- Fence waits for the old generation twice
-rule "fence drains previous generation"
-  cmd_count > 0 & cmd_queue[0].target = T_FENCE & fence_state = F_NONE
-  & (in_flight[1 - gen] = 0 | PLANT = 2)
+-- Fence and SRAM publish wait for the old generation twice
+rule "engine flips the generation to drain it"
+  cmd_count > 0 & !draining
+  & (cmd_queue[0].target = T_FENCE
+     | (cmd_queue[0].target = T_SRAM & cmd_queue[0].publish))
+  & (in_flight[1 - gen] = 0 | (PLANT = 2 & cmd_queue[0].target = T_FENCE))
 ==>
 begin
   gen := 1 - gen;
-  fence_state := F_DRAIN_NEW;
+  draining := true;
 end;
 
 rule "fence completes"
-  cmd_count > 0 & cmd_queue[0].target = T_FENCE & fence_state = F_DRAIN_NEW
+  cmd_count > 0 & cmd_queue[0].target = T_FENCE & draining
   & (in_flight[1 - gen] = 0 | PLANT = 2)
 ==>
 begin
-  fence_state := F_NONE;
+  draining := false;
   fence_done := 1;
   pop_cmd();
 end;
@@ -343,6 +434,7 @@ ruleset l: lookup_t do
     lookup[l].issued_in := published;
     lookup[l].dflt := dflt_stamp;
     in_flight[gen] := in_flight[gen] + 1;
+    passing[gen] := passing[gen] + 1;
   end;
 
   rule "lookup second pass reads pointer"
@@ -352,6 +444,7 @@ ruleset l: lookup_t do
     lookup[l].phase := L_TAIL;
     lookup[l].ptr := ptr_stamp;
     lookup[l].word := ptr_word;
+    passing[lookup[l].gen] := passing[lookup[l].gen] - 1;
   end;
 
   rule "lookup queues SRAM read"
@@ -363,6 +456,7 @@ ruleset l: lookup_t do
     r.kind := RQ_READ;
     r.word := lookup[l].word;
     r.stamp := 0;
+    r.publish := false;
     r.lookup := l;
     push_req(r);
     lookup[l].phase := L_WAIT;
@@ -381,6 +475,7 @@ ruleset w: word_t do
     r.kind := RQ_SCRUB;
     r.word := w;
     r.stamp := 0;
+    r.publish := false;
     r.lookup := 0;
     push_req(r);
     scrub_phase := S_QUEUED;
@@ -389,58 +484,79 @@ ruleset w: word_t do
   end;
 end;
 
--- SRAM controller serves the request FIFO in order
-rule "SRAM controller serves request"
-  req_count > 0 & ret_count < RET_DEPTH
-  & !(req_queue[0].kind = RQ_SCRUB & scrub_active)
+-- SRAM controller cycle. It carries out the access granted in the previous
+-- cycle and grants the next one from the state as it was before this access,
+-- so a scrub return between two cycles is seen one grant late.
+rule "SRAM controller cycle"
+  (grant != G_NONE | decide() != G_NONE) & ret_count + 2 <= RET_DEPTH
 ==>
 var r: req_t;
-var a: ret_t;
+var next_grant: grant_t;
 begin
-  r := req_queue[0];
-  undefine a;
-  switch r.kind
-  case RQ_WRITE:
-    sram[r.word] := r.stamp;
-    host_last[r.word] := r.stamp;
-    if scrub_active & scrub_word = r.word then
-      scrub_overwritten := true;
+  next_grant := decide();
+  switch grant
+  case G_HEAD:
+    r := req_queue[0];
+    switch r.kind
+    case RQ_WRITE:
+      if r.publish & sram[r.word] != r.stamp & published < VERSIONS-1 then
+        published := published + 1;
+      end;
+      sram[r.word] := r.stamp;
+      host_last[r.word] := r.stamp;
+      push_ret(RT_ACK, 0, 0);
+
+      -- Cancel the scrub write-back of the same word
+      if scrub_state != SC_IDLE & scrub_word = r.word & PLANT != 3 then
+        if scrub_state = SC_READ then
+          scrub_hit := true;
+        elsif PLANT != 7 then
+          if PLANT = 8 then
+            scrub_state := SC_IDLE;
+            push_ret(RT_SCRUB_DONE, 0, 0);
+          else
+            scrub_end();
+          end;
+        end;
+      end;
+    case RQ_READ:
+      if sram[r.word] != host_last[r.word] then
+        error "data: tail read found a scrub write-back over a host write";
+      end;
+      push_ret(RT_DATA, r.lookup, sram[r.word]);
+    case RQ_SCRUB:
+      assert scrub_state = SC_IDLE "second scrub sequence in the controller";
+      scrub_state := SC_READ;
+      scrub_word := r.word;
+      scrub_snapshot := sram[r.word];
+      scrub_hit := false;
     end;
-    a.kind := RT_ACK;
-    a.lookup := 0;
-    a.stamp := 0;
-    push_ret(a);
-  case RQ_READ:
-    a.kind := RT_DATA;
-    a.lookup := r.lookup;
-    a.stamp := sram[r.word];
-    push_ret(a);
-  case RQ_SCRUB:
-    scrub_active := true;
-    scrub_word := r.word;
-    scrub_snapshot := sram[r.word];
-    scrub_overwritten := false;
+    pop_req();
+  case G_WRITEBACK:
+    if scrub_state = SC_PENDING then
+      sram[scrub_word] := scrub_snapshot;
+      scrub_end();
+    elsif PLANT = 8 & !isundefined(scrub_word) then
+      sram[scrub_word] := scrub_snapshot;
+      undefine scrub_word;
+      undefine scrub_snapshot;
+    end;
+  else
   end;
-  pop_req();
+  grant := next_grant;
 end;
 
-rule "SRAM controller writes back scrubbed word"
-  scrub_active & ret_count < RET_DEPTH
+-- Every scrub read is taken to find a corrected error, so the write-back is
+-- pending unless a host write to the word issued after the read.
+rule "SRAM controller returns scrub read"
+  scrub_state = SC_READ & ret_count < RET_DEPTH
 ==>
-var a: ret_t;
 begin
-  if !scrub_overwritten | PLANT = 3 then
-    sram[scrub_word] := scrub_snapshot;
+  if scrub_hit then
+    scrub_end();
+  else
+    scrub_state := SC_PENDING;
   end;
-  undefine a;
-  a.kind := RT_SCRUB_DONE;
-  a.lookup := 0;
-  a.stamp := 0;
-  push_ret(a);
-  scrub_active := false;
-  undefine scrub_word;
-  undefine scrub_snapshot;
-  scrub_overwritten := false;
 end;
 
 -- Engine receives a return
@@ -458,9 +574,8 @@ begin
   case RT_DATA:
     l := lookup[a.lookup];
     if l.phase != L_WAIT then error "SRAM data for a lookup that is not waiting"; end;
-    if a.stamp != l.ptr then error "ownership: lookup read reused or unwritten SRAM word"; end;
-    if !(consistent(l, a.stamp, l.issued_in)
-         | (l.issued_in < VERSIONS-1 & consistent(l, a.stamp, l.issued_in + 1))) then
+    if !owned(l, a.stamp) then error "ownership: lookup read reused or unwritten SRAM word"; end;
+    if !consistent(l, a.stamp) then
       error "data: answer is neither the old nor the new route";
     end;
     leave(a.lookup);
@@ -478,23 +593,24 @@ rule "SRAM domain reset"
 begin
   resets_left := resets_left - 1;
 
-  -- answer waiting lookups as dropped
+  -- Answer waiting lookups as dropped
   for l: lookup_t do
     if lookup[l].phase = L_WAIT then leave(l); end;
   end;
   if scrub_phase = S_QUEUED then scrub_leave(); end;
 
-  -- clear both FIFOs and the scrub sequence
+  -- Clear both FIFOs, the grant and the scrub sequence
   undefine req_queue;
   req_count := 0;
   undefine ret_queue;
   ret_count := 0;
-  scrub_active := false;
+  grant := G_NONE;
+  scrub_state := SC_IDLE;
   undefine scrub_word;
   undefine scrub_snapshot;
-  scrub_overwritten := false;
+  scrub_hit := false;
 
-  -- replay unacknowledged writes in order
+  -- Replay unacknowledged writes in order
   if PLANT = 4 then
     undefine unacked;
     unacked_count := 0;
@@ -507,14 +623,9 @@ begin
 end;
 
 -- Properties
-invariant "SRAM word holds the last host write"
-  forall w: word_t do
-    scrub_active | sram[w] = host_last[w]
-  end;
-
 invariant "in-flight counts match lookups and scrubs"
   forall g: gen_t do
-    in_flight[g] = holders(g)
+    in_flight[g] = holders(g) & passing[g] = first_passes(g)
   end;
 
 liveness "updates complete"

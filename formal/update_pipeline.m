@@ -10,9 +10,9 @@ const
   -- deadlock run sets DEADLOCK_CHECK with a smaller configuration.
   DEADLOCK_CHECK: false;
   SRAM_DEPTH: 6;
-  SCRIPT_LENGTH: 7;
+  SCRIPT_LENGTH: 8;
   SRAM_COMMANDS: 3;
-  VERSIONS: 5;
+  VERSIONS: 6;
 
   -- The RTL spaces write slots 8 cycles apart against a pass of about 41
   -- cycles. Four cycles keep a second publish inside one pass of this
@@ -106,27 +106,29 @@ var
   sram: array [word_t] of stamp_t;
   sram_done: 0..SRAM_COMMANDS;
 
--- Host script: new tail into free space, default publish, pointer publish
--- to the new tail, fence, reuse of the old tail, default publish, SRAM
--- publish of the new tail
+-- Host script: new tail into free word 1, default publish, pointer publish
+-- to word 1, fence, rewrite of word 0, pointer publish to word 0, default
+-- publish, SRAM publish of new data in word 0. The two publishes after the
+-- fence leave a lookup two generations old waiting for its tail when the
+-- SRAM publish flips.
 function target(c: cmd_t): target_t;
 begin
   switch c
-  case 0, 4, 6: return T_SRAM;
-  case 1, 5: return T_ROOT;
-  case 2: return T_POINTER;
+  case 0, 4, 7: return T_SRAM;
+  case 1, 6: return T_ROOT;
+  case 2, 5: return T_POINTER;
   else return T_FENCE;
   end;
 end;
 
 function word_of(c: cmd_t): word_t;
 begin
-  if c = 4 then return 0; else return 1; end;
+  if c >= 4 then return 0; else return 1; end;
 end;
 
 function publishes(c: cmd_t): boolean;
 begin
-  return c = 1 | c = 2 | c = 5 | c = 6;
+  return c = 1 | c = 2 | c >= 5;
 end;
 
 function sram_before(c: cmd_t): 0..SRAM_COMMANDS;
@@ -206,6 +208,14 @@ end;
 function first_pass_v6(s: slot_t): boolean;
 begin
   return (s.op = OP_V6_SHORT | s.op = OP_V6) & !s.second_pass;
+end;
+
+-- On-chip publish wait. A publish write slot may be decided once no IPv6
+-- lookup of the other generation is still before its second pass. A
+-- different wait replaces this test alone.
+function publish_may_issue(): boolean;
+begin
+  return passing[1 - gen] = 0 | PLANT = 1;
 end;
 
 function write_taken(): boolean;
@@ -355,7 +365,6 @@ var
   on_chip: boolean;
   publish: boolean;
   drains: boolean;
-  pass_idle: boolean;
   other_idle: boolean;
   quiet: boolean;
   send_fits: boolean;
@@ -397,15 +406,14 @@ begin
     publish := publishes(cmd_pc);
   end;
   drains := is_fence | (is_sram & publish);
-  pass_idle := passing[1 - gen] = 0;
-  other_idle := in_flight[1 - gen] = 0 & pass_idle;
+  other_idle := in_flight[1 - gen] = 0 & passing[1 - gen] = 0;
 
   -- Judge the head from registers, only while no decision is pending
   quiet := !send_go & (!flip_go | PLANT = 5) & !finish_go & !write_ok & !write_done;
   send_fits := head_valid & is_sram & !sram_wr_valid
     & (!publish | (fence_second & (other_idle | PLANT = 4)) | PLANT = 3);
   write_fits := head_valid & on_chip & idle_q & spacing <= 1
-    & (!publish | pass_idle | PLANT = 1);
+    & (!publish | publish_may_issue());
   flip_fits := head_valid & drains & !fence_second
     & (other_idle | (PLANT = 7 & is_fence));
   finish_fits := head_valid & is_fence & fence_second & (other_idle | PLANT = 7);

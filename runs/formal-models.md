@@ -4,6 +4,115 @@ Run with `make model` on rumur v2025.02.02 and gcc 14 (`-O2 -mcx16`), four
 threads for the clean runs and one for the planted bugs so that their traces
 repeat. Each run has a 300 s limit.
 
+## Late SRAM grant, current publish rule in the messages model
+
+The SRAM controller is to decide its grants a cycle ahead. A corrected scrub
+return can then make the write-back of word X pending after the grant for the
+next cycle has gone to a host write to X. The messages model now has the
+controller's grant register, the pending write-back and the cancel, and it
+checks that every tail read finds the last host write to its word. That data
+check replaces the invariant "SRAM word holds the last host write", which
+also flagged stale words in released space that no lookup reads.
+
+The messages model also moved from the previous publish rule to the current
+one. An on-chip publish waits for the pass count of the other generation, an
+SRAM publish drains like a fence before it is sent, and the script ends with
+an SRAM publish. An answer must match one table version between the lookup's
+issue and its answer, and an SRAM publish counts as visible when it lands.
+
+In the pipeline model the SRAM publish was behind a fence, so removing its
+second wait was not caught. The script now publishes a pointer to the
+rewritten word 0 and a root default between the fence and an SRAM publish
+into word 0. The on-chip publish wait is one function (`publish_may_issue`)
+in both models.
+
+| Run | Before | After |
+|---|---|---|
+| Messages | 66,639 states, 1 s (previous rule) | 237,652 states, 875,523 rules, 2 s |
+| Pipeline, full | 3,221,832 states, 147 s (133 s on this machine) | 3,956,461 states, 14,005,968 rules, 193 s |
+| Pipeline, deadlock | 250,283 states, 19 s | 266,214 states, 567,081 rules, 21 s |
+| Pipeline, SRAM publish without its second wait | not caught, 20,877 explored (by hand) | caught as data (tail), 15,216 states |
+
+```
+model: messages-late-grant (plant 7)
+  pass: planted bug caught (data: tail read found a scrub write-back over a host write) after 96478 states, 323339 rules fired in 1s.
+model: messages-granted-writeback (plant 8)
+  pass: planted bug caught (data: tail read found a scrub write-back over a host write) after 97302 states, 325968 rules fired in 1s.
+model: pipeline (plant 0)
+  pass: 3956461 states, 14005968 rules fired in 193s. (193 s)
+model: pipeline-sram-second-wait (plant 4)
+  with KEY_LIMIT=2 IPV4_KEYS=false HOST_PACED=false DEADLOCK_CHECK=true
+  pass: planted bug caught (data: tail belongs to another table than the walk) after 15216 states, 26272 rules fired in 1s.
+18 passed, 0 failed
+```
+
+The full `make model` took 5 min 38 s of wall time with gcc 12.4, at a
+machine load of 11 to 15, and every run stayed inside its 300 s limit. The
+full pipeline run is the longest at 193 s. The old script took 133 s on the
+same machine just before, at a load that rose from 6 to 16.
+
+### Planted bugs
+
+| Planted bug | Model | Caught as | States at error |
+|---|---|---|---|
+| Publish without the second-pass wait | messages | data | 62,804 |
+| Fence without the drain | messages | ownership | 303,993 |
+| Scrub write-back never dropped | messages | data (stale tail) | 98,463 |
+| No replay after an SRAM reset | messages | ownership | 33,648 |
+| Acknowledge count kept after an SRAM reset | messages | liveness | 249,084 |
+| Pending write-back not cancelled by a host write | messages | data (stale tail) | 96,478 |
+| Granted write-back issued after its cancel | messages | data (stale tail) | 97,302 |
+| SRAM publish without its second wait | pipeline | data (tail) | 15,216 |
+| On-chip write not held for SRAM acknowledges (by hand) | messages | not caught | 574,043 explored |
+| Pass counted as ended at the lane end (by hand) | pipeline | not caught | 22,477 explored |
+
+The other six pipeline bugs are caught as in the section below, within
+1,113 to 14,674 states. The two runs by hand are not part of `make model`.
+
+### Counterexample
+
+Planted bug 7 fails on the first change. The scrubber queues a read of word
+1 just before the host's tail write to it. The controller grants the host
+write while the scrub read is issuing, the scrub return then makes the
+write-back pending, and the host write issues on its old grant. The
+write-back follows and puts back the unwritten word, and the lookup that
+follows the new pointer reads it:
+
+```
+	data: tail read found a scrub write-back over a host write
+ 8 SRAM controller cycle            grant:G_HEAD
+ 9 SRAM controller cycle            scrub_state:SC_READ scrub_word:1
+10 SRAM controller returns scrub read   scrub_state:SC_PENDING
+11 SRAM controller cycle            sram[1]:2 grant:G_WRITEBACK
+13 engine applies on-chip write     published:2
+16 SRAM controller cycle            sram[1]:5 grant:G_HEAD
+17 SRAM controller cycle            (tail read of word 1)
+```
+
+Planted bug 8 takes the same path. The host write clears the pending flag
+in step 11, but the write-back was granted in that step from the flag as it
+stood before, and issues in step 16. The controller must therefore also
+check the pending flag in the cycle of a granted write-back. The unit-bench
+case that follows from both is given in Hitless updates, section Scrub
+write-back and a late grant.
+
+A copy of the messages model that chooses each access in its own cycle, as
+the release 1.0 controller does, passes with planted bug 7 (118,029 states)
+and still catches planted bug 3. The cancel is needed only with the grant a
+cycle ahead.
+
+### Not checked
+
+The models check which lookups a publish waits for, not how many cycles it
+waits, so a faster publish wait needs the unit bench's rate figures as
+well as `make model`. The messages model serves SRAM reads and writes from
+one FIFO and leaves out the read and write queues of the controller, the
+settle cycles and the bus turnaround. The pipeline model still leaves out
+SRAM resets and scrub slots, and neither model has engine or register domain
+resets, key epochs, `TW_APPLIED`, IPv4 answers, ECC or the parser. No
+unit-bench case has been written for the late grant yet, and the controller
+does not yet decide its grants a cycle ahead.
+
 ## Pipeline model on the two-phase cadence
 
 The pipeline model now follows `kp_sched` and `kp_sched_update` register by
