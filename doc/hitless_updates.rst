@@ -159,7 +159,10 @@ can change against it in between:
 The scrubber reads a table word in an idle slot. In the SRAM controller the
 read, the correction and the write-back are one sequence. The write-back is
 dropped when a host write to that word arrives after the scrub read, because
-the host data is newer.
+the host data is newer. The controller decides each grant a cycle ahead, so a
+host write to the word that issues while the write-back is pending also
+cancels it, and a granted write-back issues only if it is still pending in
+its own cycle (Scrub write-back and a late grant).
 
 An SRAM domain reset answers every lookup that waits for the SRAM with the
 dropped status, and each one counts as having left its generation. Scrub
@@ -751,7 +754,8 @@ the check named for it where one is given.
        of commands sent.
    * - Scrub write-back against a host write
      - Inject a single-bit error in SRAM word W and enable the scrubber. Write
-       new data to W between the scrub read and its write-back.
+       new data to W between the scrub read and its write-back, with the host
+       write issued in the cycle after the scrub return among the offsets.
      - W holds the host data afterwards, and a key to W answers with it.
    * - Second passes during a write storm
      - Send IPv6 keys on both lanes while on-chip table writes are queued
