@@ -4,7 +4,7 @@ module kp_result_asm
   import kp_pkg::*;
 #(
   parameter int FRAME_DEPTH_LOG2 = 6,
-  parameter int TRAINING_WORDS   = 64
+  parameter int BURST_PIECES     = 8
 ) (
   input  logic                eng_clk,
   input  logic                eng_rst,
@@ -16,7 +16,7 @@ module kp_result_asm
   output logic                tx_ready_out,
   input  logic                tx_clk,
   input  logic                tx_rst,
-  input  logic [1:0]          link_state,
+  input  logic                keys_open,
   input  logic                retrain_req,
   input  logic                result_retrain_pulse,
   input  logic                train_request_reg,
@@ -97,26 +97,18 @@ module kp_result_asm
     tx_reset_seen <= !eng_rst && (frame_lost || (frame_ready && !ready_before && !engine_reset_seen));
   end
 
-  // Bring link status, epoch and training requests to the transmit clock
+  // Bring key link status, epoch and training requests to the transmit clock
 
-  logic [1:0] state_sample, state_before, state_seen;
-  logic       retrain_seen;
+  logic       open_seen, retrain_seen;
   logic [3:0] epoch_gray, epoch_gray_seen, epoch_seen;
   logic       far_request, host_request;
 
   always_ff @(posedge eng_clk)
     epoch_gray <= cur_epoch ^ (cur_epoch >> 1);
 
-  kp_sync #(.WIDTH(2)) u_state_sync   (.clk(tx_clk), .d(link_state),  .q(state_sample));
+  kp_sync #(.WIDTH(1)) u_open_sync    (.clk(tx_clk), .d(keys_open),   .q(open_seen));
   kp_sync #(.WIDTH(1)) u_retrain_sync (.clk(tx_clk), .d(retrain_req), .q(retrain_seen));
   kp_sync #(.WIDTH(4)) u_epoch_sync   (.clk(tx_clk), .d(epoch_gray),  .q(epoch_gray_seen));
-
-  // Take the link state only when two samples agree, because hunting to locked changes both bits
-  always_ff @(posedge tx_clk) begin
-    state_before <= state_sample;
-    if (state_sample == state_before)
-      state_seen <= state_sample;
-  end
 
   assign epoch_seen = {epoch_gray_seen[3], epoch_gray_seen[3] ^ epoch_gray_seen[2],
                        ^epoch_gray_seen[3:1], ^epoch_gray_seen};
@@ -130,13 +122,13 @@ module kp_result_asm
 
   // Frame and send
 
-  kp_result_tx #(.TRAINING_WORDS(TRAINING_WORDS)) u_tx (
+  kp_result_tx #(.BURST_PIECES(BURST_PIECES)) u_tx (
     .tx_clk, .tx_rst,
     .frame_empty   (read_empty),
     .frame_count   (read_frame[FRAME_BITS-1 -: 3]),
     .frame_results (read_frame[FRAME_BITS-4:0]),
     .frame_pop     (pop),
-    .link_locked   (state_seen == 2'd2),
+    .link_locked   (open_seen),
     .link_retrain  (retrain_seen),
     .key_epoch     (epoch_seen),
     .far_request,

@@ -353,7 +353,7 @@ module kp_top #(
     .tx_ready_out         (tx_ready),
     .tx_clk               (tx_clk),
     .tx_rst               (result_tx_rst),
-    .link_state           (link_state),
+    .keys_open            (rx_fifo_eng_ready),
     .retrain_req          (retrain_req),
     .result_retrain_pulse (result_retrain_pulse),
     .train_request_reg    (train_request),

@@ -181,8 +181,8 @@ if [ "${1:-}" = "--mutants" ]; then
     "if (1'b0) begin" \
     "$tb/tb_result_asm.sv" +seed=1
   record mutant short_training link/kp_result_asm.sv \
-    "parameter int TRAINING_WORDS   = 64" \
-    "parameter int TRAINING_WORDS   = 32" \
+    "parameter int BURST_PIECES     = 8" \
+    "parameter int BURST_PIECES     = 4" \
     "$tb/tb_result_asm.sv" +seed=1
   record mutant level_request link/kp_result_tx.sv \
     "(far_request && !far_before && quiet_left == '0)" \
@@ -192,17 +192,31 @@ if [ "${1:-}" = "--mutants" ]; then
     "(far_request && !far_before && quiet_left == '0)" \
     "(far_request && !far_before)" \
     "$tb/tb_result_asm.sv" +seed=1
+  record mutant guard_from_first_piece link/kp_result_tx.sv \
+    "      if (in_burst)
+        quiet_left <= QUIET_BITS'(GUARD_WORDS);" \
+    "      if (next_piece && pieces_left == '0)
+        quiet_left <= QUIET_BITS'(GUARD_WORDS);" \
+    "$tb/tb_result_asm.sv" +seed=1
   record mutant no_automatic_burst link/kp_result_tx.sv \
     "|| asked_words == REQUEST_BITS'(REQUEST_WORDS))" \
     ")" \
     "$tb/tb_result_asm.sv" +seed=1
   record mutant discard_in_burst link/kp_result_tx.sv \
-    "assign frame_pop = load && !head_empty;" \
-    "assign frame_pop = (phase == 2'd3) && !head_empty;" \
+    "next_pop   <= (phase == 2'd2) && take_frame && !frame_empty && !tx_rst;" \
+    "next_pop   <= (phase == 2'd2) && !frame_empty && !tx_rst;" \
     "$tb/tb_result_asm.sv" +seed=1
   record mutant burst_behind_backlog link/kp_result_tx.sv \
-    "&& wanted && head_empty;" \
-    "&& wanted;" \
+    "assign take_piece = !piece_due && burst_due && (forced || frame_empty);" \
+    "assign take_piece = !piece_due && burst_due;" \
+    "$tb/tb_result_asm.sv" +seed=1
+  record mutant reset_burst_split link/kp_result_tx.sv \
+    "&& burst_due && (forced || frame_empty);" \
+    "&& burst_due && frame_empty;" \
+    "$tb/tb_result_asm.sv" +seed=1
+  record mutant lock_from_link link/kp_result_asm.sv \
+    ".link_locked   (open_seen)," \
+    ".link_locked   (1'b1)," \
     "$tb/tb_result_asm.sv" +seed=1
   record mutant epoch_jump link/kp_result_tx.sv \
     "assign epoch_next = (sent_epoch != key_epoch) ? sent_epoch + 4'd1 : sent_epoch;" \

@@ -6,9 +6,9 @@ module tb_result_asm;
 
   import kp_pkg::*;
 
-  localparam int MAX_SEQ   = 100000;
-  localparam int TRAINING  = 64;
-  localparam int FRAMES    = 64;
+  localparam int MAX_SEQ      = 100000;
+  localparam int BURST_PIECES = 8;
+  localparam int FRAMES       = 64;
 
   int seed     = 1;
   int eng_half = 5556;
@@ -26,7 +26,7 @@ module tb_result_asm;
   logic [3:0]          cur_epoch = 0;
   logic [2:0]          left_gen0, left_gen1;
   logic                tx_ready_out;
-  logic [1:0]          link_state = 2;
+  logic                keys_open = 1;
   logic                retrain_req = 0, result_retrain_pulse = 0, train_request_reg = 0;
   logic [55:0]         tx_word;
   logic [31:0]         result_count, dropped_count, no_route_count;
@@ -142,17 +142,34 @@ module tb_result_asm;
 
   // Far end of the result link
 
-  logic [55:0] history [4];
-  int          phase = -1, phase_votes = 0, candidate = -1;
-  int          word_count = 0;
+  localparam int PIECE_WORDS = 8;
+  localparam int BURST_WORDS = PIECE_WORDS * BURST_PIECES;
+
+  // A frame waits at least this many words between reaching the head of the queue and its first word
+  localparam int HEAD_TO_WORD = 3;
+
+  longint      cycle = 0;
+  bit          aligned = 0;
+  int          pattern_run = 0;
+  int          slot_word = 0;
+  bit          in_piece = 0;
+  logic [55:0] frame_words [4];
   int          frames = 0, idle_frames = 0, delivered = 0;
   int          expect_index = 0;
-  int          training_run = 0, bursts = 0;
-  longint      last_burst_end = 0;
   bit          check_header = 1;
   logic [3:0]  last_epoch = 'x;
   int          epoch_steps = 0;
-  logic [3:0]  burst_words = '0;
+
+  // Pieces and bursts as the far end sees them
+  int          pieces = 0, bursts = 0, burst_pieces = 0, split_bursts = 0;
+  bit          burst_split = 0, last_burst_split = 0;
+  longint      piece_start = 0, burst_start = 0, last_burst_words = 0;
+  longint      reset_burst_end = 0;
+
+  // Queue head times, from the transmit side of the frame queue
+  longint      head_since = -1;
+  longint      popped [$];
+  int          delayed_frames = 0, worst_piece_delay = 0, reset_burst_wait = 0;
 
   function automatic logic [11:0] tag_of(input int index);
     result_t r;
@@ -168,7 +185,8 @@ module tb_result_asm;
     mask = frame[223:219];
     check((6'(mask) & (6'(mask) + 6'd1)) == 6'd0,
           $sformatf("mask %b fills from result 0", mask));
-    // The sent epoch moves by at most one per frame
+
+    // Let the sent epoch move by at most one per frame
     if (last_epoch !== 4'bx) begin
       check(frame[216:213] - last_epoch <= 4'd1,
             $sformatf("epoch stepped from %0d to %0d", last_epoch, frame[216:213]));
@@ -177,16 +195,17 @@ module tb_result_asm;
     end
     last_epoch = frame[216:213];
     if (check_header) begin
-      check(frame[218] == (link_state == 2), "lock bit");
+      check(frame[218] == keys_open, "lock bit");
       check(frame[217] == retrain_req, "retrain bit");
       check(frame[216:213] == cur_epoch, $sformatf("epoch %0d, expected %0d", frame[216:213], cur_epoch));
     end
     count = $countones(mask);
     if (count == 0)
       idle_frames++;
+
+    // Skip results that a reset was allowed to lose, then expect an exact match
     for (int i = 0; i < count; i++) begin
       r = frame[212 - 41*i -: 41];
-      // Skip results that a reset was allowed to lose, then expect an exact match
       while (expect_index < next_seq && sent_lossy[expect_index] && tag_of(expect_index) != r.tag)
         expect_index++;
       checks++;
@@ -203,52 +222,128 @@ module tb_result_asm;
     end
   endtask
 
-  always @(posedge tx_clk) begin
-    logic [223:0] frame;
-    if (tx_rst) begin
-      phase       = -1;
-      phase_votes = 0;
-      word_count  = 0;
-    end else begin
-      history[0] = history[1];
-      history[1] = history[2];
-      history[2] = history[3];
-      history[3] = tx_word;
-      word_count++;
-
-      // Count training bursts
-      if (tx_word == '1 || tx_word == '0)
-        training_run++;
-      else begin
-        if (training_run >= TRAINING) begin
-          bursts++;
-          last_burst_end = $time;
-          check(training_run <= TRAINING + 3, $sformatf("burst of %0d words", training_run));
-        end
-        training_run = 0;
-      end
-      burst_words = {burst_words[2:0], tx_word == '1 || tx_word == '0};
-
-      // Find the frame boundary from the CRC
-      frame = {history[0], history[1], history[2], history[3]};
-      if (phase < 0) begin
-        if (word_count >= 4 && frame[7:0] == reference_crc(frame[223:8]) && frame != '1) begin
-          if (candidate == word_count % 4)
-            phase_votes++;
-          else begin
-            candidate   = word_count % 4;
-            phase_votes = 1;
-          end
-          if (phase_votes == 3)
-            phase = candidate;
-        end
-      end else if (word_count % 4 == phase && burst_words != 4'b1111) begin
-        // A training burst starts on a frame boundary, and a frame is never all training words
-        check(frame[7:0] == reference_crc(frame[223:8]), $sformatf("frame CRC %h, expected %h",
-              frame[7:0], reference_crc(frame[223:8])));
-        take_frame(frame);
-      end
+  // Time the queue head
+  task automatic probe_queue();
+    if (dut.read_empty)
+      head_since = -1;
+    else if (head_since < 0)
+      head_since = cycle;
+    if (dut.pop && !dut.read_empty) begin
+      popped.push_back(head_since);
+      head_since = -1;
     end
+  endtask
+
+  // Compare a frame's first word with the slot that it would have taken with no training
+  task automatic time_frame();
+    longint reached, gap;
+    int     delay;
+    if (popped.size() == 0) begin
+      check(lossy, "a frame with results left the queue without a pop");
+      return;
+    end
+    reached = popped.pop_front();
+    gap     = cycle - reached - HEAD_TO_WORD;
+    check(gap >= 0, $sformatf("frame out %0d words after reaching the queue head", cycle - reached));
+    delay = int'(gap / 4) * 4;
+    if (delay == 0)
+      return;
+    if (reached < reset_burst_end) begin
+      if (delay > reset_burst_wait)
+        reset_burst_wait = delay;
+      return;
+    end
+    delayed_frames++;
+    check(piece_start + PIECE_WORDS > reached, $sformatf("frame held %0d words with no training piece in its wait",
+          delay));
+    if (delay > worst_piece_delay)
+      worst_piece_delay = delay;
+    check(delay <= PIECE_WORDS - 1, $sformatf("result held %0d words behind training pieces", delay));
+  endtask
+
+  task automatic piece_ended();
+    pieces++;
+    burst_pieces++;
+    if (burst_pieces == BURST_PIECES) begin
+      bursts++;
+      burst_pieces     = 0;
+      last_burst_words = cycle - burst_start + 1;
+      last_burst_split = burst_split;
+      if (burst_split)
+        split_bursts++;
+    end
+  endtask
+
+  // Take one word at a frame or piece boundary, or inside one
+  task automatic take_word(input logic [55:0] word);
+    logic [223:0] frame;
+
+    if (slot_word == 0) begin
+      in_piece = (word == '1);
+      if (in_piece) begin
+        piece_start = cycle;
+        if (burst_pieces == 0) begin
+          burst_start = cycle;
+          burst_split = 0;
+        end
+      end else begin
+        if (burst_pieces != 0)
+          burst_split = 1;
+        if (word[55:51] != '0)
+          time_frame();
+      end
+    end else if (word == '1) begin
+      fail($sformatf("all-ones word at word %0d of a %s", slot_word, in_piece ? "piece" : "frame"));
+      aligned = 0;
+      return;
+    end else if (in_piece && word != '0) begin
+      fail($sformatf("piece word %0d is not zero", slot_word));
+    end
+
+    frame_words[slot_word % 4] = word;
+    slot_word++;
+    if (in_piece && slot_word == PIECE_WORDS) begin
+      slot_word = 0;
+      piece_ended();
+    end else if (!in_piece && slot_word == 4) begin
+      slot_word = 0;
+      frame = {frame_words[0], frame_words[1], frame_words[2], frame_words[3]};
+      check(frame[7:0] == reference_crc(frame[223:8]), $sformatf("frame CRC %h, expected %h",
+            frame[7:0], reference_crc(frame[223:8])));
+      take_frame(frame);
+    end
+  endtask
+
+  // Learn the frame boundary from a whole burst of pieces back to back
+  task automatic hunt(input logic [55:0] word);
+    if (pattern_run > 0 && pattern_run < BURST_WORDS && word == ((pattern_run % PIECE_WORDS == 0) ? '1 : '0))
+      pattern_run++;
+    else
+      pattern_run = (word == '1) ? 1 : 0;
+    if (pattern_run == BURST_WORDS) begin
+      aligned          = 1;
+      slot_word        = 0;
+      pieces          += BURST_PIECES;
+      bursts++;
+      burst_pieces     = 0;
+      last_burst_split = 0;
+      reset_burst_end  = cycle;
+    end
+  endtask
+
+  always @(posedge tx_clk) begin
+    cycle++;
+    probe_queue();
+    if (tx_rst) begin
+      aligned      = 0;
+      pattern_run  = 0;
+      burst_pieces = 0;
+      head_since   = -1;
+      popped.delete();
+    end else if (aligned)
+      take_word(tx_word);
+    else
+      hunt(tx_word);
   end
 
   // Test steps
@@ -257,26 +352,26 @@ module tb_result_asm;
     repeat (count) @(posedge eng_clk);
   endtask
 
+  task automatic words(input int count);
+    repeat (count) @(posedge tx_clk);
+  endtask
+
   task automatic wait_burst(input int bursts_before, input string why);
     int limit = 0;
-    while (bursts == bursts_before && limit < 2000) begin
+    while (bursts == bursts_before && limit < 4000) begin
       @(posedge tx_clk);
       limit++;
     end
     check(bursts == bursts_before + 1, $sformatf("training burst after %s", why));
   endtask
 
-  // Wait at most 2000 words for a count of training words, on an all-ones word if asked
-  task automatic wait_training(input int count, input bit ones);
-    fork
-      wait (training_run == count && (!ones || history[3] == '1));
-      repeat (2000) @(posedge tx_clk);
-    join_any
-    disable fork;
+  task automatic register_request();
+    @(posedge reg_clk) train_request_reg <= 1;
+    @(posedge reg_clk) train_request_reg <= 0;
   endtask
 
   initial begin
-    int     bursts_before, steps_before, pulses_before;
+    int     bursts_before, steps_before, pulses_before, split_before;
     int     full_rate;
     longint asked_at;
     void'($value$plusargs("seed=%d", seed));
@@ -288,28 +383,28 @@ module tb_result_asm;
     lane_result = '0;
     sram_result = '0;
 
-    // Leave reset and train
+    // Leave reset and learn the frame boundary from the burst
     cycles(8);
     eng_rst = 0;
     tx_rst  = 0;
     wait_burst(0, "transmit reset");
+    check(aligned, "frame boundary learned from the burst after reset");
     cycles(200);
-    check(phase >= 0, "frame boundary found");
     check(idle_frames > 10, "idle frames while empty");
 
-    // Light traffic goes out in partial frames
+    // Send light traffic in partial frames
     $display("  step: light traffic");
     rate = 10;
     cycles(3000);
     $display("  %0d frames, %0d results, worst latency %0d ns", frames, delivered, latency_max / 1000);
 
-    // Full key rate, with stale epochs
+    // Run the full key rate with stale epochs
     $display("  step: full rate with stale epochs");
     rate       = 44;
     stale_rate = 10;
     cycles(5000);
 
-    // Bursts of three per cycle
+    // Send bursts of three per cycle
     $display("  step: bursts of three results per cycle");
     for (int k = 0; k < 10; k++) begin
       rate = 100;
@@ -328,66 +423,72 @@ module tb_result_asm;
           $sformatf("left by generation %0d/%0d, sent %0d/%0d", left_seen[0], left_seen[1], sent_gen[0], sent_gen[1]));
     $display("  %0d frames, %0d results, worst latency %0d ns", frames, delivered, latency_max / 1000);
 
-    // Results wait through a burst at the full key rate
+    // Interleave pieces with frames at the full key rate
     $display("  step: far-end request at full key rate, %0d%% per source", full_rate);
     rate = full_rate;
     cycles(500);
     bursts_before = bursts;
+    split_before  = split_bursts;
     @(posedge rx_clk) result_retrain_pulse <= 1;
     wait_burst(bursts_before, "far-end request");
-    repeat (1000) @(posedge tx_clk);
+    $display("  burst over %0d words, %s", last_burst_words,
+             last_burst_split ? "frames between pieces" : "pieces back to back");
+    words(1000);
     check(bursts == bursts_before + 1, "a held request gives one burst");
     result_retrain_pulse <= 0;
     cycles(500);
 
-    // A new edge inside the guard is ignored, and one after it is not
+    // Ignore a new edge inside the guard, and take one after it
     $display("  step: request guard");
     bursts_before = bursts;
     @(posedge rx_clk) result_retrain_pulse <= 1;
     wait_burst(bursts_before, "second far-end request");
-    repeat (40) @(posedge tx_clk);
+    words(40);
     result_retrain_pulse <= 0;
-    repeat (40) @(posedge tx_clk);
+    words(40);
     result_retrain_pulse <= 1;
-    repeat (600) @(posedge tx_clk);
+    words(600);
     check(bursts == bursts_before + 1, "an edge 80 words after a burst is ignored");
     result_retrain_pulse <= 0;
-    repeat (20) @(posedge tx_clk);
+    words(20);
     result_retrain_pulse <= 1;
     wait_burst(bursts_before + 1, "an edge after the guard");
     result_retrain_pulse <= 0;
     cycles(500);
 
-    // Training on the register request
+    // Train on the register request
     $display("  step: register request");
     bursts_before = bursts;
-    @(posedge reg_clk) train_request_reg <= 1;
-    @(posedge reg_clk) train_request_reg <= 0;
+    register_request();
     wait_burst(bursts_before, "register request");
     cycles(1000);
 
-    // A request made near the end of a burst waits for an empty frame queue
-    $display("  step: register request near the end of a burst");
+    // A second register request during a burst gives another burst after it
+    $display("  step: register request during a burst");
     bursts_before = bursts;
-    @(posedge reg_clk) train_request_reg <= 1;
-    @(posedge reg_clk) train_request_reg <= 0;
-    wait_training(TRAINING - 12, 0);
-    @(posedge reg_clk) train_request_reg <= 1;
-    @(posedge reg_clk) train_request_reg <= 0;
-    wait_training(0, 0);
-    asked_at = $time;
-    wait_training(1, 1);
-    check(training_run == 1 && history[3] == '1, "second burst after a request near the end of a burst");
-    check(expect_index == next_seq || sent_time[expect_index] > $time - 30 * 2 * eng_half,
-          $sformatf("second burst started with results %0d ns old still queued",
-                    ($time - sent_time[expect_index]) / 1000));
-    $display("  second burst held %0d words after the first", ($time - asked_at) / 8333);
-    wait_burst(bursts_before + 1, "request near the end of a burst");
+    register_request();
+    fork
+      wait (burst_pieces == BURST_PIECES - 2);
+      words(4000);
+    join_any
+    disable fork;
+    register_request();
+    wait_burst(bursts_before, "the first register request");
+    wait_burst(bursts_before + 1, "a register request during a burst");
     cycles(1000);
+    check(split_bursts > split_before, $sformatf("%0d bursts split by frames at the full key rate",
+          split_bursts - split_before));
+
+    // On an idle link the pieces go back to back
+    $display("  step: register request on an idle link");
     rate = 0;
     cycles(600);
     check(expect_index == next_seq, $sformatf("all results out after the bursts, %0d of %0d", expect_index, next_seq));
-    check(latency_max < 1000000, $sformatf("results held through a burst leave within 1 us, worst %0d ns",
+    bursts_before = bursts;
+    register_request();
+    wait_burst(bursts_before, "register request on an idle link");
+    check(!last_burst_split, "burst on an idle link sent back to back");
+    check(latency_max < 1000000, $sformatf("results held through bursts leave within 1 us, worst %0d ns",
           latency_max / 1000));
     $display("  worst latency through the bursts %0d ns, frame queue peak %0d of %0d", latency_max / 1000,
              most_frames, FRAMES);
@@ -397,33 +498,33 @@ module tb_result_asm;
     rate          = 20;
     check_header  = 0;
     bursts_before = bursts;
-    asked_at      = $time;
     @(posedge rx_clk) retrain_req <= 1;
+    asked_at = cycle;
     wait_burst(bursts_before, "an unanswered key-link request");
-    check(($time - asked_at) / 8333 >= 256 + TRAINING,
-          $sformatf("no automatic burst before 256 words, ended after %0d", ($time - asked_at) / 8333));
-    check(($time - asked_at) / 8333 <= 256 + TRAINING + 40,
-          $sformatf("automatic burst soon after 256 words, ended after %0d", ($time - asked_at) / 8333));
+    check(burst_start - asked_at >= 256, $sformatf("no automatic burst before 256 words, first piece after %0d",
+          burst_start - asked_at));
+    check(burst_start - asked_at <= 256 + 40, $sformatf("automatic burst soon after 256 words, first piece after %0d",
+          burst_start - asked_at));
     wait_burst(bursts_before + 1, "a request still unanswered");
     retrain_req <= 0;
     cycles(20);
     check_header = 1;
     cycles(500);
 
-    // Header follows the key link
+    // Follow the receive FIFO and the engine in the header
     $display("  step: header fields");
     check_header = 0;
-    link_state   = 1;
+    keys_open    = 0;
     cur_epoch    = cur_epoch + 1;
     cycles(20);
     check_header = 1;
     cycles(500);
-    link_state   = 2;
+    keys_open    = 1;
     check_header = 0;
     cycles(20);
     check_header = 1;
 
-    // The sent epoch walks one step per frame
+    // Walk the sent epoch one step per frame
     $display("  step: epoch walk");
     rate = 0;
     cycles(20);
@@ -435,7 +536,7 @@ module tb_result_asm;
     check(last_epoch == cur_epoch, "sent epoch reaches the engine epoch");
     check_header = 1;
 
-    // Transmit reset alone, then engine reset alone, in mid traffic
+    // Reset the transmit side alone, then the engine side alone, in mid traffic
     $display("  step: transmit reset in traffic");
     rate   = 40;
     cycles(500);
@@ -444,7 +545,7 @@ module tb_result_asm;
     bursts_before = bursts;
     pulses_before = reset_pulses;
     @(posedge tx_clk) tx_rst <= 1;
-    repeat (3) @(posedge tx_clk);
+    words(3);
     tx_rst <= 0;
     cycles(20);
     lossy = 0;
@@ -466,9 +567,12 @@ module tb_result_asm;
     rate = 0;
     cycles(400);
     check(expect_index == next_seq, $sformatf("all results out, %0d of %0d", expect_index, next_seq));
+    check(delayed_frames > 0, "some frame waited behind a training piece");
 
-    $display("tb_result_asm: %0d results sent, %0d delivered, %0d frames, %0d idle, %0d bursts",
-             next_seq, delivered, frames, idle_frames, bursts);
+    $display("tb_result_asm: %0d results sent, %0d delivered, %0d frames, %0d idle, %0d pieces, %0d bursts, %0d split",
+             next_seq, delivered, frames, idle_frames, pieces, bursts, split_bursts);
+    $display("tb_result_asm: %0d frames held by a piece, worst %0d words, worst %0d words behind a reset burst",
+             delayed_frames, worst_piece_delay, reset_burst_wait);
     $display("tb_result_asm: worst result latency %0d ns, frame queue peak %0d of %0d", latency_max / 1000,
              most_frames, FRAMES);
     $display("%0d passed, %0d failed", checks - errors, errors);

@@ -118,3 +118,58 @@ the same figures: 1,981 LUT4 and 1,298 flip-flops after synthesis, `tx_clk`
 MHz against 66.67, 16 of 16 checks. The result path's RTL has not changed
 since the first run, so this is the baseline for the ECMP change: at most
 198 more LUT4 (2,179), and every clock at its scaled target on both grades.
+
+## Training pieces and grade 7
+
+The frame queue is no longer held by a whole training burst. A burst is now eight pieces of
+8 words (one all-ones word and seven all-zero words), each starting on a frame boundary. The
+burst after a transmit reset still goes out as one block of 64 words. Every other piece starts
+only at a boundary where the frame queue is empty, so frames go out between pieces while results
+wait, and on an idle link the pieces follow each other as before. The lock bit now follows the
+receive FIFO (`keys_open`) instead of the key receiver state.
+
+The grade 7 miss came from the load decision on the last word of a frame slot. It compared the
+training counter, chose between training and a frame, and drove the FIFO pop in the same cycle.
+The transmitter now makes that choice on the third word of the slot from the queue state that
+the head sample takes in the same cycle, and registers it. The last word then carries only
+flops into the frame load and the read pointer enables, and the 64-word counter is gone. The
+first grade 7 run then met 160 MHz at 169.03 MHz, with the frame CRC as the worst path (5.92 ns
+through the XOR tree of one half of the frame). The CRC is now split into four parts of 54 bits
+instead of two of 108, and the worst grade 7 path became the slot choice itself.
+
+The choice uses the same queue sample as before, so a frame leaves in the same cycle as in
+release 1.0 and no cycle is added between a result and its frame. The unit bench gave the same
+worst latencies as the release 1.0 transmitter in its steps before the first burst (245 ns and
+434 ns at 90 MHz, seed 1).
+
+```
+PASS tx_clk 182.78 MHz at 160.00
+PASS eng_clk 160.36 MHz at 96.01
+PASS no hold violations: 0 violations
+     tx_clk 5.47 ns, 5 logic steps, u_frames.empty_flag_TRELLIS_FF_Q -> u_tx.next_pop_TRELLIS_FF_Q
+```
+
+| Figure | Release 1.0 | Training pieces |
+|---|---|---|
+| LUT4 after synthesis | 1,981 | 1,843 |
+| TRELLIS_FF after synthesis | 1,298 | 1,312 |
+| CCU2C | 77 | 70 |
+| TRELLIS_COMB packed | 3,427 | 3,265 |
+| Grade 7 `tx_clk`, seed 1 (target 160) | 133.23 MHz | 182.78 MHz |
+| Grade 7 `tx_clk`, seed 2 | | 182.42 MHz |
+| Grade 7 `eng_clk`, seed 1 (target 96) | 154.23 MHz | 160.36 MHz |
+| Grade 7 `eng_clk`, seed 2 | | 163.96 MHz |
+| Grade 8 `tx_clk`, seed 1 (target 160) | 169.41 MHz | 198.22 MHz |
+| Grade 8 `eng_clk`, seed 1 (target 120) | 196.66 MHz | 174.67 MHz |
+| Grade 8 `tx_clk`, seed 2 | | 221.24 MHz |
+| Grade 8 `eng_clk`, seed 2 | | 186.08 MHz |
+
+`reg_clk` stays above 1,000 MHz on both grades. Seed 1 of each grade is the `make ooc-result`
+run (16 of 16 checks on each grade, no hold violation). Seed 2 was run with the same synthesis
+and nextpnr options and read from its log, which reports no hold violation either. Synthesis
+does not depend on the grade, so both grades have the counts above. The ECMP change is measured
+against 1,843 LUT4, of which a tenth is 184 LUT4 (at most 2,027).
+
+The whole design was not placed with this change, so the routed `tx_clk` and the latency sum
+of the full device are not updated here. The crossing from `keys_open` to `tx_clk` is a new
+two-flop synchronizer and is not yet in the crossing list.

@@ -16,7 +16,7 @@ catches.
 |---|---|---|
 | `tb_cdc_fifo.sv` | `kp_cdc_fifo` | 60 resets in mid traffic (write side alone, read side alone, short and long, both, and one during the other's handshake), with writes and reads offered in the first cycle after ready rises. Every word read must be the next one written since the reader's last reset, and after a final drain no word may be missing. Ready must be low whenever its own reset is asserted, every reset must end in a two-sided reset, and no control output may be unknown outside reset. |
 | `tb_key_rx.sv` | `kp_key_rx` with `kp_rx_fifo` | Training with lane delays made of a common offset of 0 to 3 bits and a random lag of 0 to 15 bits behind the earliest lane (one lane at 0 and one at 15), lock, three CRC failures within 64 words, four failures over 1,050 words (lock kept), four failures within 900 words (lock lost), a 12-word corruption burst at full rate with relock from data alone, garbage until the retrain request rises, the request dropped through a training burst and raised again 64 words after it, the request repeated after 512 unanswered words, a training burst while locked (which must raise the result-link request), an engine reset alone, the result-link request in idle words, a second burst while that request is already high (which must still give a new rising edge), a key clock stop of 1.3 µs, a receive reset with new lane delays, a deskew sweep and 16 trainings with random lane delays, six lane faults held for 600 words with equal lane delays and a far end that answers retrain requests (lane 0 stuck at 0, lane 7 stuck at 1, every lane stuck at 0, every lane stuck at 1, lane 13 inverted, and lane 5 stuck at 0 with idle words while unlocked), an unrequested burst while hunting, a requested burst after lock returned on data words, and a burst 300 words after the request fell. The sweep trains once for every lag of 0 to 15 bits on one lane at each common offset (64 trainings), and every training must lock and deliver a short run of traffic. Each lane fault must end in a loss of lock with rejected words counted and the FIFO flushed, raise the retrain request (or, with idle words left intact, lose lock again after locking on them), and the link must lock again within 1,200 words of the lanes' return with no result-link request from the bursts that answer its requests. Every key word must arrive once and in order, none may be missing while the link is locked, and none may come out that was written before the FIFO last left reset. Each flush must give a start and an end pulse, and the Gray counts must move one bit at a time and match the error pulses. Every key word sent in the last 100 words before the clock stop must be delivered, or be sent less than 3 µs before the flush start pulse that the stop causes. |
-| `tb_result_asm.sv` | `kp_result_asm` | Idle frames, light traffic in partial frames, full key rate with stale epochs, bursts of three results per cycle, a far-end request held high at full key rate, a second request inside and after the 256-word guard, the register request, a second register request near the end of a burst, the automatic burst on an unanswered key-link request, header fields, a walk of six epoch steps, a transmit reset and an engine reset in traffic. The far-end model finds the frame boundary from the CRC and checks every frame CRC with its own division, every result in order, the counters, the burst length, and the epoch step between frames. |
+| `tb_result_asm.sv` | `kp_result_asm` | Idle frames, light traffic in partial frames, full key rate with stale epochs, bursts of three results per cycle, a far-end request held high at full key rate, a second request inside and after the 256-word guard, the register request, a second register request during a burst, a burst on an idle link, the automatic burst on an unanswered key-link request, header fields with the receive FIFO closed, a walk of six epoch steps, a transmit reset and an engine reset in traffic. The far-end model learns the frame boundary from the burst after a transmit reset, which must come as eight pieces back to back, and then follows frames and training pieces. It checks every frame CRC with its own division, every result in order, the counters, the epoch step between frames, that no all-ones word appears inside a frame or piece, and that at least one burst at the full key rate is split by frames. |
 
 The run script uses two engine clocks for the result path: 90 MHz and 72 MHz (`+eng_half=6944`).
 
@@ -25,8 +25,10 @@ The run script uses two engine clocks for the result path: 90 MHz and 72 MHz (`+
 A reset may lose data that was in flight, but never duplicate, reorder or replay it. The
 benches mark results and words that were sent close to a reset, and only those may be missing.
 A training burst loses nothing: results made during a burst wait in the frame queue, and every
-one of them must reach the far end within 1 µs of leaving the engine. A burst other than the one
-after a transmit reset must not start while results older than 30 engine cycles are still queued.
+one of them must reach the far end within 1 µs of leaving the engine. The result bench times each
+frame from the cycle it reaches the head of the frame queue. With no training it leaves at the
+first frame boundary at least 3 words later, and any longer wait must come from a training piece
+in that wait and stay within 7 words. The burst after a transmit reset is exempt.
 
 Reject markers written just before a loss of lock can be flushed with the FIFO, so the key
 link bench requires at most one marker per CRC error over the whole run and exactly one per
@@ -58,13 +60,16 @@ error while the link stays locked.
 | `request_never_expires` | A request claims any later burst, however late. | `tb_key_rx` |
 | `crc_polynomial` | The CRC uses x^8 + x^2 + 1. | `tb_result_asm` |
 | `no_epoch_drop` | Stale results keep their status. | `tb_result_asm` |
-| `short_training` | The transmitter sends 32 training words. | `tb_result_asm` |
+| `short_training` | A burst has four pieces. | `tb_result_asm` |
 | `level_request` | The far-end request starts a burst as a level. | `tb_result_asm` |
 | `no_guard` | A far-end edge right after a burst starts another. | `tb_result_asm` |
+| `guard_from_first_piece` | The 256-word guard counts from the first piece of a burst. | `tb_result_asm` |
 | `no_automatic_burst` | An unanswered key-link request never starts a burst. | `tb_result_asm` |
-| `discard_in_burst` | Frames are taken and thrown away during a burst. | `tb_result_asm` |
+| `discard_in_burst` | Frames are taken and thrown away during a training piece. | `tb_result_asm` |
 | `epoch_jump` | The sent epoch jumps to the engine's value. | `tb_result_asm` |
-| `burst_behind_backlog` | A requested burst starts without waiting for an empty frame queue. | `tb_result_asm` |
+| `burst_behind_backlog` | A training piece starts without waiting for an empty frame queue. | `tb_result_asm` |
+| `reset_burst_split` | The burst after a transmit reset waits for an empty frame queue between pieces. | `tb_result_asm` |
+| `lock_from_link` | The frames always show the key link locked. | `tb_result_asm` |
 | `tx_reset_unreported` | A transmit reset gives no `tx_reset_seen` pulse. | `tb_result_asm` |
 
 Clearing the write pointer as soon as the request rises, without waiting for the acknowledge,
