@@ -278,3 +278,23 @@ design as built.
      - major
      - None yet. The measured worst answers stay below the limit (2.31 µs in the rate runs at 72 MHz), but the bound does not. Listed as a known issue for the grade 7 release.
      - ``scripts/latency.py --eng 72`` fails.
+   * - R44
+     - A lane learns that a lookup needs an SRAM tail only inside its second pass, so a gate at issue must reserve a slot for every IPv6 second pass. Each slot is then held 42 + 18.3 = 60.3 engine cycles at 72 MHz, and 16 slots per lane allow 38.2 million IPv6 lookups per second (45.8 million at 90 MHz) against 50 million.
+     - critical
+     - No gate at issue. The grant stays at the lane end, and a tail request that finds no free slot waits in a queue of its lane, in order, and is never refused (R39). The queue wait enters the latency sum.
+     - SRAM unit bench (the burst case that refused 30 lookups), top-level stream ``exhaust`` in ``make sim-rate`` at 72 and 90 MHz, ``scripts/latency.py``.
+   * - R45
+     - One-write changes sent at 3.125 million commands per second offer 1.5625 million publishes per second during full IPv6 traffic. At 72 MHz one publish every 53 cycles gives 1.36 million, so the 32-entry command queue fills in about 78 µs and the storm runs at 87% of the port's rate.
+     - major
+     - The publish wait under IPv6 traffic is cut to no more than 46 cycles at 72 MHz (R23).
+     - Scheduler unit bench (one-write storm at the host's rate at 72 and 90 MHz), top-level stream ``storm1`` in ``make sim-rate`` with the host's wait on ``TW_SPACE`` reported.
+   * - R46
+     - In cycle n a corrected scrub read of word X returns and sets its write-back pending, while a host write to X is granted for n+1 by a decision made before the write-back was pending. The host write issues in n+1, the write-back in n+2, and X returns to its old contents with valid ECC.
+     - major
+     - A host write to X that issues while the write-back of X is pending cancels it, and a granted write-back issues only if it is still pending in its own cycle.
+     - Messages model with the grant decided a cycle ahead (planted bugs 7 and 8 caught), SRAM unit bench with the host write one cycle after the scrub return.
+   * - R47
+     - An engine reset alone holds the receive FIFO for 0.64 to 0.72 µs while the frames still show the key link locked, so the ASIC sends about 80 keys that are discarded.
+     - minor
+     - The frames' lock bit comes from the engine side of the receive FIFO and reads unlocked whenever the FIFO does not take keys, after lock before the FIFO is ready and through an engine reset alone.
+     - Top-level scenarios with an engine reset alone, clock return and a CRC-error relock, in which the ASIC end sends from the first frame that shows lock and every such key is answered.

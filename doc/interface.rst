@@ -406,17 +406,26 @@ pattern of the key link. No frame word can be all ones, because every frame
 word holds a whole prefix-length field and a length is at most 128. A receiver
 that holds the frame boundary therefore knows a piece by an all-ones word where
 a frame would start, and it skips the 7 words after it. A receiver without
-alignment learns the lag of each lane from 8 consecutive pieces, because 8
-all-ones words are enough to learn a lane lag of up to 15 bit times.
+alignment learns the lag of each lane and the frame boundary from the 8 pieces
+of one burst, whether they come back to back or with frames between them,
+because 8 all-ones words are enough to learn a lane lag of up to 15 bit times
+and no frame word can be taken for one.
 
 The burst after the transmit domain leaves reset is sent at once, with its
 pieces back to back, because the reset empties the frame queue. Every other
 burst is sent piece by piece. A piece starts only at a frame boundary where
 the frame queue is empty, and frames go out between pieces whenever results
 wait. When the queue stays empty the pieces follow each other with no gap, so
-on an idle link the burst is the same 64 words. A result that reaches the
-transmitter while a piece is sent waits for at most the 7 words left of the
-piece, and training never holds a result for longer.
+on an idle link the burst is the same 64 words. The transmitter chooses
+between a frame and a piece one word before each frame boundary, so a piece
+holds a waiting frame for at most one frame slot (4 words) beyond the
+boundary that the frame would have taken, and training never holds a result
+for longer.
+
+The burst after a transmit reset is the exception. Results that reach the
+queue during it wait up to 64 words. They belong to keys from before the
+reset, which the key epoch step at the end of the reset covers, so they carry
+the dropped status (Key epoch).
 
 The transmitter sends a burst on a rising edge of the retrain request in
 key-link idle words, when ``CONTROL`` bit 1 is written with one, and on its
@@ -434,7 +443,8 @@ ignores the idle-word request and this cause during a burst and for 256
 words after its last piece. It reads the idle-word request only from idle
 words that the key receiver accepts while locked. A ``CONTROL`` bit 1 write
 is not ignored during a burst, so one that arrives then gives another burst
-after it. The ASIC finds the frame boundary from the CRC.
+after it. The ASIC takes the frame boundary from the training pieces and
+checks it with the CRC of every frame.
 
 A far end whose result receiver has lost alignment sends only idle key words,
 so its link drains and the pieces of the burst that it asked for then follow
