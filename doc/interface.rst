@@ -308,8 +308,8 @@ board reset the frames step it, one per frame, to the engine's new value.
 
 The ASIC keeps these rules, which make every lost key visible.
 
-* It sends only idle words while the result frames show the key link
-  unlocked.
+* It sends only idle words while its result receiver has no frame
+  alignment and while the result frames show the key link unlocked.
 * When it sees the epoch change, it holds each tag that was sent and not yet
   answered unused for 3 µs plus the result link's transit time, and discards
   any answer to such a tag in that time. Without this rule a late answer to a
