@@ -282,6 +282,16 @@ acknowledge), and that direction falls under the same row. The board reset
 pin has no routed check, because ``rst_n`` has no timing relation to
 ``ref_clk`` and two flops follow its release.
 
+Each row names the instances that take its crossing. The Synchronizer column
+gives the receiving instance: a ``kp_sync`` or ``kp_pulse_sync``, the flop
+that takes an asynchronous set, or, for a FIFO, the ``kp_cdc_fifo``
+instance, which stands for its four synchronizers (``u_wr_ptr_sync``,
+``u_rd_ptr_sync``, ``u_request_sync`` and ``u_reader_sync``). The Source
+register column gives the registers whose value is held still while the
+other side reads it, and the reset flops whose assertion is asynchronous.
+Their loads can be any flop of the receiving clock. In both columns ``*``
+stands for one index or one part of a name.
+
 .. list-table::
    :header-rows: 1
 
@@ -290,6 +300,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - Unit
      - What crosses
      - Mechanism
+     - Synchronizer
+     - Source register
      - Bound
      - Routed check
    * - ``rx_clk``
@@ -297,6 +309,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_rx_fifo``
      - Key words, four banks
      - FIFO
+     - ``rx_fifo.g_bank[*].u_bank``
+     -
      - 8.33 ns
      - Delay
    * - ``rx_clk``
@@ -304,6 +318,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_rx_fifo``
      - Key clock beat
      - ``kp_sync``
+     - ``rx_fifo.u_beat_sync``
+     -
      - 8.33 ns
      - Delay
    * - ``eng_clk``
@@ -311,6 +327,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_result_asm``
      - Result frames
      - FIFO
+     - ``result_asm.u_frames``
+     -
      - 8.33 ns
      - Delay
    * - ``eng_clk``
@@ -318,6 +336,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_result_asm``
      - Key epoch
      - Gray code, ``kp_sync``
+     - ``result_asm.u_epoch_sync``
+     -
      - 8.33 ns
      - Delay
    * - ``rx_clk``
@@ -325,6 +345,9 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_result_asm``
      - Link state, retrain request, far-end retrain level
      - ``kp_sync``
+     - ``result_asm.u_state_sync``, ``result_asm.u_retrain_sync``,
+       ``result_asm.u_far_sync``
+     -
      - 8.33 ns
      - Delay
    * - ``reg_clk``
@@ -332,6 +355,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_result_asm``
      - Training request
      - ``kp_pulse_sync``
+     - ``result_asm.u_host_train.u_sync``
+     -
      - 8.33 ns
      - Delay
    * - ``eng_clk``
@@ -339,6 +364,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_sram_port``
      - Read requests, write requests
      - FIFO
+     - ``sram_port.u_requests``, ``sram_port.u_writes``
+     -
      - 7.50 ns
      - Delay
    * - ``sram_clk``
@@ -346,6 +373,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_sram_port``
      - Read returns
      - FIFO
+     - ``sram_port.u_returns``
+     -
      - 7.50 ns
      - Delay
    * - ``sram_clk``
@@ -353,6 +382,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_sram_port``
      - Write acknowledge count
      - Gray code, ``kp_sync``
+     - ``sram_port.u_ack_sync``
+     -
      - 7.50 ns
      - Delay
    * - ``sram_cap_clk``
@@ -360,6 +391,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_sram_ctrl``
      - Captured read data
      - FIFO
+     - ``sram_port.u_ctrl.u_capture``
+     -
      - 7.50 ns
      - Delay
    * - ``sram_clk``
@@ -367,6 +400,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_sram_ctrl``
      - Capture reset
      - ``kp_sync``
+     - ``sram_port.u_ctrl.u_cap_rst``
+     -
      - 7.50 ns
      - Delay
    * - ``reg_clk``
@@ -374,6 +409,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_host``
      - Table commands
      - FIFO
+     - ``host.u_commands``
+     -
      - 11.1 ns
      - Delay
    * - ``eng_clk``
@@ -381,6 +418,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_host``
      - Error log entries, one at a time
      - Request and acknowledge, held entry, ``kp_sync``
+     - ``host.u_entry_request``, ``host.u_entry_ack``
+     - ``host.entry_held``
      - 11.1 ns
      - Delay
    * - ``reg_clk``
@@ -388,6 +427,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_host``, ``kp_sram_scrub``
      - ``SCRUB_SRAM_WORDS``
      - Request and acknowledge, held value, ``kp_sync``
+     - ``sram_port.u_scrub.u_sync``, ``host.u_words_ack``
+     - ``host.scrub_words``
      - 7.50 ns
      - Delay
    * - ``reg_clk``
@@ -395,6 +436,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_scrub``
      - Scrub enable
      - ``kp_sync``
+     - ``scrub.u_sync``
+     -
      - 11.1 ns
      - Delay
    * - ``eng_clk``
@@ -402,6 +445,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_scrub``, ``kp_sram_scrub``
      - SRAM sweep run level and start toggle
      - ``kp_sync``
+     - ``sram_port.u_scrub.u_sync``
+     -
      - 7.50 ns
      - Delay
    * - ``sram_clk``
@@ -409,6 +454,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_sram_scrub``, ``kp_scrub``
      - SRAM sweep done toggle
      - ``kp_sync``
+     - ``scrub.u_sync``
+     -
      - 7.50 ns
      - Delay
    * - ``eng_clk``
@@ -416,6 +463,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_host``
      - Engine counters, ``TW_APPLIED``, ``FENCE_DONE`` and ``KEY_EPOCH``
      - Request and acknowledge, held snapshot, ``kp_sync``
+     - ``host.u_snap_request``, ``host.u_snap_ack``
+     - ``host.snap_eng``
      - 11.1 ns
      - Delay
    * - ``qspi_sck``
@@ -423,6 +472,10 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_host``
      - Write, read and done toggles, with the address and data they hand over
      - Toggles, ``kp_sync``
+     - ``host.u_toggle_sync``
+     - ``host.u_target.write_addr``, ``host.u_target.write_data``,
+       ``host.u_target.write_first``, ``host.u_target.read_addr``,
+       ``host.u_target.done_addr``
      - 20.0 ns
      - Delay
    * - ``reg_clk``
@@ -430,6 +483,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_qspi_target``
      - Read data
      - Held register, taken at least 7 ``qspi_sck`` clocks after its request
+     -
+     - ``host.read_data``
      - 20.0 ns
      - Delay
    * - PLL lock, ``reg_clk``
@@ -437,6 +492,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_qspi_target``
      - Register reset or PLL loss (``blocked``)
      - Asynchronous set, ``kp_sync``
+     - ``host.u_target.cut``
+     -
      - 20.0 ns
      - Delay
    * - Pin ``qspi_cs_n``
@@ -444,6 +501,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_qspi_target``
      - Transfer start and end
      - Asynchronous reset, moved only while ``qspi_sck`` is low
+     -
+     -
      - 8.0 ns
      - Pin to reset inputs
    * - ``rx_clk``
@@ -451,6 +510,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_host``
      - Link state
      - ``kp_sync``
+     - ``host.u_link_sync``
+     -
      - 8.33 ns
      - Delay
    * - ``rx_clk``
@@ -458,6 +519,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_host``
      - CRC error and lock loss counts, decoded from Gray in ``rx_clk`` and held
      - Request and acknowledge, held copy, ``kp_sync``
+     - ``host.u_rx_request``, ``host.u_rx_ack``
+     - ``host.rx_held``
      - 8.33 ns
      - Delay
    * - PLL lock, ``eng_clk``, ``sram_clk``
@@ -465,6 +528,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_host``
      - PLL locks, engine ready, SRAM ready
      - ``kp_sync``
+     - ``host.u_flag_sync``
+     -
      - 7.50 ns
      - Delay
    * - ``rx_clk``
@@ -472,6 +537,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_resets``
      - Key clock beat
      - ``kp_sync``
+     - ``resets.beat_synchronizer``
+     -
      - 8.33 ns
      - Delay
    * - PLL lock, ``reg_clk``
@@ -479,6 +546,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_resets``
      - PLL locks, key clock present, soft reset toggles
      - ``kp_sync``
+     - ``resets.status_synchronizer``, ``resets.soft_synchronizer``
+     -
      - 10.0 ns
      - Delay
    * - ``ref_clk``
@@ -486,6 +555,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_resets``
      - Reset-seen toggles
      - ``kp_sync``
+     - ``resets.seen_synchronizer``
+     -
      - 10.0 ns
      - Delay
    * - ``ref_clk``
@@ -493,6 +564,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_reset_sync``, ``kp_resets``
      - Domain reset requests, board reset
      - Asynchronous assertion, three-flop release
+     - ``resets.*_reset``, ``resets.*_board_reset``
+     - ``resets.board_rst``, ``resets.*_reset.hold``
      - 7.50 ns
      - Delay
    * - ``ref_clk``
@@ -501,6 +574,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - Edge clock stop, divider and DDR cell resets
      - Stop input of ``ECLKSYNCB``, and asynchronous resets released while
        the edge clock is stopped
+     -
+     - ``resets.rx_div_rst``, ``resets.tx_div_rst``
      - 8.33 ns
      - Delay
    * - Pin ``rst_n``
@@ -508,6 +583,8 @@ pin has no routed check, because ``rst_n`` has no timing relation to
      - ``kp_resets``
      - Board reset
      - Asynchronous assertion, two-flop release
+     -
+     -
      - None
      - None
 
@@ -803,26 +880,40 @@ returns against the bounds above, the bit order of ``IDDRX2F`` and
 ``ODDRX2F``, each soft reset alone (the reset of that domain only, its
 length and one reset-seen pulse) and a board reset.
 
-``make crossing-check`` reads the crossing table above and the detailed
-timing report of the routed committed seed. For a row checked by delay, it
-checks every net arc that nextpnr lists between the two clocks against the
-smaller of their periods, taken from the constraints of the run. For a pin
-row, it checks the routed delay from the pin buffer to every load against
-the bound of the row, and every load must be a flop of the listed clock.
-nextpnr times an asynchronous set or reset input like a data input of its
-flop, so those arcs are checked too. The check fails on an arc between two
-clocks that no row lists, on a listed pair without an arc, on a pin without
-a clocked load, and on a clock that has no constraint. A FIFO row and a row
-whose mechanism starts with "Request and acknowledge" also list the pair in
-the other direction, and a row whose routed check is None is not checked. A
-PLL lock output is not clocked, and nextpnr does not time it. Note that the
-check works on clock pairs, so a new crossing between two clocks that
-already have a row is timed but not reported as missing from the table.
+``make crossing-check`` reads the crossing table above, the detailed timing
+report of the routed committed seed and, where it must trace a source, the
+routed design beside the report. nextpnr lists each crossing arc as the
+net that drives a flop input, with the arrival from the launching clock
+edge. The check assigns every arc between two different clocks to a row
+checked by delay. The arc must join two clocks of the row, and it must
+either end in one of the row's synchronizers or be launched only by the
+row's source registers. The launching registers are found by tracing the
+routed netlist back through LUTs, carry cells and the read side of LUT RAM
+to the first flops of the launching clock. Every arc of a row must arrive
+within the smaller of the two periods, taken from the constraints of the
+run.
 
-On the release run the check passed all 24 clock pairs (1,177 arcs) and
-the ``qspi_cs_n`` pin row. The smallest margin was that of ``ref_clk`` to
+The check fails on an arc that no row takes, and it names the flop input
+and its launching registers. A crossing between two clocks that already
+have a row therefore fails unless it lands on a listed synchronizer or
+comes only from listed source registers. It also fails on a row without an arc,
+on a row checked by delay that names no synchronizer or source register, on
+a clock without a constraint and when the routed design cannot be read for
+a trace. For a pin row, it checks the routed delay from the pin buffer to
+every load against the bound of the row, and every load must be a flop of
+the listed clock. nextpnr times an asynchronous set or reset input like a
+data input of its flop, so those arcs are checked too. A row whose routed
+check is None is not checked. A PLL lock output is not clocked, and nextpnr
+does not time it.
+
+On the routed design of the release run (commit 2162ad6, committed seed 1)
+the check passes all 29 rows checked by delay, with 1,177 arcs, and the
+``qspi_cs_n`` pin row. The smallest margin is that of ``ref_clk`` to
 ``rx_clk``, 3.83 ns against 8.33 ns, from the board reset to the receive
-domain's reset synchronizer.
+domain's reset synchronizer. ``make check-selftest`` plants two crossings
+between clocks that already have rows (the key epoch Gray code taken
+straight into a transmit flop, and the live QSPI address read in
+``reg_clk``), and the check reports each of them.
 
 ``make clock-net-check``, which ``make pack-check`` runs, lists the net on
 every clock pin of the synthesized netlist (flops, block and distributed RAM,

@@ -9,10 +9,21 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pad_budget import BudgetError, Routed  # noqa: E402
 from report import clock_name  # noqa: E402
 
 # Mechanisms whose pointers or acknowledge also cross back from the reading side
 BOTH_WAYS = ("FIFO", "Request and acknowledge")
+
+# Cell name suffixes that synthesis and packing append to a register or instance path
+CELL_SUFFIX = r"(?:$|[.$\[]|_TRELLIS_|_LUT4_|_CCU2C_|_DPRAM)"
+CLOCK_PINS = ("CLK", "WCK")
+FIFO_SYNCS = ("u_wr_ptr_sync", "u_rd_ptr_sync", "u_request_sync", "u_reader_sync")
+STOP_TYPES = ("TRELLIS_IO", "EHXPLLL", "DCCA")
+
+
+class PlanError(Exception):
+    pass
 
 
 def edge_clock(event):
@@ -30,9 +41,9 @@ def list_table(lines, start):
         index += 1
     rows = []
     for line in lines[index + 1:]:
-        if line.startswith("   * - "):
+        if line.startswith("   * - ") or line.rstrip() == "   * -":
             rows.append([line[7:].strip()])
-        elif line.startswith("     - ") and rows:
+        elif (line.startswith("     - ") or line.rstrip() == "     -") and rows:
             rows[-1].append(line[7:].strip())
         elif line.startswith("       ") and rows:
             rows[-1][-1] = (rows[-1][-1] + " " + line.strip()).strip()
@@ -41,58 +52,153 @@ def list_table(lines, start):
     return rows
 
 
+def pattern(text):
+    """Regular expression for an instance path in which * stands for one index or name part."""
+    body = "".join("[^.]*" if char == "*" else re.escape(char) for char in text)
+    return re.compile(body + CELL_SUFFIX)
+
+
+def names(cell):
+    return re.findall(r"``([^`]+)``", cell)
+
+
 def read_plan(path):
-    """Crossing rows of the clock and reset plan: from, to, mechanism, bound and check of each."""
-    with open(path) as handle:
-        lines = handle.read().split("\n")
+    """Crossing rows of the clock and reset plan."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise PlanError(f"cannot read {path}: {error}")
     try:
         start = next(i for i in range(len(lines) - 1) if lines[i] == "Crossings" and lines[i + 1].startswith("---"))
     except StopIteration:
-        raise ValueError(f"{path} has no Crossings section")
+        raise PlanError(f"{path} has no Crossings section")
     rows = list_table(lines, start)
     if len(rows) < 2:
-        raise ValueError(f"{path}: no crossing table under Crossings")
+        raise PlanError(f"{path}: no crossing table under Crossings")
     header = rows[0]
+    wanted = ("From", "To", "What crosses", "Mechanism", "Synchronizer", "Source register", "Bound", "Routed check")
     try:
-        columns = {name: header.index(name) for name in ("From", "To", "What crosses", "Mechanism", "Bound",
-                                                         "Routed check")}
+        columns = {name: header.index(name) for name in wanted}
     except ValueError as error:
-        raise ValueError(f"{path}: crossing table header {header}: {error}")
+        raise PlanError(f"{path}: crossing table header {header}: {error}")
     plan = []
     for number, row in enumerate(rows[1:], 1):
         if len(row) != len(header):
-            raise ValueError(f"{path}: crossing row {number} has {len(row)} cells, want {len(header)}")
+            raise PlanError(f"{path}: crossing row {number} has {len(row)} cells, want {len(header)}")
         cell = {name: row[index] for name, index in columns.items()}
         bound = re.search(r"([0-9.]+) ns", cell["Bound"])
-        plan.append({
+        entry = {
             "number": number,
-            "from": re.findall(r"``([A-Za-z0-9_]+)``", cell["From"]),
-            "to": re.findall(r"``([A-Za-z0-9_]+)``", cell["To"]),
+            "from": [n for n in names(cell["From"]) if re.fullmatch(r"[A-Za-z0-9_]+", n)],
+            "to": [n for n in names(cell["To"]) if re.fullmatch(r"[A-Za-z0-9_]+", n)],
             "what": cell["What crosses"],
             "mechanism": cell["Mechanism"],
+            "synchronizers": names(cell["Synchronizer"]),
+            "held": names(cell["Source register"]),
             "bound": float(bound.group(1)) if bound else None,
             "check": cell["Routed check"],
-        })
+        }
+        if entry["mechanism"].startswith("FIFO"):
+            entry["synchronizers"] = [f"{fifo}.{sync}" for fifo in entry["synchronizers"] for sync in FIFO_SYNCS]
+        entry["sync_patterns"] = [pattern(text) for text in entry["synchronizers"]]
+        entry["held_patterns"] = [pattern(text) for text in entry["held"]]
+        entry["pairs"] = {(source, target) for source in entry["from"] for target in entry["to"]}
+        if entry["mechanism"].startswith(BOTH_WAYS):
+            entry["pairs"] |= {(target, source) for source, target in entry["pairs"]}
+        plan.append(entry)
     return plan
 
 
+def matches(patterns, name):
+    return any(p.match(name) for p in patterns)
+
+
+class Launchers:
+    """Registers that launch a crossing arc, traced back through logic in the routed design."""
+
+    def __init__(self, path):
+        self.path = path
+        self.design = None
+        self.cache = {}
+
+    def load(self):
+        print(f"reading {self.path} to trace launching registers")
+        sys.stdout.flush()
+        try:
+            self.design = Routed(self.path)
+        except BudgetError as error:
+            raise PlanError(str(error))
+
+    def clock_of(self, name):
+        cell = self.design.cells[name]
+        for pin in CLOCK_PINS:
+            net = self.design.net(name, pin) if cell["connections"].get(pin) else None
+            if net is not None:
+                return clock_name(net)
+        return None
+
+    def find(self, driver, clock):
+        """Registers on clock in the fan-in of a driving cell, stopping at every other register."""
+        key = (driver, clock)
+        if key in self.cache:
+            return self.cache[key]
+        if self.design is None:
+            self.load()
+        if driver not in self.design.cells:
+            raise PlanError(f"{driver} drives a crossing arc but is not in {self.path}")
+        found, seen, pending = set(), set(), [driver]
+        while pending:
+            name = pending.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            cell = self.design.cells[name]
+            registered = self.clock_of(name)
+            if registered == clock:
+                found.add(name)
+            if cell["type"] in STOP_TYPES or registered is not None and cell["type"] != "TRELLIS_COMB":
+                continue
+
+            # follow the read side of a LUT RAM, whose write side belongs to its write clock
+            for pin, direction in cell.get("port_directions", {}).items():
+                if direction != "input" or pin in CLOCK_PINS or pin == "WRE" or pin.startswith(("WD", "WAD")):
+                    continue
+                for bit in cell["connections"].get(pin, []):
+                    if bit in self.design.driver_of_bit:
+                        pending.append(self.design.driver_of_bit[bit][0])
+            if len(seen) > 5000:
+                raise PlanError(f"the fan-in of {driver} has over 5000 cells")
+        self.cache[key] = found
+        return found
+
+
 def main():
-    parser = argparse.ArgumentParser(description="check routed crossing delays against their bounds")
+    parser = argparse.ArgumentParser(description="check routed crossing arcs against the synchronizers of the plan")
     parser.add_argument("report", help="nextpnr report.json written with --detailed-timing-report")
+    parser.add_argument("--routed", help="routed design, to trace the registers that launch an arc "
+                                         "(default: routed.json or routed.json.tmp beside the report)")
     parser.add_argument("--plan", default="doc/clock_reset_plan.rst", help="clock and reset plan with the crossing table")
     args = parser.parse_args()
 
     passed = failed = 0
     try:
         plan = read_plan(args.plan)
+        print(f"reading {args.report}")
+        sys.stdout.flush()
         with open(args.report) as f:
             report = json.load(f)
-    except (OSError, ValueError) as error:
+    except (OSError, ValueError, PlanError) as error:
         print(f"FAIL {error}")
         print("0 passed, 1 failed")
         return 1
 
-    # take the clock periods from the constraints
+    # A run that missed timing leaves its routed design as routed.json.tmp
+    routed = args.routed or os.path.join(os.path.dirname(args.report), "routed.json")
+    if not args.routed and not os.path.exists(routed) and os.path.exists(routed + ".tmp"):
+        routed += ".tmp"
+    launchers = Launchers(routed)
+
     periods = {clock_name(name): 1000.0 / value["constraint"] for name, value in report.get("fmax", {}).items()}
     nets = report.get("detailed_net_timings")
     if not nets:
@@ -100,16 +206,16 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    # take the listed pairs and the rule of each
-    delay_pairs = collections.defaultdict(list)
-    pin_rows = []
+    # sort the rows by their routed check
+    delay_rows, pin_rows = [], []
     for row in plan:
         if row["check"].startswith("Delay"):
-            for source in row["from"]:
-                for target in row["to"]:
-                    delay_pairs[(source, target)].append(row["number"])
-                    if row["mechanism"].startswith(BOTH_WAYS):
-                        delay_pairs[(target, source)].append(row["number"])
+            if not row["pairs"] or not row["synchronizers"] and not row["held"]:
+                print(f"FAIL crossing row {row['number']}: a delay rule needs its clocks and a synchronizer "
+                      f"or source register")
+                failed += 1
+            else:
+                delay_rows.append(row)
         elif row["check"].startswith("Pin to"):
             if row["bound"] is None or not row["from"] or not row["to"]:
                 print(f"FAIL crossing row {row['number']}: a pin rule needs a pin, a clock and a bound in ns")
@@ -121,7 +227,7 @@ def main():
             failed += 1
 
     # collect every arc whose launch and capture clocks differ
-    arcs = collections.defaultdict(list)
+    arcs = []
     unknown = set()
     for net in nets:
         source = edge_clock(net.get("event", ""))
@@ -132,44 +238,73 @@ def main():
             if source not in periods or target not in periods:
                 unknown.add((source, target))
                 continue
-            arcs[(source, target)].append((max(endpoint["delay"]), net["net"], endpoint["cell"]))
+            arcs.append({"source": source, "target": target, "delay": max(endpoint["delay"]),
+                         "cell": endpoint["cell"], "port": endpoint["port"], "net": net["net"],
+                         "driver": net.get("driver", "")})
+    print(f"{len(arcs)} crossing arcs, {len(delay_rows)} rows checked by delay")
 
-    total = sum(len(found) for found in arcs.values())
-    print(f"{total} crossing arcs between {len(arcs)} clock pairs, {len(delay_pairs)} pairs listed")
+    # match each arc to the rows whose synchronizer takes it, or whose source registers launch it
+    found = collections.defaultdict(list)
+    strays = collections.defaultdict(list)
+    try:
+        for arc in arcs:
+            pair = (arc["source"], arc["target"])
+            rows = [row for row in delay_rows if pair in row["pairs"]]
+            hits = [row for row in rows if matches(row["sync_patterns"], arc["cell"])]
+            if not hits and any(row["held"] for row in rows):
+                registers = launchers.find(arc["driver"], arc["source"])
+                arc["launch"] = sorted(registers)
+                hits = [row for row in rows
+                        if registers and row["held"] and all(matches(row["held_patterns"], r) for r in registers)]
+            if hits:
+                for row in hits:
+                    found[row["number"]].append(arc)
+            else:
+                strays[(pair, arc["cell"])].append(arc)
+    except PlanError as error:
+        print(f"FAIL {error}")
+        failed += 1
 
-    # check the arcs of every listed pair against the smaller period
-    for pair in sorted(set(delay_pairs) | set(arcs)):
-        source, target = pair
-        rows = ", ".join(str(n) for n in sorted(set(delay_pairs.get(pair, []))))
-        if pair not in delay_pairs:
-            worst = max(arcs[pair])
-            print(f"FAIL {source} -> {target}: not in the crossing table ({worst[1]} to {worst[2]})")
+    # report every arc that lands on no listed synchronizer
+    for (pair, cell), group in sorted(strays.items()):
+        worst = max(group, key=lambda arc: arc["delay"])
+        launch = worst.get("launch")
+        origin = f"launched by {', '.join(launch[:3])}" if launch else f"driven by {worst['driver']}"
+        listed = [row for row in delay_rows if pair in row["pairs"]]
+        reason = "lands on no listed synchronizer or source register" if listed else "between clocks that no row lists"
+        print(f"FAIL {pair[0]} -> {pair[1]}: {cell}.{worst['port']} {reason} ({origin}, {len(group)} arcs, "
+              f"worst {worst['delay']:.2f} ns)")
+        failed += 1
+
+    # check each row against the smaller period of each arc
+    for row in delay_rows:
+        group = found.get(row["number"], [])
+        label = f"row {row['number']} {'/'.join(row['from'])} -> {'/'.join(row['to'])}"
+        instances = ", ".join(row["synchronizers"] + row["held"])
+        if not group:
+            print(f"FAIL {label}: no routed arc reaches {instances}")
             failed += 1
             continue
-        if pair not in arcs:
-            print(f"FAIL {source} -> {target}: listed (rows {rows}), but the report has no arc")
-            failed += 1
-            continue
-        bound = min(periods[source], periods[target])
-        worst = max(arcs[pair])
-        ok = worst[0] <= bound
-        print(f"{'PASS' if ok else 'FAIL'} {source} -> {target}: worst {worst[0]:.2f} ns, bound {bound:.2f} ns, "
-              f"{len(arcs[pair])} arcs, rows {rows} ({worst[1]} to {worst[2]})")
+        worst = min(group, key=lambda arc: min(periods[arc["source"]], periods[arc["target"]]) - arc["delay"])
+        bound = min(periods[worst["source"]], periods[worst["target"]])
+        ok = all(arc["delay"] <= min(periods[arc["source"]], periods[arc["target"]]) for arc in group)
+        print(f"{'PASS' if ok else 'FAIL'} {label} ({row['what']}): worst {worst['delay']:.2f} ns, "
+              f"bound {bound:.2f} ns, {len(group)} arcs ({worst['net']} to {worst['cell']}.{worst['port']})")
         passed += ok
         failed += not ok
 
     # check each reset pin from its buffer to every load
     for row in pin_rows:
         for pin in row["from"]:
-            found = []
+            loads = []
             for net in nets:
                 if net.get("driver") != f"{pin}$tr_io":
                     continue
                 for endpoint in net.get("endpoints", []):
-                    found.append((max(endpoint["delay"]), edge_clock(endpoint.get("event", "")), endpoint["cell"],
+                    loads.append((max(endpoint["delay"]), edge_clock(endpoint.get("event", "")), endpoint["cell"],
                                   endpoint["port"]))
-            clocked = [f for f in found if f[1] is not None]
-            stray = [f for f in clocked if f[1] not in row["to"]]
+            clocked = [load for load in loads if load[1] is not None]
+            stray = [load for load in clocked if load[1] not in row["to"]]
             if not clocked:
                 print(f"FAIL {pin} -> {', '.join(row['to'])}: pin rule of row {row['number']}, "
                       f"but the report has no clocked load of {pin}")
@@ -181,7 +316,7 @@ def main():
                 failed += 1
             worst = max(clocked)
             ok = worst[0] <= row["bound"]
-            ports = ", ".join(sorted({f[3] for f in clocked}))
+            ports = ", ".join(sorted({load[3] for load in clocked}))
             print(f"{'PASS' if ok else 'FAIL'} {pin} -> {', '.join(row['to'])}: worst {worst[0]:.2f} ns, "
                   f"bound {row['bound']:.2f} ns, {len(clocked)} loads on {ports}, row {row['number']} "
                   f"({worst[2]}.{worst[3]})")

@@ -13,17 +13,97 @@ from report import clock_name  # noqa: E402
 LIMIT_NS = 3000.0
 CLOCKS = ("rx_clk", "eng_clk", "sram_clk", "tx_clk")
 
-# Cycle counts of the units as built, from the rate and latency budgets
-PATH = {"rx_clk": 6, "eng_clk": 105, "sram_clk": 19, "tx_clk": 11}
+# Latency terms of an IPv6 lookup with an SRAM tail, in the order a key meets them.
+# Cycles is a count in the clock of the term, or the name of a rule below that
+# derives the count from the clocks. Update a count here when a unit changes.
+TERMS = [
+    {"key": "receive", "name": "deserializer, deskew, CRC, receive FIFO write", "clock": "rx_clk", "cycles": 6},
+    {"key": "receive_added", "name": "added receive pipeline", "clock": "rx_clk", "cycles": 0},
+    {"key": "receive_wait", "name": "receive FIFO wait", "clock": "eng_clk", "cycles": "receive_wait"},
+    {"key": "issue", "name": "receive FIFO crossing, parser and issue", "clock": "eng_clk", "cycles": 7},
+    {"key": "first_pass", "name": "first pass, front, twelve stages, lane end", "clock": "eng_clk", "cycles": 42},
+    {"key": "second_pass_wait", "name": "second pass wait for its lane", "clock": "eng_clk", "cycles": 2},
+    {"key": "second_pass", "name": "second pass", "clock": "eng_clk", "cycles": 42},
+    {"key": "engine_added", "name": "added engine pipeline", "clock": "eng_clk", "cycles": 0},
+    {"key": "tail_queue", "name": "tail request queue wait (placeholder)", "clock": "eng_clk", "cycles": 14},
+    {"key": "sram_port", "name": "SRAM port, request and return", "clock": "eng_clk", "cycles": 8},
+    {"key": "sram_read", "name": "SRAM controller, capture FIFO, ECC", "clock": "sram_clk", "cycles": 19},
+    {"key": "sram_added", "name": "added SRAM read path pipeline", "clock": "sram_clk", "cycles": 0},
+    {"key": "assembly", "name": "result assembly", "clock": "eng_clk", "cycles": 4},
+    {"key": "transmit", "name": "frame queue, framer, serializer", "clock": "tx_clk", "cycles": 11},
+    {"key": "transmit_added", "name": "added transmit pipeline", "clock": "tx_clk", "cycles": 0},
+    {"key": "training", "name": "training piece and the rest of a frame", "clock": "tx_clk", "cycles": "training"},
+    {"key": "unseen", "name": "frames written but not yet seen", "clock": "tx_clk", "cycles": "unseen"},
+    {"key": "bunched", "name": "bunched results", "clock": "tx_clk", "cycles": "bunched"},
+    {"key": "drained", "name": "drained receive backlog", "clock": "tx_clk", "cycles": "drained"},
+]
+
+# Link and rate figures of the rules
+FRAME_WORDS = 4
+FRAME_RESULTS = 5
+PIECE_WORDS = 8
+UNSEEN_FRAMES = 2
 KEY_WORDS = 120.0e6
-PASS_DELAY = 44
-ROUNDING_WORDS = 7
-RELEASED_WRITES = 0.125
-TRAINING_WORDS = 64
-HIDDEN_FRAMES = 2
 LINK_RESULTS = 150.0e6
 KEY_RESULTS = 120.0e6
-SOURCES = 3
+RESULT_SOURCES = 3
+ROUNDING_WORDS = 7
+RELEASED_WRITES = 0.125
+
+
+def cycles(key):
+    return next(term["cycles"] for term in TERMS if term["key"] == key)
+
+
+def backlog(words, writes):
+    """Receive backlog bound B = D (3r + 4w - 4) + 2 delta, in words."""
+    delay = cycles("first_pass") + cycles("second_pass_wait")
+    return max(0.0, delay * (3 * words + 4 * writes - 4)) + 2 * ROUNDING_WORDS
+
+
+def receive_wait(mhz):
+    """Words ahead of a key and the second passes due, served at 2 - 2w lanes per cycle."""
+    words = KEY_WORDS / (mhz["eng_clk"] * 1.0e6)
+    delay = cycles("first_pass") + cycles("second_pass_wait")
+    held = backlog(words, RELEASED_WRITES)
+    return math.ceil(((held + words * delay) / 2 + ROUNDING_WORDS) / (2 - 2 * RELEASED_WRITES))
+
+
+def training(mhz):
+    """A queued result waits for at most the rest of a piece and the rest of the frame on the link."""
+    return (PIECE_WORDS - 1) + (FRAME_WORDS - 1)
+
+
+def unseen(mhz):
+    return UNSEEN_FRAMES * FRAME_WORDS
+
+
+def bunched(mhz):
+    """Frames queued while lookups of different lengths finish together, for the SRAM part of the path."""
+    period = {clock: 1000.0 / mhz[clock] for clock in CLOCKS}
+    spread = (cycles("sram_port") * period["eng_clk"]
+              + (cycles("sram_read") + cycles("sram_added")) * period["sram_clk"])
+    arrival = min(2.0 * KEY_RESULTS, RESULT_SOURCES * mhz["eng_clk"] * 1.0e6)
+    frames = math.ceil((arrival - LINK_RESULTS) * spread * 1.0e-9 / FRAME_RESULTS)
+    return max(0, frames) * FRAME_WORDS
+
+
+def drained(mhz):
+    """Frames queued while both lanes drain a receive backlog of IPv4 words faster than the link."""
+    words = KEY_WORDS / (mhz["eng_clk"] * 1.0e6)
+    frames = 0
+    for writes in (0.0, RELEASED_WRITES):
+        spare = 2 - words - 2 * writes
+        if spare <= 0:
+            raise ValueError("the engine clock cannot carry the key rate")
+        seconds = backlog(words, writes) / spare * 1.0e-6 / mhz["eng_clk"]
+        rate = (2 - 2 * writes) * mhz["eng_clk"] * 1.0e6
+        frames = max(frames, math.ceil(max(0.0, rate - LINK_RESULTS) * seconds / FRAME_RESULTS))
+    return frames * FRAME_WORDS
+
+
+RULES = {"receive_wait": receive_wait, "training": training, "unseen": unseen, "bunched": bunched,
+         "drained": drained}
 
 
 def clocks_from_report(path):
@@ -53,46 +133,10 @@ def clocks_from_report(path):
     return clocks
 
 
-def worst_case(mhz):
-    period = {clock: 1000.0 / mhz[clock] for clock in CLOCKS}
-    rows = []
-
-    # Unqueued path of an IPv6 lookup with an SRAM tail
-    unqueued = sum(PATH[clock] * period[clock] for clock in CLOCKS)
-    rows.append(("unqueued path", unqueued))
-
-    # Receive wait bound of the budgets: backlog B = D (3r + 4w - 4) + 2 delta, served with the second
-    # passes due at 2 - 2w lanes per cycle
-    words = KEY_WORDS / (mhz["eng_clk"] * 1.0e6)
-    backlog = max(0.0, PASS_DELAY * (3 * words + 4 * RELEASED_WRITES - 4)) + 2 * ROUNDING_WORDS
-    wait = math.ceil(((backlog + words * PASS_DELAY) / 2 + ROUNDING_WORDS) / (2 - 2 * RELEASED_WRITES))
-    rows.append(("receive FIFO wait, %d eng cycles" % wait, wait * period["eng_clk"]))
-
-    # Results can outrun the link only while lookups of different lengths finish together, for at
-    # most the SRAM part of the path. Three sources (two lanes and the SRAM port) bound the rate.
-    spread = 8 * period["eng_clk"] + PATH["sram_clk"] * period["sram_clk"]
-    arrival = min(2.0 * KEY_RESULTS, SOURCES * mhz["eng_clk"] * 1.0e6)
-    bunched = math.ceil((arrival - LINK_RESULTS) * spread * 1.0e-9 / 5.0)
-    # A receive backlog of IPv4 words drains through both lanes, which can outrun the link too
-    drained = 0
-    for writes in (0.0, RELEASED_WRITES):
-        held = max(0.0, PASS_DELAY * (3 * words + 4 * writes - 4)) + 2 * ROUNDING_WORDS
-        if 2 - words - 2 * writes <= 0:
-            sys.exit("latency: the engine clock cannot carry the key rate")
-        seconds = held / (2 - words - 2 * writes) * period["eng_clk"] * 1.0e-9
-        rate = (2 - 2 * writes) * mhz["eng_clk"] * 1.0e6
-        drained = max(drained, math.ceil(max(0.0, rate - LINK_RESULTS) * seconds / 5.0))
-    rows.append(("training burst, %d words" % TRAINING_WORDS, TRAINING_WORDS * period["tx_clk"]))
-    rows.append(("%d frames queued unseen at the burst start" % HIDDEN_FRAMES, HIDDEN_FRAMES * 4 * period["tx_clk"]))
-    rows.append(("%d frames of bunched results" % bunched, bunched * 4 * period["tx_clk"]))
-    rows.append(("%d frames of a drained receive backlog" % drained, drained * 4 * period["tx_clk"]))
-    return rows
-
-
 def main():
     parser = argparse.ArgumentParser(description="worst-case answer latency")
     parser.add_argument("--report", help="nextpnr report.json of a routed run")
-    parser.add_argument("--eng", type=float, help="engine clock in MHz")
+    parser.add_argument("--eng", type=float, help="engine clock in MHz (overrides the report)")
     parser.add_argument("--rx", type=float, default=120.0, help="receive word clock in MHz")
     parser.add_argument("--tx", type=float, default=120.0, help="transmit word clock in MHz")
     parser.add_argument("--sram", type=float, default=133.333, help="SRAM clock in MHz")
@@ -101,6 +145,9 @@ def main():
     if arguments.report:
         mhz = clocks_from_report(arguments.report)
         source = arguments.report
+        if arguments.eng:
+            mhz["eng_clk"] = arguments.eng
+            source += ", eng_clk from the command line"
     elif arguments.eng:
         mhz = {"rx_clk": arguments.rx, "eng_clk": arguments.eng, "sram_clk": arguments.sram, "tx_clk": arguments.tx}
         source = "the command line"
@@ -109,12 +156,21 @@ def main():
     for clock in CLOCKS:
         if not mhz[clock] > 0.0:
             sys.exit("latency: %s of %s MHz is not a clock" % (clock, mhz[clock]))
-
     print("latency: clocks from %s: %s" % (source, ", ".join("%s %.3f MHz" % (c, mhz[c]) for c in CLOCKS)))
+
+    # Sum the terms in the order of the table
     total = 0.0
-    for name, value in worst_case(mhz):
+    for term in TERMS:
+        count = term["cycles"]
+        if isinstance(count, str):
+            try:
+                count = RULES[count](mhz)
+            except ValueError as error:
+                sys.exit("latency: %s: %s" % (term["name"], error))
+        value = count * 1000.0 / mhz[term["clock"]]
         total += value
-        print("  %-45s %8.1f ns" % (name, value))
+        print("  %-46s %4d %-8s %8.1f ns" % (term["name"], count, term["clock"], value))
+
     verdict = "PASS" if total <= LIMIT_NS else "FAIL"
     print("%s worst case %.2f us against %.2f us, margin %.2f us" % (verdict, total / 1000.0, LIMIT_NS / 1000.0,
                                                                     (LIMIT_NS - total) / 1000.0))

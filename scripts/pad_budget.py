@@ -142,31 +142,43 @@ class Routed:
         return iologic
 
 
-class Report:
-    """Routed arrivals at pad pins, from a report written with --detailed-timing-report."""
+class TimingReport:
+    """Clock constraints and routed arrivals of a report written with --detailed-timing-report."""
 
     def __init__(self, path):
         report = read_json(path)
         self.constraints = {clock_name(name): value["constraint"] for name, value in report.get("fmax", {}).items()}
-        nets = report.get("detailed_net_timings")
-        if not nets:
+        self.nets = report.get("detailed_net_timings")
+        if not self.nets:
             raise BudgetError(f"{path} has no detailed net timings")
-        self.arrivals = {}
-        self.captures = {}
-        for net in nets:
+
+    def endpoints(self):
+        """Each net with each of its timed loads."""
+        for net in self.nets:
             for endpoint in net.get("endpoints", []):
-                key = (endpoint["cell"], endpoint["port"])
-                delay = endpoint["delay"]
-                if net.get("event") == LAUNCH:
-                    self.arrivals[key] = (min(delay), max(delay), net["net"])
-                if endpoint.get("event") == CAPTURE:
-                    self.captures.setdefault((net.get("driver"), net.get("port")), []).append(
-                        (min(delay), max(delay), endpoint["cell"]))
+                yield net, endpoint
 
     def period(self, clock):
         if clock not in self.constraints:
             raise BudgetError(f"the report has no constraint for {clock}")
         return 1000.0 / self.constraints[clock]
+
+
+class Report(TimingReport):
+    """Routed arrivals at the SRAM pad pins and capture flops."""
+
+    def __init__(self, path):
+        super().__init__(path)
+        self.arrivals = {}
+        self.captures = {}
+        for net, endpoint in self.endpoints():
+            key = (endpoint["cell"], endpoint["port"])
+            delay = endpoint["delay"]
+            if net.get("event") == LAUNCH:
+                self.arrivals[key] = (min(delay), max(delay), net["net"])
+            if endpoint.get("event") == CAPTURE:
+                self.captures.setdefault((net.get("driver"), net.get("port")), []).append(
+                    (min(delay), max(delay), endpoint["cell"]))
 
     def arrival(self, cell, pin, name):
         if (cell, pin) not in self.arrivals:

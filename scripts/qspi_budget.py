@@ -8,8 +8,8 @@ import shutil
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from report import Tally, clock_name  # noqa: E402
-from pad_budget import BudgetError, Routed, read_figures, read_json  # noqa: E402
+from report import Tally  # noqa: E402
+from pad_budget import BudgetError, Routed, TimingReport, read_figures, read_json  # noqa: E402
 
 CLOCK_PORT = "qspi_sck"
 SELECT_PORT = "qspi_cs_n"
@@ -288,25 +288,15 @@ class Design(Routed):
         return found
 
 
-class Report:
-    """Arrivals that nextpnr wrote with --detailed-timing-report."""
+class Report(TimingReport):
+    """Latest routed arrival at every timed load, as nextpnr prints it."""
 
     def __init__(self, path):
-        report = read_json(path)
-        self.constraints = {clock_name(name): value["constraint"] for name, value in report.get("fmax", {}).items()}
-        nets = report.get("detailed_net_timings")
-        if not nets:
-            raise BudgetError(f"{path} has no detailed net timings")
+        super().__init__(path)
         self.arrivals = {}
-        for net in nets:
-            for endpoint in net.get("endpoints", []):
-                key = (endpoint["cell"], endpoint["port"])
-                self.arrivals.setdefault(key, []).append(round(max(endpoint["delay"]), 3))
-
-    def period(self, clock):
-        if clock not in self.constraints:
-            raise BudgetError(f"the report has no constraint for {clock}")
-        return 1000.0 / self.constraints[clock]
+        for _, endpoint in self.endpoints():
+            key = (endpoint["cell"], endpoint["port"])
+            self.arrivals.setdefault(key, []).append(round(max(endpoint["delay"]), 3))
 
 
 def interval(pair):

@@ -2,7 +2,8 @@
 # Checks of the checkers
 
 # Each case feeds one of the top-level checks a bad input and passes only
-# when the check fails, and fails for the reason planted.
+# when the check fails, and fails for the reason planted. The few cases run
+# with expect_pass feed a good input and pass only when the check passes.
 set -u
 
 scratch=${1:-build/top/selftest}
@@ -25,6 +26,20 @@ expect_failure() {
   else
     echo "PASS $name: $(grep -E "$pattern" "$scratch/$name.log" | head -1)"
     passed=$((passed + 1))
+  fi
+}
+
+expect_pass() {
+  local name=$1 pattern=$2
+  shift 2
+  echo "---- $name"
+  if "$@" >"$scratch/$name.log" 2>&1 && grep -q -E "$pattern" "$scratch/$name.log"; then
+    echo "PASS $name: $(grep -E "$pattern" "$scratch/$name.log" | head -1)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: the check failed on a good input"
+    tail -5 "$scratch/$name.log" | sed 's/^/     /'
+    failed=$((failed + 1))
   fi
 }
 
@@ -128,8 +143,33 @@ cat >"$scratch/unlisted_report.json" <<'EOF'
    "endpoints": [{"cell": "host.u_target.count_TRELLIS_FF_Q", "port": "DI",
                   "event": "posedge $glbnet$qspi_sck", "delay": [1.0, 1.2]}]}]}
 EOF
-expect_failure crossing-unlisted-pair "FAIL eng_clk -> qspi_sck: not in the crossing table" \
+expect_failure crossing-unlisted-pair "FAIL eng_clk -> qspi_sck: .* between clocks that no row lists" \
   python3 scripts/crossings.py "$scratch/unlisted_report.json"
+
+# crossing check: the key epoch also taken straight into a transmit flop,
+# between two clocks whose rows are listed
+python3 -c 'import copy, json, sys
+report = json.load(open(sys.argv[1]))
+net = next(n for n in report["detailed_net_timings"] if n["net"] == "result_asm.epoch_gray[0]")
+stray = copy.deepcopy(net)
+stray["endpoints"][0].update(cell="result_asm.u_tx.asked_words_TRELLIS_FF_Q", port="DI")
+report["detailed_net_timings"].append(stray)
+json.dump(report, open(sys.argv[2], "w"))' "$routed_dir/report.json" "$scratch/unsynchronized_epoch.json"
+expect_failure crossing-unsynchronized-arc \
+  "FAIL eng_clk -> tx_clk: result_asm.u_tx.asked_words_TRELLIS_FF_Q.DI lands on no listed synchronizer" \
+  python3 scripts/crossings.py "$scratch/unsynchronized_epoch.json" --routed "$routed_dir/routed.json"
+
+# crossing check: the live QSPI address read in reg_clk beside the held one
+python3 -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+report["detailed_net_timings"].append({"net": "host.u_target.word_addr[3]", "port": "Q",
+  "driver": "host.u_target.word_addr_TRELLIS_FF_Q_3", "event": "posedge $glbnet$qspi_sck$TRELLIS_IO_IN",
+  "endpoints": [{"cell": "host.irq_status_TRELLIS_FF_Q", "port": "DI", "event": "posedge $glbnet$reg_clk",
+                 "delay": [2.0, 2.5]}]})
+json.dump(report, open(sys.argv[2], "w"))' "$routed_dir/report.json" "$scratch/live_address.json"
+expect_failure crossing-live-address \
+  "FAIL qspi_sck -> reg_clk: host.irq_status_TRELLIS_FF_Q.DI .*launched by host.u_target.word_addr" \
+  python3 scripts/crossings.py "$scratch/live_address.json" --routed "$routed_dir/routed.json"
 
 # crossing check: qspi_cs_n reaching a reset input later than its bound
 cat >"$scratch/slow_cs_report.json" <<'EOF'
@@ -142,6 +182,23 @@ cat >"$scratch/slow_cs_report.json" <<'EOF'
 EOF
 expect_failure crossing-slow-cs-reset "FAIL qspi_cs_n -> qspi_sck: worst 9.10 ns, bound 8.00 ns" \
   python3 scripts/crossings.py "$scratch/slow_cs_report.json"
+
+# latency: the routed clocks with eng_clk at its grade 7 value, then too slow,
+# then without sram_clk. At 69 MHz the receive backlog is still bounded, so only
+# the sum can fail.
+python3 -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+for mhz, path in ((72, sys.argv[2]), (69, sys.argv[3])):
+    report["fmax"]["$glbnet$eng_clk"]["constraint"] = mhz
+    json.dump(report, open(path, "w"))
+del report["fmax"]["$glbnet$sram_clk"]
+json.dump(report, open(sys.argv[4], "w"))' "$routed_dir/report.json" "$scratch/grade7_clocks.json" \
+  "$scratch/slow_engine.json" "$scratch/no_sram_clock.json"
+expect_pass latency-grade7 "PASS worst case" python3 scripts/latency.py --report "$scratch/grade7_clocks.json"
+expect_failure latency-slow-engine "FAIL worst case .* margin -" \
+  python3 scripts/latency.py --report "$scratch/slow_engine.json"
+expect_failure latency-missing-clock "reports no sram_clk" \
+  python3 scripts/latency.py --report "$scratch/no_sram_clock.json"
 
 # clock net check: the host port with a flop clocked by qspi_cs_n
 sed 's/always_ff @(posedge qspi_sck or posedge blocked)/always_ff @(posedge qspi_cs_n or posedge blocked)/' \
@@ -190,7 +247,9 @@ expect_failure pad-slow-half-cycle "FAIL half cycle into the I/O registers" \
   python3 scripts/pad_budget.py --routed "$routed_dir/routed.json" --report "$scratch/slow_io_register.json"
 
 # QSPI budget: a host that needs more setup than a clock leaves
-sed 's/^host_setup,all,2.0,2.0,/host_setup,all,9.0,9.0,/' doc/qspi_timing.csv >"$scratch/slow_host.csv"
+# 12 ns is more than the 11.8 ns that the clock, buffer and board figures
+# leave of the 20 ns clock, so the case fails whatever the placement.
+sed 's/^host_setup,all,2.0,2.0,/host_setup,all,12.0,12.0,/' doc/qspi_timing.csv >"$scratch/slow_host.csv"
 expect_failure qspi-slow-host "FAIL read data setup at the host" \
   python3 scripts/qspi_budget.py --figures "$scratch/slow_host.csv" \
   --routed "$routed_dir/routed.json" --report "$routed_dir/report.json"
