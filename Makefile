@@ -113,13 +113,21 @@ clock-net-check: $(BUILD)/$(TOP).json $(LPF)
 # keeps the flops that feed the SRAM I/O registers beside their pads.
 PNR_SCRIPTS := flow/pll_sites.py flow/sram_pads.py
 
+# QSPI_REGION=1 also holds the QSPI target beside its pads. It fixes the
+# host port's pad margins but costs engine-clock closure (QSPI placement
+# record), so it is off by default.
+ifeq ($(QSPI_REGION),1)
+PNR_SCRIPTS += flow/qspi_pads.py
+QSPI_PRE_PLACE := --pre-place flow/qspi_pads.py
+endif
+
 $(BUILD)/seed%/pnr.sha: $(BUILD)/$(TOP).json $(LPF) FORCE
 	@$(STAMP) $@ $(BUILD)/$(TOP).json $(LPF) $(PNR_SCRIPTS) --text "seed $*" --text "$(NEXTPNR_VERSION)"
 
 $(BUILD)/seed%/routed.json: $(BUILD)/seed%/pnr.sha
 	@echo "pnr: seed $*, log in $(@D)/pnr.log"
 	$(NEXTPNR) --json $(BUILD)/$(TOP).json --lpf $(LPF) --placer static --seed $* --threads 1 \
-	  --pre-pack flow/pll_sites.py --pre-place flow/sram_pads.py \
+	  --pre-pack flow/pll_sites.py --pre-place flow/sram_pads.py $(QSPI_PRE_PLACE) \
 	  --textcfg $(@D)/$(TOP).config --report $(@D)/report.json --detailed-timing-report \
 	  --write $@.tmp --log $(@D)/pnr.log >/dev/null 2>&1 \
 	  || { grep -E '^ERROR|FAIL at' $(@D)/pnr.log | tail -12; exit 1; }
@@ -139,7 +147,8 @@ bit: $(BUILD)/$(TOP).bit
 
 # Routed delays of the clock crossings
 crossing-check:
-	python3 scripts/crossings.py $(BUILD)/seed$(SEED)/report.json | tee $(BUILD)/seed$(SEED)/crossings.txt
+	python3 scripts/crossings.py $(BUILD)/seed$(SEED)/report.json $(if $(ROUTED),--routed $(ROUTED)) \
+	  | tee $(BUILD)/seed$(SEED)/crossings.txt
 
 # SRAM and QSPI pad timing against their budgets, after pnr
 # Both checks run whatever the first one finds, and either one fails the target.
