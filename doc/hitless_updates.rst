@@ -20,14 +20,14 @@ Generations
 -----------
 
 The scheduler keeps a one-bit generation, a count of lookups in flight for
-each value, and a count of IPv6 lookups that have not yet issued their second
-pass (it falls when the second pass issues, or when a first pass leaves the
-last stage without one). Every new lookup and scrub slot carries the current generation and
-adds one to its count. It is subtracted when the lookup leaves the engine,
-which includes its second pass, its SRAM read and an answer with the dropped
-status. A generation flip therefore divides lookups into those issued before
-it and those issued after it, and the count of the other generation tells you
-when the older ones have gone.
+each value, and a count of IPv6 lookups whose first pass has not yet left
+the last stage (a second pass follows it in the next cycle). Every new
+lookup and scrub slot carries the current generation and adds one to its
+count. It is subtracted when the lookup leaves the engine, which includes its
+second pass, its SRAM read and an answer with the dropped status. A
+generation flip therefore divides lookups into those issued before it and
+those issued after it, and the count of the other generation tells you when
+the older ones have gone.
 
 Each cycle the scheduler fills both lanes in this order: second passes,
 then a table write (which takes both lanes), then new keys (two requests of
@@ -58,14 +58,17 @@ the write spacing follows from the receive FIFO depth.
        cycles of taking a write.
    * - Publish
      - An on-chip publish waits until no IPv6 lookup of the other generation
-       is still before its second pass, is issued, and flips the generation in
-       its issue cycle. An SRAM publish first flips the generation and drains
-       it like a fence, then waits until the other generation is empty again,
-       and is sent. A lookup therefore sees at most one publish.
+       is still before the end of its first pass, is issued, and flips the
+       generation in its issue cycle. An SRAM publish first flips the
+       generation and drains it like a fence, then waits until the other
+       generation is empty again, and is sent. A lookup therefore sees at
+       most one publish.
    * - Fence
      - A fence waits until the other generation is zero, flips, waits until the
-       other generation is zero again, and then increments ``FENCE_DONE``.
-       Lookups and scrub slots issued before the fence have then left.
+       other generation is zero again and every earlier command is applied
+       (no write slot in the pipeline, ``sram_writes_idle`` seen), and then
+       increments ``FENCE_DONE``. Lookups and scrub slots issued before the
+       fence have then left.
    * - Recirculation first
      - A second pass is issued ahead of a table write and of new keys. It is
        held in one register per lane and issued in its own lane in the next
@@ -89,8 +92,9 @@ the write spacing follows from the receive FIFO depth.
    * - Applied count
      - ``TW_APPLIED`` advances over a command when every command up to it is
        complete (a write slot past the last stage, SRAM writes acknowledged).
-       Only the board reset clears it, and an engine reset restarts the
-       command count from it.
+       It counts a fence in the same cycle as ``FENCE_DONE`` does. Only the
+       board reset clears it, and an engine reset restarts the command count
+       from it.
 
 Command cadence
 ---------------
@@ -670,39 +674,109 @@ reads either the old or the new value of that entry and the same value of
 every other entry in both versions, so its answer belongs to one of them.
 Only a lookup that read the entry of one publish before it and the entry of
 a later publish after it answers from neither table. For an on-chip publish
-the later read is a second pass, so the publish waits until every IPv6
-lookup issued before the previous publish has issued its second pass. Older
-lookups that wait for the SRAM need no wait, because SRAM reads never see an
-on-chip entry and the words they read are not reused before a fence. For an
-SRAM publish the later read is the tail read, so it waits until every lookup
+the later read is a second pass, so the publish must issue after the second
+pass of every IPv6 lookup issued before the previous publish. Older lookups
+that wait for the SRAM need no wait, because SRAM reads never see an on-chip
+entry and the words they read are not reused before a fence. For an SRAM
+publish the later read is the tail read, so it waits until every lookup
 issued before the previous publish has left the engine.
 
+The scheduler meets the on-chip rule with the pass count of each generation,
+as follows:
+
+#. An IPv6 lookup is added to the pass count of the current generation in
+   the cycle that it issues.
+#. Its first pass leaves the last stage in some cycle E, where the engine
+   shows it on ``lane_end``. If the walk goes on, the engine shows the second
+   pass on ``recirc`` in the same cycle E.
+#. ``kp_sched`` registers ``recirc`` and issues the second pass in its own
+   lane in cycle E + 1. Nothing can hold it back, because a second pass is
+   taken ahead of everything else and a write slot needs both lanes free of
+   second passes.
+#. The scheduler counts the pass as ended in cycle E, registers the end
+   (``ended0_q``, ``ended1_q``) in E + 1 and takes it off the count at the end
+   of E + 1. A lookup without a second pass ends the same way.
+#. A publish is decided in cycle C only if the count of the other generation
+   equals its registered ends, so that it reaches zero at the end of C. For
+   the lookup above this means C is E + 1 or later. The decision is
+   registered in ``write_ok``, so the slot issues in C + 1 or later, after
+   the second pass of E + 1.
+#. The other generation holds the lookups issued between the two previous
+   flips (by a publish, a fence or an SRAM publish). Those issued before the
+   older flip were waited for by the later one, so every IPv6 lookup issued
+   before the previous flip has issued its second pass when the slot
+   issues.
+#. While the slot waits for two free lanes the decision stays valid, because
+   the count of the other generation can only fall.
+
 The one-bit generation returns to its value after two publishes. The pass
-count stays exact because every flip waits until the pass count of the other
-generation is zero, so the IPv6 lookups counted in the current generation
-were issued after the last flip. The in-flight count can hold lookups from
-several flips back, which the fence tolerates because it waits for both
-generations in turn. The SRAM publish reuses the fence steps for the same
-reason.
+count stays exact because every flip comes after a decision that found the
+count of the other generation at zero, so the generation that the flip makes
+current starts from zero and counts only lookups issued after the flip. The
+in-flight count can hold lookups from several flips back, which the fence
+tolerates because it waits for both generations in turn. The SRAM publish
+reuses the fence steps for the same reason.
+
+A fence completes only when every command before it is applied, and
+``TW_APPLIED`` counts the fence in the same cycle as ``FENCE_DONE``. Both
+counters are read from one snapshot, so when ``FENCE_DONE`` shows the fence
+that you wrote last, ``TW_APPLIED`` equals the commands accepted. Note that
+``FENCE_DONE`` also counts the fences inside a batch. To wait for your own
+fence, wait until ``FENCE_DONE`` has advanced by every fence that you have
+written since you read it.
 
 Publish rate
 ~~~~~~~~~~~~
 
-Under IPv6 traffic at the link rate the last IPv6 lookup before a publish
-issues its second pass 44 cycles later, and the next publish follows three
-cycles after that once both lanes are free of second passes. The unit bench
-measures one-command publishes 53 cycles apart under IPv6 traffic at the
-72 MHz link rate, which
-is 1.36 million per second at 72 MHz and 1.7 million at 90 MHz (0.78 million
-at 72 MHz with the previous rule). Without IPv6 traffic a publish follows the
-previous one after the 8-cycle write spacing.
+A write slot takes both lanes, so the cycle in which a publish issues (T)
+holds no first pass. One pass time later, in T + 44, that cycle comes back
+as a cycle without second passes, the only one near that time that is
+certain to be free. The last lookup issued before the publish (in T - 1)
+leaves the last stage in T + 42, its end is registered in T + 43, the next
+publish is decided in T + 43 and it issues in T + 44, in that free cycle.
+Under full IPv6 traffic publishes therefore follow each other every 44
+cycles, the pass time, while the command queue holds them. The chunk write
+of a one-write change issues between two publishes in the free cycle that
+the previous chunk write left, and without IPv6 traffic a publish follows
+the previous one after the 8-cycle write spacing.
 
-A stream of one-command publishes at the host's 3.125 million commands per
-second is therefore not absorbed under full IPv6 traffic. The command queue
-fills and you must wait for ``TW_SPACE`` before each burst. A change with
-several writes ahead of its publish loses less, and the full host rate is
-reached when a change has at least one write before its publish at 90 MHz
-or two at 72 MHz (53 cycles against 28.8 or 23 cycles per host command).
+The previous rule counted a pass as ended when its second pass issued
+(T + 43), so the count fell in T + 45 and the next publish was decided in
+T + 45. That missed the free cycle of T + 44, and the publish waited for
+the next cycle in which both lanes happened to be free.
+
+A one-write change is two commands, so the host's 3.125 million commands
+per second carry 1.5625 million changes per second, one every 46.1 cycles at
+72 MHz and 57.6 cycles at 90 MHz. The unit bench measured the following
+under IPv6 traffic at the link rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Previous rule
+     - Current rule
+   * - One-command publishes, queue kept full, 72 MHz link rate
+     - 53 cycles apart
+     - 44 cycles apart
+   * - One-write changes, queue kept full, 72 MHz
+     - 49 cycles apart
+     - 44 cycles apart (1.64 million per second)
+   * - One-write changes, queue kept full, 90 MHz
+     - 48 cycles apart
+     - 44 cycles apart (2.05 million per second)
+   * - One-write changes at the host rate, 72 MHz
+     - queue full (32 of 32)
+     - at most 1 command queued
+   * - One-write changes at the host rate, 90 MHz
+     - at most 1 command queued
+     - at most 1 command queued
+
+One-write changes at the host rate therefore never fill the queue, and
+``TW_SPACE`` never reads zero, at either clock. The margin at 72 MHz is
+2 cycles a change. A stream of one-command publishes at the host's rate (23
+cycles apart at 72 MHz) is still not absorbed under full IPv6 traffic, so
+the queue fills and you must wait for ``TW_SPACE`` before each burst.
 
 Test plan
 ---------

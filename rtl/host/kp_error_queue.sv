@@ -21,10 +21,12 @@ module kp_error_queue
   logic [SOURCES-1:0][1:0]       depth   = '0;
   logic [TURN_BITS-1:0]          turn    = '0;
   logic [31:0]                   dropped = '0;
+  logic [TURN_BITS-1:0]          chosen  = '0;
+  logic                          waiting = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic [31:0]                   first  [SOURCES];
   logic [31:0]                   second [SOURCES];
-  logic [TURN_BITS-1:0]          chosen;
+  logic [TURN_BITS-1:0]          next_choice;
   logic                          take;
   logic [SOURCES-1:0]            discard;
 
@@ -32,17 +34,24 @@ module kp_error_queue
   always_comb begin
     logic                 found;
     logic [TURN_BITS:0]   source;
-    found  = 1'b0;
-    chosen = '0;
+    found       = 1'b0;
+    next_choice = '0;
     for (int step = 0; step < SOURCES; step++) begin
       source = (TURN_BITS + 1)'(turn) + (TURN_BITS + 1)'(step);
       if (source >= (TURN_BITS + 1)'(SOURCES))
         source = source - (TURN_BITS + 1)'(SOURCES);
       if (!found && depth[source[TURN_BITS-1:0]] != 2'd0) begin
-        found  = 1'b1;
-        chosen = source[TURN_BITS-1:0];
+        found       = 1'b1;
+        next_choice = source[TURN_BITS-1:0];
       end
     end
+  end
+
+  // Register the choice, so that the search stays off the take and the entry updates. The
+  // cycle after a take offers nothing, because that choice was made before the take.
+  always_ff @(posedge clk) begin
+    chosen  <= next_choice;
+    waiting <= depth != '0 && !take;
   end
 
   always_comb begin
@@ -52,7 +61,7 @@ module kp_error_queue
         out_entry = first[s];
   end
 
-  assign out_valid = depth != '0;
+  assign out_valid = waiting;
   assign take      = out_valid && out_ready;
 
   always_ff @(posedge clk)

@@ -196,17 +196,14 @@ module kp_sched
                  + 2'(key_lane[1] && next_issue[1].op == OP_V6);
   end
 
-  // Count IPv6 lookups that have finished reading the on-chip tables: a
-  // second pass as it issues, or a first pass that leaves without one
+  // Count IPv6 first passes as they leave the last stage. One that goes round
+  // again is issued as a second pass in the next cycle without condition, so
+  // it is ahead of any write slot that the count can release.
   always_comb begin
     pass_ended_gen0 = '0;
     pass_ended_gen1 = '0;
     for (int l = 0; l < 2; l++) begin
-      if (busy[l]) begin
-        if (recirc_q[l].gen) pass_ended_gen1 = pass_ended_gen1 + 3'd1;
-        else                 pass_ended_gen0 = pass_ended_gen0 + 3'd1;
-      end
-      if (lane_end[l].op == OP_V6 && !lane_end[l].second_pass && recirc[l].op == OP_NONE) begin
+      if (lane_end[l].op == OP_V6 && !lane_end[l].second_pass) begin
         if (lane_end[l].gen) pass_ended_gen1 = pass_ended_gen1 + 3'd1;
         else                 pass_ended_gen0 = pass_ended_gen0 + 3'd1;
       end

@@ -76,6 +76,7 @@ module kp_sched_update
   logic is_on_chip;
   logic drains;
   logic pass_idle;
+  logic pass_clear;
   logic other_idle;
   logic send_fits;
   logic write_fits;
@@ -121,6 +122,11 @@ module kp_sched_update
   assign is_on_chip = ~is_sram & ~is_fence;
   assign drains     = is_fence | (is_sram & head.publish);
   assign pass_idle  = passing[~gen] == '0;
+
+  // Release a publish on the pass count that remains after this cycle's
+  // registered ends. It can then take the cycle without second passes that
+  // the previous publish leaves one pass time later.
+  assign pass_clear = passing[~gen] == (gen ? COUNT_BITS'(ended0_q) : COUNT_BITS'(ended1_q));
   assign other_idle = (in_flight[~gen] == '0) & pass_idle;
 
   // Decide only while no decision is pending and the head is not about to
@@ -144,11 +150,12 @@ module kp_sched_update
     end
   end
 
-  // Judge the head command
+  // Judge the head command. A fence also waits until every earlier command is
+  // applied, so that FENCE_DONE and TW_APPLIED count it in the same cycle.
   assign send_fits   = head_valid & is_sram & ~sram_wr_valid & (~head.publish | (fence_second & other_idle));
-  assign write_fits  = head_valid & is_on_chip & idle_q & (spacing <= 3'd1) & (~head.publish | pass_idle);
+  assign write_fits  = head_valid & is_on_chip & idle_q & (spacing <= 3'd1) & (~head.publish | pass_clear);
   assign flip_fits   = head_valid & drains & ~fence_second & other_idle;
-  assign finish_fits = head_valid & is_fence & fence_second & other_idle;
+  assign finish_fits = head_valid & is_fence & fence_second & other_idle & marks_empty & idle_q;
 
   // Register the decisions
   always_ff @(posedge clk) begin
@@ -287,7 +294,7 @@ module kp_sched_update
       if (~marks_empty) begin
         tw_applied <= marks[mark_head[2:0]] - 32'd1;
       end else if (idle_q & ~send_go) begin
-        tw_applied <= consumed;
+        tw_applied <= consumed + 32'(finish_go);
       end else begin
         tw_applied <= sram_base;
       end

@@ -69,9 +69,18 @@ plant() {
   fi
 }
 
-plant pass-wait kp_sched_update.sv "(spacing <= 3'd1) & (~head.publish | pass_idle)" "(spacing <= 3'd1)" \
+plant pass-wait kp_sched_update.sv "(spacing <= 3'd1) & (~head.publish | pass_clear)" "(spacing <= 3'd1)" \
   "publish: second publish after the straddling second pass"
-plant pass-at-lane-end kp_sched.sv "if (busy[l]) begin" "if (1'b0) begin" "publish: second publish after the straddling second pass"
+plant pass-at-issue kp_sched.sv "if (lane_end[l].op == OP_V6 && !lane_end[l].second_pass) begin" \
+  "if (next_issue[l].op == OP_V6 && !next_issue[l].second_pass) begin" "publish: second publish after the straddling second pass"
+plant pass-one-early kp_sched_update.sv "assign pass_clear = passing[~gen] ==" "assign pass_clear = passing[~gen] - 1'b1 ==" \
+  "publish: second publish after the straddling second pass"
+plant late-publish kp_sched_update.sv "(~head.publish | pass_clear)" "(~head.publish | pass_idle)" \
+  "publish rate: command queue never full at 72 MHz"
+plant fence-ahead kp_sched_update.sv "fence_second & other_idle & marks_empty & idle_q;" "fence_second & other_idle;" \
+  "applied: TW_APPLIED counts each fence with FENCE_DONE"
+plant fence-counted-late kp_sched_update.sv "tw_applied <= consumed + 32'(finish_go);" "tw_applied <= consumed;" \
+  "applied: TW_APPLIED counts each fence with FENCE_DONE"
 plant sram-publish kp_sched_update.sv "(~head.publish | (fence_second & other_idle))" "1'b1" \
   "publish: SRAM publish waits for the older lookup"
 plant offer-hold kp_sched_update.sv "idle_q <= sram_writes_idle & ~send_go & ~sram_wr_valid &" "idle_q <= sram_writes_idle &" \

@@ -919,6 +919,8 @@ module tb_sched;
   bit    link_rate = 1'b0;
   int    link_credit = 0;
   lane_t loop_line [128][2];
+  int    leave_line [128][2];
+  bit    leave_model = 1'b0;
   int    pop_wait = 0;
   int    pop_wait_max = 0;
   int    both_run = 0;
@@ -936,6 +938,113 @@ module tb_sched;
   int    backlog_max = 0;
   int    write_first = -1;
   int    storm_gap = 0;
+  int    host_rate = 0;
+  int    host_credit = 0;
+  int    host_sent = 0;
+  int    queue_max = 0;
+  int    fence_every = 0;
+  int    publish_count = 0;
+  int    publish_first = -1;
+  int    publish_last = -1;
+  int    publish_gap_max = 0;
+
+  // SRAM port model for the applied-count runs. It takes writes while
+  // sram_wr_ready is high, acknowledges them in order after 6 to 40 cycles,
+  // and lowers sram_writes_idle in the cycle after a take, like the port.
+  bit  port_model = 1'b0;
+  int  port_acks [$];
+  int  port_acked = 0;
+
+  always @(posedge clk) begin
+    int due;
+
+    if (port_model && !rst) begin
+      if (sram_wr_valid && sram_wr_ready) begin
+        due = cycle + 6 + $urandom % 35;
+        if (port_acks.size() > 0 && port_acks[$] > due) due = port_acks[$];
+        port_acks.push_back(due);
+      end
+      while (port_acks.size() > 0 && port_acks[0] <= cycle) begin
+        void'(port_acks.pop_front());
+        port_acked++;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (port_model) begin
+      sram_writes_idle <= port_acks.size() == 0;
+      sram_wr_ready    <= $urandom % 4 != 0;
+    end
+  end
+
+  // Applied-count reference. A command is complete when its write slot
+  // reaches the lane end, when the port acknowledges its SRAM write, or when
+  // FENCE_DONE counts it. TW_APPLIED may never pass the commands complete in
+  // order, and it must count a fence in the cycle that FENCE_DONE does.
+  bit          applied_model = 1'b0;
+  bit          mixed_commands = 1'b0;
+  localparam int COMMANDS = 8192;
+  bit          command_done [COMMANDS];
+  int          on_chip_open [$];
+  int          sram_open [$];
+  int          fence_open [$];
+  int          truth = 0;
+  int          sram_marked = 0;
+  int          applied_ahead = 0;
+  int          fence_checks = 0;
+  int          fence_mismatches = 0;
+  logic [31:0] fence_seen = '0;
+
+  always @(posedge clk) begin
+    int index;
+
+    if (applied_model && !rst) begin
+      if (fence_done != fence_seen) begin
+        index = fence_open.size() > 0 ? fence_open.pop_front() : -1;
+        if (index >= 0) command_done[index] = 1'b1;
+        fence_checks++;
+        if (tw_applied != 32'(index + 1)) begin
+          if (fence_mismatches == 0)
+            $display("   fence %0d counted with TW_APPLIED at %0d (cycle %0d)", index + 1, tw_applied, cycle);
+          fence_mismatches++;
+        end
+        fence_seen = fence_seen + 32'd1;
+      end
+      while (truth < COMMANDS && command_done[truth]) truth++;
+      if (tw_applied > 32'(truth)) begin
+        if (applied_ahead == 0) $display("   TW_APPLIED %0d ahead of %0d complete commands (cycle %0d)", tw_applied, truth, cycle);
+        applied_ahead++;
+      end
+      if (lane_end[0].op == OP_WRITE && on_chip_open.size() > 0) command_done[on_chip_open.pop_front()] = 1'b1;
+      while (sram_marked < port_acked && sram_open.size() > 0) begin
+        command_done[sram_open.pop_front()] = 1'b1;
+        sram_marked++;
+      end
+      while (truth < COMMANDS && command_done[truth]) truth++;
+    end
+  end
+
+  // Queue the next host command: a chunk write and its publish in turn, or a
+  // random mix, with a fence after every fence_every commands
+  task automatic send_change_command();
+    table_cmd_t next;
+    int         pick;
+
+    pick = $urandom % 100;
+    if (fence_every > 0 && host_sent % fence_every == fence_every - 1) begin
+      next = command(TGT_FENCE, 1'b0, 20'd0, 36'd0);
+      fence_open.push_back(host_sent);
+    end else if (mixed_commands && pick < 35) begin
+      next = command(TGT_SRAM, 1'($urandom % 8 == 0), 20'($urandom), 36'($urandom));
+      sram_open.push_back(host_sent);
+    end else begin
+      next = command(TGT_STAGE0, mixed_commands ? 1'($urandom % 2) : 1'(host_sent % 2), 20'($urandom), 36'd0);
+      on_chip_open.push_back(host_sent);
+    end
+    cmd_queue.push_back(next);
+    host_sent++;
+  endtask
 
   // Return each IPv6 first pass on its own lane after loop_delay cycles
   always @(posedge clk) begin
@@ -948,6 +1057,10 @@ module tb_sched;
           pass.second_pass = 1'b1;
           loop_line[(loop_time + loop_delay) % 128][i] = pass;
         end
+
+        // Let a second pass leave the engine one pass time later
+        if (leave_model && issue[i].op == OP_V6 && issue[i].second_pass)
+          leave_line[(loop_time + loop_delay) % 128][issue[i].gen]++;
       end
 
       // Measure cycles with words waiting and none taken
@@ -964,6 +1077,12 @@ module tb_sched;
       else both_run = 0;
       if (both_run > both_run_max) both_run_max = both_run;
 
+      if (loop_source && issue[0].op == OP_WRITE && issue[0].key[56]) begin
+        if (publish_last >= 0 && cycle - publish_last > publish_gap_max) publish_gap_max = cycle - publish_last;
+        if (publish_first < 0) publish_first = cycle;
+        publish_last = cycle;
+        publish_count++;
+      end
       if (issue[0].op == OP_WRITE) begin
         if (write_first < 0) write_first = cycle;
         if (cycle - last_write < write_gap_min) write_gap_min = cycle - last_write;
@@ -981,6 +1100,12 @@ module tb_sched;
       recirc[1] <= loop_line[loop_time % 128][1];
       loop_line[loop_time % 128][0] = '0;
       loop_line[loop_time % 128][1] = '0;
+      if (leave_model) begin
+        left_gen0 <= 3'(leave_line[loop_time % 128][0]);
+        left_gen1 <= 3'(leave_line[loop_time % 128][1]);
+      end
+      leave_line[loop_time % 128][0] = 0;
+      leave_line[loop_time % 128][1] = 0;
 
       // Offer words at the link rate (link_words per 3 cycles) or without limit
       link_credit += link_words;
@@ -999,14 +1124,23 @@ module tb_sched;
       end
       if (!link_rate) link_credit = 0;
 
-      // Keep an on-chip write storm queued, or a storm of publishes
-      if (storm_gap == 0) begin
+      // Send commands at the host's 3.125 million per second, host_rate / 576
+      // per cycle, as one-write changes with a fence after every fence_every.
+      // The host waits while the 32-entry queue is full.
+      if (host_rate > 0) begin
+        if (host_credit < 576) host_credit += host_rate;
+        if (host_credit >= 576 && cmd_queue.size() < 32) begin
+          host_credit -= 576;
+          send_change_command();
+        end
+      end else if (storm_gap == 0) begin
         while (loop_source && cmd_queue.size() < 4)
           cmd_queue.push_back(command(TGT_STAGE0, publish_storm, 20'($urandom), 36'd0));
       end else if (loop_time % storm_gap == 0) begin
         cmd_queue.push_back(command(TGT_STAGE0, 1'b0, 20'($urandom), 36'd0));
       end
       if (rx_queue.size() > backlog_max) backlog_max = rx_queue.size();
+      if (cmd_queue.size() > queue_max) queue_max = cmd_queue.size();
     end
   end
 
@@ -1203,6 +1337,114 @@ module tb_sched;
           "publish rate: one-command publishes at most 56 cycles apart");
   endtask
 
+  int clock_list [2] = '{72, 90};
+
+  // Run IPv6 traffic at the link rate of a clock with host commands at the
+  // host's rate: one-write changes, or a random mix with fences and SRAM writes
+  // acknowledged by the port model
+  task automatic host_rate_run(input int mhz, input int cycles, input bit mixed, input int fences,
+                               input int speedup = 1);
+    restart();
+    v6_percent = 100;
+    v6_phase = 0;
+    v4_phase = 0;
+    link_rate = 1'b1;
+    link_words = mhz == 90 ? 4 : 5;
+    link_credit = 0;
+    host_rate = speedup * (mhz == 90 ? 20 : 25);
+    host_credit = 0;
+    host_sent = 0;
+    mixed_commands = mixed;
+    fence_every = fences;
+    queue_max = 0;
+    publish_count = 0;
+    publish_first = -1;
+    publish_last = -1;
+    publish_gap_max = 0;
+    loop_time = 0;
+    for (int i = 0; i < 128; i++) begin
+      loop_line[i][0] = '0;
+      loop_line[i][1] = '0;
+      leave_line[i][0] = 0;
+      leave_line[i][1] = 0;
+    end
+    leave_model = 1'b1;
+
+    // Reset the applied-count reference and the port
+    for (int i = 0; i < COMMANDS; i++) command_done[i] = 1'b0;
+    on_chip_open.delete();
+    sram_open.delete();
+    fence_open.delete();
+    port_acks.delete();
+    port_acked = 0;
+    sram_marked = 0;
+    truth = 0;
+    applied_ahead = 0;
+    fence_checks = 0;
+    fence_mismatches = 0;
+    fence_seen = fence_done;
+    port_model = mixed;
+    applied_model = 1'b1;
+
+    loop_delay = 42;
+    tick(cycles);
+    host_rate = 0;
+    loop_source = 1'b0;
+
+    // Let the queued commands and the lookups in flight finish
+    for (int i = 0; i < 400 && (cmd_queue.size() > 0 || truth < host_sent); i++) tick(10);
+    tick(100);
+    loop_delay = 0;
+    leave_model = 1'b0;
+    tick(1);
+    recirc = '0;
+    left_gen0 = '0;
+    left_gen1 = '0;
+
+    applied_model = 1'b0;
+    port_model = 1'b0;
+    sram_wr_ready = 1'b1;
+    sram_writes_idle = 1'b1;
+  endtask
+
+  function automatic int publish_spacing();
+    return publish_count > 1 ? (publish_last - publish_first) / (publish_count - 1) : 0;
+  endfunction
+
+  task automatic test_change_storm();
+    $display("-- one-write changes at the host rate");
+    foreach (clock_list[c]) begin
+      host_rate_run(clock_list[c], 12000, 1'b0, 0);
+      $display("   %0d MHz: %0d commands sent, %0d publishes, %0d cycles apart on average, longest gap %0d, queue at most %0d of 32",
+               clock_list[c], host_sent, publish_count, publish_spacing(), publish_gap_max, queue_max);
+      check(queue_max < 32, $sformatf("publish rate: command queue never full at %0d MHz", clock_list[c]));
+      check(applied_ahead == 0 && tw_applied == 32'(host_sent),
+            $sformatf("publish rate: every command of the storm applied at %0d MHz", clock_list[c]));
+
+      // Offer twice the host rate, so that the queue stays full and the
+      // publish interval alone sets the pace
+      host_rate_run(clock_list[c], 6000, 1'b0, 0, 2);
+      $display("   %0d MHz, queue kept full: %0d publishes, %0d cycles apart on average, longest gap %0d",
+               clock_list[c], publish_count, publish_spacing(), publish_gap_max);
+      check(publish_count > 100 && publish_spacing() <= 46,
+            $sformatf("publish rate: one-write changes at most 46 cycles apart at %0d MHz", clock_list[c]));
+    end
+  endtask
+
+  // TW_APPLIED against the reference with a random command mix
+  task automatic test_applied_fences();
+    $display("-- applied count at fences");
+    foreach (clock_list[c]) begin
+      host_rate_run(clock_list[c], 8000, 1'b1, 7);
+      $display("   %0d MHz: %0d commands, %0d fences checked, %0d SRAM writes acknowledged, TW_APPLIED %0d",
+               clock_list[c], host_sent, fence_checks, port_acked, tw_applied);
+      check(fence_checks > 10 && fence_mismatches == 0,
+            $sformatf("applied: TW_APPLIED counts each fence with FENCE_DONE at %0d MHz", clock_list[c]));
+      check(applied_ahead == 0, $sformatf("applied: never ahead of the complete commands at %0d MHz", clock_list[c]));
+      check(tw_applied == 32'(host_sent), $sformatf("applied: every command counted at %0d MHz", clock_list[c]));
+    end
+  endtask
+
   task automatic test_headroom();
     $display("-- receive FIFO headroom");
     headroom_run(41, 100, 1'b0, 3000);
@@ -1215,8 +1457,6 @@ module tb_sched;
   // Change family at the link rate, so that the second passes of one turn
   // meet the keys of the next. The 48 and 24 cycle turns grow the backlog
   // without end when only one IPv6 request can be taken per cycle.
-  int clock_list [2] = '{72, 90};
-
   task automatic test_transition();
     $display("-- receive FIFO backlog at family changes");
     foreach (clock_list[c]) begin
@@ -1233,6 +1473,8 @@ module tb_sched;
     test_priorities();
     test_publish();
     test_publish_rate();
+    test_change_storm();
+    test_applied_fences();
     test_fence();
     test_sram_hold();
     test_prefetch();
@@ -1249,7 +1491,7 @@ module tb_sched;
   end
 
   initial begin
-    #1000000;
+    #2000000;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
