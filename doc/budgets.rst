@@ -34,12 +34,13 @@ slots.
      - 6.25 M
      - 87.7%
 
-A one-command publish under IPv6 traffic waits for the second pass of the
-last IPv6 lookup before the previous publish, so publishes follow each other
-every 53 cycles at most, 1.7 million per second at 90 MHz and 1.36 million at
-72 MHz. The host's 3.125 million commands per second are absorbed when each
-change has at least one write ahead of its publish at 90 MHz and two at
-72 MHz.
+A one-command publish under IPv6 traffic waits until the IPv6 lookups issued
+before the previous publish have made their first pass, and then takes the
+cycle after their last second pass, so publishes follow each other every 44
+cycles, 2.05 million per second at 90 MHz and 1.64 million at 72 MHz. A
+change of one chunk write and its publish at the host's 3.125 million
+commands per second needs a publish every 46.1 cycles at 72 MHz and 57.6 at
+90 MHz, so the command queue never fills (Hitless updates, Publish rate).
 
 Receive FIFO
 ------------

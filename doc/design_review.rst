@@ -176,8 +176,8 @@ design as built.
    * - R23
      - The publish wait lets one-command changes through at 0.78 million per second at 72 MHz, a quarter of the host port's rate.
      - major
-     - An on-chip publish waits only for IPv6 lookups issued before the previous publish that have not issued their second pass. An SRAM publish drains like a fence. Single-command publishes under full IPv6 traffic now run one per 53 cycles (1.36 million per second at 72 MHz, 1.7 at 90 MHz), still below the host's 3.125 million. Listed as a known issue.
-     - Scheduler unit bench (straddling second pass, publish storm) and the pipeline model (second-pass wait, pass count and SRAM publish drain planted and caught).
+     - An on-chip publish waits only for IPv6 lookups issued before the previous publish, an IPv6 pass counts as ended when its first pass reaches the lane end, and the publish is decided a cycle before the pass count empties, so it takes the cycle after the last released second pass. An SRAM publish drains like a fence. Publishes under full IPv6 traffic run every 44 cycles at 72 and 90 MHz (were 53), and one-write changes at the host's 3.125 million commands per second keep at most one command queued. A stream of one-command publishes at the host's full rate is still faster than 44 cycles allow.
+     - Scheduler unit bench (one-write storm at the host's rate at 72 and 90 MHz, which fills the queue on the release 1.0 RTL, straddling second pass, planted early and late publishes), the pipeline model.
    * - R24
      - Some walk cases are undefined (a-1 at address 0 or not a leaf, runs bitmap bit 0 clear, stage 12 to 15), so the RTL and the model can disagree.
      - minor

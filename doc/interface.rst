@@ -458,7 +458,11 @@ Key-link lock in the frames
 
 Frame bit 218 shows that the receive FIFO takes keys. It is set only while
 the key receiver is locked, both sides of the receive FIFO are out of reset
-and ready, no overflow flush runs and the engine is out of reset. The bit
+and ready, no overflow flush runs and the engine is out of reset, and only in
+a frame whose epoch equals the engine's epoch as the transmitter sees it. The
+last condition keeps the bit clear while the frames still step towards the
+engine's epoch after an engine reset, so a key sent under a set bit is never
+covered by a later step of the same reset. The bit
 comes from the engine side of the receive FIFO through a synchronizer, so it
 reads unlocked through an engine reset alone and between lock and the end of
 the FIFO's reset. Every key that the ASIC sends from the first word of a
@@ -900,7 +904,10 @@ reads 1, because bit 1 is set again when an engine reset ends.
 ``TW_APPLIED`` counts a command once an engine reset can no longer undo it:
 an on-chip write when its slot has passed the last stage, an SRAM write when
 the SRAM port has acknowledged every write sent so far, and a fence when it
-completes, each only after every earlier command. An engine reset drops the
+completes, each only after every earlier command. A fence completes only
+after every earlier command is counted, and ``TW_APPLIED`` takes the fence in
+the same cycle as ``FENCE_DONE`` increments, so a read of ``FENCE_DONE`` that
+shows the fence is never followed by a smaller ``TW_APPLIED``. An engine reset drops the
 commands that were not yet counted, so after one you read ``TW_APPLIED`` and
 send again every command after that count. Treat a batch as delivered only
 when ``TW_APPLIED`` has reached it. During a long run of SRAM writes the
@@ -958,14 +965,18 @@ The engine keeps these rules for commands.
 * An on-chip write also waits while an SRAM write is offered to the SRAM
   port and for three cycles after the port takes it.
 * An on-chip publish waits until every IPv6 lookup that was issued before the
-  previous publish has issued its second pass or left the engine. An SRAM
+  previous publish has finished its first pass, and it issues in a cycle
+  that carries no second pass, so it lands after their second passes
+  have issued. An SRAM
   write with the publish bit first waits like a fence, so every lookup issued
   before the previous publish has left when it is sent. A lookup therefore
   never sees more than one publish, which keeps a default carried from an old
   table apart from a chunk of a newer one.
 * A fence waits until every lookup and scrub sequence issued before it has
   left the engine, including lookups that are recirculating or waiting for
-  the SRAM, and then increments ``FENCE_DONE``. Reuse freed table space only
+  the SRAM, and every earlier command has been applied (no write slot in
+  the pipeline and no SRAM write unacknowledged), and then increments
+  ``FENCE_DONE``. Reuse freed table space only
   after the fence that follows its release has completed.
 * An SRAM write is kept on the engine side until it is acknowledged. After an
   SRAM domain reset, every unacknowledged SRAM write is sent again, in its

@@ -38,6 +38,7 @@ module kp_result_tx
   logic [4:0]              mask;
   logic [204:0]            results;
   logic [3:0]              epoch_next;
+  logic                    show_locked;
   logic                    head_empty;
   logic [2:0]              head_count;
   result_t [4:0]           head_results;
@@ -86,14 +87,18 @@ module kp_result_tx
   // Step the sent epoch by at most one per frame
   assign epoch_next = (sent_epoch != key_epoch) ? sent_epoch + 4'd1 : sent_epoch;
 
+  // Show lock only once the frames have caught up with the engine's epoch, so that the far end
+  // never sends keys under an epoch that the next frame still steps away from
+  assign show_locked = link_locked && epoch_next == key_epoch;
+
   // Load the next slot
   always_ff @(posedge tx_clk) begin
     if (next_frame) begin
       sent_epoch <= epoch_next;
       if (head_empty)
-        body <= {5'd0, link_locked, link_retrain, epoch_next, 205'd0};
+        body <= {5'd0, show_locked, link_retrain, epoch_next, 205'd0};
       else
-        body <= {mask, link_locked, link_retrain, epoch_next, results};
+        body <= {mask, show_locked, link_retrain, epoch_next, results};
     end
   end
 
