@@ -162,7 +162,7 @@ can change against it in between:
 
 The scrubber reads a table word in an idle slot. In the SRAM controller the
 read, the correction and the write-back are one sequence. The write-back is
-dropped when a host write to that word arrives after the scrub read, because
+dropped when a host write to that word is issued after the scrub read, because
 the host data is newer. The controller decides each grant a cycle ahead, so a
 host write to the word that issues while the write-back is pending also
 cancels it, and a granted write-back issues only if it is still pending in
