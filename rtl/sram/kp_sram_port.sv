@@ -36,12 +36,10 @@ module kp_sram_port
   output logic                  scrub_words_ack
 );
 
-  localparam int OVERFLOW_DEPTH = 4;
-
   localparam logic [3:0] SOURCE_SRAM     = 4'd13;
   localparam logic [3:0] KIND_CORRECTED  = 4'd1;
   localparam logic [3:0] KIND_FATAL      = 4'd2;
-  localparam logic [3:0] KIND_LOST       = 4'd3;
+  localparam logic [3:0] KIND_QUEUE_FULL = 4'd3;
 
   // Crossings
 
@@ -318,39 +316,96 @@ module kp_sram_port
     end
   end
 
-  // Slot allocation. Each lane owns half of the slots. A lane can ask in every cycle of a run
-  // after a receive backlog, which can use up its half (see the budgets' Queues table).
+  // Slot allocation. Each lane owns half of the slots. A request that finds its half taken
+  // waits in its lane's queue and takes the slots that the lane frees, in arrival order.
 
-  localparam int HALF      = SRAM_SLOTS / 2;
-  localparam int HALF_BITS = SLOT_BITS - 1;
+  localparam int HALF       = SRAM_SLOTS / 2;
+  localparam int HALF_BITS  = SLOT_BITS - 1;
+  localparam int WAIT_LOG2  = 5;
+  localparam int WAIT_DEPTH = 1 << WAIT_LOG2;
 
-  lane_t [1:0]               request;
+  typedef struct packed {
+    logic [TAG_BITS-1:0]   tag;
+    logic [EPOCH_BITS-1:0] epoch;
+    logic                  gen;
+    logic [SRAM_ABITS-1:0] addr;
+  } tail_entry_t;
+
+  tail_entry_t [1:0]         arriving;
+  tail_entry_t [1:0]         offer;
   logic [1:0]                wants;
+  logic [1:0]                waiting;
+  logic [1:0]                offered;
   logic [1:0]                any_free;
   logic [1:0]                granted;
+  logic [1:0]                wait_push;
+  logic [1:0]                lost_now;
+  logic [1:0]                lost;
   logic [1:0][SLOT_BITS-1:0] slot_of;
   logic [1:0][HALF_BITS-1:0] free_index;
 
   // Register the requests first
   always_ff @(posedge eng_clk) begin
-    request <= tail_req;
-    for (int lane = 0; lane < 2; lane++)
-      wants[lane] <= !eng_rst && tail_req[lane].tail
-                     && (tail_req[lane].op == OP_V6 || tail_req[lane].op == OP_V4);
+    for (int lane = 0; lane < 2; lane++) begin
+      arriving[lane] <= {tail_req[lane].tag, tail_req[lane].epoch, tail_req[lane].gen,
+                         tail_req[lane].sram_addr};
+      wants[lane]    <= !eng_rst && tail_req[lane].tail
+                        && (tail_req[lane].op == OP_V6 || tail_req[lane].op == OP_V4);
+    end
   end
 
-  // Pick each lane's next free slot a cycle ahead. The slot on offer is left out of the next
-  // pick when its lane asks, so the pick does not wait for the grant. A slot freed in this
-  // cycle is seen a cycle later.
-  for (genvar lane = 0; lane < 2; lane++) begin : g_free
-    logic [HALF-1:0] candidates;
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    (* ram_style = "distributed" *) tail_entry_t wait_memory [WAIT_DEPTH];
 
-    assign granted[lane] = wants[lane] && any_free[lane];
-    assign slot_of[lane] = {lane[0], free_index[lane]};
+    logic [WAIT_LOG2-1:0] wait_head;
+    logic [WAIT_LOG2-1:0] wait_tail;
+    logic [WAIT_LOG2:0]   wait_count;
+    logic [WAIT_LOG2:0]   count_next;
+    logic                 wait_full;
+    logic                 wait_pop;
+    logic                 must_wait;
+    logic [HALF-1:0]      candidates;
 
+    // Offer the oldest waiting request, or the new one when none waits
+    assign offered[lane]   = wants[lane] || waiting[lane];
+    assign offer[lane]     = waiting[lane] ? wait_memory[wait_head] : arriving[lane];
+    assign granted[lane]   = offered[lane] && any_free[lane];
+    assign slot_of[lane]   = {lane[0], free_index[lane]};
+    assign wait_pop        = granted[lane] && waiting[lane];
+    assign must_wait       = wants[lane] && (waiting[lane] || !any_free[lane]);
+    assign wait_push[lane] = must_wait && (!wait_full || wait_pop);
+    assign lost_now[lane]  = must_wait && wait_full && !wait_pop;
+    assign count_next      = wait_count + (WAIT_LOG2 + 1)'(wait_push[lane])
+                             - (WAIT_LOG2 + 1)'(wait_pop);
+
+    always_ff @(posedge eng_clk)
+      if (wait_push[lane])
+        wait_memory[wait_tail] <= arriving[lane];
+
+    always_ff @(posedge eng_clk) begin
+      if (eng_rst) begin
+        wait_head     <= '0;
+        wait_tail     <= '0;
+        wait_count    <= '0;
+        waiting[lane] <= 1'b0;
+        wait_full     <= 1'b0;
+      end else begin
+        if (wait_push[lane])
+          wait_tail <= wait_tail + 1'b1;
+        if (wait_pop)
+          wait_head <= wait_head + 1'b1;
+        wait_count    <= count_next;
+        waiting[lane] <= count_next != '0;
+        wait_full     <= count_next == (WAIT_LOG2 + 1)'(WAIT_DEPTH);
+      end
+    end
+
+    // Pick the lane's next free slot a cycle ahead. The slot on offer is left out of the
+    // next pick whenever a request is offered, so the pick does not wait for the grant. A
+    // slot freed in this cycle is seen a cycle later.
     always_comb begin
       candidates = ~busy[lane*HALF +: HALF];
-      if (wants[lane])
+      if (offered[lane])
         candidates[free_index[lane]] = 1'b0;
     end
 
@@ -359,6 +414,15 @@ module kp_sram_port
       free_index[lane] <= lowest16(candidates);
     end
   end
+
+  // Each queue is deeper than the longest run of requests that the pass structure allows, so
+  // a full queue is a fault. Report it in simulation, and log it in hardware.
+`ifndef SYNTHESIS
+  always @(posedge eng_clk)
+    for (int lane = 0; lane < 2; lane++)
+      if (lost_now[lane])
+        $error("kp_sram_port: lane %0d SRAM wait queue full, lookup lost", lane);
+`endif
 
   // Send granted reads while running, a cycle later to keep the slot search off the FIFO flags
   read_req_t req_granted;
@@ -369,13 +433,13 @@ module kp_sram_port
     req_granted.epoch = reset_epoch;
     if (granted[0]) begin
       req_granted.slot0 = slot_of[0];
-      req_granted.addr0 = request[0].sram_addr;
+      req_granted.addr0 = offer[0].addr;
       req_granted.pair  = granted[1];
       req_granted.slot1 = slot_of[1];
-      req_granted.addr1 = request[1].sram_addr;
+      req_granted.addr1 = offer[1].addr;
     end else begin
       req_granted.slot0 = slot_of[1];
-      req_granted.addr0 = request[1].sram_addr;
+      req_granted.addr0 = offer[1].addr;
     end
   end
 
@@ -399,43 +463,18 @@ module kp_sram_port
   always_ff @(posedge eng_clk)
     for (int lane = 0; lane < 2; lane++)
       if (granted[lane]) begin
-        pending_tag[slot_of[lane]]   <= request[lane].tag;
-        pending_epoch[slot_of[lane]] <= request[lane].epoch;
-        pending_gen[slot_of[lane]]   <= request[lane].gen;
+        pending_tag[slot_of[lane]]   <= offer[lane].tag;
+        pending_epoch[slot_of[lane]] <= offer[lane].epoch;
+        pending_gen[slot_of[lane]]   <= offer[lane].gen;
       end
-
-  // Overflow answers
-
-  result_event_t [OVERFLOW_DEPTH-1:0] overflow;
-  logic [$clog2(OVERFLOW_DEPTH):0]    overflow_count;
-  result_event_t [1:0]                refused;
-  logic [1:0]                         lost;
-
-  function automatic result_event_t refusal(input logic valid, input logic [TAG_BITS-1:0] tag,
-                                            input logic [EPOCH_BITS-1:0] epoch, input logic gen,
-                                            input logic [1:0] status);
-    result_event_t answer;
-    answer               = '0;
-    answer.valid         = valid;
-    answer.result.tag    = tag;
-    answer.result.status = status;
-    answer.epoch         = epoch;
-    answer.gen           = gen;
-    return answer;
-  endfunction
-
-  assign refused[0] = refusal(wants[0] && !granted[0], request[0].tag, request[0].epoch,
-                              request[0].gen, running ? ST_ERROR : ST_DROPPED);
-  assign refused[1] = refusal(wants[1] && !granted[1], request[1].tag, request[1].epoch,
-                              request[1].gen, running ? ST_ERROR : ST_DROPPED);
 
   // Emission
 
-  logic                  emit_overflow;
   logic                  emit_drop;
   logic                  drop_ready;
   logic [SLOT_BITS-1:0]  drop_slot;
   logic [SRAM_SLOTS-1:0] drop_left;
+  logic                  return_epoch;
   logic                  return_current;
 
   // Pick the next slot to drop a cycle ahead. The slot on offer now is always left out,
@@ -454,26 +493,25 @@ module kp_sram_port
     drop_slot <= lowest32(drop_left);
   end
 
-  assign emit_overflow  = (overflow_count != 0);
-  assign emit_drop      = !emit_overflow && drop_ready;
-  assign ret_take       = !emit_overflow && !emit_drop && ret_valid;
-  assign return_current = ret_head.epoch == reset_epoch && busy[ret_head.slot]
-                          && !drop_due[ret_head.slot];
+  assign emit_drop      = drop_ready;
+  assign ret_take       = !drop_ready && ret_valid;
+  assign return_epoch   = ret_head.epoch == reset_epoch;
+  assign return_current = return_epoch && busy[ret_head.slot] && !drop_due[ret_head.slot];
 
+  // Load the fields of every lookup return, and let only the valid bit wait for the slot
+  // check. The 32-way busy lookup then feeds one flip-flop instead of the whole result.
   always_ff @(posedge eng_clk) begin
     sram_result <= '0;
     if (eng_rst)
       sram_result.valid <= 1'b0;
-    else if (emit_overflow)
-      sram_result <= overflow[0];
     else if (emit_drop) begin
       sram_result.valid         <= 1'b1;
       sram_result.result.tag    <= pending_tag[drop_slot];
       sram_result.result.status <= ST_DROPPED;
       sram_result.epoch         <= pending_epoch[drop_slot];
       sram_result.gen           <= pending_gen[drop_slot];
-    end else if (ret_take && return_current && !ret_head.scrub) begin
-      sram_result.valid      <= 1'b1;
+    end else if (ret_take && !ret_head.scrub) begin
+      sram_result.valid      <= return_current;
       sram_result.result.tag <= pending_tag[ret_head.slot];
       sram_result.epoch      <= pending_epoch[ret_head.slot];
       sram_result.gen        <= pending_gen[ret_head.slot];
@@ -501,7 +539,8 @@ module kp_sram_port
           busy[i]     <= 1'b0;
           drop_due[i] <= 1'b0;
         end
-        if (ret_take && return_current && !ret_head.scrub && ret_head.slot == SLOT_BITS'(i))
+        if (ret_take && return_epoch && !ret_head.scrub && ret_head.slot == SLOT_BITS'(i)
+            && !drop_due[i])
           busy[i] <= 1'b0;
       end
       for (int lane = 0; lane < 2; lane++)
@@ -512,44 +551,15 @@ module kp_sram_port
     end
   end
 
-  // Queue refused requests behind the current head
-  result_event_t [OVERFLOW_DEPTH-1:0] overflow_next;
-  logic [$clog2(OVERFLOW_DEPTH):0] overflow_count_next;
-  logic [1:0]                      lost_now;
-
-  always_comb begin
-    overflow_next       = overflow;
-    overflow_count_next = overflow_count;
-    lost_now            = '0;
-    if (emit_overflow) begin
-      for (int i = 0; i < OVERFLOW_DEPTH - 1; i++)
-        overflow_next[i] = overflow_next[i+1];
-      overflow_count_next = overflow_count_next - 1'b1;
-    end
-    for (int lane = 0; lane < 2; lane++)
-      if (refused[lane].valid) begin
-        if (overflow_count_next < ($clog2(OVERFLOW_DEPTH) + 1)'(OVERFLOW_DEPTH)) begin
-          overflow_next[overflow_count_next[$clog2(OVERFLOW_DEPTH)-1:0]] = refused[lane];
-          overflow_count_next = overflow_count_next + 1'b1;
-        end else
-          lost_now[lane] = 1'b1;
-      end
-  end
-
-  always_ff @(posedge eng_clk) begin
-    overflow <= overflow_next;
-    if (eng_rst) begin
-      overflow_count <= '0;
-      lost           <= '0;
-    end else begin
-      overflow_count <= overflow_count_next;
-      lost           <= lost_now;
-    end
-  end
+  always_ff @(posedge eng_clk)
+    if (eng_rst)
+      lost <= '0;
+    else
+      lost <= lost_now;
 
   // Count and report ECC events. A scrub return carries no reset epoch, and its error is real
-  // whenever it arrives, so it is reported without the epoch check. A lookup lost in each lane
-  // and an ECC return can fall in one cycle, so each has its own event.
+  // whenever it arrives, so it is reported without the epoch check. A full wait queue in each
+  // lane and an ECC return can fall in one cycle, so each has its own event.
   logic ecc_seen;
 
   assign ecc_seen = ret_take && (ret_head.scrub || ret_head.epoch == reset_epoch)
@@ -574,12 +584,12 @@ module kp_sram_port
       if (lost[0]) begin
         ecc_error[1].valid  <= 1'b1;
         ecc_error[1].source <= SOURCE_SRAM;
-        ecc_error[1].kind   <= KIND_LOST;
+        ecc_error[1].kind   <= KIND_QUEUE_FULL;
       end
       if (lost[1]) begin
         ecc_error[2].valid  <= 1'b1;
         ecc_error[2].source <= SOURCE_SRAM;
-        ecc_error[2].kind   <= KIND_LOST;
+        ecc_error[2].kind   <= KIND_QUEUE_FULL;
       end
     end
   end

@@ -254,6 +254,72 @@ module tb_sram_port;
     return count;
   endfunction
 
+  // Lookups held per lane and answer times, counted from the cycle a request is presented
+
+  int   engine_cycle = 0;
+  int   asked_cycle [4096];
+  int   asked_lane [4096];
+  int   held [2] = '{0, 0};
+  int   held_peak [2] = '{0, 0};
+  int   longest_answer = 0;
+  int   unqueued_answer = 0;
+  int   full_events = 0;
+
+  always @(posedge eng_clk) begin
+    int answered;
+    for (int lane = 0; lane < 2; lane++)
+      if (tail_req[lane].tail) begin
+        asked_cycle[tail_req[lane].tag] = engine_cycle;
+        asked_lane[tail_req[lane].tag]  = lane;
+        held[lane]++;
+      end
+    if (sram_result.valid) begin
+      answered = sram_result.result.tag;
+      held[asked_lane[answered]]--;
+      if (engine_cycle - asked_cycle[answered] > longest_answer)
+        longest_answer = engine_cycle - asked_cycle[answered];
+    end
+    for (int lane = 0; lane < 2; lane++)
+      if (held[lane] > held_peak[lane])
+        held_peak[lane] = held[lane];
+    full_events += int'(ecc_error[1].valid) + int'(ecc_error[2].valid);
+    engine_cycle++;
+  end
+
+  // Ask for a tail in every cycle for a run, from lane 0, lane 1 or both, and expect every
+  // lookup to be answered with its SRAM word
+  task automatic burst(input int lanes, input int cycles);
+    string name;
+    int    wrong_start;
+    int    errors_start;
+    int    dropped_start;
+    int    full_start;
+
+    if (lanes == 3)
+      name = $sformatf("both lanes for %0d cycles", cycles);
+    else
+      name = $sformatf("lane %0d alone for %0d cycles", lanes - 1, cycles);
+    $display("  %s", name);
+    wrong_start    = wrong;
+    errors_start   = errors;
+    dropped_start  = dropped;
+    full_start     = full_events;
+    held           = '{0, 0};
+    held_peak      = '{0, 0};
+    longest_answer = 0;
+    for (int i = 0; i < cycles; i++)
+      present(lanes, 19'(100 + (i % 64) * 7), 19'(100 + ((i + 9) % 64) * 7));
+    drain(2000);
+    $display("    at most %0d and %0d lookups held in lanes 0 and 1", held_peak[0], held_peak[1]);
+    $display("    longest answer %0d cycles, %0d more than a lone lookup", longest_answer,
+             longest_answer - unqueued_answer);
+    $display("    %0d with status 3, %0d dropped, %0d wait queue overflows", errors - errors_start,
+             dropped - dropped_start, full_events - full_start);
+    check({name, ", every lookup answered with its tail"}, wrong == wrong_start
+          && errors == errors_start && dropped == dropped_start && full_events == full_start
+          && pending_count() == 0 && duplicates == 0);
+  endtask
+
   // Watch writes_idle against the SRAM contents
 
   logic [SRAM_ABITS-1:0] watched [32];
@@ -467,7 +533,6 @@ module tb_sram_port;
     int fatal_before;
     int wrong_before;
     int dropped_before;
-    int errors_before;
     int undriven_before;
     logic saw_event;
     int fatal_tag;
@@ -556,18 +621,75 @@ module tb_sram_port;
     for (int i = 1; i < 5; i++)
       memory[19'(100 + i * 7)] = ecc_encode(leaf_word(i));
 
-    $display("pending table full");
-    wrong_before = wrong;
-    errors_before = errors;
-    allow_error = 1'b1;
-    // Two lookups in every cycle, far above the link rate, until the table has filled
-    for (int i = 0; i < 18; i++)
-      present(3, 19'(100 + (i % 64) * 7), 19'(100 + ((i + 9) % 64) * 7));
-    drain(2000);
-    allow_error = 1'b0;
-    $display("  %0d of 36 answered with the error status", errors - errors_before);
-    check("full table answers at once with error", errors > errors_before
-          && wrong == wrong_before && pending_count() == 0 && duplicates == 0);
+    $display("tail requests in every cycle");
+    // Time a lone lookup first, as the answer time without any wait for a slot
+    longest_answer = 0;
+    present(1, 19'd100, 19'd0);
+    drain(1000);
+    unqueued_answer = longest_answer;
+    $display("  lone lookup answered after %0d engine cycles", unqueued_answer);
+    burst(3, 31);
+    burst(3, 36);
+    burst(3, 44);
+    burst(1, 40);
+    burst(2, 44);
+
+    $display("  both lanes for 36 cycles across an SRAM reset");
+    begin
+      int duplicates_start;
+      int full_start;
+      int held_at_reset;
+
+      allow_drop       = 1'b1;
+      wrong_before     = wrong;
+      dropped_before   = dropped;
+      duplicates_start = duplicates;
+      full_start       = full_events;
+      fork
+        for (int i = 0; i < 36; i++)
+          present(3, 19'(100 + (i % 64) * 7), 19'(100 + ((i + 9) % 64) * 7));
+        begin
+          repeat (24) @(posedge eng_clk);
+          #1;
+          held_at_reset = held[0] + held[1];
+          sram_rst = 1'b1;
+          repeat (40) @(posedge sram_clk);
+          #1;
+          sram_rst = 1'b0;
+        end
+      join
+      drain(4000);
+      $display("    %0d lookups held at the reset, %0d dropped", held_at_reset,
+               dropped - dropped_before);
+      check("queued lookups across an SRAM reset answered once", pending_count() == 0
+            && duplicates == duplicates_start && wrong == wrong_before
+            && dropped > dropped_before && full_events == full_start);
+      wait_open();
+
+      // Reset the engine side with both queues in use, and ask again in the first cycle after
+      $display("  both lanes for 30 cycles, then an engine reset");
+      for (int i = 0; i < 30; i++)
+        present(3, 19'(100 + (i % 64) * 7), 19'(100 + ((i + 9) % 64) * 7));
+      $display("    %0d lookups held at the reset", held[0] + held[1]);
+      eng_rst = 1'b1;
+      repeat (3) @(posedge eng_clk);
+      #1;
+      eng_rst = 1'b0;
+      for (int i = 0; i < 4096; i++)
+        outstanding[i] = 1'b0;
+      duplicates_start = duplicates;
+      present(3, 19'd100, 19'd107);
+      drain(4000);
+      wait_open();
+      allow_drop   = 1'b0;
+      wrong_before = wrong;
+      for (int i = 0; i < 8; i++)
+        present(3, 19'(100 + i * 7), 19'(135 + i * 7));
+      drain(1000);
+      check("no stale answer after an engine reset with lookups queued",
+            duplicates == duplicates_start && wrong == wrong_before && pending_count() == 0
+            && full_events == full_start);
+    end
 
     $display("read and write order");
     wrong_before = wrong;
