@@ -304,23 +304,24 @@ can overflow at the specified rates.
        lifetimes 19. The host reads
        ``TW_SPACE`` before each burst
    * - SRAM pending lookups
-     - 32 slots, 16 per lane
-     - Not bounded. A lane asks at most once per cycle, and a slot is held
-       for ``8 Teng + 19 Tsram`` (20.8 engine cycles at 90 MHz, 18.3 at
-       72 MHz). After a receive backlog both lanes can issue IPv6 first
-       passes in every cycle, and 44 cycles later their second passes ask for
-       tails in every cycle, so a lane can need (R + H) / 2 + 1 slots for a
-       run of R cycles, up to 29 at 90 MHz and 28 at 72 MHz. A request that
-       finds no slot is answered with the table-error status (review row
-       R39)
+     - 32 slots, 16 per lane, and a wait queue of 32 per lane
+     - A lane asks at most once per cycle, and a slot is held for
+       ``8 Teng + 19 Tsram`` (20.8 engine cycles at 90 MHz, 18.3 at
+       72 MHz), so a run of R cycles in which a lane asks in every cycle
+       needs (R + H) / 2 + 1 slots, because answers leave one per engine
+       cycle. A lane's second passes follow its first passes by exactly one
+       pass, so no lane asks for more than 44 cycles in a row, which needs
+       34 slots at 90 MHz and 33 at 72 MHz, 18 and 17 of them waiting. The
+       receive backlog feeds a run of both lanes of at most 14 cycles at
+       90 MHz and 35 at 72 MHz
    * - SRAM request and return FIFOs
      - 32 each
      - Each entry holds a pending slot
    * - Result frame queue (eng_clk to tx_clk)
      - 64 frames
-     - A burst starts only on an empty queue, and one 64-word burst at full
-       rate leaves at most 20 frames (13 made during the burst, 2 unseen at
-       its start and 5 of bunched results)
+     - A training piece holds the queue for at most one frame slot. The
+       burst after a transmit reset leaves at most 20 frames (13 made during
+       the burst, 2 unseen at its start and 5 of bunched results)
 
 Latency
 -------

@@ -256,8 +256,8 @@ design as built.
    * - R39
      - With two IPv6 first passes a cycle, a lane's second passes ask for SRAM tails in every cycle for a run, and 16 pending slots per lane run out (each is held about 21 engine cycles at 90 MHz and 18 at 72 MHz). The refused lookups answer with the table-error status.
      - major
-     - None in the placed design. With 32 slots per lane, bounded by (R + H) / 2 + 1 for a run of R cycles and a hold of H cycles (29 at 90 MHz, 28 at 72 MHz), 64-entry request and return FIFOs and an answer pick over two registered cycles, the SRAM port reached 112.83 MHz out of context, and both seeds of that design stalled in the placer's legalisation (run 10). Listed as a known issue.
-     - A unit-bench burst case (both lanes for 31 and 36 cycles, one lane for 40) refused 30 lookups with 16 slots per lane and none with 32, on the change that was not placed.
+     - A tail request that finds no free slot waits in a 32-entry queue of its lane and takes the next slot that the lane frees, in order. A lane asks for at most 44 cycles in a row, so at most 18 wait. Answers still leave one per engine cycle, so the last tail of a run answers up to the run's length late (35 engine cycles at 72 MHz), which enters the latency sum (R43).
+     - SRAM unit bench (both lanes asking for 31, 36 and 44 cycles, one lane for 40 and 44, with SRAM and engine resets), which gave 41 table-error answers and 29 lost lookups on the release 1.0 RTL and none after the change.
    * - R40
      - The bunching bound ignored a receive backlog of IPv4 words draining through both lanes, which outruns the result link at 90 MHz.
      - minor

@@ -481,8 +481,8 @@ exceptions:
 * A key that a reset clears, or whose result a transmit reset or a full frame
   queue discards, is not answered, and the key epoch advances after it.
 Each lane has 16 SRAM read slots. An IPv6 lookup that finds every slot of
-its lane taken waits in its lane's queue for the next slot that the lane
-frees, in order, and is never refused. Every answer must leave within 3 µs of
+its lane taken waits in its lane's queue of 32 entries for the next slot that
+the lane frees, in order, and is never refused. Every answer must leave within 3 µs of
 its key's last bit. The rate and latency budgets (Latency) derive the worst
 case from the routed clocks of each grade, with the slot queue's wait and
 every other queue counted.
@@ -885,6 +885,11 @@ so a discard that happens during the read is kept for the next one.
      - Uncorrectable error, found by a lookup (answered with status 3) or by
        the scrubber (the word is not rewritten). Counted in
        ``CNT_ECC_FATAL``
+   * - 13 SRAM
+     - 3
+     - Lookup lost because its lane's SRAM wait queue was full. The queue
+       bound (rate and latency budgets, Queues) rules this out, so the entry
+       marks a fault
 
 Table commands
 ~~~~~~~~~~~~~~
