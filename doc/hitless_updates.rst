@@ -388,7 +388,8 @@ leaves out.
    * - Messages (``update_messages.m``)
      - Host script through a two-entry command queue, the update engine with
        generations, pass counts, the fence and the SRAM publish drain, two
-       IPv6 lookups, one scrubber, the request and return FIFOs between the
+       IPv6 lookups whose first pass ends one step before their second pass
+       reads, one scrubber, the request and return FIFOs between the
        engine and SRAM domains, the SRAM controller with its grant decided
        one cycle ahead and the scrub sequence, and one SRAM domain reset at
        any time. A return that its receiver does not expect is an error.
@@ -397,19 +398,23 @@ leaves out.
        ``kp_sched_update``: the command FIFO pop and the two-entry buffer,
        the decisions taken from registers and acted on in the next cycle, the
        write spacing, the SRAM idle flag behind its mask, the generation with
-       its in-flight and pass counts and their registered inputs, the slot
-       picker with the recirculation registers, and two lanes through a
-       four-stage pipeline. The root default is read and written in the
-       first stage and the pointer entry in the second. Tail reads and SRAM
-       writes meet in one queue in engine order.
+       its in-flight and pass counts and their registered inputs, the marks
+       of write slots in flight, the slot picker with the recirculation
+       registers, and two lanes through a four-stage pipeline. The root
+       default is read and written in the first stage and the pointer entry
+       in the second. A second pass can be shown on ``recirc`` 0 to 2 cycles
+       after its first pass on ``lane_end`` (``RECIRC_DELAY``). Tail reads
+       and SRAM writes meet in one queue in engine order.
 
 In the messages model each step of each party is one rule, and the rules
 interleave in any order. In each of its cycles the SRAM controller carries
 out the access granted in the previous cycle and grants the next one from
 the state before that access, so a scrub return that lands between two
 cycles is seen one grant late. A pending write-back is granted ahead of the
-request FIFO. Every scrub read is taken to find a correctable error. The
-host script is:
+request FIFO. Every scrub read is taken to find a correctable error. A
+lookup leaves the pass count when its first pass ends, and no on-chip write
+is applied until its second pass has read the pointer, because a write slot
+needs both lanes free of second passes. The host script is:
 
 #. Publish a new root default.
 #. Write a new tail into the free SRAM word 1.
@@ -466,11 +471,16 @@ lookup's issue and its answer.
      - SRAM writes land in command order, and an on-chip write lands only
        after every earlier SRAM write. The messages model also checks that
        every acknowledge matches an outstanding SRAM write.
+   * - Applied
+     - In the pipeline model, a fence completes only with no write slot in
+       the pipeline, no SRAM write offered or queued, and every earlier SRAM
+       write served.
    * - Counts
      - The in-flight count of each generation equals the lookups and scrub
        sequences of that generation in flight plus those in the registered
-       leaving count, and the pass count equals the IPv6 lookups of that
-       generation before their second pass. No count may fall below zero.
+       leaving count. In the messages model the pass count also equals the
+       IPv6 lookups of that generation before the end of their first pass.
+       No count may fall below zero.
    * - Pipeline
      - A write slot never shares a cycle with a lookup and never takes the
        lane of a second pass.
@@ -484,16 +494,20 @@ completes under unbroken traffic. That follows from new lookups taking the
 new generation, which the models do not prove.
 
 The on-chip publish wait is one function in each model
-(``publish_may_issue``). If you change the wait in ``kp_sched_update``, change
-that function to the same test in both models and run ``make model``. Keep
-its ``PLANT = 1`` term, so that planted bug 1 still removes the whole wait.
+(``publish_may_issue``). In the pipeline model it compares the pass count of
+the other generation with its registered ends, as ``kp_sched_update`` does.
+The messages model has no registers, so its count falls in the step in
+which the first pass ends and the wait is for a count of zero. If you change
+the wait in ``kp_sched_update``, change that function in both models and run
+``make model``. Keep its planted cases, so that planted bug 1 still removes
+the whole wait and planted bugs 9 and 10 still decide early.
 
 Pipeline model sizes
 ~~~~~~~~~~~~~~~~~~~~
 
 rumur proves liveness at under 2,000 states per second once the search is
 over, which would take hours at the full size. The pipeline model therefore
-runs in three configurations of the same file:
+runs in four configurations of the same file:
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +527,11 @@ runs in three configurations of the same file:
      - Both IPv6 kinds
      - Whole script written at the start
      - All
+   * - Skew of one cycle
+     - 3
+     - Both IPv6 kinds
+     - Whole script written at the start
+     - All, ``RECIRC_DELAY`` 1
    * - Planted bugs
      - 2
      - Both IPv6 kinds
@@ -602,7 +621,7 @@ Planted bugs
      - ownership error
      - ownership error
    * - Table write ahead of a second pass
-     - not modelled
+     - data error
      - pipeline error
    * - Scrub write-back never dropped
      - data error (stale tail)
@@ -619,21 +638,53 @@ Planted bugs
    * - SRAM reset keeps the acknowledge count, no replay
      - deadlock
      - not modelled
+   * - Publish decided with one pass still counted
+     - not modelled
+     - data error (default and chunk)
+   * - Pass counted as ended again when its second pass issues
+     - not modelled
+     - count below zero
+   * - Fence finished before every earlier command is applied
+     - not modelled
+     - applied error
+   * - Second pass shown on ``recirc`` two cycles after ``lane_end``
+     - not modelled
+     - data error (default and chunk)
+   * - Publish decided from the unregistered ends, second pass one cycle
+       late on ``recirc``
+     - not modelled
+     - data error (default and chunk)
 
-One more pipeline bug was run by hand and is not caught. Counting a pass as
-ended when the first pass reaches the lane end, rather than when the second
-pass issues, is safe. The count falls two cycles later through its register,
-and by then the second pass has issued, ahead of any write. The scheduler's
-unit bench plants only the whole drain of an SRAM publish, not its second
-wait alone.
+The publish decision has one cycle of margin. Deciding in the cycle in
+which the last first pass is on ``lane_end`` (planted bug 10, from the ends
+before their register) is not caught when ``recirc`` and ``lane_end`` show
+the pass in the same cycle. The write slot then waits in ``write_ok`` for one
+cycle, because the second pass takes its lane, and issues behind it. The
+same margin absorbs a second pass that is shown on ``recirc`` one cycle
+late, and the two together fail. A skew of two cycles fails with the
+registered ends as well. If the engine ever shows ``recirc`` later than
+``lane_end``, keep the registered ends and make the skew at most one cycle.
+Planted bug 10 alone is run by hand and is not part of ``make model``.
+
+The scheduler's unit bench plants only the whole drain of an SRAM publish,
+not its second wait alone.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Engine and register domain resets, key epochs, the receive flush and
-  ``TW_APPLIED``. The pipeline model also leaves out SRAM resets and scrub
-  slots. A port that never takes an offered write stands for an SRAM reset,
-  but tail reads during it are answered rather than dropped.
+  ``TW_APPLIED``. The pipeline model checks that a fence completes only
+  after every earlier command is applied, but not that ``TW_APPLIED`` steps
+  with ``FENCE_DONE``. The pipeline model also leaves out SRAM resets and
+  scrub slots. A port that never takes an offered write stands for an SRAM
+  reset, but tail reads during it are answered rather than dropped.
+* The SRAM half of the fence's applied wait. In both scripts the on-chip
+  publish ahead of the fence already waits for every earlier SRAM write, so
+  only the wait for write slots in flight is exercised. The messages model
+  applies on-chip writes in one step and leaves the fence's applied wait
+  out.
+* Skew with ``lane_end`` behind ``recirc``. Only a late ``recirc`` is
+  modelled, because a late ``lane_end`` only delays the count.
 * IPv4 answers. An IPv4 lookup reads the tables in a single pass, in order
   with the write slots, so it cannot see two versions.
 * Table depth. One pointer level stands for the whole walk. The model's pass
@@ -654,8 +705,10 @@ What the models leave out
   queue and a write queue with order counts, and it leaves out the settle
   cycles after a write and the bus turnaround. Every scrub read finds a
   correctable error.
-* Registered counts in the messages model. Its counts change in the step of
-  each event, and it has IPv6 lookups with a tail read only.
+* Registered counts and lane timing in the messages model. Its counts change
+  in the step of each event, and it has IPv6 lookups with a tail read only.
+  The one-cycle margin of the publish decision is checked in the pipeline
+  model alone.
 * ECC, parsing, key order and result assembly.
 
 Publish rule

@@ -24,7 +24,7 @@ check() {
   # Set the planted bug and the size, and build the verifier, one thread
   # for a repeatable counterexample
   local threads=4
-  [ "$plant" -ne 0 ] && threads=1
+  [ "$expect" != pass ] && threads=1
   sed "s/^  PLANT: 0;/  PLANT: $plant;/" "$source" > "$base.m"
   if ! grep -q "^  PLANT: $plant;" "$base.m"; then
     echo "  FAIL no PLANT constant in $source"
@@ -88,6 +88,7 @@ check messages-replay "$msg" 4 "ownership: lookup read reused or unwritten SRAM 
 check messages-ack-count "$msg" 6 'liveness property "updates complete" violated'
 check messages-late-grant "$msg" 7 "data: tail read found a scrub write-back over a host write"
 check messages-granted-writeback "$msg" 8 "data: tail read found a scrub write-back over a host write"
+check messages-recirc-write "$msg" 9 "data: answer is neither the old nor the new route"
 
 # The full size checks safety only. Deadlock and the planted bugs run with
 # fewer lookups, no IPv4 keys and the host script written at once.
@@ -104,6 +105,17 @@ check pipeline-flip-decision "$pipe" 5 "ownership: lookup read reused or unwritt
 check pipeline-offer-hold "$pipe" 6 "order: on-chip write ahead of an earlier SRAM write" "${small[@]}"
 check pipeline-fence "$pipe" 7 "ownership: lookup read reused or unwritten SRAM word" "${small[@]}"
 check pipeline-recirc-first "$pipe" 8 "pipeline: table write took the lane of a second pass" "${small[@]}"
+check pipeline-early-publish "$pipe" 9 "data: default and chunk belong to different tables" "${small[@]}"
+check pipeline-pass-twice "$pipe" 11 "count: pass count below zero" "${small[@]}"
+check pipeline-fence-applied "$pipe" 12 "applied: fence done ahead of an earlier command" "${small[@]}"
+
+# The engine shows a second pass on recirc in the cycle of its first pass on
+# lane_end. One cycle of skew is absorbed by the lane that the second pass
+# takes, two are not, and the one cycle is also the whole margin of the
+# publish decision.
+check pipeline-skew-1 "$pipe" 0 pass RECIRC_DELAY=1 "${deadlock[@]}"
+check pipeline-skew-2 "$pipe" 0 "data: default and chunk belong to different tables" RECIRC_DELAY=2 "${small[@]}"
+check pipeline-skew-1-unregistered "$pipe" 10 "data: default and chunk belong to different tables" RECIRC_DELAY=1 "${small[@]}"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -17,7 +17,7 @@ const
   -- 5 on-chip write not held for SRAM acknowledges, 6 SRAM reset keeps
   -- the acknowledge count but loses the queued writes, 7 pending write-back
   -- not cancelled by a host write, 8 granted write-back issued after its
-  -- cancel.
+  -- cancel, 9 on-chip write applied while a second pass is pending.
   PLANT: 0;
 
 type
@@ -53,7 +53,7 @@ type
     stamp: stamp_t;
   end;
 
-  phase_t: enum { L_IDLE, L_PASS1, L_TAIL, L_WAIT };
+  phase_t: enum { L_IDLE, L_PASS1, L_RECIRC, L_TAIL, L_WAIT };
   lookup_rec_t: record
     phase: phase_t;
     gen: gen_t;
@@ -204,10 +204,17 @@ begin
   return n;
 end;
 
--- On-chip publish wait, the same test as in the pipeline model
+-- On-chip publish wait. This model has no registers, so a pass leaves the
+-- count in the step in which its first pass ends and the wait is for zero.
 function publish_may_issue(): boolean;
 begin
   return passing[1 - gen] = 0 | PLANT = 1;
+end;
+
+-- A write slot needs both lanes free of second passes
+function recirc_idle(): boolean;
+begin
+  return forall l: lookup_t do lookup[l].phase != L_RECIRC end;
 end;
 
 -- Grant for the next controller cycle, from the state before this cycle's
@@ -384,6 +391,7 @@ rule "engine applies on-chip write"
   cmd_count > 0
   & (cmd_queue[0].target = T_DEFAULT | cmd_queue[0].target = T_POINTER)
   & (unacked_count = 0 | PLANT = 5)
+  & (recirc_idle() | PLANT = 9)
   & (!cmd_queue[0].publish | publish_may_issue())
 ==>
 begin
@@ -437,14 +445,21 @@ ruleset l: lookup_t do
     passing[gen] := passing[gen] + 1;
   end;
 
-  rule "lookup second pass reads pointer"
+  rule "lookup first pass ends"
     lookup[l].phase = L_PASS1
+  ==>
+  begin
+    lookup[l].phase := L_RECIRC;
+    passing[lookup[l].gen] := passing[lookup[l].gen] - 1;
+  end;
+
+  rule "lookup second pass reads pointer"
+    lookup[l].phase = L_RECIRC
   ==>
   begin
     lookup[l].phase := L_TAIL;
     lookup[l].ptr := ptr_stamp;
     lookup[l].word := ptr_word;
-    passing[lookup[l].gen] := passing[lookup[l].gen] - 1;
   end;
 
   rule "lookup queues SRAM read"

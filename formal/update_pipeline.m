@@ -19,6 +19,10 @@ const
   -- four-stage pipeline, which is the case the publish rule exists for.
   WRITE_GAP: 4;
 
+  -- Cycles from a first pass on lane_end to its second pass on recirc. The
+  -- engine shows both in one cycle, and the skew runs set 1 and 2.
+  RECIRC_DELAY: 0;
+
   INITIAL: SCRIPT_LENGTH;
   UNWRITTEN: SCRIPT_LENGTH + 1;
 
@@ -28,8 +32,10 @@ const
   -- drain, 4 SRAM publish sent without its second wait, 5 decision taken
   -- while a generation flip is pending, 6 on-chip write not held behind an
   -- offered SRAM write, 7 fence without the drain, 8 table write ahead of
-  -- a second pass, 9 pass counted as ended when the first pass reaches the
-  -- lane end.
+  -- a second pass, 9 publish decided with one pass still counted, 10
+  -- publish decided from the unregistered ends, 11 pass counted as ended
+  -- again when its second pass issues, 12 fence finished with earlier
+  -- commands not applied.
   PLANT: 0;
 
 type
@@ -84,6 +90,7 @@ var
   passing: array [gen_t] of count_t;
   gen: gen_t;
   fences: 0..1;
+  marks: 0..3;
 
   -- slot picker (kp_sched)
   recirc_q: array [lane_t] of slot_t;
@@ -92,6 +99,7 @@ var
   -- engine
   pipe: array [stage_t] of array [lane_t] of slot_t;
   lane_end: array [lane_t] of slot_t;
+  late: array [0..1] of array [lane_t] of slot_t;
   root: stamp_t;
   pointer: stamp_t;
   pointer_word: word_t;
@@ -210,12 +218,29 @@ begin
   return (s.op = OP_V6_SHORT | s.op = OP_V6) & !s.second_pass;
 end;
 
--- On-chip publish wait. A publish write slot may be decided once no IPv6
--- lookup of the other generation is still before its second pass. A
--- different wait replaces this test alone.
+-- IPv6 first passes of a generation on lane_end this cycle
+function lane_ends(g: gen_t): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  for l: lane_t do
+    if first_pass_v6(lane_end[l]) & lane_end[l].gen = g then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- On-chip publish wait. A publish write slot may be decided once the pass
+-- count of the other generation falls to zero at the end of this cycle,
+-- that is when it equals the registered ends. A different wait replaces
+-- this test alone.
 function publish_may_issue(): boolean;
 begin
-  return passing[1 - gen] = 0 | PLANT = 1;
+  switch PLANT
+  case 1: return true;
+  case 9: return passing[1 - gen] <= ended_q[1 - gen] + 1;
+  case 10: return passing[1 - gen] = ended_q[1 - gen] + lane_ends(1 - gen);
+  else return passing[1 - gen] = ended_q[1 - gen];
+  end;
 end;
 
 function write_taken(): boolean;
@@ -254,6 +279,9 @@ begin
     if is_lookup(issue[l]) & issue[l].gen = g then n := n + 1; end;
     if is_lookup(lane_end[l]) & lane_end[l].gen = g then n := n + 1; end;
     if is_lookup(recirc_q[l]) & recirc_q[l].gen = g then n := n + 1; end;
+    for d := 0 to 1 do
+      if is_lookup(late[d][l]) & late[d][l].gen = g then n := n + 1; end;
+    end;
     for s: stage_t do
       if is_lookup(pipe[s][l]) & pipe[s][l].gen = g then n := n + 1; end;
     end;
@@ -279,6 +307,17 @@ begin
     end;
   end;
   return true;
+end;
+
+function write_in_pipeline(): boolean;
+begin
+  for l: lane_t do
+    if issue[l].op = OP_WRITE | lane_end[l].op = OP_WRITE then return true; end;
+    for s: stage_t do
+      if pipe[s][l].op = OP_WRITE then return true; end;
+    end;
+  end;
+  return false;
 end;
 
 procedure push_sram(s: slot_t);
@@ -324,11 +363,13 @@ begin
   end;
   gen := 0;
   fences := 0;
+  marks := 0;
 
   for l: lane_t do
     recirc_q[l] := empty_slot();
     issue[l] := empty_slot();
     lane_end[l] := empty_slot();
+    for d := 0 to 1 do late[d][l] := empty_slot(); end;
     for s: stage_t do pipe[s][l] := empty_slot(); end;
   end;
   root := INITIAL;
@@ -377,6 +418,7 @@ var
   cmd_empty: boolean;
   loaded: boolean;
   port_idle: boolean;
+  write_ended: boolean;
   busy: array [lane_t] of boolean;
   next_issue: array [lane_t] of slot_t;
   next_recirc: array [lane_t] of slot_t;
@@ -416,7 +458,8 @@ begin
     & (!publish | publish_may_issue());
   flip_fits := head_valid & drains & !fence_second
     & (other_idle | (PLANT = 7 & is_fence));
-  finish_fits := head_valid & is_fence & fence_second & (other_idle | PLANT = 7);
+  finish_fits := head_valid & is_fence & fence_second & (other_idle | PLANT = 7)
+    & ((marks = 0 & idle_q) | PLANT = 12);
 
   -- Pick the issue slots: second passes, table write, new keys
   taken := write_taken();
@@ -458,30 +501,24 @@ begin
     end;
   end;
 
-  -- Count passes that have finished with the on-chip tables, and leaving
+  -- Count IPv6 first passes as they leave the last stage, and leaving
   -- lookups
   for g: gen_t do
     ended[g] := 0;
     left[g] := 0;
   end;
   for l: lane_t do
-    if busy[l] & PLANT != 2 & PLANT != 9 then
-      ended[recirc_q[l].gen] := ended[recirc_q[l].gen] + 1;
-    end;
     slot := lane_end[l];
-    if PLANT = 9 & first_pass_v6(slot) then
+    if first_pass_v6(slot) & PLANT != 2 then
       ended[slot.gen] := ended[slot.gen] + 1;
     end;
     if PLANT = 2 & first_pass_v6(pipe[0][l]) then
       ended[pipe[0][l].gen] := ended[pipe[0][l].gen] + 1;
     end;
-    if slot.op = OP_V6_SHORT then
-      if PLANT != 2 & PLANT != 9 then
-        ended[slot.gen] := ended[slot.gen] + 1;
-      end;
-      left[slot.gen] := left[slot.gen] + 1;
+    if PLANT = 11 & busy[l] then
+      ended[recirc_q[l].gen] := ended[recirc_q[l].gen] + 1;
     end;
-    if slot.op = OP_V4 then
+    if slot.op = OP_V6_SHORT | slot.op = OP_V4 then
       left[slot.gen] := left[slot.gen] + 1;
     end;
   end;
@@ -555,6 +592,15 @@ begin
         pointer_word := word_of(slot.cmd);
       end;
       pipe[1][l] := empty_slot();
+      pipe[1][l].op := OP_WRITE;
+    end;
+  end;
+
+  -- Check that a fence counts only when every earlier command is applied
+  if finish_go then
+    if write_in_pipeline() | sram_wr_valid | !sram_writes_idle()
+       | sram_done != sram_before(cmd_pc) then
+      error "applied: fence done ahead of an earlier command";
     end;
   end;
 
@@ -562,10 +608,20 @@ begin
   -- goes ahead of the write that the port takes in that cycle.
   for l: lane_t do
     slot := lane_end[l];
-    next_recirc[l] := empty_slot();
     if slot.op = OP_V6 & !slot.second_pass then
+      slot.second_pass := true;
+    else
+      slot := empty_slot();
+    end;
+
+    -- Delay the second pass on its way to recirc
+    if RECIRC_DELAY = 0 then
       next_recirc[l] := slot;
-      next_recirc[l].second_pass := true;
+    else
+      next_recirc[l] := late[RECIRC_DELAY - 1][l];
+      late[1][l] := late[0][l];
+      late[0][l] := slot;
+      if RECIRC_DELAY = 1 then late[1][l] := empty_slot(); end;
     end;
   end;
   if post then
@@ -595,6 +651,7 @@ begin
   end;
 
   -- Shift the pipeline
+  write_ended := lane_end[0].op = OP_WRITE;
   for l: lane_t do
     lane_end[l] := pipe[DEPTH-1][l];
   end;
@@ -659,6 +716,10 @@ begin
   if flip_go then fence_second := true; end;
   if finish_go | send_go then fence_second := false; end;
   if finish_go then fences := 1; end;
+  if write_done & !(write_ended & marks > 0) & marks = 3 then
+    error "mark overflow";
+  end;
+  marks := marks + (write_done ? 1 : 0) - (write_ended & marks > 0 ? 1 : 0);
 
   -- Register the decisions
   if taken then

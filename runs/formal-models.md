@@ -1,8 +1,114 @@
 # Hitless-update models
 
-Run with `make model` on rumur v2025.02.02 and gcc 14 (`-O2 -mcx16`), four
+Run with `make model` on rumur v2025.02.02 and gcc 12.4 (`-O2 -mcx16`), four
 threads for the clean runs and one for the planted bugs so that their traces
 repeat. Each run has a 300 s limit.
+
+## Publish on the registered ends
+
+The pipeline model now follows the current publish rule of `kp_sched` and
+`kp_sched_update`. An IPv6 pass counts as ended when its first pass is on
+`lane_end`, whether or not it goes round again, and the end reaches the pass
+count through `ended_q` one cycle later. `publish_may_issue` decides a
+publish when the pass count of the other generation equals its registered
+ends. A fence finishes only with no write slot marked in flight and `idle_q`
+set, so write slots now travel to `lane_end` and a mark register counts
+them as the RTL does. A new check fails a fence that completes ahead of an
+earlier command. `RECIRC_DELAY` shows the second pass on `recirc` 0 to 2
+cycles after its first pass on `lane_end`.
+
+In the messages model the first pass now ends one step before the second
+pass reads the pointer, and no on-chip write is applied between the two.
+Its publish wait is still a pass count of zero, because that model has no
+registers.
+
+No counterexample was found to the rule as the RTL has it. Every run
+finished within its limit:
+
+| Run | Previous rule | Current rule |
+|---|---|---|
+| Messages | 237,652 states, 2 s | 310,752 states, 1,179,024 rules, 3 s |
+| Pipeline, full | 3,956,461 states, 193 s | 4,641,828 states, 16,130,388 rules, 212 s |
+| Pipeline, deadlock | 266,214 states, 21 s | 281,396 states, 597,505 rules, 23 s |
+| Pipeline, `recirc` one cycle late | | 328,852 states, 685,925 rules, 26 s |
+| `make model` | 18 of 18, 5 min 38 s | 25 of 25, 7 min 25 s |
+
+```
+model: pipeline (plant 0)
+  pass: 4641828 states, 16130388 rules fired in 212s. (212 s)
+model: pipeline-skew-1 (plant 0)
+  with RECIRC_DELAY=1 IPV4_KEYS=false HOST_PACED=false DEADLOCK_CHECK=true
+  pass: 328852 states, 685925 rules fired in 26s. (26 s)
+model: pipeline-skew-2 (plant 0)
+  with RECIRC_DELAY=2 KEY_LIMIT=2 IPV4_KEYS=false HOST_PACED=false DEADLOCK_CHECK=true
+  pass: planted bug caught (data: default and chunk belong to different tables) after 7238 states, 11410 rules fired in 1s.
+25 passed, 0 failed
+```
+
+The machine is shared by other jobs. The load average was 9.6 when `make
+model` started, 10.3 during the full pipeline run and 7.5 at the end, on 15
+cores. The full pipeline run also took 198 s alone at a load of 8.3 to 11,
+so it keeps about 90 s of its limit. It grew by 17% in states because write
+slots now stay in the pipeline until `lane_end`.
+
+### Planted bugs
+
+Planted bug 9 of the pipeline model was the old by-hand run that counted the
+pass at the lane end, which is now the design, so bugs 9 to 12 are new. Bug
+2 still counts the pass when the first pass leaves the root stage.
+
+| Planted bug | Model | Caught as | States at error |
+|---|---|---|---|
+| On-chip write applied while a second pass is pending | messages | data | 81,232 |
+| Publish decided with one pass still counted | pipeline | data (default and chunk) | 6,019 |
+| Pass counted as ended again when its second pass issues | pipeline | count below zero | 1,543 |
+| Fence finished with earlier commands not applied | pipeline | applied | 6,277 |
+| Second pass on `recirc` two cycles after `lane_end` | pipeline | data (default and chunk) | 7,238 |
+| Publish decided from the unregistered ends, `recirc` one cycle late | pipeline | data (default and chunk) | 6,620 |
+| Publish decided from the unregistered ends (by hand) | pipeline | not caught | 24,311, 278,053 and 4,644,358 explored |
+
+The other fifteen planted bugs are still caught, the pipeline ones within
+1,113 to 17,466 states and the messages ones within 46,797 to 367,967.
+
+### The publish has one cycle of margin
+
+Deciding a publish in the cycle in which the last first pass is on
+`lane_end`, from the ends before their register, is not caught at any of
+the three sizes (planted bug, deadlock and full, the last in 214 s). The
+slot then waits in `write_ok` for one cycle, because the second pass takes
+its lane in that cycle, and issues behind it. When the last pass goes round
+again, the registered ends therefore cost no cycle and give one cycle of
+margin. That margin is what absorbs a `recirc` one cycle late, and with both
+the model fails. A `recirc` two cycles late fails with the registered ends too,
+so the claim that one cycle of skew is safe and two are not holds, with no
+cycle to spare at one.
+
+The trace of the two-cycle skew, by engine cycle:
+
+| Cycle | Event |
+|---|---|
+| 7 | Two IPv6 keys issue in generation 0, the one in lane 1 with a second pass |
+| 9 | Lane 1 reads the root default of the first table in the root stage |
+| 11 | The root default publish issues and flips to generation 1 |
+| 13 | Both first passes are on `lane_end` (E) |
+| 14 | `ended_q[0]` is 2, equal to `passing[0]`, and the pointer publish is decided |
+| 15 | The pointer publish issues ahead of the second pass, flips to generation 0, and `recirc` shows the second pass (E + 2) |
+| 16 | The second pass issues in lane 1 |
+| 18 | The pointer write slot writes the pointer to word 1 |
+| 19 | The second pass reads that pointer, two publishes after its default |
+
+```
+	data: default and chunk belong to different tables
+```
+
+### Not checked
+
+`TW_APPLIED` is not modelled, so the claim that it steps with `FENCE_DONE`
+rests on the scheduler's unit bench. The SRAM half of the fence's applied
+wait is not exercised, because in both scripts the publish ahead of the
+fence already waits for the SRAM port. Only a late `recirc` is modelled, not
+a late `lane_end`. The RTL shows `recirc` and `lane_end` from one register
+stage of `kp_engine`, so it has no skew, but no bench asserts that.
 
 ## Late SRAM grant, current publish rule in the messages model
 
