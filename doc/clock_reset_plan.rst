@@ -322,6 +322,17 @@ stands for one index or one part of a name.
      -
      - 8.33 ns
      - Delay
+   * - ``rx_clk``
+     - ``eng_clk``
+     - ``kp_rx_fifo``
+     - Link locked and write side ready, for ``keys_open``. Both bits are
+       levels, and ``keys_open`` is their AND with the engine side's state,
+       so a skew of one cycle between them only delays the opening
+     - ``kp_sync``
+     - ``rx_fifo.u_open_sync``
+     -
+     - 8.33 ns
+     - Delay
    * - ``eng_clk``
      - ``tx_clk``
      - ``kp_result_asm``
@@ -340,13 +351,21 @@ stands for one index or one part of a name.
      -
      - 8.33 ns
      - Delay
+   * - ``eng_clk``
+     - ``tx_clk``
+     - ``kp_result_asm``
+     - Receive FIFO taking keys (frame lock bit)
+     - ``kp_sync``
+     - ``result_asm.u_open_sync``
+     -
+     - 8.33 ns
+     - Delay
    * - ``rx_clk``
      - ``tx_clk``
      - ``kp_result_asm``
-     - Link state, retrain request, far-end retrain level
+     - Retrain request, far-end retrain level
      - ``kp_sync``
-     - ``result_asm.u_state_sync``, ``result_asm.u_retrain_sync``,
-       ``result_asm.u_far_sync``
+     - ``result_asm.u_retrain_sync``, ``result_asm.u_far_sync``
      -
      - 8.33 ns
      - Delay

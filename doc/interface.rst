@@ -248,8 +248,11 @@ key epoch. Lock is lost when 4 words are rejected within 1,024 words. A
 training burst that arrives while the link is locked ends lock as well, but
 it is not counted as a loss. While the link is not locked, no word is
 accepted. The receive FIFO leaves its reset a few words after lock returns
-and discards the words before that, which are idle words under the ASIC's
-rules below.
+and discards the words before that. Those are idle words under the ASIC's
+rules below, because the frames show lock only once the FIFO takes keys (Key-link
+lock in the frames). The engine stops reading the FIFO within 16 engine
+cycles of a key clock stop, before the stop resets the receive domain, so a
+word held in the receive path across the stop never comes out.
 
 The receiver asks for a training burst, through the retrain bit of the result
 frames, while it is untrained or after 64 words of hunting. Training words

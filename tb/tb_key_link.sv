@@ -90,6 +90,19 @@ module tb_key_link
   int requests_sent = 0;
   int tag_stalls = 0;
 
+  // first key after the frames show lock
+  bit lock_shown = 0;
+  bit first_due = 0;
+  int lock_shown_word = 0;
+  int lock_stall_words = 0;
+  int lock_events = 0;
+
+  // keys that find the engine domain in reset, which the frames should have held back
+  int engine_reset_keys = 0;
+
+  final
+    $display("key link: %0d keys sent while the engine domain was in reset", engine_reset_keys);
+
   initial for (int lane = 0; lane < 20; lane++) begin
     lane_delay[lane] = 0;
     lane_fault[lane] = FAULT_NONE;
@@ -128,9 +141,14 @@ module tb_key_link
     end
   endtask
 
+  // +unsent_key=N records the Nth request as sent but puts an idle word on the
+  // lanes instead, to show that a key lost with no epoch change is caught
+  int unsent_key = -1;
+
   // +fault_in_name_only reports the words that a lane fault would damage but
   // sends them intact, to show that an answer to a damaged key is caught
   initial begin
+    void'($value$plusargs("unsent_key=%d", unsent_key));
     fault_in_name_only = $test$plusargs("fault_in_name_only");
     void'($value$plusargs("skew_limit=%d", skew_limit));
     void'($value$plusargs("slip_limit=%d", slip_limit));
@@ -262,6 +280,12 @@ module tb_key_link
     last_bit = $realtime + (4.0 + max_delay) * BIT_PS;
     spoil_this = corrupt_words_left > 0;
     word_number++;
+    if (tb_top.sb.last_locked && !lock_shown) begin
+      first_due = 1;
+      lock_shown_word = word_number;
+      lock_stall_words = 0;
+    end
+    lock_shown = tb_top.sb.last_locked;
     word_request[word_number % 16] = -1;
     watch_retrain();
 
@@ -298,9 +322,20 @@ module tb_key_link
       if (tb_top.sb.tag_busy(tb_top.sb.req_tag[request])) begin
         word = idle_word(result_retrain);
         tag_stalls++;
+        if (first_due) lock_stall_words++;
       end else begin
+        if (first_due) begin
+          lock_events++;
+          if (lock_events <= 40)
+            $display("[%0t ps] key link: first key %0d words after the frames showed lock, %0d held back for a busy tag",
+                     $time, word_number - lock_shown_word, lock_stall_words);
+          first_due = 0;
+        end
         queue_head++;
         requests_sent++;
+`ifndef KP_NETLIST
+        if (tb_top.dut.eng_rst) engine_reset_keys++;
+`endif
         tag_damaged[tb_top.sb.req_tag[request]] = 0;
         tag_noted[tb_top.sb.req_tag[request]] = 0;
         word_request[word_number % 16] = request;
@@ -317,6 +352,14 @@ module tb_key_link
           tag_noted[tb_top.sb.req_tag[request]] = 1;
         end
         if (request == corrupt_request) corrupt_request = -1;
+        if (requests_sent == unsent_key) begin
+          if (second_pending) begin
+            tb_top.sb.note_sent(request, last_bit, 0);
+            second_pending = 0;
+          end
+          word = idle_word(result_retrain);
+          $display("[%0t ps] key link: request %0d recorded as sent but not sent", $time, request);
+        end
         if (stall_percent > 0 && (next_random() % 100) < stall_percent)
           gap_left = 1 + (next_random() % stall_max);
         if (pace_every > 0 && requests_sent % pace_every == 0) gap_left = pace_gap;

@@ -57,6 +57,13 @@ module tb_scoreboard
   realtime drop_until;
   realtime miss_until;
 
+  // Keys sent while the frames show the key link locked. Each must be answered unless the
+  // frames show an epoch change after it was sent and before its tag is retired.
+  int      epoch_steps = 0;
+  int      tag_epoch_steps [0:TAGS-1];
+  bit      tag_locked_sent [0:TAGS-1];
+  int      locked_sent = 0, locked_answered = 0, locked_covered = 0, locked_unanswered = 0;
+
   // frame state
   bit      frame_seen;
   bit      last_locked;
@@ -259,6 +266,9 @@ module tb_scoreboard
     tag_may_drop[tag] = $realtime < drop_until || $realtime < miss_until;
     tag_may_miss[tag] = $realtime < miss_until;
     tag_state[tag] = corrupted ? TAG_CORRUPT : TAG_OUTSTANDING;
+    tag_epoch_steps[tag] = epoch_steps;
+    tag_locked_sent[tag] = last_locked;
+    if (last_locked) locked_sent++;
     tag_release[tag] = last_bit + answer_limit_ns * 1000.0 + TRANSIT_PS;
     in_flight++;
     sent++;
@@ -307,6 +317,7 @@ module tb_scoreboard
   task automatic note_frame(input bit locked, input bit retrain, input logic [3:0] epoch, input realtime start);
     if (frame_seen && epoch != last_epoch) begin
       epoch_changes++;
+      epoch_steps++;
       last_epoch_change = start;
       if (epoch_changes <= 20) $display("[%0t ps] key epoch %0d -> %0d", $time, last_epoch, epoch);
       hold_outstanding();
@@ -381,6 +392,8 @@ module tb_scoreboard
                      tag_may_drop[tag] ? " or dropped" : ""));
     end
 
+    if (tag_locked_sent[tag]) locked_answered++;
+
     // a held tag stays unused until its hold ends
     if (tag_state[tag] == TAG_HELD) begin
       tag_state[tag] = TAG_DISCARDED;
@@ -410,6 +423,15 @@ module tb_scoreboard
       if (in_flight > 0) begin
         for (int tag = 0; tag < TAGS; tag++) begin
           if (tag_state[tag] != TAG_FREE && $realtime > tag_release[tag]) begin
+            if (tag_state[tag] != TAG_DISCARDED && tag_locked_sent[tag]) begin
+              if (epoch_steps != tag_epoch_steps[tag]) begin
+                locked_covered++;
+              end else begin
+                locked_unanswered++;
+                fail($sformatf("request %0d tag %03h, sent while the frames showed the key link locked, not answered and no epoch change after it",
+                               tag_request[tag], tag));
+              end
+            end
             if (tag_state[tag] == TAG_CORRUPT) corrupt_unanswered++;
             else if (tag_state[tag] == TAG_DISCARDED) ;
             else if (tag_may_miss[tag] || blind_last >= tag_sent[tag]) lost++;
@@ -421,6 +443,10 @@ module tb_scoreboard
       end
     end
   end
+
+  final
+    $display("keys sent while the frames showed lock: %0d, %0d answered, %0d covered by a later epoch change, %0d neither",
+             locked_sent, locked_answered, locked_covered, locked_unanswered);
 
   // start a scenario with fresh counters
   task automatic clear_counts();

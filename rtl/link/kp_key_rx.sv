@@ -58,8 +58,9 @@ module kp_key_rx
     logic [3:0]      ones_total;
     logic [1:0]      good_periods;
     logic [4:0]      bit_age;
-    logic [2:0]      tested_age;
-    logic [1:0]      tested_slip;
+    logic [3:0]      youngest_mark, reach_mark;
+    logic [2:0]      marked_age, tested_age;
+    logic [1:0]      marked_slip, tested_slip;
     logic [1:0]      slip;
     logic [2:0]      delay;
     logic [4:0][3:0] delay_line;
@@ -116,15 +117,23 @@ module kp_key_rx
     assign bit_age = {age, ~last_slip};
 
     // Test the lane against each possible slip of the youngest lane
+    always_ff @(posedge rx_clk)
+      for (int s = 0; s < 4; s++) begin
+        youngest_mark[s] <= (age == 3'd0) && (last_slip == 2'(s));
+        reach_mark[s]    <= (bit_age <= 5'(18 - s));
+      end
+
     for (genvar s = 0; s < 4; s++) begin : g_slip
-      assign lane_youngest[s][lane] = (age == 3'd0) && (last_slip == 2'(s));
-      assign lane_in_reach[s][lane] = (bit_age <= 5'(18 - s));
+      assign lane_youngest[s][lane] = youngest_mark[s];
+      assign lane_in_reach[s][lane] = reach_mark[s];
     end
 
-    // Hold the tested age and slip for the registered capture
+    // Hold the tested age and slip for the two registered stages of the capture
     always_ff @(posedge rx_clk) begin
-      tested_age  <= age;
-      tested_slip <= last_slip;
+      marked_age  <= age;
+      marked_slip <= last_slip;
+      tested_age  <= marked_age;
+      tested_slip <= marked_slip;
     end
 
     // Keep slip and delay until the next training burst

@@ -214,6 +214,7 @@ module kp_top #(
   logic [3:0][71:0] rx_word;
   logic [3:0]       rx_take;
   logic             rx_flush;
+  logic             keys_open;
 
   kp_rx_fifo #(.DEPTH_LOG2(7)) rx_fifo (
     .rx_clk    (rx_clk),
@@ -228,7 +229,9 @@ module kp_top #(
     .rd_valid  (rx_valid),
     .rd_word   (rx_word),
     .rd_take   (rx_take),
-    .rd_flush  (rx_flush)
+    .rd_flush  (rx_flush),
+    .link_locked (link_state == 2'd2),
+    .keys_open   (keys_open)
   );
 
   // Scheduler and engine
@@ -353,7 +356,7 @@ module kp_top #(
     .tx_ready_out         (tx_ready),
     .tx_clk               (tx_clk),
     .tx_rst               (result_tx_rst),
-    .keys_open            (rx_fifo_eng_ready),
+    .keys_open            (keys_open),
     .retrain_req          (retrain_req),
     .result_retrain_pulse (result_retrain_pulse),
     .train_request_reg    (train_request),

@@ -2,41 +2,53 @@
 # Out-of-context timing of the link units
 set -euo pipefail
 
-top=${1:?usage: ooc.sh kp_key_rx|kp_result_asm|kp_rx_fifo [seed]}
+top=${1:?usage: ooc.sh kp_key_rx|kp_result_asm|kp_rx_fifo [seed] [grade]}
 seed=${2:-1}
+grade=${3:-7}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/links/ooc-$top-$seed
+out=$root/build/links/ooc-$top-g$grade-$seed
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-echo "ooc: synthesizing $top"
-sources="$root/rtl/kp_pkg.sv $root/rtl/cdc/*.sv $root/rtl/link/*.sv"
-yosys -q -l "$out/yosys.log" -p "read_slang $sources --top $top; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -q -o $out/stat.txt stat"
+case $grade in
+  8) eng_mhz=90 ;;
+  7) eng_mhz=72 ;;
+  *) echo "ooc: grade must be 7 or 8"; exit 1 ;;
+esac
 
-echo "ooc: constraining every clock of $top to 160 MHz"
+# Each clock is held a third above its grade 7 frequency, on both grades
 case $top in
-  kp_key_rx)     clocks="rx_clk" ;;
-  kp_result_asm) clocks="eng_clk tx_clk reg_clk" ;;
-  kp_rx_fifo)    clocks="rx_clk eng_clk" ;;
+  kp_key_rx)     clocks="rx_clk=160" ;;
+  kp_result_asm) clocks="eng_clk=96 tx_clk=160 reg_clk=66.67" ;;
+  kp_rx_fifo)    clocks="rx_clk=160 eng_clk=96" ;;
   *)             echo "ooc: no clocks known for $top"; exit 1 ;;
 esac
+
+echo "ooc: synthesizing $top with the $eng_mhz MHz engine clock"
+cd "$root"
+rtl="rtl/kp_pkg.sv $(ls rtl/*/*_pkg.sv | sort | tr '\n' ' ') $(ls rtl/*/*.sv | grep -v _pkg.sv | sort | tr '\n' ' ')"
+KP_TOP=$top KP_JSON=$out/$top.json KP_STAT=$out/stat.txt KP_RTL="$rtl" \
+  KP_SLANG_FLAGS="-D KP_ENG_MHZ=$eng_mhz" \
+  yosys -q -l "$out/yosys.log" -c flow/synth.tcl >/dev/null
+
+echo "ooc: clock targets $clocks"
 : > "$out/clocks.py"
 for clock in $clocks; do
-  echo "ctx.addClock(\"$clock\", 160)" >> "$out/clocks.py"
+  echo "ctx.addClock(\"${clock%=*}\", ${clock#*=})" >> "$out/clocks.py"
 done
 
 # A missed clock makes nextpnr exit with an error, which is reported after the figures.
-echo "ooc: placing and routing seed $seed"
+echo "ooc: placing and routing grade $grade, seed $seed"
 status=0
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-  --seed "$seed" --json "$out/$top.json" --pre-pack "$out/clocks.py" \
-  --report "$out/report.json" --log "$out/nextpnr.log" -q || status=$?
+nextpnr-ecp5 --85k --package CABGA381 --speed "$grade" --out-of-context --placer static \
+  --seed "$seed" --threads 1 --json "$out/$top.json" --pre-pack "$out/clocks.py" \
+  --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log" -q || status=$?
 
 echo "ooc: results"
 grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n "$(echo $clocks | wc -w)"
-grep -E "Total LUT4s|Total DFFs|TRELLIS_COMB|DP16KD" "$out/nextpnr.log" | tail -n 4
+grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|TRELLIS_DPR16X4)$" "$out/stat.txt"
 if [ "$status" -ne 0 ] || ! grep -q "Max frequency for clock" "$out/nextpnr.log"; then
-  echo "ooc: $top seed $seed FAILED"
+  echo "ooc: $top grade $grade seed $seed FAILED"
   exit 1
 fi
-echo "ooc: $top seed $seed met 160 MHz"
+echo "ooc: $top grade $grade seed $seed met every target"

@@ -96,14 +96,24 @@ if [ "${1:-}" = "--mutants" ]; then
     ".rd_rst        (1'b0)," \
     "$tb/tb_key_rx.sv" +seed=1
   record mutant held_word_kept link/kp_rx_fifo.sv \
-    "      if (!bank_rd_ready[b])
-        held_valid[b] <= 1'b0;
-      else if (bank_load[b])" \
-    "      if (bank_load[b] && bank_rd_ready[b])" \
+    "      if (!bank_rd_ready[b]) begin" \
+    "      if (1'b0) begin" \
     "$tb/tb_key_rx.sv" +seed=1
   record mutant held_word_not_refilled link/kp_rx_fifo.sv \
-    "assign bank_load[b] = !held_valid[b] || bank_pop[b];" \
-    "assign bank_load[b] = !held_valid[b];" \
+    "end else if (!held_valid[b] || bank_pop[b]) begin" \
+    "end else if (!held_valid[b]) begin" \
+    "$tb/tb_key_rx.sv" +seed=1
+  record mutant reads_through_clock_loss link/kp_rx_fifo.sv \
+    "banks_ready <= eng_ready && !clock_lost;" \
+    "banks_ready <= eng_ready;" \
+    "$tb/tb_key_rx.sv" +seed=1
+  record mutant keys_open_lock_only link/kp_rx_fifo.sv \
+    "keys_open <= &open_seen && eng_ready && !clock_lost && !eng_rst;" \
+    "keys_open <= open_seen[1];" \
+    "$tb/tb_key_rx.sv" +seed=1
+  record mutant keys_open_before_ready link/kp_rx_fifo.sv \
+    "write_open <= link_locked && rx_ready;" \
+    "write_open <= link_locked;" \
     "$tb/tb_key_rx.sv" +seed=1
   record mutant three_failures link/kp_key_rx.sv \
     "if (fail_age[LOSS_FAILURES-2] < AGE_BITS'(LOSS_WINDOW)) begin" \
@@ -119,13 +129,9 @@ if [ "${1:-}" = "--mutants" ]; then
         hunt_words <= 7'd0;" \
     "        good_run   <= 3'd0;" \
     "$tb/tb_key_rx.sv" +seed=1
-  record mutant binary_count link/kp_key_rx.sv \
-    "crc_errors_gray  <= crc_errors ^ (crc_errors >> 1);" \
-    "crc_errors_gray  <= crc_errors;" \
-    "$tb/tb_key_rx.sv" +seed=1
   record mutant short_deskew link/kp_key_rx.sv \
-    "assign lane_in_reach[s][lane] = (bit_age <= 5'(18 - s));" \
-    "assign lane_in_reach[s][lane] = (bit_age <= 5'(17 - s));" \
+    "reach_mark[s]    <= (bit_age <= 5'(18 - s));" \
+    "reach_mark[s]    <= (bit_age <= 5'(17 - s));" \
     "$tb/tb_key_rx.sv" +seed=1
   record mutant flush_end_only link/kp_rx_fifo.sv \
     "flush_pulse     <= (flushing != flushing_before);" \

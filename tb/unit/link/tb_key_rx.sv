@@ -26,7 +26,7 @@ module tb_key_rx;
   logic [1:0]  link_state;
   logic        retrain_req, crc_error_pulse, lock_lost_pulse, result_retrain_pulse;
   logic [15:0] crc_error_count, lock_loss_count;
-  logic        eng_ready, rd_flush;
+  logic        eng_ready, rd_flush, keys_open;
   logic [3:0]  rd_valid;
   logic [3:0]  rd_take = 0;
   logic [3:0][71:0] rd_word;
@@ -37,10 +37,17 @@ module tb_key_rx;
     .crc_error_count, .lock_loss_count
   );
 
+  // The FIFO takes the receive reset through a register, as in kp_top, so the copy is stale at
+  // the first edge after a key clock stop.
+  logic rx_rst_copy = 1;
+
+  always @(posedge rx_clk)
+    rx_rst_copy <= rx_rst;
+
   kp_rx_fifo #(.DEPTH_LOG2(5)) fifo (
-    .rx_clk, .rx_rst(rx_rst || fifo_rst_req), .rx_ready(fifo_ready), .wr_en(fifo_wr_en),
+    .rx_clk, .rx_rst(rx_rst_copy || fifo_rst_req), .rx_ready(fifo_ready), .wr_en(fifo_wr_en),
     .wr_data(fifo_wr_data), .wr_full(fifo_full), .eng_clk, .eng_rst, .eng_ready,
-    .rd_valid, .rd_word, .rd_take, .rd_flush
+    .rd_valid, .rd_word, .rd_take, .rd_flush, .link_locked(link_state == 2'd2), .keys_open
   );
 
   int errors = 0, passes = 0;
@@ -68,7 +75,8 @@ module tb_key_rx;
 
   // Far end
 
-  typedef enum {SEND_TRAFFIC, SEND_TRAINING, SEND_IDLE, SEND_GARBAGE, SEND_IDLE_UNLOCKED} send_mode_e;
+  typedef enum {SEND_TRAFFIC, SEND_TRAINING, SEND_IDLE, SEND_GARBAGE, SEND_IDLE_UNLOCKED,
+                SEND_WHEN_OPEN} send_mode_e;
 
   send_mode_e  mode = SEND_IDLE;
   int          training_left = 0;
@@ -85,6 +93,7 @@ module tb_key_rx;
   bit          seq_corrupt [MAX_SEQ];
   bit          seq_second [MAX_SEQ];
   bit          seq_delivered [MAX_SEQ];
+  bit          seq_open [MAX_SEQ];
   longint      seq_time [MAX_SEQ];
   logic [71:0] seq_body [MAX_SEQ];
   logic [71:0] second_body;
@@ -96,6 +105,27 @@ module tb_key_rx;
   int               answer_delay = 40;
   int               answer_left = 0, far_quiet = 0, answers = 0;
   bit               request_sampled = 0;
+
+  // Far end's view of keys_open
+  // The lock bit crosses to the transmit word clock (rx_clk stands in for it) through two
+  // flops, is loaded into the header of the next frame, and is read when the frame's fourth
+  // word has arrived. The result transmitter adds at least this much, so keys sent on this
+  // view arrive no earlier than they would at the pins.
+  logic [1:0] open_sync = '0;
+  bit         open_header = 0, far_open = 0;
+  int         frame_word = 0;
+  longint     open_ready_time = 0;
+  bit         open_first_due = 0, far_open_before = 0;
+  int         open_first_seq = -1;
+
+  always @(posedge rx_clk) begin
+    open_sync <= {open_sync[0], keys_open === 1'b1};
+    if (frame_word == 0)
+      open_header <= open_sync[1];
+    if (frame_word == 3)
+      far_open <= open_header;
+    frame_word <= (frame_word + 1) % 4;
+  end
 
   function automatic logic [79:0] make_word(input logic [71:0] body);
     return {body, reference_crc(body)};
@@ -130,6 +160,7 @@ module tb_key_rx;
     seq_strict[next_seq]  = strict;
     seq_corrupt[next_seq] = 0;
     seq_second[next_seq]  = is_second;
+    seq_open[next_seq]    = (mode == SEND_WHEN_OPEN);
     seq_time[next_seq]    = $time;
     next_seq++;
   endfunction
@@ -166,10 +197,15 @@ module tb_key_rx;
       second_due = 0;
       log_word(word[79:8], 1);
       logged     = 1;
-    end else if ((mode == SEND_TRAFFIC || (mode == SEND_IDLE_UNLOCKED && link_state == 2'd2))
+    end else if ((mode == SEND_TRAFFIC || (mode == SEND_IDLE_UNLOCKED && link_state == 2'd2)
+                  || (mode == SEND_WHEN_OPEN && far_open))
                  && $urandom % 8 != 0) begin
       body = random_key_body(next_seq);
       word = make_word(body);
+      if (mode == SEND_WHEN_OPEN && open_first_due) begin
+        open_first_seq = next_seq;
+        open_first_due = 0;
+      end
       log_word(body, 0);
       logged = 1;
       if (second_body != '0) begin
@@ -217,7 +253,10 @@ module tb_key_rx;
     if (fifo_wr_en && fifo_ready && !fifo_full && fifo_wr_data[71:70] != KW_IDLE)
       written_time[seq_of(fifo_wr_data)] = $time;
 
+  localparam int MAX_FLUSHES = 4096;
+
   int     last_seq = -1;
+  longint flush_time [MAX_FLUSHES];
   int     markers = 0, delivered = 0, flushes = 0;
   longint last_flush_time = 0;
   int crc_pulses = 0, lock_losses = 0, retrain_pulses = 0, overflows = 0;
@@ -246,8 +285,12 @@ module tb_key_rx;
     for (int k = last_seq + 1; k < seq; k++)
       if (k >= 0 && seq_strict[k] && !seq_corrupt[k] && !(seq_second[k] && k > 0 && seq_corrupt[k-1]))
         fail($sformatf("word %0d lost", k));
-    if ($time - seq_time[seq] < latency_min) latency_min = $time - seq_time[seq];
-    if ($time - seq_time[seq] > latency_max) latency_max = $time - seq_time[seq];
+    // Time only words that the engine side takes at its normal pace. A word held in the
+    // receive pipeline across a key clock stop must not come out after the clock returns.
+    if (!seq_open[seq] && $time - seq_time[seq] < latency_min) latency_min = $time - seq_time[seq];
+    if (!seq_open[seq] && $time - seq_time[seq] > latency_max) latency_max = $time - seq_time[seq];
+    if (!seq_open[seq] && $time - seq_time[seq] > 1000000)
+      fail($sformatf("word %0d delivered %0d ns after it was sent", seq, ($time - seq_time[seq]) / 1000));
     last_seq = seq;
     seq_delivered[seq] = 1;
     delivered++;
@@ -261,6 +304,8 @@ module tb_key_rx;
         if (rd_take[i]) take_word(rd_word[i]);
     end
     if (rd_flush) begin
+      if (flushes < MAX_FLUSHES)
+        flush_time[flushes] = $time;
       flushes++;
       last_flush_time = $time;
     end
@@ -268,8 +313,109 @@ module tb_key_rx;
       fail("unknown flush pulse");
   end
 
+  bit hold_reads = 0;
+
   always @(negedge eng_clk)
-    rd_take = ($urandom % 10 == 0) ? 4'b0000 : rd_valid;
+    rd_take = ($urandom % 10 == 0 || hold_reads) ? 4'b0000 : rd_valid;
+
+  // Watch keys_open against the receive path
+  // It must fall within one rx_clk and four eng_clk cycles of the path closing for any reason.
+  // A lock that lasts only a few words can still give a short pulse within that bound, which
+  // is counted.
+  localparam longint OPEN_LAG_PS = 8334 + 4 * 11112;
+
+  longint closed_since = 0;
+  longint open_lag_max = 0;
+  bit     open_before = 0;
+  int     open_rises = 0, late_rises = 0;
+
+  always @(posedge eng_clk) begin
+    bit taking;
+    taking = link_state == 2'd2 && fifo_ready && eng_ready && !eng_rst;
+    if (taking)
+      closed_since = -1;
+    else if (closed_since < 0)
+      closed_since = $time;
+    if (keys_open === 1'b1 && !open_before) begin
+      open_rises++;
+      if (!taking)
+        late_rises++;
+    end
+    if (keys_open === 1'b1 && closed_since >= 0) begin
+      if ($time - closed_since > open_lag_max)
+        open_lag_max = $time - closed_since;
+      if ($time - closed_since > OPEN_LAG_PS)
+        fail($sformatf("keys_open still high %0d ns after the FIFO stopped taking keys",
+             ($time - closed_since) / 1000));
+    end
+    if (!eng_rst && keys_open === 1'bx)
+      fail("keys_open unknown");
+    open_before = (keys_open === 1'b1);
+  end
+
+  // Keys sent on the far end's view of keys_open
+  // Each one must be delivered, or a flush pulse, which steps the key epoch, must follow it
+  // within 3 us. The first key after each rise of the view is also timed against the rise of
+  // fifo_ready, which gives the margin of the lock bit over the FIFO reset.
+  int     open_margin_min = 1 << 30;
+  int     open_firsts = 0;
+
+  task automatic check_open_keys(input string what, input int first_seq);
+    int         sent, delivered_keys, covered;
+    send_mode_e mode_before;
+
+    // Let the keys in flight arrive
+    mode_before = mode;
+    mode        = SEND_IDLE;
+    repeat (40) @(posedge rx_clk);
+    mode = mode_before;
+
+    sent           = 0;
+    delivered_keys = 0;
+    covered        = 0;
+    for (int k = first_seq; k < next_seq; k++) begin
+      bit is_covered;
+      if (!seq_open[k] || seq_corrupt[k] || (seq_second[k] && k > 0 && seq_corrupt[k-1]))
+        continue;
+      sent++;
+      if (seq_delivered[k]) begin
+        delivered_keys++;
+        continue;
+      end
+      is_covered = 0;
+      for (int f = 0; f < flushes && f < MAX_FLUSHES; f++)
+        if (flush_time[f] > seq_time[k] && flush_time[f] - seq_time[k] < 3000000)
+          is_covered = 1;
+      if (is_covered)
+        covered++;
+      else
+        fail($sformatf("%s: key %0d sent at %0d ns while the far end saw keys_open was lost with no flush after it",
+             what, k, seq_time[k] / 1000));
+    end
+    $display("    %0d keys sent on keys_open: %0d delivered, %0d lost and covered by a flush",
+             sent, delivered_keys, covered);
+    check(sent > 0, {what, ": keys sent on keys_open"});
+  endtask
+
+  // Time the first key after each rise of the far end's view
+  always @(posedge rx_clk) begin
+    if (far_open && !far_open_before) begin
+      open_first_due  = 1;
+      open_ready_time = ready_rise;
+    end
+    far_open_before = far_open;
+  end
+
+  always @(posedge rx_clk)
+    if (fifo_wr_en && fifo_ready && !fifo_full && open_first_seq >= 0
+        && fifo_wr_data[71:70] != KW_IDLE && seq_of(fifo_wr_data) == open_first_seq) begin
+      int margin;
+      margin = int'(($time - open_ready_time) / 8333);
+      if (margin < open_margin_min)
+        open_margin_min = margin;
+      open_firsts++;
+      open_first_seq = -1;
+    end
 
   logic [15:0] crc_count_before = '0, loss_count_before = '0;
   int          request_drops = 0;
@@ -434,7 +580,9 @@ module tb_key_rx;
   initial begin
     int     taken, crc_before, markers_before, losses_before, flushes_before, drops_before, pulses_before;
     int     stop_first_seq, stop_seq, answered, covered;
+    int     open_first, overflows_seen, expected_overflows;
     longint stop_time, flush_start;
+    expected_overflows = 0;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_shift=%d", max_shift));
     $display("tb_key_rx: seed %0d, lanes lag the earliest by up to %0d bits", seed, max_shift);
@@ -597,6 +745,61 @@ module tb_key_rx;
     words(40);
     check(flushes == flushes_before + 2, $sformatf("flush start and end after the engine reset, saw %0d",
           flushes - flushes_before));
+    strict = 1;
+    words(1000);
+
+    // Engine reset of the FIFO's own length, with the far end sending only on keys_open
+    $display("  step: engine reset with the far end on keys_open");
+    forgive_undelivered();
+    mode       = SEND_WHEN_OPEN;
+    open_first = next_seq;
+    words(400);
+    check(far_open, "far end sees keys_open before the engine reset");
+    flushes_before = flushes;
+    @(posedge eng_clk) eng_rst <= 1;
+    repeat (60) @(posedge eng_clk);
+    eng_rst <= 0;
+    words(600);
+    check(flushes == flushes_before + 2, $sformatf("flush start and end after the engine reset, saw %0d",
+          flushes - flushes_before));
+    check(far_open, "far end sees keys_open again after the engine reset");
+    check_open_keys("engine reset", open_first);
+
+    // Overflow flush with the far end on keys_open
+    $display("  step: overflow with the far end on keys_open");
+    open_first     = next_seq;
+    flushes_before = flushes;
+    overflows_seen = overflows;
+    hold_reads     = 1;
+    for (int k = 0; k < 2000 && overflows == overflows_seen; k++)
+      @(posedge rx_clk);
+    words(20);
+    hold_reads = 0;
+    words(600);
+    check(overflows == overflows_seen + 1, $sformatf("one overflow, saw %0d", overflows - overflows_seen));
+    check(flushes == flushes_before + 2, $sformatf("flush start and end after the overflow, saw %0d",
+          flushes - flushes_before));
+    check(far_open, "far end sees keys_open again after the overflow");
+    check_open_keys("overflow", open_first);
+    expected_overflows = overflows;
+
+    // Corruption burst with the far end on keys_open, relock on idle words
+    $display("  step: corruption burst with the far end on keys_open");
+    open_first     = next_seq;
+    losses_before  = lock_losses;
+    flushes_before = flushes;
+    corrupt_left   = 12;
+    while (corrupt_left > 0) @(posedge rx_clk);
+    wait_state(2'd2, 1200, taken);
+    check(link_state == 2'd2, "relocked on idle words after the burst");
+    words(600);
+    check(lock_losses == losses_before + 1, "one lock loss after the burst");
+    check(flushes == flushes_before + 2, $sformatf("flush start and end after the burst, saw %0d",
+          flushes - flushes_before));
+    check(far_open, "far end sees keys_open again after the burst");
+    check_open_keys("corruption burst", open_first);
+    mode = SEND_TRAFFIC;
+    words(40);
     strict = 1;
     words(1000);
 
@@ -786,7 +989,9 @@ module tb_key_rx;
     check(last_seq == next_seq - 1, $sformatf("all words delivered, last %0d of %0d", last_seq, next_seq - 1));
     // Markers written just before a lock loss can be flushed with the FIFO
     check(markers <= crc_pulses, $sformatf("markers %0d within CRC errors %0d", markers, crc_pulses));
-    check(overflows == 0, $sformatf("no FIFO overflow, saw %0d", overflows));
+    check(overflows == expected_overflows, $sformatf("no FIFO overflow outside its step, saw %0d", overflows));
+    check(open_firsts > 0, "first keys on keys_open timed");
+    check(open_rises > 0, "keys_open rose");
     check(crc_error_count == 16'(crc_pulses),
           $sformatf("CRC error count %0d, pulses %0d", crc_error_count, crc_pulses));
     check(lock_loss_count == 16'(lock_losses),
@@ -796,6 +1001,10 @@ module tb_key_rx;
     $display("tb_key_rx: %0d words sent, %0d delivered, %0d markers, %0d lock losses, %0d FIFO flushes",
              words_sent, delivered, markers, lock_losses, flushes);
     $display("tb_key_rx: word to FIFO output %0d to %0d ns", latency_min / 1000, latency_max / 1000);
+    $display("tb_key_rx: keys_open rose %0d times (%0d after the path had closed again), fell at most %0d ns after the path closed",
+             open_rises, late_rises, open_lag_max / 1000);
+    $display("tb_key_rx: first key on keys_open reached the FIFO at least %0d words after fifo_ready rose (%0d timed)",
+             open_margin_min, open_firsts);
     $display("%0d passed, %0d failed", passes, errors);
     $finish;
   end

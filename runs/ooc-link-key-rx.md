@@ -105,3 +105,78 @@ all-zero or all-ones word, and no longer through the capture.
 | `kp_key_rx`, third round | 1 | 179.63 MHz | 1,698 | 1,462 |
 
 Seeds 2 to 4 were not run in this round.
+
+## Grade 7
+
+Both units were placed and routed alone on grade 7 with `rx_clk` at 160 MHz and, for the FIFO,
+`eng_clk` at 96 MHz, a third above the 120 MHz word clock and the 72 MHz engine clock. The
+flow is `tb/unit/link/ooc.sh <unit> <seed> <grade>`, which synthesizes with `flow/synth.tcl`
+and the engine clock of the grade, then runs `nextpnr-ecp5 --out-of-context --placer static`.
+Grade 8 was run at the same targets. The figures are the post-route ones.
+
+The release 1.0 receiver missed by 1% on seed 1:
+
+```
+ERROR: Max frequency for clock 'rx_clk': 158.28 MHz (FAIL at 160.00 MHz)
+```
+
+Its path ran from `last_slip` through the test of every lane's bit age, which Yosys built on a
+carry chain, and the 20-lane AND into `all_in_reach`. Each lane now registers its own four
+youngest and in-reach tests, and the 20-lane reductions take the next cycle. The tested age
+and slip are held for two cycles to stay in step, so the capture comes one word later in the
+training burst and the learned delays are unchanged. The path moved to the word check
+(`word_good`, `word_zeros`) and the failure ages, about 6.1 ns.
+
+The release 1.0 FIFO missed by 16%:
+
+```
+ERROR: Max frequency for clock  'rx_clk': 135.19 MHz (FAIL at 160.00 MHz)
+```
+
+The write bank was chosen by a 2-bit pointer, so the write enable of the LUT RAM passed the
+bank mux of the full flags, the ready of all four banks and the bank's own full check before
+it fanned out to 36 RAM cells. The word and a one-hot push are now registered on the way into
+the banks, and the one-hot bank pointer rotates on every word taken. A bank is then written
+at most once in four cycles, so its full flag is settled when its next word is chosen.
+
+With that change alone the path ran from the overflow flop through the OR with `rx_rst`, the
+bank's ready and full checks and the RAM write enable, and it passed or failed by seed:
+
+```
+Info: Max frequency for clock  'rx_clk': 163.85 MHz (PASS at 160.00 MHz)
+ERROR: Max frequency for clock  'rx_clk': 150.83 MHz (FAIL at 160.00 MHz)
+```
+
+The banks now take `rx_rst` through a register, and `rx_ready` drops with `rx_rst` itself, so
+no word is taken in the cycle between. A word already in the push register when `rx_clk`
+stops is still written at the first edge after the clock returns, because the local reset
+copies in `kp_top` are stale at that edge. By the same reading of the RTL, release 1.0 had
+this exposure one stage earlier, in the receiver's output register. The top-level testbench showed it at 72 MHz as an
+answer 3.7 µs after its key. The engine side now stops reading while the key clock is lost,
+and the clock watch's timeout was cut from 32 to 16 engine cycles so that it expires before
+the reset controller reports the key clock lost. The reset that follows clears the banks
+before reading resumes. The unit bench takes the receive reset through a register as
+`kp_top` does and fails any word that leaves the FIFO more than 1 µs after it was sent.
+
+| Unit | Grade | Seed | `rx_clk` (MHz) | `eng_clk` (MHz) | LUT4 | Flip-flops |
+|---|---|---|---|---|---|---|
+| `kp_key_rx`, release 1.0 | 7 | 1 | 158.28 | | 1,639 | 1,459 |
+| `kp_key_rx` | 7 | 1 | 170.71 | | 1,638 | 1,719 |
+| `kp_key_rx` | 7 | 2 | 164.69 | | 1,638 | 1,719 |
+| `kp_key_rx` | 8 | 1 | 177.90 | | 1,638 | 1,719 |
+| `kp_key_rx` | 8 | 2 | 190.15 | | 1,638 | 1,719 |
+| `kp_rx_fifo`, release 1.0 | 7 | 1 | 135.19 | 126.63 | 1,444 | 944 |
+| `kp_rx_fifo` | 7 | 1 | 175.69 | 129.99 | 1,455 | 1,029 |
+| `kp_rx_fifo` | 7 | 2 | 178.86 | 126.86 | 1,455 | 1,029 |
+| `kp_rx_fifo` | 8 | 1 | 199.56 | 155.09 | 1,455 | 1,029 |
+| `kp_rx_fifo` | 8 | 2 | 194.51 | 148.32 | 1,455 | 1,029 |
+
+LUT4 and flip-flops are the Yosys counts. The `kp_rx_fifo` figures include `keys_open`, the
+lock state taken from the engine side of the FIFO.
+
+The FIFO's push register adds one `rx_clk` cycle between a key's last bit and the parser, so
+the receive part of the latency sum becomes 7 `rx_clk` cycles. The receiver's extra stage
+lies on the alignment path only and adds nothing to a key.
+
+Seeds 3 and 4 were not run. Crossing delays are unconstrained out of context and are left to
+the routed check of the whole design, which was not run here.
