@@ -39,8 +39,8 @@ Running it
    * - ``make sim-rate``
      - Verilator
      - ``sparse_v4``, ``sparse_v6`` and ``rate_tails``
-     - Five full-length streams of 1,000,000 keys each at the pins, outside
-       CI (see below)
+     - Seven full-length streams of 1,000,000 keys each at the pins, at
+       72 and 90 MHz, outside CI (see below)
    * - ``make sim-planted``
      - Verilator
      - ``ci_lite_v4`` and ``ci_lite_v6``
@@ -545,6 +545,39 @@ the first uses the loaded tables. The rows refer to the Design review table.
        epoch change, every answer within 3 µs, ``TW_APPLIED`` counts every
        command
      - R26 (at 72 MHz)
+   * - ``sram_exhaust``
+     - Six rounds of 30 IPv6 requests, 120 IPv4 requests and the 20 SRAM tail
+       requests of the CI tables, queued at once so that the link never
+       idles. At 72 MHz the second passes of the IPv6 requests take lanes
+       from the IPv4 requests and build a receive backlog, and the tail
+       requests behind it leave the FIFO two first passes a cycle
+     - Every answer from the model, no status 3, an empty error log, the
+       highest SRAM slot fill of each lane reported
+     - R39
+   * - ``engine_reset_relock``
+     - ``SOFT_RESET`` bit 1 in mixed full-rate traffic. The ASIC sends keys
+       from the word after the first frame that shows the key link locked
+       again
+     - Frames that leave 0.5 to 0.7 µs after the write show the link
+       unlocked, the frames show it unlocked and then locked again, and no
+       key sent after that frame is held by an epoch change
+     - R20
+   * - ``clock_return_relock``, ``crc_error_relock``
+     - The key clock stopped for 3 µs, or 24 bad key words, in mixed
+       full-rate traffic, then keys from the first frame that shows lock
+     - Lock shown within 10 µs, and no key sent after that frame is held by
+       an epoch change
+     - R2, R13
+
+The frames must show the key link unlocked whenever the receive FIFO does
+not take keys, because the ASIC sends keys as soon as a frame shows lock. The
+engine reset starts within 0.2 µs of the ``SOFT_RESET`` write and lasts at
+least 640 ns, so every frame that leaves the pins 0.5 to 0.7 µs after the
+write was made while the engine was in reset, with up to 0.2 µs allowed for
+the frame queue and the transmitter. The ASIC model reacts to a frame once
+all four of its words have arrived and the CRC has passed, three words later
+than the lock bit itself, so a window shorter than that round trip is not
+exercised.
 
 The table writes of ``engine_reset``, ``sram_reset`` and ``reg_reset`` write
 the loaded table again, so answers do not change. A first transfer "right
@@ -689,6 +722,34 @@ and ``make sim-72`` pass with them listed.
 ``make sim-long`` (sparse tables, 38,879 load commands) passed every
 scenario on commit ca838b9, and ``make sim-icarus`` passed there too.
 
+The scenarios for the grade 7 release were run on the release 1.0 RTL
+(commit cdd7e29). Each one fails there for the fault that it was written
+for, except ``sram_exhaust`` at 90 MHz, and all four are listed in
+``tests/cases/known_misses.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - 90 MHz
+     - 72 MHz
+   * - ``sram_exhaust``
+     - Pass, lane 0 took 14 of its 16 SRAM slots
+     - Fail, 16 of 16 slots taken and 2 answers with status 3
+   * - ``engine_reset_relock``
+     - Fail, 6 of 6 frames in the reset showed lock, 18 keys sent after
+       the lock frame were held
+     - Fail, 6 of 6 frames showed lock, 18 keys held
+   * - ``clock_return_relock``
+     - Fail, 6 keys sent after the lock frame were held, and the last key
+       sent before the clock stopped was answered 3.69 µs after its last
+       bit, 0.68 µs after the clock returned
+     - Fail, 5 keys held
+   * - ``crc_error_relock``
+     - Fail, lock shown 204 ns after the bad words while the frames' epoch
+       still stepped, 4 keys held
+     - Fail, 9 keys held
+
 Fault injection
 ---------------
 
@@ -749,6 +810,27 @@ oscillator 100 ppm slow. The pools and the storm are drawn into
      - As ``mixed`` with 65,536 keys, and 2,500 updates from the update
        planner (about 22,000 table commands) written 1 ms into the stream
      - Back to back, 120 million slots per second
+   * - ``exhaust``
+     - 65,536 keys in runs of 96 IPv4 keys and 64 SRAM tail keys. At 72 MHz
+       the second passes of each tail run take lanes from the IPv4 run
+       behind it and build a receive backlog, so the next tail run leaves
+       the FIFO two first passes a cycle and both lanes ask for tails in
+       every cycle
+     - Back to back, 120 million slots per second, no status 3 and an empty
+       error log
+   * - ``storm1``
+     - 65,536 IPv6 keys, and 20,000 next-hop changes of IPv6 routes written
+       1 ms into the stream. ``tb/tb_rate_keys.py`` keeps only changes that
+       the model plans as one stage write that carries its own publish
+     - Back to back, 120 million slots per second, and every ``TW_SPACE``
+       read shows room for the next burst
+
+``make sim-rate`` runs every stream at each engine clock of ``RATE_CLOCKS``
+(72 and 90 MHz unless you set it), with one bench build per clock in
+``build/rate/eng<MHz>/``. Add the grade 7 clock to ``RATE_CLOCKS`` once it is
+chosen. A run takes 12 to 17 minutes of one core, 6 of them for the table
+load, so the 14 runs take about an hour with the default of four at a time.
+Reduce ``RATE_JOBS`` on a shared machine.
 
 A run fails when its rate falls below the target, when any answer is wrong,
 dropped or late, or when a key waits for a busy tag. The rate is taken from
@@ -756,7 +838,13 @@ the first word of the first key to the first word of the last. Each run
 prints the highest fill of every queue against its depth (taken through
 hierarchical references), the longest time a training request was held, and
 for the storm the commands applied per second and the time the host spent on
-``TW_SPACE`` reads that returned zero. The storm writes at the full
+``TW_SPACE`` reads that returned zero. In ``storm1`` the host sends bursts
+of 16 commands, half the queue, and a read that shows less room than a burst
+fails the run. A host that sent whatever ``TW_SPACE`` offered would slow
+itself to the engine's rate and never read zero. Both storms end with a
+fence, after which ``TW_APPLIED`` must equal ``TW_ACCEPTED``. Every stream
+also fails on an answer with the table-error status or an entry in the error
+log, because the tables carry no fault. The storm writes at the full
 ``qspi_sck`` clock, paced only by ``TW_SPACE``. While it runs, an answer must
 equal the key's answer after one of the updates whose commands have been
 written, which the model lists per update (``kpmodel stim --steps``). After

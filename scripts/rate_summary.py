@@ -9,7 +9,7 @@ import sys
 
 def read_run(path):
     stream = os.path.basename(path).rsplit(".", 1)[0]
-    run = {"stream": stream, "verdict": None, "detail": "", "fill": "", "hold": "", "errors": []}
+    run = {"stream": stream, "verdict": None, "detail": "", "fill": "", "hold": "", "table_errors": "", "errors": []}
     try:
         with open(path, errors="replace") as handle:
             lines = handle.read().splitlines()
@@ -26,6 +26,9 @@ def read_run(path):
         match = re.search(r"rate: (longest training hold .*)$", text)
         if match:
             run["hold"] = match.group(1)
+        match = re.search(r"rate: (\d+ table errors, .*)$", text)
+        if match:
+            run["table_errors"] = match.group(1)
         if re.match(r"^\[\d+ ps\] ERROR ", text):
             run["errors"].append(text)
     if not any(re.fullmatch(r"\d+ passed, \d+ failed", text) for text in lines):
@@ -33,6 +36,11 @@ def read_run(path):
     if run["verdict"] is None:
         run["errors"].append("no result line for rate_%s" % stream)
     return run
+
+
+def figure(text, pattern):
+    match = re.search(pattern, text)
+    return match.group(1) if match else "-"
 
 
 def main():
@@ -43,6 +51,7 @@ def main():
 
     print("rate runs at %s MHz engine clock" % arguments.engine_mhz)
     failed = []
+    rows = []
     for path in arguments.logs:
         run = read_run(path)
         verdict = run["verdict"] or "FAIL"
@@ -51,10 +60,21 @@ def main():
             print("  fill: %s" % run["fill"])
         if run["hold"]:
             print("  %s" % run["hold"])
+        if run["table_errors"]:
+            print("  %s" % run["table_errors"])
         for text in run["errors"][:5]:
             print("  %s" % text)
         if verdict != "PASS" or run["errors"]:
             failed.append(run["stream"])
+        rows.append((run["stream"], verdict, figure(run["detail"], r"([\d.]+ M (?:keys|slots)) per second"),
+                     figure(run["detail"], r"max latency (\d+ ns)"),
+                     figure(run["fill"], r"SRAM slots (\d+/\d+ and \d+/\d+)"),
+                     figure(run["detail"], r"host waited ([\d.]+ us)")))
+
+    # one line a stream
+    print("%-8s %-5s %-18s %-8s %-16s %s" % ("stream", "", "rate", "worst", "SRAM slots", "TW_SPACE wait"))
+    for row in rows:
+        print("%-8s %-5s %-18s %-8s %-16s %s" % row)
     if failed:
         print("rate runs failed: %s" % " ".join(failed))
         return 1

@@ -351,6 +351,187 @@ task automatic scenario_write_backlog();
                          `KP_ENG_MHZ, counts()));
 endtask
 
+// Runs of IPv6 keys and IPv4 keys at the link rate, each followed by every
+// SRAM tail request of the stimulus. At 72 MHz the second passes of the IPv6
+// run take lanes from the IPv4 run and build a receive backlog, so the tail
+// run leaves the FIFO two first passes a cycle and both lanes then ask for
+// tails in every cycle. A tail request that finds no free slot must wait and
+// never answer status 3.
+task automatic scenario_sram_exhaust(input int rounds);
+  logic [31:0] log_count, log_lost;
+  int queued, tails, table_errors;
+
+  begin_scenario("sram_exhaust");
+  table_errors = sb.status_seen[STATUS_ERROR];
+  start_fill();
+
+  // queue every round at once so that the link never idles
+  tails = 0;
+  for (int round = 0; round < rounds; round++) begin
+    send(V6, 30, queued);
+    send(V4, 120, queued);
+    send(V6_TAIL, 20, queued);
+    tails += queued;
+  end
+  check(tails >= rounds * 8, $sformatf("stimulus holds only %0d tail requests", tails / rounds));
+  key_link.wait_idle();
+  sb.drain(20.0e6);
+  stop_fill();
+  check_clean();
+
+  table_errors = sb.status_seen[STATUS_ERROR] - table_errors;
+  check(table_errors == 0, $sformatf("%0d answers with the table-error status", table_errors));
+  read_reg(REG_ERRLOG_COUNT, log_count);
+  read_reg(REG_ERRLOG_LOST, log_lost);
+  check(log_count == 0 && log_lost == 0,
+        $sformatf("error log holds %0d entries and lost %0d events", log_count, log_lost));
+  $display("[%0t ps] sram_exhaust: fill %s", $time, fill_text());
+  end_scenario($sformatf("%0d rounds, %0d tail requests, %s", rounds, tails, counts()));
+endtask
+
+// count the frames decoded between two times and those that showed the key link locked
+task automatic frames_between(input realtime from, input realtime to_time, output int frames, output int locked);
+  int seen;
+  frames = 0;
+  locked = 0;
+  if (from > $realtime) #(from - $realtime);
+  seen = result_mon.frames;
+  while ($realtime < to_time) begin
+    #4000;
+    if (result_mon.frames != seen) begin
+      seen = result_mon.frames;
+      frames++;
+      if (sb.last_locked) locked++;
+    end
+  end
+endtask
+
+// Wait for the frames to show the key link unlocked and then locked again.
+// When they never show it unlocked, the lock time is taken as latest.
+task automatic wait_relock(input real timeout_ps, input realtime latest, output realtime lock_time,
+                           output bit unlocked_seen);
+  realtime limit;
+  limit = $realtime + timeout_ps;
+  unlocked_seen = 0;
+  lock_time = 0;
+  while ($realtime < limit) begin
+    if (!sb.last_locked) unlocked_seen = 1;
+    if (unlocked_seen && sb.last_locked) begin
+      lock_time = $realtime;
+      return;
+    end
+    if (!unlocked_seen && $realtime >= latest) begin
+      lock_time = $realtime;
+      return;
+    end
+    #4000;
+  end
+endtask
+
+// Every key sent after lock_time must be answered, so none may be held by a
+// later epoch change. The ASIC discards the answer to a held key.
+int relock_held;
+bit relock_watch = 0;
+bit relock_counted [0:4095];
+
+task automatic watch_held_after(input realtime lock_time);
+  for (int tag = 0; tag < 4096; tag++) relock_counted[tag] = 0;
+  relock_held = 0;
+  while (relock_watch) begin
+    for (int tag = 0; tag < 4096; tag++)
+      if ((sb.tag_state[tag] == sb.TAG_HELD || sb.tag_state[tag] == sb.TAG_DISCARDED)
+          && sb.tag_sent[tag] >= lock_time && !relock_counted[tag]) begin
+        relock_counted[tag] = 1;
+        relock_held++;
+        if (relock_held <= 5)
+          sb.fail($sformatf("request %0d sent %0.0f ns after the frames showed lock was held by an epoch change",
+                            sb.tag_request[tag], (sb.tag_sent[tag] - lock_time) / 1000.0));
+      end
+    #50000;
+  end
+endtask
+
+// Stop the key stream by an engine reset, a key clock stop or a burst of bad
+// words in mid-traffic. The ASIC sends keys from the first word after a
+// frame shows lock again, and every one of them must be answered.
+localparam int RELOCK_ENGINE = 0;
+localparam int RELOCK_CLOCK  = 1;
+localparam int RELOCK_CRC    = 2;
+
+task automatic scenario_keys_after_relock(input string name, input int cause);
+  realtime cause_end, lock_time, write_done;
+  int frames, locked_frames, sent_before, sent_after_lock;
+  bit unlocked_seen;
+  logic [31:0] flags;
+  string window_text;
+
+  begin_scenario(name);
+  window_text = "";
+
+  // clear flags left by earlier clock stops, so that the reset flag check sees this scenario alone
+  read_reg(REG_RESET_FLAGS, flags);
+  if (flags != 0) host.write_reg(REG_RESET_FLAGS, flags);
+  start_background(ANY);
+  #3000000;
+
+  // break the key stream
+  if (cause == RELOCK_ENGINE) begin
+    host.write_reg(REG_SOFT_RESET, 32'h1 << DOM_ENG);
+    write_done = $realtime;
+    cause_end = write_done;
+
+    // The reset starts within 0.2 us of the write and lasts at least 640 ns,
+    // so frames that leave 0.5 to 0.7 us after the write were made in it.
+    frames_between(write_done + 500000, write_done + 700000, frames, locked_frames);
+    check(frames >= 3, $sformatf("only %0d frames seen during the engine reset", frames));
+    check(locked_frames == 0, $sformatf("%0d of %0d frames showed the key link locked during the engine reset",
+                                        locked_frames, frames));
+    window_text = $sformatf("%0d of %0d frames locked in the reset, ", locked_frames, frames);
+  end else if (cause == RELOCK_CLOCK) begin
+    key_link.stop_clock();
+    #3000000;
+    key_link.start_clock();
+    cause_end = $realtime;
+  end else begin
+    key_link.corrupt_burst(24);
+    wait (key_link.corrupt_words_left == 0);
+    cause_end = key_link.corrupt_end_time;
+  end
+
+  // find the first frame that shows lock again
+  wait_relock(12.0e6, cause == RELOCK_ENGINE ? write_done + 700000 : $realtime + 12.0e6, lock_time, unlocked_seen);
+  check(lock_time > 0, "the frames did not show the key link locked again");
+  if (cause == RELOCK_ENGINE)
+    check(unlocked_seen, "the frames never showed the key link unlocked through the engine reset");
+  check(lock_time == 0 || lock_time - cause_end < relock_limit_ns * 1000.0,
+        $sformatf("lock shown %0.0f ns after the key stream broke", (lock_time - cause_end) / 1000.0));
+
+  // keys flow from the next word, and every one must be answered
+  sent_before = key_link.requests_sent;
+  relock_watch = 1;
+  fork
+    watch_held_after(lock_time);
+  join_none
+  #12000000;
+  sent_after_lock = key_link.requests_sent - sent_before;
+  stop_background();
+  #4000000;
+  relock_watch = 0;
+  #100000;
+  check(sent_after_lock > 0, "no key sent after the frames showed lock");
+  check(relock_held == 0, $sformatf("%0d keys sent after the frames showed lock were held", relock_held));
+
+  // clear the flags of the reset so that the next scenarios can write tables
+  if (cause == RELOCK_ENGINE) begin
+    wait_status(32'h40, 20.0e6);
+    check_reset_flag(DOM_ENG);
+  end else if (cause == RELOCK_CLOCK) begin
+    check_reset_flag(DOM_RX);
+  end
+  end_scenario($sformatf("%slock shown %0.0f ns after the break, %0d keys sent after it, %0d of them held, %s",
+                         window_text, (lock_time - cause_end) / 1000.0, sent_after_lock, relock_held, counts()));
+endtask
+
 task automatic run_link_scenarios();
   // Every lane stuck turns each word into an all-zero or all-ones word. The
   // fault is aligned to the words so that no part-faulted word fails its
@@ -364,4 +545,8 @@ task automatic run_link_scenarios();
   scenario_bursts_back_to_back();
   scenario_late_requested_burst();
   scenario_write_backlog();
+  scenario_sram_exhaust(6);
+  scenario_keys_after_relock("engine_reset_relock", RELOCK_ENGINE);
+  scenario_keys_after_relock("clock_return_relock", RELOCK_CLOCK);
+  scenario_keys_after_relock("crc_error_relock", RELOCK_CRC);
 endtask

@@ -19,6 +19,16 @@ endfunction
 task automatic run_rate();
   sb.fail("the rate runs need the RTL");
 endtask
+
+task automatic start_fill();
+endtask
+
+task automatic stop_fill();
+endtask
+
+function automatic string fill_text();
+  return "not watched";
+endfunction
 `else
 
 string rate_stream = "";
@@ -46,6 +56,15 @@ task automatic clear_fill();
   fill_commands = 0;
   longest_training_hold = 0;
   rx_overflows = 0;
+endtask
+
+task automatic start_fill();
+  clear_fill();
+  watch_fill = 1;
+endtask
+
+task automatic stop_fill();
+  watch_fill = 0;
 endtask
 
 function automatic int higher(input int mark, input int value);
@@ -124,6 +143,8 @@ task automatic load_storm_steps(input string dir);
   while (storm_change_count < STORM_CHANGES && storm_changes[storm_change_count] !== '1) storm_change_count++;
   while (storm_update_count < STORM_UPDATES && storm_ends[storm_update_count] !== '1) storm_update_count++;
   if (storm_update_count == 0) sb.fail({"no update steps in ", dir});
+  if (storm_change_count == STORM_CHANGES || storm_update_count == STORM_UPDATES)
+    sb.fail($sformatf("%s holds more than %0d answer changes or %0d updates", dir, STORM_CHANGES, STORM_UPDATES));
 
   // index the changes by request
   storm_first = new[sb.request_count + 1];
@@ -191,12 +212,15 @@ task automatic rate_train();
   end
 endtask
 
-// Write the storm back to back at the full host clock, paced only by TW_SPACE
+// Write the storm back to back at the full host clock, paced only by TW_SPACE.
+// With full_rate set, the host sends bursts of half the queue and every read
+// that finds less room than a burst is an error. A host that sent whatever
+// TW_SPACE offered would slow itself to the engine's rate and never read zero.
 real storm_waited_ps, storm_elapsed_ps;
-int  storm_polls, storm_empty_polls;
+int  storm_polls, storm_empty_polls, storm_short_polls;
 
-task automatic rate_storm(output logic [31:0] applied);
-  logic [31:0] space, applied_before, accepted_before, accepted, flags;
+task automatic rate_storm(input bit full_rate, output logic [31:0] applied);
+  logic [31:0] space, applied_before, accepted_before, accepted, flags, applied_total;
   logic [63:0] command;
   realtime start, poll_start;
   int total, index, chunk;
@@ -207,6 +231,7 @@ task automatic rate_storm(output logic [31:0] applied);
   storm_waited_ps = 0;
   storm_polls = 0;
   storm_empty_polls = 0;
+  storm_short_polls = 0;
   storm_open = 1;
   start = $realtime;
   $display("[%0t ps] storm: writing %0d commands", $time, total);
@@ -216,16 +241,21 @@ task automatic rate_storm(output logic [31:0] applied);
     poll_start = $realtime;
     read_reg(REG_TW_SPACE, space);
     storm_polls++;
-    if (space == 0) begin
-      storm_empty_polls++;
+    chunk = space > total - index ? total - index : space;
+    if (full_rate) chunk = host.queue_depth / 2 > total - index ? total - index : host.queue_depth / 2;
+    if (space == 0) storm_empty_polls++;
+    if (space < chunk || space == 0) begin
+      storm_short_polls++;
       storm_waited_ps += $realtime - poll_start;
-      if (storm_empty_polls > 200000) begin
-        sb.fail("TW_SPACE stayed zero during the storm");
+      if (full_rate && storm_short_polls <= 5)
+        sb.fail($sformatf("TW_SPACE read %0d before a burst of %0d, after %0d of %0d commands", space, chunk, index,
+                          total));
+      if (storm_short_polls > 200000) begin
+        sb.fail("TW_SPACE stayed low during the storm");
         break;
       end
       continue;
     end
-    chunk = space > total - index ? total - index : space;
     if (chunk > 512) chunk = 512;
     for (int c = 0; c < chunk; c++) begin
       command = sb.command(1, index + c);
@@ -235,9 +265,11 @@ task automatic rate_storm(output logic [31:0] applied);
     note_storm_written(index + chunk);
     host.write_words(REG_TW_PORT, 2 * chunk);
     index += chunk;
-    if (index / 4096 != (index - chunk) / 4096)
-      $display("[%0t ps] storm: %0d of %0d commands written", $time, index, total);
+    if (index / 4096 != (index - chunk) / 4096) begin
+      $display("[%0t ps] storm: %0d of %0d commands written, %0d TW_SPACE reads short of a burst, %0d of zero", $time,
+               index, total, storm_short_polls, storm_empty_polls);
       $fflush();
+    end
   end
 
   // a fence behind the storm ends the old answers
@@ -247,13 +279,17 @@ task automatic rate_storm(output logic [31:0] applied);
 
   // counters are snapshots, so allow them a microsecond
   #2000000;
-  read_reg(REG_TW_APPLIED, applied);
+  read_reg(REG_TW_APPLIED, applied_total);
   read_reg(REG_TW_ACCEPTED, accepted);
   read_reg(REG_RESET_FLAGS, flags);
-  applied = applied - applied_before;
+  applied = applied_total - applied_before;
   check(accepted - accepted_before == total + 1 && applied == total + 1,
         $sformatf("TW_ACCEPTED grew by %0d and TW_APPLIED by %0d for %0d commands and a fence",
                   accepted - accepted_before, applied, total));
+
+  // no register reset ran since the board reset, so both counts started at zero
+  check(applied_total == accepted, $sformatf("TW_APPLIED %0d but TW_ACCEPTED %0d after the closing fence",
+                                             applied_total, accepted));
   check(flags == 0, $sformatf("RESET_FLAGS %03h after the storm", flags));
 endtask
 
@@ -262,7 +298,9 @@ task automatic scenario_rate(input string stream, input real target, input bit i
   realtime first_sent, last_sent;
   int sent_before, slots_last;
   real rate, elapsed;
-  logic [31:0] applied;
+  logic [31:0] applied, log_count, log_lost;
+  int table_errors;
+  bit storm_stream;
   string storm_text, unit;
 
   begin_scenario({"rate_", stream});
@@ -273,6 +311,8 @@ task automatic scenario_rate(input string stream, input real target, input bit i
   clear_fill();
   watch_fill = 1;
   sent_before = key_link.requests_sent;
+  table_errors = sb.status_seen[STATUS_ERROR];
+  storm_stream = stream == "storm" || stream == "storm1";
   storm_text = "";
   unit = in_slots ? "slots" : "keys";
   $display("[%0t ps] rate: %0d keys from a pool of %0d, target %0.1f M %s per second", $time, rate_keys,
@@ -288,12 +328,12 @@ task automatic scenario_rate(input string stream, input real target, input bit i
   first_sent = $realtime;
 
   // run the storm in the middle of the stream
-  if (stream == "storm") begin
+  if (storm_stream) begin
     #1000000000;
-    rate_storm(applied);
-    storm_text = $sformatf(", storm %0d commands in %0.0f us, %0.3f M applied per second, TW_SPACE %0d polls, %0d empty, host waited %0.1f us",
+    rate_storm(stream == "storm1", applied);
+    storm_text = $sformatf(", storm %0d commands in %0.0f us, %0.3f M applied per second, TW_SPACE %0d polls, %0d short, %0d empty, host waited %0.1f us",
                            sb.set_count[1], storm_elapsed_ps / 1.0e6, applied / (storm_elapsed_ps * 1.0e-12) / 1.0e6,
-                           storm_polls, storm_empty_polls, storm_waited_ps / 1.0e6);
+                           storm_polls, storm_short_polls, storm_empty_polls, storm_waited_ps / 1.0e6);
   end
 
   // report progress every 100,000 keys
@@ -318,6 +358,16 @@ task automatic scenario_rate(input string stream, input real target, input bit i
   check(rate >= target, $sformatf("sustained %0.3f M per second, below %0.1f M", rate / 1.0e6, target / 1.0e6));
   check(key_link.tag_stalls == 0, $sformatf("%0d words held back for a busy tag", key_link.tag_stalls));
   check_clean();
+
+  // A lookup that found no SRAM slot shows as status 3, or as no answer and a log entry
+  table_errors = sb.status_seen[STATUS_ERROR] - table_errors;
+  check(table_errors == 0, $sformatf("%0d answers with the table-error status", table_errors));
+  read_reg(REG_ERRLOG_COUNT, log_count);
+  read_reg(REG_ERRLOG_LOST, log_lost);
+  check(log_count == 0 && log_lost == 0,
+        $sformatf("error log holds %0d entries and lost %0d events", log_count, log_lost));
+  $display("[%0t ps] rate: %0d table errors, error log %0d entries, %0d lost", $time, table_errors, log_count,
+           log_lost);
   $display("[%0t ps] rate: fill %s", $time, fill_text());
   $display("[%0t ps] rate: longest training hold %0d words, %0d training requests, %0d result bursts", $time,
            longest_training_hold, training_requests, result_mon.training_bursts);
@@ -340,7 +390,7 @@ task automatic run_rate();
   key_link.randomize_lanes(seed);
   key_link.start_clock();
 
-  if (rate_stream == "storm") load_storm_steps(stim_dir);
+  if (rate_stream == "storm" || rate_stream == "storm1") load_storm_steps(stim_dir);
   scenario_load_tables();
 
   case (rate_stream)
@@ -349,6 +399,8 @@ task automatic run_rate();
     "mixed":   scenario_rate("mixed", 120.0e6, 1);
     "collide": scenario_rate("collide", 120.0e6, 1);
     "storm":   scenario_rate("storm", 120.0e6, 1);
+    "exhaust": scenario_rate("exhaust", 120.0e6, 1);
+    "storm1":  scenario_rate("storm1", 120.0e6, 1);
     default: begin
       begin_scenario("rate");
       sb.fail({"unknown rate stream ", rate_stream});

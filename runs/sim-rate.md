@@ -133,3 +133,78 @@ Not run: the rate streams on a netlist or with routed delays, `scripts/latency.p
 `make sim-rate` in the release run (commit 2162ad6, 90 MHz) gave the same
 figures as the 90 MHz column above for all five streams, and passed. The
 72 MHz runs were not repeated on the release RTL.
+
+## Grade 7 streams on the release 1.0 RTL
+
+Two streams were added for faults that the grade 7 release must fix, and
+`make sim-rate` now runs every stream at each clock of `RATE_CLOCKS` (72 and
+90 MHz). `exhaust` sends runs of 96 IPv4 keys and 64 SRAM tail keys, so that
+the second passes of one tail run take lanes from the IPv4 run behind it and
+the next tail run asks for tails on both lanes (review row R39). `storm1`
+writes 20,000 next-hop changes of IPv6 routes during full IPv6 traffic, each
+planned by the model as one stage write that carries its own publish (R23).
+Both ran with 1,000,000 keys on the release 1.0 RTL (commit cdd7e29, the RTL
+of 2162ad6), and both fail there as intended.
+
+| Stream | 90 MHz | 72 MHz |
+|---|---|---|
+| exhaust | pass, 14 and 7 of 16 SRAM slots, 1,632 ns | fail, 104,501 answers with status 3, 16 and 16 of 16 slots, 2,133 ns |
+| storm1 | fail, 1.939 M applied per second, 5,713 of 6,963 `TW_SPACE` reads short of a burst, host waited 3,028 µs | fail, 1.518 M applied per second, 11,101 of 12,351 reads short, host waited 5,884 µs |
+
+```
+[26523316308 ps] rate: 104501 table errors, error log 0 entries, 0 lost
+[26523316308 ps] FAIL rate_exhaust: 104503 errors, 1000000 offered, 895499 answered, 120.012 M slots per second, max latency 2133 ns
+[15878605711 ps] ERROR TW_SPACE read 11 before a burst of 16, after 48 of 20000 commands
+```
+
+At 72 MHz the IPv4 run after a tail run wants 2.5 lanes a cycle, the receive
+backlog reaches 26 words, and the tail keys behind it leave the FIFO two a
+cycle, so both lanes take all 16 of their slots and a tenth of the keys are
+refused. At 90 MHz the same pattern wants exactly two lanes, no backlog
+forms, and a lane sees at most one tail request in every 1.5 cycles, which
+holds about 14 slots. No stream at the link rate exhausts the slots at
+90 MHz on this RTL. Patterns of 48 and 48 keys and of 96 and 96 keys, tried
+on a small table first, also stopped at 14 of 16. The bound of 29 slots in
+the budgets needs a backlog that no key pattern builds at 90 MHz, because a
+write slot yields to second passes.
+
+The first form of `storm1` let the host send whatever `TW_SPACE` offered,
+as `storm` does, and it passed at 90 MHz with no read of zero in 5,570 reads.
+The host had slowed to the engine's 1.939 M commands per second, reading
+`TW_SPACE` after every three or four commands. The host now sends bursts of
+16 commands (half the queue) and fails whenever a read shows less room than
+a burst, so the storm has to keep up with the host port's full rate.
+`TW_APPLIED` equalled `TW_ACCEPTED` after the closing fence in all three
+`storm1` runs.
+
+The 90 MHz `exhaust` run and the first `storm1` run used a bench built from
+this tree before the relock scenarios were added. Its rate-run code was the
+same as in the final tree.
+
+The five streams of release 1.0 were run at 72 MHz on the release RTL for
+the first time, with the new checks (no status 3, an empty error log, and
+`TW_APPLIED` equal to `TW_ACCEPTED` after each storm).
+
+| Stream | 72 MHz, release RTL | 90 MHz, release RTL |
+|---|---|---|
+| v4 | pass, 120.012 M keys/s, 974 ns | pass, 120.012 M keys/s, 782 ns |
+| v6_tail | pass, 50.005 M keys/s, 1,824 ns, 13 and 10 of 16 SRAM slots | stopped for time |
+| mixed | pass, 120.012 M slots/s, 2,353 ns | pass, 120.012 M slots/s, 2,042 ns |
+| collide | pass, 120.012 M slots/s, 2,285 ns | pass, 120.012 M slots/s, 1,999 ns |
+| storm | fail, `TW_APPLIED` one short, 2.637 M applied per second, host waited 136.2 µs, 1,882 ns | pass, 2.856 M applied per second, host waited 1.6 µs, 1,565 ns |
+
+```
+[24389035711 ps] ERROR TW_ACCEPTED grew by 22477 and TW_APPLIED by 22476 for 22476 commands and a fence
+[24389035711 ps] ERROR TW_APPLIED 65902 but TW_ACCEPTED 65903 after the closing fence
+```
+
+So the 72 MHz storm still ends one command short on the release RTL, as on
+commit 4db18d9, and the new check reports it as well. The 72 MHz planner
+storm had no receive FIFO overflow this time (at most 10 of 128 words).
+
+Not run: `make sim-rate` as one target, and `v6_tail` at 90 MHz, which was
+stopped for time. The other runs were started stream by stream with the
+same arguments, two at a time on a shared machine, from benches built by its
+rules. The `TW_APPLIED` equality check failed only on
+the 72 MHz planner storm, a real fault, and has not been seen to fail on a
+planted one.
