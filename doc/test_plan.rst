@@ -823,7 +823,7 @@ oscillator 100 ppm slow. The pools and the storm are drawn into
        1 ms into the stream. ``tb/tb_rate_keys.py`` keeps only changes that
        the model plans as one stage write that carries its own publish
      - Back to back, 120 million slots per second, and every ``TW_SPACE``
-       read shows room for the next burst
+       read shows room for the next burst of 16 changes
 
 ``make sim-rate`` runs every stream at each engine clock of ``RATE_CLOCKS``
 (72 and 90 MHz unless you set it), with one bench build per clock in
@@ -838,9 +838,14 @@ the first word of the first key to the first word of the last. Each run
 prints the highest fill of every queue against its depth (taken through
 hierarchical references), the longest time a training request was held, and
 for the storm the commands applied per second and the time the host spent on
-``TW_SPACE`` reads that returned zero. In ``storm1`` the host sends bursts
-of 16 commands, half the queue, and a read that shows less room than a burst
-fails the run. A host that sent whatever ``TW_SPACE`` offered would slow
+``TW_SPACE`` reads that returned zero. The model plans a next-hop change as
+one publishing write in place, so in ``storm1`` the host sends bursts of 16
+such changes and after each burst stays idle for as long as the burst took,
+the time that a chunk write ahead of each publish would take. The publishes
+then come at 1.5625 million per second, the rate of changes of one chunk
+write and its publish at the port's full rate, and a read that shows less
+room than a burst fails the run. The scheduler's unit bench runs the same
+changes with the chunk write in place of the idle time. A host that sent whatever ``TW_SPACE`` offered would slow
 itself to the engine's rate and never read zero. Both storms end with a
 fence, after which ``TW_APPLIED`` must equal ``TW_ACCEPTED``. Every stream
 also fails on an answer with the table-error status or an entry in the error

@@ -17,7 +17,7 @@ CLOCKS = ("rx_clk", "eng_clk", "sram_clk", "tx_clk")
 # Cycles is a count in the clock of the term, or the name of a rule below that
 # derives the count from the clocks. Update a count here when a unit changes.
 TERMS = [
-    {"key": "receive", "name": "deserializer, deskew, CRC, receive FIFO write", "clock": "rx_clk", "cycles": 6},
+    {"key": "receive", "name": "deserializer, deskew, CRC, receive FIFO write", "clock": "rx_clk", "cycles": 7},
     {"key": "receive_added", "name": "added receive pipeline", "clock": "rx_clk", "cycles": 0},
     {"key": "receive_wait", "name": "receive FIFO wait", "clock": "eng_clk", "cycles": "receive_wait"},
     {"key": "issue", "name": "receive FIFO crossing, parser and issue", "clock": "eng_clk", "cycles": 7},
@@ -25,7 +25,7 @@ TERMS = [
     {"key": "second_pass_wait", "name": "second pass wait for its lane", "clock": "eng_clk", "cycles": 2},
     {"key": "second_pass", "name": "second pass", "clock": "eng_clk", "cycles": 42},
     {"key": "engine_added", "name": "added engine pipeline", "clock": "eng_clk", "cycles": 0},
-    {"key": "tail_queue", "name": "tail request queue wait (placeholder)", "clock": "eng_clk", "cycles": 14},
+    {"key": "tail_queue", "name": "tail answers of a run of both lanes, one per cycle", "clock": "eng_clk", "cycles": "tail_queue"},
     {"key": "sram_port", "name": "SRAM port, request and return", "clock": "eng_clk", "cycles": 8},
     {"key": "sram_read", "name": "SRAM controller, capture FIFO, ECC", "clock": "sram_clk", "cycles": 19},
     {"key": "sram_added", "name": "added SRAM read path pipeline", "clock": "sram_clk", "cycles": 0},
@@ -69,6 +69,13 @@ def receive_wait(mhz):
     return math.ceil(((held + words * delay) / 2 + ROUNDING_WORDS) / (2 - 2 * RELEASED_WRITES))
 
 
+def tail_queue(mhz):
+    """A run of R cycles in which both lanes ask for tails answers one per engine cycle, so its
+    last tail answers R cycles late. The receive backlog feeds both lanes at 4 - r words a cycle."""
+    words = KEY_WORDS / (mhz["eng_clk"] * 1.0e6)
+    return math.ceil(backlog(words, RELEASED_WRITES) / (4 - words))
+
+
 def training(mhz):
     """A queued result waits for at most the rest of a piece and the rest of the frame on the link."""
     return (PIECE_WORDS - 1) + (FRAME_WORDS - 1)
@@ -102,7 +109,7 @@ def drained(mhz):
     return frames * FRAME_WORDS
 
 
-RULES = {"receive_wait": receive_wait, "training": training, "unseen": unseen, "bunched": bunched,
+RULES = {"receive_wait": receive_wait, "tail_queue": tail_queue, "training": training, "unseen": unseen, "bunched": bunched,
          "drained": drained}
 
 

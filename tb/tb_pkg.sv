@@ -69,6 +69,7 @@ package tb_pkg;
   localparam real TRANSIT_PS      = 200.0e3;
   localparam int  TRAINING_WORDS  = 128;
   localparam int  RETRAIN_HOLDOFF_WORDS = 256;
+  localparam int  RESULT_PIECE_WORDS    = 8;
 
   // key lane faults
   localparam int FAULT_NONE   = 0;

@@ -61,6 +61,8 @@ module tb_result_monitor
   // statistics
   int      training_bursts = 0;
   int      training_pieces = 0;
+  int      finished_bursts = 0;
+  realtime last_piece_time = 0;
   int      frames = 0;
   int      crc_errors = 0;
   int      results = 0;
@@ -122,6 +124,10 @@ module tb_result_monitor
     training_pieces++;
     if (burst_pieces == 0) training_bursts++;
     burst_pieces = (burst_pieces + 1) % BURST_PIECES;
+    if (burst_pieces == 0) begin
+      finished_bursts++;
+      last_piece_time = $realtime;
+    end
   endtask
 
   // Check a frame at its last word, and decode it when its CRC holds

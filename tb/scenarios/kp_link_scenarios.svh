@@ -78,11 +78,12 @@ endtask
 // of a burst, all in full-rate traffic.
 task automatic scenario_stacked_bursts();
   logic [31:0] control;
-  int bursts_before;
-  realtime edge_time, reply, start [0:3], target, write_time;
+  int bursts_before, finished_before;
+  realtime edge_time, reply, start [0:3], target, write_time, limit;
 
   begin_scenario("stacked_result_bursts");
   bursts_before = result_mon.training_bursts;
+  finished_before = result_mon.finished_bursts;
   read_reg(REG_CONTROL, control);
   start_background(ANY);
   #4000000;
@@ -96,8 +97,12 @@ task automatic scenario_stacked_bursts();
 
   // Send edges every 8 words from 4 words before the guard ends, so that
   // the first one it takes starts the second burst 256 words after the
-  // first one ends.
-  target = start[0] + (TRAINING_WORDS + RETRAIN_HOLDOFF_WORDS - 4) * KEY_WORD_PS - reply;
+  // first one ends. Frames can split a burst, so its end is taken from the
+  // start of its last piece.
+  limit = $realtime + 5.0e6;
+  while (result_mon.finished_bursts < finished_before + 1 && $realtime < limit) #2000;
+  check(result_mon.finished_bursts > finished_before, "the first result-link burst did not finish");
+  target = result_mon.last_piece_time + (RESULT_PIECE_WORDS + RETRAIN_HOLDOFF_WORDS - 4) * KEY_WORD_PS - reply;
   if (target > $realtime) #(target - $realtime);
   for (int i = 0; i < 4; i++) begin
     key_link.retrain_edges(1);

@@ -213,7 +213,11 @@ task automatic rate_train();
 endtask
 
 // Write the storm back to back at the full host clock, paced only by TW_SPACE.
-// With full_rate set, the host sends bursts of half the queue and every read
+// With full_rate set, the storm holds one-write changes, each a publishing
+// write in place. The host sends them in bursts of 16 and after each burst
+// stays idle for as long as the burst took, the time that the chunk write of
+// each change would take. The changes then come at the rate that changes of a
+// chunk write and its publish give at the port's full rate, and every read
 // that finds less room than a burst is an error. A host that sent whatever
 // TW_SPACE offered would slow itself to the engine's rate and never read zero.
 real storm_waited_ps, storm_elapsed_ps;
@@ -222,7 +226,7 @@ int  storm_polls, storm_empty_polls, storm_short_polls;
 task automatic rate_storm(input bit full_rate, output logic [31:0] applied);
   logic [31:0] space, applied_before, accepted_before, accepted, flags, applied_total;
   logic [63:0] command;
-  realtime start, poll_start;
+  realtime start, poll_start, burst_start;
   int total, index, chunk;
 
   total = sb.set_count[1];
@@ -242,7 +246,7 @@ task automatic rate_storm(input bit full_rate, output logic [31:0] applied);
     read_reg(REG_TW_SPACE, space);
     storm_polls++;
     chunk = space > total - index ? total - index : space;
-    if (full_rate) chunk = host.queue_depth / 2 > total - index ? total - index : host.queue_depth / 2;
+    if (full_rate) chunk = 16 > total - index ? total - index : 16;
     if (space == 0) storm_empty_polls++;
     if (space < chunk || space == 0) begin
       storm_short_polls++;
@@ -263,7 +267,9 @@ task automatic rate_storm(input bit full_rate, output logic [31:0] applied);
       host.burst[2 * c + 1] = command[31:0];
     end
     note_storm_written(index + chunk);
+    burst_start = $realtime;
     host.write_words(REG_TW_PORT, 2 * chunk);
+    if (full_rate) #($realtime - burst_start);
     index += chunk;
     if (index / 4096 != (index - chunk) / 4096) begin
       $display("[%0t ps] storm: %0d of %0d commands written, %0d TW_SPACE reads short of a burst, %0d of zero", $time,
