@@ -99,17 +99,19 @@ module kp_sram_ctrl
 
   // Alignment
 
-  cal_state_e      cal_state;
-  logic [4:0]      cal_count;
-  logic [LINE-1:0] tap;
-  logic            lost;
-  logic            marker_seen;
-  logic            inverse_seen;
+  cal_state_e           cal_state;
+  logic [4:0]           cal_count;
+  logic [LINE-1:0]      tap;
+  logic                 lost;
+  logic                 marker_seen;
+  logic                 inverse_seen;
+  logic [WORD_BITS-1:0] held_word;
 
-  // Compare a cycle late to keep the wide compare off the state register
+  // Compare the captured word two cycles late, from the register of the read data path, to keep
+  // the wide compare off the capture FIFO's read
   always_ff @(posedge sram_clk) begin
-    marker_seen  <= cap_head == MARKER;
-    inverse_seen <= cap_head == ~MARKER;
+    marker_seen  <= held_word == MARKER;
+    inverse_seen <= held_word == ~MARKER;
   end
 
   assign cap_pop = cal_state != CAL_WAIT && cal_state != CAL_FILL;
@@ -152,10 +154,10 @@ module kp_sram_ctrl
         CAL_SEARCH:
           if (marker_seen) begin
             // A marker loaded at edge M is on the bus like the data of a read issued at
-            // M-3. With the late compare this puts the read tag cal_count+1 places up.
-            tap       <= LINE'(1) << (cal_count + 5'd1);
+            // M-3. With the compare two cycles late this puts the read tag cal_count places up.
+            tap       <= LINE'(1) << cal_count;
             cal_state <= CAL_CHECK;
-          end else if (cal_count == 5'(LINE - 3)) begin
+          end else if (cal_count == 5'(LINE - 2)) begin
             cal_state <= CAL_GAP;
             cal_count <= '0;
           end else
@@ -189,19 +191,30 @@ module kp_sram_ctrl
   logic [SLOT_BITS-1:0]  second_slot;
   logic [SRAM_ABITS-1:0] second_addr;
   logic [1:0]            second_epoch;
-  logic                  last_read;
   write_stage_t          stage1;
   write_stage_t          stage2;
   logic                  writeback_pending;
   logic [WORD_BITS-1:0]  writeback_word;
   logic [SRAM_ABITS-1:0] scrub_addr_held;
   logic                  scrub_hit;
+  logic                  host_wrote;
+  logic                  host_match;
   logic [5:0]            in_flight;
+  logic [5:0]            return_free;
   logic                  scrub_room;
 
+  logic                  grant_second;
+  logic                  grant_lookup;
+  logic                  grant_scrub;
+  logic                  grant_writeback;
+  logic                  grant_host;
+  logic                  issue_second;
+  logic                  issue_lookup;
+  logic                  issue_scrub;
+  logic                  issue_writeback;
+  logic                  issue_host_write;
   logic                  issue_read;
   logic                  issue_write;
-  logic                  issue_host_write;
   logic [SRAM_ABITS-1:0] issue_addr;
   logic [WORD_BITS-1:0]  issue_word;
   read_tag_t             issue_tag;
@@ -214,13 +227,13 @@ module kp_sram_ctrl
   logic                    write_step;
   logic                    read_step;
   read_req_t               req_head;
-  logic                    req_due;
-  logic                    req_take;
+  logic                    unused_req_due;
+  (* keep *) logic         req_due_next;
   write_req_t              wrq_head;
-  logic                    wrq_due;
-  logic                    wrq_take;
-  logic                    unused_req_valid;
-  logic                    unused_wrq_valid;
+  logic                    unused_wrq_due;
+  (* keep *) logic         wrq_due_next;
+  logic                    req_valid;
+  logic                    wrq_valid;
   logic [2*COUNT_BITS-1:0] unused_order;
 
   kp_sram_prefetch #(.WIDTH($bits(read_req_t)), .COUNT_BITS(COUNT_BITS)) u_req_head (
@@ -232,10 +245,11 @@ module kp_sram_ctrl
     .fifo_pop  (req_pop),
     .done_step (write_step),
     .done_after(writes_done),
-    .head_valid(unused_req_valid),
+    .head_valid(req_valid),
     .head      (req_head),
-    .head_due  (req_due),
-    .take      (req_take)
+    .head_due  (unused_req_due),
+    .next_due  (req_due_next),
+    .take      (grant_lookup)
   );
 
   kp_sram_prefetch #(.WIDTH($bits(write_req_t)), .COUNT_BITS(COUNT_BITS)) u_wrq_head (
@@ -247,71 +261,112 @@ module kp_sram_ctrl
     .fifo_pop  (wrq_pop),
     .done_step (read_step),
     .done_after(reads_done),
-    .head_valid(unused_wrq_valid),
+    .head_valid(wrq_valid),
     .head      (wrq_head),
-    .head_due  (wrq_due),
-    .take      (wrq_take)
+    .head_due  (unused_wrq_due),
+    .next_due  (wrq_due_next),
+    .take      (grant_host)
   );
 
   assign unused_order = {req_head.writes_before, wrq_head.reads_before};
 
-  // Hold every read for two cycles after a write, until the SRAM has latched the write data.
-  // Comparing addresses would be exact but is too slow here, and writes are rare.
-  logic write_settling;
+  // Grants
 
-  assign write_settling = stage1.valid || stage2.valid;
+  logic next_second;
+  logic next_settling;
+  logic next_writeback;
+  logic next_scrub;
+  (* keep *) logic [4:0] grant_next;
+  (* keep *) logic       lookup_gate;
+  (* keep *) logic       writeback_gate;
+  (* keep *) logic       host_gate;
 
-  // Pick one access per cycle in engine order. A write never follows a read directly, because
-  // the read data and the write data would then meet on the bus.
-  always_comb begin
-    issue_read       = 1'b0;
-    issue_write      = 1'b0;
-    issue_host_write = 1'b0;
-    issue_addr       = '0;
-    issue_word       = '0;
-    req_take         = 1'b0;
-    wrq_take         = 1'b0;
-    scrub_ready      = 1'b0;
-    if (open) begin
-      if (second_pending) begin
-        if (!write_settling) begin
-          issue_read = 1'b1;
-          issue_addr = second_addr;
-        end
-      end else if (req_due) begin
-        if (!write_settling) begin
-          issue_read = 1'b1;
-          req_take   = 1'b1;
-          issue_addr = req_head.addr0;
-        end
-      end else if (writeback_pending) begin
-        if (!last_read) begin
-          issue_write = 1'b1;
-          issue_addr  = scrub_addr_held;
-          issue_word  = writeback_word;
-        end
-      end else if (wrq_due) begin
-        if (!last_read) begin
-          issue_write      = 1'b1;
-          issue_host_write = 1'b1;
-          wrq_take         = 1'b1;
-          issue_addr       = wrq_head.addr;
-          issue_word       = wrq_head.word;
-        end
-      end else if (scrub_valid && !scrub_busy && scrub_room && !write_settling) begin
-        issue_read  = 1'b1;
-        scrub_ready = 1'b1;
-        issue_addr  = scrub_addr;
-      end
-    end
+  // Issue what was granted in the cycle before. A scrub grant also needs the sweep still
+  // running, because dropping run clears its request without a handshake.
+  assign issue_second     = open && grant_second;
+  assign issue_lookup     = open && grant_lookup;
+  assign issue_scrub      = open && grant_scrub && scrub_valid;
+  assign issue_writeback  = open && grant_writeback;
+  assign issue_host_write = open && grant_host;
+  assign issue_read       = issue_second || issue_lookup || issue_scrub;
+  assign issue_write      = issue_writeback || issue_host_write;
+  assign scrub_ready      = issue_scrub;
+
+  // Predict the next cycle from this cycle's grants, which are exact while the crossing is open
+  // and unused when it is not. The write-back and scrub terms may only err towards waiting. A
+  // write-back that becomes pending in this cycle is seen a cycle late, so a host write can be
+  // granted ahead of it and then cancels it (see the scrub sequence).
+  logic granted_read;
+  logic lookup_after_take;
+  logic lookup_after_keep;
+
+  assign granted_read   = grant_second || grant_lookup || grant_scrub;
+  assign next_second    = grant_lookup ? req_head.pair : second_pending && !grant_second;
+  assign next_settling  = grant_writeback || grant_host || stage1.valid;
+  assign next_writeback = writeback_pending && !grant_writeback && !grant_host && !host_wrote;
+  assign next_scrub     = scrub_valid && !grant_scrub && scrub_room
+                          && (!scrub_busy || grant_writeback || (ret_push && ret_data.scrub
+                                                                 && !ret_data.corrected));
+
+  // Grant a scrub read only when both queues are empty and nothing else is pending, which needs
+  // no due flag. A queue with an empty head holds an entry only if it popped one in the cycle
+  // before.
+  logic req_popped;
+  logic wrq_popped;
+  logic scrub_alone;
+
+  always_ff @(posedge sram_clk) begin
+    req_popped <= req_pop;
+    wrq_popped <= wrq_pop;
   end
 
-  // Choose the read tag by the sources alone. It is written only with a read, and a read of
-  // each source issues only under the same priority, so the write and hold tests stay off it.
+  assign scrub_alone = !req_valid && !req_popped && !wrq_valid && !wrq_popped && !next_second
+                       && !writeback_pending;
+
+  // Split the lookup grant by this cycle's take, so that the due flag comes last. A take means
+  // no write in this cycle.
+  assign lookup_after_take = !req_head.pair && !stage1.valid;
+  assign lookup_after_keep = !(second_pending && !grant_second) && !next_settling;
+
+  // Pick one access per cycle in engine order. A read waits two cycles after a write until
+  // the SRAM has latched the write data, because an address compare would be too slow here
+  // and writes are rare. A write never follows a read directly, because the read data and the
+  // write data would then meet on the bus. Every term but the due flags is gathered into a
+  // kept gate first, so that each grant is one LUT behind the due flags. The grants are plain
+  // gates, because Yosys moved the zero of an if into the flops' sync reset.
+  assign lookup_gate    = open && (grant_lookup ? lookup_after_take : lookup_after_keep);
+  assign writeback_gate = open && next_writeback && !next_second && !granted_read;
+  assign host_gate      = open && !next_writeback && !next_second && !granted_read;
+  assign grant_next[0]  = open && next_second && !next_settling;
+  assign grant_next[1]  = lookup_gate && req_due_next;
+  assign grant_next[2]  = open && next_scrub && scrub_alone && !next_settling;
+  assign grant_next[3]  = writeback_gate && !req_due_next;
+  assign grant_next[4]  = host_gate && wrq_due_next && !req_due_next;
+
+  always_ff @(posedge sram_clk)
+    {grant_host, grant_writeback, grant_scrub, grant_lookup, grant_second} <= grant_next;
+
+  // Select address, word and tag by the grant registers alone
   always_comb begin
-    if (second_pending)
+    issue_addr = '0;
+    if (grant_second)
+      issue_addr = second_addr;
+    else if (grant_lookup)
+      issue_addr = req_head.addr0;
+    else if (grant_scrub)
+      issue_addr = scrub_addr;
+    else if (grant_writeback)
+      issue_addr = scrub_addr_held;
+    else if (grant_host)
+      issue_addr = wrq_head.addr;
+  end
+
+  assign issue_word = grant_writeback ? writeback_word : wrq_head.word;
+
+  always_comb begin
+    if (grant_second)
       issue_tag = {1'b0, second_slot, second_epoch, second_addr};
-    else if (req_due)
+    else if (grant_lookup)
       issue_tag = {1'b0, req_head.slot0, req_head.epoch, req_head.addr0};
     else
       issue_tag = {1'b1, SLOT_BITS'(0), 2'd0, scrub_addr};
@@ -319,8 +374,8 @@ module kp_sram_ctrl
 
   // Track order and pairs
   always_ff @(posedge sram_clk) begin
-    write_step  <= issue_host_write && open;
-    read_step   <= req_take && open;
+    write_step <= issue_host_write;
+    read_step  <= issue_lookup;
     if (!open) begin
       writes_done    <= '0;
       reads_done     <= '0;
@@ -328,14 +383,13 @@ module kp_sram_ctrl
     end else begin
       if (issue_host_write)
         writes_done <= writes_done + 1'b1;
-      if (req_take) begin
-        reads_done     <= reads_done + 1'b1;
-        second_pending <= req_head.pair;
-        second_slot    <= req_head.slot1;
-        second_addr    <= req_head.addr1;
-        second_epoch   <= req_head.epoch;
-      end else if (issue_read && second_pending)
-        second_pending <= 1'b0;
+      if (issue_lookup) begin
+        reads_done   <= reads_done + 1'b1;
+        second_slot  <= req_head.slot1;
+        second_addr  <= req_head.addr1;
+        second_epoch <= req_head.epoch;
+      end
+      second_pending <= next_second;
     end
   end
 
@@ -345,12 +399,10 @@ module kp_sram_ctrl
       sram_ce_n <= 1'b1;
       sram_we_n <= 1'b1;
       sram_a    <= '0;
-      last_read <= 1'b0;
     end else begin
       sram_ce_n <= !(issue_read || issue_write);
       sram_we_n <= !issue_write;
       sram_a    <= issue_addr;
-      last_read <= issue_read;
     end
     sram_oe_n <= sram_rst;
   end
@@ -424,13 +476,19 @@ module kp_sram_ctrl
   logic [5:0]            tag_read;
   logic                  tag_due;
 
-  assign tag_due   = read_line[0] && aligned;
-  assign in_flight = tag_write - tag_read;
+  assign tag_due = read_line[0] && aligned;
 
-  // Test the scrub's room in the return FIFO a cycle ahead. One more read can issue and one more
-  // return can land in that cycle, so the registered test keeps two entries more than it needs.
-  always_ff @(posedge sram_clk)
-    scrub_room <= 7'(ret_free) > 7'(in_flight) + 7'd5;
+  // Test the scrub's room in the return FIFO from counts three cycles old. Up to three returns
+  // sit between the tag memory and the FIFO count, and four more reads can issue before the
+  // granted scrub read, so the test keeps eight entries and one spare.
+  logic [6:0] spare;
+
+  always_ff @(posedge sram_clk) begin
+    in_flight   <= tag_write - tag_read;
+    return_free <= ret_free;
+    spare       <= 7'(return_free) - 7'(in_flight);
+    scrub_room  <= !spare[6] && spare[5:0] >= 6'd9;
+  end
 
   always_ff @(posedge sram_clk) begin
     if (sram_rst || !aligned) begin
@@ -454,7 +512,6 @@ module kp_sram_ctrl
 
   logic                 held_valid;
   read_tag_t            held_tag;
-  logic [WORD_BITS-1:0] held_word;
   logic                 checked_valid;
   read_tag_t            checked_tag;
   logic [WORD_BITS-1:0] checked_word;
@@ -487,25 +544,45 @@ module kp_sram_ctrl
                  decoded.fatal, decoded.data, checked_tag.addr};
   end
 
-  // Load the corrected word with every scrub return. Only one scrub sequence runs at a time, and
-  // the pending flag alone decides the write-back, which keeps the cancel compare off this load.
-  always_ff @(posedge sram_clk)
-    if (ret_push && ret_data.scrub)
-      writeback_word <= ecc_encode(ret_data.data);
+  // Load the write-back word from the checked stage. It is the read word with the located bit
+  // flipped, which equals the encoded correction and costs no encoder. Only one scrub sequence
+  // runs at a time, and the pending flag alone decides the write-back.
+  function automatic logic [WORD_BITS-1:0] error_mask(input logic [5:0] syndrome);
+    logic [WORD_BITS-1:0] mask;
+    mask = '0;
+    for (int i = 0; i < DATA_BITS; i++)
+      mask[i] = syndrome == data_position(i);
+    for (int j = 0; j < 6; j++)
+      mask[DATA_BITS + j] = syndrome == 6'(1 << j);
+    mask[WORD_BITS-1] = syndrome == 6'd0;
+    return mask;
+  endfunction
 
-  // Scrub sequence. A host write to the word after the scrub read cancels the write-back.
+  always_ff @(posedge sram_clk)
+    if (checked_valid && checked_tag.scrub)
+      writeback_word <= checked_word ^ error_mask(checked_syndrome[5:0]);
+
+  // Scrub sequence. A host write to the word after the scrub read cancels the write-back, also
+  // when it issues after the write-back became pending, which a grant made a cycle ahead allows.
+  // The cancel acts a cycle after the host write, from a registered address compare, and no
+  // write-back is granted in the two cycles after a host write, to leave it that cycle.
   logic scrub_overwritten;
 
   // A host write always issues the address at the head of the write queue, so compare that
   // register and keep the address mux off this path.
-  assign scrub_overwritten = issue_host_write && scrub_busy && wrq_head.addr == scrub_addr_held;
+  always_ff @(posedge sram_clk) begin
+    host_wrote <= issue_host_write;
+    host_match <= wrq_head.addr == scrub_addr_held;
+  end
+
+  assign scrub_overwritten = host_wrote && host_match && scrub_busy;
 
   always_ff @(posedge sram_clk) begin
     if (sram_rst || !aligned) begin
       scrub_busy        <= 1'b0;
       scrub_hit         <= 1'b0;
       writeback_pending <= 1'b0;
-    end else if (scrub_ready) begin
+    end else if (issue_scrub) begin
       scrub_busy      <= 1'b1;
       scrub_hit       <= 1'b0;
       scrub_addr_held <= scrub_addr;
@@ -517,7 +594,7 @@ module kp_sram_ctrl
           writeback_pending <= 1'b1;
         else
           scrub_busy <= 1'b0;
-      end else if (writeback_pending && issue_write) begin
+      end else if (writeback_pending && (issue_writeback || scrub_overwritten)) begin
         writeback_pending <= 1'b0;
         scrub_busy        <= 1'b0;
       end

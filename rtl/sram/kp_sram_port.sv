@@ -84,7 +84,7 @@ module kp_sram_port
   logic       unused_wrq_seen;
   logic       unused_ret_full;
   logic       unused_ret_seen;
-  logic       unused_ret_due;
+  logic [1:0] unused_ret_due;
   logic       unused_scrub_busy;
   logic       unused_aligned;
 
@@ -116,7 +116,7 @@ module kp_sram_port
   kp_sram_prefetch #(.WIDTH($bits(read_ret_t)), .COUNT_BITS(1)) u_ret_head (
     .clk(eng_clk), .rst(!open), .fifo_empty(ret_empty), .fifo_data(ret_data), .fifo_order(1'b0),
     .fifo_pop(ret_pop), .done_step(1'b0), .done_after(1'b0), .head_valid(ret_valid), .head(ret_head),
-    .head_due(unused_ret_due), .take(ret_take)
+    .head_due(unused_ret_due[0]), .next_due(unused_ret_due[1]), .take(ret_take)
   );
 
   kp_sync #(.WIDTH(COUNT_BITS)) u_ack_sync (.clk(eng_clk), .d(ack_gray), .q(ack_gray_seen));

@@ -27,11 +27,15 @@ module kp_sram_scrub
   logic                ack_toggle   = 1'b0;
   logic [SRAM_ABITS:0] words_copy   = '0;
   /* verilator lint_on PROCASSINIT */
-  logic                run_seen;
-  logic                start_seen;
-  logic                request_seen;
-  logic                active;
-  logic [SRAM_ABITS:0] next_addr;
+  logic                  run_seen;
+  logic                  start_seen;
+  logic                  request_seen;
+  logic                  active;
+  logic [SRAM_ABITS-1:0] next_addr;
+  logic [SRAM_ABITS:0]   last_addr;
+  logic                  at_end;
+  logic                  copied;
+  logic                  no_words;
 
   kp_sync #(.WIDTH(3)) u_sync (
     .clk(sram_clk), .d({run, start, words_request}), .q({run_seen, start_seen, request_seen})
@@ -48,9 +52,19 @@ module kp_sram_scrub
   assign words_ack = ack_toggle;
   assign done      = done_toggle;
 
+  // Keep the last word of the pass and the empty test in registers, so that the end and start
+  // tests are short. A new count therefore takes effect a cycle later, and a start waits out the
+  // cycle after a copy.
+  always_ff @(posedge sram_clk) begin
+    copied    <= request_seen != ack_toggle;
+    no_words  <= words_copy == '0;
+    last_addr <= (words_copy == '0) ? '0 : words_copy - 1'b1;
+  end
+
   // Sweep words 0 to words-1 once per start request. Losing run or a reset rewinds to word 0
   // and keeps the request open, so a pass that finishes always began at word 0.
-  assign next_addr   = {1'b0, scrub_addr} + 1'b1;
+  assign next_addr   = scrub_addr + 1'b1;
+  assign at_end      = {1'b0, scrub_addr} >= last_addr;
   assign scrub_valid = active;
 
   always_ff @(posedge sram_clk) begin
@@ -58,19 +72,19 @@ module kp_sram_scrub
       active     <= 1'b0;
       scrub_addr <= '0;
     end else if (!active) begin
-      if (start_seen != done_toggle) begin
-        if (words_copy == '0)
+      if (start_seen != done_toggle && !copied) begin
+        if (no_words)
           done_toggle <= start_seen;
         else
           active <= 1'b1;
       end
     end else if (scrub_ready) begin
-      if (next_addr >= words_copy) begin
+      if (at_end) begin
         active      <= 1'b0;
         scrub_addr  <= '0;
         done_toggle <= start_seen;
       end else
-        scrub_addr <= next_addr[SRAM_ABITS-1:0];
+        scrub_addr <= next_addr;
     end
   end
 

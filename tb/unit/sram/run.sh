@@ -86,14 +86,18 @@ plant idle-early kp_sram_port.sv "assign writes_idle = running && !staged && kee
   "assign writes_idle = sending && !staged && keep_head == keep_send;" "writes_idle low until replayed"
 plant no-data-phase kp_sram_ctrl.sv "    stage2 <= stage1;" "    stage2 <= sram_rst ? '0 : stage1;" \
   "write data driven through reset"
-plant no-drop kp_sram_ctrl.sv \
-  "assign scrub_overwritten = issue_host_write && scrub_busy && wrq_head.addr == scrub_addr_held;" \
+plant no-drop kp_sram_ctrl.sv "assign scrub_overwritten = host_wrote && host_match && scrub_busy;" \
   "assign scrub_overwritten = 1'b0;" "host write wins over scrub write-back"
+plant no-late-cancel kp_sram_ctrl.sv "(issue_writeback || scrub_overwritten)" "issue_writeback" \
+  "host write one cycle after the scrub return wins"
+plant scrub-beside-pop kp_sram_ctrl.sv "assign scrub_alone = !req_valid && !req_popped &&" \
+  "assign scrub_alone = !req_valid &&" "one access granted per cycle"
 plant scrub-epoch kp_sram_port.sv "(ret_head.scrub || ret_head.epoch == reset_epoch)" \
   "(ret_head.epoch == reset_epoch)" "scrub events counted and reported"
 plant no-rewind kp_sram_scrub.sv "if (sram_rst || !run_seen) begin" "if (sram_rst) begin" \
   "dropping run rewinds the sweep to word 0"
-plant short-pass kp_sram_scrub.sv "if (next_addr >= words_copy) begin" "if (next_addr >= words_copy - 1'b1) begin" \
+plant short-pass kp_sram_scrub.sv "assign at_end      = {1'b0, scrub_addr} >= last_addr;" \
+  "assign at_end      = {1'b0, scrub_addr} >= last_addr - 1'b1;" \
   "pass reads words 0 to SCRUB_SRAM_WORDS-1 in order"
 
 echo "$passed passed, $failed failed"

@@ -471,6 +471,11 @@ module tb_sram_port;
   logic [23:0]           corrected_addr;
   logic [23:0]           fatal_addr;
   int                    sram_cycle = 0;
+  int                    grant_clashes = 0;
+  int                    early_takes = 0;
+  logic [SRAM_ABITS-1:0] race_addr = '1;
+  int                    race_return = 0;
+  int                    race_write = 0;
 
   always @(posedge sram_clk) begin
     sram_cycle++;
@@ -487,6 +492,26 @@ module tb_sram_port;
     if (dut.u_ctrl.issue_host_write && dut.u_ctrl.scrub_busy
         && dut.u_ctrl.issue_addr == dut.u_ctrl.scrub_addr_held)
       scrub_hits++;
+    // two accesses granted for one cycle, or a queue head taken before it is due, which
+    // stops the run at once because the queues can stall after it until the time-out
+    if (int'(dut.u_ctrl.grant_second) + int'(dut.u_ctrl.grant_lookup) + int'(dut.u_ctrl.grant_scrub)
+        + int'(dut.u_ctrl.grant_writeback) + int'(dut.u_ctrl.grant_host) > 1)
+      grant_clashes++;
+    if (dut.u_ctrl.open && (dut.u_ctrl.grant_lookup && !dut.u_ctrl.u_req_head.head_due
+                            || dut.u_ctrl.grant_host && !dut.u_ctrl.u_wrq_head.head_due))
+      early_takes++;
+    if (grant_clashes + early_takes == 1) begin
+      $display("  grant error at SRAM cycle %0d", sram_cycle);
+      check("one access granted per cycle", grant_clashes == 0);
+      check("queue heads taken only when due", early_takes == 0);
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+    // the scrub return and the host write of the word under test
+    if (dut.u_ctrl.ret_push && dut.u_ctrl.ret_data.scrub && dut.u_ctrl.ret_data.addr == race_addr)
+      race_return = sram_cycle;
+    if (dut.u_ctrl.issue_host_write && dut.u_ctrl.issue_addr == race_addr)
+      race_write = sram_cycle;
   end
 
   always @(posedge eng_clk) begin
@@ -953,6 +978,78 @@ module tb_sram_port;
       check("host write wins over scrub write-back", wrong_runs == 0);
       check("host write met a scrub write-back", hit_runs > 0);
 
+      // Sweep the host write across the scrub return in steps of 0.625 ns, so that it issues
+      // from three SRAM cycles before the return to four after it
+      $display("host write around the scrub return");
+      begin
+        int offset;
+        int delay;
+        int runs_at [-3:4];
+        int wrong_at [-3:4];
+        int wrong_runs_near;
+        int race_missed;
+        logic written;
+
+        race_addr = 19'd2;
+        set_scrub_words(3);
+        for (int i = -3; i <= 4; i++) begin
+          runs_at[i]  = 0;
+          wrong_at[i] = 0;
+        end
+        wrong_runs_near = 0;
+        race_missed     = 0;
+        for (int run = 0; run < 96; run++) begin
+          memory[race_addr] = ecc_encode(leaf_word(6000 + run)) ^ (36'd1 << (run % 36));
+          shadow[race_addr] = leaf_word(6000 + run);
+          race_return = 0;
+          race_write  = 0;
+          written     = 1'b0;
+          delay       = 8000 + run * 625;
+          fork
+            scrub_pass(200000, finished);
+            begin
+              int guard;
+              guard = 0;
+              while (!(dut.scrub_valid && dut.scrub_ready && dut.scrub_addr == race_addr)
+                     && guard < 400) begin
+                @(posedge sram_clk);
+                guard++;
+              end
+              if (guard < 400) begin
+                #(delay);
+                write_word(race_addr, leaf_word(7000 + run));
+                written = 1'b1;
+              end else
+                race_missed++;
+            end
+          join
+          wait_writes_idle();
+          repeat (40) @(posedge eng_clk);
+          #1;
+          offset = race_write - race_return;
+          if (race_return == 0 || race_write == 0)
+            offset = 99;
+          if (offset >= -3 && offset <= 4) begin
+            runs_at[offset]++;
+            if (memory_word(race_addr) != ecc_encode(leaf_word(7000 + run)))
+              wrong_at[offset]++;
+          end else if (written && memory_word(race_addr) != ecc_encode(leaf_word(7000 + run)))
+            wrong_runs_near++;
+        end
+        for (int i = -3; i <= 4; i++)
+          $display("  host write at return %s%0d: %0d runs, %0d stale", i < 0 ? "-" : "+",
+                   i < 0 ? -i : i, runs_at[i], wrong_at[i]);
+        check("scrub read of the word under test in every run", race_missed == 0);
+        check("host write one cycle after the scrub return issued", runs_at[1] > 0);
+        check("host write one cycle after the scrub return wins", wrong_at[1] == 0);
+        check("host write beside the scrub return wins", wrong_runs_near == 0
+              && wrong_at[-3] + wrong_at[-2] + wrong_at[-1] + wrong_at[0] == 0
+              && wrong_at[2] + wrong_at[3] + wrong_at[4] == 0);
+        check("host write before and after the scrub return issued", runs_at[-1] > 0
+              && runs_at[0] > 0 && runs_at[2] + runs_at[3] + runs_at[4] > 0);
+        race_addr = '1;
+      end
+
       $display("scrub with no words");
       set_scrub_words(0);
       scrub_reads = 0;
@@ -961,6 +1058,8 @@ module tb_sram_port;
       scrub_run = 1'b0;
     end
 
+    check("one access granted per cycle", grant_clashes == 0);
+    check("queue heads taken only when due", early_takes == 0);
     check("no bus contention", contentions == 0);
     check("every data pad enable agrees", split_enables == 0);
     check("no undriven write data", undriven_writes == 0);

@@ -128,3 +128,182 @@ interface (clock-to-out, the capture clock phase, board delays) is not part of
 an out-of-context run and is left to the top-level runs. nextpnr reported no
 hold figures for these runs. The crossings between the three clocks are
 reported as cross-domain delays (1.0 to 1.4 ns) and are not constrained.
+
+## Grade 7
+
+The grade 7 target for the port is 177.8 MHz on `sram_clk` and
+`sram_cap_clk` and 96 MHz on `eng_clk`, each a third above its clock. The
+grade 8 figures below are at the same targets. Every run used
+`synth_ecp5 -nowidelut` (Yosys 0.69) and `nextpnr-ecp5 --out-of-context
+--placer static --threads 1` (nextpnr 0.11.1).
+
+The release RTL reached 133.30 MHz on `sram_clk` (grade 7, seed 1). Its worst
+path ran from the read tag pointer through two carry chains (the reads in
+flight and the free entries of the return FIFO) into the scrub room flag.
+Behind it sat the issue decision, which was made combinationally in the
+cycle of the access, from the due flags of the queue heads through the
+priority chain to the SRAM address register and the queue takes.
+
+```
+ERROR: Max frequency for clock     'sram_clk': 133.30 MHz (FAIL at 177.81 MHz)
+```
+
+### Changes
+
+The access for each cycle is now granted in the cycle before and held in
+five one-hot grant registers (second read of a pair, lookup read, scrub
+read, scrub write-back, host write). The issue stage only muxes the address,
+word and tag by those registers. To grant a cycle ahead, the controller
+predicts the next cycle from the current grants: the pending second read,
+the two-cycle hold of reads after a write, the ban on a write right after a
+read, and the due flag of each queue head as it will be after this cycle's
+take (`next_due` of `kp_sram_prefetch`). For lookups the prediction is
+exact, so no lookup read waits longer than before. The scrub and write-back
+terms may only err towards waiting. A scrub read is granted only when both
+queue heads and their input stages are empty and nothing else is pending,
+which needs no due flag.
+
+The queue heads no longer count down a wait per entry. Each entry keeps its
+order number and is due once the other queue's count has reached it. Each
+entry also holds registered flags for an order equal to the count and one
+above it, taken from compares with registered sums of the count, so that the
+due flag of the next cycle is three LUT levels from registers. The entry just
+popped from the FIFO keeps its compare as pairs of bits, reduced after the
+register, which splits the compare between the FIFO read and the grant. The
+compares are written as XOR reductions, because Yosys otherwise built them
+from the subtractor. Each grant is one LUT behind the due flags: every other
+term, the open crossing included, is gathered into a gate first. The
+compares, the due terms, the due flags and these gates are kept nets,
+because ABC otherwise merged them into chains of up to eight levels, and
+removing an unused function from the prefetch moved seed 1 from 172.65 to
+140.75 MHz. The
+grants are plain gates, because an `if` with a zero let Yosys move the whole
+decision into the flops' sync reset.
+
+The other changes:
+
+* The scrub room test uses counts three cycles old, with a margin of eight
+  entries and one spare (up to three returns between the tag memory and the
+  FIFO count and four reads before the granted scrub read).
+* The scrub write-back word is the read word with the located bit flipped,
+  loaded from the checked stage, so the encoder is gone.
+* The capture marker is compared with the registered read word, two cycles
+  late, and the read tag is placed `cal_count` places up instead of
+  `cal_count+1`. The search range is unchanged.
+* The scrub sweep keeps the last word of the pass and the zero-count test in
+  registers. A new count takes effect a cycle later, and a start waits out the
+  cycle after a count copy.
+
+### Scrub write-back cancel
+
+With grants made a cycle ahead, a write-back that becomes pending in cycle n
+(a corrected scrub return of word X) is seen by the grant logic only in
+n+1. A host write to X granted in n for n+1 then issues in n+1 ahead of the
+write-back, which would restore the old word in n+2. The controller now
+registers a compare of the host write's address with the scrub word, and in
+the cycle after a host write to X it clears a pending write-back and ends the
+sequence. A host write in the cycle of the return is seen only after the
+write-back has become pending, so the same clear drops it. No write-back is
+granted in the two cycles after any host write, so the cancel always lands
+first.
+
+The SRAM unit bench sweeps a host write to word 2 across the scrub return
+of that word in 96 runs, 0.625 ns apart, and measures the SRAM cycle of the
+write against the return. Offset +2 cannot occur in this design, because a
+write-back that was not cancelled takes that cycle.
+
+| RTL | -3 | -2 | -1 | 0 | +1 | +2 | +3 | +4 | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| Release | 11 | 10 | 10 | 14 | 0 | 34 | 3 | 9 | fails "host write one cycle after the scrub return issued" |
+| Final, clear of the pending write-back removed | 16 | 10 | 11 | 15, all stale | 13, all stale | 0 | 22 | 7 | fails "host write one cycle after the scrub return wins" and "host write beside the scrub return wins" |
+| Final | 16 | 10 | 11 | 15 | 13 | 0 | 22 | 7 | passes |
+
+Each cell gives the runs at that offset in Icarus. Verilator schedules the
+crossings differently and puts 13, 3, 22, 9, 20, 0, 16 and 9 runs at the same
+offsets on the final RTL, all correct. The release RTL decides in the
+cycle of the access, so the pending write-back always goes first and the
+host write can never land one cycle after the return. Its words were all
+correct. It ran with the bench before the grant monitors were added, which
+name signals that the release RTL does not have. The second row is the
+planted bug `no-late-cancel` of `tb/unit/sram/run.sh`.
+
+### Read path
+
+No `sram_clk` cycle was added between a tail request and its return. The
+lone lookup of the SRAM unit bench takes 255,576 ps (23 engine cycles at
+90 MHz) on the release RTL and on the new RTL. Cycles were added only off
+the read path: the scrub room test is two cycles older, a write-back waits
+two cycles after a host write, the marker is seen a cycle later during
+calibration, and a new scrub word count applies a cycle later. The scrub
+sweep still takes 15.00 SRAM cycles per word at idle and 15.22 beside
+lookups at the IPv6 rate (4,485 and 4,566 cycles for 300 words).
+
+### Figures
+
+| RTL | Grade | Seed | sram_clk (MHz) | sram_cap_clk (MHz) | eng_clk (MHz) | LUT4 |
+|---|---|---|---|---|---|---|
+| Release | 7 | 1 | 133.30 | 261.57 | 116.09 | 2,559 |
+| Release | 8 | 1 | 159.08 | 269.98 | 122.31 | 2,559 |
+| Grants a cycle ahead, wait counters | 7 | 1 | 127.89 | 214.41 | 110.13 | 2,603 |
+| Flags beside the wait counters, scrub room and cancel compare registered | 7 | 1 | 155.81 | 252.78 | 112.63 | 2,658 |
+| Order numbers, split FIFO compare, scrub only when idle | 7 | 1 | 155.64 | 264.06 | 122.67 | 2,666 |
+| Final | 7 | 1 | 173.67 | 219.54 | 112.79 | 2,703 |
+| Final | 7 | 2 | 168.69 | 258.67 | 119.59 | 2,703 |
+| Final | 8 | 1 | 185.87 | 283.13 | 140.51 | 2,703 |
+| Final | 8 | 2 | 190.99 | 281.61 | 133.82 | 2,703 |
+
+The intermediate rows are single runs, and runs of nearly equal RTL moved
+by up to 19% before the grant structure was held with kept nets, so only the
+final rows should be compared.
+
+```
+Info: Max frequency for clock 'sram_cap_clk': 219.54 MHz (PASS at 177.81 MHz)
+ERROR: Max frequency for clock     'sram_clk': 173.67 MHz (FAIL at 177.81 MHz)
+Info: Max frequency for clock      'eng_clk': 112.79 MHz (PASS at 96.01 MHz)
+```
+
+### Not met
+
+`sram_clk` misses its grade 7 target on both seeds, by 2.3% and 5.1%.
+Grade 8 meets it on both. Two paths set the figure.
+
+On seed 1 the worst path is the update of the order flags of the write queue
+head: the compare of the entry in the input stage with a sum of the count,
+the pick by the step and the head mux, five LUT levels with 4.3 ns of
+routing.
+
+```
+0.46 u_ctrl.u_wrq_head.in_data_TRELLIS_FF_Q.Q
+5.76 u_ctrl.u_wrq_head.head_near_TRELLIS_FF_Q.DI
+```
+
+On seed 2 it lies inside `kp_cdc_fifo`, on the write side of the return
+FIFO. The synchronized read pointer is converted from Gray code and
+subtracted from the write pointer in one cycle to give the free count that
+the scrub room test reads.
+
+```
+0.46 u_returns.u_rd_ptr_sync.chain_TRELLIS_FF_Q_10.Q
+5.93 u_returns.wr_used_TRELLIS_FF_Q.DI
+```
+
+Registering the converted pointer removes that path and only makes the free
+count one cycle more cautious. It belongs to the shared FIFO and is not made
+here. A copy of the final RTL with that change alone met the grade 7
+target on both seeds:
+
+| RTL | Grade | Seed | sram_clk (MHz) | sram_cap_clk (MHz) | eng_clk (MHz) | LUT4 |
+|---|---|---|---|---|---|---|
+| Final, FIFO free count registered | 7 | 1 | 186.12 | 257.60 | 115.05 | 2,678 |
+| Final, FIFO free count registered | 7 | 2 | 178.60 | 253.04 | 109.64 | 2,678 |
+
+Its worst path on seed 2 is the ECC correction into the return register
+(5.60 ns), and on seed 1 the order flags of the lookup queue head (5.37 ns).
+
+### Not checked
+
+`flow/sram_pads.py` was not run, because no full place and route was made.
+It finds the SRAM output flops by cell type (`IOLOGIC` on `sram_clk`) and by
+the nets on `TXDATA0` and `TSDATA0`, not by name, and every SRAM output and
+enable is still a fabric flop in `kp_sram_ctrl`, so it should still match.
+The routed crossing and pad figures were not redone.
