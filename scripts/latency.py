@@ -29,7 +29,7 @@ TERMS = [
     {"key": "sram_port", "name": "SRAM port, request and return", "clock": "eng_clk", "cycles": 8},
     {"key": "sram_read", "name": "SRAM controller, capture FIFO, ECC", "clock": "sram_clk", "cycles": 19},
     {"key": "sram_added", "name": "added SRAM read path pipeline", "clock": "sram_clk", "cycles": 0},
-    {"key": "assembly", "name": "result assembly", "clock": "eng_clk", "cycles": 4},
+    {"key": "assembly", "name": "result assembly, frame queue free count", "clock": "eng_clk", "cycles": 5},
     {"key": "transmit", "name": "frame queue, framer, serializer", "clock": "tx_clk", "cycles": 11},
     {"key": "transmit_added", "name": "added transmit pipeline", "clock": "tx_clk", "cycles": 0},
     {"key": "training", "name": "training piece and the rest of a frame", "clock": "tx_clk", "cycles": "training"},

@@ -68,6 +68,7 @@ module kp_cdc_fifo #(
 
   logic [PTR_BITS-1:0] wr_bin_next, wr_gray_next, wr_step, wr_gray_step, rd_gray_full;
   logic [PTR_BITS-1:0] wr_used;
+  logic [PTR_BITS-1:0] rd_bin_seen;
   logic                full_flag;
   logic                wr_push;
 
@@ -113,9 +114,13 @@ module kp_cdc_fifo #(
     end
   end
 
+  // Decode the read pointer a cycle before it is used, to keep the Gray decode off the count
+  always_ff @(posedge wr_clk)
+    rd_bin_seen <= to_binary(rd_gray_seen);
+
   // Clear the write pointer once the reader has stopped. It is cleared a cycle before the
   // request falls so that the reader never sees the falling request ahead of the new pointer.
-  // Full and used lag the read pointer by a cycle, which only makes them cautious. The pointer
+  // Full lags the read pointer by a cycle and used by two, which only makes them cautious. The pointer
   // after the next push is kept ready in both codes so that a push costs no adder.
   always_ff @(posedge wr_clk) begin
     if (write_state == W_REQUEST && ack_seen && !wr_rst) begin
@@ -129,7 +134,7 @@ module kp_cdc_fifo #(
       wr_bin    <= wr_bin_next;
       wr_gray   <= wr_gray_next;
       full_flag <= wr_push ? (wr_gray_step == rd_gray_full) : (wr_gray == rd_gray_full);
-      wr_used   <= wr_bin_next - to_binary(rd_gray_seen);
+      wr_used   <= wr_bin_next - rd_bin_seen;
       if (wr_push) begin
         wr_step      <= wr_step + 1'b1;
         wr_gray_step <= to_gray(wr_step + 1'b1);
