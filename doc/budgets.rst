@@ -327,22 +327,20 @@ Latency
 -------
 
 Every answer must leave within 3 µs of its key's last bit. The path of an
-IPv6 lookup with an SRAM tail is the longest. The cycle counts below are
-those of the units as built, from their unit benches and run records.
-``Trx``, ``Teng``, ``Tsram`` and ``Ttx`` are the clock periods, which the
-worst case takes from the routed design.
+IPv6 lookup with an SRAM tail is the longest. The cycle counts are those of
+the units as built, from their unit benches and run records, and each is one
+line of the table in ``scripts/latency.py``, which prints every term. The
+clock periods come from the routed design.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - Deserializer, deskew, CRC, receive FIFO write
-     - 6 rx
+   * - Deserializer, deskew, CRC, receive FIFO write (with the push register)
+     - 7 rx
    * - Receive FIFO crossing, parser and issue
-     - 7 eng (4 for the crossing with the banks' output registers, 3 for
-       the parser and issue, the latter
-       assumed from the end-to-end figure below)
+     - 7 eng
    * - Front, twelve stages and lane end, per pass
      - 42 eng (5 + 12 × 3 + 1)
    * - Second pass wait for its lane
@@ -350,57 +348,50 @@ worst case takes from the routed design.
    * - SRAM port, controller, capture FIFO, ECC and return
      - 8 eng + 19 sram
    * - Result assembly, frame queue, framer and serializer
-     - 4 eng + 11 tx
+     - 5 eng + 11 tx
 
-The unqueued total is ``6 Trx + 105 Teng + 19 Tsram + 11 Ttx``, which is
-1.45 µs at 90 MHz and 1.74 µs at 72 MHz. Three waits add to it.
+The unqueued total is ``7 Trx + 106 Teng + 19 Tsram + 11 Ttx``, which is
+1.47 µs at 90 MHz and 1.76 µs at 72 MHz. These waits add to it:
 
-A key waits in the receive FIFO behind the backlog bounded under Receive
-FIFO above. The wait is bounded under Receive wait below, 32 engine cycles at
-90 MHz and 48 at 72 MHz.
+* The receive wait, 32 engine cycles at 90 MHz and 48 at 72 MHz (Receive
+  wait below).
+* The tail answers of a run. After a receive backlog both lanes can ask for
+  SRAM tails in every cycle of a run of ``R = B / (4 - r)`` cycles, 14 at
+  90 MHz and 35 at 72 MHz, and the SRAM port answers one tail per engine
+  cycle, so the last tail of the run answers ``R`` cycles late (review row
+  R48).
+* Training. A piece holds a frame for at most one frame slot, and the sum
+  takes the rest of a piece and of a frame, 10 words.
+* 2 frames written in the last 4 transmit cycles and not yet seen by the
+  transmitter.
+* Bunched results. An IPv6 lookup with an SRAM tail, an IPv6 lookup that
+  ends on chip and an IPv4 lookup can finish together for at most the SRAM
+  part of the path (``8 Teng + 19 Tsram``). In that time the three result
+  sources deliver at most 240 million results per second (216 million at
+  72 MHz), so at most 5 frames (4 at 72 MHz) queue ahead of a result.
+* A receive backlog of IPv4 words that drains through both lanes at up to
+  180 million results per second at 90 MHz, 2 frames more. At 72 MHz two
+  lanes stay below the link's rate.
 
-Results can reach the frame queue faster than the link's 150 million per
-second only while lookups of different lengths finish together. An IPv6
-lookup with an SRAM tail, an IPv6 lookup that ends on chip and an IPv4
-lookup can finish together for at most the SRAM part of the path
-(``8 Teng + 19 Tsram``, 231 ns at 90 MHz and 254 ns at 72 MHz). In that time
-the three result sources deliver at most 240 million results per second
-(216 million at 72 MHz, where three per engine cycle is the limit), so at
-most 5 frames (4 at 72 MHz) queue ahead of a result. A receive backlog of
-IPv4 words drains through both lanes as well, at up to 180 million results
-per second at 90 MHz while the backlog lasts. The released-queue backlog of
-36 words drains in 86 cycles with writes taking a quarter of the lanes
-(157.5 million results per second), and the 14 words without writes in 21
-cycles at 180 million, so at most 2 frames more queue ahead of a result. At
-72 MHz two lanes give at most 144 million results per second, below the
-link's rate.
-
-A training burst is 64 words, and every burst but the one after a transmit
-reset waits until the frame queue is empty. A result made as a burst starts
-therefore waits for the burst, for the frames queued ahead of it by bunching,
-and for at most 2 frames that were written in the last 4 transmit cycles and
-not yet seen by the transmitter. A result made later in the burst waits for
-less, because the queue drains 25% faster than results arrive. Because the
-queue was empty, no second burst and no backlog from an earlier burst can
-stack on top. The burst after a transmit reset starts on an empty queue as
-well.
-
-.. list-table:: Worst case
+.. list-table:: Worst case from the constraint clocks
    :header-rows: 1
 
    * - Term
      - 90 MHz (grade 8)
-     - 72 MHz (grade 7 floor)
+     - 72 MHz (grade 7)
    * - Unqueued path
-     - 1.451 µs
-     - 1.743 µs
-   * - Receive wait, 32 and 48 engine cycles
+     - 1.473 µs
+     - 1.757 µs
+   * - Receive wait
      - 0.356 µs
      - 0.667 µs
-   * - Training burst, 64 words
-     - 0.533 µs
-     - 0.533 µs
-   * - 2 frames unseen at the burst start
+   * - Tail answers of a run
+     - 0.156 µs (14 cycles)
+     - 0.486 µs (35 cycles)
+   * - Training piece and the rest of a frame
+     - 0.083 µs
+     - 0.083 µs
+   * - 2 frames unseen
      - 0.067 µs
      - 0.067 µs
    * - Bunched results
@@ -410,19 +401,13 @@ well.
      - 0.067 µs (2 frames)
      - 0
    * - Total
-     - 2.64 µs
-     - 3.14 µs
-   * - Margin to 3 µs
-     - 0.36 µs
-     - -0.14 µs
+     - 2.36 µs
+     - 3.20 µs
 
-On the release run (commit 2162ad6, committed seed 1, ``runs/release-1.0/``),
-``make latency`` gives the 90 MHz column from the routed clocks and passes.
-
-With the 128-word burst of the key link the same sum is 3.17 µs at 90 MHz
-and 3.68 µs at 72 MHz. Before the hold, two bursts could stack (review row
-R27). At 72 MHz the sum exceeds the limit by 0.14 µs through the receive
-wait, which is listed as a known issue with review row R26.
+At 72 MHz the sum exceeds the limit by 0.20 µs through the tail answers,
+which is a known issue (review rows R43 and R48). Without them it is 2.71 µs.
+The release 1.0 sum had a 64-word training burst (0.533 µs) in place of the
+piece and no tail term, 2.64 µs at 90 MHz and 3.14 µs at 72 MHz.
 
 Receive wait
 ~~~~~~~~~~~~
@@ -440,20 +425,12 @@ the crossing, parser and issue cycles of the unqueued path.
    * - Engine clock
      - Receive wait bound
      - Longest in the unit bench
-     - Worst case with one burst
    * - 90 MHz (grade 8)
      - 32 cycles (0.36 µs)
      - 11 cycles
-     - 2.64 µs
-   * - 72 MHz (grade 7 floor)
+   * - 72 MHz (grade 7)
      - 48 cycles (0.67 µs)
      - 26 cycles
-     - 3.14 µs
-
-At 72 MHz a training burst that meets the backlog of a family change can
-therefore answer after the 3 µs limit. The 26 cycles seen in the unit bench
-alone give 2.84 µs with a burst, and without a burst the bound gives
-2.41 µs. This is a known issue (review row R26).
 
 ``scripts/latency.py`` redoes this sum. You give it the clocks in MHz
 (``--eng 72``, with ``--rx``, ``--tx`` and ``--sram`` at 120, 120 and
@@ -464,14 +441,11 @@ frequency is below the constraint. It fails as well on an unreadable report
 and when the total exceeds 3 µs.
 
 The second release keeps the ASIC's 3 µs bound as its latency figure, which
-the 72 MHz floor does not yet meet by this sum.
+the 72 MHz engine clock does not yet meet by this sum.
 
 The top-level testbench measures the time from each key's last bit to its
-result frame, with RTL clocks and no routing delay. The longest answer in the
-CI run (``make sim``, 90 MHz) was 1.73 µs, in the scenario that trains the
-result link during traffic. In the rate runs (``make sim-rate``), with 629
-result-link bursts requested during each mixed stream of 1,000,000 keys, it
-was 2.03 µs at 90 MHz and 2.31 µs at 72 MHz.
+result frame, with RTL clocks and no routing delay, and the rate runs report
+the longest answer of each stream (``runs/sim-rate.md``).
 
 SRAM interface timing
 ---------------------

@@ -10,8 +10,10 @@ after resets and the budgets) added R26 to R31. The rows R32 to R38 come
 from the work that finished the units (lane faults, capture cells, the QSPI
 target, the SRAM pads, the error path), and a review of that work's changes
 to the specification added R39 to R42. R43 records the latency part of R26
-at 72 MHz. Each row gives the failing case, the fix, and the test or run that
-shows the fix. R23, R39 and R43 are still open.
+at 72 MHz. The grade 7 plan was reviewed by working cases through it
+(R44 to R47), and a review of the specification's grade 7 changes added R48
+to R53. Each row gives the failing case, the fix, and the test or run that
+shows the fix. R43 and R48 are still open.
 
 The budgets that the first review recomputed and found to hold are the issue
 slots at 90 and 72 MHz with a full-rate write storm, the key-link payload, the
@@ -276,8 +278,8 @@ design as built.
    * - R43
      - At 72 MHz the receive wait bound of 48 engine cycles and one result-link burst give 3.16 µs, over the 3 µs limit.
      - major
-     - None yet. The measured worst answers stay below the limit (2.31 µs in the rate runs at 72 MHz), but the bound does not. Listed as a known issue for the grade 7 release.
-     - ``scripts/latency.py --eng 72`` fails.
+     - The 64-word burst term is gone: training goes in 8-word pieces in the link's spare capacity, which hold a frame for at most one frame slot. The sum is then 2.70 µs at 72 MHz before the tail answers of R48, and 3.20 µs with them. Open until R48 is fixed.
+     - ``scripts/latency.py --eng 72`` (fails at 3.20 µs), ``make latency GRADE=7`` on a routed report.
    * - R44
      - A lane learns that a lookup needs an SRAM tail only inside its second pass, so a gate at issue must reserve a slot for every IPv6 second pass. Each slot is then held 42 + 18.3 = 60.3 engine cycles at 72 MHz, and 16 slots per lane allow 38.2 million IPv6 lookups per second (45.8 million at 90 MHz) against 50 million.
      - critical
@@ -298,3 +300,33 @@ design as built.
      - minor
      - The frames' lock bit comes from the engine side of the receive FIFO and reads unlocked whenever the FIFO does not take keys, after lock before the FIFO is ready and through an engine reset alone.
      - Top-level scenarios with an engine reset alone, clock return and a CRC-error relock, in which the ASIC end sends from the first frame that shows lock and every such key is answered.
+   * - R48
+     - Both lanes ask for SRAM tails in every cycle of a run after a receive backlog (up to 35 cycles at 72 MHz), but the SRAM port answers one tail per engine cycle, so the last tail of a run answers up to the run's length late. With the slot queue of R44 the 72 MHz sum becomes 3.20 µs.
+     - critical
+     - Planned: two SRAM answers per engine cycle into result assembly, so a run drains at the SRAM bus rate. Not in the design yet, so the 72 MHz latency bound stays over the limit.
+     - ``scripts/latency.py --eng 72``, SRAM unit bench burst cases (answer time of the last tail).
+   * - R49
+     - One-write changes at 72 MHz under IPv6 traffic came 48 to 54 cycles apart with the publish decided when the pass count reached zero, against a change every 46.1 cycles, so the command queue fills in about 130 µs.
+     - major
+     - The publish is decided a cycle before the pass count empties, on the registered first-pass ends, and takes the cycle after the last released second pass, which the publish's own cycle keeps free: 44 cycles apart (R23).
+     - Scheduler unit bench (one-write storm at 72 and 90 MHz), the pipeline model (publish decided with one pass still counted, second pass two cycles late, both caught).
+   * - R50
+     - The lock-bit crossings (``rx_clk`` to ``eng_clk`` for ``keys_open`` and ``eng_clk`` to ``tx_clk`` for the frame bit) had no rows, and the crossing check, which matched by clock pair, could not report them.
+     - major
+     - Both crossings have rows, and the check matches every routed crossing arc to a listed synchronizer.
+     - ``make crossing-check``, planted crossings in ``make check-selftest``.
+   * - R51
+     - A host write that waits behind a read turnaround issues after a scrub read of the same word, although it arrived before it. The update rules said "arrives after" for the write-back drop, so the stale word would be restored.
+     - major
+     - Every document says "issued after the scrub read", which the controller compares.
+     - SRAM unit bench sweep of host-write offsets from 3 cycles before to 4 after the scrub return.
+   * - R52
+     - After an engine reset alone, frame bit 218 could show lock one frame before the frames took the reset's second epoch step, so the ASIC would drop the answers to up to 4 keys sent in between.
+     - minor
+     - The transmitter sets bit 218 only in a frame whose epoch equals the engine's epoch as it sees it.
+     - Top-level ``engine_reset_relock`` (every key sent after the frames show lock answered), link unit bench.
+   * - R53
+     - The documents disagreed on the grade 7 changes: table-error answers for lack of a slot against the wait queue, 53 against 44 publish cycles, and a 90 MHz sum without the tail answers.
+     - minor
+     - Each figure is stated once, in the budgets and the update rules.
+     - Specification only.
