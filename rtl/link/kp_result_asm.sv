@@ -9,7 +9,7 @@ module kp_result_asm
   input  logic                eng_clk,
   input  logic                eng_rst,
   input  result_event_t [1:0] lane_result,
-  input  result_event_t       sram_result,
+  input  result_event_t [1:0] sram_result,
   input  logic [3:0]          cur_epoch,
   output logic [2:0]          left_gen0,
   output logic [2:0]          left_gen1,
@@ -43,7 +43,7 @@ module kp_result_asm
 
   kp_result_packer u_packer (
     .eng_clk, .eng_rst,
-    .events         ({sram_result, lane_result[1], lane_result[0]}),
+    .events         ({sram_result, lane_result}),
     .cur_epoch,
     .left_gen0, .left_gen1,
     .frame_ready,

@@ -5,7 +5,7 @@ module kp_result_packer
 (
   input  logic                eng_clk,
   input  logic                eng_rst,
-  input  result_event_t [2:0] events,
+  input  result_event_t [3:0] events,
   input  logic [3:0]          cur_epoch,
   output logic [2:0]          left_gen0,
   output logic [2:0]          left_gen1,
@@ -21,8 +21,8 @@ module kp_result_packer
 
   // Take the results and retire stale epochs
 
-  result_t [2:0] cleaned, taken;
-  logic    [2:0] taken_valid;
+  result_t [3:0] cleaned, taken;
+  logic    [3:0] taken_valid;
 
   function automatic result_t clean(input result_t incoming, input logic [3:0] epoch,
                                     input logic [3:0] current);
@@ -37,7 +37,7 @@ module kp_result_packer
     return result;
   endfunction
 
-  for (genvar i = 0; i < 3; i++) begin : g_clean
+  for (genvar i = 0; i < 4; i++) begin : g_clean
     assign cleaned[i] = clean(events[i].result, events[i].epoch, cur_epoch);
   end
 
@@ -48,57 +48,58 @@ module kp_result_packer
       left_gen0   <= '0;
       left_gen1   <= '0;
     end else begin
-      taken_valid <= {events[2].valid, events[1].valid, events[0].valid};
+      taken_valid <= {events[3].valid, events[2].valid, events[1].valid, events[0].valid};
       left_gen0   <= 3'(events[0].valid && !events[0].gen) + 3'(events[1].valid && !events[1].gen)
-                   + 3'(events[2].valid && !events[2].gen);
+                   + 3'(events[2].valid && !events[2].gen) + 3'(events[3].valid && !events[3].gen);
       left_gen1   <= 3'(events[0].valid && events[0].gen) + 3'(events[1].valid && events[1].gen)
-                   + 3'(events[2].valid && events[2].gen);
+                   + 3'(events[2].valid && events[2].gen) + 3'(events[3].valid && events[3].gen);
     end
   end
 
   // Count what leaves
   always_ff @(posedge eng_clk) begin
-    logic [1:0] dropped, no_route;
-    dropped  = 2'd0;
-    no_route = 2'd0;
-    for (int i = 0; i < 3; i++) begin
+    logic [2:0] dropped, no_route;
+    dropped  = 3'd0;
+    no_route = 3'd0;
+    for (int i = 0; i < 4; i++) begin
       if (taken_valid[i] && taken[i].status == ST_DROPPED)
-        dropped = dropped + 2'd1;
+        dropped = dropped + 3'd1;
       if (taken_valid[i] && taken[i].status == ST_NO_ROUTE)
-        no_route = no_route + 2'd1;
+        no_route = no_route + 3'd1;
     end
     if (eng_rst) begin
       result_count   <= '0;
       dropped_count  <= '0;
       no_route_count <= '0;
     end else begin
-      result_count   <= result_count + 32'(taken_valid[0]) + 32'(taken_valid[1]) + 32'(taken_valid[2]);
+      result_count   <= result_count + 32'(taken_valid[0]) + 32'(taken_valid[1])
+                      + 32'(taken_valid[2]) + 32'(taken_valid[3]);
       dropped_count  <= dropped_count + 32'(dropped);
       no_route_count <= no_route_count + 32'(no_route);
     end
   end
 
-  // Close the gaps, keeping lane 0, lane 1, SRAM order
+  // Close the gaps, keeping lane 0, lane 1 and the two SRAM answers in order
 
-  result_t [2:0] packed_results;
-  logic    [1:0] packed_count;
+  result_t [3:0] packed_results;
+  logic    [2:0] packed_count;
 
   always_ff @(posedge eng_clk) begin
-    logic [1:0] n;
-    n = 2'd0;
+    logic [2:0] n;
+    n = 3'd0;
     packed_results <= taken;
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 4; i++)
       if (taken_valid[i]) begin
-        packed_results[n] <= taken[i];
-        n = n + 2'd1;
+        packed_results[2'(n)] <= taken[i];
+        n = n + 3'd1;
       end
-    packed_count <= eng_rst ? 2'd0 : n;
+    packed_count <= eng_rst ? 3'd0 : n;
   end
 
   // Fill the frame from slot 0
 
   result_t [4:0] slots, merged;
-  result_t [1:0] spill;
+  result_t [2:0] spill;
   logic    [2:0] held;
   logic    [3:0] total;
   logic          full, flush;
@@ -107,30 +108,31 @@ module kp_result_packer
   always_comb begin
     total = 4'(held) + 4'(packed_count);
     for (int s = 0; s < 5; s++) begin
-      if (3'(s) < held || 3'(s) - held > 3'd2)
+      if (3'(s) < held || 3'(s) - held > 3'd3)
         merged[s] = slots[s];
       else
         merged[s] = packed_results[2'(3'(s) - held)];
     end
   end
 
-  assign spill[0] = (held == 3'd4) ? packed_results[1] : packed_results[2];
-  assign spill[1] = packed_results[2];
+  // Carry what passes slot 4 into the next frame. Only a held count of 2 to 4 can overflow.
+  always_comb
+    for (int j = 0; j < 3; j++)
+      spill[j] = packed_results[2'(3'(5 + j) - held)];
 
-  assign full = (held == 3'd4 && packed_count != 2'd0) || (held == 3'd3 && packed_count[1])
-             || (held == 3'd2 && packed_count == 2'd3);
+  assign full = total > 4'd4;
 
   // Send a partial frame whenever the frame FIFO has run dry, because the link would otherwise
   // carry an idle frame while results wait here. The frame in the output register is not yet
   // counted by the FIFO.
-  assign flush = !full && (held != 3'd0 || packed_count != 2'd0) && frame_empty && !frame_push;
+  assign flush = !full && (held != 3'd0 || packed_count != 3'd0) && frame_empty && !frame_push;
 
   // Drop results while the FIFO is in reset, as the FIFO itself would
   logic ready;
 
   always_ff @(posedge eng_clk) begin
     ready <= frame_ready && !eng_rst;
-    slots <= full ? {merged[4:2], spill} : merged;
+    slots <= full ? {merged[4:3], spill} : merged;
     if (!ready || flush)
       held <= 3'd0;
     else if (full)

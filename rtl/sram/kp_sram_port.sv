@@ -7,7 +7,7 @@ module kp_sram_port
   input  logic                  eng_clk,
   input  logic                  eng_rst,
   input  lane_t [1:0]           tail_req,
-  output result_event_t         sram_result,
+  output result_event_t [1:0]   sram_result,
   input  logic                  wr_valid,
   input  logic [SRAM_ABITS-1:0] wr_addr,
   input  logic [DATA_BITS-1:0]  wr_data,
@@ -54,12 +54,15 @@ module kp_sram_port
   logic       write_push;
   write_req_t wrq_entry;
   logic       ret_ready;
-  logic       ret_empty;
-  logic       ret_pop;
-  read_ret_t  ret_data;
   logic       ret_valid;
-  read_ret_t  ret_head;
   logic       ret_take;
+  logic       next_valid;
+  logic       next_take;
+  // The heads in turn order serve only the take and the ECC report, so most fields are unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  read_ret_t  ret_head;
+  read_ret_t  ret_next;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic                  sram_side_rst;
   logic                  sram_req_ready;
@@ -74,6 +77,7 @@ module kp_sram_port
   logic [5:0]            sram_ret_free;
   logic                  sram_ret_push;
   read_ret_t             sram_ret_data;
+  logic                  sram_ret_odd;
   logic [COUNT_BITS-1:0] ack_gray;
   logic [COUNT_BITS-1:0] ack_gray_seen;
 
@@ -82,9 +86,6 @@ module kp_sram_port
   logic       unused_req_seen;
   logic [4:0] unused_wrq_free;
   logic       unused_wrq_seen;
-  logic       unused_ret_full;
-  logic       unused_ret_seen;
-  logic [1:0] unused_ret_due;
   logic       unused_scrub_busy;
   logic       unused_aligned;
 
@@ -106,18 +107,40 @@ module kp_sram_port
     .rd_data(sram_wrq_data), .rd_empty(sram_wrq_empty), .rd_reset_seen(unused_wrq_seen)
   );
 
-  kp_cdc_fifo #(.WIDTH($bits(read_ret_t)), .DEPTH_LOG2(5)) u_returns (
-    .wr_clk(sram_clk), .wr_rst(sram_side_rst), .wr_ready(sram_ret_ready), .wr_en(sram_ret_push),
-    .wr_data(sram_ret_data), .wr_full(unused_ret_full), .wr_free(sram_ret_free),
-    .rd_clk(eng_clk), .rd_rst(side_rst), .rd_ready(ret_ready), .rd_en(ret_pop),
-    .rd_data(ret_data), .rd_empty(ret_empty), .rd_reset_seen(unused_ret_seen)
-  );
+  // Returns cross in two FIFOs, written in turn, so that the engine side can take two in one
+  // cycle. Each FIFO has its own head registers.
+  logic [1:0]            sram_ret_ready_each;
+  logic [1:0][4:0]       sram_ret_free_each;
+  logic [1:0]            sram_ret_write;
+  logic [1:0]            ret_ready_each;
+  logic [1:0]            head_valid;
+  read_ret_t [1:0]       head;
+  logic [1:0]            head_take;
 
-  kp_sram_prefetch #(.WIDTH($bits(read_ret_t)), .COUNT_BITS(1)) u_ret_head (
-    .clk(eng_clk), .rst(!open), .fifo_empty(ret_empty), .fifo_data(ret_data), .fifo_order(1'b0),
-    .fifo_pop(ret_pop), .done_step(1'b0), .done_after(1'b0), .head_valid(ret_valid), .head(ret_head),
-    .head_due(unused_ret_due[0]), .next_due(unused_ret_due[1]), .take(ret_take)
-  );
+  for (genvar half = 0; half < 2; half++) begin : g_returns
+    logic      empty;
+    logic      pop;
+    read_ret_t data;
+    logic      unused_full;
+    logic      unused_seen;
+    logic [1:0] unused_due;
+
+    kp_cdc_fifo #(.WIDTH($bits(read_ret_t)), .DEPTH_LOG2(4)) u_returns (
+      .wr_clk(sram_clk), .wr_rst(sram_side_rst), .wr_ready(sram_ret_ready_each[half]),
+      .wr_en(sram_ret_write[half]), .wr_data(sram_ret_data), .wr_full(unused_full),
+      .wr_free(sram_ret_free_each[half]),
+      .rd_clk(eng_clk), .rd_rst(side_rst), .rd_ready(ret_ready_each[half]), .rd_en(pop),
+      .rd_data(data), .rd_empty(empty), .rd_reset_seen(unused_seen)
+    );
+
+    kp_sram_prefetch #(.WIDTH($bits(read_ret_t)), .COUNT_BITS(1)) u_ret_head (
+      .clk(eng_clk), .rst(!open), .fifo_empty(empty), .fifo_data(data), .fifo_order(1'b0),
+      .fifo_pop(pop), .done_step(1'b0), .done_after(1'b0), .head_valid(head_valid[half]),
+      .head(head[half]), .head_due(unused_due[0]), .next_due(unused_due[1]), .take(head_take[half])
+    );
+  end
+
+  assign ret_ready = &ret_ready_each;
 
   kp_sync #(.WIDTH(COUNT_BITS)) u_ack_sync (.clk(eng_clk), .d(ack_gray), .q(ack_gray_seen));
 
@@ -169,6 +192,41 @@ module kp_sram_port
     .sram_dq_i     (sram_dq_i),
     .aligned       (unused_aligned)
   );
+
+  // Return turn on the SRAM side. A return is written only while both FIFOs were ready a cycle
+  // before, which keeps them in step across a reset of either side. The flag is registered to
+  // keep it off the FIFO push paths. A write refused by one FIFO while the flag falls lies in a
+  // reset round of both, and no lookup of the new round can return while the flag rises,
+  // because the controller opens a cycle after sram_ret_ready.
+  logic            sram_ret_both;
+  logic [1:0][4:0] sram_ret_free_held;
+  logic [4:0]      sram_ret_smaller;
+
+  assign sram_ret_ready    = &sram_ret_ready_each;
+  assign sram_ret_write[0] = sram_ret_push && sram_ret_both && !sram_ret_odd;
+  assign sram_ret_write[1] = sram_ret_push && sram_ret_both && sram_ret_odd;
+
+  always_ff @(posedge sram_clk) begin
+    sram_ret_both <= sram_ret_ready;
+    if (!sram_ret_both)
+      sram_ret_odd <= 1'b0;
+    else if (sram_ret_push)
+      sram_ret_odd <= !sram_ret_odd;
+  end
+
+  // Report twice the smaller free count, which the alternate writes can always fill. The count
+  // passes two registers to stay off the FIFO flag paths, so it misses up to two writes, one
+  // to each FIFO, and one entry of each is taken off to cover them.
+  assign sram_ret_smaller = (sram_ret_free_held[0] < sram_ret_free_held[1])
+                            ? sram_ret_free_held[0] : sram_ret_free_held[1];
+
+  always_ff @(posedge sram_clk) begin
+    sram_ret_free_held <= sram_ret_free_each;
+    if (sram_ret_smaller == '0)
+      sram_ret_free <= '0;
+    else
+      sram_ret_free <= {sram_ret_smaller - 5'd1, 1'b0};
+  end
 
   // Crossing state. The epoch survives an engine reset on purpose, so that a return that was
   // still inside the SRAM pipeline when the crossing closed can be recognised afterwards.
@@ -474,8 +532,9 @@ module kp_sram_port
   logic                  drop_ready;
   logic [SLOT_BITS-1:0]  drop_slot;
   logic [SRAM_SLOTS-1:0] drop_left;
-  logic                  return_epoch;
-  logic                  return_current;
+  logic                  next_odd;
+  logic [1:0]            head_epoch;
+  logic [1:0]            head_current;
 
   // Pick the next slot to drop a cycle ahead. The slot on offer now is always left out,
   // whether or not it goes out, so that the pick does not wait for the emission.
@@ -493,38 +552,88 @@ module kp_sram_port
     drop_slot <= lowest32(drop_left);
   end
 
-  assign emit_drop      = drop_ready;
-  assign ret_take       = !drop_ready && ret_valid;
-  assign return_epoch   = ret_head.epoch == reset_epoch;
-  assign return_current = return_epoch && busy[ret_head.slot] && !drop_due[ret_head.slot];
+  // Build one lookup answer from the leaf bits (28:4) of its word
+  function automatic result_t answer_of(input logic fatal, input logic [24:0] leaf,
+                                        input logic [TAG_BITS-1:0] tag);
+    result_t answer;
+    answer     = '0;
+    answer.tag = tag;
+    if (fatal)
+      answer.status = ST_ERROR;
+    else if (leaf[24]) begin
+      answer.status     = ST_MATCH;
+      answer.next_hop   = leaf[23:8];
+      answer.prefix_len = leaf[7:0];
+    end else
+      answer.status = ST_NO_ROUTE;
+    return answer;
+  endfunction
+
+  // Check the slot of each head before the turn is applied, so that the turn is only a 2:1 mux
+  // in front of the valid bits
+  for (genvar half = 0; half < 2; half++) begin : g_check
+    assign head_epoch[half]   = head[half].epoch == reset_epoch;
+    assign head_current[half] = head_epoch[half] && busy[head[half].slot]
+                                && !drop_due[head[half].slot];
+  end
+
+  // Take the older head, and the other head with it unless it carries an ECC event, because
+  // one event per cycle is reported. The turn follows the FIFO that holds the older return.
+  assign ret_head   = next_odd ? head[1] : head[0];
+  assign ret_next   = next_odd ? head[0] : head[1];
+  assign ret_valid  = next_odd ? head_valid[1] : head_valid[0];
+  assign next_valid = next_odd ? head_valid[0] : head_valid[1];
+
+  assign emit_drop  = drop_ready;
+  assign ret_take   = !drop_ready && ret_valid;
+  assign next_take  = ret_take && next_valid && !ret_next.corrected && !ret_next.fatal;
+  assign head_take  = next_odd ? {ret_take, next_take} : {next_take, ret_take};
+
+  always_ff @(posedge eng_clk)
+    if (!open)
+      next_odd <= 1'b0;
+    else if (ret_take && !next_take)
+      next_odd <= !next_odd;
 
   // Load the fields of every lookup return, and let only the valid bit wait for the slot
-  // check. The 32-way busy lookup then feeds one flip-flop instead of the whole result.
+  // check. The 32-way busy lookup then feeds one flip-flop instead of the whole result. The
+  // older answer goes out in sram_result[0].
+  result_event_t first_answer;
+  result_event_t second_answer;
+
   always_ff @(posedge eng_clk) begin
-    sram_result <= '0;
+    first_answer <= '0;
     if (eng_rst)
-      sram_result.valid <= 1'b0;
+      first_answer.valid <= 1'b0;
     else if (emit_drop) begin
-      sram_result.valid         <= 1'b1;
-      sram_result.result.tag    <= pending_tag[drop_slot];
-      sram_result.result.status <= ST_DROPPED;
-      sram_result.epoch         <= pending_epoch[drop_slot];
-      sram_result.gen           <= pending_gen[drop_slot];
+      first_answer.valid         <= 1'b1;
+      first_answer.result.tag    <= pending_tag[drop_slot];
+      first_answer.result.status <= ST_DROPPED;
+      first_answer.epoch         <= pending_epoch[drop_slot];
+      first_answer.gen           <= pending_gen[drop_slot];
     end else if (ret_take && !ret_head.scrub) begin
-      sram_result.valid      <= return_current;
-      sram_result.result.tag <= pending_tag[ret_head.slot];
-      sram_result.epoch      <= pending_epoch[ret_head.slot];
-      sram_result.gen        <= pending_gen[ret_head.slot];
-      if (ret_head.fatal)
-        sram_result.result.status <= ST_ERROR;
-      else if (ret_head.data[28]) begin
-        sram_result.result.status     <= ST_MATCH;
-        sram_result.result.next_hop   <= ret_head.data[27:12];
-        sram_result.result.prefix_len <= ret_head.data[11:4];
-      end else
-        sram_result.result.status <= ST_NO_ROUTE;
+      first_answer.valid  <= next_odd ? head_current[1] : head_current[0];
+      first_answer.result <= answer_of(ret_head.fatal, ret_head.data[28:4],
+                                       pending_tag[ret_head.slot]);
+      first_answer.epoch  <= pending_epoch[ret_head.slot];
+      first_answer.gen    <= pending_gen[ret_head.slot];
     end
   end
+
+  always_ff @(posedge eng_clk) begin
+    second_answer <= '0;
+    if (eng_rst)
+      second_answer.valid <= 1'b0;
+    else if (next_take && !ret_next.scrub) begin
+      second_answer.valid  <= next_odd ? head_current[0] : head_current[1];
+      second_answer.result <= answer_of(ret_next.fatal, ret_next.data[28:4],
+                                        pending_tag[ret_next.slot]);
+      second_answer.epoch  <= pending_epoch[ret_next.slot];
+      second_answer.gen    <= pending_gen[ret_next.slot];
+    end
+  end
+
+  assign sram_result = {second_answer, first_answer};
 
   // Slot state
   always_ff @(posedge eng_clk) begin
@@ -539,9 +648,10 @@ module kp_sram_port
           busy[i]     <= 1'b0;
           drop_due[i] <= 1'b0;
         end
-        if (ret_take && return_epoch && !ret_head.scrub && ret_head.slot == SLOT_BITS'(i)
-            && !drop_due[i])
-          busy[i] <= 1'b0;
+        for (int half = 0; half < 2; half++)
+          if (head_take[half] && head_epoch[half] && !head[half].scrub
+              && head[half].slot == SLOT_BITS'(i) && !drop_due[i])
+            busy[i] <= 1'b0;
       end
       for (int lane = 0; lane < 2; lane++)
         if (granted[lane]) begin

@@ -241,7 +241,7 @@ module kp_top #(
   lane_t [1:0]         lane_out;
   lane_t [1:0]         tail_req;
   result_event_t [1:0] lane_result;
-  result_event_t       sram_result;
+  result_event_t [1:0] sram_result;
   error_event_t [1:0]  parity_error;
   error_event_t [2:0]  ecc_error;
 

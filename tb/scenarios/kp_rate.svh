@@ -95,7 +95,8 @@ always @(posedge dut.eng_clk) if (watch_fill) begin
 end
 
 always @(posedge dut.sram_clk) if (watch_fill) begin
-  fill_sram_returns <= higher(fill_sram_returns, int'(dut.sram_port.u_returns.wr_used));
+  fill_sram_returns <= higher(fill_sram_returns, int'(dut.sram_port.g_returns[0].u_returns.wr_used)
+                                                 + int'(dut.sram_port.g_returns[1].u_returns.wr_used));
   fill_sram_capture <= higher(fill_sram_capture, int'(dut.sram_port.u_ctrl.u_capture.wr_used));
 end
 

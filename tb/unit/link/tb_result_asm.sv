@@ -22,7 +22,7 @@ module tb_result_asm;
   always #10000      reg_clk = ~reg_clk;
 
   result_event_t [1:0] lane_result;
-  result_event_t       sram_result;
+  result_event_t [1:0] sram_result;
   logic [3:0]          cur_epoch = 0;
   logic [2:0]          left_gen0, left_gen1;
   logic                tx_ready_out;
@@ -130,12 +130,12 @@ module tb_result_asm;
     lane_result <= '0;
     sram_result <= '0;
     if (!eng_rst) begin
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < 4; i++)
         if ($urandom % 100 < rate) begin
           e = make_event();
           log_event(e);
-          if (i < 2) lane_result[i] <= e;
-          else       sram_result    <= e;
+          if (i < 2) lane_result[i]     <= e;
+          else       sram_result[i - 2] <= e;
         end
     end
   end
@@ -377,8 +377,8 @@ module tb_result_asm;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("eng_half=%d", eng_half));
     $display("tb_result_asm: seed %0d, engine clock half period %0d ps", seed, eng_half);
-    // Three sources per engine cycle make 120 million results per second at this rate
-    full_rate = int'(120.0e6 * 2.0 * eng_half * 1.0e-12 * 100.0 / 3.0);
+    // Four sources per engine cycle make 120 million results per second at this rate
+    full_rate = int'(120.0e6 * 2.0 * eng_half * 1.0e-12 * 100.0 / 4.0);
     void'($urandom(seed));
     lane_result = '0;
     sram_result = '0;
@@ -400,16 +400,16 @@ module tb_result_asm;
 
     // Run the full key rate with stale epochs
     $display("  step: full rate with stale epochs");
-    rate       = 44;
+    rate       = 33;
     stale_rate = 10;
     cycles(5000);
 
-    // Send bursts of three per cycle
-    $display("  step: bursts of three results per cycle");
+    // Send bursts of four per cycle
+    $display("  step: bursts of four results per cycle");
     for (int k = 0; k < 10; k++) begin
       rate = 100;
       cycles(30);
-      rate = 20;
+      rate = 15;
       cycles(300);
     end
     stale_rate = 0;
@@ -495,7 +495,7 @@ module tb_result_asm;
 
     // The key receiver asks for training and gets no burst
     $display("  step: automatic burst");
-    rate          = 20;
+    rate          = 15;
     check_header  = 0;
     bursts_before = bursts;
     @(posedge rx_clk) retrain_req <= 1;
@@ -538,7 +538,7 @@ module tb_result_asm;
 
     // Reset the transmit side alone, then the engine side alone, in mid traffic
     $display("  step: transmit reset in traffic");
-    rate   = 40;
+    rate   = 30;
     cycles(500);
     lossy  = 1;
     cycles(100);

@@ -50,7 +50,7 @@ module tb_sram_port;
   // Design
 
   lane_t [1:0]           tail_req;
-  result_event_t         sram_result;
+  result_event_t [1:0]   sram_result;
   logic                  wr_valid;
   logic [SRAM_ABITS-1:0] wr_addr;
   logic [DATA_BITS-1:0]  wr_data;
@@ -207,44 +207,50 @@ module tb_sram_port;
   int                   tag;
   int                   wrong_before_result;
 
-  always @(posedge eng_clk)
-    if (sram_result.valid) begin
-      tag = sram_result.result.tag;
-      answers[tag]++;
-      if (!outstanding[tag]) begin
-        duplicates++;
-        $display("  tag %0d answered again, status %0d", tag, sram_result.result.status);
-      end
-      outstanding[tag] = 1'b0;
-      wrong_before_result = wrong;
-      case (sram_result.result.status)
-        ST_DROPPED: begin
-          dropped++;
-          if (!allow_drop)
-            wrong++;
-        end
-        ST_ERROR: begin
-          errors++;
-          if (!expect_fatal[tag] && !allow_error)
-            wrong++;
-        end
-        ST_MATCH: begin
-          matched++;
-          if (expect_fatal[tag] || !expect_data[tag][28]
-              || sram_result.result.next_hop != expect_data[tag][27:12]
-              || sram_result.result.prefix_len != expect_data[tag][11:4])
-            wrong++;
-        end
-        default:
-          if (expect_fatal[tag] || expect_data[tag][28])
-            wrong++;
-      endcase
-      if (sram_result.epoch != 4'(tag) || sram_result.gen != tag[4])
-        wrong++;
-      if (wrong != wrong_before_result)
-        $display("  tag %0d: status %0d next hop %h, expected %h", tag, sram_result.result.status,
-                 sram_result.result.next_hop, expect_data[tag]);
+  // Score one answer against the SRAM word of its tag
+  task automatic score(input result_event_t answer);
+    tag = answer.result.tag;
+    answers[tag]++;
+    if (!outstanding[tag]) begin
+      duplicates++;
+      $display("  tag %0d answered again, status %0d", tag, answer.result.status);
     end
+    outstanding[tag] = 1'b0;
+    wrong_before_result = wrong;
+    case (answer.result.status)
+      ST_DROPPED: begin
+        dropped++;
+        if (!allow_drop)
+          wrong++;
+      end
+      ST_ERROR: begin
+        errors++;
+        if (!expect_fatal[tag] && !allow_error)
+          wrong++;
+      end
+      ST_MATCH: begin
+        matched++;
+        if (expect_fatal[tag] || !expect_data[tag][28]
+            || answer.result.next_hop != expect_data[tag][27:12]
+            || answer.result.prefix_len != expect_data[tag][11:4])
+          wrong++;
+      end
+      default:
+        if (expect_fatal[tag] || expect_data[tag][28])
+          wrong++;
+    endcase
+    if (answer.epoch != 4'(tag) || answer.gen != tag[4])
+      wrong++;
+    if (wrong != wrong_before_result)
+      $display("  tag %0d: status %0d next hop %h, expected %h", tag, answer.result.status,
+               answer.result.next_hop, expect_data[tag]);
+  endtask
+
+  // Score the older answer first
+  always @(posedge eng_clk)
+    for (int i = 0; i < 2; i++)
+      if (sram_result[i].valid)
+        score(sram_result[i]);
 
   function automatic int pending_count();
     int count = 0;
@@ -264,7 +270,11 @@ module tb_sram_port;
   int   longest_answer = 0;
   int   unqueued_answer = 0;
   int   full_events = 0;
+  int   last_answered [2] = '{0, 0};
+  int   out_of_order = 0;
+  int   paired_cycles = 0;
 
+  // Expect every lane's answers in the order that the lane asked, across both answers of a cycle
   always @(posedge eng_clk) begin
     int answered;
     for (int lane = 0; lane < 2; lane++)
@@ -273,12 +283,18 @@ module tb_sram_port;
         asked_lane[tail_req[lane].tag]  = lane;
         held[lane]++;
       end
-    if (sram_result.valid) begin
-      answered = sram_result.result.tag;
-      held[asked_lane[answered]]--;
-      if (engine_cycle - asked_cycle[answered] > longest_answer)
-        longest_answer = engine_cycle - asked_cycle[answered];
-    end
+    for (int i = 0; i < 2; i++)
+      if (sram_result[i].valid) begin
+        answered = sram_result[i].result.tag;
+        held[asked_lane[answered]]--;
+        if (engine_cycle - asked_cycle[answered] > longest_answer)
+          longest_answer = engine_cycle - asked_cycle[answered];
+        if (asked_cycle[answered] < last_answered[asked_lane[answered]])
+          out_of_order++;
+        last_answered[asked_lane[answered]] = asked_cycle[answered];
+      end
+    if (sram_result[0].valid && sram_result[1].valid)
+      paired_cycles++;
     for (int lane = 0; lane < 2; lane++)
       if (held[lane] > held_peak[lane])
         held_peak[lane] = held[lane];
@@ -294,6 +310,8 @@ module tb_sram_port;
     int    errors_start;
     int    dropped_start;
     int    full_start;
+    int    order_start;
+    int    paired_start;
 
     if (lanes == 3)
       name = $sformatf("both lanes for %0d cycles", cycles);
@@ -304,6 +322,8 @@ module tb_sram_port;
     errors_start   = errors;
     dropped_start  = dropped;
     full_start     = full_events;
+    order_start    = out_of_order;
+    paired_start   = paired_cycles;
     held           = '{0, 0};
     held_peak      = '{0, 0};
     longest_answer = 0;
@@ -315,9 +335,11 @@ module tb_sram_port;
              longest_answer - unqueued_answer);
     $display("    %0d with status 3, %0d dropped, %0d wait queue overflows", errors - errors_start,
              dropped - dropped_start, full_events - full_start);
+    $display("    two answers in %0d cycles", paired_cycles - paired_start);
     check({name, ", every lookup answered with its tail"}, wrong == wrong_start
           && errors == errors_start && dropped == dropped_start && full_events == full_start
           && pending_count() == 0 && duplicates == 0);
+    check({name, ", answers in each lane's order"}, out_of_order == order_start);
   endtask
 
   // Watch writes_idle against the SRAM contents
