@@ -392,7 +392,7 @@ stands for one index or one part of a name.
      - ``kp_sram_port``
      - Read returns
      - FIFO
-     - ``sram_port.u_returns``
+     - ``sram_port.g_returns*.u_returns``
      -
      - 7.50 ns
      - Delay

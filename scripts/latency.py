@@ -25,7 +25,7 @@ TERMS = [
     {"key": "second_pass_wait", "name": "second pass wait for its lane", "clock": "eng_clk", "cycles": 2},
     {"key": "second_pass", "name": "second pass", "clock": "eng_clk", "cycles": 42},
     {"key": "engine_added", "name": "added engine pipeline", "clock": "eng_clk", "cycles": 0},
-    {"key": "tail_queue", "name": "tail answers of a run of both lanes, one per cycle", "clock": "eng_clk", "cycles": "tail_queue"},
+    {"key": "tail_queue", "name": "tail answers of a run of both lanes", "clock": "eng_clk", "cycles": "tail_queue"},
     {"key": "sram_port", "name": "SRAM port, request and return", "clock": "eng_clk", "cycles": 8},
     {"key": "sram_read", "name": "SRAM controller, capture FIFO, ECC", "clock": "sram_clk", "cycles": 19},
     {"key": "sram_added", "name": "added SRAM read path pipeline", "clock": "sram_clk", "cycles": 0},
@@ -46,7 +46,7 @@ UNSEEN_FRAMES = 2
 KEY_WORDS = 120.0e6
 LINK_RESULTS = 150.0e6
 KEY_RESULTS = 120.0e6
-RESULT_SOURCES = 3
+RESULT_SOURCES = 4
 ROUNDING_WORDS = 7
 RELEASED_WRITES = 0.125
 
@@ -69,11 +69,19 @@ def receive_wait(mhz):
     return math.ceil(((held + words * delay) / 2 + ROUNDING_WORDS) / (2 - 2 * RELEASED_WRITES))
 
 
+# The SRAM unit bench's longest possible run, both lanes asking for tails in every cycle for
+# 44 cycles (one pass), made the last tail answer this many engine cycles late, at each
+# engine clock it was run at. Two answers leave per cycle, so the slot pool and the SRAM bus
+# set the figure.
+TAIL_RUN_CYCLES = {72: 9, 90: 17}
+
+
 def tail_queue(mhz):
-    """A run of R cycles in which both lanes ask for tails answers one per engine cycle, so its
-    last tail answers R cycles late. The receive backlog feeds both lanes at 4 - r words a cycle."""
-    words = KEY_WORDS / (mhz["eng_clk"] * 1.0e6)
-    return math.ceil(backlog(words, RELEASED_WRITES) / (4 - words))
+    """The last tail of a run of both lanes answers late by the unit bench's figure."""
+    clock = round(mhz["eng_clk"])
+    if clock not in TAIL_RUN_CYCLES:
+        raise ValueError("no unit-bench tail figure for a %d MHz engine clock" % clock)
+    return TAIL_RUN_CYCLES[clock]
 
 
 def training(mhz):

@@ -143,8 +143,11 @@ module kp_cdc_fifo #(
   end
 
   // Write the storage
+  // The write enable leaves out the reset and handshake state to keep it short. A word written
+  // while the side is not ready lands in the slot after the last published one, which the reader
+  // never reads before a later push overwrites it.
   always_ff @(posedge wr_clk)
-    if (wr_push)
+    if (wr_en && !full_flag)
       mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
 
   // Read side
