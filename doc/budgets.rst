@@ -314,9 +314,10 @@ can overflow at the specified rates.
        34 slots at 90 MHz and 33 at 72 MHz, 18 and 17 of them waiting. The
        receive backlog feeds a run of both lanes of at most 14 cycles at
        90 MHz and 35 at 72 MHz
-   * - SRAM request and return FIFOs
-     - 32 each
-     - Each entry holds a pending slot
+   * - SRAM request FIFO, and the two return FIFOs
+     - 32, and 16 each
+     - Each entry holds a pending slot, and returns go to the two return
+       FIFOs in turn
    * - Result frame queue (eng_clk to tx_clk)
      - 64 frames
      - A training piece holds the queue for at most one frame slot. The
@@ -356,19 +357,21 @@ The unqueued total is ``7 Trx + 106 Teng + 19 Tsram + 11 Ttx``, which is
 * The receive wait, 32 engine cycles at 90 MHz and 48 at 72 MHz (Receive
   wait below).
 * The tail answers of a run. After a receive backlog both lanes can ask for
-  SRAM tails in every cycle of a run of ``R = B / (4 - r)`` cycles, 14 at
-  90 MHz and 35 at 72 MHz, and the SRAM port answers one tail per engine
-  cycle, so the last tail of the run answers ``R`` cycles late (review row
-  R48).
+  SRAM tails in every cycle of a run, at most 44 cycles long, because a
+  lane's second passes follow its first passes by one pass. The SRAM port
+  answers up to two tails per engine cycle, so the slot pool and the SRAM
+  bus set the delay of the run's last tail: 9 engine cycles at 72 MHz and
+  17 at 90 MHz for a 44-cycle run in the SRAM unit bench. This term is the
+  bench's figure, not a derived bound (review row R48).
 * Training. A piece holds a frame for at most one frame slot, and the sum
   takes the rest of a piece and of a frame, 10 words.
 * 2 frames written in the last 4 transmit cycles and not yet seen by the
   transmitter.
 * Bunched results. An IPv6 lookup with an SRAM tail, an IPv6 lookup that
   ends on chip and an IPv4 lookup can finish together for at most the SRAM
-  part of the path (``8 Teng + 19 Tsram``). In that time the three result
-  sources deliver at most 240 million results per second (216 million at
-  72 MHz), so at most 5 frames (4 at 72 MHz) queue ahead of a result.
+  part of the path (``8 Teng + 19 Tsram``). In that time the four result
+  sources (two lanes and two SRAM answers) deliver at most 240 million
+  results per second, so at most 5 frames queue ahead of a result.
 * A receive backlog of IPv4 words that drains through both lanes at up to
   180 million results per second at 90 MHz, 2 frames more. At 72 MHz two
   lanes stay below the link's rate.
@@ -380,14 +383,14 @@ The unqueued total is ``7 Trx + 106 Teng + 19 Tsram + 11 Ttx``, which is
      - 90 MHz (grade 8)
      - 72 MHz (grade 7)
    * - Unqueued path
-     - 1.473 µs
-     - 1.757 µs
+     - 1.470 µs
+     - 1.765 µs
    * - Receive wait
      - 0.356 µs
      - 0.667 µs
    * - Tail answers of a run
-     - 0.156 µs (14 cycles)
-     - 0.486 µs (35 cycles)
+     - 0.189 µs (17 cycles)
+     - 0.125 µs (9 cycles)
    * - Training piece and the rest of a frame
      - 0.083 µs
      - 0.083 µs
@@ -396,18 +399,19 @@ The unqueued total is ``7 Trx + 106 Teng + 19 Tsram + 11 Ttx``, which is
      - 0.067 µs
    * - Bunched results
      - 0.167 µs (5 frames)
-     - 0.133 µs (4 frames)
+     - 0.167 µs (5 frames)
    * - Drained receive backlog
      - 0.067 µs (2 frames)
      - 0
    * - Total
-     - 2.36 µs
-     - 3.20 µs
+     - 2.40 µs
+     - 2.87 µs
 
-At 72 MHz the sum exceeds the limit by 0.20 µs through the tail answers,
-which is a known issue (review rows R43 and R48). Without them it is 2.71 µs.
-The release 1.0 sum had a 64-word training burst (0.533 µs) in place of the
-piece and no tail term, 2.64 µs at 90 MHz and 3.14 µs at 72 MHz.
+Both grades meet the limit by this sum, with 0.13 µs to spare at 72 MHz. The
+release 1.0 sum had a 64-word training burst (0.533 µs) in place of the
+piece and no tail term, 2.64 µs at 90 MHz and 3.14 µs at 72 MHz. With one
+SRAM answer per engine cycle the tail term alone was 35 cycles at 72 MHz,
+which gave 3.20 µs.
 
 Receive wait
 ~~~~~~~~~~~~
@@ -440,8 +444,7 @@ constraint of each clock and fails when a clock is missing or its achieved
 frequency is below the constraint. It fails as well on an unreadable report
 and when the total exceeds 3 µs.
 
-The second release keeps the ASIC's 3 µs bound as its latency figure, which
-the 72 MHz engine clock does not yet meet by this sum.
+The second release keeps the ASIC's 3 µs bound as its latency figure.
 
 The top-level testbench measures the time from each key's last bit to its
 result frame, with RTL clocks and no routing delay, and the rate runs report

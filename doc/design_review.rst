@@ -13,7 +13,7 @@ to the specification added R39 to R42. R43 records the latency part of R26
 at 72 MHz. The grade 7 plan was reviewed by working cases through it
 (R44 to R47), and a review of the specification's grade 7 changes added R48
 to R53. Each row gives the failing case, the fix, and the test or run that
-shows the fix. R43 and R48 are still open.
+shows the fix.
 
 The budgets that the first review recomputed and found to hold are the issue
 slots at 90 and 72 MHz with a full-rate write storm, the key-link payload, the
@@ -278,8 +278,8 @@ design as built.
    * - R43
      - At 72 MHz the receive wait bound of 48 engine cycles and one result-link burst give 3.16 µs, over the 3 µs limit.
      - major
-     - The 64-word burst term is gone: training goes in 8-word pieces in the link's spare capacity, which hold a frame for at most one frame slot. The sum is then 2.70 µs at 72 MHz before the tail answers of R48, and 3.20 µs with them. Open until R48 is fixed.
-     - ``scripts/latency.py --eng 72`` (fails at 3.20 µs), ``make latency GRADE=7`` on a routed report.
+     - Training goes in 8-word pieces in the link's spare capacity, which hold a frame for at most one frame slot, in place of the 64-word burst, and the SRAM port answers two tails per engine cycle (R48). The sum from the constraint clocks is 2.87 µs at 72 MHz and 2.40 µs at 90 MHz.
+     - ``scripts/latency.py --eng 72`` and ``make latency GRADE=7`` on a routed report, with a too-slow report failing in ``make check-selftest``.
    * - R44
      - A lane learns that a lookup needs an SRAM tail only inside its second pass, so a gate at issue must reserve a slot for every IPv6 second pass. Each slot is then held 42 + 18.3 = 60.3 engine cycles at 72 MHz, and 16 slots per lane allow 38.2 million IPv6 lookups per second (45.8 million at 90 MHz) against 50 million.
      - critical
@@ -301,10 +301,10 @@ design as built.
      - The frames' lock bit comes from the engine side of the receive FIFO and reads unlocked whenever the FIFO does not take keys, after lock before the FIFO is ready and through an engine reset alone.
      - Top-level scenarios with an engine reset alone, clock return and a CRC-error relock, in which the ASIC end sends from the first frame that shows lock and every such key is answered.
    * - R48
-     - Both lanes ask for SRAM tails in every cycle of a run after a receive backlog (up to 35 cycles at 72 MHz), but the SRAM port answers one tail per engine cycle, so the last tail of a run answers up to the run's length late. With the slot queue of R44 the 72 MHz sum becomes 3.20 µs.
+     - Both lanes ask for SRAM tails in every cycle of a run after a receive backlog (up to 35 cycles at 72 MHz), but the SRAM port answered one tail per engine cycle, so the last tail of a run answered up to the run's length late. With the slot queue of R44 the 72 MHz sum became 3.20 µs.
      - critical
-     - Planned: two SRAM answers per engine cycle into result assembly, so a run drains at the SRAM bus rate. Not in the design yet, so the 72 MHz latency bound stays over the limit.
-     - ``scripts/latency.py --eng 72``, SRAM unit bench burst cases (answer time of the last tail).
+     - The SRAM port answers up to two tails per engine cycle from two return FIFOs written in turn, and result assembly takes four results a cycle. The last tail of the longest run (44 cycles) answers 9 engine cycles late at 72 MHz and 17 at 90 MHz, where the SRAM bus sets the pace.
+     - SRAM unit bench burst cases (answer time of the last tail, answer order per lane), ``scripts/latency.py``.
    * - R49
      - One-write changes at 72 MHz under IPv6 traffic came 48 to 54 cycles apart with the publish decided when the pass count reached zero, against a change every 46.1 cycles, so the command queue fills in about 130 µs.
      - major
