@@ -279,6 +279,15 @@ task automatic rate_storm(input bit full_rate, output logic [31:0] applied);
     end
   end
 
+  // Wait for every storm command to be applied before the closing fence. The storm holds
+  // fences of its own, and a closing fence that read FENCE_DONE while one of them was still
+  // queued would take that fence's step as its own.
+  poll_start = $realtime;
+  do read_reg(REG_TW_APPLIED, applied_total);
+  while (applied_total - applied_before < total && $realtime - poll_start < 200.0e6);
+  check(applied_total - applied_before == total,
+        $sformatf("%0d of %0d storm commands applied before the closing fence", applied_total - applied_before, total));
+
   // a fence behind the storm ends the old answers
   host.fence(200.0e6);
   storm_elapsed_ps = $realtime - start;
