@@ -34,9 +34,10 @@ make ci
 ```
 
 `make ci` lints the RTL, runs the model's unit tests, runs the top-level
-testbench, synthesizes the whole design, checks that every clock pin of the
-netlist takes a known clock, packs it for the device and checks that the
-planted faults are caught. Full-size runs are separate targets:
+testbench, synthesizes the whole design for grades 8 and 7 side by side,
+checks for each grade that every clock pin of the netlist takes a known
+clock, packs it for the device and checks that the planted faults are
+caught. Full-size runs are separate targets:
 
 | Target | What it does |
 |---|---|
@@ -48,15 +49,18 @@ planted faults are caught. Full-size runs are separate targets:
 | `make model` | Runs the Murphi models (outside CI) |
 | `make sim-long` | The testbench with the sparse reference tables |
 | `make capacity-growth` | Grows both reference pairs until the table builder refuses them |
-| `make sim-rate` | Full-length rate runs, five streams of 1,000,000 keys (`TB_ENG_MHZ=72` for grade 7) |
+| `make sim-rate` | Full-length rate runs, seven streams of 1,000,000 keys at each engine clock of `RATE_CLOCKS` (72 and 90 MHz) |
 | `make sim-72` | The CI testbench at the 72 MHz engine clock |
 | `make crossing-check`, `make pad-check`, `make pin-check`, `make latency` | Routed clock crossings, SRAM and QSPI pad budgets, pins and the worst-case latency of the committed seed |
 | `make ooc-result` | Result assembly and the response transmitter out of context, each clock a third above its own (the baseline for the ECMP change) |
+| `make ooc-units` | Every unit of `flow/ooc_units.txt` placed and routed alone, each clock a third above its own (`UNITS=` picks some) |
 | `make coverage` | Line coverage of the RTL from the CI testbench, at least 90% |
 | `make sim-netlist` | The smoke scenario on the synthesized netlist |
 | `make release` | Every full-size result from a clean checkout: synthesis, then the implementation steps (packing, four seeds, pins, crossings, pads, latency, bitstream, report, checker self-test, out-of-context baseline) and the verification steps (lint, clock bench, model tests, CI and long testbenches, four-state run, rate runs, coverage, netlist smoke test, planted faults) side by side |
 
-Set `GRADE=7` for the grade 7 build (engine clock 72 MHz).
+Set `GRADE=7` for the grade 7 build (engine clock 72 MHz). The grade sets
+`KP_GRADE` and the engine clock for every tool. `QSPI_REGION=1` adds the
+QSPI placement region to place and route (`runs/qspi-placement-grade8.md`).
 
 `build/` may be a link to a folder under `/var/cache`. A build stage is redone
 when the content of its inputs changes.

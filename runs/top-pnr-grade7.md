@@ -53,3 +53,77 @@ engine cycles. The engine with `CYCLES_PER_STAGE = 2` reached only
 (4.85 ns clock to output without the output register) feeds the stage's
 tail-depth and popcount logic in the same cycle, 14.76 ns in all. Both
 grades keep three cycles per stage.
+
+## Run 2: re-timed fixed-rate units, commit 7f5d2bd
+
+The RTL of commit 7f5d2bd holds the re-timed key receiver, receive FIFO,
+SRAM controller and result transmitter, the training pieces, the lock bit
+from the receive FIFO, the SRAM wait queues and the 44-cycle publish, with
+one SRAM answer per engine cycle. It was synthesized for both grades (27,699
+LUT4 each) and placed and routed with `make pnr-seeds GRADE=7`. Seeds 1 to 3
+met every clock.
+
+| Seed | `eng_clk` (72) | `sram_clk` (133.33) | `rx_clk` (120) | `tx_clk` (120) | `reg_clk` (50) |
+|---|---|---|---|---|---|
+| 1 | 81.57 | 170.65 | 134.41 | 167.20 | 91.50 |
+| 2 | 83.07 | 179.18 | 145.05 | 147.30 | 94.63 |
+| 3 | 84.93 | 182.02 | 134.17 | 146.46 | 91.42 |
+
+`sram_clk` went from 123.90 MHz (run 1) to 170.65 to 182.02 MHz, because
+the SRAM controller now decides each access a cycle ahead and the scrub room
+test is registered. Seed 4 was stopped in routing after 40 minutes to make
+room for run 3, with `eng_clk` and `sram_clk` below their targets in the
+placer's estimate, so it is not counted. On grade 8 the same netlist met every
+clock on seeds 1 and 2 (`eng_clk` 97.39 and 96.96 MHz against 90, `sram_clk`
+207.73 and 213.49 MHz); seeds 3 and 4 were stopped to make room for run 3.
+
+![placement](pnr-grade7-run2/placement.png)
+
+## Run 3: two SRAM answers per cycle, commit 6f6bc3b
+
+Commit 6f6bc3b adds two SRAM answers per engine cycle (four results a cycle
+into result assembly) and keeps the reset state off the crossing FIFO's
+storage write enable. Synthesis gave 28,680 LUT4, 37,793 flip-flops, 549
+distributed RAMs and 160 DP16KD for each grade. `make pnr-seeds GRADE=7` and
+`make pnr-seeds` ran side by side, one thread per seed. The committed seed 1
+met every clock and hold on both grades:
+
+| Clock | Target | Grade 7, seed 1 | Grade 8, seed 1 |
+|---|---|---|---|
+| `eng_clk` | 72 / 90 MHz | 79.50 | 101.06 |
+| `sram_clk` | 133.33 MHz | 157.53 | 187.76 |
+| `rx_clk` | 120 MHz | 132.59 | 161.32 |
+| `tx_clk` | 120 MHz | 182.78 | 189.61 |
+| `reg_clk` | 50 MHz | 92.45 | 101.43 |
+
+Placed on grade 7 the design took 35,230 of 83,640 logic cells (42%),
+37,699 flip-flops, 160 DP16KD (76%), 105 I/O and 3 PLLs.
+
+The checks of the committed seed, each on the routed design of its grade:
+
+| Check | Grade 7 | Grade 8 |
+|---|---|---|
+| `make crossing-check` | 32 of 32 rows | 32 of 32 rows |
+| `make latency` | 2.87 µs against 3 µs | 2.40 µs |
+| `make pin-check` | 21 of 21 | 21 of 21 |
+| `make pad-check`, SRAM | 12 of 13, read data setup at the capture flop -0.218 ns | 13 of 13 |
+| `make pad-check`, QSPI | 11 of 11 | 11 of 11 |
+| `make bit` | packs | packs |
+
+The grade 7 SRAM read capture misses its setup by 0.218 ns at
+`sram_dq[35]`, with +0.864 ns of hold. The capture clock runs 252 degrees
+(5.25 ns) behind `sram_clk` on both grades, and the slower grade 7 input
+path uses up the setup side. Moving the grade 7 capture phase two or three
+fine steps of the PLL later (0.375 to 0.56 ns) would balance the window, but
+that was not made in this round, so the miss is listed.
+
+```
+FAIL read data at the capture flop setup: worst -0.218 ns at sram_dq[35] (36 signals)
+PASS read data at the capture flop hold: worst +0.864 ns at sram_dq[15]
+PASS worst case 2.87 us against 3.00 us, margin 0.13 us
+```
+
+The tool outputs of the committed seed are in `pnr-grade7-run3/` and
+`pnr-grade8-run3/`.
+
+![grade 7 placement](pnr-grade7-run3/placement.png)
