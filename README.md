@@ -69,9 +69,16 @@ when the content of its inputs changes.
 
 Release 1.0 is the grade 8 image of commit 2162ad6. `make release` ran on a
 clean clone of that commit with an empty HOME and passed every step
-(`runs/release-1.0.md`). Each figure below names the run that made it.
+(`runs/release-1.0.md`). Its figures are in the first table.
 
-### Met
+The grade 7 work for release 2.0 is on main. Its figures come from commit
+6f6bc3b and the runs named in the second table, and the later commits change
+only the testbench's storm fence, documents and run records. Release 2.0 has
+not been made, so the full release steps (coverage, netlist smoke test,
+four-state run and `make release` for each grade) have not been run on this
+RTL.
+
+### Release 1.0 (grade 8, commit 2162ad6)
 
 | Item | Figure | From |
 |---|---|---|
@@ -98,6 +105,26 @@ clean clone of that commit with an empty HOME and passed every step
 | Key-lane faults, error injection, scrubber, counters and error log | Each scenario passes as listed in the test plan | `make sim`, release run |
 | CI | 6 of 6 steps pass in 754 s from a fresh clone with an empty HOME (lint 29 of 29, model tests 129 of 129, testbench 42 of 42, synthesis, clock-net and pin checks and packing, planted faults 3 of 3) | `.ci/run`, commit 947a7b0 |
 
+### Grade 7 work on main
+
+| Item | Figure | From |
+|---|---|---|
+| Grade 7 engine clock | 72 MHz. The engine PLL's next step, 80 MHz, had no margin: the release 1.0 netlist routed `eng_clk` at 80.04 MHz on grade 7 | `runs/top-pnr-grade7.md`, runs 1 and 3 |
+| Place and route, grade 7, committed seed | Every clock and hold met: `eng_clk` 79.50 MHz against 72, `sram_clk` 157.53 against 133.33, `rx_clk` 132.59 and `tx_clk` 182.78 against 120, `reg_clk` 92.45 against 50. Seeds 2 to 4 of run 3 are listed in the run record | `make pnr-seeds GRADE=7`, run 3, commit 6f6bc3b |
+| Place and route, grade 8, same RTL | Every clock and hold met on seed 1: `eng_clk` 101.06 MHz against 90 (96.02 at release 1.0), `sram_clk` 187.76, `rx_clk` 161.32, `tx_clk` 189.61, `reg_clk` 101.43 | `make pnr-seeds`, run 3 |
+| Utilization | 28,680 LUT4 and 37,793 flip-flops after synthesis, 35,230 logic cells (42%) placed, 549 distributed RAMs, 160 DP16KD, 105 I/O, 3 PLLs | run 3 |
+| Worst-case latency from the routed clocks | 2.87 µs on grade 7 and 2.40 µs on grade 8 against 3 µs, with training pieces, two SRAM answers per cycle, the slot queue and every added cycle counted | `make latency`, run 3 |
+| Clock crossings | 32 of 32 rows of the plan on each grade, every routed crossing arc matched to its synchronizer | `make crossing-check`, run 3 |
+| Pins, QSPI pads, bitstream | 21 of 21 pin checks and 11 of 11 QSPI checks on each grade, both bitstreams pack | run 3 |
+| Units out of context | Every unit passes a third above its clocks on grade 8, and on grade 7 every unit but the SRAM port (see Open) | `make ooc-units`, commit 6f6bc3b, `runs/ooc-units.md` |
+| Result-link training | 8-word pieces in the link's spare capacity; a queued frame waits at most one frame slot for training (worst 4 words measured) | `make sim`, `make sim-72`, link unit benches |
+| SRAM slots | A tail request that finds no slot waits in its lane's queue; the burst cases that gave 41 table-error answers on the release RTL answer in full | SRAM unit bench |
+| Publish rate | One-write changes every 44 engine cycles under IPv6 traffic; a storm of them at the host's rate keeps at most one command queued at 72 and 90 MHz (it filled the queue at 72 MHz on the release RTL) | scheduler unit bench |
+| Lock bit and relock | The frames show lock only while the receive FIFO takes keys; every key sent from the first frame that shows lock is answered after an engine reset, clock return and a CRC relock | `make sim`, `make sim-72` |
+| Scrub write-back | A host write issued in the cycle after a scrub return cancels the write-back (sweep of offsets -3 to +4) | SRAM unit bench |
+| Top-level testbench | 46 of 46 at 90 MHz and 46 of 46 at 72 MHz, no known miss | `make sim`, `make sim-72`, commit 6f6bc3b |
+| Hitless-update models | 25 of 25 runs, 4,641,828 states, 21 planted protocol bugs caught, with the one-cycle-late SRAM grant and the 44-cycle publish rule | `make model`, commit 4e0138f, `runs/formal-models.md` |
+
 ### Open
 
 The known-issues list. A listed test stays in and is reported as a known
@@ -106,16 +133,15 @@ miss.
 | Item | State | Reason |
 |---|---|---|
 | Seed 3 of the release netlist | Misses `eng_clk` | Routed at 89.41 MHz against 90, every other clock met (release run). Closure at 90 MHz on grade 8 still depends on the placement, because the worst engine-clock paths carry 8 to 9.5 ns of routing. Three of the four release seeds meet every clock, and of seeds 5 to 8 of the same netlist, placed outside the release, seed 6 met and seed 8 missed at 89.06 MHz (run 15 of the place-and-route record). |
-| Worst-case latency at 72 MHz (R43) | 3.16 µs against 3 µs | The receive wait bound (48 engine cycles) and one 64-word result-link burst put the sum 0.16 µs over the limit. The measured worst answers stay below it. This belongs to the grade 7 release. |
-| Publish rate of one-command changes (R23) | 1.36 M/s at 72 MHz and 1.70 M/s at 90 MHz under full IPv6 traffic, against the host's 3.125 M/s | A publish waits for older IPv6 lookups before their second pass, one pass time (about 53 cycles). Changes with one or two writes ahead of the publish run at the host's rate, as the planner storm of the rate runs did. |
-| SRAM pending slots (R39) | Can run out | After a receive backlog a lane can ask for SRAM tails in every cycle of a run and need up to 29 of its 16 slots at 90 MHz, and a refused lookup answers with the table-error status. The rate runs never came close (12 of 16), but a stream built for it can. A change to 32 slots per lane passed its unit bench and the 72 MHz rate runs, but reached 112.83 MHz out of context against 120 and did not finish placement, so it is not in the design. |
-| `TW_APPLIED` after the storm at 72 MHz | One short of `TW_ACCEPTED` | Read after the closing fence completed, in the 72 MHz storm only (commit 4db18d9, design with 64 SRAM slots). Not diagnosed, and the 72 MHz rate runs were not repeated on the release RTL. |
-| Grade 7 release, ECMP member | Not started | The out-of-context baseline of result assembly misses its grade 7 unit margin on `tx_clk` (133.23 MHz against 160, commit 873631f, `runs/ooc-result-baseline.md`), on the training-count compare into the frame FIFO's read. |
+| Release 2.0 | Not made | The grade 7 architecture work is on main (second table). The release steps of both grades (four seeds each with their reports, coverage, netlist smoke test, four-state run, `make release GRADE=7` and `GRADE=8`) have not been run on this RTL. |
+| SRAM read capture on grade 7 | -0.218 ns | The read data setup at the capture flop misses on the committed grade 7 seed of run 3 (hold +0.864 ns), because the capture clock keeps the grade 8 phase of 252 degrees. A grade 7 phase two or three PLL fine steps later would balance the window; not made yet. Grade 8 passes 13 of 13. |
+| SRAM port out of context on grade 7 | `sram_clk` 169.20 MHz against 177.78 | The second return FIFO added a free-count compare and subtract on `sram_clk`. Registering them gave 172.21 and 155.79 MHz on seeds 1 and 2 (the read calibration path then limits) and is not in the design. The full design keeps `sram_clk` at 157.53 MHz against 133.33 on grade 7 (run 3). |
+| Tail term of the latency sum | Measured, not derived | The delay of the last tail of a run (9 engine cycles at 72 MHz, 17 at 90 MHz) is the SRAM unit bench's figure for the longest possible run of 44 cycles, not a bound worked out from the slot pool and the SRAM bus. |
+| Publish rate of one-command changes | 44 cycles per publish | One-write changes (a chunk write and its publish) keep up with the host port at both engine clocks, but a stream of single publishing writes at the host's full 3.125 M/s would need one every 23 cycles at 72 MHz. The top-level `storm1` stream offers single publishing writes at the rate of two-command changes, because the model plans a next-hop change as one write; the two-command case runs in the scheduler unit bench. |
+| Publish rule margin | One cycle | The pipeline model shows that the publish decision is safe with the second pass shown on `recirc` in the same cycle as its first pass on `lane_end`, or one cycle later, and unsafe with two. `kp_engine` drives both from one register stage, but no testbench assertion checks it. |
+| Host port placement | Unconstrained | The QSPI target sits 60 or more rows from its pads, so its pad margins move with the placement; seed 3 of the release netlist misses the QSPI budget by 0.561 ns. A placement region (`QSPI_REGION=1`) passed every QSPI check on six grade 8 runs but met `eng_clk` on only two (`runs/qspi-placement-grade8.md`). |
 | External interface figures | Assumed | The SRAM, board, oscillator, host and duty-cycle figures of the pad budgets are assumed and must be replaced by the data sheets of the chosen parts. nextpnr does not time the key and result link pads against their edge clocks, so those windows rest on the arithmetic in the budgets. The QSPI check reimplements nextpnr's pip delays from the Trellis timing tables and fails if they disagree with the report. The grade 7 device figures are not confirmed. |
-| Host port placement | Unconstrained | The QSPI target sits 60 or more rows from its pads, so its pad margins move with the placement, and the host must keep `qspi_cs_n` high for 16 ns after a read. |
-| Second wait of an SRAM publish | Not covered by the models | The pipeline model's script has a fence before its SRAM publish, so removing the wait is not caught. The messages model keeps the previous publish rule. |
 | Stage 0 fill | 536 of 4,096 entries with the campus pair | The walk rules let stage 0 hold only the first visit of a chain, so no placement fills it. The capacity guarantee holds only for tables shaped like the reference pairs. |
-| Key words after relock | Dropped for a few words | Words that arrive after the key link locks but before the receive FIFO is ready are dropped, and the last of them come after the epoch step. The ASIC's round trip keeps real keys out of that window, but that margin has not been worked out. |
-| Crossing check by clock pair | Coarse | `scripts/crossings.py` matches routed arcs to the plan by clock pair, so a new crossing between two clocks that already have a row is not reported on its own. Every crossing of the RTL has a row in the clock and reset plan. |
-| Logic before two synchronizers | Accepted | `key_clock_present` is a compare in front of a `kp_sync` (glitch-free for its count sequence), and `link_state` and `retrain_req` are forced by `rx_rst` before theirs. |
+| Logic before three synchronizers | Accepted | `key_clock_present` is a compare in front of a `kp_sync` (glitch-free for its count sequence), the receive FIFO's lock input is a compare of the receiver's state in front of its `kp_sync`, and `retrain_req` is forced by `rx_rst` before its own. |
 | Placement pictures of the out-of-context runs | Missing | Those runs did not write the placed design, so only the full place-and-route records carry a picture. |
+| ECMP member | Not started | Result assembly now has 2,128 LUT4 (the four-result packer added about 280), so the ECMP change will be measured against the release 2.0 baseline. |
