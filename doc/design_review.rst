@@ -193,7 +193,7 @@ design as built.
    * - R26
      - At 72 MHz, 28 or more queued on-chip writes released after a chain of publish waits take one slot in every 4 cycles, and the receive FIFO backlog reaches 28 words, so a key waits 16 cycles and the answer takes 3.02 µs.
      - major
-     - Write slots are 8 cycles apart, so a released queue adds at most a quarter lane per cycle. The rate bound then showed a second case: IPv6 at the link rate followed by IPv4 leaves second passes and new keys wanting 2.5 lanes per cycle for one pass time. The parser took two words a cycle, so a lane idled beside each IPv6 first pass, and IPv6 and IPv4 in turns of 48 and 24 cycles grew the backlog without bound at 72 MHz. The receive FIFO now has four banks and 128 words, and the parser takes up to four words, so no lane idles while words wait. The backlog bound is 80 words at 72 MHz and 36 at 90 MHz. The receive wait it adds (48 cycles at 72 MHz) with a training burst exceeds 3 µs at 72 MHz, which stays a known issue.
+     - Write slots are 8 cycles apart, so a released queue adds at most a quarter lane per cycle. The rate bound then showed a second case: IPv6 at the link rate followed by IPv4 leaves second passes and new keys wanting 2.5 lanes per cycle for one pass time. The parser took two words a cycle, so a lane idled beside each IPv6 first pass, and IPv6 and IPv4 in turns of 48 and 24 cycles grew the backlog without bound at 72 MHz. The receive FIFO now has four banks and 128 words, and the parser takes up to four words, so no lane idles while words wait. The backlog bound is 80 words at 72 MHz and 36 at 90 MHz. The receive wait it adds (48 cycles at 72 MHz) fits within 3 µs once training goes in pieces and the SRAM port answers two tails a cycle (R43, R48): 2.87 µs at 72 MHz.
      - Scheduler unit bench (spacing, host-rate storm, family changes at 72 and 90 MHz, planted two-word take) and top-level ``write_backlog`` in ``make sim-72``.
    * - R27
      - Two result-link bursts 256 words apart, or a CONTROL training request at the end of a burst, stack in the frame queue, and an answer takes 3.08 µs at 90 MHz and 3.40 µs at 72 MHz.
