@@ -110,12 +110,13 @@ RTL.
 | Item | Figure | From |
 |---|---|---|
 | Grade 7 engine clock | 72 MHz. The engine PLL's next step, 80 MHz, had no margin: the release 1.0 netlist routed `eng_clk` at 80.04 MHz on grade 7 | `runs/top-pnr-grade7.md`, runs 1 and 3 |
-| Place and route, grade 7, committed seed | Every clock and hold met: `eng_clk` 79.50 MHz against 72, `sram_clk` 157.53 against 133.33, `rx_clk` 132.59 and `tx_clk` 182.78 against 120, `reg_clk` 92.45 against 50. Seeds 2 to 4 of run 3 are listed in the run record | `make pnr-seeds GRADE=7`, run 3, commit 6f6bc3b |
-| Place and route, grade 8, same RTL | Every clock and hold met on seed 1: `eng_clk` 101.06 MHz against 90 (96.02 at release 1.0), `sram_clk` 187.76, `rx_clk` 161.32, `tx_clk` 189.61, `reg_clk` 101.43 | `make pnr-seeds`, run 3 |
+| Place and route, grade 7 | All four seeds meet every clock and hold. Committed seed 1: `eng_clk` 79.50 MHz against 72, `sram_clk` 157.53 against 133.33, `rx_clk` 132.59 and `tx_clk` 182.78 against 120, `reg_clk` 92.45 against 50; `eng_clk` 88.43, 85.79 and 85.59 on seeds 2 to 4 | `make pnr-seeds GRADE=7`, run 3, commit 6f6bc3b, `runs/pnr-grade7-run3/summary.md` |
+| Place and route, grade 8, same RTL | All four seeds meet every clock and hold. Seed 1: `eng_clk` 101.06 MHz against 90 (96.02 at release 1.0), `sram_clk` 187.76, `rx_clk` 161.32, `tx_clk` 189.61, `reg_clk` 101.43; `eng_clk` 97.98, 92.30 and 90.42 on seeds 2 to 4 | `make pnr-seeds`, run 3, `runs/pnr-grade8-run3/summary.md` |
 | Utilization | 28,680 LUT4 and 37,793 flip-flops after synthesis, 35,230 logic cells (42%) placed, 549 distributed RAMs, 160 DP16KD, 105 I/O, 3 PLLs | run 3 |
 | Worst-case latency from the routed clocks | 2.87 µs on grade 7 and 2.40 µs on grade 8 against 3 µs, with training pieces, two SRAM answers per cycle, the slot queue and every added cycle counted | `make latency`, run 3 |
 | Clock crossings | 32 of 32 rows of the plan on each grade, every routed crossing arc matched to its synchronizer | `make crossing-check`, run 3 |
-| Pins, QSPI pads, bitstream | 21 of 21 pin checks and 11 of 11 QSPI checks on each grade, both bitstreams pack | run 3 |
+| Pins, QSPI pads, bitstream | 21 of 21 pin checks and 11 of 11 QSPI checks on the committed seed of each grade (not on the other seeds, see Open), both bitstreams pack | run 3 |
+| SRAM pads, grade 8 | 13 of 13 on all four seeds of run 3 | `make pad-check`, run 3 |
 | Units out of context | Every unit passes a third above its clocks on grade 8, and on grade 7 every unit but the SRAM port (see Open) | `make ooc-units`, commit 6f6bc3b, `runs/ooc-units.md` |
 | Result-link training | 8-word pieces in the link's spare capacity; a queued frame waits at most one frame slot for training (worst 4 words measured) | `make sim`, `make sim-72`, link unit benches |
 | SRAM slots | A tail request that finds no slot waits in its lane's queue; the burst cases that gave 41 table-error answers on the release RTL answer in full | SRAM unit bench |
@@ -134,12 +135,12 @@ miss.
 |---|---|---|
 | Seed 3 of the release netlist | Misses `eng_clk` | Routed at 89.41 MHz against 90, every other clock met (release run). Closure at 90 MHz on grade 8 still depends on the placement, because the worst engine-clock paths carry 8 to 9.5 ns of routing. Three of the four release seeds meet every clock, and of seeds 5 to 8 of the same netlist, placed outside the release, seed 6 met and seed 8 missed at 89.06 MHz (run 15 of the place-and-route record). |
 | Release 2.0 | Not made | The grade 7 architecture work is on main (second table). The release steps of both grades (four seeds each with their reports, coverage, netlist smoke test, four-state run, `make release GRADE=7` and `GRADE=8`) have not been run on this RTL. |
-| SRAM read capture on grade 7 | -0.218 ns | The read data setup at the capture flop misses on the committed grade 7 seed of run 3 (hold +0.864 ns), because the capture clock keeps the grade 8 phase of 252 degrees. A grade 7 phase two or three PLL fine steps later would balance the window; not made yet. Grade 8 passes 13 of 13. |
+| SRAM read capture on grade 7 | -0.218 to -0.327 ns | The read data setup at the capture flop misses on all four grade 7 seeds of run 3 (hold +0.864 ns on seed 1), because the capture clock keeps the grade 8 phase of 252 degrees. A grade 7 phase two or three PLL fine steps later would balance the window; not made yet. Grade 8 passes 13 of 13. |
 | SRAM port out of context on grade 7 | `sram_clk` 169.20 MHz against 177.78 | The second return FIFO added a free-count compare and subtract on `sram_clk`. Registering them gave 172.21 and 155.79 MHz on seeds 1 and 2 (the read calibration path then limits) and is not in the design. The full design keeps `sram_clk` at 157.53 MHz against 133.33 on grade 7 (run 3). |
 | Tail term of the latency sum | Measured, not derived | The delay of the last tail of a run (9 engine cycles at 72 MHz, 17 at 90 MHz) is the SRAM unit bench's figure for the longest possible run of 44 cycles, not a bound worked out from the slot pool and the SRAM bus. |
 | Publish rate of one-command changes | 44 cycles per publish | One-write changes (a chunk write and its publish) keep up with the host port at both engine clocks, but a stream of single publishing writes at the host's full 3.125 M/s would need one every 23 cycles at 72 MHz. The top-level `storm1` stream offers single publishing writes at the rate of two-command changes, because the model plans a next-hop change as one write; the two-command case runs in the scheduler unit bench. |
 | Publish rule margin | One cycle | The pipeline model shows that the publish decision is safe with the second pass shown on `recirc` in the same cycle as its first pass on `lane_end`, or one cycle later, and unsafe with two. `kp_engine` drives both from one register stage, but no testbench assertion checks it. |
-| Host port placement | Unconstrained | The QSPI target sits 60 or more rows from its pads, so its pad margins move with the placement; seed 3 of the release netlist misses the QSPI budget by 0.561 ns. A placement region (`QSPI_REGION=1`) passed every QSPI check on six grade 8 runs but met `eng_clk` on only two (`runs/qspi-placement-grade8.md`). |
+| Host port placement | Unconstrained | The QSPI target sits 60 or more rows from its pads, so its pad margins move with the placement. The QSPI budget passes on the committed seed of each grade in run 3 and misses on seeds 2 to 4 of both (down to -2.249 ns on grade 7 seed 3), and seed 3 of the release netlist misses by 0.561 ns. A placement region (`QSPI_REGION=1`) passed every QSPI check on six grade 8 runs but met `eng_clk` on only two (`runs/qspi-placement-grade8.md`). |
 | External interface figures | Assumed | The SRAM, board, oscillator, host and duty-cycle figures of the pad budgets are assumed and must be replaced by the data sheets of the chosen parts. nextpnr does not time the key and result link pads against their edge clocks, so those windows rest on the arithmetic in the budgets. The QSPI check reimplements nextpnr's pip delays from the Trellis timing tables and fails if they disagree with the report. The grade 7 device figures are not confirmed. |
 | Stage 0 fill | 536 of 4,096 entries with the campus pair | The walk rules let stage 0 hold only the first visit of a chain, so no placement fills it. The capacity guarantee holds only for tables shaped like the reference pairs. |
 | Logic before three synchronizers | Accepted | `key_clock_present` is a compare in front of a `kp_sync` (glitch-free for its count sequence), the receive FIFO's lock input is a compare of the receiver's state in front of its `kp_sync`, and `retrain_req` is forced by `rx_rst` before its own. |

@@ -123,7 +123,40 @@ PASS read data at the capture flop hold: worst +0.864 ns at sram_dq[15]
 PASS worst case 2.87 us against 3.00 us, margin 0.13 us
 ```
 
+All four seeds of each grade met every clock with no hold violation
+(`report.py seeds`: 2 of 2 on each grade):
+
+| Grade, seed | `eng_clk` | `sram_clk` | `rx_clk` | `tx_clk` | `reg_clk` |
+|---|---|---|---|---|---|
+| 7, 1 (committed) | 79.50 | 157.53 | 132.59 | 182.78 | 92.45 |
+| 7, 2 | 88.43 | 147.73 | 145.58 | 178.60 | 93.41 |
+| 7, 3 | 85.79 | 163.08 | 128.62 | 169.06 | 92.13 |
+| 7, 4 | 85.59 | 165.76 | 131.03 | 172.32 | 92.10 |
+| 8, 1 (committed) | 101.06 | 187.76 | 161.32 | 189.61 | 101.43 |
+| 8, 2 | 97.98 | 187.93 | 151.86 | 196.50 | 106.30 |
+| 8, 3 | 92.30 | 177.27 | 160.41 | 199.68 | 106.18 |
+| 8, 4 | 90.42 | 190.26 | 149.59 | 192.68 | 102.80 |
+
+The pad budgets were also run on the other seeds. They show that the host
+port's margins still move with the placement, and that the grade 7 read
+capture misses on every seed:
+
+| Grade, seed | QSPI | SRAM |
+|---|---|---|
+| 7, 1 | 11 of 11 | 12 of 13, read setup -0.218 ns |
+| 7, 2 | 9 of 11, line release -1.110 ns, write data setup -1.384 ns | 12 of 13, read setup -0.275 ns |
+| 7, 3 | 9 of 11, line release -2.249 ns, write data setup -0.062 ns | 12 of 13, read setup -0.327 ns |
+| 7, 4 | 10 of 11, line release -1.751 ns | 12 of 13, read setup -0.275 ns |
+| 8, 1 | 11 of 11 | 13 of 13 |
+| 8, 2 | 9 of 11, line release -0.224 ns, write data setup -0.761 ns | 13 of 13 |
+| 8, 3 | 10 of 11, line release -0.142 ns | 13 of 13 |
+| 8, 4 | 10 of 11, line release -0.047 ns | 13 of 13 |
+
+The QSPI target is still placed freely (the region of
+`qspi-placement-grade8.md` cost `eng_clk` closure), so the host port's pad
+budget holds only on the committed seeds.
+
 The tool outputs of the committed seed are in `pnr-grade7-run3/` and
-`pnr-grade8-run3/`.
+`pnr-grade8-run3/`, with the summary of all four seeds.
 
 ![grade 7 placement](pnr-grade7-run3/placement.png)
