@@ -234,7 +234,7 @@ ooc-units:
 	  --out $(BUILD)/ooc/units --seed $(SEED) --jobs $(PNR_JOBS) $(if $(UNITS),--only "$(UNITS)")
 
 # Clock and reset bench, in both simulators
-TOP_UNIT := tb/unit/top/tb_clocks_resets.sv rtl/top/kp_clocks.sv rtl/top/kp_resets.sv \
+TOP_UNIT := rtl/kp_pkg.sv tb/unit/top/tb_clocks_resets.sv rtl/top/kp_clocks.sv rtl/top/kp_resets.sv \
   rtl/top/kp_reset_sync.sv rtl/cdc/kp_sync.sv $(PRIMITIVES)
 
 top-unit: | $(BUILD)

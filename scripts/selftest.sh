@@ -116,7 +116,7 @@ expect_failure lint-unused-input "FAIL lint kp_lint_probe" \
 sed 's/localparam int SOFT_CYCLES = 64;/localparam int SOFT_CYCLES = 32;/' rtl/top/kp_resets.sv \
   >"$scratch/kp_resets_short.sv"
 expect_failure bench-short-soft-reset "FAIL soft reset 1 lasts 64 to 72" \
-  bash -c "iverilog -g2012 -DKP_ENG_MHZ=90 -o $scratch/short.vvp tb/unit/top/tb_clocks_resets.sv \
+  bash -c "iverilog -g2012 -DKP_ENG_MHZ=90 -o $scratch/short.vvp rtl/kp_pkg.sv tb/unit/top/tb_clocks_resets.sv \
     rtl/top/kp_clocks.sv $scratch/kp_resets_short.sv rtl/top/kp_reset_sync.sv rtl/cdc/kp_sync.sv \
     sim/primitives/*.v && vvp -n $scratch/short.vvp"
 

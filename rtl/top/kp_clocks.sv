@@ -135,9 +135,12 @@ module kp_clocks #(
   );
 
   // SRAM clocks
-  // The capture clock lags sram_clk by 252 degrees (3.5 VCO cycles, 5.25 ns),
-  // which centres the read window of the routed pads. The phase moves in
-  // steps of 9 degrees at this VCO, so 240 degrees cannot be set.
+  // The capture clock lags sram_clk by 252 degrees (3.5 VCO cycles, 5.25 ns)
+  // on grade 8 and by 279 degrees (5.8125 ns) on grade 7, whose slower input
+  // path moves the read window later. Each centres the window of the routed
+  // pads. The phase moves in steps of 9 degrees at this VCO.
+  localparam int CAPTURE_FPHASE = (kp_pkg::GRADE == 7) ? 7 : 4;
+
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV      (3),
@@ -150,7 +153,7 @@ module kp_clocks #(
     .CLKOS_ENABLE  ("ENABLED"),
     .CLKOS_DIV     (5),
     .CLKOS_CPHASE  (7),
-    .CLKOS_FPHASE  (4)
+    .CLKOS_FPHASE  (CAPTURE_FPHASE)
   ) pll_sram (
     .CLKI         (ref_clk),
     .CLKFB        (sram_clk),

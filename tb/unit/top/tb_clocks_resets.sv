@@ -228,6 +228,7 @@ module tb_clocks_resets;
   endtask
 
   realtime mark;
+  real     capture_lag = kp_pkg::GRADE == 7 ? 5812.5 : 5250.0;
   realtime relock;
   realtime worst_relock = 0;
   logic [4:0] held_before;
@@ -261,8 +262,8 @@ module tb_clocks_resets;
     @(posedge sram_clk);
     mark = $realtime;
     @(posedge sram_cap_clk);
-    check("sram_cap_clk lags sram_clk by 5.25 ns", $realtime - mark > 5100 && $realtime - mark < 5400,
-          $sformatf("%.0f ps", $realtime - mark));
+    check($sformatf("sram_cap_clk lags sram_clk by %.0f ps", capture_lag), $realtime - mark > capture_lag - 150
+          && $realtime - mark < capture_lag + 150, $sformatf("%.0f ps", $realtime - mark));
 
     // domains with their clock out of reset, receive held
     #2us;
