@@ -466,13 +466,14 @@ follows the launching rising edge, as it did when the outputs left from the
 fabric, so the read latency and the controller timing are unchanged. Write
 data follows its address by two edges, and read data is driven after the
 second SRAM edge that follows the read. Fabric flops on ``sram_cap_clk``
-capture the read data at the edge that follows by 252 degrees (5.25 ns) the
-fourth ``sram_clk`` edge after the read was launched.
+capture the read data at the edge that follows by 252 degrees (5.25 ns) on
+grade 8, or 279 degrees (5.8125 ns) on grade 7, the fourth ``sram_clk`` edge
+after the read was launched.
 
 The capture FIFO offset is calibrated with a marker that the controller
 drives onto the bus with the SRAM deselected. The calibration assumes that a
 marker launched at edge M is captured by the same capture edge (M + 1, plus
-the 252 degrees) that captures the data of a read launched at M - 3. The
+the capture lag) that captures the data of a read launched at M - 3. The
 budget therefore checks the marker as well as the read data.
 
 Figures
@@ -515,8 +516,9 @@ is the launch of an output after the rising edge and ``aT`` = T/2 + ``tTSREG``
 that of an enable. ``r`` is the
 routed delay from a data pad to its capture flop, ``c`` the ``ODDRX1F`` delay
 plus the output buffer ``o``, ``e`` the enable buffer, ``i`` the input buffer,
-``bc`` and ``bs`` the clock and signal traces, and ``φ`` = 5.25 ns the capture
-lag, which the check reads from the PLL settings in the routed design.
+``bc`` and ``bs`` the clock and signal traces, and ``φ`` the capture lag
+(5.25 ns on grade 8, 5.8125 ns on grade 7), which the check reads from the
+PLL settings in the routed design.
 ``f`` is the routed arrival at an I/O register input (``TXDATA0`` or
 ``TSDATA0``), clock-to-out of the fabric flop included, and ``tIS`` the setup
 of that register.
@@ -847,9 +849,9 @@ more) or 0.025 UI (slower outputs).
 the range other than 400 and 800 MHz, its two ends. ``pll_sram`` therefore
 runs at 666.67 MHz, 133 MHz from either end, and ``make pad-check`` checks its
 VCO against the range at ±100 ppm. At this VCO the capture phase moves in
-steps of 9 degrees, so the capture clock lags by 252 degrees rather than the
-240 degrees that an 800 MHz VCO would allow (see the clock and reset plan,
-PLL settings).
+steps of 9 degrees, so the capture clock lags by 252 degrees on grade 8
+rather than the 240 degrees that an 800 MHz VCO would allow, and by 279
+degrees on grade 7 (see the clock and reset plan, PLL settings).
 
 Every derived clock inherits the oscillator's 100 ppm. The rate budgets above
 already allow for it on the links, and it shortens the SRAM period by

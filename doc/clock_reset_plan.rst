@@ -44,7 +44,8 @@ Clocks
      - ``pll_sram`` CLKOP
      - Primary
    * - ``sram_cap_clk``
-     - 133.33 MHz, 252 degrees after ``sram_clk``
+     - 133.33 MHz, 252 degrees after ``sram_clk`` on grade 8 and 279
+       degrees on grade 7
      - ``pll_sram`` CLKOS
      - Primary
    * - ``reg_clk``
@@ -201,6 +202,13 @@ and the calibration marker, launched from the I/O cells, kept +1.273 ns and
 +1.813 ns. The routes from the data pads to the capture flops change with
 every placement, so you must rerun ``make pad-check`` on each routed design
 rather than reuse these figures.
+
+Grade 7 captures 3 fine steps later, at 3 whole VCO cycles and 7 eighths
+(5.8125 ns, 279 degrees). On the four grade 7 seeds of run 3 of the grade 7
+place-and-route record (``runs/top-pnr-grade7.md``), still at 252 degrees,
+the read data missed its setup by 0.218 to 0.327 ns with 0.864 to 1.005 ns of
+hold, because the grade 7 input buffer and routes are slower. The grade sets
+``CLKOS_FPHASE`` of ``pll_sram`` to 7 instead of 4.
 
 Edge clocks
 ~~~~~~~~~~~
