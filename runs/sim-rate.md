@@ -208,3 +208,40 @@ same arguments, two at a time on a shared machine, from benches built by its
 rules. The `TW_APPLIED` equality check failed only on
 the 72 MHz planner storm, a real fault, and has not been seen to fail on a
 planted one.
+
+## Grade 7 changes, both engine clocks
+
+`make sim-rate` ran on commit 96c8fa2 (the RTL of 6f6bc3b: training pieces,
+the lock bit from the receive FIFO, the SRAM wait queues and two SRAM answers
+per cycle, the 44-cycle publish), with 7 runs side by side. Every stream of
+1,000,000 keys passed at both engine clocks, every answer matched the model,
+no answer had the table-error status and the error log stayed empty.
+
+| Stream | 72 MHz | 90 MHz |
+|---|---|---|
+| v4 | 120.012 M keys/s, 907 ns | 120.012 M keys/s, 841 ns |
+| v6_tail | 50.005 M keys/s, 1,840 ns, slots 13 and 10 of 16 | 50.005 M keys/s, 1,590 ns, slots 12 and 5 |
+| mixed | 120.012 M slots/s, 1,925 ns | 120.012 M slots/s, 1,639 ns |
+| collide | 120.012 M slots/s, 1,846 ns | 120.012 M slots/s, 1,580 ns |
+| storm | 2.643 M applied per second, host waited 128.3 µs on `TW_SPACE`, 1,890 ns | 2.858 M applied per second, host waited 2.1 µs, 1,607 ns |
+| exhaust | 120.012 M slots/s, slots 16 and 16 of 16, 2,046 ns | 120.012 M slots/s, slots 14 and 7, 1,641 ns |
+| storm1 | 0 of 1,250 `TW_SPACE` reads short of a burst, 1,890 ns | 0 of 1,250 short, 1,595 ns |
+
+```
+[26523216308 ps] rate: fill receive FIFO 27/128, parser 4/4, recirculation 2/2, SRAM slots 16/16 and 16/16, SRAM requests 6/32, SRAM writes 0/16, SRAM returns 11/32, SRAM capture 10/16, frame queue 8/64, table commands 0/32, 0 receive FIFO overflows
+[26523216308 ps] PASS rate_exhaust: 1000000 offered, 1000000 answered, 120.012 M slots per second, max latency 2046 ns
+PASS rate_storm1: 1000000 offered, 1000000 answered, 120.012 M slots per second, max latency 1595 ns, storm 20000 commands in 13891 us, 1.440 M applied per second, TW_SPACE 1250 polls, 0 short, 0 empty, host waited 0.0 us
+```
+
+At 72 MHz `exhaust` fills all 16 slots of both lanes and the wait queues
+take the rest, where the release RTL answered 104,501 keys with the table
+error. `storm1` now sends its single publishing writes in bursts of 16 and
+stays idle after each burst for as long as it took, so the publishes come at
+the rate of two-command changes at the port's full rate; no read showed less
+room than a burst at either clock (the release RTL had 11,101 short reads at
+72 MHz under the unpaced form). Both storms ended with `TW_APPLIED` equal to
+`TW_ACCEPTED`, now that the closing fence waits for every storm command to
+be applied. The fill line reports the SRAM slots but not the wait queues,
+whose fill is seen only in the SRAM unit bench. The grade 7 capture phase
+(commit 8a1bea9) came after these runs and was run in `make sim-72`, not in
+the rate runs.
