@@ -77,10 +77,13 @@ TAIL_RUN_CYCLES = {72: 9, 90: 17}
 
 
 def tail_queue(mhz):
-    """The last tail of a run of both lanes answers late by the unit bench's figure."""
+    """The last tail of a run of both lanes answers late by the unit bench's figure. An engine
+    clock that the bench did not run takes the largest figure."""
     clock = round(mhz["eng_clk"])
     if clock not in TAIL_RUN_CYCLES:
-        raise ValueError("no unit-bench tail figure for a %d MHz engine clock" % clock)
+        largest = max(TAIL_RUN_CYCLES.values())
+        print("latency: no unit-bench tail figure at %d MHz, taking the largest, %d cycles" % (clock, largest))
+        return largest
     return TAIL_RUN_CYCLES[clock]
 
 
