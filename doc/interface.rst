@@ -478,19 +478,18 @@ Answers
 ~~~~~~~
 
 The FPGA answers every request that it takes in (an IPv4 word, or an IPv6
-first word with its second word directly behind it) exactly once, with these
-exceptions:
+first word with its second word directly behind it) exactly once. A key that
+a reset clears, or whose result a transmit reset or a full frame queue
+discards, is not answered, and the key epoch advances after it.
 
-* A key that a reset clears, or whose result a transmit reset or a full frame
-  queue discards, is not answered, and the key epoch advances after it.
-Each lane has 16 SRAM read slots. An IPv6 lookup that finds every slot of
-its lane taken waits in its lane's queue of 32 entries for the next slot that
-the lane frees, in order, and is never refused. Every answer must leave within 3 µs of
-its key's last bit. The rate and latency budgets (Latency) derive the worst
-case from the routed clocks of each grade, with the slot queue's wait and
-every other queue counted.
-Answers leave in no fixed order, because an IPv6 lookup that reads the SRAM
-takes longer than one that ends on chip.
+Each lane has 16 SRAM read slots. An IPv6 lookup that finds every slot of its
+lane taken waits in its lane's queue of 32 entries for the next slot that the
+lane frees, in order, and is never refused. The SRAM port answers up to two
+tails per engine cycle. Every answer must leave within 3 µs of its key's last
+bit. The rate and latency budgets (Latency) derive the worst case from the
+routed clocks of each grade, with the slot queue's wait and every other queue
+counted. Answers leave in no fixed order, because an IPv6 lookup that reads
+the SRAM takes longer than one that ends on chip.
 
 Host port
 ---------
