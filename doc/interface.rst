@@ -1138,9 +1138,10 @@ Links
 
    * - Requests that meet
      - Outcome
-   * - Two results in one engine cycle
-     - Lane 0 is placed first, then lane 1, then the SRAM return. The order
-       of results with different tags is otherwise free.
+   * - Two or more results in one engine cycle
+     - Lane 0 is placed first, then lane 1, then the SRAM answers, the older
+       first. The SRAM answers of each lane leave in the order the lane asked
+       for them. The order of results with different tags is otherwise free.
    * - Two keys with the same tag in flight
      - Both are answered, in either order.
    * - A key word and a full receive FIFO
