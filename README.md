@@ -72,8 +72,10 @@ clean clone of that commit with an empty HOME and passed every step
 (`runs/release-1.0.md`). Its figures are in the first table.
 
 The grade 7 work for release 2.0 is on main. Its figures come from commit
-6f6bc3b and the runs named in the second table, and the later commits change
-only the testbench's storm fence, documents and run records. Release 2.0 has
+6f6bc3b and the runs named in the second table. Later commits move the grade
+7 SRAM capture phase to 279 degrees (8a1bea9, place-and-route run 4), wait
+for the storm's commands before the rate runs' closing fence, and change
+checks, documents and run records. Release 2.0 has
 not been made, so the full release steps (coverage, netlist smoke test,
 four-state run and `make release` for each grade) have not been run on this
 RTL.
@@ -116,7 +118,7 @@ RTL.
 | Worst-case latency from the routed clocks | 2.87 µs on grade 7 and 2.40 µs on grade 8 against 3 µs, with training pieces, two SRAM answers per cycle, the slot queue and every added cycle counted | `make latency`, run 3 |
 | Clock crossings | 32 of 32 rows of the plan on each grade, every routed crossing arc matched to its synchronizer | `make crossing-check`, run 3 |
 | Pins, QSPI pads, bitstream | 21 of 21 pin checks and 11 of 11 QSPI checks on the committed seed of each grade (not on the other seeds, see Open), both bitstreams pack | run 3 |
-| SRAM pads, grade 8 | 13 of 13 on all four seeds of run 3 | `make pad-check`, run 3 |
+| SRAM pads | Grade 8: 13 of 13 on all four seeds of run 3. Grade 7: 13 of 13 on the committed seed with the 279-degree capture phase (read data setup +0.345 ns, hold +0.302 ns); at 252 degrees every grade 7 seed missed the read setup by 0.218 to 0.327 ns | `make pad-check`, runs 3 and 4, commit 8a1bea9 |
 | Units out of context | Every unit passes a third above its clocks on grade 8, and on grade 7 every unit but the SRAM port (see Open) | `make ooc-units`, commit 6f6bc3b, `runs/ooc-units.md` |
 | Result-link training | 8-word pieces in the link's spare capacity; a queued frame waits at most one frame slot for training (worst 4 words measured) | `make sim`, `make sim-72`, link unit benches |
 | SRAM slots | A tail request that finds no slot waits in its lane's queue; the burst cases that gave 41 table-error answers on the release RTL answer in full | SRAM unit bench |
@@ -138,7 +140,6 @@ miss.
 |---|---|---|
 | Seed 3 of the release netlist | Misses `eng_clk` | Routed at 89.41 MHz against 90, every other clock met (release run). Closure at 90 MHz on grade 8 still depends on the placement, because the worst engine-clock paths carry 8 to 9.5 ns of routing. Three of the four release seeds meet every clock, and of seeds 5 to 8 of the same netlist, placed outside the release, seed 6 met and seed 8 missed at 89.06 MHz (run 15 of the place-and-route record). |
 | Release 2.0 | Not made | The grade 7 architecture work is on main (second table). The release steps of both grades (four seeds each with their reports, coverage, netlist smoke test, four-state run, `make release GRADE=7` and `GRADE=8`) have not been run on this RTL. |
-| SRAM read capture on grade 7 | -0.218 to -0.327 ns | The read data setup at the capture flop misses on all four grade 7 seeds of run 3 (hold +0.864 ns on seed 1), because the capture clock keeps the grade 8 phase of 252 degrees. A grade 7 phase two or three PLL fine steps later would balance the window; not made yet. Grade 8 passes 13 of 13. |
 | SRAM port out of context on grade 7 | `sram_clk` 169.20 MHz against 177.78 | The second return FIFO added a free-count compare and subtract on `sram_clk`. Registering them gave 172.21 and 155.79 MHz on seeds 1 and 2 (the read calibration path then limits) and is not in the design. The full design keeps `sram_clk` at 157.53 MHz against 133.33 on grade 7 (run 3). |
 | Tail term of the latency sum | Measured, not derived | The delay of the last tail of a run (9 engine cycles at 72 MHz, 17 at 90 MHz) is the SRAM unit bench's figure for the longest possible run of 44 cycles, not a bound worked out from the slot pool and the SRAM bus. |
 | Publish rate of one-command changes | 44 cycles per publish | One-write changes (a chunk write and its publish) keep up with the host port at both engine clocks, but a stream of single publishing writes at the host's full 3.125 M/s would need one every 23 cycles at 72 MHz. The top-level `storm1` stream offers single publishing writes at the rate of two-command changes, because the model plans a next-hop change as one write; the two-command case runs in the scheduler unit bench. |

@@ -160,3 +160,25 @@ The tool outputs of the committed seed are in `pnr-grade7-run3/` and
 `pnr-grade8-run3/`, with the summary of all four seeds.
 
 ![grade 7 placement](pnr-grade7-run3/placement.png)
+
+## Run 4: grade 7 capture phase, commit 8a1bea9
+
+Commit 8a1bea9 sets the grade 7 capture clock three fine steps later, at 279
+degrees (5.8125 ns). The PLL phase is the only change to the grade 7
+netlist, and seed 1 placed and routed exactly as in run 3, with the same
+figure for every clock (`eng_clk` 79.50 MHz, `sram_clk` 157.53 MHz). The
+read data window now closes on both sides:
+
+```
+sram_clk 7.500 ns, sram_cap_clk 5.812 ns later (279.0 degrees), clocks.pll_sram VCO 666.67 MHz
+PASS read data at the capture flop setup: worst +0.345 ns at sram_dq[35] (36 signals)
+PASS read data at the capture flop hold: worst +0.302 ns at sram_dq[15]
+13 passed, 0 failed
+```
+
+The QSPI budget (11 of 11), crossing check (32 of 32), pin check (21 of 21)
+and latency (2.87 µs) gave the figures of run 3, and the bitstream packs.
+From the run 3 routes of seeds 2 to 4, the new phase leaves +0.236 to
++0.288 ns of setup and +0.377 to +0.443 ns of hold. Seeds 2 to 4 of run 4
+were still routing when this record was written, so their own reports are
+not part of it. The pad check output of seed 1 is in `pnr-grade7-run4/`.
