@@ -178,7 +178,9 @@ PASS read data at the capture flop hold: worst +0.302 ns at sram_dq[15]
 
 The QSPI budget (11 of 11), crossing check (32 of 32), pin check (21 of 21)
 and latency (2.87 µs) gave the figures of run 3, and the bitstream packs.
-From the run 3 routes of seeds 2 to 4, the new phase leaves +0.236 to
-+0.288 ns of setup and +0.377 to +0.443 ns of hold. Seeds 2 to 4 of run 4
+Seed 3 also routed exactly as in run 3 (`eng_clk` 85.79 MHz, `sram_clk`
+163.08 MHz) and passed all 13 SRAM checks (read setup +0.236 ns, hold
++0.443 ns). From the run 3 routes of seeds 2 and 4, the new phase leaves
++0.288 ns of setup and +0.377 to +0.387 ns of hold. Seeds 2 and 4 of run 4
 were still routing when this record was written, so their own reports are
 not part of it. The pad check output of seed 1 is in `pnr-grade7-run4/`.
