@@ -313,4 +313,15 @@ module kp_engine
     for (int l = 0; l < 2; l++)
       parity_error[l] <= eng_rst ? quiet(last_fault[l]) : last_fault[l];
 
+`ifndef SYNTHESIS
+  // The scheduler's pass count takes an IPv6 pass as ended on lane_out in the
+  // cycle in which the same lookup shows on recirc. The publish rule
+  // tolerates one cycle of skew between the two and no more, so flag any.
+  always @(posedge eng_clk)
+    for (int l = 0; l < 2; l++)
+      if (!eng_rst && recirc[l].op != OP_NONE
+          && !(lane_out[l].op == OP_V6 && !lane_out[l].second_pass && lane_out[l].tag == recirc[l].tag))
+        $error("kp_engine: lane %0d recirculates tag %03h, which is not on lane_out", l, recirc[l].tag);
+`endif
+
 endmodule

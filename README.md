@@ -143,7 +143,7 @@ miss.
 | SRAM port out of context on grade 7 | `sram_clk` 169.20 MHz against 177.78 | The second return FIFO added a free-count compare and subtract on `sram_clk`. Registering them gave 172.21 and 155.79 MHz on seeds 1 and 2 (the read calibration path then limits) and is not in the design. The full design keeps `sram_clk` at 157.53 MHz against 133.33 on grade 7 (run 3). |
 | Tail term of the latency sum | Measured, not derived | The delay of the last tail of a run (9 engine cycles at 72 MHz, 17 at 90 MHz) is the SRAM unit bench's figure for the longest possible run of 44 cycles, not a bound worked out from the slot pool and the SRAM bus. |
 | Publish rate of one-command changes | 44 cycles per publish | One-write changes (a chunk write and its publish) keep up with the host port at both engine clocks, but a stream of single publishing writes at the host's full 3.125 M/s would need one every 23 cycles at 72 MHz. The top-level `storm1` stream offers single publishing writes at the rate of two-command changes, because the model plans a next-hop change as one write; the two-command case runs in the scheduler unit bench. |
-| Publish rule margin | One cycle | The pipeline model shows that the publish decision is safe with the second pass shown on `recirc` in the same cycle as its first pass on `lane_end`, or one cycle later, and unsafe with two. `kp_engine` drives both from one register stage, but no testbench assertion checks it. |
+| Publish rule margin | One cycle | The pipeline model shows that the publish decision is safe with the second pass shown on `recirc` in the same cycle as its first pass on `lane_end`, or one cycle later, and unsafe with two. `kp_engine` drives both from one register stage, and a simulation check in it flags any skew (seen to fire on a copy with `recirc` a cycle late); the check covers the engine, not the wiring between the engine and the scheduler. |
 | Host port placement | Unconstrained | The QSPI target sits 60 or more rows from its pads, so its pad margins move with the placement. The QSPI budget passes on the committed seed of each grade in run 3 and misses on seeds 2 to 4 of both (down to -2.249 ns on grade 7 seed 3), and seed 3 of the release netlist misses by 0.561 ns. A placement region (`QSPI_REGION=1`) passed every QSPI check on six grade 8 runs but met `eng_clk` on only two (`runs/qspi-placement-grade8.md`). |
 | External interface figures | Assumed | The SRAM, board, oscillator, host and duty-cycle figures of the pad budgets are assumed and must be replaced by the data sheets of the chosen parts. nextpnr does not time the key and result link pads against their edge clocks, so those windows rest on the arithmetic in the budgets. The QSPI check reimplements nextpnr's pip delays from the Trellis timing tables and fails if they disagree with the report. The grade 7 device figures are not confirmed. |
 | Stage 0 fill | 536 of 4,096 entries with the campus pair | The walk rules let stage 0 hold only the first visit of a chain, so no placement fills it. The capacity guarantee holds only for tables shaped like the reference pairs. |
