@@ -118,7 +118,7 @@ RTL.
 | Worst-case latency from the routed clocks | 2.87 µs on grade 7 and 2.40 µs on grade 8 against 3 µs, with training pieces, two SRAM answers per cycle, the slot queue and every added cycle counted | `make latency`, run 3 |
 | Clock crossings | 32 of 32 rows of the plan on each grade, every routed crossing arc matched to its synchronizer | `make crossing-check`, run 3 |
 | Pins, QSPI pads, bitstream | 21 of 21 pin checks and 11 of 11 QSPI checks on the committed seed of each grade (not on the other seeds, see Open), both bitstreams pack | run 3 |
-| SRAM pads | Grade 8: 13 of 13 on all four seeds of run 3. Grade 7: 13 of 13 on the committed seed with the 279-degree capture phase (read data setup +0.345 ns, hold +0.302 ns); at 252 degrees every grade 7 seed missed the read setup by 0.218 to 0.327 ns | `make pad-check`, runs 3 and 4, commit 8a1bea9 |
+| SRAM pads | Grade 8: 13 of 13 on all four seeds of run 3. Grade 7: 13 of 13 on all four seeds with the 279-degree capture phase (smallest read data setup +0.236 ns, hold +0.302 ns); at 252 degrees every grade 7 seed missed the read setup by 0.218 to 0.327 ns | `make pad-check`, runs 3 and 4, commit 8a1bea9 |
 | Units out of context | Every unit passes a third above its clocks on grade 8, and on grade 7 every unit but the SRAM port (see Open) | `make ooc-units`, commit 6f6bc3b, `runs/ooc-units.md` |
 | Result-link training | 8-word pieces in the link's spare capacity; a queued frame waits at most one frame slot for training (worst 4 words measured) | `make sim`, `make sim-72`, link unit benches |
 | SRAM slots | A tail request that finds no slot waits in its lane's queue; the burst cases that gave 41 table-error answers on the release RTL answer in full | SRAM unit bench |
