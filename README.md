@@ -128,7 +128,7 @@ RTL.
 | Top-level testbench | 46 of 46 at 90 MHz and 46 of 46 at 72 MHz, no known miss | `make sim`, `make sim-72`, commit 6f6bc3b |
 | Rate runs at 72 and 90 MHz, 1,000,000 keys each, every answer checked | 14 of 14 streams pass. At 72 MHz: IPv4 120.012 M keys/s (worst answer 907 ns), IPv6 tails 50.005 M keys/s (1,840 ns), mixed and colliding 120.012 M slots/s (1,925 and 1,846 ns), planner storm 2.643 M applied per second, slot exhaustion with both lanes at 16 of 16 slots and no table error (2,046 ns), one-write storm with no `TW_SPACE` read short of a burst; `TW_APPLIED` equals `TW_ACCEPTED` after both storms at both clocks | `make sim-rate`, commit 96c8fa2, `runs/sim-rate.md` |
 | Unit benches | SRAM 109 of 109, scheduler 31 of 31, host 172 of 172, links 9 of 9, each with its planted bugs caught | commit 6f6bc3b |
-| CI | 6 of 6 steps in 984 s from a fresh clone with an empty HOME, both grades synthesized and packed (lint 19 s, model tests 260 s, testbench 272 s, synthesis of both grades side by side 296 s, packing 22 s, planted faults 115 s), with four place-and-route runs beside it | `.ci/run`, commit 033c2e8 |
+| CI | 6 of 6 steps in 894 s from a fresh clone with an empty HOME, both grades synthesized and packed (lint 19 s, model tests 191 s, testbench 245 s, synthesis of both grades side by side 278 s, packing 23 s, planted faults 138 s) | `.ci/run`, commit 4da9c31 |
 | Hitless-update models | 25 of 25 runs, 4,641,828 states, 21 planted protocol bugs caught, with the one-cycle-late SRAM grant and the 44-cycle publish rule | `make model`, commit 4e0138f, `runs/formal-models.md` |
 
 ### Open
