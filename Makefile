@@ -45,17 +45,18 @@ $(BUILD):
 
 # Constraints
 # The committed LPF is the grade 8 one. Grade 7 differs only in the engine
-# clock, so its LPF is written under build/.
+# clock, so its LPF is a copy under build/ with the grade 7 frequencies, and
+# the pin checks of both grades read the committed pins.
 ifeq ($(GRADE),8)
 LPF := constraints/kingpost.lpf
 else
 LPF := $(BUILD)/kingpost.lpf
 
 $(BUILD)/lpf.sha: FORCE | $(BUILD)
-	@$(STAMP) $@ scripts/pinplan.py flow/clocks.txt
+	@$(STAMP) $@ scripts/pinplan.py flow/clocks.txt constraints/kingpost.lpf
 
 $(LPF): $(BUILD)/lpf.sha
-	python3 scripts/pinplan.py write --grade $(GRADE) --lpf $@
+	python3 scripts/pinplan.py derive --grade $(GRADE) --source constraints/kingpost.lpf --lpf $@
 endif
 
 pin-plan:
@@ -271,7 +272,8 @@ ci:
 	@bash flow/steps.sh lint model-test sim synth-grades pack-check-grades mutants
 
 # A release runs the implementation and the verification steps side by side
-# after synthesis, each with its own log, and prints their step lines.
+# after synthesis, each with its own log, and prints their step lines. Its
+# rate runs take the engine clock of its own grade only.
 RELEASE_IMPLEMENTATION := pack-check pnr-seeds pin-check crossing-check pad-check latency bit report \
   check-selftest ooc-result
 RELEASE_VERIFICATION := lint top-unit model-test sim sim-icarus sim-long sim-rate coverage sim-netlist mutants
@@ -282,7 +284,7 @@ release:
 	bash flow/steps.sh synth
 	bash flow/steps.sh $(RELEASE_IMPLEMENTATION) 2>&1 | tee $(RELEASE_LOGS)/implementation.log \
 	  | grep --line-buffered -E '^(====|[0-9]+ passed)' & \
-	bash flow/steps.sh $(RELEASE_VERIFICATION) 2>&1 | tee $(RELEASE_LOGS)/verification.log \
+	RATE_CLOCKS=$(ENG_MHZ) bash flow/steps.sh $(RELEASE_VERIFICATION) 2>&1 | tee $(RELEASE_LOGS)/verification.log \
 	  | grep --line-buffered -E '^(====|[0-9]+ passed)'; \
 	verification=$$?; wait $$!; implementation=$$?; \
 	echo "release: implementation $$([ $$implementation -eq 0 ] && echo passed || echo failed)," \

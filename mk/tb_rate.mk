@@ -7,8 +7,8 @@ RATE_KEYS    ?= 1000000
 RATE_JOBS    ?= 4
 RATE_SEED    ?= 1
 
-# Both engine clocks of the two grades. Add the grade 7 clock once it is
-# chosen, for example RATE_CLOCKS="72 80 90".
+# The engine clocks of grade 7 and grade 8. Any other clock can be run
+# alongside, for example RATE_CLOCKS="72 80 90".
 RATE_CLOCKS  ?= 72 90
 
 # Request pools, each a multiple of the 4,096 tags, cycled until RATE_KEYS

@@ -435,9 +435,30 @@ def write_table(plan, iodb, path):
         f.write("\n".join(line.rstrip() for line in lines) + "\n")
 
 
+def derive_lpf(args):
+    column = 1 if args.grade == 8 else 2
+    clocks = {c[0]: c[column] for c in read_clocks(args.clocks)}
+    pattern = re.compile(r'^FREQUENCY NET "([^"]+)" [0-9.]+ MHz;$')
+    lines, seen = [], set()
+    for line in open(args.source).read().split("\n"):
+        match = pattern.match(line)
+        if match and match.group(1) in clocks:
+            seen.add(match.group(1))
+            line = f'FREQUENCY NET "{match.group(1)}" {clocks[match.group(1)]:.3f} MHz;'
+        lines.append(line)
+    missing = sorted(set(clocks) - seen)
+    if missing:
+        print(f"pinplan: {args.source} has no FREQUENCY for {', '.join(missing)}")
+        return 1
+    with open(args.lpf, "w") as f:
+        f.write("\n".join(lines))
+    print(f"wrote {args.lpf} from {args.source} with the grade {args.grade} clocks")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="kingpost pin and bank plan")
-    parser.add_argument("command", choices=["write", "check"])
+    parser.add_argument("command", choices=["write", "derive", "check"])
     parser.add_argument("--iodb", default=os.environ.get("TRELLIS_IODB", DEFAULT_IODB))
     parser.add_argument("--lpf", default="constraints/kingpost.lpf")
     parser.add_argument("--clocks", default="flow/clocks.txt")
@@ -446,6 +467,8 @@ def main():
     parser.add_argument("--top", default="rtl/top/kp_top.sv")
     parser.add_argument("--placed", help="placed JSON from nextpnr")
     parser.add_argument("--scratch", default="build/top")
+    parser.add_argument("--source", default="constraints/kingpost.lpf",
+                        help="committed LPF that derive copies with the clocks of --grade")
     args = parser.parse_args()
 
     if not os.path.exists(args.iodb):
@@ -465,6 +488,10 @@ def main():
             write_table(plan, iodb, args.table)
             print(f"wrote {args.table}")
         return 0
+
+    # copy the committed LPF with the clock frequencies of another grade
+    if args.command == "derive":
+        return derive_lpf(args)
 
     # check the LPF and, when given, the placed design
     os.makedirs(args.scratch, exist_ok=True)
