@@ -28,7 +28,7 @@ slots.
      - 120 M
      - 6.25 M
      - 70.1%
-   * - 72 MHz (grade 7 floor)
+   * - 72 MHz (grade 7)
      - 144 M
      - 120 M
      - 6.25 M
@@ -144,7 +144,7 @@ million.
      - 90 M slots/s, 1.27 ms
      - 60 M slots/s, 1.91 ms
      - 53.75 M slots/s, 2.13 ms
-   * - 72 MHz (grade 7 floor)
+   * - 72 MHz (grade 7)
      - 72 M slots/s, 1.59 ms
      - 24 M slots/s, 4.78 ms
      - 17.75 M slots/s, 6.46 ms
@@ -180,61 +180,123 @@ Each key lane passes a fixed input delay (``DELAYG`` with ``DEL_MODE``
 ``key_clk`` through ``ECLKBRIDGECS`` and ``ECLKSYNCB``. This is the generic X2
 receive mode with a centred clock (``GDDRX2_RX.ECLK.Centered``) of the
 technical note ECP5 and ECP5-5G High-Speed I/O Interface, whose section
-External Interface Description defines centred and aligned interfaces. The delay matches the data path to the insertion
-delay of the edge clock tree, and the bridge variant of the setting covers the
-bridge as well (nextpnr 0.11 sets 29 delay taps for it, against 11 for an
-edge clock without the bridge). The setup and hold figures of the centred X2
-mode then apply at the pins.
+External Interface Description defines centred and aligned interfaces. The
+delay matches the data path to the insertion delay of the edge clock tree,
+and the bridge variant of the setting covers the bridge as well (nextpnr 0.11
+sets 29 delay taps for it, against 11 for an edge clock without the bridge).
+The setup and hold figures of the centred X2 mode then apply at the pins.
 
 The forwarded clock edge sits half a bit (1.042 ns of the 2.083 ns bit at
 480 Mb/s) after each data transition. Every effect below moves a transition
 towards the sampling edge, on either side.
 
+The technical note quotes the setup and hold of the mode from the ECP5 and
+ECP5-5G Family Data Sheet, section External Switching Characteristics, but
+names no speed grade. This budget takes the quoted figure for grade 8, which
+is an assumption, and derives the grade 7 figure from the timing database of
+the installed Project Trellis (``share/trellis/database/ECP5/timing``, the
+cell tables ``speed_8/cells.json`` and ``speed_7/cells.json``), which nextpnr
+also times the design with. The table below takes the largest of the three
+corner figures of each arc and gives the grade 7 to grade 8 ratio for the
+PIO and the I/O logic cells that the edge clocks drive. The database has no
+entry for ``ECLKSYNCB``, ``CLKDIVF``, ``ECLKBRIDGECS`` or ``DELAYG``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell and arc
+     - Grade 8
+     - Grade 7
+     - Ratio
+   * - ``PIO`` LVDS, pad to ``PADDI``
+     - 0.437 ns
+     - 0.467 ns
+     - 1.069
+   * - ``PIO`` LVDS, ``PADDO`` to pad
+     - 0.959 ns
+     - 1.013 ns
+     - 1.056
+   * - ``IDDRX2F``, ``DI`` setup to ``ECLK``
+     - 0.284 ns
+     - 0.365 ns
+     - 1.285
+   * - ``IDDRX2F``, ``DI`` hold after ``ECLK``
+     - 0.098 ns
+     - 0.055 ns
+     - 0.561
+   * - ``IDDRX2F``, ``ECLK`` pulse width
+     - 1.250 ns
+     - 1.524 ns
+     - 1.219
+   * - ``ODDRX2F``, ``ECLK`` to ``IOLDO``
+     - 0.977 ns
+     - 1.141 ns
+     - 1.168
+   * - ``ODDRX2F``, ``ECLK`` pulse width
+     - 1.250 ns
+     - 1.425 ns
+     - 1.140
+
+Each grade 7 device figure of both link budgets is its grade 8 figure times
+the largest ratio, 1.285, whether the figure is a setup, a hold or a skew.
+The hold ratio below one is not used, because the database gives no reason
+why the hold at the pins should shrink on the slower grade.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
+     - Grade 8
+     - Grade 7
      - Source
    * - Input setup, centred X2 mode
      - 0.320 ns
+     - 0.411 ns
      - Technical note ECP5 and ECP5-5G High-Speed I/O Interface, section
-       Receive Centered Interface, which takes it from the ECP5 and ECP5-5G
-       Family Data Sheet, section External Switching Characteristics
+       Receive Centered Interface. Grade 8 assumed, grade 7 assumed
+       (scaled by 1.285)
    * - Input hold, centred X2 mode
      - 0.320 ns
+     - 0.411 ns
      - Same
    * - Far-end data to clock skew at its pins
+     - 0.15 ns
      - 0.15 ns
      - Assumed
    * - Far-end clock duty cycle distortion
      - 0.05 ns
+     - 0.05 ns
      - Assumed
    * - Board mismatch between a lane and ``key_clk``
+     - 0.10 ns
      - 0.10 ns
      - Assumed
    * - Jitter between a lane and ``key_clk``, half of peak to peak
      - 0.05 ns
+     - 0.05 ns
      - Assumed
    * - Residual of the bridge compensation
      - 0.10 ns
-     - Assumed, no published figure
+     - 0.129 ns
+     - Assumed, no published figure (grade 7 scaled by 1.285)
    * - Margin on each side
      - 0.272 ns
-     - 1.042 - 0.320 - 0.15 - 0.05 - 0.10 - 0.05 - 0.10
+     - 0.152 ns
+     - Half bit less the rows above
 
-The capture needs 1.540 ns of the 2.083 ns bit, so 0.272 ns is left on the
-setup side and the same on the hold side. The data-sheet figures are given at
-the highest rate of the mode and are used unchanged at 480 Mb/s. The figure
-quoted by the technical note does not name a speed grade, so the grade 7
-figure must be confirmed in the data sheet before the second release.
+The margin on each side is 1.042 - 0.320 - 0.15 - 0.05 - 0.10 - 0.05 - 0.10
+= 0.272 ns on grade 8, and 1.042 - 0.411 - 0.15 - 0.05 - 0.10 - 0.05 -
+0.129 = 0.152 ns on grade 7. The capture therefore needs 1.540 ns of the
+2.083 ns bit on grade 8 and 1.780 ns on grade 7. The data-sheet figures are
+given at the highest rate of the mode and are used unchanged at 480 Mb/s.
+Both columns must be replaced by the data-sheet figures of each grade.
 
 Skew between lanes in whole bits does not enter this budget, because the
 receiver learns a bit slip and a word delay for each lane (0 to 15 bit times,
 see the Interface specification). Only the part of a bit by which a lane's
 arrival differs from ``key_clk`` does, and that is the board mismatch above.
 nextpnr does not time the path from a pad to its ``IDDRX2F``, so this budget
-rests on the arithmetic alone.
+rests on the arithmetic alone, on both grades.
 
 Result link output
 ------------------
@@ -250,33 +312,58 @@ degrees in ``pll_eng``.
    :header-rows: 1
 
    * - Item
-     - Figure
+     - Grade 8
+     - Grade 7
      - Source
    * - Data transition after a ``res_clk`` edge, aligned X2 mode (tDIA)
      - 0.160 ns
+     - 0.206 ns
      - Technical note ECP5 and ECP5-5G High-Speed I/O Interface, sections
        DDR Clock to Out Constraints for Transmit Interfaces and Transmit
        Aligned Interface, which take it from the data sheet section External
-       Switching Characteristics
+       Switching Characteristics. Grade 8 assumed, grade 7 assumed (scaled
+       by 1.285)
    * - Data transition before a ``res_clk`` edge (tDIB)
      - 0.160 ns
+     - 0.206 ns
      - Same
    * - Edge clock skew between banks 2 and 3 through the bridge
      - 0.10 ns
-     - Assumed
+     - 0.129 ns
+     - Assumed (grade 7 scaled by 1.285)
    * - Board mismatch between a lane and ``res_clk``
      - 0.10 ns
+     - 0.10 ns
      - Assumed
+   * - Transitions within this time of a ``res_clk`` edge
+     - 0.36 ns
+     - 0.435 ns
+     - Sum of the rows above
+   * - Stable part of each bit
+     - 1.363 ns
+     - 1.213 ns
+     - 2.083 ns less twice the row above
+   * - Margin on each side of a sample point a quarter clock period
+       (1.042 ns) after each edge
+     - 0.682 ns
+     - 0.607 ns
+     - 1.042 ns less the transition row
+   * - The same, less half of the ``tx_eclk`` jitter on each side
+     - 0.607 ns
+     - 0.532 ns
+     - 0.075 ns taken from each side
 
-Every transition therefore falls within 0.36 ns of a ``res_clk`` edge at the
-far end's pins, and each bit is stable for 2.083 - 2 x 0.36 = 1.363 ns,
-from 0.36 ns after one edge to 0.36 ns before the next. A far end that
-samples a quarter clock period (1.042 ns) after each edge has 0.682 ns on
-each side for its own setup, hold and delay tolerance. The period jitter of
-``tx_eclk`` (0.15 ns peak to peak, see Reference clock) moves ``res_clk`` and
-the lanes together, but it moves the next transition against a sample point
-that the far end places by delay, so the budget takes half of it from each
-side, which leaves 0.607 ns.
+Every transition falls within the transition row of a ``res_clk`` edge at the
+far end's pins, so on grade 8 each bit is stable for 2.083 - 2 x 0.36 =
+1.363 ns and on grade 7 for 2.083 - 2 x 0.435 = 1.213 ns. A far end that
+samples a quarter clock period after each edge has 0.682 ns (grade 8) or
+0.607 ns (grade 7) on each side for its own setup, hold and delay tolerance.
+The period jitter of ``tx_eclk`` (0.15 ns peak to peak, see Reference clock)
+moves ``res_clk`` and the lanes together, but it moves the next transition
+against a sample point that the far end places by delay, so the budget takes
+half of it from each side, which leaves 0.607 ns on grade 8 and 0.532 ns on
+grade 7. The PLL jitter is a data-sheet figure without a speed grade and is
+the same on both.
 
 Queues
 ------
@@ -352,7 +439,7 @@ clock periods come from the routed design.
      - 5 eng + 11 tx
 
 The unqueued total is ``7 Trx + 106 Teng + 19 Tsram + 11 Ttx``, which is
-1.47 µs at 90 MHz and 1.76 µs at 72 MHz. These waits add to it:
+1.470 µs at 90 MHz and 1.765 µs at 72 MHz. These waits add to it:
 
 * The receive wait, 32 engine cycles at 90 MHz and 48 at 72 MHz (Receive
   wait below).
@@ -407,8 +494,12 @@ The unqueued total is ``7 Trx + 106 Teng + 19 Tsram + 11 Ttx``, which is
      - 2.40 µs
      - 2.87 µs
 
-Both grades meet the limit by this sum, with 0.13 µs to spare at 72 MHz. The
-release 1.0 sum had a 64-word training burst (0.533 µs) in place of the
+Both grades meet the limit by this sum, with 0.60 µs to spare on grade 8 and
+0.13 µs on grade 7. ``make latency`` printed these totals on the committed
+seed of each grade in run 3 of the grade 7 place-and-route record
+(``runs/pnr-grade7-run3/latency.txt`` and ``runs/pnr-grade8-run3/latency.txt``),
+where it read the constraint of each clock from the routed report and found
+every clock met. The release 1.0 sum had a 64-word training burst (0.533 µs) in place of the
 piece and no tail term, 2.64 µs at 90 MHz and 3.14 µs at 72 MHz. With one
 SRAM answer per engine cycle the tail term alone was 35 cycles at 72 MHz,
 which gave 3.20 µs.
@@ -567,35 +658,54 @@ than a cycle of margin and is not checked.
 Results
 ~~~~~~~
 
-The grade 8 margins below are the output of ``make pad-check`` on the
-release run.
+The margins below are the output of ``make pad-check`` on the committed
+seed of each grade. The grade 8 figures come from the release 1.0 run
+(commit 2162ad6, capture at 252 degrees) and the grade 7 figures from run 4
+of the grade 7 place-and-route record (commit 8a1bea9, capture at 279
+degrees, ``runs/pnr-grade7-run4/pad-check.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Setup margin
-     - Hold margin
+     - Grade 8 setup
+     - Grade 8 hold
+     - Grade 7 setup
+     - Grade 7 hold
    * - Address and controls (22 lines)
      - +0.995 ns
      - +2.700 ns
+     - +1.026 ns
+     - +2.669 ns
    * - Write data (36 lines)
      - +0.995 ns
      - +2.700 ns
+     - +1.026 ns
+     - +2.669 ns
    * - Data enable (36 lines)
      - +0.905 ns
      - +2.743 ns
+     - +0.891 ns
+     - +2.717 ns
    * - Bus handover, read then write
      - +0.243 ns
+     -
+     - +0.217 ns
      -
    * - Read data at the capture flop
      - +0.417 ns (``sram_dq[35]``)
      - +0.509 ns (``sram_dq[16]``)
+     - +0.345 ns (``sram_dq[35]``)
+     - +0.302 ns (``sram_dq[15]``)
    * - Calibration marker
      - +1.273 ns (``sram_dq[35]``)
      - +1.813 ns (``sram_dq[16]``)
+     - +1.187 ns (``sram_dq[35]``)
+     - +1.575 ns (``sram_dq[15]``)
    * - Half cycle into the I/O registers (94)
      - +1.172 ns (``sram_dq[22]``)
+     -
+     - +0.428 ns (``sram_dq[34]``)
      -
 
 ``sram_adv_n`` is tied low and has no timing. Every output and enable leaves
@@ -641,7 +751,16 @@ every output launched from the fabric on the rising edge, were:
      - 666.60 to 666.73 MHz
 
 The earlier figures did not count the duty cycle, which a rising-edge launch
-does not see. The grade 7 build has not been routed with this structure.
+does not see.
+
+On grade 7 the slower input buffer and routes move the read data window
+later. At 252 degrees every one of the four grade 7 seeds of run 3 of the
+grade 7 place-and-route record missed the read data setup, by 0.218 to
+0.327 ns, with 0.864 to 1.005 ns of hold. At 279 degrees (run 4) all four
+seeds pass all 13 checks, with read data setup of +0.236 to +0.345 ns and
+hold of +0.302 to +0.443 ns. The handover (+0.217 ns) is then the smallest
+margin of the grade 7 interface, and it rests on the same assumed ``tKHQZ``
+and duty cycle as on grade 8.
 
 QSPI
 ----
@@ -742,71 +861,105 @@ LUT come from other clocks and are not timed here.
 Results
 ~~~~~~~
 
-The figures below are the output of ``make pad-check`` on the release run,
-and ``make pad-check`` recomputes them from each routed design. All 39 latest
-arrivals agree with nextpnr's report.
+The figures below are the output of ``make pad-check`` on the committed seed
+of each grade, and ``make pad-check`` recomputes them from each routed
+design. The grade 8 figures come from the release 1.0 run (commit 2162ad6)
+and the grade 7 figures from run 4 of the grade 7 place-and-route record
+(commit 8a1bea9, ``runs/pnr-grade7-run4/pad-check.txt``), which routed
+exactly as run 3. All 39 latest arrivals of each agree with nextpnr's
+report. The grade 7 figures take the grade 7 rows of ``doc/qspi_timing.csv``
+and the grade 7 interconnect tables.
 
 .. list-table::
    :header-rows: 1
 
    * - Routed path
-     - Delay
+     - Grade 8
+     - Grade 7
    * - ``qspi_sck`` pin to its DCCA
      - 2.048 to 2.167 ns
+     - 2.165 to 2.474 ns
    * - ``qspi_sck`` edge at the flops, from the host's pin (``C``)
      - 2.969 to 5.137 ns
+     - 3.121 to 5.529 ns
    * - Flop clock to a data pad (``L``)
      - 4.204 ns (``qspi_io[2]``) to 5.242 ns (``qspi_io[1]``)
+     - 4.981 ns (``qspi_io[3]``) to 6.294 ns (``qspi_io[2]``)
    * - Flop clock to an enable pad through the LUT (``E``)
      - 4.025 ns (``qspi_io[3]``) to 5.136 ns (``qspi_io[0]``)
+     - 4.635 ns (``qspi_io[1]``) to 5.904 ns (``qspi_io[3]``)
    * - Data pads to their 20 capture inputs (``R``)
      - 3.249 to 5.172 ns
+     - 4.124 to 6.997 ns
    * - ``qspi_cs_n`` to its 11 reset inputs (``S``)
      - 2.585 to 3.151 ns
+     - 3.411 to 4.369 ns
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Worst case
-     - Margin
+     - Grade 8 worst case
+     - Grade 8 margin
+     - Grade 7 worst case
+     - Grade 7 margin
    * - Read data setup at the host
      - ``qspi_io[1]`` valid 13.072 ns after the edge
      - +4.928 ns
+     - ``qspi_io[2]`` valid 14.756 ns after the edge
+     - +3.244 ns
    * - Read data hold at the host
      - ``qspi_io[2]`` changes 8.992 ns after the edge
      - +7.992 ns
+     - ``qspi_io[3]`` changes 10.005 ns after the edge
+     - +9.005 ns
    * - First nibble and output enable at the host
      - ``qspi_io[0]`` driven 13.315 ns after the edge, of 38.0 ns
      - +24.685 ns
+     - ``qspi_io[3]`` driven 14.716 ns after the edge
+     - +23.244 ns
    * - Target drives after the host has released
      - ``qspi_io[3]`` driven 9.107 ns after the edge
      - +9.107 ns
+     - ``qspi_io[1]`` driven 9.914 ns after the edge
+     - +9.914 ns
    * - Lines released after ``qspi_cs_n`` rises
      - ``qspi_io[0]`` released after 13.183 ns
      - +2.817 ns
+     - ``qspi_io[3]`` released after 15.409 ns
+     - +0.591 ns
    * - Command, address and write data setup
      - ``qspi_io[0]`` to ``word_addr`` through two LUTs, 5.172 ns
      - +2.327 ns
+     - ``qspi_io[2]`` to ``word_addr``, 6.997 ns
+     - +0.569 ns
    * - Command, address and write data hold
      - ``qspi_io[2]`` to ``command``, 3.249 ns
      - +7.801 ns
+     - ``qspi_io[3]`` to ``write_data``, 4.124 ns
+     - +8.282 ns
    * - ``qspi_cs_n`` falls ahead of the first edge
      - 3.151 ns to a reset input
      - +6.848 ns
+     - 4.369 ns to a reset input
+     - +5.697 ns
    * - ``qspi_cs_n`` rises after the last edge
      - 2.585 ns to a reset input
      - +6.869 ns
+     - 3.411 ns to a reset input
+     - +7.338 ns
 
-The release is 0.500 + 0.970 + 2.930 (routed to the reset of ``drive``) +
-1.000 + 4.741 (routed through the LUT to the enable of ``qspi_io[0]``) +
-2.542 + 0.500 = 13.183 ns. Nothing holds the target near its pads, so
-these margins move with the placement and ``make pad-check`` must be rerun
-on every routed design. The earlier figures of this section were worked out
-by hand from run 7 (seed 1) with assumed buffer delays of 1.2 ns in and
-3.0 ns out, and gave 14.21 ns for read data and 15.57 ns for the release.
-The grade 7 build has not been routed, so its figures in the table are not
-yet used.
+The grade 8 release is 0.500 + 0.970 + 2.930 (routed to the reset of
+``drive``) + 1.000 + 4.741 (routed through the LUT to the enable of
+``qspi_io[0]``) + 2.542 + 0.500 = 13.183 ns, and the grade 7 release is
+0.500 + 1.055 + 4.127 + 1.000 + 5.444 + 2.783 + 0.500 = 15.409 ns. Nothing
+holds the target near its pads, so these margins move with the placement and
+``make pad-check`` must be rerun on every routed design. On seeds 2 to 4 of
+run 3 the check fails on both grades, on grade 7 by up to 2.249 ns (line
+release, seed 3). The earlier figures of this section were worked out by
+hand from run 7 of the grade 8 place-and-route record (seed 1) with assumed
+buffer delays of 1.2 ns in and 3.0 ns out, and gave 14.21 ns for read data
+and 15.57 ns for the release.
 
 Reference clock
 ---------------
@@ -855,8 +1008,10 @@ degrees on grade 7 (see the clock and reset plan, PLL settings).
 
 Every derived clock inherits the oscillator's 100 ppm. The rate budgets above
 already allow for it on the links, and it shortens the SRAM period by
-0.75 ps. The jitter of each derived clock is spent as follows (grade 8, Fmax
-slack from the committed seed 1 of the release run, commit 2162ad6):
+0.75 ps. The jitter of each derived clock is spent as follows. The slack
+that covers it is the Fmax slack of the committed seed 1, on grade 8 from the
+release 1.0 run (commit 2162ad6) and on grade 7 from run 3 of the grade 7
+place-and-route record (commit 6f6bc3b).
 
 .. list-table::
    :header-rows: 1
@@ -864,26 +1019,32 @@ slack from the committed seed 1 of the release run, commit 2162ad6):
    * - Clock
      - Period jitter, peak to peak
      - Where it is spent
-     - Slack that covers it
+     - Grade 8 slack
+     - Grade 7 slack
    * - ``tx_eclk``, 240 MHz
      - 0.15 ns
      - The result link's eye at the ASIC, 7% of a 2.08 ns bit
      - Not budgeted here (the result link budget)
+     - Same
    * - ``tx_clk``, 120 MHz
      - 0.15 ns
      - Internal paths
      - 1.67 ns (149.99 MHz)
-   * - ``eng_clk``, 90 MHz (72 MHz)
-     - 0.33 ns (0.40 ns)
+     - 2.86 ns (182.78 MHz)
+   * - ``eng_clk``, 90 MHz on grade 8, 72 MHz on grade 7
+     - 0.33 ns, 0.40 ns
      - Internal paths and crossings
      - 0.70 ns (96.02 MHz)
+     - 1.31 ns (79.50 MHz)
    * - ``sram_clk``, ``sram_cap_clk``, 133.33 MHz
      - 0.15 ns
      - The SRAM budget (``J``)
      - 0.43 ns (141.52 MHz)
+     - 1.15 ns (157.53 MHz)
    * - ``reg_clk``, 50 MHz
      - 0.55 ns
      - Internal paths and the QSPI crossing
      - 10.44 ns (104.61 MHz)
+     - 9.18 ns (92.45 MHz)
 
 The receive clocks come from ``key_clk`` and do not depend on the reference.

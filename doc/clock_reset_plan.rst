@@ -64,12 +64,16 @@ Clocks
 ``ref_clk`` also clocks the reset controller, because it is the only clock
 that runs whether or not a PLL is locked.
 
-The engine clock is set by the parameter ``ENG_MHZ`` of ``kp_top``, whose
-default comes from the macro ``KP_ENG_MHZ`` (90). When you build with
-``make GRADE=7``, every tool gets ``KP_ENG_MHZ=72``, and ``kp_clocks`` then
-divides the same VCO by 10 instead of 8. Only these two values are built.
-Any other value must divide 720 MHz exactly, because ``kp_clocks`` rounds
-the divider down without a warning.
+The two grades differ in two clock settings and in nothing else. The engine
+clock is set by the parameter ``ENG_MHZ`` of ``kp_top``, whose default comes
+from the macro ``KP_ENG_MHZ`` (90). When you build with ``make GRADE=7``,
+every tool gets ``KP_ENG_MHZ=72`` and ``KP_GRADE=7``. ``kp_clocks`` then
+divides the same VCO by 10 instead of 8 for ``eng_clk``, and takes the later
+SRAM capture phase that ``kp_pkg::GRADE`` selects (PLL settings below). Every
+other clock, its source, its network and its pins are the same on both
+grades. Only these two engine clocks are built. Any other value must divide
+720 MHz exactly, because ``kp_clocks`` rounds the divider down without a
+warning.
 
 PLL settings
 ~~~~~~~~~~~~
@@ -168,7 +172,7 @@ with a failed assertion.
      - CLKOS ``sram_cap_clk``
      - 5
      - 7
-     - 4
+     - 4 (7)
      - 133.33 MHz
    * - ``pll_reg``
      - 2
@@ -181,8 +185,9 @@ with a failed assertion.
      - 0
      - 50 MHz
 
-The VCO of ``pll_eng`` is 20 MHz × 12 × 3 = 720 MHz, and 720 MHz divides
-into 240, 90 and 72 MHz. The VCO of ``pll_sram`` is 33.33 MHz × 4 × 5 =
+Figures in parentheses are those of grade 7, and every other setting is the
+same on both grades. The VCO of ``pll_eng`` is 20 MHz × 12 × 3 = 720 MHz,
+and 720 MHz divides into 240, 90 and 72 MHz. The VCO of ``pll_sram`` is 33.33 MHz × 4 × 5 =
 666.67 MHz and that of ``pll_reg`` 50 MHz × 1 × 12 = 600 MHz, both well
 inside the 400 to 800 MHz range of the device. A CPHASE of DIV-1 is zero
 phase, as the vendor tools write it.
@@ -208,7 +213,9 @@ Grade 7 captures 3 fine steps later, at 3 whole VCO cycles and 7 eighths
 place-and-route record (``runs/top-pnr-grade7.md``), still at 252 degrees,
 the read data missed its setup by 0.218 to 0.327 ns with 0.864 to 1.005 ns of
 hold, because the grade 7 input buffer and routes are slower. The grade sets
-``CLKOS_FPHASE`` of ``pll_sram`` to 7 instead of 4.
+``CLKOS_FPHASE`` of ``pll_sram`` to 7 instead of 4. At 279 degrees all four
+seeds of run 4 (commit 8a1bea9) pass every SRAM pad check, with +0.236 to
++0.345 ns of read setup and +0.302 to +0.443 ns of hold.
 
 Edge clocks
 ~~~~~~~~~~~
@@ -283,8 +290,10 @@ The routed delay from the launching flop to the first synchronizer flop,
 from a held register to the register that takes it, and from a FIFO write
 port to the read registers, must stay below the smaller of the two clock
 periods. That keeps a Gray code from being seen more than one step apart.
-The bound is given for grade 8, and the grade 7 figure follows from the
-13.9 ns engine period where it differs. A FIFO and a request and
+Where the engine period sets the bound, the Bound column gives the grade 8
+figure and the grade 7 figure in parentheses. The check itself takes both
+periods from the constraints of the routed run, so it needs no grade of its
+own. A FIFO and a request and
 acknowledge handshake also cross back from the reading side (read pointer,
 acknowledge), and that direction falls under the same row. The board reset
 pin has no routed check, because ``rst_n`` has no timing relation to
@@ -438,7 +447,7 @@ stands for one index or one part of a name.
      - FIFO
      - ``host.u_commands``
      -
-     - 11.1 ns
+     - 11.1 ns (13.9 ns)
      - Delay
    * - ``eng_clk``
      - ``reg_clk``
@@ -447,7 +456,7 @@ stands for one index or one part of a name.
      - Request and acknowledge, held entry, ``kp_sync``
      - ``host.u_entry_request``, ``host.u_entry_ack``
      - ``host.entry_held``
-     - 11.1 ns
+     - 11.1 ns (13.9 ns)
      - Delay
    * - ``reg_clk``
      - ``sram_clk``
@@ -465,7 +474,7 @@ stands for one index or one part of a name.
      - ``kp_sync``
      - ``scrub.u_sync``
      -
-     - 11.1 ns
+     - 11.1 ns (13.9 ns)
      - Delay
    * - ``eng_clk``
      - ``sram_clk``
@@ -492,7 +501,7 @@ stands for one index or one part of a name.
      - Request and acknowledge, held snapshot, ``kp_sync``
      - ``host.u_snap_request``, ``host.u_snap_ack``
      - ``host.snap_eng``
-     - 11.1 ns
+     - 11.1 ns (13.9 ns)
      - Delay
    * - ``qspi_sck``
      - ``reg_clk``
@@ -544,7 +553,7 @@ stands for one index or one part of a name.
    * - ``rx_clk``
      - ``reg_clk``
      - ``kp_host``
-     - CRC error and lock loss counts, decoded from Gray in ``rx_clk`` and held
+     - CRC error and lock loss counts, copied in ``rx_clk`` and held
      - Request and acknowledge, held copy, ``kp_sync``
      - ``host.u_rx_request``, ``host.u_rx_ack``
      - ``host.rx_held``
@@ -811,12 +820,24 @@ each within 16 ``reg_clk`` cycles of the last, and absent after 16
 When the key clock stops, ``rx_rst`` is asserted within 0.5 µs. The write
 side of the receive FIFO stops with the clock, so the FIFO cannot start its
 reset handshake. Its read side therefore watches a beat of its own, bit 2 of
-a counter on ``rx_clk``, and declares the clock lost after 32 ``eng_clk``
-cycles without a change. The engine then flushes the FIFO and the key epoch
-advances. The clock counts as back after four changes of the beat, by which
-time the write side has started its reset, and the two-sided reset of the
-FIFO completes the flush. The 32 cycles are longer than the 120 ns stop of
-the edge clock alignment.
+a counter on ``rx_clk`` (one change every 33.3 ns), and declares the clock
+lost after 16 ``eng_clk`` cycles without a change, 178 ns on grade 8 and
+222 ns on grade 7. The engine then stops reading the FIFO, flushes it and
+the key epoch advances. The clock counts as back after four changes of the
+beat, by which time the write side has started its reset, and the two-sided
+reset of the FIFO completes the flush.
+
+The 16 cycles are longer than the 120 ns stop of the edge clock alignment on
+both grades. The watch fires when 18 engine cycles pass without a change of
+its beat, so, counting the 33.3 ns beat period and a cycle of sampling, it
+reports every stop longer than about 180 ns on grade 8 and 230 ns on grade 7.
+The detector in ``reg_clk`` reports the clock absent only when 18 of its
+cycles (360 ns) pass without a change of its own beat, which changes every
+66.7 ns, so it needs a stop of about 270 ns or more. Every stop that resets
+the receive domain therefore also stops the reads. Note that grade 7 leaves
+only about 40 ns between the two, against about 90 ns on grade 8, so a
+slower engine clock would need a shorter count. These figures are worked out
+from the counts and have not been measured.
 
 When the key clock returns, ``rx_rst`` is released within 0.60 µs. The bound
 is the sum of these worst cases:
@@ -933,11 +954,15 @@ data input of its flop, so those arcs are checked too. A row whose routed
 check is None is not checked. A PLL lock output is not clocked, and nextpnr
 does not time it.
 
-On the routed design of the release run (commit 2162ad6, committed seed 1)
-the check passes all 29 rows checked by delay, with 1,177 arcs, and the
-``qspi_cs_n`` pin row. The smallest margin is that of ``ref_clk`` to
-``rx_clk``, 3.83 ns against 8.33 ns, from the board reset to the receive
-domain's reset synchronizer. ``make check-selftest`` plants two crossings
+On the committed seed of each grade in run 3 of the grade 7 place-and-route
+record (commit 6f6bc3b, ``runs/pnr-grade7-run3/crossings.txt`` and
+``runs/pnr-grade8-run3/crossings.txt``) the check passes 32 of 32 rows, the
+31 rows checked by delay with 1,185 arcs and the ``qspi_cs_n`` pin row. The
+smallest margin on both grades is that of row 32, ``ref_clk`` to the edge
+clock stop and the divider and DDR cell resets, 5.21 ns against 8.33 ns on
+grade 7 and 4.68 ns on grade 8. The engine-clock rows take the 13.9 ns
+period on grade 7, as the check reads each period from the run's own
+constraints. ``make check-selftest`` plants two crossings
 between clocks that already have rows (the key epoch Gray code taken
 straight into a transmit flop, and the live QSPI address read in
 ``reg_clk``), and the check reports each of them.

@@ -62,29 +62,111 @@ Units
      - It feeds the ``ODDRX2F`` cells of the result pads.
    * - Host port (``host``)
      - ``reg_clk``, ``qspi_sck``, ``eng_clk``
-     - Upper left, away from its pads
-     - Nothing holds it. The scheduler reads its table command FIFO, which
-       likely pulls it that way.
+     - Upper left
+     - Its placement is unconstrained, the QSPI target sits 60 or more rows
+       from its pads, and its pad margins move with the placement.
    * - Clocks and resets (``clocks``, ``resets``)
      - ``ref_clk`` and every domain
      - PLLs at fixed sites, reset controller across the upper middle
      - See the constraints below.
 
-The figures in this document come from the unit table of the release run,
-committed seed 1 on commit 2162ad6 (``runs/release-1.0/floorplan.txt``).
-Another netlist or seed moves every unit, so read them as an example of the
-layout and take the figures of your own run from its table. In the release
-run the middle 90% of the key receiver's cells sit in columns 2 to 12 and
-those of result assembly in columns 83 to 123. The SRAM port fills rows 2 to
-21, under the top pads.
+Both grades place the same logic, because the grade changes only PLL
+settings. The figures in this document come from the unit tables of the
+committed seed 1 of run 3 in the grade 7 place-and-route record (commit
+6f6bc3b, ``runs/pnr-grade8-run3/floorplan.txt`` and
+``runs/pnr-grade7-run3/floorplan.txt``). Another netlist or seed moves every
+unit, so read them as an example of the layout and take the figures of your
+own run from its table. The two grades give nearly the same layout, and the
+spans of the units below differ by at most four columns or four rows between
+them.
+
+.. list-table:: Spans of the middle 90% of each unit's cells, run 3
+   :header-rows: 1
+
+   * - Unit
+     - Grade 8 columns
+     - Grade 8 rows
+     - Grade 7 columns
+     - Grade 7 rows
+   * - Key receiver (``key_rx``)
+     - 2 to 11
+     - 35 to 68
+     - 2 to 12
+     - 35 to 69
+   * - Receive FIFO (``rx_fifo``)
+     - 7 to 23
+     - 36 to 74
+     - 7 to 23
+     - 35 to 73
+   * - Scheduler (``sched``)
+     - 16 to 51
+     - 29 to 83
+     - 17 to 51
+     - 26 to 81
+   * - Scrubber (``scrub``)
+     - 36 to 42
+     - 35 to 49
+     - 38 to 43
+     - 36 to 50
+   * - Engine (``engine``)
+     - 23 to 109
+     - 24 to 83
+     - 23 to 109
+     - 24 to 83
+   * - Direct table (``engine.direct``)
+     - 14 to 53
+     - 23 to 71
+     - 11 to 50
+     - 23 to 71
+   * - Stage 0 (``engine.g_stage[0]``)
+     - 42 to 80
+     - 67 to 87
+     - 42 to 79
+     - 67 to 87
+   * - Stage 4
+     - 28 to 115
+     - 53 to 64
+     - 29 to 114
+     - 53 to 65
+   * - Stage 8
+     - 17 to 92
+     - 24 to 56
+     - 17 to 94
+     - 25 to 56
+   * - Stage 11
+     - 25 to 67
+     - 24 to 73
+     - 25 to 67
+     - 24 to 73
+   * - SRAM port (``sram_port``)
+     - 40 to 88
+     - 3 to 20
+     - 42 to 88
+     - 3 to 21
+   * - Result assembly (``result_asm``)
+     - 68 to 123
+     - 17 to 39
+     - 71 to 123
+     - 17 to 39
+   * - Host port (``host``)
+     - 25 to 50
+     - 18 to 41
+     - 29 to 52
+     - 18 to 39
+   * - Reset controller (``resets``)
+     - 21 to 98
+     - 17 to 32
+     - 23 to 99
+     - 16 to 36
 
 The twelve stages do not line up from left to right. The pass starts at the
-direct table next to the scheduler (centroid at column 36.1), runs right
-through the lower half to stage 3 (column 96.3) and turns back up and to the
-left, so that stage 11 ends at column 47.3, near the scheduler again. The
-second pass of an IPv6 key therefore starts close to where the first one
-ended, and the results make one long hop from the end of the pass to result
-assembly (column 107.3).
+direct table next to the scheduler (centroid at column 33.1 on grade 8 and
+31.0 on grade 7), runs right through the lower half to stage 4 (column 89.1
+and 89.0) and turns back up and to the left, so that stage 11 ends at column
+52.7 on both grades, near the scheduler again. The second pass of an IPv6 key
+therefore starts close to where the first one ended, and the results make
+one long hop from the end of the pass to result assembly (column 106.7 and
+106.9).
 
 Engine-clock paths across the die
 ---------------------------------
@@ -195,7 +277,8 @@ Constraints
      - The fabric flops that feed the SRAM I/O registers
 
 The LPF holds no region or group for any unit. ``make pnr`` adds only the
-placer (``--placer static``), one thread and the seed.
+placer (``--placer static``), one thread, the seed and the speed grade
+(``--speed 8`` or ``--speed 7``). The constraints are the same on both grades.
 
 PLL sites
 ~~~~~~~~~
@@ -235,39 +318,39 @@ Unconstrained placement
 No unit has a region, so every layout in this document is the one that the
 placer chose for one netlist and one seed. Three consequences matter.
 
-Closure at 90 MHz on grade 8 depends on the placement. The engine clock's
-worst paths carry about 8 to 9.5 ns of routing against 2 to 2.5 ns of logic,
-so a placement that pulls one LUT of a loop away misses. The tightest loop is
-the receive FIFO's pop loop. Within one cycle the banks' head words feed the
-parser's take, and the take, a mask in read order, moves the banks' head and
-spare registers and ``read_bank``. The banks' reads from their LUT RAM are
-decided from flops alone. In the release run the committed seed and seeds 2
-and 4 met every clock (``eng_clk`` 96.02, 96.36 and 91.81 MHz) and seed 3
-did not (runs 12 to 14 and the release run of the place-and-route record
-show how the loop was cut down from 12 LUT levels to 9). A seed that closes
-one netlist does not predict the next, so you must run ``make pnr-seeds``
-after every change of the RTL. A region for the QSPI target was tried once
-and dropped, because the small regions of that time stalled the static
-placer (run 9). A region for the receive FIFO and the parser has not been
-tried.
+Closure of the engine clock depends on the placement, on grade 8 at 90 MHz
+more than on grade 7 at 72 MHz. The engine clock's worst paths carry about 8
+to 9.5 ns of routing against 2 to 2.5 ns of logic, so a placement that pulls
+one LUT of a loop away misses. The tightest loop is the receive FIFO's pop
+loop. Within one cycle the banks' head words feed the parser's take, and the
+take, a mask in read order, moves the banks' head and spare registers and
+``read_bank``. The banks' reads from their LUT RAM are decided from flops
+alone. In run 3 every seed met every clock on both grades, with ``eng_clk``
+at 101.06, 97.98, 92.30 and 90.42 MHz on grade 8 seeds 1 to 4 against 90,
+and at 79.50, 88.43, 85.79 and 85.59 MHz on grade 7 against 72. In the
+release 1.0 run seed 3 missed at 89.41 MHz (runs 12 to 14 and the release
+run of the grade 8 place-and-route record, ``runs/top-pnr-grade8.md``, show
+how the loop was cut down from 12 LUT levels to 9). A seed that closes one
+netlist does not predict the next, so you must run ``make pnr-seeds`` for
+both grades after every change of the RTL. A region for the receive FIFO and
+the parser has not been tried.
 
-The host port sits far from its pads. In the release run its pads are in row
-95 (columns 4 to 18) and the host's cells in rows 17 to 38. The QSPI pad
-delays therefore move with every placement (run 7 of the record shows the
-effect), and the routed figures of the QSPI budget hold only for the run
-they were taken from.
+The host port's placement is unconstrained, its QSPI target sits 60 or more
+rows from its pads, and its pad margins move with the placement.
 
-The reset copies are kept flops, but the placer chooses their sites. In the
-release run the engine-side reset copy of result assembly
-(``result_eng_reset``) sits in column 58, left of the unit's cells. In run 8
-a reset copy placed far from its FIFO started the worst engine-clock path.
+The reset copies are kept flops, but the placer chooses their sites. In run
+3 the engine-side reset copy of result assembly (``result_eng_reset``) sits
+in column 58 on grade 8 and column 51 on grade 7, left of the unit's cells.
+In run 8 of the grade 8 record a reset copy placed far from its FIFO started
+the worst engine-clock path.
 
 Placement picture
 -----------------
 
-``runs/release-1.0/placement.png`` shows the committed seed of the release run, with row 0 at
-the top. ``scripts/placement.py`` paints one square per tile, coloured by the
-unit of its cells:
+``runs/pnr-grade8-run3/placement.png`` and
+``runs/pnr-grade7-run3/placement.png`` show the committed seed of run 3 on
+each grade, with row 0 at the top. ``scripts/placement.py`` paints one
+square per tile, coloured by the unit of its cells:
 
 .. list-table::
    :header-rows: 1
@@ -295,11 +378,12 @@ unit of its cells:
    * - Grey
      - Everything else (scrubber, reset copies, pad flops, pads)
 
-The red key receiver forms a strip at the left edge with the orange receive
-FIFO beside it, and the yellow scheduler reaches into the left half of the
-blue engine. The purple SRAM port runs under the top edge, the green result
-assembly fills the right edge, and the white host sits in the upper left,
-far from its pads at the bottom. The dark horizontal bands are the block RAM
+The two pictures differ only in detail. On both, the red key receiver forms
+a strip at the left edge with the orange receive FIFO beside it, and the
+yellow scheduler reaches into the left half of the blue engine. The purple
+SRAM port runs under the top edge, the green result assembly fills the right
+edge, and the white host port sits in the upper left. The dark horizontal
+bands are the block RAM
 and multiplier rows. A tile takes the colour of the last cell painted into
 it, so a unit that shares tiles with the engine, such as the scheduler, looks
 smaller than it is. The table gives its true counts.

@@ -115,6 +115,55 @@ port is in the pin and bank plan (Pin table) and in
      - LVCMOS33
      - Interrupt to the host, active low, open drain, pulled up on the board
 
+Speed grades
+------------
+
+One commit is built for both speed grades with ``make release GRADE=8`` and
+``make release GRADE=7``. In the RTL the grade sets only the engine clock
+(``KP_ENG_MHZ``, which sets the divider of ``pll_eng``), the phase of the SRAM
+capture clock and the grade field of ``VERSION`` (``kp_pkg::GRADE``). The
+pins, I/O standards, link rates, framing, register map, reset values and every
+count given in engine cycles are the same on both grades. ``VERSION`` tells
+the two images apart. A figure that this document gives in engine cycles takes
+the time below on each grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade 8
+     - Grade 7
+   * - Engine clock ``eng_clk``
+     - 90 MHz (11.11 ns)
+     - 72 MHz (13.89 ns)
+   * - Engine cycles per stride stage
+     - 3
+     - 3
+   * - One pass of a lookup (42 engine cycles)
+     - 467 ns
+     - 583 ns
+   * - Publish spacing under IPv6 traffic (44 engine cycles)
+     - 489 ns
+     - 611 ns
+   * - Table write slot spacing (8 engine cycles)
+     - 88.9 ns
+     - 111 ns
+   * - Key clock stop seen by the engine (16 engine cycles without a beat)
+     - 178 ns
+     - 222 ns
+   * - SRAM read data capture after the launching ``sram_clk`` edge
+     - 252 degrees (5.25 ns)
+     - 279 degrees (5.8125 ns)
+   * - Worst-case answer latency from the routed clocks
+     - 2.40 µs
+     - 2.87 µs
+
+The latency figures are the output of ``make latency`` on the committed seed
+of each grade in run 3 of the grade 7 place-and-route record
+(``runs/top-pnr-grade7.md``), which routed both grades from commit 6f6bc3b,
+and both are below the 3 µs limit. The rate and latency budgets (Latency)
+derive them term by term.
+
 SRAM bus
 --------
 
@@ -185,7 +234,9 @@ first. The same CRC is used by the result link.
 
 The two words of an IPv6 request are always sent in consecutive word cycles.
 The receiver pairs a second word only with the first word accepted directly
-before it. A first word that is not followed directly by its second word, and
+before it. An idle word or a rejected word between the two breaks the pair,
+while a word that the receiver takes as training is not accepted and does
+not. A first word that is not followed directly by its second word, and
 a second word without its first, are discarded. Neither is answered or
 counted, and the key epoch does not advance for them. A second word that
 fails its CRC is rejected like any other word, and the epoch step of the
@@ -249,10 +300,11 @@ training burst that arrives while the link is locked ends lock as well, but
 it is not counted as a loss. While the link is not locked, no word is
 accepted. The receive FIFO leaves its reset a few words after lock returns
 and discards the words before that. Those are idle words under the ASIC's
-rules below, because the frames show lock only once the FIFO takes keys (Key-link
-lock in the frames). The engine stops reading the FIFO within 16 engine
-cycles of a key clock stop, before the stop resets the receive domain, so a
-word held in the receive path across the stop never comes out.
+rules below, because the frames show lock only once the FIFO takes keys
+(Key-link lock in the frames). The engine stops reading the FIFO when it has
+seen no beat of the key clock for 16 engine cycles (see Speed grades), which
+is before the stop resets the receive domain, so a word held in the receive
+path across the stop never comes out.
 
 The receiver asks for a training burst, through the retrain bit of the result
 frames, while it is untrained or after 64 words of hunting. Training words
@@ -328,8 +380,8 @@ word clock, with the lane order of the key link. The edges of the 240 MHz
 forwarded clock ``res_clk`` are aligned with the bit transitions of the lanes,
 so the far end places its own sample point, for example a quarter clock period
 after each edge. The rate and latency budgets give the window it gets. Four
-words make a 224-bit frame, which holds up to five results. The first word of
-a frame carries frame bits 223:168.
+words make a 224-bit frame, which holds up to five results. The four words of
+a frame carry frame bits 223:168, 167:112, 111:56 and 55:0, in that order.
 
 .. list-table:: Result frame
    :header-rows: 1
@@ -420,34 +472,43 @@ burst is sent piece by piece. A piece starts only at a frame boundary where
 the frame queue is empty, and frames go out between pieces whenever results
 wait. When the queue stays empty the pieces follow each other with no gap, so
 on an idle link the burst is the same 64 words. The transmitter chooses
-between a frame and a piece one word before each frame boundary, so a piece
-holds a waiting frame for at most one frame slot (4 words) beyond the
-boundary that the frame would have taken, and training never holds a result
-for longer.
+between a frame and a piece in the third word of each frame slot, from the
+state of the frame queue in that word, so a piece holds a waiting frame for
+at most one frame slot (4 words) beyond the boundary that the frame would
+have taken, and training never holds a result for longer.
 
 The burst after a transmit reset is the exception. Results that reach the
 queue during it wait up to 64 words. They belong to keys from before the
 reset, which the key epoch step at the end of the reset covers, so they carry
 the dropped status (Key epoch).
 
-The transmitter sends a burst on a rising edge of the retrain request in
-key-link idle words, when ``CONTROL`` bit 1 is written with one, and on its
-own when the key receiver has asked for training for 256 words and no burst
-has arrived. It also sends a burst when a key-link training burst arrives
-that the key receiver did not ask for, whatever the receiver's state, because
-such a burst means that the far end's result receiver is unlocked. A key
-burst counts as asked for when it arrives while the key receiver's retrain
-request is raised or within 256 words after the request was last raised, and
-only the first burst after a request counts so. A burst that answers a
-request therefore starts no result burst, even when lock has returned on
-data words before it arrives. The receiver takes a burst as arrived when it
-first aligns on it, in the first 30 words of the burst. The transmitter
-ignores the idle-word request and this cause during a burst and for 256
-words after its last piece. It reads the idle-word request only from idle
-words that the key receiver accepts while locked. A ``CONTROL`` bit 1 write
-is not ignored during a burst, so one that arrives then gives another burst
-after it. The ASIC takes the frame boundary from the training pieces and
-checks it with the CRC of every frame.
+The transmitter sends a burst for each of these causes:
+
+* a rising edge of the retrain request in key-link idle words, which it reads
+  only from idle words that the key receiver accepts while locked,
+* a key-link training burst that the key receiver did not ask for, whatever
+  the receiver's state, because such a burst means that the far end's result
+  receiver is unlocked,
+* a write of one to ``CONTROL`` bit 1,
+* the key receiver's own retrain request (frame bit 217) held for 256 words,
+  not counting the words of a result-link burst, and again after every
+  further 257 such words while it stays raised, in case the far end cannot
+  read the retrain bit.
+
+The transmitter ignores the first two causes during a burst and for 256
+words after its last piece. The other two count at any time, so a
+``CONTROL`` write during a burst gives another burst after it. A cause that
+arrives in the cycle in which a burst starts is served by that burst.
+
+A key burst counts as asked for when it arrives while the key receiver wants
+training (untrained, or hunting for 64 words or more) or within 256 key words
+after it last did, and only the first burst after that counts so. A burst
+that answers a request therefore starts no result burst, even when lock has
+returned on data words before it arrives. The receiver takes a burst as
+arrived when it first aligns on it, in the first 30 words of the burst, and
+an alignment counts as a new arrival only when there was none in the 160
+words before it, so one burst arrives once. The ASIC takes the frame boundary
+from the training pieces and checks it with the CRC of every frame.
 
 A far end whose result receiver has lost alignment sends only idle key words,
 so its link drains and the pieces of the burst that it asked for then follow
@@ -461,8 +522,9 @@ Key-link lock in the frames
 
 Frame bit 218 shows that the receive FIFO takes keys. It is set only while
 the key receiver is locked, both sides of the receive FIFO are out of reset
-and ready, no overflow flush runs and the engine is out of reset, and only in
-a frame whose epoch equals the engine's epoch as the transmitter sees it. The
+and ready, no overflow flush runs, the engine side sees the key clock beat
+and the engine is out of reset, and only in a frame whose epoch equals the
+engine's epoch as the transmitter sees it. The
 last condition keeps the bit clear while the frames still step towards the
 engine's epoch after an engine reset, so a key sent under a set bit is never
 covered by a later step of the same reset. The bit
@@ -478,18 +540,23 @@ Answers
 ~~~~~~~
 
 The FPGA answers every request that it takes in (an IPv4 word, or an IPv6
-first word with its second word directly behind it) exactly once. A key that
-a reset clears, or whose result a transmit reset or a full frame queue
-discards, is not answered, and the key epoch advances after it.
+first word with its second word directly behind it) exactly once. Answers
+leave in no fixed order, because an IPv6 lookup that reads the SRAM takes
+longer than one that ends on chip. Every answer must leave within 3 µs of
+its key's last bit. The rate and latency budgets (Latency) derive the worst
+case from the routed clocks of each grade, with every queue counted.
 
-Each lane has 16 SRAM read slots. An IPv6 lookup that finds every slot of its
-lane taken waits in its lane's queue of 32 entries for the next slot that the
-lane frees, in order, and is never refused. The SRAM port answers up to two
-tails per engine cycle. Every answer must leave within 3 µs of its key's last
-bit. The rate and latency budgets (Latency) derive the worst case from the
-routed clocks of each grade, with the slot queue's wait and every other queue
-counted. Answers leave in no fixed order, because an IPv6 lookup that reads
-the SRAM takes longer than one that ends on chip.
+Each lane has 16 SRAM read slots, and the SRAM port answers up to two tails
+per engine cycle. An IPv6 lookup that finds every slot of its lane taken
+waits in its lane's queue of 32 entries for the next slot that the lane
+frees, in order. The rate and latency budgets (Queues) show that this queue
+cannot fill at the specified rates.
+
+A key that a reset clears, or whose result a transmit reset or a full frame
+queue discards, is not answered, and the key epoch advances after it. A
+lookup that finds its lane's SRAM wait queue full is not answered either,
+but the epoch does not advance for it. The SRAM port logs it (Error log,
+source 13, kind 3), and the ASIC retires its tag after 3 µs.
 
 Host port
 ---------
@@ -576,131 +643,148 @@ data sheet.
    * - Data lines released on a read
      - Before the rising edge of the ninth dummy clock
 
-The target gives the host the following read timing in the release run
-(commit 2162ad6, committed seed 1, ``runs/release-1.0/``), measured at the
-host's pins from the rising edge of ``qspi_sck``.
+The target gives the host the following read timing, measured at the host's
+pins from the rising edge of ``qspi_sck``. The grade 8 figures come from the
+committed seed of the release 1.0 run (commit 2162ad6,
+``runs/release-1.0/``) and the grade 7 figures from the committed seed of
+run 4 of the grade 7 place-and-route record (commit 8a1bea9,
+``runs/pnr-grade7-run4/``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Next nibble valid
-     - 13.07 ns at most
-   * - Nibble held after the edge at which it is sampled
-     - 8.99 ns at least
-   * - First nibble and output enable, from the ninth dummy clock
-     - 13.32 ns at most
-   * - Lines released after ``qspi_cs_n`` rises
-     - 13.18 ns at most
+     - Grade 8
+     - Grade 7
+   * - Next nibble valid, at most
+     - 13.07 ns
+     - 14.76 ns
+   * - Nibble held after the edge at which it is sampled, at least
+     - 8.99 ns
+     - 10.01 ns
+   * - First nibble and output enable, from the ninth dummy clock, at most
+     - 13.32 ns
+     - 14.72 ns
+   * - Lines released after ``qspi_cs_n`` rises, at most
+     - 13.18 ns
+     - 15.41 ns
 
-The first two figures leave the host 4.93 ns of setup slack and 7.99 ns of
-hold slack at 50 MHz, and the release comes 2.82 ns inside the ``qspi_cs_n``
-high time after a read. The figures move with the placement, so
-``make pad-check`` recomputes them on each routed design and fails when the
-target misses a host figure above. The derivation and its assumed figures
-are in the QSPI section of the rate and latency budgets.
+At 50 MHz the first two figures leave the host 4.93 ns of setup slack and
+7.99 ns of hold slack on grade 8, and 3.24 ns and 9.01 ns on grade 7. The
+release comes 2.82 ns (grade 8) and 0.59 ns (grade 7) inside the
+``qspi_cs_n`` high time after a read. The figures move with the placement,
+so ``make pad-check`` recomputes them on each routed design and fails when
+the target misses a host figure above. The derivation and its assumed
+figures are in the QSPI section of the rate and latency budgets.
 
 Registers
 ---------
 
 Registers are 32 bits wide. Reserved bits read as zero, and writes to them
 are ignored. An address that the table does not list reads as zero, and
-writes to it or to a read-only register are ignored. Writing one to an RW1C
-bit clears it, and an event that sets the bit in the same cycle wins.
-The last column names the domain reset that clears each register, to the
-value 0 unless the table says otherwise. A board reset resets every domain,
-and it is the only reset that clears ``TW_APPLIED`` and ``KEY_EPOCH``.
+writes to it or to a read-only register are ignored. Write-only registers
+read as zero. Writing one to an RW1C bit clears it, and an event that sets
+the bit in the same cycle wins. The last column gives the value that a reset
+leaves and the reset that sets it. A board reset resets every domain, and it
+is the only reset that clears ``TW_APPLIED`` and ``KEY_EPOCH``. A register
+marked live shows the current state of the design and has no reset value of
+its own.
 
-The ``CNT_`` counters wrap at 2^32, and reading never clears them. Every
-counter shows an event within 1 µs. ``CNT_CRC_ERRORS`` and
-``CNT_LOCK_LOSSES`` are kept in the register domain, from counts that the
-receiver passes on while the key clock runs. The other counters,
-``TW_APPLIED``, ``FENCE_DONE`` and ``KEY_EPOCH`` are kept in the engine
-domain and read from a snapshot, with two exceptions to that bound. While
-the engine domain is in reset, the snapshot keeps its values from before the
-reset. For 0.3 µs after a register domain reset ends, a snapshot value can
-read zero or a value from before that reset. Every word of a burst is read
-at its own moment, so two counters read in one burst can differ by the
-events between the two reads.
+The ``CNT_`` counters are 32 bits wide, wrap at 2^32, and reading never
+clears them. Every counter shows an event within 1 µs on both grades.
+``CNT_CRC_ERRORS`` and ``CNT_LOCK_LOSSES`` are kept in the register domain,
+from counts that the receiver passes on while the key clock runs. The other
+counters, ``TW_APPLIED``, ``FENCE_DONE`` and ``KEY_EPOCH`` are kept in the
+engine domain and read from a snapshot, with two exceptions to that bound.
+While the engine domain is in reset, the snapshot keeps its values from
+before the reset. For 0.3 µs after a register domain reset ends, a snapshot
+value can read zero or a value from before that reset. Every word of a burst
+is read at its own moment, so two counters read in one burst can differ by
+the events between the two reads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 20 10 47 15
+   :widths: 8 18 10 46 18
 
    * - Address
      - Name
      - Access
-     - Content
-     - Cleared by
+     - Bits and content
+     - After reset
    * - ``000``
      - ``ID``
      - RO
-     - ``4B504C4D``
-     -
+     - 31:0 ``4B504C4D``
+     - Constant
    * - ``001``
      - ``VERSION``
      - RO
-     - ``00000100``, major 1 in 15:8 and minor 0 in 7:0
-     -
+     - 31:0 ``00080200`` on grade 8 and ``00070200`` on grade 7, with the
+       major release 2 in 15:8, the minor release 0 in 7:0 and the speed
+       grade in 19:16
+     - Constant
    * - ``002``
      - ``CONTROL``
      - RW
      - Bit 0 scrub enable, bit 1 result-link training, bit 2 interrupt
-       enable. Writing one to bit 1 requests a burst, and bit 1 reads as
-       zero. A write sets bits 0 and 2 as well, so write their current values
-       with bit 1
-     - Register reset
+       enable. Writing one to bit 1 requests a result-link burst, and bit 1
+       reads as zero. A write sets bits 0 and 2 as well, so write their
+       current values with bit 1. Clearing bit 0 stops both scrub sweeps,
+       and setting it again starts them from their first entry
+     - 0, register reset
    * - ``003``
      - ``STATUS``
      - RO
-     - Bits 1:0 key link state (0 untrained, 1 hunting, 2 locked), bit 2 key
-       clock present, bit 3 engine PLL locked, bit 4 SRAM PLL locked, bit 5
-       SRAM domain out of reset (its calibration can still be running), bit 6
-       engine domain out of reset
-     -
+     - Bits 1:0 key link state (0 untrained, 1 hunting, 2 locked, never 3),
+       bit 2 key clock present, bit 3 engine PLL locked, bit 4 SRAM PLL
+       locked, bit 5 SRAM domain out of reset (its calibration can still be
+       running), bit 6 engine domain out of reset. Bits 1:0 change only
+       after the receiver's state has held for two ``reg_clk`` samples, and
+       they read 0 within 0.1 µs of the start of a receive reset, also
+       while the key clock is stopped
+     - Live
    * - ``004``
      - ``RESET_FLAGS``
      - RW1C
      - Sticky. Bit 0 register, bit 1 engine, bit 2 SRAM, bit 3 receive, bit 4
        transmit, each set when that domain leaves reset for any cause. Bit 1
        is also set when an engine reset begins. Bit 8 table command overflow
-     - Register reset, to ``001``
+     - ``001``, register reset
    * - ``005``
      - ``TW_ACCEPTED``
      - RO
-     - Table commands accepted into the command queue
-     - Register reset
+     - 31:0 table commands accepted into the command queue
+     - 0, register reset
    * - ``006``
      - ``TW_APPLIED``
      - RO
-     - Table commands applied by the engine (see Table commands)
-     - None
+     - 31:0 table commands applied by the engine (see Table commands)
+     - 0, board reset only
    * - ``007``
      - ``TW_SPACE``
      - RO
-     - Free entries in the table command queue. It can read low for a few
-       cycles after the engine takes commands, never high, and it reads 0
-       while the queue is in reset
-     -
+     - 5:0 free entries in the table command queue, 0 to 32. It can read
+       low for a few cycles after the engine takes commands, never high
+     - Live, 0 while the queue is in reset
    * - ``008``
      - ``FENCE_DONE``
      - RO
-     - Completed fences
-     - Engine reset
+     - 31:0 completed fences
+     - 0, engine reset
    * - ``009``
      - ``KEY_EPOCH``
      - RO
-     - The engine's key epoch in 3:0
-     - None
+     - 3:0 the engine's key epoch
+     - 0, board reset only
    * - ``00A``
      - ``IRQ_STATUS``
      - RW1C
      - Sticky. Bit 0 an entry entered the error log, bit 1
        ``CNT_LOCK_LOSSES`` advanced, bit 2 a ``RESET_FLAGS`` bit was set, bit
-       3 an error event was discarded. ``irq_n`` is low from the register
-       cycle after ``CONTROL`` bit 2 and any bit here are both set
-     - Register reset, to ``4``
+       3 an error event was discarded. ``irq_n`` is low from the
+       ``reg_clk`` cycle after ``CONTROL`` bit 2 and any bit here are both
+       set
+     - ``4``, register reset
    * - ``00B``
      - ``SOFT_RESET``
      - WO
@@ -712,116 +796,117 @@ events between the two reads.
    * - ``00C``
      - ``SCRUB_SRAM_WORDS``
      - RW
-     - Bits 19:0. The scrubber covers SRAM words 0 to this value minus 1. A
+     - 19:0. The scrubber covers SRAM words 0 to this value minus 1. A
        value above 524288 is stored and read back as 524288, and a new value
-       applies to the pass in progress. Set it to the number of SRAM words
-       your table builder uses
-     - Register reset
+       applies to the pass in progress. At 0 the scrubber reads no SRAM word
+       and a pass counts once the on-chip sweep completes. Set it to the
+       number of SRAM words your table builder uses
+     - 0, register reset
    * - ``010``
      - ``CNT_KEYS_V4``
      - RO
      - IPv4 requests taken in by the engine
-     - Engine reset
+     - 0, engine reset
    * - ``011``
      - ``CNT_KEYS_V6``
      - RO
      - IPv6 requests taken in by the engine, both words present
-     - Engine reset
+     - 0, engine reset
    * - ``012``
      - ``CNT_RESULTS``
      - RO
      - Results made by the engine, counted as they enter result assembly. A
        result that a transmit reset or a full frame queue then discards is
        counted but never sent
-     - Engine reset
+     - 0, engine reset
    * - ``013``
      - ``CNT_DROPPED``
      - RO
      - Results made with the dropped status, counted like ``CNT_RESULTS``
-     - Engine reset
+     - 0, engine reset
    * - ``014``
      - ``CNT_CRC_ERRORS``
      - RO
      - Key words rejected while locked (a CRC failure, or a training-like word
        that breaks the burst pattern)
-     - Register reset
+     - 0, register reset
    * - ``015``
      - ``CNT_LOCK_LOSSES``
      - RO
      - Losses of key word lock through rejected words or a receive reset. A
        loss of the key clock counts when the clock returns, and a training
        burst does not count
-     - Register reset
+     - 0, register reset
    * - ``016``
      - ``CNT_PARITY``
      - RO
      - Table parity errors found by lookups or by the scrubber. A pass of a
        lookup reports at most one, the first that it meets
-     - Engine reset
+     - 0, engine reset
    * - ``017``
      - ``CNT_ECC_CORRECTED``
      - RO
      - SRAM single-bit errors corrected, for lookups or the scrubber
-     - Engine reset
+     - 0, engine reset
    * - ``018``
      - ``CNT_ECC_FATAL``
      - RO
      - SRAM double-bit errors, for lookups or the scrubber
-     - Engine reset
+     - 0, engine reset
    * - ``019``
      - ``CNT_SCRUB_PASSES``
      - RO
      - Scrub passes. A pass counts when the on-chip sweep and the SRAM sweep
        have each completed once since the last count
-     - Engine reset
+     - 0, engine reset
    * - ``01A``
      - ``CNT_NO_ROUTE``
      - RO
      - Results made with the no-route status, counted like ``CNT_RESULTS``
-     - Engine reset
+     - 0, engine reset
    * - ``020``
      - ``ERRLOG_COUNT``
      - RO
-     - Bits 4:0 entries in the error log (0 to 16)
-     - Register reset
+     - 4:0 entries in the error log, 0 to 16
+     - 0, register reset
    * - ``021``
      - ``ERRLOG_POP``
      - RO, clear on read
      - Oldest entry, removed by the read. Source in 31:28, kind in 27:24,
        address in 23:0. Reads 0 when the log is empty, and that read removes
        nothing
-     - Register reset
+     - 0, register reset (the log is emptied)
    * - ``022``
      - ``ERRLOG_LOST``
      - RO, clear on read
-     - Error events discarded because the log or its queue was full,
+     - 31:0 error events discarded because the log or its queue was full,
        saturating at ``FFFFFFFF``
-     - Register reset
+     - 0, register reset
    * - ``030``
      - ``CAP_STAGES``
      - RO
      - Number of stride stages (12)
-     -
+     - Constant
    * - ``031``
      - ``CAP_STAGE_ENTRIES``
      - RO
      - Entries per stage (4096)
-     -
+     - Constant
    * - ``032``
      - ``CAP_DIRECT_ENTRIES``
      - RO
      - Direct table entries (65536)
-     -
+     - Constant
    * - ``033``
      - ``CAP_SRAM_WORDS``
      - RO
      - SRAM words (524288)
-     -
+     - Constant
    * - ``034``
      - ``CAP_TW_QUEUE``
      - RO
      - Table command queue depth (32)
-     -
+     - Constant
    * - ``100``
      - ``TW_PORT``
      - WO
@@ -831,9 +916,10 @@ events between the two reads.
 The bits of ``IRQ_STATUS`` are set by events, whether or not ``CONTROL`` bit
 2 is set, which gates only ``irq_n``. Clearing a bit leaves its cause alone,
 so an error log that still holds entries does not set bit 0 again, and only
-a new event does. Note that the register that drives ``irq_n`` has no reset,
-so ``irq_n`` can be driven low after configuration until ``reg_clk`` runs.
-Ignore ``irq_n`` until you have written ``CONTROL``.
+a new event does. The register that drives ``irq_n`` starts released at
+configuration, before ``reg_clk`` runs, and has no reset of its own. A
+register reset clears ``CONTROL`` bit 2, so ``irq_n`` is released from the
+second ``reg_clk`` cycle of that reset.
 
 Error log
 ~~~~~~~~~
@@ -1129,6 +1215,13 @@ SRAM
    * - More IPv6 lookups than free SRAM read slots
      - The lookups wait in their lane's queue in order and take slots as the
        lane frees them (see Answers).
+   * - An IPv6 lookup and a full SRAM wait queue
+     - The lookup is lost without an answer or an epoch step, and the SRAM
+       port logs it (see Answers).
+   * - Two SRAM answers in one engine cycle that both carry an ECC event
+     - The older leaves in that cycle and the other in the next, so the
+       order of the answers holds and one ECC event is reported per
+       cycle.
 
 Links
 ~~~~~
@@ -1154,8 +1247,15 @@ Links
      - The link returns to hunting and the key epoch advances, but no lock
        loss is counted.
    * - A ``CONTROL`` bit 1 write and a result-link burst
-     - A write during a burst gives another burst after it. A write during
-       a transmit reset is covered by the burst that ends the reset.
+     - A write during a burst gives another burst after it, and one that
+       reaches the transmitter in the cycle in which a burst starts is
+       served by that burst. A write during a transmit reset is covered by
+       the burst that ends the reset.
+   * - A far-end retrain edge, or an unasked key burst, and a result-link
+       burst or its guard
+     - The cause is ignored. A far end whose result receiver stays unlocked
+       sends its next key burst after its own guard (Key link, Training
+       burst), and that burst counts.
 
 Host port and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1171,6 +1271,11 @@ Host port and registers
    * - A table command and the command queue closing for an engine reset
      - The command is discarded. One that arrives in the cycle the queue
        closes also sets ``RESET_FLAGS`` bit 8.
+   * - A write that clears ``RESET_FLAGS`` bit 1 while the engine is still
+       in reset
+     - Bit 1 is set again when the reset ends. A command sent in between
+       finds the queue closed, is discarded and sets bit 8, so wait for
+       ``TW_SPACE`` to show room.
    * - A counter read and an event that moves the counter
      - The read returns a snapshot, and the event shows in a later read.
    * - A write of one to an RW1C bit and an event that sets the bit
@@ -1179,6 +1284,9 @@ Host port and registers
      - The read returns and removes the oldest entry present when it was
        requested, or returns zero and removes nothing if the log was empty
        then.
+   * - Error events of several sources in one engine cycle
+     - The events of one source enter the log in order, and the order
+       between sources is free.
    * - Error events and a full log
      - Each event that finds the log full, or its queue place taken, is
        discarded and counted in ``ERRLOG_LOST``.

@@ -49,8 +49,18 @@ Running it
    * - ``make sim-72``
      - Verilator
      - As ``make sim``
-     - Every scenario of ``make sim`` with a 72 MHz engine clock, the grade 7
-       floor. The bench is built in ``build/tb-72``.
+     - Every scenario of ``make sim`` with the 72 MHz engine clock and the
+       SRAM capture phase of grade 7. The bench is built in ``build/tb-72``.
+
+A release (``make release GRADE=8`` or ``make release GRADE=7``) runs the
+bench targets for its own grade. ``make sim``, ``make sim-long``,
+``make sim-icarus``, ``make coverage`` and ``make sim-netlist`` are built
+with that grade's engine clock and SRAM capture phase (90 MHz on grade 8,
+72 MHz on grade 7), ``make sim-netlist`` runs the netlist that the release
+synthesized for the grade, and ``make sim-rate`` runs at that engine clock
+alone. Each grade's release must therefore reach 90% line coverage, pass
+the netlist smoke test and show no unknown control output in the four-state
+run on its own.
 
 Each scenario prints ``PASS`` or ``FAIL`` with its counts, and the run ends
 with a line ``N passed, N failed``. A failing run exits non-zero, and
@@ -626,11 +636,18 @@ Each kind of check has been seen to fail on a bad input:
    * - ``+backlog_chain=10``
      - Queued-command check of ``write_backlog`` (the chain ended before the
        writes were in)
-   * - The current RTL
+   * - The RTL before the fixes that emptied the known-miss list (commit
+       bc05e64)
      - ``STATUS``, epoch, ``CNT_CRC_ERRORS`` and ``CNT_LOCK_LOSSES`` checks of
        ``lanes_stuck_low`` and ``lanes_stuck_high``, the 3 µs limit in
        ``stacked_result_bursts``, the result-burst checks of
        ``far_end_bursts_back_to_back`` and ``requested_burst_after_lock``
+   * - The release 1.0 RTL (commit cdd7e29) at 72 MHz
+     - Table-error and slot checks of ``sram_exhaust``, the held-key checks
+       of ``engine_reset_relock``, ``clock_return_relock`` and
+       ``crc_error_relock`` (these three at 90 MHz as well), the status 3
+       check of the ``exhaust`` rate stream and the ``TW_SPACE`` check of
+       ``storm1`` (also at 90 MHz)
    * - ``sim-smoke`` with ``+v4_only``, which passes on the current RTL,
        and then ``+flip_expect=3``, ``+spoil_frame=40`` or
        ``+answer_limit_ns=300``
@@ -655,84 +672,30 @@ collision check and the result mask check have not been seen to fail.
 Status
 ------
 
-The last CI-style run (``make sim`` in a fresh clone of commit 5658adc,
-through ``.ci/run``) passed every scenario: ``23 passed, 0 failed``. It took
-216 seconds, including the Verilator build.
+On commit 6f6bc3b ``make sim`` passed 46 of 46 scenarios at 90 MHz and
+``make sim-72`` passed 46 of 46 at 72 MHz, and
+``tests/cases/known_misses.txt`` lists no scenario. ``make sim-rate`` passed
+all 14 runs, seven streams at each engine clock, on commit 96c8fa2, which
+holds the RTL of 6f6bc3b (``runs/sim-rate.md``). The later grade 7 capture
+phase (commit 8a1bea9) changes only a PLL setting and has not been through
+the rate runs. CI, with ``make sim`` at 90 MHz, passed on commit 4da9c31.
+
+``make sim-long``, ``make sim-icarus``, ``make coverage`` and
+``make sim-netlist`` last ran in the release 1.0 run (commit 2162ad6, grade 8
+at 90 MHz). None of them has run on the release 2.0 RTL on either grade, and
+``make release`` has not been run for either grade.
+
+Each scenario written for the grade 7 release was first run on the release
+1.0 RTL (commit cdd7e29), where it failed for the fault that it targets,
+except ``sram_exhaust`` at 90 MHz. All four pass on commit 6f6bc3b at both
+engine clocks.
 
 .. list-table::
    :header-rows: 1
 
    * - Scenario
-     - Figure from that run
-   * - ``ipv4_only``, ``ipv6_on_chip``, ``ipv6_tails``, ``mixed_stalls``
-     - Every answer matched, longest 1.53 µs after the key's last bit
-   * - ``burst_relock``
-     - Relock 323 ns after the burst
-   * - ``clock_stop``
-     - Relock 1.40 µs after the key clock returned
-   * - ``rx_reset``
-     - Relock 1.34 µs after the frames showed the link down
-   * - ``tx_reset``, ``result_training``
-     - Frames back 2.29 µs after the reset write, longest answer 2.29 µs
-   * - ``both_links``
-     - Relock 321 ns, one key burst and one result burst
-   * - ``engine_reset``, ``sram_reset``, ``reg_reset``
-     - Every answer right, dropped or held under the tag rule, none missing
-   * - ``tw_port_discard_reg``, ``tw_port_discard_engine``
-     - ``TW_ACCEPTED`` unchanged while the reset flags were set
-   * - ``root_change``, ``second_publish``, ``sram_replay``
-     - Every answer from one table version
-   * - ``skew_sweep``
-     - Lane 7 delayed 0 to 15 bit times, latest first answer 1.42 µs after
-       the clock start
-   * - ``drifting_clocks``
-     - 2,944 requests, all answered
-
-The link scenarios that follow ``drifting_clocks`` were added later and
-run on the same RTL. Those that fail are listed in
-``tests/cases/known_misses.txt`` with their reasons, and both ``make sim``
-and ``make sim-72`` pass with them listed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Scenario
-     - 90 MHz
-     - 72 MHz
-   * - ``lane_stuck_low``, ``lane_stuck_high``, ``lane_inverted``
-     - Pass, relock 315 to 330 ns after the lanes return
-     - Pass, relock 325 to 430 ns
-   * - ``lanes_stuck_low``, ``lanes_stuck_high``
-     - Fail, no word rejected and no lock lost
-     - Fail, as at 90 MHz
-   * - ``stacked_result_bursts``
-     - Fail, longest answer 3.17 µs
-     - Fail, longest answer 3.31 µs
-   * - ``far_end_bursts_back_to_back``
-     - Fail, no result-link burst in 10 key bursts
-     - Fail, as at 90 MHz
-   * - ``requested_burst_after_lock``
-     - Fail, one result-link burst
-     - Fail, as at 90 MHz
-   * - ``write_backlog``
-     - Pass, longest answer 2.26 µs
-     - Fail, the epoch advanced twice as the writes were released and the
-       keys in flight were lost
-
-``make sim-long`` (sparse tables, 38,879 load commands) passed every
-scenario on commit ca838b9, and ``make sim-icarus`` passed there too.
-
-The scenarios for the grade 7 release were run on the release 1.0 RTL
-(commit cdd7e29). Each one fails there for the fault that it was written
-for, except ``sram_exhaust`` at 90 MHz, and all four are listed in
-``tests/cases/known_misses.txt``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Scenario
-     - 90 MHz
-     - 72 MHz
+     - 90 MHz, release 1.0 RTL
+     - 72 MHz, release 1.0 RTL
    * - ``sram_exhaust``
      - Pass, lane 0 took 14 of its 16 SRAM slots
      - Fail, 16 of 16 slots taken and 2 answers with status 3
@@ -772,13 +735,12 @@ events of a source without a loss, so each event count is exact.
 The scrubber reads every SRAM word below ``SCRUB_SRAM_WORDS``. Words that
 the table never wrote are set to zero in the SRAM model before the scrub,
 which is a valid code word. A real SRAM powers up with random contents.
+
 Rate runs
 ---------
 
-``make sim-rate`` runs the top-level testbench once per stream, two or more
-at a time (``RATE_JOBS``, 4 by default), at the engine clock of
-``TB_ENG_MHZ`` (``make sim-rate TB_ENG_MHZ=72`` for the grade 7 floor). Each
-run loads the tables through the host port, sends 1,000,000 keys
+``make sim-rate`` runs the top-level testbench once per stream and engine
+clock, two or more at a time (``RATE_JOBS``, 4 by default). Each run loads the tables through the host port, sends 1,000,000 keys
 (``RATE_KEYS``) from a request pool that it cycles through, and checks every
 answer against the model. The key clock runs 100 ppm fast and the reference
 oscillator 100 ppm slow. The pools and the storm are drawn into
@@ -825,12 +787,16 @@ oscillator 100 ppm slow. The pools and the storm are drawn into
      - Back to back, 120 million slots per second, and every ``TW_SPACE``
        read shows room for the next burst of 16 changes
 
-``make sim-rate`` runs every stream at each engine clock of ``RATE_CLOCKS``
-(72 and 90 MHz unless you set it), with one bench build per clock in
-``build/rate/eng<MHz>/``. Add the grade 7 clock to ``RATE_CLOCKS`` once it is
-chosen. A run takes 12 to 17 minutes of one core, 6 of them for the table
-load, so the 14 runs take about an hour with the default of four at a time.
-Reduce ``RATE_JOBS`` on a shared machine.
+``make sim-rate`` runs every stream at each engine clock of ``RATE_CLOCKS``,
+with one bench build per clock in ``build/rate/eng<MHz>/``. On its own the
+target runs both engine clocks, 72 and 90 MHz. A release runs its rate runs
+at its own grade's engine clock only, because ``make release`` sets
+``RATE_CLOCKS`` to that clock (90 MHz for ``GRADE=8``, 72 MHz for
+``GRADE=7``). The 90 MHz bench takes the grade 8 pipeline and every other
+clock the grade 7 one, as in ``make sim``. A run takes 12 to 17 minutes of one core, 6 of
+them for the table load, so the 14 runs of the standalone target take about
+an hour with the default of four at a time. Reduce ``RATE_JOBS`` on a shared
+machine.
 
 A run fails when its rate falls below the target, when any answer is wrong,
 dropped or late, or when a key waits for a busy tag. The rate is taken from
@@ -860,27 +826,15 @@ result.
 Not covered
 -----------
 
-These are not exercised by the testbench: the scrubber and the scrub
-write-back race (R6), a held SRAM return (the fence test with an SRAM read
-outstanding, because the SRAM timing is fixed at the pins), the test of two
-publishes back to back, ECC and parity error injection, the error log,
-``IRQ_STATUS`` and the interrupt. The grade 7 engine clock is run only by
-``make sim-72``, outside ``make ci``. The model already gives the answers for
-injected faults (Fault answers above). The second-publish case (R12) is
-driven as the hitless-update test plan describes, but whether a carried
-default can meet a later chunk depends on the builder's encoding, and no run
-has shown that the mixed answer would be caught. The pin-level timing cannot
-place a publish inside one engine cycle of a lookup, so ``TW_APPLIED``
-lagging the key is not checked directly.
-These are not exercised by the testbench: a held SRAM return (the fence
-test with an SRAM read outstanding, because the SRAM timing is fixed at the
+These are not exercised by the testbench: a held SRAM return (the fence test
+with an SRAM read outstanding, because the SRAM timing is fixed at the
 pins), the test of two publishes back to back, parity errors in the root
 registers and in an entry read as a neighbour, ``ERRLOG_LOST`` saturation,
-SRAM errors in check bits, and the grade 7 engine clock. The
-``IRQ_STATUS`` and the interrupt, and the grade 7 engine clock outside the
-rate runs. The
-second-publish case (R12) is driven as the hitless-update test plan
-describes, but whether a carried default can meet a later chunk depends on
-the builder's encoding, and no run has shown that the mixed answer would be
-caught. The pin-level timing cannot place a publish inside one engine cycle
-of a lookup, so ``TW_APPLIED`` lagging the key is not checked directly.
+SRAM errors in check bits and a full SRAM wait queue. CI runs the bench at
+90 MHz only, and the grade 7 engine clock runs in ``make sim-72``, the rate
+runs and a grade 7 release. The second-publish case (R12) is driven as the
+hitless-update test plan describes, but whether a carried default can meet
+a later chunk depends on the builder's encoding, and no run has shown that
+the mixed answer would be caught. The pin-level timing cannot place a
+publish inside one engine cycle of a lookup, so ``TW_APPLIED`` lagging the
+key is not checked directly.

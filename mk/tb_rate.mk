@@ -70,12 +70,13 @@ rate-stim: $(foreach s,$(RATE_STREAMS),$(RATE_STIM)/stim-$(s)/expect.hex)
 
 # One bench per engine clock, so that the clocks stand side by side, and one
 # run per stream and clock. A run that fails still leaves its log for the
-# summary.
+# summary. Every clock but 90 MHz takes the grade 7 pipeline, as in make sim.
 define rate_clock
 $(RATE_STIM)/eng$(1)/verilator/Vtb_top: $(TB_SOURCES) $(TB_INCLUDES) $(TB_RTL)
 	@echo "rate: building the testbench with Verilator, engine clock $(1) MHz"
 	mkdir -p $$(@D)
-	verilator $(filter-out -DKP_ENG_MHZ=%,$(TB_VERILATOR_FLAGS)) -DKP_ENG_MHZ=$(1) -CFLAGS -O1 -Mdir $$(@D) \
+	verilator $(filter-out -DKP_ENG_MHZ=% -DKP_GRADE=%,$(TB_VERILATOR_FLAGS)) -DKP_ENG_MHZ=$(1) \
+	  -DKP_GRADE=$(if $(filter 90,$(1)),8,7) -CFLAGS -O1 -Mdir $$(@D) \
 	  $(TB_SOURCES) $(TB_RTL) >$(RATE_STIM)/eng$(1)/verilator-build.log 2>&1 \
 	  || { grep -E -A3 '^%Error' $(RATE_STIM)/eng$(1)/verilator-build.log | head -30; exit 1; }
 

@@ -555,7 +555,7 @@ module kp_host
     if (read_event)
       case (read_addr)
         ADDR_ID:                 read_data <= 32'h4B504C4D;
-        ADDR_VERSION:            read_data <= 32'h0000_0100;
+        ADDR_VERSION:            read_data <= {12'd0, 4'(GRADE), 16'h0200};
         ADDR_CONTROL:            read_data <= {29'd0, irq_enable, 1'b0, scrub_enable};
         ADDR_STATUS:             read_data <= {25'd0, flags_seen, key_clock_present, link_stable};
         ADDR_RESET_FLAGS:        read_data <= {23'd0, reset_flags};

@@ -556,8 +556,8 @@ module kp_top #(
 
   // Outputs with no user yet
   // The receive overflow count and the lane-end view have no user yet. The
-  // engine-side error counts duplicate the receive counts that kp_host takes
-  // from the Gray counts.
+  // engine-side error counts duplicate the receive counts that kp_host copies
+  // across by its own handshake.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   assign unused = ^{rx_fifo_full, rx_fifo_eng_ready, tx_ready,

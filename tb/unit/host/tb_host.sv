@@ -333,7 +333,7 @@ module tb_host;
     qspi_read(ID, value);
     check("ID reads 4B504C4D", value == 32'h4B504C4D);
     qspi_read(VERSION, value);
-    check("VERSION reads 0100", value == 32'h0000_0100);
+    check("VERSION reads the release and the grade", value == {12'd0, 4'(kp_pkg::GRADE), 16'h0200});
     qspi_read_burst(CAP_STAGES, 5);
     check("capability burst with auto-increment", burst[0] == 12 && burst[1] == 4096
           && burst[2] == 65536 && burst[3] == 524288 && burst[4] == 32);

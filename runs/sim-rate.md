@@ -244,4 +244,7 @@ room than a burst at either clock (the release RTL had 11,101 short reads at
 be applied. The fill line reports the SRAM slots but not the wait queues,
 whose fill is seen only in the SRAM unit bench. The grade 7 capture phase
 (commit 8a1bea9) came after these runs and was run in `make sim-72`, not in
-the rate runs.
+the rate runs. These 72 MHz benches were also built with `KP_GRADE=8`,
+because the rate makefile then set only the engine clock per bench. It now
+gives every clock but 90 MHz the grade 7 pipeline, and the release rate
+runs are made with it.
