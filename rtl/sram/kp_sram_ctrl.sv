@@ -11,6 +11,7 @@ module kp_sram_ctrl
   input  logic                  sram_cap_clk,
 
   output logic                  side_rst,
+  output logic [1:0]            ret_rst,
   input  logic                  req_ready,
   input  logic                  req_empty,
   input  read_req_t             req_data,
@@ -22,6 +23,7 @@ module kp_sram_ctrl
   input  logic                  ret_ready,
   input  logic [5:0]            ret_free,
   output logic                  ret_push,
+  output logic                  ret_push_next,
   output read_ret_t             ret_data,
   output logic [COUNT_BITS-1:0] write_ack_gray,
 
@@ -103,6 +105,7 @@ module kp_sram_ctrl
   logic [4:0]           cal_count;
   logic [LINE-1:0]      tap;
   logic                 lost;
+  logic                 popping;
   logic                 marker_seen;
   logic                 inverse_seen;
   logic [WORD_BITS-1:0] held_word;
@@ -114,8 +117,10 @@ module kp_sram_ctrl
     inverse_seen <= held_word == ~MARKER;
   end
 
-  assign cap_pop = cal_state != CAL_WAIT && cal_state != CAL_FILL;
-  assign lost    = cap_pop && cap_empty;
+  // Pop from a flop that is set on leaving CAL_FILL, so that the state decode stays off the
+  // capture FIFO's pointer and flag updates
+  assign cap_pop = popping;
+  assign lost    = popping && cap_empty;
   assign aligned = (cal_state == CAL_RUN);
 
   // The marker is driven onto the bus with the SRAM deselected, and the number of cycles until
@@ -124,6 +129,7 @@ module kp_sram_ctrl
     if (sram_rst || !cap_ready || lost) begin
       cal_state <= CAL_WAIT;
       cal_count <= '0;
+      popping   <= 1'b0;
     end else begin
       case (cal_state)
         CAL_WAIT:
@@ -135,8 +141,10 @@ module kp_sram_ctrl
         // a cycle late. The gap after a failed try lets the last marker drain.
         CAL_FILL: begin
           cal_count <= cal_count + 5'd1;
-          if (cal_count == 5'd1)
+          if (cal_count == 5'd1) begin
             cal_state <= CAL_MARK;
+            popping   <= 1'b1;
+          end
         end
         CAL_GAP: begin
           cal_count <= cal_count + 5'd1;
@@ -152,12 +160,9 @@ module kp_sram_ctrl
           cal_count <= 5'd2;
         end
         CAL_SEARCH:
-          if (marker_seen) begin
-            // A marker loaded at edge M is on the bus like the data of a read issued at
-            // M-3. With the compare two cycles late this puts the read tag cal_count places up.
-            tap       <= LINE'(1) << cal_count;
+          if (marker_seen)
             cal_state <= CAL_CHECK;
-          end else if (cal_count == 5'(LINE - 2)) begin
+          else if (cal_count == 5'(LINE - 2)) begin
             cal_state <= CAL_GAP;
             cal_count <= '0;
           end else
@@ -174,6 +179,14 @@ module kp_sram_ctrl
     end
   end
 
+  // Load the read-data delay apart from the restart, so that its enable comes from registers
+  // alone. A load in the cycle of a restart is replaced by the next search, which every way to
+  // CAL_RUN passes through. A marker loaded at edge M is on the bus like the data of a read
+  // issued at M-3. With the compare two cycles late this puts the read tag cal_count places up.
+  always_ff @(posedge sram_clk)
+    if (cal_state == CAL_SEARCH && marker_seen)
+      tap <= LINE'(1) << cal_count;
+
   // Close the crossings until the capture path is aligned. After a reset they stay closed
   // until every finished write has been shown on the acknowledge count, so that the engine
   // side never sees a write acknowledged after it has reopened.
@@ -181,6 +194,15 @@ module kp_sram_ctrl
 
   always_ff @(posedge sram_clk)
     side_rst <= sram_rst || !aligned || (side_rst && acks_pending);
+
+  // Give each return FIFO its own copy of the side reset, because it enters the FIFO's push and
+  // pointer logic in the same cycle and the shared flop is placed too far away. The copies are
+  // kept flops with the same input as side_rst, so they always agree with it.
+  for (genvar half = 0; half < 2; half++) begin : g_ret_rst
+    (* keep *)
+    always_ff @(posedge sram_clk)
+      ret_rst[half] <= sram_rst || !aligned || (side_rst && acks_pending);
+  end
 
   // Issue
 
@@ -535,11 +557,10 @@ module kp_sram_ctrl
 
   assign decoded = ecc_correct(checked_word, checked_syndrome);
 
+  assign ret_push_next = checked_valid && !sram_rst;
+
   always_ff @(posedge sram_clk) begin
-    if (sram_rst)
-      ret_push <= 1'b0;
-    else
-      ret_push <= checked_valid;
+    ret_push <= ret_push_next;
     ret_data <= {checked_tag.scrub, checked_tag.slot, checked_tag.epoch, decoded.corrected,
                  decoded.fatal, decoded.data, checked_tag.addr};
   end

@@ -105,6 +105,9 @@ package kp_sram_pkg;
     return {^word, word[34:29] ^ check_bits(word[DATA_BITS-1:0])};
   endfunction
 
+  // Flip the located data bit without waiting for the classification. The data of a word with
+  // an uncorrectable error may then have one bit flipped, which is harmless because every user
+  // drops it on the fatal flag, and it keeps the classification off the data bits.
   function automatic ecc_result_t ecc_correct(input logic [WORD_BITS-1:0] word,
                                               input logic [6:0] syndrome_odd);
     ecc_result_t          result;
@@ -124,14 +127,8 @@ package kp_sram_pkg;
 
     // Classify. A syndrome that names no bit of the word is treated as uncorrectable.
     result.data      = data;
-    result.corrected = 1'b0;
-    result.fatal     = 1'b0;
-    if (odd && located)
-      result.corrected = 1'b1;
-    else if (syndrome != 6'd0) begin
-      result.fatal = 1'b1;
-      result.data  = word[DATA_BITS-1:0];
-    end
+    result.corrected = odd && located;
+    result.fatal     = !result.corrected && syndrome != 6'd0;
     return result;
   endfunction
 

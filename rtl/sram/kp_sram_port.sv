@@ -65,6 +65,7 @@ module kp_sram_port
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic                  sram_side_rst;
+  logic [1:0]            sram_ret_rst;
   logic                  sram_req_ready;
   logic                  sram_req_empty;
   read_req_t             sram_req_data;
@@ -76,6 +77,7 @@ module kp_sram_port
   logic                  sram_ret_ready;
   logic [5:0]            sram_ret_free;
   logic                  sram_ret_push;
+  logic                  sram_ret_push_next;
   read_ret_t             sram_ret_data;
   logic                  sram_ret_odd;
   logic [COUNT_BITS-1:0] ack_gray;
@@ -126,7 +128,7 @@ module kp_sram_port
     logic [1:0] unused_due;
 
     kp_cdc_fifo #(.WIDTH($bits(read_ret_t)), .DEPTH_LOG2(4)) u_returns (
-      .wr_clk(sram_clk), .wr_rst(sram_side_rst), .wr_ready(sram_ret_ready_each[half]),
+      .wr_clk(sram_clk), .wr_rst(sram_ret_rst[half]), .wr_ready(sram_ret_ready_each[half]),
       .wr_en(sram_ret_write[half]), .wr_data(sram_ret_data), .wr_full(unused_full),
       .wr_free(sram_ret_free_each[half]),
       .rd_clk(eng_clk), .rd_rst(side_rst), .rd_ready(ret_ready_each[half]), .rd_en(pop),
@@ -165,6 +167,7 @@ module kp_sram_port
     .sram_rst      (ctrl_rst),
     .sram_cap_clk  (sram_cap_clk),
     .side_rst      (sram_side_rst),
+    .ret_rst       (sram_ret_rst),
     .req_ready     (sram_req_ready),
     .req_empty     (sram_req_empty),
     .req_data      (sram_req_data),
@@ -176,6 +179,7 @@ module kp_sram_port
     .ret_ready     (sram_ret_ready),
     .ret_free      (sram_ret_free),
     .ret_push      (sram_ret_push),
+    .ret_push_next (sram_ret_push_next),
     .ret_data      (sram_ret_data),
     .write_ack_gray(ack_gray),
     .scrub_valid   (scrub_valid),
@@ -194,38 +198,42 @@ module kp_sram_port
   );
 
   // Return turn on the SRAM side. A return is written only while both FIFOs were ready a cycle
-  // before, which keeps them in step across a reset of either side. The flag is registered to
-  // keep it off the FIFO push paths. A write refused by one FIFO while the flag falls lies in a
-  // reset round of both, and no lookup of the new round can return while the flag rises,
-  // because the controller opens a cycle after sram_ret_ready.
+  // before, which keeps them in step across a reset of either side. A write refused by one
+  // FIFO while the flag falls lies in a reset round of both, and no lookup of the new round can
+  // return while the flag rises, because the controller opens a cycle after sram_ret_ready.
+  // Each FIFO's write enable is a flop loaded from the values of the cycle before, because the
+  // FIFO's own push, pointer and free count follow it in one cycle.
   logic            sram_ret_both;
+  logic            sram_ret_odd_next;
   logic [1:0][4:0] sram_ret_free_held;
-  logic [4:0]      sram_ret_smaller;
 
   assign sram_ret_ready    = &sram_ret_ready_each;
-  assign sram_ret_write[0] = sram_ret_push && sram_ret_both && !sram_ret_odd;
-  assign sram_ret_write[1] = sram_ret_push && sram_ret_both && sram_ret_odd;
+  assign sram_ret_odd_next = sram_ret_both && (sram_ret_push ? !sram_ret_odd : sram_ret_odd);
 
   always_ff @(posedge sram_clk) begin
-    sram_ret_both <= sram_ret_ready;
-    if (!sram_ret_both)
-      sram_ret_odd <= 1'b0;
-    else if (sram_ret_push)
-      sram_ret_odd <= !sram_ret_odd;
+    sram_ret_both     <= sram_ret_ready;
+    sram_ret_odd      <= sram_ret_odd_next;
+    sram_ret_write[0] <= sram_ret_push_next && sram_ret_ready && !sram_ret_odd_next;
+    sram_ret_write[1] <= sram_ret_push_next && sram_ret_ready && sram_ret_odd_next;
   end
 
-  // Report twice the smaller free count, which the alternate writes can always fill. The count
-  // passes two registers to stay off the FIFO flag paths, so it misses up to two writes, one
-  // to each FIFO, and one entry of each is taken off to cover them.
-  assign sram_ret_smaller = (sram_ret_free_held[0] < sram_ret_free_held[1])
-                            ? sram_ret_free_held[0] : sram_ret_free_held[1];
+  // Report how many returns the two FIFOs can still take in turn order. Alternate writes
+  // always fit twice the smaller free count, and every further write takes exactly one off
+  // that figure, whichever FIFO it goes to. The count passes three registers, so it misses
+  // at most the three writes made meanwhile, and three are taken off to cover them. The
+  // FIFO's own free count sees the engine side's reads late and can only be too low, so the
+  // figure never exceeds the real room. The compare and the subtraction sit in separate
+  // registers to keep each stage to one carry chain.
+  logic            sram_ret_first_smaller;
+  logic [1:0][5:0] sram_ret_room;
 
   always_ff @(posedge sram_clk) begin
-    sram_ret_free_held <= sram_ret_free_each;
-    if (sram_ret_smaller == '0)
-      sram_ret_free <= '0;
-    else
-      sram_ret_free <= {sram_ret_smaller - 5'd1, 1'b0};
+    sram_ret_free_held     <= sram_ret_free_each;
+    sram_ret_first_smaller <= sram_ret_free_held[0] < sram_ret_free_held[1];
+    for (int half = 0; half < 2; half++)
+      sram_ret_room[half] <= (sram_ret_free_held[half] < 5'd2)
+                             ? '0 : {sram_ret_free_held[half], 1'b0} - 6'd3;
+    sram_ret_free <= sram_ret_first_smaller ? sram_ret_room[0] : sram_ret_room[1];
   end
 
   // Crossing state. The epoch survives an engine reset on purpose, so that a return that was

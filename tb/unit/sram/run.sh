@@ -94,6 +94,8 @@ plant scrub-beside-pop kp_sram_ctrl.sv "assign scrub_alone = !req_valid && !req_
   "assign scrub_alone = !req_valid &&" "one access granted per cycle"
 plant scrub-epoch kp_sram_port.sv "(ret_head.scrub || ret_head.epoch == reset_epoch)" \
   "(ret_head.epoch == reset_epoch)" "scrub events counted and reported"
+plant room-two-writes kp_sram_port.sv "{sram_ret_free_held[half], 1'b0} - 6'd3" \
+  "{sram_ret_free_held[half], 1'b0} - 6'd2" "return room never overstated"
 plant no-rewind kp_sram_scrub.sv "if (sram_rst || !run_seen) begin" "if (sram_rst) begin" \
   "dropping run rewinds the sweep to word 0"
 plant short-pass kp_sram_scrub.sv "assign at_end      = {1'b0, scrub_addr} >= last_addr;" \

@@ -302,6 +302,43 @@ module tb_sram_port;
     engine_cycle++;
   end
 
+  // Follow each return FIFO from both of its pointers. Flag a free count from the port above
+  // the room that turn-order writes really have, and a return refused by a ready FIFO.
+  int return_level [2];
+  int return_peak [2] = '{0, 0};
+  int room_overstated = 0;
+  int returns_refused = 0;
+
+  always @(posedge sram_clk) begin
+    int next_free;
+    int other_free;
+    int room;
+
+    return_level[0] = int'(5'(dut.g_returns[0].u_returns.wr_bin
+                              - dut.g_returns[0].u_returns.rd_step + 5'd1));
+    return_level[1] = int'(5'(dut.g_returns[1].u_returns.wr_bin
+                              - dut.g_returns[1].u_returns.rd_step + 5'd1));
+    for (int half = 0; half < 2; half++)
+      if (return_level[half] > return_peak[half])
+        return_peak[half] = return_level[half];
+
+    if (dut.sram_ret_both && dut.g_returns[0].u_returns.wr_ready
+        && dut.g_returns[1].u_returns.wr_ready) begin
+      next_free  = 16 - return_level[int'(dut.sram_ret_odd)];
+      other_free = 16 - return_level[int'(!dut.sram_ret_odd)];
+      room       = (2 * next_free < 2 * other_free + 1) ? 2 * next_free : 2 * other_free + 1;
+      if (int'(dut.sram_ret_free) > room)
+        room_overstated++;
+    end
+
+    if (dut.sram_ret_write[0] && dut.g_returns[0].u_returns.wr_ready
+        && dut.g_returns[0].u_returns.full_flag)
+      returns_refused++;
+    if (dut.sram_ret_write[1] && dut.g_returns[1].u_returns.wr_ready
+        && dut.g_returns[1].u_returns.full_flag)
+      returns_refused++;
+  end
+
   // Ask for a tail in every cycle for a run, from lane 0, lane 1 or both, and expect every
   // lookup to be answered with its SRAM word
   task automatic burst(input int lanes, input int cycles);
@@ -326,6 +363,7 @@ module tb_sram_port;
     paired_start   = paired_cycles;
     held           = '{0, 0};
     held_peak      = '{0, 0};
+    return_peak    = '{0, 0};
     longest_answer = 0;
     for (int i = 0; i < cycles; i++)
       present(lanes, 19'(100 + (i % 64) * 7), 19'(100 + ((i + 9) % 64) * 7));
@@ -336,6 +374,7 @@ module tb_sram_port;
     $display("    %0d with status 3, %0d dropped, %0d wait queue overflows", errors - errors_start,
              dropped - dropped_start, full_events - full_start);
     $display("    two answers in %0d cycles", paired_cycles - paired_start);
+    $display("    return FIFOs held at most %0d and %0d entries", return_peak[0], return_peak[1]);
     check({name, ", every lookup answered with its tail"}, wrong == wrong_start
           && errors == errors_start && dropped == dropped_start && full_events == full_start
           && pending_count() == 0 && duplicates == 0);
@@ -1085,6 +1124,8 @@ module tb_sram_port;
     check("no bus contention", contentions == 0);
     check("every data pad enable agrees", split_enables == 0);
     check("no undriven write data", undriven_writes == 0);
+    check("return room never overstated", room_overstated == 0);
+    check("no return refused by a ready FIFO", returns_refused == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -307,3 +307,110 @@ It finds the SRAM output flops by cell type (`IOLOGIC` on `sram_clk`) and by
 the nets on `TXDATA0` and `TSDATA0`, not by name, and every SRAM output and
 enable is still a fabric flop in `kp_sram_ctrl`, so it should still match.
 The routed crossing and pad figures were not redone.
+
+## Return room, calibration pop and ECC correction
+
+On the RTL of commit 6f6bc3b the port missed `sram_clk` on grade 7 on both
+seeds (169.20 and 166.31 MHz). The worst path on both was the room figure of
+the two return FIFOs, where the smaller of the two free counts was picked
+and decremented in one cycle. The sync reset of that register sat at the end
+of the same chain on seed 2.
+
+```
+  clk-to-q 0.46 0.46 sram_ret_free_held_TRELLIS_FF_Q_2.Q
+  ...
+  setup 0.36 6.01 sram_ret_free_TRELLIS_FF_Q_4.LSR
+ERROR: Max frequency for clock     'sram_clk': 166.31 MHz (FAIL at 177.81 MHz)
+```
+
+The room figure now passes three registers. The first holds both FIFO free
+counts, the second holds the compare and, for each FIFO, twice its free
+count less three, and the third picks one of the two. Writes alternate
+between the FIFOs, so twice the smaller free count always fits, and every
+write taken meanwhile lowers that figure by exactly one, whichever FIFO it
+goes to. At most three writes fall within the three registers, so three are
+taken off. The FIFO's own free count sees the engine side's reads late and
+can only be too low, so the figure never exceeds the real room. The scrub
+room test in the controller is unchanged.
+
+Once the room figure was split, the read calibration and then the write side
+of the return FIFOs set the figure. Three more changes were made:
+
+* The capture FIFO pops from a flop that is set on leaving `CAL_FILL`,
+  instead of from a decode of `cal_state`. The delay tap loads in a block of
+  its own whose enable is `cal_state` and the registered `marker_seen`, so
+  no path runs from the capture FIFO's empty flag through the marker compare
+  into the tap. A load in the cycle of a restart is replaced by the next
+  search. The calibration takes the same number of cycles as before.
+* Each return FIFO's write enable is a flop loaded from the values of the
+  cycle before (the controller now gives `ret_push_next`), and each return
+  FIFO gets its own kept copy of the side reset. Both feed the FIFO's push,
+  pointer and free count in one cycle, and the shared side reset flop was
+  placed 2 ns of routing away.
+* The ECC correction flips the located data bit without waiting for the
+  error class. On an uncorrectable word the data may then differ from the
+  raw word in one bit. Every user drops it on the fatal flag.
+
+Every change keeps the port's behaviour cycle for cycle. The SRAM unit bench
+gives the same output in Icarus as on the RTL of commit 6f6bc3b, apart from
+its new lines. The lone lookup still takes 255,576 ps (23 engine cycles at
+90 MHz), and no cycle was added to the read path or to calibration.
+
+The bench now follows both return FIFOs from their two pointers. It fails
+when the port's room figure exceeds the room that turn-order writes really
+have, or when a ready FIFO refuses a return, and it prints the peak level of
+each FIFO in every burst. The planted bug `room-two-writes` of
+`tb/unit/sram/run.sh` takes off two writes instead of three and is caught by
+"return room never overstated".
+
+| RTL | Grade | Seed | sram_clk (MHz) | sram_cap_clk (MHz) | eng_clk (MHz) | LUT4 |
+|---|---|---|---|---|---|---|
+| Commit 6f6bc3b | 7 | 1 | 169.20 | 274.80 | 110.22 | 3,244 |
+| Commit 6f6bc3b | 7 | 2 | 166.31 | 274.88 | 118.99 | 3,244 |
+| Room in three registers, calibration pop from a flop | 7 | 1 | 171.41 | 255.89 | 111.69 | 3,241 |
+| Same | 7 | 2 | 183.76 | 236.69 | 114.53 | 3,241 |
+| Write enables in flops | 7 | 1 | 168.55 | 264.55 | 114.93 | 3,274 |
+| Same | 7 | 2 | 171.47 | 230.04 | 114.76 | 3,274 |
+| Reset copies for the return FIFOs | 7 | 1 | 172.65 | 245.58 | 113.05 | 3,247 |
+| Same | 7 | 2 | 178.19 | 228.99 | 111.52 | 3,247 |
+| ECC correction apart from the class (final) | 7 | 1 | 187.72 | 255.82 | 115.13 | 3,238 |
+| Final | 7 | 2 | 178.67 | 293.51 | 109.93 | 3,238 |
+| Final | 8 | 1 | 206.31 | 308.17 | 134.03 | 3,238 |
+
+Each run used `eng_clk` at 96 MHz. The intermediate rows were limited by
+the return FIFO's write side inside `kp_cdc_fifo`: its full flag or side
+reset through the push and the write pointer into the used count
+(5.79 ns with the reset copies on seed 1). A copy of the reset-copy RTL with
+the ECC change and the room figure tied to a constant met 180.67 and
+187.65 MHz on seeds 1 and 2, so that FIFO path costs margin whenever the
+free count is read.
+
+```
+Info: Max frequency for clock 'sram_cap_clk': 293.51 MHz (PASS at 177.81 MHz)
+Info: Max frequency for clock     'sram_clk': 178.67 MHz (PASS at 177.81 MHz)
+Info: Max frequency for clock      'eng_clk': 109.93 MHz (PASS at 96.01 MHz)
+```
+
+Seed 2 passes by 0.5%. Its worst path is the order flags of the write queue
+head (5.60 ns), and on seed 1 it is the write request FIFO's empty flag
+behind the head's pop (5.33 ns). For more margin on seed 2, the queue heads
+were given kept select nets for the source of each entry. That gave
+164.18 MHz on seed 2, because the selects fan out to every bit of the head,
+so it is not in the design.
+
+On the final RTL the SRAM unit bench passes 114 of 114 checks (both
+simulators and the ten planted bugs), and `make sim-72` passes 46 of 46. The
+grade 8 netlist of `kp_top` was packed with `flow/pll_sites.py`, and
+`flow/sram_pads.py` then reported `sram_pads: 95 flops held beside 31 pad
+columns`. It finds the flops by cell type and net, and none of the new
+flops feeds an SRAM I/O register.
+
+### Not checked
+
+Seeds 3 and 4 were not run, and no full place and route was made, so the
+routed crossing and pad figures were not redone. The pad count was not
+compared with one from the previous RTL. The bursts of the unit bench write
+both return FIFOs, but neither holds more than three entries, because the
+engine side takes up to two returns per cycle. The room figure is therefore
+checked against the real room at low levels only, and no case runs a FIFO
+near full.

@@ -34,16 +34,16 @@ reset state. Seed 1, post-route MHz, with the LUT4 count after synthesis:
 | `kp_key_rx` | `rx_clk` | 170.71 | 177.90 | 1,638 |
 | `kp_rx_fifo` | `rx_clk` / `eng_clk` | 182.18 / 133.30 | 233.81 / 143.60 | 1,452 |
 | `kp_sram_port` | `sram_clk` / `eng_clk` | **169.20** / 110.22 | 200.00 / 129.94 | 3,244 |
+| `kp_sram_port`, re-timed afterwards | `sram_clk` / `eng_clk` | 187.72 / 115.13 | 206.31 / 134.03 | 3,238 |
 | `kp_result_asm` | `tx_clk` / `eng_clk` | 186.74 / 137.84 | 207.30 / 154.27 | 2,128 |
 | `kp_host` | `reg_clk` / `eng_clk` | 93.31 / 145.73 | 101.43 / 150.08 | 1,334 |
 | `kp_sched` | `eng_clk` | 112.30 | 134.52 | 3,868 |
 | `kp_engine` | `eng_clk` | 112.49 | 139.80 | 15,502 |
 
-Every unit passes on grade 8. On grade 7 every unit passes but the SRAM
-port, whose `sram_clk` reached 169.20 MHz against 177.78 on seed 1. The
-re-timed controller alone passed (178.92 MHz on seed 1 before the second
-return FIFO), and the two return FIFOs added a free-count compare and
-subtract on `sram_clk`:
+Every unit passes on grade 8. At commit 6f6bc3b every unit passed on grade 7
+but the SRAM port, whose `sram_clk` reached 169.20 MHz against 177.78 on
+seed 1. The two return FIFOs had added a free-count compare and subtract on
+`sram_clk`:
 
 ```
   clk-to-q 0.46 0.46 sram_ret_free_held_TRELLIS_FF_Q_1.Q
@@ -52,9 +52,18 @@ subtract on `sram_clk`:
 FAIL sram_clk 169.20 MHz at 177.78
 ```
 
-Moving the compare and the decrement into the first register of that count
-gave 172.21 MHz on seed 1 and 155.79 MHz on seed 2, where the worst path was
-the read calibration's marker test into the delay tap reset. That change is
-not in the design, and the SRAM port stays a listed miss on grade 7. The
-full design on grade 7 keeps `sram_clk` at 157.53 MHz against 133.33 on the
-committed seed (`top-pnr-grade7.md`, run 3).
+The port was then re-timed as `ooc-host-sram-port.md` describes (section
+"Return room, calibration pop and ECC correction"). The compare and the
+subtraction of the free count now sit in separate registers, the
+calibration pops from a flop, each return FIFO gets its own write enable and
+reset flops, and the ECC correction no longer waits for the error class.
+No cycle was added between a tail request and its answer. The row
+"re-timed afterwards" gives `make ooc-units UNITS=kp_sram_port` on that RTL,
+and it passes on both grades. The worst `sram_clk` path on grade 7 is now
+the write request FIFO's empty flag behind the queue head's pop (5.33 ns).
+
+```
+== kp_sram_port, grade 7, seed 1: PASS
+PASS sram_clk 187.72 MHz at 177.78
+PASS eng_clk 115.13 MHz at 96.01
+```
