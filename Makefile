@@ -38,7 +38,7 @@ RUN ?= pnr-grade$(GRADE)
 YOSYS_VERSION = $(shell yosys -V 2>/dev/null)
 NEXTPNR_VERSION = $(shell nextpnr-ecp5 --version 2>&1 | head -1)
 
-.PHONY: FORCE ci synth-grades pack-check-grades release lint synth pack-check clock-net-check pin-check pin-plan pnr pnr-seeds crossing-check pad-check latency bit floorplan report ooc ooc-result ooc-units top-unit check-selftest clean-top
+.PHONY: FORCE ci synth-grades pack-check-grades release lint synth pack-check clock-net-check pin-check pin-plan pnr pnr-seeds crossing-check pad-check pad-check-seeds latency bit floorplan report ooc ooc-result ooc-units top-unit check-selftest clean-top
 
 $(BUILD):
 	mkdir -p $@
@@ -110,17 +110,10 @@ clock-net-check: $(BUILD)/$(TOP).json $(LPF)
 # Place and route
 # Every clock carries an LPF FREQUENCY, and nextpnr fails the run when a
 # clock misses it. One thread per run, so seeds run side by side.
-# flow/pll_sites.py fixes the PLL sites before packing, and flow/sram_pads.py
-# keeps the flops that feed the SRAM I/O registers beside their pads.
-PNR_SCRIPTS := flow/pll_sites.py flow/sram_pads.py
-
-# QSPI_REGION=1 also holds the QSPI target beside its pads. It fixes the
-# host port's pad margins but costs engine-clock closure (QSPI placement
-# record), so it is off by default.
-ifeq ($(QSPI_REGION),1)
-PNR_SCRIPTS += flow/qspi_pads.py
-QSPI_PRE_PLACE := --pre-place flow/qspi_pads.py
-endif
+# flow/pll_sites.py fixes the PLL sites before packing, flow/sram_pads.py
+# keeps the flops that feed the SRAM I/O registers beside their pads, and
+# flow/qspi_pads.py fixes the QSPI pad-facing flops above their pads.
+PNR_SCRIPTS := flow/pll_sites.py flow/sram_pads.py flow/qspi_pads.py
 
 $(BUILD)/seed%/pnr.sha: $(BUILD)/$(TOP).json $(LPF) FORCE
 	@$(STAMP) $@ $(BUILD)/$(TOP).json $(LPF) $(PNR_SCRIPTS) --text "seed $*" --text "$(NEXTPNR_VERSION)"
@@ -128,7 +121,7 @@ $(BUILD)/seed%/pnr.sha: $(BUILD)/$(TOP).json $(LPF) FORCE
 $(BUILD)/seed%/routed.json: $(BUILD)/seed%/pnr.sha
 	@echo "pnr: seed $*, log in $(@D)/pnr.log"
 	$(NEXTPNR) --json $(BUILD)/$(TOP).json --lpf $(LPF) --placer static --seed $* --threads 1 \
-	  --pre-pack flow/pll_sites.py --pre-place flow/sram_pads.py $(QSPI_PRE_PLACE) \
+	  --pre-pack flow/pll_sites.py --pre-place flow/sram_pads.py --pre-place flow/qspi_pads.py \
 	  --textcfg $(@D)/$(TOP).config --report $(@D)/report.json --detailed-timing-report \
 	  --write $@.tmp --log $(@D)/pnr.log >/dev/null 2>&1 \
 	  || { grep -E '^ERROR|FAIL at' $(@D)/pnr.log | tail -12; exit 1; }
@@ -156,10 +149,22 @@ crossing-check:
 pad-check:
 	{ status=0; \
 	python3 scripts/pad_budget.py --grade $(GRADE) --figures doc/sram_timing.csv \
-	  --routed $(BUILD)/seed$(SEED)/routed.json --report $(BUILD)/seed$(SEED)/report.json || status=1; \
+	  --routed $(or $(ROUTED),$(BUILD)/seed$(SEED)/routed.json) --report $(BUILD)/seed$(SEED)/report.json \
+	  || status=1; \
 	python3 scripts/qspi_budget.py --grade $(GRADE) --figures doc/qspi_timing.csv \
-	  --routed $(BUILD)/seed$(SEED)/routed.json --report $(BUILD)/seed$(SEED)/report.json || status=1; \
+	  --routed $(or $(ROUTED),$(BUILD)/seed$(SEED)/routed.json) --report $(BUILD)/seed$(SEED)/report.json \
+	  || status=1; \
 	exit $$status; } 2>&1 | tee $(BUILD)/seed$(SEED)/pad-check.txt
+
+# Both pad budgets on every seed, since the pad margins must not depend on
+# the seed
+pad-check-seeds:
+	status=0; \
+	for seed in $(COMMITTED_SEED) $(OTHER_SEEDS); do \
+	  echo "pad-check: seed $$seed"; \
+	  $(MAKE) --no-print-directory pad-check SEED=$$seed | grep -E '^(FAIL|[0-9]+ passed)' || status=1; \
+	done; \
+	exit $$status
 
 # Worst-case answer latency from the routed clocks
 latency:
@@ -274,7 +279,7 @@ ci:
 # A release runs the implementation and the verification steps side by side
 # after synthesis, each with its own log, and prints their step lines. Its
 # rate runs take the engine clock of its own grade only.
-RELEASE_IMPLEMENTATION := pack-check pnr-seeds pin-check crossing-check pad-check latency bit report \
+RELEASE_IMPLEMENTATION := pack-check pnr-seeds pin-check crossing-check pad-check pad-check-seeds latency bit report \
   check-selftest ooc-result
 RELEASE_VERIFICATION := lint top-unit model-test sim sim-icarus sim-long sim-rate coverage sim-netlist mutants
 RELEASE_LOGS := $(BUILD)/release

@@ -772,10 +772,18 @@ on the rising edge alone. The target launches each nibble from flops clocked
 on the rising edge at which the host samples the nibble before, and the host
 samples it one clock later. The first nibble and the output enable leave at
 the rising edge of the ninth dummy clock, two clocks ahead of their sample.
-When ``qspi_cs_n`` rises, the asynchronous reset of ``drive`` turns the
-drivers off. ``qspi_sck`` enters on a configuration pin that has no path to
-the clock network other than general routing, so its delay to the flops is
-part of every path below. Each path starts and ends at a pin of the host.
+When ``qspi_cs_n`` rises, it turns the drivers off through the LUT that
+drives the enables, which also takes it directly. ``qspi_sck`` enters on a
+configuration pin that has no path to the clock network other than general
+routing, so its delay to the flops is part of every path below. Each path
+starts and ends at a pin of the host.
+
+Every data line goes straight into two flops, and each line is driven by
+one flop. ``flow/qspi_pads.py`` fixes these twelve flops and the enable LUT
+in the bottom logic row, above their pads, before placement, so that the
+routes of the budget are the same on every seed. The rest of the target
+works on the nibble taken one clock earlier, and only paths that nextpnr
+times at ``qspi_sck`` join it to the fixed cells.
 
 Figures
 ~~~~~~~
@@ -808,14 +816,15 @@ Method
 ~~~~~~
 
 Every time is measured from an edge of ``qspi_sck`` at the host's pin, and
-each term takes its early or late end, whichever is worse for the check.
-``C`` is the arrival of the edge at the target's flops (board trace ``b``,
-input buffer ``i``, the route from the pin to the DCCA and the global
-network). ``L`` is the delay from a flop's clock to a data pad and ``E`` to
-an enable pad through the LUT that gates the enable, clock to output
-included. ``E'`` is ``E`` without the clock to output. ``R`` is the delay
-from a data pad to a capture flop through any LUTs and ``S`` from
-``qspi_cs_n`` to a reset input. ``o`` and ``e`` are the output and enable buffers, ``h`` the host's
+each term takes its early or late end, whichever is worse for the check. ``C``
+is the arrival of the edge at the target's flops (board trace ``b``, input
+buffer ``i``, the route from the pin to the DCCA and the global network).
+``L`` is the delay from a flop's clock to a data pad and ``E`` to an enable
+pad through the LUT that gates the enable, clock to output included. ``E'`` is
+``E`` without the clock to output. ``R`` is the delay from a data pad to a
+capture flop through any LUTs and ``S`` from ``qspi_cs_n`` to a reset input.
+``S'`` is the delay from ``qspi_cs_n`` through the enable LUT to an enable
+pad. ``o`` and ``e`` are the output and enable buffers, ``h`` the host's
 output delay after its falling edge, ``tRQ`` the reset-to-output time of a
 flop and ``tREC`` its recovery and removal time.
 
@@ -833,7 +842,7 @@ flop and ``tREC`` its recovery and removal time.
    * - Target drives after the host has released
      - ``C + E + e + b``
    * - Lines released after ``qspi_cs_n`` rises
-     - ``16 ns - (b + i + S + tRQ + E' + e + b)``
+     - ``16 ns - (b + i + S' + e + b)``
    * - Command, address and write data setup
      - ``tLOW + C - (h + b + i + R) - tSU(flop)``
    * - Command, address and write data hold
@@ -851,12 +860,14 @@ clock, so the target may drive them from that edge on. The release after
 
 The check also fails when a QSPI pad is not LVCMOS33, when ``qspi_sck``
 feeds anything but one DCCA, when a launching or capturing flop is not on
-the rising edge of that clock, when a data output is driven by anything but
-``qspi_sck`` flops, or when the enable flop is not reset asynchronously while
-``qspi_cs_n`` is high. It evaluates the LUT that drives the enable pads and
+the rising edge of that clock, or when a data output is driven by anything
+but ``qspi_sck`` flops. It evaluates the LUT that drives the enable pads and
 fails unless that LUT turns the drivers off, whatever its other inputs,
-while the flop is in reset. The register-reset and PLL-lock inputs of that
-LUT come from other clocks and are not timed here.
+while ``qspi_cs_n`` is high. Where ``qspi_cs_n`` does not feed that LUT, the
+check takes the release through the asynchronous reset of the enable flop
+instead (``tRQ`` and ``E'`` in place of the LUT path) and fails unless that
+flop is reset while ``qspi_cs_n`` is high. The register-reset and PLL-lock
+inputs of that LUT come from other clocks and are not timed here.
 
 Results
 ~~~~~~~

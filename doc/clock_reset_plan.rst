@@ -509,9 +509,9 @@ stands for one index or one part of a name.
      - Write, read and done toggles, with the address and data they hand over
      - Toggles, ``kp_sync``
      - ``host.u_toggle_sync``
-     - ``host.u_target.write_addr``, ``host.u_target.write_data``,
-       ``host.u_target.write_first``, ``host.u_target.read_addr``,
-       ``host.u_target.done_addr``
+     - ``host.u_target.write_addr``, ``host.u_target.write_high``,
+       ``host.u_target.write_low``, ``host.u_target.write_first``,
+       ``host.u_target.read_addr``, ``host.u_target.done_addr``
      - 20.0 ns
      - Delay
    * - ``reg_clk``
@@ -646,7 +646,7 @@ resolves late, and one to act. The target changes a handed-over address or
 data word no sooner than 8 ``qspi_sck`` clocks (160 ns) after its toggle, so
 the register side always reads a settled value. A read request is answered
 in ``read_data`` within those four cycles. The target takes ``read_data`` on
-a rising edge of ``qspi_sck``, 9 clocks (180 ns) after the request for the
+a rising edge of ``qspi_sck``, 8 clocks (160 ns) after the request for the
 first word and 7 clocks (140 ns) after it for the next words. With the
 routed delays of the toggle and of ``read_data`` inside their 20 ns bounds,
 the data are settled at most 120 ns after the request, which leaves 20 ns
@@ -658,8 +658,9 @@ rising edge of the next transfer clears it. Its set can be released against
 a different input only on that first edge, and a flop that goes metastable
 there resolves in the two-flop synchronizer behind it. The target reads the
 synchronized value from the fourth rising edge on, two edges before it can
-hand over its first request. ``blocked`` also gates the output enable
-directly, so the data lines are released as soon as a reset starts.
+hand over its first request. ``blocked`` and ``qspi_cs_n`` also gate the
+output enable directly, so the data lines are released as soon as a reset
+starts or the transfer ends.
 
 The routed check covers the delays of these crossings (the rows above). The
 cycle counts and the host's timing rest on the argument of this section and

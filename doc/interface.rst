@@ -598,9 +598,11 @@ follow each other at the minimum ``qspi_cs_n`` high time below.
 
 A write takes effect within 80 ns of the rising edge of ``qspi_sck`` that
 samples its last nibble. A read returns the value that the register holds at
-one moment in the 80 ns after the last address clock for the first word, and
+one moment in the 80 ns after the first dummy clock for the first word, and
 in the 80 ns after the first data clock of the word before it for every later
-word.
+word. The target takes every nibble from the host into a flop beside its pad
+and works on it one clock later, except the last nibble of a write word, so
+the first read request leaves at the first dummy clock.
 
 A register domain reset or a loss of its PLL lock refuses every transfer
 that it meets, whether the transfer starts during the reset or the reset

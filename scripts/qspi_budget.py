@@ -413,9 +413,31 @@ def main():
                 if reset and design.driver(flop, "LSR") == (pads[SELECT_PORT], "O"):
                     release_paths.append((name, pad, flop, luts))
 
-        # Release when qspi_cs_n rises, through the asynchronous reset of an enable flop
-        release = {}
+        # Release when qspi_cs_n rises, straight through the enable LUT where qspi_cs_n feeds it
+        # and turns the driver off whatever its other inputs, or else through the asynchronous
+        # reset of an enable flop
+        release, direct = {}, {}
+        for name, pad in data_pads:
+            lut_cell, _ = design.driver(pad, "T")
+            if design.cells[lut_cell]["type"] != "TRELLIS_COMB":
+                continue
+            inputs = [p for p in "ABCD" if design.cells[lut_cell]["connections"].get(p)
+                      and design.driver(lut_cell, p) == (pads[SELECT_PORT], "O")]
+            if len(inputs) != 1:
+                continue
+            text = str(design.cells[lut_cell]["parameters"].get("INITVAL", "")).strip()
+            if len(text) != 16 or set(text) - {"0", "1"}:
+                raise BudgetError(f"{lut_cell}: cannot parse INITVAL {text!r}")
+            table = int(text, 2)
+            position = "ABCD".index(inputs[0])
+            if not all((table >> index) & 1 for index in range(16) if (index >> position) & 1):
+                raise BudgetError(f"{lut_cell} takes {SELECT_PORT} but does not turn off the {name} driver "
+                                  f"while it is high")
+            found = design.arrivals(pads[SELECT_PORT], "O", (0.0, 0.0), {lut_cell})
+            direct[name] = reached(found, pad, "T", SELECT_PORT)
         for name, pad, flop, luts in release_paths:
+            if name in direct:
+                continue
             parameters = design.cells[flop]["parameters"]
             if parameters.get("SRMODE") != "ASYNC" or parameters.get("LSRMUX", "LSR") != "LSR":
                 raise BudgetError(f"{flop} is not reset asynchronously while {SELECT_PORT} is high")
@@ -441,8 +463,9 @@ def main():
             reset_arrival = reached(design.arrivals(pads[SELECT_PORT], "O", (0.0, 0.0)), flop, "LSR", SELECT_PORT)
             to_enable = reached(design.arrivals(flop, "Q", (0.0, 0.0), luts), pad, "T", flop)
             release[name] = (reset_arrival, to_enable)
-        if len(release) != len(data_pads):
-            raise BudgetError(f"{len(release)} of {len(data_pads)} data lines are released by {SELECT_PORT}")
+        if len(release) + len(direct) != len(data_pads):
+            raise BudgetError(f"{len(release) + len(direct)} of {len(data_pads)} data lines are released by "
+                              f"{SELECT_PORT}")
 
         # command, address and write data, and qspi_cs_n, at their capture flops
         captures, resets, selects = [], [], []
@@ -451,6 +474,8 @@ def main():
             if not found:
                 raise BudgetError(f"{name} reaches no flop")
             for (flop, port), arrival in sorted(found.items()):
+                if name == SELECT_PORT and port == "T" and flop in [pad for _, pad in data_pads]:
+                    continue
                 if design.cells[flop]["type"] != "TRELLIS_FF" or port not in ("DI", "M", "CE", "LSR"):
                     raise BudgetError(f"{name} reaches {flop}.{port}, which is not a flop input")
                 on_clock(flop)
@@ -522,11 +547,18 @@ def main():
         for name, (reset_arrival, to_enable) in release.items():
             released[name] = (board[1] + into[1] + reset_arrival[1] + reset_to_output + to_enable[1]
                               + enabled[1] + board[1])
+        for name, to_enable in direct.items():
+            released[name] = board[1] + into[1] + to_enable[1] + enabled[1] + board[1]
         late_release = max(released, key=released.get)
-        reset_arrival, to_enable = release[late_release]
-        print(f"release of {late_release}: {board[1]:.3f} + {into[1]:.3f} + {reset_arrival[1]:.3f} routed to the "
-              f"reset + {reset_to_output:.3f} + {to_enable[1]:.3f} routed to the enable + {enabled[1]:.3f} + "
-              f"{board[1]:.3f} = {released[late_release]:.3f} ns")
+        if late_release in direct:
+            print(f"release of {late_release}: {board[1]:.3f} + {into[1]:.3f} + {direct[late_release][1]:.3f} "
+                  f"routed through the enable LUT + {enabled[1]:.3f} + {board[1]:.3f} = "
+                  f"{released[late_release]:.3f} ns")
+        else:
+            reset_arrival, to_enable = release[late_release]
+            print(f"release of {late_release}: {board[1]:.3f} + {into[1]:.3f} + {reset_arrival[1]:.3f} routed to "
+                  f"the reset + {reset_to_output:.3f} + {to_enable[1]:.3f} routed to the enable + "
+                  f"{enabled[1]:.3f} + {board[1]:.3f} = {released[late_release]:.3f} ns")
         margin = high("cs_high_after_read") - released[late_release]
         tally.check(f"lines released within the {high('cs_high_after_read'):g} ns {SELECT_PORT} high time",
                     margin >= 0, f"{margin:+.3f} ns ({late_release} released {released[late_release]:.3f} ns "

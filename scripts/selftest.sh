@@ -262,5 +262,22 @@ json.dump(report, open(sys.argv[2], "w"))' "$routed_dir/report.json" "$scratch/n
 expect_failure qspi-missing-net "FAIL routed delays agree with nextpnr: .* is not in the report" \
   python3 scripts/qspi_budget.py --routed "$routed_dir/routed.json" --report "$scratch/no_select_net.json"
 
+# QSPI budget: the enable LUT keeps the drivers on while qspi_cs_n is high
+python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+module = next(iter(design["modules"].values()))
+cells = module["cells"]
+bits = {}
+for name, net in module["netnames"].items():
+    for bit in net["bits"]:
+        bits[bit] = name
+pad = next(c for c in cells.values() if c["type"] == "TRELLIS_IO" and bits.get(c["connections"]["B"][0]) == "qspi_io[0]")
+enable = pad["connections"]["T"][0]
+lut = next(c for c in cells.values() if c["type"] == "TRELLIS_COMB" and c["connections"].get("F") == [enable])
+lut["parameters"]["INITVAL"] = "0" * 16
+json.dump(design, open(sys.argv[2], "w"))' "$routed_dir/routed.json" "$scratch/enable_held.json"
+expect_failure qspi-enable-held "FAIL budget inputs: .*does not turn off the qspi_io" \
+  python3 scripts/qspi_budget.py --routed "$scratch/enable_held.json" --report "$routed_dir/report.json"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -39,7 +39,7 @@ module kp_qspi_target (
   logic [2:0]  nibble;
   logic [7:0]  command;
   logic [15:0] word_addr;
-  logic [27:0] shift_in;
+  logic [23:0] shift_in;
   logic        pair_second;
   logic        refused;
   logic        cut;
@@ -48,14 +48,35 @@ module kp_qspi_target (
   logic        reading;
   logic        writing;
   logic        data_edge;
+  logic        data_edge_seen;
+  logic        word_end;
   logic [15:0] next_addr;
   logic [15:0] addr_in;
+  logic [27:0] write_high;
+  logic [3:0]  write_low;
+
+  // Pad-facing flops
+  // Every line goes straight into exactly two flops, which flow/qspi_pads.py
+  // places beside the pads. The rest of the target works on the nibble of
+  // the edge before (nibble_seen), so its place does not move the pad margins.
+  // Only the last nibble of a write word is taken in its own edge, because
+  // no later edge may come.
+  (* keep *) logic [3:0] nibble_seen;
 
   assign reading   = command == CMD_READ;
   assign writing   = command == CMD_WRITE;
   assign data_edge = (writing && count >= 5'd6) || (reading && count >= 5'd16);
+  assign word_end  = accepting && writing && data_edge && nibble == 3'd7;
   assign next_addr = (word_addr == TW_PORT) ? word_addr : word_addr + 16'd1;
-  assign addr_in   = {word_addr[11:0], qspi_io_i};
+  assign addr_in   = {word_addr[11:0], nibble_seen};
+
+  assign write_data = {write_high, write_low};
+
+  always_ff @(posedge qspi_sck) begin
+    nibble_seen <= qspi_io_i;
+    if (word_end)
+      write_low <= qspi_io_i;
+  end
 
   // Port interruption
   // A register reset or PLL loss sets cut at once, even while the host has paused qspi_sck,
@@ -98,30 +119,32 @@ module kp_qspi_target (
     end
   end
 
-  // Sample on the rising edge
+  // Take each nibble one edge late
   always_ff @(posedge qspi_sck) begin
-    if (count < 5'd2)
-      command <= {command[3:0], qspi_io_i};
-    else if (count < 5'd6)
+    data_edge_seen <= data_edge;
+
+    if (count >= 5'd1 && count < 5'd3)
+      command <= {command[3:0], nibble_seen};
+    else if (count >= 5'd3 && count < 5'd7)
       word_addr <= addr_in;
 
-    if (data_edge) begin
-      shift_in <= {shift_in[23:0], qspi_io_i};
-      if (nibble == 3'd7)
-        word_addr <= next_addr;
-    end
+    if (data_edge_seen)
+      shift_in <= {shift_in[19:0], nibble_seen};
+    if (data_edge && nibble == 3'd7)
+      word_addr <= next_addr;
   end
 
   // Hand over complete words and read requests
+  // The first read request waits for the edge after the last address nibble.
   always_ff @(posedge qspi_sck) begin
-    if (accepting && reading && count == 5'd5) begin
+    if (accepting && reading && count == 5'd6) begin
       read_addr   <= addr_in;
       toggle_read <= ~toggle_read;
     end
 
-    if (accepting && writing && data_edge && nibble == 3'd7) begin
+    if (word_end) begin
       write_addr   <= word_addr;
-      write_data   <= {shift_in, qspi_io_i};
+      write_high   <= {shift_in, nibble_seen};
       write_first  <= !pair_second;
       toggle_write <= ~toggle_write;
     end
@@ -141,7 +164,7 @@ module kp_qspi_target (
   // Each nibble leaves on the rising edge at which the host samples the one before, so it
   // has a full clock to reach the host. The drivers turn on with the first nibble at the
   // ninth dummy clock, which gives the output enable two clocks. The first word is taken
-  // from read_data nine clocks after its request and the next ones seven clocks after
+  // from read_data eight clocks after its request and the next ones seven clocks after
   // theirs, and the register side answers within four reg_clk cycles.
   logic [31:0] shift_out;
   logic        drive;
@@ -159,8 +182,10 @@ module kp_qspi_target (
     if (reading && count >= 5'd14 && count != 5'd15)
       shift_out <= load_word ? read_data : {shift_out[27:0], 4'd0};
 
-  // Release the lines at once in reset, ahead of the synchronizer
+  // Release the lines at once in reset and when qspi_cs_n rises
+  // The enable takes qspi_cs_n directly as well as through the drive flop's
+  // reset, so that the release does not depend on where that flop is placed.
   assign qspi_io_o  = shift_out[31:28];
-  assign qspi_io_oe = drive && !blocked;
+  assign qspi_io_oe = drive && !blocked && !qspi_cs_n;
 
 endmodule

@@ -25,6 +25,7 @@ module kp_scrub
   logic [15:0] address;
   logic       last_entry;
   logic       chip_wrap;
+  logic       chip_wrapped;
   logic       sram_finish;
   logic       chip_complete;
   logic       sram_complete;
@@ -86,7 +87,12 @@ module kp_scrub
   end
 
   // Count a pass once both sweeps have finished one since the last count
-  assign chip_next = chip_complete || chip_wrap;
+  // The wrap of the on-chip sweep is registered first, because scrub_ready
+  // comes from the scheduler's grant logic late in the cycle.
+  always_ff @(posedge eng_clk)
+    chip_wrapped <= chip_wrap;
+
+  assign chip_next = chip_complete || chip_wrapped;
   assign sram_next = sram_complete || sram_finish;
 
   always_ff @(posedge eng_clk) begin

@@ -184,8 +184,11 @@ module tb_scrub;
     taken_before = chip_taken;
     eng_rst = 1'b0;
     wait_passes(1, 400000);
+
+    // The pass is counted two cycles after the last on-chip entry is taken,
+    // so up to two entries of the next sweep may be taken by then.
     check("engine reset restarts both sweeps at address 0", chip_wrong == 0 && sram_wrong == 0
-          && chip_taken - taken_before - CHIP_SLOTS inside {0, 1} && passes == 1);
+          && chip_taken - taken_before - CHIP_SLOTS inside {0, 1, 2} && passes == 1);
 
     $display("SRAM sweep longer than the on-chip sweep");
     set_words(500000);

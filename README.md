@@ -59,8 +59,7 @@ caught. Full-size runs are separate targets:
 | `make release` | Every full-size result from a clean checkout: synthesis, then the implementation steps (packing, four seeds, pins, crossings, pads, latency, bitstream, report, checker self-test, out-of-context baseline) and the verification steps (lint, clock bench, model tests, CI and long testbenches, four-state run, rate runs, coverage, netlist smoke test, planted faults) side by side |
 
 Set `GRADE=7` for the grade 7 build (engine clock 72 MHz). The grade sets
-`KP_GRADE` and the engine clock for every tool. `QSPI_REGION=1` adds the
-QSPI placement region to place and route (`runs/qspi-placement-grade8.md`).
+`KP_GRADE` and the engine clock for every tool.
 
 `build/` may be a link to a folder under `/var/cache`. A build stage is redone
 when the content of its inputs changes.

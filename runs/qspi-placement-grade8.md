@@ -107,3 +107,28 @@ no simulation used the new placements. The self-test case of a slow host
 (`qspi-slow-host`) asked for 9 ns of host setup, which the shorter routes
 of the block region met, so it now asks for 12 ns, more than any placement
 can leave.
+
+## Region on the grade 7 RTL, both grades
+
+The block region was tried again on commit 3afe2b6 (the grade 7 RTL, before
+the pad-facing flops) with `QSPI_REGION=1`, seeds 1 to 4 of each grade side
+by side. After placement nextpnr estimated `eng_clk` far below its target on
+every seed, yet five of the six runs that finished routing met every clock.
+Seed 1 of both grades was stopped while routing, once the fixed pad-facing
+flops below were ready to place.
+
+| Grade | Seed | `eng_clk` after placement | `eng_clk` routed | Other clocks | QSPI checks |
+|---|---|---|---|---|---|
+| 7 (72) | 1 | 64.29 | stopped | | |
+| 7 (72) | 2 | 60.45 | 82.67 | met | 11 of 11 |
+| 7 (72) | 3 | 52.16 | 79.26 | `rx_clk` 119.46 FAIL, `tx_clk` 136.48 | not run (no routed design) |
+| 7 (72) | 4 | 60.14 | 83.15 | met | 11 of 11 |
+| 8 (90) | 1 | 71.90 | stopped | | |
+| 8 (90) | 2 | 64.69 | 93.23 | met | 11 of 11 |
+| 8 (90) | 3 | 64.18 | 90.76 | met | 11 of 11 |
+| 8 (90) | 4 | 64.88 | 91.55 | met | 11 of 11 |
+
+The region keeps the pad margins, but it holds 35 flops and 13 LUTs of the
+target in the corner and the rest of the host port follows them, which
+leaves `eng_clk` on grade 8 within 0.76 to 3.23 MHz of its target and cost
+`rx_clk` on one grade 7 seed.
