@@ -37,6 +37,7 @@ reset state. Seed 1, post-route MHz, with the LUT4 count after synthesis:
 | `kp_sram_port`, re-timed afterwards | `sram_clk` / `eng_clk` | 187.72 / 115.13 | 206.31 / 134.03 | 3,238 |
 | `kp_result_asm` | `tx_clk` / `eng_clk` | 186.74 / 137.84 | 207.30 / 154.27 | 2,128 |
 | `kp_host` | `reg_clk` / `eng_clk` | 93.31 / 145.73 | 101.43 / 150.08 | 1,334 |
+| `kp_host`, pad-facing QSPI flops (commit 31adc65) | `reg_clk` / `eng_clk` / `qspi_sck` | 92.47 / 145.92 / 179.76 | 107.50 / 148.96 / 193.39 | 1,296 (grade 7), 1,323 (grade 8) |
 | `kp_sched` | `eng_clk` | 112.30 | 134.52 | 3,868 |
 | `kp_engine` | `eng_clk` | 112.49 | 139.80 | 15,502 |
 

@@ -132,3 +132,56 @@ The region keeps the pad margins, but it holds 35 flops and 13 LUTs of the
 target in the corner and the rest of the host port follows them, which
 leaves `eng_clk` on grade 8 within 0.76 to 3.23 MHz of its target and cost
 `rx_clk` on one grade 7 seed.
+
+## Pad-facing flops fixed above the pads
+
+Cause. Every QSPI check that missed on a seed was a route between a pad and
+the target: the data lines ran through LUTs into five registers
+(`command`, `word_addr`, `shift_in`, `write_data`, `read_addr`), and the
+release after `qspi_cs_n` went through the reset of `drive` and back. Any
+constraint that held those cells held the whole target.
+
+Fix. Each data line now goes straight into two flops, `nibble_seen` (every
+edge) and `write_low` (the last nibble of a write word, the only nibble
+that must be taken in its own edge), and is driven by one flop
+(`shift_out[31:28]`). The enable LUT takes `qspi_cs_n` directly.
+`flow/qspi_pads.py` fixes these twelve flops and the LUT in row 93, above
+the pads, and leaves every other cell to the placer. The rest of the target
+works on `nibble_seen`, one clock late, so the first read request leaves at
+the first dummy clock (8 clocks ahead of its data).
+
+The change (on top of commit 3bee12e, before the SRAM port re-timing) was
+placed and routed on seeds 1 to 4 of both grades side by side. Seeds 1 and
+3 of grade 7 and seed 1 of grade 8 were stopped while routing, once the
+release runs were due.
+
+| Grade | Seed | `eng_clk` | Other clocks | QSPI checks | Release after `qspi_cs_n` |
+|---|---|---|---|---|---|
+| 7 (72) | 2 | 73.58 | met | 11 of 11 | 7.697 ns |
+| 7 (72) | 4 | 83.04 | met | 11 of 11 | 7.533 ns |
+| 8 (90) | 2 | 98.99 | met | 11 of 11 | 7.012 ns |
+| 8 (90) | 3 | 83.98 FAIL | met | 11 of 11 | 6.883 ns |
+| 8 (90) | 4 | 97.44 | met | 11 of 11 | 6.872 ns |
+
+```
+release of qspi_io[3]: 0.500 + 1.055 + 2.859 routed through the enable LUT + 2.783 + 0.500 = 7.697 ns
+11 passed, 0 failed
+```
+
+The `eng_clk` miss on grade 8 seed 3, and the thin grade 7 seed 2, were one
+path that had not limited before: the scheduler's write grant through
+`scrub_ready` and the scrubber's pass count into the reset of
+`chip_complete`, seven LUTs with 5.9 ns of routing on grade 8:
+
+```
+  clk-to-q 0.40 0.40 sched.update.write_ok_TRELLIS_FF_Q.Q
+  route 2.93 8.05 scrub.chip_next
+  route 2.70 10.94 scrub.sram_next_LUT4_D_Z[1]
+  setup 0.29 11.91 scrub.chip_complete_TRELLIS_FF_Q.LSR
+```
+
+The scrubber now registers the wrap of its on-chip sweep before it counts a
+pass, so the count comes one cycle later and the path ends at that flop.
+The release runs place the design with both changes. The placement picture
+of grade 8 seed 2 is `runs/pnr-qspi-fixed/placement.png`, with the host port
+(white) in the lower left.
