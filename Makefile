@@ -256,7 +256,7 @@ top-unit: | $(BUILD)
 
 # Checks of the checkers
 check-selftest:
-	bash scripts/selftest.sh $(BUILD)/selftest $(BUILD)/seed$(SEED)
+	bash scripts/selftest.sh $(BUILD)/selftest $(BUILD)/seed$(SEED) $(GRADE)
 
 # Both grades, side by side, for CI
 GRADES := 8 7

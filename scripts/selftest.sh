@@ -8,6 +8,9 @@ set -u
 
 scratch=${1:-build/top/selftest}
 routed_dir=${2:-build/top/grade8/seed1}
+# the speed grade of the routed run, which the pad budgets read their
+# device figures for
+grade=${3:-8}
 mkdir -p "$scratch"
 passed=0
 failed=0
@@ -121,9 +124,9 @@ expect_failure bench-short-soft-reset "FAIL soft reset 1 lasts 64 to 72" \
     sim/primitives/*.v && vvp -n $scratch/short.vvp"
 
 # pad budget: a figure missing for the grade
-grep -v '^input_buffer,8,' doc/sram_timing.csv >"$scratch/no_input_buffer.csv"
-expect_failure pad-missing-figure "no grade 8 figure for input_buffer" \
-  python3 scripts/pad_budget.py --figures "$scratch/no_input_buffer.csv" \
+grep -v "^input_buffer,$grade," doc/sram_timing.csv >"$scratch/no_input_buffer.csv"
+expect_failure pad-missing-figure "no grade $grade figure for input_buffer" \
+  python3 scripts/pad_budget.py --grade "$grade" --figures "$scratch/no_input_buffer.csv" \
   --routed "$routed_dir/routed.json" --report "$routed_dir/report.json"
 
 # pad budget: the routed report has lost the capture net of one data bit
@@ -132,7 +135,7 @@ report = json.load(open(sys.argv[1]))
 report["detailed_net_timings"] = [n for n in report["detailed_net_timings"] if n["net"] != "sram_dq_i[5]"]
 json.dump(report, open(sys.argv[2], "w"))' "$routed_dir/report.json" "$scratch/no_capture_net.json"
 expect_failure pad-missing-net "no sram_cap_clk flop loads .*sram_dq\[5\]" \
-  python3 scripts/pad_budget.py --routed "$routed_dir/routed.json" --report "$scratch/no_capture_net.json"
+  python3 scripts/pad_budget.py --grade "$grade" --routed "$routed_dir/routed.json" --report "$scratch/no_capture_net.json"
 
 # crossing check: an arc between two clocks that the plan does not list
 cat >"$scratch/unlisted_report.json" <<'EOF'
@@ -232,9 +235,9 @@ driver(top, pad(top, "sram_a", 0)["connections"]["IOLDO"][0])["parameters"]["CLK
 json.dump(design, open(sys.argv[3], "w"))' "$routed_dir/routed.json" "$scratch/enable_in_fabric.json" \
   "$scratch/rising_io_register.json"
 expect_failure pad-enable-in-fabric "sram_dq\[3\]: the tristate is not registered in its I/O cell" \
-  python3 scripts/pad_budget.py --routed "$scratch/enable_in_fabric.json" --report "$routed_dir/report.json"
+  python3 scripts/pad_budget.py --grade "$grade" --routed "$scratch/enable_in_fabric.json" --report "$routed_dir/report.json"
 expect_failure pad-rising-io-register "sram_a\[0\]: .* does not take the falling edge" \
-  python3 scripts/pad_budget.py --routed "$scratch/rising_io_register.json" --report "$routed_dir/report.json"
+  python3 scripts/pad_budget.py --grade "$grade" --routed "$scratch/rising_io_register.json" --report "$routed_dir/report.json"
 
 # pad budget: the route into one I/O register takes 3 ns longer
 python3 -c 'import json, sys
@@ -244,14 +247,14 @@ endpoint = next(e for n in report["detailed_net_timings"] for e in n["endpoints"
 endpoint["delay"] = [d + 3.0 for d in endpoint["delay"]]
 json.dump(report, open(sys.argv[2], "w"))' "$routed_dir/report.json" "$scratch/slow_io_register.json"
 expect_failure pad-slow-half-cycle "FAIL half cycle into the I/O registers" \
-  python3 scripts/pad_budget.py --routed "$routed_dir/routed.json" --report "$scratch/slow_io_register.json"
+  python3 scripts/pad_budget.py --grade "$grade" --routed "$routed_dir/routed.json" --report "$scratch/slow_io_register.json"
 
 # QSPI budget: a host that needs more setup than a clock leaves
 # 12 ns is more than the 11.8 ns that the clock, buffer and board figures
 # leave of the 20 ns clock, so the case fails whatever the placement.
 sed 's/^host_setup,all,2.0,2.0,/host_setup,all,12.0,12.0,/' doc/qspi_timing.csv >"$scratch/slow_host.csv"
 expect_failure qspi-slow-host "FAIL read data setup at the host" \
-  python3 scripts/qspi_budget.py --figures "$scratch/slow_host.csv" \
+  python3 scripts/qspi_budget.py --grade "$grade" --figures "$scratch/slow_host.csv" \
   --routed "$routed_dir/routed.json" --report "$routed_dir/report.json"
 
 # QSPI budget: the routed report has lost the qspi_cs_n net
@@ -260,7 +263,7 @@ report = json.load(open(sys.argv[1]))
 report["detailed_net_timings"] = [n for n in report["detailed_net_timings"] if n["net"] != "qspi_cs_n$TRELLIS_IO_IN"]
 json.dump(report, open(sys.argv[2], "w"))' "$routed_dir/report.json" "$scratch/no_select_net.json"
 expect_failure qspi-missing-net "FAIL routed delays agree with nextpnr: .* is not in the report" \
-  python3 scripts/qspi_budget.py --routed "$routed_dir/routed.json" --report "$scratch/no_select_net.json"
+  python3 scripts/qspi_budget.py --grade "$grade" --routed "$routed_dir/routed.json" --report "$scratch/no_select_net.json"
 
 # QSPI budget: the enable LUT keeps the drivers on while qspi_cs_n is high
 python3 -c 'import json, sys
@@ -277,7 +280,7 @@ lut = next(c for c in cells.values() if c["type"] == "TRELLIS_COMB" and c["conne
 lut["parameters"]["INITVAL"] = "0" * 16
 json.dump(design, open(sys.argv[2], "w"))' "$routed_dir/routed.json" "$scratch/enable_held.json"
 expect_failure qspi-enable-held "FAIL budget inputs: .*does not turn off the qspi_io" \
-  python3 scripts/qspi_budget.py --routed "$scratch/enable_held.json" --report "$routed_dir/report.json"
+  python3 scripts/qspi_budget.py --grade "$grade" --routed "$scratch/enable_held.json" --report "$routed_dir/report.json"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
