@@ -496,10 +496,11 @@ The unqueued total is ``7 Trx + 106 Teng + 19 Tsram + 11 Ttx``, which is
 
 Both grades meet the limit by this sum, with 0.60 µs to spare on grade 8 and
 0.13 µs on grade 7. ``make latency`` printed these totals on the committed
-seed of each grade in run 3 of the grade 7 place-and-route record
-(``runs/pnr-grade7-run3/latency.txt`` and ``runs/pnr-grade8-run3/latency.txt``),
-where it read the constraint of each clock from the routed report and found
-every clock met. The release 1.0 sum had a 64-word training burst (0.533 µs) in place of the
+seed of each grade in the release 2.0 run (commit 7d8955c,
+``runs/release-2.0-grade8/latency.txt`` and
+``runs/release-2.0-grade7/latency.txt``), where it read the constraint of
+each clock from the routed report and found every clock met. The release 1.0
+sum had a 64-word training burst (0.533 µs) in place of the
 piece and no tail term, 2.64 µs at 90 MHz and 3.14 µs at 72 MHz. With one
 SRAM answer per engine cycle the tail term alone was 35 cycles at 72 MHz,
 which gave 3.20 µs.
@@ -641,8 +642,8 @@ cycle, because it ignores the clock inversion in the I/O logic, so its Fmax
 report says nothing about the half cycle. ``make pad-check`` makes the last
 check itself on every one of the 94 registers. For the same reason the
 placer sees no pressure to put the fabric flops near their pads, so
-``flow/sram_pads.py`` holds each of them within three columns of its pad and
-in the top five rows before placement. The route from the controller to a
+``flow/sram_pads.py`` holds each of them within six columns of its pad and in
+rows 1 to 9 before placement. The route from the controller to a
 flop beside a far pad then falls inside the full ``sram_clk`` cycle, which
 nextpnr does time. The hold of the I/O registers
 has half a cycle of margin and is not checked. ``make pad-check`` also fails
@@ -659,10 +660,10 @@ Results
 ~~~~~~~
 
 The margins below are the output of ``make pad-check`` on the committed
-seed of each grade. The grade 8 figures come from the release 1.0 run
-(commit 2162ad6, capture at 252 degrees) and the grade 7 figures from run 4
-of the grade 7 place-and-route record (commit 8a1bea9, capture at 279
-degrees, ``runs/pnr-grade7-run4/pad-check.txt``).
+seed of each grade in the release 2.0 run (commit 7d8955c, capture at
+252 degrees on grade 8 and 279 degrees on grade 7,
+``runs/release-2.0-grade8/pad-check.txt`` and
+``runs/release-2.0-grade7/pad-check.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -693,20 +694,25 @@ degrees, ``runs/pnr-grade7-run4/pad-check.txt``).
      - +0.217 ns
      -
    * - Read data at the capture flop
-     - +0.417 ns (``sram_dq[35]``)
-     - +0.509 ns (``sram_dq[16]``)
-     - +0.345 ns (``sram_dq[35]``)
-     - +0.302 ns (``sram_dq[15]``)
+     - +0.316 ns (``sram_dq[33]``)
+     - +0.509 ns (``sram_dq[14]``)
+     - +0.754 ns (``sram_dq[0]``)
+     - +0.536 ns (``sram_dq[18]``)
    * - Calibration marker
-     - +1.273 ns (``sram_dq[35]``)
-     - +1.813 ns (``sram_dq[16]``)
-     - +1.187 ns (``sram_dq[35]``)
-     - +1.575 ns (``sram_dq[15]``)
+     - +1.172 ns (``sram_dq[33]``)
+     - +1.813 ns (``sram_dq[14]``)
+     - +1.596 ns (``sram_dq[0]``)
+     - +1.809 ns (``sram_dq[18]``)
    * - Half cycle into the I/O registers (94)
-     - +1.172 ns (``sram_dq[22]``)
+     - +0.981 ns (``sram_a[1]``)
      -
-     - +0.428 ns (``sram_dq[34]``)
+     - +0.633 ns (``sram_a[10]``)
      -
+
+``make pad-check-seeds`` ran both pad budgets on every seed of the release
+2.0 run. All four grade 7 seeds passed 13 of 13 SRAM checks and 11 of 11 QSPI
+checks, and on grade 8
+GRADE8-PADSEEDS.
 
 ``sram_adv_n`` is tied low and has no timing. Every output and enable leaves
 from its I/O cell, so the SRAM-side margins no longer depend on the
@@ -715,15 +721,17 @@ still sets the read and marker margins through the routes from the pads to
 the capture flops, and the half-cycle margin through the routes into the I/O
 registers.
 
-Two worked cases show where the margins come from. The output setup is
-7.5 - 0.151 + (0.739 + 1.819 + 0.45) - (4.125 + 1.018 + 1.819) - 0.60 - 1.5 -
-0.30 = +0.995 ns at the fast corner, where the late falling edge (55% duty
-cycle) sets the launch. The handover is (3.375 + 0.763 + 2.113) + 0.40 -
-(0.739 + 1.819 + 0.55 + 3.0) - 0.30 = +0.243 ns, so the FPGA turns its
-drivers on 0.24 ns after the SRAM has released the bus in the worst case. It
-is the smallest margin of the interface and rests on the assumed 3.0 ns
-``tKHQZ`` and the assumed duty cycle. The margins before the change, with
-every output launched from the fabric on the rising edge, were:
+Two worked cases on grade 8 show where the margins come from. The output
+setup is 7.5 - 0.151 + (0.739 + 1.819 + 0.45) - (4.125 + 1.018 + 1.819) -
+0.60 - 1.5 - 0.30 = +0.995 ns at the fast corner, where the late falling
+edge (55% duty cycle) sets the launch. The handover is (3.375 + 0.763 +
+2.113) + 0.40 - (0.739 + 1.819 + 0.55 + 3.0) - 0.30 = +0.243 ns, so the FPGA
+turns its drivers on 0.24 ns after the SRAM has released the bus in the worst
+case. It is the smallest margin of the interface and rests on the assumed
+3.0 ns ``tKHQZ`` and the assumed duty cycle. On grade 8, the margins before
+the change, with every output launched from the fabric on the rising edge
+(run 5 of the place-and-route record, ``runs/pad-check-grade8.md``), and
+after it (the release 1.0 run, commit 2162ad6) were:
 
 .. list-table::
    :header-rows: 1
@@ -753,12 +761,14 @@ every output launched from the fabric on the rising edge, were:
 The earlier figures did not count the duty cycle, which a rising-edge launch
 does not see.
 
-On grade 7 the slower input buffer and routes move the read data window
-later. At 252 degrees every one of the four grade 7 seeds of run 3 of the
-grade 7 place-and-route record missed the read data setup, by 0.218 to
-0.327 ns, with 0.864 to 1.005 ns of hold. At 279 degrees (run 4) all four
-seeds pass all 13 checks, with read data setup of +0.236 to +0.345 ns and
-hold of +0.302 to +0.443 ns. The handover (+0.217 ns) is then the smallest
+On grade 7 the slower input buffer and routes move the read data window later.
+At 252 degrees every one of the four grade 7 seeds of run 3 of the grade 7
+place-and-route record (commit 6f6bc3b) missed the read data setup, by 0.218
+to 0.327 ns, with 0.864 to 1.005 ns of hold. At 279 degrees (run 4, commit
+8a1bea9) all four seeds passed all 13 checks, with read data setup of +0.236
+to +0.345 ns and hold of +0.302 to +0.443 ns. In the release 2.0 run every
+grade 7 seed passes again, and the committed seed keeps +0.754 ns of read data
+setup and +0.536 ns of hold. The handover (+0.217 ns) is then the smallest
 margin of the grade 7 interface, and it rests on the same assumed ``tKHQZ``
 and duty cycle as on grade 8.
 
@@ -778,12 +788,12 @@ configuration pin that has no path to the clock network other than general
 routing, so its delay to the flops is part of every path below. Each path
 starts and ends at a pin of the host.
 
-Every data line goes straight into two flops, and each line is driven by
-one flop. ``flow/qspi_pads.py`` fixes these twelve flops and the enable LUT
-in the bottom logic row, above their pads, before placement, so that the
-routes of the budget are the same on every seed. The rest of the target
-works on the nibble taken one clock earlier, and only paths that nextpnr
-times at ``qspi_sck`` join it to the fixed cells.
+Every data line goes straight into two flops, and each line is driven by one
+flop. ``flow/qspi_pads.py`` fixes these twelve flops and the enable LUT in
+the bottom logic row, above their pads, before placement, so that the budget
+has the same cells on every seed and only their routes change. The rest of
+the target works on the nibble taken one clock earlier, and only paths that
+nextpnr times at ``qspi_sck`` join it to the fixed cells.
 
 Figures
 ~~~~~~~
@@ -873,13 +883,12 @@ Results
 ~~~~~~~
 
 The figures below are the output of ``make pad-check`` on the committed seed
-of each grade, and ``make pad-check`` recomputes them from each routed
-design. The grade 8 figures come from the release 1.0 run (commit 2162ad6)
-and the grade 7 figures from run 4 of the grade 7 place-and-route record
-(commit 8a1bea9, ``runs/pnr-grade7-run4/pad-check.txt``), which routed
-exactly as run 3. All 39 latest arrivals of each agree with nextpnr's
-report. The grade 7 figures take the grade 7 rows of ``doc/qspi_timing.csv``
-and the grade 7 interconnect tables.
+of each grade in the release 2.0 run (commit 7d8955c,
+``runs/release-2.0-grade8/pad-check.txt`` and
+``runs/release-2.0-grade7/pad-check.txt``), and ``make pad-check``
+recomputes them from each routed design. All 27 latest arrivals of each
+agree with nextpnr's report. The grade 7 figures take the grade 7 rows of
+``doc/qspi_timing.csv`` and the grade 7 interconnect tables.
 
 .. list-table::
    :header-rows: 1
@@ -894,17 +903,17 @@ and the grade 7 interconnect tables.
      - 2.969 to 5.137 ns
      - 3.121 to 5.529 ns
    * - Flop clock to a data pad (``L``)
-     - 4.204 ns (``qspi_io[2]``) to 5.242 ns (``qspi_io[1]``)
-     - 4.981 ns (``qspi_io[3]``) to 6.294 ns (``qspi_io[2]``)
+     - 1.829 ns (``qspi_io[2]``, ``qspi_io[3]``) to 2.322 ns (``qspi_io[1]``)
+     - 2.214 ns (``qspi_io[3]``) to 2.978 ns (``qspi_io[1]``)
    * - Flop clock to an enable pad through the LUT (``E``)
-     - 4.025 ns (``qspi_io[3]``) to 5.136 ns (``qspi_io[0]``)
-     - 4.635 ns (``qspi_io[1]``) to 5.904 ns (``qspi_io[3]``)
-   * - Data pads to their 20 capture inputs (``R``)
-     - 3.249 to 5.172 ns
-     - 4.124 to 6.997 ns
+     - 2.135 ns (``qspi_io[0]``) to 2.750 ns (``qspi_io[2]``)
+     - 2.627 ns (``qspi_io[0]``) to 3.523 ns (``qspi_io[3]``)
+   * - Data pads to their 8 capture inputs (``R``)
+     - 0.589 to 0.868 ns
+     - 0.630 to 0.964 ns
    * - ``qspi_cs_n`` to its 11 reset inputs (``S``)
-     - 2.585 to 3.151 ns
-     - 3.411 to 4.369 ns
+     - 0.963 to 1.498 ns
+     - 1.633 to 2.442 ns
 
 .. list-table::
    :header-rows: 1
@@ -915,62 +924,69 @@ and the grade 7 interconnect tables.
      - Grade 7 worst case
      - Grade 7 margin
    * - Read data setup at the host
-     - ``qspi_io[1]`` valid 13.072 ns after the edge
-     - +4.928 ns
-     - ``qspi_io[2]`` valid 14.756 ns after the edge
-     - +3.244 ns
+     - ``qspi_io[1]`` valid 10.152 ns after the edge
+     - +7.848 ns
+     - ``qspi_io[1]`` valid 11.440 ns after the edge
+     - +6.560 ns
    * - Read data hold at the host
-     - ``qspi_io[2]`` changes 8.992 ns after the edge
-     - +7.992 ns
-     - ``qspi_io[3]`` changes 10.005 ns after the edge
-     - +9.005 ns
+     - ``qspi_io[2]`` changes 6.617 ns after the edge
+     - +5.617 ns
+     - ``qspi_io[3]`` changes 7.238 ns after the edge
+     - +6.238 ns
    * - First nibble and output enable at the host
-     - ``qspi_io[0]`` driven 13.315 ns after the edge, of 38.0 ns
-     - +24.685 ns
-     - ``qspi_io[3]`` driven 14.716 ns after the edge
-     - +23.244 ns
+     - ``qspi_io[2]`` driven 10.929 ns after the edge, of 38.0 ns
+     - +27.071 ns
+     - ``qspi_io[3]`` driven 12.335 ns after the edge
+     - +25.665 ns
    * - Target drives after the host has released
-     - ``qspi_io[3]`` driven 9.107 ns after the edge
-     - +9.107 ns
-     - ``qspi_io[1]`` driven 9.914 ns after the edge
-     - +9.914 ns
+     - ``qspi_io[0]`` driven 7.217 ns after the edge
+     - +7.217 ns
+     - ``qspi_io[0]`` driven 7.906 ns after the edge
+     - +7.906 ns
    * - Lines released after ``qspi_cs_n`` rises
-     - ``qspi_io[0]`` released after 13.183 ns
-     - +2.817 ns
-     - ``qspi_io[3]`` released after 15.409 ns
-     - +0.591 ns
+     - ``qspi_io[2]`` released after 6.883 ns
+     - +9.117 ns
+     - ``qspi_io[3]`` released after 7.533 ns
+     - +8.467 ns
    * - Command, address and write data setup
-     - ``qspi_io[0]`` to ``word_addr`` through two LUTs, 5.172 ns
-     - +2.327 ns
-     - ``qspi_io[2]`` to ``word_addr``, 6.997 ns
-     - +0.569 ns
+     - ``qspi_io[1]`` to ``nibble_seen``, 0.868 ns
+     - +6.631 ns
+     - ``qspi_io[1]`` to ``write_low``, 0.964 ns
+     - +6.602 ns
    * - Command, address and write data hold
-     - ``qspi_io[2]`` to ``command``, 3.249 ns
-     - +7.801 ns
-     - ``qspi_io[3]`` to ``write_data``, 4.124 ns
-     - +8.282 ns
+     - ``qspi_io[0]`` to ``nibble_seen``, 0.589 ns
+     - +5.141 ns
+     - ``qspi_io[0]`` to ``nibble_seen``, 0.630 ns
+     - +4.788 ns
    * - ``qspi_cs_n`` falls ahead of the first edge
-     - 3.151 ns to a reset input
-     - +6.848 ns
-     - 4.369 ns to a reset input
-     - +5.697 ns
+     - 1.498 ns to a reset input
+     - +8.501 ns
+     - 2.442 ns to a reset input
+     - +7.624 ns
    * - ``qspi_cs_n`` rises after the last edge
-     - 2.585 ns to a reset input
-     - +6.869 ns
-     - 3.411 ns to a reset input
-     - +7.338 ns
+     - 0.963 ns to a reset input
+     - +5.247 ns
+     - 1.633 ns to a reset input
+     - +5.560 ns
 
-The grade 8 release is 0.500 + 0.970 + 2.930 (routed to the reset of
-``drive``) + 1.000 + 4.741 (routed through the LUT to the enable of
-``qspi_io[0]``) + 2.542 + 0.500 = 13.183 ns, and the grade 7 release is
-0.500 + 1.055 + 4.127 + 1.000 + 5.444 + 2.783 + 0.500 = 15.409 ns. Nothing
-holds the target near its pads, so these margins move with the placement and
-``make pad-check`` must be rerun on every routed design. On seeds 2 to 4 of
-run 3 the check fails on both grades, on grade 7 by up to 2.249 ns (line
-release, seed 3). The earlier figures of this section were worked out by
-hand from run 7 of the grade 8 place-and-route record (seed 1) with assumed
-buffer delays of 1.2 ns in and 3.0 ns out, and gave 14.21 ns for read data
-and 15.57 ns for the release.
+The grade 8 release is 0.500 + 0.970 + 2.371 (routed from ``qspi_cs_n``
+through the enable LUT to the enable of ``qspi_io[2]``) + 2.542 + 0.500 =
+6.883 ns, and the grade 7 release is 0.500 + 1.055 + 2.695 + 2.783 + 0.500 =
+7.533 ns. The twelve pad-facing flops and the enable LUT sit at fixed sites
+above the pads (``flow/qspi_pads.py``), so only their routes change from
+seed to seed. ``make pad-check-seeds`` checks the budget on every seed (see
+the SRAM results for the release 2.0 run).
+
+Before these cells were fixed, the data lines ran through LUTs into five
+registers of the target, the release went through the reset of the enable
+flop and back, and the margins moved with the placement. In the release 1.0
+run (commit 2162ad6) the grade 8 release took 13.183 ns and the write data
+setup kept +2.327 ns on the committed seed. On seeds 2 to 4 of run 3 of the
+grade 7 place-and-route record (commit 6f6bc3b) the check failed on both
+grades, on grade 7 by up to 2.249 ns (line release, seed 3). The earlier
+figures of this section were worked out by hand from run 7 of the grade 8
+place-and-route record (seed 1) with assumed buffer delays of 1.2 ns in and
+3.0 ns out, and gave 14.21 ns for read data and 15.57 ns for the release.
 
 Reference clock
 ---------------
@@ -1020,9 +1036,8 @@ degrees on grade 7 (see the clock and reset plan, PLL settings).
 Every derived clock inherits the oscillator's 100 ppm. The rate budgets above
 already allow for it on the links, and it shortens the SRAM period by
 0.75 ps. The jitter of each derived clock is spent as follows. The slack
-that covers it is the Fmax slack of the committed seed 1, on grade 8 from the
-release 1.0 run (commit 2162ad6) and on grade 7 from run 3 of the grade 7
-place-and-route record (commit 6f6bc3b).
+that covers it is the Fmax slack of the committed seed 1 of each grade in
+the release 2.0 run (commit 7d8955c).
 
 .. list-table::
    :header-rows: 1
@@ -1040,22 +1055,22 @@ place-and-route record (commit 6f6bc3b).
    * - ``tx_clk``, 120 MHz
      - 0.15 ns
      - Internal paths
-     - 1.67 ns (149.99 MHz)
-     - 2.86 ns (182.78 MHz)
+     - 2.96 ns (186.12 MHz)
+     - 2.40 ns (168.58 MHz)
    * - ``eng_clk``, 90 MHz on grade 8, 72 MHz on grade 7
      - 0.33 ns, 0.40 ns
      - Internal paths and crossings
-     - 0.70 ns (96.02 MHz)
-     - 1.31 ns (79.50 MHz)
+     - 0.94 ns (98.30 MHz)
+     - 2.75 ns (89.75 MHz)
    * - ``sram_clk``, ``sram_cap_clk``, 133.33 MHz
      - 0.15 ns
      - The SRAM budget (``J``)
-     - 0.43 ns (141.52 MHz)
-     - 1.15 ns (157.53 MHz)
+     - 2.19 ns (188.25 MHz)
+     - 1.12 ns (156.76 MHz)
    * - ``reg_clk``, 50 MHz
      - 0.55 ns
      - Internal paths and the QSPI crossing
-     - 10.44 ns (104.61 MHz)
-     - 9.18 ns (92.45 MHz)
+     - 10.78 ns (108.47 MHz)
+     - 8.95 ns (90.51 MHz)
 
 The receive clocks come from ``key_clk`` and do not depend on the reference.

@@ -201,12 +201,14 @@ degrees the routed design of run 5 of the place-and-route record
 (``runs/top-pnr-grade8.md``, pad check in ``runs/pad-check-grade8.md``) kept
 +0.114 ns of setup and +1.246 ns of hold at the capture flops, and three
 steps later, at 252 degrees, the same routes would give about +0.68 ns each.
-On the release run (commit 2162ad6, committed seed 1, ``runs/release-1.0/``),
-at 252 degrees, the read data kept +0.417 ns of setup and +0.509 ns of hold,
-and the calibration marker, launched from the I/O cells, kept +1.273 ns and
-+1.813 ns. The routes from the data pads to the capture flops change with
-every placement, so you must rerun ``make pad-check`` on each routed design
-rather than reuse these figures.
+On the committed seed of the release 2.0 run (commit 7d8955c,
+``runs/release-2.0-grade8/pad-check.txt``), at 252 degrees, the read data
+kept +0.316 ns of setup and +0.509 ns of hold, and the calibration marker,
+launched from the I/O cells, kept +1.172 ns and +1.813 ns. The read data
+setup was +0.417 ns in the release 1.0 run (commit 2162ad6). The routes from
+the data pads to the capture flops change with every placement, so you must
+rerun ``make pad-check`` on each routed design rather than reuse these
+figures.
 
 Grade 7 captures 3 fine steps later, at 3 whole VCO cycles and 7 eighths
 (5.8125 ns, 279 degrees). On the four grade 7 seeds of run 3 of the grade 7
@@ -214,8 +216,11 @@ place-and-route record (``runs/top-pnr-grade7.md``), still at 252 degrees,
 the read data missed its setup by 0.218 to 0.327 ns with 0.864 to 1.005 ns of
 hold, because the grade 7 input buffer and routes are slower. The grade sets
 ``CLKOS_FPHASE`` of ``pll_sram`` to 7 instead of 4. At 279 degrees all four
-seeds of run 4 (commit 8a1bea9) pass every SRAM pad check, with +0.236 to
-+0.345 ns of read setup and +0.302 to +0.443 ns of hold.
+seeds of run 4 (commit 8a1bea9) passed every SRAM pad check, with +0.236 to
++0.345 ns of read setup and +0.302 to +0.443 ns of hold. In the release 2.0
+run all four grade 7 seeds pass every SRAM pad check again, and the
+committed seed keeps +0.754 ns of read setup and +0.536 ns of hold
+(``runs/release-2.0-grade7/pad-check.txt``).
 
 Edge clocks
 ~~~~~~~~~~~
@@ -266,7 +271,7 @@ The SRAM outputs leave from I/O registers on the falling edge of
 ``sram_clk``, but nextpnr ignores the clock inversion in the I/O cell and
 times the path from the fabric flop into each register as a full cycle.
 ``flow/sram_pads.py`` therefore holds every flop that feeds such a register
-within three columns of its pad, and ``make pad-check`` checks the half
+within six columns of its pad, and ``make pad-check`` checks the half
 cycle on the routed design.
 
 Crossings
@@ -955,18 +960,20 @@ data input of its flop, so those arcs are checked too. A row whose routed
 check is None is not checked. A PLL lock output is not clocked, and nextpnr
 does not time it.
 
-On the committed seed of each grade in run 3 of the grade 7 place-and-route
-record (commit 6f6bc3b, ``runs/pnr-grade7-run3/crossings.txt`` and
-``runs/pnr-grade8-run3/crossings.txt``) the check passes 32 of 32 rows, the
-31 rows checked by delay with 1,185 arcs and the ``qspi_cs_n`` pin row. The
-smallest margin on both grades is that of row 32, ``ref_clk`` to the edge
-clock stop and the divider and DDR cell resets, 5.21 ns against 8.33 ns on
-grade 7 and 4.68 ns on grade 8. The engine-clock rows take the 13.9 ns
-period on grade 7, as the check reads each period from the run's own
-constraints. ``make check-selftest`` plants two crossings
-between clocks that already have rows (the key epoch Gray code taken
-straight into a transmit flop, and the live QSPI address read in
-``reg_clk``), and the check reports each of them.
+On the committed seed of each grade in the release 2.0 run (commit 7d8955c,
+``runs/release-2.0-grade8/crossings.txt`` and
+``runs/release-2.0-grade7/crossings.txt``) the check passes 32 of 32 rows, the
+31 rows checked by delay and the ``qspi_cs_n`` pin row. The rows checked by
+delay hold 1,191 arcs on grade 8 and 1,179 on grade 7. The smallest margin on
+both grades is that of row 32, ``ref_clk`` to the edge clock stop and the
+divider and DDR cell resets, which arrive within 5.53 ns against 8.33 ns. The
+``qspi_cs_n`` pin row reaches its 11 reset inputs within 1.50 ns on grade 8
+and 2.44 ns on grade 7, against 8.00 ns. The engine-clock rows take the
+13.9 ns period on grade 7, as the check reads each period from the run's own
+constraints. ``make check-selftest`` plants two crossings between clocks that
+already have rows (the key epoch Gray code taken straight into a transmit
+flop, and the live QSPI address read in ``reg_clk``), and the check reports
+each of them.
 
 ``make clock-net-check``, which ``make pack-check`` runs, lists the net on
 every clock pin of the synthesized netlist (flops, block and distributed RAM,

@@ -8,8 +8,9 @@ units are placed along that flow. The key receiver and the receive FIFO sit
 at the left edge with the scheduler beside them, the lookup engine fills the
 middle of the die, the SRAM port runs along the top edge and result assembly
 sits at the right edge. Apart from the pins, the flow fixes only the PLL
-sites and the flops that feed the SRAM I/O registers. nextpnr places all
-other logic, so the layout changes with every netlist and seed.
+sites, the flops that feed the SRAM I/O registers and the QSPI target's
+pad-facing flops and enable LUT. nextpnr places all other logic, so the
+layout changes with every netlist and seed.
 
 Die
 ---
@@ -62,25 +63,28 @@ Units
      - It feeds the ``ODDRX2F`` cells of the result pads.
    * - Host port (``host``)
      - ``reg_clk``, ``qspi_sck``, ``eng_clk``
-     - Upper left
-     - Its placement is unconstrained, the QSPI target sits 60 or more rows
-       from its pads, and its pad margins move with the placement.
+     - Pad-facing cells in row 93, the rest in the lower left
+     - The twelve flops and the enable LUT that face the QSPI pads on bank 8
+       are fixed above them. The rest of the port is placed freely.
    * - Clocks and resets (``clocks``, ``resets``)
      - ``ref_clk`` and every domain
-     - PLLs at fixed sites, reset controller across the upper middle
+     - PLLs at fixed sites, reset controller in the lower half
      - See the constraints below.
 
-Both grades place the same logic, because the grade changes only PLL
-settings. The figures in this document come from the unit tables of the
-committed seed 1 of run 3 in the grade 7 place-and-route record (commit
-6f6bc3b, ``runs/pnr-grade8-run3/floorplan.txt`` and
-``runs/pnr-grade7-run3/floorplan.txt``). Another netlist or seed moves every
-unit, so read them as an example of the layout and take the figures of your
-own run from its table. The two grades give nearly the same layout, and the
-spans of the units below differ by at most four columns or four rows between
-them.
+The grade changes only the PLL settings and the grade field of ``VERSION``,
+so both grades place nearly the same cells (73,717 on grade 8 and 73,869 on
+grade 7). The figures in this document come from the unit tables of the
+committed seed 1 of the release 2.0 run (commit 7d8955c,
+``runs/release-2.0-grade8/floorplan.txt`` and
+``runs/release-2.0-grade7/floorplan.txt``). Another netlist or seed moves
+every unit, so read them as an example of the layout and take the figures of
+your own run from its table. The same seed gives the two grades different
+layouts. The key receiver, the SRAM port and result assembly keep their
+edges, but the receive FIFO, the scheduler and the direct table sit in the
+upper half on grade 7 and in the lower half on grade 8, and the host port
+sits at the left edge on grade 7 and at the bottom edge on grade 8.
 
-.. list-table:: Spans of the middle 90% of each unit's cells, run 3
+.. list-table:: Spans of the middle 90% of each unit's cells, release 2.0 run
    :header-rows: 1
 
    * - Unit
@@ -89,84 +93,96 @@ them.
      - Grade 7 columns
      - Grade 7 rows
    * - Key receiver (``key_rx``)
-     - 2 to 11
-     - 35 to 68
      - 2 to 12
-     - 35 to 69
-   * - Receive FIFO (``rx_fifo``)
-     - 7 to 23
-     - 36 to 74
-     - 7 to 23
-     - 35 to 73
-   * - Scheduler (``sched``)
-     - 16 to 51
-     - 29 to 83
-     - 17 to 51
-     - 26 to 81
-   * - Scrubber (``scrub``)
-     - 36 to 42
-     - 35 to 49
-     - 38 to 43
-     - 36 to 50
-   * - Engine (``engine``)
-     - 23 to 109
-     - 24 to 83
-     - 23 to 109
-     - 24 to 83
-   * - Direct table (``engine.direct``)
-     - 14 to 53
-     - 23 to 71
-     - 11 to 50
-     - 23 to 71
-   * - Stage 0 (``engine.g_stage[0]``)
-     - 42 to 80
-     - 67 to 87
-     - 42 to 79
-     - 67 to 87
-   * - Stage 4
-     - 28 to 115
-     - 53 to 64
-     - 29 to 114
-     - 53 to 65
-   * - Stage 8
-     - 17 to 92
-     - 24 to 56
-     - 17 to 94
-     - 25 to 56
-   * - Stage 11
-     - 25 to 67
-     - 24 to 73
-     - 25 to 67
-     - 24 to 73
-   * - SRAM port (``sram_port``)
-     - 40 to 88
-     - 3 to 20
-     - 42 to 88
-     - 3 to 21
-   * - Result assembly (``result_asm``)
-     - 68 to 123
-     - 17 to 39
-     - 71 to 123
-     - 17 to 39
-   * - Host port (``host``)
-     - 25 to 50
-     - 18 to 41
+     - 36 to 76
+     - 2 to 15
      - 29 to 52
-     - 18 to 39
+   * - Receive FIFO (``rx_fifo``)
+     - 5 to 29
+     - 42 to 71
+     - 9 to 34
+     - 21 to 38
+   * - Scheduler (``sched``)
+     - 16 to 60
+     - 36 to 85
+     - 20 to 74
+     - 16 to 66
+   * - Scrubber (``scrub``)
+     - 34 to 48
+     - 52 to 80
+     - 10 to 55
+     - 30 to 60
+   * - Engine (``engine``)
+     - 22 to 113
+     - 23 to 75
+     - 34 to 103
+     - 21 to 87
+   * - Direct table (``engine.direct``)
+     - 16 to 58
+     - 45 to 83
+     - 43 to 96
+     - 18 to 33
+   * - Stage 0 (``engine.g_stage[0]``)
+     - 27 to 93
+     - 59 to 77
+     - 73 to 110
+     - 36 to 68
+   * - Stage 4
+     - 22 to 119
+     - 36 to 53
+     - 54 to 83
+     - 26 to 92
+   * - Stage 8
+     - 17 to 79
+     - 19 to 52
+     - 30 to 63
+     - 21 to 73
+   * - Stage 11
+     - 21 to 66
+     - 33 to 62
+     - 30 to 72
+     - 26 to 53
+   * - SRAM port (``sram_port``)
+     - 35 to 84
+     - 4 to 24
+     - 38 to 95
+     - 4 to 24
+   * - Result assembly (``result_asm``)
+     - 65 to 123
+     - 15 to 48
+     - 82 to 121
+     - 23 to 48
+   * - Host port (``host``)
+     - 31 to 51
+     - 63 to 92
+     - 7 to 33
+     - 50 to 68
    * - Reset controller (``resets``)
-     - 21 to 98
-     - 17 to 32
-     - 23 to 99
-     - 16 to 36
+     - 49 to 78
+     - 59 to 92
+     - 14 to 71
+     - 60 to 73
 
-The twelve stages do not line up from left to right. The pass starts at the
-direct table next to the scheduler (centroid at column 33.1 on grade 8 and
-31.0 on grade 7), runs right through the lower half to stage 4 (column 89.1
-and 89.0) and turns back up and to the left, so that stage 11 ends at column
-52.7 on both grades, near the scheduler again. The second pass of an IPv6 key
-therefore starts close to where the first one ended, and the results make
-one long hop from the end of the pass to result assembly (column 106.7 and
-106.9).
+The twelve stages do not line up from left to right. On both grades a pass
+makes a loop through the engine and ends near the scheduler, but the loop
+starts in a different place on each grade.
+
+On grade 8 the pass starts at the direct table beside the scheduler in the
+lower left (centroids at column 38.4, row 68.0 and column 36.1, row 57.6). It
+runs right through the lower half from stage 0 (column 73.1), turns up the
+right side at stage 3 (column 90.0, row 52.3) and comes back to the left
+through the upper half, so that stage 11 ends at column 52.2, row 46.0.
+
+On grade 7 the direct table sits under the SRAM port (column 77.4, row 24.2).
+The pass runs down the right side from stage 0 (column 93.5, row 56.0), to
+the left through the lower half, lowest at stage 4 (row 73.5), and back up
+the left half, so that stage 11 ends at column 54.7, row 41.3, near the
+scheduler (column 40.4, row 35.6).
+
+On both grades the second pass of an IPv6 key therefore starts close to
+where the first one ended, and the results make one long hop from the end
+of the pass to result assembly (column 107.6 on grade 8 and 105.1 on
+grade 7).
 
 Engine-clock paths across the die
 ---------------------------------
@@ -275,6 +291,12 @@ Constraints
    * - SRAM pad regions
      - ``flow/sram_pads.py``, before placement (``--pre-place``)
      - The fabric flops that feed the SRAM I/O registers
+   * - QSPI pad cells
+     - ``flow/qspi_pads.py``, before placement (``--pre-place``), after
+       ``flow/sram_pads.py``
+     - The twelve flops that face the QSPI data pads (``nibble_seen[3:0]``,
+       ``write_low[3:0]``, ``shift_out[31:28]``) in slices A to C of columns
+       4 and 6, row 93, and the output enable LUT in slice D at X4/Y93
 
 The LPF holds no region or group for any unit. ``make pnr`` adds only the
 placer (``--placer static``), one thread, the seed and the speed grade
@@ -312,6 +334,31 @@ more than twice the flop sites it needed. The wider regions legalise on
 every seed tried and cost about 0.25 ns of the half-cycle margin (+1.018 ns
 against +1.268 ns, runs 10 and 12 of the place-and-route record).
 
+QSPI pad cells
+~~~~~~~~~~~~~~
+
+Each QSPI data line goes straight from its pad into two flops of the target,
+``nibble_seen`` (taken at every edge) and ``write_low`` (the last nibble of a
+write word), and is driven by one flop of ``shift_out[31:28]``. One LUT
+drives the output enables of all four lines. ``flow/qspi_pads.py`` finds the
+four data pads, which sit in pairs in columns 4 and 6 of row 95, and fixes
+these cells in the tiles above them in row 93. Each of slices A to C takes
+one group of flops, with the flop of each pad of the column in its own half,
+and the enable LUT goes into slice D of column 4. The script stops unless
+every data pad reaches exactly this pattern of ``qspi_sck`` flops and one
+enable LUT.
+
+The cells of the QSPI pad budget are therefore the same on every seed, and
+only their routes change. The release of the data lines after ``qspi_cs_n``
+rises took 6.872 to 7.697 ns over the five runs of an earlier netlist with
+these cells fixed (``runs/qspi-placement-grade8.md``). The rest of the host
+port, the rest of the target included, is placed freely, because it meets
+these cells only on paths that nextpnr times at ``qspi_sck``. A wide region
+around the whole target was tried first. It kept the pad margins, but it
+pulled the host port and the scrubber into the lower left corner, and
+``eng_clk`` met 90 MHz on only 2 of the 6 grade 8 runs on the release 1.0
+netlist.
+
 Unconstrained placement
 -----------------------
 
@@ -325,32 +372,73 @@ one LUT of a loop away misses. The tightest loop is the receive FIFO's pop
 loop. Within one cycle the banks' head words feed the parser's take, and the
 take, a mask in read order, moves the banks' head and spare registers and
 ``read_bank``. The banks' reads from their LUT RAM are decided from flops
-alone. In run 3 every seed met every clock on both grades, with ``eng_clk``
-at 101.06, 97.98, 92.30 and 90.42 MHz on grade 8 seeds 1 to 4 against 90,
-and at 79.50, 88.43, 85.79 and 85.59 MHz on grade 7 against 72. In the
-release 1.0 run seed 3 missed at 89.41 MHz (runs 12 to 14 and the release
-run of the grade 8 place-and-route record, ``runs/top-pnr-grade8.md``, show
-how the loop was cut down from 12 LUT levels to 9). A seed that closes one
-netlist does not predict the next, so you must run ``make pnr-seeds`` for
-both grades after every change of the RTL. A region for the receive FIFO and
-the parser has not been tried.
+alone. On the committed seed of both grades in the release 2.0 run (commit
+7d8955c) the worst engine-clock path is this loop, from ``rx_fifo.read_bank``
+through 9 logic levels to a word of ``sched.parser.buffer``. It takes
+10.17 ns on grade 8, 2.02 ns of logic and 8.16 ns of routing
+(``runs/release-2.0-grade8/pnr-seed1.log``), and 11.14 ns on grade 7
+(``runs/release-2.0-grade7/summary.md``).
 
-The host port's placement is unconstrained, its QSPI target sits 60 or more
-rows from its pads, and its pad margins move with the placement.
+.. list-table:: ``eng_clk`` Fmax of the release 2.0 run, MHz
+   :header-rows: 1
 
-The reset copies are kept flops, but the placer chooses their sites. In run
-3 the engine-side reset copy of result assembly (``result_eng_reset``) sits
-in column 58 on grade 8 and column 51 on grade 7, left of the unit's cells.
+   * - Grade, target
+     - Seed 1 (committed)
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - 8, 90 MHz
+     - 98.30
+     - 99.37
+     - GRADE8-SEED3
+     - 98.40
+   * - 7, 72 MHz
+     - 89.75
+     - 88.11
+     - 86.81
+     - 80.04
+
+All four grade 7 seeds met every clock with no hold violation. On grade 8
+seeds 1, 2 and 4 met every clock with no hold violation, and seed 3
+GRADE8-SEED3
+(``runs/release-2.0.md``). In the release 1.0 run grade 8 seed 3 missed at
+89.41 MHz (runs 12 to 14 and the release run of the grade 8 place-and-route
+record, ``runs/top-pnr-grade8.md``, show how the loop was cut down from 12 LUT
+levels to 9). In the runs that first fixed the QSPI pad cells, a path from the
+scheduler's write grant through the scrubber's pass count limited ``eng_clk``
+to 73.58 MHz on grade 7 seed 2 and failed grade 8 seed 3 at 83.98 MHz
+(``runs/qspi-placement-grade8.md``). The scrubber now registers the wrap of
+its on-chip sweep before it counts a pass, which ends that path at a flop.
+A seed that closes one netlist does not predict the next, so you must run
+``make pnr-seeds`` for both grades after every change of the RTL. A region
+for the receive FIFO and the parser has not been tried.
+
+The host port is placed freely except for the twelve flops and the enable
+LUT that face its QSPI pads, which ``flow/qspi_pads.py`` fixes in row 93
+(QSPI pad cells above). The QSPI pad budget therefore no longer moves with
+the placement of the rest of the port. In the release 2.0 run the rest of
+the port sits at the left edge on grade 7 (columns 7 to 33, rows 50 to 68)
+and at the bottom edge on grade 8 (columns 31 to 51, rows 63 to 92).
+``make pad-check-seeds`` runs both pad budgets on every seed, and the rate
+and latency budgets (SRAM interface timing, Results) give its outcome for the
+release 2.0 run.
+
+The reset copies are kept flops, but the placer chooses their sites. In the
+release 2.0 run the engine-side reset copy of result assembly
+(``result_eng_reset``) sits at column 70, row 59 on grade 8, below the
+unit's cells (columns 65 to 123, rows 15 to 48), and at column 32, row 45 on
+grade 7, 50 columns left of them (columns 82 to 121). The worst
+engine-clock path of that seed is the pop loop on both grades, not a reset.
 In run 8 of the grade 8 record a reset copy placed far from its FIFO started
 the worst engine-clock path.
 
 Placement picture
 -----------------
 
-``runs/pnr-grade8-run3/placement.png`` and
-``runs/pnr-grade7-run3/placement.png`` show the committed seed of run 3 on
-each grade, with row 0 at the top. ``scripts/placement.py`` paints one
-square per tile, coloured by the unit of its cells:
+``runs/release-2.0-grade8/placement.png`` and
+``runs/release-2.0-grade7/placement.png`` show the committed seed 1 of the
+release 2.0 run on each grade, with row 0 at the top. ``scripts/placement.py``
+paints one square per tile, coloured by the unit of its cells:
 
 .. list-table::
    :header-rows: 1
@@ -378,15 +466,26 @@ square per tile, coloured by the unit of its cells:
    * - Grey
      - Everything else (scrubber, reset copies, pad flops, pads)
 
-The two pictures differ only in detail. On both, the red key receiver forms
-a strip at the left edge with the orange receive FIFO beside it, and the
-yellow scheduler reaches into the left half of the blue engine. The purple
-SRAM port runs under the top edge, the green result assembly fills the right
-edge, and the white host port sits in the upper left. The dark horizontal
-bands are the block RAM
-and multiplier rows. A tile takes the colour of the last cell painted into
-it, so a unit that shares tiles with the engine, such as the scheduler, looks
-smaller than it is. The table gives its true counts.
+On both pictures the red key receiver forms a strip at the left edge with
+the orange receive FIFO beside it, the purple SRAM port runs under the top
+edge, the green result assembly fills the right edge in the upper half, and
+the blue engine takes the rest of the die. Two white tiles at columns 4 and
+6 of row 93, above the QSPI pads, hold the fixed QSPI pad cells, apart from
+the rest of the host port.
+
+The two pictures differ in the left half. On grade 8 the receive FIFO and
+the yellow scheduler lie in the lower left, and the white host port fills a
+block at the bottom edge between about columns 28 and 55, with the pink
+reset controller at its right, and the engine reaches from under the SRAM
+port in the upper left across to the lower right. On grade 7 the receive FIFO
+and the scheduler lie in the upper left, the host port lies at the left
+edge below the key receiver with the reset controller beside it, and the
+engine fills the whole lower half.
+
+The dark horizontal bands are the block RAM and multiplier rows. A tile
+takes the colour of the last cell painted into it, so a unit that shares
+tiles with the engine, such as the scheduler, looks smaller than it is. The
+table gives its true counts.
 
 Unit table
 ----------

@@ -159,10 +159,10 @@ the time below on each grade.
      - 2.87 µs
 
 The latency figures are the output of ``make latency`` on the committed seed
-of each grade in run 3 of the grade 7 place-and-route record
-(``runs/top-pnr-grade7.md``), which routed both grades from commit 6f6bc3b,
-and both are below the 3 µs limit. The rate and latency budgets (Latency)
-derive them term by term.
+of each grade in the release 2.0 run (commit 7d8955c,
+``runs/release-2.0-grade8/latency.txt`` and
+``runs/release-2.0-grade7/latency.txt``), and both are below the 3 µs limit.
+The rate and latency budgets (Latency) derive them term by term.
 
 SRAM bus
 --------
@@ -646,11 +646,10 @@ data sheet.
      - Before the rising edge of the ninth dummy clock
 
 The target gives the host the following read timing, measured at the host's
-pins from the rising edge of ``qspi_sck``. The grade 8 figures come from the
-committed seed of the release 1.0 run (commit 2162ad6,
-``runs/release-1.0/``) and the grade 7 figures from the committed seed of
-run 4 of the grade 7 place-and-route record (commit 8a1bea9,
-``runs/pnr-grade7-run4/``).
+pins from the rising edge of ``qspi_sck``. The figures come from the
+committed seed of each grade in the release 2.0 run (commit 7d8955c,
+``runs/release-2.0-grade8/pad-check.txt`` and
+``runs/release-2.0-grade7/pad-check.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -659,24 +658,26 @@ run 4 of the grade 7 place-and-route record (commit 8a1bea9,
      - Grade 8
      - Grade 7
    * - Next nibble valid, at most
-     - 13.07 ns
-     - 14.76 ns
+     - 10.152 ns
+     - 11.440 ns
    * - Nibble held after the edge at which it is sampled, at least
-     - 8.99 ns
-     - 10.01 ns
+     - 6.617 ns
+     - 7.238 ns
    * - First nibble and output enable, from the ninth dummy clock, at most
-     - 13.32 ns
-     - 14.72 ns
+     - 10.929 ns
+     - 12.335 ns
    * - Lines released after ``qspi_cs_n`` rises, at most
-     - 13.18 ns
-     - 15.41 ns
+     - 6.883 ns
+     - 7.533 ns
 
-At 50 MHz the first two figures leave the host 4.93 ns of setup slack and
-7.99 ns of hold slack on grade 8, and 3.24 ns and 9.01 ns on grade 7. The
-release comes 2.82 ns (grade 8) and 0.59 ns (grade 7) inside the
-``qspi_cs_n`` high time after a read. The figures move with the placement,
-so ``make pad-check`` recomputes them on each routed design and fails when
-the target misses a host figure above. The derivation and its assumed
+At 50 MHz the first two figures leave the host 7.848 ns of setup slack and
+5.617 ns of hold slack on grade 8, and 6.560 ns and 6.238 ns on grade 7. The
+release comes 9.117 ns (grade 8) and 8.467 ns (grade 7) inside the
+``qspi_cs_n`` high time after a read. The flops and the enable LUT at the
+pads sit at fixed sites, so only their routes change from one placement to
+the next. ``make pad-check`` recomputes the figures on each routed design,
+``make pad-check-seeds`` runs the same check on every seed, and both fail
+when the target misses a host figure above. The derivation and its assumed
 figures are in the QSPI section of the rate and latency budgets.
 
 Registers

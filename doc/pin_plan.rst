@@ -172,6 +172,8 @@ is broken:
 When you have routed the design (``make pnr``), the same target also reads
 the routed JSON and checks that every port sits on its planned
 pin with its planned I/O standard and that every bank carries a single
-voltage. On the committed seed of each grade in run 3 of the grade 7
-place-and-route record (commit 6f6bc3b) it passed 21 of 21 checks. ``make check-selftest`` feeds the check several broken LPF files
+voltage. On the committed seed of the release 2.0 run (commit 7d8955c) it
+passed 21 of 21 checks on grade 7 and
+GRADE8-PINS
+on grade 8. ``make check-selftest`` feeds the check several broken LPF files
 and passes only when each is rejected for the planted reason.
