@@ -4,6 +4,31 @@ Run with `make model` on rumur v2025.02.02 and gcc 12.4 (`-O2 -mcx16`), four
 threads for the clean runs and one for the planted bugs so that their traces
 repeat. Each run has a 300 s limit.
 
+## Release 2.0 commit
+
+`make model` ran on a clean clone of commit 7d8955c with an empty HOME,
+beside the two release runs of that commit. The models are those of the
+section below, and every result is the same in states and rules. Only the
+times grew, because the machine was running both releases.
+
+| Run | States | Rules fired | Time |
+|---|---|---|---|
+| Messages | 310,752 | 1,179,024 | 3 s |
+| Pipeline, full | 4,641,828 | 16,130,388 | 275 s |
+| Pipeline, deadlock | 281,396 | 597,505 | 31 s |
+| Pipeline, `recirc` one cycle late | 328,852 | 685,925 | 39 s |
+| `make model` | 25 of 25, 21 planted bugs caught | | 10 min 31 s |
+
+```
+model: pipeline (plant 0)
+  pass: 4641828 states, 16130388 rules fired in 275s. (275 s)
+25 passed, 0 failed
+```
+
+The full pipeline run kept 25 s of its 300 s limit under that load. A run
+that reaches the limit fails `make model`, so on a loaded machine the target
+can fail without a fault in the model.
+
 ## Publish on the registered ends
 
 The pipeline model now follows the current publish rule of `kp_sched` and

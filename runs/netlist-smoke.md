@@ -35,3 +35,22 @@ work; the release record gives the run on the release commit.
 `make sim-netlist` in the release run (commit 2162ad6) passed: the smoke
 scenario loaded 40 commands and answered 152 of 250 keys, the same counts as
 the RTL run, in 7 minutes 21 seconds with the netlist build.
+
+## Release 2.0 runs
+
+`make sim-netlist` ran in both release 2.0 runs (commit 7d8955c), each on
+the netlist of its own grade at its own engine clock, and passed 3 of 3:
+
+```
+grade 7, 72 MHz: PASS smoke_traffic: 250 sent, 148 answered, 0 dropped, 101 held (101 answers discarded), 1 retired (1 corrupted), max latency 1863 ns
+grade 8, 90 MHz: PASS smoke_traffic: 250 sent, 151 answered, 0 dropped, 98 held (98 answers discarded), 1 retired (1 corrupted), max latency 1563 ns
+```
+
+The build and run took 11 min 28 s on grade 7 and 11 min 38 s on grade 8,
+with the machine shared by both releases.
+
+`make sim-smoke`, the same scenario on the RTL, was run afterwards on each
+release clone at the same grade and engine clock, and gave the same counts
+(148 answered and 101 held on grade 7, 151 and 98 on grade 8) and the same
+worst answers.
+

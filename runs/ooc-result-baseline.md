@@ -173,3 +173,34 @@ against 1,843 LUT4, of which a tenth is 184 LUT4 (at most 2,027).
 The whole design was not placed with this change, so the routed `tx_clk` and the latency sum
 of the full device are not updated here. The crossing from `keys_open` to `tx_clk` is a new
 two-flop synchronizer and is not yet in the crossing list.
+
+## Release 2.0 run
+
+`make ooc-result` ran in both release 2.0 runs (commit 7d8955c, seed 1). Result assembly now
+holds the four-result packer as well as the training pieces, so it is larger than the
+training-piece figures above, and this run is the baseline for the ECMP change.
+
+| Figure | Grade 7 | Grade 8 |
+|---|---|---|
+| LUT4 after synthesis | 2,128 | 2,128 |
+| TRELLIS_FF after synthesis | 1,440 | 1,440 |
+| CCU2C, TRELLIS_DPR16X4 | 70, 208 | 70, 208 |
+| TRELLIS_COMB packed | 3,550 of 83,640 | 3,550 of 83,640 |
+| `tx_clk` (target 160) | 186.74 MHz | 207.30 MHz |
+| `eng_clk` (target 96.01 on grade 7, 120 on grade 8) | 137.84 MHz | 154.27 MHz |
+| `reg_clk` (target 66.67) | 1009.08 MHz | 1154.73 MHz |
+| Checks | 16 of 16 | 16 of 16 |
+
+The worst `eng_clk` path on both grades runs from the packer's `held` flag into the reset of
+another `held` flop (7.26 ns on grade 7, 5.61 ns of it routing). On grade 7 the worst `tx_clk`
+path ends in one part of the frame CRC (5.36 ns), and on grade 8 in the transmit word (4.82 ns).
+
+```
+grade 7: Info:   clk-to-q  0.46  0.46 Source u_packer.held_TRELLIS_FF_Q.Q
+         Info:      setup  0.36  7.26 Source u_packer.held_TRELLIS_FF_Q_1.LSR
+         Info: 1.65 ns logic, 5.61 ns routing
+```
+
+The ECMP allowance is a tenth of 2,128, which is 212 LUT4. The changed unit passes if
+`make ooc-result` reports at most 2,340 LUT4 and meets every clock on both grades. On the
+packed count the same tenth is 355 TRELLIS_COMB (at most 3,905).

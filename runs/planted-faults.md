@@ -54,3 +54,11 @@ group matches, so lookups overwrite entries. The engine unit bench caught it.
 
 `make mutants` in the release run (commit 2162ad6) caught M002, M003 and
 M004 (3 passed, 0 failed). M001 stays listed as equivalent.
+
+## Release 2.0 runs
+
+`make mutants` in both release 2.0 runs (commit 7d8955c) caught M002, M003
+and M004 on grade 7 and on grade 8 (3 passed, 0 failed each). The constraint
+row is checked against each grade's own LPF, which for grade 7 is derived
+from the committed one. M001 stays listed as equivalent. No row was added.
+

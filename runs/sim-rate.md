@@ -1,5 +1,33 @@
 # Full-length rate runs and the held result-link burst
 
+## Release 2.0 runs
+
+`make sim-rate` ran in both release 2.0 runs (commit 7d8955c), each at the
+engine clock of its grade (`RATE_CLOCKS=72` in the grade 7 release and 90 in
+the grade 8 release, with `KP_GRADE` set to match). All seven streams of
+1,000,000 keys passed at both clocks, every answer matched the model, no
+receive FIFO overflowed, and `TW_APPLIED` equalled `TW_ACCEPTED` after both
+storms.
+
+| Stream | 72 MHz, grade 7 | 90 MHz, grade 8 |
+|---|---|---|
+| v4 | 120.012 M keys/s, 907 ns | 120.012 M keys/s, 841 ns |
+| v6_tail | 50.005 M keys/s, 1,840 ns | 50.005 M keys/s, 1,546 ns |
+| mixed | 120.012 M slots/s, 1,925 ns | 120.012 M slots/s, 1,649 ns |
+| collide | 120.012 M slots/s, 1,846 ns | 120.012 M slots/s, 1,579 ns |
+| storm | 2.645 M applied/s, 1,893 ns, host waited 133.0 µs (251 of 1,918 polls empty) | 2.857 M applied/s, 1,596 ns, host waited 2.1 µs (4 of 958 polls empty) |
+| exhaust | 120.012 M slots/s, 2,046 ns, 16 and 16 of 16 slots | 120.012 M slots/s, 1,641 ns, 14 and 7 of 16 slots |
+| storm1 | 1.440 M applied/s, 1,890 ns, no `TW_SPACE` read short | 1.440 M applied/s, 1,595 ns, no `TW_SPACE` read short |
+
+Against commit 96c8fa2 below, the 72 MHz worst answers are the same but for
+the planner storm (1,893 against 1,890 ns, with 133.0 against 128.3 µs of
+host wait), and at 90 MHz they moved by 44 ns at most (v6_tail 1,546
+against 1,590 ns). The SRAM port re-timing, the QSPI pad flops and the
+scrubber wrap register lie between the two commits. The release record (`runs/release-2.0.md`) has the
+queue fills of every stream. The streams took 71 min 52 s at 72 MHz and
+71 min 38 s at 90 MHz, four at a time, on a machine shared with the two
+place-and-route runs.
+
 ## Runs on the finished units
 
 `make sim-rate` was run again on the design that finished the units. At
