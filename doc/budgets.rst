@@ -710,9 +710,10 @@ seed of each grade in the release 2.0 run (commit 7d8955c, capture at
      -
 
 ``make pad-check-seeds`` ran both pad budgets on every seed of the release
-2.0 run. All four grade 7 seeds passed 13 of 13 SRAM checks and 11 of 11 QSPI
-checks, and on grade 8
-GRADE8-PADSEEDS.
+2.0 run. All four seeds of each grade passed 13 of 13 SRAM checks and 11 of
+11 QSPI checks. The read data setup is the SRAM margin that moves most
+between seeds, from +0.061 ns (grade 7 seed 4) to +0.754 ns (grade 7 seed
+1), because the capture flops are placed freely (``runs/release-2.0.md``).
 
 ``sram_adv_n`` is tied low and has no timing. Every output and enable leaves
 from its I/O cell, so the SRAM-side margins no longer depend on the

@@ -376,7 +376,7 @@ alone. On the committed seed of both grades in the release 2.0 run (commit
 7d8955c) the worst engine-clock path is this loop, from ``rx_fifo.read_bank``
 through 9 logic levels to a word of ``sched.parser.buffer``. It takes
 10.17 ns on grade 8, 2.02 ns of logic and 8.16 ns of routing
-(``runs/release-2.0-grade8/pnr-seed1.log``), and 11.14 ns on grade 7
+(``runs/release-2.0.md``), and 11.14 ns on grade 7
 (``runs/release-2.0-grade7/summary.md``).
 
 .. list-table:: ``eng_clk`` Fmax of the release 2.0 run, MHz
@@ -390,7 +390,7 @@ through 9 logic levels to a word of ``sched.parser.buffer``. It takes
    * - 8, 90 MHz
      - 98.30
      - 99.37
-     - GRADE8-SEED3
+     - 99.87
      - 98.40
    * - 7, 72 MHz
      - 89.75
@@ -398,9 +398,7 @@ through 9 logic levels to a word of ``sched.parser.buffer``. It takes
      - 86.81
      - 80.04
 
-All four grade 7 seeds met every clock with no hold violation. On grade 8
-seeds 1, 2 and 4 met every clock with no hold violation, and seed 3
-GRADE8-SEED3
+All four seeds of each grade met every clock with no hold violation
 (``runs/release-2.0.md``). In the release 1.0 run grade 8 seed 3 missed at
 89.41 MHz (runs 12 to 14 and the release run of the grade 8 place-and-route
 record, ``runs/top-pnr-grade8.md``, show how the loop was cut down from 12 LUT

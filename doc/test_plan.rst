@@ -672,23 +672,48 @@ collision check and the result mask check have not been seen to fail.
 Status
 ------
 
-On commit 6f6bc3b ``make sim`` passed 46 of 46 scenarios at 90 MHz and
-``make sim-72`` passed 46 of 46 at 72 MHz, and
-``tests/cases/known_misses.txt`` lists no scenario. ``make sim-rate`` passed
-all 14 runs, seven streams at each engine clock, on commit 96c8fa2, which
-holds the RTL of 6f6bc3b (``runs/sim-rate.md``). The later grade 7 capture
-phase (commit 8a1bea9) changes only a PLL setting and has not been through
-the rate runs. CI, with ``make sim`` at 90 MHz, passed on commit 4da9c31.
+Release 2.0 is commit 7d8955c. Its two release runs (``runs/release-2.0.md``)
+ran every step of this plan that ``make release`` holds, each grade at its
+own engine clock, and every one passed:
 
-``make sim-long``, ``make sim-icarus``, ``make coverage`` and
-``make sim-netlist`` last ran in the release 1.0 run (commit 2162ad6, grade 8
-at 90 MHz). None of them has run on the release 2.0 RTL on either grade, and
-``make release`` has not been run for either grade.
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Grade 7, 72 MHz
+     - Grade 8, 90 MHz
+   * - ``make sim``
+     - 46 of 46
+     - 46 of 46
+   * - ``make sim-long``
+     - 46 of 46, 224,713 keys sent while the frames showed lock
+     - 46 of 46, 223,855 keys
+   * - ``make sim-icarus``
+     - 3 of 3, no unknown control output after reset
+     - 3 of 3
+   * - ``make sim-rate``
+     - 7 of 7 streams of 1,000,000 keys
+     - 7 of 7 streams
+   * - ``make coverage``
+     - 1,949 of 1,983 lines (98.3%)
+     - 1,938 of 1,981 lines (97.8%)
+   * - ``make sim-netlist``
+     - 3 of 3 on the grade 7 netlist
+     - 3 of 3 on the grade 8 netlist
+   * - ``make mutants``
+     - 3 of 3 active rows caught
+     - 3 of 3
+
+``tests/cases/known_misses.txt`` lists no scenario. The unit benches and the
+Murphi models are not part of ``make release``. They ran on a clone of the
+same commit beside the two releases and passed (SRAM port 114 of 114, host
+port 172 of 172, links 9 of 9, scheduler 31 of 31, scrub sweep 5 of 5,
+engine 57 of 57 at 3 and 2 cycles per stage, ``make model`` 25 of 25).
 
 Each scenario written for the grade 7 release was first run on the release
 1.0 RTL (commit cdd7e29), where it failed for the fault that it targets,
-except ``sram_exhaust`` at 90 MHz. All four pass on commit 6f6bc3b at both
-engine clocks.
+except ``sram_exhaust`` at 90 MHz. All four pass on the release 2.0 commit at
+both engine clocks.
 
 .. list-table::
    :header-rows: 1
