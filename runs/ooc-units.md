@@ -68,3 +68,31 @@ the write request FIFO's empty flag behind the queue head's pop (5.33 ns).
 PASS sram_clk 187.72 MHz at 177.78
 PASS eng_clk 115.13 MHz at 96.01
 ```
+
+## Release 2.0 commit
+
+`make ooc-units` and `make ooc-units GRADE=7` ran on the release 2.0 clones
+of commit 7d8955c after their releases, seed 1, four units at a time. Every
+unit passes a third above its clocks on both grades, and every figure is the
+same as in the rows above for the RTL that each row names, so the scrubber
+wrap register of commit 31adc65 moved none of them.
+
+| Unit | Clock | Grade 7 | Grade 8 | LUT4, grade 8 |
+|---|---|---|---|---|
+| `kp_key_rx` | `rx_clk` | 170.71 | 177.90 | 1,638 |
+| `kp_rx_fifo` | `rx_clk` / `eng_clk` | 182.18 / 133.30 | 233.81 / 143.60 | 1,452 |
+| `kp_sram_port` | `sram_clk` / `sram_cap_clk` / `eng_clk` | 187.72 / 255.82 / 115.13 | 206.31 / 308.17 / 134.03 | 3,238 |
+| `kp_result_asm` | `tx_clk` / `eng_clk` / `reg_clk` | 186.74 / 137.84 / 1009.08 | 207.30 / 154.27 / 1154.73 | 2,128 |
+| `kp_host` | `reg_clk` / `eng_clk` / `qspi_sck` | 92.47 / 145.92 / 179.76 | 107.50 / 148.96 / 193.39 | 1,323 |
+| `kp_sched` | `eng_clk` | 112.30 | 134.52 | 3,868 |
+| `kp_engine` | `eng_clk` | 112.49 | 139.80 | 15,502 |
+
+```
+== kp_sram_port, grade 7, seed 1: PASS
+PASS sram_clk 187.72 MHz at 177.78
+7 passed, 0 failed
+```
+
+The grade 7 run took 21 min 43 s and the grade 8 run 17 min 23 s, beside CI.
+Only seed 1 was run. The SRAM port's 0.5% margin on grade 7 seed 2 (178.67
+MHz, from the run after its re-timing) was not run again.
