@@ -41,7 +41,7 @@ caught. Full-size runs are separate targets:
 
 | Target | What it does |
 |---|---|
-| `make pnr` | Places and routes the whole design on grade 8 with the committed seed |
+| `make pnr` | Places and routes the whole design with the committed seed |
 | `make pnr-seeds` | The committed seed and three others side by side |
 | `make bit` | Packs the bitstream |
 | `make report` | Writes the utilization, clock, hold and placement record |
@@ -52,11 +52,12 @@ caught. Full-size runs are separate targets:
 | `make sim-rate` | Full-length rate runs, seven streams of 1,000,000 keys at each engine clock of `RATE_CLOCKS` (72 and 90 MHz) |
 | `make sim-72` | The CI testbench at the 72 MHz engine clock |
 | `make crossing-check`, `make pad-check`, `make pin-check`, `make latency` | Routed clock crossings, SRAM and QSPI pad budgets, pins and the worst-case latency of the committed seed |
+| `make pad-check-seeds` | Both pad budgets on every seed of `make pnr-seeds` |
 | `make ooc-result` | Result assembly and the response transmitter out of context, each clock a third above its own (the baseline for the ECMP change) |
 | `make ooc-units` | Every unit of `flow/ooc_units.txt` placed and routed alone, each clock a third above its own (`UNITS=` picks some) |
 | `make coverage` | Line coverage of the RTL from the CI testbench, at least 90% |
 | `make sim-netlist` | The smoke scenario on the synthesized netlist |
-| `make release` | Every full-size result from a clean checkout: synthesis, then the implementation steps (packing, four seeds, pins, crossings, pads, latency, bitstream, report, checker self-test, out-of-context baseline) and the verification steps (lint, clock bench, model tests, CI and long testbenches, four-state run, rate runs, coverage, netlist smoke test, planted faults) side by side |
+| `make release` | Every full-size result from a clean checkout: synthesis, then the implementation steps (packing, four seeds, pins, crossings, pads on the committed seed and on every seed, latency, bitstream, report, checker self-test, out-of-context baseline) and the verification steps (lint, clock bench, model tests, CI and long testbenches, four-state run, rate runs, coverage, netlist smoke test, planted faults) side by side |
 
 Set `GRADE=7` for the grade 7 build (engine clock 72 MHz). The grade sets
 `KP_GRADE` and the engine clock for every tool.
@@ -66,69 +67,91 @@ when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is the grade 8 image of commit 2162ad6. `make release` ran on a
-clean clone of that commit with an empty HOME and passed every step
-(`runs/release-1.0.md`). Its figures are in the first table.
+Release 2.0 is commit 7d8955c, the grade 7 image and the grade 8 image of one
+RTL. `make release GRADE=7` and `make release GRADE=8` ran on fresh clones of
+that commit with an empty HOME and `build/` on an empty folder, and every
+step of both passed (`runs/release-2.0.md`). The figures below come from
+those two runs unless a row names another run. Later commits change only
+documents and run records. Release 1.0 (commit 2162ad6, grade 8 only) is
+recorded in `runs/release-1.0.md`, and the last table compares it with the
+grade 8 image of release 2.0.
 
-The grade 7 work for release 2.0 is on main. Its figures come from commit
-6f6bc3b and the runs named in the second table. Later commits move the grade
-7 SRAM capture phase to 279 degrees (8a1bea9, place-and-route run 4), wait
-for the storm's commands before the rate runs' closing fence, and change
-checks, documents and run records. Release 2.0 has
-not been made, so the full release steps (coverage, netlist smoke test,
-four-state run and `make release` for each grade) have not been run on this
-RTL.
+### Release 2.0, grade 7 (engine clock 72 MHz)
 
-### Release 1.0 (grade 8, commit 2162ad6)
-
-| Item | Figure | From |
+| Target | Figure | Run |
 |---|---|---|
-| Place and route, grade 8, every clock and hold | The committed seed 1 and seeds 2 and 4 meet every clock with no hold violation. Seed 1: `eng_clk` 96.02 MHz against 90, `sram_clk` 141.52 against 133.33, `rx_clk` 151.47 and `tx_clk` 149.99 against 120, `reg_clk` 104.61 against 50. Seed 3 misses `eng_clk` at 89.41 MHz (see Open) | `make pnr-seeds` in the release run, `runs/release-1.0/summary.md` |
-| Utilization, grade 8 | 33,936 LUT4 (40%), 36,930 flip-flops (44%), 513 distributed RAMs, 160 DP16KD (76%), 105 I/O, 3 PLLs, no multipliers | committed seed of the release run |
-| Clock crossings | 25 of 25 listed pairs within their bounds in the routed design | `make crossing-check`, release run |
-| Worst-case latency, every burst and backlog counted | 2.64 µs against 3 µs from the routed clocks (one 64-word result-link burst, the receive wait bound of 32 engine cycles, bunched results, a drained backlog) | `make latency`, release run |
-| SRAM pads | 13 of 13 checks, smallest margin +0.243 ns (read-to-write handover), half cycle into the I/O registers +1.172 ns, with assumed SRAM and board figures | `make pad-check`, release run |
-| QSPI pads | 11 of 11 checks from the routed pad-to-pad delays, smallest margin +2.327 ns (write data setup at the target), read setup at the host +4.928 ns, with assumed host, board and clock-network figures | `make pad-check`, release run |
-| Pins | Every port on its pin with its I/O standard, one voltage per bank, 21 of 21 checks | `make pin-check`, release run |
-| Bitstream | Packs | `make bit`, release run |
-| Rate runs at the pins, 1,000,000 keys each, every answer checked | IPv4 at 120.012 M keys/s (worst answer 782 ns), IPv6 from SRAM tails at 50.005 M keys/s (1,540 ns), mixed and colliding streams at 120.012 M slots/s (2,042 and 1,999 ns), update storm of 22,476 commands at 2.856 M applied per second during the mixed stream (the host waited 1.6 µs on `TW_SPACE`) | `make sim-rate`, release run, `runs/sim-rate.md` |
-| Top-level testbench | 42 of 42 scenarios on the CI tables and 42 of 42 on the sparse reference tables (53,188 keys), no known miss | `make sim` and `make sim-long`, release run |
-| Line coverage of the RTL | 1,828 of 1,875 lines (97.5%), 15 excluded with their reasons in `tb/coverage_exclusions.txt` | `make coverage`, release run, `runs/coverage.md` |
-| Netlist smoke test | The smoke scenario passes on the synthesized netlist with the cell models (3 of 3, the same answers as the RTL run) | `make sim-netlist`, release run, `runs/netlist-smoke.md` |
-| Four-state run | No unknown control output after reset, 40 keys sent and answered (3 of 3 checks) | `make sim-icarus`, release run |
-| Planted faults | 3 of 3 active rows caught (M002, M003, M004), M001 listed as equivalent | `make mutants`, release run, `runs/planted-faults.md` |
-| Result assembly out of context, the ECMP baseline | 1,981 LUT4 and 1,298 flip-flops after synthesis, `tx_clk` 169.41 MHz against 160, `eng_clk` 196.66 against 120 (each a third above its clock). The ECMP change may add 198 LUT4 | `make ooc-result`, release run, `runs/ooc-result-baseline.md` |
-| Capacity, sparse pair (16,384 IPv4 /24s over 1,024 regions, 8,192 IPv6 /64s by VLAN ID) | 37,559 of 49,152 stage entries, every stage within its 64-entry reserve, loads up to 1.22 times its counts | `kpmodel capacity` and `make capacity-growth`, commit 16354bd, `runs/capacity-growth.md` |
-| Capacity, campus pair (17,069 IPv4, 8,192 IPv6) | 38,323 of 49,152 stage entries, 168,274 SRAM words, loads up to 1.11 times its counts (the 11% margin of the memory plan) | same runs |
-| Walker against the plain search | 1,000,000 keys per full reference table, no difference | `make model-test`, commit 3bfc23d, and the model tests of the release run |
-| Hitless updates in the model | 12,000 planned updates, every intermediate state answers old or new | same |
-| Hitless-update protocol | 15 of 15 model runs pass, 3,221,832 states, 12 planted protocol bugs caught | `make model`, commit de421dd, `runs/formal-models.md` (not part of the release run) |
-| Key-lane faults, error injection, scrubber, counters and error log | Each scenario passes as listed in the test plan | `make sim`, release run |
-| CI | 6 of 6 steps pass in 754 s from a fresh clone with an empty HOME (lint 29 of 29, model tests 129 of 129, testbench 42 of 42, synthesis, clock-net and pin checks and packing, planted faults 3 of 3) | `.ci/run`, commit 947a7b0 |
+| Engine clock at least 72 MHz, chosen as the highest that closes with margin | 72 MHz. The engine PLL's next step, 80 MHz, had no margin: the release 1.0 netlist routed `eng_clk` at 80.04 MHz on grade 7 | `runs/top-pnr-grade7.md`, runs 1 and 3 |
+| Every clock and hold on the committed seed and on at least one of three others, all four reported | All four seeds meet every clock with no hold violation. Committed seed 1: `eng_clk` 89.75 MHz against 72, `sram_clk` 156.76 against 133.33, `rx_clk` 144.76 and `tx_clk` 168.58 against 120, `reg_clk` 90.51 and `qspi_sck` 124.49 against 50. `eng_clk` 88.11, 86.81 and 80.04 MHz on seeds 2 to 4 | `make pnr-seeds GRADE=7`, `runs/release-2.0-grade7/summary.md` |
+| Utilization | 35,215 LUT4 (42%), 37,725 flip-flops (45%), 549 distributed RAMs, 160 DP16KD (77%), 105 I/O, 3 PLLs | committed seed |
+| Pins and banks | 21 of 21 checks, every port on its pin with its I/O standard, one voltage per bank | `make pin-check` |
+| Clock crossings listed, synchronized and bounded in the routed delays | 32 of 32 rows of the clock and reset plan, each routed crossing arc matched to its synchronizer or FIFO | `make crossing-check`, `runs/release-2.0-grade7/crossings.txt` |
+| SRAM pad budget with grade 7 device figures | 13 of 13 on all four seeds. Committed seed: read-to-write handover +0.217 ns (smallest), read data setup +0.754 ns, half cycle into the I/O registers +0.633 ns, with assumed SRAM and board figures | `make pad-check`, `make pad-check-seeds` |
+| QSPI pad budget on every seed | 11 of 11 on all four seeds, smallest margin +4.518 to +4.788 ns. Committed seed: read setup at the host +6.560 ns, lines released 7.533 ns after `qspi_cs_n` rises (+8.467 ns), with assumed host, board and clock-network figures | same |
+| Key and result link capture budgets | 0.152 ns on each side of the key bit and 0.532 ns of the result window left, with the grade 8 device figures scaled by an assumed 1.285 | Rate and latency budgets (arithmetic, not a run) |
+| Every answer within 3 µs of its key's last bit | 2.87 µs from the routed clocks, with a training piece, two SRAM answers per cycle, the slot queue, the receive wait bound and every added cycle counted | `make latency`, `runs/release-2.0-grade7/latency.txt` |
+| Bitstream | Packs | `make bit` |
+| Rate runs, 1,000,000 keys per stream, every answer checked | 7 of 7 streams at 72 MHz. IPv4 120.012 M keys/s (worst answer 907 ns), IPv6 tails 50.005 M keys/s (1,840 ns), mixed and colliding 120.012 M slots/s (1,925 and 1,846 ns), slot exhaustion with both lanes at 16 of 16 slots and no table error (2,046 ns), planner storm 2.645 M commands applied per second, one-write storm with no `TW_SPACE` read short of a burst; `TW_APPLIED` equals `TW_ACCEPTED` after both storms | `make sim-rate`, `runs/sim-rate.md` |
+| Top-level testbench | 46 of 46 at 72 MHz, and 46 of 46 on the sparse reference tables (224,713 keys), no known miss | `make sim`, `make sim-long` |
+| Line coverage at least 90% | 1,949 of 1,983 lines (98.3%), 15 excluded with their reasons | `make coverage`, `runs/coverage.md` |
+| Smoke test on the grade 7 netlist | 3 of 3 | `make sim-netlist`, `runs/netlist-smoke.md` |
+| Four-state run | 3 of 3, no unknown control output after reset, 40 keys answered | `make sim-icarus` |
+| Planted faults | 3 of 3 active rows caught (M002, M003, M004), M001 equivalent | `make mutants`, `runs/planted-faults.md` |
+| Checks of the checkers | 26 of 26 bad inputs fail for the planted reason | `make check-selftest` |
+| Result assembly out of context, the ECMP baseline | 2,128 LUT4 and 1,440 flip-flops, `tx_clk` 186.74 MHz against 160, `eng_clk` 137.84 against 96 | `make ooc-result`, `runs/ooc-result-baseline.md` |
+| Units out of context, a third above their clocks | Every unit passes | `make ooc-units GRADE=7`, `runs/ooc-units.md` |
 
-### Grade 7 work on main
+### Release 2.0, grade 8 (engine clock 90 MHz)
 
-| Item | Figure | From |
+| Target | Figure | Run |
 |---|---|---|
-| Grade 7 engine clock | 72 MHz. The engine PLL's next step, 80 MHz, had no margin: the release 1.0 netlist routed `eng_clk` at 80.04 MHz on grade 7 | `runs/top-pnr-grade7.md`, runs 1 and 3 |
-| Place and route, grade 7 | All four seeds meet every clock and hold. Committed seed 1: `eng_clk` 79.50 MHz against 72, `sram_clk` 157.53 against 133.33, `rx_clk` 132.59 and `tx_clk` 182.78 against 120, `reg_clk` 92.45 against 50; `eng_clk` 88.43, 85.79 and 85.59 on seeds 2 to 4 | `make pnr-seeds GRADE=7`, run 3, commit 6f6bc3b, `runs/pnr-grade7-run3/summary.md` |
-| Place and route, grade 8, same RTL | All four seeds meet every clock and hold. Seed 1: `eng_clk` 101.06 MHz against 90 (96.02 at release 1.0), `sram_clk` 187.76, `rx_clk` 161.32, `tx_clk` 189.61, `reg_clk` 101.43; `eng_clk` 97.98, 92.30 and 90.42 on seeds 2 to 4 | `make pnr-seeds`, run 3, `runs/pnr-grade8-run3/summary.md` |
-| Utilization | 28,680 LUT4 and 37,793 flip-flops after synthesis, 35,230 logic cells (42%) placed, 549 distributed RAMs, 160 DP16KD, 105 I/O, 3 PLLs | run 3 |
-| Worst-case latency from the routed clocks | 2.87 µs on grade 7 and 2.40 µs on grade 8 against 3 µs, with training pieces, two SRAM answers per cycle, the slot queue and every added cycle counted | `make latency`, run 3 |
-| Clock crossings | 32 of 32 rows of the plan on each grade, every routed crossing arc matched to its synchronizer | `make crossing-check`, run 3 |
-| Pins, QSPI pads, bitstream | 21 of 21 pin checks and 11 of 11 QSPI checks on the committed seed of each grade (not on the other seeds, see Open), both bitstreams pack | run 3 |
-| SRAM pads | Grade 8: 13 of 13 on all four seeds of run 3. Grade 7: 13 of 13 on all four seeds with the 279-degree capture phase (smallest read data setup +0.236 ns, hold +0.302 ns); at 252 degrees every grade 7 seed missed the read setup by 0.218 to 0.327 ns | `make pad-check`, runs 3 and 4, commit 8a1bea9 |
-| Units out of context | Every unit passes a third above its clocks on grade 8, and on grade 7 every unit but the SRAM port (see Open) | `make ooc-units`, commit 6f6bc3b, `runs/ooc-units.md` |
-| Result-link training | 8-word pieces in the link's spare capacity; a queued frame waits at most one frame slot for training (worst 4 words measured) | `make sim`, `make sim-72`, link unit benches |
-| SRAM slots | A tail request that finds no slot waits in its lane's queue; the burst cases that gave 41 table-error answers on the release RTL answer in full | SRAM unit bench |
-| Publish rate | One-write changes every 44 engine cycles under IPv6 traffic; a storm of them at the host's rate keeps at most one command queued at 72 and 90 MHz (it filled the queue at 72 MHz on the release RTL) | scheduler unit bench |
-| Lock bit and relock | The frames show lock only while the receive FIFO takes keys; every key sent from the first frame that shows lock is answered after an engine reset, clock return and a CRC relock | `make sim`, `make sim-72` |
-| Scrub write-back | A host write issued in the cycle after a scrub return cancels the write-back (sweep of offsets -3 to +4) | SRAM unit bench |
-| Top-level testbench | 46 of 46 at 90 MHz and 46 of 46 at 72 MHz, no known miss | `make sim`, `make sim-72`, commit 6f6bc3b |
-| Rate runs at 72 and 90 MHz, 1,000,000 keys each, every answer checked | 14 of 14 streams pass. At 72 MHz: IPv4 120.012 M keys/s (worst answer 907 ns), IPv6 tails 50.005 M keys/s (1,840 ns), mixed and colliding 120.012 M slots/s (1,925 and 1,846 ns), planner storm 2.643 M applied per second, slot exhaustion with both lanes at 16 of 16 slots and no table error (2,046 ns), one-write storm with no `TW_SPACE` read short of a burst; `TW_APPLIED` equals `TW_ACCEPTED` after both storms at both clocks | `make sim-rate`, commit 96c8fa2, `runs/sim-rate.md` |
-| Unit benches | SRAM 109 of 109, scheduler 31 of 31, host 172 of 172, links 9 of 9, each with its planted bugs caught | commit 6f6bc3b |
-| CI | 6 of 6 steps in 894 s from a fresh clone with an empty HOME, both grades synthesized and packed (lint 19 s, model tests 191 s, testbench 245 s, synthesis of both grades side by side 278 s, packing 23 s, planted faults 138 s) | `.ci/run`, commit 4da9c31 |
-| Hitless-update models | 25 of 25 runs, 4,641,828 states, 21 planted protocol bugs caught, with the one-cycle-late SRAM grant and the 44-cycle publish rule | `make model`, commit 4e0138f, `runs/formal-models.md` |
+| Every clock and hold on the committed seed and on at least one of three others, all four reported | All four seeds meet every clock with no hold violation. Committed seed 1: `eng_clk` 98.30 MHz against 90, `sram_clk` 188.25, `rx_clk` 145.20, `tx_clk` 186.12, `reg_clk` 108.47, `qspi_sck` 172.44. `eng_clk` 99.37, 99.87 and 98.40 MHz on seeds 2 to 4 | `make pnr-seeds`, `runs/release-2.0-grade8/summary.md` |
+| Utilization | 35,063 LUT4 (42%), 37,725 flip-flops (45%), 549 distributed RAMs, 160 DP16KD (77%), 105 I/O, 3 PLLs | committed seed |
+| Pins and banks | 21 of 21 | `make pin-check` |
+| Clock crossings | 32 of 32 rows | `make crossing-check`, `runs/release-2.0-grade8/crossings.txt` |
+| SRAM pad budget | 13 of 13 on all four seeds. Committed seed: handover +0.243 ns (smallest), read data setup +0.316 ns, half cycle +0.981 ns, with assumed SRAM and board figures | `make pad-check`, `make pad-check-seeds` |
+| QSPI pad budget on every seed | 11 of 11 on all four seeds, smallest margin +5.141 ns on each. Committed seed: read setup at the host +7.848 ns, lines released after 6.883 ns | same |
+| Key and result link capture budgets | 0.272 ns on each side of the key bit, 0.607 ns of the result window | Rate and latency budgets (arithmetic) |
+| Every answer within 3 µs | 2.40 µs from the routed clocks | `make latency` |
+| Bitstream | Packs | `make bit` |
+| Rate runs, 1,000,000 keys per stream, every answer checked | 7 of 7 streams at 90 MHz. IPv4 120.012 M keys/s (841 ns), IPv6 tails 50.005 M keys/s (1,546 ns), mixed and colliding 120.012 M slots/s (1,649 and 1,579 ns), slot exhaustion (1,641 ns), planner storm 2.857 M applied per second (host waited 2.1 µs on `TW_SPACE`), one-write storm with no short read | `make sim-rate`, `runs/sim-rate.md` |
+| Top-level testbench | 46 of 46 at 90 MHz, and 46 of 46 on the sparse reference tables (223,855 keys) | `make sim`, `make sim-long` |
+| Line coverage | 1,938 of 1,981 lines (97.8%) | `make coverage` |
+| Smoke test on the grade 8 netlist | 3 of 3 | `make sim-netlist` |
+| Four-state run | 3 of 3 | `make sim-icarus` |
+| Planted faults | 3 of 3 active rows caught, M001 equivalent | `make mutants` |
+| Checks of the checkers | 26 of 26 | `make check-selftest` |
+| Result assembly out of context | 2,128 LUT4, `tx_clk` 207.30 MHz against 160, `eng_clk` 154.27 against 120 | `make ooc-result` |
+| Units out of context | Every unit passes | `make ooc-units`, `runs/ooc-units.md` |
+
+### Both grades
+
+| Target | Figure | Run |
+|---|---|---|
+| Unit benches | SRAM port 114 of 114, host port 172 of 172, links 9 of 9, scheduler 31 of 31, scrub sweep 5 of 5, engine 57 of 57 at 3 and 2 cycles per stage, each with its planted bugs caught | commit 7d8955c, beside the release runs, `runs/release-2.0.md` |
+| Hitless-update protocol | 25 of 25 model runs, 4,641,828 states in the largest, 21 planted protocol bugs caught, with the one-cycle-late SRAM grant and the 44-cycle publish rule | `make model`, commit 7d8955c, `runs/formal-models.md` |
+| Walker against the plain search | 1,000,000 keys per full reference table, no difference | `make model-test`, 129 of 129 in both release runs |
+| Capacity, sparse pair (16,384 IPv4 /24s over 1,024 regions, 8,192 IPv6 /64s by VLAN ID) | 37,559 of 49,152 stage entries, every stage within its 64-entry reserve, loads up to 1.22 times its counts | `kpmodel capacity` and `make capacity-growth`, commit 16354bd, `runs/capacity-growth.md` (the table builder has not changed since) |
+| Capacity, campus pair (17,069 IPv4, 8,192 IPv6) | 38,323 of 49,152 stage entries, 168,274 SRAM words, loads up to 1.11 times its counts | same |
+| CI | CI_FIGURE | `.ci/run`, CI_COMMIT |
+
+### Grade 8 against release 1.0
+
+Every target that release 1.0 met on grade 8 is met again, and all four
+seeds now close where release 1.0 had three. `eng_clk` rose from 96.02 to
+98.30 MHz on the committed seed, `sram_clk` from 141.52 to 188.25 and
+`tx_clk` from 149.99 to 186.12, the worst-case latency fell from 2.64 to
+2.40 µs and the smallest QSPI margin rose from +2.327 to +5.141 ns. These
+figures got worse (causes in `runs/release-2.0.md`):
+
+| Figure | Release 1.0 | Release 2.0 | Cause |
+|---|---|---|---|
+| `rx_clk`, committed seed | 151.47 MHz | 145.20 MHz | The key receiver's pattern check into its failure age count carries 5.05 ns of routing on this placement. Seeds 2 to 4 reach 157.73 to 168.98 MHz |
+| LUT4 placed | 33,936 | 35,063 | SRAM slot queues, training pieces, second SRAM return FIFO, four-result packer |
+| SRAM read data setup | +0.417 ns | +0.316 ns | The capture flops are placed freely. Seeds 2 and 3 give +0.715 and +0.684 ns |
+| SRAM half cycle into the I/O registers | +1.172 ns | +0.981 ns | Placement of the address flops inside their regions |
+| Worst IPv4 answer | 782 ns | 841 ns | One more receive and one more engine cycle on the unqueued path, and a training piece that a frame may wait behind. Not traced to one of them |
+| Planner storm host wait | 1.6 µs | 2.1 µs | Not traced; the 44-cycle publish rule is the likely cause |
+| Result assembly out of context | 1,981 LUT4, `eng_clk` 196.66 MHz | 2,128 LUT4, `eng_clk` 154.27 MHz | The four-result packer. `tx_clk` rose from 169.41 to 207.30 MHz |
 
 ### Open
 
@@ -137,15 +160,18 @@ miss.
 
 | Item | State | Reason |
 |---|---|---|
-| Seed 3 of the release netlist | Misses `eng_clk` | Routed at 89.41 MHz against 90, every other clock met (release run). Closure at 90 MHz on grade 8 still depends on the placement, because the worst engine-clock paths carry 8 to 9.5 ns of routing. Three of the four release seeds meet every clock, and of seeds 5 to 8 of the same netlist, placed outside the release, seed 6 met and seed 8 missed at 89.06 MHz (run 15 of the place-and-route record). |
-| Release 2.0 | Not made | The grade 7 architecture work is on main (second table). The release steps of both grades (four seeds each with their reports, coverage, netlist smoke test, four-state run, `make release GRADE=7` and `GRADE=8`) have not been run on this RTL. |
-| SRAM port out of context on grade 7 | `sram_clk` 169.20 MHz against 177.78 | The second return FIFO added a free-count compare and subtract on `sram_clk`. Registering them gave 172.21 and 155.79 MHz on seeds 1 and 2 (the read calibration path then limits) and is not in the design. The full design keeps `sram_clk` at 157.53 MHz against 133.33 on grade 7 (run 3). |
+| SRAM read capture margin | Moves with the placement, +0.061 ns on grade 7 seed 4 | The capture flops of the 36 data lines are placed freely, so the read data setup ranges from +0.061 to +0.754 ns over the four grade 7 seeds and from +0.208 to +0.715 ns on grade 8. Every seed passes. Fixing the capture flops beside their pads, as is done for the output flops, has not been tried. |
+| Grade 7 latency margin | 0.13 µs | The worst-case sum is 2.87 µs against 3 µs at 72 MHz. A lower engine clock or one more queued term would not fit. |
+| SRAM port out of context, grade 7 | 0.5% margin on one seed | `sram_clk` reached 187.72 MHz on seed 1 and 178.67 MHz on seed 2 against 177.78 (`runs/ooc-units.md`). The full design keeps `sram_clk` at 151.63 MHz or more against 133.33 on every grade 7 seed. |
+| Key clock stop detection on grade 7 | About 40 ns between the two detectors | The receive FIFO's watch reports every key clock stop longer than about 230 ns on grade 7 and the register-domain detector needs about 270 ns, so every stop that resets the receive domain also stops the reads, with about 40 ns to spare (90 ns on grade 8). These figures are worked out in the clock and reset plan and have not been measured. |
+| Lookup lost on a full SRAM wait queue | No answer and no epoch step | The queue bound in the budgets rules this out, so the SRAM port only logs it as a fault (error log kind 3). If it happened, the ASIC would not see the loss through the result link. |
 | Tail term of the latency sum | Measured, not derived | The delay of the last tail of a run (9 engine cycles at 72 MHz, 17 at 90 MHz) is the SRAM unit bench's figure for the longest possible run of 44 cycles, not a bound worked out from the slot pool and the SRAM bus. |
 | Publish rate of one-command changes | 44 cycles per publish | One-write changes (a chunk write and its publish) keep up with the host port at both engine clocks, but a stream of single publishing writes at the host's full 3.125 M/s would need one every 23 cycles at 72 MHz. The top-level `storm1` stream offers single publishing writes at the rate of two-command changes, because the model plans a next-hop change as one write; the two-command case runs in the scheduler unit bench. |
 | Publish rule margin | One cycle | The pipeline model shows that the publish decision is safe with the second pass shown on `recirc` in the same cycle as its first pass on `lane_end`, or one cycle later, and unsafe with two. `kp_engine` drives both from one register stage, and a simulation check in it flags any skew (seen to fire on a copy with `recirc` a cycle late); the check covers the engine, not the wiring between the engine and the scheduler. |
-| Host port placement | Unconstrained | The QSPI target sits 60 or more rows from its pads, so its pad margins move with the placement. The QSPI budget passes on the committed seed of each grade in run 3 and misses on seeds 2 to 4 of both (down to -2.249 ns on grade 7 seed 3), and seed 3 of the release netlist misses by 0.561 ns. A placement region (`QSPI_REGION=1`) passed every QSPI check on six grade 8 runs but met `eng_clk` on only two (`runs/qspi-placement-grade8.md`). |
-| External interface figures | Assumed | The SRAM, board, oscillator, host and duty-cycle figures of the pad budgets are assumed and must be replaced by the data sheets of the chosen parts. nextpnr does not time the key and result link pads against their edge clocks, so those windows rest on the arithmetic in the budgets. The QSPI check reimplements nextpnr's pip delays from the Trellis timing tables and fails if they disagree with the report. The grade 7 device figures are not confirmed. |
+| Murphi run time | 25 s of a 300 s limit under load | The full pipeline model took 275 s beside the two release runs. A run that reaches the limit fails `make model`, so a loaded machine can fail the target without a fault in the model. |
+| External interface figures | Assumed | The SRAM, board, oscillator, host and duty-cycle figures of the pad budgets are assumed and must be replaced by the data sheets of the chosen parts. The grade 7 device figures of the link budgets are the grade 8 figures scaled by an assumed 1.285, and the pad budgets take theirs from the place-and-route tool's timing data, not from a data sheet. nextpnr does not time the key and result link pads against their edge clocks, so those windows rest on the arithmetic in the budgets. The QSPI check reimplements nextpnr's pip delays from the Trellis timing tables and fails if they disagree with the report. |
+| Engine clock closure | Depends on the placement | The worst `eng_clk` path on both grades is the receive FIFO's pop loop into the parser, with 8.2 to 8.8 ns of routing against 2.0 to 2.3 ns of logic. All eight release seeds met, but in release 1.0 one grade 8 seed missed at 89.41 MHz, so every RTL change needs `make pnr-seeds` on both grades. A region for the receive FIFO and the parser has not been tried. |
 | Stage 0 fill | 536 of 4,096 entries with the campus pair | The walk rules let stage 0 hold only the first visit of a chain, so no placement fills it. The capacity guarantee holds only for tables shaped like the reference pairs. |
 | Logic before three synchronizers | Accepted | `key_clock_present` is a compare in front of a `kp_sync` (glitch-free for its count sequence), the receive FIFO's lock input is a compare of the receiver's state in front of its `kp_sync`, and `retrain_req` is forced by `rx_rst` before its own. |
-| Placement pictures of the out-of-context runs | Missing | Those runs did not write the placed design, so only the full place-and-route records carry a picture. |
-| ECMP member | Not started | Result assembly now has 2,128 LUT4 (the four-result packer added about 280), so the ECMP change will be measured against the release 2.0 baseline. |
+| Placement pictures of the out-of-context runs | Missing | Those runs do not write the placed design, so only the full place-and-route records carry a picture. |
+| ECMP member | Not started | It will be measured against the release 2.0 baseline of result assembly, 2,128 LUT4, with at most 212 more. |

@@ -73,9 +73,9 @@ PASS eng_clk 115.13 MHz at 96.01
 
 `make ooc-units` and `make ooc-units GRADE=7` ran on the release 2.0 clones
 of commit 7d8955c after their releases, seed 1, four units at a time. Every
-unit passes a third above its clocks on both grades, and every figure is the
-same as in the rows above for the RTL that each row names, so the scrubber
-wrap register of commit 31adc65 moved none of them.
+unit passes a third above its clocks on both grades. Every figure that the
+rows above give is the same here as for the RTL that its row names, so the
+scrubber wrap register of commit 31adc65 moved none of them.
 
 | Unit | Clock | Grade 7 | Grade 8 | LUT4, grade 8 |
 |---|---|---|---|---|
