@@ -273,8 +273,20 @@ pack-check-grade%:
 	$(MAKE) --no-print-directory GRADE=$* pack-check
 
 # CI and release
+# Synthesis and packing of both grades run beside the checks, with their own
+# log printed at the end.
+CI_LOGS := $(BUILD)/ci
+
 ci:
-	@bash flow/steps.sh lint model-test sim synth-grades pack-check-grades mutants
+	@mkdir -p $(CI_LOGS)
+	@bash flow/steps.sh synth-grades pack-check-grades >$(CI_LOGS)/synthesis.log 2>&1 & \
+	bash flow/steps.sh lint model-test sim mutants; checks=$$?; \
+	wait $$!; synthesis=$$?; \
+	echo "==== synthesis and packing, log in $(CI_LOGS)/synthesis.log"; \
+	cat $(CI_LOGS)/synthesis.log; \
+	echo "ci: checks $$([ $$checks -eq 0 ] && echo passed || echo failed)," \
+	  "synthesis and packing $$([ $$synthesis -eq 0 ] && echo passed || echo failed)"; \
+	[ $$checks -eq 0 ] && [ $$synthesis -eq 0 ]
 
 # A release runs the implementation and the verification steps side by side
 # after synthesis, each with its own log, and prints their step lines. Its
