@@ -34,10 +34,11 @@ make ci
 ```
 
 `make ci` lints the RTL, runs the model's unit tests, runs the top-level
-testbench, synthesizes the whole design for grades 8 and 7 side by side,
-checks for each grade that every clock pin of the netlist takes a known
-clock, packs it for the device and checks that the planted faults are
-caught. Full-size runs are separate targets:
+testbench and checks that the planted faults are caught. Beside these it
+synthesizes the whole design for grades 8 and 7 side by side, checks for
+each grade that every clock pin of the netlist takes a known clock, and
+packs it for the device. The synthesis side writes its own log, which is
+printed at the end. Full-size runs are separate targets:
 
 | Target | What it does |
 |---|---|
@@ -71,8 +72,10 @@ Release 2.0 is commit 7d8955c, the grade 7 image and the grade 8 image of one
 RTL. `make release GRADE=7` and `make release GRADE=8` ran on fresh clones of
 that commit with an empty HOME and `build/` on an empty folder, and every
 step of both passed (`runs/release-2.0.md`). The figures below come from
-those two runs unless a row names another run. Later commits change only
-documents and run records. Release 1.0 (commit 2162ad6, grade 8 only) is
+those two runs unless a row names another run. Later commits change
+documents and run records, and run CI's synthesis beside its checks (commit
+dc5d6a0). None of them changes the RTL, the constraints or a step of
+`make release`. Release 1.0 (commit 2162ad6, grade 8 only) is
 recorded in `runs/release-1.0.md`, and the last table compares it with the
 grade 8 image of release 2.0.
 
@@ -87,7 +90,7 @@ grade 8 image of release 2.0.
 | Clock crossings listed, synchronized and bounded in the routed delays | 32 of 32 rows of the clock and reset plan, each routed crossing arc matched to its synchronizer or FIFO | `make crossing-check`, `runs/release-2.0-grade7/crossings.txt` |
 | SRAM pad budget with grade 7 device figures | 13 of 13 on all four seeds. Committed seed: read-to-write handover +0.217 ns (smallest), read data setup +0.754 ns, half cycle into the I/O registers +0.633 ns, with assumed SRAM and board figures | `make pad-check`, `make pad-check-seeds` |
 | QSPI pad budget on every seed | 11 of 11 on all four seeds, smallest margin +4.518 to +4.788 ns. Committed seed: read setup at the host +6.560 ns, lines released 7.533 ns after `qspi_cs_n` rises (+8.467 ns), with assumed host, board and clock-network figures | same |
-| Key and result link capture budgets | 0.152 ns on each side of the key bit and 0.532 ns of the result window left, with the grade 8 device figures scaled by an assumed 1.285 | Rate and latency budgets (arithmetic, not a run) |
+| Key and result link capture budgets | 0.152 ns on each side of the key bit and 0.532 ns of the result window left, with the grade 8 device figures scaled by an assumed 1.285 | Rate and latency budgets, sections Key link capture and Result link output (arithmetic, not a run) |
 | Every answer within 3 µs of its key's last bit | 2.87 µs from the routed clocks, with a training piece, two SRAM answers per cycle, the slot queue, the receive wait bound and every added cycle counted | `make latency`, `runs/release-2.0-grade7/latency.txt` |
 | Bitstream | Packs | `make bit` |
 | Rate runs, 1,000,000 keys per stream, every answer checked | 7 of 7 streams at 72 MHz. IPv4 120.012 M keys/s (worst answer 907 ns), IPv6 tails 50.005 M keys/s (1,840 ns), mixed and colliding 120.012 M slots/s (1,925 and 1,846 ns), slot exhaustion with both lanes at 16 of 16 slots and no table error (2,046 ns), planner storm 2.645 M commands applied per second, one-write storm with no `TW_SPACE` read short of a burst; `TW_APPLIED` equals `TW_ACCEPTED` after both storms | `make sim-rate`, `runs/sim-rate.md` |
@@ -110,7 +113,7 @@ grade 8 image of release 2.0.
 | Clock crossings | 32 of 32 rows | `make crossing-check`, `runs/release-2.0-grade8/crossings.txt` |
 | SRAM pad budget | 13 of 13 on all four seeds. Committed seed: handover +0.243 ns (smallest), read data setup +0.316 ns, half cycle +0.981 ns, with assumed SRAM and board figures | `make pad-check`, `make pad-check-seeds` |
 | QSPI pad budget on every seed | 11 of 11 on all four seeds, smallest margin +5.141 ns on each. Committed seed: read setup at the host +7.848 ns, lines released after 6.883 ns | same |
-| Key and result link capture budgets | 0.272 ns on each side of the key bit, 0.607 ns of the result window | Rate and latency budgets (arithmetic) |
+| Key and result link capture budgets | 0.272 ns on each side of the key bit, 0.607 ns of the result window | Rate and latency budgets, same sections (arithmetic) |
 | Every answer within 3 µs | 2.40 µs from the routed clocks | `make latency` |
 | Bitstream | Packs | `make bit` |
 | Rate runs, 1,000,000 keys per stream, every answer checked | 7 of 7 streams at 90 MHz. IPv4 120.012 M keys/s (841 ns), IPv6 tails 50.005 M keys/s (1,546 ns), mixed and colliding 120.012 M slots/s (1,649 and 1,579 ns), slot exhaustion (1,641 ns), planner storm 2.857 M applied per second (host waited 2.1 µs on `TW_SPACE`), one-write storm with no short read | `make sim-rate`, `runs/sim-rate.md` |
@@ -132,7 +135,7 @@ grade 8 image of release 2.0.
 | Walker against the plain search | 1,000,000 keys per full reference table, no difference | `make model-test`, 129 of 129 in both release runs |
 | Capacity, sparse pair (16,384 IPv4 /24s over 1,024 regions, 8,192 IPv6 /64s by VLAN ID) | 37,559 of 49,152 stage entries, every stage within its 64-entry reserve, loads up to 1.22 times its counts | `kpmodel capacity` and `make capacity-growth`, commit 16354bd, `runs/capacity-growth.md` (the table builder has not changed since) |
 | Capacity, campus pair (17,069 IPv4, 8,192 IPv6) | 38,323 of 49,152 stage entries, 168,274 SRAM words, loads up to 1.11 times its counts | same |
-| CI | CI_FIGURE | `.ci/run`, CI_COMMIT |
+| CI near twenty minutes, both grades synthesized and packed | Passes in 840 s (14 min) from a fresh clone with an empty HOME: lint 29 of 29 (32 s), model tests 129 of 129 (301 s), testbench 46 of 46 (338 s), planted faults 3 of 3 (169 s), and beside them synthesis of both grades (456 s) with clock-net and pin checks and packing (31 s). The same steps one after another took 1,451 s on commit 108d463 | `.ci/run`, commit dc5d6a0 |
 
 ### Grade 8 against release 1.0
 
