@@ -308,7 +308,8 @@ Events are ignored while ``eng_rst`` is asserted, because the step at the
 end of the reset covers every lookup that the reset cleared. The receive
 FIFO ends its own reset with an ``rx_flush`` pulse after every engine reset,
 so an engine reset normally advances the epoch by two. After a board reset
-the epoch reads 1, and 2 once the receive FIFO has pulsed.
+it counts from 0 every event of this table as it occurs, the end of the
+transmit reset and the first lock of the link included.
 
 The scheduler adds these ports for the epoch and its counters:
 

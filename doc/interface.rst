@@ -354,7 +354,10 @@ events:
   transmit reset.
 
 An SRAM reset does not advance it. Every lookup that was issued in an older
-epoch is answered with the dropped status. A lookup that a reset cleared is
+epoch is answered with the dropped status. The status is set as the result
+enters result assembly, so a result made before a step can leave with its own
+status in a frame that already carries the new epoch. The ASIC discards it
+under the rules below. A lookup that a reset cleared is
 not answered at all, and the epoch change covers it. Every result frame
 carries the epoch. The epoch in the frames follows the engine's epoch by at
 most one step per frame, so it never jumps. It is never cleared, so after a
@@ -590,8 +593,8 @@ nibble has a full clock to reach the host. A transfer starts when
 
 Any other command is ignored until ``qspi_cs_n`` rises, and the target does
 not drive the data lines in that transfer. The word address advances after
-each data word, except at ``TW_PORT``, where every word of a burst goes to the
-table command stream. A word that is cut short by ``qspi_cs_n`` rising is
+each data word and wraps from ``FFFF`` to ``0000``, except at ``TW_PORT``,
+where every word of a burst goes to the table command stream. A word that is cut short by ``qspi_cs_n`` rising is
 discarded, and the next transfer starts afresh. A read of ``ERRLOG_POP`` or
 ``ERRLOG_LOST`` that is cut short removes or clears nothing. Transfers can
 follow each other at the minimum ``qspi_cs_n`` high time below.
@@ -800,8 +803,8 @@ the events between the two reads.
      - ``SCRUB_SRAM_WORDS``
      - RW
      - 19:0. The scrubber covers SRAM words 0 to this value minus 1. A
-       value above 524288 is stored and read back as 524288, and a new value
-       applies to the pass in progress. At 0 the scrubber reads no SRAM word
+       written word above 524288, reserved bits included, is stored and read
+       back as 524288, and a new value applies to the pass in progress. At 0 the scrubber reads no SRAM word
        and a pass counts once the on-chip sweep completes. Set it to the
        number of SRAM words your table builder uses
      - 0, register reset

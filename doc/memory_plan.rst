@@ -195,9 +195,10 @@ bits that follow the first 64. Each SRAM word is 36 bits.
 
 Data bit ``i`` (0 to 28) takes the ``i``-th Hamming position from 3 upwards
 that is not a power of two (3, 5, 6, 7, 9 and so on). Check bit ``cj`` is the
-XOR of the data bits whose position has bit ``j`` set. A nonzero syndrome with
-odd overall parity is a single-bit error and is corrected. A nonzero syndrome
-with even overall parity is a double-bit error and gives the error status.
+XOR of the data bits whose position has bit ``j`` set. A syndrome of 1 to 35
+with odd overall parity names the bit in error, and a zero syndrome with odd
+overall parity names bit 35. Both are single-bit errors and are corrected.
+Any other nonzero syndrome is uncorrectable and gives the error status.
 
 Longest IPv6 prefix
 ~~~~~~~~~~~~~~~~~~~
