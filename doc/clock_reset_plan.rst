@@ -532,7 +532,7 @@ stands for one index or one part of a name.
      - ``qspi_sck``
      - ``kp_qspi_target``
      - Register reset or PLL loss (``blocked``)
-     - Asynchronous set, ``kp_sync``
+     - Asynchronous set, read from the fourth edge of a transfer
      - ``host.u_target.cut``
      -
      - 20.0 ns
@@ -635,7 +635,7 @@ Host port crossings
 The QSPI target runs on ``qspi_sck`` alone, which the host gates. No flop is
 clocked by ``qspi_cs_n`` or by any other data signal. ``qspi_cs_n`` is the
 asynchronous reset of the transfer state (clock count, nibble count, command
-pairing, refusal and output enable), so a transfer starts when it falls and
+pairing and output enable), so a transfer starts when it falls and
 ends when it rises. The host moves ``qspi_cs_n`` only while ``qspi_sck`` is
 low, with the setup, hold and high times of the Host port section of the
 interface specification. The release therefore comes at least 10 ns before
@@ -657,15 +657,22 @@ routed delays of the toggle and of ``read_data`` inside their 20 ns bounds,
 the data are settled at most 120 ns after the request, which leaves 20 ns
 at 50 MHz. A slower ``qspi_sck`` only adds time.
 
-A register reset or PLL loss (``blocked``) sets a flop in the ``qspi_sck``
-domain at once, even while the host has paused ``qspi_sck``. The first
-rising edge of the next transfer clears it. Its set can be released against
-a different input only on that first edge, and a flop that goes metastable
-there resolves in the two-flop synchronizer behind it. The target reads the
-synchronized value from the fourth rising edge on, two edges before it can
-hand over its first request. ``blocked`` and ``qspi_cs_n`` also gate the
-output enable directly, so the data lines are released as soon as a reset
-starts or the transfer ends.
+A register reset or PLL loss (``blocked``) sets a flop (``cut``) in the
+``qspi_sck`` domain at once, even while the host has paused ``qspi_sck``. It
+stays set until the first rising edge of the next transfer clears it, so a
+reset that starts and ends inside a pause still refuses the first edge after
+the pause and every later one. Its set can be released against a different
+input only on that first edge. The target reads the flop from the fourth
+rising edge on, so a late release there has three ``qspi_sck`` periods (60 ns
+at 50 MHz, more when the host pauses) to settle before any action depends on
+it. A set that falls just before an edge of a running transfer can reach the
+flops of that edge in either state. Each toggle then either moves or does
+not, and the word or request that ends on that edge is taken as ending just
+before the reset or as cut by it. Both are correct, because the two events
+fall together, and no toggle moves after that edge. ``blocked``, ``cut`` and
+``qspi_cs_n`` also gate the output enable directly, so the data lines are
+released as soon as a reset starts, stay released after it and are released
+when the transfer ends.
 
 The routed check covers the delays of these crossings (the rows above). The
 cycle counts and the host's timing rest on the argument of this section and

@@ -679,6 +679,10 @@ What the models leave out
   with ``FENCE_DONE``. The pipeline model also leaves out SRAM resets and
   scrub slots. A port that never takes an offered write stands for an SRAM
   reset, but tail reads during it are answered rather than dropped.
+* The cycles around the closing of the SRAM crossing. The messages model
+  answers every waiting lookup in the step of the SRAM reset, so a return
+  taken in the cycle in which the crossing closes does not occur in it. The
+  top-level scenario ``sram_close_take`` makes that case.
 * The SRAM half of the fence's applied wait. In both scripts the on-chip
   publish ahead of the fence already waits for every earlier SRAM write, so
   only the wait for write slots in flight is exercised. The messages model

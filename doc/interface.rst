@@ -611,9 +611,11 @@ A register domain reset or a loss of its PLL lock refuses every transfer
 that it meets, whether the transfer starts during the reset or the reset
 comes in its middle, even while ``qspi_sck`` is paused. The target then
 releases the data lines at once, discards the word in progress and ignores
-the rest of the transfer until ``qspi_cs_n`` rises. A transfer is taken
-normally when the register domain is out of reset at its first rising edge of
-``qspi_sck`` and stays so until ``qspi_cs_n`` rises. The sticky
+the rest of the transfer until ``qspi_cs_n`` rises. A word or read request
+that ends on the very rising edge at which the reset starts may be taken or
+discarded. A transfer is taken normally when the register domain is out of
+reset at its first rising edge of ``qspi_sck`` and stays so until
+``qspi_cs_n`` rises. The sticky
 ``RESET_FLAGS`` bit 0 and ``TW_ACCEPTED`` let you check, before you publish a
 change, that no table write was lost.
 

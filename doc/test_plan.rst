@@ -512,6 +512,22 @@ the first uses the loaded tables. The rows refer to the Design review table.
      - Every answer from version 3 or 4, the publish complete at the pins
        before the tail word is written
      - R30
+   * - ``sram_close_take``
+     - Six IPv6 tail lookups, one key word apart, and ``SOFT_RESET`` bit 2
+       written so that the SRAM reset reaches the crossing while their
+       returns come back, moved in 5 ns steps until a live return is taken
+       in the cycle in which the crossing closes, then a fence after each try
+     - Each lookup answered once, by its SRAM answer or the dropped status,
+       ``FENCE_DONE`` advances by one for each fence, ``TW_APPLIED`` equals
+       ``TW_ACCEPTED``, and the closing-cycle take is seen within 60 tries
+     -
+   * - ``paused_write_reset``
+     - A write of ``00001234`` to ``SCRUB_SRAM_WORDS`` with ``qspi_sck`` held
+       low for 4 µs after clock 2, 7, 11, 12 or 13, and ``rst_n`` low for
+       200 ns, 1 µs into the pause. The register was written 0 before
+     - The register reads 0 after each case, so the rest of the write was
+       refused
+     -
 
    * - ``lane_stuck_low``, ``lane_stuck_high``, ``lane_inverted``
      - Lane 0 stuck at 0, lane 12 stuck at 1 or lane 5 inverted at the pins

@@ -41,9 +41,7 @@ module kp_qspi_target (
   logic [15:0] word_addr;
   logic [23:0] shift_in;
   logic        pair_second;
-  logic        refused;
   logic        cut;
-  logic        cut_seen;
   logic        accepting;
   logic        reading;
   logic        writing;
@@ -80,19 +78,17 @@ module kp_qspi_target (
 
   // Port interruption
   // A register reset or PLL loss sets cut at once, even while the host has paused qspi_sck,
-  // and the first edge of the next transfer clears it. Its set can only be released against
-  // a different D on that first edge, and the synchronizer absorbs a late release there.
+  // and it holds until the first edge of the next transfer clears it. So the edge after a
+  // paused reset already refuses, and the transfer stays refused until qspi_cs_n rises.
+  // The set can only be released against a different D on that first edge, and nothing
+  // reads cut before the fourth edge, which leaves three clocks for a late release to settle.
   always_ff @(posedge qspi_sck or posedge blocked)
     if (blocked)
       cut <= 1'b1;
     else if (count == 5'd0)
       cut <= 1'b0;
 
-  kp_sync #(.WIDTH(1)) u_cut_sync (.clk(qspi_sck), .d(cut), .q(cut_seen));
-
-  // cut_seen describes this transfer from its fourth edge on. No word is handed over before
-  // the sixth, and an interrupted transfer stays refused until qspi_cs_n rises.
-  assign accepting = count >= 5'd3 && !cut_seen && !refused;
+  assign accepting = count >= 5'd3 && !cut;
 
   // Transfer state
   // qspi_cs_n resets it asynchronously. The host moves qspi_cs_n only while qspi_sck is low,
@@ -102,16 +98,12 @@ module kp_qspi_target (
       count       <= '0;
       nibble      <= '0;
       pair_second <= 1'b0;
-      refused     <= 1'b0;
     end else begin
       if (count != 5'd31)
         count <= count + 5'd1;
 
       if (data_edge)
         nibble <= nibble + 3'd1;
-
-      if (count >= 5'd3 && cut_seen)
-        refused <= 1'b1;
 
       // Pair table command words within this transfer only
       if (writing && data_edge && nibble == 3'd7 && word_addr == TW_PORT)
@@ -185,7 +177,8 @@ module kp_qspi_target (
   // Release the lines at once in reset and when qspi_cs_n rises
   // The enable takes qspi_cs_n directly as well as through the drive flop's
   // reset, so that the release does not depend on where that flop is placed.
+  // cut keeps the lines released after a reset that ends while qspi_sck is paused.
   assign qspi_io_o  = shift_out[31:28];
-  assign qspi_io_oe = drive && !blocked && !qspi_cs_n;
+  assign qspi_io_oe = drive && !blocked && !cut && !qspi_cs_n;
 
 endmodule

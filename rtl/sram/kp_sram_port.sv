@@ -656,10 +656,13 @@ module kp_sram_port
           busy[i]     <= 1'b0;
           drop_due[i] <= 1'b0;
         end
+        // Clear a drop set by the closing in the same cycle, because the return answers the slot
         for (int half = 0; half < 2; half++)
           if (head_take[half] && head_epoch[half] && !head[half].scrub
-              && head[half].slot == SLOT_BITS'(i) && !drop_due[i])
-            busy[i] <= 1'b0;
+              && head[half].slot == SLOT_BITS'(i) && !drop_due[i]) begin
+            busy[i]     <= 1'b0;
+            drop_due[i] <= 1'b0;
+          end
       end
       for (int lane = 0; lane < 2; lane++)
         if (granted[lane]) begin

@@ -1127,6 +1127,138 @@ task automatic scenario_publish_wait();
                          (tail_time - publish_arrival) / 1000.0, counts()));
 endtask
 
+// Watch the SRAM crossing of the engine side. A live return taken in the
+// cycle in which the crossing closes is the case that the next scenario makes.
+int      close_takes = 0;
+realtime crossing_closed = 0;
+realtime live_take_first = 0;
+realtime live_take_last = 0;
+
+always @(posedge dut.eng_clk) begin
+  if (dut.sram_port.closing) crossing_closed = $realtime;
+  if (dut.sram_port.ret_take
+      && (dut.sram_port.next_odd ? dut.sram_port.head_current[1] : dut.sram_port.head_current[0])) begin
+    if (dut.sram_port.closing) close_takes++;
+    if (live_take_first == 0) live_take_first = $realtime;
+    live_take_last = $realtime;
+  end
+end
+
+// send six tail lookups, one key word apart, and return when the last is out
+task automatic send_tail_six();
+  int queued;
+  send(V6_TAIL, 6, queued);
+  check(queued == 6, "the stimulus holds no six IPv6 tail requests");
+  key_link.wait_idle();
+endtask
+
+// Reset the SRAM domain while six tail returns come back, moving the reset
+// in 5 ns steps until one return is taken in the cycle in which the crossing
+// closes. Every lookup must be answered once and the fence behind must pass.
+task automatic scenario_sram_close_take();
+  realtime start, first_take, last_take, closing_delay, offset;
+  logic [31:0] fences_before, fences_after, accepted, applied;
+  int tries, takes_before;
+
+  begin_scenario("sram_close_take");
+
+  // time the returns, then the reset's way to the crossing
+  live_take_first = 0;
+  start = $realtime;
+  send_tail_six();
+  sb.drain(20.0e6);
+  first_take = live_take_first - start;
+  last_take = live_take_last - start;
+  check(live_take_first > start, "no tail return was taken");
+  start = $realtime;
+  reg_put(REG_SOFT_RESET, 32'h1 << DOM_SRAM);
+  wait_status(32'h20, 20.0e6);
+  closing_delay = crossing_closed - start;
+  check(crossing_closed > start, "the SRAM reset did not close the crossing");
+  check_reset_flag(DOM_SRAM);
+  $display("[%0t ps] tail returns taken %0.0f to %0.0f ns after the keys, crossing closed %0.0f ns after the reset write",
+           $time, first_take / 1000.0, last_take / 1000.0, closing_delay / 1000.0);
+
+  tries = 0;
+  takes_before = close_takes;
+  while (close_takes == takes_before && tries < 60 && sb.errors == 0) begin
+    offset = first_take - closing_delay - 30000.0 + 5000.0 * tries;
+    reg_get(REG_FENCE_DONE, fences_before);
+    fork
+      begin
+        if (offset < 0) #(-offset);
+        send_tail_six();
+        sb.allow_loss(3.0e6, 0);
+      end
+      begin
+        if (offset > 0) #(offset);
+        reg_put(REG_SOFT_RESET, 32'h1 << DOM_SRAM);
+      end
+    join
+    sb.drain(20.0e6);
+    wait_status(32'h20, 20.0e6);
+    check_reset_flag(DOM_SRAM);
+
+    // the fence waits for every lookup issued before it
+    access(ACCESS_FENCE, 0, 0, 0);
+    reg_get(REG_FENCE_DONE, fences_after);
+    reg_get(REG_TW_ACCEPTED, accepted);
+    reg_get(REG_TW_APPLIED, applied);
+    check(fences_after == fences_before + 1,
+          $sformatf("try %0d: FENCE_DONE went from %0d to %0d for one fence", tries, fences_before, fences_after));
+    check(applied == accepted, $sformatf("try %0d: TW_APPLIED %0d behind TW_ACCEPTED %0d", tries, applied, accepted));
+    tries++;
+  end
+  check(close_takes > takes_before,
+        $sformatf("no tail return was taken in the closing cycle in %0d tries", tries));
+  check(sb.lost == 0 && sb.answered + sb.dropped == sb.sent,
+        $sformatf("%0d lookups sent, %0d answered, %0d dropped, %0d never answered",
+                  sb.sent, sb.answered, sb.dropped, sb.lost));
+  end_scenario($sformatf("closing-cycle take seen on try %0d, %s", tries, counts()));
+endtask
+
+// Write SCRUB_SRAM_WORDS with qspi_sck held low for 4 us after clock pause_after
+// and a board reset in the pause. The reset must refuse the rest of the write.
+// Frames cut by the reset fail their CRC until the result link has trained.
+task automatic paused_write(input int pause_after);
+  logic [63:0] nibbles;
+  nibbles = {8'h02, REG_SCRUB_SRAM_WORDS, 32'h0000_1234, 8'h00};
+  host.qspi_cs_n = 0;
+  for (int clock = 1; clock <= 14; clock++) begin
+    host.send_nibble(nibbles[63 - 4 * (clock - 1) -: 4]);
+    if (clock == pause_after) begin
+      #1000000;
+      result_mon.disturbed_until = $realtime + 6.0e6;
+      rst_n = 0;
+      #200000;
+      rst_n = 1;
+      #2800000;
+    end
+  end
+  host.deselect();
+endtask
+
+task automatic scenario_paused_write_reset();
+  int cases [$] = '{2, 7, 11, 12, 13};
+  logic [31:0] value;
+  int tries;
+  string taken;
+
+  begin_scenario("paused_write_reset");
+  taken = "";
+  foreach (cases[i]) begin
+    reg_put(REG_SCRUB_SRAM_WORDS, 32'h0);
+    paused_write(cases[i]);
+    host.wait_id(1000, tries);
+    reg_get(REG_SCRUB_SRAM_WORDS, value);
+    check(value == 32'h0, $sformatf("pause after clock %0d: SCRUB_SRAM_WORDS reads %08h, the write went through",
+                                    cases[i], value));
+    taken = {taken, $sformatf(" %0d:%08h", cases[i], value)};
+  end
+  wait_key_lock(30.0e6);
+  end_scenario($sformatf("SCRUB_SRAM_WORDS after each pause (clock:value)%s", taken));
+endtask
+
 // bring the tables to version 4 when the earlier scenarios were skipped
 task automatic reach_version_four();
   for (int version = 1; version < sb.version_count; version++) begin
@@ -1150,5 +1282,7 @@ task automatic run_fault_scenarios();
   scenario_scrub_collision();
   scenario_applied_kept();
   scenario_publish_wait();
+  scenario_sram_close_take();
+  scenario_paused_write_reset();
 endtask
 `endif

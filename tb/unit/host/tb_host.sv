@@ -670,6 +670,45 @@ module tb_host;
     qspi_read(CONTROL, value);
     check("cut transfer ignored", value == 32'h0);
 
+    $display("reset while qspi_sck is paused");
+    for (int pause_after = 1; pause_after <= 13; pause_after++) begin
+      logic [55:0] nibbles;
+      nibbles = {8'h02, SCRUB_WORDS, 32'h0000_1234};
+      qspi_write(SCRUB_WORDS, 32'h0);
+      qspi_cs_n  = 1'b0;
+      host_drive = 1'b1;
+      #cs_setup;
+      for (int clock = 1; clock <= 14; clock++) begin
+        clock_nibble(nibbles[55 - 4 * (clock - 1) -: 4]);
+        if (clock == pause_after) begin
+          reg_cycles(4);
+          reg_rst = 1'b1;
+          reg_cycles(3);
+          reg_rst = 1'b0;
+          reg_cycles(6);
+        end
+      end
+      finish();
+      qspi_read(SCRUB_WORDS, value);
+      check($sformatf("write paused after clock %0d refused by a reset in the pause", pause_after),
+            value == 32'h0);
+    end
+
+    // pause a read while the target drives, reset, then clock the rest
+    start(8'h0B, ID);
+    host_drive = 1'b0;
+    for (int i = 0; i < 11; i++) clock_nibble(4'd0);
+    reg_cycles(4);
+    reg_rst = 1'b1;
+    reg_cycles(3);
+    reg_rst = 1'b0;
+    reg_cycles(6);
+    check("lines stay released after a reset in a paused read", qspi_io_oe == 1'b0);
+    target_drove = 0;
+    for (int i = 0; i < 7; i++) clock_nibble(4'd0);
+    check("no line driven for the rest of the cut read", target_drove == 0);
+    finish(1'b1);
+
     $display("PLL unlocked");
     pll_locked = 1'b0;
     target_drove = 0;
