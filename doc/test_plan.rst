@@ -518,8 +518,8 @@ the first uses the loaded tables. The rows refer to the Design review table.
        returns come back, moved in 5 ns steps until a live return is taken
        in the cycle in which the crossing closes, then a fence after each try
      - Each lookup answered once, by its SRAM answer or the dropped status,
-       ``FENCE_DONE`` advances by one for each fence, ``TW_APPLIED`` equals
-       ``TW_ACCEPTED``, and the closing-cycle take is seen within 60 tries
+       ``FENCE_DONE``, ``TW_ACCEPTED`` and ``TW_APPLIED`` each grow by one for
+       each fence, and the closing-cycle take is seen within 60 tries
      -
    * - ``paused_write_reset``
      - A write of ``00001234`` to ``SCRUB_SRAM_WORDS`` with ``qspi_sck`` held

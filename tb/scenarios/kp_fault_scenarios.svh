@@ -1157,7 +1157,7 @@ endtask
 // closes. Every lookup must be answered once and the fence behind must pass.
 task automatic scenario_sram_close_take();
   realtime start, first_take, last_take, closing_delay, offset;
-  logic [31:0] fences_before, fences_after, accepted, applied;
+  logic [31:0] fences_before, fences_after, accepted_before, accepted_after, applied_before, applied_after;
   int tries, takes_before;
 
   begin_scenario("sram_close_take");
@@ -1183,7 +1183,6 @@ task automatic scenario_sram_close_take();
   takes_before = close_takes;
   while (close_takes == takes_before && tries < 60 && sb.errors == 0) begin
     offset = first_take - closing_delay - 30000.0 + 5000.0 * tries;
-    reg_get(REG_FENCE_DONE, fences_before);
     fork
       begin
         if (offset < 0) #(-offset);
@@ -1199,14 +1198,20 @@ task automatic scenario_sram_close_take();
     wait_status(32'h20, 20.0e6);
     check_reset_flag(DOM_SRAM);
 
-    // the fence waits for every lookup issued before it
+    // The fence waits for every lookup issued before it. TW_ACCEPTED restarts
+    // at a register reset and TW_APPLIED does not, so their steps are compared.
+    reg_get(REG_FENCE_DONE, fences_before);
+    reg_get(REG_TW_ACCEPTED, accepted_before);
+    reg_get(REG_TW_APPLIED, applied_before);
     access(ACCESS_FENCE, 0, 0, 0);
     reg_get(REG_FENCE_DONE, fences_after);
-    reg_get(REG_TW_ACCEPTED, accepted);
-    reg_get(REG_TW_APPLIED, applied);
+    reg_get(REG_TW_ACCEPTED, accepted_after);
+    reg_get(REG_TW_APPLIED, applied_after);
     check(fences_after == fences_before + 1,
           $sformatf("try %0d: FENCE_DONE went from %0d to %0d for one fence", tries, fences_before, fences_after));
-    check(applied == accepted, $sformatf("try %0d: TW_APPLIED %0d behind TW_ACCEPTED %0d", tries, applied, accepted));
+    check(accepted_after - accepted_before == 1 && applied_after - applied_before == 1,
+          $sformatf("try %0d: TW_ACCEPTED grew by %0d and TW_APPLIED by %0d for one fence", tries,
+                    accepted_after - accepted_before, applied_after - applied_before));
     tries++;
   end
   check(close_takes > takes_before,
