@@ -101,6 +101,8 @@ plant no-rewind kp_sram_scrub.sv "if (sram_rst || !run_seen) begin" "if (sram_rs
 plant short-pass kp_sram_scrub.sv "assign at_end      = {1'b0, scrub_addr} >= last_addr;" \
   "assign at_end      = {1'b0, scrub_addr} >= last_addr - 1'b1;" \
   "pass reads words 0 to SCRUB_SRAM_WORDS-1 in order"
+plant close-take kp_sram_port.sv "            drop_due[i] <= 1'b0;" "" \
+  "lookups across the closing cycle answered exactly once"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

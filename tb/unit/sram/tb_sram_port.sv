@@ -612,6 +612,46 @@ module tb_sram_port;
     #1;
   endtask
 
+  // Tail returns and the closing of the crossing
+
+  int first_take_cycle = 0;
+  int live_takes = 0;
+  int closed_cycle = 0;
+  int close_takes = 0;
+  int close_take_tag = 0;
+
+  // Count a return as live when its head is taken while its slot still waits for it
+  always @(posedge eng_clk) begin
+    read_ret_t  first;
+    read_ret_t  second;
+    logic [1:0] live;
+
+    first   = dut.g_returns[0].u_ret_head.head;
+    second  = dut.g_returns[1].u_ret_head.head;
+    live[0] = dut.head_take[0] && dut.head_current[0] && !first.scrub;
+    live[1] = dut.head_take[1] && dut.head_current[1] && !second.scrub;
+    if (live != '0) begin
+      if (live_takes == 0)
+        first_take_cycle = sram_cycle;
+      live_takes++;
+    end
+    if (dut.closing) begin
+      closed_cycle = sram_cycle;
+      if (live != '0) begin
+        close_takes++;
+        close_take_tag = dut.pending_tag[live[0] ? first.slot : second.slot];
+      end
+    end
+  end
+
+  // Ask for a pair of tails in each of eight cycles. The run ends well before its first
+  // return, because a lookup granted after the closing could take a freed slot together with
+  // a stray drop, which would hide a second answer.
+  task automatic tail_run();
+    for (int i = 0; i < 8; i++)
+      present(3, 19'(100 + i * 7), 19'(156 + i * 7));
+  endtask
+
   // Scenarios
 
   initial begin
@@ -1117,6 +1157,92 @@ module tb_sram_port;
       scrub_pass(1000, finished);
       check("pass over zero words finishes at once", finished && scrub_reads == 0);
       scrub_run = 1'b0;
+    end
+
+    $display("SRAM reset with a tail return taken in the closing cycle");
+    begin
+      int tags_start;
+      int tags_issued;
+      int duplicates_start;
+      int start_cycle;
+      int take_delay;
+      int close_delay;
+      int lead;
+      int steps;
+      int twice;
+      int unanswered;
+      int issued;
+
+      allow_drop       = 1'b1;
+      wrong_before     = wrong;
+      duplicates_start = duplicates;
+      tags_start       = next_tag;
+
+      // Time the first return of a run, then the closing after a reset
+      live_takes  = 0;
+      start_cycle = sram_cycle;
+      tail_run();
+      drain(1000);
+      take_delay = first_take_cycle - start_cycle;
+      @(posedge sram_clk);
+      #1;
+      start_cycle = sram_cycle;
+      sram_rst = 1'b1;
+      repeat (40) @(posedge sram_clk);
+      #1;
+      sram_rst = 1'b0;
+      close_delay = closed_cycle - start_cycle;
+      wait_open();
+      $display("  first return taken %0d SRAM cycles into the run, closing %0d after the reset",
+               take_delay, close_delay);
+
+      // Move the reset one SRAM cycle later in each step, starting early enough that the
+      // crossing closes before the first return
+      lead  = take_delay - close_delay - 4;
+      if (lead < 0)
+        lead = 0;
+      steps       = 0;
+      close_takes = 0;
+      while (close_takes == 0 && steps < 24) begin
+        fork
+          tail_run();
+          begin
+            repeat (lead + steps) @(posedge sram_clk);
+            #1;
+            sram_rst = 1'b1;
+            repeat (40) @(posedge sram_clk);
+            #1;
+            sram_rst = 1'b0;
+          end
+        join
+        drain(4000);
+        wait_open();
+        steps++;
+      end
+      if (close_takes != 0)
+        $display("  tag %0d taken in the closing cycle on step %0d, reset %0d SRAM cycles in",
+                 close_take_tag, steps, lead + steps - 1);
+      else
+        $display("  no return taken in the closing cycle in %0d steps", steps);
+
+      // Count the answers of every tag that the case issued
+      tags_issued = (next_tag - tags_start + 4096) % 4096;
+      twice       = 0;
+      unanswered  = 0;
+      for (int i = 0; i < tags_issued; i++) begin
+        issued = (tags_start + i) % 4096;
+        if (answers[issued] > 1)
+          twice++;
+        if (answers[issued] == 0)
+          unanswered++;
+      end
+      $display("  %0d lookups, %0d answered twice, %0d unanswered", tags_issued, twice, unanswered);
+      check("tail return taken in the closing cycle", close_takes != 0);
+      check("lookups across the closing cycle answered exactly once", twice == 0 && unanswered == 0
+            && pending_count() == 0 && wrong == wrong_before);
+      check("no answer for a tag not in flight across the closing cycle",
+            duplicates == duplicates_start);
+      allow_drop = 1'b0;
     end
 
     check("one access granted per cycle", grant_clashes == 0);
