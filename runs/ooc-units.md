@@ -96,3 +96,32 @@ PASS sram_clk 187.72 MHz at 177.78
 The grade 7 run took 21 min 43 s and the grade 8 run 17 min 23 s, beside CI.
 Only seed 1 was run. The SRAM port's 0.5% margin on grade 7 seed 2 (178.67
 MHz, from the run after its re-timing) was not run again.
+
+## SRAM port and host after the closing-cycle and paused-reset fixes
+
+The SRAM port now clears a slot's pending drop when its return is taken, and
+the QSPI target reads its reset flop directly instead of through a
+synchronizer. `make ooc-units UNITS="kp_sram_port kp_host"` ran on both
+grades with seed 1, and `make ooc-units GRADE=7 UNITS=kp_sram_port SEED=2`
+ran the seed that had kept only 0.5% before. The RTL is that of commit
+1284ed5, which the release commit b94aa3a keeps. The other five units did
+not change and were not run again.
+
+| Unit | Clock | Grade 7, seed 1 | Grade 7, seed 2 | Grade 8, seed 1 | LUT4, grade 8 |
+|---|---|---|---|---|---|
+| `kp_sram_port` | `sram_clk` / `sram_cap_clk` / `eng_clk` | 182.72 / 267.17 / 114.08 | 182.52 / 267.45 / 112.84 | 213.17 / 285.63 / 134.88 | 3,244 |
+| `kp_host` | `reg_clk` / `eng_clk` / `qspi_sck` | 92.00 / 141.78 / 152.25 | not run | 103.23 / 144.72 / 183.59 | 1,310 |
+
+```
+== kp_sram_port, grade 7, seed 2: PASS
+PASS sram_clk 182.52 MHz at 177.78
+PASS sram_cap_clk 267.45 MHz at 177.78
+PASS eng_clk 112.84 MHz at 96.01
+```
+
+Every clock passes a third above its own. The SRAM port's smallest margin on
+grade 7 is now 2.7% (`sram_clk`, seed 2), where the run after its re-timing
+gave 0.5% on that seed. The host's `qspi_sck` fell from 179.76 to 152.25 MHz
+on grade 7 and from 193.39 to 183.59 MHz on grade 8, still more than twice
+the 66.67 MHz target. Its worst grade 7 path (6.57 ns, five logic steps)
+ends at the target's write address register.
