@@ -41,7 +41,6 @@ module kp_qspi_target (
   logic [15:0] word_addr;
   logic [23:0] shift_in;
   logic        pair_second;
-  logic        cut;
   logic        accepting;
   logic        reading;
   logic        writing;
@@ -82,6 +81,9 @@ module kp_qspi_target (
   // paused reset already refuses, and the transfer stays refused until qspi_cs_n rises.
   // The set can only be released against a different D on that first edge, and nothing
   // reads cut before the fourth edge, which leaves three clocks for a late release to settle.
+  // The keep holds the flop's name, which the clock and reset plan lists for this crossing.
+  (* keep *) logic cut;
+
   always_ff @(posedge qspi_sck or posedge blocked)
     if (blocked)
       cut <= 1'b1;
