@@ -688,7 +688,7 @@ collision check and the result mask check have not been seen to fail.
 Status
 ------
 
-Release 2.0 is commit 7d8955c. Its two release runs (``runs/release-2.0.md``)
+Release 2.1 is commit bb00ea7. Its two release runs (``runs/release-2.1.md``)
 ran every step of this plan that ``make release`` holds, each grade at its
 own engine clock, and every one passed:
 
@@ -699,11 +699,11 @@ own engine clock, and every one passed:
      - Grade 7, 72 MHz
      - Grade 8, 90 MHz
    * - ``make sim``
-     - 46 of 46
-     - 46 of 46
+     - 48 of 48
+     - 48 of 48
    * - ``make sim-long``
-     - 46 of 46, 224,713 keys sent while the frames showed lock
-     - 46 of 46, 223,855 keys
+     - 48 of 48, 224,749 keys sent while the frames showed lock
+     - 48 of 48, 223,903 keys
    * - ``make sim-icarus``
      - 3 of 3, no unknown control output after reset
      - 3 of 3
@@ -711,8 +711,8 @@ own engine clock, and every one passed:
      - 7 of 7 streams of 1,000,000 keys
      - 7 of 7 streams
    * - ``make coverage``
-     - 1,949 of 1,983 lines (98.3%)
-     - 1,938 of 1,981 lines (97.8%)
+     - 1,948 of 1,982 lines (98.3%)
+     - 1,940 of 1,982 lines (97.9%)
    * - ``make sim-netlist``
      - 3 of 3 on the grade 7 netlist
      - 3 of 3 on the grade 8 netlist
@@ -721,14 +721,35 @@ own engine clock, and every one passed:
      - 3 of 3
 
 ``tests/cases/known_misses.txt`` lists no scenario. The unit benches and the
-Murphi models are not part of ``make release``. They ran on a clone of the
-same commit beside the two releases and passed (SRAM port 114 of 114, host
-port 172 of 172, links 9 of 9, scheduler 31 of 31, scrub sweep 5 of 5,
-engine 57 of 57 at 3 and 2 cycles per stage, ``make model`` 25 of 25).
+Murphi models are not part of ``make release``. The SRAM port bench (121 of
+121) and the host port bench (202 of 202) ran on the release RTL. The link,
+scheduler, scrub sweep and engine benches and ``make model`` read no file
+that release 2.1 changed, and their release 2.0 results stand (links 9 of 9,
+scheduler 31 of 31, scrub sweep 5 of 5, engine 57 of 57 at 3 and 2 cycles
+per stage, ``make model`` 25 of 25, commit 7d8955c).
+
+Each scenario written for release 2.1 was first run on the release 2.0 RTL
+(commit a6afa53) with ``TB_ARGS=+faults_only``, where it failed for the fault
+that it targets. Both pass on the release 2.1 commit at both engine clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - 90 MHz, release 2.0 RTL
+     - 72 MHz, release 2.0 RTL
+   * - ``sram_close_take``
+     - Fail, tag ``4d2`` answered twice, the next fence did not complete and
+       ``TW_APPLIED`` grew by 0 for it
+     - Fail, the same
+   * - ``paused_write_reset``
+     - Fail, ``SCRUB_SRAM_WORDS`` read ``00001234`` after the pauses at
+       clocks 12 and 13
+     - Fail, the same
 
 Each scenario written for the grade 7 release was first run on the release
 1.0 RTL (commit cdd7e29), where it failed for the fault that it targets,
-except ``sram_exhaust`` at 90 MHz. All four pass on the release 2.0 commit at
+except ``sram_exhaust`` at 90 MHz. All four pass on the release 2.1 commit at
 both engine clocks.
 
 .. list-table::
