@@ -496,9 +496,9 @@ The unqueued total is ``7 Trx + 106 Teng + 19 Tsram + 11 Ttx``, which is
 
 Both grades meet the limit by this sum, with 0.60 µs to spare on grade 8 and
 0.13 µs on grade 7. ``make latency`` printed these totals on the committed
-seed of each grade in the release 2.0 run (commit 7d8955c,
-``runs/release-2.0-grade8/latency.txt`` and
-``runs/release-2.0-grade7/latency.txt``), where it read the constraint of
+seed of each grade in the release 2.1 run (commit bb00ea7,
+``runs/release-2.1-grade8/latency.txt`` and
+``runs/release-2.1-grade7/latency.txt``), where it read the constraint of
 each clock from the routed report and found every clock met. The release 1.0
 sum had a 64-word training burst (0.533 µs) in place of the
 piece and no tail term, 2.64 µs at 90 MHz and 3.14 µs at 72 MHz. With one
@@ -578,8 +578,10 @@ cycle of ``sram_clk`` at the I/O cells is assumed as well, because the data
 sheet gives none for a PLL output on the primary network. nextpnr ends its
 paths at the pad cell, so the ``ODDRX1F``, I/O register and LVCMOS33 buffer
 delays come from the timing database that the routed design was timed with
-(Project Trellis). The routed arrivals at the I/O registers and from each pad
-to its capture flop are read from the routed design itself. You edit the
+(Project Trellis). The hold of the capture flop (``tHD``) comes from the
+slice tables of the same database, the worst of its ``DI``, ``M`` and ``CE``
+inputs. The routed arrivals at the I/O registers and from each pad to its
+capture flop are read from the routed design itself. You edit the
 figures in ``doc/sram_timing.csv``, which ``make pad-check`` reads.
 
 .. csv-table:: SRAM budget figures
@@ -660,10 +662,10 @@ Results
 ~~~~~~~
 
 The margins below are the output of ``make pad-check`` on the committed
-seed of each grade in the release 2.0 run (commit 7d8955c, capture at
+seed of each grade in the release 2.1 run (commit bb00ea7, capture at
 252 degrees on grade 8 and 279 degrees on grade 7,
-``runs/release-2.0-grade8/pad-check.txt`` and
-``runs/release-2.0-grade7/pad-check.txt``).
+``runs/release-2.1-grade8/pad-check.txt`` and
+``runs/release-2.1-grade7/pad-check.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -694,26 +696,26 @@ seed of each grade in the release 2.0 run (commit 7d8955c, capture at
      - +0.217 ns
      -
    * - Read data at the capture flop
-     - +0.316 ns (``sram_dq[33]``)
-     - +0.509 ns (``sram_dq[14]``)
-     - +0.754 ns (``sram_dq[0]``)
-     - +0.536 ns (``sram_dq[18]``)
+     - +0.264 ns (``sram_dq[33]``)
+     - +0.417 ns (``sram_dq[17]``)
+     - +0.394 ns (``sram_dq[35]``)
+     - +0.038 ns (``sram_dq[17]``)
    * - Calibration marker
-     - +1.172 ns (``sram_dq[33]``)
-     - +1.813 ns (``sram_dq[14]``)
-     - +1.596 ns (``sram_dq[0]``)
-     - +1.809 ns (``sram_dq[18]``)
+     - +1.120 ns (``sram_dq[33]``)
+     - +1.721 ns (``sram_dq[17]``)
+     - +1.236 ns (``sram_dq[35]``)
+     - +1.311 ns (``sram_dq[17]``)
    * - Half cycle into the I/O registers (94)
-     - +0.981 ns (``sram_a[1]``)
+     - +0.926 ns (``sram_a[16]``)
      -
-     - +0.633 ns (``sram_a[10]``)
+     - +0.707 ns (``sram_a[18]``)
      -
 
 ``make pad-check-seeds`` ran both pad budgets on every seed of the release
-2.0 run. All four seeds of each grade passed 13 of 13 SRAM checks and 11 of
+2.1 run. All four seeds of each grade passed 13 of 13 SRAM checks and 11 of
 11 QSPI checks. The read data setup is the SRAM margin that moves most
-between seeds, from +0.061 ns (grade 7 seed 4) to +0.754 ns (grade 7 seed
-1), because the capture flops are placed freely (``runs/release-2.0.md``).
+between seeds, from +0.062 ns (grade 7 seed 3) to +0.683 ns (grade 8 seed
+4), because the capture flops are placed freely (``runs/release-2.1.md``).
 
 ``sram_adv_n`` is tied low and has no timing. Every output and enable leaves
 from its I/O cell, so the SRAM-side margins no longer depend on the
@@ -728,10 +730,10 @@ setup is 7.5 - 0.151 + (0.739 + 1.819 + 0.45) - (4.125 + 1.018 + 1.819) -
 edge (55% duty cycle) sets the launch. The handover is (3.375 + 0.763 +
 2.113) + 0.40 - (0.739 + 1.819 + 0.55 + 3.0) - 0.30 = +0.243 ns, so the FPGA
 turns its drivers on 0.24 ns after the SRAM has released the bus in the worst
-case. It is the smallest margin of the interface and rests on the assumed
-3.0 ns ``tKHQZ`` and the assumed duty cycle. On grade 8, the margins before
-the change, with every output launched from the fabric on the rising edge
-(run 5 of the place-and-route record, ``runs/pad-check-grade8.md``), and
+case. It is the smallest margin of the grade 8 interface and rests on the
+assumed 3.0 ns ``tKHQZ`` and the assumed duty cycle. On grade 8, the margins
+before the change, with every output launched from the fabric on the rising
+edge (run 5 of the place-and-route record, ``runs/pad-check-grade8.md``), and
 after it (the release 1.0 run, commit 2162ad6) were:
 
 .. list-table::
@@ -760,18 +762,23 @@ after it (the release 1.0 run, commit 2162ad6) were:
      - 666.60 to 666.73 MHz
 
 The earlier figures did not count the duty cycle, which a rising-edge launch
-does not see.
+does not see, and neither column takes a hold for the capture flop.
 
 On grade 7 the slower input buffer and routes move the read data window later.
 At 252 degrees every one of the four grade 7 seeds of run 3 of the grade 7
 place-and-route record (commit 6f6bc3b) missed the read data setup, by 0.218
 to 0.327 ns, with 0.864 to 1.005 ns of hold. At 279 degrees (run 4, commit
 8a1bea9) all four seeds passed all 13 checks, with read data setup of +0.236
-to +0.345 ns and hold of +0.302 to +0.443 ns. In the release 2.0 run every
-grade 7 seed passes again, and the committed seed keeps +0.754 ns of read data
-setup and +0.536 ns of hold. The handover (+0.217 ns) is then the smallest
-margin of the grade 7 interface, and it rests on the same assumed ``tKHQZ``
-and duty cycle as on grade 8.
+to +0.345 ns and hold of +0.302 to +0.443 ns. Both runs took no hold for the
+capture flop. In the release 2.1 run (commit bb00ea7), which takes the
+capture flop hold, every grade 7 seed passes, and the committed seed keeps
++0.394 ns of read data setup and +0.038 ns of hold. The read data window
+then holds the smallest margin of every grade 7 seed. Its hold is +0.033 to
++0.066 ns over the four seeds (``runs/release-2.1.md``), and its setup gives
+the smallest setup margin of the run (above). Both rest on the assumed SRAM
+output timing (``tKHQV``, ``tKHQX``), the assumed board traces and the
+assumed clock insertion difference ``S``. The handover (+0.217 ns) rests on
+the same assumed ``tKHQZ`` and duty cycle as on grade 8.
 
 QSPI
 ----
@@ -884,10 +891,10 @@ Results
 ~~~~~~~
 
 The figures below are the output of ``make pad-check`` on the committed seed
-of each grade in the release 2.0 run (commit 7d8955c,
-``runs/release-2.0-grade8/pad-check.txt`` and
-``runs/release-2.0-grade7/pad-check.txt``), and ``make pad-check``
-recomputes them from each routed design. All 27 latest arrivals of each
+of each grade in the release 2.1 run (commit bb00ea7,
+``runs/release-2.1-grade8/pad-check.txt`` and
+``runs/release-2.1-grade7/pad-check.txt``), and ``make pad-check``
+recomputes them from each routed design. All 26 latest arrivals of each
 agree with nextpnr's report. The grade 7 figures take the grade 7 rows of
 ``doc/qspi_timing.csv`` and the grade 7 interconnect tables.
 
@@ -904,17 +911,17 @@ agree with nextpnr's report. The grade 7 figures take the grade 7 rows of
      - 2.969 to 5.137 ns
      - 3.121 to 5.529 ns
    * - Flop clock to a data pad (``L``)
-     - 1.829 ns (``qspi_io[2]``, ``qspi_io[3]``) to 2.322 ns (``qspi_io[1]``)
-     - 2.214 ns (``qspi_io[3]``) to 2.978 ns (``qspi_io[1]``)
+     - 1.869 ns (``qspi_io[1]``) to 2.606 ns (``qspi_io[0]``)
+     - 1.708 ns (``qspi_io[2]``) to 2.439 ns (``qspi_io[0]``)
    * - Flop clock to an enable pad through the LUT (``E``)
-     - 2.135 ns (``qspi_io[0]``) to 2.750 ns (``qspi_io[2]``)
-     - 2.627 ns (``qspi_io[0]``) to 3.523 ns (``qspi_io[3]``)
+     - 2.158 ns (``qspi_io[0]``) to 3.073 ns (``qspi_io[2]``)
+     - 1.944 ns (``qspi_io[0]``) to 2.963 ns (``qspi_io[3]``)
    * - Data pads to their 8 capture inputs (``R``)
-     - 0.589 to 0.868 ns
-     - 0.630 to 0.964 ns
-   * - ``qspi_cs_n`` to its 11 reset inputs (``S``)
-     - 0.963 to 1.498 ns
-     - 1.633 to 2.442 ns
+     - 0.589 to 0.782 ns
+     - 0.630 to 0.888 ns
+   * - ``qspi_cs_n`` to its 10 reset inputs (``S``)
+     - 0.774 to 1.460 ns
+     - 1.153 to 1.629 ns
 
 .. list-table::
    :header-rows: 1
@@ -925,58 +932,58 @@ agree with nextpnr's report. The grade 7 figures take the grade 7 rows of
      - Grade 7 worst case
      - Grade 7 margin
    * - Read data setup at the host
-     - ``qspi_io[1]`` valid 10.152 ns after the edge
-     - +7.848 ns
-     - ``qspi_io[1]`` valid 11.440 ns after the edge
-     - +6.560 ns
+     - ``qspi_io[0]`` valid 10.436 ns after the edge
+     - +7.564 ns
+     - ``qspi_io[0]`` valid 10.901 ns after the edge
+     - +7.099 ns
    * - Read data hold at the host
-     - ``qspi_io[2]`` changes 6.617 ns after the edge
-     - +5.617 ns
-     - ``qspi_io[3]`` changes 7.238 ns after the edge
-     - +6.238 ns
+     - ``qspi_io[1]`` changes 6.657 ns after the edge
+     - +5.657 ns
+     - ``qspi_io[2]`` changes 6.732 ns after the edge
+     - +5.732 ns
    * - First nibble and output enable at the host
-     - ``qspi_io[2]`` driven 10.929 ns after the edge, of 38.0 ns
-     - +27.071 ns
-     - ``qspi_io[3]`` driven 12.335 ns after the edge
-     - +25.665 ns
+     - ``qspi_io[2]`` driven 11.252 ns after the edge, of 38.0 ns
+     - +26.748 ns
+     - ``qspi_io[3]`` driven 11.775 ns after the edge
+     - +26.225 ns
    * - Target drives after the host has released
-     - ``qspi_io[0]`` driven 7.217 ns after the edge
-     - +7.217 ns
-     - ``qspi_io[0]`` driven 7.906 ns after the edge
-     - +7.906 ns
+     - ``qspi_io[0]`` driven 7.240 ns after the edge
+     - +7.240 ns
+     - ``qspi_io[0]`` driven 7.223 ns after the edge
+     - +7.223 ns
    * - Lines released after ``qspi_cs_n`` rises
-     - ``qspi_io[2]`` released after 6.883 ns
-     - +9.117 ns
-     - ``qspi_io[3]`` released after 7.533 ns
-     - +8.467 ns
+     - ``qspi_io[2]`` released after 7.021 ns
+     - +8.979 ns
+     - ``qspi_io[3]`` released after 7.694 ns
+     - +8.306 ns
    * - Command, address and write data setup
-     - ``qspi_io[1]`` to ``nibble_seen``, 0.868 ns
-     - +6.631 ns
-     - ``qspi_io[1]`` to ``write_low``, 0.964 ns
-     - +6.602 ns
+     - ``qspi_io[1]`` to ``nibble_seen``, 0.782 ns
+     - +6.717 ns
+     - ``qspi_io[1]`` to ``write_low``, 0.888 ns
+     - +6.678 ns
    * - Command, address and write data hold
      - ``qspi_io[0]`` to ``nibble_seen``, 0.589 ns
      - +5.141 ns
      - ``qspi_io[0]`` to ``nibble_seen``, 0.630 ns
      - +4.788 ns
    * - ``qspi_cs_n`` falls ahead of the first edge
-     - 1.498 ns to a reset input
-     - +8.501 ns
-     - 2.442 ns to a reset input
-     - +7.624 ns
+     - 1.460 ns to a reset input
+     - +8.539 ns
+     - 1.629 ns to a reset input
+     - +8.437 ns
    * - ``qspi_cs_n`` rises after the last edge
-     - 0.963 ns to a reset input
-     - +5.247 ns
-     - 1.633 ns to a reset input
-     - +5.560 ns
+     - 0.774 ns to a reset input
+     - +5.058 ns
+     - 1.153 ns to a reset input
+     - +5.080 ns
 
-The grade 8 release is 0.500 + 0.970 + 2.371 (routed from ``qspi_cs_n``
+The grade 8 release is 0.500 + 0.970 + 2.509 (routed from ``qspi_cs_n``
 through the enable LUT to the enable of ``qspi_io[2]``) + 2.542 + 0.500 =
-6.883 ns, and the grade 7 release is 0.500 + 1.055 + 2.695 + 2.783 + 0.500 =
-7.533 ns. The twelve pad-facing flops and the enable LUT sit at fixed sites
+7.021 ns, and the grade 7 release is 0.500 + 1.055 + 2.856 + 2.783 + 0.500 =
+7.694 ns. The twelve pad-facing flops and the enable LUT sit at fixed sites
 above the pads (``flow/qspi_pads.py``), so only their routes change from
 seed to seed. ``make pad-check-seeds`` checks the budget on every seed (see
-the SRAM results for the release 2.0 run).
+the SRAM results for the release 2.1 run).
 
 Before these cells were fixed, the data lines ran through LUTs into five
 registers of the target, the release went through the reset of the enable
@@ -1038,7 +1045,7 @@ Every derived clock inherits the oscillator's 100 ppm. The rate budgets above
 already allow for it on the links, and it shortens the SRAM period by
 0.75 ps. The jitter of each derived clock is spent as follows. The slack
 that covers it is the Fmax slack of the committed seed 1 of each grade in
-the release 2.0 run (commit 7d8955c).
+the release 2.1 run (commit bb00ea7).
 
 .. list-table::
    :header-rows: 1
@@ -1056,22 +1063,22 @@ the release 2.0 run (commit 7d8955c).
    * - ``tx_clk``, 120 MHz
      - 0.15 ns
      - Internal paths
-     - 2.96 ns (186.12 MHz)
-     - 2.40 ns (168.58 MHz)
+     - 3.23 ns (195.92 MHz)
+     - 1.52 ns (146.86 MHz)
    * - ``eng_clk``, 90 MHz on grade 8, 72 MHz on grade 7
      - 0.33 ns, 0.40 ns
      - Internal paths and crossings
-     - 0.94 ns (98.30 MHz)
-     - 2.75 ns (89.75 MHz)
+     - 0.75 ns (96.48 MHz)
+     - 2.05 ns (84.50 MHz)
    * - ``sram_clk``, ``sram_cap_clk``, 133.33 MHz
      - 0.15 ns
      - The SRAM budget (``J``)
-     - 2.19 ns (188.25 MHz)
-     - 1.12 ns (156.76 MHz)
+     - 2.19 ns (188.47 MHz)
+     - 0.95 ns (152.74 MHz)
    * - ``reg_clk``, 50 MHz
      - 0.55 ns
      - Internal paths and the QSPI crossing
-     - 10.78 ns (108.47 MHz)
-     - 8.95 ns (90.51 MHz)
+     - 10.94 ns (110.42 MHz)
+     - 9.04 ns (91.22 MHz)
 
 The receive clocks come from ``key_clk`` and do not depend on the reference.

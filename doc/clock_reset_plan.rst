@@ -200,11 +200,12 @@ phase comes from the read data window of the SRAM pad budget. At 225
 degrees the routed design of run 5 of the place-and-route record
 (``runs/top-pnr-grade8.md``, pad check in ``runs/pad-check-grade8.md``) kept
 +0.114 ns of setup and +1.246 ns of hold at the capture flops, and three
-steps later, at 252 degrees, the same routes would give about +0.68 ns each.
-On the committed seed of the release 2.0 run (commit 7d8955c,
-``runs/release-2.0-grade8/pad-check.txt``), at 252 degrees, the read data
-kept +0.316 ns of setup and +0.509 ns of hold, and the calibration marker,
-launched from the I/O cells, kept +1.172 ns and +1.813 ns. The read data
+steps later, at 252 degrees, the same routes would give about +0.68 ns each,
+both taking no hold for the capture flop. On the committed seed of the
+release 2.1 run (commit bb00ea7, ``runs/release-2.1-grade8/pad-check.txt``),
+at 252 degrees and with the capture flop hold taken, the read data kept
++0.264 ns of setup and +0.417 ns of hold, and the calibration marker,
+launched from the I/O cells, kept +1.120 ns and +1.721 ns. The read data
 setup was +0.417 ns in the release 1.0 run (commit 2162ad6). The routes from
 the data pads to the capture flops change with every placement, so you must
 rerun ``make pad-check`` on each routed design rather than reuse these
@@ -217,10 +218,11 @@ the read data missed its setup by 0.218 to 0.327 ns with 0.864 to 1.005 ns of
 hold, because the grade 7 input buffer and routes are slower. The grade sets
 ``CLKOS_FPHASE`` of ``pll_sram`` to 7 instead of 4. At 279 degrees all four
 seeds of run 4 (commit 8a1bea9) passed every SRAM pad check, with +0.236 to
-+0.345 ns of read setup and +0.302 to +0.443 ns of hold. In the release 2.0
-run all four grade 7 seeds pass every SRAM pad check again, and the
-committed seed keeps +0.754 ns of read setup and +0.536 ns of hold
-(``runs/release-2.0-grade7/pad-check.txt``).
++0.345 ns of read setup and +0.302 to +0.443 ns of hold, taking no hold for
+the capture flop. In the release 2.1 run, which takes that hold, all four
+grade 7 seeds pass every SRAM pad check, and the committed seed keeps
++0.394 ns of read setup and +0.038 ns of hold
+(``runs/release-2.1-grade7/pad-check.txt``).
 
 Edge clocks
 ~~~~~~~~~~~
@@ -967,20 +969,20 @@ data input of its flop, so those arcs are checked too. A row whose routed
 check is None is not checked. A PLL lock output is not clocked, and nextpnr
 does not time it.
 
-On the committed seed of each grade in the release 2.0 run (commit 7d8955c,
-``runs/release-2.0-grade8/crossings.txt`` and
-``runs/release-2.0-grade7/crossings.txt``) the check passes 32 of 32 rows, the
+On the committed seed of each grade in the release 2.1 run (commit bb00ea7,
+``runs/release-2.1-grade8/crossings.txt`` and
+``runs/release-2.1-grade7/crossings.txt``) the check passes 32 of 32 rows, the
 31 rows checked by delay and the ``qspi_cs_n`` pin row. The rows checked by
-delay hold 1,191 arcs on grade 8 and 1,179 on grade 7. The smallest margin on
+delay hold 1,189 arcs on grade 8 and 1,193 on grade 7. The smallest margin on
 both grades is that of row 32, ``ref_clk`` to the edge clock stop and the
-divider and DDR cell resets, which arrive within 5.53 ns against 8.33 ns. The
-``qspi_cs_n`` pin row reaches its 11 reset inputs within 1.50 ns on grade 8
-and 2.44 ns on grade 7, against 8.00 ns. The engine-clock rows take the
-13.9 ns period on grade 7, as the check reads each period from the run's own
-constraints. ``make check-selftest`` plants two crossings between clocks that
-already have rows (the key epoch Gray code taken straight into a transmit
-flop, and the live QSPI address read in ``reg_clk``), and the check reports
-each of them.
+divider and DDR cell resets, which arrive within 5.05 ns on grade 8 and
+5.26 ns on grade 7, against 8.33 ns. The ``qspi_cs_n`` pin row reaches its
+10 reset inputs within 1.46 ns on grade 8 and 1.63 ns on grade 7, against
+8.00 ns. The engine-clock rows take the 13.9 ns period on grade 7, as the
+check reads each period from the run's own constraints.
+``make check-selftest`` plants two crossings between clocks that already have
+rows (the key epoch Gray code taken straight into a transmit flop, and the
+live QSPI address read in ``reg_clk``), and the check reports each of them.
 
 ``make clock-net-check``, which ``make pack-check`` runs, lists the net on
 every clock pin of the synthesized netlist (flops, block and distributed RAM,

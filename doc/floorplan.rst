@@ -72,19 +72,18 @@ Units
      - See the constraints below.
 
 The grade changes only the PLL settings and the grade field of ``VERSION``,
-so both grades place nearly the same cells (73,717 on grade 8 and 73,869 on
+so both grades place nearly the same cells (73,852 on grade 8 and 73,834 on
 grade 7). The figures in this document come from the unit tables of the
-committed seed 1 of the release 2.0 run (commit 7d8955c,
-``runs/release-2.0-grade8/floorplan.txt`` and
-``runs/release-2.0-grade7/floorplan.txt``). Another netlist or seed moves
+committed seed 1 of the release 2.1 run (commit bb00ea7,
+``runs/release-2.1-grade8/floorplan.txt`` and
+``runs/release-2.1-grade7/floorplan.txt``). Another netlist or seed moves
 every unit, so read them as an example of the layout and take the figures of
-your own run from its table. The same seed gives the two grades different
-layouts. The key receiver, the SRAM port and result assembly keep their
-edges, but the receive FIFO, the scheduler and the direct table sit in the
-upper half on grade 7 and in the lower half on grade 8, and the host port
-sits at the left edge on grade 7 and at the bottom edge on grade 8.
+your own run from its table. In this run the two grades place the units
+alike. The key receiver, the SRAM port and result assembly keep their edges,
+the receive FIFO, the scheduler and the direct table sit in the left half
+with the direct table lowest, and the host port sits in the lower left.
 
-.. list-table:: Spans of the middle 90% of each unit's cells, release 2.0 run
+.. list-table:: Spans of the middle 90% of each unit's cells, release 2.1 run
    :header-rows: 1
 
    * - Unit
@@ -94,94 +93,91 @@ sits at the left edge on grade 7 and at the bottom edge on grade 8.
      - Grade 7 rows
    * - Key receiver (``key_rx``)
      - 2 to 12
-     - 36 to 76
-     - 2 to 15
-     - 29 to 52
+     - 35 to 69
+     - 2 to 13
+     - 36 to 64
    * - Receive FIFO (``rx_fifo``)
-     - 5 to 29
-     - 42 to 71
-     - 9 to 34
-     - 21 to 38
+     - 7 to 27
+     - 40 to 65
+     - 11 to 30
+     - 36 to 57
    * - Scheduler (``sched``)
-     - 16 to 60
-     - 36 to 85
-     - 20 to 74
-     - 16 to 66
+     - 20 to 56
+     - 32 to 83
+     - 19 to 53
+     - 25 to 79
    * - Scrubber (``scrub``)
-     - 34 to 48
-     - 52 to 80
-     - 10 to 55
-     - 30 to 60
+     - 23 to 43
+     - 60 to 74
+     - 26 to 43
+     - 56 to 75
    * - Engine (``engine``)
-     - 22 to 113
-     - 23 to 75
-     - 34 to 103
-     - 21 to 87
+     - 25 to 111
+     - 21 to 79
+     - 33 to 110
+     - 18 to 81
    * - Direct table (``engine.direct``)
-     - 16 to 58
-     - 45 to 83
-     - 43 to 96
-     - 18 to 33
+     - 14 to 60
+     - 45 to 81
+     - 12 to 49
+     - 23 to 81
    * - Stage 0 (``engine.g_stage[0]``)
-     - 27 to 93
-     - 59 to 77
-     - 73 to 110
-     - 36 to 68
+     - 37 to 96
+     - 25 to 78
+     - 61 to 80
+     - 25 to 87
    * - Stage 4
-     - 22 to 119
-     - 36 to 53
-     - 54 to 83
-     - 26 to 92
+     - 23 to 118
+     - 19 to 81
+     - 60 to 116
+     - 14 to 64
    * - Stage 8
-     - 17 to 79
-     - 19 to 52
-     - 30 to 63
-     - 21 to 73
+     - 23 to 80
+     - 28 to 77
+     - 43 to 86
+     - 23 to 61
    * - Stage 11
-     - 21 to 66
-     - 33 to 62
-     - 30 to 72
-     - 26 to 53
+     - 32 to 68
+     - 40 to 73
+     - 34 to 62
+     - 30 to 62
    * - SRAM port (``sram_port``)
-     - 35 to 84
-     - 4 to 24
-     - 38 to 95
-     - 4 to 24
+     - 34 to 85
+     - 3 to 21
+     - 26 to 85
+     - 3 to 20
    * - Result assembly (``result_asm``)
-     - 65 to 123
-     - 15 to 48
-     - 82 to 121
-     - 23 to 48
+     - 66 to 123
+     - 16 to 45
+     - 59 to 122
+     - 16 to 48
    * - Host port (``host``)
-     - 31 to 51
-     - 63 to 92
-     - 7 to 33
-     - 50 to 68
+     - 22 to 46
+     - 66 to 88
+     - 9 to 32
+     - 63 to 85
    * - Reset controller (``resets``)
-     - 49 to 78
-     - 59 to 92
-     - 14 to 71
-     - 60 to 73
+     - 31 to 100
+     - 83 to 90
+     - 28 to 102
+     - 49 to 85
 
 The twelve stages do not line up from left to right. On both grades a pass
-makes a loop through the engine and ends near the scheduler, but the loop
-starts in a different place on each grade.
+makes a loop through the engine and ends near the scheduler, and in this run
+the loop takes the same course on both grades.
 
-On grade 8 the pass starts at the direct table beside the scheduler in the
-lower left (centroids at column 38.4, row 68.0 and column 36.1, row 57.6). It
-runs right through the lower half from stage 0 (column 73.1), turns up the
-right side at stage 3 (column 90.0, row 52.3) and comes back to the left
-through the upper half, so that stage 11 ends at column 52.2, row 46.0.
-
-On grade 7 the direct table sits under the SRAM port (column 77.4, row 24.2).
-The pass runs down the right side from stage 0 (column 93.5, row 56.0), to
-the left through the lower half, lowest at stage 4 (row 73.5), and back up
-the left half, so that stage 11 ends at column 54.7, row 41.3, near the
-scheduler (column 40.4, row 35.6).
+The pass starts at the direct table beside the scheduler in the left half
+(centroids at column 37.2, row 67.0 and column 38.3, row 54.1 on grade 8, and
+at column 32.1, row 60.5 and column 35.8, row 48.7 on grade 7). It runs right
+through the lower half from stage 0 (column 77.8 on grade 8 and 71.0 on
+grade 7), turns up the right side at stage 3 on grade 8 (column 92.0, row
+46.8) and at stage 4 on grade 7 (column 95.1, row 48.5), and comes back to
+the left through the upper half, so that stage 11 ends at column 54.3, row
+53.9 on grade 8 and at column 50.3, row 47.9 on grade 7.
 
 On both grades the second pass of an IPv6 key therefore starts close to
 where the first one ended, and the results make one long hop from the end
-of the pass to result assembly (column 107.6 on grade 8 and 105.1 on
+of the pass to result assembly (column 106.8 on grade 8 and 105.4 on
 grade 7).
 
 Engine-clock paths across the die
@@ -300,7 +296,8 @@ Constraints
 
 The LPF holds no region or group for any unit. ``make pnr`` adds only the
 placer (``--placer static``), one thread, the seed and the speed grade
-(``--speed 8`` or ``--speed 7``). The constraints are the same on both grades.
+(``--speed 8`` or ``--speed 7``). The pins and placement constraints are
+the same on both grades, and only the engine clock's frequency differs.
 
 PLL sites
 ~~~~~~~~~
@@ -372,14 +369,15 @@ one LUT of a loop away misses. The tightest loop is the receive FIFO's pop
 loop. Within one cycle the banks' head words feed the parser's take, and the
 take, a mask in read order, moves the banks' head and spare registers and
 ``read_bank``. The banks' reads from their LUT RAM are decided from flops
-alone. On the committed seed of both grades in the release 2.0 run (commit
-7d8955c) the worst engine-clock path is this loop, from ``rx_fifo.read_bank``
-through 9 logic levels to a word of ``sched.parser.buffer``. It takes
-10.17 ns on grade 8, 2.02 ns of logic and 8.16 ns of routing
-(``runs/release-2.0.md``), and 11.14 ns on grade 7
-(``runs/release-2.0-grade7/summary.md``).
+alone. On the committed seed of both grades in the release 2.1 run (commit
+bb00ea7) the worst engine-clock path is this loop, through 9 logic levels to
+a word of ``sched.parser.buffer``. On grade 8 it starts at the valid flag of
+a bank's output register (``rx_fifo.held_valid``) and takes 10.37 ns, 2.02 ns
+of logic and 8.35 ns of routing. On grade 7 it starts at
+``rx_fifo.read_bank`` and takes 11.83 ns, 2.33 ns of logic and 9.50 ns of
+routing (``runs/release-2.1.md``).
 
-.. list-table:: ``eng_clk`` Fmax of the release 2.0 run, MHz
+.. list-table:: ``eng_clk`` Fmax of the release 2.1 run, MHz
    :header-rows: 1
 
    * - Grade, target
@@ -388,21 +386,22 @@ through 9 logic levels to a word of ``sched.parser.buffer``. It takes
      - Seed 3
      - Seed 4
    * - 8, 90 MHz
-     - 98.30
-     - 99.37
-     - 99.87
-     - 98.40
+     - 96.48
+     - 95.94
+     - 97.39
+     - 97.29
    * - 7, 72 MHz
-     - 89.75
-     - 88.11
-     - 86.81
-     - 80.04
+     - 84.50
+     - 85.75
+     - 86.54
+     - 87.29
 
 All four seeds of each grade met every clock with no hold violation
-(``runs/release-2.0.md``). In the release 1.0 run grade 8 seed 3 missed at
-89.41 MHz (runs 12 to 14 and the release run of the grade 8 place-and-route
-record, ``runs/top-pnr-grade8.md``, show how the loop was cut down from 12 LUT
-levels to 9). In the runs that first fixed the QSPI pad cells, a path from the
+(``runs/release-2.1-grade8/summary.md`` and
+``runs/release-2.1-grade7/summary.md``). In the release 1.0 run grade 8 seed
+3 missed at 89.41 MHz (runs 12 to 14 and the release run of the grade 8
+place-and-route record, ``runs/top-pnr-grade8.md``, show how the loop was cut
+down from 12 LUT levels to 9). In the runs that first fixed the QSPI pad cells, a path from the
 scheduler's write grant through the scrubber's pass count limited ``eng_clk``
 to 73.58 MHz on grade 7 seed 2 and failed grade 8 seed 3 at 83.98 MHz
 (``runs/qspi-placement-grade8.md``). The scrubber now registers the wrap of
@@ -414,28 +413,29 @@ for the receive FIFO and the parser has not been tried.
 The host port is placed freely except for the twelve flops and the enable
 LUT that face its QSPI pads, which ``flow/qspi_pads.py`` fixes in row 93
 (QSPI pad cells above). The QSPI pad budget therefore no longer moves with
-the placement of the rest of the port. In the release 2.0 run the rest of
-the port sits at the left edge on grade 7 (columns 7 to 33, rows 50 to 68)
-and at the bottom edge on grade 8 (columns 31 to 51, rows 63 to 92).
+the placement of the rest of the port. In the release 2.1 run the rest of
+the port sits in the lower left on both grades, in columns 22 to 46 and
+rows 66 to 88 on grade 8 and in columns 9 to 32 and rows 63 to 85 on
+grade 7.
 ``make pad-check-seeds`` runs both pad budgets on every seed, and the rate
 and latency budgets (SRAM interface timing, Results) give its outcome for the
-release 2.0 run.
+release 2.1 run.
 
 The reset copies are kept flops, but the placer chooses their sites. In the
-release 2.0 run the engine-side reset copy of result assembly
-(``result_eng_reset``) sits at column 70, row 59 on grade 8, below the
-unit's cells (columns 65 to 123, rows 15 to 48), and at column 32, row 45 on
-grade 7, 50 columns left of them (columns 82 to 121). The worst
-engine-clock path of that seed is the pop loop on both grades, not a reset.
+release 2.1 run the engine-side reset copy of result assembly
+(``result_eng_reset``) sits just outside the lower left corner of the unit's
+cells on both grades, at column 62, row 48 on grade 8 and at column 59,
+row 51 on grade 7. The worst engine-clock path of that seed is the pop loop
+on both grades, not a reset.
 In run 8 of the grade 8 record a reset copy placed far from its FIFO started
 the worst engine-clock path.
 
 Placement picture
 -----------------
 
-``runs/release-2.0-grade8/placement.png`` and
-``runs/release-2.0-grade7/placement.png`` show the committed seed 1 of the
-release 2.0 run on each grade, with row 0 at the top. ``scripts/placement.py``
+``runs/release-2.1-grade8/placement.png`` and
+``runs/release-2.1-grade7/placement.png`` show the committed seed 1 of the
+release 2.1 run on each grade, with row 0 at the top. ``scripts/placement.py``
 paints one square per tile, coloured by the unit of its cells:
 
 .. list-table::
@@ -471,14 +471,13 @@ the blue engine takes the rest of the die. Two white tiles at columns 4 and
 6 of row 93, above the QSPI pads, hold the fixed QSPI pad cells, apart from
 the rest of the host port.
 
-The two pictures differ in the left half. On grade 8 the receive FIFO and
-the yellow scheduler lie in the lower left, and the white host port fills a
-block at the bottom edge between about columns 28 and 55, with the pink
-reset controller at its right, and the engine reaches from under the SRAM
-port in the upper left across to the lower right. On grade 7 the receive FIFO
-and the scheduler lie in the upper left, the host port lies at the left
-edge below the key receiver with the reset controller beside it, and the
-engine fills the whole lower half.
+The two pictures differ only in detail. On both, the yellow scheduler
+spreads through the left half of the engine beside the receive FIFO, the
+white host port fills a block in the lower left, and the engine reaches from
+under the SRAM port in the upper left across to the lower right. On grade 8
+the host port block stands a little further right, with the pink reset
+controller along the bottom edge at its right. On grade 7 it lies against
+the left edge below the key receiver.
 
 The dark horizontal bands are the block RAM and multiplier rows. A tile
 takes the colour of the last cell painted into it, so a unit that shares

@@ -159,9 +159,9 @@ the time below on each grade.
      - 2.87 µs
 
 The latency figures are the output of ``make latency`` on the committed seed
-of each grade in the release 2.0 run (commit 7d8955c,
-``runs/release-2.0-grade8/latency.txt`` and
-``runs/release-2.0-grade7/latency.txt``), and both are below the 3 µs limit.
+of each grade in the release 2.1 run (commit bb00ea7,
+``runs/release-2.1-grade8/latency.txt`` and
+``runs/release-2.1-grade7/latency.txt``), and both are below the 3 µs limit.
 The rate and latency budgets (Latency) derive them term by term.
 
 SRAM bus
@@ -652,9 +652,9 @@ data sheet.
 
 The target gives the host the following read timing, measured at the host's
 pins from the rising edge of ``qspi_sck``. The figures come from the
-committed seed of each grade in the release 2.0 run (commit 7d8955c,
-``runs/release-2.0-grade8/pad-check.txt`` and
-``runs/release-2.0-grade7/pad-check.txt``).
+committed seed of each grade in the release 2.1 run (commit bb00ea7,
+``runs/release-2.1-grade8/pad-check.txt`` and
+``runs/release-2.1-grade7/pad-check.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -663,21 +663,21 @@ committed seed of each grade in the release 2.0 run (commit 7d8955c,
      - Grade 8
      - Grade 7
    * - Next nibble valid, at most
-     - 10.152 ns
-     - 11.440 ns
+     - 10.436 ns
+     - 10.901 ns
    * - Nibble held after the edge at which it is sampled, at least
-     - 6.617 ns
-     - 7.238 ns
+     - 6.657 ns
+     - 6.732 ns
    * - First nibble and output enable, from the ninth dummy clock, at most
-     - 10.929 ns
-     - 12.335 ns
+     - 11.252 ns
+     - 11.775 ns
    * - Lines released after ``qspi_cs_n`` rises, at most
-     - 6.883 ns
-     - 7.533 ns
+     - 7.021 ns
+     - 7.694 ns
 
-At 50 MHz the first two figures leave the host 7.848 ns of setup slack and
-5.617 ns of hold slack on grade 8, and 6.560 ns and 6.238 ns on grade 7. The
-release comes 9.117 ns (grade 8) and 8.467 ns (grade 7) inside the
+At 50 MHz the first two figures leave the host 7.564 ns of setup slack and
+5.657 ns of hold slack on grade 8, and 7.099 ns and 5.732 ns on grade 7. The
+release comes 8.979 ns (grade 8) and 8.306 ns (grade 7) inside the
 ``qspi_cs_n`` high time after a read. The flops and the enable LUT at the
 pads sit at fixed sites, so only their routes change from one placement to
 the next. ``make pad-check`` recomputes the figures on each routed design,

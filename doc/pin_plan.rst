@@ -172,6 +172,6 @@ is broken:
 When you have routed the design (``make pnr``), the same target also reads
 the routed JSON and checks that every port sits on its planned
 pin with its planned I/O standard and that every bank carries a single
-voltage. On the committed seed of the release 2.0 run (commit 7d8955c) it
+voltage. On the committed seed of the release 2.1 run (commit bb00ea7) it
 passed 21 of 21 checks on each grade. ``make check-selftest`` feeds the check several broken LPF files
 and passes only when each is rejected for the planted reason.
