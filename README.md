@@ -147,7 +147,7 @@ these:
 | Walker against the plain search | 1,000,000 keys per full reference table, no difference | `make model-test`, 129 of 129 in both release runs |
 | Capacity, sparse pair (16,384 IPv4 /24s over 1,024 regions, 8,192 IPv6 /64s by VLAN ID) | 37,559 of 49,152 stage entries, every stage within its 64-entry reserve, loads up to 1.22 times its counts | `kpmodel capacity` and `make capacity-growth`, commit 16354bd, `runs/capacity-growth.md` (the table builder has not changed since) |
 | Capacity, campus pair (17,069 IPv4, 8,192 IPv6) | 38,323 of 49,152 stage entries, 168,274 SRAM words, loads up to 1.11 times its counts | same |
-| CI near twenty minutes, both grades synthesized and packed | Passes in 594 s (10 min) from a fresh clone of the release commit with an empty HOME: lint 29 of 29 (18 s), model tests 129 of 129 (218 s), testbench 48 of 48 (245 s), planted faults 3 of 3 (113 s), and beside them synthesis of both grades (310 s) with clock-net and pin checks and packing (23 s). The machine was shared with the end of the grade 8 release run | `.ci/run` |
+| CI near twenty minutes, both grades synthesized and packed | Passes in 568 s (9 min 28 s) from a fresh clone with an empty HOME: lint 29 of 29 (18 s), model tests 129 of 129 (193 s), testbench 48 of 48 (234 s), planted faults 3 of 3 (123 s), and beside them synthesis of both grades (271 s) with clock-net and pin checks and packing (21 s). On the release commit it passed in 594 s beside the end of the grade 8 release run | `.ci/run`, commit 1fd03e9 |
 
 ### Release 2.1 against release 2.0
 
@@ -161,8 +161,8 @@ closing. These figures moved:
 | Grade 7 `tx_clk`, committed seed | 168.58 MHz | 146.86 MHz | A transmit reset copy into the frame FIFO's empty flag, 6.81 ns on this placement. Not traced further |
 | Grade 7 SRAM read window | Setup +0.061 to +0.754 ns, hold +0.288 to +0.552 ns without the capture flop's hold | Setup +0.062 to +0.394 ns, hold +0.033 to +0.066 ns with it | The capture flop's hold (0.269 ns) is now taken, and the capture flops are placed freely |
 | Grade 8 SRAM read window | Setup +0.208 to +0.715 ns, hold +0.509 to +0.871 ns without the capture flop's hold | Setup +0.264 to +0.683 ns, hold +0.287 to +0.421 ns with it | The same, 0.232 ns |
-| `rx_clk`, committed seed | 144.76 MHz on grade 7, 145.20 on grade 8 | 148.96 and 155.09 MHz | Placement |
-| QSPI read setup at the host, committed seed | +6.560 ns on grade 7, +7.848 on grade 8 | +7.099 and +7.564 ns | Placement of the read data path |
+| `rx_clk`, committed seed | 144.76 MHz on grade 7, 145.20 on grade 8 | 148.96 and 155.09 MHz | Not traced |
+| QSPI read setup at the host, committed seed | +6.560 ns on grade 7, +7.848 on grade 8 | +7.099 and +7.564 ns | Not traced |
 | Top-level scenarios | 46 | 48 | `sram_close_take` and `paused_write_reset` |
 | Line coverage | 98.3% and 97.8% | 98.3% and 97.9% | The new scenarios |
 
