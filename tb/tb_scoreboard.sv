@@ -72,6 +72,12 @@ module tb_scoreboard
   int      epoch_changes;
   int      unlocked_frames;
 
+  // Frames checked for the retrain request while request_watch is set. The
+  // count starts at the first frame that shows the request.
+  bit      request_watch = 0;
+  int      request_frames, request_missing;
+  realtime request_first, request_first_missing;
+
   // scenario counters
   int      sent, answered, dropped, discarded, held, lost, corrupt_unanswered, errors;
   realtime max_latency;
@@ -323,6 +329,17 @@ module tb_scoreboard
       hold_outstanding();
     end
     if (!locked) unlocked_frames++;
+
+    // count frames that lack the retrain request
+    if (request_watch && (retrain || request_frames > 0)) begin
+      if (request_frames == 0) request_first = start;
+      request_frames++;
+      if (!retrain) begin
+        request_missing++;
+        if (request_missing == 1) request_first_missing = start;
+        if (request_missing <= 5) $display("[%0t ps] frame without the retrain request", $time);
+      end
+    end
     if (frame_seen && locked != last_locked)
       $display("[%0t ps] key link %s", $time, locked ? "locked" : "not locked");
     frame_seen = 1;

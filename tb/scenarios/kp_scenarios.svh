@@ -243,6 +243,112 @@ task automatic scenario_rx_reset();
   end_scenario($sformatf("relock %s after the frames showed the link down, %s", relock_text(relock), counts()));
 endtask
 
+// A receive reset leaves the link untrained, and the retrain request must
+// stay raised until a burst answers it. The far end answers 300 words late,
+// well after the reset has ended and before the 512-word hold runs out.
+task automatic scenario_rx_reset_request();
+  logic [31:0] status;
+  realtime limit, write_time, reset_end, status_start, status_done, burst_time, lock_time, relock;
+  int key_bursts, requested;
+  bit down_seen, locked;
+
+  begin_scenario("rx_reset_request");
+
+  // retrain on a fresh burst so that no earlier scenario sets the lock state
+  key_bursts = key_link.training_bursts;
+  key_link.burst_delay_left = 0;
+  key_link.burst_wanted = 1;
+  limit = $realtime + 2.0e6;
+  while (key_link.training_bursts == key_bursts && $realtime < limit) #(KEY_WORD_PS);
+  check(key_link.training_bursts != key_bursts, "the far end sent no training burst");
+
+  // wait for the frames to show the link down and locked again
+  limit = $realtime + relock_limit_ns * 1000.0;
+  down_seen = 0;
+  while (!(down_seen && sb.last_locked) && $realtime < limit) begin
+    if (!sb.last_locked) down_seen = 1;
+    #4000;
+  end
+  check(down_seen && sb.last_locked, "the frames did not show the key link down and locked again after the burst");
+
+  // let the far end's guard after the burst run out
+  #(RETRAIN_HOLDOFF_WORDS * KEY_WORD_PS);
+  check(key_link.training_left == 0 && !key_link.burst_wanted
+        && key_link.words_since_burst >= key_link.burst_guard_words,
+        "the far end is still in its guard after the burst");
+
+  // slow the far end and thin the traffic to about one key in eight words
+  key_link.request_delay_words = 300;
+  key_link.pace_every = 1;
+  key_link.pace_gap = 7;
+  start_background(ANY);
+  #2000000;
+  check(sb.last_locked, "the frames do not show the key link locked before the reset");
+
+  // reset the receive domain and check every frame from the first that asks
+  requested = key_link.bursts_on_request;
+  key_bursts = key_link.training_bursts;
+  sb.request_frames = 0;
+  sb.request_missing = 0;
+  sb.request_watch = 1;
+  host.write_reg(REG_SOFT_RESET, 32'h1 << DOM_RX);
+  write_time = $realtime;
+
+  // The reset ends at the latest 0.2 us plus 72 ref_clk cycles after the
+  // write. A burst later than 512 words after that would meet the drop of the
+  // request, so that is the limit.
+  reset_end = write_time + 200000 + 72 * 10000;
+  limit = reset_end + 512 * KEY_WORD_PS;
+
+  // read STATUS once and stop counting at the burst
+  fork
+    begin
+      #(reset_end + 280000 - $realtime);
+      status_start = $realtime;
+      read_reg(REG_STATUS, status);
+      status_done = $realtime;
+    end
+    begin
+      while (key_link.training_bursts == key_bursts && $realtime < limit) #1000;
+      sb.request_watch = 0;
+      burst_time = $realtime;
+    end
+  join
+  key_link.request_delay_words = 0;
+
+  check(key_link.training_bursts != key_bursts,
+        $sformatf("no training burst within %0.0f ns of the reset write", (limit - write_time) / 1000.0));
+  check(key_link.bursts_on_request > requested, "the far end saw no rising edge of the retrain request");
+  check(sb.request_frames > 0, "no frame showed the retrain request after the reset write");
+  check(sb.request_missing == 0,
+        $sformatf("%0d of %0d frames lacked the retrain request before the burst, the first %0.0f ns after the write",
+                  sb.request_missing, sb.request_frames, (sb.request_first_missing - write_time) / 1000.0));
+  check(status[1:0] == 2'd0, $sformatf("STATUS %08h does not show the key link untrained after the reset", status));
+  check(status_done < burst_time, "STATUS was read after the burst had started");
+
+  // check lock and answers after the burst
+  sb.first_answer_after = burst_time;
+  sb.first_answered_sent = 0;
+  wait_frames_locked(relock_limit_ns * 1000.0, locked);
+  lock_time = $realtime;
+  check(locked, "the frames did not show the key link locked after the burst");
+  #10000000;
+  stop_background();
+  key_link.pace_every = 0;
+  key_link.pace_gap = 0;
+
+  relock = sb.first_answered_sent - burst_time;
+  check(sb.first_answered_sent > 0, "no request answered after the burst");
+  check(sb.first_answered_sent == 0 || relock < relock_limit_ns * 1000.0,
+        $sformatf("relock took %0.0f ns after the burst", relock / 1000.0));
+  check_reset_flag(DOM_RX);
+  end_scenario($sformatf("%0d frames checked from %0.0f ns after the write, %0d without the request, STATUS state %0d in a read from %0.0f to %0.0f ns, burst %0.0f ns after the write, lock shown %0.0f ns and relock %s after the burst, %s",
+                         sb.request_frames, (sb.request_first - write_time) / 1000.0, sb.request_missing,
+                         status[1:0], (status_start - write_time) / 1000.0, (status_done - write_time) / 1000.0,
+                         (burst_time - write_time) / 1000.0,
+                         (lock_time - burst_time) / 1000.0, relock_text(relock), counts()));
+endtask
+
 // reset the engine or SRAM domain in the middle of lookups and table writes
 task automatic scenario_domain_reset(input string name, input int domain, input int traffic, input int target);
   int first, count;
@@ -692,6 +798,7 @@ task automatic run_scenarios();
   scenario_burst_relock();
   scenario_clock_stop();
   scenario_rx_reset();
+  scenario_rx_reset_request();
   scenario_tx_reset();
   scenario_result_training();
   scenario_both_links();
