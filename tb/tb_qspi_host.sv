@@ -100,6 +100,8 @@ module tb_qspi_host
     end
     deselect();
     known = (^value) !== 1'bx;
+    if (tb_top.result_mon.trace_file != 0)
+      $fdisplay(tb_top.result_mon.trace_file, "%0t R %h %h", $time, address, value);
   endtask
 
   // read a register that must return a known value

@@ -58,6 +58,15 @@ module tb_result_monitor
   int          stray_word = -1;
   initial void'($value$plusargs("stray_word=%d", stray_word));
 
+  // +port_trace=FILE writes every good frame that differs from the one
+  // before it, and every register read, so that two runs can be compared
+  int           trace_file = 0;
+  logic [215:0] trace_last = '0;
+  initial begin
+    string name;
+    if ($value$plusargs("port_trace=%s", name)) trace_file = $fopen(name, "w");
+  end
+
   // statistics
   int      training_bursts = 0;
   int      training_pieces = 0;
@@ -95,6 +104,10 @@ module tb_result_monitor
     bit gap;
 
     frames++;
+    if (trace_file != 0 && frame[223:8] !== trace_last) begin
+      $fdisplay(trace_file, "%0t F %h", $time, frame[223:8]);
+      trace_last = frame[223:8];
+    end
     mask = frame[223:219];
     retrain_request = frame[217];
     tb_top.sb.note_frame(frame[218], frame[217], frame[216:213], start);
