@@ -35,7 +35,7 @@ $(VERIF_BUILD)/kp_model_tests: $(VERIF_SOURCES) $(VERIF_HEADERS) verif-model-lib
 verif-cases-check:
 	@rm -rf $(VERIF_BUILD)/cases
 	$(VERIF_PYTHON) model/gen/kpgen.py cases --out $(VERIF_BUILD)/cases > /dev/null
-	diff -r -q tests/cases $(VERIF_BUILD)/cases -x 'tb_*' -x known_misses.txt -x mutants.tsv
+	diff -r -q tests/cases $(VERIF_BUILD)/cases -x 'tb_*' -x known_misses.txt -x mutants.tsv -x reported_faults.tsv
 	@echo "tests/cases matches model/gen/kpgen.py"
 
 model-test: verif-cases-check $(VERIF_BUILD)/kp_model_tests

@@ -13,6 +13,10 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "cases", "mutants.tsv")
+TITLES = {
+    "mutants.tsv": "# Planted faults drawn by scripts/mutants.py draw; rows are only added.",
+    "reported_faults.tsv": "# Faults reported against the design, each with the check that must catch it; rows are only added.",
+}
 COLUMNS = ["id", "kind", "file", "line", "operator", "original", "mutated", "check", "state"]
 
 # Fault operators, fixed. Each is (name, pattern, replacement).
@@ -53,24 +57,24 @@ def log(message):
     print(message, flush=True)
 
 
-def read_table():
+def read_table(table=TABLE):
     rows = []
-    if not os.path.exists(TABLE):
+    if not os.path.exists(table):
         return rows
-    with open(TABLE) as handle:
+    with open(table) as handle:
         for text in handle:
             if text.startswith("#") or not text.strip():
                 continue
             fields = text.rstrip("\n").split("\t")
             if len(fields) != len(COLUMNS):
-                raise SystemExit("mutants: malformed row in %s: %r" % (TABLE, text))
+                raise SystemExit("mutants: malformed row in %s: %r" % (table, text))
             rows.append(dict(zip(COLUMNS, fields)))
     return rows
 
 
-def write_table(rows):
-    with open(TABLE, "w") as handle:
-        handle.write("# Planted faults drawn by scripts/mutants.py draw; rows are only added.\n")
+def write_table(rows, table=TABLE):
+    with open(table, "w") as handle:
+        handle.write(TITLES[os.path.basename(table)] + "\n")
         handle.write("# " + "\t".join(COLUMNS) + "\n")
         for row in rows:
             handle.write("\t".join(row[name] for name in COLUMNS) + "\n")
@@ -147,6 +151,9 @@ def row_steps(row, tree, arguments):
     if row["check"] == "constraints":
         steps.append(("constraints", ["make", "constraint-check"], tree))
         return steps
+    if row["check"].startswith("scenario "):
+        steps.append(("testbench", ["make", "sim"], tree))
+        return steps
     area = "/".join(row["file"].split("/")[:2])
     if area in UNIT_CHECKS:
         folder = os.path.join(tree, UNIT_FOLDERS.get(area, ""))
@@ -155,12 +162,34 @@ def row_steps(row, tree, arguments):
     return steps
 
 
+# A row that names a scenario is caught only when that scenario fails in the
+# testbench log, so that a fault caught by some other check does not hide a
+# scenario that no longer sees it
+def named_failure(row, tree):
+    if not row["check"].startswith("scenario "):
+        return True
+    name = row["check"].split(" ", 1)[1]
+    path = os.path.join(tree, "build", "tb", "sim.log")
+    if not os.path.exists(path):
+        log("  no testbench log at %s" % path)
+        return False
+    with open(path) as handle:
+        found = any(re.search(r"\] FAIL %s: " % re.escape(name), text) for text in handle)
+    if not found:
+        log("  scenario %s did not fail" % name)
+    return found
+
+
 def run(arguments):
-    rows = [r for r in read_table() if r["state"] == "active"]
-    if len(rows) < 3:
-        log("FAIL fewer than three active planted faults in the table")
+    table = os.path.abspath(arguments.table)
+    rows = [r for r in read_table(table) if r["state"] == "active"]
+    if len(rows) < arguments.minimum:
+        log("FAIL fewer than %d active rows in %s" % (arguments.minimum, table))
         log("0 passed, 1 failed")
         return 1
+    for row in read_table(table):
+        if row["state"] != "active":
+            log("not run: %s (%s:%s) is %s" % (row["id"], row["file"], row["line"], row["state"]))
     work = os.path.abspath(arguments.work)
     passed = failed = 0
 
@@ -208,7 +237,7 @@ def run(arguments):
             if code is None:
                 log("  %s timed out after %.0f s" % (name, elapsed))
                 break
-            if code != 0:
+            if code != 0 and named_failure(row, tree):
                 log("  caught by the %s (exit %d, %.0f s)" % (name, code, elapsed))
                 caught = True
                 break
@@ -231,6 +260,8 @@ def main():
     draw_parser.add_argument("--rtl", type=int, default=2)
     draw_parser.add_argument("--constraint", type=int, default=1)
     run_parser = commands.add_parser("run")
+    run_parser.add_argument("--table", default=TABLE)
+    run_parser.add_argument("--minimum", type=int, default=3)
     run_parser.add_argument("--work", default=os.path.join(ROOT, "build", "mutants"))
     run_parser.add_argument("--sim-target", default="sim-smoke")
     run_parser.add_argument("--timeout", type=int, default=1200)
