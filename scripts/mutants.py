@@ -2,6 +2,7 @@
 # Planted-fault table and runner
 
 import argparse
+import concurrent.futures
 import hashlib
 import os
 import random
@@ -9,6 +10,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -53,8 +55,12 @@ CONSTRAINT_FILES = ["constraints/kingpost.lpf"]
 SKIP_LINE = re.compile(r"^\s*(//|`|import|package|endpackage|localparam|parameter|typedef)")
 
 
+LOG_LOCK = threading.Lock()
+
+
 def log(message):
-    print(message, flush=True)
+    with LOG_LOCK:
+        print(message, flush=True)
 
 
 def read_table(table=TABLE):
@@ -180,6 +186,57 @@ def named_failure(row, tree):
     return found
 
 
+def run_step(name, command, folder, timeout):
+    started = time.time()
+    try:
+        code = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE,
+                              stderr=subprocess.STDOUT, timeout=timeout).returncode
+    except subprocess.TimeoutExpired:
+        code = None
+    return code, time.time() - started
+
+
+# Run every check once on an unfaulted copy, so that a check that fails on
+# its own is never taken for a catch
+def run_baseline(rows, work, arguments):
+    baseline = os.path.join(work, "baseline")
+    copy_tree(baseline)
+    commands = []
+    for row in rows:
+        for step in row_steps(row, baseline, arguments):
+            if step[1:] not in [c[1:] for c in commands]:
+                commands.append(step)
+    for name, command, folder in commands:
+        log("baseline: %s (%s)" % (name, " ".join(command)))
+        code, elapsed = run_step(name, command, folder, arguments.timeout)
+        if code != 0:
+            log("baseline: %s does not pass on the unfaulted tree (exit %s, %.0f s)" % (name, code, elapsed))
+            return False
+        log("baseline: %s passes (%.0f s)" % (name, elapsed))
+    return True
+
+
+def run_row(row, work, arguments):
+    tree = os.path.join(work, row["id"])
+    copy_tree(tree)
+    if not apply_fault(row, tree):
+        log("%s: line %s of %s no longer matches the table" % (row["id"], row["line"], row["file"]))
+        return False
+    for name, command, folder in row_steps(row, tree, arguments):
+        log("running %s (%s %s:%s) with %s" % (row["id"], row["operator"], row["file"],
+                                              row["line"], name))
+        code, elapsed = run_step(name, command, folder, arguments.timeout)
+        if code is None:
+            log("  %s: %s timed out after %.0f s" % (row["id"], name, elapsed))
+            return False
+        if code != 0 and named_failure(row, tree):
+            log("  %s: caught by the %s (exit %d, %.0f s)" % (row["id"], name, code, elapsed))
+            return True
+        log("  %s: not caught by the %s (%.0f s)" % (row["id"], name, elapsed))
+    return False
+
+
+# The baseline and the faulted copies run side by side, each in its own tree
 def run(arguments):
     table = os.path.abspath(arguments.table)
     rows = [r for r in read_table(table) if r["state"] == "active"]
@@ -191,58 +248,20 @@ def run(arguments):
         if row["state"] != "active":
             log("not run: %s (%s:%s) is %s" % (row["id"], row["file"], row["line"], row["state"]))
     work = os.path.abspath(arguments.work)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        baseline = pool.submit(run_baseline, rows, work, arguments)
+        caught = [pool.submit(run_row, row, work, arguments) for row in rows]
+        baseline_passed = baseline.result()
+        caught = [future.result() for future in caught]
+
+    if not baseline_passed:
+        log("FAIL the baseline does not pass, so no catch counts")
+        log("0 passed, %d failed" % len(rows))
+        return 1
     passed = failed = 0
-
-    # Run every check once on an unfaulted copy, so that a check that fails
-    # on its own is never taken for a catch
-    baseline = os.path.join(work, "baseline")
-    copy_tree(baseline)
-    commands = []
-    for row in rows:
-        for step in row_steps(row, baseline, arguments):
-            if step[1:] not in [c[1:] for c in commands]:
-                commands.append(step)
-    for name, command, folder in commands:
-        log("baseline: %s (%s)" % (name, " ".join(command)))
-        try:
-            code = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE,
-                                  stderr=subprocess.STDOUT, timeout=arguments.timeout).returncode
-        except subprocess.TimeoutExpired:
-            code = None
-        if code != 0:
-            log("FAIL baseline %s does not pass on the unfaulted tree (exit %s)" % (name, code))
-            log("0 passed, %d failed" % len(rows))
-            return 1
-
-    for row in rows:
-        tree = os.path.join(work, row["id"])
-        copy_tree(tree)
-        if not apply_fault(row, tree):
-            log("FAIL %s: line %s of %s no longer matches the table" % (row["id"], row["line"],
-                                                                      row["file"]))
-            failed += 1
-            continue
-        caught = False
-        for name, command, folder in row_steps(row, tree, arguments):
-            log("running %s (%s %s:%s) with %s" % (row["id"], row["operator"], row["file"],
-                                                  row["line"], name))
-            started = time.time()
-            try:
-                result = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE,
-                                        stderr=subprocess.STDOUT, timeout=arguments.timeout)
-                code = result.returncode
-            except subprocess.TimeoutExpired:
-                code = None
-            elapsed = time.time() - started
-            if code is None:
-                log("  %s timed out after %.0f s" % (name, elapsed))
-                break
-            if code != 0 and named_failure(row, tree):
-                log("  caught by the %s (exit %d, %.0f s)" % (name, code, elapsed))
-                caught = True
-                break
-            log("  not caught by the %s (%.0f s)" % (name, elapsed))
-        if caught:
+    for row, row_caught in zip(rows, caught):
+        if row_caught:
             log("PASS %s" % row["id"])
             passed += 1
         else:
@@ -265,6 +284,7 @@ def main():
     run_parser.add_argument("--work", default=os.path.join(ROOT, "build", "mutants"))
     run_parser.add_argument("--sim-target", default="sim-smoke")
     run_parser.add_argument("--timeout", type=int, default=1200)
+    run_parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments)
