@@ -46,7 +46,7 @@ design as built.
      - The far end sends a training burst after every clock start and on the
        retrain request of the result frames. Bit slip and deskew survive a
        loss of lock, and lock returns from the CRC of data words.
-     - Top-level scenarios ``burst_relock`` and ``clock_stop``, with the relock time measured against 10 µs.
+     - Top-level scenarios ``burst_relock`` and ``clock_stop``, with the relock time measured against 10 µs, and ``rx_reset_request`` (the retrain request held after a receive reset until a burst answers it).
    * - R3
      - A reset of the receive side alone moves one FIFO pointer, so the
        engine reads stale keys and answers tags that the ASIC may reuse.

@@ -380,6 +380,17 @@ the first uses the loaded tables. The rows refer to the Design review table.
      - Frames show the link down, first answered key within 10 µs of that,
        ``RESET_FLAGS`` shows bit 3 alone, no stale tag
      - R3, R20
+   * - ``rx_reset_request``
+     - A training burst from the far end while locked, then, once the link
+       has locked again and the far end's 256-word guard has run out,
+       ``SOFT_RESET`` bit 3 in light traffic with the far end answering the
+       retrain request 300 words late
+     - Every good frame from the first that shows the retrain request (bit
+       217) until the answering burst starts shows it, ``STATUS`` reads
+       untrained after the reset has ended, the burst comes within 512
+       words of the latest reset end, first answered key within 10 µs of
+       the burst, ``RESET_FLAGS`` bit 3 alone
+     - R2, R3
    * - ``tx_reset``
      - ``SOFT_RESET`` bit 4 in mixed traffic
      - Frames back within 10 µs, a result-link training burst, the epoch
@@ -679,6 +690,22 @@ Each kind of check has been seen to fail on a bad input:
    * - ``tb/run_tb.sh`` on a command that times out, one that prints no
        summary, and one whose summary shows a failure
      - Run wrapper
+   * - The hunting count kept through a receive reset (row R002 of
+       ``tests/cases/reported_faults.tsv``)
+     - Retrain request check of ``rx_reset_request`` (15 of 76 frames
+       without the request)
+   * - A copy of ``tests/cases/reported_faults.tsv`` whose R002 row names
+       ``rx_reset`` instead
+     - The planted-fault runner's scenario match (R002 not caught, exit 1)
+
+``tests/cases/reported_faults.tsv`` holds one-line faults reported against
+the design, each with the check that must catch it, and ``make mutants``
+runs its active rows after the drawn table. A row that names a scenario
+counts as caught only when that scenario fails. Row R001 skips the second
+reset round of ``kp_cdc_fifo``. It changes only when the SRAM crossing
+reopens after an SRAM reset, which the interface specification leaves free,
+so no check can fail on it, and it is kept as ``timing-only`` and not run.
+The port traces that show this are in ``runs/reported-faults.md``.
 
 The stand-in was kept under ``build/`` and is not part of the repository, so
 only the plusarg cases can be repeated from a checkout. The counter, flag and

@@ -22,7 +22,7 @@ second.
 | `formal/` | Murphi models of the hitless-update protocol |
 | `tb/` | Top-level testbench and unit benches |
 | `flow/`, `scripts/`, `mk/` | Synthesis, place-and-route and report scripts |
-| `tests/cases/` | Tables, key streams, update storms and the planted-fault table written by the project |
+| `tests/cases/` | Tables, key streams, update storms, the planted-fault table and the reported-fault table written by the project |
 | `runs/` | Records of the runs that decided something |
 
 ## Test command
@@ -34,7 +34,8 @@ make ci
 ```
 
 `make ci` lints the RTL, runs the model's unit tests, runs the top-level
-testbench and checks that the planted faults are caught. Beside these it
+testbench and checks that the planted faults, and the faults reported
+against the design, are caught. Beside these it
 synthesizes the whole design for grades 8 and 7 side by side, checks for
 each grade that every clock pin of the netlist takes a known clock, and
 packs it for the device. The synthesis side writes its own log, which is
@@ -72,9 +73,12 @@ Release 2.1 is commit bb00ea7, the grade 7 image and the grade 8 image of one
 RTL. `make release GRADE=7` and `make release GRADE=8` ran on fresh clones of
 that commit with an empty HOME and `build/` on an empty folder, and every
 step of both passed (`runs/release-2.1.md`). The figures below come from
-those two runs unless a row names another run. Later commits change
-documents and run records only. Release 1.0 (commit 2162ad6, grade 8
-only) is recorded in `runs/release-1.0.md`.
+those two runs unless a row names another run. Later commits leave the RTL
+and constraints as they are. They change documents and run records, add the
+top-level scenario `rx_reset_request` and a port trace to the testbench, and
+add the reported-fault table to `make mutants` (`runs/reported-faults.md`).
+Release 1.0 (commit 2162ad6, grade 8 only) is recorded in
+`runs/release-1.0.md`.
 
 The changes from release 2.0 (commit 7d8955c, `runs/release-2.0.md`) are
 these:
@@ -143,11 +147,13 @@ these:
 | Target | Figure | Run |
 |---|---|---|
 | Unit benches | SRAM port 121 of 121 and host port 202 of 202 on the release RTL. Links 9 of 9, scheduler 31 of 31, scrub sweep 5 of 5, engine 57 of 57 at 3 and 2 cycles per stage on release 2.0, whose sources for those benches are unchanged. Each with its planted bugs caught | `runs/release-2.1.md`, `runs/release-2.0.md` |
+| Top-level testbench after release 2.1 | 49 of 49 at 90 MHz and 49 of 49 at 72 MHz, no known miss. The added scenario `rx_reset_request` checks 65 frames for the retrain request after a receive reset at each clock, and none lacks it | `make sim`, `make sim-72`, commit df9a03f |
+| Faults reported against the design | R002 (the hunting count kept through a receive reset) is caught by `rx_reset_request`, 15 of 76 frames without the retrain request. R001 (the crossing FIFO's second reset round skipped) changes only when the SRAM crossing reopens after an SRAM reset, which the interface specification leaves free, so no check can fail on it, and it is not run | `make mutants`, `runs/reported-faults.md` |
 | Hitless-update protocol | 25 of 25 model runs, 4,641,828 states in the largest, 21 planted protocol bugs caught, with the one-cycle-late SRAM grant and the 44-cycle publish rule | `make model`, commit 7d8955c, `runs/formal-models.md` (the models have not changed since) |
 | Walker against the plain search | 1,000,000 keys per full reference table, no difference | `make model-test`, 129 of 129 in both release runs |
 | Capacity, sparse pair (16,384 IPv4 /24s over 1,024 regions, 8,192 IPv6 /64s by VLAN ID) | 37,559 of 49,152 stage entries, every stage within its 64-entry reserve, loads up to 1.22 times its counts | `kpmodel capacity` and `make capacity-growth`, commit 16354bd, `runs/capacity-growth.md` (the table builder has not changed since) |
 | Capacity, campus pair (17,069 IPv4, 8,192 IPv6) | 38,323 of 49,152 stage entries, 168,274 SRAM words, loads up to 1.11 times its counts | same |
-| CI near twenty minutes, both grades synthesized and packed | Passes in 568 s (9 min 28 s) from a fresh clone with an empty HOME: lint 29 of 29 (18 s), model tests 129 of 129 (193 s), testbench 48 of 48 (234 s), planted faults 3 of 3 (123 s), and beside them synthesis of both grades (271 s) with clock-net and pin checks and packing (21 s). On the release commit it passed in 594 s beside the end of the grade 8 release run | `.ci/run`, commit 1fd03e9 |
+| CI near twenty minutes, both grades synthesized and packed | `make ci` passes in 777 s (12 min 57 s) from a fresh clone with an empty HOME: lint 29 of 29 (15 s), model tests 129 of 129 (155 s), testbench 49 of 49 (231 s), planted faults 3 of 3 and reported faults 1 of 1 (376 s, the faulted and unfaulted testbench side by side), and beside them synthesis of both grades (226 s) with clock-net and pin checks and packing (22 s). Another testbench run shared the machine for the first 9 minutes. Before the reported faults were added, `.ci/run` passed in 568 s on commit 1fd03e9 | `make ci`, commit ae22395 |
 
 ### Release 2.1 against release 2.0
 
@@ -191,4 +197,5 @@ miss.
 | Stage 0 fill | 536 of 4,096 entries with the campus pair | The walk rules let stage 0 hold only the first visit of a chain, so no placement fills it. The capacity guarantee holds only for tables shaped like the reference pairs. |
 | Logic before three synchronizers | Accepted | `key_clock_present` is a compare in front of a `kp_sync` (glitch-free for its count sequence), the receive FIFO's lock input is a compare of the receiver's state in front of its `kp_sync`, and `retrain_req` is forced by `rx_rst` before its own. |
 | Placement pictures of the out-of-context runs | Missing | Those runs do not write the placed design, so only the full place-and-route records carry a picture. |
+| Second reset round of the crossing FIFO | No test can see it | `kp_cdc_fifo` runs another reset round after a write-side reset that came and went while the reader still acknowledged an earlier round. Both pointers are already clear then, so the round changes nothing that the FIFO holds. Its only effects are a `rd_reset_seen` pulse, which no instance connects, and the time at which the write side is ready again. Without it (reported fault R001) the SRAM crossing reopens one round sooner after an SRAM reset, and at 72 MHz one lookup of `sram_replay` was answered with its route instead of the dropped status. The interface specification allows both. |
 | ECMP member | Not started | It will be measured against the result assembly baseline, 2,128 LUT4, with at most 212 more. |

@@ -14,7 +14,7 @@ catches.
 
 | Bench | Unit | What it checks |
 |---|---|---|
-| `tb_cdc_fifo.sv` | `kp_cdc_fifo` | 60 resets in mid traffic (write side alone, read side alone, short and long, both, and one during the other's handshake), with writes and reads offered in the first cycle after ready rises. Every word read must be the next one written since the reader's last reset, and after a final drain no word may be missing. Ready must be low whenever its own reset is asserted, every reset must end in a two-sided reset, and no control output may be unknown outside reset. |
+| `tb_cdc_fifo.sv` | `kp_cdc_fifo` | 60 resets in mid traffic (write side alone, read side alone, short and long, both, and one during the other's handshake), with writes and reads offered in the first cycle after ready rises. Every word read must be the next one written since the reader's last reset, and after a final drain no word may be missing. Ready must be low whenever its own reset is asserted, at least one two-sided reset must complete after each reset step, and no control output may be unknown outside reset. |
 | `tb_key_rx.sv` | `kp_key_rx` with `kp_rx_fifo` | Training with lane delays made of a common offset of 0 to 3 bits and a random lag of 0 to 15 bits behind the earliest lane (one lane at 0 and one at 15), lock, three CRC failures within 64 words, four failures over 1,050 words (lock kept), four failures within 900 words (lock lost), a 12-word corruption burst at full rate with relock from data alone, garbage until the retrain request rises, the request dropped through a training burst and raised again 64 words after it, the request repeated after 512 unanswered words, a training burst while locked (which must raise the result-link request), an engine reset alone, the result-link request in idle words, a second burst while that request is already high (which must still give a new rising edge), a key clock stop of 1.3 µs, a receive reset with new lane delays, a deskew sweep and 16 trainings with random lane delays, six lane faults held for 600 words with equal lane delays and a far end that answers retrain requests (lane 0 stuck at 0, lane 7 stuck at 1, every lane stuck at 0, every lane stuck at 1, lane 13 inverted, and lane 5 stuck at 0 with idle words while unlocked), an unrequested burst while hunting, a requested burst after lock returned on data words, and a burst 300 words after the request fell. The sweep trains once for every lag of 0 to 15 bits on one lane at each common offset (64 trainings), and every training must lock and deliver a short run of traffic. Each lane fault must end in a loss of lock with rejected words counted and the FIFO flushed, raise the retrain request (or, with idle words left intact, lose lock again after locking on them), and the link must lock again within 1,200 words of the lanes' return with no result-link request from the bursts that answer its requests. Every key word must arrive once and in order, none may be missing while the link is locked, and none may come out that was written before the FIFO last left reset. Each flush must give a start and an end pulse, and the Gray counts must move one bit at a time and match the error pulses. Every key word sent in the last 100 words before the clock stop must be delivered, or be sent less than 3 µs before the flush start pulse that the stop causes, and no word taken at the normal pace may leave the FIFO more than 1 µs after it was sent. The FIFO takes the receive reset through a register, as in `kp_top`, so a word held in the write path at the stop reaches a bank at the first edge after the clock returns and must not come out. Three more steps use a far end that sends keys only while it sees `keys_open`, taken through two flops and the next four-word frame: an engine reset of 60 cycles, an overflow with the reads held, and a 12-word corruption burst with relock on idle words. Each key sent on that view must be delivered or be followed within 3 µs by a flush pulse. Throughout the run `keys_open` must fall within one `rx_clk` and four `eng_clk` cycles of the FIFO no longer taking keys (link not locked, either side of a bank not ready, or engine reset), and the bench reports how many words after `fifo_ready` rose the first key on each new opening reached the FIFO. |
 | `tb_result_asm.sv` | `kp_result_asm` | Idle frames, light traffic in partial frames, full key rate with stale epochs, bursts of four results per cycle, a far-end request held high at full key rate, a second request inside and after the 256-word guard, the register request, a second register request during a burst, a burst on an idle link, the automatic burst on an unanswered key-link request, header fields with the receive FIFO closed, a walk of six epoch steps, a transmit reset and an engine reset in traffic. The far-end model learns the frame boundary from the burst after a transmit reset, which must come as eight pieces back to back, and then follows frames and training pieces. It checks every frame CRC with its own division, every result in order, the counters, the epoch step between frames, that no all-ones word appears inside a frame or piece, and that at least one burst at the full key rate is split by frames. |
 
@@ -78,6 +78,12 @@ Clearing the write pointer as soon as the request rises, without waiting for the
 was also tried and is not caught. It is equivalent at these synchronizer depths, because the
 request leads the pointer by one write cycle and the reader stops before it can see the new
 pointer. The acknowledge is kept as a margin.
+
+A write-side reset that comes and goes while the reader still acknowledges an earlier round
+gets a round of its own. Both pointers are already clear then and no word can be written, so
+the round changes nothing that the FIFO holds. Only the time at which the write side is ready
+again and `rd_reset_seen`, which no instance connects, show whether it ran, and the bench does
+not check it. Skipping it is kept as row R001 of `tests/cases/reported_faults.tsv`.
 
 No bench fills the frame queue until a frame is lost, so the `tx_reset_seen` pulse for a lost
 frame is not exercised.
