@@ -153,7 +153,7 @@ these:
 | Walker against the plain search | 1,000,000 keys per full reference table, no difference | `make model-test`, 129 of 129 in both release runs |
 | Capacity, sparse pair (16,384 IPv4 /24s over 1,024 regions, 8,192 IPv6 /64s by VLAN ID) | 37,559 of 49,152 stage entries, every stage within its 64-entry reserve, loads up to 1.22 times its counts | `kpmodel capacity` and `make capacity-growth`, commit 16354bd, `runs/capacity-growth.md` (the table builder has not changed since) |
 | Capacity, campus pair (17,069 IPv4, 8,192 IPv6) | 38,323 of 49,152 stage entries, 168,274 SRAM words, loads up to 1.11 times its counts | same |
-| CI near twenty minutes, both grades synthesized and packed | `make ci` passes in 777 s (12 min 57 s) from a fresh clone with an empty HOME: lint 29 of 29 (15 s), model tests 129 of 129 (155 s), testbench 49 of 49 (231 s), planted faults 3 of 3 and reported faults 1 of 1 (376 s, the faulted and unfaulted testbench side by side), and beside them synthesis of both grades (226 s) with clock-net and pin checks and packing (22 s). Another testbench run shared the machine for the first 9 minutes. Before the reported faults were added, `.ci/run` passed in 568 s on commit 1fd03e9 | `make ci`, commit ae22395 |
+| CI near twenty minutes, both grades synthesized and packed | `.ci/run` passes in 822 s (13 min 42 s) from a fresh clone with an empty HOME: lint 29 of 29 (15 s), model tests 129 of 129 (177 s), testbench 49 of 49 (265 s), planted faults 3 of 3 and reported faults 1 of 1 (365 s, the faulted and unfaulted testbench side by side), and beside them synthesis of both grades (240 s) with clock-net and pin checks and packing (23 s). Before the reported faults were added it passed in 568 s on commit 1fd03e9 | `.ci/run`, commit a2a706e |
 
 ### Release 2.1 against release 2.0
 
