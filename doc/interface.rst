@@ -325,12 +325,16 @@ Each of these faults, while the key clock runs, ends in a loss of lock:
 
 A stuck or inverted lane changes up to four contiguous bits of a word, which
 the CRC always detects, and the words that it turns all zero or all ones
-break the burst pattern. Such a lane never trains, so no fault of the lanes
-can start a new alignment. Keys in flight are answered with the dropped
-status or not at all, ``CNT_LOCK_LOSSES`` advances, and the receiver keeps
-its bit slip and skew. After the lanes return, the link locks again within
-10 µs without host action, from data words or from the burst that answers the
-retrain request, and the tables are untouched.
+break the burst pattern. The word in which a fault of several lanes begins
+can differ in every lane, and the CRC misses about one such change in 256.
+The receiver then takes that word as a request under the tag and key that it
+shows. It answers it with the dropped status, because the rejected words
+behind it advance the key epoch first. A stuck or inverted lane never trains,
+so no fault of the lanes can start a new alignment. Keys in flight are
+answered with the dropped status or not at all, ``CNT_LOCK_LOSSES`` advances,
+and the receiver keeps its bit slip and skew. After the lanes return, the
+link locks again within 10 µs without host action, from data words or from
+the burst that answers the retrain request, and the tables are untouched.
 
 Note that a lane stuck at the value that idle words carry on it (lane 5 at 0,
 for example) leaves idle words intact. Because the ASIC sends only idle words
@@ -374,6 +378,9 @@ The ASIC keeps these rules, which make every lost key visible.
   lost key could be applied to a new packet that reuses its tag.
 * It retires any tag that is not answered within 3 µs plus transit of being
   sent.
+* It discards an answer to a tag that has no key outstanding. Such an answer
+  (see Lane faults) can arrive after the ASIC has sent a new key under that
+  tag. It is then taken for the new key, which reads as dropped.
 
 Result link
 -----------

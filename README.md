@@ -198,4 +198,5 @@ miss.
 | Logic before three synchronizers | Accepted | `key_clock_present` is a compare in front of a `kp_sync` (glitch-free for its count sequence), the receive FIFO's lock input is a compare of the receiver's state in front of its `kp_sync`, and `retrain_req` is forced by `rx_rst` before its own. |
 | Placement pictures of the out-of-context runs | Missing | Those runs do not write the placed design, so only the full place-and-route records carry a picture. |
 | Second reset round of the crossing FIFO | No test can see it | `kp_cdc_fifo` runs another reset round after a write-side reset that came and went while the reader still acknowledged an earlier round. Both pointers are already clear then, so the round changes nothing that the FIFO holds. Its only effects are a `rd_reset_seen` pulse, which no instance connects, and the time at which the write side is ready again. Without it (reported fault R001) the SRAM crossing reopens one round sooner after an SRAM reset, and at 72 MHz one lookup of `sram_replay` was answered with its route instead of the dropped status. The interface specification allows both. |
+| Every-lane fault shorter than four words | A changed word can be answered with a route | A fault or disturbance of every lane that is over before four words are rejected leaves the link locked. The word in which it ends can differ in every lane, and about one such word in 256 passes the CRC, as the word in which a fault begins can (interface specification, Lane faults). That word is taken after the rejected words have advanced the key epoch, or with no step at all when the disturbance lies within one word, so it is answered with the route of a key that the ASIC did not send, under the tag that the word shows. The ASIC discards the answer when no key is outstanding under that tag, but a key outstanding under it and not held by the epoch rule takes the wrong route when this answer arrives before its own. This follows from the specification's framing and `kp_key_rx`; no scenario makes such a fault, since the bench aligns its every-lane faults to whole words. |
 | ECMP member | Not started | It will be measured against the result assembly baseline, 2,128 LUT4, with at most 212 more. |
